@@ -1,0 +1,173 @@
+// Asynchronous FIFO with Gray pointers, flushed as one unit from either side.
+//
+// A reset of one side clears that side's pointer and sends a flush request
+// to the other side, which clears its own pointer and acknowledges. Both
+// sides stay busy (ready and valid low) until the four-phase handshake has
+// completed, so neither side works against a stale copy of the other
+// pointer. The read side has one output register, so the FIFO holds
+// 2**DEPTH_LOG2 + 1 words.
+module async_fifo #(
+    parameter WIDTH      = 8,
+    parameter DEPTH_LOG2 = 4
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_valid,
+    output wire             wr_ready,
+    input  wire [WIDTH-1:0] wr_data,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    output wire             rd_valid,
+    input  wire             rd_ready,
+    output reg  [WIDTH-1:0] rd_data
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+    // Flush handshake flops start at zero from configuration and are never
+    // reset, because a reset in mid-handshake would break the four phases.
+    reg wr_request;
+    reg wr_pending;
+    reg wr_acknowledge;
+    reg rd_request;
+    reg rd_pending;
+    reg rd_acknowledge;
+
+    (* ASYNC_REG = "TRUE" *) reg [1:0] rd_request_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] rd_acknowledge_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] wr_request_sync;
+    (* ASYNC_REG = "TRUE" *) reg [1:0] wr_acknowledge_sync;
+
+    initial begin
+        wr_request          = 1'b0;
+        wr_pending          = 1'b0;
+        wr_acknowledge      = 1'b0;
+        rd_request          = 1'b0;
+        rd_pending          = 1'b0;
+        rd_acknowledge      = 1'b0;
+        rd_request_sync     = 2'b00;
+        rd_acknowledge_sync = 2'b00;
+        wr_request_sync     = 2'b00;
+        wr_acknowledge_sync = 2'b00;
+    end
+
+    wire rd_request_seen     = rd_request_sync[1];
+    wire rd_acknowledge_seen = rd_acknowledge_sync[1];
+    wire wr_request_seen     = wr_request_sync[1];
+    wire wr_acknowledge_seen = wr_acknowledge_sync[1];
+
+    // Write side handshake
+    always @(posedge wr_clk) begin
+        rd_request_sync     <= {rd_request_sync[0], rd_request};
+        rd_acknowledge_sync <= {rd_acknowledge_sync[0], rd_acknowledge};
+
+        if (wr_rst)
+            wr_pending <= 1'b1;
+        else if (wr_request && rd_acknowledge_seen)
+            wr_pending <= 1'b0;
+
+        if (wr_request && rd_acknowledge_seen && !wr_rst)
+            wr_request <= 1'b0;
+        else if ((wr_pending || wr_rst) && !rd_acknowledge_seen)
+            wr_request <= 1'b1;
+
+        wr_acknowledge <= rd_request_seen;
+    end
+
+    wire wr_busy = wr_rst || wr_pending || wr_request || rd_acknowledge_seen
+                || rd_request_seen || wr_acknowledge;
+
+    // Read side handshake
+    always @(posedge rd_clk) begin
+        wr_request_sync     <= {wr_request_sync[0], wr_request};
+        wr_acknowledge_sync <= {wr_acknowledge_sync[0], wr_acknowledge};
+
+        if (rd_rst)
+            rd_pending <= 1'b1;
+        else if (rd_request && wr_acknowledge_seen)
+            rd_pending <= 1'b0;
+
+        if (rd_request && wr_acknowledge_seen && !rd_rst)
+            rd_request <= 1'b0;
+        else if ((rd_pending || rd_rst) && !wr_acknowledge_seen)
+            rd_request <= 1'b1;
+
+        rd_acknowledge <= wr_request_seen;
+    end
+
+    wire rd_busy = rd_rst || rd_pending || rd_request || wr_acknowledge_seen
+                || wr_request_seen || rd_acknowledge;
+
+    // Write pointer
+    reg  [DEPTH_LOG2:0] wr_binary;
+    reg  [DEPTH_LOG2:0] wr_gray;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync1;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync2;
+    reg  [DEPTH_LOG2:0] rd_gray;
+
+    wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + 1'b1;
+    wire full = wr_gray == {~rd_gray_sync2[DEPTH_LOG2:DEPTH_LOG2-1],
+                            rd_gray_sync2[DEPTH_LOG2-2:0]};
+
+    assign wr_ready = !full && !wr_busy;
+    wire write = wr_valid && wr_ready;
+
+    always @(posedge wr_clk) begin
+        rd_gray_sync1 <= rd_gray;
+        rd_gray_sync2 <= rd_gray_sync1;
+
+        if (wr_rst || rd_request_seen) begin
+            wr_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            wr_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (write) begin
+            wr_binary <= wr_binary_next;
+            wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+        end
+    end
+
+    always @(posedge wr_clk) begin
+        if (write)
+            memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    // Read pointer and output register
+    reg  [DEPTH_LOG2:0] rd_binary;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync1;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync2;
+    reg                 output_valid;
+
+    wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + 1'b1;
+    wire not_empty = rd_gray != wr_gray_sync2;
+    wire fetch = not_empty && !rd_busy && (!output_valid || rd_ready);
+
+    assign rd_valid = output_valid && !rd_busy;
+
+    always @(posedge rd_clk) begin
+        wr_gray_sync1 <= wr_gray;
+        wr_gray_sync2 <= wr_gray_sync1;
+
+        if (rd_rst || wr_request_seen) begin
+            rd_binary    <= {(DEPTH_LOG2 + 1){1'b0}};
+            rd_gray      <= {(DEPTH_LOG2 + 1){1'b0}};
+            output_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rd_binary <= rd_binary_next;
+                rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+            end
+            if (fetch)
+                output_valid <= 1'b1;
+            else if (rd_ready)
+                output_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge rd_clk) begin
+        if (fetch)
+            rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+    end
+
+endmodule

@@ -1,0 +1,320 @@
+// Inbound link receiver: lane alignment, framing and CRC check.
+//
+// Every lane keeps its last 13 bits. Training first finds the word phase of
+// the frame lane (1111 then 0000), then picks for each data lane the one
+// 4-bit window, within three bits either side of the frame lane, that
+// follows the frame lane through the training pattern. Once trained, the
+// frame lane marks beat 0 and beat 1 of each frame, the CRC is checked and
+// every frame except idle and training is written out as a crossing word.
+module link_rx #(
+    parameter HUNT_CYCLES  = 16,
+    parameter ALIGN_CYCLES = 32,
+    parameter CRC_WINDOW   = 150
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire [83:0]  lane_bits,
+
+    output reg          frame_valid,
+    input  wire         frame_ready,
+    output reg  [143:0] frame_word,
+
+    output reg          trained,
+    output reg  [20:0]  lane_aligned,
+    output reg          crc_error,
+    output reg          pattern_error,
+    output reg          retrain,
+    output reg          overrun
+);
+
+    localparam [1:0] HUNT   = 2'd0;
+    localparam [1:0] ALIGN  = 2'd1;
+    localparam [1:0] DECIDE = 2'd2;
+    localparam [1:0] RUN    = 2'd3;
+
+    localparam [3:0] TYPE_IDLE      = 4'd0;
+    localparam [3:0] TYPE_CRC_ERROR = 4'd14;
+
+    reg [1:0] state;
+
+    // Bit history, 17 bits per lane, age 0 is the latest bit
+    reg [356:0] history;
+
+    integer lane;
+    always @(posedge clk) begin
+        for (lane = 0; lane < 21; lane = lane + 1)
+            history[17 * lane +: 17] <= {history[17 * lane +: 13], lane_bits[4 * lane +: 4]};
+    end
+
+    wire [6:0] frame_history = history[343 +: 7];
+
+    // Frame lane word phase
+    reg  [1:0]  frame_phase;
+    reg  [19:0] hunt_count;
+    reg  [15:0] hunt_previous;
+    wire [15:0] frame_candidate;
+    wire [3:0]  hunt_good;
+    wire [3:0]  hunt_done;
+
+    genvar phase;
+    generate
+        for (phase = 0; phase < 4; phase = phase + 1) begin : frame_hunt
+            assign frame_candidate[4 * phase +: 4] = frame_history[phase + 3 -: 4];
+            assign hunt_good[phase] =
+                (frame_candidate[4 * phase +: 4] == 4'hf && hunt_previous[4 * phase +: 4] == 4'h0) ||
+                (frame_candidate[4 * phase +: 4] == 4'h0 && hunt_previous[4 * phase +: 4] == 4'hf);
+            assign hunt_done[phase] = hunt_count[5 * phase +: 5] == HUNT_CYCLES - 1 && hunt_good[phase];
+        end
+    endgenerate
+
+    wire [3:0] frame_window = frame_candidate[4 * frame_phase +: 4];
+    reg  [3:0] frame_window_late;
+
+    always @(posedge clk)
+        frame_window_late <= frame_window;
+
+    // Data lane candidates, one 4-bit window per start age 0 to 9
+    reg  [199:0] align_mask;
+    reg  [79:0]  lane_select;
+    reg  [19:0]  lane_single;
+    reg  [79:0]  lane_index;
+    reg  [5:0]   align_count;
+    reg  [3:0]   frame_previous;
+    wire [199:0] lane_match;
+
+    genvar data_lane, start;
+    generate
+        for (data_lane = 0; data_lane < 20; data_lane = data_lane + 1) begin : align
+            // Compared one cycle late, against the registered frame window,
+            // because the frame window fans out to all 200 compares.
+            for (start = 0; start < 10; start = start + 1) begin : window
+                assign lane_match[10 * data_lane + start] =
+                    history[17 * data_lane + start + 4 +: 4] == frame_window_late;
+            end
+        end
+    endgenerate
+
+    wire frame_alternates =
+        (frame_window == 4'hf && frame_previous == 4'h0) ||
+        (frame_window == 4'h0 && frame_previous == 4'hf);
+
+    // Aligned beat
+    reg  [79:0] beat;
+    reg  [3:0]  beat_frame;
+    reg         beat_check;
+    wire [79:0] beat_next;
+
+    generate
+        for (data_lane = 0; data_lane < 20; data_lane = data_lane + 1) begin : gather
+            wire [12:0] lane_history = history[17 * data_lane +: 13];
+            wire [3:0]  select = lane_select[4 * data_lane +: 4];
+            assign beat_next[79 - 4 * data_lane -: 4] = lane_history[select + 4'd3 -: 4];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        beat <= beat_next;
+        beat_frame <= frame_window;
+    end
+
+    // CRC over beat 0, then over beat 1 up to the CRC field
+    wire [15:0] crc_first;
+    wire [15:0] crc_second;
+    reg  [15:0] crc_partial;
+
+    crc16_ccitt #(.WIDTH(80)) crc_beat0 (
+        .crc_in(16'hffff),
+        .data(beat),
+        .crc_out(crc_first)
+    );
+
+    crc16_ccitt #(.WIDTH(64)) crc_beat1 (
+        .crc_in(crc_partial),
+        .data(beat[79:16]),
+        .crc_out(crc_second)
+    );
+
+    // Frame assembly. A finished frame stays in frame for two cycles, which
+    // covers the CRC compare stage and the output stage.
+    reg  [79:0]  first_beat;
+    reg          first_ones;
+    reg          have_first;
+    reg  [159:0] frame;
+    reg  [15:0]  frame_crc;
+    reg          frame_training;
+    reg          frame_done;
+    reg          checked;
+    reg          checked_good;
+    reg          checked_pass;
+
+    wire [3:0] frame_type = frame[159:156];
+
+    // CRC error ages, for four errors within the window
+    reg  [23:0] error_age;
+    wire crc_burst = error_age[7:0] != 8'd0 && error_age[15:8] != 8'd0 && error_age[23:16] != 8'd0;
+
+    wire frame_bad = checked && !checked_good;
+    reg  run_pattern_bad;
+    reg  drop_alignment;
+    reg  drop_for_pattern;
+
+    integer index;
+    always @(posedge clk) begin
+        crc_error <= 1'b0;
+        pattern_error <= 1'b0;
+        retrain <= 1'b0;
+        overrun <= frame_valid && !frame_ready;
+        frame_valid <= 1'b0;
+
+        // Training
+        hunt_previous <= frame_candidate;
+        for (index = 0; index < 4; index = index + 1) begin
+            if (state != HUNT || !hunt_good[index])
+                hunt_count[5 * index +: 5] <= 5'd0;
+            else if (hunt_count[5 * index +: 5] != 5'd31)
+                hunt_count[5 * index +: 5] <= hunt_count[5 * index +: 5] + 5'd1;
+        end
+
+        for (index = 0; index < 20; index = index + 1) begin
+            lane_single[index] <= align_mask[10 * index +: 10] != 10'd0 &&
+                (align_mask[10 * index +: 10] & (align_mask[10 * index +: 10] - 10'd1)) == 10'd0;
+            lane_index[4 * index +: 4] <=
+                align_mask[10 * index + 9] ? 4'd9 : align_mask[10 * index + 8] ? 4'd8 :
+                align_mask[10 * index + 7] ? 4'd7 : align_mask[10 * index + 6] ? 4'd6 :
+                align_mask[10 * index + 5] ? 4'd5 : align_mask[10 * index + 4] ? 4'd4 :
+                align_mask[10 * index + 3] ? 4'd3 : align_mask[10 * index + 2] ? 4'd2 :
+                align_mask[10 * index + 1] ? 4'd1 : 4'd0;
+        end
+
+        case (state)
+            HUNT: begin
+                frame_previous <= 4'h0;
+                align_count <= 6'd0;
+                for (index = 0; index < 4; index = index + 1) begin
+                    if (hunt_done[index]) begin
+                        frame_phase <= index[1:0];
+                        state <= ALIGN;
+                    end
+                end
+            end
+
+            ALIGN: begin
+                frame_previous <= frame_window;
+                align_count <= align_count + 6'd1;
+                if (align_count == 6'd0)
+                    align_mask <= lane_match & {20{10'h07f << frame_phase}};
+                else
+                    align_mask <= align_mask & lane_match;
+                if (align_count != 6'd0 && !frame_alternates)
+                    state <= HUNT;
+                else if (align_count == ALIGN_CYCLES)
+                    state <= DECIDE;
+            end
+
+            // lane_single and lane_index settle one cycle after the last mask
+            DECIDE: begin
+                frame_previous <= frame_window;
+                align_count <= align_count + 6'd1;
+                if (align_count == ALIGN_CYCLES + 2) begin
+                    lane_aligned <= {1'b1, lane_single};
+                    lane_select <= lane_index;
+                    if (&lane_single) begin
+                        state <= RUN;
+                        trained <= 1'b1;
+                    end else
+                        state <= HUNT;
+                end
+            end
+
+            default: begin
+                frame_previous <= beat_frame;
+            end
+        endcase
+
+        // Frame assembly
+        run_pattern_bad <= state == RUN && beat_check && !run_pattern_bad && !drop_alignment &&
+            !((beat_frame == 4'hf && frame_previous == 4'h0) ||
+              (beat_frame == 4'h0 && frame_previous == 4'hf));
+        beat_check <= state == RUN && trained;
+        frame_done <= 1'b0;
+        if (state == RUN && beat_check) begin
+            if (beat_frame == 4'hf) begin
+                first_beat <= beat;
+                first_ones <= &beat;
+                crc_partial <= crc_first;
+                have_first <= 1'b1;
+            end else if (have_first) begin
+                frame <= {first_beat, beat};
+                frame_crc <= crc_second;
+                frame_training <= first_ones && beat == 80'd0;
+                frame_done <= 1'b1;
+                have_first <= 1'b0;
+            end
+        end
+
+        // CRC check
+        checked <= frame_done && !frame_training;
+        checked_good <= frame_crc == frame[15:0];
+        checked_pass <= frame_crc != frame[15:0] || frame_type != TYPE_IDLE;
+
+        // Crossing word
+        if (checked && checked_pass) begin
+            frame_valid <= 1'b1;
+            frame_word <= {checked_good ? frame_type : TYPE_CRC_ERROR, frame[155:16]};
+        end
+
+        // CRC error window
+        for (index = 0; index < 3; index = index + 1)
+            if (error_age[8 * index +: 8] != 8'd0)
+                error_age[8 * index +: 8] <= error_age[8 * index +: 8] - 8'd1;
+        if (frame_bad) begin
+            crc_error <= 1'b1;
+            error_age[7:0] <= CRC_WINDOW[7:0];
+            error_age[15:8] <= error_age[7:0] == 8'd0 ? 8'd0 : error_age[7:0] - 8'd1;
+            error_age[23:16] <= error_age[15:8] == 8'd0 ? 8'd0 : error_age[15:8] - 8'd1;
+        end
+
+        // Retrain, one cycle after the cause so that the wide reset of the
+        // alignment state starts from a flop
+        drop_alignment <= run_pattern_bad || (frame_bad && crc_burst);
+        drop_for_pattern <= run_pattern_bad;
+        if (run_pattern_bad) begin
+            have_first <= 1'b0;
+            beat_check <= 1'b0;
+        end
+        if (drop_alignment) begin
+            state <= HUNT;
+            trained <= 1'b0;
+            lane_aligned <= 21'd0;
+            have_first <= 1'b0;
+            beat_check <= 1'b0;
+            error_age <= 24'd0;
+            retrain <= 1'b1;
+            pattern_error <= drop_for_pattern;
+        end
+
+        if (rst) begin
+            state <= HUNT;
+            frame_phase <= 2'd0;
+            trained <= 1'b0;
+            lane_aligned <= 21'd0;
+            have_first <= 1'b0;
+            beat_check <= 1'b0;
+            frame_done <= 1'b0;
+            checked <= 1'b0;
+            run_pattern_bad <= 1'b0;
+            drop_alignment <= 1'b0;
+            frame_valid <= 1'b0;
+            crc_error <= 1'b0;
+            pattern_error <= 1'b0;
+            retrain <= 1'b0;
+            overrun <= 1'b0;
+            align_count <= 6'd0;
+            error_age <= 24'd0;
+            hunt_count <= 20'd0;
+            lane_select <= 80'd0;
+        end
+    end
+
+endmodule

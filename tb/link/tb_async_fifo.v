@@ -1,0 +1,169 @@
+// Async FIFO testbench: random rates, resets of each side alone
+`timescale 1ns/1ps
+module tb_async_fifo;
+
+    parameter real WR_PERIOD = 6.667;
+    parameter real RD_PERIOD = 11.111;
+    parameter integer SEED = 1;
+
+    localparam WIDTH = 32;
+    localparam DEPTH_LOG2 = 4;
+    localparam real SLOW_PERIOD = WR_PERIOD > RD_PERIOD ? WR_PERIOD : RD_PERIOD;
+
+    // A reset on one side reaches the other side through two flops, so words
+    // written or read within this window of a reset may go either way.
+    localparam real WINDOW = 4.0 * SLOW_PERIOD;
+
+    reg wr_clk = 0;
+    reg rd_clk = 0;
+    reg wr_rst = 1;
+    reg rd_rst = 1;
+    reg wr_valid = 0;
+    reg [WIDTH-1:0] wr_data = 0;
+    wire wr_ready;
+    wire rd_valid;
+    reg rd_ready = 0;
+    wire [WIDTH-1:0] rd_data;
+
+    always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
+    always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
+        .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data)
+    );
+
+    integer passed = 0;
+    integer failed = 0;
+    integer seed = SEED;
+
+    task check(input condition, input [8*64-1:0] what);
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0t %0s", $time, what);
+            end
+        end
+    endtask
+
+    // Word format: serial 16, check 16
+    function [15:0] scramble(input [15:0] tag);
+        scramble = ~{tag[7:0], tag[15:8]} ^ 16'h3c5a;
+    endfunction
+
+    integer serial = 0;
+    integer write_probability = 64;
+    integer read_probability = 64;
+    integer writes = 0;
+    integer reads = 0;
+    integer full_cycles = 0;
+    integer flushed_words = 0;
+    integer last_read = -1;
+    realtime write_time [0:65535];
+    realtime last_reset = -1.0e9;
+
+    // Writer
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            check(!wr_ready, "wr_ready high during wr_rst");
+        if (wr_valid && wr_ready) begin
+            write_time[serial] = $realtime;
+            writes = writes + 1;
+            serial = serial + 1;
+        end
+        if (wr_rst) begin
+            wr_valid <= 1'b0;
+        end else if (!wr_valid || wr_ready) begin
+            if (($random(seed) & 127) < write_probability) begin
+                wr_valid <= 1'b1;
+                wr_data <= {serial[15:0], scramble(serial[15:0])};
+            end else
+                wr_valid <= 1'b0;
+        end
+        if (!wr_ready && wr_valid && !wr_rst)
+            full_cycles = full_cycles + 1;
+    end
+
+    // Reader
+    integer got;
+    integer skipped;
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            check(!rd_valid, "rd_valid high during rd_rst");
+        if (rd_valid && rd_ready) begin
+            got = rd_data[31:16];
+            reads = reads + 1;
+            check(rd_data[15:0] == scramble(rd_data[31:16]), "word corrupted");
+            check(got > last_read, "word repeated or out of order");
+            if (got < serial) begin
+                check(!(write_time[got] < last_reset && $realtime > last_reset + WINDOW),
+                      "stale word delivered after the flush");
+            end
+            if (got > last_read + 1) begin
+                skipped = got - last_read - 1;
+                flushed_words = flushed_words + skipped;
+                check(write_time[got - 1] < last_reset + WINDOW, "word lost without a reset");
+            end
+            last_read = got;
+        end
+        rd_ready <= ($random(seed) & 127) < read_probability;
+    end
+
+    // Resets
+    task reset_write_side(input integer cycles);
+        begin
+            @(negedge wr_clk);
+            last_reset = $realtime;
+            wr_rst = 1'b1;
+            repeat (cycles) @(negedge wr_clk);
+            wr_rst = 1'b0;
+            wr_valid = 1'b1;
+            wr_data = {serial[15:0], scramble(serial[15:0])};
+        end
+    endtask
+
+    task reset_read_side(input integer cycles);
+        begin
+            @(negedge rd_clk);
+            last_reset = $realtime;
+            rd_rst = 1'b1;
+            repeat (cycles) @(negedge rd_clk);
+            rd_rst = 1'b0;
+            rd_ready = 1'b1;
+        end
+    endtask
+
+    integer round;
+    initial begin
+        repeat (5) @(negedge wr_clk);
+        fork
+            begin @(negedge wr_clk); wr_rst = 1'b0; end
+            begin @(negedge rd_clk); rd_rst = 1'b0; end
+        join
+
+        for (round = 0; round < 80; round = round + 1) begin
+            write_probability = 8 + ($random(seed) & 127) % 120;
+            read_probability = 8 + ($random(seed) & 127) % 120;
+            repeat (150 + ($random(seed) & 255)) @(posedge wr_clk);
+            case (round % 4)
+                0: reset_write_side(2 + (round % 5));
+                1: reset_read_side(2 + (round % 3));
+                2: fork reset_write_side(3); reset_read_side(2); join
+                3: ;
+            endcase
+        end
+
+        write_probability = 0;
+        read_probability = 128;
+        repeat (200) @(posedge rd_clk);
+        check(last_read == serial - 1, "last word written was not delivered");
+        check(full_cycles > 100, "FIFO never filled");
+        check(flushed_words > 0, "no reset found words to flush");
+        $display("writes %0d reads %0d flushed %0d full cycles %0d", writes, reads, flushed_words, full_cycles);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,356 @@
+// Link transmitter testbench: frames decoded from the pins and CRC-checked
+`timescale 1ns/1ps
+module tb_link_tx;
+
+    parameter integer SEED = 1;
+
+    localparam real UI = 10.0 / 6.0;
+    localparam real CORE_PERIOD = 100.0 / 9.0;
+
+    integer passed = 0;
+    integer failed = 0;
+    integer seed = SEED;
+
+    task check(input condition, input [8*72-1:0] what);
+        begin
+            if (condition)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0t %0s", $time, what);
+            end
+        end
+    endtask
+
+    function integer pick(input integer range);
+        integer value;
+        begin
+            value = $random(seed);
+            if (value < 0)
+                value = -value;
+            pick = value % range;
+        end
+    endfunction
+
+    // PLL A: 25 MHz in, 600 MHz VCO, 300 MHz edge clock
+    reg oscillator = 1'b0;
+    reg pll_reset = 1'b1;
+    wire clk_edge_pll;
+    wire pll_lock;
+
+    always #20 oscillator = ~oscillator;
+
+    EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOP_CPHASE(1)) pll_a (
+        .CLKI(oscillator), .CLKFB(clk_edge_pll), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+        .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0),
+        .PLLWAKESYNC(1'b0), .RST(pll_reset), .ENCLKOP(1'b1), .ENCLKOS(1'b0),
+        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(clk_edge_pll), .CLKOS(), .CLKOS2(),
+        .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+    reg clk_core = 1'b0;
+    always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+
+    reg tx_reset_request = 1'b1;
+    reg core_reset_request = 1'b1;
+    wire clk_tx, rst_tx, rst_core;
+
+    reset_sync tx_reset (.clk(clk_tx), .rst_in(tx_reset_request || !pll_lock), .rst_out(rst_tx));
+    reset_sync core_reset (.clk(clk_core), .rst_in(core_reset_request), .rst_out(rst_core));
+
+    // Outbound crossing FIFO, transmitter and gearing
+    reg         source_valid = 1'b0;
+    reg  [71:0] source_word = 72'd0;
+    wire        source_ready;
+    wire        word_valid;
+    wire        word_ready;
+    wire [71:0] word;
+    reg         retrain_request = 1'b0;
+    wire [23:0] beat;
+    wire [3:0]  frame_bits;
+    wire        training;
+    wire        word_error;
+    wire [5:0]  data_pin;
+    wire        frame_pin;
+    wire        clock_pin;
+
+    async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) outbound (
+        .wr_clk(clk_core), .wr_rst(rst_core), .wr_valid(source_valid), .wr_ready(source_ready),
+        .wr_data(source_word),
+        .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_valid(word_valid), .rd_ready(word_ready),
+        .rd_data(word));
+
+    link_tx dut (
+        .clk(clk_tx), .rst(rst_tx), .word_valid(word_valid), .word_ready(word_ready), .word(word),
+        .retrain_request(retrain_request), .beat(beat), .frame_bits(frame_bits),
+        .training(training), .word_error(word_error));
+
+    link_tx_phy phy (
+        .clk_edge_pll(clk_edge_pll), .phy_reset(!pll_lock), .clk_tx(clk_tx), .beat(beat),
+        .frame_bits(frame_bits), .tx_data_pin(data_pin), .tx_frame_pin(frame_pin),
+        .tx_clock_pin(clock_pin));
+
+    // Expected frames: head, slots, time the last word was accepted
+    reg [15:0]  expected_head [0:4095];
+    reg [255:0] expected_slots [0:4095];
+    realtime    expected_ready [0:4095];
+    reg         expected_optional [0:4095];
+    integer     queue_head = 0;
+    integer     queue_tail = 0;
+    integer     sent_frames = 0;
+
+    // Completion arbiter model
+    reg         pause_source = 1'b0;
+    integer     slow_percent = 20;
+
+    task write_word(input [71:0] value);
+        begin
+            source_valid <= 1'b1;
+            source_word <= value;
+            @(posedge clk_core);
+            while (!source_ready)
+                @(posedge clk_core);
+            if (value[70])
+                expected_ready[(queue_tail - 1) % 4096] = $realtime;
+            source_valid <= 1'b0;
+            if (pick(100) < slow_percent)
+                repeat (pick(30)) @(posedge clk_core);
+        end
+    endtask
+
+    task send_frame;
+        reg [15:0] head;
+        reg [255:0] slots;
+        reg [9:0] sequence_number;
+        reg [1:0] count_field;
+        integer count;
+        integer i;
+        begin
+            if (pick(5) == 0) begin
+                count = 1;
+                head = {4'd2, 10'd0, 2'd0};
+            end else begin
+                count = 1 + pick(4);
+                sequence_number = pick(1024);
+                count_field = count - 1;
+                head = {4'd1, sequence_number, count_field};
+            end
+            slots = {$random(seed), $random(seed), $random(seed), $random(seed),
+                     $random(seed), $random(seed), $random(seed), $random(seed)};
+            expected_head[queue_tail % 4096] = head;
+            expected_slots[queue_tail % 4096] = slots;
+            expected_optional[queue_tail % 4096] = 1'b0;
+            expected_ready[queue_tail % 4096] = 1.0e12;
+            queue_tail = queue_tail + 1;
+            write_word({1'b1, 1'b0, 6'd0, head, 48'd0});
+            for (i = 0; i < count; i = i + 1)
+                write_word({1'b0, i == count - 1, 6'd0, slots[255 - 64 * i -: 64]});
+            sent_frames = sent_frames + 1;
+        end
+    endtask
+
+    initial begin : source
+        wait (!rst_core);
+        forever begin
+            @(posedge clk_core);
+            if (!pause_source)
+                send_frame;
+        end
+    end
+
+    // Pin decoder: sample every lane in the middle of each bit
+    reg [3:0]  nibble [0:6];
+    integer    bit_in_beat = -1;
+    reg [23:0] beats [0:15];
+    integer    beat_count = 0;
+    realtime   frame_start_time;
+    reg        frame_disturbed = 1'b0;
+    reg        tx_disturbed = 1'b0;
+    integer    training_run = 0;
+    integer    training_runs [0:15];
+    integer    runs_seen = 0;
+    integer    idle_frames = 0;
+    integer    checked_frames = 0;
+    integer    cut_frames = 0;
+    reg [287:0] bits;
+    integer    lane_number;
+    reg [6:0]  sample;
+    reg [3:0]  previous_frame_bit;
+
+    function [15:0] crc_over(input [287:0] vector, input integer length);
+        integer i;
+        reg [15:0] crc;
+        begin
+            crc = 16'hffff;
+            for (i = 0; i < length; i = i + 1)
+                crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ vector[287 - i]) ? 16'h1021 : 16'h0000);
+            crc_over = crc;
+        end
+    endfunction
+
+    task finish_frame;
+        integer i;
+        integer slot_count;
+        integer length;
+        reg [15:0] head;
+        reg all_training;
+        begin
+            bits = 288'd0;
+            for (i = 0; i < beat_count && i < 12; i = i + 1)
+                bits[287 - 24 * i -: 24] = beats[i];
+            head = bits[287:272];
+            all_training = beat_count == 2 && beats[0] == 24'hffffff && beats[1] == 24'h000000;
+            if (frame_disturbed)
+                cut_frames = cut_frames + 1;
+            else if (all_training)
+                training_run = training_run + 1;
+            else begin
+                if (training_run > 0) begin
+                    training_runs[runs_seen % 16] = training_run;
+                    runs_seen = runs_seen + 1;
+                    training_run = 0;
+                end
+                slot_count = head[1:0] + 1;
+                length = slot_count == 1 ? 4 : slot_count == 2 ? 7 : slot_count == 3 ? 10 : 12;
+                check(beat_count == length, "frame length does not match its count");
+                check(crc_over(bits, 24 * length - 16) == bits[287 - 24 * length + 16 -: 16], "frame CRC wrong");
+                if (head[15:12] == 4'd0) begin
+                    idle_frames = idle_frames + 1;
+                    check(head == 16'd0 && bits[271:208] == 64'd0, "idle frame not zero");
+                    if (head != 0 || bits[271:208] != 0) $display("     idle %h beats %0d", bits[287:192], beat_count);
+                end else begin
+                    checked_frames = checked_frames + 1;
+                    while (queue_head < queue_tail && expected_optional[queue_head % 4096] &&
+                           !(expected_head[queue_head % 4096] == head &&
+                             expected_slots[queue_head % 4096][255 -: 64] == bits[271:208]))
+                        queue_head = queue_head + 1;
+                    if (queue_head >= queue_tail)
+                        check(0, "frame on the pins that was never queued");
+                    else begin
+                        check(expected_head[queue_head % 4096] == head, "frame head differs");
+                        for (i = 0; i < slot_count; i = i + 1)
+                            check(expected_slots[queue_head % 4096][255 - 64 * i -: 64] == bits[271 - 64 * i -: 64],
+                                  "frame slot differs");
+                        check(frame_start_time > expected_ready[queue_head % 4096],
+                              "frame started before its last word was written");
+                        queue_head = queue_head + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(clock_pin) begin
+        #(UI / 2.0);
+        sample = {frame_pin, data_pin};
+        if (sample[6] && !previous_frame_bit[0] && bit_in_beat != 1 && bit_in_beat != 2 && bit_in_beat != 3) begin
+            if (beat_count > 0)
+                finish_frame;
+            beat_count = 0;
+            bit_in_beat = 0;
+            frame_start_time = $realtime;
+            frame_disturbed = tx_disturbed;
+        end
+        previous_frame_bit = {previous_frame_bit[2:0], sample[6]};
+        if (bit_in_beat >= 0) begin
+            for (lane_number = 0; lane_number < 7; lane_number = lane_number + 1)
+                nibble[lane_number] = {nibble[lane_number][2:0], sample[lane_number]};
+            bit_in_beat = bit_in_beat + 1;
+            if (bit_in_beat == 4) begin
+                bit_in_beat = 0;
+                if (beat_count < 16)
+                    beats[beat_count] = {nibble[0], nibble[1], nibble[2], nibble[3], nibble[4], nibble[5]};
+                beat_count = beat_count + 1;
+                if (tx_disturbed)
+                    frame_disturbed = 1'b1;
+                check(nibble[6] == (beat_count == 1 ? 4'hf : 4'h0), "frame lane pattern wrong");
+            end
+        end
+    end
+
+    // Steps
+    // A frame cut by the tx reset leaves up to four slot words behind it,
+    // so word errors are expected only in the microsecond after a reset.
+    integer errors_seen = 0;
+    integer errors_outside = 0;
+    realtime reset_time = -1.0e9;
+    always @(posedge clk_tx)
+        if (word_error) begin
+            errors_seen = errors_seen + 1;
+            if ($realtime > reset_time + 1000.0)
+                errors_outside = errors_outside + 1;
+        end
+
+    task wait_training_run(input [8*40-1:0] what);
+        integer runs_before;
+        begin
+            runs_before = runs_seen;
+            wait (runs_seen > runs_before);
+            check(training_runs[runs_before % 16] == 128, what);
+            if (training_runs[runs_before % 16] != 128)
+                $display("     training frames %0d", training_runs[runs_before % 16]);
+        end
+    endtask
+
+    task mark_queued_optional;
+        integer i;
+        begin
+            for (i = queue_head; i < queue_tail; i = i + 1)
+                expected_optional[i % 4096] = 1'b1;
+        end
+    endtask
+
+    initial begin
+        #100 pll_reset = 1'b0;
+        core_reset_request = 1'b0;
+        wait (pll_lock);
+        #50 tx_reset_request = 1'b0;
+
+        wait_training_run("not 128 training frames after reset");
+        #20000;
+        check(checked_frames > 100, "too few frames sent");
+
+        // Slow source: frames must still leave whole
+        slow_percent = 90;
+        #20000;
+        slow_percent = 20;
+        check(idle_frames > 10, "no idle frames while the source was slow");
+
+        // Retrain request
+        @(posedge clk_tx);
+        retrain_request <= 1'b1;
+        @(posedge clk_tx);
+        retrain_request <= 1'b0;
+        wait_training_run("not 128 training frames after a retrain request");
+        #10000;
+
+        // tx reset in mid-traffic
+        @(negedge clk_tx);
+        tx_disturbed = 1'b1;
+        mark_queued_optional;
+        tx_reset_request = 1'b1;
+        reset_time = $realtime;
+        #30 tx_reset_request = 1'b0;
+        wait (!rst_tx);
+        tx_disturbed = 1'b0;
+        wait_training_run("not 128 training frames after a tx reset");
+        #20000;
+
+        // Drain
+        pause_source = 1'b1;
+        #5000;
+        check(queue_head == queue_tail, "queued frames never sent");
+        check(errors_outside == 0, "word errors outside the tx reset");
+        $display("seed %0d: frames queued %0d checked %0d idle %0d cut by reset %0d training runs %0d word errors %0d",
+                 SEED, queue_tail, checked_frames, idle_frames, cut_frames, runs_seen, errors_seen);
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #400000;
+        $display("FAIL time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
