@@ -1,0 +1,125 @@
+Tag-matching unit interface
+===========================
+
+This document describes what the adapter ASIC and the board controller see at the unit's pins and registers. Record, frame and completion formats are defined once, in the specification's Records, Completions, Inbound link and Outbound link sections, and are not repeated here. Figures marked *assumed* are properties of the ASIC or the board that the unit relies on but cannot check.
+
+Pins
+----
+
+.. table:: Interfaces
+
+   =================  =======================================================  ==========================
+   Interface          Pins                                                     Rate
+   =================  =======================================================  ==========================
+   Inbound link       20 data pairs, frame pair, forwarded clock pair, LVDS     600 Mb/s per pair
+   Outbound link      6 data pairs, frame pair, forwarded clock pair, LVDS      600 Mb/s per pair
+   SRAM               19 address, 36 data, clock, 4 byte writes, 5 controls     125 MHz
+   Board controller   SPI (SCK, CS_N, MOSI, MISO), IRQ_N                        SCK up to 10 MHz
+   Clock and reset    25 MHz oscillator, RESET_N
+   =================  =======================================================  ==========================
+
+Every pin, its bank and its I/O standard are listed in the pin plan.
+
+Link bring-up
+-------------
+
+After RESET_N is released and the PLLs lock, the unit sends training frames on the outbound link for 256 beats and then idle and link-control frames. The ASIC sends training frames on the inbound link until a link-control frame reports the inbound link trained. It then sends sequenced frames starting at sequence zero, or, after a retraining, starting at the last inbound acknowledge it received.
+
+The link-control word reports state lost from a core reset until the first sequenced frame is accepted. When the ASIC sees state lost it restarts its inbound sequence at zero, discards its inbound replay buffer and reports the loss of every outstanding event to the host. The unit has then lost its posted and unexpected lists, and its outbound sequence restarts at zero.
+
+Inbound link
+------------
+
+The ASIC sends one frame every two beats (13.3 ns), idle frames included. Sequenced frames (header, post, cancel, resume) carry consecutive 12-bit sequences. The ASIC may have at most 512 sequenced frames sent and not yet acknowledged. The acknowledge is carried in every outbound link-control word and gives the sequence of the oldest frame that the unit still holds, so every frame before it has left the unit's input buffer and will never be asked for again.
+
+.. table:: Inbound events and the unit's response
+
+   =================================================  ==============================================================
+   ASIC sends, or the link does                       Unit does
+   =================================================  ==============================================================
+   frame with the expected sequence                   takes it, expected sequence advances
+   frame with one of the 512 sequences before it      discards it as a duplicate
+   frame with any other sequence, or a CRC error      drops it and every later sequenced frame until the expected
+                                                      one arrives, and sets replay request with the expected
+                                                      sequence in its link-control word
+   idle frame                                         checks its CRC only
+   link-control record                                takes the outbound acknowledge, replay and retrain fields
+   reserved frame type                                drops it and counts a protocol error
+   four CRC errors within 1 us, frame-lane error,     reports the link untrained, raises an interrupt, retrains
+   loss of the forwarded clock                        from training frames
+   =================================================  ==============================================================
+
+The replay request bit stays set in every link-control word until the expected frame arrives. The ASIC replays from the expected sequence once for each new expected sequence that it sees with the bit set, and also replays from its oldest unacknowledged frame when no acknowledge has moved for its replay timer (assumed 10 us). A lost replay request is therefore recovered by the timer. Frames replayed twice are discarded as duplicates, so a replay can start at any sequence between the acknowledge and the expected sequence.
+
+Outbound link
+-------------
+
+The unit sends completion frames with consecutive 10-bit sequences, at most 128 unacknowledged. A completion frame carries every completion that is queued when it starts, up to four. Link-control frames are sent when a replay request is pending, when the trained or state-lost flag changes, when the acknowledge has moved by 32 frames since the last one sent, and when it has moved and no link-control frame has been sent for 1 us. Idle frames fill the rest.
+
+The ASIC acknowledges completion frames with the next sequence it expects, in the outbound acknowledge field of an inbound link-control record. When a completion frame fails its CRC or arrives out of sequence, the ASIC sets the replay request bit in the same record, and the unit resends every unacknowledged frame from the acknowledged sequence in order. A completion is never sent twice in two frames with different sequences. The ASIC can ask for outbound retraining with the retrain bit, and the unit then sends training frames for 256 beats.
+
+Matching as seen by the ASIC
+----------------------------
+
+The unit behaves as one sequential matcher that reads the inbound link in sequence order, following the rules in the specification's Sequential rules section. The ASIC must forward the headers of one source and context in their MPI order (assumed), and must keep receive handles unique among the live posts of one context (assumed). Link order is arrival order.
+
+.. table:: Requests that meet on one receive, stored header or resource
+
+   ===========================================================  ==================================================================
+   Case                                                         Outcome
+   ===========================================================  ==================================================================
+   Two headers that match the same posted receive               the header earlier on the link takes it, the later one takes its
+                                                                next match or is stored
+   A header and a cancel of the receive it matches              link order decides; the loser gets its next match, or cancel miss
+   Two posts that match the same stored header                  the post earlier on the link takes it
+   A post and a header that match each other                    the header matches the post only if the post is earlier on the
+                                                                link, otherwise the post takes the stored header
+   Events of different engines                                  independent; their completions leave in any order
+   Completions of one engine                                    any order, except that post rejected and header overflow
+                                                                completions leave in event order among themselves
+   A post after a rejected post, same engine                    rejected until a resume of that engine
+   A header after an overflowed header, same engine             returned as overflow until a resume of that engine
+   Two engines' completions at the arbiter                      round-robin, one per engine per turn
+   A replay request while a replay is running                   the replay restarts from the newly acknowledged sequence
+   ===========================================================  ==================================================================
+
+After a post rejected or a header overflow completion, the ASIC sends a resume record for that engine, then sends the rejected posts and overflowed headers again in their original order, and only then newer events of that engine. The resume done completion tells the ASIC that the resume has taken effect, but the ASIC need not wait for it because the unit keeps link order.
+
+Rated traffic and latency
+-------------------------
+
+The rated load is 32 M matches/s with each receive posted before its header, both in a single context and spread evenly over the four engines. At that load the inbound link carries 32 M headers and 32 M posts per second, 85% of its 75 M frames/s.
+
+A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst waits about 6.7 ns longer than the header before it.
+
+With an idle latency of ``L`` nanoseconds, a burst of ``N`` back-to-back headers meets the limit while ``L + 6.7 (N - 1) <= 400``. The specification's Latency section derives ``L`` from the RTL, and the figure measured at the pins is given in the README with the run that produced it. For the planned 294 ns this allows 16 headers in a row.
+
+Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. The envelope that the ASIC must respect (assumed) is therefore: in any interval of length ``T``, no more than ``16 + T / 20 ns`` such events of all engines together. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The rated traffic, with an appended post before every header, sends headers at most every 26.7 ns, which is inside the envelope for any length of time.
+
+The limit also assumes that no search of the same engine holds the header back. A header that hits the window commits while a search is pending, but if a window miss, a post that needs a scan, a cancel that misses the window or a resume lies between the search and the header, the header waits until the search ends. Deep searches take one cycle per entry searched, so the ASIC keeps the limit only for headers that are not queued behind such an event in their engine. This is listed as an open point in the README.
+
+Assumed figures
+---------------
+
+.. table:: Figures the unit relies on
+
+   ========================================================  ===================  ==============================================
+   Figure                                                    Value                Used by
+   ========================================================  ===================  ==============================================
+   Inbound forwarded clock centred in the data eye            within 150 ps        receiver sampling, no per-lane eye search
+   Static skew between any inbound lane and the frame lane    at most 3 bit times  receiver alignment range
+   Frequency of the ASIC link clocks against the oscillator   within 200 ppm       crossing FIFO depths
+   ASIC outbound receiver shifts the edge-aligned clock       quarter bit time     outbound timing
+   ASIC replay timer                                          10 us                recovery of a lost replay request
+   Board trace delay, each link direction                     at most 2 ns         latency budget
+   ========================================================  ===================  ==============================================
+
+Registers
+---------
+
+The board controller reaches the registers over SPI. The SPI frame, the register map and the interrupt rules are in the specification's Register block section. IRQ_N is asserted low while any unmasked interrupt status bit is set.
+
+SRAM
+----
+
+The SRAM controller is not built yet. Until it is, the SRAM clock is driven, every control is held inactive (chip disabled, writes off, outputs off) and the data bus is not driven.

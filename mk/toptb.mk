@@ -1,0 +1,96 @@
+# Top-level testbench at the pins: link scenarios, four-state check, rated run
+
+CI_TESTS += test-top test-top-x test-top-self
+FULL_RUNS += run-top-long
+
+.PHONY: test-top test-top-x test-top-self run-top-long
+
+TOPTB := $(BUILD)/toptb
+TOPTB_TIMEOUT ?= 900
+TOPTB_EVENTS ?= 400
+TOPTB_LONG_EVENTS ?= 200000
+TOPTB_MODELS := tb/top/toptb_asic.v tb/top/toptb_matcher.v tb/top/toptb_spi.v tb/top/toptb_sram.v
+TOPTB_REFERENCE := tb/ref/tm_reference.v
+TOPTB_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
+TOPTB_DUT := $(RTL) $(TOPTB_ECP5)
+TOPTB_IVERILOG := iverilog -g2012 -I tb/top $(addprefix -I,$(RTL_DIRS))
+
+# Stage stamps need the two crossing FIFOs of tm_top under these names
+TOPTB_PROBES := $(if $(shell grep -l 'inbound_fifo' rtl/top/tm_top.v 2>/dev/null | xargs -r grep -l 'outbound_fifo'),-DTOPTB_PROBES)
+TOPTB_RUN := $(PYTHON) tb/top/run_top.py --timeout $(TOPTB_TIMEOUT)
+
+TOPTB_SCENARIOS := mixed single stall crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset
+
+# Every event list in tests/cases and every scripted link case of our own
+TOPTB_CASES := $(sort $(shell find tests/cases -name '*.evt' 2>/dev/null)) \
+               $(sort $(wildcard tests/cases/toptb/*.scn))
+
+# Each link-model counterexample needs a scripted case of the same name
+TOPTB_COUNTEREXAMPLES := $(sort $(wildcard tests/cases/models/link-*.txt))
+TOPTB_UNSCRIPTED := $(filter-out $(patsubst tests/cases/toptb/%.scn,%,$(wildcard tests/cases/toptb/link-*.scn)), \
+                      $(patsubst tests/cases/models/%.txt,%,$(TOPTB_COUNTEREXAMPLES)))
+
+toptb_scenario_runs = $(foreach s,$(TOPTB_SCENARIOS),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)')
+toptb_case_runs = $(foreach c,$(TOPTB_CASES),'$(c)=pass=vvp -n $(1) +scenario=case +case=$(c)') \
+                  $(foreach u,$(TOPTB_UNSCRIPTED),'$(u)=pass=MISSING:no scripted case tests/cases/toptb/$(u).scn')
+
+test-top:
+	@mkdir -p $(TOPTB) $(RESULTS)
+	@reason=""; \
+	$(TOPTB_IVERILOG) $(TOPTB_PROBES) -s tb_top -o $(TOPTB)/tb_top.vvp tb/top/tb_top.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) \
+	  $(TOPTB_DUT) > $(TOPTB)/tb_top.build.log 2>&1 || reason="testbench build failed, see $(TOPTB)/tb_top.build.log"; \
+	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/top --build-failed "$$reason" \
+	  $(call toptb_scenario_runs,$(TOPTB)/tb_top.vvp) $(call toptb_case_runs,$(TOPTB)/tb_top.vvp)
+
+test-top-x:
+	@mkdir -p $(TOPTB) $(RESULTS)
+	@reason=""; \
+	$(TOPTB_IVERILOG) -s tb_top_x -o $(TOPTB)/tb_top_x.vvp tb/top/tb_top_x.v $(TOPTB_MODELS) \
+	  $(TOPTB_DUT) > $(TOPTB)/tb_top_x.build.log 2>&1 || reason="testbench build failed, see $(TOPTB)/tb_top_x.build.log"; \
+	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/x --build-failed "$$reason" \
+	  'four-state=pass=vvp -n $(TOPTB)/tb_top_x.vvp'
+
+# The testbench against its behavioural unit model, clean and with planted faults.
+# Faults: 1 wrong handle, 2 lost completion, 3 300 ns late, 4 no link interrupt,
+# 5 no inbound CRC check, 6 completion sent twice, 7 unknown IRQ_N.
+TOPTB_FAULT_RUNS := 1:mixed 2:mixed 3:mixed 4:clockloss 5:crc 6:single
+
+test-top-self:
+	@mkdir -p $(TOPTB)/self $(RESULTS)
+	@reason=""; \
+	for fault in 0 1 2 3 4 5 6; do \
+	  $(TOPTB_IVERILOG) -s tb_top -DTOPTB_MODEL=$$fault -o $(TOPTB)/self/model$$fault.vvp tb/top/tb_top.v \
+	    tb/top/toptb_unit_model.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) > $(TOPTB)/self/model$$fault.build.log 2>&1 \
+	    || reason="model build failed, see $(TOPTB)/self/model$$fault.build.log"; \
+	done; \
+	for fault in 0 7; do \
+	  $(TOPTB_IVERILOG) -s tb_top_x -DTOPTB_MODEL=$$fault -o $(TOPTB)/self/x$$fault.vvp tb/top/tb_top_x.v \
+	    tb/top/toptb_unit_model.v $(TOPTB_MODELS) > $(TOPTB)/self/x$$fault.build.log 2>&1 \
+	    || reason="model build failed, see $(TOPTB)/self/x$$fault.build.log"; \
+	done; \
+	printf 'P 1 2 3 4 0 0\n! jump 10\n' > $(TOPTB)/self/unknown-directive.evt; \
+	printf 'H 1 2 3\n' > $(TOPTB)/self/short-header.evt; \
+	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/self/runs --build-failed "$$reason" \
+	  $(call toptb_scenario_runs,$(TOPTB)/self/model0.vvp) $(call toptb_case_runs,$(TOPTB)/self/model0.vvp) \
+	  $(foreach r,$(TOPTB_FAULT_RUNS),'fault-$(r)=fail=vvp -n $(TOPTB)/self/model$(word 1,$(subst :, ,$(r))).vvp +scenario=$(word 2,$(subst :, ,$(r))) +events=$(TOPTB_EVENTS)') \
+	  'four-state=pass=vvp -n $(TOPTB)/self/x0.vvp' 'fault-7:four-state=fail=vvp -n $(TOPTB)/self/x7.vvp' \
+	  'rated=pass=vvp -n $(TOPTB)/self/model0.vvp +scenario=spread +events=2000' \
+	  'overload:rated=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=spread +events=2000 +rate=40' \
+	  'bad-directive=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/unknown-directive.evt' \
+	  'bad-line=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/short-header.evt' \
+	  'missing-case=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/absent.evt' \
+	  'unknown-scenario=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=nonesuch'
+
+# Rated load in Verilator, one context and spread over the four engines
+TOPTB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+                   -Itb/top $(addprefix -I,$(RTL_DIRS))
+
+run-top-long:
+	@mkdir -p $(TOPTB)/long $(RESULTS)
+	@reason=""; \
+	$(TOPTB_VERILATOR) $(TOPTB_PROBES) --top-module tb_top -Mdir $(TOPTB)/long/obj tb/top/tb_top.v $(TOPTB_MODELS) \
+	  $(TOPTB_REFERENCE) $(TOPTB_DUT) > $(TOPTB)/long/build.log 2>&1 \
+	  || reason="Verilator build failed, see $(TOPTB)/long/build.log"; \
+	$(TOPTB_RUN) --timeout 3600 --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/long --build-failed "$$reason" \
+	  'rated=pass=$(TOPTB)/long/obj/Vtb_top +scenario=rated +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
+	  'spread=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spread +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000'

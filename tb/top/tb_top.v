@@ -1,0 +1,532 @@
+// Top-level testbench at the pins of tm_top
+`timescale 1ns / 1ps
+
+module tb_top;
+
+`include "toptb_link.vh"
+`include "toptb_registers.vh"
+
+    localparam real CORE_NS = 1000.0 / 90.0;
+    localparam real LATENCY_LIMIT_NS = 400.0;
+    localparam WINDOW = 32;
+
+    // Pins
+    reg         clk_25m = 1'b0;
+    reg         reset_n = 1'b0;
+    wire        rx_clk;
+    wire        rx_frame;
+    wire [19:0] rx_data;
+    wire        tx_clk;
+    wire        tx_frame;
+    wire [5:0]  tx_data;
+    wire        sram_clk;
+    wire [18:0] sram_address;
+    wire [35:0] sram_data;
+    wire [3:0]  sram_bw_n;
+    wire        sram_ce_n;
+    wire        sram_we_n;
+    wire        sram_oe_n;
+    wire        sram_adv_ld_n;
+    wire        sram_zz;
+    wire        spi_sck;
+    wire        spi_cs_n;
+    wire        spi_mosi;
+    wire        spi_miso;
+    wire        irq_n;
+
+    always #20 clk_25m = ~clk_25m;
+
+    toptb_asic asic (
+        .rx_clk   (rx_clk),
+        .rx_frame (rx_frame),
+        .rx_data  (rx_data),
+        .tx_clk   (tx_clk),
+        .tx_frame (tx_frame),
+        .tx_data  (tx_data)
+    );
+
+`ifdef TOPTB_MODEL
+    toptb_unit_model #(
+        .FAULT (`TOPTB_MODEL)
+    ) dut (
+`else
+    tm_top dut (
+`endif
+        .clk_25m       (clk_25m),
+        .reset_n       (reset_n),
+        .rx_clk        (rx_clk),
+        .rx_frame      (rx_frame),
+        .rx_data       (rx_data),
+        .tx_clk        (tx_clk),
+        .tx_frame      (tx_frame),
+        .tx_data       (tx_data),
+        .sram_clk      (sram_clk),
+        .sram_address  (sram_address),
+        .sram_data     (sram_data),
+        .sram_bw_n     (sram_bw_n),
+        .sram_ce_n     (sram_ce_n),
+        .sram_we_n     (sram_we_n),
+        .sram_oe_n     (sram_oe_n),
+        .sram_adv_ld_n (sram_adv_ld_n),
+        .sram_zz       (sram_zz),
+        .spi_sck       (spi_sck),
+        .spi_cs_n      (spi_cs_n),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .irq_n         (irq_n)
+    );
+
+    toptb_sram sram (
+        .clk             (sram_clk),
+        .address         (sram_address),
+        .data            (sram_data),
+        .byte_write_n    (sram_bw_n),
+        .chip_enable_n   (sram_ce_n),
+        .write_enable_n  (sram_we_n),
+        .output_enable_n (sram_oe_n),
+        .advance_load_n  (sram_adv_ld_n),
+        .sleep           (sram_zz)
+    );
+
+    toptb_spi spi (
+        .sck  (spi_sck),
+        .cs_n (spi_cs_n),
+        .mosi (spi_mosi),
+        .miso (spi_miso)
+    );
+
+    tm_reference reference ();
+    toptb_matcher shadow ();
+
+    // Results
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task check;
+        input          condition;
+        input [8*100-1:0] what;
+        begin
+            if (condition) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s (at %0.1f ns)", what, $realtime);
+            end
+        end
+    endtask
+
+    // Run options
+    reg [8*32-1:0]  scenario = "mixed";
+    reg [8*256-1:0] case_path = "";
+    integer seed = 1;
+    integer event_total = 400;
+    integer timeout_us = 400;
+    integer random_state;
+    reg     latency_checked = 1'b0;
+    reg     outbound_disturbed = 1'b0;
+
+    // Traffic bookkeeping
+    integer header_sequence = 1;
+    integer receive_handle = 1;
+    reg     latency_class [0:65535];
+    integer events_sent = 0;
+    integer index;
+
+    initial
+        for (index = 0; index < 65536; index = index + 1)
+            latency_class[index] = 1'b0;
+
+    // Every event goes to the reference, the position tracker and the ASIC, in link order
+    task send_event;
+        input [3:0]   kind;
+        input [127:0] record;
+        input [1:0]   mark;
+        reg        produced;
+        reg [63:0] completion;
+        integer    position;
+        integer    searched;
+        begin
+            reference.apply(kind, record);
+            shadow.apply(kind, record, produced, completion, position, searched);
+            if (kind == IN_HEADER)
+                latency_class[record[47:32]] = produced && completion[63:60] == 4'd1
+                                             && position >= 0 && position < WINDOW;
+            asic.push(kind, record, {produced, mark});
+            events_sent = events_sent + 1;
+        end
+    endtask
+
+    task send_header;
+        input [15:0] context_id;
+        input [23:0] source;
+        input [31:0] tag;
+        input [1:0]  mark;
+        begin
+            send_event(IN_HEADER, {context_id, source, tag, header_sequence[23:0], 32'hD0000000 | header_sequence}, mark);
+            header_sequence = header_sequence + 1;
+        end
+    endtask
+
+    task send_post;
+        input [15:0] context_id;
+        input [23:0] source;
+        input [31:0] tag;
+        input        any_source;
+        input        any_tag;
+        input [1:0]  mark;
+        begin
+            send_event(IN_POST, {context_id, source, tag, receive_handle[23:0], any_source, any_tag, 30'd0}, mark);
+            receive_handle = receive_handle + 1;
+        end
+    endtask
+
+    task send_cancel;
+        input [15:0] context_id;
+        input [23:0] handle;
+        begin
+            send_event(IN_CANCEL, {context_id, 56'd0, handle, 32'd0}, 2'b00);
+        end
+    endtask
+
+    // Random traffic
+
+    reg [15:0] contexts [0:7];
+    integer    context_count = 8;
+    integer    posted_limit = WINDOW;
+    integer    stored_limit = 16;
+
+    initial begin
+        // Two contexts per engine
+        contexts[0] = 16'h0000; contexts[1] = 16'h0001; contexts[2] = 16'h0002; contexts[3] = 16'h0003;
+        contexts[4] = 16'h1234; contexts[5] = 16'h0105; contexts[6] = 16'h0C0A; contexts[7] = 16'hFFFF;
+    end
+
+    function integer draw;
+        input integer range;
+        begin
+            draw = {$random(random_state)} % range;
+        end
+    endfunction
+
+    task random_events;
+        input integer count;
+        integer n, engine, choice, slot;
+        reg [15:0] context_id;
+        reg [23:0] source;
+        reg [31:0] tag;
+        begin
+            for (n = 0; n < count; n = n + 1) begin
+                context_id = contexts[draw(context_count)];
+                engine = engine_of_context(context_id);
+                source = draw(4);
+                tag = 32'h100 + draw(4);
+                choice = draw(100);
+                if (choice < 10) begin
+                    // Cancel a live receive or a recent handle that may be gone
+                    if (shadow.posted_count[engine] > 0 && draw(2) == 0) begin
+                        slot = engine * 2048 + draw(shadow.posted_count[engine]);
+                        send_cancel(shadow.posted_context[slot], shadow.posted_handle[slot]);
+                    end else begin
+                        send_cancel(context_id, receive_handle - 1 - draw(8));
+                    end
+                end else if ((choice < 55 && shadow.posted_count[engine] < posted_limit)
+                             || shadow.stored_count[engine] >= stored_limit) begin
+                    send_post(context_id, source, tag, draw(8) == 0, draw(8) == 0, 2'b00);
+                end else if (shadow.posted_count[engine] >= posted_limit && shadow.stored_count[engine] >= stored_limit) begin
+                    slot = engine * 2048;
+                    send_cancel(shadow.posted_context[slot], shadow.posted_handle[slot]);
+                end else begin
+                    send_header(context_id, source, tag, 2'b00);
+                end
+            end
+        end
+    endtask
+
+    // Empty every list through matching posts, headers and cancels
+    task drain_lists;
+        integer engine, slot;
+        reg [127:0] stored;
+        begin
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                while (shadow.posted_count[engine] > 0) begin
+                    slot = engine * 2048;
+                    send_cancel(shadow.posted_context[slot], shadow.posted_handle[slot]);
+                end
+                while (shadow.stored_count[engine] > 0) begin
+                    stored = shadow.stored_header[engine * 1024];
+                    send_post(stored[127:112], stored[111:88], stored[87:56], 1'b0, 1'b0, 2'b00);
+                end
+            end
+        end
+    endtask
+
+    // Register access
+
+    reg [31:0] register_value;
+
+    task read_register;
+        input  [6:0]  address;
+        output [31:0] value;
+        begin
+            spi.read_register(address, value);
+        end
+    endtask
+
+    task write_register;
+        input [6:0]  address;
+        input [31:0] value;
+        begin
+            spi.write_register(address, value);
+        end
+    endtask
+
+    reg [31:0] unmasked_causes = (32'd1 << IRQ_LINK_LOST) | (32'd1 << IRQ_CRC_BURST) | (32'd1 << IRQ_STATE_LOST);
+
+    task unmask_link_interrupts;
+        begin
+            write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+            check(irq_n === 1'b1, "IRQ_N high while every cause is masked");
+            write_register(REG_IRQ_MASK, IRQ_MASK_RESET & ~unmasked_causes);
+            #200;
+            check(irq_n === 1'b1, "IRQ_N high after clearing and unmasking link causes");
+        end
+    endtask
+
+    // Wait for IRQ_N, check the cause in IRQ_STATUS and clear it
+    task expect_interrupt;
+        input integer cause;
+        input real    within_ns;
+        real start;
+        begin
+            start = $realtime;
+            while (irq_n !== 1'b0 && $realtime - start < within_ns)
+                #10;
+            check(irq_n === 1'b0, "IRQ_N asserted after the disturbance");
+            read_register(REG_IRQ_STATUS, register_value);
+            check(register_value[cause] === 1'b1, "IRQ_STATUS shows the expected cause");
+            if (register_value[cause] !== 1'b1)
+                $display("     IRQ_STATUS %h, bit %0d expected", register_value, cause);
+            write_register(REG_IRQ_STATUS, register_value);
+            #300;
+            read_register(REG_IRQ_STATUS, register_value);
+            check(irq_n === 1'b1 || (register_value & unmasked_causes) != 32'd0,
+                  "IRQ_N released once every unmasked cause is cleared");
+        end
+    endtask
+
+    // Wait until the ASIC has put every queued event on the wire at least once
+    task wait_sent;
+        input real within_ns;
+        real start;
+        begin
+            start = $realtime;
+            while ((asic.queue_read != asic.queue_write || asic.training) && $realtime - start < within_ns)
+                #50;
+        end
+    endtask
+
+    // Completion checker
+
+    integer completions_taken = 0;
+    integer completions_bad = 0;
+    integer completion_read = 0;
+    integer latency_count = 0;
+    integer latency_over = 0;
+    integer latency_bins [0:20];
+    real    latency_max = 0.0;
+    real    latency_sum = 0.0;
+    real    worst_first_bit = 0.0;
+    real    worst_frame_start = 0.0;
+    real    worst_last_bit = 0.0;
+    reg [63:0] worst_completion = 64'd0;
+    real    first_completion_time = -1.0;
+    real    last_completion_time = 0.0;
+    integer matches_seen = 0;
+    reg [63:0] taken_word;
+    reg        taken_ok;
+    real       latency;
+    integer    bin;
+
+    initial
+        for (bin = 0; bin <= 20; bin = bin + 1)
+            latency_bins[bin] = 0;
+
+    always begin
+        #1;
+        while (completion_read < asic.completion_write) begin
+            taken_word = asic.completion_data[completion_read % 65536];
+            reference.take(taken_word, taken_ok);
+            if (taken_ok) begin
+                completions_taken = completions_taken + 1;
+            end else begin
+                completions_bad = completions_bad + 1;
+                if (completions_bad <= 20)
+                    $display("FAIL completion %h (type %0d engine %0d status %0d handle %h sequence %h) not expected now",
+                             taken_word, taken_word[63:60], taken_word[59:58], taken_word[57:56],
+                             taken_word[55:32], taken_word[31:8]);
+            end
+
+            if (taken_word[63:60] == 4'd1 || taken_word[63:60] == 4'd2) begin
+                matches_seen = matches_seen + 1;
+                if (first_completion_time < 0.0)
+                    first_completion_time = asic.completion_time[completion_read % 65536];
+                last_completion_time = asic.completion_time[completion_read % 65536];
+            end
+
+            // Latency of first-window headers sent once
+            if (taken_ok && taken_word[63:60] == 4'd1 && latency_class[taken_word[23:8]]
+                && asic.header_sent[taken_word[23:8]] && !asic.header_resent[taken_word[23:8]]) begin
+                latency = asic.completion_time[completion_read % 65536] - asic.first_bit_time[taken_word[23:8]];
+                latency_count = latency_count + 1;
+                latency_sum = latency_sum + latency;
+                bin = latency / 25.0;
+                if (bin > 20)
+                    bin = 20;
+                if (bin < 0)
+                    bin = 0;
+                latency_bins[bin] = latency_bins[bin] + 1;
+                if (latency > LATENCY_LIMIT_NS)
+                    latency_over = latency_over + 1;
+                if (latency > latency_max) begin
+                    latency_max = latency;
+                    worst_completion = taken_word;
+                    worst_first_bit = asic.first_bit_time[taken_word[23:8]];
+                    worst_frame_start = asic.completion_start[completion_read % 65536];
+                    worst_last_bit = asic.completion_time[completion_read % 65536];
+                end
+            end
+            completion_read = completion_read + 1;
+        end
+    end
+
+    // SRAM pins stay idle while the controller is not built
+    integer sram_busy_cycles = 0;
+    integer sram_cycles = 0;
+    reg     sram_watch = 1'b0;
+
+    always @(posedge sram_clk) if (sram_watch) begin
+        sram_cycles = sram_cycles + 1;
+        if (sram_ce_n !== 1'b1 || sram_we_n !== 1'b1 || sram_oe_n !== 1'b1 || sram_data !== {36{1'bz}}
+            || sram_zz === 1'bx || sram_adv_ld_n === 1'bx || ^sram_bw_n === 1'bx)
+            sram_busy_cycles = sram_busy_cycles + 1;
+    end
+
+    // Reports
+
+    task report_latency;
+        begin
+            if (latency_count > 0) begin
+                $display("latency: %0d first-window headers, mean %0.1f ns, max %0.1f ns, %0d over %0.0f ns",
+                         latency_count, latency_sum / latency_count, latency_max, latency_over, LATENCY_LIMIT_NS);
+                $display("latency: worst completion %h", worst_completion);
+                $display("latency: worst split: inbound first bit to completion frame start %0.1f ns, completion frame %0.1f ns",
+                         worst_frame_start - worst_first_bit, worst_last_bit - worst_frame_start);
+`ifdef TOPTB_PROBES
+                report_stages(worst_completion[23:8], worst_first_bit, worst_last_bit);
+`endif
+                for (bin = 0; bin <= 20; bin = bin + 1)
+                    if (latency_bins[bin] != 0)
+                        $display("latency: %4.0f to %4.0f ns  %0d", bin * 25.0, (bin == 20) ? 9999.0 : bin * 25.0 + 25.0,
+                                 latency_bins[bin]);
+            end else begin
+                $display("latency: no first-window header was measured");
+            end
+        end
+    endtask
+
+    task finish_run;
+        input real drain_ns;
+        integer engine;
+        real start;
+        reg [8*100-1:0] text;
+        begin
+            wait_sent(drain_ns);
+            start = $realtime;
+            while ($realtime - start < drain_ns
+                   && (reference.outstanding(0) + reference.outstanding(1) + reference.outstanding(2)
+                       + reference.outstanding(3)) != 0)
+                #100;
+            #500;
+
+            check(asic.queue_read == asic.queue_write, "every queued event was sent");
+            check(completions_bad == 0, "every completion was expected by the reference");
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                $sformat(text, "engine %0d has no expected completion outstanding", engine);
+                check(reference.outstanding(engine) == 0, text);
+                if (reference.outstanding(engine) != 0) begin
+                    $display("     %0d outstanding", reference.outstanding(engine));
+                    reference.show_outstanding(engine, 8);
+                end
+            end
+            check(reference.errors == 0, "reference model reported no error");
+            if (!outbound_disturbed)
+                check(asic.outbound_crc_errors == 0 && asic.outbound_framing_errors == 0
+                      && asic.outbound_sequence_errors == 0, "outbound link free of CRC, framing and sequence errors");
+            check(asic.outbound_protocol_errors == 0, "outbound frames of defined types only");
+            check(sram_cycles > 100 && sram_busy_cycles == 0, "SRAM clock running and every SRAM control idle");
+            check(sram.unknown_controls == 0 && sram.contention == 0, "SRAM model saw no unknown chip enable and no bus contention");
+            check(spi.x_on_miso == 0, "SPI MISO known during every data bit");
+            if (latency_checked) begin
+                check(latency_count > 0, "first-window headers were measured");
+                check(latency_over == 0, "first-window header latency within 400 ns");
+            end
+
+            $display("traffic: %0d events sent, %0d completions taken, %0d matches, %0d frames sent, %0d replayed",
+                     events_sent, completions_taken, matches_seen, asic.frames_sent, asic.replayed_frames);
+            $display("link: %0d replays on request, %0d on timer, %0d retrainings, %0d corrupted, %0d dropped, window full for %0d frames",
+                     asic.replays_on_request, asic.replays_on_timer, asic.retrainings, asic.frames_corrupted,
+                     asic.frames_dropped, asic.window_full_frames);
+            $display("outbound: %0d frames accepted, %0d duplicates, %0d CRC errors, %0d framing errors, %0d sequence errors, %0d training",
+                     asic.outbound_accepted, asic.outbound_duplicates, asic.outbound_crc_errors,
+                     asic.outbound_framing_errors, asic.outbound_sequence_errors, asic.outbound_training_frames);
+            report_latency;
+            $display("%0s: %0d passed, %0d failed", scenario, passed, failed);
+            $finish;
+        end
+    endtask
+
+    // Bring-up
+
+    task bring_up;
+        real start;
+        begin
+            reset_n = 1'b0;
+            #300;
+            reset_n = 1'b1;
+            start = $realtime;
+            while (asic.training && $realtime - start < 60000.0)
+                #100;
+            check(!asic.training, "inbound link reported trained after reset");
+            if (asic.training) begin
+                $display("outbound: %0d training, %0d idle, %0d link-control frames, %0d CRC errors, %0d framing errors",
+                         asic.outbound_training_frames, asic.outbound_idle_frames, asic.outbound_control_frames,
+                         asic.outbound_crc_errors, asic.outbound_framing_errors);
+                $display("%0s: %0d passed, %0d failed", scenario, passed, failed);
+                $finish;
+            end
+            sram_watch = 1'b1;
+            read_register(REG_IDENT, register_value);
+            check(register_value == IDENT_VALUE, "IDENT reads PTM1");
+        end
+    endtask
+
+    // Watchdog
+    initial begin
+        if ($value$plusargs("timeout_us=%d", timeout_us)) ;
+        #(timeout_us * 1000.0);
+        failed = failed + 1;
+        $display("FAIL run did not finish within %0d us of simulated time", timeout_us);
+        $display("%0s: %0d passed, %0d failed", scenario, passed, failed);
+        $finish;
+    end
+
+`ifdef TOPTB_PROBES
+    `include "toptb_probes.vh"
+`endif
+
+    // Scenarios
+
+    `include "toptb_scenarios.vh"
+
+endmodule

@@ -1,0 +1,412 @@
+// Scenarios of the top-level testbench, included in tb_top
+
+    // Start a disturbance once part of the queued traffic is on the wire
+    task wait_fraction;
+        input integer numerator;
+        input integer denominator;
+        integer target;
+        begin
+            target = asic.queue_write * numerator / denominator;
+            while (asic.queue_read < target)
+                #50;
+        end
+    endtask
+
+    task wait_retrained;
+        input integer earlier;
+        input real    within_ns;
+        real start;
+        begin
+            start = $realtime;
+            while ((asic.retrainings == earlier || asic.training) && $realtime - start < within_ns)
+                #100;
+            check(asic.retrainings > earlier, "unit reported the inbound link untrained");
+            check(!asic.training, "inbound link trained again");
+        end
+    endtask
+
+    task wait_outstanding_zero;
+        input real within_ns;
+        real start;
+        begin
+            wait_sent(within_ns);
+            start = $realtime;
+            while ($realtime - start < within_ns
+                   && (reference.outstanding(0) + reference.outstanding(1) + reference.outstanding(2)
+                       + reference.outstanding(3)) != 0)
+                #100;
+        end
+    endtask
+
+    reg generating;
+
+    task scenario_stall;
+        begin
+            generating = 1'b1;
+            fork
+                begin
+                    random_events(event_total);
+                    wait_sent(event_total * 200.0);
+                    generating = 1'b0;
+                end
+                while (generating) begin
+                    #(300 + draw(1500));
+                    asic.stall = 1'b1;
+                    #(100 + draw(1200));
+                    asic.stall = 1'b0;
+                end
+            join
+        end
+    endtask
+
+    task scenario_crc;
+        integer earlier;
+        begin
+            random_events(event_total / 4);
+            wait_sent(100000.0);
+            repeat (3) begin
+                asic.corrupt_count = 1;
+                random_events(event_total / 8);
+                #3000;
+            end
+
+            // A lost post followed by the header that it must take
+            send_post(16'h0042, 24'h77, 32'h5500, 1'b0, 1'b0, 2'b01);
+            send_header(16'h0042, 24'h77, 32'h5500, 2'b00);
+            random_events(event_total / 8);
+            wait_sent(100000.0);
+            #2000;
+            check(asic.replays_on_request > 0, "replay requested after CRC errors");
+
+            // Four errors within 1 us retrain the link
+            earlier = asic.retrainings;
+            random_events(event_total / 4);
+            wait_fraction(1, 2);
+            asic.corrupt_count = 4;
+            expect_interrupt(IRQ_CRC_BURST, 20000.0);
+            wait_retrained(earlier, 40000.0);
+            read_register(REG_CRC_ERRORS, register_value);
+            check(register_value >= 4, "CRC_ERRORS counted the corrupted frames");
+            $display("crc: CRC_ERRORS reads %0d for %0d corrupted frames", register_value, asic.frames_corrupted);
+        end
+    endtask
+
+    // A slow engine holds the ASIC's window full, then the link is lost
+    task scenario_window;
+        integer n, earlier;
+        real start;
+        reg full_seen;
+        begin
+            for (n = 0; n < 600; n = n + 1)
+                send_post(16'h0000, 24'h1, 32'hAAAA, 1'b0, 1'b0, 2'b00);
+            for (n = 0; n < 6; n = n + 1)
+                send_header(16'h0000, 24'h2, 32'hBAD0 + n, 2'b00);
+            for (n = 0; n < 1100; n = n + 1)
+                send_post(16'h0000, 24'h3, 32'hF0000000 + n, 1'b0, 1'b0, 2'b00);
+
+            start = $realtime;
+            full_seen = 1'b0;
+            while (!full_seen && $realtime - start < 80000.0) begin
+                #50;
+                full_seen = asic.unacknowledged(0) == 12'd512;
+            end
+            check(full_seen, "the slow engine held the ASIC window full (512 frames)");
+            #500;
+            earlier = asic.retrainings;
+            asic.clock_stop = 1'b1;
+            #2000;
+            asic.clock_stop = 1'b0;
+            expect_interrupt(IRQ_LINK_LOST, 20000.0);
+            wait_retrained(earlier, 100000.0);
+
+            for (n = 0; n < 600; n = n + 1)
+                send_header(16'h0000, 24'h1, 32'hAAAA, 2'b00);
+            for (n = 0; n < 1100; n = n + 1)
+                send_header(16'h0000, 24'h3, 32'hF0000000 + n, 2'b00);
+            for (n = 0; n < 6; n = n + 1)
+                send_post(16'h0000, 24'h2, 32'hBAD0 + n, 1'b0, 1'b0, 2'b00);
+        end
+    endtask
+
+    task scenario_link_loss;
+        input integer how;
+        integer earlier;
+        begin
+            random_events(event_total);
+            wait_fraction(1, 3);
+            earlier = asic.retrainings;
+            case (how)
+            0: begin
+                asic.clock_stop = 1'b1;
+                #2000;
+                asic.clock_stop = 1'b0;
+            end
+            1: asic.frame_lane_break = 1'b1;
+            default: write_register(REG_COMMAND, 32'd1 << RESET_RX);
+            endcase
+            expect_interrupt(IRQ_LINK_LOST, 20000.0);
+            wait_retrained(earlier, 40000.0);
+        end
+    endtask
+
+    task scenario_tx_reset;
+        integer earlier;
+        begin
+            outbound_disturbed = 1'b1;
+            random_events(event_total);
+            wait_fraction(1, 3);
+            earlier = asic.outbound_training_frames;
+            write_register(REG_COMMAND, 32'd1 << RESET_TX);
+            #4000;
+            check(asic.outbound_training_frames >= earlier + 128, "transmitter sent 256 beats of training after its reset");
+        end
+    endtask
+
+    task scenario_sram_reset;
+        begin
+            random_events(event_total);
+            wait_fraction(1, 3);
+            write_register(REG_COMMAND, 32'd1 << RESET_SRAM);
+            #2000;
+        end
+    endtask
+
+    // Register access in the first ctrl cycle after a ctrl reset, under traffic
+    real reset_end_time;
+
+    task scenario_ctrl_reset;
+        begin
+            random_events(event_total);
+            wait_fraction(1, 3);
+            write_register(REG_SCRATCH, 32'hA5A5F00D);
+            spi.gap_ns = 60.0;
+            reset_end_time = -1.0;
+            fork
+                write_register(REG_COMMAND, 32'd1 << RESET_CTRL);
+                begin
+                    @(posedge dut.rst_ctrl);
+                    @(negedge dut.rst_ctrl);
+                    reset_end_time = $realtime;
+                end
+            join
+            read_register(REG_IDENT, register_value);
+            $display("ctrl reset: CS_N fell %0.1f ns after the ctrl reset ended", spi.cs_fall_time - reset_end_time);
+            check(reset_end_time > 0.0 && spi.cs_fall_time - reset_end_time <= 20.0,
+                  "SPI frame started in the first ctrl cycle after the reset");
+            check(register_value == IDENT_VALUE, "IDENT read in that frame");
+            spi.gap_ns = 100.0;
+            read_register(REG_SCRATCH, register_value);
+            check(register_value == 32'd0, "SCRATCH back to its reset value");
+            read_register(REG_IRQ_MASK, register_value);
+            check(register_value == IRQ_MASK_RESET, "IRQ_MASK back to its reset value");
+            unmask_link_interrupts;
+        end
+    endtask
+
+    // Core reset between two bursts of traffic, with the lists emptied first
+    task scenario_core_reset;
+        integer engine;
+        begin
+            random_events(event_total / 2);
+            wait_outstanding_zero(200000.0);
+            drain_lists;
+            wait_outstanding_zero(200000.0);
+            for (engine = 0; engine < 4; engine = engine + 1)
+                check(shadow.posted_count[engine] == 0 && shadow.stored_count[engine] == 0,
+                      "lists emptied before the core reset");
+            write_register(REG_COMMAND, 32'd1 << RESET_CORE);
+            expect_interrupt(IRQ_STATE_LOST, 20000.0);
+            while (asic.state_lost_events == 0 && $realtime < timeout_us * 1000.0 - 10000.0)
+                #100;
+            check(asic.state_lost_events == 1, "ASIC saw state lost once and restarted at sequence zero");
+            random_events(event_total / 2);
+        end
+    endtask
+
+    // Rated load: each receive posted just before its header, one pair per period
+    integer offered_rate = 32;
+
+    task scenario_rated;
+        input integer spread;
+        integer pair;
+        real start, pair_ns, rate;
+        reg [15:0] context_id;
+        begin
+            latency_checked = 1'b1;
+            pair_ns = 1000.0 / offered_rate;
+            start = $realtime;
+            for (pair = 0; pair < event_total / 2; pair = pair + 1) begin
+                if ($realtime < start + pair * pair_ns)
+                    #(start + pair * pair_ns - $realtime);
+                context_id = spread ? contexts[pair % 4] : 16'h0042;
+                send_post(context_id, 24'h9, pair, 1'b0, 1'b0, 2'b00);
+                send_header(context_id, 24'h9, pair, 2'b00);
+                if (asic.queue_write - asic.queue_read > 64) begin
+                    check(1'b0, "ASIC kept up with the offered load (queue under 64 events)");
+                    pair = event_total;
+                end
+            end
+            wait_outstanding_zero(100000.0);
+            rate = (matches_seen - 1) * 1000.0 / (last_completion_time - first_completion_time);
+            $display("rated: %0d matches at the pins, %0.2f M matches/s between first and last completion", matches_seen, rate);
+            check(matches_seen == event_total / 2 && rate >= 0.99 * offered_rate, "offered match rate sustained at the pins");
+        end
+    endtask
+
+    // Event list (.evt) or scripted link case (.scn)
+    task run_case;
+        input [8*256-1:0] path;
+        integer file, fields, cut, i, line_number, earlier, corrupt_left, drop_left;
+        reg [1:0] mark;
+        reg scripted;
+        string line, keyword, word;
+        reg [31:0] a, b, c, d, e, f, g;
+        begin
+            scripted = path[31:0] == ".scn";
+            file = $fopen(path, "r");
+            check(file != 0, "case file opens");
+            if (file == 0)
+                $display("     cannot open %0s", path);
+            line_number = 0;
+            corrupt_left = 0;
+            drop_left = 0;
+            while (file != 0 && !$feof(file)) begin
+                line = "";
+                i = $fgets(line, file);
+                line_number = line_number + 1;
+                cut = line.len();
+                for (i = 0; i < line.len(); i = i + 1)
+                    if ((line[i] == 8'd35 || line[i] == 8'd10 || line[i] == 8'd13) && i < cut)
+                        cut = i;
+                if (cut > 0)
+                    line = line.substr(0, cut - 1);
+                else
+                    line = "";
+                keyword = "";
+                a = 0; b = 0; c = 0; d = 0; e = 0; f = 0; g = 0;
+                fields = $sscanf(line, "%s %h %h %h %h %h %h %h", keyword, a, b, c, d, e, f, g);
+                mark = {drop_left > 0, corrupt_left > 0};
+                if (keyword == "H" || keyword == "P" || keyword == "C" || keyword == "R") begin
+                    if (corrupt_left > 0)
+                        corrupt_left = corrupt_left - 1;
+                    if (drop_left > 0)
+                        drop_left = drop_left - 1;
+                end
+                if ((keyword == "H" || keyword == "P" || keyword == "C") && a > 32'hFFFF
+                    || (keyword == "H" || keyword == "P") && (b > 32'hFFFFFF || d > 32'hFFFFFF)
+                    || keyword == "C" && b > 32'hFFFFFF || keyword == "R" && a > 32'd3
+                    || keyword == "P" && (e > 32'd1 || f > 32'd1)) begin
+                    check(1'b0, "case field fits its width");
+                    $display("     %0s line %0d: %0s", path, line_number, line);
+                end else if (keyword == "H" && (fields == 5 || fields == 6)) begin
+                    send_event(IN_HEADER, {a[15:0], b[23:0], c, d[23:0], e}, mark);
+                end else if (keyword == "P" && fields == 7) begin
+                    send_event(IN_POST, {a[15:0], b[23:0], c, d[23:0], e[0], f[0], 30'd0}, mark);
+                end else if (keyword == "C" && fields == 3) begin
+                    send_event(IN_CANCEL, {a[15:0], 56'd0, b[23:0], 32'd0}, mark);
+                end else if (keyword == "R" && fields == 2) begin
+                    send_event(IN_RESUME, {126'd0, a[1:0]}, mark);
+                end else if (keyword == "!") begin
+                    word = "";
+                    a = 0;
+                    fields = $sscanf(line, "! %s %h", word, a);
+                    earlier = asic.retrainings;
+                    if (word == "wait" && fields == 2) begin
+                        wait_sent(1000000.0);
+                        #(a * CORE_NS);
+                    end else if (scripted && word == "crc" && fields == 2) begin
+                        corrupt_left = a;
+                    end else if (scripted && word == "drop" && fields == 2) begin
+                        drop_left = a;
+                    end else if (scripted && word == "stall" && fields == 2) begin
+                        wait_sent(1000000.0);
+                        asic.stall = 1'b1;
+                        #(a);
+                        asic.stall = 1'b0;
+                    end else if (scripted && word == "clockstop" && fields == 2) begin
+                        wait_sent(1000000.0);
+                        asic.clock_stop = 1'b1;
+                        #(a);
+                        asic.clock_stop = 1'b0;
+                        wait_retrained(earlier, 40000.0);
+                    end else if (scripted && word == "frameloss" && fields == 1) begin
+                        wait_sent(1000000.0);
+                        asic.frame_lane_break = 1'b1;
+                        wait_retrained(earlier, 40000.0);
+                    end else if (scripted && word == "rxreset" && fields == 1) begin
+                        wait_sent(1000000.0);
+                        write_register(REG_COMMAND, 32'd1 << RESET_RX);
+                        wait_retrained(earlier, 40000.0);
+                    end else if (scripted && word == "txreset" && fields == 1) begin
+                        outbound_disturbed = 1'b1;
+                        write_register(REG_COMMAND, 32'd1 << RESET_TX);
+                    end else if (scripted && word == "outretrain" && fields == 1) begin
+                        asic.outbound_retrain = 1'b1;
+                        asic.control_pending = 1'b1;
+                    end else if (scripted && word == "drain" && fields == 1) begin
+                        wait_outstanding_zero(200000.0);
+                    end else if (scripted && word == "deaf" && fields == 2) begin
+                        asic.ignore_requests = a;
+                    end else if (scripted && word == "timer" && fields == 1) begin
+                        check(asic.replays_on_timer > 0, "ASIC replayed on its timer");
+                    end else begin
+                        check(1'b0, "case directive is known");
+                        $display("     %0s line %0d: %0s", path, line_number, line);
+                    end
+                end else if (keyword != "") begin
+                    check(1'b0, "case line parses");
+                    $display("     %0s line %0d: %0s", path, line_number, line);
+                end
+            end
+            if (file != 0)
+                $fclose(file);
+        end
+    endtask
+
+    initial begin
+        if ($value$plusargs("scenario=%s", scenario)) ;
+        if ($value$plusargs("seed=%d", seed)) ;
+        if ($value$plusargs("events=%d", event_total)) ;
+        if ($value$plusargs("case=%s", case_path)) ;
+        if ($value$plusargs("rate=%d", offered_rate)) ;
+        random_state = seed;
+        $display("scenario %0s, seed %0d, %0d events", scenario, seed, event_total);
+
+        bring_up;
+        unmask_link_interrupts;
+
+        case (scenario)
+        "mixed": begin
+            latency_checked = 1'b1;
+            random_events(event_total);
+        end
+        "single": begin
+            latency_checked = 1'b1;
+            contexts[0] = 16'h0042;
+            context_count = 1;
+            random_events(event_total);
+        end
+        "stall": begin
+            latency_checked = 1'b1;
+            scenario_stall;
+        end
+        "crc":        scenario_crc;
+        "window":     scenario_window;
+        "clockloss":  scenario_link_loss(0);
+        "frameloss":  scenario_link_loss(1);
+        "rxreset":    scenario_link_loss(2);
+        "txreset":    scenario_tx_reset;
+        "sramreset":  scenario_sram_reset;
+        "ctrlreset":  scenario_ctrl_reset;
+        "corereset":  scenario_core_reset;
+        "rated":      scenario_rated(0);
+        "spread":     scenario_rated(1);
+        "case":       run_case(case_path);
+        default: begin
+            check(1'b0, "scenario name is known");
+            $display("     no scenario %0s", scenario);
+        end
+        endcase
+
+        finish_run(200000.0);
+    end
