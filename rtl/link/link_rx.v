@@ -1,6 +1,6 @@
 // Inbound link receiver: lane alignment, framing and CRC check.
 //
-// Every lane keeps its last 13 bits. Training first finds the word phase of
+// Every lane keeps its last 17 bits. Training first finds the word phase of
 // the frame lane (1111 then 0000), then picks for each data lane the one
 // 4-bit window, within three bits either side of the frame lane, that
 // follows the frame lane through the training pattern. Once trained, the
@@ -56,6 +56,7 @@ module link_rx #(
     wire [15:0] frame_candidate;
     wire [3:0]  hunt_good;
     wire [3:0]  hunt_done;
+    reg  [3:0]  hunt_found;
 
     genvar phase;
     generate
@@ -77,9 +78,15 @@ module link_rx #(
     // Data lane candidates, one 4-bit window per start age 0 to 9
     reg  [199:0] align_mask;
     reg  [79:0]  lane_select;
+    reg  [39:0]  half_any;
+    reg  [39:0]  half_single;
     reg  [19:0]  lane_single;
+    reg          all_single;
     reg  [79:0]  lane_index;
     reg  [5:0]   align_count;
+    reg          align_start;
+    reg          align_end;
+    reg          decide_end;
     reg  [3:0]   frame_previous;
     wire [199:0] lane_match;
 
@@ -94,6 +101,11 @@ module link_rx #(
             end
         end
     endgenerate
+
+    function one_hot(input [4:0] bits);
+        one_hot = bits == 5'b00001 || bits == 5'b00010 || bits == 5'b00100 ||
+                  bits == 5'b01000 || bits == 5'b10000;
+    endfunction
 
     wire frame_alternates =
         (frame_window == 4'hf && frame_previous == 4'h0) ||
@@ -118,28 +130,63 @@ module link_rx #(
         beat_frame <= frame_window;
     end
 
-    // CRC over beat 0, then over beat 1 up to the CRC field
-    wire [15:0] crc_first;
-    wire [15:0] crc_second;
-    reg  [15:0] crc_partial;
+    // CRC in parts
+    // The CRC is linear in the frame bits, so the frame CRC is the XOR of the
+    // initial value's term and the terms of nine 16-bit parts. Each part's
+    // term is taken from the beat register and registered, and the terms are
+    // summed over the next two cycles, because one 80-bit tree per beat
+    // missed 200 MHz. Parts 0 to 4 treat the beat as beat 0 and parts 5 to 8
+    // as beat 1, and both are registered on every beat.
+    localparam PARTS = 9;
 
-    crc16_ccitt #(.WIDTH(80)) crc_beat0 (
+    integer chunk;
+
+    wire [15:0]         crc_initial;
+    wire [16*PARTS-1:0] part_term;
+    reg  [16*PARTS-1:0] part_term_late;
+    reg  [15:0]         crc_first;
+    reg  [4:0]          part_ones;
+    reg  [4:0]          part_zeros;
+
+    crc16_ccitt #(.WIDTH(144)) crc_start (
         .crc_in(16'hffff),
-        .data(beat),
-        .crc_out(crc_first)
+        .data(144'd0),
+        .crc_out(crc_initial)
     );
 
-    crc16_ccitt #(.WIDTH(64)) crc_beat1 (
-        .crc_in(crc_partial),
-        .data(beat[79:16]),
-        .crc_out(crc_second)
-    );
+    genvar part;
+    generate
+        for (part = 0; part < PARTS; part = part + 1) begin : crc_part
+            localparam integer OFFSET = part < 5 ? 16 * part : 16 * (part - 5);
+            crc16_ccitt #(.WIDTH(144)) term (
+                .crc_in(16'h0000),
+                .data({beat[79 - OFFSET -: 16], 128'd0} >> (16 * part)),
+                .crc_out(part_term[16 * part +: 16])
+            );
+        end
+    endgenerate
 
-    // Frame assembly. A finished frame stays in frame for two cycles, which
-    // covers the CRC compare stage and the output stage.
+    always @(posedge clk) begin
+        part_term_late <= part_term;
+        crc_first <= crc_initial ^ part_term_late[0 +: 16] ^ part_term_late[16 +: 16] ^
+                     part_term_late[32 +: 16] ^ part_term_late[48 +: 16] ^ part_term_late[64 +: 16];
+        for (chunk = 0; chunk < 5; chunk = chunk + 1) begin
+            part_ones[chunk] <= &beat[16 * chunk +: 16];
+            part_zeros[chunk] <= beat[16 * chunk +: 16] == 16'd0;
+        end
+    end
+
+    wire [15:0] crc_frame = crc_first ^ part_term_late[80 +: 16] ^ part_term_late[96 +: 16] ^
+                            part_term_late[112 +: 16] ^ part_term_late[128 +: 16];
+
+    // Frame assembly. Both beats are held until the CRC terms are summed, one
+    // cycle after beat 1. A finished frame then stays in frame for two
+    // cycles, which covers the CRC compare stage and the output stage.
     reg  [79:0]  first_beat;
+    reg  [79:0]  second_beat;
     reg          first_ones;
     reg          have_first;
+    reg          second_done;
     reg  [159:0] frame;
     reg  [15:0]  frame_crc;
     reg          frame_training;
@@ -168,7 +215,10 @@ module link_rx #(
         frame_valid <= 1'b0;
 
         // Training
+        // The hunt result is registered before it moves the state, because
+        // the hunt compare and the state enable missed 200 MHz in one cycle.
         hunt_previous <= frame_candidate;
+        hunt_found <= state == HUNT ? hunt_done : 4'd0;
         for (index = 0; index < 4; index = index + 1) begin
             if (state != HUNT || !hunt_good[index])
                 hunt_count[5 * index +: 5] <= 5'd0;
@@ -176,9 +226,17 @@ module link_rx #(
                 hunt_count[5 * index +: 5] <= hunt_count[5 * index +: 5] + 5'd1;
         end
 
+        // Lane decision
+        // The decision is spread over three registered steps to keep the
+        // wide mask logic off the state enables. It runs once per training,
+        // so only training time is lost.
         for (index = 0; index < 20; index = index + 1) begin
-            lane_single[index] <= align_mask[10 * index +: 10] != 10'd0 &&
-                (align_mask[10 * index +: 10] & (align_mask[10 * index +: 10] - 10'd1)) == 10'd0;
+            half_any[2 * index] <= align_mask[10 * index +: 5] != 5'd0;
+            half_any[2 * index + 1] <= align_mask[10 * index + 5 +: 5] != 5'd0;
+            half_single[2 * index] <= one_hot(align_mask[10 * index +: 5]);
+            half_single[2 * index + 1] <= one_hot(align_mask[10 * index + 5 +: 5]);
+            lane_single[index] <= half_single[2 * index] && !half_any[2 * index + 1] ||
+                                  half_single[2 * index + 1] && !half_any[2 * index];
             lane_index[4 * index +: 4] <=
                 align_mask[10 * index + 9] ? 4'd9 : align_mask[10 * index + 8] ? 4'd8 :
                 align_mask[10 * index + 7] ? 4'd7 : align_mask[10 * index + 6] ? 4'd6 :
@@ -186,40 +244,53 @@ module link_rx #(
                 align_mask[10 * index + 3] ? 4'd3 : align_mask[10 * index + 2] ? 4'd2 :
                 align_mask[10 * index + 1] ? 4'd1 : 4'd0;
         end
+        all_single <= &lane_single;
 
         case (state)
             HUNT: begin
                 frame_previous <= 4'h0;
                 align_count <= 6'd0;
+                align_start <= 1'b1;
+                align_end <= 1'b0;
+                decide_end <= 1'b0;
                 for (index = 0; index < 4; index = index + 1) begin
-                    if (hunt_done[index]) begin
+                    if (hunt_found[index]) begin
                         frame_phase <= index[1:0];
                         state <= ALIGN;
                     end
                 end
             end
 
+            // The count compares are made a cycle ahead, on the count
+            // before its increment, so that the mask load and the state
+            // enable start from flops.
             ALIGN: begin
                 frame_previous <= frame_window;
                 align_count <= align_count + 6'd1;
-                if (align_count == 6'd0)
+                align_start <= align_count == 6'd63;
+                align_end <= align_count == ALIGN_CYCLES - 1;
+                decide_end <= align_count == ALIGN_CYCLES + 3;
+                if (align_start)
                     align_mask <= lane_match & {20{10'h07f << frame_phase}};
                 else
                     align_mask <= align_mask & lane_match;
-                if (align_count != 6'd0 && !frame_alternates)
+                if (!align_start && !frame_alternates)
                     state <= HUNT;
-                else if (align_count == ALIGN_CYCLES)
+                else if (align_end)
                     state <= DECIDE;
             end
 
-            // lane_single and lane_index settle one cycle after the last mask
+            // The lane decision settles three cycles after the last mask
             DECIDE: begin
                 frame_previous <= frame_window;
                 align_count <= align_count + 6'd1;
-                if (align_count == ALIGN_CYCLES + 2) begin
+                align_start <= align_count == 6'd63;
+                align_end <= align_count == ALIGN_CYCLES - 1;
+                decide_end <= align_count == ALIGN_CYCLES + 3;
+                if (decide_end) begin
                     lane_aligned <= {1'b1, lane_single};
                     lane_select <= lane_index;
-                    if (&lane_single) begin
+                    if (all_single) begin
                         state <= RUN;
                         trained <= 1'b1;
                     end else
@@ -238,19 +309,24 @@ module link_rx #(
               (beat_frame == 4'h0 && frame_previous == 4'hf));
         beat_check <= state == RUN && trained;
         frame_done <= 1'b0;
+        second_done <= 1'b0;
         if (state == RUN && beat_check) begin
             if (beat_frame == 4'hf) begin
                 first_beat <= beat;
-                first_ones <= &beat;
-                crc_partial <= crc_first;
                 have_first <= 1'b1;
             end else if (have_first) begin
-                frame <= {first_beat, beat};
-                frame_crc <= crc_second;
-                frame_training <= first_ones && beat == 80'd0;
-                frame_done <= 1'b1;
+                second_beat <= beat;
+                first_ones <= &part_ones;
+                second_done <= 1'b1;
                 have_first <= 1'b0;
             end
+        end
+
+        if (second_done) begin
+            frame <= {first_beat, second_beat};
+            frame_crc <= crc_frame;
+            frame_training <= first_ones && &part_zeros;
+            frame_done <= 1'b1;
         end
 
         // CRC check
@@ -301,6 +377,7 @@ module link_rx #(
             lane_aligned <= 21'd0;
             have_first <= 1'b0;
             beat_check <= 1'b0;
+            second_done <= 1'b0;
             frame_done <= 1'b0;
             checked <= 1'b0;
             run_pattern_bad <= 1'b0;
@@ -311,8 +388,12 @@ module link_rx #(
             retrain <= 1'b0;
             overrun <= 1'b0;
             align_count <= 6'd0;
+            align_start <= 1'b1;
+            align_end <= 1'b0;
+            decide_end <= 1'b0;
             error_age <= 24'd0;
             hunt_count <= 20'd0;
+            hunt_found <= 4'd0;
             lane_select <= 80'd0;
         end
     end

@@ -4,6 +4,7 @@ module tb_link_rx;
 
     parameter integer SEED = 1;
     parameter integer PHASE = 0;
+    parameter real LATENCY_LIMIT = 55.0;
 
     localparam real UI = 10.0 / 6.0;
     localparam real BASE = 12.0 * UI;
@@ -201,6 +202,7 @@ module tb_link_rx;
     reg        inject_frame_lane = 1'b0;
     integer    idle_percent = 20;
     integer    data_frames = 0;
+    realtime   frame_end [0:4095];
 
     task make_frame(output [159:0] data, output [7:0] frame_lane, output reg queued);
         reg [3:0] frame_type;
@@ -236,6 +238,7 @@ module tb_link_rx;
                     inject_frame_lane = 1'b0;
                 end
                 if (queued) begin
+                    frame_end[body[139:128]] = t0 + BASE + 8.0 * (slot + 1) * UI;
                     expected_word[expected_tail % 8192] = body;
                     expected_optional[expected_tail % 8192] = disturbed || overrun_window;
                     expected_overrun[expected_tail % 8192] = overrun_window && !disturbed;
@@ -311,6 +314,19 @@ module tb_link_rx;
         end
         if (rst_rx)
             check(!(frame_valid && frame_ready), "frame accepted during rx reset");
+    end
+
+    // Latency, from the end of a frame on the frame lane to its crossing word
+    realtime latency;
+    realtime latency_min = 1.0e9;
+    realtime latency_max = 0.0;
+
+    always @(posedge clk_rx) begin
+        if (!rst_rx && frame_valid && frame_word[143:140] != 4'd14) begin
+            latency = $realtime - frame_end[frame_word[139:128]];
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+        end
     end
 
     // Steps
@@ -448,6 +464,9 @@ module tb_link_rx;
 
         check(dropped_optional < expected_tail / 2, "too many frames dropped");
         check(crc_errors_delivered >= 4, "too few CRC errors delivered as type 14");
+        check(latency_min <= latency_max, "no crossing word measured for latency");
+        check(latency_max <= LATENCY_LIMIT, "crossing word later than the latency limit");
+        $display("latency %0.2f to %0.2f ns, limit %0.2f ns", latency_min, latency_max, LATENCY_LIMIT);
         $display("seed %0d phase %0d: frames %0d delivered %0d optional drops %0d overruns %0d crc errors %0d retrains %0d",
                  SEED, PHASE, data_frames, delivered, dropped_optional, overrun_count, crc_error_count, retrain_count);
         $display("%0d passed, %0d failed", passed, failed);
