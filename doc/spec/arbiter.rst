@@ -1,0 +1,135 @@
+Completion arbiter
+------------------
+
+The completion arbiter (``tm_arbiter``) merges the completions of the four engines, packs them into outbound frames of one to four, numbers each frame with a 10-bit sequence and writes it to the outbound crossing FIFO. Every completion frame stays in the replay store until the ASIC acknowledges it, and a replay request from the ASIC resends the unacknowledged frames in order. Link-control frames carry the dispatcher's view of the inbound link back to the ASIC.
+
+Merge and frames
+~~~~~~~~~~~~~~~~
+
+Each cycle the merge (``tm_completion_merge``) takes one completion from the first engine with a valid completion after the engine it served last, so an engine with a completion waiting is passed over at most three times. Completions go into a 16-entry queue in distributed RAM. The order of one engine's completions is kept, and completions of different engines interleave. Note that ``completion_ready`` depends on ``completion_valid`` of all four engines, so an engine must raise valid without waiting for ready, as the handshake requires anyway.
+
+The frame builder (``tm_frame_builder``) starts a frame whenever none is in progress and one of the following is ready, in this order of priority:
+
+#. a link-control frame that is due,
+#. a replay of the next unacknowledged frame,
+#. a new frame, when the queue holds a completion, no replay is running and fewer than 128 frames are unacknowledged.
+
+A new frame carries as many completions as the queue holds when its start word is written, at most four. A frame is a start word followed by one word per slot, each a 72-bit crossing word. The start word holds type, sequence and slot count minus one in data bits 63:48 and zeros in bits 47:0, and the last slot word carries ``last``. The words of a frame are offered on consecutive cycles. With an idle link, a completion taken at clock edge ``k`` gives a start word written at edge ``k + 1`` and its slot at edge ``k + 2``.
+
+Link pacing
+~~~~~~~~~~~
+
+If frames were written as soon as completions arrived, a busy link would fill the crossing FIFO with frames of one completion (4 beats each, 37.5 M completions/s) instead of frames of four (12 beats, 50 M/s). The arbiter therefore keeps an estimate of the link time still owed to frames already written and starts a new or replayed frame only when it is small. The tx clock is exactly 5/3 of the core clock, because both come from the oscillator through PLLs, so we count in thirds of a beat. A core cycle is 5 thirds, and a frame of one to four slots adds 12, 21, 30 or 36 thirds (4, 7, 10 or 12 beats) one cycle after its start word.
+
+.. table:: Pacing figures
+
+   ===========================================================  ==============================
+   Item                                                         Value
+   ===========================================================  ==============================
+   writing a frame of four (five words)                         5 core cycles, 55.6 ns
+   crossing FIFO, about three tx cycles                         20.0 ns
+   CRC and pad after the last word                              1 tx cycle, 6.7 ns
+   start word to frame ready at the transmitter                 82.2 ns, 12.3 beats
+   ``PACE_LIMIT``, rounded up                                   40 thirds, 13.3 beats, 88.9 ns
+   ===========================================================  ==============================
+
+A frame started with 13.3 beats still owed is complete at the transmitter before the link falls idle, and the completions that arrive meanwhile wait in the queue and go together. A lone completion on an idle link starts at once, and a completion that waits for pacing would have waited as long in the crossing FIFO, so pacing adds no latency. Link-control frames are not paced, but their time is counted. In the arbiter testbench under full load every one of 555 frames carried four completions and the crossing FIFO never held more than five words. The estimate does not see idle or training frames of the transmitter, so the FIFO can hold more after training. It fills only when the link stops for long, and a frame written then can be split across cycles, which the transmitter tolerates because it collects a whole frame before sending it.
+
+Sequence, window and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter keeps three 10-bit sequences: the next new frame ``N``, the acknowledge ``A`` (the oldest unacknowledged frame) and the replay pointer ``R``. ``N - A`` is the number of unacknowledged frames, at most 128. When no replay runs, ``R = N``.
+
+An acknowledge from a link-control record is taken when ``(ack - A) mod 1024`` is at most ``N - A``, which means it names a frame that has been sent or the next one. Any other value is stale and is ignored. When a taken acknowledge lies beyond ``R``, ``R`` moves up to it, so a replay never resends a frame that is already acknowledged.
+
+A record with the replay bit set first applies its acknowledge and then sets ``R`` to ``A``. Frames ``R`` to ``N - 1`` are then sent again from the replay store with their original sequence and slots, and new frames follow once ``R`` reaches ``N``. Replayed frames are paced like new ones, and each one pulses ``count_replay_sent``.
+
+The replay store holds four 64-bit slots for each of the 128 frames that can be unacknowledged, 512 x 64 bits in two block RAMs, addressed by sequence bits 6:0 and the slot. The slot count of each frame is kept beside it in distributed RAM. The budget allowed four block RAMs, and two are enough. A replayed slot is read one cycle before it is sent, so replayed frames also go on consecutive cycles.
+
+The arbiter has its own replay timer, because the last frame before a pause can be lost with nothing behind it to show the loss. When frames are unacknowledged and no acknowledge has moved ``A`` for ``REPLAY_TIMEOUT`` core cycles (900, 10 us), the arbiter replays from ``A``. The ASIC acknowledges within about 1 us, so the timer acts only after a loss. A pulse on ``tx_restart`` after a tx reset does the same at once and also makes a link-control frame due.
+
+Link-control frames
+~~~~~~~~~~~~~~~~~~~
+
+A link-control frame has one slot holding the outbound link-control word of the specification, taken when its start word is written. The arbiter remembers the acknowledge, ``E``, replay request, trained and state-lost values of the last one sent. One is due when any of the following holds:
+
+.. table:: Link-control triggers
+
+   ==========================================================  ======================================
+   Condition                                                   Reason
+   ==========================================================  ======================================
+   the end of a core reset                                     reports state lost at once
+   replay request set, and not yet reported for this ``E``     asks for the replay
+   trained or state lost differs from the last frame           the ASIC leaves or enters training
+   the acknowledge has moved by 32 or more                     credit during steady traffic
+   the acknowledge has moved and none was sent for 90 cycles   credit within 1 us when traffic is light
+   64 inbound frames since the last one                        at least every 64 frames under load
+   a pulse on ``tx_restart``                                   state after the outbound link restarts
+   ==========================================================  ======================================
+
+The due flag is a register, so the frame starts one cycle after its trigger when nothing is being sent, and after the frame in progress otherwise. Because the 90-cycle rule counts from the last frame sent, an acknowledge that moves after a quiet microsecond is sent at once, and one that moves by less than 32 within the microsecond after a frame waits until the microsecond has passed. Nothing is sent while nothing changes. The replay request stays set in every frame while the dispatcher waits, and a frame is not repeated for it alone. The ASIC replays again on its own timer if that frame is lost.
+
+Retrain requests
+~~~~~~~~~~~~~~~~
+
+A link-control record with the retrain bit set gives one pulse on ``retrain_request``, which the top level passes to the transmitter through a pulse synchronizer. Pulses are at least four core cycles apart so that each one survives the synchronizer, and a second request within that time is sent when the four cycles are over.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. table:: Simultaneous requests
+
+   ======================================================  =========================================================
+   Case                                                    Outcome
+   ======================================================  =========================================================
+   replay request while a replay runs                      the replay restarts at the request's acknowledge after
+                                                           the frame in progress
+   replay request in the cycle a new frame starts          the new frame is sent and is included in the replay
+   acknowledge beyond the replay pointer during a replay   the pointer moves up to it
+   stale acknowledge (outside ``A`` to ``N``)              ignored
+   link control due while a replay or new frame waits      the link-control frame goes first
+   link control due with 128 frames unacknowledged         sent, because it carries no sequence
+   ``tx_restart`` during a frame                           the frame is finished, then link control, then replay
+   two retrain requests on consecutive cycles              two pulses four cycles apart
+   a core reset                                            sequences restart at 0, the queue is emptied, stored
+                                                           frames are forgotten, and the first frame is link
+                                                           control with state lost set
+   ======================================================  =========================================================
+
+Ports
+~~~~~
+
+.. table:: tm_arbiter ports
+
+   ========================  =====  ====  ============================================================
+   Port                      Width  Dir   Use
+   ========================  =====  ====  ============================================================
+   clk, rst                  1      in    core clock and synchronous reset
+   completion_valid          4      in    bit n from engine n
+   completion_ready          4      out   at most one bit set, none during reset
+   completion                256    in    engine n in bits 64n+63 to 64n
+   inbound_ack               12     in    from the dispatcher
+   expected_sequence         12     in    from the dispatcher
+   replay_pending            1      in    from the dispatcher
+   state_lost                1      in    from the dispatcher
+   inbound_frame             1      in    from the dispatcher
+   inbound_trained           1      in    receiver trained, synchronized, low while the rx clock is lost
+   control_valid             1      in    link-control record from the dispatcher
+   outbound_ack              10     in    with ``control_valid``
+   outbound_replay           1      in    with ``control_valid``
+   outbound_retrain          1      in    with ``control_valid``
+   tx_restart                1      in    pulse once the outbound crossing FIFO is flushed after a tx reset
+   out_valid                 1      out   write valid of the outbound crossing FIFO, low during reset
+   out_ready                 1      in    write ready of the outbound crossing FIFO
+   out_word                  72     out   outbound crossing word
+   retrain_request           1      out   pulse toward the transmitter
+   count_replay_sent         1      out   pulse per replayed frame
+   unacknowledged            8      out   ``N - A``, 0 to 128
+   ========================  =====  ====  ============================================================
+
+The parameters are ``CONTROL_INTERVAL`` (90), ``REPLAY_TIMEOUT`` (900, at most 1,023) and ``PACE_LIMIT`` (40). ``out_valid`` and the start word are decided without a clock, so the count in a start word can grow while ``out_ready`` is low. The word written is the one present at the transfer edge.
+
+Tests
+~~~~~
+
+The arbiter testbench (``tb/core/tb_arbiter.v``) connects four engine drivers and a model of the crossing FIFO, a link that sends one frame at a time at the real beat rate, and an ASIC receiver. The receiver takes frames in sequence, discards duplicates, asks for a replay on a gap and acknowledges after every 16 frames or within 90 cycles, and it checks that every completion arrives exactly once and in its engine's order. The testbench covers a completion taken in the first cycle after reset, the first frame after reset, all four inputs under light and full load, frames of one to four, the latency above, a lost frame and 3% random losses recovered by replay, a replay request during a replay, the window of 128 frames, every link-control trigger with its timing, link control with a full window, retrain requests, ``tx_restart``, the replay timer after a lost last frame, a stopped link with a full crossing FIFO and a reset in mid-traffic. The frame builder and the merge also have testbenches of their own (``tb_frame_builder.v``, ``tb_completion_merge.v``).
