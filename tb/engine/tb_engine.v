@@ -1,0 +1,1681 @@
+// Match engine testbench, every completion checked against the sequential reference
+`timescale 1ns / 1ps
+
+module tb_engine;
+
+  parameter ENGINE = 0;
+
+  localparam QUEUE_SIZE = 65536;
+  localparam WATCHDOG_CYCLES = 20000;
+  localparam SETTLE_CYCLES = 4096;
+  localparam LATENCY_BOUND = 16;
+  localparam real CORE_MHZ = 90.0;
+  localparam real TARGET_RATE = 32.0;
+
+  // 90 MHz core clock
+  reg clk = 1'b0;
+  always #5.556 clk = ~clk;
+
+  reg          rst = 1'b1;
+  reg          event_valid = 1'b0;
+  wire         event_ready;
+  reg  [2:0]   event_type = 3'd0;
+  reg  [127:0] event_record = 128'd0;
+  wire         completion_valid;
+  reg          completion_ready = 1'b0;
+  wire [63:0]  completion;
+  wire         spill_request_valid;
+  wire         spill_request_write;
+  wire [14:0]  spill_request_index;
+  wire         spill_request_epoch;
+  wire [143:0] spill_request_data;
+  reg          inject_single = 1'b0;
+  reg          inject_double = 1'b0;
+  wire         overflow;
+  wire         post_reject;
+  wire [11:0]  posted_count;
+  wire [15:0]  unexpected_count;
+  wire [7:0]   event_pulses;
+
+  // The spill path is not built, so requests are accepted and never answered.
+  tm_engine #(.ENGINE(ENGINE)) engine (
+    .clk(clk),
+    .rst(rst),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_type(event_type),
+    .event_record(event_record),
+    .completion_valid(completion_valid),
+    .completion_ready(completion_ready),
+    .completion(completion),
+    .spill_request_valid(spill_request_valid),
+    .spill_request_ready(1'b1),
+    .spill_request_write(spill_request_write),
+    .spill_request_index(spill_request_index),
+    .spill_request_epoch(spill_request_epoch),
+    .spill_request_data(spill_request_data),
+    .spill_response_valid(1'b0),
+    .spill_response_index(15'd0),
+    .spill_response_epoch(1'b0),
+    .spill_response_data(144'd0),
+    .inject_single(inject_single),
+    .inject_double(inject_double),
+    .overflow(overflow),
+    .post_reject(post_reject),
+    .posted_count(posted_count),
+    .unexpected_count(unexpected_count),
+    .event_pulses(event_pulses)
+  );
+
+  tm_reference reference ();
+
+  // run state
+
+  string  tests;
+  string  test_name;
+  integer total_passed = 0;
+  integer total_failed = 0;
+  integer test_passed = 0;
+  integer test_failed = 0;
+  integer aborted = 0;
+  integer cycle = 0;
+  integer last_progress = 0;
+  integer reference_errors = 0;
+  integer corrected_minimum = 0;
+  integer lost_expected = 0;
+  integer lost_announced = 0;
+  integer taken_lost = 0;
+  integer reported = 0;
+
+  // traffic knobs, changed by the tests
+  integer gap_percent = 0;
+  integer stall_percent = 0;
+  integer burst_per_mille = 0;
+
+  // event queue, kind 0 is an idle wait of record[31:0] cycles
+  reg [2:0]   queue_kind [0:QUEUE_SIZE-1];
+  reg [127:0] queue_record [0:QUEUE_SIZE-1];
+  integer queue_head = 0;
+  integer queue_tail = 0;
+  integer reset_cycles = 8;
+  integer wait_cycles = 0;
+  integer stall_remaining = 0;
+  integer event_taken = 0;
+  integer inject_single_request = 0;
+  integer inject_double_request = 0;
+
+  // observations
+  integer accepted = 0;
+  integer taken = 0;
+  integer pulse_count [0:7];
+  integer spill_requests = 0;
+  integer ready_in_reset = 0;
+  integer first_accept_cycle = 0;
+  integer last_take_cycle = 0;
+  integer taken_matches = 0;
+  reg [23:0] watch_sequence = 24'd0;
+  integer watch_accept_cycle = -1;
+  integer watch_valid_cycle = -1;
+  integer watch_take_order = -1;
+  reg [63:0] search_word = 64'd0;
+  integer search_take_order = -1;
+
+  integer traffic_state = 1;
+  integer timing_state = 7;
+  reg [23:0] next_sequence = 24'd1;
+  reg [23:0] next_handle = 24'd1;
+
+  integer bit_index;
+  reg     take_ok;
+
+  // random numbers, one generator for traffic and one for timing so that a
+  // seed gives the same events in every simulator
+  function integer draw(input integer limit);
+    begin
+      traffic_state = traffic_state ^ (traffic_state << 13);
+      traffic_state = traffic_state ^ (traffic_state >>> 17);
+      traffic_state = traffic_state ^ (traffic_state << 5);
+      draw = (traffic_state & 32'h7fff_ffff) % limit;
+    end
+  endfunction
+
+  function integer jitter(input integer limit);
+    begin
+      timing_state = timing_state ^ (timing_state << 13);
+      timing_state = timing_state ^ (timing_state >>> 17);
+      timing_state = timing_state ^ (timing_state << 5);
+      jitter = (timing_state & 32'h7fff_ffff) % limit;
+    end
+  endfunction
+
+  // records
+
+  function [1:0] engine_of(input [15:0] context_id);
+    integer group;
+    begin
+      engine_of = 2'd0;
+      for (group = 0; group < 8; group = group + 1)
+        engine_of = engine_of ^ context_id[2*group +: 2];
+    end
+  endfunction
+
+  // The low two bits are chosen so that the context hashes to this engine.
+  function [15:0] engine_context(input [15:0] seed);
+    reg [15:0] value;
+    begin
+      value = {seed[15:2], 2'b00};
+      engine_context = {seed[15:2], engine_of(value) ^ ENGINE[1:0]};
+    end
+  endfunction
+
+  function [127:0] header_record(input [15:0] context_id, input [23:0] source, input [31:0] tag,
+                                 input [23:0] sequence_number);
+    header_record = {context_id, source, tag, sequence_number, 8'hD5, sequence_number};
+  endfunction
+
+  function [127:0] post_record(input [15:0] context_id, input [23:0] source, input [31:0] tag,
+                               input [23:0] handle, input any_source, input any_tag);
+    post_record = {context_id, source, tag, handle, any_source, any_tag, 30'd0};
+  endfunction
+
+  function [127:0] cancel_record(input [15:0] context_id, input [23:0] handle);
+    cancel_record = {context_id, 56'd0, handle, 32'd0};
+  endfunction
+
+  function [127:0] resume_record(input [1:0] engine_number);
+    resume_record = {126'd0, engine_number};
+  endfunction
+
+  // driver, changes inputs on the falling edge
+
+  always @(negedge clk) begin
+    inject_single = inject_single_request != 0;
+    inject_double = inject_double_request != 0;
+    inject_single_request = 0;
+    inject_double_request = 0;
+
+    if (event_taken) begin
+      event_valid = 1'b0;
+      event_taken = 0;
+    end
+
+    if (reset_cycles > 0) begin
+      rst = 1'b1;
+      event_valid = 1'b0;
+      reset_cycles = reset_cycles - 1;
+    end else begin
+      rst = 1'b0;
+      if (!event_valid) begin
+        if (wait_cycles > 0) begin
+          wait_cycles = wait_cycles - 1;
+        end else if (queue_head != queue_tail) begin
+          if (queue_kind[queue_head % QUEUE_SIZE] == 3'd0) begin
+            wait_cycles = queue_record[queue_head % QUEUE_SIZE][31:0] - 1;
+            queue_head = queue_head + 1;
+          end else if (gap_percent == 0 || jitter(100) >= gap_percent) begin
+            event_valid = 1'b1;
+            event_type = queue_kind[queue_head % QUEUE_SIZE];
+            event_record = queue_record[queue_head % QUEUE_SIZE];
+          end
+        end
+      end
+    end
+
+    if (stall_remaining > 0) begin
+      completion_ready = 1'b0;
+      stall_remaining = stall_remaining - 1;
+    end else if (burst_per_mille > 0 && jitter(1000) < burst_per_mille) begin
+      completion_ready = 1'b0;
+      stall_remaining = 50 + jitter(550);
+    end else begin
+      completion_ready = stall_percent == 0 || jitter(100) >= stall_percent;
+    end
+  end
+
+  // monitor, samples on the rising edge
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (event_ready === 1'b1)
+        ready_in_reset = ready_in_reset + 1;
+    end else begin
+      if (event_valid && event_ready === 1'b1 && !event_taken) begin
+        reference.apply({1'b0, event_type}, event_record);
+        if (accepted == 0)
+          first_accept_cycle = cycle;
+        accepted = accepted + 1;
+        queue_head = queue_head + 1;
+        event_taken = 1;
+        last_progress = cycle;
+        if (event_type == 3'd1 && event_record[55:32] == watch_sequence)
+          watch_accept_cycle = cycle;
+      end
+
+      if (completion_valid === 1'b1 && completion_ready) begin
+        reference.take(completion, take_ok);
+        taken = taken + 1;
+        last_progress = cycle;
+        last_take_cycle = cycle;
+        if (completion[63:60] == 4'd1 || completion[63:60] == 4'd2)
+          taken_matches = taken_matches + 1;
+        if (completion[63:60] == 4'd1 && completion[31:8] == watch_sequence)
+          watch_take_order = taken;
+        if (completion == search_word)
+          search_take_order = taken;
+        if (take_ok) begin
+          test_passed = test_passed + 1;
+          if (completion[63:60] == 4'd7)
+            taken_lost = taken_lost + 1;
+        end else begin
+          test_failed = test_failed + 1;
+          $display("FAIL %0s: completion %h not expected (type %0d engine %0d status %0d handle %h sequence %h, cycle %0d)",
+                   test_name, completion, completion[63:60], completion[59:58], completion[57:56],
+                   completion[55:32], completion[31:8], cycle);
+          if (reported < 4) begin
+            reported = reported + 1;
+            reference.show_outstanding(ENGINE, 6);
+          end
+        end
+      end else if (completion_valid !== 1'b0 && completion_valid !== 1'b1) begin
+        test_failed = test_failed + 1;
+        $display("FAIL %0s: completion_valid unknown at cycle %0d", test_name, cycle);
+      end
+
+      if (completion_valid === 1'b1 && completion[63:60] == 4'd1 && completion[31:8] == watch_sequence
+          && watch_valid_cycle < 0)
+        watch_valid_cycle = cycle;
+
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        if (event_pulses[bit_index] === 1'b1)
+          pulse_count[bit_index] = pulse_count[bit_index] + 1;
+      if (spill_request_valid !== 1'b0)
+        spill_requests = spill_requests + 1;
+    end
+    cycle = cycle + 1;
+  end
+
+  // checks
+
+  task check(input condition, input string label);
+    begin
+      if (aborted == 0) begin
+        if (condition) begin
+          test_passed = test_passed + 1;
+        end else begin
+          test_failed = test_failed + 1;
+          $display("FAIL %0s: %0s", test_name, label);
+        end
+      end
+    end
+  endtask
+
+  task check_equal(input integer observed, input integer expected, input string label);
+    begin
+      check(observed == expected, label);
+      if (observed != expected && aborted == 0)
+        $display("  observed %0d, expected %0d", observed, expected);
+    end
+  endtask
+
+  // queue and waits
+
+  task push(input [2:0] kind, input [127:0] record);
+    begin
+      if (aborted == 0) begin
+        while (queue_tail - queue_head >= QUEUE_SIZE)
+          @(negedge clk);
+        queue_kind[queue_tail % QUEUE_SIZE] = kind;
+        queue_record[queue_tail % QUEUE_SIZE] = record;
+        queue_tail = queue_tail + 1;
+      end
+    end
+  endtask
+
+  task push_wait(input integer cycles);
+    begin
+      if (cycles > 0)
+        push(3'd0, {96'd0, cycles[31:0]});
+    end
+  endtask
+
+  task send_header(input [15:0] context_id, input [23:0] source, input [31:0] tag,
+                   output [23:0] sequence_number);
+    begin
+      sequence_number = next_sequence;
+      next_sequence = next_sequence + 1;
+      push(3'd1, header_record(context_id, source, tag, sequence_number));
+    end
+  endtask
+
+  task send_post(input [15:0] context_id, input [23:0] source, input [31:0] tag,
+                 input any_source, input any_tag, output [23:0] handle);
+    begin
+      handle = next_handle;
+      next_handle = next_handle + 1;
+      push(3'd2, post_record(context_id, source, tag, handle, any_source, any_tag));
+    end
+  endtask
+
+  task send_cancel(input [15:0] context_id, input [23:0] handle);
+    push(3'd3, cancel_record(context_id, handle));
+  endtask
+
+  task send_resume;
+    push(3'd4, resume_record(ENGINE[1:0]));
+  endtask
+
+  // An entry announced as lost stays outstanding until the engine reads it,
+  // so it does not count as work in flight.
+  function integer busy;
+    busy = queue_head != queue_tail || event_valid || wait_cycles != 0
+           || reference.outstanding(ENGINE) != lost_announced - taken_lost;
+  endfunction
+
+  task stopped(input string where);
+    begin
+      test_failed = test_failed + 1;
+      $display("FAIL %0s: engine stopped %0s, %0d events queued, %0d completions outstanding, cycle %0d",
+               test_name, where, queue_tail - queue_head, reference.outstanding(ENGINE), cycle);
+      reference.show_outstanding(ENGINE, 8);
+      aborted = 1;
+    end
+  endtask
+
+  task wait_idle;
+    begin
+      if (aborted == 0) begin
+        last_progress = cycle;
+        while (busy() && cycle - last_progress < WATCHDOG_CYCLES)
+          @(negedge clk);
+        if (busy())
+          stopped("before the queue drained");
+      end
+    end
+  endtask
+
+  task cycles(input integer count);
+    integer index;
+    begin
+      for (index = 0; index < count; index = index + 1)
+        @(negedge clk);
+    end
+  endtask
+
+  // Wait until every event has been handled, then give the engine time to
+  // finish work that has no completion (a header stored after a deep search).
+  task settle;
+    integer start;
+    begin
+      wait_idle;
+      if (aborted == 0) begin
+        start = cycle;
+        while (cycle - start < SETTLE_CYCLES
+               && (posted_count !== reference.posted_entries(ENGINE)
+                   || unexpected_count !== reference.stored_headers(ENGINE)
+                   || pulse_count[2] != reference.stored_count(ENGINE)
+                   || pulse_count[6] != lost_expected))
+          @(negedge clk);
+        cycles(16);
+      end
+    end
+  endtask
+
+  task check_state;
+    begin
+      settle;
+      check_equal(reference.outstanding(ENGINE), 0, "completions outstanding at the end");
+      check_equal(posted_count, reference.posted_entries(ENGINE), "posted_count");
+      check_equal(unexpected_count, reference.stored_headers(ENGINE), "unexpected_count");
+      check(overflow === reference.overflow_flag(ENGINE), "overflow flag");
+      check(post_reject === reference.post_reject_flag(ENGINE), "post_reject flag");
+      check_equal(pulse_count[0], reference.issued_count(ENGINE, 1), "match on arrival pulses");
+      check_equal(pulse_count[1], reference.issued_count(ENGINE, 2), "match on post pulses");
+      check_equal(pulse_count[2], reference.stored_count(ENGINE), "header stored pulses");
+      check_equal(pulse_count[3], reference.issued_count(ENGINE, 6), "header overflow pulses");
+      check_equal(pulse_count[4], reference.issued_count(ENGINE, 5), "post rejected pulses");
+      if (corrected_minimum == 0)
+        check_equal(pulse_count[5], 0, "ECC corrected pulses without injection");
+      else
+        check(pulse_count[5] >= corrected_minimum, "ECC corrected pulses");
+      check_equal(pulse_count[6], lost_expected, "ECC entry lost pulses");
+      check_equal(pulse_count[7], 0, "pointer error pulses");
+      check_equal(spill_requests, 0, "spill requests while the spill path is absent");
+      check_equal(ready_in_reset, 0, "event_ready high during reset");
+      check_equal(reference.errors, reference_errors, "reference errors");
+    end
+  endtask
+
+  // Reset the engine and the reference. The task returns with the reset still
+  // asserted, so the caller's first event is presented on the falling edge that
+  // ends it and the engine sees it in the first cycle after reset.
+  task restart;
+    begin
+      @(negedge clk);
+      reset_cycles = 8;
+      while (rst !== 1'b1)
+        @(negedge clk);
+      queue_head = queue_tail;
+      wait_cycles = 0;
+      aborted = 0;
+      reference.clear(ENGINE);
+      reference_errors = reference.errors;
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        pulse_count[bit_index] = 0;
+      spill_requests = 0;
+      ready_in_reset = 0;
+      corrected_minimum = 0;
+      lost_expected = 0;
+      lost_announced = 0;
+      taken_lost = 0;
+      accepted = 0;
+      taken = 0;
+      taken_matches = 0;
+      watch_sequence = 24'hFFFFFF;
+      search_word = 64'd0;
+      last_progress = cycle;
+    end
+  endtask
+
+  task start_test(input string name);
+    begin
+      test_name = name;
+      test_passed = 0;
+      test_failed = 0;
+      reported = 0;
+      gap_percent = 0;
+      stall_percent = 0;
+      burst_per_mille = 0;
+      restart;
+    end
+  endtask
+
+  task finish_test;
+    begin
+      check_state;
+      total_passed = total_passed + test_passed;
+      total_failed = total_failed + test_failed;
+      $display("test %0s: %0d passed, %0d failed", test_name, test_passed, test_failed);
+      aborted = 0;
+    end
+  endtask
+
+  // random traffic
+
+  reg [15:0] random_contexts [0:7];
+  reg [23:0] recent_handle [0:63];
+  reg [15:0] recent_context [0:63];
+  integer recent_count;
+
+  function [23:0] random_source(input integer dummy);
+    case (draw(5))
+      0: random_source = 24'h000000;
+      1: random_source = 24'h000001;
+      2: random_source = 24'h000002;
+      3: random_source = 24'h000003;
+      default: random_source = 24'h800001;
+    endcase
+  endfunction
+
+  function [31:0] random_tag(input integer dummy);
+    integer pick;
+    begin
+      pick = draw(8);
+      if (pick == 7) random_tag = 32'h8000_0002;
+      else random_tag = pick;
+    end
+  endfunction
+
+  task random_traffic(input integer context_total, input integer event_total);
+    integer index;
+    integer roll;
+    integer phase;
+    integer post_share;
+    integer header_share;
+    integer pick;
+    integer other;
+    reg [15:0] context_id;
+    reg [23:0] source;
+    reg [31:0] tag;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < context_total; index = index + 1)
+        random_contexts[index] = engine_context(16'h1000 * index + 16'h0240 + index * 4);
+      if (context_total > 1)
+        random_contexts[1] = engine_context(random_contexts[0] ^ 16'h8000);
+      recent_count = 0;
+      phase = 0;
+      for (index = 0; index < event_total; index = index + 1) begin
+        if (index % 150 == 0)
+          phase = draw(3);
+        post_share = phase == 0 ? 60 : phase == 1 ? 30 : 45;
+        header_share = phase == 0 ? 30 : phase == 1 ? 60 : 45;
+        context_id = random_contexts[draw(context_total)];
+        roll = draw(100);
+        if (roll < post_share) begin
+          source = random_source(0);
+          tag = random_tag(0);
+          pick = draw(100);
+          send_post(context_id, source, tag, pick < 15 || pick >= 95, pick >= 80, handle);
+          recent_handle[recent_count % 64] = handle;
+          recent_context[recent_count % 64] = context_id;
+          recent_count = recent_count + 1;
+        end else if (roll < post_share + header_share) begin
+          source = random_source(0);
+          tag = random_tag(0);
+          send_header(context_id, source, tag, sequence_number);
+        end else if (roll < 99 && recent_count > 0) begin
+          pick = draw(recent_count < 64 ? recent_count : 64);
+          roll = draw(6);
+          other = draw(context_total);
+          case (roll)
+            0: send_cancel(recent_context[pick], next_handle + 24'd100);
+            1: send_cancel(random_contexts[other], recent_handle[pick]);
+            default: send_cancel(recent_context[pick], recent_handle[pick]);
+          endcase
+        end else begin
+          send_resume;
+        end
+      end
+    end
+  endtask
+
+  task test_random(input string name, input integer context_total, input integer event_total);
+    begin
+      start_test(name);
+      gap_percent = 20;
+      stall_percent = 25;
+      burst_per_mille = 3;
+      random_traffic(context_total, event_total);
+      finish_test;
+    end
+  endtask
+
+  // a posted list built position by position
+
+  reg [23:0] list_source [0:4095];
+  reg [31:0] list_tag [0:4095];
+  reg [23:0] list_handle [0:4095];
+  reg        list_any_source [0:4095];
+  reg        list_any_tag [0:4095];
+  reg        list_live [0:4095];
+
+  task plain_list(input integer length, input [31:0] tag_base);
+    integer index;
+    begin
+      for (index = 0; index < length; index = index + 1) begin
+        list_source[index] = 24'h000001;
+        list_tag[index] = tag_base + index;
+        list_any_source[index] = 1'b0;
+        list_any_tag[index] = 1'b0;
+      end
+    end
+  endtask
+
+  task post_list(input [15:0] context_id, input integer first, input integer length);
+    integer index;
+    begin
+      for (index = first; index < first + length; index = index + 1) begin
+        send_post(context_id, list_source[index], list_tag[index], list_any_source[index],
+                  list_any_tag[index], list_handle[index]);
+        list_live[index] = 1'b1;
+      end
+    end
+  endtask
+
+  task hit(input [15:0] context_id, input integer position);
+    reg [23:0] sequence_number;
+    begin
+      send_header(context_id, list_source[position], list_tag[position], sequence_number);
+    end
+  endtask
+
+  // headers for every remaining entry in list order
+  task drain_list(input [15:0] context_id, input integer length);
+    integer index;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < length; index = index + 1)
+        if (list_live[index])
+          send_header(context_id, list_source[index], list_tag[index], sequence_number);
+    end
+  endtask
+
+  // reset with events in flight, then the first transfer after it
+
+  task test_reset_mid_traffic;
+    integer round;
+    integer index;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    begin
+      start_test("reset_mid_traffic");
+      for (round = 0; round < 4; round = round + 1) begin
+        stall_percent = 60;
+        random_traffic(3, 400);
+        cycles(20 + draw(200));
+        check(busy() != 0, "work in flight when the reset starts");
+        restart;
+        stall_percent = 0;
+        @(negedge clk);
+        check(rst === 1'b1, "reset asserted");
+        while (rst === 1'b1)
+          @(negedge clk);
+        check(completion_valid === 1'b0, "no completion in the first cycle after reset");
+        check(posted_count === 12'd0 && unexpected_count === 16'd0, "lists empty after reset");
+        check(overflow === 1'b0 && post_reject === 1'b0, "flags clear after reset");
+        context_id = engine_context(16'h3C40 + round * 16);
+        for (index = 0; index < 40; index = index + 1)
+          send_post(context_id, 24'h000002, 32'h0000_0500 + index, 1'b0, 1'b0, handle);
+        for (index = 0; index < 40; index = index + 1)
+          send_header(context_id, 24'h000002, 32'h0000_0500 + index, sequence_number);
+        check_state;
+      end
+      finish_test;
+    end
+  endtask
+
+  // cancels
+
+  task test_cancels;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [23:0] handle_b;
+    reg [23:0] handle_c;
+    reg [23:0] sequence_number;
+    begin
+      start_test("cancels");
+      context_a = engine_context(16'h2150);
+      context_b = engine_context(16'h9A30);
+      plain_list(100, 32'h0000_0C00);
+      post_list(context_a, 0, 100);
+      push(3'd2, post_record(context_b, 24'h000001, 32'h0000_0C05, list_handle[5], 1'b0, 1'b0));
+      send_post(context_b, 24'h000001, 32'h0000_0C06, 1'b0, 1'b0, handle_b);
+      wait_idle;
+
+      // window hit, first RAM entry, deep entry, last entry
+      send_cancel(context_a, list_handle[3]);
+      list_live[3] = 1'b0;
+      send_cancel(context_a, list_handle[32]);
+      list_live[32] = 1'b0;
+      send_cancel(context_a, list_handle[70]);
+      list_live[70] = 1'b0;
+      send_cancel(context_a, list_handle[99]);
+      list_live[99] = 1'b0;
+      wait_idle;
+
+      // misses: never posted, already cancelled, handle of the other context
+      send_cancel(context_a, next_handle + 24'd1000);
+      send_cancel(context_a, list_handle[70]);
+      send_cancel(context_a, handle_b);
+      wait_idle;
+
+      // same handle in two contexts, only context_b's entry goes
+      send_cancel(context_b, list_handle[5]);
+      wait_idle;
+
+      // append after the tail was cancelled
+      send_post(context_a, 24'h000001, 32'h0000_0D00, 1'b0, 1'b0, handle_c);
+
+      // cancels mixed with headers in one batch
+      hit(context_a, 0);
+      list_live[0] = 1'b0;
+      send_cancel(context_a, list_handle[1]);
+      list_live[1] = 1'b0;
+      hit(context_a, 2);
+      list_live[2] = 1'b0;
+      send_cancel(context_a, list_handle[60]);
+      list_live[60] = 1'b0;
+      hit(context_a, 4);
+      list_live[4] = 1'b0;
+      send_cancel(context_a, list_handle[33]);
+      list_live[33] = 1'b0;
+      hit(context_a, 6);
+      list_live[6] = 1'b0;
+
+      // random order cancels under completion stalls
+      stall_percent = 30;
+      burst_per_mille = 5;
+      send_cancel(context_a, list_handle[50]);
+      list_live[50] = 1'b0;
+      send_cancel(context_a, list_handle[7]);
+      list_live[7] = 1'b0;
+      send_cancel(context_a, list_handle[98]);
+      list_live[98] = 1'b0;
+      send_cancel(context_a, list_handle[34]);
+      list_live[34] = 1'b0;
+      wait_idle;
+
+      drain_list(context_a, 100);
+      send_header(context_a, 24'h000001, 32'h0000_0D00, sequence_number);
+      send_header(context_b, 24'h000001, 32'h0000_0C06, sequence_number);
+      finish_test;
+    end
+  endtask
+
+  // conflicts: same-key headers in one batch, the shared receive at a chosen slot
+
+  task conflict_case(input [3:0] mask, input integer slot, input integer wildcard_slot);
+    reg [15:0] context_id;
+    integer position;
+    integer filler;
+    integer second;
+    reg [23:0] sequence_number;
+    begin
+      restart;
+      context_id = engine_context(16'h3300 + slot * 16);
+      plain_list(48, 32'h0000_1000);
+      second = (slot + 7) % 32;
+      list_tag[slot] = 32'h0000_AAAA;
+      list_tag[second] = 32'h0000_AAAA;
+      list_tag[36] = 32'h0000_AAAA;
+      list_tag[40] = 32'h0000_AAAA;
+      list_tag[46] = 32'h0000_00D1;
+      list_tag[47] = 32'h0000_00D2;
+      if (wildcard_slot) begin
+        list_any_source[slot] = 1'b1;
+        list_any_tag[slot] = 1'b1;
+      end
+      post_list(context_id, 0, 48);
+      settle;
+
+      // two deep searches hold the loop so that the batch below queues up whole
+      hit(context_id, 46);
+      hit(context_id, 47);
+      filler = 0;
+      for (position = 0; position < 4; position = position + 1) begin
+        if (mask[position] && !wildcard_slot) begin
+          send_header(context_id, 24'h000001, 32'h0000_AAAA, sequence_number);
+        end else begin
+          while (filler == slot || filler == second)
+            filler = filler + 1;
+          hit(context_id, filler);
+          filler = filler + 1;
+        end
+      end
+      for (position = 0; position < 4; position = position + 1) begin
+        while (filler == slot || filler == second)
+          filler = filler + 1;
+        hit(context_id, filler);
+        filler = filler + 1;
+      end
+      check_state;
+    end
+  endtask
+
+  task test_conflicts;
+    integer slot_pick;
+    integer slot;
+    integer mask;
+    integer bits;
+    begin
+      start_test("conflicts");
+      for (slot_pick = 0; slot_pick < 3; slot_pick = slot_pick + 1) begin
+        slot = slot_pick == 0 ? 0 : slot_pick == 1 ? 13 : 31;
+        for (mask = 1; mask < 16; mask = mask + 1) begin
+          bits = mask[0] + mask[1] + mask[2] + mask[3];
+          if (bits >= 2)
+            conflict_case(mask[3:0], slot, 0);
+        end
+        conflict_case(4'hF, slot, 1);
+      end
+      finish_test;
+    end
+  endtask
+
+  // posts and headers meeting inside one batch, on an empty RAM list
+
+  task test_batch_posts(input integer rounds);
+    reg [15:0] context_x;
+    reg [15:0] context_y;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [23:0] round_handle [0:3];
+    reg [23:0] source;
+    reg [31:0] tag;
+    integer round;
+    integer index;
+    integer posts;
+    integer leftover;
+    integer wildcards;
+    begin
+      start_test("batch_posts");
+      context_x = engine_context(16'h7B10);
+      context_y = engine_context(16'h0C20);
+      for (index = 0; index < 100; index = index + 1)
+        send_header(context_x, 24'h000007, 32'h0000_7000 + index, sequence_number);
+      settle;
+
+      // Each round starts with a post that scans most of the stored headers,
+      // so the four events behind it queue up and form one batch.
+      for (round = 0; round < rounds && round < 99 && aborted == 0; round = round + 1) begin
+        send_post(context_x, 24'h000007, 32'h0000_7000 + 99 - round, 1'b0, 1'b0, handle);
+        posts = 0;
+        for (index = 0; index < 4; index = index + 1) begin
+          source = 1 + draw(2);
+          tag = 1 + draw(2);
+          if (draw(2)) begin
+            wildcards = draw(4);
+            send_post(context_y, source, tag, wildcards[1], wildcards[0], round_handle[posts]);
+            posts = posts + 1;
+          end else begin
+            send_header(context_y, source, tag, sequence_number);
+          end
+        end
+        settle;
+
+        // leave nothing of context_y behind
+        for (index = 0; index < posts; index = index + 1)
+          send_cancel(context_y, round_handle[index]);
+        leftover = reference.stored_headers(ENGINE) - (99 - round);
+        for (index = 0; index < leftover; index = index + 1)
+          send_post(context_y, 24'h000000, 32'h0000_0000, 1'b1, 1'b1, handle);
+        settle;
+      end
+      finish_test;
+    end
+  endtask
+
+  // posted list full
+
+  task test_posted_full;
+    reg [15:0] context_id;
+    reg [15:0] other_context;
+    reg [23:0] rejected_first;
+    reg [23:0] rejected_second;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer index;
+    integer position;
+    integer removed;
+    integer refilled;
+    begin
+      start_test("posted_full");
+      context_id = engine_context(16'h4410);
+      other_context = engine_context(16'hB7C0);
+      plain_list(2048, 32'h0002_0000);
+      post_list(context_id, 0, 2048);
+      settle;
+      check_equal(posted_count, 2048, "posted_count with the list full");
+      check(post_reject === 1'b0, "post_reject clear with the list just full");
+
+      // the case of the specification: P1 rejected, H0 frees, P2 rejected, H1 stored
+      send_post(context_id, 24'h000009, 32'h0000_0099, 1'b0, 1'b0, rejected_first);
+      settle;
+      check(post_reject === 1'b1, "post_reject set by the rejected post");
+      hit(context_id, 0);
+      list_live[0] = 1'b0;
+      push(3'd2, post_record(context_id, 24'h000009, 32'h0000_0099, next_handle, 1'b0, 1'b0));
+      rejected_second = next_handle;
+      next_handle = next_handle + 1;
+      send_header(context_id, 24'h000009, 32'h0000_0099, sequence_number);
+
+      // cancels and deep matches are served in post reject
+      send_cancel(context_id, list_handle[5]);
+      list_live[5] = 1'b0;
+      hit(context_id, 2000);
+      list_live[2000] = 1'b0;
+      send_post(other_context, 24'h000001, 32'h0000_0001, 1'b1, 1'b1, handle);
+      settle;
+      check(post_reject === 1'b1, "post_reject persists after entries freed");
+
+      send_resume;
+      settle;
+      check(post_reject === 1'b0, "post_reject cleared by resume");
+      push(3'd2, post_record(context_id, 24'h000009, 32'h0000_0099, rejected_first, 1'b0, 1'b0));
+      push(3'd2, post_record(context_id, 24'h000009, 32'h0000_0099, rejected_second, 1'b0, 1'b0));
+      wait_idle;
+
+      // holes anywhere in the list still give 2,048 entries
+      removed = 0;
+      while (removed < 60) begin
+        position = 1 + draw(2046);
+        if (list_live[position]) begin
+          if (removed % 2)
+            send_cancel(context_id, list_handle[position]);
+          else
+            hit(context_id, position);
+          list_live[position] = 1'b0;
+          removed = removed + 1;
+        end
+      end
+      wait_idle;
+      for (index = 2048; index < 2048 + 64; index = index + 1) begin
+        list_source[index] = 24'h000001;
+        list_tag[index] = 32'h0003_0000 + index;
+        list_any_source[index] = 1'b0;
+        list_any_tag[index] = 1'b0;
+        list_live[index] = 1'b0;
+      end
+      refilled = 0;
+      while (reference.posted_entries(ENGINE) < 2048 && refilled < 64 && aborted == 0) begin
+        post_list(context_id, 2048 + refilled, 1);
+        refilled = refilled + 1;
+        wait_idle;
+      end
+      settle;
+      check_equal(posted_count, 2048, "posted_count refilled after holes");
+      send_post(context_id, 24'h000009, 32'h0000_0098, 1'b0, 1'b0, handle);
+      send_post(context_id, 24'h000009, 32'h0000_0097, 1'b0, 1'b0, handle);
+      send_resume;
+      wait_idle;
+
+      drain_list(context_id, 2048 + refilled);
+      send_header(context_id, 24'h000009, 32'h0000_0099, sequence_number);
+      finish_test;
+    end
+  endtask
+
+  // unexpected list full
+
+  task test_unexpected_full;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [23:0] overflowed [0:3];
+    integer index;
+    begin
+      start_test("unexpected_full");
+      context_a = engine_context(16'h5520);
+      context_b = engine_context(16'hC6D0);
+      plain_list(4, 32'h0000_0E00);
+      post_list(context_a, 0, 4);
+      wait_idle;
+      for (index = 0; index < 1024; index = index + 1)
+        send_header(context_b, 24'h000003, 32'h0004_0000 + index, sequence_number);
+      settle;
+      check_equal(unexpected_count, 1024, "unexpected_count with the list full");
+      check(overflow === 1'b0, "overflow clear with the list just full");
+
+      // overflow, then headers overflow even with a posted match or free space
+      send_header(context_b, 24'h000003, 32'h0005_0000, overflowed[0]);
+      settle;
+      check(overflow === 1'b1, "overflow set by the header that finds no room");
+      hit(context_a, 1);
+      overflowed[1] = next_sequence - 1;
+      send_post(context_b, 24'h000003, 32'h0004_000A, 1'b0, 1'b0, handle);
+      send_post(context_a, 24'h000007, 32'h0000_0077, 1'b0, 1'b0, handle);
+      send_header(context_b, 24'h000003, 32'h0005_0001, overflowed[2]);
+      send_cancel(context_a, list_handle[2]);
+      list_live[2] = 1'b0;
+      settle;
+      check(overflow === 1'b1, "overflow persists after space freed");
+
+      // fill the posted list with wildcards that no stored header can match,
+      // then rejects and overflows alternate and must keep their order
+      for (index = reference.posted_entries(ENGINE); index < 2048; index = index + 1)
+        send_post(context_a, 24'h000000, 32'h0000_0000, 1'b1, 1'b1, handle);
+      wait_idle;
+      for (index = 0; index < 12; index = index + 1) begin
+        send_post(context_a, 24'h000000, 32'h0000_0000, 1'b1, 1'b1, handle);
+        send_header(context_a, 24'h000001, 32'h0000_0E03, sequence_number);
+        if (index % 3 == 0)
+          send_header(context_b, 24'h000003, 32'h0006_0000 + index, sequence_number);
+      end
+      stall_percent = 40;
+      burst_per_mille = 10;
+      wait_idle;
+      stall_percent = 0;
+      burst_per_mille = 0;
+
+      send_resume;
+      push(3'd1, header_record(context_b, 24'h000003, 32'h0005_0000, overflowed[0]));
+      push(3'd1, header_record(context_a, 24'h000001, 32'h0000_0E01, overflowed[1]));
+      push(3'd1, header_record(context_b, 24'h000003, 32'h0005_0001, overflowed[2]));
+      finish_test;
+    end
+  endtask
+
+  // deep search, the R5 batch of a miss and a later hit that frees a window slot
+
+  task r5_case(input integer hit_slot, input integer extra_hits);
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    integer index;
+    begin
+      restart;
+      context_id = engine_context(16'h6630 + hit_slot * 4);
+      plain_list(64, 32'h0000_3000);
+      list_tag[hit_slot] = 32'h0000_000A;
+      list_tag[32] = 32'h0000_000B;
+      list_tag[59] = 32'h0000_000B;
+      post_list(context_id, 0, 64);
+      settle;
+      send_header(context_id, 24'h000001, 32'h0000_000B, sequence_number);
+      hit(context_id, hit_slot);
+      list_live[hit_slot] = 1'b0;
+      for (index = 0; index < extra_hits; index = index + 1) begin
+        hit(context_id, 31 - index - (hit_slot == 31 ? 1 : 0));
+        list_live[31 - index - (hit_slot == 31 ? 1 : 0)] = 1'b0;
+      end
+      list_live[32] = 1'b0;
+      wait_idle;
+      drain_list(context_id, 64);
+      check_state;
+    end
+  endtask
+
+  task test_deep_search;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    begin
+      start_test("deep_search");
+      r5_case(31, 0);
+      r5_case(0, 0);
+      r5_case(16, 0);
+      r5_case(31, 2);
+      r5_case(5, 3);
+
+      restart;
+      context_id = engine_context(16'h7740);
+      plain_list(1500, 32'h0007_0000);
+      post_list(context_id, 0, 1500);
+      settle;
+      hit(context_id, 100);
+      list_live[100] = 1'b0;
+      hit(context_id, 5);
+      list_live[5] = 1'b0;
+      hit(context_id, 1499);
+      list_live[1499] = 1'b0;
+      hit(context_id, 700);
+      list_live[700] = 1'b0;
+      send_header(context_id, 24'h000001, 32'h0007_FFFF, sequence_number);
+      hit(context_id, 31);
+      list_live[31] = 1'b0;
+      hit(context_id, 32);
+      list_live[32] = 1'b0;
+      wait_idle;
+      drain_list(context_id, 1500);
+      finish_test;
+    end
+  endtask
+
+  // R8: a window hit behind a search completes within LATENCY_BOUND cycles
+
+  task latency_case(input string label);
+    integer latency;
+    begin
+      if (aborted == 0) begin
+        latency = watch_valid_cycle - watch_accept_cycle;
+        $display("  %0s: window hit accepted at cycle %0d, completion valid %0d cycles later",
+                 label, watch_accept_cycle, latency);
+        check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0, {label, ": window hit seen"});
+        check(latency <= LATENCY_BOUND, {label, ": window hit within the bound"});
+        check(watch_take_order >= 0 && search_take_order > watch_take_order,
+              {label, ": window hit completes before the search"});
+      end
+    end
+  endtask
+
+  task test_r8;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer index;
+    begin
+      start_test("r8_latency");
+      context_a = engine_context(16'h8850);
+      plain_list(600, 32'h0008_0000);
+      post_list(context_a, 0, 600);
+      settle;
+      watch_accept_cycle = -1;
+      watch_valid_cycle = -1;
+      watch_take_order = -1;
+      search_take_order = -1;
+      search_word = {4'd1, ENGINE[1:0], 2'd0, list_handle[590], next_sequence, 8'h00};
+      hit(context_a, 590);
+      watch_sequence = next_sequence;
+      hit(context_a, 7);
+      wait_idle;
+      latency_case("behind a deep search");
+
+      restart;
+      context_b = engine_context(16'hD960);
+      plain_list(32, 32'h0009_0000);
+      post_list(context_a, 0, 32);
+      settle;
+      for (index = 0; index < 1000; index = index + 1)
+        send_header(context_b, 24'h000003, 32'h0009_1000 + index, sequence_number);
+      wait_idle;
+      settle;
+      watch_accept_cycle = -1;
+      watch_valid_cycle = -1;
+      watch_take_order = -1;
+      search_take_order = -1;
+      send_post(context_b, 24'h000003, 32'h0009_1000 + 990, 1'b0, 1'b0, handle);
+      search_word = {4'd2, ENGINE[1:0], 2'd0, handle, sequence_number - 24'd9, 8'h00};
+      watch_sequence = next_sequence;
+      hit(context_a, 7);
+      wait_idle;
+      latency_case("behind an unexpected-list scan");
+      finish_test;
+    end
+  endtask
+
+  // the specification's cancel during a deep search
+
+  task test_cancel_during_search;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer variant;
+    begin
+      start_test("cancel_during_search");
+      for (variant = 0; variant < 2; variant = variant + 1) begin
+        restart;
+        context_id = engine_context(16'hA170);
+        plain_list(300, 32'h000A_0000);
+        list_tag[5] = 32'h0000_0005;
+        if (variant == 1)
+          list_tag[250] = 32'h0000_0005;
+        post_list(context_id, 0, 300);
+        settle;
+        hit(context_id, 290);
+        send_cancel(context_id, list_handle[5]);
+        send_header(context_id, 24'h000001, 32'h0000_0005, sequence_number);
+        hit(context_id, 6);
+        wait_idle;
+        send_post(context_id, 24'h000001, 32'h0000_0005, 1'b0, 1'b0, handle);
+        check_state;
+      end
+      finish_test;
+    end
+  endtask
+
+  // same-key headers against older receives
+
+  task measure_rate(input string label, input integer match_total, input integer start, input integer finish);
+    real per_cycle;
+    real rate;
+    begin
+      per_cycle = match_total * 1.0 / (finish - start + 1);
+      rate = per_cycle * CORE_MHZ;
+      $display("rate %0s: %0d matches in %0d core cycles, %0.3f matches per cycle, %0.1f M matches/s at 90 MHz (target 32)",
+               label, match_total, finish - start + 1, per_cycle, rate);
+      check(rate >= TARGET_RATE, {label, ": rate at or above 32 M matches/s"});
+    end
+  endtask
+
+  task same_key_rounds(input string label, input integer total, input integer round);
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer done;
+    integer index;
+    integer spent;
+    integer start;
+    begin
+      context_id = engine_context(16'hE180);
+      done = 0;
+      spent = 0;
+      while (done < total && aborted == 0) begin
+        for (index = 0; index < round; index = index + 1)
+          send_post(context_id, 24'h000004, 32'h0000_0044, 1'b0, 1'b0, handle);
+        settle;
+        accepted = 0;
+        taken_matches = 0;
+        for (index = 0; index < round; index = index + 1)
+          send_header(context_id, 24'h000004, 32'h0000_0044, sequence_number);
+        wait_idle;
+        start = first_accept_cycle;
+        spent = spent + last_take_cycle - start + 1;
+        check_equal(taken_matches, round, "same-key matches in a round");
+        done = done + round;
+      end
+      if (aborted == 0)
+        measure_rate(label, done, 0, spent - 1);
+    end
+  endtask
+
+  task test_same_key;
+    integer total;
+    begin
+      start_test("same_key");
+      if (!$value$plusargs("same_key_matches=%d", total))
+        total = 512;
+      same_key_rounds("same-key headers", total, total < 1024 ? total : 1024);
+      finish_test;
+    end
+  endtask
+
+  // ECC injection into posted entries written to RAM
+
+  // Wait until every post so far has been written, counting lost entries
+  // that the engine has not read yet.
+  task wait_posted;
+    begin
+      wait_idle;
+      if (aborted == 0) begin
+        last_progress = cycle;
+        while (posted_count !== reference.posted_entries(ENGINE) + lost_announced - taken_lost
+               && cycle - last_progress < WATCHDOG_CYCLES)
+          @(negedge clk);
+        if (posted_count !== reference.posted_entries(ENGINE) + lost_announced - taken_lost)
+          stopped("before the posts were written");
+      end
+    end
+  endtask
+
+  task inject_and_post(input integer double_error, input [15:0] context_id, input [31:0] tag,
+                       output [23:0] handle);
+    begin
+      wait_posted;
+      @(negedge clk);
+      if (double_error)
+        inject_double_request = 1;
+      else
+        inject_single_request = 1;
+      cycles(2);
+      send_post(context_id, 24'h000001, tag, 1'b0, 1'b0, handle);
+      wait_posted;
+      if (aborted == 0) begin
+        if (double_error) begin
+          reference.expect_lost(ENGINE, handle);
+          lost_announced = lost_announced + 1;
+        end else
+          reference.expect_corrected(ENGINE, handle);
+      end
+    end
+  endtask
+
+  task test_ecc;
+    reg [15:0] context_id;
+    reg [23:0] handle_x [0:2];
+    reg [23:0] handle_y [0:2];
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer index;
+    begin
+      start_test("ecc");
+      context_id = engine_context(16'hF290);
+      plain_list(40, 32'h0006_0000);
+      post_list(context_id, 0, 40);
+
+      // RAM order after the window: 8 plain, X0 X1 X2, Y0, F0 (Y0's key), Y2, F1, Y1, F2..F7
+      inject_and_post(0, context_id, 32'h0006_0100, handle_x[0]);
+      inject_and_post(0, context_id, 32'h0006_0101, handle_x[1]);
+      inject_and_post(0, context_id, 32'h0006_0102, handle_x[2]);
+      inject_and_post(1, context_id, 32'h0006_0200, handle_y[0]);
+      send_post(context_id, 24'h000001, 32'h0006_0200, 1'b0, 1'b0, handle);
+      inject_and_post(1, context_id, 32'h0006_0202, handle_y[2]);
+      send_post(context_id, 24'h000001, 32'h0006_0300, 1'b0, 1'b0, handle);
+      inject_and_post(1, context_id, 32'h0006_0201, handle_y[1]);
+      for (index = 2; index < 8; index = index + 1)
+        send_post(context_id, 24'h000001, 32'h0006_0300 + index, 1'b0, 1'b0, handle);
+      wait_idle;
+      corrected_minimum = 3;
+      lost_expected = 3;
+
+      // X0 found by a deep search, Y0 lost on the way to F0
+      send_header(context_id, 24'h000001, 32'h0006_0100, sequence_number);
+      wait_idle;
+      send_header(context_id, 24'h000001, 32'h0006_0200, sequence_number);
+      wait_idle;
+
+      // window hits refill X1, X2 and Y2 from RAM
+      for (index = 0; index < 11; index = index + 1) begin
+        hit(context_id, index);
+        list_live[index] = 1'b0;
+      end
+      wait_idle;
+      send_cancel(context_id, handle_x[2]);
+      send_header(context_id, 24'h000001, 32'h0006_0101, sequence_number);
+
+      // Y1 lost during a cancel's deep search, which then misses
+      send_cancel(context_id, handle_y[1]);
+      wait_idle;
+
+      drain_list(context_id, 40);
+      send_header(context_id, 24'h000001, 32'h0006_0300, sequence_number);
+      for (index = 2; index < 8; index = index + 1)
+        send_header(context_id, 24'h000001, 32'h0006_0300 + index, sequence_number);
+      send_header(context_id, 24'h000001, 32'h0006_0202, sequence_number);
+      send_header(context_id, 24'h000001, 32'h0006_0201, sequence_number);
+      send_post(context_id, 24'h000001, 32'h0006_0202, 1'b0, 1'b0, handle);
+      send_post(context_id, 24'h000001, 32'h0006_0201, 1'b0, 1'b0, handle);
+      finish_test;
+    end
+  endtask
+
+  // replay of event-list files
+
+  string tokens [0:15];
+  integer token_count;
+
+  task split(input string line);
+    integer index;
+    integer start;
+    reg [7:0] character;
+    begin
+      token_count = 0;
+      start = -1;
+      for (index = 0; index <= line.len(); index = index + 1) begin
+        character = index < line.len() ? line[index] : 8'h20;
+        if (character == "#")
+          index = line.len();
+        if (index >= line.len() || character == " " || character == 8'h09
+            || character == 8'h0A || character == 8'h0D) begin
+          if (start >= 0 && token_count < 16) begin
+            tokens[token_count] = line.substr(start, index - 1);
+            token_count = token_count + 1;
+          end else if (start >= 0) begin
+            token_count = 17;
+          end
+          start = -1;
+        end else if (start < 0) begin
+          start = index;
+        end
+      end
+    end
+  endtask
+
+  task parse_hex(input string text, input integer width, output [63:0] value, output ok);
+    integer index;
+    reg [7:0] character;
+    begin
+      value = 64'd0;
+      ok = text.len() > 0 && text.len() <= 16;
+      for (index = 0; index < text.len(); index = index + 1) begin
+        character = text[index];
+        if (character >= "0" && character <= "9")
+          value = {value[59:0], character[3:0]};
+        else if ((character >= "a" && character <= "f") || (character >= "A" && character <= "F"))
+          value = {value[59:0], character[3:0] + 4'd9};
+        else
+          ok = 1'b0;
+      end
+      if (width < 64 && (value >> width) != 0)
+        ok = 1'b0;
+    end
+  endtask
+
+  task replay_file(input string path, output integer pushed, output integer skipped);
+    integer file;
+    integer line_number;
+    integer index;
+    integer width [0:5];
+    reg [63:0] field [0:5];
+    reg field_ok;
+    reg line_ok;
+    string line;
+    string problem;
+    begin
+      pushed = 0;
+      skipped = 0;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        check(0, {"cannot open ", path});
+      end else begin
+        line_number = 0;
+        problem = "";
+        while (problem == "" && $fgets(line, file) > 0) begin
+          line_number = line_number + 1;
+          split(line);
+          line_ok = 1'b1;
+          if (token_count == 0) begin
+            line_ok = 1'b1;
+          end else if (tokens[0] == "!") begin
+            if (token_count == 3 && tokens[1] == "wait") begin
+              parse_hex(tokens[2], 32, field[0], field_ok);
+              if (field_ok) push_wait(field[0]);
+              else line_ok = 1'b0;
+            end else begin
+              problem = "unknown directive";
+            end
+          end else begin
+            width[0] = 16;
+            width[1] = 24;
+            width[2] = 32;
+            width[3] = 24;
+            width[4] = 32;
+            width[5] = 1;
+            if (tokens[0] == "H")
+              line_ok = token_count == 5 || token_count == 6;
+            else if (tokens[0] == "P") begin
+              line_ok = token_count == 7;
+              width[4] = 1;
+            end else if (tokens[0] == "C") begin
+              line_ok = token_count == 3;
+              width[1] = 24;
+            end else if (tokens[0] == "R") begin
+              line_ok = token_count == 2;
+              width[0] = 2;
+            end else
+              problem = "unknown record letter";
+            if (line_ok && problem == "") begin
+              field[4] = 64'd0;
+              for (index = 1; index < token_count; index = index + 1) begin
+                parse_hex(tokens[index], width[index - 1], field[index - 1], field_ok);
+                line_ok = line_ok && field_ok;
+              end
+            end
+            if (line_ok && problem == "") begin
+              if (tokens[0] == "R") begin
+                if (field[0][1:0] == ENGINE[1:0]) begin
+                  send_resume;
+                  pushed = pushed + 1;
+                end else
+                  skipped = skipped + 1;
+              end else if (engine_of(field[0][15:0]) != ENGINE[1:0]) begin
+                skipped = skipped + 1;
+              end else begin
+                pushed = pushed + 1;
+                if (tokens[0] == "H")
+                  push(3'd1, {field[0][15:0], field[1][23:0], field[2][31:0], field[3][23:0],
+                              field[4][31:0]});
+                else if (tokens[0] == "P")
+                  push(3'd2, post_record(field[0][15:0], field[1][23:0], field[2][31:0],
+                                         field[3][23:0], field[4][0], field[5][0]));
+                else
+                  push(3'd3, cancel_record(field[0][15:0], field[1][23:0]));
+              end
+            end
+          end
+          if (!line_ok && problem == "")
+            problem = "malformed line";
+        end
+        $fclose(file);
+        if (problem != "") begin
+          test_failed = test_failed + 1;
+          $display("FAIL %0s: %0s line %0d: %0s", test_name, path, line_number, problem);
+        end
+      end
+    end
+  endtask
+
+  task test_replay;
+    string list_path;
+    string path;
+    integer list_file;
+    integer files;
+    integer pushed;
+    integer skipped;
+    integer length;
+    begin
+      start_test("replay");
+      gap_percent = 10;
+      stall_percent = 20;
+      files = 0;
+      if (!$value$plusargs("evt_list=%s", list_path)) begin
+        check(0, "no +evt_list given");
+      end else begin
+        list_file = $fopen(list_path, "r");
+        if (list_file == 0)
+          check(0, {"cannot open ", list_path});
+        else begin
+          while ($fgets(path, list_file) > 0) begin
+            length = path.len();
+            while (length > 0 && (path[length - 1] == 8'h0A || path[length - 1] == 8'h0D
+                                  || path[length - 1] == " "))
+              length = length - 1;
+            if (length > 0) begin
+              path = path.substr(0, length - 1);
+              files = files + 1;
+              restart;
+              gap_percent = 10;
+              stall_percent = 20;
+              replay_file(path, pushed, skipped);
+              $display("  %0s: %0d events for engine %0d, %0d for other engines", path, pushed,
+                       ENGINE, skipped);
+              check_state;
+            end
+          end
+          $fclose(list_file);
+          check(files > 0, "no event-list files to replay");
+        end
+      end
+      finish_test;
+    end
+  endtask
+
+  // rates at full input rate, completion_ready held high
+
+  task alternating(input [15:0] context_id, input integer total);
+    integer index;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < total; index = index + 1) begin
+        send_post(context_id, 24'h000005, 32'h0001_0000 + index % 4096, 1'b0, 1'b0, handle);
+        send_header(context_id, 24'h000005, 32'h0001_0000 + index % 4096, sequence_number);
+      end
+    end
+  endtask
+
+  task test_rate_alternating(input string name, input integer stale);
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    integer total;
+    integer index;
+    begin
+      start_test(name);
+      if (!$value$plusargs("rate_matches=%d", total))
+        total = 2000;
+      context_id = engine_context(16'h1E50);
+      for (index = 0; index < stale; index = index + 1)
+        send_header(index % 2 ? context_id : engine_context(16'h2E60 + index * 16),
+                    24'h000006 + index, 32'h0F00_0000 + index, sequence_number);
+      wait_idle;
+      settle;
+      accepted = 0;
+      taken_matches = 0;
+      alternating(context_id, total);
+      wait_idle;
+      check_equal(taken_matches, total, "matches taken");
+      if (aborted == 0)
+        measure_rate(name, total, first_accept_cycle, last_take_cycle);
+      if (stale > 0)
+        check_equal(unexpected_count, stale, "stale headers still stored");
+      finish_test;
+    end
+  endtask
+
+  task test_rate_same_key;
+    integer total;
+    begin
+      start_test("rate_same_key");
+      if (!$value$plusargs("rate_matches=%d", total))
+        total = 2000;
+      same_key_rounds("rate_same_key", total, total < 1024 ? total : 1024);
+      finish_test;
+    end
+  endtask
+
+  // test selection
+
+  function integer known(input string name);
+    known = name == "all" || name == "random" || name == "single_context"
+            || name == "reset_mid_traffic" || name == "cancels"
+            || name == "conflicts" || name == "batch_posts" || name == "posted_full" || name == "unexpected_full"
+            || name == "deep_search" || name == "r8_latency" || name == "cancel_during_search"
+            || name == "same_key" || name == "ecc" || name == "replay" || name == "rate_alternating"
+            || name == "rate_same_key" || name == "rate_stale";
+  endfunction
+
+  function integer selected(input string name);
+    integer index;
+    integer start;
+    string item;
+    begin
+      selected = 0;
+      start = 0;
+      for (index = 0; index <= tests.len(); index = index + 1)
+        if (index == tests.len() || tests[index] == ",") begin
+          if (index > start)
+            item = tests.substr(start, index - 1);
+          else
+            item = "";
+          if (item == name || (item == "all" && name.substr(0, 3) != "rate"))
+            selected = 1;
+          start = index + 1;
+        end
+    end
+  endfunction
+
+  task check_names;
+    integer index;
+    integer start;
+    string item;
+    begin
+      start = 0;
+      for (index = 0; index <= tests.len(); index = index + 1)
+        if (index == tests.len() || tests[index] == ",") begin
+          if (index > start)
+            item = tests.substr(start, index - 1);
+          else
+            item = "";
+          if (!known(item)) begin
+            total_failed = total_failed + 1;
+            $display("FAIL unknown test name '%0s'", item);
+          end
+          start = index + 1;
+        end
+    end
+  endtask
+
+  integer seed;
+  integer random_events;
+  integer batch_rounds;
+
+  initial begin
+    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+      pulse_count[bit_index] = 0;
+    if (!$value$plusargs("tests=%s", tests))
+      tests = "all";
+    if ($value$plusargs("seed=%d", seed)) begin
+      traffic_state = seed == 0 ? 1 : seed;
+      timing_state = seed * 7 + 3;
+    end
+    if (!$value$plusargs("random_events=%d", random_events))
+      random_events = 3000;
+    if (!$value$plusargs("batch_rounds=%d", batch_rounds))
+      batch_rounds = 60;
+    check_names;
+    $display("engine %0d, seed %0d, tests %0s", ENGINE, traffic_state, tests);
+
+    if (selected("random")) test_random("random", 5, random_events);
+    if (selected("single_context")) test_random("single_context", 1, random_events);
+    if (selected("reset_mid_traffic")) test_reset_mid_traffic;
+    if (selected("cancels")) test_cancels;
+    if (selected("conflicts")) test_conflicts;
+    if (selected("batch_posts")) test_batch_posts(batch_rounds);
+    if (selected("posted_full")) test_posted_full;
+    if (selected("unexpected_full")) test_unexpected_full;
+    if (selected("deep_search")) test_deep_search;
+    if (selected("r8_latency")) test_r8;
+    if (selected("cancel_during_search")) test_cancel_during_search;
+    if (selected("same_key")) test_same_key;
+    if (selected("ecc")) test_ecc;
+    if (selected("replay")) test_replay;
+    if (selected("rate_alternating")) test_rate_alternating("rate_alternating", 0);
+    if (selected("rate_same_key")) test_rate_same_key;
+    if (selected("rate_stale")) test_rate_alternating("rate_stale", 8);
+
+    $display("%0d passed, %0d failed", total_passed, total_failed);
+    $finish;
+  end
+
+endmodule

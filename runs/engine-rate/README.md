@@ -1,0 +1,24 @@
+# Match engine rates in Verilator
+
+`make rate-engine` builds the engine testbench in Verilator and runs its three rate tests with 1,000,000 matches each on engine 0 (seed 3). The event port is driven at full rate, so only `event_ready` limits the input, and `completion_ready` is held high. Every completion is checked against the sequential reference during the run, and the run fails when any rate is below 32 M matches/s at 90 MHz (0.356 matches per core cycle). The CI target `test-engine-verilator` runs the same tests with 4,000 matches.
+
+The rate is the number of matches divided by the core cycles from the first accepted event of the measured traffic to the last completion taken. The alternating test sends a post and then its header, with a new tag each time, in one context. The same-key test posts 1,024 receives of one key, waits until they are written, and sends 1,024 headers of that key, and only the header phases count. The stale test first stores eight headers that nothing will match, four of them in the traffic's context and four in other contexts of the engine, and then runs the alternating traffic (R10).
+
+| Test | Matches | Core cycles | Matches per cycle | M matches/s at 90 MHz | Target |
+|---|---|---|---|---|---|
+| rate_alternating | 1,000,000 | 2,181,829 | 0.458 | 41.2 | 32, met |
+| rate_same_key | 1,000,448 | 2,009,689 | 0.498 | 44.8 | 32, met |
+| rate_stale | 1,000,000 | 2,343,838 | 0.427 | 38.4 | 32, met |
+
+```
+rate rate_alternating: 1000000 matches in 2181829 core cycles, 0.458 matches per cycle, 41.2 M matches/s at 90 MHz (target 32)
+rate rate_same_key: 1000448 matches in 2009689 core cycles, 0.498 matches per cycle, 44.8 M matches/s at 90 MHz (target 32)
+rate rate_stale: 1000000 matches in 2343838 core cycles, 0.427 matches per cycle, 38.4 M matches/s at 90 MHz (target 32)
+rate-engine: 3001479 passed, 0 failed
+```
+
+The same-key figure is the 45 M/s that the specification derives for two headers per four-cycle iteration, so header 1's exclusion of header 0's pick works at full rate. Alternating traffic reaches 0.458 matches per cycle, a little below the 0.5 of a batch with two posts and two headers in every iteration. The stale headers cost about 7% more cycles. We have not traced that loss. Posts whose exact-key filter counter is shared with a stale header scan the eight stored headers, and a few of those would give a loss of this size. Without the filters every post would scan them (R10), and the rate would fall far below the target.
+
+The same short tests in CI gave 41.2, 44.8 and 37.9 M/s with 4,000 matches, and the same-key test of the functional suite (512 matches, also run in Icarus) gave 44.6 M/s.
+
+Not covered here: traffic spread over the four engines (the testbench holds one engine) and the rate at the pins, which belongs to the top-level testbench. The latency check of R8 is part of the functional suite, and there the window hit behind a deep search and behind an unexpected-list scan completed 11 and 12 core cycles after it was accepted, against a bound of 16.
