@@ -1,0 +1,150 @@
+# perthite-tm build and test entry point
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+BUILD := build
+RESULTS := $(BUILD)/results
+FLOW_DIR := $(BUILD)/flow
+PYTHON ?= python3
+
+CI_TESTS :=
+FULL_RUNS :=
+
+RTL_DIRS := $(sort $(dir $(wildcard rtl/*/*.v)))
+RTL := $(sort $(wildcard rtl/*/*.v))
+LPF := constraints/tm_top.lpf
+ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+DEVICE := --85k --package CABGA756 --speed 8
+SEED ?= 1
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: ci lint test synth pack pnr pnr-seeds bit full
+
+# Synthesis is listed first so that it takes a job slot before the tests fill them.
+ci: pack lint test
+
+# Lint
+
+lint:
+	@mkdir -p $(FLOW_DIR)
+	test -f $(ECP5_CELLS) || { echo "lint: ECP5 cell library not found (yosys-config --datdir)"; exit 1; }
+	verilator --lint-only -Wall --top-module tm_top $(addprefix -I,$(RTL_DIRS)) \
+	  flow/lint_waivers.vlt $(ECP5_CELLS) $(RTL) 2>&1 | tee $(FLOW_DIR)/lint.log
+
+# Tests
+# Stale result files are removed first so that a test which no longer runs
+# cannot be counted from an earlier pass.
+
+test:
+	@mkdir -p $(RESULTS)
+	rm -f $(foreach t,$(CI_TESTS),$(RESULTS)/$(t).txt)
+	$(MAKE) --no-print-directory -k $(CI_TESTS) || true
+	$(PYTHON) flow/test_summary.py $(RESULTS) $(CI_TESTS)
+
+full:
+	$(MAKE) --no-print-directory -k $(FULL_RUNS)
+
+# Synthesis
+# The four engines are synthesized on their own, side by side, while the rest
+# of tm_top is synthesized with tm_engine as a black box. One run of the
+# whole design takes about 16 minutes on one core, and this takes about five.
+# flow/merge_netlist.py then joins the netlists and nextpnr flattens them.
+
+ENGINE_FILE := rtl/engine/tm_engine.v
+ENGINE_RTL := $(filter-out rtl/top/%,$(RTL))
+TOP_RTL := $(filter-out $(ENGINE_FILE),$(RTL))
+ENGINES := 0 1 2 3
+SYNTH_OPTIONS := synth_ecp5
+SYNTH_HASH = flow/input_hash.sh "$$(yosys -V) $(SYNTH_OPTIONS) engines $(ENGINES)" $(RTL) flow/merge_netlist.py
+
+synth:
+	@mkdir -p $(FLOW_DIR)/synth
+	@hash=$$($(SYNTH_HASH)); \
+	if flow/stage_current.sh $(FLOW_DIR)/tm_top.json "$$hash"; then \
+	  echo "synth: inputs unchanged, kept $(FLOW_DIR)/tm_top.json"; \
+	else \
+	  rm -f $(FLOW_DIR)/tm_top.json $(FLOW_DIR)/tm_top.json.sha256 $(FLOW_DIR)/synth/*; \
+	  for engine in $(ENGINES); do \
+	    ( yosys -q -l $(FLOW_DIR)/synth/engine$$engine.log \
+	        -p "read_verilog $(ENGINE_RTL); chparam -set ENGINE $$engine tm_engine; $(SYNTH_OPTIONS) -top tm_engine -json $(FLOW_DIR)/synth/engine$$engine.json" \
+	        > /dev/null; echo $$? > $(FLOW_DIR)/synth/engine$$engine.status ) & \
+	  done; \
+	  yosys -q -l $(FLOW_DIR)/synth/top.log \
+	    -p "read_verilog $(TOP_RTL); read_verilog -lib $(ENGINE_FILE); $(SYNTH_OPTIONS) -top tm_top -json $(FLOW_DIR)/synth/top.json"; \
+	  wait; \
+	  for engine in $(ENGINES); do \
+	    [ "$$(cat $(FLOW_DIR)/synth/engine$$engine.status)" = 0 ] || \
+	      { echo "synth: engine $$engine failed, see $(FLOW_DIR)/synth/engine$$engine.log"; exit 1; }; \
+	  done; \
+	  $(PYTHON) flow/merge_netlist.py $(FLOW_DIR)/synth/top.json \
+	    $(foreach engine,$(ENGINES),$(FLOW_DIR)/synth/engine$(engine).json) \
+	    -o $(FLOW_DIR)/tm_top.json --utilization $(FLOW_DIR)/utilization.txt; \
+	  echo "$$hash" > $(FLOW_DIR)/tm_top.json.sha256; \
+	fi
+
+# Pack
+
+PACK_HASH = flow/input_hash.sh "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) pack" \
+  $(FLOW_DIR)/tm_top.json $(LPF) flow/check_constraints_used.sh flow/check_fit.py flow/report.py
+
+pack: synth
+	@hash=$$($(PACK_HASH)); \
+	if flow/stage_current.sh $(FLOW_DIR)/pack.log "$$hash"; then \
+	  echo "pack: inputs unchanged, kept $(FLOW_DIR)/pack.log"; \
+	else \
+	  rm -f $(FLOW_DIR)/pack.log.sha256; \
+	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(FLOW_DIR)/tm_top.json \
+	    --pack-only --log $(FLOW_DIR)/pack.log -q; \
+	  flow/check_constraints_used.sh $(FLOW_DIR)/pack.log; \
+	  $(PYTHON) flow/check_fit.py $(FLOW_DIR)/pack.log; \
+	  echo "$$hash" > $(FLOW_DIR)/pack.log.sha256; \
+	fi
+
+# Place and route
+# --placer static is used because it is quicker than the default on this
+# device and gives less wire. Place and route starts only after the pack
+# check has shown that the design fits, because the placer never converges
+# on an oversized design. A failed run still writes its time and summary so
+# that the run record can be made from it.
+
+PNR_OPTIONS := --placer static
+PNR_INPUTS :=
+
+pnr: pnr-seed-$(SEED)
+
+pnr-seeds:
+	$(MAKE) --no-print-directory -j4 -k pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+
+pnr-seed-%: pack
+	@mkdir -p $(FLOW_DIR)/seed$*
+	@hash=$$(flow/input_hash.sh "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) $(PNR_OPTIONS) --seed $*" \
+	  $(FLOW_DIR)/tm_top.json $(LPF) flow/check_constraints_used.sh $(PNR_INPUTS)); \
+	if flow/stage_current.sh $(FLOW_DIR)/seed$*/routed.json "$$hash"; then \
+	  echo "pnr seed $*: inputs unchanged, kept $(FLOW_DIR)/seed$*"; \
+	else \
+	  rm -f $(addprefix $(FLOW_DIR)/seed$*/,routed.json routed.json.sha256 report.json tm_top.config \
+	    summary.txt placement.png placement.txt); \
+	  start=$$(date +%s); rc=0; \
+	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(FLOW_DIR)/tm_top.json $(PNR_OPTIONS) --seed $* \
+	    --write $(FLOW_DIR)/seed$*/routed.json --textcfg $(FLOW_DIR)/seed$*/tm_top.config \
+	    --report $(FLOW_DIR)/seed$*/report.json --log $(FLOW_DIR)/seed$*/nextpnr.log -q || rc=$$?; \
+	  echo "wall time $$(( $$(date +%s) - start )) s, exit status $$rc" > $(FLOW_DIR)/seed$*/time.txt; \
+	  flow/check_constraints_used.sh $(FLOW_DIR)/seed$*/nextpnr.log || rc=1; \
+	  $(PYTHON) flow/report.py $(FLOW_DIR)/seed$*/nextpnr.log > $(FLOW_DIR)/seed$*/summary.txt || rc=1; \
+	  if [ -s $(FLOW_DIR)/seed$*/routed.json ]; then \
+	    $(PYTHON) flow/placement_png.py $(FLOW_DIR)/seed$*/routed.json $(FLOW_DIR)/seed$*/placement.png || rc=1; \
+	  fi; \
+	  cat $(FLOW_DIR)/seed$*/time.txt $(FLOW_DIR)/seed$*/summary.txt; \
+	  [ $$rc -eq 0 ] || exit $$rc; \
+	  echo "$$hash" > $(FLOW_DIR)/seed$*/routed.json.sha256; \
+	fi
+
+# Bitstream, never committed
+
+bit: pnr
+	ecppack --compress $(FLOW_DIR)/seed$(SEED)/tm_top.config $(FLOW_DIR)/seed$(SEED)/tm_top.bit

@@ -1,0 +1,101 @@
+Clock and reset plan
+====================
+
+Every clock except link receive comes from the 25 MHz board oscillator through three EHXPLLL. The link receive clock is the 300 MHz forwarded clock of the inbound link. Both links run their gearing on a 300 MHz edge clock and their logic on that clock divided by two, and every pair of domains is asynchronous.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ================  =========  ===========================================================  ===========================
+   Net               Frequency  Source                                                       Logic
+   ================  =========  ===========================================================  ===========================
+   clk_tx_edge       300 MHz    PLL A CLKOP                                                  transmit ECLKSYNCB
+   clk_tx            150 MHz    transmit edge clock, CLKDIVF /2 (in ``link_tx_phy``)         ODDRX2F, ``link_tx``
+   clk_ctrl          50 MHz     PLL A CLKOS                                                  register block, SPI slave
+   clk_core          90 MHz     PLL B CLKOP                                                  dispatcher, engines, arbiter
+   clk_sram          125 MHz    PLL C CLKOP                                                  SRAM clock forwarding
+   clk_sram_capture  125 MHz    PLL C CLKOS, 6 ns after clk_sram                             SRAM read capture
+   rx_clk (pin)      300 MHz    forwarded clock, receive ECLKSYNCB                           IDDRX2F
+   clk_rx            150 MHz    receive edge clock, CLKDIVF /2 (in ``link_rx_phy``)          ``link_rx``
+   ================  =========  ===========================================================  ===========================
+
+The PLLs take their feedback from CLKOP. With an input of 25 MHz the settings below give the planned VCO frequencies, each inside the ECP5 range of 400 to 800 MHz.
+
+.. table:: PLL settings
+
+   =====  ========  =========  =========  =====================  =====================  =======
+   PLL    CLKI_DIV  CLKFB_DIV  CLKOP_DIV  CLKOP                  CLKOS                  VCO
+   =====  ========  =========  =========  =====================  =====================  =======
+   A      1         12         2          300 MHz                50 MHz (CLKOS_DIV 12)  600 MHz
+   B      5         18         5          90 MHz                 unused                 450 MHz
+   C      1         5          4          125 MHz                125 MHz (CLKOS_DIV 4)  500 MHz
+   =====  ========  =========  =========  =====================  =====================  =======
+
+PLL B divides its reference by five because 90 MHz is not a whole multiple of 25 MHz, so its phase detector runs at 5 MHz. The read capture copy of PLL C has a coarse phase three VCO cycles later than CLKOP (CLKOS_CPHASE 5 against 2), which is 6 ns or 270 degrees at 125 MHz. That is the capture point derived in the SRAM interface timing budget, and the setting follows the budget whenever it changes. The SRAM clock leaves through an ODDRX1F inverted, as the budget assumes.
+
+Each clock is constrained in ``constraints/tm_top.lpf`` with ``FREQUENCY``, the oscillator and the forwarded clock on their ports and the PLL outputs on their nets. nextpnr also derives the PLL and divider outputs from the settings, and ``make pack`` fails when any constraint of the file is not applied to the design.
+
+Resets
+------
+
+Each domain has its own ``reset_sync``, which asserts its reset at once and releases it on the second clock edge after all of its inputs are low. The reset inputs are combined without a clock in front of the synchronizer, and every input is a flop output, a pin or a PLL lock.
+
+.. table:: Reset of each domain
+
+   ===========  ==============  ==================================================================
+   Reset        Synchronizer    Asserted by
+   ===========  ==============  ==================================================================
+   rst_gearing  clk_ctrl        RESET_N, PLL A not locked
+   rst_ctrl     clk_ctrl        RESET_N, PLL A not locked, soft reset of ctrl
+   rst_tx       clk_tx          rst_gearing, soft reset of tx
+   rst_rx       clk_rx          rst_gearing, loss of the forwarded clock, soft reset of rx
+   rst_core     clk_core        RESET_N, PLL B not locked, soft reset of core
+   rst_sram     clk_sram        RESET_N, PLL C not locked, soft reset of sram
+   ===========  ==============  ==================================================================
+
+The CLKDIVF dividers and the gearing cells of both links take ``rst_gearing`` and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because ``rst_gearing`` is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
+
+The loss of the forwarded clock is detected in the core domain by ``rx_clock_monitor``. It asserts the rx reset after 90 core cycles (1 us) without an edge of a divided copy of ``clk_rx``, and releases it at the second edge after the clock returns. The divider of the monitor is never reset, because it has to keep running through the rx reset that it causes.
+
+Soft resets come from the register block as 16-cycle pulses of ctrl-domain flops, asserted into the synchronizer of their domain without a clock. The ctrl soft reset resets the register block itself and ends as soon as ``rst_ctrl`` arrives.
+
+A core reset clears both crossing FIFOs toward the core. They do that themselves. The FIFO flushes its pointers when either side is reset and holds both sides busy until a four-phase flush handshake has finished, so a core reset also empties the inbound FIFO on the rx side and the outbound FIFO on the tx side, and an rx or tx reset does the same from the other end.
+
+Clock crossings
+---------------
+
+Every signal that crosses between domains is listed below. "Bound" is the routed delay that the crossing needs to work, which the place-and-route record checks against nextpnr's cross-domain report.
+
+.. table:: Clock crossings
+
+   ====================================  ==============  ==========================================  ==============================
+   Signal                                From, to        Synchronization                             Bound
+   ====================================  ==============  ==========================================  ==============================
+   inbound frames (144 bits)             rx, core        ``async_fifo``, 16 words, Gray pointers,    pointer and data paths below
+                                                         two flops, flushed as one unit              one rx period (6.7 ns)
+   outbound frames (72 bits)             core, tx        ``async_fifo``, 16 words, as above          below one tx period (6.7 ns)
+   FIFO flush request and acknowledge    both ways       four-phase handshake, two flops each way    below the faster period
+   receiver trained                      rx, core        ``sync_bit``, two flops                     none, a level
+   CRC burst (retrain not caused by      rx, core        ``pulse_sync``, toggle and two flops        none, pulses at least 48 rx
+   the frame lane)                                                                                   cycles apart
+   forwarded clock presence              rx, core        ``rx_clock_monitor``, toggle of a free      none, a level
+                                                         running divider, two flops, timeout
+   outbound retrain request              core, tx        ``pulse_sync``                              none, one pulse per request
+   rx clock lost                         core, rx        asynchronous reset assertion                none
+   soft resets                           ctrl, all       asynchronous reset assertion                none
+   rst_gearing                           ctrl, rx, tx    asynchronous reset of CLKDIVF, IDDRX2F,     none, the link domains are
+                                                         ODDRX2F and of the link domain resets       released two cycles later
+   counters, occupancy, event flags      core, ctrl      ``tm_snapshot_crossing``, request and       data below two ctrl periods
+                                                         acknowledge, data held stable               (40 ns)
+   receiver trained, state lost,         rx, core,       ``sync_bit`` in the register block          none, levels
+   transmitter training                  tx to ctrl
+   clear counters, error injection       ctrl, core      ``pulse_sync`` in the register block        none
+   SCK, CS_N, MOSI                       pins, ctrl      ``sync_bit`` in the SPI slave               none
+   RESET_N, PLL locks                    pins, all       asynchronous reset assertion                none
+   ====================================  ==============  ==========================================  ==============================
+
+Nothing crosses into or out of the sram domain yet, because the SRAM controller is not built. The spill request and response FIFOs will cross between core and sram with an epoch bit, as the specification's Internal interfaces section fixes.
+
+nextpnr has no maximum-delay constraint for a crossing, and ``set_false_path`` has no effect in it. It does not time a path between two unrelated clocks against either period, but it reports the longest routed delay for each pair of clocks as a "Max delay" line, which ``flow/report.py`` extracts. The place-and-route record compares each of those delays with the bound above.

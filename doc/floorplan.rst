@@ -1,0 +1,28 @@
+Floorplan
+=========
+
+The LFE5U-85F is a grid of 127 by 96 tiles. The pins fix the corners of the floorplan: the inbound link enters on the left edge between rows 47 and 77 (bank 6), the outbound link leaves on the right edge between rows 14 and 35 (bank 2), and the SRAM sits at the bottom-right corner (bank 4 and rows 62 to 92 of bank 3). The board controller and the oscillator are at the top right (bank 1).
+
+Fixed sites
+-----------
+
+.. table:: Clock sites
+
+   =====================  ===================  =====================================================
+   Cell                   Site                 Reason
+   =====================  ===================  =====================================================
+   PLL A (``pll_a``)      X125/Y4, EHXPLL_UR   fed directly by URC_GPLL1T_IN, next to bank 2
+   PLL B (``pll_b``)      X1/Y4, EHXPLL_UL     the core clock goes onto the global network anyway
+   PLL C (``pll_c``)      X124/Y94, EHXPLL_LR  next to the SRAM banks
+   receive ECLKSYNCB      bank 6 ECLK          fed from the PCLKT6_1 pin without general routing
+   transmit ECLKSYNCB     bank 2 ECLK          fed from PLL A
+   =====================  ===================  =====================================================
+
+nextpnr places the PLLs itself during packing. The sites above are the ones it chose on every run so far, and the run records show them in the "placed PLL" lines of the log. The IDDRX2F and ODDRX2F cells sit in the I/O logic of their pins. The link receiver and transmitter logic therefore wants to stay near the left and the upper right edge, the dispatcher near the receiver, and the completion arbiter near the transmitter.
+
+Engine regions
+--------------
+
+No region constraint is used so far. The plan is to give each of the four engine and queue-manager pairs a band of the die, placed with the nextpnr pre-place hook (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` on the cells under ``engines[n]``). Bands that run across the whole width let every engine reach the dispatcher on the left and the arbiter on the right at the same cost, and keep each engine's window, compare array and block RAMs together.
+
+Regions only help once the design fits. The first full-device run did not fit, because the four engines need about 19,700 logic cells each against a plan of 9,000 to 11,000, and the whole design needs 88,624 of the 83,640 logic cells (see the run record First full-device place and route). Until the engines shrink there is no room to leave for the later probe and receive-credit features either, which the plan sets at a tenth of the engines and queue managers. The regions will be sized when a design that fits has been placed once without them.

@@ -1,0 +1,497 @@
+// Tag-matching unit, device top level
+module tm_top (
+    input  wire        clk_25m,
+    input  wire        reset_n,
+
+    input  wire        rx_clk,
+    input  wire        rx_frame,
+    input  wire [19:0] rx_data,
+
+    output wire        tx_clk,
+    output wire        tx_frame,
+    output wire [5:0]  tx_data,
+
+    output wire        sram_clk,
+    output wire [18:0] sram_address,
+    inout  wire [35:0] sram_data,
+    output wire [3:0]  sram_bw_n,
+    output wire        sram_ce_n,
+    output wire        sram_we_n,
+    output wire        sram_oe_n,
+    output wire        sram_adv_ld_n,
+    output wire        sram_zz,
+
+    input  wire        spi_sck,
+    input  wire        spi_cs_n,
+    input  wire        spi_mosi,
+    output wire        spi_miso,
+    output wire        irq_n
+);
+
+    // Clocks
+    wire clk_tx_edge;
+    wire clk_ctrl;
+    wire clk_core;
+    wire clk_sram;
+    wire clk_sram_capture;
+    wire lock_a;
+    wire lock_b;
+    wire lock_c;
+
+    tm_clocks clocks (
+        .clk_oscillator   (clk_25m),
+        .clk_tx_edge      (clk_tx_edge),
+        .clk_ctrl         (clk_ctrl),
+        .lock_a           (lock_a),
+        .clk_core         (clk_core),
+        .lock_b           (lock_b),
+        .clk_sram         (clk_sram),
+        .clk_sram_capture (clk_sram_capture),
+        .lock_c           (lock_c)
+    );
+
+    // Domain resets
+    // The gearing dividers of both links take the board reset alone. A
+    // divider held in its own domain's reset would stop the clock that has
+    // to release that reset, so the link domains are reset behind the
+    // dividers instead and stay in reset until two cycles after them.
+    wire rst_gearing;
+    wire rst_ctrl;
+    wire rst_tx;
+    wire rst_rx;
+    wire rst_core;
+    wire rst_sram;
+    wire clk_tx;
+    wire clk_rx;
+    wire rx_clock_lost;
+    wire soft_reset_rx;
+    wire soft_reset_tx;
+    wire soft_reset_core;
+    wire soft_reset_sram;
+    wire soft_reset_ctrl;
+
+    reset_sync gearing_reset (
+        .clk     (clk_ctrl),
+        .rst_in  (~reset_n | ~lock_a),
+        .rst_out (rst_gearing)
+    );
+
+    reset_sync ctrl_reset (
+        .clk     (clk_ctrl),
+        .rst_in  (~reset_n | ~lock_a | soft_reset_ctrl),
+        .rst_out (rst_ctrl)
+    );
+
+    reset_sync tx_reset (
+        .clk     (clk_tx),
+        .rst_in  (rst_gearing | soft_reset_tx),
+        .rst_out (rst_tx)
+    );
+
+    reset_sync rx_reset (
+        .clk     (clk_rx),
+        .rst_in  (rst_gearing | rx_clock_lost | soft_reset_rx),
+        .rst_out (rst_rx)
+    );
+
+    reset_sync core_reset (
+        .clk     (clk_core),
+        .rst_in  (~reset_n | ~lock_b | soft_reset_core),
+        .rst_out (rst_core)
+    );
+
+    reset_sync sram_reset (
+        .clk     (clk_sram),
+        .rst_in  (~reset_n | ~lock_c | soft_reset_sram),
+        .rst_out (rst_sram)
+    );
+
+    // Inbound link
+    wire [83:0]  rx_lane_bits;
+    wire         rx_frame_valid;
+    wire         rx_frame_ready;
+    wire [143:0] rx_frame_word;
+    wire         rx_trained;
+    wire [20:0]  rx_lane_aligned;
+    wire         rx_crc_error;
+    wire         rx_pattern_error;
+    wire         rx_retrain;
+    wire         rx_overrun;
+
+    link_rx_phy rx_phy (
+        .rx_clock_pin (rx_clk),
+        .rx_data_pin  (rx_data),
+        .rx_frame_pin (rx_frame),
+        .phy_reset    (rst_gearing),
+        .clk_rx       (clk_rx),
+        .lane_bits    (rx_lane_bits)
+    );
+
+    link_rx rx_link (
+        .clk           (clk_rx),
+        .rst           (rst_rx),
+        .lane_bits     (rx_lane_bits),
+        .frame_valid   (rx_frame_valid),
+        .frame_ready   (rx_frame_ready),
+        .frame_word    (rx_frame_word),
+        .trained       (rx_trained),
+        .lane_aligned  (rx_lane_aligned),
+        .crc_error     (rx_crc_error),
+        .pattern_error (rx_pattern_error),
+        .retrain       (rx_retrain),
+        .overrun       (rx_overrun)
+    );
+
+    rx_clock_monitor rx_monitor (
+        .clk_rx        (clk_rx),
+        .clk_core      (clk_core),
+        .rst_core      (rst_core),
+        .rx_clock_lost (rx_clock_lost)
+    );
+
+    // Inbound crossing
+    // The receiver has no buffer of its own, so this FIFO must always take a
+    // frame. It is written at most every second rx cycle and read every core
+    // cycle, so 16 words cover any gap in the reads.
+    wire         inbound_valid;
+    wire         inbound_ready;
+    wire [143:0] inbound_word;
+
+    async_fifo #(
+        .WIDTH      (144),
+        .DEPTH_LOG2 (4)
+    ) inbound_fifo (
+        .wr_clk   (clk_rx),
+        .wr_rst   (rst_rx),
+        .wr_valid (rx_frame_valid),
+        .wr_ready (rx_frame_ready),
+        .wr_data  (rx_frame_word),
+        .rd_clk   (clk_core),
+        .rd_rst   (rst_core),
+        .rd_valid (inbound_valid),
+        .rd_ready (inbound_ready),
+        .rd_data  (inbound_word)
+    );
+
+    // Receiver status into the core domain
+    wire core_inbound_trained;
+    wire core_crc_burst;
+
+    sync_bit inbound_trained_sync (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   (rx_trained),
+        .q   (core_inbound_trained)
+    );
+
+    pulse_sync crc_burst_sync (
+        .clk_src   (clk_rx),
+        .rst_src   (rst_rx),
+        .pulse_src (rx_retrain & ~rx_pattern_error),
+        .clk_dst   (clk_core),
+        .rst_dst   (rst_core),
+        .pulse_dst (core_crc_burst)
+    );
+
+    // Outbound crossing
+    wire        outbound_valid;
+    wire        outbound_ready;
+    wire [71:0] outbound_word;
+    wire        tx_word_valid;
+    wire        tx_word_ready;
+    wire [71:0] tx_word;
+
+    async_fifo #(
+        .WIDTH      (72),
+        .DEPTH_LOG2 (4)
+    ) outbound_fifo (
+        .wr_clk   (clk_core),
+        .wr_rst   (rst_core),
+        .wr_valid (outbound_valid),
+        .wr_ready (outbound_ready),
+        .wr_data  (outbound_word),
+        .rd_clk   (clk_tx),
+        .rd_rst   (rst_tx),
+        .rd_valid (tx_word_valid),
+        .rd_ready (tx_word_ready),
+        .rd_data  (tx_word)
+    );
+
+    // Outbound link
+    wire        core_retrain_request;
+    wire        tx_retrain_request;
+    wire        core_tx_restart;
+    reg         tx_reset_seen;
+
+    // The arbiter resends every unacknowledged frame once the transmit
+    // domain leaves a reset, because the frames in flight were flushed.
+    always @(posedge clk_tx)
+        tx_reset_seen <= rst_tx;
+
+    pulse_sync tx_restart_sync (
+        .clk_src   (clk_tx),
+        .rst_src   (rst_tx),
+        .pulse_src (tx_reset_seen & ~rst_tx),
+        .clk_dst   (clk_core),
+        .rst_dst   (rst_core),
+        .pulse_dst (core_tx_restart)
+    );
+
+    wire [23:0] tx_beat;
+    wire [3:0]  tx_frame_bits;
+    wire        tx_training;
+    wire        tx_word_error;
+
+    pulse_sync retrain_request_sync (
+        .clk_src   (clk_core),
+        .rst_src   (rst_core),
+        .pulse_src (core_retrain_request),
+        .clk_dst   (clk_tx),
+        .rst_dst   (rst_tx),
+        .pulse_dst (tx_retrain_request)
+    );
+
+    link_tx tx_link (
+        .clk             (clk_tx),
+        .rst             (rst_tx),
+        .word_valid      (tx_word_valid),
+        .word_ready      (tx_word_ready),
+        .word            (tx_word),
+        .retrain_request (tx_retrain_request),
+        .beat            (tx_beat),
+        .frame_bits      (tx_frame_bits),
+        .training        (tx_training),
+        .word_error      (tx_word_error)
+    );
+
+    link_tx_phy tx_phy (
+        .clk_edge_pll (clk_tx_edge),
+        .phy_reset    (rst_gearing),
+        .clk_tx       (clk_tx),
+        .beat         (tx_beat),
+        .frame_bits   (tx_frame_bits),
+        .tx_data_pin  (tx_data),
+        .tx_frame_pin (tx_frame),
+        .tx_clock_pin (tx_clk)
+    );
+
+    // Register block connections
+    wire         spi_miso_data;
+    wire         spi_miso_enable;
+    wire [3:0]   inject_single;
+    wire [3:0]   inject_double;
+    wire [3:0]   engine_match_arrival;
+    wire [3:0]   engine_match_post;
+    wire [3:0]   engine_header_stored;
+    wire [3:0]   engine_header_overflow;
+    wire [3:0]   engine_post_reject;
+    wire [3:0]   engine_ecc_corrected;
+    wire [3:0]   engine_ecc_uncorrectable;
+    wire [3:0]   engine_ecc_list_lost;
+    wire [47:0]  posted_occupancy;
+    wire [63:0]  unexpected_occupancy;
+
+    // Dispatcher
+    wire [3:0]   event_valid;
+    wire [3:0]   event_ready;
+    wire [2:0]   event_type;
+    wire [127:0] event_record;
+    wire [11:0]  inbound_ack;
+    wire [11:0]  expected_sequence;
+    wire         replay_pending;
+    wire         inbound_frame;
+    wire [9:0]   buffer_level;
+    wire         control_valid;
+    wire [9:0]   outbound_ack;
+    wire         outbound_replay;
+    wire         outbound_retrain;
+    wire         core_accepted;
+    wire         core_state_lost;
+    wire         core_duplicate;
+    wire         core_sequence_error;
+    wire         core_crc_error;
+    wire         core_protocol_error;
+
+    tm_dispatcher dispatcher (
+        .clk                  (clk_core),
+        .rst                  (rst_core),
+        .in_valid             (inbound_valid),
+        .in_ready             (inbound_ready),
+        .in_word              (inbound_word),
+        .event_valid          (event_valid),
+        .event_ready          (event_ready),
+        .event_type           (event_type),
+        .event_record         (event_record),
+        .inbound_ack          (inbound_ack),
+        .expected_sequence    (expected_sequence),
+        .replay_pending       (replay_pending),
+        .state_lost           (core_state_lost),
+        .inbound_frame        (inbound_frame),
+        .buffer_level         (buffer_level),
+        .control_valid        (control_valid),
+        .outbound_ack         (outbound_ack),
+        .outbound_replay      (outbound_replay),
+        .outbound_retrain     (outbound_retrain),
+        .count_accepted       (core_accepted),
+        .count_duplicate      (core_duplicate),
+        .count_sequence_error (core_sequence_error),
+        .count_crc_error      (core_crc_error),
+        .count_protocol_error (core_protocol_error)
+    );
+
+    // Match engines
+    // The spill ports are tied off until the SRAM controller is built. No
+    // request is ever accepted and no response arrives, so each queue manager
+    // holds its own 1,024 headers only.
+    wire [3:0]   completion_valid;
+    wire [3:0]   completion_ready;
+    wire [255:0] completion;
+    wire [3:0]   spill_request_valid;
+    wire [3:0]   spill_request_write;
+    wire [59:0]  spill_request_index;
+    wire [3:0]   spill_request_epoch;
+    wire [575:0] spill_request_data;
+    wire [3:0]   engine_overflow;
+    wire [3:0]   engine_post_reject_flag;
+    wire [31:0]  engine_event_pulses;
+
+    genvar engine;
+    generate
+        for (engine = 0; engine < 4; engine = engine + 1) begin : engines
+            tm_engine #(
+                .ENGINE (engine)
+            ) match_engine (
+                .clk                  (clk_core),
+                .rst                  (rst_core),
+                .event_valid          (event_valid[engine]),
+                .event_ready          (event_ready[engine]),
+                .event_type           (event_type),
+                .event_record         (event_record),
+                .completion_valid     (completion_valid[engine]),
+                .completion_ready     (completion_ready[engine]),
+                .completion           (completion[64 * engine +: 64]),
+                .spill_request_valid  (spill_request_valid[engine]),
+                .spill_request_ready  (1'b0),
+                .spill_request_write  (spill_request_write[engine]),
+                .spill_request_index  (spill_request_index[15 * engine +: 15]),
+                .spill_request_epoch  (spill_request_epoch[engine]),
+                .spill_request_data   (spill_request_data[144 * engine +: 144]),
+                .spill_response_valid (1'b0),
+                .spill_response_index (15'd0),
+                .spill_response_epoch (1'b0),
+                .spill_response_data  (144'd0),
+                .inject_single        (inject_single[engine]),
+                .inject_double        (inject_double[engine]),
+                .overflow             (engine_overflow[engine]),
+                .post_reject          (engine_post_reject_flag[engine]),
+                .posted_count         (posted_occupancy[12 * engine +: 12]),
+                .unexpected_count     (unexpected_occupancy[16 * engine +: 16]),
+                .event_pulses         (engine_event_pulses[8 * engine +: 8])
+            );
+
+            assign engine_match_arrival[engine]     = engine_event_pulses[8 * engine];
+            assign engine_match_post[engine]        = engine_event_pulses[8 * engine + 1];
+            assign engine_header_stored[engine]     = engine_event_pulses[8 * engine + 2];
+            assign engine_header_overflow[engine]   = engine_event_pulses[8 * engine + 3];
+            assign engine_post_reject[engine]       = engine_event_pulses[8 * engine + 4];
+            assign engine_ecc_corrected[engine]     = engine_event_pulses[8 * engine + 5];
+            assign engine_ecc_uncorrectable[engine] = engine_event_pulses[8 * engine + 6];
+            assign engine_ecc_list_lost[engine]     = engine_event_pulses[8 * engine + 7];
+        end
+    endgenerate
+
+    // Completion arbiter
+    wire       core_replay_sent;
+    wire [7:0] unacknowledged;
+
+    tm_arbiter arbiter (
+        .clk               (clk_core),
+        .rst               (rst_core),
+        .completion_valid  (completion_valid),
+        .completion_ready  (completion_ready),
+        .completion        (completion),
+        .inbound_ack       (inbound_ack),
+        .expected_sequence (expected_sequence),
+        .replay_pending    (replay_pending),
+        .state_lost        (core_state_lost),
+        .inbound_frame     (inbound_frame),
+        .inbound_trained   (core_inbound_trained),
+        .control_valid     (control_valid),
+        .outbound_ack      (outbound_ack),
+        .outbound_replay   (outbound_replay),
+        .outbound_retrain  (outbound_retrain),
+        .tx_restart        (core_tx_restart),
+        .out_valid         (outbound_valid),
+        .out_ready         (outbound_ready),
+        .out_word          (outbound_word),
+        .retrain_request   (core_retrain_request),
+        .count_replay_sent (core_replay_sent),
+        .unacknowledged    (unacknowledged)
+    );
+
+    // Registers
+    tm_registers registers (
+        .clk_ctrl                  (clk_ctrl),
+        .rst_ctrl                  (rst_ctrl),
+        .spi_sck                   (spi_sck),
+        .spi_cs_n                  (spi_cs_n),
+        .spi_mosi                  (spi_mosi),
+        .spi_miso                  (spi_miso_data),
+        .spi_miso_enable           (spi_miso_enable),
+        .irq_n                     (irq_n),
+        .soft_reset_rx             (soft_reset_rx),
+        .soft_reset_tx             (soft_reset_tx),
+        .soft_reset_core           (soft_reset_core),
+        .soft_reset_sram           (soft_reset_sram),
+        .soft_reset_ctrl           (soft_reset_ctrl),
+        .clk_core                  (clk_core),
+        .rst_core                  (rst_core),
+        .core_inject_single        (inject_single),
+        .core_inject_double        (inject_double),
+        .core_match_arrival        (engine_match_arrival),
+        .core_match_post           (engine_match_post),
+        .core_header_stored        (engine_header_stored),
+        .core_header_overflow      (engine_header_overflow),
+        .core_post_reject          (engine_post_reject),
+        .core_ecc_corrected        (engine_ecc_corrected),
+        .core_ecc_uncorrectable    (engine_ecc_uncorrectable),
+        .core_ecc_list_lost        (engine_ecc_list_lost),
+        .core_crc_error            (core_crc_error),
+        .core_crc_burst            (core_crc_burst),
+        .core_duplicate            (core_duplicate),
+        .core_sequence_error       (core_sequence_error),
+        .core_protocol_error       (core_protocol_error),
+        .core_replay_sent          (core_replay_sent),
+        .core_inbound_trained      (core_inbound_trained),
+        .core_outbound_training    (tx_training),
+        .core_state_lost           (core_state_lost),
+        .core_posted_occupancy     (posted_occupancy),
+        .core_unexpected_occupancy (unexpected_occupancy)
+    );
+
+    // MISO is released as soon as CS_N rises, so the line can be shared.
+    assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
+
+    // SRAM bus idle
+    // The controller is not built yet. The clock runs, every control is
+    // inactive and the data bus is released. ADV/LD_N is held low so that
+    // each clock loads a deselect cycle while CE_N is high.
+    // The clock leaves inverted, as the SRAM interface timing budget has it.
+    ODDRX1F sram_clock_out (
+        .SCLK (clk_sram),
+        .RST  (rst_sram),
+        .D0   (1'b0),
+        .D1   (1'b1),
+        .Q    (sram_clk)
+    );
+
+    assign sram_address  = 19'd0;
+    assign sram_data     = {36{1'bz}};
+    assign sram_bw_n     = 4'hf;
+    assign sram_ce_n     = 1'b1;
+    assign sram_we_n     = 1'b1;
+    assign sram_oe_n     = 1'b1;
+    assign sram_adv_ld_n = 1'b0;
+    assign sram_zz       = 1'b0;
+
+endmodule
