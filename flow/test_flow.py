@@ -56,6 +56,31 @@ def check_summary():
         (folder / "test-a.txt").write_text(text)
         expect_exit(f"test summary, {label}", [sys.executable, "flow/test_summary.py", str(folder), "test-a"], want_ok)
 
+    # Known misses: a listed failure passes, an unlisted one or a stale entry fails
+    misses = base / "misses.txt"
+    misses.write_text("# target | check | reason\ntest-a | sub one | planted for this test\n")
+    miss_cases = {
+        "listed failure": ("sub one: 1 passed, 1 failed\nsub two: 2 passed, 0 failed\ntest-a: 3 passed, 1 failed\n", True),
+        "unlisted failure": ("sub one: 2 passed, 0 failed\nsub two: 1 passed, 1 failed\ntest-a: 3 passed, 1 failed\n", False),
+        "listed and unlisted failure": ("sub one: 1 passed, 1 failed\nsub two: 1 passed, 1 failed\ntest-a: 2 passed, 2 failed\n", False),
+        "failure outside the named checks": ("sub one: 1 passed, 1 failed\ntest-a: 2 passed, 2 failed\n", False),
+        "listed check now passes": ("sub one: 2 passed, 0 failed\ntest-a: 2 passed, 0 failed\n", False),
+    }
+    for label, (text, want_ok) in miss_cases.items():
+        folder = base / label.replace(" ", "_")
+        folder.mkdir(exist_ok=True)
+        (folder / "test-a.txt").write_text(text)
+        expect_exit(f"test summary, {label}",
+                    [sys.executable, "flow/test_summary.py", str(folder), "test-a", "--known-misses", str(misses)], want_ok)
+    bad_list = base / "bad_misses.txt"
+    bad_list.write_text("test-a | sub one\n")
+    expect_exit("test summary, malformed known-miss list",
+                [sys.executable, "flow/test_summary.py", str(base / "good"), "test-a", "--known-misses", str(bad_list)], False)
+    foreign = base / "foreign_misses.txt"
+    foreign.write_text("test-z | sub one | not a target\n")
+    expect_exit("test summary, known miss of an unknown target",
+                [sys.executable, "flow/test_summary.py", str(base / "good"), "test-a", "--known-misses", str(foreign)], False)
+
     missing = base / "missing"
     missing.mkdir(exist_ok=True)
     (missing / "test-a.txt").write_text("test-a: 1 passed, 0 failed\n")

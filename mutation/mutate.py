@@ -24,7 +24,7 @@ OPERATORS = [
     ("zero-bit-to-one", "rtl", r"1'b0", "1'b1"),
     ("one-bit-to-zero", "rtl", r"1'b1", "1'b0"),
     ("negate-if", "rtl", r"\bif \((.*)\)\s*(begin)?\s*$", None),
-    ("halve-frequency", "lpf", r"FREQUENCY (PORT|NET) (\"?[\w\[\]./]+\"?) ([0-9.]+) MHZ", None),
+    ("halve-frequency", "lpf", r"FREQUENCY (PORT|NET) (\"?[\w\[\]./]+\"?) ([0-9.]+) MHz", None),
     ("lvds-to-lvcmos", "lpf", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
 ]
 
@@ -36,7 +36,7 @@ CHECKS = [
     ("rtl/common/", "test-link"),
     ("rtl/regs/", "test-regs"),
     ("rtl/top/", "test-top"),
-    ("constraints/", "check-constraints"),
+    ("constraints/", "test-constraints"),
 ]
 
 
