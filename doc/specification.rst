@@ -39,7 +39,7 @@ Units and clocks
    ctrl    50 MHz     PLL A                                              67 MHz
    ======  =========  =================================================  ==============================
 
-Every unit is timed alone about a third faster than its clock, because placement in the full device costs that much. All pairs of clocks are asynchronous. Crossings are listed in the section on clock crossings.
+Every unit is timed alone about a third faster than its clock, because placement in the full device costs that much. All pairs of clocks are asynchronous. Every crossing, with its synchronizer and the routed delay bound, is listed in the clock and reset plan.
 
 Records
 -------
@@ -241,9 +241,10 @@ Idle and training frames are not passed on. A frame that fails its CRC is passed
    spill_response_index    15      index of the read
    spill_response_epoch    1       epoch of the request that it answers
    spill_response_data     144
+   spill_restart           1       one-cycle pulse when the SRAM domain has left reset
    ======================  ======  ===============================================================
 
-A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each queue manager's requests complete in the order issued. A response whose epoch differs from the queue manager's current epoch is dropped. The queue manager flips its epoch when the SRAM domain leaves reset, and issues again every request that had not completed.
+A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each queue manager's requests complete in the order issued. Writes have no response, so a write counts as complete when a later read of the same queue manager is answered. A response whose epoch differs from the queue manager's current epoch is dropped. The request ports are not ready from an SRAM reset until ``spill_restart``. On that pulse the queue manager flips its epoch and issues again every read that was not answered and every write issued after its last answered read.
 
 .. table:: Outbound crossing word (72 bits)
 
@@ -265,6 +266,8 @@ A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each qu
 .. include:: spec/queue_manager.rst
 
 .. include:: spec/arbiter.rst
+
+.. include:: spec/sram.rst
 
 .. include:: spec/registers.rst
 

@@ -44,6 +44,162 @@ An event that ends the prefix without being a loser is one of the following. A h
 
 With a batch of two headers and two posts in four cycles, one engine takes 45 M matches/s. The requirement is 32 M/s for a single context with each receive posted before its header. Headers with the same key and an older posted receive each commit at least two per iteration, because header 1 excludes header 0's pick, which is also 45 M/s.
 
+Ports
+~~~~~
+
+The engine is the module ``tm_engine`` with a parameter ``ENGINE`` (0 to 3), which it writes into the engine field of every completion. It runs on the core clock and has the synchronous reset ``rst``.
+
+.. table:: Engine ports
+
+   ========================  ======  =========  ======================================================
+   Signal                    Width   Direction  Use
+   ========================  ======  =========  ======================================================
+   ``clk``, ``rst``          1       in         core clock and reset
+   ``event_valid``           1       in         event from the dispatcher
+   ``event_ready``           1       out        low while the input FIFO is full or ``rst`` is high
+   ``event_type``            3       in         1 header, 2 post, 3 cancel, 4 resume
+   ``event_record``          128     in         the record as received
+   ``completion_valid``      1       out        completion to the arbiter
+   ``completion_ready``      1       in
+   ``completion``            64      out        see Completions
+   ``spill_request_*``       ..      out        spill interface, ``spill_request_valid`` held low
+   ``spill_response_*``      ..      in         spill interface, ignored
+   ``inject_single``         1       in         pulse, flip bit 97 of the next entry written to RAM
+   ``inject_double``         1       in         pulse, flip bits 97 and 96 of the next entry written to RAM
+   ``overflow``              1       out        the overflow flag
+   ``post_reject``           1       out        the post reject flag
+   ``posted_count``          12      out        live posted entries, window and RAM
+   ``unexpected_count``      16      out        stored unexpected headers
+   ``event_pulses``          8       out        one-cycle pulses, see below
+   ========================  ======  =========  ======================================================
+
+The spill signals have the widths of the spill interface in Internal interfaces. An event with a type other than 1 to 4 is taken from the input FIFO and dropped without a completion, because the dispatcher never sends one. The input FIFO holds 512 events and the output FIFO 512 completions, both in block RAM, and both pass a word straight through when they are empty. An injection pulse arms a flag that stays set until the next post is committed to the RAM append queue, and that post's entry is written with the flip. The flag is taken at the commit rather than at the RAM write, so a pulse never lands on a post that was already on its way to RAM. Posts that go to the window top do not take the flag. When both pulses arrive before that commit, the double error is injected.
+
+.. table:: Event pulses
+
+   ===  ====================================================================================
+   Bit  Pulse
+   ===  ====================================================================================
+   0    a header took a posted receive (one per type 1 completion)
+   1    a post took a stored header (one per type 2 completion)
+   2    a header was stored in the unexpected list
+   3    a header was returned with type 6
+   4    a post was returned with type 5
+   5    a single-bit error was corrected in a posted entry, a next pointer, a free-list entry
+        or a stored header
+   6    a posted entry was lost to a double-bit error (one per type 7 completion for an entry)
+   7    a next pointer, a free-list entry or a stored header was lost to a double-bit error
+   ===  ====================================================================================
+
+A corrected error is counted each time the entry is used, which is when it lands in the window, when a search compares it, or when a scan compares a stored header. An entry with a single error that a search passes twice is therefore counted twice. Errors are not written back.
+
+Loop stages
+~~~~~~~~~~~
+
+One iteration takes exactly four core cycles. The batch registers are loaded on the edge that ends the previous iteration, so the next batch always sees the committed window.
+
+.. table:: Loop stages
+
+   =====  ========  ==================================================================================
+   Cycle  Stage     Work
+   =====  ========  ==================================================================================
+   C0     compare   The four batch positions are compared with the 32 slots and with the posts earlier
+                    in the batch (a cancel in position 0 is compared by context and handle). The match
+                    rows are registered. The search state, the RAM list state and both flags are
+                    sampled for the whole iteration.
+   C1     select    The first and second match of every row are found and registered, together with
+                    the pairwise compares of the picks and whether the second header's first match
+                    is the first header's.
+   C2     resolve   The second header takes its second match when its first equals the first header's
+                    pick. The other headers lose when their pick equals an earlier one. Every position
+                    gets its outcome, posts get their places, and the longest committing prefix is
+                    found and registered.
+   C3     commit    The commit is decoded from the registered outcomes. Picked slots are cleared, the
+                    first appended post goes into the window, another goes to the RAM append queue,
+                    completions go to the completion buffer, a search is launched, a header is sent
+                    to the queue manager, the flags are updated and the next batch is loaded.
+   =====  ========  ==================================================================================
+
+The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill may land on the edges that end C0 and C1, and on the edge that ends C3 unless a deep search or cancel search is launched there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of starting a search, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch.
+
+A batch holds up to four events from the head of the event queue, which is an 8-entry buffer behind the input FIFO. A cancel or a resume is always a batch of its own, and it is taken only in position 0.
+
+Every position gets one of four outcomes: commit, launch, end (commit, and cut everything after it) or stop (cut it and everything after it).
+
+.. table:: Outcome of one position
+
+   =====================================================  ==========================================
+   Event and condition                                    Outcome
+   =====================================================  ==========================================
+   header, a deep search by a header is pending and the   stop, even on a window hit
+   unexpected list is full
+   header, overflow set, no search pending                commit, type 6 (stop if a search is pending)
+   header, pick in the window or in an earlier post,      commit, type 1
+   no conflict
+   header, pick lost to an earlier header                 stop
+   header, no match, search pending                       stop
+   header, no match, RAM list not empty                   launch deep search (stop if an entry landed
+                                                          since C0)
+   header, no match, RAM list empty, room for it          end, stored in the unexpected list
+   header, no match, RAM list empty, no room              end, type 6, overflow set
+   post, search pending                                   stop
+   post, post reject set                                  commit, type 5
+   post, filter count not zero or unsafe, and the         launch scan
+   unexpected list not empty
+   post, posted list full                                 end, type 5, post reject set
+   post, no place left in this batch                      stop
+   post, otherwise                                        commit, appended or taken by a later header
+   cancel, hit in the window                              end, type 3
+   cancel, miss, search pending                           stop
+   cancel, miss, RAM list not empty                       launch cancel search (stop if an entry landed
+                                                          since C0)
+   cancel, miss, RAM list empty                           end, type 4
+   resume, no search pending                              end, type 8, both flags cleared
+   =====================================================  ==========================================
+
+A launch commits the prefix before it and hands the event to the search unit, and nothing after it commits in that iteration. The RAM list counts as not empty while the append queue holds entries.
+
+A batch has two places for posts that stay in the list: the window top, when the RAM list is empty and the window has room, and the RAM append queue. The first such post takes the window top if it can, the next one goes to the append queue, and a post that would need a third place ends the batch and is taken again in the next iteration. A post that the header right behind it takes needs no place. So alternating posts and headers still commit two pairs per iteration, and the append queue has one write port, which keeps it in distributed RAM. The queue writes one entry per cycle to the RAM list.
+
+A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
+
+The outcomes follow the engine loop model (see Models), including its two rules for overflow: while a header's deep search is pending and the unexpected list is full, later headers wait even on a window hit, and while any search is pending, a header that arrives in overflow waits, so that types 5 and 6 leave in event order. A scan decides between type 5 and appending its post from the posted count at the time it was launched, because window hits during the scan can only free entries behind it.
+
+A post reads its filter counter when it enters the event queue (see Unexpected-queue manager). When no header is stored and none is on its way to the queue manager, the count is not used, because no header can match. This matters after a reset, while the counters are being cleared.
+
+Removed window slots keep their entries until the slot above moves in, so the loop reads the handle and corrected flag of every pick in C3, on the commit edge, and drops the slot on the same edge.
+
+Posted list in RAM
+~~~~~~~~~~~~~~~~~~
+
+The RAM list stores each entry in its RAM layout with 8 check bits (12 block RAMs of 2,048 x 9), its next pointer with 5 check bits (2 block RAMs) and a free list of slot numbers with 5 check bits each (2 block RAMs). Slots that were never used are handed out from a counter first, so the free list needs no setup after reset.
+
+One walker reads the list from the head, one entry per cycle. It sends the raw next pointer straight from the RAM output back to the RAM address and checks the pointer a cycle later. When that check finds a single error, the read behind the faulty pointer is dropped and the walk goes on from the corrected pointer. Refill owns the walker while no deep search or cancel search runs, and then keeps up to four entries read ahead of the window. A deep search or a cancel search flushes those, waits until the append queue is empty and starts again at the head. The tail's own pointer is never read as a link, and an append waits while the walker holds the tail entry, because its pointer is about to change.
+
+A next pointer with an uncorrectable error ends the list at that entry. The entries behind it are lost, ``posted_count`` drops by their number, their slots stay out of use until the next core reset, and event pulse 7 is given. Their receives never complete. The testbench cannot reach this case through the ports, and the list's own testbench covers it.
+
+Latency
+~~~~~~~
+
+A header that hits the window with the engine idle gives ``completion_valid`` 11 cycles after ``event_valid`` and ``event_ready`` were both high. The cycles are the input FIFO register, the event queue, the batch load, C0 to C3, the completion buffer and the output FIFO register. A window hit behind a pending search takes the same 11 cycles in the engine testbench.
+
+Rates by construction
+~~~~~~~~~~~~~~~~~~~~~
+
+An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no search is pending, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, one when the RAM list is not empty, which is 22.5 M posts/s into RAM.
+
+The engine testbench measured these figures in Icarus with the engine at full input rate:
+
+.. table:: Measured rates
+
+   ============================================  ====================  ==============
+   Traffic                                       Matches per cycle     At 90 MHz
+   ============================================  ====================  ==============
+   alternating post and header, one context      0.457                 41.2 M/s
+   the same with 8 stale unexpected headers      0.417                 37.6 M/s
+   headers with one key, receives posted first   0.496                 44.6 M/s
+   ============================================  ====================  ==============
+
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -21,6 +21,22 @@ Four counting filters cover every stored header of the engine, on chip and spill
 
 A header increments one counter in every filter when it is stored and decrements the same counters when it leaves. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
 
+Filter hash and updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each filter index is 10 bits. We fold the filter's key, padded with a per-filter constant byte to 80 bits, into eight 10-bit chunks, rotate chunk ``n`` left by ``n`` bits and XOR the chunks. The key of filter 0 is ``{8'h00, context, source, tag}``, of filter 1 ``{8'h5a, 32'h0, context, source}``, of filter 2 ``{8'ha5, 24'h0, context, tag}`` and of filter 3 ``{8'h3c, 56'h0, context}``. The hash only has to spread keys, because a collision costs a scan and never a wrong result.
+
+A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
+
+The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while any update is queued or in progress is marked unsafe, and a post with an unsafe read is treated as if its count were not zero. When a header is sent for storing, every post already in the event queue whose counter index equals the header's index in the post's filter is marked the same way. So a post never acts on a count that misses a header stored before it.
+
+Scan
+~~~~
+
+A scan waits until every header sent for storing before it is in the list. It then walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. A scan that reaches the end of the list returns a miss, and the engine then appends the post. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted, and are not written back.
+
+A next pointer with an uncorrectable error ends the list at that header, so the headers behind it are lost. The engine reports this on event pulse 7 and the lost slots stay out of use until the next core reset.
+
 Spill ring
 ~~~~~~~~~~
 

@@ -1,0 +1,66 @@
+# Match engine and queue manager
+
+CI_TESTS += test-engine-unit lint-engine
+FULL_RUNS += ooc-engine
+
+ENGINE_BUILD := $(BUILD)/engine
+ENGINE_SOURCES := rtl/common/secded_encode.v rtl/common/secded_decode.v $(sort $(wildcard rtl/engine/*.v))
+ENGINE_BENCHES := secded engine_fifo linked_list match_window queue_manager
+ENGINE_LINT_TOPS := tm_engine tm_queue_manager
+ENGINE_SEEDS := 1 2 3 4
+ENGINE_FREQ := 120
+
+.PHONY: test-engine-unit lint-engine ooc-engine
+
+test-engine-unit:
+	tb/engine_unit/run_units.sh $(RESULTS)/test-engine-unit.txt test-engine-unit $(ENGINE_BENCHES)
+
+# Verilator with every warning, then Yosys, which must read the units without a warning
+lint-engine:
+	@mkdir -p $(ENGINE_BUILD) $(RESULTS)
+	@rm -f $(RESULTS)/lint-engine.txt
+	@passed=0; failed=0; \
+	for top in $(ENGINE_LINT_TOPS); do \
+	  if verilator --lint-only -Wall --top-module $$top $(ENGINE_SOURCES) > $(ENGINE_BUILD)/lint_$$top.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$top: verilator clean" >> $(RESULTS)/lint-engine.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$top: verilator, see $(ENGINE_BUILD)/lint_$$top.log" >> $(RESULTS)/lint-engine.txt; \
+	  fi; \
+	  if yosys -q -l $(ENGINE_BUILD)/read_$$top.log -p "read_verilog $(ENGINE_SOURCES); hierarchy -check -top $$top; proc; check -assert" > /dev/null 2>&1 \
+	     && ! grep -qi 'warning' $(ENGINE_BUILD)/read_$$top.log; then \
+	    passed=$$((passed + 1)); echo "$$top: yosys clean" >> $(RESULTS)/lint-engine.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$top: yosys, see $(ENGINE_BUILD)/read_$$top.log" >> $(RESULTS)/lint-engine.txt; \
+	  fi; \
+	done; \
+	echo "lint-engine: $$passed passed, $$failed failed" | tee -a $(RESULTS)/lint-engine.txt; \
+	[ $$failed -eq 0 ]
+
+# Out-of-context place and route of one engine. The seeds run side by side
+# because nextpnr uses one core. A seed passes when nextpnr meets the clock
+# without any allow-fail option.
+ooc-engine:
+	@mkdir -p $(ENGINE_BUILD)/ooc $(RESULTS)
+	@rm -f $(RESULTS)/ooc-engine.txt
+	yosys -q -l $(ENGINE_BUILD)/ooc/synth.log \
+	  -p "read_verilog $(ENGINE_SOURCES); synth_ecp5 -top tm_engine -nowidelut -json $(ENGINE_BUILD)/ooc/tm_engine.json; stat"
+	@rm -f $(ENGINE_BUILD)/ooc/status_* $(ENGINE_BUILD)/ooc/pnr_*.log
+	@for seed in $(ENGINE_SEEDS); do \
+	  ( rc=0; nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(ENGINE_FREQ) --placer static --seed $$seed \
+	      --json $(ENGINE_BUILD)/ooc/tm_engine.json --write $(ENGINE_BUILD)/ooc/routed_$$seed.json \
+	      --report $(ENGINE_BUILD)/ooc/report_$$seed.json --log $(ENGINE_BUILD)/ooc/pnr_$$seed.log -q || rc=$$?; \
+	    echo $$rc > $(ENGINE_BUILD)/ooc/status_$$seed ) & \
+	done; wait
+	@passed=0; failed=0; \
+	for seed in $(ENGINE_SEEDS); do \
+	  status=$$(cat $(ENGINE_BUILD)/ooc/status_$$seed 2>/dev/null || echo missing); \
+	  fmax=$$(grep -E "Max frequency for clock '[^']*clk" $(ENGINE_BUILD)/ooc/pnr_$$seed.log 2>/dev/null | tail -1 | sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
+	  if [ "$$status" = 0 ] && [ -n "$$fmax" ] && awk "BEGIN { exit !($$fmax >= $(ENGINE_FREQ)) }"; then \
+	    passed=$$((passed + 1)); echo "seed $$seed: $$fmax MHz" >> $(RESULTS)/ooc-engine.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL seed $$seed: $${fmax:-no figure} MHz, exit status $$status" >> $(RESULTS)/ooc-engine.txt; \
+	  fi; \
+	done; \
+	grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(ENGINE_BUILD)/ooc/pnr_1.log >> $(RESULTS)/ooc-engine.txt || true; \
+	echo "ooc-engine: $$passed passed, $$failed failed" | tee -a $(RESULTS)/ooc-engine.txt; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,1337 @@
+// Match engine. Events go from the input FIFO into an 8-entry event queue,
+// and the loop takes batches of up to four of them in a fixed four-cycle
+// iteration: compare against the window, select first matches, resolve
+// conflicts and the committing prefix, commit. Deep searches, cancel searches
+// and unexpected-list scans run beside the loop one at a time, and refill
+// moves the head of the RAM list into the window whenever no search holds it.
+
+module tm_engine #(
+    parameter ENGINE = 0
+) (
+    input              clk,
+    input              rst,
+
+    input              event_valid,
+    output             event_ready,
+    input  [2:0]       event_type,
+    input  [127:0]     event_record,
+
+    output             completion_valid,
+    input              completion_ready,
+    output [63:0]      completion,
+
+    output             spill_request_valid,
+    input              spill_request_ready,
+    output             spill_request_write,
+    output [14:0]      spill_request_index,
+    output             spill_request_epoch,
+    output [143:0]     spill_request_data,
+    input              spill_response_valid,
+    input  [14:0]      spill_response_index,
+    input              spill_response_epoch,
+    input  [143:0]     spill_response_data,
+
+    input              inject_single,
+    input              inject_double,
+
+    output reg         overflow,
+    output reg         post_reject,
+    output [11:0]      posted_count,
+    output [15:0]      unexpected_count,
+    output reg [7:0]   event_pulses
+);
+
+    localparam [1:0] HEADER = 2'd0;
+    localparam [1:0] POST = 2'd1;
+    localparam [1:0] CANCEL = 2'd2;
+    localparam [1:0] RESUME = 2'd3;
+
+    localparam [3:0] MATCH_ON_ARRIVAL = 4'd1;
+    localparam [3:0] MATCH_ON_POST = 4'd2;
+    localparam [3:0] CANCEL_DONE = 4'd3;
+    localparam [3:0] CANCEL_MISS = 4'd4;
+    localparam [3:0] POST_REJECTED = 4'd5;
+    localparam [3:0] HEADER_OVERFLOW = 4'd6;
+    localparam [3:0] ENTRY_LOST = 4'd7;
+    localparam [3:0] RESUME_DONE = 4'd8;
+
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] C0 = 3'd1;
+    localparam [2:0] C1 = 3'd2;
+    localparam [2:0] C2 = 3'd3;
+    localparam [2:0] C3 = 3'd4;
+
+    localparam [1:0] STOP = 2'd0;
+    localparam [1:0] GO = 2'd1;
+    localparam [1:0] LAST = 2'd2;
+    localparam [1:0] LAUNCH = 2'd3;
+
+    localparam [1:0] DEEP = 2'd0;
+    localparam [1:0] CANCEL_SEARCH = 2'd1;
+    localparam [1:0] SCAN = 2'd2;
+
+    localparam [2:0] SEARCH_IDLE = 3'd0;
+    localparam [2:0] SEARCH_FLUSH = 3'd1;
+    localparam [2:0] SEARCH_DRAIN = 3'd2;
+    localparam [2:0] SEARCH_START = 3'd3;
+    localparam [2:0] SEARCH_WALK = 3'd4;
+    localparam [2:0] SEARCH_SCAN = 3'd5;
+    localparam [2:0] SEARCH_RESULT = 3'd6;
+    localparam [2:0] SEARCH_RESTART = 3'd7;
+
+    // Input FIFO
+
+    wire         fifo_valid;
+    wire [130:0] fifo_word;
+    wire         fifo_take;
+    wire [9:0]   fifo_stored_unused;
+
+    tm_engine_fifo #(.WIDTH(131), .ADDR_WIDTH(9)) input_fifo (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(event_valid),
+        .in_ready(event_ready),
+        .in_data({event_type, event_record}),
+        .out_valid(fifo_valid),
+        .out_ready(fifo_take),
+        .out_data(fifo_word),
+        .stored(fifo_stored_unused)
+    );
+
+    wire [2:0]  in_type = fifo_word[130:128];
+    wire        in_known = in_type >= 3'd1 && in_type <= 3'd4;
+    wire [1:0]  in_kind = in_type[1:0] - 2'd1;
+    wire [1:0]  in_wild = in_kind == POST ? fifo_word[31:30] : 2'b00;
+
+    wire [9:0] in_full, in_source, in_tag, in_context;
+    tm_filter_hash in_hash (
+        .context_id(fifo_word[127:112]),
+        .source(fifo_word[111:88]),
+        .tag(fifo_word[87:56]),
+        .index_full(in_full),
+        .index_source(in_source),
+        .index_tag(in_tag),
+        .index_context(in_context)
+    );
+    wire [9:0] in_index = in_wild == 2'b00 ? in_full : in_wild == 2'b01 ? in_source
+                        : in_wild == 2'b10 ? in_tag : in_context;
+
+    // Event queue
+
+    reg [1:0]  queue_kind [0:7];
+    reg [71:0] queue_key [0:7];
+    reg [1:0]  queue_wild [0:7];
+    reg [23:0] queue_id [0:7];
+    reg [31:0] queue_descriptor [0:7];
+    reg [9:0]  queue_index [0:7];
+    reg [7:0]  queue_zero;
+    reg [7:0]  queue_maybe;
+    reg [2:0]  queue_head;
+    reg [3:0]  queue_count;
+
+    reg        lookup_pending;
+    reg [2:0]  lookup_slot;
+
+    wire       lookup_ready;
+    wire       lookup_zero;
+    wire       filter_unsafe;
+
+    assign fifo_take = fifo_valid && (!in_known || (queue_count != 4'd8 && lookup_ready));
+    wire       queue_fill = fifo_take && in_known;
+    wire [2:0] queue_tail = queue_head + queue_count[2:0];
+
+    // Header sent to the queue manager, and the counter indices it raises
+    reg         insert_pending;
+    reg [127:0] insert_header;
+    wire        insert_ready;
+    wire        insert_push = insert_pending && insert_ready;
+
+    wire [9:0] store_full, store_source, store_tag, store_context;
+    tm_filter_hash store_hash (
+        .context_id(insert_header[127:112]),
+        .source(insert_header[111:88]),
+        .tag(insert_header[87:56]),
+        .index_full(store_full),
+        .index_source(store_source),
+        .index_tag(store_tag),
+        .index_context(store_context)
+    );
+
+    function [9:0] store_index(input [1:0] wild);
+        store_index = wild == 2'b00 ? store_full : wild == 2'b01 ? store_source
+                    : wild == 2'b10 ? store_tag : store_context;
+    endfunction
+
+    // A post whose counter may miss a header stored before it must scan.
+    wire unsafe_now = filter_unsafe || insert_pending;
+
+    // Loop state
+
+    reg [2:0]   phase;
+    reg [3:0]   batch_valid;
+    reg  [7:0] batch_kind;
+    reg  [287:0] batch_key;
+    reg  [7:0] batch_wild;
+    reg  [95:0] batch_id;
+    reg  [127:0] batch_descriptor;
+
+    reg [2:0]   decided_count;
+
+    // Search state seen by the loop
+    reg [2:0]   search_state;
+    reg [1:0]   search_kind;
+    wire        search_busy = search_state != SEARCH_IDLE;
+
+    // Posted list bookkeeping
+    reg  [11:0] posted;
+    reg  [11:0] posted_next;
+    wire [11:0] list_count;
+    reg  [3:0]  append_count;
+    wire        ram_empty = list_count == 12'd0 && append_count == 4'd0;
+    // A batch near the capacity holds one event, so the full check is exact.
+    // The margin covers the two posts a commit on the load edge can add and
+    // one post from a search, so the registered count is enough.
+    wire        near_full = posted > 12'd2040;
+
+    wire [10:0] qm_count;
+    wire        qm_full_unused;
+    // A header on its way to the queue manager takes a place already.
+    wire        qm_full = qm_count + {10'd0, insert_pending} >= 11'd1024;
+
+    // Batch load
+
+    wire        loading = (phase == IDLE && queue_count != 4'd0) || phase == C3;
+    wire [2:0]  load_advance = phase == C3 ? decided_count : 3'd0;
+    wire [2:0]  load_base = queue_head + load_advance;
+    wire [3:0]  load_available = queue_count - {1'b0, load_advance};
+    reg  [3:0]  load_valid;
+    reg  [3:0]  load_header;
+    reg  [3:0]  load_first;
+    reg  [3:0]  load_second;
+    reg         load_seen_one;
+    reg         load_seen_two;
+    reg  [11:0] load_slot;
+    reg  [11:0] head_slot;
+
+    always @* begin : load
+        integer j;
+        for (j = 0; j < 4; j = j + 1) begin
+            load_slot[j * 3 +: 3] = load_base + j[2:0];
+            head_slot[j * 3 +: 3] = queue_head + j[2:0];
+        end
+        load_valid = 4'b0000;
+        if (load_available != 4'd0) begin
+            load_valid[0] = 1'b1;
+            if (queue_kind[load_slot[2:0]] == HEADER || queue_kind[load_slot[2:0]] == POST) begin
+                for (j = 1; j < 4; j = j + 1)
+                    if (load_valid[j - 1] && j < load_available && !near_full
+                        && (queue_kind[load_slot[j * 3 +: 3]] == HEADER || queue_kind[load_slot[j * 3 +: 3]] == POST))
+                        load_valid[j] = 1'b1;
+            end
+        end
+        load_seen_one = 1'b0;
+        load_seen_two = 1'b0;
+        for (j = 0; j < 4; j = j + 1) begin
+            load_header[j] = load_valid[j] && queue_kind[load_slot[j * 3 +: 3]] == HEADER;
+            load_first[j] = load_header[j] && !load_seen_one;
+            load_second[j] = load_header[j] && load_seen_one && !load_seen_two;
+            if (load_header[j]) begin
+                load_seen_two = load_seen_one;
+                load_seen_one = 1'b1;
+            end
+        end
+    end
+
+    // Window
+
+    reg  [287:0] window_key;
+    reg  [5:0]   window_wild;
+    wire [143:0] match;
+    wire [31:0]  window_valid_unused;
+    wire [31:0]  shift;
+    wire         room;
+    reg  [31:0]  window_remove;
+    reg          window_insert;
+    reg  [98:0]  window_entry;
+    reg  [127:0] pick_window;
+    wire [99:0]  picked;
+
+    always @* begin : window_inputs
+        integer j;
+        for (j = 0; j < 4; j = j + 1)
+            window_key[j * 72 +: 72] = batch_key[j * 72 +: 72];
+        window_wild = {batch_wild[5:4], batch_wild[3:2], batch_wild[1:0]};
+    end
+
+    tm_match_window window (
+        .clk(clk),
+        .rst(rst),
+        .batch_key(window_key),
+        .batch_wildcards(window_wild),
+        .cancel_handle(batch_id[23:0]),
+        .cancel_mode(batch_kind[1:0] == CANCEL),
+        .match(match),
+        .remove(window_remove),
+        .insert_valid(window_insert),
+        .insert_entry(window_entry),
+        .valid(window_valid_unused),
+        .shift(shift),
+        .room(room),
+        .pick(pick_window),
+        .picked(picked)
+    );
+
+    // Slot-indexed registers move with the window so that they keep naming
+    // the slot where their entry is now.
+    function [31:0] follow(input [31:0] mask, input [31:0] moving);
+        follow = (mask & ~moving) | ({1'b0, mask[31:1]} & moving);
+    endfunction
+
+    // C0 compare
+
+    reg [143:0] rows;
+    reg         seen_pending;
+    reg         seen_overflow_search;
+    reg         seen_ram_empty;
+    reg         seen_overflow;
+    reg         seen_reject;
+    reg         seen_qm_full;
+    reg         seen_qm_empty;
+    reg         landed;
+
+    // Header order in the batch, found when the batch is loaded
+    reg [3:0]   is_header;
+    reg [3:0]   is_first_header;
+    reg [3:0]   is_second_header;
+
+    // C1 select
+
+    reg [143:0] first;
+    reg [143:0] second;
+    reg [3:0]   any_first;
+    reg [3:0]   any_second;
+    reg [143:0] usable;
+    reg [143:0] first_comb;
+    reg [143:0] second_comb;
+
+    // Pairwise equality of picks, found in C1 because it does not move with the window
+    reg [15:0]  same_first;
+    reg [15:0]  second_first;
+    reg [3:0]   collide;
+    reg [15:0]  same_first_comb;
+    reg [15:0]  second_first_comb;
+    reg [3:0]   collide_comb;
+
+    always @* begin : select
+        integer j, k;
+        for (k = 0; k < 4; k = k + 1) begin
+            usable[k * 36 +: 36] = rows[k * 36 +: 36];
+            for (j = 0; j < 4; j = j + 1)
+                if (!(batch_valid[j] && batch_kind[j * 2 +: 2] == POST && seen_ram_empty && !seen_reject))
+                    usable[k * 36 + 32 + j] = 1'b0;
+            first_comb[k * 36 +: 36] = usable[k * 36 +: 36] & (~usable[k * 36 +: 36] + 36'd1);
+            second_comb[k * 36 +: 36] = (usable[k * 36 +: 36] & ~first_comb[k * 36 +: 36])
+                                        & (~(usable[k * 36 +: 36] & ~first_comb[k * 36 +: 36]) + 36'd1);
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            collide_comb[k] = 1'b0;
+            for (j = 0; j < 4; j = j + 1) begin
+                same_first_comb[j * 4 + k] = (first_comb[j * 36 +: 36] & first_comb[k * 36 +: 36]) != 36'd0;
+                second_first_comb[j * 4 + k] = (second_comb[j * 36 +: 36] & first_comb[k * 36 +: 36]) != 36'd0;
+                if (j < k && is_first_header[j] && is_second_header[k] && same_first_comb[j * 4 + k])
+                    collide_comb[k] = 1'b1;
+            end
+        end
+    end
+
+    // C2 resolve
+
+    reg [143:0] pick;
+    reg [3:0]   found;
+    reg [3:0]   lose;
+    reg  [7:0] outcome;
+    reg [3:0]   done;
+    reg [2:0]   count_comb;
+    reg         cut;
+    reg [3:0]   queue_zero_now;
+    reg         equal;
+    reg [3:0]   taken_by_next;
+    reg [3:0]   needs_place;
+    reg [3:0]   next_go;
+    reg [1:0]   places;
+    reg [1:0]   placed;
+
+    // Decisions registered at the end of C2
+    reg         commit_ok;
+    reg [3:0]   decided;
+    reg [143:0] decided_pick;
+    reg [7:0]   decided_outcome;
+    reg [3:0]   decided_found;
+    reg         decided_room;
+    wire        decided_launch;
+    wire [1:0]  decided_launch_kind;
+    wire [1:0]  decided_launch_position;
+
+    always @* begin : resolve
+        integer j, k;
+        // the second header skips the first header's pick
+        for (k = 0; k < 4; k = k + 1) begin
+            pick[k * 36 +: 36] = collide[k] ? second[k * 36 +: 36] : first[k * 36 +: 36];
+            found[k] = collide[k] ? any_second[k] : any_first[k];
+        end
+
+        // later headers lose when their pick was taken before them
+        for (k = 0; k < 4; k = k + 1) begin
+            lose[k] = 1'b0;
+            for (j = 0; j < 4; j = j + 1) begin
+                equal = collide[j] ? second_first[j * 4 + k] : same_first[j * 4 + k];
+                if (j < k && is_header[j] && is_header[k] && !is_first_header[k] && !is_second_header[k]
+                    && found[j] && equal)
+                    lose[k] = 1'b1;
+            end
+        end
+
+        for (k = 0; k < 4; k = k + 1)
+            queue_zero_now[k] = queue_zero[head_slot[k * 3 +: 3]] && !queue_maybe[head_slot[k * 3 +: 3]];
+
+        // A post that the next position takes never needs a place in the list.
+        for (k = 0; k < 3; k = k + 1)
+            taken_by_next[k] = is_header[k + 1] && pick[(k + 1) * 36 + 32 + k];
+        taken_by_next[3] = 1'b0;
+        places = (seen_ram_empty && room) ? 2'd2 : 2'd1;
+        placed = 2'd0;
+
+        // outcome of every position
+        for (k = 0; k < 4; k = k + 1) begin
+            outcome[k * 2 +: 2] = STOP;
+            if (batch_valid[k]) begin
+                case (batch_kind[k * 2 +: 2])
+                    HEADER:
+                        if (seen_overflow_search)
+                            outcome[k * 2 +: 2] = STOP;
+                        else if (seen_overflow)
+                            outcome[k * 2 +: 2] = seen_pending ? STOP : GO;
+                        else if (found[k])
+                            outcome[k * 2 +: 2] = lose[k] ? STOP : GO;
+                        else if (seen_pending)
+                            outcome[k * 2 +: 2] = STOP;
+                        else if (!seen_ram_empty)
+                            outcome[k * 2 +: 2] = landed ? STOP : LAUNCH;
+                        else
+                            outcome[k * 2 +: 2] = LAST;
+                    POST:
+                        if (seen_pending)
+                            outcome[k * 2 +: 2] = STOP;
+                        else if (seen_reject)
+                            outcome[k * 2 +: 2] = GO;
+                        else if (!queue_zero_now[k] && !seen_qm_empty)
+                            outcome[k * 2 +: 2] = LAUNCH;
+                        else if (posted >= 12'd2048)
+                            outcome[k * 2 +: 2] = LAST;
+                        else
+                            outcome[k * 2 +: 2] = GO;
+                    CANCEL:
+                        if (found[k])
+                            outcome[k * 2 +: 2] = LAST;
+                        else if (seen_pending)
+                            outcome[k * 2 +: 2] = STOP;
+                        else if (!seen_ram_empty)
+                            outcome[k * 2 +: 2] = landed ? STOP : LAUNCH;
+                        else
+                            outcome[k * 2 +: 2] = LAST;
+                    RESUME:
+                        outcome[k * 2 +: 2] = seen_pending ? STOP : LAST;
+                    default:
+                        outcome[k * 2 +: 2] = STOP;
+                endcase
+            end
+        end
+
+        next_go = 4'b0000;
+        for (k = 0; k < 3; k = k + 1)
+            next_go[k] = outcome[(k + 1) * 2 +: 2] == GO;
+
+        // One post goes to the window top and one to the RAM list per batch,
+        // so a post that needs a third place ends the batch. A post that the
+        // next position takes needs no place, because that header commits too.
+        for (k = 0; k < 4; k = k + 1) begin
+            needs_place[k] = batch_valid[k] && batch_kind[k * 2 +: 2] == POST && outcome[k * 2 +: 2] == GO && !seen_reject
+                             && !(taken_by_next[k] && next_go[k]);
+            if (needs_place[k]) begin
+                if (placed == places)
+                    outcome[k * 2 +: 2] = STOP;
+                else
+                    placed = placed + 2'd1;
+            end
+        end
+
+        // longest committing prefix
+        cut = 1'b0;
+        count_comb = 3'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            done[k] = 1'b0;
+            if (!cut && outcome[k * 2 +: 2] != STOP) begin
+                done[k] = 1'b1;
+                count_comb = count_comb + 3'd1;
+            end
+            if (outcome[k * 2 +: 2] != GO)
+                cut = 1'b1;
+        end
+    end
+
+    // Entries added and removed by the commit, counted in C2 so that the
+    // posted count does not wait on the commit decode
+    reg [2:0]  added_early;
+    reg [2:0]  removed_early;
+    reg [2:0]  added_count;
+    reg [2:0]  removed_count;
+    reg [3:0]  taken_later;
+
+    always @* begin : counts
+        integer j, k;
+        taken_later = 4'b0000;
+        for (j = 0; j < 4; j = j + 1)
+            for (k = 0; k < 4; k = k + 1)
+                if (k > j && done[k] && is_header[k] && found[k] && !seen_overflow && pick[k * 36 + 32 + j])
+                    taken_later[j] = 1'b1;
+        added_early = 3'd0;
+        removed_early = 3'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (done[k]) begin
+                if (batch_kind[k * 2 +: 2] == POST && outcome[k * 2 +: 2] == GO && !seen_reject && !taken_later[k])
+                    added_early = added_early + 3'd1;
+                if ((batch_kind[k * 2 +: 2] == HEADER && !seen_overflow && found[k] && pick[k * 36 +: 32] != 32'd0)
+                    || (batch_kind[k * 2 +: 2] == CANCEL && found[k]))
+                    removed_early = removed_early + 3'd1;
+            end
+    end
+
+    // Completion buffer, four entries written by one commit, and one entry
+    // for searches and refill
+
+    reg [3:0]  staged;
+    reg  [255:0] staged_word;
+    reg        side_valid;
+    reg [63:0] side_word;
+    reg        side_entry_lost;
+    wire       output_ready;
+    wire [9:0] output_stored;
+    reg  [2:0] staged_count;
+
+    always @* begin : staged_total
+        integer k;
+        staged_count = 3'd0;
+        for (k = 0; k < 4; k = k + 1)
+            staged_count = staged_count + {2'b00, staged[k]};
+    end
+
+    function [63:0] word(input [3:0] kind, input [1:0] status, input [23:0] handle, input [23:0] sequence_number);
+        word = {kind, ENGINE[1:0], status, handle, sequence_number, 8'h00};
+    endfunction
+
+    // Append queue in front of the RAM list
+
+    // RAM entry layout: key 97:26, any-source 25, any-tag 24, handle 23:0.
+    // Bits 99:98 carry an armed injection (double, single) to the RAM write.
+    reg  [99:0] append_queue [0:7];
+    reg  [2:0]  append_read;
+    reg  [2:0]  append_write;
+    wire        list_append_ready;
+    wire        list_append = append_count != 4'd0 && list_append_ready;
+
+    reg         armed_single;
+    reg         armed_double;
+
+    // Posted list
+
+    reg         walk_start;
+    wire        walk_enable;
+    wire        item_valid;
+    wire        item_ready;
+    wire [10:0] item_index;
+    wire [97:0] item_data;
+    wire        item_single, item_double, item_last;
+    wire [10:0] item_next;
+    wire        item_pointer_single, item_pointer_double;
+    wire        walk_done;
+    reg         remove_valid;
+    reg  [10:0] remove_index;
+    reg         remove_has_previous;
+    reg  [10:0] remove_previous;
+    reg  [10:0] remove_next;
+    reg         truncate_valid;
+    reg  [10:0] truncate_index;
+    reg  [11:0] truncate_count;
+    wire        free_single, free_double;
+    wire        tail_held;
+
+    tm_linked_list #(.DATA_WIDTH(98), .CHECK_WIDTH(8), .ADDR_WIDTH(11)) posted_list (
+        .clk(clk),
+        .rst(rst),
+        .append_valid(append_count != 4'd0),
+        .append_ready(list_append_ready),
+        .append_data(append_queue[append_read][97:0]),
+        .append_flip(append_queue[append_read][99] ? 2'b11 : append_queue[append_read][98] ? 2'b01 : 2'b00),
+        .walk_start(walk_start),
+        .walk_enable(walk_enable),
+        .item_valid(item_valid),
+        .item_ready(item_ready),
+        .item_index(item_index),
+        .item_data(item_data),
+        .item_single(item_single),
+        .item_double(item_double),
+        .item_next(item_next),
+        .item_last(item_last),
+        .item_pointer_single(item_pointer_single),
+        .item_pointer_double(item_pointer_double),
+        .walk_done(walk_done),
+        .remove_valid(remove_valid),
+        .remove_index(remove_index),
+        .remove_has_previous(remove_has_previous),
+        .remove_previous(remove_previous),
+        .remove_next(remove_next),
+        .truncate_valid(truncate_valid),
+        .truncate_index(truncate_index),
+        .truncate_count(truncate_count),
+        .count(list_count),
+        .free_single(free_single),
+        .free_double(free_double),
+        .tail_held(tail_held)
+    );
+
+    wire item_last_unused = item_last;
+
+    // Queue manager
+
+    reg         scan_request;
+    wire        scan_ready;
+    reg  [71:0] search_key;
+    reg  [1:0]  search_wild;
+    reg  [23:0] search_id;
+    reg  [31:0] search_descriptor;
+    reg         search_full;
+    wire        scan_done;
+    wire        scan_hit;
+    wire [23:0] scan_sequence;
+    wire        lost_valid;
+    wire        lost_ready = !side_valid;
+    wire [23:0] lost_sequence;
+    wire        qm_single, qm_double;
+
+    tm_queue_manager queue_manager (
+        .clk(clk),
+        .rst(rst),
+        .insert_valid(insert_pending),
+        .insert_ready(insert_ready),
+        .insert_header(insert_header),
+        .lookup_valid(queue_fill && in_kind == POST),
+        .lookup_ready(lookup_ready),
+        .lookup_filter(in_wild),
+        .lookup_index(in_index),
+        .lookup_zero(lookup_zero),
+        .filter_unsafe(filter_unsafe),
+        .scan_valid(scan_request),
+        .scan_ready(scan_ready),
+        .scan_key(search_key),
+        .scan_any_source(search_wild[1]),
+        .scan_any_tag(search_wild[0]),
+        .scan_done(scan_done),
+        .scan_hit(scan_hit),
+        .scan_sequence(scan_sequence),
+        .lost_valid(lost_valid),
+        .lost_ready(lost_ready),
+        .lost_sequence(lost_sequence),
+        .count(qm_count),
+        .full(qm_full_unused),
+        .ecc_single(qm_single),
+        .ecc_double(qm_double),
+        .spill_request_valid(spill_request_valid),
+        .spill_request_ready(spill_request_ready),
+        .spill_request_write(spill_request_write),
+        .spill_request_index(spill_request_index),
+        .spill_request_epoch(spill_request_epoch),
+        .spill_request_data(spill_request_data),
+        .spill_response_valid(spill_response_valid),
+        .spill_response_index(spill_response_index),
+        .spill_response_epoch(spill_response_epoch),
+        .spill_response_data(spill_response_data)
+    );
+
+    assign posted_count = posted;
+    assign unexpected_count = {5'd0, qm_count};
+
+    // Search walk: a taken item, then the item with its compare result
+
+    wire        walking = search_state == SEARCH_WALK;
+    reg         taken_valid;
+    reg  [10:0] taken_index;
+    reg  [97:0] taken_data;
+    reg         taken_single, taken_double, taken_pointer_single, taken_pointer_double;
+    reg  [10:0] taken_next;
+    reg         judged_valid;
+    reg         judged_match;
+    reg  [10:0] judged_index;
+    reg  [23:0] judged_data;
+    reg         judged_single, judged_double, judged_pointer_single, judged_pointer_double;
+    reg  [10:0] judged_next;
+    reg         previous_valid;
+    reg  [10:0] previous_index;
+    reg  [11:0] kept;
+    reg         truncated;
+
+    // A deep search matches with the entry's wildcards, a cancel search by context and handle.
+    wire taken_match = search_kind == CANCEL_SEARCH
+        ? taken_data[97:82] == search_key[71:56] && taken_data[23:0] == search_id
+        : taken_data[97:82] == search_key[71:56]
+          && (taken_data[25] || taken_data[81:58] == search_key[55:32])
+          && (taken_data[24] || taken_data[57:26] == search_key[31:0]);
+
+    wire judged_lost = walking && judged_valid && judged_double;
+    wire judged_hit = walking && judged_valid && !judged_double && judged_match;
+    wire judged_pass = walking && judged_valid && !judged_double && !judged_match;
+    wire walk_stall = (judged_lost || judged_hit) && (side_valid || lost_valid);
+    wire walk_over = walking && !walk_start && walk_done && !item_valid && !taken_valid && !judged_valid;
+
+    // Search results
+
+    reg         scan_result_hit;
+    reg  [23:0] scan_result_sequence;
+    reg         scan_first;
+    wire        scan_finished = search_state == SEARCH_SCAN && scan_done;
+    wire        in_result = search_state == SEARCH_RESULT;
+
+    wire result_store = search_kind == DEEP && !qm_full;
+    wire result_append = search_kind == SCAN && !scan_result_hit && !search_full;
+    wire result_side = !result_store && !result_append;
+    wire append_room = append_count < 4'd8;
+    wire result_to_window = ram_empty && room;
+    wire result_go = in_result && (result_side ? !side_valid && !lost_valid
+                                  : result_store ? !insert_pending
+                                  : result_to_window || append_room);
+    wire search_store = result_go && result_store;
+    wire search_append_window = result_go && result_append && result_to_window;
+    wire search_append_queue = result_go && result_append && !result_to_window;
+
+    // Refill
+
+    wire refill_owner = search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
+                        || (in_result && search_kind == SCAN);
+    wire launch_holds = decided_launch && decided_launch_kind != SCAN;
+    // Landing waits on the edge that ends C2, because the resolve stage
+    // has already judged the misses against the RAM head.
+    wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
+
+    wire window_insert_loop;
+
+    wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
+    // The list takes an append and a head removal in one cycle only while it
+    // holds two entries or more.
+    wire refill_item = refill_owner && item_valid && !(list_append && list_count <= 12'd1);
+    wire refill_truncate = refill_item && item_pointer_double && !truncated && !list_append;
+    wire refill_lost = refill_item && !refill_truncate && item_double && side_free;
+    wire refill_land = refill_item && !refill_truncate && !item_double && room && landing_phase
+                       && !window_insert_loop && !search_append_window;
+
+    wire taken_ready = !walk_stall && !judged_hit;
+    assign walk_enable = walking || (refill_owner && room);
+    assign item_ready = walking ? taken_ready : (refill_land || refill_lost);
+
+    // The window is full while a tail item waits to land, and appends wait on
+    // that item, so the refill walk starts again to let the appends through.
+    wire refill_flush = search_state == SEARCH_IDLE && !room && tail_held && append_count != 4'd0;
+
+    // Commit
+
+    reg  [3:0]  consumed;
+    reg  [3:0]  appending;
+    reg  [3:0]  to_window;
+    reg  [15:0] completion_type;
+    reg         first_append_seen;
+    reg         store_comb;
+    reg  [1:0]  store_position_comb;
+    reg         set_overflow_comb;
+    reg         set_reject_comb;
+    reg         resume_comb;
+    reg         launch_comb;
+    reg  [1:0]  launch_kind_comb;
+    reg  [1:0]  launch_position_comb;
+
+    always @* begin : commit
+        integer j, k;
+        consumed = 4'b0000;
+        for (j = 0; j < 4; j = j + 1)
+            for (k = 0; k < 4; k = k + 1)
+                if (k > j && decided[k] && is_header[k] && decided_found[k] && !seen_overflow && decided_pick[k * 36 + 32 + j])
+                    consumed[j] = 1'b1;
+
+        first_append_seen = 1'b0;
+        store_comb = 1'b0;
+        store_position_comb = 2'd0;
+        set_overflow_comb = 1'b0;
+        set_reject_comb = 1'b0;
+        resume_comb = 1'b0;
+        launch_comb = 1'b0;
+        launch_kind_comb = DEEP;
+        launch_position_comb = 2'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            appending[k] = 1'b0;
+            to_window[k] = 1'b0;
+            completion_type[k * 4 +: 4] = 4'd0;
+            if (decided[k]) begin
+                case (batch_kind[k * 2 +: 2])
+                    HEADER:
+                        if (seen_overflow) begin
+                            completion_type[k * 4 +: 4] = HEADER_OVERFLOW;
+                        end else if (decided_found[k]) begin
+                            completion_type[k * 4 +: 4] = MATCH_ON_ARRIVAL;
+                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
+                            launch_comb = 1'b1;
+                            launch_kind_comb = DEEP;
+                            launch_position_comb = k[1:0];
+                        end else if (seen_qm_full) begin
+                            completion_type[k * 4 +: 4] = HEADER_OVERFLOW;
+                            set_overflow_comb = 1'b1;
+                        end else begin
+                            store_comb = 1'b1;
+                            store_position_comb = k[1:0];
+                        end
+                    POST:
+                        if (seen_reject) begin
+                            completion_type[k * 4 +: 4] = POST_REJECTED;
+                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
+                            launch_comb = 1'b1;
+                            launch_kind_comb = SCAN;
+                            launch_position_comb = k[1:0];
+                        end else if (decided_outcome[k * 2 +: 2] == LAST) begin
+                            completion_type[k * 4 +: 4] = POST_REJECTED;
+                            set_reject_comb = 1'b1;
+                        end else if (!consumed[k]) begin
+                            appending[k] = 1'b1;
+                            if (!first_append_seen && seen_ram_empty && decided_room)
+                                to_window[k] = 1'b1;
+                            first_append_seen = 1'b1;
+                        end
+                    CANCEL:
+                        if (decided_found[k]) begin
+                            completion_type[k * 4 +: 4] = CANCEL_DONE;
+                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
+                            launch_comb = 1'b1;
+                            launch_kind_comb = CANCEL_SEARCH;
+                            launch_position_comb = k[1:0];
+                        end else begin
+                            completion_type[k * 4 +: 4] = CANCEL_MISS;
+                        end
+                    default: begin
+                        completion_type[k * 4 +: 4] = RESUME_DONE;
+                        resume_comb = 1'b1;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // The completion buffer must be empty by the commit edge and the output
+    // FIFO must take a whole batch, so the loop never drops a completion.
+    wire can_commit = staged_count <= 3'd2 && !side_valid && output_stored < 10'd496
+                      && append_count <= 4'd6 && !insert_pending;
+
+    // The commit is decoded in C3 from the registered resolve results.
+    wire [3:0]  decided_append_window = appending & to_window;
+    wire [3:0]  decided_append_queue = appending & ~to_window;
+    assign      window_insert_loop = phase == C3 && commit_ok && decided_append_window != 4'b0000;
+    wire        decided_store = store_comb;
+    wire [1:0]  decided_store_position = store_position_comb;
+    wire        decided_set_overflow = set_overflow_comb;
+    wire        decided_set_reject = set_reject_comb;
+    wire        decided_resume = resume_comb;
+    wire [15:0] decided_type = completion_type;
+    assign      decided_launch = phase == C3 && commit_ok && launch_comb;
+    assign      decided_launch_kind = launch_kind_comb;
+    assign      decided_launch_position = launch_position_comb;
+    wire        committing = phase == C3 && commit_ok;
+
+    // Completion drain, the commit's records first
+
+    wire [1:0]  drain_position = staged[0] ? 2'd0 : staged[1] ? 2'd1 : staged[2] ? 2'd2 : 2'd3;
+    wire        drain_staged = staged != 4'b0000;
+    wire        drain_valid = drain_staged || side_valid;
+    wire [63:0] drain_word = drain_staged ? staged_word[drain_position * 64 +: 64] : side_word;
+    wire        drain_entry_lost = drain_staged ? 1'b0 : side_entry_lost;
+    wire        drain = drain_valid && output_ready;
+
+    tm_engine_fifo #(.WIDTH(64), .ADDR_WIDTH(9)) output_fifo (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(drain_valid),
+        .in_ready(output_ready),
+        .in_data(drain_word),
+        .out_valid(completion_valid),
+        .out_ready(completion_ready),
+        .out_data(completion),
+        .stored(output_stored)
+    );
+
+    wire side_walk = walking && !walk_stall && (judged_hit || judged_lost);
+    wire side_result = result_go && result_side;
+    wire side_load = lost_valid || side_walk || side_result || refill_lost;
+
+    // Window and list commands
+
+    reg [31:0] decided_remove_mask;
+    reg [98:0] loop_window_entry;
+
+    always @* begin : commands
+        integer k;
+        decided_remove_mask = 32'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (decided[k] && (decided_type[k * 4 +: 4] == MATCH_ON_ARRIVAL || decided_type[k * 4 +: 4] == CANCEL_DONE))
+                decided_remove_mask = decided_remove_mask | decided_pick[k * 36 +: 32];
+        loop_window_entry = {1'b0, batch_wild[1:0], batch_key[71:0], batch_id[23:0]};
+        for (k = 3; k >= 0; k = k - 1)
+            if (decided_append_window[k])
+                loop_window_entry = {1'b0, batch_wild[k * 2 +: 2], batch_key[k * 72 +: 72], batch_id[k * 24 +: 24]};
+
+        window_remove = committing ? decided_remove_mask : 32'd0;
+        pick_window = {decided_pick[3 * 36 +: 32], decided_pick[2 * 36 +: 32],
+                       decided_pick[36 +: 32], decided_pick[0 +: 32]};
+
+        window_insert = window_insert_loop || search_append_window || refill_land;
+        if (window_insert_loop)
+            window_entry = loop_window_entry;
+        else if (search_append_window)
+            window_entry = {1'b0, search_wild, search_key, search_id};
+        else
+            window_entry = {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
+
+        if (walking) begin
+            remove_valid = !walk_stall && (judged_lost || judged_hit);
+            remove_index = judged_index;
+            remove_has_previous = previous_valid;
+            remove_previous = previous_index;
+            remove_next = judged_next;
+            truncate_valid = judged_pass && judged_pointer_double;
+            truncate_index = judged_index;
+            truncate_count = kept + 12'd1;
+        end else begin
+            remove_valid = refill_land || refill_lost;
+            remove_index = item_index;
+            remove_has_previous = 1'b0;
+            remove_previous = previous_index;
+            remove_next = item_next;
+            truncate_valid = refill_truncate;
+            truncate_index = item_index;
+            truncate_count = 12'd1;
+        end
+    end
+
+    // Next values of the counters
+
+    // The loop pushes at most one post per commit and the search one per
+    // result, never in the same cycle, so the queue has one write port.
+    wire        loop_push = committing && decided_append_queue != 4'b0000;
+    wire        push = loop_push || search_append_queue;
+    reg  [99:0] push_entry;
+
+    always @* begin : counters
+        integer k;
+        push_entry = {armed_double, armed_single, search_key, search_wild, search_id};
+        for (k = 3; k >= 0; k = k - 1)
+            if (loop_push && decided_append_queue[k])
+                push_entry = {armed_double, armed_single, batch_key[k * 72 +: 72], batch_wild[k * 2 +: 2], batch_id[k * 24 +: 24]};
+
+        posted_next = posted;
+        if (committing)
+            posted_next = posted_next + {9'd0, added_count} - {9'd0, removed_count};
+        if (remove_valid && !refill_land)
+            posted_next = posted_next - 12'd1;
+        if (search_append_window || search_append_queue)
+            posted_next = posted_next + 12'd1;
+        if (truncate_valid)
+            posted_next = posted_next - (list_count - truncate_count);
+    end
+
+    // Registers
+
+    always @(posedge clk) begin : control
+        integer j, k;
+        if (rst) begin
+            queue_head <= 3'd0;
+            queue_count <= 4'd0;
+            queue_zero <= 8'd0;
+            queue_maybe <= 8'd0;
+            lookup_pending <= 1'b0;
+            phase <= IDLE;
+            batch_valid <= 4'b0000;
+            decided_count <= 3'd0;
+            commit_ok <= 1'b0;
+            decided <= 4'b0000;
+            landed <= 1'b0;
+            overflow <= 1'b0;
+            post_reject <= 1'b0;
+            posted <= 12'd0;
+            append_read <= 3'd0;
+            append_write <= 3'd0;
+            append_count <= 4'd0;
+            armed_single <= 1'b0;
+            armed_double <= 1'b0;
+            staged <= 4'b0000;
+            side_valid <= 1'b0;
+            insert_pending <= 1'b0;
+            search_state <= SEARCH_IDLE;
+            search_kind <= DEEP;
+            search_full <= 1'b0;
+            scan_request <= 1'b0;
+            walk_start <= 1'b0;
+            taken_valid <= 1'b0;
+            judged_valid <= 1'b0;
+            truncated <= 1'b0;
+            previous_valid <= 1'b0;
+            kept <= 12'd0;
+            event_pulses <= 8'd0;
+        end else begin
+            // event queue
+            if (queue_fill) begin
+                queue_zero[queue_tail] <= 1'b0;
+                queue_maybe[queue_tail] <= unsafe_now
+                    || (insert_push && in_index == store_index(in_wild));
+            end
+            if (insert_push)
+                for (j = 0; j < 8; j = j + 1)
+                    if (queue_index[j] == store_index(queue_wild[j]))
+                        queue_maybe[j] <= 1'b1;
+            lookup_pending <= queue_fill && in_kind == POST;
+            if (lookup_pending)
+                queue_zero[lookup_slot] <= lookup_zero;
+
+            queue_head <= queue_head + (committing ? decided_count : 3'd0);
+            queue_count <= queue_count + {3'd0, queue_fill} - (committing ? {1'b0, decided_count} : 4'd0);
+
+            // loop phases
+            case (phase)
+                IDLE: if (loading) phase <= C0;
+                C0: phase <= C1;
+                C1: phase <= C2;
+                C2: phase <= C3;
+                default: phase <= load_available != 4'd0 ? C0 : IDLE;
+            endcase
+            if (loading) begin
+                batch_valid <= load_valid;
+                is_header <= load_header;
+                is_first_header <= load_first;
+                is_second_header <= load_second;
+            end
+            if (phase == C1) begin
+                same_first <= same_first_comb;
+                second_first <= second_first_comb;
+                collide <= collide_comb;
+            end
+
+            if (phase == C0) begin
+                seen_pending <= search_busy;
+                seen_overflow_search <= search_busy && search_kind == DEEP && qm_full;
+                seen_ram_empty <= ram_empty;
+                seen_overflow <= overflow;
+                seen_reject <= post_reject;
+                seen_qm_full <= qm_full;
+                // With no header stored or on its way, no count needs reading.
+                seen_qm_empty <= qm_count == 11'd0 && !insert_pending;
+            end
+
+            if (loading)
+                landed <= 1'b0;
+            else if (refill_land && (phase == C0 || phase == C1))
+                landed <= 1'b1;
+
+            if (phase == C2) begin
+                commit_ok <= can_commit;
+                decided <= can_commit ? done : 4'b0000;
+                decided_count <= can_commit ? count_comb : 3'd0;
+                decided_outcome <= outcome;
+                decided_found <= found;
+                decided_room <= room;
+                added_count <= added_early;
+                removed_count <= removed_early;
+            end else if (phase == C3) begin
+                commit_ok <= 1'b0;
+                decided <= 4'b0000;
+                decided_count <= 3'd0;
+            end
+
+            // flags
+            if (committing) begin
+                if (decided_resume) begin
+                    overflow <= 1'b0;
+                    post_reject <= 1'b0;
+                end
+                if (decided_set_overflow)
+                    overflow <= 1'b1;
+                if (decided_set_reject)
+                    post_reject <= 1'b1;
+            end
+            if (side_result && search_kind == DEEP)
+                overflow <= 1'b1;
+            if (side_result && search_kind == SCAN && !scan_result_hit)
+                post_reject <= 1'b1;
+
+            // An injection arms the next entry committed to the RAM list. The
+            // pulse is tied to the commit rather than to the RAM write, so it
+            // never lands on an entry that was already on its way to RAM.
+            if (push) begin
+                armed_single <= inject_single;
+                armed_double <= inject_double;
+            end else begin
+                if (inject_single) armed_single <= 1'b1;
+                if (inject_double) armed_double <= 1'b1;
+            end
+
+            // append queue
+            if (push)
+                append_write <= append_write + 3'd1;
+            if (list_append)
+                append_read <= append_read + 3'd1;
+            append_count <= append_count + {3'd0, push} - {3'd0, list_append};
+
+            // completion buffer
+            if (drain && drain_staged)
+                staged[drain_position] <= 1'b0;
+            if (committing)
+                for (k = 0; k < 4; k = k + 1)
+                    staged[k] <= decided[k] && decided_type[k * 4 +: 4] != 4'd0;
+            if (drain && !drain_staged)
+                side_valid <= 1'b0;
+            if (side_load)
+                side_valid <= 1'b1;
+
+            // header to the queue manager
+            if (insert_push)
+                insert_pending <= 1'b0;
+            if ((committing && decided_store) || search_store)
+                insert_pending <= 1'b1;
+
+            posted <= posted_next;
+
+            // search unit
+            walk_start <= 1'b0;
+            scan_request <= 1'b0;
+            case (search_state)
+                SEARCH_IDLE:
+                    if (committing && decided_launch) begin
+                        search_kind <= decided_launch_kind;
+                        search_state <= decided_launch_kind == SCAN ? SEARCH_SCAN : SEARCH_FLUSH;
+                        scan_request <= decided_launch_kind == SCAN;
+                    end else if (refill_flush) begin
+                        walk_start <= 1'b1;
+                    end
+                SEARCH_FLUSH: begin
+                    walk_start <= 1'b1;
+                    search_state <= SEARCH_DRAIN;
+                end
+                SEARCH_DRAIN:
+                    if (append_count == 4'd0 && !walk_start) begin
+                        walk_start <= 1'b1;
+                        search_state <= SEARCH_START;
+                    end
+                SEARCH_START:
+                    search_state <= SEARCH_WALK;
+                SEARCH_WALK:
+                    if (judged_hit && !walk_stall)
+                        search_state <= SEARCH_RESTART;
+                    else if (walk_over)
+                        search_state <= SEARCH_RESULT;
+                SEARCH_SCAN: begin
+                    if (scan_request && !scan_ready)
+                        scan_request <= 1'b1;
+                    if (scan_finished)
+                        search_state <= SEARCH_RESULT;
+                end
+                SEARCH_RESULT:
+                    if (result_go)
+                        search_state <= search_kind == SCAN ? SEARCH_IDLE : SEARCH_RESTART;
+                default: begin
+                    walk_start <= 1'b1;
+                    search_state <= SEARCH_IDLE;
+                end
+            endcase
+            if (scan_first)
+                search_full <= posted >= 12'd2048;
+
+            // search walk pipeline
+            if (walk_start || !walking || (judged_hit && !walk_stall)) begin
+                taken_valid <= 1'b0;
+                judged_valid <= 1'b0;
+            end else if (!walk_stall) begin
+                taken_valid <= item_valid && taken_ready;
+                judged_valid <= taken_valid;
+            end
+            if (walk_start) begin
+                previous_valid <= 1'b0;
+                kept <= 12'd0;
+            end else if (judged_pass && !walk_stall) begin
+                previous_valid <= 1'b1;
+                previous_index <= judged_index;
+                kept <= kept + 12'd1;
+            end
+            if (walk_start || (item_valid && item_ready))
+                truncated <= 1'b0;
+            else if (truncate_valid)
+                truncated <= 1'b1;
+
+            // pulses
+            event_pulses[0] <= drain && drain_word[63:60] == MATCH_ON_ARRIVAL;
+            event_pulses[1] <= drain && drain_word[63:60] == MATCH_ON_POST;
+            event_pulses[2] <= insert_push;
+            event_pulses[3] <= drain && drain_word[63:60] == HEADER_OVERFLOW;
+            event_pulses[4] <= drain && drain_word[63:60] == POST_REJECTED;
+            event_pulses[5] <= (refill_land && (item_single || item_pointer_single))
+                               || (walking && judged_valid && !walk_stall && (judged_single || judged_pointer_single))
+                               || free_single || qm_single;
+            event_pulses[6] <= drain && drain_word[63:60] == ENTRY_LOST && drain_entry_lost;
+            event_pulses[7] <= qm_double || free_double || truncate_valid;
+        end
+    end
+
+    // Only positions 0 to 2 can hold a post that a later header takes.
+    function [23:0] post_handle(input [2:0] column);
+        post_handle = ({24{column[0]}} & batch_id[23:0]) | ({24{column[1]}} & batch_id[47:24])
+                      | ({24{column[2]}} & batch_id[71:48]);
+    endfunction
+
+    // Data registers without reset
+
+    always @(posedge clk) begin : data
+        integer j, k;
+        if (queue_fill) begin
+            queue_kind[queue_tail] <= in_kind;
+            queue_key[queue_tail] <= in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
+            queue_wild[queue_tail] <= in_wild;
+            queue_id[queue_tail] <= fifo_word[55:32];
+            queue_descriptor[queue_tail] <= fifo_word[31:0];
+            queue_index[queue_tail] <= in_index;
+            lookup_slot <= queue_tail;
+        end
+
+        if (loading)
+            for (j = 0; j < 4; j = j + 1) begin
+                batch_kind[j * 2 +: 2] <= queue_kind[load_slot[j * 3 +: 3]];
+                batch_key[j * 72 +: 72] <= queue_key[load_slot[j * 3 +: 3]];
+                batch_wild[j * 2 +: 2] <= queue_wild[load_slot[j * 3 +: 3]];
+                batch_id[j * 24 +: 24] <= queue_id[load_slot[j * 3 +: 3]];
+                batch_descriptor[j * 32 +: 32] <= queue_descriptor[load_slot[j * 3 +: 3]];
+            end
+
+        // slot-indexed registers follow the window
+        for (k = 0; k < 4; k = k + 1) begin
+            if (phase == C0)
+                rows[k * 36 +: 36] <= {match[k * 36 + 32 +: 4], follow(match[k * 36 +: 32], shift)};
+            else
+                rows[k * 36 +: 36] <= {rows[k * 36 + 32 +: 4], follow(rows[k * 36 +: 32], shift)};
+            if (phase == C1) begin
+                first[k * 36 +: 36] <= {first_comb[k * 36 + 32 +: 4], follow(first_comb[k * 36 +: 32], shift)};
+                second[k * 36 +: 36] <= {second_comb[k * 36 + 32 +: 4], follow(second_comb[k * 36 +: 32], shift)};
+                any_first[k] <= usable[k * 36 +: 36] != 36'd0;
+                any_second[k] <= second_comb[k * 36 +: 36] != 36'd0;
+            end else begin
+                first[k * 36 +: 36] <= {first[k * 36 + 32 +: 4], follow(first[k * 36 +: 32], shift)};
+                second[k * 36 +: 36] <= {second[k * 36 + 32 +: 4], follow(second[k * 36 +: 32], shift)};
+            end
+            if (phase == C2)
+                decided_pick[k * 36 +: 36] <= {pick[k * 36 + 32 +: 4], follow(pick[k * 36 +: 32], shift)};
+            else
+                decided_pick[k * 36 +: 36] <= {decided_pick[k * 36 + 32 +: 4], follow(decided_pick[k * 36 +: 32], shift)};
+        end
+
+        // completion records of a commit
+        if (committing)
+            for (k = 0; k < 4; k = k + 1)
+                case (decided_type[k * 4 +: 4])
+                    MATCH_ON_ARRIVAL:
+                        if (decided_pick[k * 36 +: 32] != 32'd0)
+                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, {1'b0, picked[k * 25 + 24]},
+                                                   picked[k * 25 +: 24], batch_id[k * 24 +: 24]);
+                        else
+                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, 2'd0,
+                                                   post_handle(decided_pick[k * 36 + 32 +: 3]), batch_id[k * 24 +: 24]);
+                    CANCEL_DONE:
+                        staged_word[k * 64 +: 64] <= word(CANCEL_DONE, {1'b0, picked[k * 25 + 24]}, batch_id[k * 24 +: 24], 24'd0);
+                    CANCEL_MISS, POST_REJECTED:
+                        staged_word[k * 64 +: 64] <= word(decided_type[k * 4 +: 4], 2'd0, batch_id[k * 24 +: 24], 24'd0);
+                    HEADER_OVERFLOW:
+                        staged_word[k * 64 +: 64] <= word(HEADER_OVERFLOW, 2'd0, 24'd0, batch_id[k * 24 +: 24]);
+                    default:
+                        staged_word[k * 64 +: 64] <= word(RESUME_DONE, 2'd0, 24'd0, 24'd0);
+                endcase
+
+        // completions of searches and refill, one at a time
+        if (side_load) begin
+            side_entry_lost <= 1'b0;
+            if (lost_valid) begin
+                side_word <= word(ENTRY_LOST, 2'd2, 24'd0, lost_sequence);
+            end else if (side_walk && judged_lost) begin
+                side_word <= word(ENTRY_LOST, 2'd2, judged_data[23:0], 24'd0);
+                side_entry_lost <= 1'b1;
+            end else if (side_walk) begin
+                if (search_kind == CANCEL_SEARCH)
+                    side_word <= word(CANCEL_DONE, {1'b0, judged_single}, judged_data[23:0], 24'd0);
+                else
+                    side_word <= word(MATCH_ON_ARRIVAL, {1'b0, judged_single}, judged_data[23:0], search_id);
+            end else if (side_result) begin
+                case (search_kind)
+                    DEEP: side_word <= word(HEADER_OVERFLOW, 2'd0, 24'd0, search_id);
+                    CANCEL_SEARCH: side_word <= word(CANCEL_MISS, 2'd0, search_id, 24'd0);
+                    default:
+                        if (scan_result_hit)
+                            side_word <= word(MATCH_ON_POST, 2'd0, search_id, scan_result_sequence);
+                        else
+                            side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
+                endcase
+            end else begin
+                side_word <= word(ENTRY_LOST, 2'd2, item_data[23:0], 24'd0);
+                side_entry_lost <= 1'b1;
+            end
+        end
+
+        // the launched event
+        scan_first <= committing && decided_launch && decided_launch_kind == SCAN;
+        if (committing && decided_launch) begin
+            search_key <= batch_key[decided_launch_position * 72 +: 72];
+            search_wild <= batch_wild[decided_launch_position * 2 +: 2];
+            search_id <= batch_id[decided_launch_position * 24 +: 24];
+            search_descriptor <= batch_descriptor[decided_launch_position * 32 +: 32];
+        end
+        if (scan_finished) begin
+            scan_result_hit <= scan_hit;
+            scan_result_sequence <= scan_sequence;
+        end
+
+        // header to store
+        if (committing && decided_store)
+            insert_header <= {batch_key[decided_store_position * 72 +: 72], batch_id[decided_store_position * 24 +: 24],
+                              batch_descriptor[decided_store_position * 32 +: 32]};
+        else if (search_store)
+            insert_header <= {search_key, search_id, search_descriptor};
+
+        // append queue entries
+        if (push)
+            append_queue[append_write] <= push_entry;
+
+        // search walk items
+        if (!walk_stall) begin
+            taken_index <= item_index;
+            taken_data <= item_data;
+            taken_single <= item_single;
+            taken_double <= item_double;
+            taken_pointer_single <= item_pointer_single;
+            taken_pointer_double <= item_pointer_double;
+            taken_next <= item_next;
+            judged_match <= taken_match;
+            judged_index <= taken_index;
+            judged_data <= taken_data[23:0];
+            judged_single <= taken_single;
+            judged_double <= taken_double;
+            judged_pointer_single <= taken_pointer_single;
+            judged_pointer_double <= taken_pointer_double;
+            judged_next <= taken_next;
+        end
+    end
+
+endmodule
