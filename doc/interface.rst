@@ -106,12 +106,12 @@ Assumed figures
    ========================================================  ===================  ==============================================
    Figure                                                    Value                Used by
    ========================================================  ===================  ==============================================
-   Inbound forwarded clock centred in the data eye            within 150 ps        receiver sampling, no per-lane eye search
-   Static skew between any inbound lane and the frame lane    at most 3 bit times  receiver alignment range
-   Frequency of the ASIC link clocks against the oscillator   within 200 ppm       crossing FIFO depths
-   ASIC outbound receiver shifts the edge-aligned clock       quarter bit time     outbound timing
-   ASIC replay timer                                          10 us                recovery of a lost replay request
-   Board trace delay, each link direction                     at most 2 ns         latency budget
+   Inbound forwarded clock centred in the data eye           within 150 ps        receiver sampling, no per-lane eye search
+   Static skew between any inbound lane and the frame lane   at most 3 bit times  receiver alignment range
+   Frequency of the ASIC link clocks against the oscillator  within 200 ppm       crossing FIFO depths
+   ASIC outbound receiver shifts the edge-aligned clock      quarter bit time     outbound timing
+   ASIC replay timer                                         10 us                recovery of a lost replay request
+   Board trace delay, each link direction                    at most 2 ns         latency budget
    ========================================================  ===================  ==============================================
 
 Registers

@@ -12,20 +12,20 @@ Units and clocks
 
 .. table:: Units
 
-   ============================  =======  ==============================================================
-   Unit                          Clock    Contents
-   ============================  =======  ==============================================================
-   Link receiver                 rx       gearing, per-lane alignment, framing, CRC check
-   Inbound crossing FIFO         rx, core frames into the core domain, flushed as one unit
-   Dispatcher                    core     sequence check, input buffer, acknowledge, engine select
-   Match engine (4)              core     input FIFO, window, batch loop, posted list, searches
-   Queue manager (4)             core     unexpected list, counting filters, spill buffers
-   Completion arbiter            core     round-robin merge, outbound frames, replay buffer
-   Outbound crossing FIFO        core, tx frames into the transmit domain
-   Link transmitter              tx       framing, CRC, gearing, training pattern
-   SRAM controller               sram     request and response FIFOs, bursts, SRAM bus
-   Register block                ctrl     SPI slave, registers, counters, interrupts, error log
-   ============================  =======  ==============================================================
+   ======================  ========  ========================================================
+   Unit                    Clock     Contents
+   ======================  ========  ========================================================
+   Link receiver           rx        gearing, per-lane alignment, framing, CRC check
+   Inbound crossing FIFO   rx, core  frames into the core domain, flushed as one unit
+   Dispatcher              core      sequence check, input buffer, acknowledge, engine select
+   Match engine (4)        core      input FIFO, window, batch loop, posted list, searches
+   Queue manager (4)       core      unexpected list, counting filters, spill buffers
+   Completion arbiter      core      round-robin merge, outbound frames, replay buffer
+   Outbound crossing FIFO  core, tx  frames into the transmit domain
+   Link transmitter        tx        framing, CRC, gearing, training pattern
+   SRAM controller         sram      request and response FIFOs, bursts, SRAM bus
+   Register block          ctrl      SPI slave, registers, counters, interrupts, error log
+   ======================  ========  ========================================================
 
 .. table:: Clocks
 
@@ -74,14 +74,14 @@ Every inbound frame carries one 128-bit record. Bit 127 is sent first.
 
 .. table:: Other inbound records
 
-   ===========  ====================================================================
-   Record       Fields
-   ===========  ====================================================================
-   Cancel       context 127:112, receive handle 55:32, other bits zero
-   Resume       engine 1:0, other bits zero
-   Link control outbound acknowledge 127:118, outbound replay request 117,
-                outbound retrain request 116, other bits zero
-   ===========  ====================================================================
+   ============  ====================================================================
+   Record        Fields
+   ============  ====================================================================
+   Cancel        context 127:112, receive handle 55:32, other bits zero
+   Resume        engine 1:0, other bits zero
+   Link control  outbound acknowledge 127:118, outbound replay request 117,
+                 outbound retrain request 116, other bits zero
+   ============  ====================================================================
 
 A post matches a header when the contexts are equal, the sources are equal or the post has any-source set, and the tags are equal or the post has any-tag set. The 72 compared bits (context, source, tag) are the match key. A cancel matches the posted entry with the same context and receive handle. The ASIC must keep receive handles unique among the live posts of one context.
 
@@ -175,16 +175,16 @@ Positions count from the first bit sent. A frame with one, two, three or four sl
 
 .. table:: Outbound link-control word
 
-   ======  ==================  ===========================================================
-   Bits    Field               Use
-   ======  ==================  ===========================================================
-   63:52   inbound acknowledge sequence of the oldest frame in the input buffer
-   51      replay request      set while the dispatcher waits for sequence ``E``
-   50:39   expected sequence   ``E``
-   38      inbound trained     receiver aligned and framed
-   37      state lost          set from a core reset until the first accepted frame
+   ======  ===================  ===========================================================
+   Bits    Field                Use
+   ======  ===================  ===========================================================
+   63:52   inbound acknowledge  sequence of the oldest frame in the input buffer
+   51      replay request       set while the dispatcher waits for sequence ``E``
+   50:39   expected sequence    ``E``
+   38      inbound trained      receiver aligned and framed
+   37      state lost           set from a core reset until the first accepted frame
    36:0    zero
-   ======  ==================  ===========================================================
+   ======  ===================  ===========================================================
 
 Completion frames carry a 10-bit sequence. The ASIC acknowledges them in its inbound link-control records with the next sequence it expects, and asks for a replay with the same record. The completion arbiter keeps every unacknowledged frame in its replay buffer and holds at most 128 frames unacknowledged, an eighth of the sequence space. The transmitter sends an idle frame whenever no other frame is ready.
 

@@ -1,9 +1,24 @@
 # Flow checks: pin plan, report parser, test summary
 
-CI_TESTS += test-pack test-flow test-constraints
+CI_TESTS += test-pack test-flow test-constraints test-docs
 FULL_RUNS += pnr-seeds
 
-.PHONY: test-flow test-pack test-constraints
+.PHONY: test-flow test-pack test-constraints test-docs
+
+# Documents parse without warnings; a table with text in its column margin must fail
+
+test-docs:
+	@mkdir -p $(RESULTS) $(FLOW_DIR)
+	@out=$(RESULTS)/test-docs.txt; rm -f $$out; failed=0; \
+	$(PYTHON) flow/check_docs.py > $(FLOW_DIR)/check_docs.out 2>&1 || failed=1; cat $(FLOW_DIR)/check_docs.out >> $$out; \
+	printf 'Bad\n===\n\n====  ====\nA     B\n====  ====\nlonger text  x\n====  ====\n' > $(FLOW_DIR)/bad_table.rst; \
+	if $(PYTHON) flow/check_docs.py $(FLOW_DIR)/bad_table.rst > /dev/null 2>&1; then \
+	  echo "FAIL a malformed table was accepted" >> $$out; echo "bad input: 0 passed, 1 failed" >> $$out; failed=1; \
+	else echo "bad input: 1 passed, 0 failed" >> $$out; fi; \
+	passed=$$(grep -E '^[a-z ]+: [0-9]+ passed' $$out | awk '{s += $$(NF-3)} END {print s + 0}'); \
+	fails=$$(grep -E '^[a-z ]+: [0-9]+ passed' $$out | awk '{s += $$(NF-1)} END {print s + 0}'); \
+	echo "test-docs: $$passed passed, $$fails failed" >> $$out; tail -3 $$out; [ $$failed -eq 0 ]
+
 
 # Pins against the device database and clock constraints against the
 # specification's clock table. The clock check must also fail on a copy of
