@@ -31,7 +31,8 @@ TOPTB_UNSCRIPTED := $(filter-out $(patsubst tests/cases/toptb/%.scn,%,$(wildcard
                       $(patsubst tests/cases/models/%.txt,%,$(TOPTB_COUNTEREXAMPLES)))
 
 toptb_scenario_runs = $(foreach s,$(TOPTB_SCENARIOS),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)')
-toptb_case_runs = $(foreach c,$(TOPTB_CASES),'$(c)=pass=vvp -n $(1) +scenario=case +case=$(c)') \
+# The wrap-around link cases need more than the default 400 us of simulated time
+toptb_case_runs = $(foreach c,$(TOPTB_CASES),'$(c)=pass=vvp -n $(1) +scenario=case +case=$(c) +timeout_us=800') \
                   $(foreach u,$(TOPTB_UNSCRIPTED),'$(u)=pass=MISSING:no scripted case tests/cases/toptb/$(u).scn')
 
 test-top:
@@ -52,28 +53,40 @@ test-top-x:
 
 # The testbench against its behavioural unit model, clean and with planted faults.
 # Faults: 1 wrong handle, 2 lost completion, 3 300 ns late, 4 no link interrupt,
-# 5 no inbound CRC check, 6 completion sent twice, 7 unknown IRQ_N.
-TOPTB_FAULT_RUNS := 1:mixed 2:mixed 3:mixed 4:clockloss 5:crc 6:single
+# 5 no inbound CRC check, 6 completion sent twice, 7 unknown IRQ_N, 8 MISO driven
+# 30 ns after CS_N falls, 9 one acknowledge 40 frames back, 10 posted occupancy one high.
+TOPTB_FAULT_RUNS := 1:mixed 2:mixed 3:mixed 4:clockloss 5:crc 6:single 9:mixed
 
 test-top-self:
 	@mkdir -p $(TOPTB)/self $(RESULTS)
 	@reason=""; \
-	for fault in 0 1 2 3 4 5 6; do \
+	for fault in 0 1 2 3 4 5 6 9 10; do \
 	  $(TOPTB_IVERILOG) -s tb_top -DTOPTB_MODEL=$$fault -o $(TOPTB)/self/model$$fault.vvp tb/top/tb_top.v \
 	    tb/top/toptb_unit_model.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) > $(TOPTB)/self/model$$fault.build.log 2>&1 \
 	    || reason="model build failed, see $(TOPTB)/self/model$$fault.build.log"; \
 	done; \
-	for fault in 0 7; do \
+	for fault in 0 7 8; do \
 	  $(TOPTB_IVERILOG) -s tb_top_x -DTOPTB_MODEL=$$fault -o $(TOPTB)/self/x$$fault.vvp tb/top/tb_top_x.v \
 	    tb/top/toptb_unit_model.v $(TOPTB_MODELS) > $(TOPTB)/self/x$$fault.build.log 2>&1 \
 	    || reason="model build failed, see $(TOPTB)/self/x$$fault.build.log"; \
 	done; \
 	printf 'P 1 2 3 4 0 0\n! jump 10\n' > $(TOPTB)/self/unknown-directive.evt; \
 	printf 'H 1 2 3\n' > $(TOPTB)/self/short-header.evt; \
+	printf 'P 1 2 3 4 0 0\n! request\n' > $(TOPTB)/self/no-request.scn; \
+	printf 'P 1 2 3 4 0 0\n! duplicates 1\n' > $(TOPTB)/self/no-duplicates.scn; \
+	printf 'P 1 2 3 4 0 0\n! full\n' > $(TOPTB)/self/window-not-full.scn; \
+	printf '! repeat 2\nC 1 4\n' > $(TOPTB)/self/repeated-cancel.scn; \
 	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/self/runs --build-failed "$$reason" \
 	  $(call toptb_scenario_runs,$(TOPTB)/self/model0.vvp) $(call toptb_case_runs,$(TOPTB)/self/model0.vvp) \
 	  $(foreach r,$(TOPTB_FAULT_RUNS),'fault-$(r)=fail=vvp -n $(TOPTB)/self/model$(word 1,$(subst :, ,$(r))).vvp +scenario=$(word 2,$(subst :, ,$(r))) +events=$(TOPTB_EVENTS)') \
 	  'four-state=pass=vvp -n $(TOPTB)/self/x0.vvp' 'fault-7:four-state=fail=vvp -n $(TOPTB)/self/x7.vvp' \
+	  'fault-8:four-state=fail=vvp -n $(TOPTB)/self/x8.vvp' \
+	  'fault-10:occupancy=fail=vvp -n $(TOPTB)/self/model10.vvp +scenario=case +case=tests/cases/toptb/link-r2-tail-loss.scn' \
+	  'no-envelope:mixed=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=mixed +events=$(TOPTB_EVENTS) +no_envelope' \
+	  'no-request=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/no-request.scn' \
+	  'no-duplicates=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/no-duplicates.scn' \
+	  'window-not-full=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/window-not-full.scn' \
+	  'repeated-cancel=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/repeated-cancel.scn' \
 	  'rated=pass=vvp -n $(TOPTB)/self/model0.vvp +scenario=spread +events=2000' \
 	  'overload:rated=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=spread +events=2000 +rate=40' \
 	  'bad-directive=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/unknown-directive.evt' \

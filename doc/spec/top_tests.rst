@@ -20,9 +20,17 @@ The outbound receiver samples each lane a quarter bit after each clock edge, tak
 Latency
 ~~~~~~~
 
-Latency runs from the first bit of a header's inbound frame on the earliest lane to the end of the last bit of the completion frame that carries its match. It is measured for every header whose frame was sent once and whose receive is among the first 32 posted entries of its engine when the header is applied to the reference in link order. The runs that enforce the 400 ns limit keep at most 32 posted entries and 16 stored headers per engine, so no search can delay a measured header. With the RTL, the testbench also stamps each header where it enters and leaves the inbound crossing FIFO and where its completion enters and leaves the outbound crossing FIFO, and reports these stages for the worst header.
+Latency runs from the first bit of a header's inbound frame on the earliest lane to the end of the last bit of the completion frame that carries its match. The 400 ns limit covers only a header whose receive is in the window and that no search of its engine holds back, so a header is measured when all of the following hold:
 
-The ASIC model keeps the interface document's arrival envelope with a token bucket of 16 tokens refilled every 20 ns. A token is spent by every event that completes at once, which is a header, a cancel, a resume or a post that takes a stored header, and not only by headers, because every completion uses the same outbound link. Replayed frames spend tokens as well.
+* its frame was sent once,
+* its receive is among the first 32 posted entries of its engine when the header is applied to the reference in link order,
+* no search of its engine can still be running when its first bit arrives.
+
+A search is started by a post while any header of its engine is stored (a filter collision can start a scan even when nothing matches), by a header or cancel that goes past the window, and by a resume. The specification gives one cycle per entry searched and no fixed cost, so we take a search of ``n`` entries to hold its engine for ``n + 32`` core cycles from its own first bit at the pins, and searches of one engine to run one after another. A post that scans 10 stored headers therefore hides the headers of its engine for the next 467 ns. The rule leaves out some headers that the unit could commit during a search. A search that takes longer than this in the RTL would let a held-back header be measured, so a latency failure is read against the engine's own trace before it is called a design fault. Each run reports how many first-window headers it left out.
+
+Random traffic keeps every engine searching most of the time, so the latency runs end with a burst of 16 headers into emptied lists. Each header hits a receive posted at least 3 us earlier. The 16 headers take 200 ns on the link and stay inside the envelope, and 16 is the burst that the interface document derives from its planned idle latency. Note that the envelope as stated would also admit about 46 headers back to back, which no design can complete within 400 ns, so the burst is not made longer. With the RTL, the testbench also stamps each header where it enters and leaves the inbound crossing FIFO and where its completion enters and leaves the outbound crossing FIFO, and reports these stages for the worst header. ``+latency_trace`` prints every measured header.
+
+The ASIC model keeps the interface document's arrival envelope with a token bucket of 16 tokens refilled every 20 ns. A token is spent by every event that completes at once, which is a header, a cancel, a resume or a post that takes a stored header, and not only by headers, because every completion uses the same outbound link. Replayed frames spend tokens as well. The testbench checks the envelope again at the pins from the first bit of every such event, with one bit time of slack, so a latency failure can never come from traffic outside the envelope.
 
 Test cases
 ~~~~~~~~~~
@@ -46,14 +54,45 @@ Event lists (``.evt``) anywhere under ``tests/cases`` are replayed through the p
    ``outretrain``      set the outbound retrain bit in a link-control record
    ``drain``           wait until no completion is outstanding
    ``timer``           check that the ASIC has replayed on its timer
+   ``pending N``       start the next ``clockstop``, ``frameloss`` or ``rxreset`` while N queued
+                       events are still unsent, instead of after every queued event has left
+   ``repeat N``        send the next header or post line N times, adding 0 to N-1 to its tag and
+                       to its header number or handle
+   ``random N``        send N random events as in the mixed scenario
+   ``full``            wait for 512 unacknowledged frames at the ASIC and check that they came
+   ``request``         check that the ASIC has replayed on a replay request since the last check
+   ``duplicates N``    check that DUPLICATES reads at least N
+   ``occupancy``       once every completion is in, check that OCCUPANCY_0 to OCCUPANCY_3 equal
+                       the reference's posted and stored counts
    ==================  ===========================================================================
 
-Every counterexample of the link model (``tests/cases/models/link-NAME.txt``) must have a scripted case ``tests/cases/toptb/link-NAME.scn``. A counterexample without one counts as a failed test.
+Every counterexample of the link model (``tests/cases/models/link-NAME.txt``) must have a scripted case ``tests/cases/toptb/link-NAME.scn``. A counterexample without one counts as a failed test. A record lost or taken twice shows as an unexpected completion, an outstanding one or an occupancy that differs from the reference, and each case ends with ``drain`` and ``occupancy``.
+
+.. table:: Scripted link counterexamples
+
+   ===============================  ============================================================================
+   Case                             Script
+   ===============================  ============================================================================
+   link-r1-acknowledge-held         six headers search 600 posts of engine 0, so 1,100 posts behind them fill
+                                    the window, then the frame lane breaks, DUPLICATES must reach 448, and
+                                    4,700 frames in all wrap the sequence
+   link-r2-loss-then-later-frame    after 500 random events a post fails its CRC ahead of the header that must
+                                    take it, and a replay request must act, then again with the first request
+                                    ignored
+   link-r2-tail-loss                the last frame before 13 us of idle is left off the wire, so only the ASIC
+                                    timer recovers it
+   link-r3-rx-reset-stale-fifo      eight blocks of 512 posts and the 512 headers that take them, with an rx
+                                    reset in the third block, so the sequence wraps twice, then an rx reset
+                                    on an idle link, then an rx reset and a 2 us clock stop each with 300
+                                    random events still queued
+   ===============================  ============================================================================
+
+The scripts differ from the step lists in three places. The acknowledge of R1 is held at about 1,100 rather than at 0, because only a search can stall an engine from the pins. The tail frame of R2 is dropped rather than corrupted, because the receiver passes a corrupted frame on as a lost frame, which starts a replay request at once. The R3 resets land while frames arrive in every cycle, which makes the first rx cycle after the reset busy, but the level of the crossing FIFO at that moment is not controlled, and the engines are not stalled around the resets.
 
 Test plan
 ~~~~~~~~~
 
-Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that the SRAM pins stay idle and that MISO is known during data bits.
+Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that the inbound acknowledge never moves backwards, that the SRAM pins stay idle and that MISO is known during data bits.
 
 .. table:: Top-level tests
 
@@ -61,7 +100,8 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
    Test                    Checks                                                                       Review
    ======================  ===========================================================================  ==========
    mixed                   random headers, posts and cancels with wildcards over eight contexts on      R9, R12
-                           all engines; latency of first-window headers within 400 ns
+                           all engines, then a burst of 16 headers; arrival envelope kept at the pins,
+                           latency of measured headers within 400 ns
    single                  the same in one context                                                      R9, R11
    stall                   the same with random ASIC stalls of 0.1 to 1.3 us
    crc                     single CRC errors, a lost post followed by the header that must take it,     R2
@@ -82,7 +122,8 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
                            sequence zero, and matching from empty lists afterwards
    cases                   every ``.evt`` under ``tests/cases`` and every ``.scn`` of our own           R2, R3
    four-state              Icarus, no control output of tm_top X or Z from 5 us after reset for
-                           20 us, an SPI read included
+                           20 us, an SPI read included; MISO may be Z only while CS_N is high and
+                           in the time step where CS_N falls
    rated, spread (long)    Verilator, 100,000 post and header pairs at 32 M matches/s in one context    R11
                            and spread over four engines; the ASIC queue stays under 64 events, the
                            match rate between the first and last completion is within 1% of the
@@ -91,7 +132,9 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
 
 The core reset is tested only between bursts, with every list emptied first, because a core reset loses the lists by design and the reference model has no reset.
 
-The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with six planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check and a completion sent twice. A seventh makes IRQ_N unknown for the four-state test. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file) and an offered load of 40 M matches/s, which the inbound link cannot carry.
+The four-state test samples every nanosecond. The register block enables MISO from CS_N without a clock, so in the time step where CS_N falls the sample can see CS_N low before the enable has settled. MISO is therefore allowed to be Z while CS_N is high and in that one time step, and X is never allowed.
+
+The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, and one acknowledge sent 40 frames back. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry.
 
 .. table:: Make targets
 

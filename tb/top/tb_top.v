@@ -124,6 +124,7 @@ module tb_top;
     integer timeout_us = 400;
     integer random_state;
     reg     latency_checked = 1'b0;
+    reg     latency_trace = 1'b0;
     reg     outbound_disturbed = 1'b0;
 
     // Traffic bookkeeping
@@ -137,6 +138,14 @@ module tb_top;
         for (index = 0; index < 65536; index = index + 1)
             latency_class[index] = 1'b0;
 
+    // Searches that can hold a header back, per queued event
+    localparam SEARCH_MARGIN = 32;
+    localparam QUEUE_DEPTH = 16384;
+    reg [1:0]  event_engine [0:QUEUE_DEPTH-1];
+    integer    event_search [0:QUEUE_DEPTH-1];
+    integer    event_header [0:QUEUE_DEPTH-1];
+    reg        event_completes [0:QUEUE_DEPTH-1];
+
     // Every event goes to the reference, the position tracker and the ASIC, in link order
     task send_event;
         input [3:0]   kind;
@@ -146,12 +155,34 @@ module tb_top;
         reg [63:0] completion;
         integer    position;
         integer    searched;
+        integer    engine;
+        integer    stored_before;
+        integer    slot;
         begin
+            engine = (kind == IN_RESUME) ? record[1:0] : engine_of_context(record[127:112]);
+            stored_before = shadow.stored_count[engine];
             reference.apply(kind, record);
             shadow.apply(kind, record, produced, completion, position, searched);
             if (kind == IN_HEADER)
                 latency_class[record[47:32]] = produced && completion[63:60] == 4'd1
                                              && position >= 0 && position < WINDOW;
+
+            // A post scans while any header is stored, because a filter collision can start a scan
+            slot = asic.queue_write % QUEUE_DEPTH;
+            event_engine[slot] = engine;
+            event_header[slot] = (kind == IN_HEADER) ? record[47:32] : -1;
+            event_completes[slot] = produced;
+            if (kind == IN_POST && stored_before > 0)
+                event_search[slot] = stored_before + SEARCH_MARGIN;
+            else if (kind == IN_HEADER && searched > 0)
+                event_search[slot] = searched + SEARCH_MARGIN;
+            else if (kind == IN_CANCEL && (position < 0 || position >= WINDOW))
+                event_search[slot] = searched + SEARCH_MARGIN;
+            else if (kind == IN_RESUME)
+                event_search[slot] = SEARCH_MARGIN;
+            else
+                event_search[slot] = 0;
+
             asic.push(kind, record, {produced, mark});
             events_sent = events_sent + 1;
         end
@@ -230,12 +261,12 @@ module tb_top;
                     end else begin
                         send_cancel(context_id, receive_handle - 1 - draw(8));
                     end
-                end else if ((choice < 55 && shadow.posted_count[engine] < posted_limit)
-                             || shadow.stored_count[engine] >= stored_limit) begin
-                    send_post(context_id, source, tag, draw(8) == 0, draw(8) == 0, 2'b00);
                 end else if (shadow.posted_count[engine] >= posted_limit && shadow.stored_count[engine] >= stored_limit) begin
                     slot = engine * 2048;
                     send_cancel(shadow.posted_context[slot], shadow.posted_handle[slot]);
+                end else if ((choice < 55 && shadow.posted_count[engine] < posted_limit)
+                             || shadow.stored_count[engine] >= stored_limit) begin
+                    send_post(context_id, source, tag, draw(8) == 0, draw(8) == 0, 2'b00);
                 end else begin
                     send_header(context_id, source, tag, 2'b00);
                 end
@@ -352,8 +383,63 @@ module tb_top;
         for (bin = 0; bin <= 20; bin = bin + 1)
             latency_bins[bin] = 0;
 
+    // Latency class at the pins. A first-window header is measured only when no
+    // search of its engine can still be running as its first bit arrives. We take a
+    // search of n entries to hold its engine for n + SEARCH_MARGIN core cycles from
+    // its own first bit, and searches of one engine to run one after another.
+    reg     latency_covered [0:65535];
+    real    search_end [0:3];
+    integer classified = 0;
+    integer latency_behind_search = 0;
+    integer slot_now;
+    real    bit_now;
+
+    // Arrival envelope at the pins: 16 events at once, then one per 20 ns
+    real    envelope_tokens = 16.0;
+    real    envelope_time = 0.0;
+    real    envelope_lowest = 16.0;
+    integer envelope_events = 0;
+    integer envelope_breaches = 0;
+
+    initial begin
+        for (index = 0; index < 65536; index = index + 1)
+            latency_covered[index] = 1'b0;
+        for (index = 0; index < 4; index = index + 1)
+            search_end[index] = 0.0;
+    end
+
     always begin
         #1;
+        while (classified < asic.queue_read && asic.event_timed[classified % QUEUE_DEPTH]) begin
+            slot_now = classified % QUEUE_DEPTH;
+            bit_now = asic.event_bit_time[slot_now];
+            if (event_header[slot_now] >= 0) begin
+                latency_covered[event_header[slot_now]] = latency_class[event_header[slot_now]]
+                                                        && bit_now >= search_end[event_engine[slot_now]];
+                if (latency_class[event_header[slot_now]] && bit_now < search_end[event_engine[slot_now]])
+                    latency_behind_search = latency_behind_search + 1;
+            end
+            if (event_search[slot_now] > 0) begin
+                if (search_end[event_engine[slot_now]] < bit_now)
+                    search_end[event_engine[slot_now]] = bit_now;
+                search_end[event_engine[slot_now]] = search_end[event_engine[slot_now]] + event_search[slot_now] * CORE_NS;
+            end
+            if (event_completes[slot_now]) begin
+                envelope_tokens = envelope_tokens + (bit_now - envelope_time) / 20.0;
+                if (envelope_tokens > 16.0)
+                    envelope_tokens = 16.0;
+                envelope_time = bit_now;
+                envelope_events = envelope_events + 1;
+                // One bit time of slack for the serializer's drift against the ASIC's own count
+                if (envelope_tokens < 1.0 - BIT_NS / 20.0)
+                    envelope_breaches = envelope_breaches + 1;
+                envelope_tokens = envelope_tokens - 1.0;
+                if (envelope_tokens < envelope_lowest)
+                    envelope_lowest = envelope_tokens;
+            end
+            classified = classified + 1;
+        end
+
         while (completion_read < asic.completion_write) begin
             taken_word = asic.completion_data[completion_read % 65536];
             reference.take(taken_word, taken_ok);
@@ -375,9 +461,13 @@ module tb_top;
             end
 
             // Latency of first-window headers sent once
-            if (taken_ok && taken_word[63:60] == 4'd1 && latency_class[taken_word[23:8]]
+            if (taken_ok && taken_word[63:60] == 4'd1 && latency_covered[taken_word[23:8]]
                 && asic.header_sent[taken_word[23:8]] && !asic.header_resent[taken_word[23:8]]) begin
                 latency = asic.completion_time[completion_read % 65536] - asic.first_bit_time[taken_word[23:8]];
+                if (latency_trace)
+                    $display("latency: header %h first bit %0.1f ns, frame start %0.1f ns, %0.1f ns",
+                             taken_word[31:8], asic.first_bit_time[taken_word[23:8]],
+                             asic.completion_start[completion_read % 65536], latency);
                 latency_count = latency_count + 1;
                 latency_sum = latency_sum + latency;
                 bin = latency / 25.0;
@@ -419,6 +509,7 @@ module tb_top;
             if (latency_count > 0) begin
                 $display("latency: %0d first-window headers, mean %0.1f ns, max %0.1f ns, %0d over %0.0f ns",
                          latency_count, latency_sum / latency_count, latency_max, latency_over, LATENCY_LIMIT_NS);
+                $display("latency: %0d first-window headers left out behind a search of their engine", latency_behind_search);
                 $display("latency: worst completion %h", worst_completion);
                 $display("latency: worst split: inbound first bit to completion frame start %0.1f ns, completion frame %0.1f ns",
                          worst_frame_start - worst_first_bit, worst_last_bit - worst_frame_start);
@@ -464,10 +555,12 @@ module tb_top;
                 check(asic.outbound_crc_errors == 0 && asic.outbound_framing_errors == 0
                       && asic.outbound_sequence_errors == 0, "outbound link free of CRC, framing and sequence errors");
             check(asic.outbound_protocol_errors == 0, "outbound frames of defined types only");
+            check(asic.acknowledge_backward == 0, "inbound acknowledge never moved backwards");
             check(sram_cycles > 100 && sram_busy_cycles == 0, "SRAM clock running and every SRAM control idle");
             check(sram.unknown_controls == 0 && sram.contention == 0, "SRAM model saw no unknown chip enable and no bus contention");
             check(spi.x_on_miso == 0, "SPI MISO known during every data bit");
             if (latency_checked) begin
+                check(envelope_breaches == 0, "ASIC kept the arrival envelope at the pins");
                 check(latency_count > 0, "first-window headers were measured");
                 check(latency_over == 0, "first-window header latency within 400 ns");
             end
@@ -480,6 +573,8 @@ module tb_top;
             $display("outbound: %0d frames accepted, %0d duplicates, %0d CRC errors, %0d framing errors, %0d sequence errors, %0d training",
                      asic.outbound_accepted, asic.outbound_duplicates, asic.outbound_crc_errors,
                      asic.outbound_framing_errors, asic.outbound_sequence_errors, asic.outbound_training_frames);
+            $display("envelope: %0d completing events, %0d beyond the envelope, fewest tokens %0.2f",
+                     envelope_events, envelope_breaches, envelope_lowest);
             report_latency;
             $display("%0s: %0d passed, %0d failed", scenario, passed, failed);
             $finish;

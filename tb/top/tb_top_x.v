@@ -116,12 +116,23 @@ module tb_top_x;
     reg [31:0] value;
     integer bit_index;
 
+    // The register block enables MISO from CS_N without a clock, so MISO may be Z
+    // only while CS_N is high and in the time step where it falls, which the 1 ns
+    // sampling can reach before the enable has settled.
+    localparam real MISO_ENABLE_NS = 0.0;
+
+    function miso_released;
+        input dummy;
+        begin
+            miso_released = spi_cs_n === 1'b1 || $realtime - spi.cs_fall_time <= MISO_ENABLE_NS;
+        end
+    endfunction
+
     always #1 if (watching) begin
         samples = samples + 1;
         for (bit_index = 0; bit_index < CONTROLS; bit_index = bit_index + 1)
-            // MISO is released while CS_N is high, as the register block specifies, so Z is its defined idle state there
             if (controls[bit_index] !== 1'b0 && controls[bit_index] !== 1'b1 &&
-                !(bit_index == 29 && spi_cs_n === 1'b1 && controls[bit_index] === 1'bz)) begin
+                !(bit_index == 29 && controls[bit_index] === 1'bz && miso_released(0))) begin
                 unknown_samples = unknown_samples + 1;
                 first_unknown[bit_index] = 1'b1;
                 if (reported < 10) begin

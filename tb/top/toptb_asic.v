@@ -64,6 +64,12 @@ module toptb_asic #(
     integer window_full_frames = 0;
     integer frames_dropped = 0;
     integer frames_corrupted = 0;
+    integer acknowledge_backward = 0;
+
+    // First bit of each event's first transmission, indexed by queue position
+    real event_bit_time [0:QUEUE_DEPTH-1];
+    reg  event_timed    [0:QUEUE_DEPTH-1];
+    integer frame_event = -1;
 
     // Latency stamps, indexed by the low 16 bits of the header sequence
     real first_bit_time [0:65535];
@@ -126,6 +132,8 @@ module toptb_asic #(
             header_resent[s] = 1'b0;
             header_sent[s] = 1'b0;
         end
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1)
+            event_timed[s] = 1'b0;
     end
 
     function integer queue_level;
@@ -148,6 +156,7 @@ module toptb_asic #(
             queue_kind[queue_write % QUEUE_DEPTH] = kind;
             queue_record[queue_write % QUEUE_DEPTH] = record;
             queue_mark[queue_write % QUEUE_DEPTH] = mark;
+            event_timed[queue_write % QUEUE_DEPTH] = 1'b0;
             queue_write = queue_write + 1;
         end
     endtask
@@ -199,6 +208,7 @@ module toptb_asic #(
             token_time = now;
             frame_is_training = 1'b0;
             frame_header_first = 1'b0;
+            frame_event = -1;
             frame_mark = 3'b000;
             frame_type = IN_IDLE;
 
@@ -235,6 +245,7 @@ module toptb_asic #(
                     frame_type = queue_kind[queue_read % QUEUE_DEPTH];
                     frame_record = queue_record[queue_read % QUEUE_DEPTH];
                     frame_mark = queue_mark[queue_read % QUEUE_DEPTH];
+                    frame_event = queue_read;
                     queue_read = queue_read + 1;
                     replay_kind[sequence_number] = frame_type;
                     replay_record[sequence_number] = frame_record;
@@ -335,6 +346,10 @@ module toptb_asic #(
                         #(next_bit - $realtime);
                     if (beat == 0 && step == 0 && frame_header_first)
                         first_bit_time[frame_header_index] = $realtime + earliest_delay * bit_time;
+                    if (beat == 0 && step == 0 && frame_event >= 0) begin
+                        event_bit_time[frame_event % QUEUE_DEPTH] = $realtime + earliest_delay * bit_time;
+                        event_timed[frame_event % QUEUE_DEPTH] = 1'b1;
+                    end
 
                     for (lane = 0; lane < 21; lane = lane + 1) begin
                         delay = MAX_SKEW + skew[lane];
@@ -376,6 +391,8 @@ module toptb_asic #(
             state_lost_seen = word[37];
 
             // The acknowledge only moves forward within the window
+            if (!word[37] && (next_new - word[63:52]) > (next_new - acknowledge))
+                acknowledge_backward = acknowledge_backward + 1;
             if ((next_new - word[63:52]) <= (next_new - acknowledge)) begin
                 acknowledge = word[63:52];
                 if (acknowledge != old_acknowledge || acknowledge == next_new)

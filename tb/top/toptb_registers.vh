@@ -10,6 +10,7 @@ localparam [6:0] REG_CRC_ERRORS      = 7'h17;
 localparam [6:0] REG_DUPLICATES      = 7'h18;
 localparam [6:0] REG_SEQUENCE_ERRORS = 7'h19;
 localparam [6:0] REG_REPLAYS_SENT    = 7'h1A;
+localparam [6:0] REG_OCCUPANCY_0     = 7'h20;
 
 localparam [31:0] IDENT_VALUE    = 32'h50544D31;
 localparam [31:0] IRQ_MASK_RESET = 32'h00FFFF1F;

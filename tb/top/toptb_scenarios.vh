@@ -38,6 +38,31 @@
         end
     endtask
 
+    // Burst of 16 first-window headers into empty lists, the envelope's largest
+    task latency_burst;
+        input integer spread;
+        integer n;
+        reg [15:0] context_id;
+        begin
+            wait_outstanding_zero(200000.0);
+            drain_lists;
+            wait_outstanding_zero(200000.0);
+            for (n = 0; n < 16; n = n + 1) begin
+                context_id = spread ? contexts[n % 4] : contexts[0];
+                send_post(context_id, 24'h3C, 32'hB000 + n, 1'b0, 1'b0, 2'b00);
+            end
+            wait_sent(20000.0);
+            #3000;
+            while ((search_end[0] > $realtime || search_end[1] > $realtime || search_end[2] > $realtime
+                    || search_end[3] > $realtime) && $realtime < timeout_us * 1000.0 - 50000.0)
+                #100;
+            for (n = 0; n < 16; n = n + 1) begin
+                context_id = spread ? contexts[n % 4] : contexts[0];
+                send_header(context_id, 24'h3C, 32'hB000 + n, 2'b00);
+            end
+        end
+    endtask
+
     reg generating;
 
     task scenario_stall;
@@ -253,10 +278,43 @@
         end
     endtask
 
+    // Wait until no more than the given number of queued events are still unsent
+    task wait_pending;
+        input integer left;
+        input real    within_ns;
+        real start;
+        begin
+            start = $realtime;
+            while ((asic.queue_write - asic.queue_read > left || asic.training) && $realtime - start < within_ns)
+                #50;
+        end
+    endtask
+
+    // Lists in the unit against the sequential reference, once every completion is in
+    task check_occupancy;
+        integer engine;
+        reg [8*100-1:0] text;
+        begin
+            wait_outstanding_zero(200000.0);
+            #2000;
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                read_register(REG_OCCUPANCY_0 + engine, register_value);
+                $sformat(text, "engine %0d occupancy equals the reference lists", engine);
+                check(register_value[11:0] == shadow.posted_count[engine]
+                      && register_value[31:16] == shadow.stored_count[engine], text);
+                if (register_value[11:0] != shadow.posted_count[engine] || register_value[31:16] != shadow.stored_count[engine])
+                    $display("     OCCUPANCY_%0d %h, reference %0d posted and %0d stored", engine, register_value,
+                             shadow.posted_count[engine], shadow.stored_count[engine]);
+            end
+        end
+    endtask
+
     // Event list (.evt) or scripted link case (.scn)
     task run_case;
         input [8*256-1:0] path;
         integer file, fields, cut, i, line_number, earlier, corrupt_left, drop_left;
+        integer repeat_count, copy, pending_left, requests_seen, start_events;
+        real    start;
         reg [1:0] mark;
         reg scripted;
         string line, keyword, word;
@@ -270,6 +328,9 @@
             line_number = 0;
             corrupt_left = 0;
             drop_left = 0;
+            repeat_count = 1;
+            pending_left = 0;
+            requests_seen = 0;
             while (file != 0 && !$feof(file)) begin
                 line = "";
                 i = $fgets(line, file);
@@ -298,10 +359,19 @@
                     || keyword == "P" && (e > 32'd1 || f > 32'd1)) begin
                     check(1'b0, "case field fits its width");
                     $display("     %0s line %0d: %0s", path, line_number, line);
+                end else if (repeat_count > 1 && keyword != "H" && keyword != "P") begin
+                    check(1'b0, "a repeated line is a header or a post");
+                    $display("     %0s line %0d: %0s", path, line_number, line);
+                    repeat_count = 1;
                 end else if (keyword == "H" && (fields == 5 || fields == 6)) begin
-                    send_event(IN_HEADER, {a[15:0], b[23:0], c, d[23:0], e}, mark);
+                    for (copy = 0; copy < repeat_count; copy = copy + 1)
+                        send_event(IN_HEADER, {a[15:0], b[23:0], c + copy, d[23:0] + copy[23:0], e}, copy == 0 ? mark : 2'b00);
+                    repeat_count = 1;
                 end else if (keyword == "P" && fields == 7) begin
-                    send_event(IN_POST, {a[15:0], b[23:0], c, d[23:0], e[0], f[0], 30'd0}, mark);
+                    for (copy = 0; copy < repeat_count; copy = copy + 1)
+                        send_event(IN_POST, {a[15:0], b[23:0], c + copy, d[23:0] + copy[23:0], e[0], f[0], 30'd0},
+                                   copy == 0 ? mark : 2'b00);
+                    repeat_count = 1;
                 end else if (keyword == "C" && fields == 3) begin
                     send_event(IN_CANCEL, {a[15:0], 56'd0, b[23:0], 32'd0}, mark);
                 end else if (keyword == "R" && fields == 2) begin
@@ -324,19 +394,42 @@
                         #(a);
                         asic.stall = 1'b0;
                     end else if (scripted && word == "clockstop" && fields == 2) begin
-                        wait_sent(1000000.0);
+                        wait_pending(pending_left, 1000000.0);
+                        pending_left = 0;
                         asic.clock_stop = 1'b1;
                         #(a);
                         asic.clock_stop = 1'b0;
                         wait_retrained(earlier, 40000.0);
                     end else if (scripted && word == "frameloss" && fields == 1) begin
-                        wait_sent(1000000.0);
+                        wait_pending(pending_left, 1000000.0);
+                        pending_left = 0;
                         asic.frame_lane_break = 1'b1;
                         wait_retrained(earlier, 40000.0);
                     end else if (scripted && word == "rxreset" && fields == 1) begin
-                        wait_sent(1000000.0);
+                        wait_pending(pending_left, 1000000.0);
+                        pending_left = 0;
                         write_register(REG_COMMAND, 32'd1 << RESET_RX);
                         wait_retrained(earlier, 40000.0);
+                    end else if (scripted && word == "pending" && fields == 2) begin
+                        pending_left = a;
+                    end else if (scripted && word == "repeat" && fields == 2 && a > 0) begin
+                        repeat_count = a;
+                    end else if (scripted && word == "random" && fields == 2) begin
+                        random_events(a);
+                    end else if (scripted && word == "full" && fields == 1) begin
+                        start = $realtime;
+                        while (asic.unacknowledged(0) != 12'd512 && $realtime - start < 200000.0)
+                            #50;
+                        check(asic.unacknowledged(0) == 12'd512, "the ASIC window filled to 512 frames");
+                    end else if (scripted && word == "request" && fields == 1) begin
+                        check(asic.replays_on_request > requests_seen, "ASIC replayed on a replay request");
+                        requests_seen = asic.replays_on_request;
+                    end else if (scripted && word == "duplicates" && fields == 2) begin
+                        read_register(REG_DUPLICATES, register_value);
+                        check(register_value >= a, "DUPLICATES counted the discarded replay");
+                        $display("     DUPLICATES reads %0d, at least %0d expected", register_value, a);
+                    end else if (scripted && word == "occupancy" && fields == 1) begin
+                        check_occupancy;
                     end else if (scripted && word == "txreset" && fields == 1) begin
                         outbound_disturbed = 1'b1;
                         write_register(REG_COMMAND, 32'd1 << RESET_TX);
@@ -369,6 +462,9 @@
         if ($value$plusargs("events=%d", event_total)) ;
         if ($value$plusargs("case=%s", case_path)) ;
         if ($value$plusargs("rate=%d", offered_rate)) ;
+        latency_trace = $test$plusargs("latency_trace");
+        if ($test$plusargs("no_envelope"))
+            asic.envelope_on = 1'b0;
         random_state = seed;
         $display("scenario %0s, seed %0d, %0d events", scenario, seed, event_total);
 
@@ -379,16 +475,19 @@
         "mixed": begin
             latency_checked = 1'b1;
             random_events(event_total);
+            latency_burst(1);
         end
         "single": begin
             latency_checked = 1'b1;
             contexts[0] = 16'h0042;
             context_count = 1;
             random_events(event_total);
+            latency_burst(0);
         end
         "stall": begin
             latency_checked = 1'b1;
             scenario_stall;
+            latency_burst(1);
         end
         "crc":        scenario_crc;
         "window":     scenario_window;

@@ -24,7 +24,7 @@ module toptb_unit_model #(
     input  wire        spi_sck,
     input  wire        spi_cs_n,
     input  wire        spi_mosi,
-    output reg         spi_miso,
+    output wire        spi_miso,
     output wire        irq_n
 );
 
@@ -244,6 +244,7 @@ module toptb_unit_model #(
     integer     buffer_write = 0;
     integer     buffer_read = 0;
     integer     protocol_errors = 0;
+    reg [31:0]  duplicate_count = 32'd0;
 
     reg [3:0]   fifo_kind   [0:4*ENGINE_FIFO_DEPTH-1];
     reg [127:0] fifo_record [0:4*ENGINE_FIFO_DEPTH-1];
@@ -348,6 +349,8 @@ module toptb_unit_model #(
                         if (!waiting)
                             control_request = 1'b1;
                         waiting = 1'b1;
+                    end else begin
+                        duplicate_count = duplicate_count + 1;
                     end
                 end else if (kind != IN_IDLE) begin
                     protocol_errors = protocol_errors + 1;
@@ -422,11 +425,11 @@ module toptb_unit_model #(
     reg         last_trained = 1'b0;
     reg         last_lost = 1'b1;
     reg [11:0]  acknowledge_now;
+    integer     control_frames = 0;
     reg [287:0] out_word;
     integer     out_beats, beat, step, count, frames_out;
 
     initial begin
-        spi_miso = 1'b0;
         tx_clk = 1'b0;
         tx_frame = 1'b0;
         tx_data = 6'd0;
@@ -489,8 +492,10 @@ module toptb_unit_model #(
                 last_lost = state_lost;
                 acknowledge_sent = acknowledge_now;
                 control_sent_time = $realtime;
+                control_frames = control_frames + 1;
                 build_outbound(OUT_CONTROL, 10'd0, 2'd0,
-                    {acknowledge_now, waiting, expected, aligned, state_lost, 37'd0, 192'd0});
+                    {acknowledge_now - ((FAULT == 9 && control_frames == 20) ? 12'd40 : 12'd0),
+                     waiting, expected, aligned, state_lost, 37'd0, 192'd0});
             end else if (outbound_send != outbound_next) begin
                 out_word = replay_frame[outbound_send];
                 out_beats = outbound_beats(replay_count[outbound_send]);
@@ -536,6 +541,8 @@ module toptb_unit_model #(
     reg [7:0]  spi_command;
     reg [31:0] spi_shift;
     reg [31:0] spi_read_word;
+    reg        spi_miso_bit = 1'b0;
+    reg        spi_miso_late = 1'b0;
     integer    spi_count;
 
     task write_register;
@@ -571,14 +578,25 @@ module toptb_unit_model #(
             REG_COMMAND:     read_register = soft_reset;
             REG_LINK_STATUS: read_register = {29'd0, state_lost, training_beats > 0, aligned};
             REG_CRC_ERRORS:  read_register = crc_error_count;
+            REG_DUPLICATES:  read_register = duplicate_count;
+            REG_OCCUPANCY_0, REG_OCCUPANCY_0 + 7'd1, REG_OCCUPANCY_0 + 7'd2, REG_OCCUPANCY_0 + 7'd3:
+                read_register = {matcher.stored_count[address[1:0]][15:0], 4'd0,
+                                 matcher.posted_count[address[1:0]][11:0] + ((FAULT == 10) ? 12'd1 : 12'd0)};
             default:         read_register = 32'd0;
             endcase
         end
     endfunction
 
+    // MISO released while CS_N is high
+    assign spi_miso = (spi_cs_n || spi_miso_late) ? 1'bz : spi_miso_bit;
+
     always @(negedge spi_cs_n) begin
         spi_count = 0;
-        spi_miso = 1'b0;
+        spi_miso_bit = 1'b0;
+        if (FAULT == 8) begin
+            spi_miso_late = 1'b1;
+            #30 spi_miso_late = 1'b0;
+        end
     end
 
     always @(posedge spi_sck) if (!spi_cs_n) begin
@@ -594,6 +612,6 @@ module toptb_unit_model #(
     end
 
     always @(negedge spi_sck) if (!spi_cs_n && spi_count >= 8 && spi_count < 40)
-        spi_miso = spi_read_word[39 - spi_count];
+        spi_miso_bit = spi_read_word[39 - spi_count];
 
 endmodule
