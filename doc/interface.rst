@@ -92,9 +92,11 @@ The rated load is 32 M matches/s with each receive posted before its header, bot
 
 A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst waits about 6.7 ns longer than the header before it.
 
-With an idle latency of ``L`` nanoseconds, a burst of ``N`` back-to-back headers meets the limit while ``L + 6.7 (N - 1) <= 400``. The specification's Latency section derives ``L`` from the RTL, and the figure measured at the pins is given in the README with the run that produced it. For the planned 294 ns this allows 16 headers in a row.
+With an idle latency of ``L`` nanoseconds, a burst of ``N`` back-to-back headers meets the limit while ``L + 6.7 (N - 1) <= 400``. For the planned 294 ns this allows 16 headers in a row. In that burst the outbound backlog grows by a third of a completion per header, so the sixteenth header finds about five completions ahead of it.
 
-Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. The envelope that the ASIC must respect (assumed) is therefore: in any interval of length ``T``, no more than ``16 + T / 20 ns`` such events of all engines together. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The rated traffic, with an appended post before every header, sends headers at most every 26.7 ns, which is inside the envelope for any length of time.
+Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The envelope that the ASIC must respect (assumed) is a token bucket that holds this backlog: in any interval of length ``T``, no more than ``6 + T / 20 ns`` such events of all engines together. A burst of 16 headers at the full link rate spans 200 ns and is just inside it. The rated traffic, with an appended post before every header, sends headers at most every 26.7 ns, which is inside the envelope for any length of time.
+
+The arithmetic assumes that completions leave at the full 50 M/s of four-completion frames. The specification's Latency section gives the idle latency measured at the pins, 314 to 326 ns, and shows that during a burst the frames carry fewer than four completions. The unit therefore does not yet meet the limit across the whole envelope, which the README lists as an open point.
 
 The limit also assumes that no search of the same engine holds the header back. A header that hits the window commits while a search is pending, but if a window miss, a post that needs a scan, a cancel that misses the window or a resume lies between the search and the header, the header waits until the search ends. Deep searches take one cycle per entry searched, so the ASIC keeps the limit only for headers that are not queued behind such an event in their engine. This is listed as an open point in the README.
 

@@ -85,6 +85,7 @@ def main():
     for run, (ok, detail) in zip(runs, outcomes):
         mark = "ok  " if ok else "FAIL"
         lines.append(f"{mark} {run['name']} (expect {run['expect']}): {detail}")
+        lines.append(f"{run['name']}: {int(ok)} passed, {int(not ok)} failed")
         passed += ok
         failed += not ok
     lines.append(f"{args.target}: {passed} passed, {failed} failed")
