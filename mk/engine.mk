@@ -1,6 +1,6 @@
 # Match engine and queue manager
 
-CI_TESTS += test-engine-unit lint-engine
+CI_TESTS += test-engine-unit lint-engine test-engine-chains
 FULL_RUNS += ooc-engine
 
 ENGINE_BUILD := $(BUILD)/engine
@@ -9,13 +9,21 @@ ENGINE_BENCHES := secded engine_fifo linked_list match_window queue_manager
 ENGINE_LINT_TOPS := tm_engine tm_queue_manager
 ENGINE_SEEDS := 1 2 3 4
 ENGINE_FREQ := 120
+# the ECP5 cell models, of which the Yosys lint takes the carry cell
+ENGINE_CELL_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+ENGINE_CELLS := $(ENGINE_CELL_DIR)/cells_sim.v
+# carry chains in the shapes the window uses, as module:parameter=value,...
+ENGINE_CHAIN_DIR ?= rtl/engine
+ENGINE_CHAINS := tm_compare_chain:FIRST=16,SECOND=8 tm_compare_chain:FIRST=12,SECOND=0 tm_select_chain:WIDTH=32
 
-.PHONY: test-engine-unit lint-engine ooc-engine
+.PHONY: test-engine-unit lint-engine test-engine-chains ooc-engine
 
 test-engine-unit:
 	tb/engine_unit/run_units.sh $(RESULTS)/test-engine-unit.txt test-engine-unit $(ENGINE_BENCHES)
 
-# Verilator with every warning, then Yosys, which must read the units without a warning
+# Verilator with every warning, then Yosys, which must read the units without
+# a warning. Yosys sees the carry cells of the chains, Verilator the
+# expressions they stand for.
 lint-engine:
 	@mkdir -p $(ENGINE_BUILD) $(RESULTS)
 	@rm -f $(RESULTS)/lint-engine.txt
@@ -26,7 +34,7 @@ lint-engine:
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$top: verilator, see $(ENGINE_BUILD)/lint_$$top.log" >> $(RESULTS)/lint-engine.txt; \
 	  fi; \
-	  if yosys -q -l $(ENGINE_BUILD)/read_$$top.log -p "read_verilog $(ENGINE_SOURCES); hierarchy -check -top $$top; proc; check -assert" > /dev/null 2>&1 \
+	  if yosys -q -l $(ENGINE_BUILD)/read_$$top.log -p "read_verilog -lib $(ENGINE_CELLS); read_verilog $(ENGINE_SOURCES); hierarchy -check -top $$top; proc; check -assert" > /dev/null 2>&1 \
 	     && ! grep -qi 'warning' $(ENGINE_BUILD)/read_$$top.log; then \
 	    passed=$$((passed + 1)); echo "$$top: yosys clean" >> $(RESULTS)/lint-engine.txt; \
 	  else \
@@ -34,6 +42,33 @@ lint-engine:
 	  fi; \
 	done; \
 	echo "lint-engine: $$passed passed, $$failed failed" | tee -a $(RESULTS)/lint-engine.txt; \
+	[ $$failed -eq 0 ]
+
+# The compare and select chains are built from carry cells for synthesis and
+# simulated as the expressions they stand for. Yosys proves the two equal,
+# with the vendor model of the carry cell, for every chain shape in use.
+test-engine-chains:
+	@mkdir -p $(ENGINE_BUILD)/chains $(RESULTS)
+	@rm -f $(RESULTS)/test-engine-chains.txt
+	@printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > $(ENGINE_BUILD)/chains/cells.v
+	@passed=0; failed=0; \
+	for shape in $(ENGINE_CHAINS); do \
+	  module=$${shape%%:*}; settings=$${shape#*:}; \
+	  parameters=$$(echo "$$settings" | sed -E 's/([A-Z_]+)=([0-9]+)/-set \1 \2/g; s/,/ /g'); \
+	  source=$(ENGINE_CHAIN_DIR)/$$module.v; log=$(ENGINE_BUILD)/chains/$$module-$$(echo "$$settings" | tr ',=' '-_').log; \
+	  if timeout 600 yosys -q -l $$log -p "read_verilog -I$(ENGINE_CELL_DIR) $(ENGINE_BUILD)/chains/cells.v; \
+	       read_verilog $$source; chparam $$parameters $$module; \
+	       hierarchy -top $$module; proc; flatten; rename $$module gold; \
+	       read_verilog -nosynthesis $$source; chparam $$parameters $$module; \
+	       rename $$module gate; proc; miter -equiv -flatten -make_assert gold gate miter; \
+	       hierarchy -top miter; sat -verify -prove-asserts -show-inputs" > /dev/null 2>&1 \
+	     && grep -q "SAT proof finished - no model found: SUCCESS" $$log; then \
+	    passed=$$((passed + 1)); echo "$$shape: carry cells equal the expression" >> $(RESULTS)/test-engine-chains.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$shape: see $$log" >> $(RESULTS)/test-engine-chains.txt; \
+	  fi; \
+	done; \
+	echo "test-engine-chains: $$passed passed, $$failed failed" | tee -a $(RESULTS)/test-engine-chains.txt; \
 	[ $$failed -eq 0 ]
 
 # Out-of-context place and route of one engine. The seeds run side by side

@@ -113,11 +113,12 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
    C2     resolve   The second header takes its second match when its first equals the first header's
                     pick. The other headers lose when their pick equals an earlier one. Every position
                     gets its outcome, posts get their places, and the longest committing prefix is
-                    found and registered.
-   C3     commit    The commit is decoded from the registered outcomes. Picked slots are cleared, the
-                    first appended post goes into the window, another goes to the RAM append queue,
-                    completions go to the completion buffer, a search is launched, a header is sent
-                    to the queue manager, the flags are updated and the next batch is loaded.
+                    found and registered. The handles of the picks of positions 0 and 1 are read.
+   C3     commit    The commit is decoded from the registered outcomes. The handles of the picks of
+                    positions 2 and 3 are read. Picked slots are cleared, the first appended post goes
+                    into the window, another goes to the RAM append queue, completions go to the
+                    completion buffer, a search is launched, a header is sent to the queue manager,
+                    the flags are updated and the next batch is loaded.
    =====  ========  ==================================================================================
 
 The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill may land on the edges that end C0 and C1, and on the edge that ends C3 unless a deep search or cancel search is launched there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of starting a search, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch.
@@ -144,6 +145,8 @@ Every position gets one of four outcomes: commit, launch, end (commit, and cut e
    header, no match, RAM list empty, no room              end, type 6, overflow set
    post, search pending                                   stop
    post, post reject set                                  commit, type 5
+   post, filter count unsafe, the unexpected list not     stop, until the count is read again
+   empty, and no header behind it in the batch
    post, filter count not zero or unsafe, and the         launch scan
    unexpected list not empty
    post, posted list full                                 end, type 5, post reject set
@@ -167,7 +170,31 @@ The outcomes follow the engine loop model (see Models), including its two rules 
 
 A post reads its filter counter when it enters the event queue (see Unexpected-queue manager). When no header is stored and none is on its way to the queue manager, the count is not used, because no header can match. This matters after a reset, while the counters are being cleared.
 
-Removed window slots keep their entries until the slot above moves in, so the loop reads the handle and corrected flag of every pick in C3, on the commit edge, and drops the slot on the same edge.
+A count that was unsafe when it was read is read again. The engine visits the event queue entries in turn, one per cycle, and when it finds a post with an unsafe count while no header is on its way and no counter update is queued or in progress, it reads that post's counter through the lookup port in a cycle when no new post needs it. A post in a batch with an unsafe count stops instead of scanning and is taken again once the second read is in. It scans at once when a header follows it in the batch, because that header may hit the window, and a window hit must not wait behind the post (fault R8 of the design review). Without this, every post that arrives while a burst of headers is being stored would scan the whole unexpected list. Take 1,000 stored headers and two posts in another context that arrived during the burst. Each scan takes about 1,000 cycles, and the second read saves the scan of every post whose count is in fact zero.
+
+A header that is stored waits in the search registers until the queue manager takes it. A store and a search launch both end the prefix, and no search can be pending or start while a header waits, so the two never need the registers at once. The descriptor of a header or a launched event is read from the event queue at the commit, because the batch stays in the queue until its commit advances the head. The other batch fields are registered at the batch load.
+
+The window has two read ports for the handle and corrected flag of a pick. Positions 0 and 1 use them in C2, where their picks are already known from the matches registered in C1, and positions 2 and 3 use them in C3. No entry leaves the window before the commit edge, so the reads of C2 still hold there. Removed slots keep their entries until the slot above moves in, so the slots are dropped on the commit edge itself.
+
+Compare array
+~~~~~~~~~~~~~
+
+The compare array holds 128 compares of a window slot with a batch header, and 32 more of a slot with a cancel. Each is built from carry cells (CCU2C). The LUT4 of every half cell compares two bits of the slot with two bits of the header, and the carry runs through the chain as an AND, so no LUT tree follows the compares. A wildcard cannot take part in a two-bit compare, because all four inputs of the LUT4 are in use. So each wildcard field gets a chain of its own, whose carry is forced to 1 by a bypass half cell when the slot's wildcard bit is set.
+
+.. table:: Chains of one compare
+
+   =============  =============================================  ==================  ===========
+   Chain          Halves                                         Bypass              Carry cells
+   =============  =============================================  ==================  ===========
+   source         start, 12 source pairs, bypass, output         any-source, cancel  8
+   tag, context   start, 16 tag pairs, bypass, 8 context pairs,  any-tag, cancel     14
+                  enable, output
+   handle         start, 12 handle pairs, bypass, output         not cancel          8
+   =============  =============================================  ==================  ===========
+
+The enable half of the tag and context chain takes the slot's valid bit and the outputs of the other chains, so its output is the match bit. Only row 0 has the handle chain, and its cancel mode forces the source and tag chains to 1. A compare of rows 1 to 3 costs 22 carry cells (44 logic cells) and one of row 0 costs 30. The start half gives a 1 from its generate term with its inputs high, and the output half shows the incoming carry on its sum. The pair halves and the enable half are injected (INJECT1 "YES"), which makes the carry out the AND of the LUT4 and the carry in. The handle and corrected flag of a pick are read with one chain per bit, whose halves each take two slots and carry the NOR of their selected bits.
+
+Simulation uses the expression that each chain stands for. The engine's chain check proves, with the vendor model of the carry cell, that every chain shape in use equals its expression.
 
 Posted list in RAM
 ~~~~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ Each filter index is 10 bits. We fold the filter's key, padded with a per-filter
 
 A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
 
-The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while any update is queued or in progress is marked unsafe, and a post with an unsafe read is treated as if its count were not zero. When a header is sent for storing, every post already in the event queue whose counter index equals the header's index in the post's filter is marked the same way. So a post never acts on a count that misses a header stored before it.
+The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while a header is on its way or any update is queued or in progress is marked unsafe. When a header is sent for storing, every post already in the event queue is marked the same way. An unsafe count is read again as soon as no header is on its way and no update is queued or in progress, and a post never acts on an unsafe count (see Match engine). So a post never acts on a count that misses a header stored before it.
 
 Scan
 ~~~~

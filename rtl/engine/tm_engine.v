@@ -139,31 +139,34 @@ module tm_engine #(
     assign fifo_take = fifo_valid && (!in_known || (queue_count != 4'd8 && lookup_ready));
     wire       queue_fill = fifo_take && in_known;
     wire [2:0] queue_tail = queue_head + queue_count[2:0];
+    wire       fill_lookup = queue_fill && in_kind == POST;
 
-    // Header sent to the queue manager, and the counter indices it raises
+    // Header sent to the queue manager. A header is stored only while no
+    // search is pending and none can start, so it waits in the search
+    // registers.
     reg         insert_pending;
-    reg [127:0] insert_header;
+    wire [127:0] insert_header;
     wire        insert_ready;
     wire        insert_push = insert_pending && insert_ready;
 
-    wire [9:0] store_full, store_source, store_tag, store_context;
-    tm_filter_hash store_hash (
-        .context_id(insert_header[127:112]),
-        .source(insert_header[111:88]),
-        .tag(insert_header[87:56]),
-        .index_full(store_full),
-        .index_source(store_source),
-        .index_tag(store_tag),
-        .index_context(store_context)
-    );
-
-    function [9:0] store_index(input [1:0] wild);
-        store_index = wild == 2'b00 ? store_full : wild == 2'b01 ? store_source
-                    : wild == 2'b10 ? store_tag : store_context;
-    endfunction
-
     // A post whose counter may miss a header stored before it must scan.
     wire unsafe_now = filter_unsafe || insert_pending;
+
+    // Recheck of unsafe counts. A post that read its counter while headers
+    // were being stored is marked maybe. Such entries are visited in turn,
+    // and once no store is in flight the counter is read again through the
+    // idle lookup port. The loop holds a maybe post back until then rather
+    // than scanning for it, because a scan behind a long unexpected list
+    // costs a cycle per header.
+    reg  [2:0] recheck_pointer;
+    reg        recheck_pending;
+    reg  [2:0] recheck_slot;
+    wire [2:0] recheck_offset = recheck_pointer - queue_head;
+    wire [2:0] recheck_slot_offset = recheck_slot - queue_head;
+    wire       recheck_issue = !fill_lookup && lookup_ready && !unsafe_now
+                               && {1'b0, recheck_offset} < queue_count
+                               && queue_maybe[recheck_pointer] && queue_kind[recheck_pointer] == POST;
+    wire       recheck_live = {1'b0, recheck_slot_offset} < queue_count;
 
     // Loop state
 
@@ -173,7 +176,6 @@ module tm_engine #(
     reg  [287:0] batch_key;
     reg  [7:0] batch_wild;
     reg  [95:0] batch_id;
-    reg  [127:0] batch_descriptor;
 
     reg [2:0]   decided_count;
 
@@ -255,6 +257,9 @@ module tm_engine #(
     reg  [98:0]  window_entry;
     reg  [127:0] pick_window;
     wire [99:0]  picked;
+    wire [49:0]  picked_unused = picked[99:50];
+    reg  [49:0]  early_picked;
+    wire [99:0]  pick_value = {picked[49:0], early_picked};
 
     always @* begin : window_inputs
         integer j;
@@ -263,7 +268,7 @@ module tm_engine #(
         window_wild = {batch_wild[5:4], batch_wild[3:2], batch_wild[1:0]};
     end
 
-    tm_match_window window (
+    tm_match_window #(.READ_PORTS(2)) window (
         .clk(clk),
         .rst(rst),
         .batch_key(window_key),
@@ -354,6 +359,8 @@ module tm_engine #(
     reg [2:0]   count_comb;
     reg         cut;
     reg [3:0]   queue_zero_now;
+    reg [3:0]   queue_maybe_now;
+    reg [3:0]   header_behind;
     reg         equal;
     reg [3:0]   taken_by_next;
     reg [3:0]   needs_place;
@@ -391,8 +398,20 @@ module tm_engine #(
             end
         end
 
-        for (k = 0; k < 4; k = k + 1)
-            queue_zero_now[k] = queue_zero[head_slot[k * 3 +: 3]] && !queue_maybe[head_slot[k * 3 +: 3]];
+        // A post with an unsafe count waits for its second read, unless a
+        // header behind it in the batch would wait too. That header may hit
+        // the window, and a window hit must not wait behind a scan.
+        for (k = 0; k < 4; k = k + 1) begin
+            header_behind[k] = 1'b0;
+            for (j = k + 1; j < 4; j = j + 1)
+                if (batch_valid[j] && is_header[j])
+                    header_behind[k] = 1'b1;
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin
+            queue_maybe_now[k] = queue_maybe[head_slot[k * 3 +: 3]];
+            queue_zero_now[k] = queue_zero[head_slot[k * 3 +: 3]] && !queue_maybe_now[k];
+        end
 
         // A post that the next position takes never needs a place in the list.
         for (k = 0; k < 3; k = k + 1)
@@ -425,7 +444,7 @@ module tm_engine #(
                         else if (seen_reject)
                             outcome[k * 2 +: 2] = GO;
                         else if (!queue_zero_now[k] && !seen_qm_empty)
-                            outcome[k * 2 +: 2] = LAUNCH;
+                            outcome[k * 2 +: 2] = queue_maybe_now[k] && !header_behind[k] ? STOP : LAUNCH;
                         else if (posted >= 12'd2048)
                             outcome[k * 2 +: 2] = LAST;
                         else
@@ -624,10 +643,10 @@ module tm_engine #(
         .insert_valid(insert_pending),
         .insert_ready(insert_ready),
         .insert_header(insert_header),
-        .lookup_valid(queue_fill && in_kind == POST),
+        .lookup_valid(fill_lookup || recheck_issue),
         .lookup_ready(lookup_ready),
-        .lookup_filter(in_wild),
-        .lookup_index(in_index),
+        .lookup_filter(fill_lookup ? in_wild : queue_wild[recheck_pointer]),
+        .lookup_index(fill_lookup ? in_index : queue_index[recheck_pointer]),
         .lookup_zero(lookup_zero),
         .filter_unsafe(filter_unsafe),
         .scan_valid(scan_request),
@@ -657,6 +676,7 @@ module tm_engine #(
         .spill_response_data(spill_response_data)
     );
 
+    assign insert_header = {search_key, search_id, search_descriptor};
     assign posted_count = posted;
     assign unexpected_count = {5'd0, qm_count};
 
@@ -755,6 +775,7 @@ module tm_engine #(
     reg         launch_comb;
     reg  [1:0]  launch_kind_comb;
     reg  [1:0]  launch_position_comb;
+    reg  [3:0]  launch_at;
 
     always @* begin : commit
         integer j, k;
@@ -770,9 +791,19 @@ module tm_engine #(
         set_overflow_comb = 1'b0;
         set_reject_comb = 1'b0;
         resume_comb = 1'b0;
+
+        // A launch ends the prefix, so at most one decided position has it,
+        // and its search kind follows from the event kind alone.
         launch_comb = 1'b0;
         launch_kind_comb = DEEP;
         launch_position_comb = 2'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            launch_at[k] = decided[k] && decided_outcome[k * 2 +: 2] == LAUNCH;
+            launch_comb = launch_comb | launch_at[k];
+            launch_kind_comb = launch_kind_comb | ({2{launch_at[k]}} & {batch_kind[k * 2], batch_kind[k * 2 + 1]});
+            launch_position_comb = launch_position_comb | ({2{launch_at[k]}} & k[1:0]);
+        end
+
         for (k = 0; k < 4; k = k + 1) begin
             appending[k] = 1'b0;
             to_window[k] = 1'b0;
@@ -785,9 +816,7 @@ module tm_engine #(
                         end else if (decided_found[k]) begin
                             completion_type[k * 4 +: 4] = MATCH_ON_ARRIVAL;
                         end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            launch_comb = 1'b1;
-                            launch_kind_comb = DEEP;
-                            launch_position_comb = k[1:0];
+                            // the search returns the completion
                         end else if (seen_qm_full) begin
                             completion_type[k * 4 +: 4] = HEADER_OVERFLOW;
                             set_overflow_comb = 1'b1;
@@ -799,9 +828,7 @@ module tm_engine #(
                         if (seen_reject) begin
                             completion_type[k * 4 +: 4] = POST_REJECTED;
                         end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            launch_comb = 1'b1;
-                            launch_kind_comb = SCAN;
-                            launch_position_comb = k[1:0];
+                            // the search returns the completion
                         end else if (decided_outcome[k * 2 +: 2] == LAST) begin
                             completion_type[k * 4 +: 4] = POST_REJECTED;
                             set_reject_comb = 1'b1;
@@ -815,9 +842,7 @@ module tm_engine #(
                         if (decided_found[k]) begin
                             completion_type[k * 4 +: 4] = CANCEL_DONE;
                         end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            launch_comb = 1'b1;
-                            launch_kind_comb = CANCEL_SEARCH;
-                            launch_position_comb = k[1:0];
+                            // the search returns the completion
                         end else begin
                             completion_type[k * 4 +: 4] = CANCEL_MISS;
                         end
@@ -892,8 +917,14 @@ module tm_engine #(
                 loop_window_entry = {1'b0, batch_wild[k * 2 +: 2], batch_key[k * 72 +: 72], batch_id[k * 24 +: 24]};
 
         window_remove = committing ? decided_remove_mask : 32'd0;
-        pick_window = {decided_pick[3 * 36 +: 32], decided_pick[2 * 36 +: 32],
-                       decided_pick[36 +: 32], decided_pick[0 +: 32]};
+        // Two read ports serve the four positions. Positions 0 and 1 are
+        // read in C2, where their picks are already known, and positions 2
+        // and 3 in C3. Nothing leaves the window before the commit edge, so
+        // the early reads still hold then.
+        if (phase == C3)
+            pick_window = {64'd0, decided_pick[3 * 36 +: 32], decided_pick[2 * 36 +: 32]};
+        else
+            pick_window = {64'd0, pick[36 +: 32], pick[0 +: 32]};
 
         window_insert = window_insert_loop || search_append_window || refill_land;
         if (window_insert_loop)
@@ -953,13 +984,15 @@ module tm_engine #(
     // Registers
 
     always @(posedge clk) begin : control
-        integer j, k;
+        integer k;
         if (rst) begin
             queue_head <= 3'd0;
             queue_count <= 4'd0;
             queue_zero <= 8'd0;
             queue_maybe <= 8'd0;
             lookup_pending <= 1'b0;
+            recheck_pointer <= 3'd0;
+            recheck_pending <= 1'b0;
             phase <= IDLE;
             batch_valid <= 4'b0000;
             decided_count <= 3'd0;
@@ -992,16 +1025,21 @@ module tm_engine #(
             // event queue
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
-                queue_maybe[queue_tail] <= unsafe_now
-                    || (insert_push && in_index == store_index(in_wild));
+                queue_maybe[queue_tail] <= unsafe_now || insert_push;
             end
-            if (insert_push)
-                for (j = 0; j < 8; j = j + 1)
-                    if (queue_index[j] == store_index(queue_wild[j]))
-                        queue_maybe[j] <= 1'b1;
-            lookup_pending <= queue_fill && in_kind == POST;
+            lookup_pending <= fill_lookup;
             if (lookup_pending)
                 queue_zero[lookup_slot] <= lookup_zero;
+            recheck_pointer <= recheck_pointer + 3'd1;
+            recheck_pending <= recheck_issue;
+            if (recheck_pending && recheck_live) begin
+                queue_zero[recheck_slot] <= lookup_zero;
+                queue_maybe[recheck_slot] <= 1'b0;
+            end
+            // A store marks every queued count unsafe, and wins over a
+            // recheck that read the count before it.
+            if (insert_push)
+                queue_maybe <= 8'hff;
 
             queue_head <= queue_head + (committing ? decided_count : 3'd0);
             queue_count <= queue_count + {3'd0, queue_fill} - (committing ? {1'b0, decided_count} : 4'd0);
@@ -1196,6 +1234,17 @@ module tm_engine #(
                       | ({24{column[2]}} & batch_id[71:48]);
     endfunction
 
+    // A store and a launch both end the prefix, so one commit has at most one
+    // of them, and the two share the read of the ending event.
+    wire [1:0]  ending_position = decided_store_position | decided_launch_position;
+    wire [71:0] ending_key = batch_key[ending_position * 72 +: 72];
+    wire [1:0]  ending_wild = batch_wild[ending_position * 2 +: 2];
+    wire [23:0] ending_id = batch_id[ending_position * 24 +: 24];
+    // The descriptor is needed only here, so it is read from the event queue,
+    // where the batch stays until its commit.
+    wire [2:0]  ending_slot = queue_head + {1'b0, ending_position};
+    wire [31:0] ending_descriptor = queue_descriptor[ending_slot];
+
     // Data registers without reset
 
     always @(posedge clk) begin : data
@@ -1209,6 +1258,8 @@ module tm_engine #(
             queue_index[queue_tail] <= in_index;
             lookup_slot <= queue_tail;
         end
+        if (recheck_issue)
+            recheck_slot <= recheck_pointer;
 
         if (loading)
             for (j = 0; j < 4; j = j + 1) begin
@@ -1216,29 +1267,24 @@ module tm_engine #(
                 batch_key[j * 72 +: 72] <= queue_key[load_slot[j * 3 +: 3]];
                 batch_wild[j * 2 +: 2] <= queue_wild[load_slot[j * 3 +: 3]];
                 batch_id[j * 24 +: 24] <= queue_id[load_slot[j * 3 +: 3]];
-                batch_descriptor[j * 32 +: 32] <= queue_descriptor[load_slot[j * 3 +: 3]];
             end
 
-        // slot-indexed registers follow the window
+        // Slot-indexed registers are read only in the stage after the one that
+        // loads them, so they take the shift once, on the loading edge, and hold.
         for (k = 0; k < 4; k = k + 1) begin
             if (phase == C0)
                 rows[k * 36 +: 36] <= {match[k * 36 + 32 +: 4], follow(match[k * 36 +: 32], shift)};
-            else
-                rows[k * 36 +: 36] <= {rows[k * 36 + 32 +: 4], follow(rows[k * 36 +: 32], shift)};
             if (phase == C1) begin
                 first[k * 36 +: 36] <= {first_comb[k * 36 + 32 +: 4], follow(first_comb[k * 36 +: 32], shift)};
                 second[k * 36 +: 36] <= {second_comb[k * 36 + 32 +: 4], follow(second_comb[k * 36 +: 32], shift)};
                 any_first[k] <= usable[k * 36 +: 36] != 36'd0;
                 any_second[k] <= second_comb[k * 36 +: 36] != 36'd0;
-            end else begin
-                first[k * 36 +: 36] <= {first[k * 36 + 32 +: 4], follow(first[k * 36 +: 32], shift)};
-                second[k * 36 +: 36] <= {second[k * 36 + 32 +: 4], follow(second[k * 36 +: 32], shift)};
             end
             if (phase == C2)
                 decided_pick[k * 36 +: 36] <= {pick[k * 36 + 32 +: 4], follow(pick[k * 36 +: 32], shift)};
-            else
-                decided_pick[k * 36 +: 36] <= {decided_pick[k * 36 + 32 +: 4], follow(decided_pick[k * 36 +: 32], shift)};
         end
+        if (phase == C2)
+            early_picked <= picked[49:0];
 
         // completion records of a commit
         if (committing)
@@ -1246,13 +1292,13 @@ module tm_engine #(
                 case (decided_type[k * 4 +: 4])
                     MATCH_ON_ARRIVAL:
                         if (decided_pick[k * 36 +: 32] != 32'd0)
-                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, {1'b0, picked[k * 25 + 24]},
-                                                   picked[k * 25 +: 24], batch_id[k * 24 +: 24]);
+                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, {1'b0, pick_value[k * 25 + 24]},
+                                                   pick_value[k * 25 +: 24], batch_id[k * 24 +: 24]);
                         else
                             staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, 2'd0,
                                                    post_handle(decided_pick[k * 36 + 32 +: 3]), batch_id[k * 24 +: 24]);
                     CANCEL_DONE:
-                        staged_word[k * 64 +: 64] <= word(CANCEL_DONE, {1'b0, picked[k * 25 + 24]}, batch_id[k * 24 +: 24], 24'd0);
+                        staged_word[k * 64 +: 64] <= word(CANCEL_DONE, {1'b0, pick_value[k * 25 + 24]}, batch_id[k * 24 +: 24], 24'd0);
                     CANCEL_MISS, POST_REJECTED:
                         staged_word[k * 64 +: 64] <= word(decided_type[k * 4 +: 4], 2'd0, batch_id[k * 24 +: 24], 24'd0);
                     HEADER_OVERFLOW:
@@ -1292,23 +1338,16 @@ module tm_engine #(
 
         // the launched event
         scan_first <= committing && decided_launch && decided_launch_kind == SCAN;
-        if (committing && decided_launch) begin
-            search_key <= batch_key[decided_launch_position * 72 +: 72];
-            search_wild <= batch_wild[decided_launch_position * 2 +: 2];
-            search_id <= batch_id[decided_launch_position * 24 +: 24];
-            search_descriptor <= batch_descriptor[decided_launch_position * 32 +: 32];
+        if (committing && (decided_launch || decided_store)) begin
+            search_key <= ending_key;
+            search_wild <= ending_wild;
+            search_id <= ending_id;
+            search_descriptor <= ending_descriptor;
         end
         if (scan_finished) begin
             scan_result_hit <= scan_hit;
             scan_result_sequence <= scan_sequence;
         end
-
-        // header to store
-        if (committing && decided_store)
-            insert_header <= {batch_key[decided_store_position * 72 +: 72], batch_id[decided_store_position * 24 +: 24],
-                              batch_descriptor[decided_store_position * 32 +: 32]};
-        else if (search_store)
-            insert_header <= {search_key, search_id, search_descriptor};
 
         // append queue entries
         if (push)

@@ -4,7 +4,9 @@
 // compare array matches four batch positions against every slot and against
 // the posts earlier in the batch, and a cancel in position 0 by handle.
 
-module tm_match_window (
+module tm_match_window #(
+    parameter READ_PORTS = 4
+) (
     input              clk,
     input              rst,
 
@@ -67,32 +69,55 @@ module tm_match_window (
         if (shift[31] && insert_valid)
             slots[31 * 99 +: 99] <= insert_entry;
 
-    // Compare array
+    // Compare array, on carry chains
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : row
             wire [31:0] slot_match;
 
             for (i = 0; i < 32; i = i + 1) begin : column
-                // Two-bit equalities are kept as LUTs of their own, which lets
-                // the AND trees pack tighter than the mapper does by itself.
-                (* keep *) wire [35:0] pair;
-                genvar b;
-                for (b = 0; b < 36; b = b + 1) begin : bits
-                    assign pair[b] = slots[i * 99 + 24 + 2 * b +: 2] == batch_key[k * 72 + 2 * b +: 2];
-                end
-                wire context_equal = &pair[35:28];
-                wire header_match = context_equal && (slots[i * 99 + 97] || &pair[27:16]) && (slots[i * 99 + 96] || &pair[15:0]);
+                // Source and tag each skip on their wildcard, the context
+                // is always compared. Row 0 compares a cancel by context and
+                // handle, so there the wildcards are forced and the handle
+                // chain is skipped for headers.
+                wire [1:0] tag_bypass = k == 0 ? {cancel_mode, slots[i * 99 + 96]} : {1'b0, slots[i * 99 + 96]};
+                wire [1:0] source_bypass = k == 0 ? {cancel_mode, slots[i * 99 + 97]} : {1'b0, slots[i * 99 + 97]};
+                wire       source_match;
+                wire       handle_match;
+
+                tm_compare_chain #(.FIRST(12), .SECOND(0)) source (
+                    .first_a(slots[i * 99 + 24 + 32 +: 24]),
+                    .first_b(batch_key[k * 72 + 32 +: 24]),
+                    .bypass(source_bypass),
+                    .second_a(2'b00),
+                    .second_b(2'b00),
+                    .enable(4'b1111),
+                    .match(source_match)
+                );
+
                 if (k == 0) begin : with_cancel
-                    (* keep *) wire [11:0] handle_pair;
-                    for (b = 0; b < 12; b = b + 1) begin : bits
-                        assign handle_pair[b] = slots[i * 99 + 2 * b +: 2] == cancel_handle[2 * b +: 2];
-                    end
-                    wire cancel_match = context_equal && &handle_pair;
-                    assign slot_match[i] = valid[i] && (cancel_mode ? cancel_match : header_match);
+                    tm_compare_chain #(.FIRST(12), .SECOND(0)) handle (
+                        .first_a(slots[i * 99 +: 24]),
+                        .first_b(cancel_handle),
+                        .bypass({1'b0, !cancel_mode}),
+                        .second_a(2'b00),
+                        .second_b(2'b00),
+                        .enable(4'b1111),
+                        .match(handle_match)
+                    );
                 end else begin : header_only
-                    assign slot_match[i] = valid[i] && header_match;
+                    assign handle_match = 1'b1;
                 end
+
+                tm_compare_chain #(.FIRST(16), .SECOND(8)) tag_context (
+                    .first_a(slots[i * 99 + 24 +: 32]),
+                    .first_b(batch_key[k * 72 +: 32]),
+                    .bypass(tag_bypass),
+                    .second_a(slots[i * 99 + 24 + 56 +: 16]),
+                    .second_b(batch_key[k * 72 + 56 +: 16]),
+                    .enable({1'b1, handle_match, source_match, valid[i]}),
+                    .match(slot_match[i])
+                );
             end
 
             // A post earlier in the batch, with its own wildcards
@@ -111,17 +136,27 @@ module tm_match_window (
         end
     endgenerate
 
-    // Handle and corrected flag of a one-hot pick, per position
+    // Handle and corrected flag of a one-hot pick, per read port. Ports
+    // above READ_PORTS read nothing.
     generate
         for (k = 0; k < 4; k = k + 1) begin : read
-            reg [24:0] value;
-            integer s;
-            always @* begin
-                value = 25'd0;
-                for (s = 0; s < 32; s = s + 1)
-                    value = value | ({25{pick[k * 32 + s]}} & {slots[s * 99 + 98], slots[s * 99 +: 24]});
+            if (k < READ_PORTS) begin : used
+                genvar b;
+                for (b = 0; b < 25; b = b + 1) begin : bits
+                    wire [31:0] column;
+                    for (i = 0; i < 32; i = i + 1) begin : slot
+                        assign column[i] = b == 24 ? slots[i * 99 + 98] : slots[i * 99 + b];
+                    end
+                    tm_select_chain #(.WIDTH(32)) reader (
+                        .select(pick[k * 32 +: 32]),
+                        .data(column),
+                        .value(picked[k * 25 + b])
+                    );
+                end
+            end else begin : idle
+                wire [31:0] pick_unused = pick[k * 32 +: 32];
+                assign picked[k * 25 +: 25] = 25'd0;
             end
-            assign picked[k * 25 +: 25] = value;
         end
     endgenerate
 

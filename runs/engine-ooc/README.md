@@ -79,3 +79,69 @@ At about 22,700 LUTs an engine is twice the plan's figure, and four engines alon
 
 
 About two thirds of every critical path is routing. The loop's stages each hold eight to twelve levels of logic over nets that fan out across the window, which spans some 60 columns. Closing 120 MHz needs a loop that keeps each stage to about five levels, which means either a fifth stage in every iteration (against the four-cycle loop of the plan) or a smaller window. Both change the architecture and need the design review. Neither was tried.
+
+## Run 5, area
+
+One engine with its queue manager had grown to 21,999 logic cells (20,201 LUT4, 379 CCU2C, 260 TRELLIS_DPR16X4, counted as LUT4 + 2 per CCU2C + 4 per DPR16X4), and four of them do not fit the device with the rest of the unit. We read the synthesized netlist (`synth_ecp5 -top tm_engine -nowidelut`, with `-noflatten` for the per-module view) and traced every LUT forward to the registers it feeds. Four places held most of the logic:
+
+- The compare array took about 7,400 LUTs, 4,992 of them the two-bit equality LUTs and the rest the AND trees behind them.
+- The read of the handle and corrected flag of four picks took about 2,100 LUTs, a 32-way AND-OR per bit and position.
+- The launch decode in C3 took about 1,900 LUTs for a function of some 30 inputs. It was written as a loop that overwrote the search kind and position per position, and the mapper never recovered a compact form.
+- The slot-indexed registers (match rows, first and second matches, picks) followed the window shift in every cycle, although each of them is only read in the stage after the one that loads it.
+
+### Changes
+
+| Change | Reason | Logic cells after |
+|---|---|---|
+| none, engine at the start | | 21,999 |
+| launch decode written per position, slot-indexed registers take the shift only on their loading edge | a launch ends the prefix, so one position at most has it | 18,914 |
+| compare array on carry chains | the carry replaces the AND trees | 18,113 |
+| two read ports for picks (positions 0 and 1 in C2, 2 and 3 in C3), one read of the ending event for store and launch | picks of positions 0 and 1 are known in C2, and a store and a launch never come in one commit | 16,826 |
+| stored header kept in the search registers, descriptor read from the event queue at the commit, every queued count marked unsafe on a store and read again | registers and multiplexers that held copies, and the fault below | 16,285 |
+| pick read on carry chains | one chain per bit replaces the AND-OR | 15,955 |
+| final RTL, as synthesized by `make ooc-engine` | the header-behind rule for unsafe counts, and small differences in mapping | 16,047 |
+
+The compare chains are described in the Match engine section of the specification. Each compare of rows 1 to 3 is two chains of 22 carry cells in all, and row 0 adds a chain of 8 for the cancel handle. Simulation uses the expression that a chain stands for, and `make test-engine-chains` proves with Yosys and the vendor model of CCU2C that every chain shape in use equals its expression. The check was seen to fail on copies with a wrong INIT value (PAIR `16'h0776` in the select chain, BYPASS `16'h100c` in the compare chain).
+
+Every change was checked with `make test-engine-unit lint-engine test-engine test-engine-verilator test-reference`. On the final RTL these give 2,873, 4, 12,835, 40,564 and 65 passed checks and no failure, `make test-engine-chains` gives 3 passed, and `make rate-engine` gives 41.2, 44.8 and 38.4 M matches/s (alternating, same key, stale), as before.
+
+The same work fixed the fault of the replay case `posts_after_full.evt` on engine 3, where `posted_count` stayed at 1 instead of 2. Both posts were in the list. Their counts had been read while the 1,000 headers were being stored, so both were marked unsafe and each scanned the whole unexpected list (about 1,000 cycles each), and the second scan ended after the testbench had stopped waiting. Unsafe counts are now read again once no header is on its way, and a post with an unsafe count waits for that read unless a header follows it in the batch. The first version waited in every case and failed the R8 check (a window hit 23 cycles behind a post with an unsafe count, bound 16), so a post with a header behind it scans at once as before, and the check gives 15 cycles.
+
+### Figures
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 20,201 | 7,289 |
+| CCU2C | 379 | 3,901 |
+| TRELLIS_DPR16X4 | 260 | 239 |
+| TRELLIS_FF | 6,647 | 6,367 |
+| DP16KD | 36 | 36 |
+| Logic cells | 21,999 | 16,047 |
+
+Per module, from a synthesis with `-noflatten`, which keeps the boundaries and so counts a little more than the flat synthesis of the ooc target (22,300 against 21,999 before). The after column is the RTL before the last change to the unsafe-count rule, which adds a few LUTs to the loop.
+
+| Unit, logic cells | Before | After |
+|---|---|---|
+| `window` (`tm_match_window` with its chains) | 9,664 | 7,528 |
+| loop and searches (own logic of `tm_engine` and its filter hashes) | 9,339 | 5,659 |
+| `queue_manager` with its list and filters | 1,984 | 1,984 |
+| `posted_list` | 1,000 | 1,000 |
+| input and output FIFOs | 313 | 313 |
+| total | 22,300 | 16,484 |
+
+Frequencies in MHz at 120 MHz asked, seeds side by side with `--placer static`. The before run is the RTL at the start of this work, placed and routed with the same commands. Routing of the after run did not finish (see below), so the after column gives nextpnr's estimate after placement, next to the same estimate of the before run.
+
+| Seed | Before, placed | Before, routed | After, placed |
+|---|---|---|---|
+| 1 | 66.07 | 72.11 | 52.57 |
+| 2 | 62.77 | 67.52 | 54.90 |
+| 3 | 63.67 | 73.31 | 62.13 |
+| 4 | 62.88 | 71.22 | 68.00 |
+
+The router of the after run had not converged after 20 minutes, against about 7 for the before run. It was stopped with 13 to 19 overused wires left on every seed, so the after run has no routed figure. Nothing in this work was aimed at timing. Three seeds are slower after placement and one is faster, so the changes did not help timing and may have hurt it. The tag and context chain of every compare is 14 carry cells long, which lengthens C0. The critical paths of the after run were not examined.
+
+### Not done
+
+The target of 15,000 logic cells per engine is missed by about 1,050 cells (7%). Four engines at 16,047 and the rest of the unit at about 9,800 cells come to about 74,000 logic cells, 88% of the device, against 106% before and the 82% that the target allows. No full-device place and route was run with this RTL. The compare array alone is now 6,144 logic cells (3,072 carry cells), of which 4,992 are the two-bit compares themselves, so most of what is left to gain lies in the loop's multiplexers and in the queue manager. Candidates that were not tried are routing every search result through the append queue instead of straight into the window (about 100 cells), staging completions as fields and formatting them at the drain (about 250), chains for the batch-post columns and the search compares (about 100), and a one-entry insert buffer in the queue manager (128).
+
+The 120 MHz target is still missed on every seed, and hold was not examined.
