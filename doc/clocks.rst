@@ -96,6 +96,6 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    RESET_N, PLL locks                    pins, all       asynchronous reset assertion                none
    ====================================  ==============  ==========================================  ==============================
 
-Nothing crosses into or out of the sram domain yet, because the SRAM controller is not built. The spill request and response FIFOs will cross between core and sram with an epoch bit, as the specification's Internal interfaces section fixes.
+Nothing crosses into or out of the sram domain in the top level yet, because the SRAM controller, which is built and tested alone, is not wired in until the queue managers' spill path exists. The spill request and response FIFOs will cross between core and sram with an epoch bit, as the specification's Internal interfaces section fixes.
 
 nextpnr has no maximum-delay constraint for a crossing, and ``set_false_path`` has no effect in it. It does not time a path between two unrelated clocks against either period, but it reports the longest routed delay for each pair of clocks as a "Max delay" line, which ``flow/report.py`` extracts. The place-and-route record compares each of those delays with the bound above.

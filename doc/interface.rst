@@ -124,4 +124,4 @@ The board controller reaches the registers over SPI. The SPI frame, the register
 SRAM
 ----
 
-The SRAM controller is not built yet. Until it is, the SRAM clock is driven, every control is held inactive (chip disabled, writes off, outputs off) and the data bus is not driven.
+The SRAM controller is built and tested on its own (its timing budget is in the SRAM interface timing document), but it is not wired to the pins until the queue managers' spill path is built. Until then the SRAM clock is driven, every control is held inactive (chip disabled, writes off, outputs off) and the data bus is not driven.

@@ -29,10 +29,10 @@ The reasons for each bank are as follows.
 
 Banks 2, 3, 4 and 6 run at 2.5 V, the only rail the board routes to them. LVDS inputs and outputs and LVCMOS25 all work at that VCCIO, and the constraints set each bank's VCCIO explicitly so that nextpnr checks the standards against it.
 
-SRAM while the controller is missing
-------------------------------------
+SRAM while the controller is not wired
+--------------------------------------
 
-The SRAM controller is not built yet. Until it is, the top level drives the bus to an idle state that is safe for a pipelined synchronous SRAM.
+The SRAM controller is built and tested on its own but is not wired in until the queue managers' spill path is built. Until then the top level drives the bus to an idle state that is safe for a pipelined synchronous SRAM.
 
 .. table:: SRAM pins at idle
 
