@@ -121,7 +121,7 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
                     the flags are updated and the next batch is loaded.
    =====  ========  ==================================================================================
 
-The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill may land on the edges that end C0 and C1, and on the edge that ends C3 unless a deep search or cancel search is launched there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of starting a search, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch.
+The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill may land on the edges that end C0 and C1, and on the edge that ends C3 unless a deep search or cancel search is launched there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of starting a search, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch. A miss also waits while the window had room at C0, so that refill can bring the RAM head in first. Without that wait a run of misses behind a few posts in RAM starts one deep search per header, each of which restarts refill from the head, and an engine at the top level stored its unexpected headers one every 20 cycles. The wait always ends, because with no search pending and room in the window refill lands entries until the window is full or the RAM list is empty.
 
 A batch holds up to four events from the head of the event queue, which is an 8-entry buffer behind the input FIFO. A cancel or a resume is always a batch of its own, and it is taken only in position 0.
 
@@ -139,8 +139,8 @@ Every position gets one of four outcomes: commit, launch, end (commit, and cut e
    no conflict
    header, pick lost to an earlier header                 stop
    header, no match, search pending                       stop
-   header, no match, RAM list not empty                   launch deep search (stop if an entry landed
-                                                          since C0)
+   header, no match, RAM list not empty                   launch deep search (stop if the window had
+                                                          room at C0 or an entry landed since C0)
    header, no match, RAM list empty, room for it          end, stored in the unexpected list
    header, no match, RAM list empty, no room              end, type 6, overflow set
    post, search pending                                   stop
@@ -154,8 +154,8 @@ Every position gets one of four outcomes: commit, launch, end (commit, and cut e
    post, otherwise                                        commit, appended or taken by a later header
    cancel, hit in the window                              end, type 3
    cancel, miss, search pending                           stop
-   cancel, miss, RAM list not empty                       launch cancel search (stop if an entry landed
-                                                          since C0)
+   cancel, miss, RAM list not empty                       launch cancel search (stop if the window had
+                                                          room at C0 or an entry landed since C0)
    cancel, miss, RAM list empty                           end, type 4
    resume, no search pending                              end, type 8, both flags cleared
    =====================================================  ==========================================

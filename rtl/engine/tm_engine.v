@@ -303,6 +303,7 @@ module tm_engine #(
     reg         seen_qm_full;
     reg         seen_qm_empty;
     reg         landed;
+    reg         seen_room;
 
     // Header order in the batch, found when the batch is loaded
     reg [3:0]   is_header;
@@ -434,8 +435,11 @@ module tm_engine #(
                             outcome[k * 2 +: 2] = lose[k] ? STOP : GO;
                         else if (seen_pending)
                             outcome[k * 2 +: 2] = STOP;
+                        // A miss waits while the window has room for the RAM head.
+                        // Each deep search restarts refill from the head, so a run of
+                        // misses would otherwise cost a whole search per header.
                         else if (!seen_ram_empty)
-                            outcome[k * 2 +: 2] = landed ? STOP : LAUNCH;
+                            outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
                         else
                             outcome[k * 2 +: 2] = LAST;
                     POST:
@@ -455,7 +459,7 @@ module tm_engine #(
                         else if (seen_pending)
                             outcome[k * 2 +: 2] = STOP;
                         else if (!seen_ram_empty)
-                            outcome[k * 2 +: 2] = landed ? STOP : LAUNCH;
+                            outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
                         else
                             outcome[k * 2 +: 2] = LAST;
                     RESUME:
@@ -1068,6 +1072,7 @@ module tm_engine #(
                 seen_pending <= search_busy;
                 seen_overflow_search <= search_busy && search_kind == DEEP && qm_full;
                 seen_ram_empty <= ram_empty;
+                seen_room <= room;
                 seen_overflow <= overflow;
                 seen_reject <= post_reject;
                 seen_qm_full <= qm_full;

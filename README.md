@@ -31,7 +31,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,835 checks on all four engines; top-level testbench, 28 of 36 runs | `test-engine` at cd50180, `test-top` at c812adf | met at the engine, open at the top (five cases) |
+| Assignments equal a sequential matcher | engine testbench, 12,835 checks on all four engines; top-level testbench, 33 of 36 runs, the other three failing only on latency | `test-engine` at cd50180, `test-top` with the refill-wait fix | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.4 M/s with stale headers (R10) | `make rate-engine`, runs/engine-rate, cd50180 | met for one engine |
 | 32 M matches/s at the pins, spread over four engines | not run | `make run-top-long` | open |
@@ -58,15 +58,14 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock. The best routed figure is 75.2 MHz (runs/engine-ooc, run 4). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The area work on the compare array did not help timing. Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): 16,047 logic cells with its queue manager against 11,500 to 13,500 planned, and 36 EBRs against 33 (the free lists have block RAMs of their own). Nothing was cut to meet the estimate. The remaining candidates are listed in runs/engine-ooc.
 4. **The 400 ns limit is missed for a burst of 16 first-window headers** (test-top scenarios mixed, single and stall; known misses). A lone header takes 314 to 326 ns at the pins against the plan's 294 ns, because the engine takes eleven core cycles and the receiver's CRC takes one rx cycle more since it was split for timing. During a burst the first outbound frames carry one or two completions, so each completion costs up to 27 ns of link time instead of 20 ns. The details are in the specification's Latency section.
-5. **Five top-level cases that fill engine 3's unexpected list fail** (test-top, the five tests/cases/models files that start with 1,022 filler headers; known misses). The same event lists pass when replayed directly on one engine. At the top level the engine held 961 stored headers and a completion arrived that the reference model did not expect.  The cause has not been found yet.
-6. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
-7. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
-8. **Rates at the pins are not measured.** `make run-top-long` (Verilator, rated load in one context and spread over four engines) was not run on the RTL; the 32 M matches/s figures above are from one engine driven at its event port.
-9. **Release runs are not built or not run**: line coverage of the testbenches (target 90%), the gate-level smoke test on the synthesized netlist, place and route on four seeds, and the routed crossing check on the full device.
-10. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight.
-11. **Floorplan regions are not used**, and no room is reserved yet for the field upgrade (a tenth more engine and queue-manager logic), because the design has not been placed once.
-12. **Register map gaps**: the transmitter's word error, the receiver's overrun and lane status, the dispatcher's buffer level, the arbiter's unacknowledged count and the engines' overflow and post-reject flags reach no register (doc/clocks.rst and the lint waivers list them).
-13. **Assumed figures**: the link timing relies on ASIC figures that are assumed in the interface document (clock centring, skew, ppm, replay timer, board delay), and the SRAM budget on assumed SRAM and board figures. None has been checked against a data sheet or a board.
+5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
+6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
+7. **Rates at the pins are not measured.** `make run-top-long` (Verilator, rated load in one context and spread over four engines) was not run on the RTL; the 32 M matches/s figures above are from one engine driven at its event port.
+8. **Release runs are not built or not run**: line coverage of the testbenches (target 90%), the gate-level smoke test on the synthesized netlist, place and route on four seeds, and the routed crossing check on the full device.
+9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
+10. **Floorplan regions are not used**, and no room is reserved yet for the field upgrade (a tenth more engine and queue-manager logic), because the design has not been placed once.
+11. **Register map gaps**: the transmitter's word error, the receiver's overrun and lane status, the dispatcher's buffer level, the arbiter's unacknowledged count and the engines' overflow and post-reject flags reach no register (doc/clocks.rst and the lint waivers list them).
+12. **Assumed figures**: the link timing relies on ASIC figures that are assumed in the interface document (clock centring, skew, ppm, replay timer, board delay), and the SRAM budget on assumed SRAM and board figures. None has been checked against a data sheet or a board.
 
 ## Repository
 
