@@ -48,6 +48,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | External interfaces have timing budgets | SRAM budget with assumed figures; link figures assumed in the interface document | doc/sram_timing.rst, doc/interface.rst | SRAM met, links open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, c812adf | met |
 | Line coverage of 90%, gate-level smoke test | not built | | open |
+| CI on a clean clone within 20 minutes | 156,397 checks passed, 0 failed, 3 known misses, 7 min 6 s wall | `.ci/run` at ae66a51 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 
 ## Known issues
