@@ -55,7 +55,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device has not been placed and routed.** The first run did not fit: four engines of about 19,700 logic cells each put the design at 88,624 of 83,640 cells (runs/pnr-first). The engine was then brought to 16,047 cells, about 88% of the device in total, and the design now packs at 95.3% of the logic cells and places on three seeds (runs/pnr-second). Routing was still running when this was written. So no clock of the full device has a routed frequency, no hold figure exists, no crossing delay has been checked in the routed design and there is no placement picture of the whole unit. CI lists the fit check as a known miss while the design does not fit.
+1. **The full device has not been routed.** The first run did not fit: four engines of about 19,700 logic cells each put the design at 88,624 of 83,640 cells (runs/pnr-first). The engine was then brought to 16,047 cells, and the design now packs at 95.3% of the logic cells and places on three seeds (runs/pnr-second). Routing was still running when this was written. So no clock of the full device has a routed frequency, no hold figure exists, no crossing delay has been checked in the routed design and there is no placement picture of the whole unit. At 95% of the logic cells there is no room left for the field upgrade.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock. The best routed figure is 75.2 MHz (runs/engine-ooc, run 4). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The area work on the compare array did not help timing. Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): 16,047 logic cells with its queue manager against 11,500 to 13,500 planned, and 36 EBRs against 33 (the free lists have block RAMs of their own). Nothing was cut to meet the estimate. The remaining candidates are listed in runs/engine-ooc.
 4. **The 400 ns limit is missed for a burst of 16 first-window headers** (test-top scenarios mixed, single and stall; known misses). A lone header takes 314 to 326 ns at the pins against the plan's 294 ns, because the engine takes eleven core cycles and the receiver's CRC takes one rx cycle more since it was split for timing. During a burst the first outbound frames carry one or two completions, so each completion costs up to 27 ns of link time instead of 20 ns. The details are in the specification's Latency section.
