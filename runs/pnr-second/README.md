@@ -26,4 +26,4 @@ The carry LUTs are the engines' compare and pick chains, which replaced LUT tree
 
 ## Not finished
 
-Detailed placement and routing were still running when this record was committed, so there is no routed frequency for any clock, no hold figure, no crossing delay and no placement picture yet. At 95% of the logic cells routing is expected to be slow, and the engines reach about 75 MHz alone against the 90 MHz core clock (runs/engine-ooc), so the core clock is expected to miss in the full device too.
+Detailed placement was still running when this record was committed. About 25 minutes after legalising, the static placer's annealing had done 30 to 35 iterations per seed (seed 1 at a wire length of 608,410, down from 773,238 after legalising), and the HeAP run had done 15. Routing had not started, so there is no routed frequency for any clock, no hold figure, no crossing delay and no placement picture yet. At 95% of the logic cells routing is expected to be slow, and the engines reach about 75 MHz alone against the 90 MHz core clock (runs/engine-ooc), so the core clock is expected to miss in the full device too.
