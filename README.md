@@ -31,7 +31,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,835 checks on all four engines; top-level testbench, 33 of 36 runs, the other three failing only on latency | `test-engine` at cd50180, `test-top` with the refill-wait fix | met |
+| Assignments equal a sequential matcher | engine testbench, 12,835 checks on all four engines; top-level testbench, 33 of 36 runs, the other three failing only on latency | `test-engine` at cd50180, `test-top` at ae66a51 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.4 M/s with stale headers (R10) | `make rate-engine`, runs/engine-rate, cd50180 | met for one engine |
 | 32 M matches/s at the pins, spread over four engines | not run | `make run-top-long` | open |
