@@ -54,13 +54,16 @@ full:
 # of tm_top is synthesized with tm_engine as a black box. One run of the
 # whole design takes about 16 minutes on one core, and this takes about five.
 # flow/merge_netlist.py then joins the netlists and nextpnr flattens them.
+# flow/tie_constants.py ties the low inputs of carry cells and distributed
+# RAMs high, because nextpnr routes every low pin from one ground driver.
 
 ENGINE_FILE := rtl/engine/tm_engine.v
 ENGINE_RTL := $(filter-out rtl/top/%,$(RTL))
 TOP_RTL := $(filter-out $(ENGINE_FILE),$(RTL))
 ENGINES := 0 1 2 3
 SYNTH_OPTIONS := synth_ecp5
-SYNTH_HASH = flow/input_hash.sh "$$(yosys -V) $(SYNTH_OPTIONS) engines $(ENGINES)" $(RTL) flow/merge_netlist.py
+SYNTH_HASH = flow/input_hash.sh "$$(yosys -V) $(SYNTH_OPTIONS) engines $(ENGINES)" $(RTL) flow/merge_netlist.py \
+  flow/tie_constants.py
 
 synth:
 	@mkdir -p $(FLOW_DIR)/synth
@@ -84,6 +87,7 @@ synth:
 	  $(PYTHON) flow/merge_netlist.py $(FLOW_DIR)/synth/top.json \
 	    $(foreach engine,$(ENGINES),$(FLOW_DIR)/synth/engine$(engine).json) \
 	    -o $(FLOW_DIR)/tm_top.json --utilization $(FLOW_DIR)/utilization.txt; \
+	  $(PYTHON) flow/tie_constants.py $(FLOW_DIR)/tm_top.json; \
 	  echo "$$hash" > $(FLOW_DIR)/tm_top.json.sha256; \
 	fi
 

@@ -382,6 +382,68 @@ def check_merge(smoke_netlist):
                proc.stdout if proc else "")
 
 
+# Constant ties: the rewritten cells prove equal to the originals, and a
+# wrong INIT or address is found
+
+def flatten_for_proof(netlist, name, output):
+    cells = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()) / "ecp5"
+    script = (f"read_json {netlist}; read_verilog {cells / 'common_sim.vh'} {cells / 'ccu2c_sim.vh'}; "
+              "setattr -mod -unset lib_whitebox; setattr -mod -unset abc9_box; hierarchy -top tie_cases; "
+              f"proc; flatten; memory; opt_clean; rename tie_cases {name}; write_rtlil {output}")
+    return run(["yosys", "-q", "-p", script], timeout=120)
+
+
+def prove_tie(label, gold, gate, want_equal):
+    base = gate.parent
+    steps = [flatten_for_proof(gold, "gold", base / "gold.il"), flatten_for_proof(gate, "gate", base / f"{gate.stem}.il")]
+    if any(step.returncode != 0 for step in steps):
+        record(f"constant ties, {label}", False, "could not flatten: " + " ".join(s.stderr[-200:] for s in steps))
+        return
+    expect_exit(f"constant ties, {label}",
+                ["yosys", "-q", "-p", f"read_rtlil {base / 'gold.il'}; read_rtlil {base / (gate.stem + '.il')}; "
+                 "miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; "
+                 "sat -verify -prove-asserts -set-init-zero -seq 12 miter"], want_equal)
+
+
+def check_ties():
+    base = WORK / "ties"
+    base.mkdir(parents=True, exist_ok=True)
+    cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip() + "/ecp5/cells_bb.v"
+    gold = base / "gold.json"
+    made = run(["yosys", "-q", "-p", f"read_verilog -lib {cells}; read_verilog tests/cases/flow/tie_constants.v; "
+                f"hierarchy -top tie_cases; write_json -selected {gold}"], timeout=120)
+    if made.returncode != 0:
+        record("constant ties, case netlist", False, made.stderr[-300:])
+        return
+    gate = base / "gate.json"
+    proc = expect_exit("constant ties, rewrite", [sys.executable, "flow/tie_constants.py", str(gold), "-o", str(gate)], True)
+    if proc is None or proc.returncode != 0:
+        return
+    record("constant ties, every low pin tied", "23 CCU2C pins, 6 TRELLIS_DPR16X4 pins" in proc.stdout, proc.stdout.strip())
+    prove_tie("rewritten netlist equal", gold, gate, True)
+
+    # Reachable faults: an INIT bit that a tied-high input selects, and one
+    # address bit tied differently on the read and write ports
+    netlist = json.loads(gate.read_text())
+    cell = netlist["modules"]["tie_cases"]["cells"]["add_constant"]
+    bits = cell["parameters"]["INIT0"]
+    index = len(bits) - 1 - 13
+    cell["parameters"]["INIT0"] = bits[:index] + ("1" if bits[index] == "0" else "0") + bits[index + 1:]
+    bad_init = base / "bad_init.json"
+    bad_init.write_text(json.dumps(netlist))
+    prove_tie("wrong INIT found", gold, bad_init, False)
+
+    netlist = json.loads(gate.read_text())
+    netlist["modules"]["tie_cases"]["cells"]["eight_words"]["connections"]["RAD"][3] = "0"
+    bad_address = base / "bad_address.json"
+    bad_address.write_text(json.dumps(netlist))
+    prove_tie("split address found", gold, bad_address, False)
+
+    broken = base / "broken.json"
+    broken.write_text("{ not json")
+    expect_exit("constant ties, unreadable netlist", [sys.executable, "flow/tie_constants.py", str(broken)], False)
+
+
 def main():
     global WORK
     if len(sys.argv) not in (2, 3):
@@ -390,7 +452,7 @@ def main():
     if len(sys.argv) == 3:
         WORK = Path(sys.argv[2])
     WORK.mkdir(parents=True, exist_ok=True)
-    for check in (check_summary, check_hash, check_pins, check_smoke):
+    for check in (check_summary, check_hash, check_pins, check_smoke, check_ties):
         try:
             check()
         except Exception as error:
