@@ -95,7 +95,7 @@ test-top-self:
 	  'unknown-scenario=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=nonesuch'
 
 # Rated load in Verilator, one context and spread over the four engines
-TOPTB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+TOPTB_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -Itb/top $(addprefix -I,$(RTL_DIRS))
 
 run-top-long:

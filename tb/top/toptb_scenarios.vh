@@ -250,6 +250,7 @@
 
     // Rated load: each receive posted just before its header, one pair per period
     integer offered_rate = 32;
+    localparam real RATED_MATCHES = 32.0;
 
     task scenario_rated;
         input integer spread;
@@ -275,6 +276,7 @@
             rate = (matches_seen - 1) * 1000.0 / (last_completion_time - first_completion_time);
             $display("rated: %0d matches at the pins, %0.2f M matches/s between first and last completion", matches_seen, rate);
             check(matches_seen == event_total / 2 && rate >= 0.99 * offered_rate, "offered match rate sustained at the pins");
+            check(rate >= 0.99 * RATED_MATCHES, "match rate at the pins reaches the rated 32 M/s");
         end
     endtask
 
@@ -308,6 +310,26 @@
             end
         end
     endtask
+
+    // $sscanf in Verilator returns -1 rather than the number of fields read when
+    // the line ends before the format does, so the fields are counted instead.
+    function integer count_words;
+        input string text;
+        integer i;
+        reg word_started;
+        begin
+            count_words = 0;
+            word_started = 1'b0;
+            for (i = 0; i < text.len(); i = i + 1) begin
+                if (text[i] == 8'd32 || text[i] == 8'd9)
+                    word_started = 1'b0;
+                else if (!word_started) begin
+                    word_started = 1'b1;
+                    count_words = count_words + 1;
+                end
+            end
+        end
+    endfunction
 
     // Event list (.evt) or scripted link case (.scn)
     task run_case;
@@ -346,6 +368,8 @@
                 keyword = "";
                 a = 0; b = 0; c = 0; d = 0; e = 0; f = 0; g = 0;
                 fields = $sscanf(line, "%s %h %h %h %h %h %h %h", keyword, a, b, c, d, e, f, g);
+                if (fields < 0)
+                    fields = count_words(line);
                 mark = {drop_left > 0, corrupt_left > 0};
                 if (keyword == "H" || keyword == "P" || keyword == "C" || keyword == "R") begin
                     if (corrupt_left > 0)
@@ -380,6 +404,8 @@
                     word = "";
                     a = 0;
                     fields = $sscanf(line, "! %s %h", word, a);
+                    if (fields < 0)
+                        fields = count_words(line) - 1;
                     earlier = asic.retrainings;
                     if (word == "wait" && fields == 2) begin
                         wait_sent(1000000.0);

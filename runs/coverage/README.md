@@ -1,0 +1,91 @@
+# Line coverage of the RTL
+
+`make coverage` builds the top-level testbench with tm_top in Verilator with `--coverage-line` and runs every scenario and case of test-top at the CI sizes (12 scenarios with 400 events, 24 event lists and scripted link cases). It also builds the unit testbenches of the core, engine, link, register and SRAM units and the engine testbench, each with the settings of its own CI target, and runs them the same way. verilator_coverage merges the 62 data files, and `flow/coverage_report.py` reads the merged lcov file and counts the lines of `rtl/` only. The simulation models in `sim/`, the testbenches and the reference model are left out. The check fails below 90%, when a run writes no coverage data, when a file of `rtl/` is in no build, and when a file with procedural code has no data. The result is `build/results/coverage.txt`.
+
+## How a line is counted
+
+Verilator puts a line coverage point on every block of procedural code. That is the body of each `always` and `initial` block, each arm of an `if` or `case`, and the statements of a function, and it adds branch points for the two ways of an `if`. verilator_coverage writes one lcov `DA` record for every source line that carries a point, with the count of the points on it. We count those lines, and a line is covered when its count is at least one, so at least one statement on it was executed. A line whose statements ran but one of whose branches was never taken still counts as covered. Those lines are listed separately as "Branch missed".
+
+Continuous assignments and module instances carry no point. Five files hold nothing else, so they have no lines to count and are listed as such: tm_compare_chain, tm_select_chain, link_rx_phy, link_tx_phy and tm_clocks. The report checks that each of them is read by a build and has no `always`, `initial`, `function` or `task`. Their logic is exercised through the modules that read their outputs, but line coverage cannot show it.
+
+## Results
+
+Merged over every run, 1,732 of 1,812 lines are covered (95.6%), and the check passes (`coverage: 63 passed, 0 failed`).
+
+| File | Lines | Covered | Coverage | Branch missed |
+|---|---|---|---|---|
+| rtl/common/async_fifo.v | 65 | 65 | 100.0% | 1 |
+| rtl/common/crc16_ccitt.v | 18 | 0 | 0.0% | 0 |
+| rtl/common/pulse_sync.v | 10 | 10 | 100.0% | 0 |
+| rtl/common/reset_sync.v | 5 | 5 | 100.0% | 0 |
+| rtl/common/secded_decode.v | 17 | 0 | 0.0% | 0 |
+| rtl/common/secded_encode.v | 27 | 0 | 0.0% | 0 |
+| rtl/common/sync_bit.v | 7 | 7 | 100.0% | 3 |
+| rtl/core/tm_arbiter.v | 75 | 75 | 100.0% | 5 |
+| rtl/core/tm_bypass_fifo.v | 30 | 29 | 96.7% | 1 |
+| rtl/core/tm_completion_merge.v | 20 | 20 | 100.0% | 1 |
+| rtl/core/tm_core_ram.v | 6 | 6 | 100.0% | 0 |
+| rtl/core/tm_dispatcher.v | 43 | 43 | 100.0% | 0 |
+| rtl/core/tm_engine_select.v | 1 | 1 | 100.0% | 0 |
+| rtl/core/tm_frame_builder.v | 42 | 42 | 100.0% | 0 |
+| rtl/engine/tm_compare_chain.v | none | | | |
+| rtl/engine/tm_counting_filters.v | 27 | 27 | 100.0% | 0 |
+| rtl/engine/tm_engine.v | 567 | 558 | 98.4% | 64 |
+| rtl/engine/tm_engine_fifo.v | 20 | 20 | 100.0% | 2 |
+| rtl/engine/tm_engine_ram.v | 6 | 6 | 100.0% | 0 |
+| rtl/engine/tm_filter_hash.v | 8 | 8 | 100.0% | 0 |
+| rtl/engine/tm_linked_list.v | 88 | 87 | 98.9% | 11 |
+| rtl/engine/tm_match_window.v | 16 | 16 | 100.0% | 0 |
+| rtl/engine/tm_queue_manager.v | 87 | 87 | 100.0% | 2 |
+| rtl/engine/tm_select_chain.v | none | | | |
+| rtl/link/link_rx.v | 154 | 152 | 98.7% | 2 |
+| rtl/link/link_rx_phy.v | none | | | |
+| rtl/link/link_tx.v | 80 | 76 | 95.0% | 7 |
+| rtl/link/link_tx_phy.v | none | | | |
+| rtl/link/rx_clock_monitor.v | 20 | 20 | 100.0% | 0 |
+| rtl/regs/tm_core_statistics.v | 58 | 58 | 100.0% | 0 |
+| rtl/regs/tm_error_log.v | 63 | 62 | 98.4% | 20 |
+| rtl/regs/tm_registers.v | 74 | 74 | 100.0% | 4 |
+| rtl/regs/tm_snapshot_crossing.v | 22 | 22 | 100.0% | 0 |
+| rtl/regs/tm_spi_slave.v | 34 | 34 | 100.0% | 2 |
+| rtl/sram/tm_sram_controller.v | 106 | 106 | 100.0% | 0 |
+| rtl/sram/tm_sram_data_pin.v | 9 | 9 | 100.0% | 0 |
+| rtl/sram/tm_sram_output_pin.v | 4 | 4 | 100.0% | 0 |
+| rtl/top/tm_clocks.v | none | | | |
+| rtl/top/tm_top.v | 3 | 3 | 100.0% | 0 |
+| total | 1,812 | 1,732 | 95.6% | |
+
+From a clean build folder the target took 14 min 54 s. The Verilator builds took 848 s, about 8 minutes of it for the top level with four jobs, and the 62 simulations, four at a time, and the report took 45 s. Verilator skips unchanged builds, so a second run takes about a minute.
+
+## Least-covered files
+
+| File | Coverage | Why |
+|---|---|---|
+| crc16_ccitt, secded_encode, secded_decode | 0% | Every counted line is inside a function that only computes a `localparam` mask during elaboration. Verilator still gives those statements points, but no simulation can execute them. The CRC and ECC logic itself is continuous assignments, which line coverage does not see. These 62 lines are counted as missed. Without them the figure would be 99.0%. |
+| link_tx | 95.0% | The four missed lines flag a malformed word from the outbound crossing FIFO (reserved bits set, a head word inside a frame or without slots, more slots than the head announced). The arbiter never writes one, and no testbench forces one. |
+| tm_bypass_fifo | 96.7% | A word arriving in the cycle that pops the first of two staged words. |
+| tm_engine | 98.4% | Truncation of the posted list and the entry-lost completion after an uncorrectable ECC error, which nothing injects into the engine's RAM, a post rejected by its scan, a scan request held while the queue manager is busy, and one `case` default. |
+
+## Runs that fail their own checks
+
+The coverage check does not judge the testbenches, but their verdicts are listed in the result file. Seven runs report failures in Verilator.
+
+| Runs | Failure | Cause |
+|---|---|---|
+| top-mixed, top-single, top-stall | first-window header latency over 400 ns | the known miss of test-top, seen in Icarus as well |
+| link-tx-seed1, link-tx-seed2 | 166 and 210 of about 20,500 checks, `frame head differs` | not traced. The same runs pass in Icarus (test-link), so we suspect an ordering difference between the simulators in the testbench. |
+| sram-slow-seed1, sram-fast-seed2 | about 8,600 checks, `read does not return the last data written` | not traced. The same runs pass in Icarus (test-sram). We suspect the SRAM model, which drives its outputs through several pending intra-assignment delays. |
+
+Their coverage is merged all the same, because the stimulus and the RTL's response to it are real. Note that the SRAM controller is not yet wired into tm_top, so the two SRAM runs are the only ones that reach it. Without them, and without the two link-tx runs, the total is 1,611 of 1,812 lines (88.9%) and the check would fail. The top-level testbench alone covers 1,573 of 1,812 lines (86.8%), short mainly because of the SRAM controller and its pins (119 lines) and the error log (69.8%), whose ECC and overflow entries and wrap-around are reached only by the register testbench.
+
+## Checks of the checker
+
+`flow/coverage_report.py` was run on four bad inputs, and each run failed with exit status 1 and a final `coverage: 0 passed, 1 failed` line: a missing lcov file, a file with one `DA` record made unparsable, a file cut off inside a source record and an empty file. On the merged data of the run above it failed with `--minimum 96` (`FAIL line coverage 95.58% is below 96%`), and with a run list that names a run without a data file (`FAIL run ghost wrote no coverage data`). The first version of the report also failed on the five structural files, which it took for files without data. It now tells them apart by their source, as described above.
+
+## Fixes made for this run
+
+The event lists and scripted link cases failed every line in Verilator with `case line parses`. `$sscanf` in Verilator returns -1 rather than the number of fields read when a line ends before the format does, so the testbench now counts the fields of the line itself when `$sscanf` returns -1. Icarus never returns -1 for a line with text, so its runs are unchanged. All 24 cases then passed in Verilator.
+
+## Not done
+
+Toggle and expression coverage were not collected. The engine testbench ran on engine 0 only, and the link receiver and the SRAM controller only with the seeds, phases and corners of their CI targets. The netlist smoke test is not part of this target.
