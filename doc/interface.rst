@@ -56,6 +56,8 @@ Outbound link
 
 The unit sends completion frames with consecutive 10-bit sequences, at most 128 unacknowledged. A completion frame carries every completion that is queued when it starts, up to four. Link-control frames are sent when a replay request is pending, when the trained or state-lost flag changes, when the acknowledge has moved by 32 frames since the last one sent, and when it has moved and no link-control frame has been sent for 1 us. Idle frames fill the rest.
 
+An idle frame is one beat long. Its frame lane carries 1111 like the first beat of any frame, and its data lanes carry zeros, so it reads as type 0 with no sequence, no slot and no CRC. Consecutive idle frames therefore hold the frame lane high, and the ASIC must keep the beat boundary it found during training rather than look for a rising edge on the frame lane. Every other frame keeps its length from the count field (4, 7, 10 or 12 beats), and training frames keep their two beats. An idle beat with any data bit set is a corrupted frame, and the ASIC treats it like a frame that failed its CRC. A completion frame that is ready while an idle frame is being sent starts on the next beat.
+
 The ASIC acknowledges completion frames with the next sequence it expects, in the outbound acknowledge field of an inbound link-control record. When a completion frame fails its CRC or arrives out of sequence, the ASIC sets the replay request bit in the same record, and the unit resends every unacknowledged frame from the acknowledged sequence in order. A completion is never sent twice in two frames with different sequences. The ASIC can ask for outbound retraining with the retrain bit, and the unit then sends training frames for 256 beats.
 
 Matching as seen by the ASIC

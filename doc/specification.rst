@@ -171,7 +171,7 @@ The outbound link has 6 data lanes, a frame lane and a forwarded clock. The tran
    last 16 bits   CRC            CRC-16 over all bits before it
    =============  =============  ===================================================
 
-Positions count from the first bit sent. A frame with one, two, three or four slots takes 4, 7, 10 or 12 beats. Lane ``i`` carries ``W[23-4i:20-4i]`` of each beat word, most significant bit first. The frame lane carries 1111 in the first beat of a frame and 0000 in its other beats. A training frame carries 1111 and then 0000 on every lane for two beats.
+Positions count from the first bit sent. A frame with one, two, three or four slots takes 4, 7, 10 or 12 beats. An idle frame is a single beat of zeros (type 0) with no slot, pad or CRC, so a completion frame that becomes ready waits at most one beat. Lane ``i`` carries ``W[23-4i:20-4i]`` of each beat word, most significant bit first. The frame lane carries 1111 in the first beat of a frame and 0000 in its other beats. A training frame carries 1111 and then 0000 on every lane for two beats.
 
 .. table:: Outbound link-control word
 

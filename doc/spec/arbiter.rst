@@ -14,26 +14,31 @@ The frame builder (``tm_frame_builder``) starts a frame whenever none is in prog
 #. a replay of the next unacknowledged frame,
 #. a new frame, when the queue holds a completion, no replay is running and fewer than 128 frames are unacknowledged.
 
-A new frame carries as many completions as the queue holds when its start word is written, at most four. A frame is a start word followed by one word per slot, each a 72-bit crossing word. The start word holds type, sequence and slot count minus one in data bits 63:48 and zeros in bits 47:0, and the last slot word carries ``last``. The words of a frame are offered on consecutive cycles. With an idle link, a completion taken at clock edge ``k`` gives a start word written at edge ``k + 1`` and its slot at edge ``k + 2``.
+A new frame carries as many completions as are available when its start word is written, at most four. The completion that the merge takes in that cycle counts as available, because it is in the queue by the time its slot is written. A frame is a start word followed by one word per slot, each a 72-bit crossing word. The start word holds type, sequence and slot count minus one in data bits 63:48 and zeros in bits 47:0, and the last slot word carries ``last``. The words of a frame are offered on consecutive cycles. With an idle link, a completion taken at clock edge ``k`` gives a start word written at the same edge and its slot at edge ``k + 1``.
 
 Link pacing
 ~~~~~~~~~~~
 
-If frames were written as soon as completions arrived, a busy link would fill the crossing FIFO with frames of one completion (4 beats each, 37.5 M completions/s) instead of frames of four (12 beats, 50 M/s). The arbiter therefore keeps an estimate of the link time still owed to frames already written and starts a new or replayed frame only when it is small. The tx clock is exactly 5/3 of the core clock, because both come from the oscillator through PLLs, so we count in thirds of a beat. A core cycle is 5 thirds, and a frame of one to four slots adds 12, 21, 30 or 36 thirds (4, 7, 10 or 12 beats) one cycle after its start word.
+If frames were written as soon as completions arrived, a busy link would fill the crossing FIFO with frames of one completion (4 beats each, 37.5 M completions/s) instead of frames of four (12 beats, 50 M/s). The arbiter therefore keeps an estimate of the link time still owed to frames already written and starts a new or replayed frame only when the link would otherwise fall idle before that frame reaches the transmitter. The tx clock is exactly 5/3 of the core clock, because both come from the oscillator through PLLs, so we count in thirds of a beat. A core cycle is 5 thirds, and a frame of one to four slots takes 12, 21, 30 or 36 thirds (4, 7, 10 or 12 beats) of link time.
+
+The estimate, ``link_backlog``, is the time until the transmitter has loaded the last beat of every frame written so far. A frame of ``n`` slots cannot be loaded earlier than ``5n + READY_THIRDS`` after its start word, because its slots take ``n`` cycles to write and the crossing takes the rest. When a frame starts, the backlog becomes the larger of the old backlog and that ready time, plus the frame's own length. It then falls by 5 every cycle. The update is applied one cycle after the start word, which no frame choice sees, because every frame has at least two words.
+
+A new frame of ``n`` slots is started when the backlog is at most ``PACE_LIMIT + 5(n - 1)`` thirds. A replayed frame is paced as a frame of four whatever its count, which keeps the read of its count from the replay store off this path. Each completion that joins the queue raises the threshold by one cycle, because it also takes one more cycle to write. The backlog falls in steps of 5, so with ``PACE_LIMIT = READY_THIRDS + 15`` the link still owes more than ``5n + READY_THIRDS`` when the start word is written. When the frame has waited for the backlog to fall, it owes at most one core cycle more. The frame is then ready at the transmitter before the link needs it, and every completion that arrived until one cycle before that point is in it.
 
 .. table:: Pacing figures
 
    ===========================================================  ==============================
    Item                                                         Value
    ===========================================================  ==============================
-   writing a frame of four (five words)                         5 core cycles, 55.6 ns
-   crossing FIFO, about three tx cycles                         20.0 ns
-   CRC and pad after the last word                              1 tx cycle, 6.7 ns
-   start word to frame ready at the transmitter                 82.2 ns, 12.3 beats
-   ``PACE_LIMIT``, rounded up                                   40 thirds, 13.3 beats, 88.9 ns
+   last word written to first beat loaded, worst case           4 tx cycles, 26.7 ns
+   ``READY_THIRDS``                                             12 thirds, 4 beats, 26.7 ns
+   ``PACE_LIMIT``                                               27 thirds, 9 beats, 60.0 ns
+   threshold for a frame of four                                42 thirds, 14 beats, 93.3 ns
    ===========================================================  ==============================
 
-A frame started with 13.3 beats still owed is complete at the transmitter before the link falls idle, and the completions that arrive meanwhile wait in the queue and go together. A lone completion on an idle link starts at once, and a completion that waits for pacing would have waited as long in the crossing FIFO, so pacing adds no latency. Link-control frames are not paced, but their time is counted. In the arbiter testbench under full load every one of 555 frames carried four completions and the crossing FIFO never held more than five words. The estimate does not see idle or training frames of the transmitter, so the FIFO can hold more after training. It fills only when the link stops for long, and a frame written then can be split across cycles, which the transmitter tolerates because it collects a whole frame before sending it.
+A lone completion on an idle link starts at once. On a busy link the completions that arrive while the link still owes more than the threshold wait in the queue and go out together, and the wait costs nothing because the link could not have sent them earlier. At the start of a burst the backlog includes the time the first frame spends on its way to the transmitter, so the next frames are not started early and fill as the burst goes on. Link-control frames are not paced, but their time is counted. In the arbiter testbench under full load every one of 556 frames carried four completions and the crossing FIFO never held more than four words. The estimate does not see idle or training frames of the transmitter, so the FIFO can hold more after training. It fills only when the link stops for long, and a frame written then can be split across cycles, which the transmitter tolerates because it collects a whole frame before sending it.
+
+The burst of 16 first-window headers in the top-level testbench was run with ``PACE_LIMIT`` from 17 to 42. Values below ``READY_THIRDS + 15`` start frames late and leave idle beats on the link, and larger values start them early with fewer completions. 27 gave the lowest worst case in the scenarios mixed and stall (434.0 ns) and one beat more than the lowest in single (467.3 ns).
 
 Sequence, window and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,7 +132,7 @@ Ports
    unacknowledged            8      out   ``N - A``, 0 to 128
    ========================  =====  ====  ============================================================
 
-The parameters are ``CONTROL_INTERVAL`` (90), ``REPLAY_TIMEOUT`` (900, at most 1,023) and ``PACE_LIMIT`` (40). ``out_valid`` and the start word are decided without a clock, so the count in a start word can grow while ``out_ready`` is low. The word written is the one present at the transfer edge.
+The parameters are ``CONTROL_INTERVAL`` (90), ``REPLAY_TIMEOUT`` (900, at most 1,023) and ``PACE_LIMIT`` (27). ``READY_THIRDS`` (12) is a constant, because it follows from the crossing FIFO and the transmitter. ``out_valid`` and the start word are decided without a clock, so the count in a start word can grow while ``out_ready`` is low. The word written is the one present at the transfer edge.
 
 Tests
 ~~~~~

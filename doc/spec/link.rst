@@ -57,17 +57,34 @@ The inbound FIFO is 512 words of 144 bits (``DEPTH_LOG2`` 9, four block RAMs) an
 Transmitter
 ~~~~~~~~~~~
 
-The transmitter reads crossing words into a 288-bit frame image and computes the CRC as they arrive, one word per cycle. A start word gives the head and the slot count, each following word fills one slot, and the word that fills the last slot must carry ``last``. The pad and the CRC are placed one cycle later and the image is then ready. The collector takes no further word until the sender has taken the image, so one frame is collected while the previous one is sent.
+The transmitter reads crossing words into a 288-bit frame image and computes the CRC as they arrive, one word per cycle. A start word gives the head and the slot count, each following word fills one slot, and the word that fills the last slot must carry ``last``. The frame is complete in the cycle its last word is taken. The collector takes no further word while a complete frame waits for the sender, so one frame is collected while the previous one is sent.
 
 At the end of every frame the sender starts, in this order of priority:
 
 #. a training frame, while training is pending or running,
-#. the collected frame, when its image is ready,
+#. the collected frame, when it is complete,
 #. an idle frame.
 
-A frame therefore never starts before all its words have arrived. The idle frame is type 0, sequence 0, count 0 with one zero slot and its CRC, so it takes four beats. Training is 128 training frames (256 beats) and starts after a tx reset and after each ``retrain_request`` pulse. The frame being sent when the request arrives is finished first, and a request during training restarts the count.
+A frame therefore never starts before all its words have arrived. When the last word arrives at a frame boundary, the sender starts the frame in the same cycle. Its first beat is taken from the image and that word, and the shifter loads the rest from the image one cycle later, once the word is in it. The pad stays zero and the CRC is added to the last 16 bits of the last beat as that beat is loaded, so the image needs no extra cycle once it is complete.
 
-A word that breaks the framing (a slot word outside a frame, a start word inside one, ``last`` on the wrong slot or bits 69:64 not zero) pulses ``word_error`` and the partial frame is dropped. The arbiter's replay buffer recovers it.
+The idle frame is a single beat. Its frame lane carries 1111 and its data lanes carry zeros, which reads as type 0 with no sequence, no slot and no CRC. A sequence of idle frames holds the frame lane high, and a frame that becomes complete during an idle frame starts at most one beat later. We chose this over the former four-beat idle frame (type 0 with one zero slot and its CRC), because a frame that missed a boundary by one cycle then waited up to 26.7 ns. An idle frame carries nothing, so the ASIC needs no CRC to drop it. It checks that all 24 bits are zero and treats any other beat of type 0 as a corrupted frame. Training frames keep their two beats.
+
+Training is 128 training frames (256 beats) and starts after a tx reset and after each ``retrain_request`` pulse. The frame being sent when the request arrives is finished first, and a request during training restarts the count.
+
+.. table:: Transmitter timing on a free link
+
+   ==============================================  ============================================
+   Step                                            Time
+   ==============================================  ============================================
+   last word written to first beat loaded          3 to 4 tx cycles (two synchronizer flops,
+                                                   the FIFO read register, the load)
+   first beat loaded to first bit at the pins      1 tx cycle (ODDRX2F)
+   last word written to first bit at the pins      at most 33.3 ns
+   ==============================================  ============================================
+
+The transmitter testbench decodes every beat at the pins. Once the first frame marker has fixed the beat boundary, each beat must start a frame or belong to the frame in progress, an idle frame must be one zero beat, and every other frame must have the length of its count, a correct CRC and the words that were written for it. The testbench also measures the last figure above for every frame that finds the link free and fails any that starts more than 35 ns after its last word was written.
+
+A word that breaks the framing (a slot word outside a frame, a start word inside one or ``last`` on the wrong slot) pulses ``word_error`` and the partial frame is dropped. The arbiter's replay buffer recovers it. A word whose bits 69:64 are not zero also pulses ``word_error``, but its frame is still sent.
 
 Clock-crossing cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -102,7 +119,7 @@ Ports
    ================  =====  ====  =============================================================
    clk, rst          1      in    tx clock and synchronous reset
    word_valid        1      in    read valid of the outbound FIFO
-   word_ready        1      out   low while a collected frame waits and during reset
+   word_ready        1      out   low while a complete frame waits for the sender and during reset
    word              72     in    outbound crossing word
    retrain_request   1      in    pulse from the core domain through pulse_sync
    beat              24     out   to link_tx_phy

@@ -8,7 +8,7 @@
 module tm_arbiter #(
     parameter CONTROL_INTERVAL = 90,
     parameter REPLAY_TIMEOUT = 900,
-    parameter PACE_LIMIT = 40
+    parameter PACE_LIMIT = 27
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -74,8 +74,8 @@ module tm_arbiter #(
 
     wire [9:0] outstanding = next_sequence - acked_sequence;
     wire       replay_wanted = (replay_sequence != next_sequence);
-    wire       pace_ok;
-    wire       new_allowed = pace_ok & ~replay_wanted & (outstanding != WINDOW);
+    wire       new_allowed;
+    reg        window_full;
     assign unacknowledged = outstanding[7:0];
 
     wire [9:0] ack_distance = outbound_ack - acked_sequence;
@@ -168,51 +168,102 @@ module tm_arbiter #(
 
     // Link pacing
     // The tx clock is exactly 5/3 of the core clock, so we count link time
-    // in thirds of a beat (five per core cycle) and start a frame only when
-    // the link has at most PACE_LIMIT thirds left to send. Completions that
-    // arrive meanwhile wait here and go out together in a fuller frame.
+    // in thirds of a beat, five per core cycle. link_backlog is the time
+    // until the transmitter has sent every frame written so far. A frame of
+    // n slots is ready at the transmitter READY_THIRDS after its last word,
+    // 5n + READY_THIRDS after its start word, and cannot go earlier even on
+    // an idle link. A frame is started only when the link would otherwise
+    // fall idle before it is ready, so completions that arrive meanwhile
+    // wait here and go out together in a fuller frame.
+    localparam [6:0] READY_THIRDS = 7'd12;
+
     wire       started_any = started_new | started_replay | started_control;
     wire [1:0] started_last_slot;
     reg  [6:0] link_backlog;
-    reg  [5:0] frame_thirds;
+    reg        started_held;
+    reg  [1:0] held_last_slot;
+    reg  [6:0] ready_thirds;
+    reg  [6:0] added_thirds;
 
+    // Ready time 5n + READY_THIRDS of a frame of n slots, and its length
+    // less the cycle that has passed when it is added
     always @(*) begin
-        case (started_last_slot)
-            2'd0:    frame_thirds = 6'd12;
-            2'd1:    frame_thirds = 6'd21;
-            2'd2:    frame_thirds = 6'd30;
-            default: frame_thirds = 6'd36;
+        case (held_last_slot)
+            2'd0:    begin ready_thirds = READY_THIRDS + 5;  added_thirds = 7'd7;  end
+            2'd1:    begin ready_thirds = READY_THIRDS + 10; added_thirds = 7'd16; end
+            2'd2:    begin ready_thirds = READY_THIRDS + 15; added_thirds = 7'd25; end
+            default: begin ready_thirds = READY_THIRDS + 20; added_thirds = 7'd31; end
         endcase
     end
 
     // A frame is added a cycle after its start word, which is never seen by
     // the next frame choice because every frame has at least two words.
-    reg  [5:0] started_thirds;
     wire [6:0] backlog_drained = (link_backlog > 7'd5) ? link_backlog - 7'd5 : 7'd0;
-    wire [7:0] backlog_next = {1'b0, backlog_drained} + {2'b00, started_thirds};
+    wire [6:0] backlog_base = (link_backlog > ready_thirds) ? link_backlog : ready_thirds;
+    wire [7:0] backlog_next = started_held ? {1'b0, backlog_base} + {1'b0, added_thirds}
+                                           : {1'b0, backlog_drained};
 
     always @(posedge clk) begin
         if (rst) begin
-            started_thirds <= 6'd0;
+            started_held <= 1'b0;
+            held_last_slot <= 2'd0;
             link_backlog <= 7'd0;
         end else begin
-            started_thirds <= started_any ? frame_thirds : 6'd0;
+            started_held <= started_any;
+            held_last_slot <= started_last_slot;
             link_backlog <= backlog_next[7] ? 7'd127 : backlog_next[6:0];
         end
     end
 
-    assign pace_ok = (link_backlog <= PACE_LIMIT);
+    // Completions available to a new frame, at most four. The completion
+    // taken this cycle already counts, so a frame can start in the same
+    // cycle and take it as its slot in the next. A table rather than an
+    // adder keeps this path from the engines short.
+    wire       queue_taking = |completion_ready;
+    reg  [2:0] queue_count;
+
+    always @(*) begin
+        if (queue_level[4:2] != 3'd0)
+            queue_count = 3'd4;
+        else
+            case ({queue_level[1:0], queue_taking})
+                3'b000:  queue_count = 3'd0;
+                3'b001:  queue_count = 3'd1;
+                3'b010:  queue_count = 3'd1;
+                3'b011:  queue_count = 3'd2;
+                3'b100:  queue_count = 3'd2;
+                3'b101:  queue_count = 3'd3;
+                3'b110:  queue_count = 3'd3;
+                default: queue_count = 3'd4;
+            endcase
+    end
+
+    // A frame of n slots may start while PACE_LIMIT + 5(n - 1) thirds are
+    // still owed, because each further slot takes a cycle to write. A replay
+    // is paced as a frame of four, which keeps the read of its slot count
+    // off this path.
+    wire [3:0] pace_ok = {link_backlog <= PACE_LIMIT + 15, link_backlog <= PACE_LIMIT + 10,
+                          link_backlog <= PACE_LIMIT + 5, link_backlog <= PACE_LIMIT};
+    wire       replay_pace_ok = pace_ok[3];
+    wire       new_pace_ok = pace_ok[queue_count[2] ? 2'd3 : queue_count[1:0] - 2'd1];
+
+    // The window flag is a cycle late, which is safe because the frame that
+    // fills the window still has a slot to write in the next cycle.
+    always @(posedge clk)
+        window_full <= ~rst & (outstanding == WINDOW);
+
+    assign new_allowed = new_pace_ok & ~replay_wanted & ~window_full;
 
     // Frames
     tm_frame_builder builder (
         .clk(clk),
         .rst(rst),
         .queue_head(queue_head),
-        .queue_level(queue_level),
+        .queue_level({2'b00, queue_count}),
         .queue_pop(queue_pop),
         .new_allowed(new_allowed),
         .new_sequence(next_sequence),
-        .replay_wanted(replay_wanted & pace_ok),
+        .replay_wanted(replay_wanted & replay_pace_ok),
         .replay_sequence(replay_sequence),
         .control_wanted(control_due),
         .control_word(control_word),

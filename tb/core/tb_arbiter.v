@@ -283,7 +283,7 @@ module tb_arbiter;
         begin
             offer_percent = 0;
             n = 0;
-            while (n < limit && (completion_valid != 4'd0 || dut.queue_level != 0 || fifo_count != 0
+            while (n < limit && (completion_valid != 4'd0 || dut.queue_count != 0 || fifo_count != 0
                                  || unacknowledged != 0 || dut.replay_wanted)) begin
                 @(negedge clk);
                 n = n + 1;
@@ -363,9 +363,9 @@ module tb_arbiter;
         completion_valid[3] <= 1'b1;
         completion[3*64 +: 64] <= make_completion(3, taken[3]);
         idle(10);
-        check(fifo_frames_written == count_before + 1 && last_start_cycle - last_take_cycle == 1
-              && last_end_cycle - last_take_cycle == 2,
-              "start word one cycle and slot two cycles after the completion is taken");
+        check(fifo_frames_written == count_before + 1 && last_start_cycle == last_take_cycle
+              && last_end_cycle - last_take_cycle == 1,
+              "start word in the cycle the completion is taken and slot one cycle after");
         idle(200);
 
         // Lost frame, replay from the acknowledge
@@ -415,8 +415,12 @@ module tb_arbiter;
         check(all_received(0) && order_errors == 0, "overlapping replays deliver everything once");
 
         // Window of 128 frames
+        // The load is light so that frames carry one or two completions and
+        // 128 of them go out well within one period of the replay timer,
+        // which restarts the replay from the acknowledge and holds new
+        // frames back while no acknowledge arrives.
         ack_enable = 0;
-        offer_percent = 25;
+        offer_percent = 6;
         idle(8000);
         check(unacknowledged == 8'd128 && window_errors == 0, "window stops at 128 unacknowledged frames");
         check(completion_ready == 4'd0 && completion_valid != 4'd0, "completions wait while the window is full");
@@ -497,7 +501,7 @@ module tb_arbiter;
 
         // Link control goes ahead of a full window
         ack_enable = 0;
-        offer_percent = 30;
+        offer_percent = 6;
         idle(6000);
         check(unacknowledged == 8'd128, "window full again");
         count_before = control_frames;

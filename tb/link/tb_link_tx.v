@@ -3,6 +3,7 @@
 module tb_link_tx;
 
     parameter integer SEED = 1;
+    parameter real LONE_WAIT_LIMIT = 35.0;
 
     localparam real UI = 10.0 / 6.0;
     localparam real CORE_PERIOD = 100.0 / 9.0;
@@ -175,6 +176,13 @@ module tb_link_tx;
     integer    lane_number;
     reg [6:0]  sample;
     reg [3:0]  previous_frame_bit;
+    reg [23:0] beat_word;
+    integer    frame_length = 0;
+    integer    lone_frames = 0;
+    realtime   link_free_time = 0.0;
+    realtime   previous_free_time;
+    realtime   wait_time;
+    realtime   longest_wait = 0.0;
 
     function [15:0] crc_over(input [287:0] vector, input integer length);
         integer i;
@@ -198,6 +206,9 @@ module tb_link_tx;
             for (i = 0; i < beat_count && i < 12; i = i + 1)
                 bits[287 - 24 * i -: 24] = beats[i];
             head = bits[287:272];
+            previous_free_time = link_free_time;
+            if (head[15:12] != 4'd0 || frame_disturbed)
+                link_free_time = frame_start_time + beat_count * 4 * UI;
             all_training = beat_count == 2 && beats[0] == 24'hffffff && beats[1] == 24'h000000;
             if (frame_disturbed)
                 cut_frames = cut_frames + 1;
@@ -209,15 +220,14 @@ module tb_link_tx;
                     runs_seen = runs_seen + 1;
                     training_run = 0;
                 end
-                slot_count = head[1:0] + 1;
-                length = slot_count == 1 ? 4 : slot_count == 2 ? 7 : slot_count == 3 ? 10 : 12;
-                check(beat_count == length, "frame length does not match its count");
-                check(crc_over(bits, 24 * length - 16) == bits[287 - 24 * length + 16 -: 16], "frame CRC wrong");
                 if (head[15:12] == 4'd0) begin
                     idle_frames = idle_frames + 1;
-                    check(head == 16'd0 && bits[271:208] == 64'd0, "idle frame not zero");
-                    if (head != 0 || bits[271:208] != 0) $display("     idle %h beats %0d", bits[287:192], beat_count);
+                    check(beats[0] == 24'd0, "idle beat not zero");
                 end else begin
+                    slot_count = head[1:0] + 1;
+                    length = slot_count == 1 ? 4 : slot_count == 2 ? 7 : slot_count == 3 ? 10 : 12;
+                    check(beat_count == length, "frame length does not match its count");
+                    check(crc_over(bits, 24 * length - 16) == bits[287 - 24 * length + 16 -: 16], "frame CRC wrong");
                     checked_frames = checked_frames + 1;
                     while (queue_head < queue_tail && expected_optional[queue_head % 4096] &&
                            !(expected_head[queue_head % 4096] == head &&
@@ -232,6 +242,13 @@ module tb_link_tx;
                                   "frame slot differs");
                         check(frame_start_time > expected_ready[queue_head % 4096],
                               "frame started before its last word was written");
+                        if (expected_ready[queue_head % 4096] > previous_free_time) begin
+                            lone_frames = lone_frames + 1;
+                            wait_time = frame_start_time - expected_ready[queue_head % 4096];
+                            if (wait_time > longest_wait)
+                                longest_wait = wait_time;
+                            check(wait_time <= LONE_WAIT_LIMIT, "frame on an idle link started late");
+                        end
                         queue_head = queue_head + 1;
                     end
                 end
@@ -239,17 +256,27 @@ module tb_link_tx;
         end
     endtask
 
+    // Length in beats that the first beat of a frame announces
+    function integer announced_length(input [23:0] first_beat);
+        begin
+            case (first_beat[23:20])
+                4'd0:    announced_length = 1;
+                4'd15:   announced_length = 2;
+                default: announced_length = first_beat[9:8] == 2'd0 ? 4 : first_beat[9:8] == 2'd1 ? 7
+                                          : first_beat[9:8] == 2'd2 ? 10 : 12;
+            endcase
+        end
+    endfunction
+
+    // The first rising frame lane fixes the beat phase. From then on every
+    // beat must be the first beat of a frame (frame lane 1111) or belong to
+    // the frame in progress (0000), so idle frames follow each other with
+    // the frame lane held high.
     always @(clock_pin) begin
         #(UI / 2.0);
         sample = {frame_pin, data_pin};
-        if (sample[6] && !previous_frame_bit[0] && bit_in_beat != 1 && bit_in_beat != 2 && bit_in_beat != 3) begin
-            if (beat_count > 0)
-                finish_frame;
-            beat_count = 0;
+        if (sample[6] && !previous_frame_bit[0] && bit_in_beat < 0)
             bit_in_beat = 0;
-            frame_start_time = $realtime;
-            frame_disturbed = tx_disturbed;
-        end
         previous_frame_bit = {previous_frame_bit[2:0], sample[6]};
         if (bit_in_beat >= 0) begin
             for (lane_number = 0; lane_number < 7; lane_number = lane_number + 1)
@@ -257,12 +284,27 @@ module tb_link_tx;
             bit_in_beat = bit_in_beat + 1;
             if (bit_in_beat == 4) begin
                 bit_in_beat = 0;
-                if (beat_count < 16)
-                    beats[beat_count] = {nibble[0], nibble[1], nibble[2], nibble[3], nibble[4], nibble[5]};
-                beat_count = beat_count + 1;
+                beat_word = {nibble[0], nibble[1], nibble[2], nibble[3], nibble[4], nibble[5]};
+                if (nibble[6] == 4'hf) begin
+                    if (beat_count > 0)
+                        finish_frame;
+                    beats[0] = beat_word;
+                    beat_count = 1;
+                    frame_length = announced_length(beat_word);
+                    frame_start_time = $realtime - 3.5 * UI;
+                    frame_disturbed = tx_disturbed;
+                end else begin
+                    check(nibble[6] == 4'h0, "frame lane pattern wrong");
+                    if (beat_count > 0 && beat_count < frame_length) begin
+                        if (beat_count < 16)
+                            beats[beat_count] = beat_word;
+                        beat_count = beat_count + 1;
+                    end else if (!tx_disturbed && !frame_disturbed) begin
+                        check(0, "beat outside a frame");
+                    end
+                end
                 if (tx_disturbed)
                     frame_disturbed = 1'b1;
-                check(nibble[6] == (beat_count == 1 ? 4'hf : 4'h0), "frame lane pattern wrong");
             end
         end
     end
@@ -342,6 +384,8 @@ module tb_link_tx;
         check(errors_outside == 0, "word errors outside the tx reset");
         $display("seed %0d: frames queued %0d checked %0d idle %0d cut by reset %0d training runs %0d word errors %0d",
                  SEED, queue_tail, checked_frames, idle_frames, cut_frames, runs_seen, errors_seen);
+        $display("frames on an idle link %0d, longest from the last word written to the first bit %0.1f ns",
+                 lone_frames, longest_wait);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -464,13 +464,19 @@ module toptb_asic #(
                 if (outbound_frame[47:0] != {24'hFFFFFF, 24'h000000})
                     outbound_framing_errors = outbound_framing_errors + 1;
                 outbound_training_frames = outbound_training_frames + 1;
+            end else if (kind == OUT_IDLE) begin
+                // An idle frame has no CRC, so any bit set in its one beat
+                // is treated as a corrupted frame and asks for a replay.
+                if (outbound_frame[23:0] != 24'd0) begin
+                    outbound_crc_errors = outbound_crc_errors + 1;
+                    request_outbound_replay;
+                end else
+                    outbound_idle_frames = outbound_idle_frames + 1;
             end else begin
                 crc = link_crc(outbound_frame >> 16, total - 16);
                 if (crc != outbound_frame[15:0]) begin
                     outbound_crc_errors = outbound_crc_errors + 1;
                     request_outbound_replay;
-                end else if (kind == OUT_IDLE) begin
-                    outbound_idle_frames = outbound_idle_frames + 1;
                 end else if (kind == OUT_CONTROL) begin
                     outbound_control_frames = outbound_control_frames + 1;
                     take_control_word(outbound_frame[total-17 -: 64]);
@@ -554,6 +560,9 @@ module toptb_asic #(
                             finish_outbound_frame(2);
                             outbound_beats_seen = 0;
                         end
+                    end else if (outbound_frame[24*outbound_beats_seen-1 -: 4] == OUT_IDLE) begin
+                        finish_outbound_frame(outbound_beats_seen);
+                        outbound_beats_seen = 0;
                     end else if (outbound_beats_seen == outbound_beats(outbound_frame[24*outbound_beats_seen-15 -: 2])) begin
                         finish_outbound_frame(outbound_beats_seen);
                         outbound_beats_seen = 0;
