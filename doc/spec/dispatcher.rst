@@ -5,6 +5,8 @@ The dispatcher (``tm_dispatcher``) reads crossing words from the inbound crossin
 
 The dispatcher takes a crossing word on every cycle outside reset. It never pushes back on the crossing FIFO, so a link-control record is never held behind a record that waits for buffer space.
 
+The crossing word comes from the FIFO's distributed RAM without a register (see Crossing FIFOs and their flush), so a word is taken on the first core edge after its write pointer has passed the two synchronizer flops. The path from the FIFO's read pointer through the RAM into the input buffer is therefore a single core cycle. To keep it short, a word is accepted on an equality compare of its sequence with ``E``, and the subtraction that finds duplicates feeds only the counters and the replay request.
+
 Sequence check
 ~~~~~~~~~~~~~~
 

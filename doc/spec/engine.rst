@@ -73,7 +73,7 @@ The engine is the module ``tm_engine`` with a parameter ``ENGINE`` (0 to 3), whi
    ``event_pulses``          8       out        one-cycle pulses, see below
    ========================  ======  =========  ======================================================
 
-The spill signals have the widths of the spill interface in Internal interfaces. An event with a type other than 1 to 4 is taken from the input FIFO and dropped without a completion, because the dispatcher never sends one. The input FIFO holds 512 events and the output FIFO 512 completions, both in block RAM, and both pass a word straight through when they are empty. An injection pulse arms a flag that stays set until the next post is committed to the RAM append queue, and that post's entry is written with the flip. The flag is taken at the commit rather than at the RAM write, so a pulse never lands on a post that was already on its way to RAM. Posts that go to the window top do not take the flag. When both pulses arrive before that commit, the double error is injected.
+The spill signals have the widths of the spill interface in Internal interfaces. An event with a type other than 1 to 4 is taken from the input FIFO and dropped without a completion, because the dispatcher never sends one. The input FIFO holds 512 events and the output FIFO 512 completions, both in block RAM, and both pass a word straight through to their output register when they are empty. A header that finds the input FIFO empty skips even that register and is written into the event queue from the event port, because a header needs no filter lookup. Posts, cancels and resumes always pass the FIFO register, where the post's filter index is hashed. An injection pulse arms a flag that stays set until the next post is committed to the RAM append queue, and that post's entry is written with the flip. The flag is taken at the commit rather than at the RAM write, so a pulse never lands on a post that was already on its way to RAM. Posts that go to the window top do not take the flag. When both pulses arrive before that commit, the double error is injected.
 
 .. table:: Event pulses
 
@@ -117,7 +117,7 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
    C3     commit    The commit is decoded from the registered outcomes. The handles of the picks of
                     positions 2 and 3 are read. Picked slots are cleared, the first appended post goes
                     into the window, another goes to the RAM append queue, completions go to the
-                    completion buffer, a search is launched, a header is sent to the queue manager,
+                    completion buffer (see Latency), a search is launched, a header is sent to the queue manager,
                     the flags are updated and the next batch is loaded.
    =====  ========  ==================================================================================
 
@@ -208,7 +208,14 @@ A next pointer with an uncorrectable error ends the list at that entry. The entr
 Latency
 ~~~~~~~
 
-A header that hits the window with the engine idle gives ``completion_valid`` 11 cycles after ``event_valid`` and ``event_ready`` were both high. The cycles are the input FIFO register, the event queue, the batch load, C0 to C3, the completion buffer and the output FIFO register. A window hit behind a pending search takes the same 11 cycles in the engine testbench.
+A header that hits the window with the engine idle gives ``completion_valid`` 6 cycles after ``event_valid`` and ``event_ready`` were both high. The six clock edges are the write into the event queue, the batch load and the four loop stages. The edge that ends C3 writes the completion into the output FIFO, which is empty and passes it to its output register.
+
+Two bypasses outside the loop give these figures, and each starts and ends at registers:
+
+* A header that finds the input FIFO empty, with room in the event queue, is written into the queue from the event port. The path runs from the dispatcher's output register to the queue entries, with a two-way select in front of them, and the same test keeps the header out of the input FIFO. The queue is filled outside the loop, so no loop path changes.
+* At the commit, the completion of position 0 goes straight into the output FIFO when the completion buffer and the side entry are empty. Its record comes from registers (the C2 read of its pick, the decided outcome and the batch registers) through the same logic that fills the completion buffer, and it ends at the output FIFO's RAM or output register. The other positions go to the completion buffer as before and follow it in position order.
+
+The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit that arrives behind a search waits for the iteration in which the searching event leaves the batch. The engine testbench measures 9 cycles behind a deep search and 14 behind an unexpected-list scan, where the header follows a post through the input FIFO register.
 
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~

@@ -68,8 +68,9 @@ Tests
    deep_search             a window miss and a later hit on slot 31, 0 or 16 in one batch, with more    R5
                            hits behind them, then a 1,500-entry list with deep hits, a full miss and
                            window hits, each list drained in order afterwards
-   r8_latency              a window hit behind a deep search of 558 entries, and behind a scan of       R8
-                           990 stored headers, completes within 16 core cycles and before the
+   r8_latency              a lone window hit on an idle engine completes within 6 core cycles; a        R8
+                           window hit behind a deep search of 558 entries, and behind a scan of
+                           990 stored headers, completes within 15 core cycles and before the
                            searching event
    cancel_during_search    the cancel example of the match engine section, with and without a later     R8
                            entry that the second header must take
@@ -88,7 +89,7 @@ Tests
 Latency bound
 ~~~~~~~~~~~~~
 
-A header that hits the window while an earlier event searches must not wait for the search. The test measures from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high, and the bound is 16 core cycles. We derive it from the eight engine cycles that the latency budget allows a first-window hit, plus one iteration (four cycles) in which the searching event leaves the batch, plus four cycles of margin. Both searches in the test take far longer than the bound, so an engine that waits for the search fails clearly.
+A header that hits the window while an earlier event searches must not wait for the search. The test measures from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high, and the bound is 15 core cycles. We derive it from the six cycles of a window hit on an idle engine (see the match engine's Latency), plus one cycle in the input FIFO register, which a header right behind the searching event may have to pass, plus one iteration (four cycles) in which the searching event leaves the batch, plus four cycles of margin. The scan case gives 14 cycles in Icarus (seed 1) and 15 in Verilator (seed 2), so it uses all of the margin there. Both searches in the test take far longer than the bound, so an engine that waits for the search fails clearly. The test first checks the six cycles themselves with a lone window hit on an idle engine.
 
 ECC injection
 ~~~~~~~~~~~~~

@@ -4,11 +4,14 @@
 // to the other side, which clears its own pointer and acknowledges. Both
 // sides stay busy (ready and valid low) until the four-phase handshake has
 // completed, so neither side works against a stale copy of the other
-// pointer. The read side has one output register, so the FIFO holds
-// 2**DEPTH_LOG2 + 1 words.
+// pointer. With READ_REGISTER set the read side has one output register and
+// the FIFO holds 2**DEPTH_LOG2 + 1 words. Without it the head word is read
+// from the memory without a register, one read-clock cycle earlier, and the
+// FIFO holds 2**DEPTH_LOG2 words.
 module async_fifo #(
-    parameter WIDTH      = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter WIDTH         = 8,
+    parameter DEPTH_LOG2    = 4,
+    parameter READ_REGISTER = 1
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -20,7 +23,7 @@ module async_fifo #(
     input  wire             rd_rst,
     output wire             rd_valid,
     input  wire             rd_ready,
-    output reg  [WIDTH-1:0] rd_data
+    output wire [WIDTH-1:0] rd_data
 );
 
     localparam DEPTH = 1 << DEPTH_LOG2;
@@ -137,37 +140,51 @@ module async_fifo #(
     reg  [DEPTH_LOG2:0] rd_binary;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync1;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync2;
-    reg                 output_valid;
 
     wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + 1'b1;
     wire not_empty = rd_gray != wr_gray_sync2;
-    wire fetch = not_empty && !rd_busy && (!output_valid || rd_ready);
+    wire fetch;
 
-    assign rd_valid = output_valid && !rd_busy;
+    generate
+        if (READ_REGISTER) begin : registered_read
+            reg             output_valid;
+            reg [WIDTH-1:0] read_data;
+
+            assign fetch = not_empty && !rd_busy && (!output_valid || rd_ready);
+            assign rd_valid = output_valid && !rd_busy;
+            assign rd_data = read_data;
+
+            always @(posedge rd_clk)
+                if (rd_rst || wr_request_seen)
+                    output_valid <= 1'b0;
+                else if (fetch)
+                    output_valid <= 1'b1;
+                else if (rd_ready)
+                    output_valid <= 1'b0;
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    read_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+        end else begin : direct_read
+            // The memory must map to distributed RAM, whose read is
+            // asynchronous, so keep DEPTH_LOG2 small here.
+            assign fetch = not_empty && !rd_busy && rd_ready;
+            assign rd_valid = not_empty && !rd_busy;
+            assign rd_data = memory[rd_binary[DEPTH_LOG2-1:0]];
+        end
+    endgenerate
 
     always @(posedge rd_clk) begin
         wr_gray_sync1 <= wr_gray;
         wr_gray_sync2 <= wr_gray_sync1;
 
         if (rd_rst || wr_request_seen) begin
-            rd_binary    <= {(DEPTH_LOG2 + 1){1'b0}};
-            rd_gray      <= {(DEPTH_LOG2 + 1){1'b0}};
-            output_valid <= 1'b0;
-        end else begin
-            if (fetch) begin
-                rd_binary <= rd_binary_next;
-                rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
-            end
-            if (fetch)
-                output_valid <= 1'b1;
-            else if (rd_ready)
-                output_valid <= 1'b0;
+            rd_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+            rd_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (fetch) begin
+            rd_binary <= rd_binary_next;
+            rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
         end
-    end
-
-    always @(posedge rd_clk) begin
-        if (fetch)
-            rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
     end
 
 endmodule

@@ -52,11 +52,15 @@ module tm_dispatcher (
     assign in_ready = ~rst;
     wire take = in_valid & ~rst;
 
-    // Sequence check
-    wire [11:0] distance = word_sequence - expected_sequence;
+    // Sequence check. The word comes from the crossing FIFO's memory without
+    // a register, so the accept path compares for equality rather than
+    // waiting on the subtraction.
+    wire [2:0] distance_high;
+    wire [8:0] distance_low_unused;
+    assign {distance_high, distance_low_unused} = word_sequence - expected_sequence;
     wire sequenced = (word_type >= 4'd1) & (word_type <= 4'd4);
-    wire is_expected = (distance == 12'd0);
-    wire is_duplicate = (distance[11:9] == 3'b111);
+    wire is_expected = (word_sequence == expected_sequence);
+    wire is_duplicate = (distance_high == 3'b111);
     wire buffer_full;
     wire buffer_ready;
 

@@ -85,17 +85,20 @@ module tm_engine #(
     wire [130:0] fifo_word;
     wire         fifo_take;
     wire [9:0]   fifo_stored_unused;
+    wire         fifo_empty;
+    wire         direct_fill;
 
     tm_engine_fifo #(.WIDTH(131), .ADDR_WIDTH(9)) input_fifo (
         .clk(clk),
         .rst(rst),
-        .in_valid(event_valid),
+        .in_valid(event_valid && !direct_fill),
         .in_ready(event_ready),
         .in_data({event_type, event_record}),
         .out_valid(fifo_valid),
         .out_ready(fifo_take),
         .out_data(fifo_word),
-        .stored(fifo_stored_unused)
+        .stored(fifo_stored_unused),
+        .empty(fifo_empty)
     );
 
     wire [2:0]  in_type = fifo_word[130:128];
@@ -137,9 +140,16 @@ module tm_engine #(
     wire       filter_unsafe;
 
     assign fifo_take = fifo_valid && (!in_known || (queue_count != 4'd8 && lookup_ready));
-    wire       queue_fill = fifo_take && in_known;
+
+    // A header that finds the input FIFO empty is written into the event
+    // queue straight from the event port. Only headers take this path,
+    // because they need no filter lookup, so the hash stays behind the FIFO
+    // register.
+    assign direct_fill = event_valid && event_ready && fifo_empty && event_type == 3'd1
+                         && queue_count != 4'd8 && lookup_ready;
+    wire       queue_fill = (fifo_take && in_known) || direct_fill;
     wire [2:0] queue_tail = queue_head + queue_count[2:0];
-    wire       fill_lookup = queue_fill && in_kind == POST;
+    wire       fill_lookup = fifo_take && in_known && in_kind == POST;
 
     // Header sent to the queue manager. A header is stored only while no
     // search is pending and none can start, so it waits in the search
@@ -539,6 +549,7 @@ module tm_engine #(
     reg        side_entry_lost;
     wire       output_ready;
     wire [9:0] output_stored;
+    wire       output_empty_unused;
     reg  [2:0] staged_count;
 
     always @* begin : staged_total
@@ -881,11 +892,48 @@ module tm_engine #(
 
     // Completion drain, the commit's records first
 
+    // Only positions 0 to 2 can hold a post that a later header takes.
+    function [23:0] post_handle(input [2:0] column);
+        post_handle = ({24{column[0]}} & batch_id[23:0]) | ({24{column[1]}} & batch_id[47:24])
+                      | ({24{column[2]}} & batch_id[71:48]);
+    endfunction
+
+    // Completion records of a commit
+    reg  [255:0] commit_word;
+
+    always @* begin : records
+        integer k;
+        for (k = 0; k < 4; k = k + 1)
+            case (decided_type[k * 4 +: 4])
+                MATCH_ON_ARRIVAL:
+                    if (decided_pick[k * 36 +: 32] != 32'd0)
+                        commit_word[k * 64 +: 64] = word(MATCH_ON_ARRIVAL, {1'b0, pick_value[k * 25 + 24]},
+                                                         pick_value[k * 25 +: 24], batch_id[k * 24 +: 24]);
+                    else
+                        commit_word[k * 64 +: 64] = word(MATCH_ON_ARRIVAL, 2'd0,
+                                                         post_handle(decided_pick[k * 36 + 32 +: 3]), batch_id[k * 24 +: 24]);
+                CANCEL_DONE:
+                    commit_word[k * 64 +: 64] = word(CANCEL_DONE, {1'b0, pick_value[k * 25 + 24]}, batch_id[k * 24 +: 24], 24'd0);
+                CANCEL_MISS, POST_REJECTED:
+                    commit_word[k * 64 +: 64] = word(decided_type[k * 4 +: 4], 2'd0, batch_id[k * 24 +: 24], 24'd0);
+                HEADER_OVERFLOW:
+                    commit_word[k * 64 +: 64] = word(HEADER_OVERFLOW, 2'd0, 24'd0, batch_id[k * 24 +: 24]);
+                default:
+                    commit_word[k * 64 +: 64] = word(RESUME_DONE, 2'd0, 24'd0, 24'd0);
+            endcase
+    end
+
+    // The first record of a commit skips the completion buffer when nothing
+    // waits there or in the side entry, so a lone window hit saves a cycle.
+    // Position 0 reads its pick in C2, so this adds no window read to C3.
     wire [1:0]  drain_position = staged[0] ? 2'd0 : staged[1] ? 2'd1 : staged[2] ? 2'd2 : 2'd3;
     wire        drain_staged = staged != 4'b0000;
-    wire        drain_valid = drain_staged || side_valid;
-    wire [63:0] drain_word = drain_staged ? staged_word[drain_position * 64 +: 64] : side_word;
-    wire        drain_entry_lost = drain_staged ? 1'b0 : side_entry_lost;
+    wire        drain_commit = committing && decided[0] && decided_type[3:0] != 4'd0
+                               && !drain_staged && !side_valid && output_ready;
+    wire        drain_valid = drain_commit || drain_staged || side_valid;
+    wire [63:0] drain_word = drain_commit ? commit_word[63:0]
+                           : drain_staged ? staged_word[drain_position * 64 +: 64] : side_word;
+    wire        drain_entry_lost = drain_commit || drain_staged ? 1'b0 : side_entry_lost;
     wire        drain = drain_valid && output_ready;
 
     tm_engine_fifo #(.WIDTH(64), .ADDR_WIDTH(9)) output_fifo (
@@ -897,7 +945,8 @@ module tm_engine #(
         .out_valid(completion_valid),
         .out_ready(completion_ready),
         .out_data(completion),
-        .stored(output_stored)
+        .stored(output_stored),
+        .empty(output_empty_unused)
     );
 
     wire side_walk = walking && !walk_stall && (judged_hit || judged_lost);
@@ -1139,8 +1188,8 @@ module tm_engine #(
                 staged[drain_position] <= 1'b0;
             if (committing)
                 for (k = 0; k < 4; k = k + 1)
-                    staged[k] <= decided[k] && decided_type[k * 4 +: 4] != 4'd0;
-            if (drain && !drain_staged)
+                    staged[k] <= decided[k] && decided_type[k * 4 +: 4] != 4'd0 && !(k == 0 && drain_commit);
+            if (drain && !drain_commit && !drain_staged)
                 side_valid <= 1'b0;
             if (side_load)
                 side_valid <= 1'b1;
@@ -1233,12 +1282,6 @@ module tm_engine #(
         end
     end
 
-    // Only positions 0 to 2 can hold a post that a later header takes.
-    function [23:0] post_handle(input [2:0] column);
-        post_handle = ({24{column[0]}} & batch_id[23:0]) | ({24{column[1]}} & batch_id[47:24])
-                      | ({24{column[2]}} & batch_id[71:48]);
-    endfunction
-
     // A store and a launch both end the prefix, so one commit has at most one
     // of them, and the two share the read of the ending event.
     wire [1:0]  ending_position = decided_store_position | decided_launch_position;
@@ -1254,7 +1297,13 @@ module tm_engine #(
 
     always @(posedge clk) begin : data
         integer j, k;
-        if (queue_fill) begin
+        if (direct_fill) begin
+            queue_kind[queue_tail] <= HEADER;
+            queue_key[queue_tail] <= event_record[127:56];
+            queue_wild[queue_tail] <= 2'b00;
+            queue_id[queue_tail] <= event_record[55:32];
+            queue_descriptor[queue_tail] <= event_record[31:0];
+        end else if (queue_fill) begin
             queue_kind[queue_tail] <= in_kind;
             queue_key[queue_tail] <= in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
             queue_wild[queue_tail] <= in_wild;
@@ -1291,26 +1340,8 @@ module tm_engine #(
         if (phase == C2)
             early_picked <= picked[49:0];
 
-        // completion records of a commit
         if (committing)
-            for (k = 0; k < 4; k = k + 1)
-                case (decided_type[k * 4 +: 4])
-                    MATCH_ON_ARRIVAL:
-                        if (decided_pick[k * 36 +: 32] != 32'd0)
-                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, {1'b0, pick_value[k * 25 + 24]},
-                                                   pick_value[k * 25 +: 24], batch_id[k * 24 +: 24]);
-                        else
-                            staged_word[k * 64 +: 64] <= word(MATCH_ON_ARRIVAL, 2'd0,
-                                                   post_handle(decided_pick[k * 36 + 32 +: 3]), batch_id[k * 24 +: 24]);
-                    CANCEL_DONE:
-                        staged_word[k * 64 +: 64] <= word(CANCEL_DONE, {1'b0, pick_value[k * 25 + 24]}, batch_id[k * 24 +: 24], 24'd0);
-                    CANCEL_MISS, POST_REJECTED:
-                        staged_word[k * 64 +: 64] <= word(decided_type[k * 4 +: 4], 2'd0, batch_id[k * 24 +: 24], 24'd0);
-                    HEADER_OVERFLOW:
-                        staged_word[k * 64 +: 64] <= word(HEADER_OVERFLOW, 2'd0, 24'd0, batch_id[k * 24 +: 24]);
-                    default:
-                        staged_word[k * 64 +: 64] <= word(RESUME_DONE, 2'd0, 24'd0, 24'd0);
-                endcase
+            staged_word <= commit_word;
 
         // completions of searches and refill, one at a time
         if (side_load) begin

@@ -15,7 +15,8 @@ module tm_engine_fifo #(
     input                   out_ready,
     output reg [WIDTH-1:0]  out_data,
 
-    output [ADDR_WIDTH:0]   stored
+    output [ADDR_WIDTH:0]   stored,
+    output                  empty
 );
 
     localparam DEPTH = 1 << ADDR_WIDTH;
@@ -37,6 +38,7 @@ module tm_engine_fifo #(
 
     assign in_ready = !rst && ram_count != DEPTH;
     assign stored = ram_count;
+    assign empty = ram_count == 0 && !ram_out_valid && !out_valid;
 
     tm_engine_ram #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) ram (
         .clk(clk),

@@ -98,6 +98,7 @@ module tm_linked_list #(
 
     wire free_in_ready_unused;
     wire [ADDR_WIDTH:0] free_stored_unused;
+    wire free_empty_unused;
 
     tm_engine_fifo #(.WIDTH(POINTER_WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) free_fifo (
         .clk(clk),
@@ -108,7 +109,8 @@ module tm_linked_list #(
         .out_valid(free_out_valid),
         .out_ready(pop_free || discard_free),
         .out_data(free_out),
-        .stored(free_stored_unused)
+        .stored(free_stored_unused),
+        .empty(free_empty_unused)
     );
 
     // Entry and pointer RAMs

@@ -152,14 +152,17 @@ module tm_top (
     // Inbound crossing
     // The receiver has no buffer of its own, so this FIFO must always take a
     // frame. It is written at most every second rx cycle and read every core
-    // cycle, so 16 words cover any gap in the reads.
+    // cycle, so 16 words cover any gap in the reads. The dispatcher registers
+    // the head word straight from the distributed RAM, a core cycle earlier
+    // than through a read register.
     wire         inbound_valid;
     wire         inbound_ready;
     wire [143:0] inbound_word;
 
     async_fifo #(
-        .WIDTH      (144),
-        .DEPTH_LOG2 (4)
+        .WIDTH         (144),
+        .DEPTH_LOG2    (4),
+        .READ_REGISTER (0)
     ) inbound_fifo (
         .wr_clk   (clk_rx),
         .wr_rst   (rst_rx),

@@ -8,7 +8,8 @@ module tb_engine;
   localparam QUEUE_SIZE = 65536;
   localparam WATCHDOG_CYCLES = 20000;
   localparam SETTLE_CYCLES = 4096;
-  localparam LATENCY_BOUND = 16;
+  localparam LATENCY_BOUND = 15;
+  localparam IDLE_LATENCY = 6;
   localparam real CORE_MHZ = 90.0;
   localparam real TARGET_RATE = 32.0;
 
@@ -1118,6 +1119,22 @@ module tb_engine;
     begin
       start_test("r8_latency");
       context_a = engine_context(16'h8850);
+      plain_list(8, 32'h0008_0000);
+      post_list(context_a, 0, 8);
+      settle;
+      watch_accept_cycle = -1;
+      watch_valid_cycle = -1;
+      watch_sequence = next_sequence;
+      hit(context_a, 3);
+      wait_idle;
+      if (aborted == 0) begin
+        $display("  idle engine: window hit accepted at cycle %0d, completion valid %0d cycles later",
+                 watch_accept_cycle, watch_valid_cycle - watch_accept_cycle);
+        check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0, "idle engine: window hit seen");
+        check(watch_valid_cycle - watch_accept_cycle <= IDLE_LATENCY, "idle engine: window hit within the idle latency");
+      end
+
+      restart;
       plain_list(600, 32'h0008_0000);
       post_list(context_a, 0, 600);
       settle;

@@ -1,4 +1,4 @@
-// Async FIFO testbench: random rates, resets of each side alone
+// Async FIFO testbench: both read modes, random rates, resets of each side alone
 `timescale 1ns/1ps
 module tb_async_fifo;
 
@@ -28,10 +28,28 @@ module tb_async_fifo;
     always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
     always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
 
+    // The FIFO with its read register serves the first half of the rounds,
+    // the one that reads the memory directly the second half.
+    reg direct = 1'b0;
+    wire wr_ready_registered, wr_ready_direct;
+    wire rd_valid_registered, rd_valid_direct;
+    wire [WIDTH-1:0] rd_data_registered, rd_data_direct;
+
     async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
-        .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data)
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && !direct), .wr_ready(wr_ready_registered),
+        .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_registered),
+        .rd_ready(rd_ready && !direct), .rd_data(rd_data_registered)
     );
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .READ_REGISTER(0)) dut_direct (
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && direct), .wr_ready(wr_ready_direct),
+        .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_direct),
+        .rd_ready(rd_ready && direct), .rd_data(rd_data_direct)
+    );
+
+    assign wr_ready = direct ? wr_ready_direct : wr_ready_registered;
+    assign rd_valid = direct ? rd_valid_direct : rd_valid_registered;
+    assign rd_data = direct ? rd_data_direct : rd_data_registered;
 
     integer passed = 0;
     integer failed = 0;
@@ -135,7 +153,31 @@ module tb_async_fifo;
         end
     endtask
 
+    // A lone word written into the empty FIFO passes two synchronizer flops
+    // and is taken on the next read edge, or one edge later with the read
+    // register, with the reader always ready.
+    realtime lone_delay;
+    integer lone_serial;
+
+    task lone_word;
+        begin
+            @(negedge wr_clk);
+            write_probability = 128;
+            @(posedge wr_clk);
+            #0.1;
+            write_probability = 0;
+            lone_serial = serial;
+            wait (last_read == lone_serial);
+            lone_delay = $realtime - write_time[lone_serial];
+            $display("lone word read %0.2f ns after its write, %0s read", lone_delay,
+                     direct ? "direct" : "registered");
+            check(lone_delay > (direct ? 2 : 3) * RD_PERIOD && lone_delay <= (direct ? 3 : 4) * RD_PERIOD + 0.01,
+                  "lone word read in the wrong read cycle");
+        end
+    endtask
+
     integer round;
+    integer half;
     initial begin
         repeat (5) @(negedge wr_clk);
         fork
@@ -143,25 +185,36 @@ module tb_async_fifo;
             begin @(negedge rd_clk); rd_rst = 1'b0; end
         join
 
-        for (round = 0; round < 80; round = round + 1) begin
-            write_probability = 8 + ($random(seed) & 127) % 120;
-            read_probability = 8 + ($random(seed) & 127) % 120;
-            repeat (150 + ($random(seed) & 255)) @(posedge wr_clk);
-            case (round % 4)
-                0: reset_write_side(2 + (round % 5));
-                1: reset_read_side(2 + (round % 3));
-                2: fork reset_write_side(3); reset_read_side(2); join
-                3: ;
-            endcase
+        for (half = 0; half < 2; half = half + 1) begin
+            full_cycles = 0;
+            flushed_words = 0;
+            for (round = 0; round < 80; round = round + 1) begin
+                write_probability = 8 + ($random(seed) & 127) % 120;
+                read_probability = 8 + ($random(seed) & 127) % 120;
+                repeat (150 + ($random(seed) & 255)) @(posedge wr_clk);
+                case (round % 4)
+                    0: reset_write_side(2 + (round % 5));
+                    1: reset_read_side(2 + (round % 3));
+                    2: fork reset_write_side(3); reset_read_side(2); join
+                    3: ;
+                endcase
+            end
+
+            write_probability = 0;
+            read_probability = 128;
+            repeat (200) @(posedge rd_clk);
+            check(last_read == serial - 1, "last word written was not delivered");
+            check(full_cycles > 100, "FIFO never filled");
+            check(flushed_words > 0, "no reset found words to flush");
+            $display("%0s read: writes %0d reads %0d flushed %0d full cycles %0d", direct ? "direct" : "registered",
+                     writes, reads, flushed_words, full_cycles);
+            lone_word;
+
+            // Both FIFOs are empty here, so the other one takes over cleanly.
+            @(negedge wr_clk);
+            direct = 1'b1;
         end
 
-        write_probability = 0;
-        read_probability = 128;
-        repeat (200) @(posedge rd_clk);
-        check(last_read == serial - 1, "last word written was not delivered");
-        check(full_cycles > 100, "FIFO never filled");
-        check(flushed_words > 0, "no reset found words to flush");
-        $display("writes %0d reads %0d flushed %0d full cycles %0d", writes, reads, flushed_words, full_cycles);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
