@@ -25,7 +25,7 @@ LINK_RUNS := \
   tb_link_rx:rx_seed2_phase3:-Ptb_link_rx.SEED=2,-Ptb_link_rx.PHASE=3 \
   tb_link_rx:rx_seed3_phase5:-Ptb_link_rx.SEED=3,-Ptb_link_rx.PHASE=5 \
   tb_link_rx:rx_seed4_phase6:-Ptb_link_rx.SEED=4,-Ptb_link_rx.PHASE=6 \
-  tb_link_rx:rx_late_word:-Ptb_link_rx.LATENCY_LIMIT=50.0:latency_limit
+  tb_link_rx:rx_late_word:-Ptb_link_rx.LATENCY_LIMIT=44.0:latency_limit
 
 .PHONY: test-link lint-link ooc-link test-link-crossings crossings-link
 

@@ -26,9 +26,9 @@ The training pattern repeats every eight bits and the search covers seven positi
 Framing and CRC
 ~~~~~~~~~~~~~~~
 
-Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we split the 144 covered bits into nine 16-bit parts and register each part's contribution in the cycle its beat is in the beat register. The five parts of beat 0 are summed in the next cycle, and that sum, the four parts of beat 1 and the constant term of the initial value are summed one cycle after beat 1. The frame CRC is compared with the received one a cycle later. No XOR tree has more than 16 inputs, because one 80-bit tree per beat missed the 200 MHz target. A frame whose beat 0 is all ones and whose beat 1 is all zeros is a training frame and is dropped without a CRC check. An idle frame with a good CRC is dropped. Every other frame is written into the inbound crossing FIFO as a crossing word, with type 14 when its CRC fails. A failed idle frame is therefore also passed on as type 14, which the dispatcher treats as a lost frame.
+Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we split the 144 covered bits into nine 16-bit parts and register each part's contribution in the cycle its beat is in the beat register. The five parts of beat 0 are summed in the next cycle, and that sum, the four parts of beat 1 and the constant term of the initial value are summed one cycle after beat 1. The difference between that sum and the received CRC is registered in the same cycle, and the crossing word is written a cycle later. No XOR tree has more than 16 inputs, because one 80-bit tree per beat missed the 200 MHz target. A frame whose beat 0 is all ones and whose beat 1 is all zeros is a training frame and is dropped without a CRC check. An idle frame with a good CRC is dropped. Every other frame is written into the inbound crossing FIFO as a crossing word, with type 14 when its CRC fails. A failed idle frame is therefore also passed on as type 14, which the dispatcher treats as a lost frame.
 
-The FIFO takes the crossing word at the rx clock edge 52.5 to 54.2 ns after the last bit of the frame has ended on the frame lane at the pins, which is eight rx cycles (53.3 ns) within one bit time. The testbench fails any word taken later than 55 ns. ``frame_valid`` is high for one cycle per frame and is not held. When the FIFO is not ready in that cycle the frame is lost and ``overrun`` pulses in the next cycle. The dispatcher then sees a sequence gap and asks for a replay.
+The FIFO takes the crossing word at the rx clock edge 45.8 to 47.5 ns after the last bit of the frame has ended on the frame lane at the pins, which is seven rx cycles (46.7 ns) within one bit time. The testbench fails any word taken later than 48.5 ns. ``frame_valid`` is high for one cycle per frame and is not held. When the FIFO is not ready in that cycle the frame is lost and ``overrun`` pulses in the next cycle. The dispatcher then sees a sequence gap and asks for a replay.
 
 Retraining
 ~~~~~~~~~~

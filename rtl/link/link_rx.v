@@ -180,22 +180,22 @@ module link_rx #(
                             part_term_late[112 +: 16] ^ part_term_late[128 +: 16];
 
     // Frame assembly. Both beats are held until the CRC terms are summed, one
-    // cycle after beat 1. A finished frame then stays in frame for two
-    // cycles, which covers the CRC compare stage and the output stage.
+    // cycle after beat 1, together with the difference from the received CRC.
+    // The crossing word is written one cycle later.
     reg  [79:0]  first_beat;
     reg  [79:0]  second_beat;
     reg          first_ones;
     reg          have_first;
     reg          second_done;
-    reg  [159:0] frame;
-    reg  [15:0]  frame_crc;
+    reg  [159:16] frame;
+    reg  [15:0]  crc_difference;
     reg          frame_training;
     reg          frame_done;
     reg          checked;
     reg          checked_good;
-    reg          checked_pass;
 
     wire [3:0] frame_type = frame[159:156];
+    wire       crc_good = crc_difference == 16'd0;
 
     // CRC error ages, for four errors within the window
     reg  [23:0] error_age;
@@ -323,21 +323,18 @@ module link_rx #(
         end
 
         if (second_done) begin
-            frame <= {first_beat, second_beat};
-            frame_crc <= crc_frame;
+            frame <= {first_beat, second_beat[79:16]};
+            crc_difference <= crc_frame ^ second_beat[15:0];
             frame_training <= first_ones && &part_zeros;
             frame_done <= 1'b1;
         end
 
-        // CRC check
+        // CRC check and crossing word
         checked <= frame_done && !frame_training;
-        checked_good <= frame_crc == frame[15:0];
-        checked_pass <= frame_crc != frame[15:0] || frame_type != TYPE_IDLE;
-
-        // Crossing word
-        if (checked && checked_pass) begin
+        checked_good <= crc_good;
+        if (frame_done && !frame_training && (!crc_good || frame_type != TYPE_IDLE)) begin
             frame_valid <= 1'b1;
-            frame_word <= {checked_good ? frame_type : TYPE_CRC_ERROR, frame[155:16]};
+            frame_word <= {crc_good ? frame_type : TYPE_CRC_ERROR, frame[155:16]};
         end
 
         // CRC error window

@@ -4,7 +4,7 @@ module tb_link_rx;
 
     parameter integer SEED = 1;
     parameter integer PHASE = 0;
-    parameter real LATENCY_LIMIT = 55.0;
+    parameter real LATENCY_LIMIT = 48.5;
 
     localparam real UI = 10.0 / 6.0;
     localparam real BASE = 12.0 * UI;

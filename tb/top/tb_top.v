@@ -468,6 +468,11 @@ module tb_top;
                     $display("latency: header %h first bit %0.1f ns, frame start %0.1f ns, %0.1f ns",
                              taken_word[31:8], asic.first_bit_time[taken_word[23:8]],
                              asic.completion_start[completion_read % 65536], latency);
+`ifdef TOPTB_PROBES
+                if (latency_trace)
+                    report_stages(taken_word[23:8], asic.first_bit_time[taken_word[23:8]],
+                                  asic.completion_time[completion_read % 65536]);
+`endif
                 latency_count = latency_count + 1;
                 latency_sum = latency_sum + latency;
                 bin = latency / 25.0;
@@ -484,6 +489,9 @@ module tb_top;
                     worst_first_bit = asic.first_bit_time[taken_word[23:8]];
                     worst_frame_start = asic.completion_start[completion_read % 65536];
                     worst_last_bit = asic.completion_time[completion_read % 65536];
+`ifdef TOPTB_PROBES
+                    keep_worst_stages(taken_word[23:8], worst_first_bit, worst_last_bit);
+`endif
                 end
             end
             completion_read = completion_read + 1;
@@ -514,7 +522,7 @@ module tb_top;
                 $display("latency: worst split: inbound first bit to completion frame start %0.1f ns, completion frame %0.1f ns",
                          worst_frame_start - worst_first_bit, worst_last_bit - worst_frame_start);
 `ifdef TOPTB_PROBES
-                report_stages(worst_completion[23:8], worst_first_bit, worst_last_bit);
+                print_worst_stages;
 `endif
                 for (bin = 0; bin <= 20; bin = bin + 1)
                     if (latency_bins[bin] != 0)

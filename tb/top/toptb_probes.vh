@@ -32,14 +32,56 @@
                 tx_read_time[dut.outbound_fifo.rd_data[23:8]] = $realtime;
         end
 
-    task report_stages;
+    // The worst header's stages are kept when it is found, because a run of
+    // more than 65,536 headers reuses the stamps before the end of the run.
+    real worst_stage [0:4];
+
+    task stages_of;
+        input [15:0] index;
+        input real   first_bit;
+        input real   last_bit;
+        output real  pins_to_fifo, crossing, core, outbound, transmitter;
+        begin
+            pins_to_fifo = rx_written_time[index] - first_bit;
+            crossing = core_read_time[index] - rx_written_time[index];
+            core = arbiter_written_time[index] - core_read_time[index];
+            outbound = tx_read_time[index] - arbiter_written_time[index];
+            transmitter = last_bit - tx_read_time[index];
+        end
+    endtask
+
+    task keep_worst_stages;
         input [15:0] index;
         input real   first_bit;
         input real   last_bit;
         begin
-            $display("latency: worst stages: pins to inbound FIFO %0.1f ns, crossing %0.1f ns, core %0.1f ns, outbound crossing %0.1f ns, transmitter to last bit %0.1f ns",
-                     rx_written_time[index] - first_bit, core_read_time[index] - rx_written_time[index],
-                     arbiter_written_time[index] - core_read_time[index], tx_read_time[index] - arbiter_written_time[index],
-                     last_bit - tx_read_time[index]);
+            stages_of(index, first_bit, last_bit, worst_stage[0], worst_stage[1], worst_stage[2],
+                      worst_stage[3], worst_stage[4]);
+        end
+    endtask
+
+    task print_stages;
+        input [8*5-1:0] label;
+        input real pins_to_fifo, crossing, core, outbound, transmitter;
+        begin
+            $display("latency: %0s stages: pins to inbound FIFO %0.1f ns, crossing %0.1f ns, core %0.1f ns, outbound crossing %0.1f ns, transmitter to last bit %0.1f ns",
+                     label, pins_to_fifo, crossing, core, outbound, transmitter);
+        end
+    endtask
+
+    task print_worst_stages;
+        begin
+            print_stages("worst", worst_stage[0], worst_stage[1], worst_stage[2], worst_stage[3], worst_stage[4]);
+        end
+    endtask
+
+    task report_stages;
+        input [15:0] index;
+        input real   first_bit;
+        input real   last_bit;
+        real pins_to_fifo, crossing, core, outbound, transmitter;
+        begin
+            stages_of(index, first_bit, last_bit, pins_to_fifo, crossing, core, outbound, transmitter);
+            print_stages("this", pins_to_fifo, crossing, core, outbound, transmitter);
         end
     endtask

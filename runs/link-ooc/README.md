@@ -90,3 +90,14 @@ In the full device (`tm_top` as it stands, with the links, crossing FIFOs and re
 The rx testbench now measures, for every crossing word, the time from the end of the frame on the frame lane at the pins to the rx clock edge at which the FIFO takes the word. It was 45.8 to 47.5 ns on the committed receiver and is 52.5 to 54.2 ns now, exactly one rx cycle (6.7 ns) more, on every seed and phase of `make test-link`. The testbench fails a word later than 55 ns.
 
 Not run: the gearing modules (`link_rx_phy`, `link_tx_phy`) alone, because their primitives need pins, and the full device on seeds 3 and 4. The full-device figures come from runs made outside `make pnr`, on the RTL of the other units as it stood at the time, and will change as the core units are added.
+
+## CRC compare merged into the sum stage
+
+The receiver now registers the difference between the summed frame CRC and the received one in the stage that sums the CRC terms, and writes the crossing word one cycle later, so the separate compare stage is gone. Each difference bit is an XOR of six inputs, well under the 16 of the split trees. The word is taken 45.8 to 47.5 ns after the end of the frame again, and the testbench limit is now 48.5 ns (the `rx_late_word` run, which must fail, uses 44 ns). `make ooc-link` on this RTL:
+
+| Unit | Placed estimate | Routed |
+|---|---|---|
+| link_rx | 157.83 MHz | 224.06 MHz (225.84 before) |
+| link_tx, with the one-beat idle frame of the outbound latency work | 171.61 MHz | 210.61 MHz (216.40 before) |
+
+Both still meet 200 MHz on seed 1. Other seeds were not run.
