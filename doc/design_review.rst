@@ -65,8 +65,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Outbound capacity of one completion per frame: the 64th header of a burst completes after 924 ns
      - high
      - Frames of up to four completions (50 M/s); the interface document states the arrival envelope
-     - ``test-core`` arbiter frames of four under load (555 of 555); latency checks of ``test-top``
-     - passed
+     - ``test-core`` arbiter frames of four under load (556 of 556); latency checks of ``test-top`` and ``run-top-long``
+     - frames passed; a burst of 16 into one engine misses 400 ns (see README)
    * - R10
      - Seven stale unexpected headers make every post scan and cut the rate below 8 M matches/s
      - medium
@@ -84,7 +84,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - FIFOs pass data straight through when empty; latency derived again from the RTL and measured
      - ``test-top`` latency at the pins; specification Latency section
-     - see README
+     - passed: 234.0 to 239.5 ns idle against the plan's 294
    * - R13
      - The engine's LUT estimate is low (about 11,000)
      - medium

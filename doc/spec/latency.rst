@@ -1,23 +1,41 @@
 Latency
 -------
 
-The latency that matters is that of a header whose receive lies in the window when it is compared and that needs no replay, from the first bit of its inbound frame to the last bit of its completion frame. The top-level testbench measures it at the pins for every such header and time-stamps each one at the crossing FIFOs and the engine ports, so every figure below comes from a simulation of the RTL and not from the plan.
+The latency that matters is that of a header whose receive lies in the window when it is compared and that needs no replay, from the first bit of its inbound frame to the last bit of its completion frame. The top-level testbench measures it at the pins for every such header and time-stamps each one at the crossing FIFOs and the engine ports, so every figure below comes from a simulation of the RTL and not from the plan. With ``+latency_trace`` it prints the figures and stages of every measured header.
 
-.. table:: Latency of a lone header on an idle unit (top-level testbench, scenario single)
+.. table:: Latency of a lone header on an idle unit (top-level testbench, first header of the burst in scenario single)
 
-   =================================  ========  ============  ========================================================================================
-   Stage                              Clock     ns            What sets it
-   =================================  ========  ============  ========================================================================================
-   pins to the inbound crossing FIFO  rx        70.8          two beats on the wire, gearing, alignment, CRC over two cycles, the FIFO write
-   inbound crossing                   rx, core  35.9 to 41.2  Gray pointer through two core flip-flops, then the read
-   core: dispatcher, engine, arbiter  core      133.3         one dispatcher cycle, eleven from the engine's event port to its completion, the arbiter
-   outbound crossing                  core, tx  20.6          Gray pointer through two tx flip-flops, whole frame visible
-   transmitter to the last bit        tx        60.0          end of the current idle frame, four beats, ODDRX2F
-   total                                        314 to 326
-   =================================  ========  ============  ========================================================================================
+   =================================  ========  ==============  ==========================================================================================
+   Stage                              Clock     ns              What sets it
+   =================================  ========  ==============  ==========================================================================================
+   pins to the inbound crossing FIFO  rx        64.2            two beats on the wire, gearing, alignment, the CRC sum with its difference, the FIFO write
+   inbound crossing                   rx, core  24.8 to 30.3    Gray pointer through two core flip-flops, the dispatcher reads the RAM directly
+   core: dispatcher, engine, arbiter  core      88.9            one dispatcher cycle, six engine cycles, the start word in the arbiter's take cycle
+   outbound crossing                  core, tx  22.8 to 25.0    Gray pointer through two tx flip-flops, whole frame visible
+   transmitter to the last bit        tx        33.3            at most one idle beat, four beats, ODDRX2F
+   total                                        234.0 to 239.5
+   =================================  ========  ==============  ==========================================================================================
 
-The total is above the 294 ns that the plan budgeted. The two largest differences are the engine, which takes eleven core cycles where the plan allowed eight, and the receiver, which spends one more rx cycle since its CRC was split to close timing. The 400 ns limit leaves 74 ns for queueing.
+The total is below the 294 ns that the plan budgeted, which leaves about 160 ns of the 400 ns limit for queueing. The receiver, the engine's input and output and the transmitter each pass a lone event straight through. The engine section gives its six cycles and the bypasses that make them, and the link section the receiver and transmitter timing.
 
-In a burst of headers the inbound stages keep their figures and the extra time appears on the outbound side. A frame starts with whatever completions are queued, so the first frames of a burst carry one or two completions and each completion costs 22 to 27 ns of link time instead of the 20 ns of a four-completion frame. In the testbench's burst of 16 first-window headers into one engine, the fifth header took 413.9 ns and the thirteenth 520.6 ns. The burst of 16 that the interface document allows therefore misses the limit. Closing it needs a shorter path through the engine and frames that fill faster at the start of a burst, and neither has been done yet.
+Queueing comes from the outbound link. Completions leave at best every 20 ns in frames of four, and a frame of one takes 26.7 ns. At the rated load of 32 M matches/s (`make run-top-long`) a header arrives every 31.25 ns, the link keeps up, and the worst of 100,000 headers took 346.9 ns in one context and over four engines alike.
+
+In a burst of headers that arrive back to back, every 13.3 ns, the backlog on the outbound link grows with each header. The testbench ends scenarios mixed, single and stall with a burst of 16 first-window headers. Spread over the four engines (mixed and stall) the worst header takes 387.3 ns. Into one engine (single) the worst takes 420.6 ns and two of the 16 exceed the limit. There the engine commits its batches four cycles apart, and the completions of one commit reach the arbiter on consecutive cycles. The first header goes alone, the second arrives 44 ns after it and goes alone as well because the link is free, and the frames that follow carry two, three and four completions:
+
+.. table:: Burst of 16 into one engine (scenario single)
+
+   ========================  ==========================  ===========================
+   Frame                     Completions                 Worst latency in the frame
+   ========================  ==========================  ===========================
+   1                         1                           234  .0 ns
+   2                         1                           267  .3 ns
+   3                         2                           307  .3 ns
+   4                         3                           353  .9 ns
+   5                         4                           393  .9 ns
+   6                         4                           420  .6 ns
+   7                         1                           393  .9 ns
+   ========================  ==========================  ===========================
+
+With the completions of each commit in one frame (1, 3, 3, 4, 4, 1) the same burst would end within 400 ns. The arbiter cannot see that more completions of a commit are on their way, because the engine's output FIFO shows only its head, and holding every frame for a cycle would cost every lone header 11 ns. Closing it needs the engine to tell the arbiter that a commit has more completions behind the first one. That is not built, and the scenario is a listed miss.
 
 A header that is queued in its engine behind a search, or behind an event that waits for a search, waits until the search ends. Deep searches and scans take one cycle per entry, so such a header is outside the limit, as the interface document states.

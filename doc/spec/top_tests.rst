@@ -127,7 +127,7 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
    rated, spread (long)    Verilator, 100,000 post and header pairs at 32 M matches/s in one context    R11
                            and spread over four engines; the ASIC queue stays under 64 events, the
                            match rate between the first and last completion is within 1% of the
-                           offered rate, and latency
+                           offered rate and at least 99% of 32 M matches/s, and latency
    ======================  ===========================================================================  ==========
 
 The core reset is tested only between bursts, with every list emptied first, because a core reset loses the lists by design and the reference model has no reset.
@@ -145,4 +145,6 @@ The testbench is proved against a behavioural model of the unit (``tb/top/toptb_
    ``test-top-x``      the four-state test against the RTL in Icarus (CI)
    ``test-top-self``   every scenario against the unit model, and each planted fault (CI)
    ``run-top-long``    the rated runs against the RTL in Verilator (full runs)
+   ``coverage``        line coverage of the RTL over the top-level and unit testbenches
+   ``gate-smoke``      a scripted case on the synthesized netlist and on the RTL, compared
    ==================  =====================================================================
