@@ -61,3 +61,22 @@ The target had not been run before. It built and ran without a fix. The Verilato
 ## Not checked
 
 The stage split printed for the worst header is wrong in the spread run (a negative transmitter stage). The stage stamps are indexed by the low 16 bits of the header sequence, and a run of more than 65,536 headers overwrites the stamps of the worst header before they are printed. The latency figures themselves are taken when each completion arrives and are not affected. Only seed 1 was run. The SRAM path carries no traffic in these scenarios.
+
+## After the latency work
+
+The same target on commit d07f4f4 (one-beat idle frames, frames that start on their last word, the engine and crossing bypasses and the receiver's merged CRC stage) passes in both scenarios, `run-top-long: 2 passed, 0 failed`:
+
+| Scenario | Rate (M matches/s) | Mean latency | Worst latency | Over 400 ns |
+|---|---|---|---|---|
+| rated, before | 32.00 | 351.0 ns | 434.4 ns | 2,896 |
+| rated, after | 32.00 | 282.1 ns | 340.3 ns | 0 |
+| spread, before | 32.00 | | 433.4 ns | 1,422 |
+| spread, after | 32.00 | 285.8 ns | 340.2 ns | 0 |
+
+```
+rated: 100000 matches at the pins, 32.00 M matches/s between first and last completion
+latency: 100000 first-window headers, mean 282.1 ns, max 340.3 ns, 0 over 400 ns
+latency: worst stages: pins to inbound FIFO 64.2 ns, crossing 31.1 ns, core 155.6 ns, outbound crossing 22.8 ns, transmitter to last bit 66.7 ns
+```
+
+The testbench now keeps the stages of the worst header when it is found, so the split printed for the spread run is correct as well (crossing 33.3 ns, core 155.6 ns, outbound crossing 20.6 ns, transmitter 66.7 ns).
