@@ -19,6 +19,8 @@ Full-size runs are make targets outside CI, and `make full` runs all of them:
 | `make model` | both Murphi models and their planted faults (rumur, apt package) |
 | `make rate-engine` | one engine in Verilator, one million matches per traffic pattern |
 | `make run-top-long` | the top-level testbench in Verilator at the rated load |
+| `make coverage` | line coverage of the RTL over the top-level and unit testbenches |
+| `make gate-smoke` | a scripted case on the synthesized netlist and on the RTL, compared |
 | `make ooc-engine`, `ooc-link`, `ooc-core`, `ooc-regs`, `ooc-sram` | each unit placed and routed alone, a third above its clock |
 | `make pnr SEED=n`, `make pnr-seeds` | the whole device, one seed or four side by side |
 | `make crossings-link` | routed delay of every clock crossing of a full-device run |
@@ -31,42 +33,45 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,835 checks on all four engines; top-level testbench, 33 of 36 runs, the other three failing only on latency | `test-engine` at cd50180, `test-top` at ae66a51 | met |
+| Assignments equal a sequential matcher | engine testbench, 12,838 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 53c3f99 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
-| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.4 M/s with stale headers (R10) | `make rate-engine`, runs/engine-rate, cd50180 | met for one engine |
-| 32 M matches/s at the pins, spread over four engines | not run | `make run-top-long` | open |
-| 400 ns pin to pin for a first-window header | 314 to 326 ns idle; a burst of 16 reaches 540.6 ns | `test-top`, doc/spec/latency.rst, c812adf | open |
-| Engine with queue manager at 120 MHz alone | best 75.2 MHz routed (before the area work), not routed after it | `make ooc-engine`, runs/engine-ooc, 648ea57 and cd50180 | open |
-| Link receiver and transmitter at 200 MHz alone | 225.8 and 216.4 MHz | `make ooc-link`, runs/link-ooc, 28fef47 | met |
-| Dispatcher and arbiter at 120 MHz alone | 139.1 and 139.8 MHz (worst seed 130.0) | `make ooc-core`, runs/core-ooc, 0b800e5 | met |
+| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 53c3f99 | met for one engine |
+| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns | `make run-top-long`, runs/top-rate, d07f4f4 | met |
+| 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.3 ns at the rated load; a burst of 16 reaches 387.3 ns over four engines and 420.6 ns into one engine | `test-top`, `make run-top-long`, doc/spec/latency.rst, d07f4f4 | open (burst into one engine) |
+| Engine with queue manager at 120 MHz alone | best 75.2 MHz routed before the area work; 61.0 MHz routed on seed 1 after the latency work (65.96 before it, same seed) | `make ooc-engine`, runs/engine-ooc, 648ea57; seed 1 at 4cc5c58 | open |
+| Link receiver and transmitter at 200 MHz alone | 224.1 and 210.6 MHz, seed 1 | `make ooc-link`, runs/link-ooc, d07f4f4 | met |
+| Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.0 to 141.5 MHz | `make ooc-core`, 5935ad8 and 4cc5c58 | met |
 | Register block at 67 MHz alone | 125.5 to 129.3 MHz | `make ooc-regs`, runs/regs-ooc, 6022319 | met |
 | SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
-| Every clock met in the full device, hold too, on four seeds | placed on three seeds, not yet routed | `make pnr-seeds`, runs/pnr-second | open |
-| Design fits the device | 88,624 logic cells of 83,640 before the area work; 79,730 (95.3%) and 73,333 LUT4 (87.7%) after it | runs/pnr-first, runs/pnr-second, `test-pack` at 14711ed | met: packs and places |
+| Every clock met in the full device, hold too, on four seeds | placed on six runs, routed on none: router2 diverges, router1 had not finished after an hour | runs/pnr-third, f5e18d6 and d135d26 | open |
+| Design fits the device | 79,870 logic cells (95.5%), 73,473 LUT4 (87.8%), 152 of 208 EBR | `test-pack`, runs/pnr-third, f5e18d6 | met: packs and places, does not route |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; checker ready, no full-device routing yet | `flow/check_crossings.py` | open |
 | External interfaces have timing budgets | SRAM budget with assumed figures; link figures assumed in the interface document | doc/sram_timing.rst, doc/interface.rst | SRAM met, links open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, c812adf | met |
-| Line coverage of 90%, gate-level smoke test | not built | | open |
-| CI on a clean clone within 20 minutes | 156,397 checks passed, 0 failed, 3 known misses, 7 min 6 s wall | `.ci/run` at ae66a51 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 53c3f99 | met |
+| Line coverage of 90% | 95.6% over the top-level and unit testbenches together; 88.9% without four unit runs that fail only under Verilator; 86.8% from the top-level testbench alone | `make coverage`, runs/coverage, f5e18d6 | open |
+| Smoke test on the synthesized netlist | 22 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 5935ad8 | met |
+| CI on a clean clone within 20 minutes | 184,969 checks passed, 0 failed, 1 known miss, 9 min 25 s wall with two place-and-route runs beside it | `.ci/run` at 53c3f99 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device has not been routed.** The first run did not fit: four engines of about 19,700 logic cells each put the design at 88,624 of 83,640 cells (runs/pnr-first). The engine was then brought to 16,047 cells, and the design now packs at 95.3% of the logic cells and places on three seeds (runs/pnr-second). Routing was still running when this was written. So no clock of the full device has a routed frequency, no hold figure exists, no crossing delay has been checked in the routed design and there is no placement picture of the whole unit. At 95% of the logic cells there is no room left for the field upgrade.
-2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock. The best routed figure is 75.2 MHz (runs/engine-ooc, run 4). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The area work on the compare array did not help timing. Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
-3. **The engine is larger than the plan** (R13): 16,047 logic cells with its queue manager against 11,500 to 13,500 planned, and 36 EBRs against 33 (the free lists have block RAMs of their own). Nothing was cut to meet the estimate. The remaining candidates are listed in runs/engine-ooc.
-4. **The 400 ns limit is missed for a burst of 16 first-window headers** (test-top scenarios mixed, single and stall; known misses). A lone header takes 314 to 326 ns at the pins against the plan's 294 ns, because the engine takes eleven core cycles and the receiver's CRC takes one rx cycle more since it was split for timing. During a burst the first outbound frames carry one or two completions, so each completion costs up to 27 ns of link time instead of 20 ns. The details are in the specification's Latency section.
+1. **The full device has not been routed.** The design packs at 95.5% of the logic cells and places on every seed and placer tried, but no run has finished routing (runs/pnr-third). router2 diverges after three or four iterations at about 100,000 overused wires, and router1 had routed fewer than half of the arcs after an hour. The cause is the engine's compare array: even one engine alone on an empty die does not route with router2 and needs an hour with router1, because its carry-chain compares fill every slice input of their tiles and the 288 batch-key bits each drive 32 compares. So no clock of the full device has a routed frequency, no hold figure exists and no crossing delay has been checked in the routed design. Tying nextpnr's ground net high (11,984 pins, `flow/tie_constants.py`) and copying the batch keys were tried and did not help. The next step is engine design work, described at the end of that record.
+2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock. The best routed figure is 75.2 MHz (runs/engine-ooc, run 4), and seed 1 gives 61.0 MHz on the present RTL. Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The placement estimates of the full device give the core clock 37 to 45 MHz. Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
+3. **The engine is larger than the plan** (R13): about 16,200 logic cells with its queue manager against 11,500 to 13,500 planned, and 36 EBRs against 33 (the free lists have block RAMs of their own). Nothing was cut to meet the estimate. At 95% of the logic cells there is no room for the field upgrade (a tenth more engine and queue-manager logic).
+4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 420.6 ns, 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the arbiter starts a frame with the first completion of a commit because it cannot see the others coming, so the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames aligned with the commits would meet the limit. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
-7. **Rates at the pins are not measured.** `make run-top-long` (Verilator, rated load in one context and spread over four engines) was not run on the RTL; the 32 M matches/s figures above are from one engine driven at its event port.
-8. **Release runs are not built or not run**: line coverage of the testbenches (target 90%), the gate-level smoke test on the synthesized netlist, place and route on four seeds, and the routed crossing check on the full device.
+7. **Line coverage reaches 90% only with four unit runs that fail under Verilator.** `make coverage` merges the top-level and unit testbenches to 95.6% of the RTL's lines. The link transmitter testbench (seeds 1 and 2) and the SRAM testbench (two corners) pass in Icarus but fail some of their checks when built with Verilator, for a cause not yet traced; without them the figure is 88.9%, and the top-level testbench alone reaches 86.8%, mainly because the SRAM controller is not in the top level. The CRC and ECC helpers count as uncovered lines because their functions only run at elaboration.
+8. **Release runs not done**: place and route on four seeds with every clock met, and the routed crossing check (`make crossings-link`), both waiting for a design that routes. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
-10. **Floorplan regions are not used**, and no room is reserved yet for the field upgrade (a tenth more engine and queue-manager logic), because the design has not been placed once.
+10. **Floorplan regions are not used**, because the design does not route without them and there is no room to give each engine a region of its own at 95% of the logic cells.
 11. **Register map gaps**: the transmitter's word error, the receiver's overrun and lane status, the dispatcher's buffer level, the arbiter's unacknowledged count and the engines' overflow and post-reject flags reach no register (doc/clocks.rst and the lint waivers list them).
-12. **Assumed figures**: the link timing relies on ASIC figures that are assumed in the interface document (clock centring, skew, ppm, replay timer, board delay), and the SRAM budget on assumed SRAM and board figures. None has been checked against a data sheet or a board.
+12. **Assumed figures**: the link timing relies on ASIC figures that are assumed in the interface document (clock centring, skew, ppm, replay timer, board delay), and the SRAM budget on assumed SRAM and board figures. None has been checked against a data sheet or a board. The link interfaces have no timing budget of their own yet.
+13. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
+14. **The top-level ASIC model accepts the old four-beat idle frame.** It ignores beats outside a frame, as before, and the behavioural unit model that checks the testbench still sends four-beat idle frames. The transmitter testbench checks the one-beat idle frame strictly.
 
 ## Repository
 
