@@ -36,6 +36,6 @@ In a burst of headers that arrive back to back, every 13.3 ns, the backlog on th
    7                         1                           393  .9 ns
    ========================  ==========================  ===========================
 
-With the completions of each commit in one frame (1, 3, 3, 4, 4, 1) the same burst would end within 400 ns. The arbiter cannot see that more completions of a commit are on their way, because the engine's output FIFO shows only its head, and holding every frame for a cycle would cost every lone header 11 ns. Closing it needs the engine to tell the arbiter that a commit has more completions behind the first one. That is not built, and the scenario is a listed miss.
+Two changes to the arbiter were tried and not kept. Holding a new frame while more completions of a commit were on their way, so that frames followed the commits (1, 3, 3, 4, 4, 1), made the burst worse, 440.6 ns with 7 of 16 over, because the transmitter sends a frame only once all of it has crossed, so every held cycle and every extra slot delays the frame's first completion while the link is idle. Counting a completion that the engine announces for the next cycle in the frame started now gave 413.9 ns with 3 over, and it needed a new engine output, so it was left out as well. A schedule model of this burst, written for the study and not kept in the repository, which reproduces the measured figures to within a few nanoseconds, finds no grouping of the completions below 407.3 ns with the present arrival times. Closing the burst into one engine therefore needs a shorter path ahead of the outbound link or a faster link framing, and the scenario is a listed miss.
 
 A header that is queued in its engine behind a search, or behind an event that waits for a search, waits until the search ends. Deep searches and scans take one cycle per entry, so such a header is outside the limit, as the interface document states.

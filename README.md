@@ -61,7 +61,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 1. **The full device has not been routed.** The design packs at 95.5% of the logic cells and places on every seed and placer tried, but no run has finished routing (runs/pnr-third). router2 diverges after three or four iterations at about 100,000 overused wires, and router1 had routed fewer than half of the arcs after an hour. The cause is the engine's compare array: even one engine alone on an empty die does not route with router2 and needs an hour with router1, because its carry-chain compares fill every slice input of their tiles and the 288 batch-key bits each drive 32 compares. So no clock of the full device has a routed frequency, no hold figure exists and no crossing delay has been checked in the routed design. Tying nextpnr's ground net high (11,984 pins, `flow/tie_constants.py`) and copying the batch keys were tried and did not help. The next step is engine design work, described at the end of that record.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock. The best routed figure is 75.2 MHz (runs/engine-ooc, run 4), and seed 1 gives 61.0 MHz on the present RTL. Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The placement estimates of the full device give the core clock 37 to 45 MHz. Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): about 16,200 logic cells with its queue manager against 11,500 to 13,500 planned, and 36 EBRs against 33 (the free lists have block RAMs of their own). Nothing was cut to meet the estimate. At 95% of the logic cells there is no room for the field upgrade (a tenth more engine and queue-manager logic).
-4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 420.6 ns, 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the arbiter starts a frame with the first completion of a commit because it cannot see the others coming, so the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames aligned with the commits would meet the limit. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
+4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 420.6 ns, 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed, and a schedule model of the burst finds no grouping below 407.3 ns with the present arrival times. Closing it needs a shorter path ahead of the outbound link or a faster link framing. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
 7. **Line coverage reaches 90% only with four unit runs that fail under Verilator.** `make coverage` merges the top-level and unit testbenches to 95.6% of the RTL's lines. The link transmitter testbench (seeds 1 and 2) and the SRAM testbench (two corners) pass in Icarus but fail some of their checks when built with Verilator, for a cause not yet traced; without them the figure is 88.9%, and the top-level testbench alone reaches 86.8%, mainly because the SRAM controller is not in the top level. The CRC and ECC helpers count as uncovered lines because their functions only run at elaboration.
