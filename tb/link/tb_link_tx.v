@@ -10,7 +10,7 @@ module tb_link_tx;
 
     integer passed = 0;
     integer failed = 0;
-    integer seed = SEED;
+    integer seed;
 
     task check(input condition, input [8*72-1:0] what);
         begin
@@ -103,16 +103,23 @@ module tb_link_tx;
     reg         pause_source = 1'b0;
     integer     slow_percent = 20;
 
+    // Inputs change a little after the clock edge. A nonblocking assignment
+    // made just after @(posedge) is already seen by that edge in Verilator,
+    // which then takes a word early or loses it.
+    localparam real DRIVE_DELAY = 1.0;
+
     task write_word(input [71:0] value);
         begin
-            source_valid <= 1'b1;
-            source_word <= value;
+            #(DRIVE_DELAY);
+            source_valid = 1'b1;
+            source_word = value;
             @(posedge clk_core);
             while (!source_ready)
                 @(posedge clk_core);
             if (value[70])
                 expected_ready[(queue_tail - 1) % 4096] = $realtime;
-            source_valid <= 1'b0;
+            #(DRIVE_DELAY);
+            source_valid = 1'b0;
             if (pick(100) < slow_percent)
                 repeat (pick(30)) @(posedge clk_core);
         end
@@ -149,7 +156,11 @@ module tb_link_tx;
         end
     endtask
 
+    // Set the seed here, not in its declaration. A variable used by one
+    // process only is made local to it by Verilator, which drops the
+    // initializer, so every seed would run as seed 0.
     initial begin : source
+        seed = SEED;
         wait (!rst_core);
         forever begin
             @(posedge clk_core);
@@ -359,9 +370,9 @@ module tb_link_tx;
 
         // Retrain request
         @(posedge clk_tx);
-        retrain_request <= 1'b1;
+        #(DRIVE_DELAY) retrain_request = 1'b1;
         @(posedge clk_tx);
-        retrain_request <= 1'b0;
+        #(DRIVE_DELAY) retrain_request = 1'b0;
         wait_training_run("not 128 training frames after a retrain request");
         #10000;
 

@@ -25,7 +25,7 @@ module tb_sram;
 
     integer passed = 0;
     integer failed = 0;
-    integer seed = SEED;
+    integer seed;
 
     task fail;
         input [8*80-1:0] text;
@@ -51,8 +51,15 @@ module tb_sram;
         forever #(SRAM_PERIOD / 2) clk_sram = ~clk_sram;
     end
 
-    always @(clk_sram)
-        clk_sram_capture <= #(CAPTURE_PHASE) clk_sram;
+    // The capture clock has its own generator rather than a delayed copy of
+    // clk_sram. Its phase is longer than half a period, and Verilator gives
+    // a pending intra-assignment delay the value of the latest execution of
+    // the statement, which inverted the copy and moved the phase to 2 ns.
+    // Every delay line below is shorter than the spacing of its input edges.
+    initial begin
+        #(1.3 + CAPTURE_PHASE);
+        forever #(SRAM_PERIOD / 2) clk_sram_capture = ~clk_sram_capture;
+    end
 
     // Controller
 
@@ -196,22 +203,33 @@ module tb_sram;
     // Read capture window at the FPGA input register
     // A reset cuts reads short and drops their data, so the window is not
     // checked around one.
+    // As in the SRAM model, hold is judged T_H_IN after the edge and setup
+    // skips a change made at the time of the edge, so that the order of two
+    // events at one time cannot hide a violation.
     realtime last_input_change = -100.0;
-    realtime last_capture_edge = -100.0;
+    realtime earlier_input_change = -100.0;
+    realtime last_checked_change = -100.0;
     reg      input_known = 1'b0;
 
     always @(sram_data_in) begin
-        if (check_enable && undriven_window == 0 && input_known && $realtime - last_capture_edge < T_H_IN)
-            fail("capture timing: input hold");
+        if (check_enable && undriven_window == 0 && input_known)
+            last_checked_change = $realtime;
+        if ($realtime != last_input_change)
+            earlier_input_change = last_input_change;
         last_input_change = $realtime;
         input_known = (^sram_data_in) !== 1'bx;
     end
 
-    always @(posedge clk_sram_capture) begin
-        last_capture_edge = $realtime;
-        if (check_enable && undriven_window == 0 && sram_drive_fpga && input_known
-                && $realtime - last_input_change < T_SU_IN)
+    always @(posedge clk_sram_capture) begin : capture_checks
+        realtime edge_time;
+        realtime settled;
+        edge_time = $realtime;
+        settled = $realtime - (last_input_change == $realtime ? earlier_input_change : last_input_change);
+        if (check_enable && undriven_window == 0 && sram_drive_fpga && input_known && settled < T_SU_IN)
             fail("capture timing: input setup");
+        #(T_H_IN);
+        if (last_checked_change >= edge_time && last_checked_change - edge_time < T_H_IN)
+            fail("capture timing: input hold");
     end
 
     // Queue manager models
@@ -532,7 +550,11 @@ module tb_sram;
         if (!dut.head_valid)
             fifo_empty_cycles = fifo_empty_cycles + 1;
 
+    // Set the seed here, not in its declaration. Verilator takes the seed
+    // argument of $random for a write only and drops the initializer as a
+    // dead store, so every seed would run as seed 0.
     initial begin
+        seed = SEED;
         for (port = 0; port < 4; port = port + 1) begin
             reset_port(port);
             made[port] = 0;

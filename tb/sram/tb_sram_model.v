@@ -50,28 +50,54 @@ module tb_sram_model #(
     reg oe_on = 1'b0;
     assign drive = output_on && oe_on;
 
-    realtime last_edge = -100.0;
     realtime last_control_change = -100.0;
+    realtime earlier_control_change = -100.0;
     realtime last_data_change = -100.0;
+    realtime earlier_data_change = -100.0;
     reg      data_edge = 1'b0;
 
     initial q = 36'bx;
 
+    // Input change times
+    // The change before the last one is kept as well, so that the setup
+    // checks can skip a change made at the time of the edge itself.
     always @(address or ce_n or we_n or bw_n or adv_ld_n or zz) begin
-        if (check_enable && $realtime - last_edge < T_HOLD) begin
-            $display("FAIL sram timing: control hold %0.2f ns at %0t", $realtime - last_edge, $time);
-            failures = failures + 1;
-        end
+        if ($realtime != last_control_change)
+            earlier_control_change = last_control_change;
         last_control_change = $realtime;
     end
 
     always @(data_in) begin
-        if (check_enable && data_edge && $realtime - last_edge < T_HOLD) begin
-            $display("FAIL sram timing: data hold %0.2f ns at %0t", $realtime - last_edge, $time);
-            failures = failures + 1;
-        end
+        if ($realtime != last_data_change)
+            earlier_data_change = last_data_change;
         last_data_change = $realtime;
     end
+
+    // Hold is checked once T_HOLD has passed after each edge, not at each
+    // input change. An input that changes at the time of the edge can be
+    // processed before or after the edge, and the order differs between
+    // simulators, so a check made at the change itself can miss it.
+    always @(posedge clk) begin : hold_checks
+        realtime edge_time;
+        edge_time = $realtime;
+        #(T_HOLD);
+        if (check_enable && last_control_change >= edge_time && last_control_change - edge_time < T_HOLD) begin
+            $display("FAIL sram timing: control hold %0.2f ns at %0t", last_control_change - edge_time, $time);
+            failures = failures + 1;
+        end
+        if (check_enable && data_edge && last_data_change >= edge_time && last_data_change - edge_time < T_HOLD) begin
+            $display("FAIL sram timing: data hold %0.2f ns at %0t", last_data_change - edge_time, $time);
+            failures = failures + 1;
+        end
+    end
+
+    function real settled_for;
+        input real last_change;
+        input real earlier_change;
+        begin
+            settled_for = $realtime - (last_change == $realtime ? earlier_change : last_change);
+        end
+    endfunction
 
     // Output enable turns the drivers on at once and off within T_OEHZ
     always @(oe_n) begin
@@ -83,12 +109,12 @@ module tb_sram_model #(
 
     always @(posedge clk) begin
         edges = edges + 1;
-        last_edge = $realtime;
 
         // Input checks
         if (check_enable) begin
-            if ($realtime - last_control_change < T_SETUP) begin
-                $display("FAIL sram timing: control setup %0.2f ns at %0t", $realtime - last_control_change, $time);
+            if (settled_for(last_control_change, earlier_control_change) < T_SETUP) begin
+                $display("FAIL sram timing: control setup %0.2f ns at %0t",
+                         settled_for(last_control_change, earlier_control_change), $time);
                 failures = failures + 1;
             end
             if ((^{ce_n, adv_ld_n, zz}) === 1'bx || (ce_n === 1'b0 && (^{address, we_n, bw_n}) === 1'bx)) begin
@@ -104,8 +130,9 @@ module tb_sram_model #(
         // Late write of the command two edges back
         data_edge = valid2 && write2;
         if (valid2 && write2) begin
-            if (check_enable && $realtime - last_data_change < T_SETUP) begin
-                $display("FAIL sram timing: data setup %0.2f ns at %0t", $realtime - last_data_change, $time);
+            if (check_enable && settled_for(last_data_change, earlier_data_change) < T_SETUP) begin
+                $display("FAIL sram timing: data setup %0.2f ns at %0t",
+                         settled_for(last_data_change, earlier_data_change), $time);
                 failures = failures + 1;
             end
             if ((^data_in) === 1'bx)

@@ -10,7 +10,7 @@ Continuous assignments and module instances carry no point. Five files hold noth
 
 ## Results
 
-Merged over every run, 1,732 of 1,812 lines are covered (95.6%), and the check passes (`coverage: 63 passed, 0 failed`).
+Merged over every run, 1,732 of 1,812 lines are covered (95.6%), and the check passes (`coverage: 63 passed, 0 failed`). These figures are from commit f5e18d6, before the fixes described at the end.
 
 | File | Lines | Covered | Coverage | Branch missed |
 |---|---|---|---|---|
@@ -89,3 +89,20 @@ The event lists and scripted link cases failed every line in Verilator with `cas
 ## Not done
 
 Toggle and expression coverage were not collected. The engine testbench ran on engine 0 only, and the link receiver and the SRAM controller only with the seeds, phases and corners of their CI targets. The netlist smoke test is not part of this target.
+
+## After the Verilator fixes
+
+The four unit runs that failed only in Verilator were traced to the testbenches, not the RTL:
+
+| Runs | Cause | Fix |
+|---|---|---|
+| link-tx-seed1, link-tx-seed2 | The word source wrote its outputs with nonblocking assignments right after `@(posedge clk)`, and Verilator lets the clocked logic see such a write at the same edge, so the FIFO took words one edge early and lost some. | Inputs change 1 ns after the edge with blocking writes. |
+| link-tx, sram | `integer seed = SEED;` lost its initial value in Verilator, so every seed ran the same stimulus. | The seed is set as the first statement of the process. |
+| sram-slow-seed1, sram-fast-seed2 | The capture clock was made by a 6 ns transport delay of an 8 ns clock, which Verilator delivers with the latest value, so the capture clock came out 2 ns late instead of 6. | The capture clock has its own generator with the same phase parameter. |
+| sram (planted faults) | The model's hold checks read a time stamp written by another process in the same time step, so Verilator missed changes exactly at the edge. | Hold is judged a hold time after each edge. |
+
+With those fixes (testbench files only) all four runs pass in Verilator (13,876, 13,805, 8,654 and 8,670 checks), `make test-link` and `make test-sram` still pass in Icarus with the same counts, and the planted SRAM faults still fail in both simulators. A fault planted in a copy of `link_tx` and one in `tm_sram_controller` each made the fixed testbench fail in both simulators.
+
+`make coverage` on the RTL of commit 89bfe44 with these testbenches gives 1,780 of 1,862 lines (95.6%), `coverage: 63 passed, 0 failed`, and every run passes its own checks except top-single, whose only failure is the 400 ns check of its burst (a listed known miss, run to its end). link_tx is now at 94.1% after its rewrite for the one-beat idle frame, and the remaining misses are still the malformed-word flags.
+
+Still open: the resets of the SRAM testbench are driven just after a clock edge, so in Verilator they land one cycle earlier than in Icarus (no check fails). Verilator is two-state, so the unknown-value checks of the SRAM testbench run only in Icarus. Icarus and Verilator draw different random stimulus from the same seed.
