@@ -49,7 +49,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; checker ready, no full-device routing yet | `flow/check_crossings.py` | open |
 | External interfaces have timing budgets | SRAM budget with assumed figures; link figures assumed in the interface document | doc/sram_timing.rst, doc/interface.rst | SRAM met, links open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 53c3f99 | met |
-| Line coverage of 90% | 95.6% over the top-level and unit testbenches together; 88.9% without four unit runs that fail only under Verilator; 86.8% from the top-level testbench alone | `make coverage`, runs/coverage, f5e18d6 | open |
+| Line coverage of 90% | 95.6% (1,780 of 1,862 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 89bfe44 with the testbenches of aefb661 | met |
 | Smoke test on the synthesized netlist | 22 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 5935ad8 | met |
 | CI on a clean clone within 20 minutes | 184,969 checks passed, 0 failed, 1 known miss, 9 min 25 s wall with two place-and-route runs beside it | `.ci/run` at 53c3f99 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
@@ -64,7 +64,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 420.6 ns, 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed, and a schedule model of the burst finds no grouping below 407.3 ns with the present arrival times. Closing it needs a shorter path ahead of the outbound link or a faster link framing. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
-7. **Line coverage reaches 90% only with four unit runs that fail under Verilator.** `make coverage` merges the top-level and unit testbenches to 95.6% of the RTL's lines. The link transmitter testbench (seeds 1 and 2) and the SRAM testbench (two corners) pass in Icarus but fail some of their checks when built with Verilator, for a cause not yet traced; without them the figure is 88.9%, and the top-level testbench alone reaches 86.8%, mainly because the SRAM controller is not in the top level. The CRC and ECC helpers count as uncovered lines because their functions only run at elaboration.
+7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC helpers count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
 8. **Release runs not done**: place and route on four seeds with every clock met, and the routed crossing check (`make crossings-link`), both waiting for a design that routes. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
 10. **Floorplan regions are not used**, because the design does not route without them and there is no room to give each engine a region of its own at 95% of the logic cells.
