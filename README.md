@@ -33,9 +33,9 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,838 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 53c3f99 | met |
+| Assignments equal a sequential matcher | engine testbench, 12,838 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 92ab644 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
-| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 53c3f99 | met for one engine |
+| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 92ab644 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns | `make run-top-long`, runs/top-rate, d07f4f4 | met |
 | 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.3 ns at the rated load; a burst of 16 reaches 387.3 ns over four engines and 420.6 ns into one engine | `test-top`, `make run-top-long`, doc/spec/latency.rst, d07f4f4 | open (burst into one engine) |
 | Engine with queue manager at 120 MHz alone | best 75.2 MHz routed before the area work; 61.0 MHz routed on seed 1 after the latency work (65.96 before it, same seed) | `make ooc-engine`, runs/engine-ooc, 648ea57; seed 1 at 4cc5c58 | open |
@@ -48,10 +48,10 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; checker ready, no full-device routing yet | `flow/check_crossings.py` | open |
 | External interfaces have timing budgets | SRAM budget with assumed figures; link figures assumed in the interface document | doc/sram_timing.rst, doc/interface.rst | SRAM met, links open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 53c3f99 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 92ab644 | met |
 | Line coverage of 90% | 95.6% (1,780 of 1,862 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 89bfe44 with the testbenches of aefb661 | met |
 | Smoke test on the synthesized netlist | 22 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 5935ad8 | met |
-| CI on a clean clone within 20 minutes | 184,969 checks passed, 0 failed, 1 known miss, 9 min 25 s wall with two place-and-route runs beside it | `.ci/run` at 53c3f99 | met |
+| CI on a clean clone within 20 minutes | 185,071 checks passed, 0 failed, 1 known miss, 6 min 57 s wall with two place-and-route runs beside it | `.ci/run` at 92ab644 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 
 ## Known issues
@@ -67,7 +67,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC helpers count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
 8. **Release runs not done**: place and route on four seeds with every clock met, and the routed crossing check (`make crossings-link`), both waiting for a design that routes. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
-10. **Floorplan regions are not used**, because the design does not route without them and there is no room to give each engine a region of its own at 95% of the logic cells.
+10. **Floorplan regions are not used.** At 95% of the logic cells there is no room to give each engine a region of its own, and a region cannot cure the congestion inside one engine (item 1), so the engine comes first.
 11. **Register map gaps**: the transmitter's word error, the receiver's overrun and lane status, the dispatcher's buffer level, the arbiter's unacknowledged count and the engines' overflow and post-reject flags reach no register (doc/clocks.rst and the lint waivers list them).
 12. **Assumed figures**: the link timing relies on ASIC figures that are assumed in the interface document (clock centring, skew, ppm, replay timer, board delay), and the SRAM budget on assumed SRAM and board figures. None has been checked against a data sheet or a board. The link interfaces have no timing budget of their own yet.
 13. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
