@@ -64,6 +64,9 @@ Before the area work (runs/engine-ooc), the compares were LUTs followed by AND t
 | low inputs of carry cells and distributed RAMs tied high (`flow/tie_constants.py`, 2,843 carry-cell and 756 RAM pins per engine) | 7,036 (iteration 9), then rising | yes |
 | the tie, plus four copies of the batch-key registers, each feeding eight slots | 10,593 (iteration 8), then rising | no |
 | HeAP with `--placer-heap-beta` 0.5 and 0.7 | 13,937 (iteration 5) on both, so the option had no effect | no |
+| compares as LUTs and AND trees (the simulation form of `tm_compare_chain` synthesized, the tie kept) | 953 (iteration 21), then rising to 1,600 by iteration 39 | no |
+
+The LUT form of the compares routes far better, but it costs about 3,550 logic cells more per engine in this synthesis (16,999 LUT4 and 829 carry cells against 7,290 and 3,901), which four engines cannot afford, and router2 still did not converge. Its placement estimate was 66.9 MHz against 58.6 MHz for the chains.
 
 The tie removes the ground net (proved equal cell by cell in `test-flow`) and is kept because the net serves no purpose. It did not make the engine routable. The key copies make the nets shorter, but they add 864 flip-flops per engine and give the router more to do, so they made things worse and were taken out again.
 
