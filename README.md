@@ -68,9 +68,8 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 8. **Release runs not done**: place and route on four seeds with every clock met, and the routed crossing check (`make crossings-link`), both waiting for a design that routes. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
 10. **Floorplan regions are not used.** At 93.7% of the logic cells there is no room to give each engine a region of its own, and the congestion is spread over the whole die (item 1), so area comes first.
-11. **Register map gaps**: the transmitter's word error, the receiver's overrun and lane status, the dispatcher's buffer level, the arbiter's unacknowledged count and the engines' overflow and post-reject flags reach no register (doc/clocks.rst and the lint waivers list them).
-12. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
-13. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
+11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
+12. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
 
 ## Repository
 
