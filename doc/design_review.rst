@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. A later change to the engine was reviewed the same way before its RTL was kept, and its faults are row T1, so the change was dropped. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
 
 .. list-table:: Review results
    :header-rows: 1
@@ -133,5 +133,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Not made. Every header keeps its full 72-bit compare.
      - review only; no RTL
      - rejected
+   * - T2
+     - Proposed: every event queue entry keeps its match row against the window, made by one compare when the event arrives and moved with compaction, and slot 31 is compared live. The review worked the queue write, direct fill, slot reuse, a landing at the top in the arrival cycle and in a full window, removal, cancels and reset cycle by cycle, and found no case where a row at C0 differs from a compare in C0. Read literally as a circuit, "compares a batch of up to four headers against a window of 32 list entries at once" is no longer true of slots 0 to 30, which are compared when an event or an entry arrives. Read as behaviour it holds, because C0 still registers all 4 x 36 matches from one window state.
+     - low
+     - Made. We read the requirement as behaviour and record the reading here. A planted fault on the row movement changes no completion in some runs, so the testbench compares every row with a direct compare at every C0.
+     - ``test-engine`` and ``test-engine-verilator`` (row check in every test; a planted fault on the slot 31 bit gave 568 of 148,271 rows wrong); ``test-engine-unit`` window bench
+     - passed
 
 The link model also showed that a window of half the sequence space is already safe, so the eighth chosen for R1 has a margin of four. The engine model found three rules that the plan left open, and each is now in the specification: a window hit waits during a deep search while the unexpected list is full, a header in overflow waits while any search is pending, and a scan decides whether the posted list is full from the count at its launch.

@@ -103,10 +103,11 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
    =====  ========  ==================================================================================
    Cycle  Stage     Work
    =====  ========  ==================================================================================
-   C0     compare   The four batch positions are compared with the 32 slots and with the posts earlier
-                    in the batch (a cancel in position 0 is compared by context and handle). The match
-                    rows are registered. The search state, the RAM list state and both flags are
-                    sampled for the whole iteration.
+   C0     compare   The match rows of the four batch positions are read from the event queue (see
+                    Compare array), slot 31 and the posts earlier in the batch are compared with them
+                    (a cancel in position 0 by context and handle), and the rows are registered. The
+                    search state, the RAM list state and both flags are sampled for the whole
+                    iteration.
    C1     select    The first and second match of every row are found and registered, together with
                     the pairwise compares of the picks and whether the second header's first match
                     is the first header's.
@@ -179,22 +180,32 @@ The window has two read ports for the handle and corrected flag of a pick. Posit
 Compare array
 ~~~~~~~~~~~~~
 
-The compare array holds 128 compares of a window slot with a batch header, and 32 of them also compare the slot with a cancel. Each compare is built from LUT4 cells placed by hand in ``tm_key_compare``. A LUT4 compares two bits of the slot with two bits of the header, 36 of them cover the 72-bit key, and a tree of four-input ANDs gathers them by field. The wildcards enter only at the field level, where one LUT4 takes three source groups and the any-source bit, and the last LUT4 takes the tag result with the any-tag bit.
+The result of the compare in C0 depends only on the batch keys and the window, and both change slowly. An event enters the event queue at most once per cycle, an entry enters the window only at slot 31, and otherwise the window only shifts down or clears valid bits. So every event queue entry keeps its own match row against window slots 0 to 30, and C0 reads the rows of the four batch positions instead of comparing the batch with the whole window. The batch still sees all 32 slots at once in C0, exactly as a compare there would, and the loop is unchanged.
+
+The rows are kept in three parts:
+
+#. Arrival compare. The key, handle and cancel flag of an event written into the queue are also registered, and in the next cycle they are compared with slots 0 to 30 (31 compares). The result, moved by that cycle's compaction, becomes the row of the new entry.
+#. Slot 31 is compared live in every cycle, with flip-flop copies of the eight queue keys (8 compares) and with the four batch positions (4 compares, as the old array did). A row's bit 30 takes the live queue compare when slot 31 shifts down, so an entry landing at the top is in every row from the cycle after it lands and is seen by a C0 in the same cycle through the batch compare.
+#. Every cycle, bit i of every row takes bit i + 1 where slot i shifts, like the slots do. A removal clears only the valid bit, so the rows are masked with the valid bits when C0 reads them.
+
+An event written at one edge is loaded into a batch at the next edge at the earliest, so its C0 comes one cycle after its arrival compare, and its row is ready. C0 reads each row by the queue slot that its batch position was loaded from. Every compare can take a cancel (context and handle), because any queue entry can be a cancel. The engine testbench checks at every C0 that the rows of the valid batch positions equal a direct compare of the batch keys with the window.
+
+Each compare is built from LUT4 cells placed by hand in ``tm_key_compare``. A LUT4 compares two bits of the slot with two bits of the key, 36 of them cover the 72-bit key, and a tree of four-input ANDs gathers them by field. The wildcards enter only at the field level, where one LUT4 takes three source groups and the any-source bit, and the last LUT4 takes the tag result with the any-tag bit.
 
 .. table:: LUT4 cells of one compare
 
-   ===================  ===========  =====
-   Part                 Rows 1 to 3  Row 0
-   ===================  ===========  =====
-   two-bit equalities   36           48
-   four-input ANDs      10           13
-   field and result     3            6
-   total                49           67
-   ===================  ===========  =====
+   ===================  ==============  ===================
+   Part                 Without cancel  With cancel
+   ===================  ==============  ===================
+   two-bit equalities   36              48
+   four-input ANDs      10              13
+   field and result     3               6
+   total                49              67
+   ===================  ==============  ===================
 
-Row 0 adds 12 equalities of the handle, and a cancel there forces the source and tag fields to match and requires the handle. A row-0 compare is therefore context and handle for a cancel and the full key for a header. The array costs 6,848 LUT4 cells per engine.
+A compare with cancel adds 12 equalities of the handle, and a cancel forces the source and tag fields to match and requires the handle. The engine has 40 compares with cancel and 3 without (2,827 LUT4 cells), against 128 compares (6,848 LUT4 cells) when the batch was compared with the window in C0. Each row costs about two LUT4 cells per bit to move, and the C0 read of four rows from eight about four and a half per bit. The 288 batch key bits, each fanned out to 32 slots, were the densest wiring of the device, and they are now 72 arrival bits fanned out to 31 slots.
 
-The compares were carry chains before, 22 carry cells per compare (6,144 logic cells per engine). That is 704 logic cells fewer, but an engine on carry chains needed an hour of routing alone and four of them did not route in the device (run record Fourth full-device place and route). In a carry cell every input of both LUT4s is a distinct signal from outside the tile, and the router may not swap them, so the tiles of the array run out of input wires. The LUT4 cells of the trees take their inputs from the cells next to them, and the router may permute the inputs of every LUT4.
+The compares were carry chains before, 22 carry cells per compare. That saved 704 logic cells per engine, but an engine on carry chains needed an hour of routing alone and four of them did not route in the device (run record Fourth full-device place and route). In a carry cell every input of both LUT4s is a distinct signal from outside the tile, and the router may not swap them, so the tiles of the array run out of input wires. The LUT4 cells of the trees take their inputs from the cells next to them, and the router may permute the inputs of every LUT4.
 
 The handle and corrected flag of a pick are read with one carry chain per bit, whose halves each take two slots and carry the NOR of their selected bits. These 50 chains are a small part of the array.
 

@@ -258,8 +258,7 @@ module tm_engine #(
 
     reg  [287:0] window_key;
     reg  [5:0]   window_wild;
-    wire [143:0] match;
-    wire [31:0]  window_valid_unused;
+    wire [31:0]  window_valid;
     wire [31:0]  shift;
     wire         room;
     reg  [31:0]  window_remove;
@@ -270,6 +269,18 @@ module tm_engine #(
     wire [49:0]  picked_unused = picked[99:50];
     reg  [49:0]  early_picked;
     wire [99:0]  pick_value = {picked[49:0], early_picked};
+
+    // Event that entered the queue in the previous cycle
+    reg          arrival_valid;
+    reg  [2:0]   arrival_slot;
+    reg  [71:0]  arrival_key;
+    reg  [23:0]  arrival_handle;
+    reg          arrival_cancel;
+    wire [30:0]  arrival_match;
+    wire [3:0]   top_match;
+    wire [15:0]  post_match;
+    wire [98:0]  top_entry;
+    wire         top_corrected_unused = top_entry[98];
 
     always @* begin : window_inputs
         integer j;
@@ -285,16 +296,68 @@ module tm_engine #(
         .batch_wildcards(window_wild),
         .cancel_handle(batch_id[23:0]),
         .cancel_mode(batch_kind[1:0] == CANCEL),
-        .match(match),
+        .arrival_key(arrival_key),
+        .arrival_handle(arrival_handle),
+        .arrival_cancel(arrival_cancel),
+        .arrival_match(arrival_match),
+        .top_match(top_match),
+        .post_match(post_match),
+        .top_entry(top_entry),
         .remove(window_remove),
         .insert_valid(window_insert),
         .insert_entry(window_entry),
-        .valid(window_valid_unused),
+        .valid(window_valid),
         .shift(shift),
         .room(room),
         .pick(pick_window),
         .picked(picked)
     );
+
+    // Queue match rows
+    // Every event queue entry keeps its match against window slots 0 to 30,
+    // and the row moves with compaction like the slots do. Slot 31 is
+    // compared live, with the queue keys here and with the batch in the
+    // window, so an entry that lands at the top is seen in the same cycle.
+    // The row of an entry written at one edge is made from the arrival
+    // compare in the next cycle, and a batch reads it in C0 at the earliest
+    // one cycle later.
+    reg  [575:0] copy_key;
+    reg  [191:0] copy_handle;
+    reg  [7:0]   copy_cancel;
+    reg  [247:0] queue_rows;
+    reg  [247:0] queue_rows_next;
+    wire [7:0]   top_queue_match;
+    reg  [11:0]  batch_slot;
+    reg  [127:0] batch_rows;
+
+    genvar q;
+    generate
+        for (q = 0; q < 8; q = q + 1) begin : top_queue
+            tm_key_compare #(.CANCEL(1)) compare (
+                .slot_key(top_entry[95:24]),
+                .slot_any_source(top_entry[97]),
+                .slot_any_tag(top_entry[96]),
+                .slot_valid(window_valid[31]),
+                .batch_key(copy_key[q * 72 +: 72]),
+                .slot_handle(top_entry[23:0]),
+                .cancel_handle(copy_handle[q * 24 +: 24]),
+                .cancel_mode(copy_cancel[q]),
+                .match(top_queue_match[q])
+            );
+        end
+    endgenerate
+
+    always @* begin : rows_next
+        integer j;
+        reg [30:0] base;
+        for (j = 0; j < 8; j = j + 1) begin
+            base = (arrival_valid && arrival_slot == j[2:0]) ? arrival_match : queue_rows[j * 31 +: 31];
+            queue_rows_next[j * 31 +: 31] = (base & ~shift[30:0])
+                                          | ({top_queue_match[j], base[30:1]} & shift[30:0]);
+        end
+        for (j = 0; j < 4; j = j + 1)
+            batch_rows[j * 32 +: 32] = {top_match[j], queue_rows[batch_slot[j * 3 +: 3] * 31 +: 31]} & window_valid;
+    end
 
     // Slot-indexed registers move with the window so that they keep naming
     // the slot where their entry is now.
@@ -1041,6 +1104,7 @@ module tm_engine #(
         if (rst) begin
             queue_head <= 3'd0;
             queue_count <= 4'd0;
+            arrival_valid <= 1'b0;
             queue_zero <= 8'd0;
             queue_maybe <= 8'd0;
             lookup_pending <= 1'b0;
@@ -1076,6 +1140,7 @@ module tm_engine #(
             event_pulses <= 8'd0;
         end else begin
             // event queue
+            arrival_valid <= queue_fill;
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;
@@ -1312,6 +1377,25 @@ module tm_engine #(
             queue_index[queue_tail] <= in_index;
             lookup_slot <= queue_tail;
         end
+
+        // arrival and key copies for the match rows
+        if (queue_fill) begin
+            arrival_slot <= queue_tail;
+            arrival_key <= direct_fill ? event_record[127:56]
+                         : in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
+            arrival_handle <= direct_fill ? event_record[55:32] : fifo_word[55:32];
+            arrival_cancel <= !direct_fill && in_kind == CANCEL;
+        end
+        for (j = 0; j < 8; j = j + 1)
+            if (queue_fill && queue_tail == j[2:0]) begin
+                copy_key[j * 72 +: 72] <= direct_fill ? event_record[127:56]
+                                        : in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
+                copy_handle[j * 24 +: 24] <= direct_fill ? event_record[55:32] : fifo_word[55:32];
+                copy_cancel[j] <= !direct_fill && in_kind == CANCEL;
+            end
+        queue_rows <= queue_rows_next;
+        if (loading)
+            batch_slot <= load_slot;
         if (recheck_issue)
             recheck_slot <= recheck_pointer;
 
@@ -1327,7 +1411,7 @@ module tm_engine #(
         // loads them, so they take the shift once, on the loading edge, and hold.
         for (k = 0; k < 4; k = k + 1) begin
             if (phase == C0)
-                rows[k * 36 +: 36] <= {match[k * 36 + 32 +: 4], follow(match[k * 36 +: 32], shift)};
+                rows[k * 36 +: 36] <= {post_match[k * 4 +: 4], follow(batch_rows[k * 32 +: 32], shift)};
             if (phase == C1) begin
                 first[k * 36 +: 36] <= {first_comb[k * 36 + 32 +: 4], follow(first_comb[k * 36 +: 32], shift)};
                 second[k * 36 +: 36] <= {second_comb[k * 36 + 32 +: 4], follow(second_comb[k * 36 +: 32], shift)};

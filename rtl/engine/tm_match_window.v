@@ -1,8 +1,10 @@
 // Match window: the oldest 32 posted entries in registers, in slot order with
 // holes. Every cycle each slot at or above the lowest hole takes the slot
-// above it, so holes leave through the top, where new entries come in. The
-// compare array matches four batch positions against every slot and against
-// the posts earlier in the batch, and a cancel in position 0 by handle.
+// above it, so holes leave through the top, where new entries come in. An
+// event entering the engine's queue is compared here with slots 0 to 30 in
+// the cycle after it was written, and the engine keeps that row moving with
+// the window. Slot 31 is compared live with the four batch positions, and a
+// cancel in position 0 is compared by handle.
 
 module tm_match_window #(
     parameter READ_PORTS = 4
@@ -16,8 +18,16 @@ module tm_match_window #(
     input  [23:0]      cancel_handle,
     input              cancel_mode,
 
-    // match rows, 32 window slots then batch posts in positions 0 to 3
-    output [143:0]     match,
+    // event written into the queue in the previous cycle
+    input  [71:0]      arrival_key,
+    input  [23:0]      arrival_handle,
+    input              arrival_cancel,
+    output [30:0]      arrival_match,
+
+    // slot 31 against each batch position, and posts earlier in the batch
+    output [3:0]       top_match,
+    output [15:0]      post_match,
+    output [98:0]      top_entry,
 
     input  [31:0]      remove,
     input              insert_valid,
@@ -69,40 +79,52 @@ module tm_match_window #(
         if (shift[31] && insert_valid)
             slots[31 * 99 +: 99] <= insert_entry;
 
-    // Compare array
+    // Arrival compares, slots 0 to 30
+
+    generate
+        for (i = 0; i < 31; i = i + 1) begin : arrival
+            tm_key_compare #(.CANCEL(1)) compare (
+                .slot_key(slots[i * 99 + 24 +: 72]),
+                .slot_any_source(slots[i * 99 + 97]),
+                .slot_any_tag(slots[i * 99 + 96]),
+                .slot_valid(valid[i]),
+                .batch_key(arrival_key),
+                .slot_handle(slots[i * 99 +: 24]),
+                .cancel_handle(arrival_handle),
+                .cancel_mode(arrival_cancel),
+                .match(arrival_match[i])
+            );
+        end
+    endgenerate
+
+    assign top_entry = slots[31 * 99 +: 99];
+
+    // Slot 31 and earlier posts, per batch position
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : row
-            wire [31:0] slot_match;
+            // Position 0 also takes a cancel, by context and handle.
+            tm_key_compare #(.CANCEL(k == 0)) top (
+                .slot_key(slots[31 * 99 + 24 +: 72]),
+                .slot_any_source(slots[31 * 99 + 97]),
+                .slot_any_tag(slots[31 * 99 + 96]),
+                .slot_valid(valid[31]),
+                .batch_key(batch_key[k * 72 +: 72]),
+                .slot_handle(slots[31 * 99 +: 24]),
+                .cancel_handle(cancel_handle),
+                .cancel_mode(cancel_mode),
+                .match(top_match[k])
+            );
 
-            // Row 0 also takes a cancel, by context and handle.
-            for (i = 0; i < 32; i = i + 1) begin : column
-                tm_key_compare #(.CANCEL(k == 0)) compare (
-                    .slot_key(slots[i * 99 + 24 +: 72]),
-                    .slot_any_source(slots[i * 99 + 97]),
-                    .slot_any_tag(slots[i * 99 + 96]),
-                    .slot_valid(valid[i]),
-                    .batch_key(batch_key[k * 72 +: 72]),
-                    .slot_handle(slots[i * 99 +: 24]),
-                    .cancel_handle(cancel_handle),
-                    .cancel_mode(cancel_mode),
-                    .match(slot_match[i])
-                );
-            end
-
-            // A post earlier in the batch, with its own wildcards
-            wire [3:0] post_match;
             for (i = 0; i < 4; i = i + 1) begin : post
                 if (i < k) begin : earlier
-                    assign post_match[i] = batch_key[i * 72 + 56 +: 16] == batch_key[k * 72 + 56 +: 16]
-                                           && (batch_wildcards[i * 2 + 1] || batch_key[i * 72 + 32 +: 24] == batch_key[k * 72 + 32 +: 24])
-                                           && (batch_wildcards[i * 2] || batch_key[i * 72 +: 32] == batch_key[k * 72 +: 32]);
+                    assign post_match[k * 4 + i] = batch_key[i * 72 + 56 +: 16] == batch_key[k * 72 + 56 +: 16]
+                                                   && (batch_wildcards[i * 2 + 1] || batch_key[i * 72 + 32 +: 24] == batch_key[k * 72 + 32 +: 24])
+                                                   && (batch_wildcards[i * 2] || batch_key[i * 72 +: 32] == batch_key[k * 72 +: 32]);
                 end else begin : later
-                    assign post_match[i] = 1'b0;
+                    assign post_match[k * 4 + i] = 1'b0;
                 end
             end
-
-            assign match[k * 36 +: 36] = {post_match, slot_match};
         end
     endgenerate
 

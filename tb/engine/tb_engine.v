@@ -318,6 +318,42 @@ module tb_engine;
     end
   endtask
 
+  // Match rows at C0 against a direct compare of the batch with the window.
+  // The engine keeps a row per queued event, so this is the check that the
+  // rows give what comparing the batch in C0 would.
+
+  integer row_checks = 0;
+  integer row_errors = 0;
+
+  function automatic direct_match(input [98:0] slot, input slot_valid, input [71:0] key,
+                                  input cancel, input [23:0] handle);
+    direct_match = slot_valid && slot[95:80] == key[71:56]
+                   && (slot[97] || cancel || slot[79:56] == key[55:32])
+                   && (slot[96] || cancel || slot[55:24] == key[31:0])
+                   && (!cancel || slot[23:0] == handle);
+  endfunction
+
+  always @(posedge clk) begin : row_monitor
+    integer k, i;
+    reg [31:0] expected;
+    if (!rst && engine.phase == 3'd1) begin
+      for (k = 0; k < 4; k = k + 1)
+        if (engine.batch_valid[k]) begin
+          for (i = 0; i < 32; i = i + 1)
+            expected[i] = direct_match(engine.window.slots[i * 99 +: 99], engine.window.valid[i],
+                                       engine.batch_key[k * 72 +: 72],
+                                       k == 0 && engine.batch_kind[1:0] == 2'd2, engine.batch_id[23:0]);
+          row_checks = row_checks + 1;
+          if (engine.batch_rows[k * 32 +: 32] !== expected) begin
+            row_errors = row_errors + 1;
+            if (row_errors <= 5)
+              $display("  row of position %0d at C0 is %h, the window gives %h", k,
+                       engine.batch_rows[k * 32 +: 32], expected);
+          end
+        end
+    end
+  end
+
   // queue and waits
 
   task push(input [2:0] kind, input [127:0] record);
@@ -487,12 +523,17 @@ module tb_engine;
       stall_percent = 0;
       burst_per_mille = 0;
       restart;
+      row_checks = 0;
+      row_errors = 0;
     end
   endtask
 
   task finish_test;
     begin
       check_state;
+      check(row_errors == 0, "match rows equal the window compare at every C0");
+      if (row_errors != 0)
+        $display("  %0d of %0d rows differ", row_errors, row_checks);
       total_passed = total_passed + test_passed;
       total_failed = total_failed + test_failed;
       $display("test %0s: %0d passed, %0d failed", test_name, test_passed, test_failed);
