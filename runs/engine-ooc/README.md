@@ -12,6 +12,7 @@ One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top 
 | 4, commit counts back in C2 | 22,721 | 6,647 | 36 | 260 | 71.0 | 61.7 | 73.6 | 75.2 |
 | 5, final RTL (full count of the unexpected list includes the header in flight) | 22,713 | 6,647 | 36 | 260 | 72.1 | 67.5 | 73.3 | 71.2 |
 | 6, compares on LUT4 trees after the area and latency work (841588c), synthesized without `-nowidelut` and tied as in the device flow | 17,536 | 6,368 | 36 | 239 | 78.6 | 79.7 | 79.1 | 77.6 |
+| 7, a match row per queued event instead of the batch compare in C0 (8f7cdc9) | 14,808 | 7,503 | 36 | 239 | 79.0 | 76.1 | 72.6 | 79.7 |
 
 Frequencies are nextpnr's final figures in MHz after routing. Run 5 differs from run 4 only by a fix for a deadlock that the event-list replay found, and its spread shows the seed noise. Synthesis of run 5 gives 20,201 LUT4, 379 CCU2C and 260 DPR16X4. Block RAMs are 4 for the input FIFO, 2 for the output FIFO, 16 for the posted list (12 entry, 2 pointer, 2 free list) and 14 for the queue manager (8 header, 1 pointer, 1 free list, 4 filters). The logic is about twice the 9,000 to 11,000 LUTs of the plan. Of run 2, synthesis puts 9,500 LUTs in the window and its compare array, 9,800 in the loop and searches, and about 2,000 in the queue manager.
 
@@ -146,3 +147,7 @@ The router of the after run had not converged after 20 minutes, against about 7 
 The target of 15,000 logic cells per engine is missed by about 1,050 cells (7%). Four engines at 16,047 and the rest of the unit at about 9,800 cells come to about 74,000 logic cells, 88% of the device, against 106% before and the 82% that the target allows. No full-device place and route was run with this RTL. The compare array alone is now 6,144 logic cells (3,072 carry cells), of which 4,992 are the two-bit compares themselves, so most of what is left to gain lies in the loop's multiplexers and in the queue manager. Candidates that were not tried are routing every search result through the append queue instead of straight into the window (about 100 cells), staging completions as fields and formatting them at the drain (about 250), chains for the batch-post columns and the search compares (about 100), and a one-entry insert buffer in the queue manager (128).
 
 The 120 MHz target is still missed on every seed, and hold was not examined.
+
+## Run 7, match rows
+
+The engine of 8f7cdc9 keeps a match row per event queue entry and compares slot 31 live, so it has 43 key compares instead of 128 (Compare array in the engine section of the specification). `make ooc-engine` packs it into 14,808 logic cells and 7,503 flip-flops, against 17,536 and 6,368 for run 6, and router1 finished in 234 to 355 s per seed, against 4.5 to 6.5 minutes. The frequencies are those of run 6 within the seed spread, 72.6 to 79.7 MHz, so the 120 MHz target is still missed. The critical paths start at a window valid bit (seeds 2 and 4, where the flip-flop is named after the arrival compare that also reads it), the posted list's count (seed 1) or the store flag `insert_pending` (seed 3), and end in the posted list's pointer RAM or the posted count. None of the four passes through the rows, the arrival registers or the queue key copies.

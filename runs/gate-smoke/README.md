@@ -2,7 +2,7 @@
 
 We run the top-level testbench on the synthesized netlist with `make gate-smoke`. The target takes `build/flow/tm_top.json` from `make synth` (the four engines merged with the rest of tm_top), flattens it in Yosys and writes it with `write_verilog`. Icarus Verilog then runs the scripted case `tests/cases/gate/smoke.scn` on the netlist and, with the same seed, on the RTL. The run passes when both are clean, both pass the same number of checks and the two logs are equal line for line. Timing is zero-delay. The `specify` blocks of the cell models are not compiled (no `-gspecify`) and no delay file is read, so the run checks function only, and the clock crossings behave exactly as in RTL simulation.
 
-The run below is on commit f5e18d6 with Yosys 0.69+post and Icarus Verilog 13.0. It was repeated on commit 5935ad8, whose netlist also has the low carry-cell and RAM inputs tied high by `flow/tie_constants.py` and the shorter outbound path, with the same result (`gate-smoke: 5 passed, 0 failed`, the netlist run in 385 s). It was run again on commit 792f292, whose netlist has the compares on LUT4 cells, open carry-chain ends, constant RAM address bits tied to varying ones and the core reset through a DCCA: `gate-smoke: 5 passed, 0 failed`, 25 checks on both the netlist and the RTL, the same 13-line report, the netlist run in 565 s on a loaded machine. The netlist is read through `tie_constants.py --readable`, which gives the open carry pins nets of their own.
+The run below is on commit f5e18d6 with Yosys 0.69+post and Icarus Verilog 13.0. It was repeated on commit 5935ad8, whose netlist also has the low carry-cell and RAM inputs tied high by `flow/tie_constants.py` and the shorter outbound path, with the same result (`gate-smoke: 5 passed, 0 failed`, the netlist run in 385 s). It was run again on commit 792f292, whose netlist has the compares on LUT4 cells, open carry-chain ends, constant RAM address bits tied to varying ones and the core reset through a DCCA: `gate-smoke: 5 passed, 0 failed`, 25 checks on both the netlist and the RTL, the same 13-line report, the netlist run in 565 s on a loaded machine. On commit 8f7cdc9, whose engines keep a match row per queued event, it gave the same result again (25 checks on both, the same 13-line report, the netlist run in 571 s). The netlist is read through `tie_constants.py --readable`, which gives the open carry pins nets of their own.
 
 ## Scenario
 
