@@ -38,7 +38,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at f6534f5 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns | `make run-top-long`, runs/top-rate, d07f4f4 | met |
 | 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.3 ns at the rated load (d07f4f4); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
-| Engine with queue manager at 120 MHz alone | 77.6 to 79.7 MHz on four seeds, routed in 4.5 to 6.5 minutes each | `make ooc-engine`, runs/engine-ooc, run 6, ee80f19 | open |
+| Engine with queue manager at 120 MHz alone | 72.6 to 79.7 MHz on four seeds, routed in 4 to 6 minutes each | `make ooc-engine`, runs/engine-ooc, run 7, 8f7cdc9 | open |
 | Link receiver and transmitter at 200 MHz alone | 224.1 and 210.6 MHz, seed 1 | `make ooc-link`, runs/link-ooc, d07f4f4 | met |
 | Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.0 to 141.5 MHz | `make ooc-core`, 5935ad8 and 4cc5c58 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
@@ -49,8 +49,8 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; checker ready, no full-device routing yet | `flow/check_crossings.py` | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at f6534f5 | met |
-| Line coverage of 90% | 95.67% (1,811 of 1,893 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, e3e6361 | met |
-| Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 792f292 | met |
+| Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
+| Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
 | CI on a clean clone within 20 minutes | 185,535 checks passed, 0 failed, 1 known miss, 11 min 15 s wall | `.ci/run` at f6534f5 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 

@@ -10,7 +10,7 @@ Continuous assignments and module instances carry no point. Five files hold noth
 
 ## Results
 
-Merged over every run, 1,732 of 1,812 lines are covered (95.6%), and the check passes (`coverage: 63 passed, 0 failed`). These figures are from commit f5e18d6, before the fixes described at the end. The run was repeated on commit e3e6361, with the compares on LUT4 cells (`tm_key_compare` has no line points, like the chain it replaced) and the new status registers: 1,811 of 1,893 lines (95.67%), `coverage: 63 passed, 0 failed`, 17 min 27 s on a machine busy with four place-and-route runs.
+Merged over every run, 1,732 of 1,812 lines are covered (95.6%), and the check passes (`coverage: 63 passed, 0 failed`). These figures are from commit f5e18d6, before the fixes described at the end. The run was repeated on commit e3e6361, with the compares on LUT4 cells (`tm_key_compare` has no line points, like the chain it replaced) and the new status registers: 1,811 of 1,893 lines (95.67%), `coverage: 63 passed, 0 failed`, 17 min 27 s on a machine busy with four place-and-route runs. On commit 8f7cdc9, whose engines keep a match row per queued event, it gave 1,837 of 1,919 lines (95.73%), `coverage: 63 passed, 0 failed`.
 
 | File | Lines | Covered | Coverage | Branch missed |
 |---|---|---|---|---|
