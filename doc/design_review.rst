@@ -89,7 +89,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The engine's LUT estimate is low (about 11,000)
      - medium
      - Budget of 9,000 to 11,000 per engine; nothing cut to meet it
-     - ``ooc-engine``: 17,536 logic cells with the compares on LUT4 trees; the whole design at 93.7% of the logic cells places but does not route (run record Fourth full-device place and route)
+     - ``ooc-engine``: 14,808 logic cells with the match rows of T2 (17,536 before); the whole design at 80.4% of the logic cells routes on seed 1 and misses its clocks (run record Fifth full-device place and route)
      - open
    * - R14
      - The engine's output FIFO of 64-bit completions needs two EBRs
