@@ -44,18 +44,19 @@ Each domain has its own ``reset_sync``, which asserts its reset at once and rele
 
 .. table:: Reset of each domain
 
-   ===========  ==============  ==================================================================
-   Reset        Synchronizer    Asserted by
-   ===========  ==============  ==================================================================
-   rst_gearing  clk_ctrl        RESET_N, PLL A not locked
-   rst_ctrl     clk_ctrl        RESET_N, PLL A not locked, soft reset of ctrl
-   rst_tx       clk_tx          rst_gearing, soft reset of tx
-   rst_rx       clk_rx          rst_gearing, loss of the forwarded clock, soft reset of rx
-   rst_core     clk_core        RESET_N, PLL B not locked, soft reset of core
-   rst_sram     clk_sram        RESET_N, PLL C not locked, soft reset of sram
-   ===========  ==============  ==================================================================
+   ==============  ==============  ==================================================================
+   Reset           Synchronizer    Asserted by
+   ==============  ==============  ==================================================================
+   rst_gearing     clk_ctrl        RESET_N, PLL A not locked
+   rst_gearing_rx  clk_ctrl        rst_gearing, released one ctrl cycle later
+   rst_ctrl        clk_ctrl        RESET_N, PLL A not locked, soft reset of ctrl
+   rst_tx          clk_tx          rst_gearing, soft reset of tx
+   rst_rx          clk_rx          rst_gearing_rx, loss of the forwarded clock, soft reset of rx
+   rst_core        clk_core        RESET_N, PLL B not locked, soft reset of core
+   rst_sram        clk_sram        RESET_N, PLL C not locked, soft reset of sram
+   ==============  ==============  ==================================================================
 
-The CLKDIVF dividers and the gearing cells of both links take ``rst_gearing`` and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because ``rst_gearing`` is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
+The CLKDIVF dividers and the gearing cells of both links take the gearing reset (``rst_gearing`` for the transmitter, its copy ``rst_gearing_rx`` for the receiver) and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because the gearing reset is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
 
 The loss of the forwarded clock is detected in the core domain by ``rx_clock_monitor``. It asserts the rx reset after 90 core cycles (1 us) without an edge of a divided copy of ``clk_rx``, and releases it at the second edge after the clock returns. The divider of the monitor is never reset, because it has to keep running through the rx reset that it causes.
 
@@ -87,7 +88,7 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    outbound retrain request              core, tx        ``pulse_sync``                              none, one pulse per request
    rx clock lost                         core, rx        asynchronous reset assertion                none
    soft resets                           ctrl, all       asynchronous reset assertion                none
-   rst_gearing                           ctrl, rx, tx    asynchronous reset of CLKDIVF, IDDRX2F,     none, the link domains are
+   rst_gearing and rst_gearing_rx        ctrl, rx, tx    asynchronous reset of CLKDIVF, IDDRX2F,     none, the link domains are
                                                          ODDRX2F and of the link domain resets       released two cycles later
    counters, occupancy, core status,     core, ctrl      ``tm_snapshot_crossing``, request and       data below two ctrl periods
    event flags                                           acknowledge, data held stable               (40 ns)

@@ -76,6 +76,20 @@ module tm_top (
         .rst_out (rst_gearing)
     );
 
+    // The receiver's gearing reset is a copy one ctrl cycle behind, asserted
+    // with the original, so that its flop can sit beside the inbound bank at
+    // the far side of the die from the register block. The crossing into
+    // the rx clock then stays well inside one rx period.
+    reg rst_gearing_rx;
+
+    initial rst_gearing_rx = 1'b1;
+
+    always @(posedge clk_ctrl or posedge rst_gearing)
+        if (rst_gearing)
+            rst_gearing_rx <= 1'b1;
+        else
+            rst_gearing_rx <= 1'b0;
+
     reset_sync ctrl_reset (
         .clk     (clk_ctrl),
         .rst_in  (~reset_n | ~lock_a | soft_reset_ctrl),
@@ -90,7 +104,7 @@ module tm_top (
 
     reset_sync rx_reset (
         .clk     (clk_rx),
-        .rst_in  (rst_gearing | rx_clock_lost | soft_reset_rx),
+        .rst_in  (rst_gearing_rx | rx_clock_lost | soft_reset_rx),
         .rst_out (rst_rx)
     );
 
@@ -133,7 +147,7 @@ module tm_top (
         .rx_clock_pin (rx_clk),
         .rx_data_pin  (rx_data),
         .rx_frame_pin (rx_frame),
-        .phy_reset    (rst_gearing),
+        .phy_reset    (rst_gearing_rx),
         .clk_rx       (clk_rx),
         .lane_bits    (rx_lane_bits)
     );

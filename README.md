@@ -33,9 +33,9 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,838 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at f6534f5 | met |
+| Assignments equal a sequential matcher | engine testbench, 12,855 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 6b43dd6 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
-| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at f6534f5 | met for one engine |
+| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 6b43dd6 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns | `make run-top-long`, runs/top-rate, d07f4f4 | met |
 | 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.3 ns at the rated load (d07f4f4); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
 | Engine with queue manager at 120 MHz alone | 72.6 to 79.7 MHz on four seeds, routed in 4 to 6 minutes each | `make ooc-engine`, runs/engine-ooc, run 7, 8f7cdc9 | open |
@@ -48,10 +48,10 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; 15 of 16 clock pairs within their bounds on the routed seed 1, ctrl to rx at 7.48 ns against 6.67 ns | `flow/check_crossings.py`, runs/pnr-fifth, 8f7cdc9 | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at f6534f5 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 6b43dd6 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 185,535 checks passed, 0 failed, 1 known miss, 11 min 15 s wall | `.ci/run` at f6534f5 | met |
+| CI on a clean clone within 20 minutes | 185,581 checks passed, 0 failed, 1 known miss, 11 min 52 s wall | `.ci/run` at 6b43dd6 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 
 ## Known issues
