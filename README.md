@@ -36,8 +36,8 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Assignments equal a sequential matcher | engine testbench, 12,855 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 6b43dd6 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 6b43dd6 | met for one engine |
-| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns | `make run-top-long`, runs/top-rate, d07f4f4 | met |
-| 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.3 ns at the rated load (d07f4f4); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
+| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 340.1 and 340.8 ns) | `make run-top-long`, runs/top-rate, 7dd25c9 | met |
+| 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.8 ns at the rated load (7dd25c9); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
 | Engine with queue manager at 120 MHz alone | 72.6 to 79.7 MHz on four seeds, routed in 4 to 6 minutes each | `make ooc-engine`, runs/engine-ooc, run 7, 8f7cdc9 | open |
 | Link receiver and transmitter at 200 MHz alone | 224.1 and 210.6 MHz, seed 1 | `make ooc-link`, runs/link-ooc, d07f4f4 | met |
 | Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.0 to 141.5 MHz | `make ooc-core`, 5935ad8 and 4cc5c58 | met |

@@ -22,3 +22,5 @@ The same-key figure is the 45 M/s that the specification derives for two headers
 The same short tests in CI gave 41.2, 44.8 and 37.9 M/s with 4,000 matches, and the same-key test of the functional suite (512 matches, also run in Icarus) gave 44.6 M/s.
 
 Not covered here: traffic spread over the four engines (the testbench holds one engine) and the rate at the pins, which belongs to the top-level testbench. The latency check of R8 is part of the functional suite, and there the window hit behind a deep search and behind an unexpected-list scan completed 11 and 12 core cycles after it was accepted, against a bound of 16.
+
+`make rate-engine` on commit 7dd25c9, whose engine keeps a match row per queued event, gave the same figures: 41.2, 44.8 and 38.4 M matches/s with one million matches each (`rate-engine: 3001482 passed, 0 failed`).

@@ -80,3 +80,5 @@ latency: worst stages: pins to inbound FIFO 64.2 ns, crossing 31.1 ns, core 155.
 ```
 
 The testbench now keeps the stages of the worst header when it is found, so the split printed for the spread run is correct as well (crossing 33.3 ns, core 155.6 ns, outbound crossing 20.6 ns, transmitter 66.7 ns).
+
+Both runs were repeated on commit 7dd25c9, whose engines keep a match row per queued event: 32.00 M matches/s in each, first-window latency mean 281.6 ns and max 340.1 ns (rated), mean 285.3 ns and max 340.8 ns (spread), none over 400 ns (`run-top-long: 2 passed, 0 failed`, 10 minutes).
