@@ -43,10 +43,10 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.0 to 141.5 MHz | `make ooc-core`, 5935ad8 and 4cc5c58 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
-| Every clock met in the full device, hold too, on four seeds | seed 1 routed in 91 minutes: core 60.63 MHz of 90, rx 127.88 and tx 147.32 of 150, ctrl 117.00 of 50, sram 838.93 of 125; nextpnr gives no hold figure; seeds 2 to 4 see known issue 1 | `make pnr-seeds`, runs/pnr-fifth, 8f7cdc9 | open |
-| Design fits the device | 67,242 logic cells (80.4%), 152 of 208 EBR, routed on seed 1; the bitstream packs | `test-pack`, runs/pnr-fifth, 8f7cdc9 | met |
+| Every clock met in the full device, hold too, on four seeds | seeds 1, 2 and 4 routed: core 60.63, 68.32 and 66.05 MHz of 90, rx 127.88, 143.64 and 125.39 of 150, tx 147.32, 143.04 and 154.80 of 150, ctrl and sram pass; nextpnr gives no hold figure; seed 3 unrouted (known issue 1) | `make pnr-seeds`, runs/pnr-fifth, 8f7cdc9 | open |
+| Design fits the device | 67,242 logic cells (80.4%), 152 of 208 EBR, routed on seeds 1, 2 and 4; the bitstream packs | `test-pack`, runs/pnr-fifth, 8f7cdc9 | met |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
-| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; 15 of 16 clock pairs within their bounds on the routed seed 1, ctrl to rx at 7.48 ns against 6.67 ns | `flow/check_crossings.py`, runs/pnr-fifth, 8f7cdc9 | open |
+| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; 15 of 16 clock pairs within their bounds on each routed seed, ctrl to rx at 7.48 to 7.73 ns against 6.67 ns | `flow/check_crossings.py`, runs/pnr-fifth, 8f7cdc9 | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 6b43dd6 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
@@ -58,14 +58,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device misses its clocks.** Seed 1 of 8f7cdc9 routed in 91 minutes of router1 (runs/pnr-fifth), the first full-device run to finish. The core clock reaches 60.63 MHz of 90, rx 127.88 MHz and tx 147.32 MHz of 150, while ctrl and sram pass. The worst core path is the combinational completion handshake between engine 0 and the arbiter at the other end of the die (2.65 ns logic, 13.84 ns routing), the rx path runs from the inbound FIFO's write pointer into its distributed RAM and the tx path from the outbound FIFO's reset through the beat counter. Behind them lie the engine's own paths (item 2). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. Seeds 2 to 4 of the same run were still routing when this work was landed: 16,485, 46,461 and 10,857 arcs left after about 6,100 s. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells and removed the broadcast of the batch keys, half of the overuse before. The arrival compares and window slots now hold a third of the remaining congestion.
+1. **The full device misses its clocks.** Seeds 1, 4 and 2 of 8f7cdc9 routed, in 91, 154 and 203 minutes of router1 (runs/pnr-fifth), the first full-device runs to finish. The core clock reaches 60.63 to 68.32 MHz of 90 and rx 125.39 to 143.64 MHz of 150, and tx 143.04 to 154.80 MHz of 150, so only seed 4 meets tx, while ctrl and sram pass on all three. The worst core path of seeds 1 and 2 is the combinational completion handshake between an engine and the arbiter at the other end of the die (2.65 ns logic, 12 to 14 ns routing), and that of seed 4 the loop through the posted list's free FIFO inside engine 1 (3.13 ns logic, 12.01 ns routing). The rx paths run from the inbound FIFO's write pointer into its distributed RAM and from a reset synchronizer into the receiver, and the tx path of seed 1 from the outbound FIFO's reset through the beat counter. Behind them lie the engine's own paths (item 2). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. Seed 3 still had 12,305 arcs left after 14,430 s of routing when this work was landed. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells and removed the broadcast of the batch keys, half of the overuse before. The arrival compares and window slots now hold a third of the remaining congestion.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 60.63 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.4% of the logic cells the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 419.0 ns at ee80f19 (420.6 ns at d07f4f4), 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed, and a schedule model of the burst finds no grouping below 407.3 ns with the present arrival times. Closing it needs a shorter path ahead of the outbound link or a faster link framing. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC modules count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
-8. **Release runs not met**: no seed meets every clock (item 1), and the routed crossing check fails one pair on seed 1. Its worst ctrl to rx path is the gearing reset from the register block at the right edge to an input gearing cell at the left edge (7.48 ns against the rx period of 6.67 ns). The clock plan gives that reset no bound of its own, but nextpnr reports only the worst path of a pair of clocks, so the rx soft reset and snapshot request behind it are not checked. A copy of the gearing reset flop beside each link's bank would take it out of the way. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
+8. **Release runs not met**: no seed meets every clock (item 1), and the routed crossing check fails one pair on every routed seed. Its worst ctrl to rx path is the gearing reset from the register block at the right edge to an input gearing cell at the left edge (7.48 to 7.73 ns against the rx period of 6.67 ns). The clock plan gives that reset no bound of its own, but nextpnr reports only the worst path of a pair of clocks, so the rx soft reset and snapshot request behind it are not checked. The receiver now has a copy of the gearing reset that can sit beside its bank (7dd25c9), but no run of that commit had finished routing when this work was landed, so the fix is not yet shown. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
 10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.4% of the logic cells.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.

@@ -27,14 +27,14 @@ Commit 8f7cdc9 keeps a match row per event queue entry. Each event is compared w
 
 ## Runs on 8f7cdc9
 
-`make pnr-seeds` placed and routed seeds 1 to 4 side by side with router1, and two more runs placed seed 1 and routed it with router2, with the default and the alternate weights. Seed 1 finished routing. Its router took 5,437 s and the whole run 7,041 s (placement about 1,600 s).
+`make pnr-seeds` placed and routed seeds 1 to 4 side by side with router1, and two more runs placed seed 1 and routed it with router2, with the default and the alternate weights. Seeds 1, 4 and 2 finished routing, in that order. The router of seed 1 took 5,437 s and the whole run 7,041 s (placement about 1,600 s), that of seed 4 took 9,246 s of 10,816 s and that of seed 2 12,183 s of 13,586 s.
 
 | Run | Outcome |
 |---|---|
 | seed 1, router1 | routed: 74,644 arcs left after 1,047 s, 35,051 after 2,059 s, 9,110 after 4,260 s, done at 5,437 s |
-| seed 2, router1 | 16,485 arcs left after 6,177 s, still running |
-| seed 3, router1 | 46,461 arcs left after 6,068 s, still running |
-| seed 4, router1 | 10,857 arcs left after 6,015 s, still running |
+| seed 2, router1 | routed: 16,485 arcs left after 6,177 s, 5,320 after 11,848 s, done at 12,183 s |
+| seed 3, router1 | 46,461 arcs left after 6,068 s, 12,305 after 14,430 s, stopped when this work was landed |
+| seed 4, router1 | routed: 10,857 arcs left after 6,015 s, 5,081 after 9,167 s, done at 9,246 s |
 | seed 1, router2 | fewest overused wires 16,289 at iteration 11, 41,059 at iteration 26, stopped |
 | seed 1, router2 alternate weights | fewest 13,818 at iteration 68, 14,205 at iteration 78, stopped |
 
@@ -85,10 +85,14 @@ Info:    routing  6.99  7.38 Net rst_gearing (112,26) -> (0,77)
 Info:                          Sink rx_data[19]$tr_io$IOL.LSR
 ```
 
-That path is the gearing reset from the register block at the right edge to the reset of an input gearing cell at the left edge. The clock plan gives it no bound of its own, because the link domains are released two cycles after it, but nextpnr reports only the worst path of each pair of clocks, so it hides the rx soft reset and snapshot request behind it, which do need the rx period. A copy of the gearing reset flop for each link, placed next to its bank, would take it out of the way.
+That path is the gearing reset from the register block at the right edge to the reset of an input gearing cell at the left edge. The clock plan gives it no bound of its own, because the link domains are released two cycles after it, but nextpnr reports only the worst path of each pair of clocks, so it hides the rx soft reset and snapshot request behind it, which do need the rx period. Commit 7dd25c9 gives the receiver a copy of the gearing reset, asserted with the original and released one ctrl cycle later, so that the flop that drives the inbound gearing cells can sit beside their bank. `make pnr-seeds` on 7dd25c9 (67,262 logic cells) had not finished routing on any seed when this work was landed, with 39,748, 12,335, 28,052 and 28,840 arcs left on seeds 1 to 4 after about 5,700 s of routing, so the fix is not yet shown in a routed design.
+
+Seed 4 routed as well, with core at 66.05 MHz, rx at 125.39 MHz, tx at 154.80 MHz (the only run that meets tx), ctrl at 108.24 MHz and sram at 391.24 MHz. Its worst core path stays inside engine 1, from the posted list's free FIFO through the allocation, the posted count and the pop back into the free FIFO's count (3.13 ns logic, 12.01 ns routing), the loop that the engine's out-of-context runs also end in. Its crossing check fails the same pair in the same way (`rst_gearing` to `rx_data[18]`, 7.73 ns).
+
+Seed 2 reached core 68.32 MHz, rx 143.64 MHz, tx 143.04 MHz, ctrl 111.45 MHz and sram 773.40 MHz. Its worst core path is the completion handshake again, from engine 3 (2.65 ns logic, 11.98 ns routing), and its crossing check fails the same pair (7.54 ns).
 
 `ecppack --compress` packs the routed configuration into a bitstream of 1,728,968 bytes (not committed).
 
 ## Not checked
 
-nextpnr-ecp5 0.11.1 prints no hold analysis for this device, so no hold figure exists for any run. The other three seeds were still routing when this record was written; the README gives their final state. The routed netlist was not simulated, and `make gate-smoke` runs on the synthesized one.
+nextpnr-ecp5 0.11.1 prints no hold analysis for this device, so no hold figure exists for any run. Seed 3 of 8f7cdc9 and the four seeds of 7dd25c9 were stopped unrouted when this work was landed. The routed netlist was not simulated, and `make gate-smoke` runs on the synthesized one.
