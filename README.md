@@ -51,7 +51,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 6b43dd6 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 185,581 checks passed, 0 failed, 1 known miss, 11 min 52 s wall | `.ci/run` at 6b43dd6 | met |
+| CI on a clean clone within 20 minutes | 185,581 checks passed, 0 failed, 1 known miss, 11 min 22 s wall | `.ci/run` at a2b13d2 | met |
 | Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
 
 ## Known issues
