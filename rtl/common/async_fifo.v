@@ -63,72 +63,73 @@ module async_fifo #(
     wire wr_acknowledge_seen = wr_acknowledge_sync[1];
 
     // Write side handshake
+    // The local handshake flops are ORed into one flop from their next
+    // values, which keeps the busy logic off the write enable of the memory.
+    // The synchronized bits stay direct, so no first stage fans out.
+    wire wr_pending_next = wr_rst ? 1'b1 : (wr_request && rd_acknowledge_seen) ? 1'b0 : wr_pending;
+    wire wr_request_next = (wr_request && rd_acknowledge_seen && !wr_rst) ? 1'b0 :
+                           ((wr_pending || wr_rst) && !rd_acknowledge_seen) ? 1'b1 : wr_request;
+    reg  wr_busy_flops;
+
+    initial wr_busy_flops = 1'b0;
+
     always @(posedge wr_clk) begin
         rd_request_sync     <= {rd_request_sync[0], rd_request};
         rd_acknowledge_sync <= {rd_acknowledge_sync[0], rd_acknowledge};
-
-        if (wr_rst)
-            wr_pending <= 1'b1;
-        else if (wr_request && rd_acknowledge_seen)
-            wr_pending <= 1'b0;
-
-        if (wr_request && rd_acknowledge_seen && !wr_rst)
-            wr_request <= 1'b0;
-        else if ((wr_pending || wr_rst) && !rd_acknowledge_seen)
-            wr_request <= 1'b1;
-
-        wr_acknowledge <= rd_request_seen;
+        wr_pending          <= wr_pending_next;
+        wr_request          <= wr_request_next;
+        wr_acknowledge      <= rd_request_seen;
+        wr_busy_flops       <= wr_pending_next || wr_request_next || rd_request_seen;
     end
 
-    wire wr_busy = wr_rst || wr_pending || wr_request || rd_acknowledge_seen
-                || rd_request_seen || wr_acknowledge;
+    wire wr_busy = wr_rst || wr_busy_flops || rd_acknowledge_seen || rd_request_seen;
 
     // Read side handshake
+    wire rd_pending_next = rd_rst ? 1'b1 : (rd_request && wr_acknowledge_seen) ? 1'b0 : rd_pending;
+    wire rd_request_next = (rd_request && wr_acknowledge_seen && !rd_rst) ? 1'b0 :
+                           ((rd_pending || rd_rst) && !wr_acknowledge_seen) ? 1'b1 : rd_request;
+    reg  rd_busy_flops;
+
+    initial rd_busy_flops = 1'b0;
+
     always @(posedge rd_clk) begin
         wr_request_sync     <= {wr_request_sync[0], wr_request};
         wr_acknowledge_sync <= {wr_acknowledge_sync[0], wr_acknowledge};
-
-        if (rd_rst)
-            rd_pending <= 1'b1;
-        else if (rd_request && wr_acknowledge_seen)
-            rd_pending <= 1'b0;
-
-        if (rd_request && wr_acknowledge_seen && !rd_rst)
-            rd_request <= 1'b0;
-        else if ((rd_pending || rd_rst) && !wr_acknowledge_seen)
-            rd_request <= 1'b1;
-
-        rd_acknowledge <= wr_request_seen;
+        rd_pending          <= rd_pending_next;
+        rd_request          <= rd_request_next;
+        rd_acknowledge      <= wr_request_seen;
+        rd_busy_flops       <= rd_pending_next || rd_request_next || wr_request_seen;
     end
 
-    wire rd_busy = rd_rst || rd_pending || rd_request || wr_acknowledge_seen
-                || wr_request_seen || rd_acknowledge;
+    wire rd_busy = rd_rst || rd_busy_flops || wr_acknowledge_seen || wr_request_seen;
 
     // Write pointer
+    // full is registered from the next write pointer and the synchronized
+    // read pointer, so it lags that pointer by one cycle. The FIFO may look
+    // full for a cycle after a read has freed a word, never the reverse.
     reg  [DEPTH_LOG2:0] wr_binary;
     reg  [DEPTH_LOG2:0] wr_gray;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync1;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync2;
     reg  [DEPTH_LOG2:0] rd_gray;
+    reg                 full;
 
-    wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + 1'b1;
-    wire full = wr_gray == {~rd_gray_sync2[DEPTH_LOG2:DEPTH_LOG2-1],
-                            rd_gray_sync2[DEPTH_LOG2-2:0]};
+    wire                write;
+    wire                wr_clear = wr_rst || rd_request_seen;
+    wire [DEPTH_LOG2:0] wr_binary_step = wr_binary + 1'b1;
+    wire [DEPTH_LOG2:0] wr_binary_next = wr_clear ? {(DEPTH_LOG2 + 1){1'b0}} : write ? wr_binary_step : wr_binary;
+    wire [DEPTH_LOG2:0] wr_gray_next = wr_binary_next ^ (wr_binary_next >> 1);
 
     assign wr_ready = !full && !wr_busy;
-    wire write = wr_valid && wr_ready;
+    assign write = wr_valid && wr_ready;
 
     always @(posedge wr_clk) begin
         rd_gray_sync1 <= rd_gray;
         rd_gray_sync2 <= rd_gray_sync1;
-
-        if (wr_rst || rd_request_seen) begin
-            wr_binary <= {(DEPTH_LOG2 + 1){1'b0}};
-            wr_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
-        end else if (write) begin
-            wr_binary <= wr_binary_next;
-            wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
-        end
+        wr_binary     <= wr_binary_next;
+        wr_gray       <= wr_gray_next;
+        full          <= wr_gray_next == {~rd_gray_sync2[DEPTH_LOG2:DEPTH_LOG2-1],
+                                          rd_gray_sync2[DEPTH_LOG2-2:0]};
     end
 
     always @(posedge wr_clk) begin

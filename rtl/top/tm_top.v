@@ -434,6 +434,22 @@ module tm_top (
         end
     endgenerate
 
+    // Receiver status for the register block
+    // The register block's rx flags sit at the far side of the die, so they
+    // take registered copies, one rx cycle late, and the reset synchronizer
+    // stays beside the receiver that it mainly drives.
+    reg rst_rx_status;
+    reg rx_crc_error_status;
+    reg rx_overrun_status;
+
+    initial rst_rx_status = 1'b1;
+
+    always @(posedge clk_rx) begin
+        rst_rx_status <= rst_rx;
+        rx_crc_error_status <= rx_crc_error;
+        rx_overrun_status <= rx_overrun;
+    end
+
     // Completion arbiter
     wire       core_replay_sent;
     wire [7:0] unacknowledged;
@@ -507,10 +523,10 @@ module tm_top (
         .core_engine_overflow      (engine_overflow),
         .core_engine_post_reject   (engine_post_reject_flag),
         .clk_rx                    (clk_rx),
-        .rst_rx                    (rst_rx),
+        .rst_rx                    (rst_rx_status),
         .rx_lane_aligned           (rx_lane_aligned),
-        .rx_overrun                (rx_overrun),
-        .rx_crc_error              (rx_crc_error),
+        .rx_overrun                (rx_overrun_status),
+        .rx_crc_error              (rx_crc_error_status),
         .clk_tx                    (clk_tx),
         .rst_tx                    (rst_tx),
         .tx_word_error             (tx_word_error)
