@@ -475,7 +475,7 @@ module tb_top;
 `endif
                 latency_count = latency_count + 1;
                 latency_sum = latency_sum + latency;
-                bin = latency / 25.0;
+                bin = $rtoi(latency / 25.0);
                 if (bin > 20)
                     bin = 20;
                 if (bin < 0)
