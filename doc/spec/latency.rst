@@ -39,6 +39,6 @@ In a burst of headers that arrive back to back, every 13.3 ns, the backlog on th
 
 Two changes to the arbiter were tried and not kept. Holding a new frame while more completions of a commit were on their way, so that frames followed the commits (1, 3, 3, 4, 4, 1), made the burst worse, 440.6 ns with 7 of 16 over, because the transmitter sends a frame only once all of it has crossed, so every held cycle and every extra slot delays the frame's first completion while the link is idle. Counting a completion that the engine announces for the next cycle in the frame started now gave 413.9 ns with 3 over, and it needed a new engine output, so it was left out as well. A schedule model of this burst, written for the study and not kept in the repository, which reproduces the measured figures to within a few nanoseconds, finds no grouping of the completions below 407.3 ns with the present arrival times.
 
-``tb/top/burst_schedule.py`` repeats that study from a trace of the testbench (``+latency_trace`` with the stage probes, which print when each header's completion left its engine). It tries every grouping of the burst into frames of one to four, starts each frame as soon as its last completion has left the engine, and reports the best worst case. It knows the future, so no arbiter can do better. On the RTL of 134ea21 it gives 403.4 ns for the present transmitter, which sends a frame only once all of it has crossed. A transmitter that starts a frame once its first slot has crossed, with the later slots following on consecutive core cycles, gives 390.1 ns at best, and the pacing rules that we tried in a cycle model of such an arbiter did no better than about 403 ns. The engine already delivers the completions of the burst on consecutive cycles after its second batch, so the link itself is the limit. Because every nanosecond taken out of the fixed path ahead of the link comes off every header, the burst needs about 20 ns less fixed latency in addition to such a transmitter before it meets the limit with a margin, and the scenario stays a listed miss.
+``tb/top/burst_schedule.py`` repeats that study from a trace of the testbench (``+latency_trace`` with the stage probes, which print when each header's completion left its engine). It tries every grouping of the burst into frames of one to four, starts each frame as soon as its last completion has left the engine, and reports the best worst case. It knows the future, so no arbiter can do better. On the RTL of 134ea21 it gives 403.4 ns for the present transmitter, which sends a frame only once all of it has crossed. A transmitter that starts a frame once its first slot has crossed, with the later slots following on consecutive core cycles, gives 390.1 ns at best, and the pacing rules that we tried in a cycle model of such an arbiter, written for this study and not kept, did no better than about 403 ns. The engine already delivers the completions of the burst on consecutive cycles after its second batch, so the link itself is the limit. Because every nanosecond taken out of the fixed path ahead of the link comes off every header, the burst needs about 20 ns less fixed latency in addition to such a transmitter before it meets the limit with a margin, and the scenario stays a listed miss.
 
 A header that is queued in its engine behind a search, or behind an event that waits for a search, waits until the search ends. Deep searches and scans take one cycle per entry, so such a header is outside the limit, as the interface document states.

@@ -50,7 +50,7 @@ Note that while the rx clock is stopped the rx flops hold their last values, inc
 Crossing FIFOs and their flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side clears that side's pointer and starts a four-phase handshake with the other side, which clears its own pointer and acknowledges. A side keeps ready or valid low from its own reset until both phases of the handshake it is part of have completed, so neither side works against a stale copy of the other pointer. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases.
+``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side clears that side's pointer and starts a four-phase handshake with the other side, which clears its own pointer and acknowledges. A side keeps ready or valid low from its own reset until both phases of the handshake it is part of have completed, so neither side works against a stale copy of the other pointer. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases. The write side's full flag is a flop, computed from the next write pointer and the synchronized read pointer, so after a read has freed a word the FIFO can look full for one more write cycle, never the other way round. Each side's busy flag is the OR of its reset, one flop that stands for its local handshake flops and the two synchronized handshake bits, so that ready and valid are one LUT away from flops.
 
 The inbound FIFO is 16 words of 144 bits in distributed RAM (``DEPTH_LOG2`` 4, ``READ_REGISTER`` clear), and the dispatcher registers its head word straight from that RAM. The outbound FIFO is 16 words of 72 bits in distributed RAM with a registered read. The receiver writes at most one word every two rx cycles (75 M words/s) and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
 

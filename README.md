@@ -61,7 +61,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 1. **The full device misses its clocks.** Seeds 1, 4 and 2 of 8f7cdc9 routed, in 91, 154 and 203 minutes of router1 (runs/pnr-fifth), the first full-device runs to finish. The core clock reaches 60.63 to 68.32 MHz of 90 and rx 125.39 to 143.64 MHz of 150, and tx 143.04 to 154.80 MHz of 150, so only seed 4 meets tx, while ctrl and sram pass on all three. The worst core path of seeds 1 and 2 is the combinational completion handshake between an engine and the arbiter at the other end of the die (2.65 ns logic, 12 to 14 ns routing), and that of seed 4 the loop through the posted list's free FIFO inside engine 1 (3.13 ns logic, 12.01 ns routing). The rx paths run from the inbound FIFO's write pointer into its distributed RAM and from a reset synchronizer into the receiver, and the tx path of seed 1 from the outbound FIFO's reset through the beat counter. Behind them lie the engine's own paths (item 2). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. Seed 3 still had 12,305 arcs left after 14,430 s of routing when this work was landed. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells and removed the broadcast of the batch keys, half of the overuse before. The arrival compares and window slots now hold a third of the remaining congestion.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 60.63 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.4% of the logic cells the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
-4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 419.0 ns at ee80f19 (420.6 ns at d07f4f4), 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed. `tb/top/burst_schedule.py`, which tries every grouping of the traced burst with knowledge of the future, gives 403.4 ns at best for the present transmitter and 390.1 ns for one that starts a frame once its first slot has crossed (RTL of 134ea21), and a cycle model of such an arbiter's pacing reached about 403 ns. The engine delivers the burst's completions on consecutive cycles after its second batch, so the outbound link is the limit, and closing the burst needs about 20 ns less fixed latency ahead of the link as well as that transmitter. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
+4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 419.0 ns at ee80f19 (420.6 ns at d07f4f4), 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed. `tb/top/burst_schedule.py`, which tries every grouping of the traced burst with knowledge of the future, gives 403.4 ns at best for the present transmitter and 390.1 ns for one that starts a frame once its first slot has crossed (RTL of 134ea21), and a cycle model of such an arbiter's pacing, not kept, reached about 403 ns. The engine delivers the burst's completions on consecutive cycles after its second batch, so the outbound link is the limit, and closing the burst needs about 20 ns less fixed latency ahead of the link as well as that transmitter. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC modules count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
