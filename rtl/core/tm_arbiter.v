@@ -45,9 +45,10 @@ module tm_arbiter #(
 
     localparam [9:0] WINDOW = 10'd128;
 
-    // Completion queue
+    // Completion queues
     wire [63:0] queue_head;
-    wire [4:0]  queue_level;
+    wire [6:0]  queue_stored;
+    wire        queue_arriving;
     wire        queue_pop;
 
     tm_completion_merge #(
@@ -59,7 +60,8 @@ module tm_arbiter #(
         .completion_ready(completion_ready),
         .completion(completion),
         .head(queue_head),
-        .level(queue_level),
+        .stored(queue_stored),
+        .arriving(queue_arriving),
         .pop(queue_pop)
     );
 
@@ -215,18 +217,18 @@ module tm_arbiter #(
         end
     end
 
-    // Completions available to a new frame, at most four. The completion
+    // Completions available to a new frame, at most four. A completion
     // taken this cycle already counts, so a frame can start in the same
-    // cycle and take it as its slot in the next. A table rather than an
-    // adder keeps this path from the engines short.
-    wire       queue_taking = |completion_ready;
+    // cycle and take it as its slot in the next. Only one of several taken
+    // together counts, because a table rather than an adder keeps this path
+    // from the engines short.
     reg  [2:0] queue_count;
 
     always @(*) begin
-        if (queue_level[4:2] != 3'd0)
+        if (queue_stored[6:2] != 5'd0)
             queue_count = 3'd4;
         else
-            case ({queue_level[1:0], queue_taking})
+            case ({queue_stored[1:0], queue_arriving})
                 3'b000:  queue_count = 3'd0;
                 3'b001:  queue_count = 3'd1;
                 3'b010:  queue_count = 3'd1;

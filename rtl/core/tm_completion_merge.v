@@ -1,63 +1,96 @@
-// Round-robin merge of the four engines' completions into one queue. Each
-// cycle the first valid port after the last one served is taken, so a busy
-// engine waits for at most three others. The queue sits in distributed RAM
-// and its head is read without a clock, so the frame builder can start a
-// frame in the cycle after a completion arrives.
+// Merges the four engines' completions for the frame builder. Each engine
+// has a queue of its own, whose ready is a flop, so the engines and the
+// arbiter no longer form one combinational loop across the die. The head
+// is taken round-robin from the non-empty queues, starting after the engine
+// served last, so a waiting engine is passed over at most three times.
 
 module tm_completion_merge #(
     parameter ADDR_BITS = 4
 ) (
-    input  wire                 clk,
-    input  wire                 rst,
+    input  wire         clk,
+    input  wire         rst,
 
-    input  wire [3:0]           completion_valid,
-    output wire [3:0]           completion_ready,
-    input  wire [255:0]         completion,
+    input  wire [3:0]   completion_valid,
+    output wire [3:0]   completion_ready,
+    input  wire [255:0] completion,
 
-    output wire [63:0]          head,
-    output reg  [ADDR_BITS:0]   level,
-    input  wire                 pop
+    output wire [63:0]  head,
+    output reg  [6:0]   stored,
+    output wire         arriving,
+    input  wire         pop
 );
 
     localparam [ADDR_BITS:0] DEPTH = 1 << ADDR_BITS;
 
-    reg [1:0] last_served;
-    reg [ADDR_BITS-1:0] write_address;
-    reg [ADDR_BITS-1:0] read_address;
-    reg [63:0] queue [0:(1 << ADDR_BITS) - 1];
+    reg  [1:0] last_served;
+    wire [3:0] take = completion_valid & completion_ready;
+    wire [3:0] not_empty;
+    wire [3:0] served;
+    wire [63:0] queue_head [0:3];
 
-    // Rotate so that bit 0 is the port after the last one served
-    wire [7:0] doubled = {completion_valid, completion_valid};
+    assign arriving = |take;
+
+    // Round-robin choice among the non-empty queues
+    wire [7:0] doubled = {not_empty, not_empty};
     wire [2:0] rotated = doubled[last_served + 3'd1 +: 3];
     wire [1:0] pick_offset = rotated[0] ? 2'd0 :
                              rotated[1] ? 2'd1 :
                              rotated[2] ? 2'd2 : 2'd3;
     wire [1:0] pick = last_served + 2'd1 + pick_offset;
 
-    wire take = ~rst & (level != DEPTH) & (completion_valid != 4'd0);
-    assign completion_ready = take ? (4'd1 << pick) : 4'd0;
+    assign head = queue_head[pick];
+    assign served = pop ? (4'd1 << pick) : 4'd0;
 
-    always @(posedge clk) begin
-        if (take)
-            queue[write_address] <= completion[{pick, 6'd0} +: 64];
-    end
+    // Engine queues
+    genvar engine;
+    generate
+        for (engine = 0; engine < 4; engine = engine + 1) begin : queues
+            reg [63:0]          entries [0:(1 << ADDR_BITS) - 1];
+            reg [ADDR_BITS-1:0] write_address;
+            reg [ADDR_BITS-1:0] read_address;
+            reg [ADDR_BITS:0]   level;
+            reg                 room;
 
-    assign head = queue[read_address];
+            wire [ADDR_BITS:0] level_next = level + {{ADDR_BITS{1'b0}}, take[engine]}
+                                                  - {{ADDR_BITS{1'b0}}, served[engine]};
+
+            assign completion_ready[engine] = room & ~rst;
+            assign not_empty[engine] = level != 0;
+            assign queue_head[engine] = entries[read_address];
+
+            always @(posedge clk)
+                if (take[engine])
+                    entries[write_address] <= completion[64 * engine +: 64];
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    write_address <= 0;
+                    read_address <= 0;
+                    level <= 0;
+                    room <= 1'b1;
+                end else begin
+                    if (take[engine])
+                        write_address <= write_address + 1'b1;
+                    if (served[engine])
+                        read_address <= read_address + 1'b1;
+                    level <= level_next;
+                    room <= level_next != DEPTH;
+                end
+            end
+        end
+    endgenerate
+
+    // Total held, for the frame builder's slot count
+    wire [2:0] taken_count = {2'd0, take[0]} + {2'd0, take[1]} + {2'd0, take[2]} + {2'd0, take[3]};
 
     always @(posedge clk) begin
         if (rst) begin
             last_served <= 2'd3;
-            write_address <= 0;
-            read_address <= 0;
-            level <= 0;
+            stored <= 7'd0;
         end else begin
-            if (take) begin
-                last_served <= pick;
-                write_address <= write_address + 1'b1;
-            end
             if (pop)
-                read_address <= read_address + 1'b1;
-            level <= level + {{ADDR_BITS{1'b0}}, take} - {{ADDR_BITS{1'b0}}, pop};
+                last_served <= pick;
+            stored <= stored + {4'd0, taken_count} - {6'd0, pop};
         end
     end
 

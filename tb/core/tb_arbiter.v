@@ -93,7 +93,8 @@ module tb_arbiter;
     reg         link_running = 1'b1;
     integer     drop_percent = 0;
     integer     drop_next = 0;
-    assign out_ready = (fifo_count < FIFO_DEPTH);
+    reg         stall_in_frame = 1'b0;
+    assign out_ready = (fifo_count < FIFO_DEPTH) && !stall_in_frame;
 
     // Writer-side monitor
     integer write_errors = 0;
@@ -328,7 +329,7 @@ module tb_arbiter;
         completion[2*64 +: 64] <= make_completion(2, 0);
         rst <= 1'b0;
         #1;
-        check(completion_ready == 4'b0100, "completion taken in the first cycle after reset");
+        check((completion_ready & completion_valid) == 4'b0100, "completion taken in the first cycle after reset");
         idle(60);
         check(first_start_was_control == 1, "first frame after reset is link control");
         check(last_control_word[37] === 1'b1 && last_control_word[38] === 1'b0, "it reports state lost and untrained");
@@ -403,7 +404,7 @@ module tb_arbiter;
         saw_replay_start = 0;
         for (i = 0; i < 60 && !saw_replay_start; i = i + 1) begin
             @(posedge clk);
-            if (out_valid && out_ready && out_word[71] && out_word[63:60] == 4'd1 && i > 0)
+            if (out_valid && out_ready && out_word[71] && out_word[63:60] == 4'd1)
                 saw_replay_start = 1;
             replay_start = out_word[59:50];
         end
@@ -556,7 +557,16 @@ module tb_arbiter;
         link_running = 0;
         offer_percent = 100;
         idle(3000);
-        check(split_frames > 0 && fifo_count == FIFO_DEPTH, "crossing FIFO filled while the link was stopped");
+        // Whether the FIFO fills in mid-frame depends on the frame sizes, so
+        // one frame is also held for a few cycles after its start word.
+        check(fifo_count == FIFO_DEPTH, "crossing FIFO filled while the link was stopped");
+        link_running = 1;
+        wait (in_frame && out_valid && !rst);
+        @(negedge clk);
+        stall_in_frame = 1'b1;
+        repeat (3) @(negedge clk);
+        stall_in_frame = 1'b0;
+        check(split_frames > 0, "a frame written across a stall");
         link_running = 1;
         offer_percent = 0;
         drain(30000);
@@ -587,7 +597,7 @@ module tb_arbiter;
         completion[63:0] <= make_completion(0, 0);
         rst <= 1'b0;
         #1;
-        check(completion_ready == 4'b0001, "completion taken in the first cycle after a mid-traffic reset");
+        check((completion_ready & completion_valid) == 4'b0001, "completion taken in the first cycle after a mid-traffic reset");
         idle(100);
         check(first_start_was_control == 1 && unacknowledged == 0, "link control first after reset");
         check(received[0] == 1 && order_errors == 0, "sequence restarts at zero after reset");
