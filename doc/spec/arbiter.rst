@@ -6,7 +6,7 @@ The completion arbiter (``tm_arbiter``) merges the completions of the four engin
 Merge and frames
 ~~~~~~~~~~~~~~~~
 
-Each cycle the merge (``tm_completion_merge``) takes one completion from the first engine with a valid completion after the engine it served last, so an engine with a completion waiting is passed over at most three times. Completions go into a 16-entry queue in distributed RAM. The order of one engine's completions is kept, and completions of different engines interleave. Note that ``completion_ready`` depends on ``completion_valid`` of all four engines, so an engine must raise valid without waiting for ready, as the handshake requires anyway.
+The merge (``tm_completion_merge``) gives every engine a queue of 16 completions of its own, in distributed RAM. An engine's ``completion_ready`` comes from a flip-flop that is set while its queue has room at the next edge, and it is held low during a core reset. It never depends on any engine's ``completion_valid``, and all four engines can hand over a completion at the same edge. We chose this because the engines sit far apart on the die and a ready that depended on all four valids formed a loop from one engine through the round-robin pick and back into that engine's output FIFO, which was the worst core path of two routed seeds. The frame builder takes the queue heads round-robin: each slot takes the head of the first non-empty queue after the engine served last, so a waiting engine is passed over at most three times. The order of one engine's completions is kept, and completions of different engines interleave. The merge reports the number of completions it holds (``stored``) and whether any is taken in the current cycle (``arriving``).
 
 The frame builder (``tm_frame_builder``) starts a frame whenever none is in progress and one of the following is ready, in this order of priority:
 
@@ -14,7 +14,7 @@ The frame builder (``tm_frame_builder``) starts a frame whenever none is in prog
 #. a replay of the next unacknowledged frame,
 #. a new frame, when the queue holds a completion, no replay is running and fewer than 128 frames are unacknowledged.
 
-A new frame carries as many completions as are available when its start word is written, at most four. The completion that the merge takes in that cycle counts as available, because it is in the queue by the time its slot is written. A frame is a start word followed by one word per slot, each a 72-bit crossing word. The start word holds type, sequence and slot count minus one in data bits 63:48 and zeros in bits 47:0, and the last slot word carries ``last``. The words of a frame are offered on consecutive cycles. With an idle link, a completion taken at clock edge ``k`` gives a start word written at the same edge and its slot at edge ``k + 1``.
+A new frame carries as many completions as are available when its start word is written, at most four. A completion that the merge takes in that cycle counts as available, because it is in its queue by the time its slot is written. When several engines hand one over in the same cycle, only one of them counts for that frame, which keeps the count a small table on the path from the engines. A frame is a start word followed by one word per slot, each a 72-bit crossing word. The start word holds type, sequence and slot count minus one in data bits 63:48 and zeros in bits 47:0, and the last slot word carries ``last``. The words of a frame are offered on consecutive cycles. With an idle link, a completion taken at clock edge ``k`` gives a start word written at the same edge and its slot at edge ``k + 1``.
 
 Link pacing
 ~~~~~~~~~~~
