@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -167,15 +168,22 @@ def run(args):
         with open(source, "w") as handle:
             handle.write("\n".join(lines))
         log = os.path.join(work, "m%s.log" % row["id"])
-        try:
-            with open(log, "w") as handle:
-                result = subprocess.run(["make", "-C", copy, row["check"]], stdout=handle, stderr=subprocess.STDOUT,
-                                        timeout=args.timeout)
-        except subprocess.TimeoutExpired:
+        # The check runs in a session of its own, so that a time-out also
+        # stops the simulators that make has started.
+        with open(log, "w") as handle:
+            process = subprocess.Popen(["make", "-C", copy, row["check"]], stdout=handle, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+            try:
+                returncode = process.wait(timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                returncode = None
+        if returncode is None:
             print("FAIL row %s: %s did not finish in %d s" % (row["id"], row["check"], args.timeout))
             missed += 1
             continue
-        if result.returncode != 0:
+        if returncode != 0:
             caught += 1
             print("row %s caught by %s: %s:%s %s" % (row["id"], row["check"], row["file"], row["line"], row["operator"]))
         else:

@@ -1240,8 +1240,10 @@ module tb_registers #(
         $finish;
     end
 
+    // About half again the longer of the two runs (9.9 ms), so that a
+    // block that hangs fails in minutes rather than after the run's timeout
     initial begin
-        #(80_000_000);
+        #(15_000_000);
         $display("FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
