@@ -56,6 +56,8 @@ Each domain has its own ``reset_sync``, which asserts its reset at once and rele
    rst_sram        clk_sram        RESET_N, PLL C not locked, soft reset of sram
    ==============  ==============  ==================================================================
 
+The receiver, the write side of the inbound FIFO and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, all in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver.
+
 The CLKDIVF dividers and the gearing cells of both links take the gearing reset (``rst_gearing`` for the transmitter, its copy ``rst_gearing_rx`` for the receiver) and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because the gearing reset is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
 
 The loss of the forwarded clock is detected in the core domain by ``rx_clock_monitor``. It asserts the rx reset after 90 core cycles (1 us) without an edge of a divided copy of ``clk_rx``, and releases it at the second edge after the clock returns. The divider of the monitor is never reset, because it has to keep running through the rx reset that it causes.

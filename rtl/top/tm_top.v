@@ -152,9 +152,21 @@ module tm_top (
         .lane_bits    (rx_lane_bits)
     );
 
+    // Local copy of the rx reset
+    // The synchronizer takes its inputs from the register block and the core
+    // monitor, and the placer left it beside them at the far side of the die
+    // from the receiver's 110 reset loads. This flop, one rx cycle later and
+    // with the receiver's own clock, drives them from beside the receiver.
+    reg rst_rx_local;
+
+    initial rst_rx_local = 1'b1;
+
+    always @(posedge clk_rx)
+        rst_rx_local <= rst_rx;
+
     link_rx rx_link (
         .clk           (clk_rx),
-        .rst           (rst_rx),
+        .rst           (rst_rx_local),
         .lane_bits     (rx_lane_bits),
         .frame_valid   (rx_frame_valid),
         .frame_ready   (rx_frame_ready),
@@ -190,7 +202,7 @@ module tm_top (
         .READ_REGISTER (0)
     ) inbound_fifo (
         .wr_clk   (clk_rx),
-        .wr_rst   (rst_rx),
+        .wr_rst   (rst_rx_local),
         .wr_valid (rx_frame_valid),
         .wr_ready (rx_frame_ready),
         .wr_data  (rx_frame_word),
@@ -220,7 +232,7 @@ module tm_top (
 
     pulse_sync crc_burst_sync (
         .clk_src   (clk_rx),
-        .rst_src   (rst_rx),
+        .rst_src   (rst_rx_local),
         .pulse_src (rx_retrain & ~rx_pattern_error),
         .clk_dst   (clk_core),
         .rst_dst   (rst_core),
@@ -436,7 +448,7 @@ module tm_top (
 
     // Receiver status for the register block
     // The register block's rx flags sit at the far side of the die, so they
-    // take registered copies, one rx cycle late, and the reset synchronizer
+    // take registered copies, one rx cycle late, and the local rx reset
     // stays beside the receiver that it mainly drives.
     reg rst_rx_status;
     reg rx_crc_error_status;
@@ -445,7 +457,7 @@ module tm_top (
     initial rst_rx_status = 1'b1;
 
     always @(posedge clk_rx) begin
-        rst_rx_status <= rst_rx;
+        rst_rx_status <= rst_rx_local;
         rx_crc_error_status <= rx_crc_error;
         rx_overrun_status <= rx_overrun;
     end
