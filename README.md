@@ -33,41 +33,41 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,855 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at 6b43dd6 | met |
+| Assignments equal a sequential matcher | engine testbench, 12,855 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at cf2e497 | met |
 | Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
-| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at 6b43dd6 | met for one engine |
+| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at cf2e497 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 340.1 and 340.8 ns) | `make run-top-long`, runs/top-rate, 7dd25c9 | met |
 | 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.8 ns at the rated load (7dd25c9); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
 | Engine with queue manager at 120 MHz alone | 72.6 to 79.7 MHz on four seeds, routed in 4 to 6 minutes each | `make ooc-engine`, runs/engine-ooc, run 7, 8f7cdc9 | open |
 | Link receiver and transmitter at 200 MHz alone | 224.1 and 210.6 MHz, seed 1 | `make ooc-link`, runs/link-ooc, d07f4f4 | met |
-| Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.0 to 141.5 MHz | `make ooc-core`, 5935ad8 and 4cc5c58 | met |
+| Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.2 to 129.4 MHz, the arbiter with a completion queue per engine (seeds 1 and 2) | `make ooc-core`, 34ebde2 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
-| Every clock met in the full device, hold too, on four seeds | seeds 1, 2 and 4 routed: core 60.63, 68.32 and 66.05 MHz of 90, rx 127.88, 143.64 and 125.39 of 150, tx 147.32, 143.04 and 154.80 of 150, ctrl and sram pass; nextpnr gives no hold figure; seed 3 unrouted (known issue 1) | `make pnr-seeds`, runs/pnr-fifth, 8f7cdc9 | open |
-| Design fits the device | 67,242 logic cells (80.4%), 152 of 208 EBR, routed on seeds 1, 2 and 4; the bitstream packs | `test-pack`, runs/pnr-fifth, 8f7cdc9 | met |
+| Every clock met in the full device, hold too, on four seeds | six seeds routed (7dd25c9 seeds 2 and 4, 134ea21 seeds 2 to 4, 34ebde2 seed 1): core 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 of 150, tx 139.51 to 181.26 of 150 (met on four seeds), ctrl and sram pass; nextpnr gives no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
+| Design fits the device | 67,642 logic cells (80.9%), 152 of 208 EBR, routed on seed 1 (34ebde2); the bitstream packs (8f7cdc9) | `test-pack`, runs/pnr-sixth, runs/pnr-fifth | met |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
-| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; 15 of 16 clock pairs within their bounds on each routed seed, ctrl to rx at 7.48 to 7.73 ns against 6.67 ns | `flow/check_crossings.py`, runs/pnr-fifth, 8f7cdc9 | open |
+| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; all 16 clock pairs within their bounds on five of six routed seeds since the receiver's copy of the gearing reset (ctrl to rx 3.48 ns against 6.67 ns on seed 2 of 7dd25c9), ctrl to rx 7.01 ns on seed 1 of 34ebde2 (known issue 8) | `flow/check_crossings.py`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 6b43dd6 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 185,581 checks passed, 0 failed, 1 known miss, 11 min 22 s wall | `.ci/run` at a2b13d2 | met |
-| Planted faults caught by CI | 4 of 4 (one in the constraints) | `test-mutation`, mutation/table.csv | met |
+| CI on a clean clone within 20 minutes | 188,872 checks passed, 0 failed, 1 known miss, 10 min 57 s wall with twelve place-and-route runs on the machine | `.ci/run` at cf2e497 | met |
+| Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device misses its clocks.** Seeds 1, 4 and 2 of 8f7cdc9 routed, in 91, 154 and 203 minutes of router1 (runs/pnr-fifth), the first full-device runs to finish. The core clock reaches 60.63 to 68.32 MHz of 90 and rx 125.39 to 143.64 MHz of 150, and tx 143.04 to 154.80 MHz of 150, so only seed 4 meets tx, while ctrl and sram pass on all three. The worst core path of seeds 1 and 2 is the combinational completion handshake between an engine and the arbiter at the other end of the die (2.65 ns logic, 12 to 14 ns routing), and that of seed 4 the loop through the posted list's free FIFO inside engine 1 (3.13 ns logic, 12.01 ns routing). The rx paths run from the inbound FIFO's write pointer into its distributed RAM and from a reset synchronizer into the receiver, and the tx path of seed 1 from the outbound FIFO's reset through the beat counter. Behind them lie the engine's own paths (item 2). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. Seed 3 still had 12,305 arcs left after 14,430 s of routing when this work was landed. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells and removed the broadcast of the batch keys, half of the overuse before. The arrival compares and window slots now hold a third of the remaining congestion.
-2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 60.63 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
-3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.4% of the logic cells the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
+1. **The full device misses its clocks.** Six runs routed in 7,376 to 14,733 s of router1 (runs/pnr-sixth): seeds 2 and 4 of 7dd25c9, seeds 2 to 4 of 134ea21 and seed 1 of 34ebde2, and the other six were stopped unrouted when this work was landed. The core clock reaches 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 MHz of 150 and tx 139.51 to 181.26 MHz of 150 (met on four seeds), and ctrl and sram pass on all. The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic. Behind them lie the engine's own loop paths (item 2). The completion handshake between the engines and the arbiter, the worst core path of two seeds of 8f7cdc9 (12 to 14 ns of routing), no longer forms a loop since 34ebde2 gives each engine a completion queue in the arbiter with a registered ready. rx is held by the rx reset synchronizer, which the placer left beside its inputs at the far side of the die from the receiver (91.50 to 137.38 MHz on 134ea21); cf2e497 drives the receiver from a local copy of that reset, and no run of it has been routed. tx depends on the seed (139.51 to 181.26 MHz), through the outbound FIFO's read reset and valid into the transmitter's load. nextpnr-ecp5 reports no hold analysis, so no hold figure exists. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells.
+2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 65.07 to 71.56 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
+3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 419.0 ns at ee80f19 (420.6 ns at d07f4f4), 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed. `tb/top/burst_schedule.py`, which tries every grouping of the traced burst with knowledge of the future, gives 403.4 ns at best for the present transmitter and 390.1 ns for one that starts a frame once its first slot has crossed (RTL of 134ea21), and a cycle model of such an arbiter's pacing, not kept, reached about 403 ns. The engine delivers the burst's completions on consecutive cycles after its second batch, so the outbound link is the limit, and closing the burst needs about 20 ns less fixed latency ahead of the link as well as that transmitter. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC modules count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
-8. **Release runs not met**: no seed meets every clock (item 1), and the routed crossing check fails one pair on every routed seed. Its worst ctrl to rx path is the gearing reset from the register block at the right edge to an input gearing cell at the left edge (7.48 to 7.73 ns against the rx period of 6.67 ns). The clock plan gives that reset no bound of its own, but nextpnr reports only the worst path of a pair of clocks, so the rx soft reset and snapshot request behind it are not checked. The receiver now has a copy of the gearing reset that can sit beside its bank (7dd25c9), but no run of that commit had finished routing when this work was landed, so the fix is not yet shown. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
+8. **Release runs not met**: no seed meets every clock (item 1). The routed crossing check passes all 16 clock pairs on five of the six routed seeds of runs/pnr-sixth. On seed 1 of 34ebde2 the placer put the receiver's copy of the gearing reset (7dd25c9) at the right edge again, and its path to an input gearing cell takes 7.01 ns against the rx period of 6.67 ns. Nothing but the seed holds that flop beside the inbound bank, and it has not yet been locked there. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
-10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.4% of the logic cells.
+10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.9% of the logic cells. As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
 
