@@ -117,38 +117,45 @@ pack: synth
 # device and gives less wire. Place and route starts only after the pack
 # check has shown that the design fits, because the placer never converges
 # on an oversized design. A failed run still writes its time and summary so
-# that the run record can be made from it.
+# that the run record can be made from it. The reset flops of the receiver
+# are locked beside bank 6 by a pre-place script (see the Floorplan
+# document). Seed 1 is also routed with router2, into a folder of its own,
+# so that the two routers can be compared on one placement.
 
-PNR_OPTIONS := --placer static
-PNR_INPUTS :=
+ROUTER ?= router1
+PNR_OPTIONS = --placer static --router $(ROUTER) --pre-place flow/place_resets.py
+PNR_INPUTS := flow/place_resets.py
+PNR_RUN = $(FLOW_DIR)/seed$*$(if $(filter router1,$(ROUTER)),,-$(ROUTER))
 
 pnr: pnr-seed-$(SEED)
 
-pnr-seeds:
-	$(MAKE) --no-print-directory -j4 -k pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+pnr-seeds: pack
+	rc=0; $(MAKE) --no-print-directory pnr-seed-1 ROUTER=router2 & router2=$$!; \
+	$(MAKE) --no-print-directory -j4 -k pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4 || rc=1; \
+	wait $$router2 || rc=1; exit $$rc
 
 pnr-seed-%: pack
-	@mkdir -p $(FLOW_DIR)/seed$*
+	@mkdir -p $(PNR_RUN)
 	@hash=$$(flow/input_hash.sh "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) $(PNR_OPTIONS) --seed $*" \
 	  $(FLOW_DIR)/tm_top.json $(LPF) flow/check_constraints_used.sh $(PNR_INPUTS)); \
-	if flow/stage_current.sh $(FLOW_DIR)/seed$*/routed.json "$$hash"; then \
-	  echo "pnr seed $*: inputs unchanged, kept $(FLOW_DIR)/seed$*"; \
+	if flow/stage_current.sh $(PNR_RUN)/routed.json "$$hash"; then \
+	  echo "pnr seed $* $(ROUTER): inputs unchanged, kept $(PNR_RUN)"; \
 	else \
-	  rm -f $(addprefix $(FLOW_DIR)/seed$*/,routed.json routed.json.sha256 report.json tm_top.config \
+	  rm -f $(addprefix $(PNR_RUN)/,routed.json routed.json.sha256 report.json tm_top.config \
 	    summary.txt placement.png placement.txt); \
 	  start=$$(date +%s); rc=0; \
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(FLOW_DIR)/tm_top.json $(PNR_OPTIONS) --seed $* \
-	    --write $(FLOW_DIR)/seed$*/routed.json --textcfg $(FLOW_DIR)/seed$*/tm_top.config \
-	    --report $(FLOW_DIR)/seed$*/report.json --log $(FLOW_DIR)/seed$*/nextpnr.log -q || rc=$$?; \
-	  echo "wall time $$(( $$(date +%s) - start )) s, exit status $$rc" > $(FLOW_DIR)/seed$*/time.txt; \
-	  flow/check_constraints_used.sh $(FLOW_DIR)/seed$*/nextpnr.log || rc=1; \
-	  $(PYTHON) flow/report.py $(FLOW_DIR)/seed$*/nextpnr.log > $(FLOW_DIR)/seed$*/summary.txt || rc=1; \
-	  if [ -s $(FLOW_DIR)/seed$*/routed.json ]; then \
-	    $(PYTHON) flow/placement_png.py $(FLOW_DIR)/seed$*/routed.json $(FLOW_DIR)/seed$*/placement.png || rc=1; \
+	    --write $(PNR_RUN)/routed.json --textcfg $(PNR_RUN)/tm_top.config \
+	    --report $(PNR_RUN)/report.json --log $(PNR_RUN)/nextpnr.log -q || rc=$$?; \
+	  echo "wall time $$(( $$(date +%s) - start )) s, exit status $$rc" > $(PNR_RUN)/time.txt; \
+	  flow/check_constraints_used.sh $(PNR_RUN)/nextpnr.log || rc=1; \
+	  $(PYTHON) flow/report.py $(PNR_RUN)/nextpnr.log > $(PNR_RUN)/summary.txt || rc=1; \
+	  if [ -s $(PNR_RUN)/routed.json ]; then \
+	    $(PYTHON) flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png || rc=1; \
 	  fi; \
-	  cat $(FLOW_DIR)/seed$*/time.txt $(FLOW_DIR)/seed$*/summary.txt; \
+	  cat $(PNR_RUN)/time.txt $(PNR_RUN)/summary.txt; \
 	  [ $$rc -eq 0 ] || exit $$rc; \
-	  echo "$$hash" > $(FLOW_DIR)/seed$*/routed.json.sha256; \
+	  echo "$$hash" > $(PNR_RUN)/routed.json.sha256; \
 	fi
 
 # Bitstream, never committed

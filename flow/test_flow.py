@@ -318,6 +318,20 @@ def check_smoke():
     check_report(log)
     check_picture(routed)
     check_merge(WORK / "smoke" / "smoke.json")
+    check_place_resets(WORK / "smoke" / "smoke.json")
+
+
+# Reset flop sites: a netlist without the rx reset flops must stop the run
+
+def check_place_resets(netlist):
+    proc = expect_exit("reset sites, a netlist without the rx reset flops is refused",
+                       ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+                        "--lpf", str(SMOKE / "smoke.lpf"), "--json", str(netlist), "--placer", "static",
+                        "--pre-place", "flow/place_resets.py", "-q"], False, timeout=600)
+    if proc is not None:
+        text = proc.stdout + proc.stderr
+        record("reset sites, the refusal names the missing cells",
+               "cells not in the netlist: rst_gearing_rx_TRELLIS_FF_Q" in text, text.strip()[-300:])
 
 
 # Netlist merge of separately synthesized engines
