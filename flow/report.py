@@ -146,6 +146,11 @@ def read_paths(lines, start):
 def summarize(path):
     with open(path, errors="replace") as handle:
         lines = handle.readlines()
+    # nextpnr goes on routing after some errors, such as a failed validity
+    # check after placement, so a routed log can still hold one.
+    for line in lines:
+        if line.startswith("ERROR: ") and not line.startswith("ERROR: Max frequency for clock"):
+            raise LogError(f"nextpnr reported an error: {line.strip()[7:]}")
     prepack = read_prepack(lines)
     cells = read_device(lines)
     start = routed_start(lines)

@@ -226,6 +226,9 @@ def check_report(log):
         ("unterminated path report", lambda t: re.sub(r"Info: [\d.]+ ns logic, [\d.]+ ns routing\n", "", t)),
         ("no path reports", lambda t: t.replace("Critical path report for", "Path for")),
         ("empty log", lambda t: ""),
+        ("error after placement", lambda t: t.replace("Info: Routing globals...",
+                                                       "ERROR: post-placement validity check failed for Bel "
+                                                       "'X3/Y62/SLICEA.K0' (no cell)\nInfo: Routing globals...", 1)),
     ]
     for number, (label, mutate) in enumerate(mutations):
         bad = base / f"mutation{number:02d}.log"
