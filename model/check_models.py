@@ -8,9 +8,15 @@ import sys
 import time
 from pathlib import Path
 
+# The second engine run trades the batch of three headers for a posted list
+# longer than the window.
+LONG_LIST = {"CAPACITY": 4, "HANDLES": 5, "FIFO_DEPTH": 2, "BATCH": 2, "BATCH_HEADERS": 2, "WAITING": 2,
+             "IN_FLIGHT": 2}
+
 # name, model, constant overrides, expected outcome, marker file on a pass
 RUNS = [
     ("engine", "engine", {}, "pass", "engine.pass"),
+    ("engine-long-list", "engine", LONG_LIST, "pass", "engine-long-list.pass"),
     ("engine-late-search-start", "engine", {"VARIANT": 1}, "fail", None),
     ("engine-posts-during-search", "engine", {"VARIANT": 2}, "fail", None),
     ("engine-later-posts-visible", "engine", {"VARIANT": 3}, "fail", None),
@@ -19,6 +25,16 @@ RUNS = [
     ("engine-full-check-at-scan-end", "engine", {"VARIANT": 6}, "fail", None),
     ("engine-search-waits-for-loop", "engine", {"VARIANT": 7}, "fail", None),
     ("engine-overflow-during-search", "engine", {"VARIANT": 8}, "fail", None),
+    ("engine-header-passes-resume", "engine", {"VARIANT": 9}, "fail", None),
+    ("engine-lands-past-waiting", "engine", {"VARIANT": 10}, "fail", None),
+    ("engine-age-row-unwritten", "engine", {"VARIANT": 11}, "fail", None),
+    ("engine-e1-post-behind-miss", "engine", {"VARIANT": 12}, "fail", None),
+    ("engine-e5-full-check-from-previous", "engine", {"VARIANT": 13}, "fail", None),
+    ("engine-e4-join-during-pass", "engine", {"VARIANT": 14}, "fail", None),
+    ("engine-e4-youngest-takes", "engine", {"VARIANT": 15}, "fail", None),
+    ("engine-post-passes-post", "engine", {"VARIANT": 16}, "fail", None),
+    ("engine-reject-while-waiting", "engine", {"VARIANT": 17}, "fail", None),
+    ("engine-later-header-keeps-pick", "engine", {"VARIANT": 18}, "fail", None),
     ("link", "link", {}, "pass", "link.pass"),
     ("link-takes-later-frame", "link", {"VARIANT": 1}, "fail", None),
     ("link-no-replay-timer", "link", {"VARIANT": 2}, "fail", None),

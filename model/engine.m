@@ -11,27 +11,41 @@ const
   FULL_CHECK_AT_SCAN_END: 6;
   SEARCH_WAITS_FOR_LOOP: 7;
   OVERFLOW_DURING_SEARCH: 8;
+  HEADER_PASSES_RESUME: 9;
+  LANDS_PAST_WAITING: 10;
+  AGE_ROW_UNWRITTEN: 11;
+  POST_BEHIND_MISS: 12;
+  FULL_CHECK_FROM_PREVIOUS: 13;
+  JOIN_DURING_PASS: 14;
+  YOUNGEST_TAKES: 15;
+  POST_PASSES_POST: 16;
+  REJECT_WHILE_WAITING: 17;
+  LATER_HEADER_KEEPS_PICK: 18;
 
-  WINDOW: 2;
+  WINDOW: 3;
   CAPACITY: 3;
   UNEXPECTED: 2;
-  FIFO_DEPTH: 2;
-  BATCH: 2;
-  BATCH_HEADERS: 2;
-  BATCH_POSTS: 2;
+  FIFO_DEPTH: 3;
+  BATCH: 3;
+  BATCH_HEADERS: 3;
+  BATCH_POSTS: 1;
+  WAITING: 3;
+  -- events in the input FIFO and the slow-path queue together
+  IN_FLIGHT: 3;
+  SOURCES: 2;
+  TAGS: 1;
   HANDLES: 4;
   HEADERS: 4;
 
 type
-  source_t: scalarset(2);
-  tag_t: scalarset(2);
+  source_t: scalarset(SOURCES);
+  tag_t: scalarset(TAGS);
   handle_t: scalarset(HANDLES);
   header_t: scalarset(HEADERS);
 
   kind_t: enum { HEADER, POST, CANCEL, RESUME };
   result_t: enum { MATCH_ON_ARRIVAL, MATCH_ON_POST, CANCEL_DONE, CANCEL_MISS,
                    POST_REJECTED, HEADER_OVERFLOW, RESUME_DONE, STORED, POSTED };
-  search_t: enum { IDLE, DEEP_HEADER, DEEP_CANCEL, POST_SCAN };
 
   -- The expected result is filled in by the sequential matcher when the
   -- event enters the input FIFO, and travels with the event.
@@ -65,9 +79,16 @@ type
     header: header_t;
   end;
 
-  slot_t: 0..WINDOW - 1;
+  -- in_pass for a waiting miss or cancel, removed_later for a waiting post
+  waiting_t: record
+    event: event_t;
+    in_pass: boolean;
+    removed_later: 0..CAPACITY;
+  end;
+
+  slot_t: scalarset(WINDOW);
   slot_count_t: 0..WINDOW;
-  window_t: array [slot_t] of receive_t;
+  slot_mask_t: array [slot_t] of boolean;
   list_index_t: 0..CAPACITY - 1;
   list_count_t: 0..CAPACITY;
   list_t: array [list_index_t] of receive_t;
@@ -76,6 +97,8 @@ type
   stored_t: array [stored_index_t] of message_t;
   fifo_index_t: 0..FIFO_DEPTH - 1;
   fifo_count_t: 0..FIFO_DEPTH;
+  waiting_index_t: 0..WAITING - 1;
+  waiting_count_t: 0..WAITING;
 
 var
   -- sequential matcher
@@ -89,7 +112,9 @@ var
   -- engine
   fifo: array [fifo_index_t] of event_t;
   fifo_count: fifo_count_t;
-  window: window_t;
+  window: array [slot_t] of receive_t;
+  -- age[i][j] is set while slot i holds the older entry
+  age: array [slot_t] of array [slot_t] of boolean;
   ram: list_t;
   ram_count: list_count_t;
   stored: stored_t;
@@ -97,25 +122,33 @@ var
   overflow: boolean;
   reject: boolean;
 
-  -- search beside the loop
-  search: search_t;
-  search_event: event_t;
-  search_position: list_count_t;
-  search_full: boolean;
+  -- slow-path queue
+  waiting: array [waiting_index_t] of waiting_t;
+  waiting_count: waiting_count_t;
 
-  -- loop iteration between compare (C0) and commit (C3)
+  -- stream pass over the RAM list, ending at the tail recorded at its start
+  pass_running: boolean;
+  pass_position: list_count_t;
+  pass_end: list_count_t;
+
+  -- unexpected-list scan of the post at the queue head
+  scanning: boolean;
+  scan_position: stored_count_t;
+
+  -- loop iteration between compare (C0) and commit
   iterating: boolean;
-  sampled_search: search_t;
-  sampled_pending: boolean;
+  sampled_batch: fifo_count_t;
+  sampled_waiting: waiting_count_t;
+  sampled_misses: waiting_count_t;
+  sampled_blocks_post: boolean;
+  sampled_takers: boolean;
+  sampled_may_reject: boolean;
   sampled_overflow: boolean;
   sampled_reject: boolean;
   sampled_ram_empty: boolean;
-  sampled_stored_full: boolean;
-  sampled_collision: boolean;
-
-  -- cancel held back in the CANCEL_WAITS fault
-  parked: event_t;
-  parked_used: boolean;
+  sampled_stored: stored_count_t;
+  sampled_posted: 0..CAPACITY;
+  sampled_filter: array [fifo_index_t] of boolean;
 
 
 -- Keys
@@ -303,18 +336,6 @@ begin
   end;
 end;
 
--- Type 5 and 6 completions must leave in event order among themselves, so
--- the loop may not return one while the pending search may still end in one.
-procedure finish_rejected(e: event_t; result: result_t);
-begin
-  if search != IDLE then
-    if search_event.expect = POST_REJECTED | search_event.expect = HEADER_OVERFLOW then
-      error "type 5 or 6 completion ahead of an earlier one";
-    end;
-  end;
-  finish(e, result);
-end;
-
 procedure finish_message(e: event_t; header: header_t);
 begin
   finish(e, MATCH_ON_POST);
@@ -323,17 +344,107 @@ begin
   end;
 end;
 
-
--- Window
-
-function window_top(): slot_count_t;
-var top: slot_count_t;
+-- Type 5 and 6 completions must leave in event order among themselves, so
+-- one may not leave while an earlier waiting event can still end in either.
+procedure finish_rejected(e: event_t; result: result_t; before: waiting_count_t);
 begin
-  top := 0;
-  for i: slot_t do
-    if window[i].used then top := i + 1; end;
+  for k: waiting_index_t do
+    if k < before then
+      if waiting[k].event.expect = POST_REJECTED | waiting[k].event.expect = HEADER_OVERFLOW then
+        error "type 5 or 6 completion ahead of an earlier one";
+      end;
+    end;
   end;
-  return top;
+  finish(e, result);
+end;
+
+
+-- Window slots and age matrix
+
+function older(i: slot_t; j: slot_t): boolean;
+begin
+  return age[i][j];
+end;
+
+-- The candidate with no older candidate. The hardware takes this as a
+-- one-hot vector, so anything else is an error.
+function first_of(candidate: slot_mask_t): slot_mask_t;
+var
+  pick: slot_mask_t;
+  picks: 0..WINDOW;
+begin
+  picks := 0;
+  for i: slot_t do
+    pick[i] := false;
+    if candidate[i] then
+      if !exists j: slot_t do j != i & candidate[j] & older(j, i) end then
+        pick[i] := true;
+        picks := picks + 1;
+      end;
+    end;
+  end;
+  if picks != 1 & exists i: slot_t do candidate[i] end then
+    error "first match is not one-hot";
+  end;
+  return pick;
+end;
+
+function none(mask: slot_mask_t): boolean;
+begin
+  return !exists i: slot_t do mask[i] end;
+end;
+
+function key_mask(source: source_t; tag: tag_t; seen: boolean): slot_mask_t;
+var mask: slot_mask_t;
+begin
+  for i: slot_t do
+    mask[i] := false;
+    if window[i].used then
+      if window[i].seen = seen then
+        mask[i] := receive_matches(window[i], source, tag);
+      end;
+    end;
+  end;
+  return mask;
+end;
+
+function any_key_mask(source: source_t; tag: tag_t): slot_mask_t;
+var mask: slot_mask_t;
+begin
+  for i: slot_t do
+    mask[i] := false;
+    if window[i].used then
+      mask[i] := receive_matches(window[i], source, tag);
+    end;
+  end;
+  return mask;
+end;
+
+function handle_mask(handle: handle_t): slot_mask_t;
+var mask: slot_mask_t;
+begin
+  for i: slot_t do
+    mask[i] := false;
+    if window[i].used then
+      mask[i] := window[i].handle = handle;
+    end;
+  end;
+  return mask;
+end;
+
+function handle_of(pick: slot_mask_t): handle_t;
+var handle: handle_t;
+begin
+  undefine handle;
+  for i: slot_t do
+    if pick[i] then handle := window[i].handle; end;
+  end;
+  return handle;
+end;
+
+function overlaps(a: slot_mask_t; b: slot_mask_t): boolean;
+begin
+  return exists i: slot_t do a[i] & b[i] end;
 end;
 
 function window_live(): slot_count_t;
@@ -346,68 +457,9 @@ begin
   return live;
 end;
 
-function window_find(source: source_t; tag: tag_t): slot_count_t;
-var slot: slot_count_t;
+function window_full(): boolean;
 begin
-  slot := WINDOW;
-  for i: slot_t do
-    if slot = WINDOW & window[i].used then
-      if receive_matches(window[i], source, tag) then slot := i; end;
-    end;
-  end;
-  return slot;
-end;
-
-function window_find_handle(handle: handle_t): slot_count_t;
-var slot: slot_count_t;
-begin
-  slot := WINDOW;
-  for i: slot_t do
-    if slot = WINDOW & window[i].used then
-      if window[i].handle = handle then slot := i; end;
-    end;
-  end;
-  return slot;
-end;
-
-function seen_find(source: source_t; tag: tag_t): slot_count_t;
-var slot: slot_count_t;
-begin
-  slot := WINDOW;
-  for i: slot_t do
-    if slot = WINDOW & window[i].used then
-      if window[i].seen then
-        if receive_matches(window[i], source, tag) then slot := i; end;
-      end;
-    end;
-  end;
-  return slot;
-end;
-
-function seen_find_handle(handle: handle_t): slot_count_t;
-var slot: slot_count_t;
-begin
-  slot := WINDOW;
-  for i: slot_t do
-    if slot = WINDOW & window[i].used then
-      if window[i].seen then
-        if window[i].handle = handle then slot := i; end;
-      end;
-    end;
-  end;
-  return slot;
-end;
-
--- An entry that refill or a scan has put in the window since C0
-function landed(): boolean;
-begin
-  return exists i: slot_t do window[i].used & !window[i].seen end;
-end;
-
-procedure window_remove(slot: slot_t);
-begin
-  undefine window[slot];
-  window[slot].used := false;
+  return forall i: slot_t do window[i].used end;
 end;
 
 function posted_count(): 0..CAPACITY + WINDOW;
@@ -415,18 +467,208 @@ begin
   return window_live() + ram_count;
 end;
 
--- A new receive goes to the window top while the RAM list is empty,
--- otherwise to the RAM tail.
-procedure post_append(r: receive_t);
-var top: slot_count_t;
+-- A landing writes row and column of its slot, making every valid entry
+-- older than the new one. The hardware leaves the bits of a free slot
+-- stale, and the model undefines them.
+procedure place(s: slot_t; r: receive_t; seen: boolean);
 begin
-  top := window_top();
-  if ram_count = 0 & top < WINDOW then
-    window[top] := r;
-    window[top].seen := false;
-  else
-    append_receive(ram, ram_count, r);
+  window[s] := r;
+  window[s].used := true;
+  window[s].seen := seen;
+  for j: slot_t do
+    if j != s then
+      if window[j].used then
+        age[j][s] := true;
+        if VARIANT != AGE_ROW_UNWRITTEN then age[s][j] := false; end;
+      elsif VARIANT != AGE_ROW_UNWRITTEN then
+        undefine age[j][s];
+        undefine age[s][j];
+      end;
+    end;
   end;
+end;
+
+-- A free slot for a post that lands straight from the batch. Free slots
+-- hold nothing, so which one is taken does not matter.
+function free_slot(): slot_mask_t;
+var
+  mask: slot_mask_t;
+  found: boolean;
+begin
+  found := false;
+  for i: slot_t do
+    mask[i] := false;
+    if !found & !window[i].used then
+      mask[i] := true;
+      found := true;
+    end;
+  end;
+  return mask;
+end;
+
+-- A removal clears only the valid bit
+procedure window_clear(s: slot_t);
+begin
+  undefine window[s];
+  window[s].used := false;
+  if VARIANT != AGE_ROW_UNWRITTEN then
+    for j: slot_t do
+      if j != s then
+        undefine age[j][s];
+        undefine age[s][j];
+      end;
+    end;
+  end;
+end;
+
+-- Place of a valid slot in list order
+function rank_of(i: slot_t): slot_count_t;
+var count: slot_count_t;
+begin
+  count := 0;
+  for j: slot_t do
+    if j != i & window[j].used then
+      if older(j, i) then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+
+-- Slow-path queue
+
+function waiting_misses(): waiting_count_t;
+var count: waiting_count_t;
+begin
+  count := 0;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if waiting[k].event.kind = HEADER then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function waiting_holds(kind: kind_t): boolean;
+begin
+  return exists k: waiting_index_t do k < waiting_count & waiting[k].event.kind = kind end;
+end;
+
+function taker_kind(k: waiting_index_t): boolean;
+begin
+  return waiting[k].event.kind = HEADER | waiting[k].event.kind = CANCEL;
+end;
+
+function participant(k: waiting_index_t): boolean;
+begin
+  if k < waiting_count then
+    if taker_kind(k) then return waiting[k].in_pass; end;
+  end;
+  return false;
+end;
+
+function any_participant(): boolean;
+begin
+  return exists k: waiting_index_t do participant(k) end;
+end;
+
+function wants(k: waiting_index_t; r: receive_t): boolean;
+begin
+  if waiting[k].event.kind = HEADER then
+    return receive_matches(r, waiting[k].event.source, waiting[k].event.tag);
+  end;
+  return r.handle = waiting[k].event.handle;
+end;
+
+-- The waiting miss or cancel that takes a streamed entry, oldest first. A
+-- pass offers its entries to its participants only, and a landing offers
+-- the entry to every waiting miss and cancel.
+function taker(r: receive_t; participants_only: boolean): waiting_count_t;
+var chosen: waiting_count_t;
+begin
+  chosen := WAITING;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if taker_kind(k) & (participant(k) | !participants_only) then
+        if wants(k, r) & (chosen = WAITING | VARIANT = YOUNGEST_TAKES) then
+          chosen := k;
+        end;
+      end;
+    end;
+  end;
+  return chosen;
+end;
+
+procedure waiting_push(e: event_t);
+begin
+  undefine waiting[waiting_count];
+  waiting[waiting_count].event := e;
+  if e.kind = POST then
+    waiting[waiting_count].removed_later := 0;
+  elsif e.kind = HEADER | e.kind = CANCEL then
+    waiting[waiting_count].in_pass := VARIANT = JOIN_DURING_PASS & pass_running;
+  end;
+  waiting_count := waiting_count + 1;
+end;
+
+procedure waiting_remove(index: waiting_index_t);
+begin
+  for i := 0 to WAITING - 2 do
+    if i >= index & i + 1 < waiting_count then
+      waiting[i] := waiting[i + 1];
+    end;
+  end;
+  undefine waiting[waiting_count - 1];
+  waiting_count := waiting_count - 1;
+end;
+
+-- A waiting post decides on a full list from the count at its own place in
+-- event order, so it counts the entries that later events remove.
+procedure count_removal(before: waiting_count_t);
+begin
+  for k: waiting_index_t do
+    if k < before then
+      if waiting[k].event.kind = POST then
+        waiting[k].removed_later := waiting[k].removed_later + 1;
+      end;
+    end;
+  end;
+end;
+
+procedure ram_remove(index: list_index_t);
+begin
+  if pass_running then
+    if index < pass_position then pass_position := pass_position - 1; end;
+    if index < pass_end then pass_end := pass_end - 1; end;
+  end;
+  remove_receive(ram, ram_count, index);
+end;
+
+procedure waiting_take(k: waiting_index_t; index: list_index_t);
+var e: event_t;
+begin
+  e := waiting[k].event;
+  if e.kind = HEADER then
+    finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
+  else
+    finish(e, CANCEL_DONE);
+  end;
+  count_removal(k);
+  waiting_remove(k);
+  ram_remove(index);
+end;
+
+-- An entry landing straight from a post, taken before it enters the window
+procedure waiting_take_entry(k: waiting_index_t; r: receive_t);
+var e: event_t;
+begin
+  e := waiting[k].event;
+  if e.kind = HEADER then
+    finish_receive(e, MATCH_ON_ARRIVAL, r.handle);
+  else
+    finish(e, CANCEL_DONE);
+  end;
+  waiting_remove(k);
 end;
 
 function stored_match(post: event_t): boolean;
@@ -439,38 +681,38 @@ begin
   return false;
 end;
 
-function deep_search_pending(): boolean;
+-- Filters count every stored header and every waiting miss. A hash
+-- collision can add to any count that is not zero.
+function filter_reads(post: event_t; collision: boolean): boolean;
+var counted: boolean;
 begin
-  return search = DEEP_HEADER | search = DEEP_CANCEL;
-end;
-
-procedure start_search(kind: search_t; e: event_t);
-begin
-  search := kind;
-  search_event := e;
-  search_position := 0;
-  search_full := posted_count() = CAPACITY;
-end;
-
-procedure end_search();
-begin
-  search := IDLE;
-  undefine search_event;
-  search_position := 0;
-  search_full := false;
-end;
-
-procedure pop_events(count: fifo_count_t);
-begin
-  for n := 1 to FIFO_DEPTH do
-    if n <= count then
-      for i := 0 to FIFO_DEPTH - 2 do
-        fifo[i] := fifo[i + 1];
+  if stored_match(post) then return true; end;
+  counted := stored_count > 0;
+  if VARIANT != POSTS_DURING_SEARCH then
+    for k: waiting_index_t do
+      if k < waiting_count then
+        if waiting[k].event.kind = HEADER then
+          counted := true;
+          if post_matches(post, waiting[k].event.source, waiting[k].event.tag) then
+            return true;
+          end;
+        end;
       end;
-      undefine fifo[FIFO_DEPTH - 1];
-      fifo_count := fifo_count - 1;
     end;
   end;
+  return collision & counted;
+end;
+
+function header_waits_in_overflow(waiting_events: boolean; may_reject: boolean): boolean;
+begin
+  if VARIANT = OVERFLOW_DURING_SEARCH then return false; end;
+  if VARIANT = HEADER_PASSES_RESUME then return may_reject; end;
+  return waiting_events;
+end;
+
+function may_overflow(misses: 0..WAITING + BATCH; stored_headers: stored_count_t): boolean;
+begin
+  return misses > 0 & misses + stored_headers > UNEXPECTED;
 end;
 
 
@@ -499,11 +741,12 @@ begin
       end;
     end;
   end;
-  if search = POST_SCAN | search = DEEP_CANCEL then
-    if search_event.handle = h then return false; end;
-  end;
-  if parked_used then
-    if parked.handle = h then return false; end;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if waiting[k].event.kind = POST | waiting[k].event.kind = CANCEL then
+        if waiting[k].event.handle = h then return false; end;
+      end;
+    end;
   end;
   return true;
 end;
@@ -525,8 +768,12 @@ begin
       end;
     end;
   end;
-  if search = DEEP_HEADER then
-    if search_event.header = m then return false; end;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if waiting[k].event.kind = HEADER then
+        if waiting[k].event.header = m then return false; end;
+      end;
+    end;
   end;
   return true;
 end;
@@ -538,6 +785,19 @@ begin
   reference(copy);
   fifo[fifo_count] := copy;
   fifo_count := fifo_count + 1;
+end;
+
+procedure pop_events(count: fifo_count_t);
+begin
+  for n := 1 to FIFO_DEPTH do
+    if n <= count then
+      for i := 0 to FIFO_DEPTH - 2 do
+        fifo[i] := fifo[i + 1];
+      end;
+      undefine fifo[FIFO_DEPTH - 1];
+      fifo_count := fifo_count - 1;
+    end;
+  end;
 end;
 
 
@@ -556,6 +816,14 @@ begin
     undefine window[i];
     window[i].used := false;
   end;
+  undefine age;
+  if VARIANT = AGE_ROW_UNWRITTEN then
+    for i: slot_t do
+      for j: slot_t do
+        if i != j then age[i][j] := false; end;
+      end;
+    end;
+  end;
   undefine ram;
   ram_count := 0;
   undefine stored;
@@ -563,18 +831,27 @@ begin
   overflow := false;
   reject := false;
 
-  undefine search_event;
-  end_search();
-  undefine parked;
-  parked_used := false;
+  undefine waiting;
+  waiting_count := 0;
+  pass_running := false;
+  pass_position := 0;
+  pass_end := 0;
+  scanning := false;
+  scan_position := 0;
+
   iterating := false;
-  undefine sampled_search;
-  undefine sampled_pending;
+  undefine sampled_batch;
+  undefine sampled_waiting;
+  undefine sampled_misses;
+  undefine sampled_blocks_post;
+  undefine sampled_takers;
+  undefine sampled_may_reject;
   undefine sampled_overflow;
   undefine sampled_reject;
   undefine sampled_ram_empty;
-  undefine sampled_stored_full;
-  undefine sampled_collision;
+  undefine sampled_stored;
+  undefine sampled_posted;
+  undefine sampled_filter;
 end;
 
 
@@ -632,7 +909,7 @@ end;
 
 ruleset source: source_t; tag: tag_t do
   rule "header"
-    !iterating & fifo_count < FIFO_DEPTH & any_header_free()
+    !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_header_free()
   ==>
   var e: event_t;
   begin
@@ -645,7 +922,7 @@ ruleset source: source_t; tag: tag_t do
   end;
 
   rule "post"
-    !iterating & fifo_count < FIFO_DEPTH & any_handle_free()
+    !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_handle_free()
   ==>
   begin
     post_arrives(false, false, source, tag);
@@ -654,7 +931,7 @@ end;
 
 ruleset source: source_t do
   rule "post any tag"
-    !iterating & fifo_count < FIFO_DEPTH & any_handle_free()
+    TAGS > 1 & !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_handle_free()
   ==>
   var tag: tag_t;
   begin
@@ -665,7 +942,7 @@ end;
 
 ruleset tag: tag_t do
   rule "post any source"
-    !iterating & fifo_count < FIFO_DEPTH & any_handle_free()
+    !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_handle_free()
   ==>
   var source: source_t;
   begin
@@ -675,7 +952,7 @@ ruleset tag: tag_t do
 end;
 
 rule "post any source and tag"
-  !iterating & fifo_count < FIFO_DEPTH & any_handle_free()
+  TAGS > 1 & !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_handle_free()
 ==>
 var source: source_t; tag: tag_t;
 begin
@@ -687,7 +964,7 @@ end;
 -- A cancel names a live handle or, through the first free one, none.
 ruleset handle: handle_t do
   rule "cancel"
-    !iterating & fifo_count < FIFO_DEPTH
+    !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT
     & (!handle_free(handle) | handle = free_handle())
   ==>
   var e: event_t;
@@ -700,7 +977,7 @@ ruleset handle: handle_t do
 end;
 
 rule "resume"
-  !iterating & fifo_count < FIFO_DEPTH
+  !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT
 ==>
 var e: event_t;
 begin
@@ -710,9 +987,9 @@ begin
 end;
 
 
--- Loop iteration. C0 compares the batch with the window and samples the
--- search, the RAM list and the flags. Refill, compaction and the search go on
--- until C3, where the longest prefix commits.
+-- Loop iteration. C0 reads the match rows of the batch and the registered
+-- state of the previous iteration. Landings, passes and scans go on until
+-- the commit, which takes the longest prefix that keeps its results.
 
 procedure end_iteration();
 begin
@@ -720,61 +997,80 @@ begin
     if window[i].used then window[i].seen := false; end;
   end;
   iterating := false;
-  undefine sampled_search;
-  undefine sampled_pending;
+  undefine sampled_batch;
+  undefine sampled_waiting;
+  undefine sampled_misses;
+  undefine sampled_blocks_post;
+  undefine sampled_takers;
+  undefine sampled_may_reject;
   undefine sampled_overflow;
   undefine sampled_reject;
   undefine sampled_ram_empty;
-  undefine sampled_stored_full;
-  undefine sampled_collision;
+  undefine sampled_stored;
+  undefine sampled_posted;
+  undefine sampled_filter;
 end;
 
-function scan_needed(e: event_t; collision: boolean; before: fifo_count_t): boolean;
-begin
-  -- A hash collision needs a stored header, so an empty list always reads zero.
-  if (collision & stored_count > 0) | stored_match(e) then return true; end;
-  for i: fifo_index_t do
-    if i < before then
-      if fifo[i].kind = HEADER then
-        if post_matches(e, fifo[i].source, fifo[i].tag) then return true; end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
--- Whether the head event commits or launches. An iteration is started only
--- then, because one that takes nothing would hide a deadlock.
+-- Whether the head event commits or joins the queue. An iteration is
+-- started only then, because one that takes nothing would hide a deadlock.
+-- These are the position 0 rules of commit_batch on the present state.
 function head_moves(collision: boolean): boolean;
-var e: event_t;
+var
+  e: event_t;
+  room: boolean;
+  misses: waiting_count_t;
 begin
-  if search = IDLE & !parked_used then return true; end;
   e := fifo[0];
+  room := waiting_count < WAITING;
+  misses := waiting_misses();
   if e.kind = RESUME then
-    return false;
+    return waiting_count = 0 | room;
+
   elsif e.kind = CANCEL then
-    return window_find_handle(e.handle) < WINDOW | (VARIANT = CANCEL_WAITS & !parked_used);
-  elsif e.kind = POST then
-    return VARIANT = POSTS_DURING_SEARCH & (reject | !scan_needed(e, collision, 0));
-  elsif overflow then
-    return VARIANT = OVERFLOW_DURING_SEARCH;
-  elsif window_find(e.source, e.tag) < WINDOW then
-    return !(search = DEEP_HEADER & stored_count = UNEXPECTED
-             & VARIANT != HITS_DURING_OVERFLOW_SEARCH);
+    if !none(handle_mask(e.handle)) then
+      return !(VARIANT = CANCEL_WAITS & waiting_count > 0) | room;
+    end;
+    return (waiting_count = 0 & ram_count = 0) | room;
+
+  elsif e.kind = HEADER then
+    if may_overflow(misses, stored_count) & VARIANT != HITS_DURING_OVERFLOW_SEARCH then
+      return false;
+    end;
+    if overflow then
+      return !header_waits_in_overflow(waiting_count > 0,
+                                       waiting_holds(POST) | waiting_holds(HEADER));
+    end;
+    if !none(any_key_mask(e.source, e.tag)) then return true; end;
+    if may_overflow(misses, stored_count) then return false; end;
+    return (waiting_count = 0 & ram_count = 0) | room;
+
   else
-    return false;
+    if (waiting_holds(POST) | waiting_holds(RESUME)) & VARIANT != POST_PASSES_POST then
+      return room;
+    end;
+    if reject then
+      return waiting_count = 0 | room;
+    end;
+    if filter_reads(e, collision) then return room; end;
+    if posted_count() = CAPACITY
+       & (waiting_holds(HEADER) | waiting_holds(CANCEL)) & VARIANT != REJECT_WHILE_WAITING then
+      return room;
+    end;
+    return true;
   end;
 end;
 
--- While the RAM list was empty in C0, every RAM entry is a post of this batch
--- and can be taken through its column.
-function batch_find_ram(source: source_t; tag: tag_t): list_count_t;
+-- While the RAM list was empty in C0, the posts of this batch that went to
+-- the RAM tail (at index first and behind) can be taken through their
+-- columns.
+function batch_find_ram(source: source_t; tag: tag_t; first: list_count_t;
+                        exclude: list_count_t): list_count_t;
 var index: list_count_t;
 begin
   index := CAPACITY;
   if sampled_ram_empty then
     for i: list_index_t do
-      if index = CAPACITY & i < ram_count then
+      if index = CAPACITY & i >= first & i < ram_count & i != exclude then
         if receive_matches(ram[i], source, tag) then index := i; end;
       end;
     end;
@@ -785,151 +1081,238 @@ end;
 procedure commit_batch();
 var
   e: event_t;
-  pending: boolean;
-  moved: boolean;
   taken: fifo_count_t;
   headers: 0..BATCH_HEADERS;
   posts: 0..BATCH_POSTS;
-  appended: boolean;
+  misses: 0..WAITING + BATCH;
+  joined: fifo_count_t;
   stop: boolean;
-  slot: slot_count_t;
+  moved: boolean;
+  missed: boolean;
+  scanned: boolean;
+  post_waits: boolean;
+  appended: boolean;
+  to_queue: boolean;
+  first_pick: slot_mask_t;
+  pick: slot_mask_t;
+  first_index: list_count_t;
+  taken_slots: slot_mask_t;
+  taken_ram: array [list_index_t] of boolean;
+  mask: slot_mask_t;
   index: list_count_t;
+  k: waiting_count_t;
+  r: receive_t;
+  ram_base: list_count_t;
 begin
-  pending := sampled_pending;
-  moved := landed();
+  ram_base := ram_count;
+  moved := exists i: slot_t do window[i].used & !window[i].seen end;
   taken := 0;
   headers := 0;
   posts := 0;
-  appended := false;
+  misses := sampled_misses;
+  joined := 0;
   stop := false;
+  missed := false;
+  scanned := false;
+  post_waits := false;
+  appended := false;
+  first_index := CAPACITY;
+  for i: slot_t do
+    taken_slots[i] := false;
+    first_pick[i] := false;
+  end;
+  for i: list_index_t do taken_ram[i] := false; end;
 
-  if fifo[0].kind = RESUME then
-    if !pending then
+  -- cancel and resume
+  if fifo[0].kind = CANCEL then
+    e := fifo[0];
+    mask := handle_mask(e.handle);
+    for i: slot_t do
+      if mask[i] & !window[i].seen then mask[i] := false; end;
+    end;
+    if !none(mask) & !(VARIANT = CANCEL_WAITS & sampled_waiting > 0) then
+      taken_slots := mask;
+      count_removal(waiting_count);
+      finish(e, CANCEL_DONE);
+      taken := 1;
+    elsif none(mask) & !none(handle_mask(e.handle)) & VARIANT != LATE_SEARCH_START then
+      -- landed since C0, so the RAM head is not where a search would start
+      taken := 0;
+    elsif none(mask) & sampled_waiting = 0 & sampled_ram_empty then
+      finish(e, CANCEL_MISS);
+      taken := 1;
+    elsif sampled_waiting + joined < WAITING then
+      waiting_push(e);
+      taken := 1;
+    end;
+
+  elsif fifo[0].kind = RESUME then
+    if sampled_waiting = 0 then
       overflow := false;
       reject := false;
       finish(fifo[0], RESUME_DONE);
       taken := 1;
-    end;
-
-  elsif fifo[0].kind = CANCEL then
-    e := fifo[0];
-    slot := seen_find_handle(e.handle);
-    if slot < WINDOW then
-      window_remove(slot);
-      finish(e, CANCEL_DONE);
+    elsif sampled_waiting + joined < WAITING then
+      waiting_push(fifo[0]);
       taken := 1;
-    elsif VARIANT = CANCEL_WAITS & pending then
-      if !parked_used then
-        parked := e;
-        parked_used := true;
-        taken := 1;
-      end;
-    elsif !pending then
-      if sampled_ram_empty then
-        finish(e, CANCEL_MISS);
-        taken := 1;
-      elsif !moved | VARIANT = LATE_SEARCH_START then
-        start_search(DEEP_CANCEL, e);
-        taken := 1;
-      end;
     end;
 
+  -- headers and posts
   else
-    while !stop & taken < fifo_count & taken < BATCH do
+    while !stop & taken < sampled_batch do
       e := fifo[taken];
+      to_queue := false;
 
       if e.kind = CANCEL | e.kind = RESUME then
         stop := true;
 
       elsif e.kind = HEADER then
-        slot := seen_find(e.source, e.tag);
-        index := batch_find_ram(e.source, e.tag);
+        -- header 1 excludes the pick of header 0, later ones lose to any
+        -- earlier pick
+        mask := key_mask(e.source, e.tag, true);
+        if headers = 1 then
+          for i: slot_t do
+            if first_pick[i] then mask[i] := false; end;
+          end;
+        end;
+        pick := first_of(mask);
+        if headers = 1 then
+          index := batch_find_ram(e.source, e.tag, ram_base, first_index);
+        else
+          index := batch_find_ram(e.source, e.tag, ram_base, CAPACITY);
+        end;
+
         if headers = BATCH_HEADERS then
           stop := true;
-        elsif sampled_overflow & pending & VARIANT != OVERFLOW_DURING_SEARCH then
-          -- The search may still end in a type 5, which must leave first.
+        elsif may_overflow(misses, sampled_stored)
+              & (VARIANT != HITS_DURING_OVERFLOW_SEARCH | (none(pick) & index = CAPACITY)) then
+          -- a waiting miss may still overflow, and every later header must
+          -- then overflow too
           stop := true;
         elsif sampled_overflow then
-          finish_rejected(e, HEADER_OVERFLOW);
-          headers := headers + 1;
-          taken := taken + 1;
-        elsif slot < WINDOW | index < CAPACITY then
-          -- A searching header may still overflow the unexpected list, and
-          -- every later header must then overflow too.
-          if sampled_search = DEEP_HEADER & sampled_stored_full
-             & VARIANT != HITS_DURING_OVERFLOW_SEARCH then
+          if header_waits_in_overflow(sampled_waiting > 0 | joined > 0, sampled_may_reject | joined > 0) then
             stop := true;
-          elsif slot < WINDOW then
-            finish_receive(e, MATCH_ON_ARRIVAL, window[slot].handle);
-            window_remove(slot);
-            headers := headers + 1;
-            taken := taken + 1;
           else
-            finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
-            remove_receive(ram, ram_count, index);
+            finish_rejected(e, HEADER_OVERFLOW, waiting_count);
             headers := headers + 1;
             taken := taken + 1;
           end;
-        elsif VARIANT = LATER_POSTS_VISIBLE & taken + 1 < fifo_count
-              & taken + 1 < BATCH & fifo[taken + 1].kind = POST
-              & !pending & sampled_ram_empty
+        elsif !none(pick) then
+          if overlaps(pick, taken_slots) & VARIANT != LATER_HEADER_KEEPS_PICK then
+            stop := true;
+          else
+            finish_receive(e, MATCH_ON_ARRIVAL, handle_of(pick));
+            for i: slot_t do
+              if pick[i] then taken_slots[i] := true; end;
+            end;
+            count_removal(waiting_count);
+            if headers = 0 then first_pick := pick; end;
+            headers := headers + 1;
+            taken := taken + 1;
+          end;
+        elsif index < CAPACITY then
+          if taken_ram[index] & VARIANT != LATER_HEADER_KEEPS_PICK then
+            stop := true;
+          else
+            finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
+            taken_ram[index] := true;
+            count_removal(waiting_count);
+            if headers = 0 then first_index := index; end;
+            headers := headers + 1;
+            taken := taken + 1;
+          end;
+        elsif !none(key_mask(e.source, e.tag, false)) & VARIANT != LATE_SEARCH_START then
+          -- landed since C0, taken again in the next iteration
+          stop := true;
+        elsif VARIANT = LATER_POSTS_VISIBLE & taken + 1 < sampled_batch
+              & fifo[taken + 1].kind = POST & sampled_waiting = 0 & sampled_ram_empty
               & post_matches(fifo[taken + 1], e.source, e.tag) then
           finish_receive(e, MATCH_ON_ARRIVAL, fifo[taken + 1].handle);
           stop := true;
-        elsif pending then
-          stop := true;
-        elsif !sampled_ram_empty | ram_count > 0 then
-          -- An entry that landed since C0 was the RAM head, which the search
-          -- would skip, so the header is taken again instead.
-          if !moved | VARIANT = LATE_SEARCH_START then
-            start_search(DEEP_HEADER, e);
+        elsif sampled_waiting > 0 | joined > 0 | !sampled_ram_empty then
+          if sampled_waiting + joined < WAITING then
+            waiting_push(e);
+            misses := misses + 1;
+            joined := joined + 1;
+            missed := true;
+            headers := headers + 1;
             taken := taken + 1;
+          else
+            stop := true;
           end;
-          stop := true;
-        elsif stored_count < UNEXPECTED then
-          append_message(stored, stored_count, message_of(e));
-          finish(e, STORED);
-          taken := taken + 1;
-          stop := true;
         else
-          finish_rejected(e, HEADER_OVERFLOW);
-          overflow := true;
+          if stored_count < UNEXPECTED then
+            append_message(stored, stored_count, message_of(e));
+            finish(e, STORED);
+          else
+            finish_rejected(e, HEADER_OVERFLOW, waiting_count);
+            overflow := true;
+          end;
           taken := taken + 1;
           stop := true;
         end;
 
       else
-        if posts = BATCH_POSTS | (pending & VARIANT != POSTS_DURING_SEARCH) then
+        if posts = BATCH_POSTS then
           stop := true;
+        elsif (missed & VARIANT != POST_BEHIND_MISS) | scanned then
+          to_queue := true;
+        elsif (sampled_blocks_post | post_waits) & VARIANT != POST_PASSES_POST then
+          to_queue := true;
         elsif sampled_reject then
-          finish_rejected(e, POST_REJECTED);
-          posts := posts + 1;
-          taken := taken + 1;
-        elsif scan_needed(e, sampled_collision, taken) then
-          if !pending then
-            start_search(POST_SCAN, e);
+          if sampled_waiting > 0 | joined > 0 then
+            to_queue := true;
+          else
+            finish_rejected(e, POST_REJECTED, waiting_count);
+            posts := posts + 1;
             taken := taken + 1;
           end;
-          stop := true;
-        elsif posted_count() = CAPACITY then
-          finish_rejected(e, POST_REJECTED);
-          reject := true;
-          taken := taken + 1;
-          stop := true;
-        else
-          -- The first post of the batch goes to the window top while the RAM
-          -- list is empty, and every later one to the RAM append queue.
-          slot := window_top();
-          if sampled_ram_empty & ram_count = 0 & !appended & slot < WINDOW then
-            window[slot] := receive_of(e);
-            window[slot].seen := true;
+        elsif sampled_filter[taken] then
+          to_queue := true;
+          scanned := true;
+        elsif sampled_posted = CAPACITY then
+          if (sampled_takers | missed) & VARIANT != REJECT_WHILE_WAITING then
+            to_queue := true;
           else
-            append_receive(ram, ram_count, receive_of(e));
+            finish_rejected(e, POST_REJECTED, waiting_count);
+            reject := true;
+            taken := taken + 1;
+            stop := true;
+          end;
+        else
+          -- the first post of the batch lands at once while the RAM list is
+          -- empty, a later one goes to the RAM tail
+          finish(e, POSTED);
+          r := receive_of(e);
+          if sampled_ram_empty & ram_count = 0 & !appended & !window_full() then
+            k := WAITING;
+            if VARIANT != LANDS_PAST_WAITING then k := taker(r, false); end;
+            if k < WAITING then
+              waiting_take_entry(k, r);
+            else
+              mask := free_slot();
+              for i: slot_t do
+                if mask[i] then place(i, r, true); end;
+              end;
+            end;
+          else
+            append_receive(ram, ram_count, r);
           end;
           appended := true;
-          finish(e, POSTED);
           posts := posts + 1;
           taken := taken + 1;
+        end;
+
+        if to_queue then
+          if sampled_waiting + joined < WAITING then
+            waiting_push(e);
+            joined := joined + 1;
+            post_waits := true;
+            posts := posts + 1;
+            taken := taken + 1;
+          else
+            stop := true;
+          end;
         end;
       end;
     end;
@@ -938,34 +1321,59 @@ begin
   if taken = 0 & !moved then
     error "an iteration that could move took nothing";
   end;
+
+  for i: slot_t do
+    if taken_slots[i] then window_clear(i); end;
+  end;
+  for i := CAPACITY - 1 to 0 by -1 do
+    if taken_ram[i] then ram_remove(i); end;
+  end;
   pop_events(taken);
   end_iteration();
 end;
 
--- Only a refill landing between C0 and C3 changes what an iteration does, and
--- only when no search is pending. Other iterations are one step, because the
--- search and compaction commute with them.
+-- Only an entry landing between C0 and the commit changes what the commit
+-- does, so an iteration is one step while nothing can land. Passes, scans
+-- and the queue head commute with it, because the commit reads the queue
+-- room and the flags as registered in C0 and a waiting post counts later
+-- removals either way. Arrivals wait for the commit.
 ruleset collision: boolean do
   rule "compare"
     !iterating & fifo_count > 0 & head_moves(collision)
   ==>
   begin
     iterating := true;
-    sampled_search := search;
-    sampled_pending := search != IDLE | parked_used;
+    sampled_waiting := waiting_count;
+    sampled_misses := waiting_misses();
+    sampled_blocks_post := waiting_holds(POST) | waiting_holds(RESUME);
+    sampled_takers := waiting_holds(HEADER) | waiting_holds(CANCEL);
+    sampled_may_reject := waiting_holds(POST) | waiting_holds(HEADER);
     sampled_overflow := overflow;
     sampled_reject := reject;
     sampled_ram_empty := ram_count = 0;
-    sampled_stored_full := stored_count = UNEXPECTED;
-    if stored_count > 0 then
-      sampled_collision := collision;
+    sampled_stored := stored_count;
+    sampled_posted := posted_count();
+
+    -- one event per batch near a full list, so the full check is exact
+    if fifo_count < BATCH then
+      sampled_batch := fifo_count;
     else
-      sampled_collision := false;
+      sampled_batch := BATCH;
+    end;
+    if sampled_posted > CAPACITY - BATCH_POSTS & VARIANT != FULL_CHECK_FROM_PREVIOUS then
+      sampled_batch := 1;
+    end;
+
+    for p: fifo_index_t do
+      if p < sampled_batch & fifo[p].kind = POST then
+        sampled_filter[p] := filter_reads(fifo[p], collision);
+      end;
     end;
     for i: slot_t do
       if window[i].used then window[i].seen := true; end;
     end;
-    if sampled_pending | sampled_ram_empty then
+
+    if window_full() | (ram_count = 0 & !waiting_holds(POST)) then
       commit_batch();
     end;
   end;
@@ -979,126 +1387,184 @@ begin
 end;
 
 
--- Search beside the loop, one entry per cycle
+-- Refill. The RAM head is offered to every waiting miss and cancel, oldest
+-- first, and lands only if none of them takes it.
 
-rule "search step"
-  search != IDLE
+ruleset s: slot_t do
+  rule "land"
+    ram_count > 0 & !window[s].used
+  ==>
+  var k: waiting_count_t;
+  begin
+    k := WAITING;
+    if VARIANT != LANDS_PAST_WAITING then k := taker(ram[0], false); end;
+    if k < WAITING then
+      waiting_take(k, 0);
+    else
+      place(s, ram[0], false);
+      ram_remove(0);
+    end;
+  end;
+end;
+
+
+-- Stream pass over the RAM list for the waiting misses and cancels that
+-- have no post or resume ahead of them
+
+function startable(k: waiting_index_t): boolean;
+begin
+  if k < waiting_count then
+    if taker_kind(k) then
+      if !waiting[k].in_pass then
+        return !exists i: waiting_index_t do
+          i < k & (waiting[i].event.kind = POST | waiting[i].event.kind = RESUME)
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+rule "pass start"
+  !pass_running & exists k: waiting_index_t do startable(k) end
+==>
+begin
+  for k: waiting_index_t do
+    if startable(k) then waiting[k].in_pass := true; end;
+  end;
+  pass_running := true;
+  pass_position := 0;
+  pass_end := ram_count;
+end;
+
+rule "pass step"
+  pass_running & pass_position < pass_end & any_participant()
   & !(VARIANT = SEARCH_WAITS_FOR_LOOP & fifo_count > 0)
+==>
+var k: waiting_count_t;
+begin
+  k := taker(ram[pass_position], true);
+  if k < WAITING then
+    waiting_take(k, pass_position);
+  else
+    pass_position := pass_position + 1;
+  end;
+end;
+
+-- Participants that found nothing complete in event order
+rule "pass end"
+  pass_running & (pass_position >= pass_end | !any_participant())
+==>
+var
+  k: waiting_count_t;
+  e: event_t;
+  mask: slot_mask_t;
+begin
+  k := 0;
+  while k < waiting_count do
+    if participant(k) then
+      e := waiting[k].event;
+      if e.kind = HEADER then
+        if stored_count < UNEXPECTED then
+          append_message(stored, stored_count, message_of(e));
+          finish(e, STORED);
+        else
+          finish_rejected(e, HEADER_OVERFLOW, k);
+          overflow := true;
+        end;
+      else
+        mask := handle_mask(e.handle);
+        if VARIANT = CANCEL_WAITS & !none(mask) then
+          for i: slot_t do
+            if mask[i] then window_clear(i); end;
+          end;
+          count_removal(k);
+          finish(e, CANCEL_DONE);
+        else
+          finish(e, CANCEL_MISS);
+        end;
+      end;
+      waiting_remove(k);
+    else
+      k := k + 1;
+    end;
+  end;
+  pass_running := false;
+  pass_position := 0;
+  pass_end := 0;
+end;
+
+
+-- Queue head: resumes and posts leave only from there
+
+rule "resume leaves the queue"
+  waiting_count > 0 & waiting[0].event.kind = RESUME
+==>
+begin
+  overflow := false;
+  reject := false;
+  finish(waiting[0].event, RESUME_DONE);
+  waiting_remove(0);
+end;
+
+procedure settle_post();
+var
+  e: event_t;
+  count: 0..2 * CAPACITY + WINDOW;
+begin
+  e := waiting[0].event;
+  count := posted_count();
+  if VARIANT != FULL_CHECK_AT_SCAN_END then
+    count := count + waiting[0].removed_later;
+  end;
+  if count >= CAPACITY then
+    finish_rejected(e, POST_REJECTED, 0);
+    reject := true;
+  else
+    append_receive(ram, ram_count, receive_of(e));
+    finish(e, POSTED);
+  end;
+  waiting_remove(0);
+end;
+
+ruleset collision: boolean do
+  rule "post leaves the queue"
+    waiting_count > 0 & waiting[0].event.kind = POST & !scanning
+  ==>
+  begin
+    if reject then
+      finish_rejected(waiting[0].event, POST_REJECTED, 0);
+      waiting_remove(0);
+    elsif stored_match(waiting[0].event) | (collision & stored_count > 0) then
+      scanning := true;
+      scan_position := 0;
+    else
+      settle_post();
+    end;
+  end;
+end;
+
+rule "scan step"
+  scanning & !(VARIANT = SEARCH_WAITS_FOR_LOOP & fifo_count > 0)
 ==>
 var e: event_t;
 begin
-  e := search_event;
-
-  if search = DEEP_HEADER then
-    if search_position < ram_count then
-      if receive_matches(ram[search_position], e.source, e.tag) then
-        finish_receive(e, MATCH_ON_ARRIVAL, ram[search_position].handle);
-        remove_receive(ram, ram_count, search_position);
-        end_search();
-      else
-        search_position := search_position + 1;
-      end;
+  e := waiting[0].event;
+  if scan_position < stored_count then
+    if post_matches(e, stored[scan_position].source, stored[scan_position].tag) then
+      finish_message(e, stored[scan_position].header);
+      remove_message(stored, stored_count, scan_position);
+      waiting_remove(0);
+      scanning := false;
+      scan_position := 0;
     else
-      if stored_count < UNEXPECTED then
-        append_message(stored, stored_count, message_of(e));
-        finish(e, STORED);
-      else
-        finish(e, HEADER_OVERFLOW);
-        overflow := true;
-      end;
-      end_search();
+      scan_position := scan_position + 1;
     end;
-
-  elsif search = DEEP_CANCEL then
-    if search_position < ram_count then
-      if ram[search_position].handle = e.handle then
-        remove_receive(ram, ram_count, search_position);
-        finish(e, CANCEL_DONE);
-        end_search();
-      else
-        search_position := search_position + 1;
-      end;
-    else
-      finish(e, CANCEL_MISS);
-      end_search();
-    end;
-
   else
-    if search_position < stored_count then
-      if post_matches(e, stored[search_position].source, stored[search_position].tag) then
-        finish_message(e, stored[search_position].header);
-        remove_message(stored, stored_count, search_position);
-        end_search();
-      else
-        search_position := search_position + 1;
-      end;
-    else
-      -- The list may have shrunk behind the scan through later window hits,
-      -- so the room seen when the scan started decides.
-      if (VARIANT = FULL_CHECK_AT_SCAN_END & posted_count() = CAPACITY)
-         | (VARIANT != FULL_CHECK_AT_SCAN_END & search_full) then
-        finish(e, POST_REJECTED);
-        reject := true;
-      else
-        post_append(receive_of(e));
-        finish(e, POSTED);
-      end;
-      end_search();
-    end;
+    scanning := false;
+    scan_position := 0;
+    settle_post();
   end;
-end;
-
-rule "parked cancel"
-  parked_used & search = IDLE & !iterating
-==>
-var slot: slot_count_t;
-begin
-  slot := window_find_handle(parked.handle);
-  if slot < WINDOW then
-    window_remove(slot);
-    finish(parked, CANCEL_DONE);
-  elsif ram_count = 0 then
-    finish(parked, CANCEL_MISS);
-  else
-    start_search(DEEP_CANCEL, parked);
-  end;
-  undefine parked;
-  parked_used := false;
-end;
-
-
--- Window upkeep
-
-rule "shift"
-  exists i: slot_t do
-    i < WINDOW - 1 & !window[i].used & window_top() > i + 1
-  end
-==>
-var hole: slot_count_t;
-begin
-  hole := WINDOW;
-  for i: slot_t do
-    if hole = WINDOW & !window[i].used then hole := i; end;
-  end;
-  for i: slot_t do
-    if i >= hole & i < WINDOW - 1 then
-      window[i] := window[i + 1];
-    end;
-  end;
-  undefine window[WINDOW - 1];
-  window[WINDOW - 1].used := false;
-end;
-
-rule "refill"
-  ram_count > 0 & window_top() < WINDOW
-  & !deep_search_pending()
-==>
-var top: slot_count_t;
-begin
-  top := window_top();
-  window[top] := ram[0];
-  window[top].seen := false;
-  remove_receive(ram, ram_count, 0);
 end;
 
 
@@ -1106,7 +1572,7 @@ end;
 
 invariant "posted handles unique"
   forall i: slot_t do forall j: slot_t do
-    (i < j & window[i].used & window[j].used) -> window[i].handle != window[j].handle
+    (i != j & window[i].used & window[j].used) -> window[i].handle != window[j].handle
   end end
   & forall i: slot_t do forall j: list_index_t do
     (window[i].used & j < ram_count) -> window[i].handle != ram[j].handle
@@ -1134,25 +1600,30 @@ begin
   return true;
 end;
 
+-- Window entries in age order, then the RAM list, against the posted list
+-- of the sequential matcher
 function lists_agree(): boolean;
-var
-  position: 0..CAPACITY + WINDOW;
+var live: slot_count_t;
 begin
   if posted_count() != ref_posted_count | stored_count != ref_stored_count
      | overflow != ref_overflow | reject != ref_reject then
     return false;
   end;
-  position := 0;
+  live := window_live();
   for i: slot_t do
     if window[i].used then
-      if !same_receive(window[i], ref_posted[position]) then return false; end;
-      position := position + 1;
+      if rank_of(i) >= live then return false; end;
+      if !same_receive(window[i], ref_posted[rank_of(i)]) then return false; end;
+      for j: slot_t do
+        if j != i & window[j].used then
+          if rank_of(j) = rank_of(i) then return false; end;
+        end;
+      end;
     end;
   end;
   for i: list_index_t do
     if i < ram_count then
-      if !same_receive(ram[i], ref_posted[position]) then return false; end;
-      position := position + 1;
+      if !same_receive(ram[i], ref_posted[live + i]) then return false; end;
     end;
   end;
   for i: stored_index_t do
@@ -1164,14 +1635,14 @@ begin
 end;
 
 invariant "idle engine holds the sequential matcher's lists"
-  (fifo_count = 0 & search = IDLE & !parked_used & !iterating) -> lists_agree();
+  (fifo_count = 0 & waiting_count = 0 & !pass_running & !scanning & !iterating) -> lists_agree();
 
 
 -- Deadlock. The verifier reports a state in which every enabled rule leaves
 -- the state unchanged. An iteration starts only when its head event moves,
--- and it then takes an event unless a refill has landed. Every other rule
--- that changes the state lowers a well-founded measure (events waiting, then
--- search progress, then RAM entries, then window holes), and new events never
--- unblock the head of the input FIFO. An engine that could not drain would
+-- and it then takes an event unless an entry has landed since C0. Every
+-- other engine rule lowers a well-founded measure (waiting events, then
+-- pass and scan progress, then RAM entries), and new events never unblock
+-- the head of the input FIFO. An engine that could not drain would
 -- therefore reach such a state once its FIFO is full, so this check covers
 -- "every state can reach an idle engine".

@@ -1,9 +1,9 @@
 Protocol models
 ---------------
 
-Two Murphi models were checked with rumur before the link and engine RTL was written. The first covers the inbound link protocol message by message, from the ASIC's replay buffer to the output of the dispatcher's input buffer. The second covers one engine's loop step by step, with its window, RAM list, unexpected list and the search beside the loop, against a plain sequential matcher that reads the same events. Both are run by ``make model``, together with planted faults that must each give a counterexample. The counterexamples are kept as test inputs in ``tests/cases/models``.
+Two Murphi models were checked with rumur before the link and engine RTL was written. The first covers the inbound link protocol message by message, from the ASIC's replay buffer to the output of the dispatcher's input buffer. The second covers one engine's loop step by step, with its fixed window slots, RAM list, unexpected list, slow-path queue and the stream pass over the RAM list, against a plain sequential matcher that reads the same events. Both are run by ``make model``, together with planted faults that must each give a counterexample. The counterexamples are kept as test inputs in ``tests/cases/models``.
 
-Each model is small enough to finish in under five minutes. Whatever the model leaves out is listed below with the reason why that is safe, and the rules that the models added to the specification are collected at the end of this section for the RTL.
+Each run is small enough to finish in under five minutes. Whatever the model leaves out is listed below with the reason why that is safe, and the rules that the models added to the specification are collected at the end of this section for the RTL.
 
 Inbound link model
 ~~~~~~~~~~~~~~~~~~
@@ -65,69 +65,97 @@ For R3 the variant clears only the write pointer on an rx reset. The two sides o
 Engine loop model
 ~~~~~~~~~~~~~~~~~
 
-The engine model (``model/engine.m``) contains one engine with one context. Events come from the link into the input FIFO in any order of headers, posts, cancels and resumes. When an event enters the FIFO, the sequential matcher of the same file applies the rules of Sequential rules to it and stores the expected result with the event. The engine then runs the loop of Window and batch loop, with the outcomes of Loop stages, and the searches of Searches beside the loop. Each rule of the model is one step of one unit: the compare (C0) or the commit (C3) of a loop iteration, one entry of a search, one slot of window compaction, one refill, or one arriving event. The units interleave in every order, so the model covers every relative speed of the loop, the search, the compaction and the refill.
+The engine model (``model/engine.m``) contains one engine with one context. Events come from the link into the input FIFO in any order of headers, posts, cancels and resumes. When an event enters the FIFO, the sequential matcher of the same file applies the rules of Sequential rules to it and stores the expected result with the event. The engine then runs the loop with fixed window slots, the slow-path queue and the stream pass over the RAM list, in the form described below. Each rule of the model is one step of one unit: the compare (C0) or the commit of a loop iteration, one landing from the RAM head, the start, one entry or the end of a pass, a resume or a post leaving the queue head, one entry of an unexpected-list scan, or one arriving event. The units interleave in every order, so the model covers every relative speed of the loop, the pass, the scan and the refill.
 
-An iteration samples the search state, the RAM list state and both flags at C0, and it compares only the entries that were in the window then. Refill, compaction and the search go on until C3, where the prefix commits on the sampled state. A header or cancel that missed while an entry has landed since C0 is taken again instead of starting its search. An iteration is kept as one step when a search is pending or the RAM list is empty, because only a refill landing before C3 changes its outcome, and the search and compaction commute with it. New events wait while an iteration is in progress, which loses nothing because an arriving event only joins the FIFO behind the batch.
+The window has three slots. An entry stays in its slot until it is removed, and a removal clears only the valid bit. A landing writes the row and the column of its slot in the age matrix, and a header's pick is the valid matching slot with no older valid matching slot. The model raises an error if that is not exactly one slot. Refill offers the RAM head to every waiting miss and cancel, oldest first, and the head lands in any free slot only if none of them takes it. A pass starts from the RAM head with every waiting miss and cancel that has no post or resume ahead of it in the queue, records the tail, and offers each entry to those participants, oldest first. A miss or cancel that joins the queue during a pass waits for the next one. Participants that found nothing complete at the end of the pass in event order, a header as stored (or type 6 with the list full), a cancel with type 4.
+
+A batch holds up to three events from the head of the FIFO. Header 0 takes its first match, header 1 its first match other than header 0's pick, and header 2 stops the batch when its pick equals an earlier one, so it is taken again in the next iteration. A header 1 without the exclusion would lose in the same way and only cost an iteration, so the model checks that its second pick is right but cannot show that the exclusion is needed for the rate. A post whose filter shows no possible match, with no post or resume waiting, is appended at once even while misses wait. It lands in a free slot when the RAM list is empty, otherwise it goes to the RAM tail behind the tail that a running pass recorded. Everything that the commit decides from registers (queue contents and room, flags, counts and filters) is sampled in C0, and only the window and its valid bits are read live. The commit is a separate step only while an entry can land before it, because the other units commute with it.
 
 .. table:: Engine model sizes
 
-   ================================  ==========  ====================
-   Item                              Model       Design
-   ================================  ==========  ====================
-   window slots                      2           32
-   posted list (window and RAM)      3           2,048
-   unexpected list                   2           1,024 on chip
-   batch                             2 events    4 headers, 4 posts
-   input FIFO                        2 events    as built
-   sources, tags                     2 each      24 and 32 bits
-   receive handles, header numbers   4 each      24 bits
-   ================================  ==========  ====================
+   ================================  ============  =================  ====================
+   Item                              Design run    Long-list run      Design
+   ================================  ============  =================  ====================
+   window slots                      3             3                  32
+   posted list (window and RAM)      3             4                  2,048
+   unexpected list                   2             2                  1,024 on chip
+   batch                             3 events,     2 events,          4 headers, 4 posts
+                                     1 post        1 post
+   input FIFO                        3 events      2 events           512 events
+   slow-path queue                   3 events      2 events           at least 16
+   events in FIFO and queue          3             2                  as built
+   sources, tags                     2, 1          2, 1               24 and 32 bits
+   receive handles, header numbers   4, 4          5, 4               24 bits
+   ================================  ============  =================  ====================
 
-Posts can wildcard the source, the tag or both. A handle or a header number is reused only after every event that names it has completed. Handles and header numbers are scalarsets, and so are sources and tags, so the verifier treats their values as interchangeable. A 4-event FIFO and batch passed 27 million states in two minutes without finishing, and so did a posted list of 4 with five handles at 45 million states in five minutes, both with an atomic iteration and an earlier form of the deadlock check that doubled the states. Both were cut to the sizes above.
+Two runs are needed because the sizes multiply. With a list of four, a batch of two and three events in flight, the model passed 16 million states in five minutes without finishing. With a batch of three as well, an earlier form of the model without slot symmetry passed 36 million states in four minutes without finishing. A second source multiplied the states by 3.8 in a small configuration, and a second tag would cost as much again. So the design run keeps the batch of three headers with a list no longer than the window, and the long-list run keeps an entry in RAM behind a full window, where a pass has to pass over an entry that cannot land. In the design run a miss, a post and a cancel can wait together while the FIFO is empty, or any two of them with one event in the FIFO. In the long-list run two events can wait only while the FIFO is empty. Four header numbers are the fewest that let a header wait behind a miss while the unexpected list is full.
 
-The counting filter is modelled as one exact count per key, computed from the stored headers, together with a hash collision that the verifier may add to any post while at least one header is stored. A collision only starts a scan that finds nothing, so one such filter covers the four filters of the design. The linked lists in RAM and the free lists are kept as ordered arrays, because their pointer handling does not change which entry a search finds.
+Posts can wildcard the source. Handles, header numbers, sources, tags and window slots are scalarsets, so the verifier treats their values as interchangeable. The model keeps both bits of every pair in the age matrix, because one bit per pair needs an order on the slots, which a scalarset does not have. The RTL keeps one bit per pair, which holds the same relation. A handle or a header number is reused only after every event that names it has completed. So the model does not cover a post that reuses the handle of a cancel still waiting in the queue. Such a post must not be appended ahead of that cancel, because the cancel's pass would then find it.
+
+The counting filter is modelled as one exact count per key over the stored headers and the waiting misses, together with a hash collision that the verifier may add to any post while that count covers at least one header. A collision only starts a scan that finds nothing, so one such filter covers the four filters of the design. The linked lists in RAM are kept as ordered arrays, because their pointer handling does not change which entry a pass finds.
 
 The model checks the following:
 
 * Data. Every result of the engine (completion type, receive handle or header, or the silent outcomes stored and posted) equals the sequential matcher's result for that event.
-* Ownership. Each event is resolved once, and no receive handle is held twice in the window and RAM, nor a header twice in the unexpected list.
-* Order. Non-overtaking holds because every result equals the sequential matcher's, which follows MPI order. In addition, a type 5 or type 6 completion may not leave while a pending search can still end in an earlier one.
-* Whenever the engine is idle, its window and RAM list, its unexpected list and its two flags equal the sequential matcher's.
-* Deadlock. The verifier reports any state in which every enabled rule leaves the state unchanged. An iteration starts only when its head event can commit or launch, and the model reports an error if such an iteration then takes nothing without a refill having landed. Every other engine rule that changes the state lowers a well-founded measure (events waiting, search progress, RAM entries, window holes), and new events never unblock the head of the FIFO. An engine that could not drain would therefore reach a state with a full FIFO in which no rule moves, so the check shows that every state can reach an idle engine.
+* Ownership. Each event is resolved once, and no receive handle is held twice in the window and RAM, nor a header twice in the unexpected list. A header's pick is one-hot.
+* Order. Non-overtaking holds because every result equals the sequential matcher's, which follows MPI order. In addition, a type 5 or type 6 completion may not leave while an earlier waiting event can still end in one.
+* Whenever the engine is idle, its window in age order, its RAM list, its unexpected list and its two flags equal the sequential matcher's.
+* Deadlock. The verifier reports any state in which every enabled rule leaves the state unchanged. An iteration starts only when its head event can commit or join the queue, and the model reports an error if such an iteration then takes nothing without an entry having landed. Every other engine rule lowers a well-founded measure (waiting events, pass and scan progress, RAM entries), and new events never unblock the head of the FIFO. An engine that could not drain would therefore reach a state with a full FIFO in which no rule moves, so the check shows that every state can reach an idle engine.
 
-The model leaves out headers 2 and 3 of a batch, so the path where a header loses to an earlier pick and is taken again in the next iteration is not checked here. The selection rule for header 1 (its first match other than header 0's pick) is checked. A header that loses is compared again with the entries that remain, which gives the same receive as header 1's rule, and the extra iteration only delays it. The RTL testbench must still cover batches of three and four headers. C1 and C2 are not separate steps, because nothing outside the loop reads what they register. The conditions under which the loop holds its commit (room in the completion buffer, the output FIFO and the append queue) only delay it and are left out. The model also leaves out ECC and type 7, the spill ring and its deleted map, the output FIFO and the arbiter, and other contexts. Contexts are independent, because no rule compares two contexts.
+The model leaves out the fourth header and the second to fourth posts of a batch, so the batch post column is checked only for the first post of a batch. The margin for the full check is therefore one post in the model against eight in the design. The list of 2,048 is not reached. Tags and two-field wildcards are left out, because the loop sees a key only through the match, and one field with a wildcard already gives entries for one header and entries for several. Overlaps that are not nested, such as (s0, any) and (any, t0), are not covered. The conditions under which the loop holds its commit (room in the completion buffer, the output FIFO and the append queue) only delay it and are left out, as are ECC and type 7, the spill ring and its deleted map, the output FIFO and the arbiter, and other contexts. Contexts are independent, because no rule compares two contexts.
+
+The model has no time, so fault E2 (a receive among the first 32 live entries waiting for a whole pass) and fault E3 (a queue that fills during a long pass) cannot be expressed as counterexamples. Both are about rates and latency, and the engine testbench must measure them. What the model does show is that the rules which fix them are safe: refill lands entries during a pass, and posts that match no waiting header are appended while the pass runs. A pass that ran to the current tail instead of the recorded one would still give the right results, because a post appended during a pass matches none of its headers, so the recorded tail bounds only the length of a pass.
 
 We had to decide the following, because the specification did not settle it:
 
-* A batch post column covers the first post of the batch, which goes to the window top, and also a later post of the batch that goes to the RAM append queue while the RAM list was empty at C0. Both lie behind every window entry with nothing between.
-* A cancel that lost its receive to a refill landing after C0 is taken again, like a header.
-* A post's filter count is read at C3 in the model. The design reads it earlier and treats it as not zero while an update is pending, which can only add scans.
+#. Every entry that lands, from the RAM head or straight from a post, is first offered to every waiting miss and cancel, not only to those in the current pass. An entry that lands is older than everything behind it, so it is the next candidate for a miss that joined during the pass too. Without this, a window hit behind such a miss takes the entry that the miss should get.
+#. The RAM head may land whenever a slot is free, also after the pass has gone past it. The pass offers it to its participants, and the landing offers it to every waiting miss and cancel.
+#. Posts and resumes leave the queue only from its head. A miss or cancel joins a pass only when no post or resume waits ahead of it, because an earlier post may still be appended for it and an earlier resume must clear the flags before it completes.
+#. A post that matches none of the waiting headers is still not appended at once while another post or a resume waits in the queue. Take post P1 waiting for its scan, then post P2 with the same key appended at once, then header H. H takes P2 although P1 was posted first.
+#. A post that finds the list full while a miss or cancel waits goes to the queue. The earlier miss may still take an entry from RAM, and the sequential matcher then accepts the post.
+#. A waiting post counts the entries that later events remove while it waits (window hits, window cancels, and entries that later waiting events take at a landing). It finds the list full only if the present count plus that number reaches the capacity. This replaces the full flag sampled at the start of a scan, because a post can now wait in the queue while later window hits free entries.
+#. A header or cancel that missed in C0 is taken again when a matching entry has landed since C0, instead of joining the queue, because it was not offered that entry.
+#. A header that misses goes to the queue whenever the queue holds anything or the RAM list was not empty in C0. It is stored at once only when both are empty, and it then ends the batch.
+#. A post in post reject waits in the queue while anything waits there, so that its type 5 follows every earlier type 6.
 
-Three further rules came out of the checks. Each one closes a case where the specification, read as written, lets a later event overtake a pending search.
+Three rules of the old loop carry over in a wider form:
 
-#. A deep search by a header can end in overflow when the unexpected list is full, and every later header must then overflow too. Take H1 with no match in the window starting a deep search with the unexpected list full, then H2 that hits receive R in the window. The sequential matcher returns type 6 for both, but an engine that commits H2 during the search gives R to H2. So while a header's deep search is pending and the unexpected list has no free entry, later headers wait, even when they hit the window.
-#. Window hits and cancels can free posted entries while a post's scan is pending. Take a full posted list, then post P whose filter count is not zero but whose scan finds nothing, then header H that hits the window. The sequential matcher rejects P because the list was full when P came, but an engine that checks for room when the scan ends appends P. So the engine samples whether the posted list is full when the scan starts, and a post whose scan finds nothing is rejected if the list was full then.
-#. Take a post whose scan ends in type 5, then a header that arrives while the engine is in overflow. If the header returned its type 6 during the scan, the two would leave out of event order. So while any search is pending, a header that arrives in overflow waits like a window miss. Loop stages states this rule too.
+#. While the waiting misses outnumber the free entries of the unexpected list, one of them may still overflow, and every later header must then overflow too. So later headers wait, even on a window hit. Take two stored headers, post P waiting for its scan, then header H1 that misses, then header H2 that hits receive R in the window. H1 overflows, so the sequential matcher returns type 6 for H2 as well.
+#. In overflow, a header waits while anything waits in the queue. That keeps types 5 and 6 in event order and keeps a header from passing a resume. Take overflow set, a post waiting for its scan, a resume behind it, then a header that hits the window. The resume clears overflow, so the sequential matcher gives the header its receive.
+#. Cancels that hit the window commit at once, in order with window hits, even with events waiting. Holding such a cancel in the queue lets a later header take the receive being cancelled.
 
 .. table:: Engine model runs
 
-   ===========================================  ========  ==========================================================
-   Run                                          Expected  Result
-   ===========================================  ========  ==========================================================
-   design                                       pass      no error
-   deep search starts after a refill (R5)       fail      a search misses the receive that the refill moved
-   posts commit during a search (R8)            fail      the searching header takes a later post
-   later batch posts visible (R11)              fail      a header takes a post that came after it
-   cancel waits during a search                 fail      a later header takes the receive being cancelled
-   hits during a search that may overflow       fail      rule 1 above
-   room checked at the end of a scan            fail      rule 2 above
-   overflow headers return during a search      fail      rule 3 above
-   search waits for an empty input FIFO         fail      deadlock
-   ===========================================  ========  ==========================================================
+   ================================================  ========  ===========================================================
+   Run                                               Expected  Result
+   ================================================  ========  ===========================================================
+   design                                            pass      no error, 10,012,847 states
+   long list                                         pass      no error, 4,372,754 states
+   miss joins the queue after a landing (R5)         fail      a later hit takes the landed entry from the miss
+   posts ignore waiting misses (R8)                  fail      a waiting header takes a post that came after it
+   later batch posts visible (R11)                   fail      a header takes a post that came after it
+   window cancel waits in the queue                  fail      a later header takes the receive being cancelled
+   hits while a waiting miss may overflow            fail      rule 1 above
+   waiting post ignores later removals               fail      a post is appended that the sequential matcher rejects
+   pass waits for an empty input FIFO                fail      deadlock
+   overflow headers return while events wait         fail      a type 6 leaves although a waiting resume clears overflow
+   header in overflow passes a waiting resume        fail      type 6 while a resume waits alone in the queue
+   entry lands past waiting misses                   fail      a later cancel removes the entry of a waiting miss
+   age-matrix row not written                        fail      the window is out of order after a slot is reused
+   post appended behind a miss of its batch (E1)     fail      the post is appended instead of taking the missed header
+   full check from the previous count (E5)           fail      the post is rejected although the hit freed an entry
+   miss joins a running pass (E4)                    fail      a miss that joined during a pass skips an entry
+   entry goes to the youngest waiting miss (E4)      fail      a later waiting miss takes the entry of an earlier one
+   post passes a waiting post                        fail      a header takes the later of two posts
+   post rejected while a miss waits                  fail      a type 5 leaves ahead of an earlier type 6
+   later header keeps an equal pick                  fail      two headers take the same receive
+   ================================================  ========  ===========================================================
 
-The design run explores 39,809,829 states in 130 to 145 s on 15 threads, depending on the load of the machine. Every planted fault gives its counterexample within a minute.
+The design run explores 10,012,847 states in 146 s and the long-list run 4,372,754 states in 124 s, both with 15 threads on a machine that other jobs kept at a load of about 20. The times vary with that load, and the same long-list run took 78 s in an earlier run. Every planted fault gives its counterexample in under three seconds, after 10 to 20 s of compilation. State counts of the failing runs change from run to run with the order in which the threads meet the states, so they are left to the result file.
 
-The run for R5 lets a header or cancel that missed in C0 launch its deep search although refill has landed the RAM head in the window since. The search then starts one entry late, as in the review. The run for R8 lets posts append to the RAM list while a deep search is pending, so the searching header can take a receive that was posted after it. The cancel run is the example of Searches beside the loop with the cancel held back until the search ends while later window hits go on. The last run gives the RAM port to the loop whenever the input FIFO is not empty. A miss behind the search then waits for the search, which waits for the FIFO, and the engine stops.
+All eight faults of the loop before the fixed slots still apply, and none was dropped. Two of them changed their meaning. For R5 the fix is no longer to hold refill during a search, because refill now lands entries during a pass. The fault lets a miss join the queue although a matching entry has landed since C0. Nothing offers that entry to the miss again, so a later window hit takes it, or the next pass starts behind it. For R8 posts are now appended during a pass on purpose (fault E3), so the fault is a post appended without counting the waiting misses in its filter. The searching header is then offered the new entry when it lands and takes a receive that was posted after it. The others keep their meaning, with the pending search replaced by the slow-path queue.
+
+For E1 the counterexample is shorter than the case in the design review. A header that misses joins the queue, and the post behind it in the batch reads a filter from before the miss and is appended, where the sequential matcher stores the header and gives it to the post with type 2. The third header of that case is not needed to show the fault. For E5, in a batch of a header that hits the window and a post, with the list full in C0, the post is rejected by the count from C0, exactly as in the design review. The age-matrix fault leaves both bits of a pair set after a slot is reused, so the idle check finds the window out of order.
 
 Rules for the RTL
 ~~~~~~~~~~~~~~~~~
@@ -135,20 +163,23 @@ Rules for the RTL
 * The inbound window must stay at most half the sequence space, and the duplicate range must equal the window. The design's 512 of 4,096 meets both.
 * The crossing FIFO must be flushed from both sides after an rx reset before either side moves data again. Clearing one pointer is not enough.
 * The ASIC must keep its replay timer, because the last frame before a pause can be lost with nothing behind it to show the loss.
-* A header or cancel that missed in C0 must not launch its deep search when an entry has landed in the window since C0, and refill stays held from the launch until the search ends.
-* While a header's deep search is pending and the unexpected list is full, later headers wait, even on a window hit.
-* The posted-list room for a post that needs a scan is sampled when the scan starts.
-* While any search is pending, a header that arrives in overflow waits.
-* While a search is pending, a cancel must be compared with the window in event order, and a cancel that misses stops the loop. Holding a cancel back while later headers commit gives wrong results.
+* A header or cancel that missed in C0 is taken again when a matching entry has landed since C0. It must not join the slow-path queue.
+* Every entry that lands in the window is first offered to every waiting miss and cancel, oldest first, whether it is in the current pass or not.
+* Posts and resumes leave the slow-path queue only from its head. A miss or cancel joins a pass only when no post or resume waits ahead of it.
+* A post goes to the queue while a post or a resume waits there, and while the list is full and a miss or cancel waits.
+* A waiting post counts the entries that later events remove while it waits, and its full check uses the posted count plus that number.
+* While the waiting misses outnumber the free entries of the unexpected list, later headers wait, even on a window hit.
+* In overflow, a header waits while anything waits in the queue. In post reject, a post goes to the queue while anything waits there.
+* Cancels that hit the window commit at once, in order with window hits, even with events waiting.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault (``engine-r5-search-start-after-refill.evt`` for example). ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 30 filler posts that no later header matches, which leaves two window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the scan with a full list needs a filter collision as well. The expected completions come from the sequential reference, as for every event list.
+Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault. The cases of the loop with fixed slots are named ``engine-slots-*.evt`` (``engine-slots-e1-post-behind-miss.evt`` for example), and the cases of the earlier loop, whose model had two window slots, are kept beside them because they are still valid event lists. ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 29 filler posts that no later header matches, which leaves three window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the cases that need a filter collision reach only part of their path. The expected completions come from the sequential reference, as for every event list.
 
 The link counterexamples are written as step lists (``link-*.txt``) at the design's sizes, for the top-level testbench to script.
 
 Running the models
 ~~~~~~~~~~~~~~~~~~
 
-``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless both models pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. The figures of the last run are in the run record Protocol model runs. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``.
+``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless the design runs pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``, adding ``--capacity 4 --window-fill 29`` for a trace of the long-list run.

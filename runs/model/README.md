@@ -1,29 +1,46 @@
 # Protocol model runs
 
-Figures of the last full `make model` run, rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 15 threads while other jobs shared the machine (load average up to 44). Every run has a limit of 300 s.
+Figures of the last full `make model` run, on the engine model with fixed window slots, rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 15 threads while other jobs kept the machine at a load of about 20. Every run has a limit of 300 s.
 
 | Run | Expected | Got | States | Time (s) | Reported |
 |---|---|---|---|---|---|
-| engine | pass | pass | 39,809,829 | 145.1 |  |
-| engine-late-search-start | fail | fail | 41,372 | 0.3 | engine result differs from the sequential matcher |
-| engine-posts-during-search | fail | fail | 6,870 | 0.1 | header took another receive than the sequential matcher |
-| engine-later-posts-visible | fail | fail | 192 | 0.0 | engine result differs from the sequential matcher |
-| engine-cancel-waits | fail | fail | 47,836 | 0.2 | engine result differs from the sequential matcher |
-| engine-hits-during-overflow-search | fail | fail | 377,090 | 1.3 | engine result differs from the sequential matcher |
-| engine-full-check-at-scan-end | fail | fail | 5,957,495 | 24.0 | engine result differs from the sequential matcher |
-| engine-search-waits-for-loop | fail | fail | 12,990 | 0.1 | deadlock |
-| engine-overflow-during-search | fail | fail | 7,381,283 | 42.3 | type 5 or 6 completion ahead of an earlier one |
-| link | pass | pass | 6,398,960 | 42.7 |  |
-| link-takes-later-frame | fail | fail | 170 | 0.0 | a record was skipped: a frame after E was taken |
-| link-no-replay-timer | fail | fail | 5,248,864 | 31.9 | liveness property "records keep reaching the engines once faults stop (even)" violated |
-| link-one-sided-flush | fail | fail | 570,450 | 1.2 | frame sequence outside every window around E |
-| link-one-sided-flush-as-loss | fail | fail | 13,357,495 | 23.7 | a frame a whole sequence space old was taken as E |
-| link-window-whole-space | fail | fail | 36,621,658 | 48.6 | replay request outside the unacknowledged frames |
-| link-window-half-space | pass | pass | 6,398,960 | 39.7 |  |
+| engine | pass | pass | 10,012,847 | 146.0 |  |
+| engine-long-list | pass | pass | 4,372,754 | 124.3 |  |
+| engine-late-search-start | fail | fail | 43,954 | 0.8 | engine result differs from the sequential matcher |
+| engine-posts-during-search | fail | fail | 8,961 | 0.2 | engine result differs from the sequential matcher |
+| engine-later-posts-visible | fail | fail | 138 | 0.0 | engine result differs from the sequential matcher |
+| engine-cancel-waits | fail | fail | 8,793 | 0.1 | engine result differs from the sequential matcher |
+| engine-hits-during-overflow-search | fail | fail | 8,242 | 0.1 | engine result differs from the sequential matcher |
+| engine-full-check-at-scan-end | fail | fail | 149,012 | 2.8 | engine result differs from the sequential matcher |
+| engine-search-waits-for-loop | fail | fail | 39,312 | 0.6 | deadlock |
+| engine-overflow-during-search | fail | fail | 5,932 | 0.1 | engine result differs from the sequential matcher |
+| engine-header-passes-resume | fail | fail | 132,056 | 1.6 | engine result differs from the sequential matcher |
+| engine-lands-past-waiting | fail | fail | 54,933 | 0.8 | engine result differs from the sequential matcher |
+| engine-age-row-unwritten | fail | fail | 1,584 | 0.0 | invariant "idle engine holds the sequential matcher's lists" failed |
+| engine-e1-post-behind-miss | fail | fail | 8,453 | 0.1 | engine result differs from the sequential matcher |
+| engine-e5-full-check-from-previous | fail | fail | 4,374 | 0.0 | engine result differs from the sequential matcher |
+| engine-e4-join-during-pass | fail | fail | 45,222 | 0.4 | engine result differs from the sequential matcher |
+| engine-e4-youngest-takes | fail | fail | 15,905 | 0.1 | engine result differs from the sequential matcher |
+| engine-post-passes-post | fail | fail | 18,111 | 0.1 | header took another receive than the sequential matcher |
+| engine-reject-while-waiting | fail | fail | 60,062 | 0.5 | type 5 or 6 completion ahead of an earlier one |
+| engine-later-header-keeps-pick | fail | fail | 8,109 | 0.0 | engine result differs from the sequential matcher |
+| link | pass | pass | 6,398,960 | 39.2 |  |
+| link-takes-later-frame | fail | fail | 204 | 0.0 | a record was skipped: a frame after E was taken |
+| link-no-replay-timer | fail | fail | 5,248,864 | 27.9 | liveness property "records keep reaching the engines once faults stop (even)" violated |
+| link-one-sided-flush | fail | fail | 150,749 | 0.1 | frame sequence outside every window around E |
+| link-one-sided-flush-as-loss | fail | fail | 14,710,980 | 23.6 | a frame a whole sequence space old was taken as E |
+| link-window-whole-space | fail | fail | 178,341 | 0.2 | acknowledge outside the unacknowledged frames |
+| link-window-half-space | pass | pass | 6,398,960 | 38.2 |  |
 
-Result line: `model: 16 passed, 0 failed`.
+Result line: `model: 27 passed, 0 failed`.
 
-A state count of a failing run depends on the order in which the threads meet the states and changes from run to run. So does the message of the whole-space window run. Earlier runs reported the old frame taken as E and the acknowledge outside the unacknowledged frames, and this one the replay request outside the unacknowledged frames. All three are the same fault. The event lists in the test inputs were made from the run before this one, on the same model apart from one comment.
+The engine model is split into two runs, because the sizes multiply (the specification's section Protocol models gives both sets of sizes). The design run keeps a batch of three headers with a list no longer than the window, and the long-list run keeps an entry in RAM behind a full window. With a list of four, a batch of two and three events in flight, one run passed 16 million states in five minutes without finishing. The event lists of the new counterexamples (`tests/cases/models/engine-slots-*.evt`) were made by `model/trace_to_evt.py` from this run, and all 18 pass on the engine testbench (346 checks on engine 3 in its replay mode).
+
+A state count of a failing run depends on the order in which the threads meet the states and changes from run to run.
+
+## Model of the shifting window
+
+The model of the loop before the fixed slots passed 39,809,829 states in 145.1 s (result line `model: 16 passed, 0 failed`, with 8 engine faults). Its counterexamples stay in `tests/cases/models/` and still run on the engine testbench.
 
 ## How the sizes were reached
 
