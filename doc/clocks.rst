@@ -76,11 +76,15 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    ====================================  ==============  ==========================================  ==============================
    Signal                                From, to        Synchronization                             Bound
    ====================================  ==============  ==========================================  ==============================
-   inbound frames (144 bits)             rx, core        ``async_fifo``, 16 words, Gray pointers,    pointer below one rx period
+   inbound frames (160 bits)             rx, core        ``async_fifo``, 16 words, Gray pointers,    pointer below one rx period
                                                          two flops, flushed as one unit, read        (6.7 ns), RAM write to the
                                                          without an output register                  dispatcher within two core
                                                                                                      periods (22.2 ns), not timed
-   outbound frames (72 bits)             core, tx        ``async_fifo``, 16 words, as above          below one tx period (6.7 ns)
+   outbound frames (88 bits)             core, tx        ``async_fifo``, 16 words, as above          pointer below one tx period
+                                                                                                     (6.7 ns), RAM write to the
+                                                                                                     transmitter's image within
+                                                                                                     two tx periods (13.3 ns),
+                                                                                                     not timed
    FIFO flush request and acknowledge    both ways       four-phase handshake, two flops each way    below the faster period
    receiver trained                      rx, core        ``sync_bit``, two flops                     none, a level
    CRC burst (retrain not caused by      rx, core        ``pulse_sync``, toggle and two flops        none, pulses at least 48 rx

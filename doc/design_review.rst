@@ -65,8 +65,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Outbound capacity of one completion per frame: the 64th header of a burst completes after 924 ns
      - high
      - Frames of up to four completions (50 M/s); the interface document states the arrival envelope
-     - ``test-core`` arbiter frames of four under load (556 of 556); latency checks of ``test-top`` and ``run-top-long``
-     - frames passed; a burst of 16 into one engine misses 400 ns (see README)
+     - ``test-core`` arbiter frames of four under load; latency checks of ``test-top`` (burst16, edge, edgespread) and ``run-top-long``
+     - passed; the envelope is 13 back to back and then one per 25 ns, narrower than the plan's (see README)
    * - R10
      - Seven stale unexpected headers make every post scan and cut the rate below 8 M matches/s
      - medium

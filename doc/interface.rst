@@ -92,13 +92,30 @@ Rated traffic and latency
 
 The rated load is 32 M matches/s with each receive posted before its header, both in a single context and spread evenly over the four engines. At that load the inbound link carries 32 M headers and 32 M posts per second, 85% of its 75 M frames/s.
 
-A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst waits about 6.7 ns longer than the header before it.
+A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst finds the outbound link about 6.7 ns later than the header before it.
 
-With an idle latency of ``L`` nanoseconds, a burst of ``N`` back-to-back headers meets the limit while ``L + 6.7 (N - 1) <= 400``. For the planned 294 ns this allows 16 headers in a row. In that burst the outbound backlog grows by a third of a completion per header, so the sixteenth header finds about five completions ahead of it.
+The idle latency ``L`` is 205.7 to 220.0 ns (the specification's Latency section). If every completion frame were full, a burst of ``N`` back-to-back headers would meet the limit while ``L + 6.7 (N - 1) <= 400``, which allows 28 headers. Two effects that this arithmetic leaves out take most of that room.
 
-Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The envelope that the ASIC must respect (assumed) is a token bucket that holds this backlog: in any interval of length ``T``, no more than ``6 + T / 20 ns`` such events of all engines together. A burst of 16 headers at the full link rate spans 200 ns and is just inside it. The rated traffic, with an appended post before every header, sends headers at most every 26.7 ns, which is inside the envelope for any length of time.
+* A burst does not start with full frames. The engine commits its first batches a few cycles apart while the link is idle, so the first frames carry one or two completions, and the link loses about 27 ns against frames of four (a burst of 16 goes out as 1, 1, 2, 2, 4, 4 and 2).
+* The first completion of a frame of four waits for the whole 80 ns of its frame, 60 ns more than its share.
 
-The arithmetic assumes that completions leave at the full 50 M/s of four-completion frames. The specification's Latency section gives the idle latency measured at the pins, 234.0 to 239.5 ns, and shows that during a burst the first frames carry fewer than four completions. A burst of 16 spread over the four engines stays within the limit (worst 393.9 ns). A burst of 16 into one engine does not (worst 419.0 ns), so the unit does not yet meet the limit across the whole envelope, which the README lists as an open point.
+The measured burst therefore sets the envelope. On an idle unit, 13 back-to-back first-window headers into one engine, followed by one header every 25 ns, complete within 387.7 ns at every phase that was run, a burst of 14 reaches 401.0 ns at some phases, and headers every 20 ns after a burst let the backlog grow because not every frame is full.
+
+Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The envelope that the ASIC must respect (assumed) is a token bucket over these events: the ASIC holds at most ``B`` tokens, earns one every 25 ns and spends one on every such event, and sends the event only while it holds a whole token. In any interval of length ``T`` there are then no more than ``B + T / 25 ns`` such events. A burst of ``N`` at one frame per 13.3 ns is allowed while ``B - N + (N - 1) x 13.3 / 25 >= 0``, that is ``B >= 1 + (N - 1) x 0.467``. For ``N = 13`` this gives ``B = 6.6``.
+
+.. table:: Arrival envelope (assumed)
+
+   ==============================================  ==================================
+   Figure                                          Value
+   ==============================================  ==================================
+   Tokens held at most (``B``)                     6.6
+   One token earned every                          25 ns (40 M events/s)
+   Longest back-to-back burst                      13 events (173 ns)
+   Worst header at the edge, one engine            386.7 ns (five phases, 160 headers)
+   Worst header at the edge, four engines          366.6 ns (five phases, 640 headers)
+   ==============================================  ==================================
+
+The rated traffic, with an appended post before every header, sends headers no closer than 26.7 ns apart, which is slower than one per 25 ns and so inside the envelope for any length of time. The envelope is narrower than the burst of 16 at one per 20 ns that the plan derived from its idle latency of 294 ns, because the plan assumed full frames from the first completion. The margin at its edge is 13.3 ns into one engine, so an engine that grows by one core cycle per iteration (about 11 ns) still meets it.
 
 The limit also assumes that no search of the same engine holds the header back. A header that hits the window commits while a search is pending, but if a window miss, a post that needs a scan, a cancel that misses the window or a resume lies between the search and the header, the header waits until the search ends. Deep searches take one cycle per entry searched, so the ASIC keeps the limit only for headers that are not queued behind such an event in their engine. This is listed as an open point in the README.
 

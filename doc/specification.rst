@@ -193,17 +193,18 @@ Internal interfaces
 
 Every interface inside one clock domain is a valid and ready handshake. A transfer happens on a clock edge where both are high. Resets are active high and synchronous to the domain's clock, released through that domain's reset synchronizer.
 
-.. table:: Crossing word between the link receiver and the dispatcher (144 bits)
+.. table:: Crossing word between the link receiver and the dispatcher (160 bits)
 
    ========  ========  ===========================================================
    Bits      Field     Use
    ========  ========  ===========================================================
-   143:140   type      inbound frame type, or 14 for a frame that failed its CRC
+   159:144   syndrome  CRC syndrome of the frame, zero when the CRC is good
+   143:140   type      inbound frame type as received
    139:128   sequence  as received
    127:0     record    as received
    ========  ========  ===========================================================
 
-Idle and training frames are not passed on. A frame that fails its CRC is passed on as type 14 so that the dispatcher sees the loss in order.
+Training frames are not passed on. Every other frame is, idle frames included, and the dispatcher drops a good idle frame and takes any frame with a syndrome other than zero as lost, so that it sees the loss in order.
 
 .. table:: Event from the dispatcher to an engine
 
@@ -246,15 +247,16 @@ Idle and training frames are not passed on. A frame that fails its CRC is passed
 
 A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each queue manager's requests complete in the order issued. Writes have no response, so a write counts as complete when a later read of the same queue manager is answered. A response whose epoch differs from the queue manager's current epoch is dropped. The request ports are not ready from an SRAM reset until ``spill_restart``. On that pulse the queue manager flips its epoch and issues again every read that was not answered and every write issued after its last answered read.
 
-.. table:: Outbound crossing word (72 bits)
+.. table:: Outbound crossing word (88 bits)
 
    ======  ========  ================================================================
    Bits    Field     Use
    ======  ========  ================================================================
-   71      start     first word of a frame; data 63:48 holds type, sequence and count
-   70      last      last word of a frame
-   69:64   zero
-   63:0    data      the frame head word or one slot
+   87      start     first word of a frame
+   86      last      last word of a frame, also set on the start word of a frame of one
+   85:80   zero
+   79:64   head      type, sequence and count in a start word, zero in a slot word
+   63:0    data      one slot, the first slot in a start word
    ======  ========  ================================================================
 
 .. include:: spec/link.rst

@@ -21,11 +21,12 @@ LINK_RUNS := \
   tb_async_fifo:fifo_fast_reader:-Ptb_async_fifo.WR_PERIOD=13.3,-Ptb_async_fifo.RD_PERIOD=5.1,-Ptb_async_fifo.SEED=7 \
   tb_link_tx:tx_seed1: \
   tb_link_tx:tx_seed2:-Ptb_link_tx.SEED=2 \
+  tb_link_tx:tx_split_frames:-Ptb_link_tx.SPLIT_PERCENT=30:started_frame_ran_out_of_data \
   tb_link_rx:rx_seed1_phase0: \
   tb_link_rx:rx_seed2_phase3:-Ptb_link_rx.SEED=2,-Ptb_link_rx.PHASE=3 \
   tb_link_rx:rx_seed3_phase5:-Ptb_link_rx.SEED=3,-Ptb_link_rx.PHASE=5 \
   tb_link_rx:rx_seed4_phase6:-Ptb_link_rx.SEED=4,-Ptb_link_rx.PHASE=6 \
-  tb_link_rx:rx_late_word:-Ptb_link_rx.LATENCY_LIMIT=44.0:latency_limit
+  tb_link_rx:rx_late_word:-Ptb_link_rx.LATENCY_LIMIT=31.0:latency_limit
 
 .PHONY: test-link lint-link ooc-link test-link-crossings crossings-link
 

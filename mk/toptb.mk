@@ -19,7 +19,7 @@ TOPTB_IVERILOG := iverilog -g2012 -I tb/top $(addprefix -I,$(RTL_DIRS))
 TOPTB_PROBES := $(if $(shell grep -l 'inbound_fifo' rtl/top/tm_top.v 2>/dev/null | xargs -r grep -l 'outbound_fifo'),-DTOPTB_PROBES)
 TOPTB_RUN := $(PYTHON) tb/top/run_top.py --timeout $(TOPTB_TIMEOUT)
 
-TOPTB_SCENARIOS := mixed single stall crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset
+TOPTB_SCENARIOS := mixed single stall burst16 edge edgespread crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset
 
 # Every event list in tests/cases and every scripted link case of our own
 TOPTB_CASES := $(sort $(shell find tests/cases -name '*.evt' 2>/dev/null)) \

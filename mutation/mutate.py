@@ -169,10 +169,14 @@ def run(args):
             handle.write("\n".join(lines))
         log = os.path.join(work, "m%s.log" % row["id"])
         # The check runs in a session of its own, so that a time-out also
-        # stops the simulators that make has started.
+        # stops the simulators that make has started. The make variables of
+        # the calling make are dropped, because a BUILD given on its command
+        # line would otherwise send the copy's results into the real build.
+        environment = {name: value for name, value in os.environ.items()
+                       if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "BUILD")}
         with open(log, "w") as handle:
-            process = subprocess.Popen(["make", "-C", copy, row["check"]], stdout=handle, stderr=subprocess.STDOUT,
-                                       start_new_session=True)
+            process = subprocess.Popen(["make", "-C", copy, row["check"], "BUILD=build"], stdout=handle,
+                                       stderr=subprocess.STDOUT, start_new_session=True, env=environment)
             try:
                 returncode = process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:

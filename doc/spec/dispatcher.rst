@@ -5,28 +5,31 @@ The dispatcher (``tm_dispatcher``) reads crossing words from the inbound crossin
 
 The dispatcher takes a crossing word on every cycle outside reset. It never pushes back on the crossing FIFO, so a link-control record is never held behind a record that waits for buffer space.
 
-The crossing word comes from the FIFO's distributed RAM without a register (see Crossing FIFOs and their flush), so a word is taken on the first core edge after its write pointer has passed the two synchronizer flops. The path from the FIFO's read pointer through the RAM into the input buffer is therefore a single core cycle. To keep it short, a word is accepted on an equality compare of its sequence with ``E``, and the subtraction that finds duplicates feeds only the counters and the replay request.
+The crossing word comes from the FIFO's distributed RAM without a register (see Crossing FIFOs and their flush), so a word is taken on the first core edge after its write pointer has passed the two synchronizer flops. The path from the FIFO's read pointer through the RAM into the input buffer is therefore a single core cycle. To keep it short, a word is accepted on an equality compare of its sequence with ``E``, and the subtraction that finds duplicates feeds only the counters and the replay request. The receiver writes every frame but training with its CRC syndrome in bits 159:144, so the dispatcher also judges the CRC. The zero test of the syndrome runs beside the sequence compare and adds only an input to the accept term.
 
 Sequence check
 ~~~~~~~~~~~~~~
 
-Every crossing word of types 1 to 4 is compared with ``E``. The distance ``d = (sequence - E) mod 4096`` decides its fate.
+Every crossing word of types 1 to 4 with a zero syndrome is compared with ``E``. The distance ``d = (sequence - E) mod 4096`` decides its fate.
 
 .. table:: Outcome of a crossing word
 
    ==============  ===========================  ==============================================  ========================
    Type            Sequence                     Action                                          Event pulse
    ==============  ===========================  ==============================================  ========================
+   any             any, syndrome not zero       dropped, the replay request is set              ``count_crc_error``
    1 to 4          ``d = 0``, buffer not full   written to the input buffer, ``E`` advances,    ``count_accepted``
                                                 the replay request and state lost are cleared
    1 to 4          ``d`` from 3,584 to 4,095    dropped as a duplicate (the 512 values          ``count_duplicate``
                                                 before ``E``)
    1 to 4          any other ``d``              dropped, the replay request is set              ``count_sequence_error``
    1 to 4          ``d = 0``, buffer full       dropped, the replay request is set              ``count_sequence_error``
+   0               not used                     dropped, an idle frame                          none
    5               not used                     fields handed to the arbiter                    none
-   14              not used                     dropped, the replay request is set              ``count_crc_error``
-   0, 6 to 13, 15  not used                     dropped                                         ``count_protocol_error``
+   6 to 15         not used                     dropped                                         ``count_protocol_error``
    ==============  ===========================  ==============================================  ========================
+
+The rows below the first apply only to words with a zero syndrome. A failed idle frame is therefore also taken as a lost frame, as is a failed frame whose type field was corrupted. A good idle frame gives no pulse at all, not even ``inbound_frame``, so the arbiter's count of 64 inbound frames between link-control frames counts only frames that carry something.
 
 While the replay request is set, every sequenced frame other than ``E`` is dropped, and duplicates are still counted as duplicates. A frame with sequence ``E`` ends the wait whether it is the replay or not. The request is a level (``replay_pending``) that the arbiter reports in every link-control word while it is set. It is asked for once, in the sense that further losses during the wait change nothing, because the frame that is missing is still ``E``.
 
@@ -82,7 +85,7 @@ Ports
    clk, rst                  1      in    core clock and synchronous reset
    in_valid                  1      in    read valid of the inbound crossing FIFO
    in_ready                  1      out   high whenever ``rst`` is low
-   in_word                   144    in    crossing word
+   in_word                   160    in    crossing word, CRC syndrome in bits 159:144
    event_valid               4      out   bit n is the valid of engine n, at most one bit set
    event_ready               4      in    bit n is the ready of engine n
    event_type                3      out   shared by the four ports
@@ -91,7 +94,7 @@ Ports
    expected_sequence         12     out   ``E``
    replay_pending            1      out   set while the dispatcher waits for ``E``
    state_lost                1      out   set by a core reset until the first accepted frame
-   inbound_frame             1      out   pulse for every crossing word taken
+   inbound_frame             1      out   pulse for every crossing word taken but good idle frames
    buffer_level              10     out   records in the input buffer, 0 to 512
    control_valid             1      out   pulse for every link-control record
    outbound_ack              10     out   with ``control_valid``
@@ -100,7 +103,7 @@ Ports
    count_accepted            1      out   pulse per accepted frame
    count_duplicate           1      out   pulse per duplicate
    count_sequence_error      1      out   pulse per frame dropped for its sequence
-   count_crc_error           1      out   pulse per type 14 word
+   count_crc_error           1      out   pulse per word with a syndrome other than zero
    count_protocol_error      1      out   pulse per word of a reserved type
    ========================  =====  ====  ============================================================
 
@@ -109,4 +112,4 @@ Every output except ``event_valid`` and ``in_ready`` comes straight from a flop,
 Tests
 ~~~~~
 
-The dispatcher testbench (``tb/core/tb_dispatcher.v``) drives crossing words and four engine ports and keeps its own reference of ``E``, the wait, the buffer level and the expected records. Every record that reaches an engine must be the next accepted record, on the engine that its context hash or resume field names, and every event pulse must match the reference. It covers a transfer in the first cycle after reset, in-order frames on all four engines, duplicates, a lost frame with its single request and the replay that ends it, CRC-error words, a replay that overlaps the acknowledge, a stalled engine with 512 records held and the acknowledge still, link-control records with a full buffer, reserved types, 6,000 cycles of random traffic with losses, duplicates, CRC errors and engine stalls over two wraps of the sequence space, and a reset in mid-traffic followed by a transfer in the first cycle after it. The link model's counterexamples for taking a later frame and for an old frame taken as ``E`` appear as the gap case and as the frame 600 values before ``E``, which must count as a sequence error and not as a duplicate.
+The dispatcher testbench (``tb/core/tb_dispatcher.v``) drives crossing words and four engine ports and keeps its own reference of ``E``, the wait, the buffer level and the expected records. Every record that reaches an engine must be the next accepted record, on the engine that its context hash or resume field names, and every event pulse must match the reference. It covers a transfer in the first cycle after reset, in-order frames on all four engines, duplicates, a lost frame with its single request and the replay that ends it, words with a CRC syndrome (among them one whose type and sequence would otherwise be accepted), good idle words, a replay that overlaps the acknowledge, a stalled engine with 512 records held and the acknowledge still, link-control records with a full buffer, reserved types, 6,000 cycles of random traffic with losses, duplicates, CRC errors and engine stalls over two wraps of the sequence space, and a reset in mid-traffic followed by a transfer in the first cycle after it. The link model's counterexamples for taking a later frame and for an old frame taken as ``E`` appear as the gap case and as the frame 600 values before ``E``, which must count as a sequence error and not as a duplicate.

@@ -26,9 +26,11 @@ The training pattern repeats every eight bits and the search covers seven positi
 Framing and CRC
 ~~~~~~~~~~~~~~~
 
-Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we split the 144 covered bits into nine 16-bit parts and register each part's contribution in the cycle its beat is in the beat register. The five parts of beat 0 are summed in the next cycle, and that sum, the four parts of beat 1 and the constant term of the initial value are summed one cycle after beat 1. The difference between that sum and the received CRC is registered in the same cycle, and the crossing word is written a cycle later. No XOR tree has more than 16 inputs, because one 80-bit tree per beat missed the 200 MHz target. A frame whose beat 0 is all ones and whose beat 1 is all zeros is a training frame and is dropped without a CRC check. An idle frame with a good CRC is dropped. Every other frame is written into the inbound crossing FIFO as a crossing word, with type 14 when its CRC fails. A failed idle frame is therefore also passed on as type 14, which the dispatcher treats as a lost frame.
+Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we split the 144 covered bits into nine 16-bit parts and register each part's contribution in the cycle its beat is in the beat register. The five parts of beat 0 are summed in the next cycle together with the received CRC, which is in the beat register in that cycle whenever the beat is beat 1. One cycle after beat 1, the four parts of beat 1 are added to that sum without a register, which gives the CRC syndrome, zero for a good frame. No XOR tree has more than 16 inputs, because one 80-bit tree per beat missed the 200 MHz target.
 
-The FIFO takes the crossing word at the rx clock edge 45.8 to 47.5 ns after the last bit of the frame has ended on the frame lane at the pins, which is seven rx cycles (46.7 ns) within one bit time. The testbench fails any word taken later than 48.5 ns. ``frame_valid`` is high for one cycle per frame and is not held. When the FIFO is not ready in that cycle the frame is lost and ``overrun`` pulses in the next cycle. The dispatcher then sees a sequence gap and asks for a replay.
+Every frame except a training frame (beat 0 all ones, beat 1 all zeros) is written into the inbound crossing FIFO in the cycle after beat 1, as a crossing word of 160 bits: the syndrome in bits 159:144 and the frame's type, sequence and record in bits 143:0. The write decision is registered with beat 1 and does not wait for the CRC, so idle frames are written too, and the dispatcher judges the syndrome. A word with a syndrome other than zero is a lost frame for the dispatcher, whatever its type, and a good idle frame is dropped there without a count. We chose this over the former receiver, which compared the syndrome, replaced the type of a failed frame with 14 and dropped good idle frames itself, because that needed two more rx cycles before the write. The receiver still registers the syndrome and its compare in the two cycles after the write for its own error window.
+
+The FIFO takes the crossing word at the rx clock edge 32.5 to 34.2 ns after the last bit of the frame has ended on the frame lane at the pins, which is five rx cycles (33.3 ns) within one bit time. The testbench fails any word taken later than 35.2 ns, and a run with a limit of 31 ns must fail. ``frame_valid`` is high for one cycle per frame and is not held. When the FIFO is not ready in that cycle the frame is lost and ``overrun`` pulses three cycles later, unless the lost frame was an idle frame with a good CRC. The dispatcher then sees a sequence gap and asks for a replay.
 
 Retraining
 ~~~~~~~~~~
@@ -38,7 +40,7 @@ The receiver drops its alignment, drops any partial frame, pulses ``retrain`` an
 * four CRC errors within 150 rx cycles (1 us), counted as the ages of the last three errors, so a fourth error retrains only if the first of the four was less than 150 cycles earlier,
 * a frame-lane window other than the expected 1111 or 0000 while trained, which also pulses ``pattern_error``.
 
-Three CRC errors within 1 us, or four spread over more than 1 us, only pulse ``crc_error`` and are passed on as type 14. An rx reset, including one caused by the loss of the forwarded clock, also starts training again but does not pulse ``retrain``.
+Three CRC errors within 1 us, or four spread over more than 1 us, only pulse ``crc_error`` and are passed on with their syndrome. An rx reset, including one caused by the loss of the forwarded clock, also starts training again but does not pulse ``retrain``.
 
 Clock-loss detection
 ~~~~~~~~~~~~~~~~~~~~
@@ -52,22 +54,24 @@ Crossing FIFOs and their flush
 
 ``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side clears that side's pointer and starts a four-phase handshake with the other side, which clears its own pointer and acknowledges. A side keeps ready or valid low from its own reset until both phases of the handshake it is part of have completed, so neither side works against a stale copy of the other pointer. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases. The write side's full flag is a flop, computed from the next write pointer and the synchronized read pointer, so after a read has freed a word the FIFO can look full for one more write cycle, never the other way round. Each side's busy flag is the OR of its reset, one flop that stands for its local handshake flops and the two synchronized handshake bits, so that ready and valid are one LUT away from flops.
 
-The inbound FIFO is 16 words of 144 bits in distributed RAM (``DEPTH_LOG2`` 4, ``READ_REGISTER`` clear), and the dispatcher registers its head word straight from that RAM. The outbound FIFO is 16 words of 72 bits in distributed RAM with a registered read. The receiver writes at most one word every two rx cycles (75 M words/s) and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
+The inbound FIFO is 16 words of 160 bits and the outbound FIFO 16 words of 88 bits, both in distributed RAM with ``READ_REGISTER`` clear. The dispatcher registers the inbound head word straight from that RAM, and the transmitter writes the outbound head word straight into its frame image. The outbound data path therefore runs from the RAM write in the core domain to the image in the tx domain and must settle within two tx periods (13.3 ns), like the inbound one within two core periods. The receiver writes at most one word every two rx cycles (75 M words/s), idle frames included, and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
 
 Transmitter
 ~~~~~~~~~~~
 
-The transmitter reads crossing words into a 288-bit frame image and computes the CRC as they arrive, one word per cycle. A start word gives the head and the slot count, each following word fills one slot, and the word that fills the last slot must carry ``last``. The frame is complete in the cycle its last word is taken. The collector takes no further word while a complete frame waits for the sender, so one frame is collected while the previous one is sent.
+The transmitter writes crossing words straight from the outbound FIFO's RAM into a 288-bit frame image. A frame is a start word, which holds the head (type, sequence, slot count) and the first slot, followed by one word for each further slot, and its last word carries ``last``. The image holds the next frame. When the sender starts that frame, the image moves into a send register and is free for the frame after it, and slots of the frame on the wire that arrive later go straight to the send register. A slot taken in the cycle the frame starts lands in the image and moves in the next cycle, which is early enough because no beat before the fourth needs it. The CRC is computed one word behind the collection, over the head and first slot in one step and over each further slot in the next, and it is registered for the last beat a cycle before that beat is loaded.
 
 At the end of every frame the sender starts, in this order of priority:
 
 #. a training frame, while training is pending or running,
-#. the collected frame, when it is complete,
+#. the frame in the image, when it may start,
 #. an idle frame.
 
-A frame therefore never starts before all its words have arrived. When the last word arrives at a frame boundary, the sender starts the frame in the same cycle. Its first beat is taken from the image and that word, and the shifter loads the rest from the image one cycle later, once the word is in it. The pad stays zero and the CRC is added to the last 16 bits of the last beat as that beat is loaded, so the image needs no extra cycle once it is complete.
+A frame may start once its start word is in, with its other slots still on their way, or else once it is whole. The load decision is taken from flops of the transmitter only (the image state, the frame end and the training flags), never from the FIFO's valid or the tx reset. A frame may start early only when the arbiter is known to write the rest of it on consecutive core cycles, which it does unless the FIFO is full. The transmitter keeps a flag for this (``stream_ok``). It is cleared in every cycle in which a word is waiting and the collector cannot take it, and set again in a cycle in which the FIFO shows no word. Each frame keeps the value of the flag when its start word is taken, and a frame that started without it waits until it is whole. This is enough because the writer can stall only when it sees 16 words outstanding. Since the FIFO was last seen empty with no word refused, the collector has taken every word within a cycle of its pointer crossing, so at most about four words are in flight and the writer's stale copy of the read pointer adds at most about seven more. A frame that finds the FIFO full after training or a stop is therefore collected whole before it leaves.
 
-The idle frame is a single beat. Its frame lane carries 1111 and its data lanes carry zeros, which reads as type 0 with no sequence, no slot and no CRC. A sequence of idle frames holds the frame lane high, and a frame that becomes complete during an idle frame starts at most one beat later. We chose this over the former four-beat idle frame (type 0 with one zero slot and its CRC), because a frame that missed a boundary by one cycle then waited up to 26.7 ns. An idle frame carries nothing, so the ASIC needs no CRC to drop it. It checks that all 24 bits are zero and treats any other beat of type 0 as a corrupted frame. Training frames keep their two beats.
+Slot ``k`` (counted from 0) holds frame bits 16 + 64k to 79 + 64k, so slot 1 is first needed in beat 3, slot 2 in beat 6 and slot 3 in beat 8. Written on consecutive core cycles, slot ``k`` is taken by the transmitter 11.1k ns after the start word, give or take one tx cycle for each of the two pointer crossings. Slot 1 is then taken at most three tx cycles after the start word and is needed no earlier than four cycles after it, because the first beat is loaded a cycle after the start word is taken. Slots 2 and 3 have at least one cycle of margin. The sender still checks, for every beat it loads, that the slots which that beat needs have arrived, and for the last beat that the CRC is complete. A frame that misses one is finished with its CRC inverted, so that the ASIC drops it and asks for a replay, and the check pulses ``word_error`` and the internal flag ``starved``. The transmitter and top-level testbenches fail on any pulse of ``starved``. The one case in which this can happen in a working unit is a core reset while the arbiter writes a frame of two or more slots, because the arbiter stops in the middle of the frame. The frame then goes out with an inverted CRC, which costs nothing, because the outbound sequence restarts after a core reset anyway.
+
+The idle frame is a single beat. Its frame lane carries 1111 and its data lanes carry zeros, which reads as type 0 with no sequence, no slot and no CRC. A sequence of idle frames holds the frame lane high, and a frame that may start during an idle frame starts at most one beat later. An idle frame carries nothing, so the ASIC needs no CRC to drop it. It checks that all 24 bits are zero and treats any other beat of type 0 as a corrupted frame. Training frames keep their two beats.
 
 Training is 128 training frames (256 beats) and starts after a tx reset and after each ``retrain_request`` pulse. The frame being sent when the request arrives is finished first, and a request during training restarts the count.
 
@@ -76,15 +80,16 @@ Training is 128 training frames (256 beats) and starts after a tx reset and afte
    ==============================================  ============================================
    Step                                            Time
    ==============================================  ============================================
-   last word written to first beat loaded          3 to 4 tx cycles (two synchronizer flops,
-                                                   the FIFO read register, the load)
+   start word written to start word taken          2 to 3 tx cycles (two synchronizer flops,
+                                                   the image write)
+   start word taken to first beat loaded           1 tx cycle
    first beat loaded to first bit at the pins      1 tx cycle (ODDRX2F)
-   last word written to first bit at the pins      at most 33.3 ns
+   start word written to first bit at the pins     at most 33.3 ns
    ==============================================  ============================================
 
-The transmitter testbench decodes every beat at the pins. Once the first frame marker has fixed the beat boundary, each beat must start a frame or belong to the frame in progress, an idle frame must be one zero beat, and every other frame must have the length of its count, a correct CRC and the words that were written for it. The testbench also measures the last figure above for every frame that finds the link free and fails any that starts more than 35 ns after its last word was written.
+The transmitter testbench decodes every beat at the pins. Once the first frame marker has fixed the beat boundary, each beat must start a frame or belong to the frame in progress, an idle frame must be one zero beat, and every other frame must have the length of its count, a correct CRC and the words that were written for it, and must not start before its start word was written. The testbench measures the last figure above for every frame that finds the link free and fails any that starts more than 35 ns after its start word was written. Its source writes the words of a frame on consecutive core cycles and pauses only between frames or when the FIFO is full. The FIFO is the 16-word FIFO of the top level, so it fills during training. The run fails when a started frame ran out of slots, when fewer than 100 frames started before their last slot was in, or when no frame waited until whole after a refused word. A run whose source also pauses inside 30% of its frames must fail on the first of these.
 
-A word that breaks the framing (a slot word outside a frame, a start word inside one or ``last`` on the wrong slot) pulses ``word_error`` and the partial frame is dropped. The arbiter's replay buffer recovers it. A word whose bits 69:64 are not zero also pulses ``word_error``, but its frame is still sent.
+A word that breaks the framing (a slot word outside a frame, a start word inside one, or ``last`` on the wrong word) pulses ``word_error``. A partial frame still in the image is dropped, and one already on the wire is finished with an inverted CRC. The arbiter's replay buffer recovers either. A word whose bits 85:80 are not zero also pulses ``word_error``, but its frame is still sent.
 
 Clock-crossing cells
 ~~~~~~~~~~~~~~~~~~~~
@@ -103,7 +108,7 @@ Ports
    lane_bits         84     in    from link_rx_phy, lane i in bits 4i+3 to 4i, frame lane 20
    frame_valid       1      out   crossing word valid for one cycle
    frame_ready       1      in    write ready of the inbound FIFO
-   frame_word        144    out   crossing word
+   frame_word        160    out   crossing word, CRC syndrome in bits 159:144
    trained           1      out   level, aligned and framed
    lane_aligned      21     out   result of the last alignment, frame lane in bit 20
    crc_error         1      out   pulse per frame that failed its CRC
@@ -119,8 +124,8 @@ Ports
    ================  =====  ====  =============================================================
    clk, rst          1      in    tx clock and synchronous reset
    word_valid        1      in    read valid of the outbound FIFO
-   word_ready        1      out   low while a complete frame waits for the sender and during reset
-   word              72     in    outbound crossing word
+   word_ready        1      out   low while the image holds a frame whose collection is complete
+   word              88     in    outbound crossing word
    retrain_request   1      in    pulse from the core domain through pulse_sync
    beat              24     out   to link_tx_phy
    frame_bits        4      out   frame lane nibble, to link_tx_phy

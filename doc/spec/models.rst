@@ -8,7 +8,7 @@ Each run is small enough to finish in under five minutes. Whatever the model lea
 Inbound link model
 ~~~~~~~~~~~~~~~~~~
 
-The link model (``model/link.m``) contains the ASIC transmitter with its replay buffer and replay timer, the link, the link receiver, the inbound crossing FIFO and the dispatcher with its expected sequence ``E``, duplicate discard, input buffer and link-control frames. The link can drop a frame or corrupt it, and a corrupted frame reaches the dispatcher as a CRC error (type 14). Link-control frames can be lost too. The receiver can lose its alignment at any time, which stands for four CRC errors within 1 us or a broken frame-lane pattern, and the rx domain can be reset, which also stands for the loss of the forwarded clock.
+The link model (``model/link.m``) contains the ASIC transmitter with its replay buffer and replay timer, the link, the link receiver, the inbound crossing FIFO and the dispatcher with its expected sequence ``E``, duplicate discard, input buffer and link-control frames. The link can drop a frame or corrupt it, and a corrupted frame reaches the dispatcher as a CRC error (a crossing word with a syndrome other than zero). Link-control frames can be lost too. The receiver can lose its alignment at any time, which stands for four CRC errors within 1 us or a broken frame-lane pattern, and the rx domain can be reset, which also stands for the loss of the forwarded clock.
 
 .. table:: Link model sizes
 

@@ -28,9 +28,9 @@ Latency runs from the first bit of a header's inbound frame on the earliest lane
 
 A search is started by a post while any header of its engine is stored (a filter collision can start a scan even when nothing matches), by a header or cancel that goes past the window, and by a resume. The specification gives one cycle per entry searched and no fixed cost, so we take a search of ``n`` entries to hold its engine for ``n + 32`` core cycles from its own first bit at the pins, and searches of one engine to run one after another. A post that scans 10 stored headers therefore hides the headers of its engine for the next 467 ns. The rule leaves out some headers that the unit could commit during a search. A search that takes longer than this in the RTL would let a held-back header be measured, so a latency failure is read against the engine's own trace before it is called a design fault. Each run reports how many first-window headers it left out.
 
-Random traffic keeps every engine searching most of the time, so the latency runs end with a burst of 16 headers into emptied lists. Each header hits a receive posted at least 3 us earlier. The 16 headers take 200 ns on the link and stay inside the envelope, and 16 is the burst that the interface document derives from its planned idle latency. Note that the envelope as stated would also admit about 46 headers back to back, which no design can complete within 400 ns, so the burst is not made longer. With the RTL, the testbench also stamps each header where it enters and leaves the inbound crossing FIFO and where its completion enters and leaves the outbound crossing FIFO, and reports these stages for the worst header. ``+latency_trace`` prints every measured header.
+Random traffic keeps every engine searching most of the time, so the latency runs end with 16 headers into emptied lists. Each header hits a receive posted at least 3 us earlier. The scenarios edge and edgespread run the edge of the arrival envelope on an idle unit instead: 32 receives per engine are posted, and then the headers that take them are queued at once, so the ASIC sends the longest burst that the envelope allows and the rest at its sustained rate. They do this five times, each time one inbound frame (13.3 ns) later, because the core clock repeats against the inbound frames every 66.7 ns, and they check that every header was measured and that the longest burst sent back to back was exactly the envelope's 13. The scenario burst16 sends 16 headers into one engine truly back to back, beyond the envelope, fifteen times at offsets a third of a frame apart, with the ASIC's bucket made 16 deep and the envelope check left out for that run. With the RTL, the testbench also stamps each header where it enters and leaves the inbound crossing FIFO and where its completion enters and leaves the outbound crossing FIFO, and reports these stages for the worst header. ``+latency_trace`` prints every measured header, and ``+offset_ps=N`` delays the bursts by N ps.
 
-The ASIC model keeps the interface document's arrival envelope with a token bucket of 16 tokens refilled every 20 ns. A token is spent by every event that completes at once, which is a header, a cancel, a resume or a post that takes a stored header, and not only by headers, because every completion uses the same outbound link. Replayed frames spend tokens as well. The testbench checks the envelope again at the pins from the first bit of every such event, with one bit time of slack, so a latency failure can never come from traffic outside the envelope.
+The ASIC model keeps the interface document's arrival envelope with a token bucket. It holds at most ``1 + (ENVELOPE_BURST - 1) (1 - 13.3 / ENVELOPE_PERIOD)`` tokens, 6.6 for the 13 and 25 ns of the envelope, plus 0.01 for the rounding of the frame time, and earns one token per ``ENVELOPE_PERIOD``. A token is spent by every event that completes at once, which is a header, a cancel, a resume or a post that takes a stored header, and not only by headers, because every completion uses the same outbound link. Replayed frames spend tokens as well. The testbench checks the envelope again at the pins from the first bit of every such event, with one bit time of slack, so a latency failure can never come from traffic outside the envelope. ``ENVELOPE_BURST`` and ``ENVELOPE_PERIOD`` are parameters of ``tb_top``, which is how other envelopes were measured.
 
 Test cases
 ~~~~~~~~~~
@@ -92,7 +92,7 @@ The scripts differ from the step lists in three places. The acknowledge of R1 is
 Test plan
 ~~~~~~~~~
 
-Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that LANE_ALIGNED, CORE_STATUS and LINK_ERRORS show every lane aligned, a short buffer and no link error after training, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that the inbound acknowledge never moves backwards, that the SRAM pins stay idle and that MISO is known during data bits.
+Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that LANE_ALIGNED, CORE_STATUS and LINK_ERRORS show every lane aligned, a short buffer and no link error after training, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that no frame on the outbound link ran out of slots at the transmitter, that the inbound acknowledge never moves backwards, that the SRAM pins stay idle and that MISO is known during data bits.
 
 .. table:: Top-level tests
 
@@ -100,10 +100,16 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
    Test                    Checks                                                                       Review
    ======================  ===========================================================================  ==========
    mixed                   random headers, posts and cancels with wildcards over eight contexts on      R9, R12
-                           all engines, then a burst of 16 headers; arrival envelope kept at the pins,
-                           latency of measured headers within 400 ns
+                           all engines, then 16 headers into emptied lists; arrival envelope kept at
+                           the pins, latency of measured headers within 400 ns
    single                  the same in one context                                                      R9, R11
    stall                   the same with random ASIC stalls of 0.1 to 1.3 us
+   burst16                 no random traffic; fifteen bursts of 16 first-window headers into one        R9
+                           engine, truly back to back; every header measured and within 400 ns
+   edge                    no random traffic; five rounds of 32 first-window headers into one engine,   R9
+                           13 back to back and the rest one per 25 ns; every header measured and
+                           within 400 ns, longest back-to-back burst 13
+   edgespread              the same with 128 headers over four engines
    crc                     single CRC errors, a lost post followed by the header that must take it,     R2
                            four errors within 1 us with CRC_BURST, retraining and CRC_ERRORS
    window                  a slow engine (six deep searches of 568 entries) holds the ASIC window       R1

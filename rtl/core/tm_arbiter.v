@@ -36,7 +36,7 @@ module tm_arbiter #(
     input  wire         tx_restart,
     output wire         out_valid,
     input  wire         out_ready,
-    output wire [71:0]  out_word,
+    output wire [87:0]  out_word,
     output reg          retrain_request,
 
     output reg          count_replay_sent,
@@ -96,6 +96,9 @@ module tm_arbiter #(
             replay_timer <= replay_timer + 10'd1;
     end
 
+    wire       replay_jump = ack_usable && ack_distance > replay_distance;
+    wire       replay_moves = restart | replay_jump | started_new | started_replay;
+
     always @(posedge clk) begin
         if (rst) begin
             next_sequence <= 10'd0;
@@ -106,7 +109,7 @@ module tm_arbiter #(
             acked_sequence <= acked_after;
             if (restart)
                 replay_sequence <= acked_after;
-            else if (ack_usable && ack_distance > replay_distance)
+            else if (replay_jump)
                 replay_sequence <= outbound_ack;
             else
                 replay_sequence <= replay_sequence + {9'd0, started_new | started_replay};
@@ -171,12 +174,13 @@ module tm_arbiter #(
     // Link pacing
     // The tx clock is exactly 5/3 of the core clock, so we count link time
     // in thirds of a beat, five per core cycle. link_backlog is the time
-    // until the transmitter has sent every frame written so far. A frame of
-    // n slots is ready at the transmitter READY_THIRDS after its last word,
-    // 5n + READY_THIRDS after its start word, and cannot go earlier even on
-    // an idle link. A frame is started only when the link would otherwise
-    // fall idle before it is ready, so completions that arrive meanwhile
-    // wait here and go out together in a fuller frame.
+    // until the transmitter has sent every frame written so far. The start
+    // word carries the first slot and the transmitter starts a frame once
+    // that word has crossed, so a frame of any length is ready READY_THIRDS
+    // after its start word, and its other slots follow while the first beats
+    // go out. A frame is started only when the link would otherwise fall
+    // idle before it is ready, so completions that arrive meanwhile wait
+    // here and go out together in a fuller frame.
     localparam [6:0] READY_THIRDS = 7'd12;
 
     wire       started_any = started_new | started_replay | started_control;
@@ -184,24 +188,22 @@ module tm_arbiter #(
     reg  [6:0] link_backlog;
     reg        started_held;
     reg  [1:0] held_last_slot;
-    reg  [6:0] ready_thirds;
     reg  [6:0] added_thirds;
 
-    // Ready time 5n + READY_THIRDS of a frame of n slots, and its length
-    // less the cycle that has passed when it is added
+    // Length of a frame less the cycle that has passed when it is added
     always @(*) begin
         case (held_last_slot)
-            2'd0:    begin ready_thirds = READY_THIRDS + 5;  added_thirds = 7'd7;  end
-            2'd1:    begin ready_thirds = READY_THIRDS + 10; added_thirds = 7'd16; end
-            2'd2:    begin ready_thirds = READY_THIRDS + 15; added_thirds = 7'd25; end
-            default: begin ready_thirds = READY_THIRDS + 20; added_thirds = 7'd31; end
+            2'd0:    added_thirds = 7'd7;
+            2'd1:    added_thirds = 7'd16;
+            2'd2:    added_thirds = 7'd25;
+            default: added_thirds = 7'd31;
         endcase
     end
 
-    // A frame is added a cycle after its start word, which is never seen by
-    // the next frame choice because every frame has at least two words.
+    // A frame is added a cycle after its start word, and no frame is paced
+    // in that cycle, so every choice sees every frame written before it.
     wire [6:0] backlog_drained = (link_backlog > 7'd5) ? link_backlog - 7'd5 : 7'd0;
-    wire [6:0] backlog_base = (link_backlog > ready_thirds) ? link_backlog : ready_thirds;
+    wire [6:0] backlog_base = (link_backlog > READY_THIRDS) ? link_backlog : READY_THIRDS;
     wire [7:0] backlog_next = started_held ? {1'b0, backlog_base} + {1'b0, added_thirds}
                                            : {1'b0, backlog_drained};
 
@@ -240,14 +242,11 @@ module tm_arbiter #(
             endcase
     end
 
-    // A frame of n slots may start while PACE_LIMIT + 5(n - 1) thirds are
-    // still owed, because each further slot takes a cycle to write. A replay
-    // is paced as a frame of four, which keeps the read of its slot count
-    // off this path.
-    wire [3:0] pace_ok = {link_backlog <= PACE_LIMIT + 15, link_backlog <= PACE_LIMIT + 10,
-                          link_backlog <= PACE_LIMIT + 5, link_backlog <= PACE_LIMIT};
-    wire       replay_pace_ok = pace_ok[3];
-    wire       new_pace_ok = pace_ok[queue_count[2] ? 2'd3 : queue_count[1:0] - 2'd1];
+    // Every frame, new or replayed, may start while PACE_LIMIT thirds are
+    // still owed, whatever its length.
+    wire pace_ok = ~started_held & (link_backlog <= PACE_LIMIT);
+    wire replay_pace_ok = pace_ok;
+    wire new_pace_ok = pace_ok;
 
     // The window flag is a cycle late, which is safe because the frame that
     // fills the window still has a slot to write in the next cycle.
@@ -267,6 +266,7 @@ module tm_arbiter #(
         .new_sequence(next_sequence),
         .replay_wanted(replay_wanted & replay_pace_ok),
         .replay_sequence(replay_sequence),
+        .replay_moves(replay_moves),
         .control_wanted(control_due),
         .control_word(control_word),
         .started_new(started_new),

@@ -1,8 +1,9 @@
 // Merges the four engines' completions for the frame builder. Each engine
 // has a queue of its own, whose ready is a flop, so the engines and the
 // arbiter no longer form one combinational loop across the die. The head
-// is taken round-robin from the non-empty queues, starting after the engine
-// served last, so a waiting engine is passed over at most three times.
+// is taken round-robin from the non-empty queues and the completions that
+// arrive in the cycle, starting after the engine served last, so a waiting
+// engine is passed over at most three times.
 
 module tm_completion_merge #(
     parameter ADDR_BITS = 4
@@ -30,15 +31,19 @@ module tm_completion_merge #(
 
     assign arriving = |take;
 
-    // Round-robin choice among the non-empty queues
-    wire [7:0] doubled = {not_empty, not_empty};
+    // Round-robin choice among the non-empty queues and the completions
+    // taken this cycle. A completion whose queue is empty is offered at once
+    // from the engine's output register, and it is written and read in the
+    // same cycle when it is popped.
+    wire [3:0] offered = not_empty | take;
+    wire [7:0] doubled = {offered, offered};
     wire [2:0] rotated = doubled[last_served + 3'd1 +: 3];
     wire [1:0] pick_offset = rotated[0] ? 2'd0 :
                              rotated[1] ? 2'd1 :
                              rotated[2] ? 2'd2 : 2'd3;
     wire [1:0] pick = last_served + 2'd1 + pick_offset;
 
-    assign head = queue_head[pick];
+    assign head = not_empty[pick] ? queue_head[pick] : completion[64 * pick +: 64];
     assign served = pop ? (4'd1 << pick) : 4'd0;
 
     // Engine queues

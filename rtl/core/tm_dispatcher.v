@@ -12,7 +12,7 @@ module tm_dispatcher (
     // inbound crossing FIFO
     input  wire         in_valid,
     output wire         in_ready,
-    input  wire [143:0] in_word,
+    input  wire [159:0] in_word,
 
     // engine event ports, record and type shared
     output wire [3:0]   event_valid,
@@ -42,9 +42,10 @@ module tm_dispatcher (
     output reg          count_protocol_error
 );
 
+    localparam [3:0] TYPE_IDLE = 4'd0;
     localparam [3:0] TYPE_CONTROL = 4'd5;
-    localparam [3:0] TYPE_CRC_ERROR = 4'd14;
 
+    wire [15:0]  word_syndrome = in_word[159:144];
     wire [3:0]   word_type = in_word[143:140];
     wire [11:0]  word_sequence = in_word[139:128];
     wire [127:0] word_record = in_word[127:0];
@@ -61,17 +62,23 @@ module tm_dispatcher (
     wire sequenced = (word_type >= 4'd1) & (word_type <= 4'd4);
     wire is_expected = (word_sequence == expected_sequence);
     wire is_duplicate = (distance_high == 3'b111);
+    wire crc_good = (word_syndrome == 16'd0);
     wire buffer_full;
     wire buffer_ready;
 
-    // A frame E that finds the buffer full lies beyond the window the
-    // acknowledge allows, so it is dropped like a lost frame and replayed.
-    wire accept = take & sequenced & is_expected & buffer_ready;
-    wire duplicate = take & sequenced & is_duplicate;
-    wire out_of_sequence = take & sequenced & ~is_duplicate & (~is_expected | buffer_full);
-    wire crc_error = take & (word_type == TYPE_CRC_ERROR);
-    wire link_control = take & (word_type == TYPE_CONTROL);
-    wire reserved = take & ~sequenced & (word_type != TYPE_CONTROL) & (word_type != TYPE_CRC_ERROR);
+    // The receiver writes every frame but training, with its CRC syndrome,
+    // so a word whose syndrome is not zero is a frame lost on the link, and
+    // a good idle frame is dropped here without a trace. A frame E that finds
+    // the buffer full lies beyond the window the acknowledge allows, so it is
+    // dropped like a lost frame and replayed.
+    wire checked = take & crc_good;
+    wire accept = checked & sequenced & is_expected & buffer_ready;
+    wire duplicate = checked & sequenced & is_duplicate;
+    wire out_of_sequence = checked & sequenced & ~is_duplicate & (~is_expected | buffer_full);
+    wire crc_error = take & ~crc_good;
+    wire link_control = checked & (word_type == TYPE_CONTROL);
+    wire idle = checked & (word_type == TYPE_IDLE);
+    wire reserved = checked & ~sequenced & (word_type != TYPE_CONTROL) & (word_type != TYPE_IDLE);
 
     // Input buffer
     wire [1:0] word_engine;
@@ -154,7 +161,7 @@ module tm_dispatcher (
             count_crc_error <= 1'b0;
             count_protocol_error <= 1'b0;
         end else begin
-            inbound_frame <= take;
+            inbound_frame <= take & ~idle;
             count_accepted <= accept;
             count_duplicate <= duplicate;
             count_sequence_error <= out_of_sequence;

@@ -18,7 +18,7 @@ module link_rx #(
 
     output reg          frame_valid,
     input  wire         frame_ready,
-    output reg  [143:0] frame_word,
+    output wire [159:0] frame_word,
 
     output reg          trained,
     output reg  [20:0]  lane_aligned,
@@ -34,7 +34,6 @@ module link_rx #(
     localparam [1:0] RUN    = 2'd3;
 
     localparam [3:0] TYPE_IDLE      = 4'd0;
-    localparam [3:0] TYPE_CRC_ERROR = 4'd14;
 
     reg [1:0] state;
 
@@ -146,7 +145,6 @@ module link_rx #(
     reg  [16*PARTS-1:0] part_term_late;
     reg  [15:0]         crc_first;
     reg  [4:0]          part_ones;
-    reg  [4:0]          part_zeros;
 
     crc16_ccitt #(.WIDTH(144)) crc_start (
         .crc_in(16'hffff),
@@ -166,42 +164,46 @@ module link_rx #(
         end
     endgenerate
 
+    // The received CRC is folded into the beat-0 sum. It sits in the beat
+    // register in the cycle that sum is taken whenever that beat is beat 1.
     always @(posedge clk) begin
         part_term_late <= part_term;
         crc_first <= crc_initial ^ part_term_late[0 +: 16] ^ part_term_late[16 +: 16] ^
-                     part_term_late[32 +: 16] ^ part_term_late[48 +: 16] ^ part_term_late[64 +: 16];
-        for (chunk = 0; chunk < 5; chunk = chunk + 1) begin
+                     part_term_late[32 +: 16] ^ part_term_late[48 +: 16] ^ part_term_late[64 +: 16] ^
+                     beat[15:0];
+        for (chunk = 0; chunk < 5; chunk = chunk + 1)
             part_ones[chunk] <= &beat[16 * chunk +: 16];
-            part_zeros[chunk] <= beat[16 * chunk +: 16] == 16'd0;
-        end
     end
 
-    wire [15:0] crc_frame = crc_first ^ part_term_late[80 +: 16] ^ part_term_late[96 +: 16] ^
-                            part_term_late[112 +: 16] ^ part_term_late[128 +: 16];
+    wire [15:0] crc_syndrome = crc_first ^ part_term_late[80 +: 16] ^ part_term_late[96 +: 16] ^
+                               part_term_late[112 +: 16] ^ part_term_late[128 +: 16];
 
-    // Frame assembly. Both beats are held until the CRC terms are summed, one
-    // cycle after beat 1, together with the difference from the received CRC.
-    // The crossing word is written one cycle later.
+    // Frame assembly. The crossing word is written in the cycle after beat 1
+    // has left the beat register, with the CRC syndrome in its top 16 bits,
+    // and the dispatcher judges the CRC. The word is therefore written before
+    // the CRC is known, which is why idle frames are written too.
     reg  [79:0]  first_beat;
-    reg  [79:0]  second_beat;
-    reg          first_ones;
+    reg  [79:16] second_beat;
     reg          have_first;
-    reg          second_done;
-    reg  [159:16] frame;
-    reg  [15:0]  crc_difference;
-    reg          frame_training;
-    reg          frame_done;
+    reg          frame_idle;
+    reg          frame_lost;
     reg          checked;
-    reg          checked_good;
+    reg  [15:0]  crc_difference;
 
-    wire [3:0] frame_type = frame[159:156];
-    wire       crc_good = crc_difference == 16'd0;
+    wire training_frame = &part_ones && beat == 80'd0;
+
+    assign frame_word = {crc_syndrome, first_beat, second_beat[79:16]};
+
+    reg  crc_good;
+    reg  checked_late;
+    reg  lost_late;
+    reg  idle_late;
 
     // CRC error ages, for four errors within the window
     reg  [23:0] error_age;
     wire crc_burst = error_age[7:0] != 8'd0 && error_age[15:8] != 8'd0 && error_age[23:16] != 8'd0;
 
-    wire frame_bad = checked && !checked_good;
+    wire frame_bad = checked_late && !crc_good;
     reg  run_pattern_bad;
     reg  drop_alignment;
     reg  drop_for_pattern;
@@ -211,7 +213,6 @@ module link_rx #(
         crc_error <= 1'b0;
         pattern_error <= 1'b0;
         retrain <= 1'b0;
-        overrun <= frame_valid && !frame_ready;
         frame_valid <= 1'b0;
 
         // Training
@@ -308,34 +309,29 @@ module link_rx #(
             !((beat_frame == 4'hf && frame_previous == 4'h0) ||
               (beat_frame == 4'h0 && frame_previous == 4'hf));
         beat_check <= state == RUN && trained;
-        frame_done <= 1'b0;
-        second_done <= 1'b0;
         if (state == RUN && beat_check) begin
             if (beat_frame == 4'hf) begin
                 first_beat <= beat;
                 have_first <= 1'b1;
             end else if (have_first) begin
-                second_beat <= beat;
-                first_ones <= &part_ones;
-                second_done <= 1'b1;
+                second_beat <= beat[79:16];
+                frame_valid <= !training_frame;
                 have_first <= 1'b0;
             end
         end
 
-        if (second_done) begin
-            frame <= {first_beat, second_beat[79:16]};
-            crc_difference <= crc_frame ^ second_beat[15:0];
-            frame_training <= first_ones && &part_zeros;
-            frame_done <= 1'b1;
-        end
-
-        // CRC check and crossing word
-        checked <= frame_done && !frame_training;
-        checked_good <= crc_good;
-        if (frame_done && !frame_training && (!crc_good || frame_type != TYPE_IDLE)) begin
-            frame_valid <= 1'b1;
-            frame_word <= {crc_good ? frame_type : TYPE_CRC_ERROR, frame[155:16]};
-        end
+        // CRC check of the written word, for the error window and overrun.
+        // The compare has a cycle of its own, because it is off the path of
+        // the frame and the error window behind it is wide.
+        frame_idle <= first_beat[79:76] == TYPE_IDLE;
+        frame_lost <= frame_valid && !frame_ready;
+        checked <= frame_valid;
+        crc_difference <= crc_syndrome;
+        crc_good <= crc_difference == 16'd0;
+        checked_late <= checked;
+        lost_late <= frame_lost;
+        idle_late <= frame_idle;
+        overrun <= lost_late && !(idle_late && crc_good);
 
         // CRC error window
         for (index = 0; index < 3; index = index + 1)
@@ -374,9 +370,10 @@ module link_rx #(
             lane_aligned <= 21'd0;
             have_first <= 1'b0;
             beat_check <= 1'b0;
-            second_done <= 1'b0;
-            frame_done <= 1'b0;
+            frame_lost <= 1'b0;
             checked <= 1'b0;
+            checked_late <= 1'b0;
+            lost_late <= 1'b0;
             run_pattern_bad <= 1'b0;
             drop_alignment <= 1'b0;
             frame_valid <= 1'b0;

@@ -135,7 +135,7 @@ module tm_top (
     wire [83:0]  rx_lane_bits;
     wire         rx_frame_valid;
     wire         rx_frame_ready;
-    wire [143:0] rx_frame_word;
+    wire [159:0] rx_frame_word;
     wire         rx_trained;
     wire [20:0]  rx_lane_aligned;
     wire         rx_crc_error;
@@ -188,16 +188,17 @@ module tm_top (
 
     // Inbound crossing
     // The receiver has no buffer of its own, so this FIFO must always take a
-    // frame. It is written at most every second rx cycle and read every core
-    // cycle, so 16 words cover any gap in the reads. The dispatcher registers
+    // frame. It is written at most every second rx cycle, idle frames
+    // included, and read every core cycle, so 16 words cover any gap in the
+    // reads. The dispatcher registers
     // the head word straight from the distributed RAM, a core cycle earlier
     // than through a read register.
     wire         inbound_valid;
     wire         inbound_ready;
-    wire [143:0] inbound_word;
+    wire [159:0] inbound_word;
 
     async_fifo #(
-        .WIDTH         (144),
+        .WIDTH         (160),
         .DEPTH_LOG2    (4),
         .READ_REGISTER (0)
     ) inbound_fifo (
@@ -240,16 +241,19 @@ module tm_top (
     );
 
     // Outbound crossing
+    // The transmitter writes the head word straight from the distributed RAM
+    // into its frame image, so the FIFO needs no read register of its own.
     wire        outbound_valid;
     wire        outbound_ready;
-    wire [71:0] outbound_word;
+    wire [87:0] outbound_word;
     wire        tx_word_valid;
     wire        tx_word_ready;
-    wire [71:0] tx_word;
+    wire [87:0] tx_word;
 
     async_fifo #(
-        .WIDTH      (72),
-        .DEPTH_LOG2 (4)
+        .WIDTH         (88),
+        .DEPTH_LOG2    (4),
+        .READ_REGISTER (0)
     ) outbound_fifo (
         .wr_clk   (clk_core),
         .wr_rst   (rst_core),

@@ -30,7 +30,7 @@ module tb_arbiter;
     reg          tx_restart = 1'b0;
     wire         out_valid;
     wire         out_ready;
-    wire [71:0]  out_word;
+    wire [87:0]  out_word;
     wire         retrain_request;
     wire         count_replay_sent;
     wire [7:0]   unacknowledged;
@@ -86,7 +86,7 @@ module tb_arbiter;
     end
 
     // Outbound crossing FIFO and a link that sends one frame at a time
-    reg  [71:0] fifo [0:FIFO_DEPTH-1];
+    reg  [87:0] fifo [0:FIFO_DEPTH-1];
     integer     fifo_count = 0;
     integer     fifo_frames = 0;
     integer     link_thirds = 0;
@@ -129,16 +129,17 @@ module tb_arbiter;
         if (!rst && out_valid && out_ready) begin
             fifo[(fifo_count) % FIFO_DEPTH] = out_word;
             fifo_count = fifo_count + 1;
-            if (out_word[71]) begin
+            // The start word carries the head and the first slot
+            if (out_word[87]) begin
                 last_start_cycle = cycle;
-                if (in_frame || out_word[70]) write_errors = write_errors + 1;
+                if (in_frame || out_word[79:64] == 16'd0) write_errors = write_errors + 1;
                 if (!first_start_seen) begin
                     first_start_seen = 1;
-                    first_start_was_control = (out_word[63:60] == 4'd2);
+                    first_start_was_control = (out_word[79:76] == 4'd2);
                 end
                 in_frame = 1;
-                slots_left = out_word[49:48] + 1;
-                frame_is_control = (out_word[63:60] == 4'd2);
+                slots_left = out_word[65:64] + 1;
+                frame_is_control = (out_word[79:76] == 4'd2);
                 if (frame_is_control) begin
                     control_frames = control_frames + 1;
                     last_control_cycle = cycle;
@@ -146,14 +147,16 @@ module tb_arbiter;
                                         state_lost, 37'd0};
                 end else begin
                     frames_of[slots_left] = frames_of[slots_left] + 1;
-                    last_type1_sequence = out_word[59:50];
-                    if ((out_word[59:50] - (newest_sequence + 1)) % 1024 == 0) newest_sequence = out_word[59:50];
+                    last_type1_sequence = out_word[75:66];
+                    if ((out_word[75:66] - (newest_sequence + 1)) % 1024 == 0) newest_sequence = out_word[75:66];
                     if (((newest_sequence + 1 - asic_acked + 2048) % 1024) > 128) window_errors = window_errors + 1;
                 end
             end else begin
-                if (!in_frame) write_errors = write_errors + 1;
+                if (!in_frame || out_word[79:64] != 16'd0) write_errors = write_errors + 1;
+            end
+            if (in_frame) begin
                 slots_left = slots_left - 1;
-                if (out_word[70] != (slots_left == 0)) write_errors = write_errors + 1;
+                if (out_word[86] != (slots_left == 0)) write_errors = write_errors + 1;
                 if (frame_is_control) begin
                     last_control_word = out_word[63:0];
                     if (out_word[63:0] !== control_expected) begin
@@ -161,7 +164,7 @@ module tb_arbiter;
                         $display("FAIL %0t: link-control word %h, expected %h", $time, out_word[63:0], control_expected);
                     end
                 end
-                if (out_word[70]) begin
+                if (out_word[86]) begin
                     in_frame = 0;
                     last_end_cycle = cycle;
                     fifo_frames_written = fifo_frames_written + 1;
@@ -193,19 +196,19 @@ module tb_arbiter;
         integer sequence_number;
         integer distance;
         integer e;
-        reg [71:0] word;
+        reg [87:0] word;
         reg drop;
         begin
             word = fifo[0];
-            slots = word[49:48] + 1;
-            sequence_number = word[59:50];
+            slots = word[65:64] + 1;
+            sequence_number = word[75:66];
             drop = (drop_next > 0) || (($unsigned($random) % 100) < drop_percent);
-            if (drop_next > 0 && word[63:60] == 4'd1) drop_next = drop_next - 1;
+            if (drop_next > 0 && word[79:76] == 4'd1) drop_next = drop_next - 1;
             if (drop) frames_dropped = frames_dropped + 1;
             distance = (sequence_number - asic_expected + 1024) % 1024;
-            if (!drop && word[63:60] == 4'd1) begin
+            if (!drop && word[79:76] == 4'd1) begin
                 if (distance == 0) begin
-                    for (n = 1; n <= slots; n = n + 1) begin
+                    for (n = 0; n < slots; n = n + 1) begin
                         e = fifo[n][59:58];
                         if (fifo[n][63:0] !== make_completion(e, received[e])) begin
                             order_errors = order_errors + 1;
@@ -226,8 +229,8 @@ module tb_arbiter;
                     end
                 end
             end
-            for (n = 0; n + slots + 1 < FIFO_DEPTH; n = n + 1) fifo[n] = fifo[n + slots + 1];
-            fifo_count = fifo_count - (slots + 1);
+            for (n = 0; n + slots < FIFO_DEPTH; n = n + 1) fifo[n] = fifo[n + slots];
+            fifo_count = fifo_count - slots;
             fifo_frames = fifo_frames - 1;
             link_thirds = link_thirds + 3 * ((slots == 1) ? 4 : (slots == 2) ? 7 : (slots == 3) ? 10 : 12);
         end
@@ -365,8 +368,8 @@ module tb_arbiter;
         completion[3*64 +: 64] <= make_completion(3, taken[3]);
         idle(10);
         check(fifo_frames_written == count_before + 1 && last_start_cycle == last_take_cycle
-              && last_end_cycle - last_take_cycle == 1,
-              "start word in the cycle the completion is taken and slot one cycle after");
+              && last_end_cycle == last_take_cycle,
+              "start word with its slot written in the cycle the completion is taken");
         idle(200);
 
         // Lost frame, replay from the acknowledge
@@ -404,9 +407,9 @@ module tb_arbiter;
         saw_replay_start = 0;
         for (i = 0; i < 60 && !saw_replay_start; i = i + 1) begin
             @(posedge clk);
-            if (out_valid && out_ready && out_word[71] && out_word[63:60] == 4'd1)
+            if (out_valid && out_ready && out_word[87] && out_word[79:76] == 4'd1)
                 saw_replay_start = 1;
-            replay_start = out_word[59:50];
+            replay_start = out_word[75:66];
         end
         check(saw_replay_start && replay_start == (asic_acked + 3) % 1024,
               "a second request restarts the replay from its own acknowledge");

@@ -1,4 +1,4 @@
-// Completion merge: per-engine queues, registered ready, round-robin head, reset
+// Completion merge: per-engine queues, registered ready, round-robin head with arriving completions, reset
 
 `timescale 1ns / 1ps
 
@@ -82,6 +82,7 @@ module tb_completion_merge;
     integer resets_in_traffic = 0;
     integer first_cycle_transfers = 0;
     integer peak_stored = 0;
+    integer pops_from_port = 0;
 
     // Engines of the most recent pops, oldest first
     reg [1:0] pop_log [0:15];
@@ -107,7 +108,7 @@ module tb_completion_merge;
             found = 1'b0;
             for (step = 1; step <= 4; step = step + 1) begin
                 candidate = last + step[1:0];
-                if (!found && held(candidate) != 0) begin
+                if (!found && (held(candidate) != 0 || taken_last[candidate])) begin
                     round_robin = candidate;
                     found = 1'b1;
                 end
@@ -181,10 +182,11 @@ module tb_completion_merge;
                         offer(e);
                 end
             end
-            pop = stored != 7'd0 && held_total(0) != 0 && chance(pop_percent);
 
-            // Outputs against the reference
+            // Outputs against the reference. A completion offered now may be
+            // popped at once from its port.
             #1;
+            pop = (stored != 7'd0 || (completion_valid & completion_ready) != 4'd0) && chance(pop_percent);
             ready_early = completion_ready;
             head_early = head;
             if (rst && completion_ready !== 4'd0)
@@ -213,7 +215,8 @@ module tb_completion_merge;
                 report(ready_moved, "ready moved between edges");
             if (arriving !== |(completion_valid & completion_ready))
                 report(arriving_errors, "arriving differs from valid and ready after a late offer");
-            if (held_total(0) != 0 && head !== head_early)
+            // A late offer may be picked in front of the queues
+            if (held_total(0) != 0 && late_offer == 4'd0 && head !== head_early)
                 report(head_moved, "head moved between edges");
 
             #1;
@@ -241,7 +244,11 @@ module tb_completion_merge;
                 in_reset = 1'b1;
                 after_reset = 1'b1;
             end else begin
-                // Pop
+                // Takes, then the pop, which may take a completion taken at this edge
+                for (e = 0; e < 4; e = e + 1)
+                    if (taken_last[e])
+                        taken[e] = taken[e] + 1;
+
                 if (pop_sample) begin
                     pops = pops + 1;
                     expected_engine = round_robin(last_popped);
@@ -261,6 +268,8 @@ module tb_completion_merge;
                     if (held(engine) == 0) begin
                         report(once_errors, "pop of a completion that was never taken");
                     end else begin
+                        if (held(engine) == 1 && taken_last[engine])
+                            pops_from_port = pops_from_port + 1;
                         index = engine * INDEX_LIMIT + (popped[engine] % INDEX_LIMIT);
                         if (head_sample !== sent_data[index])
                             report(order_errors, "head is not the engine's oldest completion");
@@ -271,10 +280,6 @@ module tb_completion_merge;
                     pop_log_count = pop_log_count + 1;
                 end
 
-                // Takes
-                for (e = 0; e < 4; e = e + 1)
-                    if (taken_last[e])
-                        taken[e] = taken[e] + 1;
                 if (taken_last == 4'b1111)
                     four_taken = four_taken + 1;
                 if (full_before != 4'd0 && (taken_last & ~full_before) != 4'd0)
@@ -443,7 +448,20 @@ module tb_completion_merge;
         reset_pulse(2);
         pop_percent = 0;
         check(taken_last == 4'b1111, "offers taken in the first cycle after a reset");
-        check(stored == 7'd4 && head[63:62] == 2'd0, "only the first cycle's completions are held after reset");
+        check(stored == 7'd3 && head[63:62] == 2'd1,
+              "only the first cycle's completions are held after reset, engine 0's popped from its port");
+        drain;
+
+        // A completion offered to empty queues is popped in the cycle it is taken
+        set_offers(0, 0, 0, 0);
+        run(2);
+        taken_before = pops_from_port;
+        offer(2);
+        pop_percent = 100;
+        run(1);
+        pop_percent = 0;
+        check(taken_last == 4'b0100 && stored == 7'd0 && pops_from_port == taken_before + 1,
+              "a completion taken with every queue empty leaves at once and is not held");
         drain;
 
         // Random traffic with random pops and resets
@@ -472,8 +490,8 @@ module tb_completion_merge;
         $display("pops with all queues busy %0d, passing over an empty queue %0d, from a full queue %0d",
                  pops_all_busy, pops_skipping, full_and_popped);
         $display("edges with four takes %0d, with a full queue beside a take %0d", four_taken, full_with_others_taken);
-        $display("late offers with ready high %0d, low %0d, first-cycle transfers %0d",
-                 late_raised_ready, late_raised_blocked, first_cycle_transfers);
+        $display("late offers with ready high %0d, low %0d, first-cycle transfers %0d, pops from the port %0d",
+                 late_raised_ready, late_raised_blocked, first_cycle_transfers, pops_from_port);
         check(ready_errors == 0, "ready equals space in the engine's own queue");
         check(ready_moved == 0, "ready changes only at clock edges");
         check(reset_ready_errors == 0, "ready low while reset is asserted");
@@ -492,6 +510,7 @@ module tb_completion_merge;
         check(full_with_others_taken > 100 && full_and_popped > 10, "full queues seen beside other takes and pops");
         check(four_taken >= 20 && peak_stored == 64, "four takes at one edge and all queues full seen");
         check(late_raised_ready > 100 && late_raised_blocked > 100, "valid raised between edges with ready high and low");
+        check(pops_from_port > 100, "completions popped in the cycle they were taken");
         check(resets_in_traffic >= 5 && first_cycle_transfers >= 5, "resets in traffic with offers in the first cycle");
 
         finish_summary;

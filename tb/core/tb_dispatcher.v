@@ -12,7 +12,7 @@ module tb_dispatcher;
 
     reg          in_valid = 1'b0;
     wire         in_ready;
-    reg  [143:0] in_word = 144'd0;
+    reg  [159:0] in_word = 160'd0;
     wire [3:0]   event_valid;
     reg  [3:0]   event_ready = 4'hf;
     wire [2:0]   event_type;
@@ -63,6 +63,7 @@ module tb_dispatcher;
     integer ref_protocol_error = 0;
     integer ref_control = 0;
     integer ref_frames = 0;
+    integer ref_idle = 0;
 
     // What the DUT reported
     integer got_accepted = 0;
@@ -152,12 +153,20 @@ module tb_dispatcher;
             if (event_valid != 4'd0 || in_ready) port_errors = port_errors + 1;
         end
 
-        // Reference for the word taken at this edge
+        // Reference for the word taken at this edge. A word with a CRC
+        // syndrome is a lost frame whatever its type, and a good idle word
+        // leaves no trace.
         if (!rst && in_valid && in_ready) begin
-            ref_frames = ref_frames + 1;
             last_take_cycle = cycle;
             distance = (in_word[139:128] - ref_expected + 4096) % 4096;
-            if (in_word[143:140] >= 1 && in_word[143:140] <= 4) begin
+            if (in_word[159:144] != 16'd0) begin
+                ref_frames = ref_frames + 1;
+                ref_crc_error = ref_crc_error + 1;
+                ref_waiting = 1;
+            end else if (in_word[143:140] == 0) begin
+                ref_idle = ref_idle + 1;
+            end else if (in_word[143:140] >= 1 && in_word[143:140] <= 4) begin
+                ref_frames = ref_frames + 1;
                 if (distance == 0 && ref_level < 512) begin
                     ref_accepted = ref_accepted + 1;
                     queue_type[queue_tail % 8192] = in_word[142:140];
@@ -173,11 +182,10 @@ module tb_dispatcher;
                     ref_waiting = 1;
                 end
             end else if (in_word[143:140] == 5) begin
+                ref_frames = ref_frames + 1;
                 ref_control = ref_control + 1;
-            end else if (in_word[143:140] == 14) begin
-                ref_crc_error = ref_crc_error + 1;
-                ref_waiting = 1;
             end else begin
+                ref_frames = ref_frames + 1;
                 ref_protocol_error = ref_protocol_error + 1;
             end
         end
@@ -187,7 +195,22 @@ module tb_dispatcher;
     task send_word(input [3:0] kind, input [11:0] seq_number, input [127:0] record);
         begin
             in_valid <= 1'b1;
-            in_word <= {kind, seq_number, record};
+            in_word <= {16'd0, kind, seq_number, record};
+            @(negedge clk);
+            in_valid <= 1'b0;
+        end
+    endtask
+
+    // A frame that failed its CRC: the receiver passes it on with the
+    // syndrome, and its type and sequence may be anything, E included
+    task send_corrupt(input [3:0] kind, input [11:0] seq_number);
+        reg [15:0] syndrome;
+        begin
+            syndrome = $random;
+            if (syndrome == 16'd0)
+                syndrome = 16'h8000;
+            in_valid <= 1'b1;
+            in_word <= {syndrome, kind, seq_number, $random, $random, $random, $random};
             @(negedge clk);
             in_valid <= 1'b0;
         end
@@ -248,7 +271,7 @@ module tb_dispatcher;
         begin
             ref_expected = 0; ref_waiting = 0; ref_level = 0;
             ref_accepted = 0; ref_duplicate = 0; ref_sequence_error = 0;
-            ref_crc_error = 0; ref_protocol_error = 0; ref_control = 0; ref_frames = 0;
+            ref_crc_error = 0; ref_protocol_error = 0; ref_control = 0; ref_frames = 0; ref_idle = 0;
             got_accepted = 0; got_duplicate = 0; got_sequence_error = 0;
             got_crc_error = 0; got_protocol_error = 0; got_control = 0; got_frames = 0;
             replay_rises = 0;
@@ -273,7 +296,7 @@ module tb_dispatcher;
         make_frame(0);
         rst <= 1'b0;
         in_valid <= 1'b1;
-        in_word <= {1'b0, sent_type[0], 12'd0, sent_record[0]};
+        in_word <= {16'd0, 1'b0, sent_type[0], 12'd0, sent_record[0]};
         #1;
         check(in_ready === 1'b1, "ready in the first cycle after reset");
         @(negedge clk);
@@ -320,8 +343,8 @@ module tb_dispatcher;
         check(delivery_errors == 0, "replayed frames delivered in order");
         check_counts("gap pulses");
 
-        // CRC error word
-        send_word(4'd14, 12'd0, 128'd0);
+        // CRC error word, whose type and sequence would be accepted
+        send_corrupt(4'd1, 12'd408);
         make_frame(408);
         make_frame(409);
         send_frame(409);
@@ -329,7 +352,7 @@ module tb_dispatcher;
         check(replay_pending === 1'b1 && replay_rises == 2, "CRC error raises a replay request");
         check(expected_sequence == 12'd408 && delivered == 408, "frame after the CRC error dropped while waiting");
         rises_before = replay_rises;
-        send_word(4'd14, 12'd0, 128'd0);
+        send_corrupt(4'd0, 12'd0);
         idle(2);
         check(replay_rises == rises_before, "second CRC error while waiting asks nothing new");
         send_new(408, 3);
@@ -394,15 +417,18 @@ module tb_dispatcher;
         check(replay_pending === 1'b0 && delivered == 436 + 513, "replayed frame accepted after the drain");
         check_counts("stall pulses");
 
-        // Link-control records and reserved types
+        // Link-control records, reserved types and idle frames
         rises_before = replay_rises;
         for (i = 0; i < 16; i = i + 1)
-            if (i < 1 || (i > 5 && i != 14)) send_word(i[3:0], 12'd0, {$random, $random, $random, $random});
+            if (i > 5) send_word(i[3:0], 12'd0, {$random, $random, $random, $random});
+        send_word(4'd0, 12'd0, 128'd0);
+        send_word(4'd0, 12'd0, 128'd0);
         send_word(4'd5, 12'd0, {10'd513, 1'b0, 1'b1, 116'd0});
         idle(2);
         check(last_control_ack == 10'd513 && last_control_replay === 1'b0 && last_control_retrain === 1'b1,
               "link-control fields handed over");
         check(ref_protocol_error == 10 && replay_rises == rises_before, "reserved types counted, no replay request");
+        check(ref_idle == 2, "good idle words pass without a count or an inbound-frame pulse");
         check(expected_sequence == next[11:0] && delivered == 436 + 513, "reserved and control words leave E alone");
         check_counts("link-control and reserved pulses");
 
@@ -430,11 +456,13 @@ module tb_dispatcher;
                         idle(1);
                     end
                 end else if (pick < 63) begin
-                    send_word(4'd14, 12'd0, 128'd0);
+                    send_corrupt($random, ref_expected[11:0]);
                 end else if (pick < 66) begin
                     send_frame((ref_expected + 4096 - 1 - ($unsigned($random) % 100)) % 4096);
                 end else if (pick < 70) begin
                     send_word(4'd5, 12'd0, {$random, $random, $random, $random});
+                end else if (pick < 76) begin
+                    send_word(4'd0, 12'd0, 128'd0);
                 end else begin
                     idle(1);
                 end
@@ -445,8 +473,8 @@ module tb_dispatcher;
                 send_frame(ref_expected);
             end
             idle(600);
-            $display("random traffic: %0d accepted, %0d duplicates, %0d sequence errors, %0d CRC errors, %0d link control",
-                     ref_accepted, ref_duplicate, ref_sequence_error, ref_crc_error, ref_control);
+            $display("random traffic: %0d accepted, %0d duplicates, %0d sequence errors, %0d CRC errors, %0d link control, %0d idle",
+                     ref_accepted, ref_duplicate, ref_sequence_error, ref_crc_error, ref_control, ref_idle);
         end
         check(delivery_errors == 0 && port_errors == 0, "random traffic: every record delivered once, in order");
         check(delivered == queue_tail && buffer_level == 0, "random traffic: buffer drained");
@@ -456,7 +484,7 @@ module tb_dispatcher;
         // Reset in mid-traffic with frames held and a request pending
         event_ready <= 4'h0;
         send_new(next, 30);
-        send_word(4'd14, 12'd0, 128'd0);
+        send_corrupt(4'd2, 12'd0);
         rst <= 1'b1;
         @(negedge clk);
         check(in_ready === 1'b0 && event_valid == 4'd0, "ports closed in reset");
@@ -468,7 +496,7 @@ module tb_dispatcher;
         make_frame(0);
         rst <= 1'b0;
         in_valid <= 1'b1;
-        in_word <= {1'b0, sent_type[0], 12'd0, sent_record[0]};
+        in_word <= {16'd0, 1'b0, sent_type[0], 12'd0, sent_record[0]};
         @(negedge clk);
         in_valid <= 1'b0;
         check(event_valid != 4'd0 && event_record === sent_record[0], "transfer in the first cycle after a mid-traffic reset");

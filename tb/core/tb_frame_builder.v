@@ -1,4 +1,4 @@
-// Frame builder: frame format, slot counts, replay store and priorities
+// Frame builder: frame format with the first slot in the start word, slot counts, replay store and priorities
 
 `timescale 1ns / 1ps
 
@@ -23,6 +23,8 @@ module tb_frame_builder;
     reg  [9:0]  new_sequence = 10'd0;
     reg         replay_wanted = 1'b0;
     reg  [9:0]  replay_sequence = 10'd0;
+    reg  [9:0]  replay_target = 10'd0;
+    reg         replay_set = 1'b0;
     reg         control_wanted = 1'b0;
     reg  [63:0] control_word = 64'd0;
     wire        started_new;
@@ -31,13 +33,14 @@ module tb_frame_builder;
 
     wire        out_valid;
     reg         out_ready = 1'b1;
-    wire [71:0] out_word;
+    wire [87:0] out_word;
 
     tm_frame_builder dut (
         .clk(clk), .rst(rst),
         .queue_head(queue_head), .queue_level(queue_level), .queue_pop(queue_pop),
         .new_allowed(new_allowed), .new_sequence(new_sequence),
         .replay_wanted(replay_wanted), .replay_sequence(replay_sequence),
+        .replay_moves(started_new | started_replay | replay_set),
         .control_wanted(control_wanted), .control_word(control_word),
         .started_new(started_new), .started_replay(started_replay), .started_control(started_control),
         .out_valid(out_valid), .out_ready(out_ready), .out_word(out_word)
@@ -47,7 +50,15 @@ module tb_frame_builder;
     always @(posedge clk) begin
         if (queue_pop) queue_head_index <= queue_head_index + 1;
         if (started_new) new_sequence <= new_sequence + 10'd1;
-        if (started_replay) replay_sequence <= replay_sequence + 10'd1;
+        // The replay pointer moves only at a clock edge, and the arbiter
+        // tells the builder in the cycle before, as here
+        if (replay_set) begin
+            replay_sequence <= replay_target;
+            replay_wanted <= 1'b1;
+            replay_set <= 1'b0;
+        end else if (started_replay) begin
+            replay_sequence <= replay_sequence + 10'd1;
+        end
     end
 
     // Frame monitor
@@ -79,21 +90,22 @@ module tb_frame_builder;
             $display("FAIL %0t: gap inside a frame", $time);
         end
         if (!rst && out_valid && out_ready) begin
-            if (out_word[69:64] != 6'd0) format_errors = format_errors + 1;
-            if (out_word[71]) begin
-                if (in_frame || out_word[70] || out_word[47:0] != 48'd0) begin
+            if (out_word[85:80] != 6'd0) format_errors = format_errors + 1;
+            if (out_word[87]) begin
+                // Start word: head and the first slot
+                if (in_frame) begin
                     format_errors = format_errors + 1;
-                    $display("FAIL %0t: bad start word %h", $time, out_word);
+                    $display("FAIL %0t: start word inside a frame %h", $time, out_word);
                 end
-                frame_type = out_word[63:60];
-                frame_sequence = out_word[59:50];
-                expected_slots = out_word[49:48] + 1;
+                frame_type = out_word[79:76];
+                frame_sequence = out_word[75:66];
+                expected_slots = out_word[65:64] + 1;
                 slot_index = 0;
                 in_frame = 1;
                 is_replay = started_replay;
                 if (frame_type == 2) begin
                     control_frames = control_frames + 1;
-                    if (expected_slots != 1 || out_word[59:50] != 0 || !started_control) format_errors = format_errors + 1;
+                    if (expected_slots != 1 || out_word[75:66] != 0 || !started_control) format_errors = format_errors + 1;
                 end else if (frame_type == 1 && started_new) begin
                     new_frames = new_frames + 1;
                     level_at_start = (queue_level > 4) ? 4 : queue_level;
@@ -118,6 +130,9 @@ module tb_frame_builder;
                     format_errors = format_errors + 1;
                     $display("FAIL %0t: slot outside a frame", $time);
                 end
+                if (out_word[79:64] != 16'd0) format_errors = format_errors + 1;
+            end
+            if (in_frame) begin
                 if (frame_type == 2) begin
                     last_control = out_word[63:0];
                 end else if (is_replay) begin
@@ -129,12 +144,12 @@ module tb_frame_builder;
                     if (!queue_pop || out_word[63:0] !== queue_head) format_errors = format_errors + 1;
                     sent_slot[frame_sequence][slot_index] = out_word[63:0];
                 end
-                if (out_word[70] != (slot_index == expected_slots - 1)) begin
+                if (out_word[86] != (slot_index == expected_slots - 1)) begin
                     format_errors = format_errors + 1;
                     $display("FAIL %0t: last flag wrong at slot %0d of %0d", $time, slot_index, expected_slots);
                 end
                 slot_index = slot_index + 1;
-                if (out_word[70]) in_frame = 0;
+                if (out_word[86]) in_frame = 0;
             end
         end
     end
@@ -160,8 +175,8 @@ module tb_frame_builder;
         // One completion starts a frame in the same cycle
         add_completions(1);
         #1;
-        check(out_valid === 1'b1 && out_word[71] === 1'b1 && out_word[49:48] == 2'd0,
-              "start word offered in the cycle the queue holds a completion");
+        check(out_valid === 1'b1 && out_word[87] === 1'b1 && out_word[86] === 1'b1 && out_word[65:64] == 2'd0
+              && out_word[63:0] === queue_head, "start word with its slot offered in the cycle the queue holds a completion");
         repeat (4) @(negedge clk);
 
         // Frames of one to four
@@ -183,8 +198,8 @@ module tb_frame_builder;
         // Replay from a stored sequence, while new completions wait
         new_allowed <= 1'b0;
         add_completions(3);
-        replay_sequence <= new_sequence - 10'd40;
-        replay_wanted <= 1'b1;
+        replay_target <= new_sequence - 10'd40;
+        replay_set <= 1'b1;
         wait (replay_sequence == new_sequence);
         @(negedge clk);
         replay_wanted <= 1'b0;
@@ -213,7 +228,7 @@ module tb_frame_builder;
         gap_check = 1'b1;
         for (i = 0; i < 2000; i = i + 1) begin
             if ($random % 5 == 0) add_completions(1 + ($unsigned($random) % 4));
-            if (!in_frame && !(out_valid && !out_word[71])) out_ready <= ($random % 3 != 0);
+            if (!in_frame && !(out_valid && !out_word[87])) out_ready <= ($random % 3 != 0);
             else out_ready <= 1'b1;
             @(negedge clk);
         end
@@ -230,8 +245,8 @@ module tb_frame_builder;
         end
         out_ready <= 1'b1;
         repeat (60) @(negedge clk);
-        replay_sequence <= new_sequence - 10'd100;
-        replay_wanted <= 1'b1;
+        replay_target <= new_sequence - 10'd100;
+        replay_set <= 1'b1;
         for (i = 0; i < 1000 && replay_sequence != new_sequence; i = i + 1) begin
             out_ready <= ($random % 3 != 0);
             @(negedge clk);
@@ -255,7 +270,7 @@ module tb_frame_builder;
         add_completions(1);
         rst <= 1'b0;
         #1;
-        check(out_valid === 1'b1 && out_word[71] === 1'b1, "frame starts in the first cycle after reset");
+        check(out_valid === 1'b1 && out_word[87] === 1'b1, "frame starts in the first cycle after reset");
         repeat (5) @(negedge clk);
         check(queue_head_index == queue_tail_index && format_errors == 0, "frame after reset complete");
 

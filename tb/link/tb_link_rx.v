@@ -4,7 +4,7 @@ module tb_link_rx;
 
     parameter integer SEED = 1;
     parameter integer PHASE = 0;
-    parameter real LATENCY_LIMIT = 48.5;
+    parameter real LATENCY_LIMIT = 35.2;
 
     localparam real UI = 10.0 / 6.0;
     localparam real BASE = 12.0 * UI;
@@ -57,7 +57,7 @@ module tb_link_rx;
     wire        rx_clock_lost;
     wire        frame_valid;
     wire        frame_ready;
-    wire [143:0] frame_word;
+    wire [159:0] frame_word;
     wire        trained;
     wire [20:0] lane_aligned;
     wire        crc_error;
@@ -66,7 +66,7 @@ module tb_link_rx;
     wire        overrun;
     wire        core_valid;
     reg         core_ready = 1'b1;
-    wire [143:0] core_word;
+    wire [159:0] core_word;
 
     link_rx_phy phy (
         .rx_clock_pin(clock_pin), .rx_data_pin(lane_pin[19:0]), .rx_frame_pin(lane_pin[20]),
@@ -84,7 +84,7 @@ module tb_link_rx;
         .trained(trained), .lane_aligned(lane_aligned), .crc_error(crc_error),
         .pattern_error(pattern_error), .retrain(retrain), .overrun(overrun));
 
-    async_fifo #(.WIDTH(144), .DEPTH_LOG2(9)) inbound (
+    async_fifo #(.WIDTH(160), .DEPTH_LOG2(9)) inbound (
         .wr_clk(clk_rx), .wr_rst(rst_rx), .wr_valid(frame_valid), .wr_ready(frame_ready),
         .wr_data(frame_word),
         .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(core_valid), .rd_ready(core_ready),
@@ -183,6 +183,7 @@ module tb_link_rx;
     integer     dropped_optional = 0;
     integer     dropped_overrun = 0;
     integer     crc_errors_delivered = 0;
+    integer     idle_delivered = 0;
 
     task mark_pending_optional;
         integer i;
@@ -272,13 +273,20 @@ module tb_link_rx;
         end
     end
 
-    // Core side checker
+    // Core side checker. Every frame but training is delivered with its CRC
+    // syndrome in bits 159:144. Good idle frames are counted and passed over.
+    function delivered_as(input [159:0] word, input integer index);
+        delivered_as = expected_bad[index % 8192] ? word[159:144] != 16'd0
+                                                  : word == {16'd0, expected_word[index % 8192]};
+    endfunction
+
     always @(posedge clk_core) begin
-        if (core_valid && core_ready) begin
+        if (core_valid && core_ready && core_word[159:140] == 20'd0) begin
+            idle_delivered = idle_delivered + 1;
+        end else if (core_valid && core_ready) begin
             delivered = delivered + 1;
             while (expected_head < expected_tail && expected_optional[expected_head % 8192] &&
-                   !(expected_bad[expected_head % 8192] ? core_word[143:140] == 4'd14
-                                                         : core_word == expected_word[expected_head % 8192])) begin
+                   !delivered_as(core_word, expected_head)) begin
                 if (expected_overrun[expected_head % 8192])
                     dropped_overrun = dropped_overrun + 1;
                 dropped_optional = dropped_optional + 1;
@@ -287,12 +295,12 @@ module tb_link_rx;
             if (expected_head >= expected_tail)
                 check(0, "word delivered with no frame outstanding");
             else if (expected_bad[expected_head % 8192]) begin
-                check(core_word[143:140] == 4'd14, "corrupted frame not delivered as type 14");
+                check(core_word[159:144] != 16'd0, "corrupted frame delivered with a zero CRC syndrome");
                 crc_errors_delivered = crc_errors_delivered + 1;
                 expected_head = expected_head + 1;
             end else begin
-                check(core_word == expected_word[expected_head % 8192], "delivered frame differs from the one sent");
-                if (core_word != expected_word[expected_head % 8192])
+                check(core_word == {16'd0, expected_word[expected_head % 8192]}, "delivered frame differs from the one sent");
+                if (core_word != {16'd0, expected_word[expected_head % 8192]})
                     $display("     got %h\n     exp %h", core_word, expected_word[expected_head % 8192]);
                 expected_head = expected_head + 1;
             end
@@ -322,7 +330,7 @@ module tb_link_rx;
     realtime latency_max = 0.0;
 
     always @(posedge clk_rx) begin
-        if (!rst_rx && frame_valid && frame_word[143:140] != 4'd14) begin
+        if (!rst_rx && frame_valid && frame_word[143:140] != 4'd0 && frame_word[159:144] == 16'd0) begin
             latency = $realtime - frame_end[frame_word[139:128]];
             if (latency < latency_min) latency_min = latency;
             if (latency > latency_max) latency_max = latency;
@@ -463,12 +471,13 @@ module tb_link_rx;
         drain_and_check("frames lost after clock loss");
 
         check(dropped_optional < expected_tail / 2, "too many frames dropped");
-        check(crc_errors_delivered >= 4, "too few CRC errors delivered as type 14");
+        check(crc_errors_delivered >= 4, "too few CRC errors delivered with their syndrome");
+        check(idle_delivered > 100, "idle frames delivered for the dispatcher to drop");
         check(latency_min <= latency_max, "no crossing word measured for latency");
         check(latency_max <= LATENCY_LIMIT, "crossing word later than the latency limit");
         $display("latency %0.2f to %0.2f ns, limit %0.2f ns", latency_min, latency_max, LATENCY_LIMIT);
-        $display("seed %0d phase %0d: frames %0d delivered %0d optional drops %0d overruns %0d crc errors %0d retrains %0d",
-                 SEED, PHASE, data_frames, delivered, dropped_optional, overrun_count, crc_error_count, retrain_count);
+        $display("seed %0d phase %0d: frames %0d delivered %0d idle %0d optional drops %0d overruns %0d crc errors %0d retrains %0d",
+                 SEED, PHASE, data_frames, delivered, idle_delivered, dropped_optional, overrun_count, crc_error_count, retrain_count);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -4,6 +4,9 @@ module tb_link_tx;
 
     parameter integer SEED = 1;
     parameter real LONE_WAIT_LIMIT = 35.0;
+    // Percent of slot words after which the source pauses inside a frame,
+    // which breaks the arbiter's rule and must starve a streamed frame
+    parameter integer SPLIT_PERCENT = 0;
 
     localparam real UI = 10.0 / 6.0;
     localparam real CORE_PERIOD = 100.0 / 9.0;
@@ -60,11 +63,11 @@ module tb_link_tx;
 
     // Outbound crossing FIFO, transmitter and gearing
     reg         source_valid = 1'b0;
-    reg  [71:0] source_word = 72'd0;
+    reg  [87:0] source_word = 88'd0;
     wire        source_ready;
     wire        word_valid;
     wire        word_ready;
-    wire [71:0] word;
+    wire [87:0] word;
     reg         retrain_request = 1'b0;
     wire [23:0] beat;
     wire [3:0]  frame_bits;
@@ -74,7 +77,8 @@ module tb_link_tx;
     wire        frame_pin;
     wire        clock_pin;
 
-    async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) outbound (
+    // The outbound FIFO as at the top level: 16 words, read without a register
+    async_fifo #(.WIDTH(88), .DEPTH_LOG2(4), .READ_REGISTER(0)) outbound (
         .wr_clk(clk_core), .wr_rst(rst_core), .wr_valid(source_valid), .wr_ready(source_ready),
         .wr_data(source_word),
         .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_valid(word_valid), .rd_ready(word_ready),
@@ -90,10 +94,13 @@ module tb_link_tx;
         .frame_bits(frame_bits), .tx_data_pin(data_pin), .tx_frame_pin(frame_pin),
         .tx_clock_pin(clock_pin));
 
-    // Expected frames: head, slots, time the last word was accepted
+    // Expected frames: head, slots, time the start word and the last word
+    // were accepted, and whether the source paused inside the frame
     reg [15:0]  expected_head [0:4095];
     reg [255:0] expected_slots [0:4095];
     realtime    expected_ready [0:4095];
+    realtime    expected_first [0:4095];
+    reg         expected_split [0:4095];
     reg         expected_optional [0:4095];
     integer     queue_head = 0;
     integer     queue_tail = 0;
@@ -108,7 +115,9 @@ module tb_link_tx;
     // which then takes a word early or loses it.
     localparam real DRIVE_DELAY = 1.0;
 
-    task write_word(input [71:0] value);
+    // The arbiter writes the words of a frame on consecutive core cycles
+    // while the FIFO has room, and may pause only between frames.
+    task write_word(input [87:0] value, input pause_after);
         begin
             #(DRIVE_DELAY);
             source_valid = 1'b1;
@@ -116,12 +125,14 @@ module tb_link_tx;
             @(posedge clk_core);
             while (!source_ready)
                 @(posedge clk_core);
-            if (value[70])
+            if (value[87])
+                expected_first[(queue_tail - 1) % 4096] = $realtime;
+            if (value[86])
                 expected_ready[(queue_tail - 1) % 4096] = $realtime;
             #(DRIVE_DELAY);
             source_valid = 1'b0;
-            if (pick(100) < slow_percent)
-                repeat (pick(30)) @(posedge clk_core);
+            if (pause_after)
+                repeat (1 + pick(30)) @(posedge clk_core);
         end
     endtask
 
@@ -130,6 +141,7 @@ module tb_link_tx;
         reg [255:0] slots;
         reg [9:0] sequence_number;
         reg [1:0] count_field;
+        reg split;
         integer count;
         integer i;
         begin
@@ -144,15 +156,20 @@ module tb_link_tx;
             end
             slots = {$random(seed), $random(seed), $random(seed), $random(seed),
                      $random(seed), $random(seed), $random(seed), $random(seed)};
+            split = count > 1 && pick(100) < SPLIT_PERCENT;
             expected_head[queue_tail % 4096] = head;
             expected_slots[queue_tail % 4096] = slots;
             expected_optional[queue_tail % 4096] = 1'b0;
             expected_ready[queue_tail % 4096] = 1.0e12;
+            expected_first[queue_tail % 4096] = 1.0e12;
+            expected_split[queue_tail % 4096] = split;
             queue_tail = queue_tail + 1;
-            write_word({1'b1, 1'b0, 6'd0, head, 48'd0});
-            for (i = 0; i < count; i = i + 1)
-                write_word({1'b0, i == count - 1, 6'd0, slots[255 - 64 * i -: 64]});
+            write_word({1'b1, count == 1, 6'd0, head, slots[255:192]}, split);
+            for (i = 1; i < count; i = i + 1)
+                write_word({1'b0, i == count - 1, 6'd0, 16'd0, slots[255 - 64 * i -: 64]}, 1'b0);
             sent_frames = sent_frames + 1;
+            if (pick(100) < slow_percent)
+                repeat (pick(30)) @(posedge clk_core);
         end
     endtask
 
@@ -190,6 +207,7 @@ module tb_link_tx;
     reg [23:0] beat_word;
     integer    frame_length = 0;
     integer    lone_frames = 0;
+    integer    streamed_frames = 0;
     realtime   link_free_time = 0.0;
     realtime   previous_free_time;
     realtime   wait_time;
@@ -251,11 +269,13 @@ module tb_link_tx;
                         for (i = 0; i < slot_count; i = i + 1)
                             check(expected_slots[queue_head % 4096][255 - 64 * i -: 64] == bits[271 - 64 * i -: 64],
                                   "frame slot differs");
-                        check(frame_start_time > expected_ready[queue_head % 4096],
-                              "frame started before its last word was written");
-                        if (expected_ready[queue_head % 4096] > previous_free_time) begin
+                        // The start word carries the first slot, and a frame
+                        // may leave before its later slots are written
+                        check(frame_start_time > expected_first[queue_head % 4096],
+                              "frame started before its start word was written");
+                        if (expected_first[queue_head % 4096] > previous_free_time) begin
                             lone_frames = lone_frames + 1;
-                            wait_time = frame_start_time - expected_ready[queue_head % 4096];
+                            wait_time = frame_start_time - expected_first[queue_head % 4096];
                             if (wait_time > longest_wait)
                                 longest_wait = wait_time;
                             check(wait_time <= LONE_WAIT_LIMIT, "frame on an idle link started late");
@@ -320,6 +340,19 @@ module tb_link_tx;
         end
     end
 
+    // A started frame must never lack a slot. The transmitter reports each
+    // beat that did, and sends that frame with a bad CRC.
+    integer starved_beats = 0;
+    integer whole_after_refusal = 0;
+    always @(posedge clk_tx) begin
+        if (dut.starved)
+            starved_beats = starved_beats + 1;
+        if (dut.load && dut.image_arrived != dut.image_last_slot + 3'd1)
+            streamed_frames = streamed_frames + 1;
+        if (dut.load && !dut.image_streamable && dut.image_last_slot != 2'd0)
+            whole_after_refusal = whole_after_refusal + 1;
+    end
+
     // Steps
     // A frame cut by the tx reset leaves up to four slot words behind it,
     // so word errors are expected only in the microsecond after a reset.
@@ -365,8 +398,13 @@ module tb_link_tx;
         // Slow source: frames must still leave whole
         slow_percent = 90;
         #20000;
-        slow_percent = 20;
         check(idle_frames > 10, "no idle frames while the source was slow");
+
+        // Source about as fast as the link, so frames find the FIFO empty
+        // and go out before their last word is written
+        slow_percent = 50;
+        #20000;
+        slow_percent = 20;
 
         // Retrain request
         @(posedge clk_tx);
@@ -393,10 +431,15 @@ module tb_link_tx;
         #5000;
         check(queue_head == queue_tail, "queued frames never sent");
         check(errors_outside == 0, "word errors outside the tx reset");
+        check(starved_beats == 0, "started frame ran out of data");
+        check(streamed_frames > 100, "frames started before their last slot had crossed");
+        check(whole_after_refusal > 0, "frames held until whole after a refused word");
         $display("seed %0d: frames queued %0d checked %0d idle %0d cut by reset %0d training runs %0d word errors %0d",
                  SEED, queue_tail, checked_frames, idle_frames, cut_frames, runs_seen, errors_seen);
-        $display("frames on an idle link %0d, longest from the last word written to the first bit %0.1f ns",
+        $display("frames on an idle link %0d, longest from the start word written to the first bit %0.1f ns",
                  lone_frames, longest_wait);
+        $display("frames streamed %0d, held until whole %0d, starved beats %0d",
+                 streamed_frames, whole_after_refusal, starved_beats);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

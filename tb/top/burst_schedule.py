@@ -39,13 +39,15 @@ def groupings(count):
 
 
 def worst_latency(first_bits, engine_out, groups, ready_after):
-    """Frames start as soon as their last completion has left its engine."""
+    """Frames start their start word as soon as every completion in them can
+    be written in turn, the first in the start word and one more per cycle."""
     index = 0
     link_free = 0.0
     worst = 0.0
     for size in groups:
         last = index + size - 1
-        start = max(engine_out[last] + ready_after(size), link_free)
+        start_word = max(engine_out[index + k] - k * CORE_NS for k in range(size))
+        start = max(start_word + ready_after(size), link_free)
         link_free = start + FRAME_BEATS[size] * BEAT_NS
         worst = max(worst, max(link_free - first_bits[k] for k in range(index, last + 1)))
         index = last + 1
@@ -71,13 +73,12 @@ def main():
     # The first header of a burst finds the link idle, so its frame start
     # gives the path from engine to first bit for a frame of one.
     lone = burst[0][2] - burst[0][1]
-    crossing = lone - CORE_NS
     print(f"measured: worst {max(header[3] for header in burst):.1f} ns, "
           f"engine to first bit {lone:.1f} ns for a lone completion")
 
     models = {
-        "frame sent once all of it has crossed": lambda size: CORE_NS * size + crossing,
-        "frame sent once its first slot has crossed": lambda size: CORE_NS + crossing,
+        "frame sent once all of it has crossed": lambda size: CORE_NS * (size - 1) + lone,
+        "frame sent once its start word has crossed (the transmitter as built)": lambda size: lone,
     }
     for name, ready_after in models.items():
         best = min((worst_latency(first_bits, engine_out, groups, ready_after), groups)

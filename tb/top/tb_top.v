@@ -3,6 +3,13 @@
 
 module tb_top;
 
+    // Arrival envelope: the longest burst of back-to-back completing events
+    // and the time that each later one needs. The ASIC holds enough tokens
+    // for the burst at one frame per 13.3 ns and earns one per period. The
+    // 0.01 covers the rounding of 13.3 ns.
+    parameter integer ENVELOPE_BURST = 13;
+    parameter real ENVELOPE_PERIOD = 25.0;
+
 `include "toptb_link.vh"
 `include "toptb_registers.vh"
 
@@ -124,6 +131,7 @@ module tb_top;
     integer timeout_us = 400;
     integer random_state;
     reg     latency_checked = 1'b0;
+    reg     envelope_checked = 1'b1;
     reg     latency_trace = 1'b0;
     reg     outbound_disturbed = 1'b0;
 
@@ -394,10 +402,21 @@ module tb_top;
     integer slot_now;
     real    bit_now;
 
-    // Arrival envelope at the pins: 16 events at once, then one per 20 ns
-    real    envelope_tokens = 16.0;
+    // Arrival envelope at the pins: a token bucket as deep as the ASIC's,
+    // refilled one token per 20 ns
+    localparam real ENVELOPE_DEPTH = 1.0 + (ENVELOPE_BURST - 1) * (1.0 - 40.0 / 3.0 / ENVELOPE_PERIOD) + 0.01;
+    real    envelope_tokens = ENVELOPE_DEPTH;
     real    envelope_time = 0.0;
-    real    envelope_lowest = 16.0;
+    real    envelope_lowest = ENVELOPE_DEPTH;
+    real    back_to_back_last = -1.0e9;
+    integer back_to_back_run = 0;
+    integer back_to_back_longest = 0;
+
+    initial begin
+        asic.envelope_depth = ENVELOPE_DEPTH;
+        asic.envelope_period = ENVELOPE_PERIOD;
+        asic.tokens = ENVELOPE_DEPTH;
+    end
     integer envelope_events = 0;
     integer envelope_breaches = 0;
 
@@ -425,17 +444,21 @@ module tb_top;
                 search_end[event_engine[slot_now]] = search_end[event_engine[slot_now]] + event_search[slot_now] * CORE_NS;
             end
             if (event_completes[slot_now]) begin
-                envelope_tokens = envelope_tokens + (bit_now - envelope_time) / 20.0;
-                if (envelope_tokens > 16.0)
-                    envelope_tokens = 16.0;
+                envelope_tokens = envelope_tokens + (bit_now - envelope_time) / ENVELOPE_PERIOD;
+                if (envelope_tokens > asic.envelope_depth)
+                    envelope_tokens = asic.envelope_depth;
                 envelope_time = bit_now;
                 envelope_events = envelope_events + 1;
                 // One bit time of slack for the serializer's drift against the ASIC's own count
-                if (envelope_tokens < 1.0 - BIT_NS / 20.0)
+                if (envelope_tokens < 1.0 - BIT_NS / ENVELOPE_PERIOD)
                     envelope_breaches = envelope_breaches + 1;
                 envelope_tokens = envelope_tokens - 1.0;
                 if (envelope_tokens < envelope_lowest)
                     envelope_lowest = envelope_tokens;
+                back_to_back_run = (bit_now - back_to_back_last < 14.0) ? back_to_back_run + 1 : 1;
+                back_to_back_last = bit_now;
+                if (back_to_back_run > back_to_back_longest)
+                    back_to_back_longest = back_to_back_run;
             end
             classified = classified + 1;
         end
@@ -497,6 +520,17 @@ module tb_top;
             completion_read = completion_read + 1;
         end
     end
+
+    // A frame that the transmitter has started must never lack a slot
+    integer tx_starved_beats = 0;
+`ifndef TOPTB_MODEL
+    always @(posedge dut.tx_link.clk)
+        if (dut.tx_link.starved) begin
+            tx_starved_beats = tx_starved_beats + 1;
+            if (tx_starved_beats == 1)
+                check(1'b0, "transmitter had every slot of a started frame in time");
+        end
+`endif
 
     // SRAM pins stay idle while the controller is not built
     integer sram_busy_cycles = 0;
@@ -563,12 +597,14 @@ module tb_top;
                 check(asic.outbound_crc_errors == 0 && asic.outbound_framing_errors == 0
                       && asic.outbound_sequence_errors == 0, "outbound link free of CRC, framing and sequence errors");
             check(asic.outbound_protocol_errors == 0, "outbound frames of defined types only");
+            check(tx_starved_beats == 0, "no frame on the outbound link ran out of slots");
             check(asic.acknowledge_backward == 0, "inbound acknowledge never moved backwards");
             check(sram_cycles > 100 && sram_busy_cycles == 0, "SRAM clock running and every SRAM control idle");
             check(sram.unknown_controls == 0 && sram.contention == 0, "SRAM model saw no unknown chip enable and no bus contention");
             check(spi.x_on_miso == 0, "SPI MISO known during every data bit");
             if (latency_checked) begin
-                check(envelope_breaches == 0, "ASIC kept the arrival envelope at the pins");
+                if (envelope_checked)
+                    check(envelope_breaches == 0, "ASIC kept the arrival envelope at the pins");
                 check(latency_count > 0, "first-window headers were measured");
                 check(latency_over == 0, "first-window header latency within 400 ns");
             end

@@ -50,6 +50,8 @@ module toptb_asic #(
     real        acknowledge_time = 0.0;
     real        request_time = -1.0e9;
     reg [11:0]  request_sequence = 12'd0;
+    real        envelope_depth = 16.0;  // tokens of the arrival envelope, one per completing event
+    real        envelope_period = 20.0; // ns to earn a token
     real        tokens = 16.0;
     real        token_time = 0.0;
 
@@ -202,9 +204,9 @@ module toptb_asic #(
         reg        replaying;
         begin
             now = $realtime;
-            tokens = tokens + (now - token_time) / 20.0;
-            if (tokens > 16.0)
-                tokens = 16.0;
+            tokens = tokens + (now - token_time) / envelope_period;
+            if (tokens > envelope_depth)
+                tokens = envelope_depth;
             token_time = now;
             frame_is_training = 1'b0;
             frame_header_first = 1'b0;

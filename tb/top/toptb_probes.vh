@@ -25,20 +25,21 @@
                 && dut.arbiter.completion[64 * probe_engine + 60 +: 4] == 4'd1)
                 engine_out_time[dut.arbiter.completion[64 * probe_engine + 8 +: 16]] = $realtime;
 
-    // Slot words follow a head word whose type says completions
+    // Slots of a completion frame: the start word carries the first, and
+    // slot words follow it
     always @(posedge dut.outbound_fifo.wr_clk)
         if (dut.outbound_fifo.wr_valid && dut.outbound_fifo.wr_ready) begin
-            if (dut.outbound_fifo.wr_data[71])
-                outbound_write_completions = dut.outbound_fifo.wr_data[63:60] == OUT_COMPLETIONS;
-            else if (outbound_write_completions && dut.outbound_fifo.wr_data[63:60] == 4'd1)
+            if (dut.outbound_fifo.wr_data[87])
+                outbound_write_completions = dut.outbound_fifo.wr_data[79:76] == OUT_COMPLETIONS;
+            if (outbound_write_completions && dut.outbound_fifo.wr_data[63:60] == 4'd1)
                 arbiter_written_time[dut.outbound_fifo.wr_data[23:8]] = $realtime;
         end
 
     always @(posedge dut.outbound_fifo.rd_clk)
         if (dut.outbound_fifo.rd_valid && dut.outbound_fifo.rd_ready) begin
-            if (dut.outbound_fifo.rd_data[71])
-                outbound_read_completions = dut.outbound_fifo.rd_data[63:60] == OUT_COMPLETIONS;
-            else if (outbound_read_completions && dut.outbound_fifo.rd_data[63:60] == 4'd1)
+            if (dut.outbound_fifo.rd_data[87])
+                outbound_read_completions = dut.outbound_fifo.rd_data[79:76] == OUT_COMPLETIONS;
+            if (outbound_read_completions && dut.outbound_fifo.rd_data[63:60] == 4'd1)
                 tx_read_time[dut.outbound_fifo.rd_data[23:8]] = $realtime;
         end
 

@@ -38,16 +38,23 @@
         end
     endtask
 
-    // Burst of 16 first-window headers into empty lists, the envelope's largest
+    // Delay before a burst, which moves it against the core and tx clocks
+    integer burst_offset_ps = 0;
+
+    // A burst of first-window headers into empty lists. Every receive is
+    // posted first, so each header takes the first live entry of its
+    // engine. The ASIC sends the queued headers as fast as its envelope
+    // lets it, back to back while tokens last and then one per 20 ns.
     task latency_burst;
         input integer spread;
+        input integer count;
         integer n;
         reg [15:0] context_id;
         begin
             wait_outstanding_zero(200000.0);
             drain_lists;
             wait_outstanding_zero(200000.0);
-            for (n = 0; n < 16; n = n + 1) begin
+            for (n = 0; n < count; n = n + 1) begin
                 context_id = spread ? contexts[n % 4] : contexts[0];
                 send_post(context_id, 24'h3C, 32'hB000 + n, 1'b0, 1'b0, 2'b00);
             end
@@ -56,10 +63,59 @@
             while ((search_end[0] > $realtime || search_end[1] > $realtime || search_end[2] > $realtime
                     || search_end[3] > $realtime) && $realtime < timeout_us * 1000.0 - 50000.0)
                 #100;
-            for (n = 0; n < 16; n = n + 1) begin
+            #(burst_offset_ps / 1000.0);
+            for (n = 0; n < count; n = n + 1) begin
                 context_id = spread ? contexts[n % 4] : contexts[0];
                 send_header(context_id, 24'h3C, 32'hB000 + n, 2'b00);
             end
+        end
+    endtask
+
+    // Edge of the envelope on idle lists: the longest back-to-back burst that
+    // it allows, then headers at its sustained rate, all first-window. The
+    // ASIC sends a frame every 13.3 ns and the core clock repeats against
+    // that every 66.7 ns, so five rounds, each a frame later than the one
+    // before, meet every phase of the two.
+    task scenario_edge;
+        input integer spread;
+        integer round;
+        integer offset;
+        begin
+            latency_checked = 1'b1;
+            offset = burst_offset_ps;
+            for (round = 0; round < 5; round = round + 1) begin
+                burst_offset_ps = offset + round * 13333;
+                latency_burst(spread, spread ? 4 * WINDOW : WINDOW);
+                wait_outstanding_zero(100000.0);
+            end
+            check(latency_count == 5 * (spread ? 4 * WINDOW : WINDOW), "every header of the edge runs measured");
+            $display("edge: %0d headers, at most %0d back to back, fewest envelope tokens %0.2f",
+                     latency_count, back_to_back_longest, envelope_lowest);
+            check(back_to_back_longest == ENVELOPE_BURST, "the ASIC sent the envelope's longest burst back to back");
+        end
+    endtask
+
+    // Sixteen back-to-back first-window headers into one engine, beyond the
+    // envelope, at fifteen phases a third of a frame apart, which covers the
+    // 66.7 ns over which the frames and the core and tx clocks repeat. The
+    // ASIC's bucket is made 16 deep for it, so the envelope check is left out.
+    task scenario_burst16;
+        integer round;
+        begin
+            latency_checked = 1'b1;
+            envelope_checked = 1'b0;
+            contexts[0] = 16'h0042;
+            context_count = 1;
+            for (round = 0; round < 15; round = round + 1) begin
+                burst_offset_ps = round * 4444;
+                wait_outstanding_zero(200000.0);
+                asic.envelope_depth = 16.0;
+                asic.tokens = 16.0;
+                latency_burst(0, 16);
+                wait_outstanding_zero(100000.0);
+            end
+            check(latency_count == 15 * 16, "every header of the fifteen bursts measured");
+            check(back_to_back_longest >= 16, "the ASIC sent 16 headers back to back");
         end
     endtask
 
@@ -488,6 +544,7 @@
         if ($value$plusargs("events=%d", event_total)) ;
         if ($value$plusargs("case=%s", case_path)) ;
         if ($value$plusargs("rate=%d", offered_rate)) ;
+        if ($value$plusargs("offset_ps=%d", burst_offset_ps)) ;
         latency_trace = $test$plusargs("latency_trace");
         if ($test$plusargs("no_envelope"))
             asic.envelope_on = 1'b0;
@@ -501,19 +558,19 @@
         "mixed": begin
             latency_checked = 1'b1;
             random_events(event_total);
-            latency_burst(1);
+            latency_burst(1, 16);
         end
         "single": begin
             latency_checked = 1'b1;
             contexts[0] = 16'h0042;
             context_count = 1;
             random_events(event_total);
-            latency_burst(0);
+            latency_burst(0, 16);
         end
         "stall": begin
             latency_checked = 1'b1;
             scenario_stall;
-            latency_burst(1);
+            latency_burst(1, 16);
         end
         "crc":        scenario_crc;
         "window":     scenario_window;
@@ -524,6 +581,9 @@
         "sramreset":  scenario_sram_reset;
         "ctrlreset":  scenario_ctrl_reset;
         "corereset":  scenario_core_reset;
+        "burst16":    scenario_burst16;
+        "edge":       scenario_edge(0);
+        "edgespread": scenario_edge(1);
         "rated":      scenario_rated(0);
         "spread":     scenario_rated(1);
         "case":       run_case(case_path);
