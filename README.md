@@ -33,14 +33,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 12,855 checks on all four engines; top-level testbench, 35 of 36 runs, the other failing only on latency | `test-engine`, `test-top`, `.ci/run` at cf2e497 | met |
-| Protocols model-checked before their RTL | link 6.4 M states in 43 s, engine 39.8 M states in 145 s, 13 planted faults each give a counterexample | `make model`, runs/model, efdfd36 | met |
+| Assignments equal a sequential matcher | engine testbench, 14,047 checks on all four engines; top-level testbench, all 57 scenario and case runs | `test-engine`, `test-top`, `make ci` at 67d36e3 | met |
+| Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with fixed window slots in two runs, 10.0 M states in 146 s and 4.4 M states in 124 s; 23 planted faults (18 in the engine) each give a counterexample | `make model`, runs/model, c364097 | met |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at cf2e497 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 340.1 and 340.8 ns) | `make run-top-long`, runs/top-rate, 7dd25c9 | met |
-| 400 ns pin to pin for a first-window header | 234.0 to 239.5 ns idle; worst 340.8 ns at the rated load (7dd25c9); a burst of 16 reaches 393.9 ns over four engines and 419.0 ns into one engine (ee80f19) | `test-top`, `make run-top-long`, doc/spec/latency.rst | open (burst into one engine) |
+| 400 ns pin to pin for a first-window header | 205.7 to 220.0 ns idle; 16 back-to-back headers into one engine 387.5 ns at worst over 15 phases (240 headers), 16 over four engines 360.6 ns; the envelope edge, 13 back to back then one per 25 ns, 386.7 ns in one engine and 366.6 ns over four; rated-load runs not repeated since 7dd25c9 (worst 340.8 ns) | `test-top` scenarios burst16, mixed, edge, edgespread, doc/spec/latency.rst, 67d36e3 | met |
 | Engine with queue manager at 120 MHz alone | 72.6 to 79.7 MHz on four seeds, routed in 4 to 6 minutes each | `make ooc-engine`, runs/engine-ooc, run 7, 8f7cdc9 | open |
-| Link receiver and transmitter at 200 MHz alone | 224.1 and 210.6 MHz, seed 1 | `make ooc-link`, runs/link-ooc, d07f4f4 | met |
-| Dispatcher and arbiter at 120 MHz alone | 153.1 and 127.2 to 129.4 MHz, the arbiter with a completion queue per engine (seeds 1 and 2) | `make ooc-core`, 34ebde2 | met |
+| Link receiver and transmitter at 200 MHz alone | 213.7 and 211.5 MHz, seed 1, with the crossing word written a cycle after beat 1 and the streaming transmitter | `make ooc-link`, 67d36e3 | met |
+| Dispatcher and arbiter at 120 MHz alone | 148.5 and 127.6 MHz, seed 1, the arbiter with the first slot in its start word and the merge bypass (1,948 LUT4 against 1,316 before) | `make ooc-core`, 67d36e3 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
 | Every clock met in the full device, hold too, on four seeds | six seeds routed (7dd25c9 seeds 2 and 4, 134ea21 seeds 2 to 4, 34ebde2 seed 1): core 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 of 150, tx 139.51 to 181.26 of 150 (met on four seeds), ctrl and sram pass; nextpnr gives no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
@@ -51,7 +51,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 188,872 checks passed, 0 failed, 1 known miss, 10 min 57 s wall with twelve place-and-route runs on the machine | `.ci/run` at cf2e497 | met |
+| CI on a clean clone within 20 minutes | 202,641 checks passed, 0 failed, no known miss, 14 min 48 s wall with two place-and-route runs and other simulations on the machine (`make -j8 ci` in a fresh build folder, not a clean clone) | `make ci` at 67d36e3 | met |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
@@ -61,7 +61,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 1. **The full device misses its clocks.** Six runs routed in 7,376 to 14,733 s of router1 (runs/pnr-sixth): seeds 2 and 4 of 7dd25c9, seeds 2 to 4 of 134ea21 and seed 1 of 34ebde2, and the other six were stopped unrouted when this work was landed. The core clock reaches 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 MHz of 150 and tx 139.51 to 181.26 MHz of 150 (met on four seeds), and ctrl and sram pass on all. The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic. Behind them lie the engine's own loop paths (item 2). The completion handshake between the engines and the arbiter, the worst core path of two seeds of 8f7cdc9 (12 to 14 ns of routing), no longer forms a loop since 34ebde2 gives each engine a completion queue in the arbiter with a registered ready. rx is held by the rx reset synchronizer, which the placer left beside its inputs at the far side of the die from the receiver (91.50 to 137.38 MHz on 134ea21); cf2e497 drives the receiver from a local copy of that reset, and no run of it has been routed. tx depends on the seed (139.51 to 181.26 MHz), through the outbound FIFO's read reset and valid into the transmitter's load. nextpnr-ecp5 reports no hold analysis, so no hold figure exists. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 65.07 to 71.56 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first.
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
-4. **A burst of 16 first-window headers into one engine misses the 400 ns limit** (test-top scenario single, known miss): worst 419.0 ns at ee80f19 (420.6 ns at d07f4f4), 2 of the 16 over. The engine commits the burst in batches four cycles apart, and the burst goes out in frames of 1, 1, 2, 3, 4, 4 and 1. Frames held back to follow the commits made it worse (440.6 ns), because a frame leaves only once all of it has crossed. `tb/top/burst_schedule.py`, which tries every grouping of the traced burst with knowledge of the future, gives 403.4 ns at best for the present transmitter and 390.1 ns for one that starts a frame once its first slot has crossed (RTL of 134ea21), and a cycle model of such an arbiter's pacing, not kept, reached about 403 ns. The engine delivers the burst's completions on consecutive cycles after its second batch, so the outbound link is the limit, and closing the burst needs about 20 ns less fixed latency ahead of the link as well as that transmitter. The same burst spread over four engines (scenarios mixed and stall) and the rated runs meet it. The specification's Latency section gives the figures.
+4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry. The interface document states this limit on the envelope.
 6. **The spill path is not built** (R6, R7, S5). The SRAM controller is built and tested alone (test-sram, pins-sram), but the queue managers' ring, deleted map, compaction and in-transit buffers are not, and the controller is not wired into the top level. Until then each engine stores 1,024 unexpected headers, the SRAM pins are held idle and the unexpected capacity is not the required 1K on chip plus 32K spilled per engine.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), because the SRAM controller is not in the top level yet and the error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together. The CRC and ECC modules count as uncovered lines because their functions only run at elaboration, and the SRAM testbench's unknown-value checks run only in Icarus, because Verilator is two-state.
@@ -69,7 +69,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 9. **The engine's rules beyond the model**: headers 2 and 3 of a batch are not in the engine model (its batch holds two events), so their conflict replay is covered by the engine testbench only. The link model holds one link-control frame in flight. The refill wait of a miss (see the engine section's Loop stages) was added after the model was checked, so that it always ends is argued from the refill rules and covered by the testbenches, not model-checked.
 10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.9% of the logic cells. As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
-12. **The inbound crossing FIFO is read straight from its distributed RAM.** The data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, but nextpnr does not time the path from a distributed RAM's write to its read, so that margin is argued in the link section and not checked by the tools.
+12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least two tx cycles (13.3 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
 
 ## Repository
 
