@@ -92,6 +92,16 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    forwarded clock presence              rx, core        ``rx_clock_monitor``, toggle of a free      none, a level
                                                          running divider, two flops, timeout
    outbound retrain request              core, tx        ``pulse_sync``                              none, one pulse per request
+   spill requests (163 bits)             core, sram      ``async_fifo``, 16 words and its output     pointer below one sram period
+                                                         register, Gray pointers, two flops,         (8 ns)
+                                                         flushed as one unit
+   spill responses (162 bits)            sram, core      ``async_fifo``, as above                    pointer below one sram period
+                                                                                                     (8 ns)
+   spill restart                         sram, core      pulse after the sram reset, behind the      none, one pulse per reset
+                                                         synchronized reset level
+   core reset to the sram side           core, sram      two-flop synchronizer                       none, a level
+   SRAM write and read data              sram, capture   I/O cell registers on the 270 degree copy   5 ns each way (SRAM interface
+                                                         of the sram clock                           timing budget)
    rx clock lost                         core, rx        asynchronous reset assertion                none
    soft resets                           ctrl, all       asynchronous reset assertion                none
    rst_gearing and rst_gearing_rx        ctrl, rx, tx    asynchronous reset of CLKDIVF, IDDRX2F,     none, the link domains are
@@ -111,6 +121,6 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    RESET_N, PLL locks                    pins, all       asynchronous reset assertion                none
    ====================================  ==============  ==========================================  ==============================
 
-Nothing crosses into or out of the sram domain in the top level yet, because the SRAM controller, which is built and tested alone, is not wired in until the queue managers' spill path exists. The spill request and response FIFOs will cross between core and sram with an epoch bit, as the specification's Internal interfaces section fixes.
+The spill request and response FIFOs of the SRAM controller cross between core and sram, and every request and response carries the epoch bit that the specification's Internal interfaces section fixes, so a response issued before an sram reset is never taken as a new one.
 
 nextpnr has no maximum-delay constraint for a crossing, and ``set_false_path`` has no effect in it. It does not time a path between two unrelated clocks against either period, but it reports the longest routed delay for each pair of clocks as a "Max delay" line, which ``flow/report.py`` extracts. The place-and-route record compares each of those delays with the bound above.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
 
 .. list-table:: Review results
    :header-rows: 1
@@ -47,14 +47,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Grouped SRAM writes let a read overtake a pending delete or a write
      - high
      - Per-manager requests complete in order, deletes go to an on-chip map, scans cover headers in transit
-     - ``test-sram`` per-port order; the queue managers' spill path is not built
-     - open
+     - ``test-sram`` per-port order; ``test-spill`` cases r6 (a post takes a spilled header whose delete has not reached the SRAM, a header read back before its write group is flushed) and r3, with planted faults on the order and the epoch
+     - passed
    * - R7
      - Deleted spill records are reclaimed only when they return, so the ring fills with dead records
      - high
      - Deleted map of 32K bits, ring head skips deleted records, filters gate ring scans
-     - spill path not built
-     - open
+     - ``run-spill`` case r7 (1,024 stale headers on chip, then 32,768 header and post pairs that spill and are taken, no overflow); ``test-spill`` capacity
+     - passed (``run-spill`` is a full run outside CI)
    * - R8
      - A deep search blocks the engine, delaying a later first-window header to about 1 us
      - high
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Deleted records behind one live record fill the spill ring
      - medium
      - Compaction of the ring when deleted records pass half of it
-     - spill path not built; rule in the queue manager section
-     - open
+     - ``run-spill`` case s5 (one live record at the ring head and the ring full of deleted records, compaction while scans and returns run); ``test-spill`` planted compaction faults
+     - passed (``run-spill`` is a full run outside CI)
    * - T1
      - Proposed: batches end where the context changes, so each slot compares its context once for four rows (about 1,000 LUTs less per engine). Five contexts over four engines put two on one engine, whose alternating events form one-event batches, 11.25 M matches/s against 12.8 M needed, and the unit drops to about 28 M/s. Five headers of alternating contexts into an idle engine reach 418 ns.
      - high
@@ -139,5 +139,78 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Made. We read the requirement as behaviour and record the reading here. A planted fault on the row movement changes no completion in some runs, so the testbench compares every row with a direct compare at every C0.
      - ``test-engine`` and ``test-engine-verilator`` (row check in every test; a planted fault on the slot 31 bit gave 568 of 148,271 rows wrong); ``test-engine-unit`` window bench
      - passed
+
+   * - E1
+     - Fixed slots, batch of header H0 that misses, post P1 and header H2 with H0's key: P1 reads its filter and the search flag from before H0, is appended, and H2 takes it, where a sequential matcher gives P1 to H0
+     - high
+     - A header that misses or a post that scans sends every later post of its batch to the slow-path queue, and a post is appended only once every earlier missed header is counted in the filters
+     - ``make model`` (engine-e1-post-behind-miss fails); ``test-engine`` miss_post_batch and ``miss_post_batch.evt``
+     - passed on the present engine, whose batch ends at a missed header; the fixed-slot engine is not built
+   * - E2
+     - Fixed slots, refill held during a deep search of 2,000 entries: header H1 takes entry 1, entry 33 cannot land, and header H2 whose receive it is waits about 22 us
+     - high
+     - Refill and deep search share one stream from the RAM list head; every streamed entry is offered to the waiting misses and cancels first and lands only if none takes it
+     - ``test-engine`` refill_during_search
+     - open: about 1,950 cycles on the present engine, which holds refill during a search (README known issue 5)
+   * - E3
+     - Fixed slots, a 22 us search under the rated load in its context: every post waits, the 16-entry queue fills in about 0.25 us, and the dispatcher stops all four engines
+     - high
+     - A post that matches no waiting header is appended at once behind the recorded tail; searches never stop the engine from taking events
+     - planned ``make run-top-long`` scenario; not built
+     - open
+   * - E4
+     - Fixed slots, 32 receives for a tag that is never sent fill the window, and every later header of that context deep-searches alone: about 9 M matches/s
+     - medium
+     - Waiting misses share one streaming pass, each entry going to the oldest waiting miss that matches it; the rate is stated in the interface document
+     - ``make model`` (engine-e4-join-during-pass, engine-e4-youngest-takes fail); ``make rate-engine`` rate_standing
+     - open: 19.3 M/s on the present engine against 32
+   * - E5
+     - Fixed slots, a list of 2,048 entries, header H0 takes a window entry and post P1 follows: a full check from the previous iteration's count rejects P1, which a sequential matcher accepts
+     - medium
+     - While the registered count is within eight of 2,048, a batch holds one event
+     - ``make model`` (engine-e5-full-check-from-previous fails); ``test-engine`` full_spacing
+     - passed on the present engine, whose batch holds one event above 2,040 entries
+   * - E6
+     - Review of the first fixed-slot draft: a post taken by a header that is not right behind it, and lane 1's second select without the post columns, either consume a post twice or strand a post and a header
+     - high
+     - A post taken by any header of its batch needs no place; lane 1's second select drops lane 0's pick from its row and its post columns
+     - ``test-engine`` ``batch_post_columns.evt``
+     - passed on the present engine and on the draft's RTL; the draft was not kept
+   * - E7
+     - Same review: a filter read made one cycle before a header is sent for storing is written back as safe after the unsafe mark, and a post then misses that header
+     - high
+     - A read is unsafe when a store is sent between the read and its result, and the mark wins over a result in the same cycle
+     - ``test-engine`` store_race
+     - passed on the present engine
+   * - E8
+     - Same review: the counter sweep after a core reset clears the increment of a header stored during the sweep, and a later post misses it
+     - high
+     - Counter updates wait until the sweep has ended
+     - ``test-engine`` reset_store
+     - passed on the present engine
+   * - E9
+     - Same review: once anything joins the slow-path queue under backlog, one event joins per iteration and the engine falls to about 9 M matches/s; with 32 standing receives the same
+     - high
+     - Posts that match no waiting header are appended from the loop, several events may join per commit
+     - ``make rate-engine`` rate_stale and rate_standing
+     - open: the draft reached 36.8 M/s stale and 7.5 M/s standing
+   * - E10
+     - Same review: first-window headers behind five misses, behind a resume or near a full list wait for the whole slow-path queue (up to 46 us), and offers held to the queue head serve one miss per pass
+     - medium
+     - Several joins per commit, a resume that passes when it cannot change order, exact near-full and could-overflow conditions
+     - ``test-engine`` waiting_latency and r8_latency
+     - open (README known issue 5)
+   * - E11
+     - Same review: an entry lost to an unread double-bit error still counts toward the full check, so 2,047 good entries and one lost one reject a post that the reference accepts
+     - low
+     - None yet: the entry is found lost only when it is read
+     - ``test-engine`` lost_full
+     - open
+   * - E12
+     - Same review: with one to four entries in RAM behind a full window, a restart of the stream from the head can hold the tail entry against every append, and the loop stops once the append queue is full
+     - low
+     - An append waits only while the stream's decide step holds the tail entry
+     - ``test-engine`` tail_append
+     - passed on the present engine
 
 The link model also showed that a window of half the sequence space is already safe, so the eighth chosen for R1 has a margin of four. The engine model found three rules that the plan left open, and each is now in the specification: a window hit waits during a deep search while the unexpected list is full, a header in overflow waits while any search is pending, and a scan decides whether the posted list is full from the count at its launch.

@@ -29,27 +29,10 @@ The reasons for each bank are as follows.
 
 Banks 2, 3, 4 and 6 run at 2.5 V, the only rail the board routes to them. LVDS inputs and outputs and LVCMOS25 all work at that VCCIO, and the constraints set each bank's VCCIO explicitly so that nextpnr checks the standards against it.
 
-SRAM while the controller is not wired
---------------------------------------
+SRAM pins
+---------
 
-The SRAM controller is built and tested on its own but is not wired in until the queue managers' spill path is built. Until then the top level drives the bus to an idle state that is safe for a pipelined synchronous SRAM.
-
-.. table:: SRAM pins at idle
-
-   ===============  ===============  ===================================================
-   Signal           Level            Reason
-   ===============  ===============  ===================================================
-   sram_clk         125 MHz          clk_sram inverted, forwarded by ODDRX1F
-   sram_ce_n        high             chip deselected
-   sram_adv_ld_n    low              every clock loads a new cycle, a deselect while
-                                     CE_N is high, so the SRAM never continues a burst
-   sram_we_n        high             no write
-   sram_bw_n        all high         no byte written
-   sram_oe_n        high             SRAM outputs off
-   sram_zz          low              not asleep, so the first access needs no wake time
-   sram_address     zero
-   sram_data        not driven       released by the FPGA and by the SRAM
-   ===============  ===============  ===================================================
+The SRAM controller drives the address, control and data pins from registers in the I/O cells on the 125 MHz clock and captures read data on the shifted copy (see SRAM controller). While no request is pending the bus is left in a deselect state that is safe for a pipelined synchronous SRAM: CE_N high, ADV/LD_N low so that every clock loads a deselect, WE_N, all byte writes and OE_N high, ZZ low and the data bus released. The clock leaves inverted through an ODDRX1F.
 
 Every SRAM output uses LVCMOS25 with 8 mA drive and fast slew, which suits point-to-point traces at 125 MHz. Drive and slew are assumed board figures, like the pad delays that the SRAM interface timing budget marks as assumed.
 

@@ -242,10 +242,9 @@ Training frames are not passed on. Every other frame is, idle frames included, a
    spill_response_index    15      index of the read
    spill_response_epoch    1       epoch of the request that it answers
    spill_response_data     144
-   spill_restart           1       one-cycle pulse when the SRAM domain has left reset
    ======================  ======  ===============================================================
 
-A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each queue manager's requests complete in the order issued. Writes have no response, so a write counts as complete when a later read of the same queue manager is answered. A response whose epoch differs from the queue manager's current epoch is dropped. The request ports are not ready from an SRAM reset until ``spill_restart``. On that pulse the queue manager flips its epoch and issues again every read that was not answered and every write issued after its last answered read.
+A record is four 36-bit SRAM words at address ``{engine, index, word}``. Each queue manager's requests complete in the order issued. Writes have no response, so a write counts as complete when a later read of the same queue manager is answered. The request ports are not ready from an SRAM reset until the controller's restart. The engines carry only the request and response ports, so the top level passes the restart on as a response with the epoch that the queue manager is not using. On that response the queue manager flips its epoch and issues again every read that was not answered and every write issued after its last answered read (see SRAM controller, In the top level).
 
 .. table:: Outbound crossing word (88 bits)
 

@@ -85,7 +85,12 @@ Two paths cross between ``clk_sram`` and ``clk_sram_capture``, whose phase is fi
 
 The bounds leave 1 ns of the 6 ns for clock skew, phase error and setup. Hold is 2 ns plus the path on both, because the opposite clock edge comes 2 ns before the launch. ``make pins-sram`` checks both against their bounds.
 
+Top-level model
+---------------
+
+The top-level testbench uses the SRAM model of the controller's testbench with the figures above, behind a board delay of 0.45 ns (A) on every trace, the middle of the assumed range. The FPGA side of that simulation is RTL, so its outputs leave with no I/O register delay and the setup and hold margins seen at the part are those of the clock phases alone. The model checks them all the same, so a change of the launch edges or of the forwarded clock shows up there.
+
 What was not checked
 --------------------
 
-No figure of this budget comes from a data sheet or a board. IBIS simulation, signal integrity and the PLL phase error were not examined. nextpnr does not time the pins, so the I/O register clock to pad and the pad to register delays are assumptions, not tool figures.
+No figure of this budget comes from a data sheet or a board. The top-level scenarios never spill, so the SRAM traffic of real queue managers has only run against the controller's own testbench and the spill port model of the queue manager's testbench, not through the pins. IBIS simulation, signal integrity and the PLL phase error were not examined. nextpnr does not time the pins, so the I/O register clock to pad and the pad to register delays are assumptions, not tool figures.

@@ -5,7 +5,7 @@ FULL_RUNS += ooc-engine
 
 ENGINE_BUILD := $(BUILD)/engine
 ENGINE_SOURCES := rtl/common/secded_encode.v rtl/common/secded_decode.v $(sort $(wildcard rtl/engine/*.v))
-ENGINE_BENCHES := secded engine_fifo linked_list match_window queue_manager
+ENGINE_BENCHES := secded engine_fifo linked_list match_window queue_manager queue_spill
 ENGINE_LINT_TOPS := tm_engine tm_queue_manager
 ENGINE_SEEDS := 1 2 3 4
 ENGINE_FREQ := 120

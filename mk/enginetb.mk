@@ -7,9 +7,11 @@ FULL_RUNS += rate-engine
 
 ENGINETB := $(BUILD)/enginetb
 ENGINETB_RESULT := $(PYTHON) tb/engine/result.py
-ENGINETB_BENCH := tb/engine/tb_engine.v tb/ref/tm_reference.v
+ENGINETB_BENCH := tb/engine/tb_engine.v tb/ref/tm_reference.v tb/engine_unit/tb_spill_sram.v
 ENGINETB_RTL = $(sort $(wildcard rtl/engine/*.v))
 ENGINETB_LIBRARIES := -y rtl/engine -y rtl/common -y sim/ecp5 -Irtl/engine -Irtl/common
+# The shifting-window engine has other internal signals for the C0 row probe.
+ENGINETB_DEFINES = $(if $(filter %/tm_match_window.v,$(ENGINETB_RTL)),-DENGINETB_SHIFTING_WINDOW)
 ENGINETB_FAULTS := wildcard_ignored last_match_wins reject_not_persistent hash_drops_group status_dropped
 ENGINETB_BINARY := $(ENGINETB)/verilator/Vtb_engine
 
@@ -37,8 +39,19 @@ test-reference:
 enginetb-cases:
 	$(PYTHON) tb/engine/make_cases.py
 
-# Engine testbench in Icarus: every test on engine 0, the event lists on
-# engines 1 to 3 as well
+# Engine testbench in Icarus. The tests are shared out over the four engine
+# numbers so that the four runs take about the same time, and every run
+# replays the event lists.
+
+ENGINETB_TESTS_0 := random,single_context,reset_mid_traffic,cancels,conflicts,batch_posts,posted_full
+ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),deep_search,r8_latency,cancel_during_search
+ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),same_key,ecc,replay
+ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,replay
+# unexpected_full and overflow_resume fill the chip and the spill ring (33,792
+# headers), once and five times, and a post then scans the whole ring, which
+# takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.
+ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,replay
+ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,replay
 
 test-engine:
 	@mkdir -p $(ENGINETB) $(RESULTS)
@@ -46,14 +59,11 @@ test-engine:
 	for engine in 0 1 2 3; do \
 	  rm -f $(ENGINETB)/engine$$engine.vvp; \
 	  iverilog -g2012 -P tb_engine.ENGINE=$$engine -o $(ENGINETB)/engine$$engine.vvp \
-	    $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
+	    $(ENGINETB_DEFINES) $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
 	done
-	timeout 1500 vvp -n $(ENGINETB)/engine0.vvp +seed=1 +evt_list=$(ENGINETB)/evt_icarus.txt \
-	  >> $(ENGINETB)/icarus0.log 2>&1 & \
-	for engine in 1 2 3; do \
-	  timeout 1500 vvp -n $(ENGINETB)/engine$$engine.vvp +tests=replay +evt_list=$(ENGINETB)/evt_icarus.txt \
-	    >> $(ENGINETB)/icarus$$engine.log 2>&1 & \
-	done; \
+	$(foreach engine,0 1 2 3,timeout 1500 vvp -n $(ENGINETB)/engine$(engine).vvp +seed=1 \
+	  +tests=$(ENGINETB_TESTS_$(engine)) +evt_list=$(ENGINETB)/evt_icarus.txt \
+	  >> $(ENGINETB)/icarus$(engine).log 2>&1 &) \
 	wait
 	$(ENGINETB_RESULT) test-engine $(RESULTS)/test-engine.txt $(ENGINETB)/icarus0.log \
 	  $(ENGINETB)/icarus1.log $(ENGINETB)/icarus2.log $(ENGINETB)/icarus3.log
@@ -63,7 +73,7 @@ test-engine:
 $(ENGINETB_BINARY): $(ENGINETB_BENCH) $(ENGINETB_RTL)
 	@mkdir -p $(ENGINETB)/verilator
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tb_engine \
-	  -Mdir $(ENGINETB)/verilator $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) \
+	  -Mdir $(ENGINETB)/verilator $(ENGINETB_DEFINES) $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) \
 	  > $(ENGINETB)/verilator-build.log 2>&1
 
 test-engine-verilator:
@@ -83,6 +93,6 @@ rate-engine:
 	rm -f $(ENGINETB)/rate.log
 	$(MAKE) --no-print-directory $(ENGINETB_BINARY) || tail -20 $(ENGINETB)/verilator-build.log
 	[ ! -x $(ENGINETB_BINARY) ] || timeout 1500 $(ENGINETB_BINARY) +seed=3 \
-	  +tests=rate_alternating,rate_same_key,rate_stale +rate_matches=1000000 \
+	  +tests=rate_alternating,rate_same_key,rate_stale,rate_standing +rate_matches=1000000 \
 	  > $(ENGINETB)/rate.log 2>&1 || true
 	$(ENGINETB_RESULT) rate-engine $(RESULTS)/rate-engine.txt $(ENGINETB)/rate.log

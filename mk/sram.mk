@@ -130,3 +130,18 @@ ooc-sram:
 	grep -E "^\s+Number of cells|TRELLIS_(COMB|FF|DPR16X4)|CCU2C" $(SRAM_OOC)/utilization.txt | tail -n 5 >> $(RESULTS)/ooc-sram.txt || true; \
 	echo "ooc-sram: $$passed passed, $$failed failed" | tee -a $(RESULTS)/ooc-sram.txt; \
 	[ $$failed -eq 0 ]
+
+# Spill path of the queue managers against an SRAM model at its spill port,
+# in Verilator, with planted faults. CI runs the short cases and the full
+# capacity, in about seven minutes. The two cases of 32,768 header and post
+# pairs take two to three minutes each and run with the full runs.
+CI_TESTS += test-spill
+FULL_RUNS += run-spill
+
+.PHONY: test-spill run-spill
+
+test-spill:
+	tb/engine_unit/run_spill.sh $(RESULTS)/test-spill.txt $(BUILD)/spill/short short
+
+run-spill:
+	tb/engine_unit/run_spill.sh $(RESULTS)/run-spill.txt $(BUILD)/spill/full full

@@ -23,9 +23,29 @@ At the end of every test, and after every sub-case that resets the engine, the t
    ``event_pulses`` 5              none without injection, at least one per injected single error
    ``event_pulses`` 6              one per injected double error
    ``event_pulses`` 7              none
-   ``spill_request_valid``         never asserted while the spill path is absent
+   spill port                      every request in order and in its epoch (the SRAM ring model)
    ``event_ready`` in reset        never high
+   valid window slots, by age      the first live entries of the reference's posted list, up to 32,
+                                   within 64 cycles
    ==============================  =================================================================
+
+The testbench also watches the window from the ports of ``tm_engine_window`` and the lane rows of the loop. It gives every landing a stamp in landing order, so it knows the age of every valid slot without reading the age matrix, and it checks the following in every test:
+
+.. table:: Window probes
+
+   ===============================  ====================================================================
+   When                             Check
+   ===============================  ====================================================================
+   every landing                    ``land_slot`` is one-hot and is the lowest free slot
+   the cycle after a landing        row and column of the new slot in ``older`` make every other valid
+                                    slot older
+   every removal                    no free slot is removed
+   every C0                         each lane's row equals a direct compare of its key with the window
+                                    (a cancel by context and handle)
+   every C0                         each valid slot still holds the handle that landed there
+   every C0                         for each lane's row, the first match defined by ``older`` is the
+                                    slot with the oldest stamp
+   ===============================  ====================================================================
 
 A watchdog fails the test when events are queued or completions are outstanding and neither an event nor a completion has moved for 20,000 core cycles. The longest legal pause is a deep search of 2,048 entries, well inside that. The test then resets the engine and goes on with the next one.
 
@@ -34,10 +54,12 @@ Every test resets the engine first and presents its first event in the first cyc
 Tests
 ~~~~~
 
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs every test on engine 0 with longer random traffic and short rate runs. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+
 .. table:: Engine tests
 
    ======================  ===========================================================================  ===========
-   Test                    What it checks                                                               Review
+   Test                    What it checks                                                               Covers
    ======================  ===========================================================================  ===========
    reference self-test     hand-worked completions for matches, wildcards, order of stored headers,     none
                            cancels, both full lists, both flags, ECC outcomes and the pairing rules.
@@ -63,14 +85,15 @@ Tests
    posted_full             2,048 live entries, rejection and ``post_reject``, the persistence case of   R4
                            the sequential rules, cancels and deep matches while rejecting, resume,
                            and capacity again after 60 removals at random positions
-   unexpected_full         1,024 stored headers, ``overflow``, posts and cancels during overflow,       R4
+   unexpected_full         33,792 stored headers (1,024 on chip, 32,768 in the ring), ``overflow``,     R4
+                           posts and cancels during overflow,
                            alternating type 5 and type 6 with both lists full, resume and resend
    deep_search             a window miss and a later hit on slot 31, 0 or 16 in one batch, with more    R5
                            hits behind them, then a 1,500-entry list with deep hits, a full miss and
                            window hits, each list drained in order afterwards
    r8_latency              a lone window hit on an idle engine completes within 6 core cycles; a        R8
                            window hit behind a deep search of 558 entries, and behind a scan of
-                           990 stored headers, completes within 15 core cycles and before the
+                           990 stored headers, completes within the latency bound and before the
                            searching event
    cancel_during_search    the cancel example of the match engine section, with and without a later     R8
                            entry that the second header must take
@@ -79,17 +102,64 @@ Tests
                            error gives status 1 when the entry is consumed by a deep search, from the
                            window after refill, or by a cancel. A double error gives one type 7,
                            found by a deep search, by refill and by a cancel's search.
+   waiting_latency         a window hit behind each kind of waiting event: a miss under a deep search   R8, E3
+                           of 600 entries, a second miss during that search, a post that scans 960
+                           stored headers, a post that waits behind the miss it will take, a cancel
+                           that misses the window, a resume behind a deep search, a post that waits
+                           behind a post that scans 300 headers or behind a cancel that misses, and
+                           five headers that match nowhere. The hit is sent right behind the waiting
+                           events and 40 cycles later, and must complete within the latency bound
+                           and before the waiting event's own completion.
+   slow_path_full          24 window misses (deep hits and headers found nowhere) with posts that       E3
+                           take the stored ones, posts that match nothing and window hits between
+                           them, more than the slow-path queue holds, then drained. Once with
+                           ``completion_ready`` high and once with stalls.
+   age_slots               32 entries fill the slots and are freed by headers and cancels in reverse,   age matrix
+                           shuffled and randomly spaced order. The entries that land in the freed
+                           slots, new posts or RAM entries brought in by refill, share one key, some
+                           with wildcards, and 32 headers of that key must take them oldest first.
+                           Every slot is freed and filled once, and the age order differs from the
+                           slot order, so a first match by slot number fails.
+   overflow_resume         overflow set with the unexpected list full, then a post that scans or a      R4
+                           cancel that misses the window, a resume, and window hits, back to back and
+                           three cycles apart. A window hit before the resume returns type 6, and
+                           those behind it must match.
+   miss_post_batch         header H0 that matches nowhere, post P1 and header H2 with H0's key,         E1
+                           behind 0 to 7 window hits so that the three fall into batches in every
+                           alignment, back to back and one cycle apart. P1 must take H0 and H2 is
+                           stored.
+   refill_during_search    a header searching a list of 2,000 entries for its last entry, header H1     E2
+                           taking entry 1, then header H2 whose receive is entry 32 (33rd posted).
+                           Sent once H1 has completed, H2 must complete within the latency bound.
+                           Sent 0 and 4 cycles behind H1, it must complete before the search.
+   full_spacing            2,048 live entries, then 30 rounds of a header or cancel that frees an       E5
+                           entry (window entries, the last six deep ones) and a post 0 to 11 cycles
+                           later, with random gaps between rounds. Every post must be accepted. Then
+                           one freed entry and two posts, the second one rejected, and a resume.
+   store_race              a header that searches eight RAM entries and is stored, and a post with its  Event queue
+                           key 0 to 47 cycles behind it, so that the post's counter read falls on
+                           every cycle around the store. The post must take the header.
+   reset_store             64 headers stored from the first cycle after reset, while the counting       Reset
+                           filters clear, then the posts that take them, at once and 300 and 600
+                           cycles later
+   tail_append             a full window with 1 to 4 entries in RAM, then ten posts, with the engine    Posted list
+                           settled first and without
+   lost_full               2,047 live entries and one lost to an injected double error that the         ECC
+                           engine has not read yet, then a post. The reference treats the lost
+                           entry as never posted, so the post must be accepted.
    replay                  every ``.evt`` file under ``tests/cases``, once for each engine              models
    rate_alternating        post then header in one context at full input rate                           R11
    rate_same_key           same-key headers against receives posted first                               R11
    rate_stale              as rate_alternating with eight stale unexpected headers stored, four of      R10
                            them in the traffic's context
+   rate_standing           as rate_alternating with 32 receives for a tag that is never sent standing   E4
+                           in the window
    ======================  ===========================================================================  ===========
 
 Latency bound
 ~~~~~~~~~~~~~
 
-A header that hits the window while an earlier event searches must not wait for the search. The test measures from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high, and the bound is 15 core cycles. We derive it from the six cycles of a window hit on an idle engine (see the match engine's Latency), plus one cycle in the input FIFO register, which a header right behind the searching event may have to pass, plus one iteration (four cycles) in which the searching event leaves the batch, plus four cycles of margin. The scan case gives 14 cycles in Icarus (seed 1) and 15 in Verilator (seed 2), so it uses all of the margin there. Both searches in the test take far longer than the bound, so an engine that waits for the search fails clearly. The test first checks the six cycles themselves with a lone window hit on an idle engine.
+A header whose receive is in the window must not wait for a search or scan ahead of it. The tests measure from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high. A lone window hit on an idle engine must take at most 6 cycles, and a window hit behind a waiting event at most 11, both from the match engine's Latency section (the six cycles of an idle engine plus the iteration that takes the waiting event into the slow-path queue). The same bound of 11 applies to a header whose receive became one of the first 32 live entries while a deep search runs, once the header that freed the place has completed. Every search and scan in these tests takes hundreds of cycles, so an engine that waits for one fails clearly.
 
 ECC injection
 ~~~~~~~~~~~~~
@@ -101,7 +171,28 @@ Event-list files
 
 The reader accepts the four record lines and one directive, ``! wait N``, which leaves N core cycles without events. N is hexadecimal like every other number in the file. A line with an unknown letter or directive, a missing or extra field, a character that is not a hexadecimal digit, a value wider than its field, or a wildcard flag other than 0 or 1 fails the file at that line. Events of other engines are skipped, so the files are replayed on each engine in turn.
 
+.. table:: Event-list cases
+
+   =================================  ==========================================================  ==========
+   File                               Contents                                                    Covers
+   =================================  ==========================================================  ==========
+   ``basic.evt``                      matches, wildcards, stored headers and cancels on every     none
+                                      engine
+   ``cancel_during_search.evt``       a cancel of a window entry while a deep search runs         R8
+   ``deep_refill.evt``                a window miss and a later window hit in one batch           R5
+   ``post_reject_persistence.evt``    the persistence example of the sequential rules             R4
+   ``posts_after_full.evt``           posts in another context once 1,024 headers are stored      none
+   ``unexpected_burst.evt``           1,025 headers back to back, posts, resume and resend        R4
+   ``miss_post_batch.evt``            the E1 batch behind 0 to 7 window hits, on every engine     E1
+   ``age_order.evt``                  slots freed from 31 down to 0, refilled with one key and    age matrix
+                                      taken oldest first, on every engine
+   ``batch_post_columns.evt``         headers that take posts of their own batch from an empty    Batch loop
+                                      list, a post and its header back to back on an idle engine
+   =================================  ==========================================================  ==========
+
+Generated files say so in their second line and come from ``tb/engine/make_cases.py`` (``make enginetb-cases``). The model's counterexamples are in ``tests/cases/models`` and say which model wrote them.
+
 Rates
 ~~~~~
 
-The rate tests run in Verilator with ``completion_ready`` held high and the event port driven at full rate, so that only ``event_ready`` limits the input. The rate is the number of matches divided by the cycles from the first accepted event of the measured traffic to the last completion taken, and it must be at least 32 M matches/s at 90 MHz (0.356 matches per cycle). The same-key rate counts only the header phases of its rounds of 1,024 posts followed by 1,024 headers. The figures are recorded in the engine rate run record.
+The rate tests run in Verilator with ``completion_ready`` held high and the event port driven at full rate, so that only ``event_ready`` limits the input. The rate is the number of matches divided by the cycles from the first accepted event of the measured traffic to the last completion taken, and it must be at least 32 M matches/s at 90 MHz (0.356 matches per cycle). The same-key rate counts only the header phases of its rounds of 1,024 posts followed by 1,024 headers. The figures are recorded in the engine rate run record. ``rate_standing`` is held to the same target. The match engine section derives about 11 M matches/s for that traffic, so it is expected to fail until the engine changes.

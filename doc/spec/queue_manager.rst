@@ -1,7 +1,7 @@
 Unexpected-queue manager
 ------------------------
 
-Each engine has a queue manager that stores the engine's unexpected headers in arrival order. The oldest 1,024 are held on chip in block RAM with 9 SEC-DED check bits each, as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. Newer headers spill to the engine's ring of 32,768 records in the SRAM once that path is built. Until then a header that finds the on-chip list full is returned with type 6 and sets overflow.
+Each engine has a queue manager that stores the engine's unexpected headers in arrival order, up to 33,792 of them. The oldest 1,024 are held on chip in block RAM with 9 SEC-DED check bits each, as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. Newer headers spill to the engine's ring of 32,768 records in the SRAM, and come back to the chip from the ring head in order as chip slots free, so the chip always holds the oldest headers. A header that arrives when all 33,792 places hold live headers is returned by the engine with type 6 and sets overflow, which only the in-band resume record ends.
 
 Counting filters
 ~~~~~~~~~~~~~~~~
@@ -19,7 +19,7 @@ Four counting filters cover every stored header of the engine, on chip and spill
    3         context                      any-source and any-tag
    ========  ===========================  ===================================
 
-A header increments one counter in every filter when it is stored and decrements the same counters when it leaves. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
+A header increments one counter in every filter when it is stored and decrements the same counters when a post takes it. Returning a header from the ring to the chip does not touch the filters. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
 
 Filter hash and updates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -30,16 +30,163 @@ A header increments its four counters on one read-modify-write of the four block
 
 The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while a header is on its way or any update is queued or in progress is marked unsafe. When a header is sent for storing, every post already in the event queue is marked the same way. An unsafe count is read again as soon as no header is on its way and no update is queued or in progress, and a post never acts on an unsafe count (see Match engine). So a post never acts on a count that misses a header stored before it.
 
-Scan
-~~~~
+Sequencer
+~~~~~~~~~
 
-A scan waits until every header sent for storing before it is in the list. It then walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. A scan that reaches the end of the list returns a miss, and the engine then appends the post. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted, and are not written back.
+One sequencer in ``tm_queue_manager`` does every job that touches the list or the ring, one job at a time, so that no two of them ever see the headers half moved. When it is idle it starts the first of these that can go:
+
+#. Store the header at the head of the two-entry insert queue. It goes to the list tail when the ring is empty and the list has room, and to the ring tail otherwise.
+#. Scan for the waiting post, once the insert queue is empty.
+#. Pass over deleted records at the ring head.
+#. Return the ring head record to the list tail, when the list has room.
+#. Start compaction, or do one step of it.
+
+After every scan the last three jobs get one turn before the next scan may start, if any of them has work. A head walk does not use up that turn. Without it, back-to-back posts would keep returns and compaction waiting for as long as posts arrive.
+
+A scan walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. If the list holds no match, the scan goes on into the ring (see Ring scan) and ends with a hit or a miss there. With the ring empty it ends at the end of the list, so a miss costs no more than the list walk. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted, and are not written back. Spilled records are handled the same way.
 
 A next pointer with an uncorrectable error ends the list at that header, so the headers behind it are lost. The engine reports this on event pulse 7 and the lost slots stay out of use until the next core reset.
 
 Spill ring
 ~~~~~~~~~~
 
-The spill path is not built yet. Its interface is fixed in Internal interfaces. The ring and its rules are as follows. Headers beyond the on-chip capacity are written to the ring tail, and return to chip from the ring head in order as on-chip space frees, so the chip always holds the oldest headers. A spilled header taken by a post is marked in a deleted map of 32,768 bits, and the head moves past deleted records as soon as they reach it. Headers on their way to or from the SRAM stay in the queue manager's buffers until the transfer completes, and a scan covers those buffers too. A partial write group is flushed after 64 core cycles.
+The ring of an engine is the quarter of the SRAM at ``{engine, index, word}``, 32,768 records of four 36-bit words. A record holds the 128-bit header in bits 127:0 and two SEC-DED codes in bits 143:128, one (72,64) code per half of the header: bits 135:128 cover header bits 63:0 and bits 143:136 cover bits 127:64. A record with two flipped bits in one half is reported and dropped as described for the list.
 
-Deleted records behind a live head can fill the ring while it holds few live headers. When deleted records take more than half the ring, the queue manager compacts it by copying live records in order over deleted slots behind the head, updating the map as it goes, and a scan or a return sees each record exactly once during the move.
+The ring is kept as a head and a tail, each a 15-bit index with a wrap bit, and a count of live records. Records from the head up to the tail are in the ring, in arrival order. A new header is written at the tail. The head record is read back and joins the list tail when the list has room, and the head then moves on by one. The deleted map holds one bit per ring position. A post that takes a spilled header sets the header's bit and nothing is written to the SRAM. The bit is cleared when a header is stored at that position.
+
+The head moves past deleted records as soon as they reach it, whether or not the list has room. So 32,768 header and post pairs behind 1,024 stale headers on chip leave the ring empty after each pair, and the ring never fills with dead records in that case.
+
+Deleted records behind a live head cannot be passed over. For example, with 1,024 stale headers on chip and one live header at the ring head, every later header that a post takes leaves a deleted record between the head and the tail. When deleted records take more than half the ring (16,385 or more), or the ring is full and holds any deleted record, the queue manager compacts the ring.
+
+Deleted map
+~~~~~~~~~~~
+
+The map (``tm_spill_map``) is 1,024 words of 32 bits in two block RAMs. A set reads the word, changes one bit and writes it back, and takes two cycles. A walk looks for the first live record from a start position up to a limit, one word per cycle, so it passes over 32 deleted records a cycle. The head walk, the ring scan and compaction all find live records this way.
+
+Request log
+~~~~~~~~~~~
+
+Every SRAM request of a queue manager goes through its request log (``tm_spill_log``), which holds 16 requests in order. The data of the entries is kept in distributed RAM. The log issues its entries strictly in order and keeps every entry until it is known to be complete. A read is complete when its response arrives, and a write when the response to a later read arrives, because the controller completes one queue manager's requests in order. Every queued read therefore fences the writes before it.
+
+Writes are held back until a group of four has formed, a read is queued behind them, or the oldest has waited 64 cycles. A read that is queued behind unissued writes makes them all go first, so a header that is read back while its write group is still open gets the data of the write. After eight writes with no read behind them the log queues a read of the last one itself. Its answer is dropped, and it only frees the log of the writes before it.
+
+The log starts with epoch 0 and marks every request with its epoch. An SRAM reset loses every request that the controller holds. The restart reaches the queue manager as a response with the epoch that the log is not using (see SRAM controller, In the top level). On it the log flips its epoch and issues again, in order, everything from its oldest incomplete entry, without waiting for a write group. A write issued twice stores the same data twice, and a read issued twice is answered once, because the controller answers nothing that it took before the reset.
+
+Ring scan
+~~~~~~~~~
+
+A scan that finds nothing on chip walks the ring from its head. Its cursor looks up the next live record in the map and queues a read of it, up to eight reads ahead of the answers. A map walk takes three cycles, and the next one starts in the cycle in which the last one finds its record, so the cursor finds one live record every three cycles. A record found while the read before it is still waiting to be queued is dropped and found again by the next walk. The answers come back in order and are judged one cycle after they arrive. The first record that matches stops the scan, and the reads behind it are drained and ignored. The matching record is marked deleted, its counters are decremented and its sequence is returned. A record with an uncorrectable error stops the scan the same way, is reported and marked deleted, and the scan then starts again behind it. A scan that reaches the tail with no match returns a miss.
+
+A scan must find one live record every three cycles while the SRAM keeps up. At 90 MHz that is 30 M records/s, just below the 31.25 M records/s of the whole SRAM, so a scan of the list and a full ring of 32,768 live records takes about 99,300 cycles (1.10 ms) when no other queue manager uses the SRAM. The unit testbench measures 99,358 cycles with its spill model, whose latency is 14 cycles. With the controller and other queue managers sharing the SRAM the scan is slower, and this was not measured.
+
+Note that the scan holds the engine for that long. Filter 0 has 1,024 counters, so with the ring full of headers with different keys nearly every counter is above zero, and a post without wildcards that matches nothing then scans the whole list and ring.
+
+Compaction
+~~~~~~~~~~
+
+Compaction copies the live records down over deleted slots, in order, starting at the head. It keeps two more positions, a write position and a read position, both starting at the head. Each step walks the map from the read position to the next live record. If that record is already at the write position, both move on by one. Otherwise the record is read, written at the write position, the write position is marked live and the read position deleted, and both move on. When no live record is left between the read position and the tail, the tail moves back to the write position and compaction ends.
+
+Each step is one job of the sequencer, so scans, stores and returns only ever see the ring between two steps. At that point the ring consists of the copied records from the head to the write position, deleted positions from there to the read position, and the records not yet copied from there to the tail. Every record is live in exactly one place, so a scan or a return sees each record exactly once. Returns and the head walk stay below the write position while compaction runs.
+
+Stores go on at the tail while compaction runs, and compaction copies every live record that it meets, new ones included. If a post takes each new header only after compaction has copied it, compaction follows the tail for as long as headers arrive. To bound this, stores wait while the read position is within 16 records of the tail, so compaction ends after at most 16 more copies.
+
+Capacity and count
+~~~~~~~~~~~~~~~~~~
+
+``full`` is high when the list, the insert queue and the live ring records hold 33,792 headers together. The engine compares ``count`` plus one header on its way with 1,024, so ``count`` keeps the engine's check exact without widening the port. With the default width of 11 bits, ``count`` shows the number of stored headers up to 1,022, then 1,022 until one place is left, 1,023 with one place left and 1,024 when full. A ``COUNT_WIDTH`` of 16 gives the exact number, and the engine will need it (with ``unexpected_count`` in the occupancy register) once it reads ``full`` instead.
+
+A store to the ring waits, and the insert queue fills, while the ring is physically full. This can only happen when the ring holds a deleted record, so compaction frees space.
+
+Ports and parameters
+~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Parameters of tm_queue_manager
+
+   ===============  =======  ===================================================================
+   Parameter        Default  Use
+   ===============  =======  ===================================================================
+   ``RING_BITS``    15       ring index width, 32,768 records
+   ``COUNT_WIDTH``  11       width of ``count``, exact at 16, saturated as above when narrower
+   ===============  =======  ===================================================================
+
+.. table:: Ports of tm_queue_manager
+
+   ========================  ===========  ===  ====================================================================
+   Port                      Width        Dir  Use
+   ========================  ===========  ===  ====================================================================
+   ``clk``, ``rst``          1            in   core clock and synchronous reset
+   ``insert_valid``          1            in   header to store
+   ``insert_ready``          1            out  low while the insert queue is full or in reset
+   ``insert_header``         128          in
+   ``lookup_valid``          1            in   filter read for a post
+   ``lookup_ready``          1            out
+   ``lookup_filter``         2            in   filter number
+   ``lookup_index``          10           in   counter index
+   ``lookup_zero``           1            out  counter was zero, one cycle after the transfer
+   ``filter_unsafe``         1            out  a count read now may miss a stored header
+   ``scan_valid``            1            in   scan for a post
+   ``scan_ready``            1            out  low from a transfer until its ``scan_done``
+   ``scan_key``              72           in   context, source and tag
+   ``scan_any_source``       1            in
+   ``scan_any_tag``          1            in
+   ``scan_done``             1            out  one-cycle pulse
+   ``scan_hit``              1            out  with ``scan_done``
+   ``scan_sequence``         24           out  sequence of the header taken
+   ``lost_valid``            1            out  header dropped for an uncorrectable error
+   ``lost_ready``            1            in
+   ``lost_sequence``         24           out  its sequence as read
+   ``count``                 COUNT_WIDTH  out  stored headers, see Capacity and count
+   ``full``                  1            out  33,792 headers stored
+   ``ecc_single``            1            out  one pulse per corrected error, list or ring
+   ``ecc_double``            1            out  one pulse per uncorrectable error
+   ``spill_request_*``       see below    out  spill interface, requests
+   ``spill_response_*``      see below    in   spill interface, responses and the restart
+   ========================  ===========  ===  ====================================================================
+
+The spill ports are those of the spill interface in Internal interfaces (``spill_request_valid``, ``spill_request_ready``, ``spill_request_write``, ``spill_request_index``, ``spill_request_epoch``, ``spill_request_data``, ``spill_response_valid``, ``spill_response_index``, ``spill_response_epoch``, ``spill_response_data``). ``spill_request_epoch`` always shows the log's epoch, with or without a request. There is no restart input, because a response whose epoch is not the log's epoch is the restart.
+
+.. table:: Ports of tm_spill_log
+
+   ========================  =====  ===  ====================================================================
+   Port                      Width  Dir  Use
+   ========================  =====  ===  ====================================================================
+   ``add_valid``             1      in   new request from the sequencer
+   ``add_ready``             1      out  low while 16 requests are held or a fence read is being queued
+   ``add_write``             1      in   1 write, 0 read
+   ``add_kind``              2      in   reads: 1 return, 2 scan, 3 compaction (0 is the log's own fence)
+   ``add_index``             15     in   ring index
+   ``add_data``              144    in   record, writes only
+   ``answer_valid``          1      out  response to a read of the sequencer, one-cycle pulse
+   ``answer_kind``           2      out  the kind given with the read
+   ``answer_index``          15     out  the index of the read
+   ``answer_data``           144    out  the record as read
+   ``restarted``             1      out  the restart arrived, one-cycle pulse
+   ``stored``                5      out  requests held, 0 to 16
+   ``spill_*``                      out  spill interface, as on tm_queue_manager
+   ========================  =====  ===  ====================================================================
+
+.. table:: Ports of tm_spill_map
+
+   ==================  ===========  ===  ==========================================================
+   Port                Width        Dir  Use
+   ==================  ===========  ===  ==========================================================
+   ``op_valid``        1            in   operation from the sequencer
+   ``op_ready``        1            out  high while no operation is in progress
+   ``op_walk``         1            in   1 walk, 0 set
+   ``op_deleted``      1            in   set: 1 deleted, 0 live
+   ``op_position``     RING_BITS+1  in   set: the position, walk: the first position looked at
+   ``op_limit``        RING_BITS+1  in   walk: the first position not looked at
+   ``done_valid``      1            out  operation finished, one-cycle pulse
+   ``done_found``      1            out  walk: a live record was found
+   ``done_position``   RING_BITS+1  out  walk: the live record found, or the limit
+   ==================  ===========  ===  ==========================================================
+
+Timing of the jobs
+~~~~~~~~~~~~~~~~~~
+
+Every ring job but the store waits for the SRAM. A store costs the sequencer three cycles and its write leaves with a group. A return and a compaction step each wait for one read, so they run at one per response latency of the controller. That latency follows from the word timing in SRAM controller (eight sram cycles from the address to the response FIFO) plus the two crossings, roughly 15 to 25 core cycles, and was not measured. One return per latency refills the list more slowly than posts can empty it, so after a burst of posts a scan may find the oldest headers in the ring rather than on chip. The order of results is not affected.
+
+Verification
+~~~~~~~~~~~~
+
+``tb/engine_unit/tb_queue_manager.v`` covers the list, the filters and ECC on chip. ``tb/engine_unit/tb_queue_spill.v`` puts a model of the spill port behind the queue manager and checks every scan against a reference list in arrival order. The model serves requests in order after 14 cycles, stalls ``spill_request_ready`` at random, and on an SRAM reset drops everything it holds, leaves the record of a write in progress undefined and sends the restart six cycles after the reset ends. Its cases are listed in Tests of the spill path of the test plan. Icarus runs the short cases in ``test-engine-unit``. ``make test-spill`` runs the short cases and the full capacity in Verilator with planted faults, and ``make run-spill`` adds the two cases of 32,768 pairs.

@@ -26,7 +26,7 @@ Every SRAM output is registered in its pin's I/O cell. The address and controls 
    record written to the response FIFO   8       for word 0 of a four-word read at cycle 0
    ====================================  ======  ====================================================
 
-``sram_adv_ld_n`` and ``sram_zz`` are tied low, because every cycle loads its own address and sleep is never used. The byte writes are all asserted from the address cycle of a write to its data cycle, so that a part which samples them with the data works as well. ``sram_oe_n`` is asserted for the two cycles after each read address, which covers the read data phase at the SRAM.
+``sram_adv_ld_n`` and ``sram_zz`` are tied low, because every cycle loads its own address and sleep is never used. The address is zero in every cycle without a command, so that it never follows the unknown FIFO output of simulation before the first request. The byte writes are all asserted from the address cycle of a write to its data cycle, so that a part which samples them with the data works as well. ``sram_oe_n`` is asserted for the two cycles after each read address, which covers the read data phase at the SRAM.
 
 Ports
 ~~~~~
@@ -90,6 +90,13 @@ The first request after either reset is taken on the first cycle in which ``spil
 
 The response FIFO has no flow control towards the SRAM. The queue managers take every response, so the core side reads the FIFO at up to 90 M records/s while the SRAM fills it at most at 31.25 M records/s. It can be full or busy only while the core side is in reset or flushing, and the sram side is in reset at those times. A read is also not started while the FIFO shows no room.
 
+In the top level
+~~~~~~~~~~~~~~~~
+
+``tm_top`` has one controller for the four engines. Engine ``n`` uses spill port ``n``, so its ring is the quarter of the SRAM with address bits 18:17 equal to ``n``. The 36 data pads are ``tm_sram_data_pad``, which is the ``TRELLIS_IO`` above in synthesis and a plain tristate in simulation, because the simulators have no ``TRELLIS_IO`` model. The status pulses are left unconnected, since the register map has no SRAM counters yet.
+
+The engines pass on only the request and response ports, so the top level turns ``spill_restart`` into a response. In the restart cycle ``spill_response_valid`` of every engine is raised, and its ``spill_response_epoch`` is the inverse of that engine's ``spill_request_epoch``. The controller never answers in that cycle, because its FIFOs stay empty until requests of the new epoch are taken after the pulse. A queue manager takes any response with the other epoch as the restart (see Unexpected-queue manager, Request log). This relies on the rule above that no request taken before the reset is answered after the restart, because a late answer with the old epoch would read as a second restart.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -112,5 +119,7 @@ The testbench (``tb/sram/tb_sram.v``) drives the controller from four queue mana
    pins-sram                 every pin register in its I/O cell after place and route, and the     none
                              two phase crossings within their bounds
    ========================  ====================================================================  ==========
+
+The top-level testbench puts ``tb_sram_model`` behind traces of 0.45 ns at the pins of ``tm_top`` (``tb/top/toptb_sram_pins.v``), with the part's setup, hold, unknown-control and contention checks. Its scenarios store fewer than 1,024 unexpected headers in each engine, so they see the bus idle and through SRAM resets but never spill. The spill traffic of a queue manager is checked by its own testbench (see Unexpected-queue manager).
 
 A queue manager model keeps a ring of its requests and a shadow copy of its 64 records. Reads are made only of records already written. A full ring, or the end of a phase, with writes outstanding gets a read, because only a read completes writes.

@@ -1,7 +1,7 @@
 Top-level tests
 ---------------
 
-The top-level testbench (``tb/top/tb_top.v``) drives tm_top only at its pins. An ASIC model sends the inbound link bit by bit and decodes the outbound link bit by bit, an SPI master reaches the registers, and a pipelined SRAM model (512K x 36, one cycle of pipeline) sits on the SRAM pins. Every event is applied to the sequential reference model in link order as it is queued, and every completion that the ASIC model accepts is taken from the reference. At the end of a run nothing may be outstanding in any engine.
+The top-level testbench (``tb/top/tb_top.v``) drives tm_top only at its pins. An ASIC model sends the inbound link bit by bit and decodes the outbound link bit by bit, an SPI master reaches the registers, and the pipelined NoBL SRAM model of the controller's testbench (512K x 36, with its timing checks) sits behind short board traces on the SRAM pins. Every event is applied to the sequential reference model in link order as it is queued, and every completion that the ASIC model accepts is taken from the reference. At the end of a run nothing may be outstanding in any engine.
 
 ASIC model
 ~~~~~~~~~~
@@ -92,7 +92,7 @@ The scripts differ from the step lists in three places. The acknowledge of R1 is
 Test plan
 ~~~~~~~~~
 
-Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that LANE_ALIGNED, CORE_STATUS and LINK_ERRORS show every lane aligned, a short buffer and no link error after training, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that no frame on the outbound link ran out of slots at the transmitter, that the inbound acknowledge never moves backwards, that the SRAM pins stay idle and that MISO is known during data bits.
+Each scenario runs on its own with 400 random events unless stated. Every run also checks that the link trains after reset, that IDENT reads back, that LANE_ALIGNED, CORE_STATUS and LINK_ERRORS show every lane aligned, a short buffer and no link error after training, that no completion is unexpected, that nothing is outstanding at the end, that the outbound link has no CRC, framing or sequence error (except where the transmitter is reset), that no frame on the outbound link ran out of slots at the transmitter, that the inbound acknowledge never moves backwards, that every SRAM control is known, with ADV/LD_N and ZZ low, and that MISO is known during data bits.
 
 .. table:: Top-level tests
 

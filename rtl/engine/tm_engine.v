@@ -205,10 +205,10 @@ module tm_engine #(
     // one post from a search, so the registered count is enough.
     wire        near_full = posted > 12'd2040;
 
-    wire [10:0] qm_count;
+    wire [15:0] qm_count;
     wire        qm_full_unused;
     // A header on its way to the queue manager takes a place already.
-    wire        qm_full = qm_count + {10'd0, insert_pending} >= 11'd1024;
+    wire        qm_full = qm_count + {15'd0, insert_pending} >= 16'd33792;
 
     // Batch load
 
@@ -715,7 +715,7 @@ module tm_engine #(
     wire [23:0] lost_sequence;
     wire        qm_single, qm_double;
 
-    tm_queue_manager queue_manager (
+    tm_queue_manager #(.COUNT_WIDTH(16)) queue_manager (
         .clk(clk),
         .rst(rst),
         .insert_valid(insert_pending),
@@ -756,7 +756,7 @@ module tm_engine #(
 
     assign insert_header = {search_key, search_id, search_descriptor};
     assign posted_count = posted;
-    assign unexpected_count = {5'd0, qm_count};
+    assign unexpected_count = qm_count;
 
     // Search walk: a taken item, then the item with its compare result
 
@@ -1191,7 +1191,7 @@ module tm_engine #(
                 seen_reject <= post_reject;
                 seen_qm_full <= qm_full;
                 // With no header stored or on its way, no count needs reading.
-                seen_qm_empty <= qm_count == 11'd0 && !insert_pending;
+                seen_qm_empty <= qm_count == 16'd0 && !insert_pending;
             end
 
             if (loading)

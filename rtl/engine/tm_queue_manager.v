@@ -1,10 +1,15 @@
-// Unexpected-queue manager of one engine. Headers are kept on chip in arrival
-// order in a linked list with SEC-DED, and four counting filters count them by
-// key. A scan for a post walks the list oldest first, removes the first header
-// that matches and decrements its counters. The spill path is not built yet,
-// so its request port is held idle and capacity is the 1,024 on-chip headers.
+// Unexpected-queue manager of one engine. The oldest 1,024 headers are kept
+// on chip in a SEC-DED linked list and newer ones in a ring of 32,768 records
+// in the SRAM, so the chip always holds the oldest. One sequencer does one
+// job at a time (store a header, scan the list and then the ring for a post,
+// pass over deleted records at the ring head, return the head record to chip,
+// or one step of compaction), and four counting filters count every stored
+// header by key.
 
-module tm_queue_manager (
+module tm_queue_manager #(
+    parameter RING_BITS = 15,
+    parameter COUNT_WIDTH = 11
+) (
     input              clk,
     input              rst,
 
@@ -32,7 +37,7 @@ module tm_queue_manager (
     input              lost_ready,
     output [23:0]      lost_sequence,
 
-    output [10:0]      count,
+    output [COUNT_WIDTH-1:0] count,
     output             full,
     output             ecc_single,
     output             ecc_double,
@@ -49,15 +54,37 @@ module tm_queue_manager (
     input  [143:0]     spill_response_data
 );
 
-    // Spill path, held idle
+    localparam [RING_BITS:0] RING = 1 << RING_BITS;
+    localparam [RING_BITS:0] HALF = 1 << (RING_BITS - 1);
+    localparam [RING_BITS:0] CATCH_UP = 16;
+    localparam [15:0] CAPACITY = 16'd1024 + {{(15 - RING_BITS){1'b0}}, RING};
 
-    assign spill_request_valid = 1'b0;
-    assign spill_request_write = 1'b0;
-    assign spill_request_index = 15'd0;
-    assign spill_request_epoch = 1'b0;
-    assign spill_request_data = 144'd0;
-    wire spill_unused = &{spill_request_ready, spill_response_valid, spill_response_index,
-                          spill_response_epoch, spill_response_data};
+    localparam [1:0] READ_RETURN = 2'd1;
+    localparam [1:0] READ_SCAN = 2'd2;
+    localparam [1:0] READ_MOVE = 2'd3;
+
+    localparam [4:0] IDLE = 5'd0;
+    localparam [4:0] INTAKE_MARK = 5'd1;
+    localparam [4:0] CHIP_WALK = 5'd2;
+    localparam [4:0] CHIP_FLUSH = 5'd3;
+    localparam [4:0] RING_SCAN = 5'd4;
+    localparam [4:0] RING_DRAIN = 5'd5;
+    localparam [4:0] RING_TAKE = 5'd6;
+    localparam [4:0] RING_LOST = 5'd8;
+    localparam [4:0] RING_DELETE = 5'd9;
+    localparam [4:0] HEAD_FIND = 5'd10;
+    localparam [4:0] RETURN_WAIT = 5'd11;
+    localparam [4:0] RETURN_JUDGE = 5'd12;
+    localparam [4:0] RETURN_LOST = 5'd13;
+    localparam [4:0] MOVE_FIND = 5'd14;
+    localparam [4:0] MOVE_READ = 5'd15;
+    localparam [4:0] MOVE_WAIT = 5'd16;
+    localparam [4:0] MOVE_WRITE = 5'd17;
+    localparam [4:0] MOVE_LIVE = 5'd18;
+    localparam [4:0] MOVE_DEAD = 5'd19;
+
+    reg [4:0] job;
+    reg       walk_start;
 
     // Insert queue
 
@@ -93,18 +120,176 @@ module tm_queue_manager (
         .index_context(insert_context)
     );
 
-    localparam SCAN_IDLE = 2'd0;
-    localparam SCAN_WAIT = 2'd1;
-    localparam SCAN_WALK = 2'd2;
-    localparam SCAN_FLUSH = 2'd3;
+    // Ring state
+    // Positions carry a wrap bit. The ring holds head to tail. While it is
+    // compacted, live records are copied down from move_read to move_write,
+    // and everything between the two is marked deleted.
 
-    reg [1:0] scan_state;
+    reg [RING_BITS:0] head;
+    reg [RING_BITS:0] tail;
+    reg [RING_BITS:0] live;
+    reg               head_checked;
+    reg               compacting;
+    reg               turn_owed;
+    reg [RING_BITS:0] move_write;
+    reg [RING_BITS:0] move_read;
+    reg [RING_BITS:0] found_position;
 
-    wire store_insert = insert_count != 2'd0 && list_append_ready && update_room
-                        && (scan_state == SCAN_IDLE || scan_state == SCAN_WAIT);
+    wire [RING_BITS:0] occupied = tail - head;
+    wire [RING_BITS:0] dead = occupied - live;
+    wire [RING_BITS:0] head_limit = compacting ? move_write : tail;
+    wire ring_empty = head == tail && !compacting;
+    wire ring_room = occupied != RING;
+    wire compact_needed = !compacting && (dead > HALF || (occupied == RING && dead != 0));
 
-    // Scan pipeline: taken item, then item with its match result
+    // Deleted map
 
+    reg                map_valid;
+    reg                map_walk;
+    reg                map_deleted;
+    reg  [RING_BITS:0] map_position;
+    reg  [RING_BITS:0] map_limit;
+    wire               map_ready;
+    wire               map_done;
+    wire               map_found;
+    wire [RING_BITS:0] map_result;
+
+    tm_spill_map #(.RING_BITS(RING_BITS)) map (
+        .clk(clk),
+        .rst(rst),
+        .op_valid(map_valid),
+        .op_ready(map_ready),
+        .op_walk(map_walk),
+        .op_deleted(map_deleted),
+        .op_position(map_position),
+        .op_limit(map_limit),
+        .done_valid(map_done),
+        .done_found(map_found),
+        .done_position(map_result)
+    );
+
+    // Request log and spill port
+
+    reg          log_valid;
+    reg          log_write;
+    reg  [1:0]   log_kind;
+    reg  [14:0]  log_index;
+    reg  [143:0] log_data;
+    wire         log_ready;
+    wire         answer_valid;
+    wire [1:0]   answer_kind;
+    wire [14:0]  answer_index;
+    wire [143:0] answer_data;
+    wire         restarted;
+    wire [4:0]   log_stored;
+
+    tm_spill_log log (
+        .clk(clk),
+        .rst(rst),
+        .add_valid(log_valid),
+        .add_ready(log_ready),
+        .add_write(log_write),
+        .add_kind(log_kind),
+        .add_index(log_index),
+        .add_data(log_data),
+        .answer_valid(answer_valid),
+        .answer_kind(answer_kind),
+        .answer_index(answer_index),
+        .answer_data(answer_data),
+        .restarted(restarted),
+        .stored(log_stored),
+        .spill_request_valid(spill_request_valid),
+        .spill_request_ready(spill_request_ready),
+        .spill_request_write(spill_request_write),
+        .spill_request_index(spill_request_index),
+        .spill_request_epoch(spill_request_epoch),
+        .spill_request_data(spill_request_data),
+        .spill_response_valid(spill_response_valid),
+        .spill_response_index(spill_response_index),
+        .spill_response_epoch(spill_response_epoch),
+        .spill_response_data(spill_response_data)
+    );
+
+    wire log_unused = &{answer_index, restarted, log_stored};
+
+    function [14:0] ring_index(input [RING_BITS-1:0] position);
+        begin
+            ring_index = 15'd0;
+            ring_index[RING_BITS-1:0] = position;
+        end
+    endfunction
+
+    // Record check bits, one code per half of the header
+
+    wire [7:0] spill_check_low, spill_check_high;
+    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_encode_low (
+        .data(insert_head[63:0]),
+        .check(spill_check_low)
+    );
+    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_encode_high (
+        .data(insert_head[127:64]),
+        .check(spill_check_high)
+    );
+
+    wire [127:0] answer_header;
+    wire         answer_single_low, answer_double_low, answer_single_high, answer_double_high;
+    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_decode_low (
+        .data(answer_data[63:0]),
+        .check(answer_data[135:128]),
+        .corrected(answer_header[63:0]),
+        .single_error(answer_single_low),
+        .double_error(answer_double_low)
+    );
+    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_decode_high (
+        .data(answer_data[127:64]),
+        .check(answer_data[143:136]),
+        .corrected(answer_header[127:64]),
+        .single_error(answer_single_high),
+        .double_error(answer_double_high)
+    );
+
+    // Ring record as answered, judged a cycle later
+
+    reg               ring_valid;
+    reg [127:0]       ring_header;
+    reg [143:0]       ring_raw;
+    reg               ring_double;
+    reg [RING_BITS:0] ring_position;
+
+    // The answer carries the ring index, and the wrap bit follows from the head.
+    wire [RING_BITS:0] answer_position = {head[RING_BITS] ^ (answer_index[RING_BITS-1:0] < head[RING_BITS-1:0]),
+                                          answer_index[RING_BITS-1:0]};
+
+    // Ring scan
+    // Reads of the live records from the cursor on are issued ahead, up to
+    // eight, and judged in order as they are answered. The first match or
+    // lost record stops the scan, and the reads behind it are drained.
+
+    reg [RING_BITS:0] scan_cursor;
+    reg [3:0]         scan_outstanding;
+    reg               scan_walking;
+    reg               scan_exhausted;
+    reg               scan_stop;
+    reg               read_pending;
+    reg [RING_BITS-1:0] read_position;
+    reg               found_hit;
+    reg [127:32]      found_header;
+
+    wire [9:0] found_full, found_source, found_tag, found_context;
+    tm_filter_hash found_hash (
+        .context_id(found_header[127:112]),
+        .source(found_header[111:88]),
+        .tag(found_header[87:56]),
+        .index_full(found_full),
+        .index_source(found_source),
+        .index_tag(found_tag),
+        .index_context(found_context)
+    );
+
+    // Scan of the on-chip list: taken item, then item with its match result
+
+    reg        scan_busy;
+    reg        scan_pending;
     reg [71:0] key;
     reg        any_source;
     reg        any_tag;
@@ -152,20 +337,71 @@ module tm_queue_manager (
     wire filter_unsafe_raw;
 
     wire stall = (judged_lost && !lost_ready) || (judged_hit && !update_room);
-    wire walking = scan_state == SCAN_WALK && !judged_hit;
+    wire walking = job == CHIP_WALK && !judged_hit;
     wire take_item = walking && item_valid && !stall;
 
     wire remove_now = !stall && (judged_lost || judged_hit);
     wire truncate_now = !stall && judged_pass && judged_pointer_double;
 
-    assign lost_valid = judged_lost;
-    assign lost_sequence = judged_data[55:32];
+    // Lost headers, from the list walk or from a ring read
 
-    // Filter update queue: increments from inserts, decrements from hits
+    wire ring_lost = job == RING_LOST || job == RETURN_LOST;
+    wire ring_lost_taken = ring_lost && lost_ready;
 
-    wire        push_update = store_insert || (judged_hit && !stall);
+    assign lost_valid = judged_lost || ring_lost;
+    assign lost_sequence = judged_lost ? judged_data[55:32] : job == RETURN_LOST ? ring_header[55:32]
+                         : found_header[55:32];
+
+    // Job choice
+
+    // After each scan the ring jobs get one turn before the next scan, so
+    // that back-to-back posts cannot hold off returns or compaction.
+    wire idle = job == IDLE && !walk_start;
+    wire return_possible = head_checked && head != head_limit && list_append_ready && !log_valid;
+    wire background = (!head_checked && head != head_limit) || return_possible || compact_needed
+                      || (compacting && !log_valid);
+    wire start_scan = idle && scan_pending && insert_count == 2'd0 && !(turn_owed && background);
+    wire store_chip = idle && insert_count != 2'd0 && update_room && ring_empty && list_append_ready;
+    // Compaction copies new records as fast as they are stored, so it could
+    // chase the tail for ever. Stores wait while it is within 16 records of
+    // the tail, which bounds that wait to 16 copies.
+    wire catching_up = compacting && tail - move_read <= CATCH_UP;
+    wire store_ring = idle && insert_count != 2'd0 && update_room && !log_valid && ring_room && !catching_up
+                      && !(ring_empty && list_append_ready);
+    wire store_insert = store_chip || store_ring;
+    wire start_head = idle && !store_insert && !start_scan && !head_checked && head != head_limit;
+    wire start_return = idle && !store_insert && !start_scan && !start_head && return_possible;
+    wire start_compact = idle && !store_insert && !start_scan && !start_head && !start_return && compact_needed;
+    wire step_compact = idle && !store_insert && !start_scan && !start_head && !start_return && compacting
+                        && !log_valid;
+
+    // A returned header joins the list tail, a lost one is passed over.
+    wire return_append = job == RETURN_JUDGE && !ring_double && list_append_ready;
+    wire ring_advance = return_append || (job == RETURN_LOST && lost_ready);
+
+    wire ring_match = ring_header[127:112] == key[71:56]
+                      && (any_source || ring_header[111:88] == key[55:32])
+                      && (any_tag || ring_header[87:56] == key[31:0]);
+    wire ring_judged = job == RING_SCAN && ring_valid && !scan_stop;
+    wire ring_take = job == RING_TAKE && update_room;
+
+    wire scan_read_add = job == RING_SCAN && read_pending && !scan_stop && !log_valid && scan_outstanding != 4'd8;
+    // The next walk starts in the cycle that the last one finds its record,
+    // so the map gives one live record every three cycles, about the rate of
+    // the SRAM. A record found while the read before it still waits is
+    // found again by a later walk.
+    wire scan_capture = job == RING_SCAN && scan_walking && map_done && map_found
+                        && (!read_pending || scan_read_add);
+    wire scan_walk_start = job == RING_SCAN && !scan_stop && !scan_exhausted && !map_valid && map_ready
+                           && (scan_capture || (!scan_walking && (!read_pending || scan_read_add)));
+    wire scan_answer = answer_valid && answer_kind == READ_SCAN;
+
+    // Filter update queue: increments from stores, decrements from hits
+
+    wire        push_update = store_insert || (judged_hit && !stall) || ring_take;
     wire [40:0] update_entry = store_insert ? {1'b1, insert_context, insert_tag, insert_source, insert_full}
-                                            : {1'b0, judged_context, judged_tag, judged_source, judged_full};
+                             : ring_take ? {1'b0, found_context, found_tag, found_source, found_full}
+                             : {1'b0, judged_context, judged_tag, judged_source, judged_full};
     wire [40:0] update_head = update_queue[update_read];
     wire        pop_update = update_count != 3'd0 && update_ready;
 
@@ -189,7 +425,6 @@ module tm_queue_manager (
 
     // Header list
 
-    reg walk_start;
     wire free_single_unused;
     wire tail_held_unused;
     wire free_double;
@@ -197,9 +432,9 @@ module tm_queue_manager (
     tm_linked_list #(.DATA_WIDTH(128), .CHECK_WIDTH(9), .ADDR_WIDTH(10)) list (
         .clk(clk),
         .rst(rst),
-        .append_valid(store_insert),
+        .append_valid(store_chip || return_append),
         .append_ready(list_append_ready),
-        .append_data(insert_head),
+        .append_data(store_chip ? insert_head : ring_header),
         .append_flip(2'b00),
         .walk_start(walk_start),
         .walk_enable(walking),
@@ -231,12 +466,35 @@ module tm_queue_manager (
     wire item_last_unused = item_last;
     wire [31:0] descriptor_unused = item_data[31:0];
 
-    assign count = list_count + {9'd0, insert_count};
-    assign full = count >= 11'd1024;
-    assign scan_ready = !rst && scan_state == SCAN_IDLE;
+    // Occupancy
+    // A count narrower than the capacity saturates two below its top value,
+    // so that an engine which adds one header on its way and compares with
+    // the top value still sees full exactly when the capacity is reached.
 
-    assign ecc_single = !stall && judged_valid && (judged_single || judged_pointer_single);
-    assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double;
+    wire [15:0] stored_total = {5'd0, list_count} + {14'd0, insert_count} + {{(15 - RING_BITS){1'b0}}, live};
+    assign full = stored_total >= CAPACITY;
+
+    generate
+        if (COUNT_WIDTH == 16) begin : exact_count
+            assign count = stored_total;
+        end else begin : saturated_count
+            localparam [15:0] TOP = 16'd1 << (COUNT_WIDTH - 1);
+            wire [15:0] shown = stored_total >= CAPACITY ? TOP
+                              : stored_total == CAPACITY - 16'd1 ? TOP - 16'd1
+                              : stored_total >= TOP - 16'd2 ? TOP - 16'd2
+                              : stored_total;
+            assign count = shown[COUNT_WIDTH-1:0];
+            wire shown_unused = |shown[15:COUNT_WIDTH];
+        end
+    endgenerate
+
+    assign scan_ready = !rst && !scan_busy;
+
+    // Moved records are copied as read, so their errors are counted where they are used.
+    wire ring_single_seen = answer_valid && answer_kind != READ_MOVE && (answer_single_low || answer_single_high)
+                            && !answer_double_low && !answer_double_high;
+    assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen;
+    assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double || ring_lost_taken;
 
     // The match rule, with the post's wildcards
     wire taken_match = taken_data[127:112] == key[71:56]
@@ -251,12 +509,24 @@ module tm_queue_manager (
             update_read <= 2'd0;
             update_write <= 2'd0;
             update_count <= 3'd0;
-            scan_state <= SCAN_IDLE;
+            job <= IDLE;
             walk_start <= 1'b0;
             taken_valid <= 1'b0;
             judged_valid <= 1'b0;
             scan_done <= 1'b0;
             scan_hit <= 1'b0;
+            scan_busy <= 1'b0;
+            scan_pending <= 1'b0;
+            head <= 0;
+            tail <= 0;
+            live <= 0;
+            head_checked <= 1'b1;
+            compacting <= 1'b0;
+            turn_owed <= 1'b0;
+            map_valid <= 1'b0;
+            log_valid <= 1'b0;
+            ring_valid <= 1'b0;
+            scan_outstanding <= 4'd0;
         end else begin
             if (push_insert)
                 insert_write <= !insert_write;
@@ -270,37 +540,280 @@ module tm_queue_manager (
                 update_read <= update_read + 1'b1;
             update_count <= update_count + {2'b00, push_update} - {2'b00, pop_update};
 
+            if (map_valid && map_ready)
+                map_valid <= 1'b0;
+            if (log_valid && log_ready)
+                log_valid <= 1'b0;
+
             walk_start <= 1'b0;
             scan_done <= 1'b0;
 
-            case (scan_state)
-                SCAN_IDLE:
-                    if (scan_valid) begin
-                        scan_state <= SCAN_WAIT;
-                    end
-                SCAN_WAIT:
-                    if (insert_count == 2'd0) begin
-                        walk_start <= 1'b1;
-                        scan_state <= SCAN_WALK;
-                    end
-                SCAN_WALK:
+            if (scan_valid && scan_ready) begin
+                scan_busy <= 1'b1;
+                scan_pending <= 1'b1;
+            end
+
+            // store to the ring tail
+            if (store_ring) begin
+                map_valid <= 1'b1;
+                map_walk <= 1'b0;
+                map_deleted <= 1'b0;
+                map_position <= tail;
+                log_valid <= 1'b1;
+                log_write <= 1'b1;
+                log_index <= ring_index(tail[RING_BITS-1:0]);
+                log_data <= {spill_check_high, spill_check_low, insert_head};
+                tail <= tail + 1'b1;
+                live <= live + 1'b1;
+                job <= INTAKE_MARK;
+            end
+
+            if (start_scan) begin
+                scan_pending <= 1'b0;
+                walk_start <= 1'b1;
+                job <= CHIP_WALK;
+            end
+
+            if (start_head) begin
+                map_valid <= 1'b1;
+                map_walk <= 1'b1;
+                map_position <= head;
+                map_limit <= head_limit;
+                job <= HEAD_FIND;
+            end
+
+            if (start_return) begin
+                log_valid <= 1'b1;
+                log_write <= 1'b0;
+                log_kind <= READ_RETURN;
+                log_index <= ring_index(head[RING_BITS-1:0]);
+                job <= RETURN_WAIT;
+            end
+
+            if (start_compact) begin
+                compacting <= 1'b1;
+                move_write <= head;
+                move_read <= head;
+            end
+
+            if (start_return || start_compact || step_compact)
+                turn_owed <= 1'b0;
+
+            if (step_compact) begin
+                map_valid <= 1'b1;
+                map_walk <= 1'b1;
+                map_position <= move_read;
+                map_limit <= tail;
+                job <= MOVE_FIND;
+            end
+
+            case (job)
+                INTAKE_MARK:
+                    if (map_done)
+                        job <= IDLE;
+
+                // list walk, then the ring if nothing matched
+                CHIP_WALK:
                     if (judged_hit && !stall) begin
                         scan_done <= 1'b1;
                         scan_hit <= 1'b1;
+                        scan_busy <= 1'b0;
                         scan_sequence <= judged_data[55:32];
-                        scan_state <= SCAN_FLUSH;
+                        turn_owed <= 1'b1;
+                        job <= CHIP_FLUSH;
                     end else if (!walk_start && walk_done && !item_valid && !taken_valid && !judged_valid) begin
+                        // an empty ring ends the scan here, as early as a list-only scan
+                        if (head == tail) begin
+                            scan_done <= 1'b1;
+                            scan_hit <= 1'b0;
+                            scan_busy <= 1'b0;
+                            turn_owed <= 1'b1;
+                        end
+                        job <= CHIP_FLUSH;
+                    end
+                CHIP_FLUSH: begin
+                    walk_start <= 1'b1;
+                    scan_cursor <= head;
+                    scan_walking <= 1'b0;
+                    scan_exhausted <= 1'b0;
+                    scan_stop <= 1'b0;
+                    read_pending <= 1'b0;
+                    job <= scan_busy ? RING_SCAN : IDLE;
+                end
+                RING_SCAN: begin
+                    if (scan_read_add) begin
+                        log_valid <= 1'b1;
+                        log_write <= 1'b0;
+                        log_kind <= READ_SCAN;
+                        log_index <= ring_index(read_position);
+                        read_pending <= 1'b0;
+                    end
+                    if (scan_walking && map_done) begin
+                        scan_walking <= 1'b0;
+                        if (!map_found) begin
+                            scan_exhausted <= 1'b1;
+                        end else if (scan_capture) begin
+                            read_pending <= 1'b1;
+                            read_position <= map_result[RING_BITS-1:0];
+                            scan_cursor <= map_result + 1'b1;
+                        end else begin
+                            scan_cursor <= map_result;
+                        end
+                    end
+                    if (scan_walk_start) begin
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b1;
+                        map_position <= scan_capture ? map_result + 1'b1 : scan_cursor;
+                        map_limit <= tail;
+                        scan_walking <= 1'b1;
+                    end
+                    if (ring_judged && (ring_double || ring_match)) begin
+                        scan_stop <= 1'b1;
+                        read_pending <= 1'b0;
+                        found_hit <= !ring_double;
+                        found_header <= ring_header[127:32];
+                        found_position <= ring_position;
+                        job <= RING_DRAIN;
+                    end else if (scan_exhausted && !read_pending && !scan_walking && scan_outstanding == 4'd0
+                                 && !ring_valid && !log_valid) begin
                         scan_done <= 1'b1;
                         scan_hit <= 1'b0;
-                        scan_state <= SCAN_FLUSH;
+                        scan_busy <= 1'b0;
+                        turn_owed <= 1'b1;
+                        job <= IDLE;
                     end
-                default: begin
-                    walk_start <= 1'b1;
-                    scan_state <= SCAN_IDLE;
                 end
+                RING_DRAIN: begin
+                    if (scan_walking && map_done)
+                        scan_walking <= 1'b0;
+                    if (!scan_walking && scan_outstanding == 4'd0 && !log_valid && !map_valid && !ring_valid)
+                        job <= found_hit ? RING_TAKE : RING_LOST;
+                end
+                RING_TAKE:
+                    if (ring_take) begin
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b0;
+                        map_deleted <= 1'b1;
+                        map_position <= found_position;
+                        live <= live - 1'b1;
+                        head_checked <= 1'b0;
+                        job <= RING_DELETE;
+                    end
+                RING_LOST:
+                    if (lost_ready) begin
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b0;
+                        map_deleted <= 1'b1;
+                        map_position <= found_position;
+                        live <= live - 1'b1;
+                        head_checked <= 1'b0;
+                        job <= RING_DELETE;
+                    end
+                RING_DELETE:
+                    if (map_done) begin
+                        if (found_hit) begin
+                            scan_done <= 1'b1;
+                            scan_hit <= 1'b1;
+                            scan_busy <= 1'b0;
+                            scan_sequence <= found_header[55:32];
+                            turn_owed <= 1'b1;
+                            job <= IDLE;
+                        end else begin
+                            scan_cursor <= found_position + 1'b1;
+                            scan_exhausted <= 1'b0;
+                            scan_stop <= 1'b0;
+                            job <= RING_SCAN;
+                        end
+                    end
+
+                // deleted records at the head are passed over at once
+                HEAD_FIND:
+                    if (map_done) begin
+                        head <= map_result;
+                        head_checked <= 1'b1;
+                        job <= IDLE;
+                    end
+
+                // head record back to the list tail
+                RETURN_WAIT:
+                    if (answer_valid)
+                        job <= RETURN_JUDGE;
+                RETURN_JUDGE:
+                    if (ring_double)
+                        job <= RETURN_LOST;
+                    else if (return_append)
+                        job <= IDLE;
+                RETURN_LOST:
+                    if (lost_ready)
+                        job <= IDLE;
+
+                // compaction step: next live record, copied down if it is not in place
+                MOVE_FIND:
+                    if (map_done) begin
+                        if (!map_found) begin
+                            tail <= move_write;
+                            compacting <= 1'b0;
+                            head_checked <= 1'b0;
+                            job <= IDLE;
+                        end else if (map_result == move_write) begin
+                            move_write <= move_write + 1'b1;
+                            move_read <= map_result + 1'b1;
+                            job <= IDLE;
+                        end else begin
+                            move_read <= map_result;
+                            job <= MOVE_READ;
+                        end
+                    end
+                MOVE_READ:
+                    if (!log_valid) begin
+                        log_valid <= 1'b1;
+                        log_write <= 1'b0;
+                        log_kind <= READ_MOVE;
+                        log_index <= ring_index(move_read[RING_BITS-1:0]);
+                        job <= MOVE_WAIT;
+                    end
+                MOVE_WAIT:
+                    if (answer_valid)
+                        job <= MOVE_WRITE;
+                MOVE_WRITE:
+                    if (!log_valid) begin
+                        log_valid <= 1'b1;
+                        log_write <= 1'b1;
+                        log_index <= ring_index(move_write[RING_BITS-1:0]);
+                        log_data <= ring_raw;
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b0;
+                        map_deleted <= 1'b0;
+                        map_position <= move_write;
+                        job <= MOVE_LIVE;
+                    end
+                MOVE_LIVE:
+                    if (map_done) begin
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b0;
+                        map_deleted <= 1'b1;
+                        map_position <= move_read;
+                        job <= MOVE_DEAD;
+                    end
+                MOVE_DEAD:
+                    if (map_done) begin
+                        move_write <= move_write + 1'b1;
+                        move_read <= move_read + 1'b1;
+                        job <= IDLE;
+                    end
+                default: ;
             endcase
 
-            if (walk_start || scan_state != SCAN_WALK || (judged_hit && !stall)) begin
+            ring_valid <= scan_answer;
+            scan_outstanding <= scan_outstanding + {3'd0, scan_read_add} - {3'd0, scan_answer};
+
+            if (ring_advance) begin
+                head <= head + 1'b1;
+                live <= live - 1'b1;
+                head_checked <= 1'b0;
+            end
+
+            if (walk_start || job != CHIP_WALK || (judged_hit && !stall)) begin
                 taken_valid <= 1'b0;
                 judged_valid <= 1'b0;
             end else if (!stall) begin
@@ -327,6 +840,13 @@ module tm_queue_manager (
             key <= scan_key;
             any_source <= scan_any_source;
             any_tag <= scan_any_tag;
+        end
+
+        if (answer_valid) begin
+            ring_header <= answer_header;
+            ring_raw <= answer_data;
+            ring_double <= answer_double_low || answer_double_high;
+            ring_position <= answer_position;
         end
 
         if (!stall) begin

@@ -332,7 +332,10 @@ module tm_sram_controller (
 
     // Pins: address and controls
 
-    wire [18:0] address_next = {head_port, head_index, word};
+    // The address is zero between commands. It would otherwise follow the
+    // FIFO output register, which is unknown in simulation until the first
+    // request and toggles the pins for nothing afterwards.
+    wire [18:0] address_next = issue ? {head_port, head_index, word} : 19'd0;
     wire        write_next   = issue && head_write;
     wire        byte_write_n = !(write_next || write_stage2);
 

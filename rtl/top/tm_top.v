@@ -390,9 +390,6 @@ module tm_top (
     );
 
     // Match engines
-    // The spill ports are tied off until the SRAM controller is built. No
-    // request is ever accepted and no response arrives, so each queue manager
-    // holds its own 1,024 headers only.
     wire [3:0]   completion_valid;
     wire [3:0]   completion_ready;
     wire [255:0] completion;
@@ -401,6 +398,11 @@ module tm_top (
     wire [59:0]  spill_request_index;
     wire [3:0]   spill_request_epoch;
     wire [575:0] spill_request_data;
+    wire [3:0]   spill_request_ready;
+    wire [3:0]   engine_response_valid;
+    wire [59:0]  spill_response_index;
+    wire [3:0]   engine_response_epoch;
+    wire [575:0] spill_response_data;
     wire [3:0]   engine_overflow;
     wire [3:0]   engine_post_reject_flag;
     wire [31:0]  engine_event_pulses;
@@ -421,15 +423,15 @@ module tm_top (
                 .completion_ready     (completion_ready[engine]),
                 .completion           (completion[64 * engine +: 64]),
                 .spill_request_valid  (spill_request_valid[engine]),
-                .spill_request_ready  (1'b0),
+                .spill_request_ready  (spill_request_ready[engine]),
                 .spill_request_write  (spill_request_write[engine]),
                 .spill_request_index  (spill_request_index[15 * engine +: 15]),
                 .spill_request_epoch  (spill_request_epoch[engine]),
                 .spill_request_data   (spill_request_data[144 * engine +: 144]),
-                .spill_response_valid (1'b0),
-                .spill_response_index (15'd0),
-                .spill_response_epoch (1'b0),
-                .spill_response_data  (144'd0),
+                .spill_response_valid (engine_response_valid[engine]),
+                .spill_response_index (spill_response_index[15 * engine +: 15]),
+                .spill_response_epoch (engine_response_epoch[engine]),
+                .spill_response_data  (spill_response_data[144 * engine +: 144]),
                 .inject_single        (inject_single[engine]),
                 .inject_double        (inject_double[engine]),
                 .overflow             (engine_overflow[engine]),
@@ -551,26 +553,67 @@ module tm_top (
     // MISO is released as soon as CS_N rises, so the line can be shared.
     assign spi_miso = spi_miso_enable ? spi_miso_data : 1'bz;
 
-    // SRAM bus idle
-    // The controller is not built yet. The clock runs, every control is
-    // inactive and the data bus is released. ADV/LD_N is held low so that
-    // each clock loads a deselect cycle while CE_N is high.
-    // The clock leaves inverted, as the SRAM interface timing budget has it.
-    ODDRX1F sram_clock_out (
-        .SCLK (clk_sram),
-        .RST  (rst_sram),
-        .D0   (1'b0),
-        .D1   (1'b1),
-        .Q    (sram_clk)
+    // SRAM controller
+    wire [3:0]  spill_response_valid;
+    wire [3:0]  spill_response_epoch;
+    wire        spill_restart;
+    wire [35:0] sram_data_out;
+    wire [35:0] sram_data_oe_n;
+    wire [35:0] sram_data_in;
+    wire        sram_status_word_unused;
+    wire        sram_status_burst_unused;
+    wire        sram_status_turnaround_unused;
+
+    tm_sram_controller sram_controller (
+        .clk_core             (clk_core),
+        .rst_core             (rst_core),
+        .clk_sram             (clk_sram),
+        .clk_sram_capture     (clk_sram_capture),
+        .rst_sram             (rst_sram),
+        .spill_request_valid  (spill_request_valid),
+        .spill_request_ready  (spill_request_ready),
+        .spill_request_write  (spill_request_write),
+        .spill_request_index  (spill_request_index),
+        .spill_request_epoch  (spill_request_epoch),
+        .spill_request_data   (spill_request_data),
+        .spill_response_valid (spill_response_valid),
+        .spill_response_index (spill_response_index),
+        .spill_response_epoch (spill_response_epoch),
+        .spill_response_data  (spill_response_data),
+        .spill_restart        (spill_restart),
+        .sram_clk             (sram_clk),
+        .sram_address         (sram_address),
+        .sram_data_out        (sram_data_out),
+        .sram_data_oe_n       (sram_data_oe_n),
+        .sram_data_in         (sram_data_in),
+        .sram_bw_n            (sram_bw_n),
+        .sram_ce_n            (sram_ce_n),
+        .sram_we_n            (sram_we_n),
+        .sram_oe_n            (sram_oe_n),
+        .sram_adv_ld_n        (sram_adv_ld_n),
+        .sram_zz              (sram_zz),
+        .status_word          (sram_status_word_unused),
+        .status_burst         (sram_status_burst_unused),
+        .status_turnaround    (sram_status_turnaround_unused)
     );
 
-    assign sram_address  = 19'd0;
-    assign sram_data     = {36{1'bz}};
-    assign sram_bw_n     = 4'hf;
-    assign sram_ce_n     = 1'b1;
-    assign sram_we_n     = 1'b1;
-    assign sram_oe_n     = 1'b1;
-    assign sram_adv_ld_n = 1'b0;
-    assign sram_zz       = 1'b0;
+    // The engines pass on only the request and response ports, so the
+    // restart reaches each queue manager as a response carrying the epoch
+    // that the queue manager is not using. The controller never answers in
+    // the restart cycle, because nothing is in its FIFOs then.
+    assign engine_response_valid = spill_response_valid | {4{spill_restart}};
+    assign engine_response_epoch = spill_restart ? ~spill_request_epoch : spill_response_epoch;
+
+    genvar data_bit;
+    generate
+        for (data_bit = 0; data_bit < 36; data_bit = data_bit + 1) begin : sram_data_pads
+            tm_sram_data_pad data_pad (
+                .pad       (sram_data[data_bit]),
+                .data_out  (sram_data_out[data_bit]),
+                .data_oe_n (sram_data_oe_n[data_bit]),
+                .data_in   (sram_data_in[data_bit])
+            );
+        end
+    endgenerate
 
 endmodule

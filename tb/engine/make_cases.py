@@ -29,7 +29,7 @@ class Case:
         if handle is None:
             handle = self.handle
             self.handle += 1
-        self.lines.append(f"P {context:04x} {source:06x} {tag:08x} {handle:06x} {any_source} {any_tag}")
+        self.lines.append(f"P {context:04x} {source:06x} {tag:08x} {handle:06x} {int(any_source)} {int(any_tag)}")
         return handle
 
     def header(self, context, source, tag):
@@ -144,9 +144,92 @@ def posts_after_full():
     case.write()
 
 
+def miss_post_batch():
+    case = Case("miss_post_batch", "A header that misses, then a post and a header with its key (E1)")
+    for engine in range(4):
+        context = engine_context(0x3E10 + engine * 0x0330, engine)
+        case.note(f"engine {engine}: 120 entries, 32 of them in the window")
+        for index in range(120):
+            case.post(context, 1, 0xF0000 + index)
+        filler = 0
+        for lead in range(8):
+            case.note(f"{lead} window hits, H0 misses everywhere, P1 must take H0 and H2 is stored")
+            for _ in range(lead):
+                case.header(context, 1, 0xF0000 + filler)
+                filler += 1
+            tag = 0xFA000 + lead
+            case.header(context, 2, tag)
+            case.post(context, 2, tag, any_tag=lead % 3 == 2)
+            case.header(context, 2, tag)
+            case.lines.append("! wait 200")
+            case.post(context, 2, tag)
+    case.write()
+
+
+def age_order():
+    case = Case("age_order", "Slots freed from 31 down to 0 and refilled, then taken oldest first")
+    for engine in range(4):
+        context = engine_context(0x2A70 + engine * 0x0550, engine)
+        case.note(f"engine {engine}: 32 entries fill slots 0 to 31")
+        handles = [case.post(context, 1, 0xD0000 + index) for index in range(32)]
+        case.note("free slot 31 first, and land an entry of one shared key in each freed slot")
+        for index in range(32):
+            position = 31 - index
+            if index % 3 == 1:
+                case.cancel(context, handles[position])
+            else:
+                case.header(context, 1, 0xD0000 + position)
+            case.post(context, 0xAB, 0xA7, any_source=index % 5 == 1, any_tag=index % 7 == 3)
+        case.note("every header takes the oldest entry of the key, whatever its slot")
+        for _ in range(32):
+            case.header(context, 0xAB, 0xA7)
+    case.write()
+
+
+def batch_post_columns():
+    case = Case("batch_post_columns", "Headers taking posts of their own batch, from an empty list")
+    for engine in range(4):
+        context = engine_context(0x6E40 + engine * 0x0660, engine)
+        case.note(f"engine {engine}: H takes the any-tag P0 ahead of P1, so H' finds nothing")
+        case.post(context, 1, 0, any_tag=1)
+        case.post(context, 1, 7)
+        case.header(context, 1, 7)
+        case.lines.append("! wait 40")
+        case.header(context, 1, 9)
+        case.lines.append("! wait 40")
+        case.header(context, 1, 7)
+        case.post(context, 1, 9)
+        case.lines.append("! wait 40")
+
+        case.note("P0, P1, H0 and H1 of one key: H0 takes P0 and H1 takes P1")
+        case.post(context, 1, 0x21)
+        case.post(context, 1, 0x21)
+        case.header(context, 1, 0x21)
+        case.header(context, 1, 0x21)
+        case.lines.append("! wait 40")
+
+        case.note("A alone in the window, then H0, P1 and H1 of its key: H0 takes A and H1 takes P1")
+        case.post(context, 1, 5)
+        case.lines.append("! wait 40")
+        case.header(context, 1, 5)
+        case.post(context, 1, 5)
+        case.header(context, 1, 5)
+        case.lines.append("! wait 40")
+
+        case.note("a post and its header back to back on an idle engine")
+        for index in range(6):
+            case.post(context, 1, 0x33 + index)
+            case.header(context, 1, 0x33 + index)
+            case.lines.append(f"! wait {0x20 + index:x}")
+    case.write()
+
+
 if __name__ == "__main__":
     post_reject_persistence()
     cancel_during_search()
     deep_refill()
     unexpected_burst()
     posts_after_full()
+    miss_post_batch()
+    age_order()
+    batch_post_columns()

@@ -7,8 +7,9 @@ module tb_engine;
 
   localparam QUEUE_SIZE = 65536;
   localparam WATCHDOG_CYCLES = 20000;
+  localparam UNEXPECTED_CAPACITY = 1024 + 32768;
   localparam SETTLE_CYCLES = 4096;
-  localparam LATENCY_BOUND = 15;
+  localparam LATENCY_BOUND = 11;
   localparam IDLE_LATENCY = 6;
   localparam real CORE_MHZ = 90.0;
   localparam real TARGET_RATE = 32.0;
@@ -30,6 +31,11 @@ module tb_engine;
   wire [14:0]  spill_request_index;
   wire         spill_request_epoch;
   wire [143:0] spill_request_data;
+  wire         spill_request_ready;
+  wire         spill_response_valid;
+  wire [14:0]  spill_response_index;
+  wire         spill_response_epoch;
+  wire [143:0] spill_response_data;
   reg          inject_single = 1'b0;
   reg          inject_double = 1'b0;
   wire         overflow;
@@ -38,7 +44,6 @@ module tb_engine;
   wire [15:0]  unexpected_count;
   wire [7:0]   event_pulses;
 
-  // The spill path is not built, so requests are accepted and never answered.
   tm_engine #(.ENGINE(ENGINE)) engine (
     .clk(clk),
     .rst(rst),
@@ -50,15 +55,15 @@ module tb_engine;
     .completion_ready(completion_ready),
     .completion(completion),
     .spill_request_valid(spill_request_valid),
-    .spill_request_ready(1'b1),
+    .spill_request_ready(spill_request_ready),
     .spill_request_write(spill_request_write),
     .spill_request_index(spill_request_index),
     .spill_request_epoch(spill_request_epoch),
     .spill_request_data(spill_request_data),
-    .spill_response_valid(1'b0),
-    .spill_response_index(15'd0),
-    .spill_response_epoch(1'b0),
-    .spill_response_data(144'd0),
+    .spill_response_valid(spill_response_valid),
+    .spill_response_index(spill_response_index),
+    .spill_response_epoch(spill_response_epoch),
+    .spill_response_data(spill_response_data),
     .inject_single(inject_single),
     .inject_double(inject_double),
     .overflow(overflow),
@@ -68,7 +73,25 @@ module tb_engine;
     .event_pulses(event_pulses)
   );
 
-  tm_reference reference ();
+  // SRAM ring behind the spill port
+  tb_spill_sram spill_memory (
+    .clk(clk),
+    .rst(rst),
+    .sram_reset(1'b0),
+    .stall_percent(7'd0),
+    .request_valid(spill_request_valid),
+    .request_ready(spill_request_ready),
+    .request_write(spill_request_write),
+    .request_index(spill_request_index),
+    .request_epoch(spill_request_epoch),
+    .request_data(spill_request_data),
+    .response_valid(spill_response_valid),
+    .response_index(spill_response_index),
+    .response_epoch(spill_response_epoch),
+    .response_data(spill_response_data)
+  );
+
+  tm_reference #(.UNEXPECTED_CAPACITY(UNEXPECTED_CAPACITY)) reference ();
 
   // run state
 
@@ -110,6 +133,7 @@ module tb_engine;
   integer taken = 0;
   integer pulse_count [0:7];
   integer spill_requests = 0;
+  integer spill_failures = 0;
   integer ready_in_reset = 0;
   integer first_accept_cycle = 0;
   integer last_take_cycle = 0;
@@ -252,6 +276,11 @@ module tb_engine;
           watch_accept_cycle = cycle;
       end
 
+      // A scan through the spill ring is progress too: it reads the SRAM for
+      // far longer than the watchdog while nothing completes.
+      if (spill_response_valid === 1'b1)
+        last_progress = cycle;
+
       if (completion_valid === 1'b1 && completion_ready) begin
         reference.take(completion, take_ok);
         taken = taken + 1;
@@ -279,7 +308,8 @@ module tb_engine;
         end
       end else if (completion_valid !== 1'b0 && completion_valid !== 1'b1) begin
         test_failed = test_failed + 1;
-        $display("FAIL %0s: completion_valid unknown at cycle %0d", test_name, cycle);
+        if (test_failed <= 5)
+          $display("FAIL %0s: completion_valid unknown at cycle %0d", test_name, cycle);
       end
 
       if (completion_valid === 1'b1 && completion[63:60] == 4'd1 && completion[31:8] == watch_sequence
@@ -333,6 +363,8 @@ module tb_engine;
                    && (!cancel || slot[23:0] == handle);
   endfunction
 
+`ifdef ENGINETB_SHIFTING_WINDOW
+  // Engine with the shifting window. This probe goes with that engine.
   always @(posedge clk) begin : row_monitor
     integer k, i;
     reg [31:0] expected;
@@ -353,6 +385,212 @@ module tb_engine;
         end
     end
   end
+
+  task check_window;
+  endtask
+`else
+  // Probes of the engine with fixed slots. ENGINETB_CORE names the engine's
+  // own instance when a planted-fault run wraps it.
+`ifndef ENGINETB_CORE
+`define ENGINETB_CORE engine
+`endif
+
+  always @(posedge clk) begin : row_monitor
+    integer k, i;
+    reg [31:0] expected;
+    reg [2:0] position;
+    if (!rst && `ENGINETB_CORE.loop.phase == 3'd1) begin
+      for (k = 0; k < 4; k = k + 1)
+        if (`ENGINETB_CORE.loop.lane_valid[k]) begin
+          position = `ENGINETB_CORE.loop.lane_position[k * 3 +: 3];
+          for (i = 0; i < 32; i = i + 1)
+            expected[i] = direct_match(`ENGINETB_CORE.window.slots[i * 99 +: 99], `ENGINETB_CORE.window.valid[i],
+                                       `ENGINETB_CORE.loop.position_key[position * 72 +: 72],
+                                       k == 0 && `ENGINETB_CORE.loop.lane_cancel, `ENGINETB_CORE.loop.position_id[position * 24 +: 24]);
+          row_checks = row_checks + 1;
+          if (`ENGINETB_CORE.loop.lane_row[k * 32 +: 32] !== expected) begin
+            row_errors = row_errors + 1;
+            if (row_errors <= 5)
+              $display("  row of lane %0d at C0 is %h, the window gives %h", k,
+                       `ENGINETB_CORE.loop.lane_row[k * 32 +: 32], expected);
+          end
+        end
+    end
+  end
+
+  // Window shadow. Every landing gets a stamp in landing order, so the oldest
+  // valid slot is the one with the lowest stamp, whatever its number.
+
+  integer window_checks = 0;
+  integer window_errors = 0;
+  integer landings = 0;
+  integer landed_slot = -1;
+  integer slot_stamp [0:31];
+  reg [23:0] slot_handle [0:31];
+
+  task window_error(input string text);
+    begin
+      window_errors = window_errors + 1;
+      if (window_errors <= 5)
+        $display("  window at cycle %0d: %0s", cycle, text);
+    end
+  endtask
+
+  function integer oldest_slot(input [31:0] row);
+    integer i;
+    integer pick;
+    begin
+      pick = -1;
+      for (i = 0; i < 32; i = i + 1)
+        if (row[i] && (pick < 0 || slot_stamp[i] < slot_stamp[pick]))
+          pick = i;
+      oldest_slot = pick;
+    end
+  endfunction
+
+  // the first match as the specification defines it from the age matrix
+  function [31:0] first_by_matrix(input [31:0] row, input [1023:0] older);
+    integer i, j;
+    begin
+      first_by_matrix = row;
+      for (i = 0; i < 32; i = i + 1)
+        if (row[i])
+          for (j = 0; j < 32; j = j + 1)
+            if (j != i && row[j] && older[j * 32 + i])
+              first_by_matrix[i] = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin : window_monitor
+    integer j, k, slot;
+    reg [31:0] row;
+    reg [31:0] first;
+    if (!rst) begin
+      // row and column of the entry that landed at the previous edge
+      if (landed_slot >= 0) begin
+        window_checks = window_checks + 1;
+        for (j = 0; j < 32; j = j + 1)
+          if (j != landed_slot && `ENGINETB_CORE.window.valid[j] === 1'b1
+              && (`ENGINETB_CORE.window.older[j * 32 + landed_slot] !== 1'b1
+                  || `ENGINETB_CORE.window.older[landed_slot * 32 + j] !== 1'b0))
+            window_error($sformatf("slot %0d landed but the age matrix does not make slot %0d older",
+                                   landed_slot, j));
+        landed_slot = -1;
+      end
+
+      if (`ENGINETB_CORE.window.land_valid === 1'b1) begin
+        slot = -1;
+        for (j = 0; j < 32; j = j + 1)
+          if (`ENGINETB_CORE.window.land_slot[j] === 1'b1)
+            slot = j;
+        if (slot < 0 || $countones(`ENGINETB_CORE.window.land_slot) != 1)
+          window_error($sformatf("landing slot %h is not one-hot", `ENGINETB_CORE.window.land_slot));
+        else if (`ENGINETB_CORE.window.valid[slot] !== 1'b0)
+          window_error($sformatf("entry landed in valid slot %0d", slot));
+        else if ((`ENGINETB_CORE.window.valid & ((32'd1 << slot) - 32'd1)) != ((32'd1 << slot) - 32'd1))
+          window_error($sformatf("entry landed in slot %0d above a free slot, valid %h", slot,
+                                 `ENGINETB_CORE.window.valid));
+        else begin
+          slot_stamp[slot] = landings;
+          slot_handle[slot] = `ENGINETB_CORE.window.land_entry[23:0];
+          landings = landings + 1;
+          landed_slot = slot;
+        end
+      end
+
+      if ((`ENGINETB_CORE.window.remove & ~`ENGINETB_CORE.window.valid) != 32'd0)
+        window_error($sformatf("free slots removed, remove %h valid %h", `ENGINETB_CORE.window.remove,
+                               `ENGINETB_CORE.window.valid));
+
+      // at C0: entries stay in their slots, and every lane's first match by
+      // the age matrix is its oldest matching slot
+      if (`ENGINETB_CORE.loop.phase == 3'd1) begin
+        for (j = 0; j < 32; j = j + 1)
+          if (`ENGINETB_CORE.window.valid[j] === 1'b1 && `ENGINETB_CORE.window.slots[j * 99 +: 24] !== slot_handle[j])
+            window_error($sformatf("slot %0d holds handle %h, %h landed there", j,
+                                   `ENGINETB_CORE.window.slots[j * 99 +: 24], slot_handle[j]));
+        for (k = 0; k < 4; k = k + 1)
+          if (`ENGINETB_CORE.loop.lane_valid[k]) begin
+            row = `ENGINETB_CORE.loop.lane_row[k * 32 +: 32] & `ENGINETB_CORE.window.valid;
+            first = first_by_matrix(row, `ENGINETB_CORE.window.older);
+            slot = oldest_slot(row);
+            window_checks = window_checks + 1;
+            if (first !== (slot < 0 ? 32'd0 : 32'd1 << slot))
+              window_error($sformatf("lane %0d row %h: first match by the age matrix %h, oldest slot %0d",
+                                     k, row, first, slot));
+          end
+      end
+    end
+  end
+
+  // With the engine idle, the valid slots in age order must hold the first
+  // live entries of the reference's posted list, as many as fit. Refill gets
+  // 64 cycles after the settle to land them.
+  reg [23:0] window_order [0:31];
+  reg [23:0] list_order [0:31];
+  integer window_count;
+  integer list_count;
+
+  task read_window(output same);
+    integer slot;
+    integer index;
+    integer pick;
+    integer base;
+    reg [31:0] seen;
+    begin
+      seen = 32'd0;
+      window_count = 0;
+      for (index = 0; index < 32; index = index + 1) begin
+        pick = -1;
+        for (slot = 0; slot < 32; slot = slot + 1)
+          if (`ENGINETB_CORE.window.valid[slot] === 1'b1 && !seen[slot]
+              && (pick < 0 || slot_stamp[slot] < slot_stamp[pick]))
+            pick = slot;
+        if (pick >= 0) begin
+          seen[pick] = 1'b1;
+          window_order[window_count] = slot_handle[pick];
+          window_count = window_count + 1;
+        end
+      end
+      base = ENGINE * 2 * 2048;
+      list_count = 0;
+      for (index = reference.posted_head[ENGINE]; index < reference.posted_tail[ENGINE] && list_count < 32;
+           index = index + 1)
+        if (reference.posted_live[base + index]) begin
+          list_order[list_count] = reference.posted_handle[base + index];
+          list_count = list_count + 1;
+        end
+      same = window_count == list_count;
+      for (index = 0; index < window_count && index < list_count; index = index + 1)
+        if (window_order[index] !== list_order[index])
+          same = 1'b0;
+    end
+  endtask
+
+  task check_window;
+    integer index;
+    integer waited;
+    reg same;
+    begin
+      read_window(same);
+      for (waited = 0; waited < 64 && !same; waited = waited + 1) begin
+        @(negedge clk);
+        read_window(same);
+      end
+      check(same, "window holds the first live entries in age order");
+      if (!same && aborted == 0) begin
+        $display("  window holds %0d entries, the list starts with %0d", window_count, list_count);
+        for (index = 0; index < 32; index = index + 1)
+          if (index >= window_count || index >= list_count || window_order[index] !== list_order[index]) begin
+            $display("  first difference at age %0d: window %h, list %h", index,
+                     index < window_count ? window_order[index] : 24'hxxxxxx,
+                     index < list_count ? list_order[index] : 24'hxxxxxx);
+            index = 32;
+          end
+      end
+    end
+  endtask
+`endif
 
   // queue and waits
 
@@ -476,9 +714,10 @@ module tb_engine;
         check(pulse_count[5] >= corrected_minimum, "ECC corrected pulses");
       check_equal(pulse_count[6], lost_expected, "ECC entry lost pulses");
       check_equal(pulse_count[7], 0, "pointer error pulses");
-      check_equal(spill_requests, 0, "spill requests while the spill path is absent");
+      check_equal(spill_memory.failures, spill_failures, "spill requests in order and in their epoch");
       check_equal(ready_in_reset, 0, "event_ready high during reset");
       check_equal(reference.errors, reference_errors, "reference errors");
+      check_window;
     end
   endtask
 
@@ -499,6 +738,7 @@ module tb_engine;
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
         pulse_count[bit_index] = 0;
       spill_requests = 0;
+      spill_failures = spill_memory.failures;
       ready_in_reset = 0;
       corrected_minimum = 0;
       lost_expected = 0;
@@ -525,6 +765,10 @@ module tb_engine;
       restart;
       row_checks = 0;
       row_errors = 0;
+`ifndef ENGINETB_SHIFTING_WINDOW
+      window_checks = 0;
+      window_errors = 0;
+`endif
     end
   endtask
 
@@ -534,9 +778,16 @@ module tb_engine;
       check(row_errors == 0, "match rows equal the window compare at every C0");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
+`ifndef ENGINETB_SHIFTING_WINDOW
+      check(window_errors == 0, "landings, age matrix and first match by age in the window");
+      if (window_errors != 0)
+        $display("  %0d window errors in %0d checks", window_errors, window_checks);
+`endif
       total_passed = total_passed + test_passed;
       total_failed = total_failed + test_failed;
       $display("test %0s: %0d passed, %0d failed", test_name, test_passed, test_failed);
+      // flushed so that a run stopped by its time-out still shows the tests it finished
+      $fflush;
       aborted = 0;
     end
   endtask
@@ -1025,10 +1276,11 @@ module tb_engine;
       plain_list(4, 32'h0000_0E00);
       post_list(context_a, 0, 4);
       wait_idle;
-      for (index = 0; index < 1024; index = index + 1)
+      for (index = 0; index < UNEXPECTED_CAPACITY; index = index + 1)
         send_header(context_b, 24'h000003, 32'h0004_0000 + index, sequence_number);
       settle;
-      check_equal(unexpected_count, 1024, "unexpected_count with the list full");
+      check_equal(unexpected_count, UNEXPECTED_CAPACITY, "unexpected_count with the chip and the ring full");
+      check(spill_requests > 0, "headers beyond 1,024 went to the spill port");
       check(overflow === 1'b0, "overflow clear with the list just full");
 
       // overflow, then headers overflow even with a posted match or free space
@@ -1145,8 +1397,9 @@ module tb_engine;
                  label, watch_accept_cycle, latency);
         check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0, {label, ": window hit seen"});
         check(latency <= LATENCY_BOUND, {label, ": window hit within the bound"});
-        check(watch_take_order >= 0 && search_take_order > watch_take_order,
-              {label, ": window hit completes before the search"});
+        if (search_word != 64'd0)
+          check(watch_take_order >= 0 && search_take_order > watch_take_order,
+                {label, ": window hit completes before the search"});
       end
     end
   endtask
@@ -1642,6 +1895,591 @@ module tb_engine;
     end
   endtask
 
+  // first-window headers behind each kind of waiting event
+
+  task watch_next_header;
+    begin
+      watch_accept_cycle = -1;
+      watch_valid_cycle = -1;
+      watch_take_order = -1;
+      watch_sequence = next_sequence;
+    end
+  endtask
+
+  task waiting_case(input integer kind, input integer spacing);
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [23:0] missed;
+    integer index;
+    string label;
+    begin
+      restart;
+      context_a = engine_context(16'h8A50);
+      context_b = engine_context(16'hDA60);
+      plain_list(600, 32'h000B_0000);
+      post_list(context_a, 0, 600);
+      if (kind == 2 || kind == 6)
+        for (index = 0; index < (kind == 2 ? 960 : 300); index = index + 1)
+          send_header(context_b, 24'h000003, 32'h000B_8000 + index, sequence_number);
+      settle;
+      search_take_order = -1;
+      case (kind)
+        0: begin
+          label = "miss under deep search";
+          search_word = {4'd1, ENGINE[1:0], 2'd0, list_handle[590], next_sequence, 8'h00};
+          hit(context_a, 590);
+          list_live[590] = 1'b0;
+        end
+        1: begin
+          label = "second miss";
+          hit(context_a, 590);
+          list_live[590] = 1'b0;
+          push_wait(40);
+          search_word = {4'd1, ENGINE[1:0], 2'd0, list_handle[580], next_sequence, 8'h00};
+          hit(context_a, 580);
+          list_live[580] = 1'b0;
+        end
+        2: begin
+          label = "post that scans";
+          send_post(context_b, 24'h000003, 32'h000B_8000 + 950, 1'b0, 1'b0, handle);
+          search_word = {4'd2, ENGINE[1:0], 2'd0, handle, sequence_number - 24'd9, 8'h00};
+        end
+        3: begin
+          label = "post that waits";
+          missed = next_sequence;
+          send_header(context_a, 24'h000001, 32'h000B_FFFF, sequence_number);
+          send_post(context_a, 24'h000001, 32'h000B_FFFF, 1'b0, 1'b0, handle);
+          search_word = {4'd2, ENGINE[1:0], 2'd0, handle, missed, 8'h00};
+        end
+        4: begin
+          label = "cancel that misses the window";
+          send_cancel(context_a, list_handle[500]);
+          list_live[500] = 1'b0;
+          search_word = {4'd3, ENGINE[1:0], 2'd0, list_handle[500], 24'd0, 8'h00};
+        end
+        5: begin
+          label = "resume behind a deep search";
+          hit(context_a, 590);
+          list_live[590] = 1'b0;
+          send_resume;
+          search_word = {4'd8, ENGINE[1:0], 2'd0, 24'd0, 24'd0, 8'h00};
+        end
+        6: begin
+          label = "post behind a post that scans";
+          send_post(context_b, 24'h000003, 32'h000B_8000 + 290, 1'b0, 1'b0, handle);
+          search_word = {4'd2, ENGINE[1:0], 2'd0, handle, sequence_number - 24'd9, 8'h00};
+          send_post(context_a, 24'h000001, 32'h000B_F000, 1'b0, 1'b0, handle);
+        end
+        7: begin
+          label = "post behind a cancel that misses the window";
+          send_cancel(context_a, list_handle[500]);
+          list_live[500] = 1'b0;
+          search_word = {4'd3, ENGINE[1:0], 2'd0, list_handle[500], 24'd0, 8'h00};
+          send_post(context_a, 24'h000001, 32'h000B_F000, 1'b0, 1'b0, handle);
+        end
+        default: begin
+          label = "five headers that match nowhere";
+          for (index = 0; index < 5; index = index + 1)
+            send_header(context_a, 24'h000001, 32'h000B_E000 + index, sequence_number);
+          search_word = 64'd0;
+        end
+      endcase
+      push_wait(spacing);
+      watch_next_header;
+      hit(context_a, 7);
+      list_live[7] = 1'b0;
+      wait_idle;
+      latency_case($sformatf("%0s, %0d cycles later", label, spacing));
+      check_state;
+    end
+  endtask
+
+  task test_waiting_latency;
+    integer kind;
+    begin
+      start_test("waiting_latency");
+      for (kind = 0; kind < 9; kind = kind + 1) begin
+        waiting_case(kind, 0);
+        waiting_case(kind, 40);
+      end
+      finish_test;
+    end
+  endtask
+
+  // more misses than the slow-path queue holds, with posts and window hits between
+
+  task slow_path_round(input integer round);
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [31:0] tag;
+    integer index;
+    integer window_hit;
+    begin
+      context_id = engine_context(16'h5F10);
+      plain_list(400, 32'h000C_0000 + round * 32'h1000);
+      post_list(context_id, 0, 400);
+      settle;
+      window_hit = 0;
+      for (index = 0; index < 24; index = index + 1) begin
+        tag = 32'h000C_F000 + round * 32'h100 + index;
+        if (index % 4 == 3)
+          send_header(context_id, 24'h000001, tag, sequence_number);
+        else begin
+          hit(context_id, 399 - index * 3);
+          list_live[399 - index * 3] = 1'b0;
+        end
+        if (index % 4 == 0 && index > 0)
+          send_post(context_id, 24'h000001, tag - 1, 1'b0, 1'b0, handle);
+        if (index % 5 == 2)
+          send_post(context_id, 24'h000001, tag | 32'h0000_0800, 1'b0, 1'b0, handle);
+        if (index % 3 == 0) begin
+          hit(context_id, window_hit);
+          list_live[window_hit] = 1'b0;
+          window_hit = window_hit + 1;
+        end
+      end
+      wait_idle;
+      drain_list(context_id, 400);
+      for (index = 0; index < 24; index = index + 1)
+        if (index % 5 == 2)
+          send_header(context_id, 24'h000001, (32'h000C_F000 + round * 32'h100 + index) | 32'h0000_0800,
+                      sequence_number);
+      check_state;
+    end
+  endtask
+
+  task test_slow_path_full;
+    begin
+      start_test("slow_path_full");
+      slow_path_round(0);
+      restart;
+      stall_percent = 30;
+      burst_per_mille = 5;
+      slow_path_round(1);
+      finish_test;
+    end
+  endtask
+
+  // removal and landing in every slot, first match by age and not by slot
+
+  integer slot_order [0:31];
+
+  task shuffle_slots(input integer reversed);
+    integer index;
+    integer other;
+    integer value;
+    begin
+      for (index = 0; index < 32; index = index + 1)
+        slot_order[index] = reversed ? 31 - index : index;
+      if (!reversed)
+        for (index = 31; index > 0; index = index - 1) begin
+          other = draw(index + 1);
+          value = slot_order[index];
+          slot_order[index] = slot_order[other];
+          slot_order[other] = value;
+        end
+    end
+  endtask
+
+  // Entries 0 to 31 fill the slots in order. Freeing them in a shuffled order
+  // lands the entries that follow in the freed slots, so their age order is
+  // the shuffled order while a header of their shared key must take them
+  // oldest first.
+  task age_round(input integer round, input integer from_ram, input integer reversed,
+                 input integer spaced);
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer index;
+    integer position;
+    begin
+      restart;
+      context_id = engine_context(16'h2A70 + round * 16);
+      plain_list(64, 32'h000D_0000 + round * 32'h100);
+      for (index = 32; index < 64; index = index + 1) begin
+        list_source[index] = 24'h0000AB;
+        list_tag[index] = 32'h0000_00A7;
+        list_any_source[index] = index % 5 == 1;
+        list_any_tag[index] = index % 7 == 3;
+      end
+      post_list(context_id, 0, from_ram ? 64 : 32);
+      settle;
+      shuffle_slots(reversed);
+      for (index = 0; index < 32; index = index + 1) begin
+        position = slot_order[index];
+        if (index % 3 == 1)
+          send_cancel(context_id, list_handle[position]);
+        else
+          hit(context_id, position);
+        list_live[position] = 1'b0;
+        if (!from_ram)
+          post_list(context_id, 32 + index, 1);
+        if (spaced)
+          push_wait(draw(12));
+      end
+      for (index = 0; index < 32; index = index + 1)
+        send_header(context_id, 24'h0000AB, 32'h0000_00A7, sequence_number);
+      check_state;
+    end
+  endtask
+
+  task test_age_slots;
+    begin
+      start_test("age_slots");
+      age_round(0, 0, 1, 0);
+      age_round(1, 0, 0, 0);
+      age_round(2, 0, 0, 1);
+      age_round(3, 1, 1, 0);
+      age_round(4, 1, 0, 0);
+      age_round(5, 1, 0, 1);
+      finish_test;
+    end
+  endtask
+
+  // a resume that waits while the engine is in overflow
+
+  task overflow_resume_case(input integer variant);
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [23:0] overflowed;
+    integer index;
+    integer spacing;
+    begin
+      restart;
+      context_a = engine_context(16'h6B30);
+      context_b = engine_context(16'hC7E0);
+      plain_list(40, 32'h000E_0000);
+      post_list(context_a, 0, 40);
+      for (index = 0; index < UNEXPECTED_CAPACITY; index = index + 1)
+        send_header(context_b, 24'h000003, 32'h000E_4000 + index, sequence_number);
+      send_header(context_b, 24'h000003, 32'h000E_7000, overflowed);
+      settle;
+      check(overflow === 1'b1, "overflow set before the case");
+      spacing = variant >= 3 ? 3 : 0;
+
+      if (variant == 1 || variant == 4) begin
+        send_cancel(context_a, list_handle[36]);
+        list_live[36] = 1'b0;
+      end else
+        send_post(context_b, 24'h000003, 32'h000E_4000 + 1000, 1'b0, 1'b0, handle);
+      push_wait(spacing);
+      if (variant == 2) begin
+        hit(context_a, 2);
+        push_wait(spacing);
+      end
+      send_resume;
+      push_wait(spacing);
+      hit(context_a, 3);
+      list_live[3] = 1'b0;
+      hit(context_a, 4);
+      list_live[4] = 1'b0;
+      wait_idle;
+      check(overflow === 1'b0, "overflow cleared by the resume");
+      push(3'd1, header_record(context_b, 24'h000003, 32'h000E_7000, overflowed));
+      check_state;
+    end
+  endtask
+
+  task test_overflow_resume;
+    integer variant;
+    begin
+      start_test("overflow_resume");
+      for (variant = 0; variant < 5; variant = variant + 1)
+        overflow_resume_case(variant);
+      finish_test;
+    end
+  endtask
+
+  // E1: a header that misses, a post and a header with its key in one batch
+
+  task test_miss_post_batch;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [31:0] tag;
+    integer variant;
+    integer lead;
+    integer spaced;
+    integer filler;
+    integer index;
+    begin
+      start_test("miss_post_batch");
+      context_id = engine_context(16'h3E10);
+      plain_list(200, 32'h000F_0000);
+      post_list(context_id, 0, 200);
+      settle;
+      filler = 0;
+      for (variant = 0; variant < 16; variant = variant + 1) begin
+        lead = variant % 8;
+        spaced = variant / 8;
+        for (index = 0; index < lead; index = index + 1) begin
+          hit(context_id, filler);
+          list_live[filler] = 1'b0;
+          filler = filler + 1;
+        end
+        tag = 32'h000F_A000 + variant;
+        send_header(context_id, 24'h000002, tag, sequence_number);
+        push_wait(spaced);
+        send_post(context_id, 24'h000002, variant % 3 == 2 ? 32'h0 : tag, 1'b0, variant % 3 == 2, handle);
+        push_wait(spaced);
+        send_header(context_id, 24'h000002, tag, sequence_number);
+        wait_idle;
+        send_post(context_id, 24'h000002, tag, 1'b0, 1'b0, handle);
+        wait_idle;
+      end
+      finish_test;
+    end
+  endtask
+
+  // E2: refill keeps landing while a search runs over the whole list
+
+  task refill_case(input integer spacing, input integer after_completion);
+    reg [15:0] context_id;
+    integer bounded;
+    begin
+      restart;
+      context_id = engine_context(16'h7D20);
+      plain_list(2000, 32'h0010_0000);
+      post_list(context_id, 0, 2000);
+      settle;
+      search_take_order = -1;
+      search_word = {4'd1, ENGINE[1:0], 2'd0, list_handle[1999], next_sequence, 8'h00};
+      hit(context_id, 1999);
+      list_live[1999] = 1'b0;
+      push_wait(20);
+      hit(context_id, 1);
+      list_live[1] = 1'b0;
+      if (after_completion) begin
+        while (queue_head != queue_tail || event_valid)
+          @(negedge clk);
+        last_progress = cycle;
+        while (taken == 0 && cycle - last_progress < WATCHDOG_CYCLES)
+          @(negedge clk);
+        check(taken == 1 && search_take_order < 0, "entry 1 taken before the search ends");
+      end
+      push_wait(spacing);
+      watch_next_header;
+      hit(context_id, 32);
+      list_live[32] = 1'b0;
+      wait_idle;
+      if (after_completion) begin
+        latency_case($sformatf("entry 33 after entry 1 completed, %0d cycles later", spacing));
+      end else if (aborted == 0) begin
+        $display("  entry 33 %0d cycles after entry 1: completion valid %0d cycles after it was accepted",
+                 spacing, watch_valid_cycle - watch_accept_cycle);
+        check(watch_take_order >= 0 && search_take_order > watch_take_order,
+              $sformatf("entry 33 %0d cycles after entry 1: completes before the search", spacing));
+      end
+      check_state;
+    end
+  endtask
+
+  task test_refill_during_search;
+    begin
+      start_test("refill_during_search");
+      refill_case(0, 1);
+      refill_case(20, 1);
+      refill_case(0, 0);
+      refill_case(4, 0);
+      finish_test;
+    end
+  endtask
+
+  // E5: a full list, a header that frees an entry, then a post
+
+  function integer live_position(input integer rank);
+    integer index;
+    integer seen;
+    begin
+      live_position = -1;
+      seen = 0;
+      for (index = 0; index < 4096 && live_position < 0; index = index + 1)
+        if (list_live[index]) begin
+          if (seen == rank)
+            live_position = index;
+          seen = seen + 1;
+        end
+    end
+  endfunction
+
+  task test_full_spacing;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    integer round;
+    integer position;
+    integer next_entry;
+    integer index;
+    begin
+      start_test("full_spacing");
+      context_id = engine_context(16'h4C90);
+      for (index = 0; index < 4096; index = index + 1)
+        list_live[index] = 1'b0;
+      plain_list(2048 + 40, 32'h0011_0000);
+      post_list(context_id, 0, 2048);
+      settle;
+      next_entry = 2048;
+      for (round = 0; round < 30 && aborted == 0; round = round + 1) begin
+        position = live_position(round < 24 ? draw(32) : 40 + draw(1900));
+        if (round % 6 == 5)
+          send_cancel(context_id, list_handle[position]);
+        else
+          hit(context_id, position);
+        list_live[position] = 1'b0;
+        push_wait(round % 12);
+        post_list(context_id, next_entry, 1);
+        next_entry = next_entry + 1;
+        if (round % 2)
+          push_wait(draw(24));
+        else
+          wait_idle;
+      end
+
+      // one freed entry and two posts: the second is rejected
+      hit(context_id, live_position(3));
+      list_live[live_position(3)] = 1'b0;
+      post_list(context_id, next_entry, 1);
+      send_post(context_id, 24'h000009, 32'h0011_FFFF, 1'b0, 1'b0, handle);
+      send_resume;
+      hit(context_id, live_position(0));
+      list_live[live_position(0)] = 1'b0;
+      post_list(context_id, next_entry + 1, 1);
+      check_state;
+      check_equal(posted_count, 2048, "posted_count back at 2,048");
+      finish_test;
+    end
+  endtask
+
+  // E4: 32 receives for a tag that is never sent stand in the window
+
+  task test_rate_standing;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    integer total;
+    integer index;
+    begin
+      start_test("rate_standing");
+      if (!$value$plusargs("rate_matches=%d", total))
+        total = 2000;
+      context_id = engine_context(16'h1E50);
+      for (index = 0; index < 32; index = index + 1)
+        send_post(context_id, 24'h000006, 32'h0BAD_0000 + index, 1'b0, 1'b0, handle);
+      settle;
+      accepted = 0;
+      taken_matches = 0;
+      alternating(context_id, total);
+      wait_idle;
+      check_equal(taken_matches, total, "matches taken");
+      if (aborted == 0)
+        measure_rate("rate_standing", total, first_accept_cycle, last_take_cycle);
+      check_equal(posted_count, 32, "standing receives still posted");
+      finish_test;
+    end
+  endtask
+
+  // a header stored after a short search, and a post with its key at every spacing
+
+  task test_store_race;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer spacing;
+    begin
+      start_test("store_race");
+      context_id = engine_context(16'h9C20);
+      plain_list(40, 32'h0012_0000);
+      post_list(context_id, 0, 40);
+      settle;
+      for (spacing = 0; spacing < 48 && aborted == 0; spacing = spacing + 1) begin
+        send_header(context_id, 24'h000002, 32'h0012_8000 + spacing, sequence_number);
+        push_wait(spacing);
+        send_post(context_id, 24'h000002, 32'h0012_8000 + spacing, 1'b0, 1'b0, handle);
+        wait_idle;
+        if (aborted != 0)
+          $display("  the post was sent %0d cycles behind the header", spacing);
+      end
+      finish_test;
+    end
+  endtask
+
+  // headers stored in the first cycles after reset, while the counting
+  // filters clear, then the posts that take them
+
+  task test_reset_store;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer round;
+    integer index;
+    begin
+      start_test("reset_store");
+      for (round = 0; round < 3; round = round + 1) begin
+        if (round > 0)
+          restart;
+        context_id = engine_context(16'hB2C0 + round * 16);
+        for (index = 0; index < 64; index = index + 1)
+          send_header(context_id, 24'h000004, 32'h0013_0000 + index * 32'h0101, sequence_number);
+        push_wait(round * 300);
+        for (index = 0; index < 64; index = index + 1)
+          send_post(context_id, 24'h000004, 32'h0013_0000 + index * 32'h0101, 1'b0, 1'b0, handle);
+        check_state;
+      end
+      finish_test;
+    end
+  endtask
+
+  // posts behind a full window with one to four entries in RAM
+
+  task test_tail_append;
+    reg [15:0] context_id;
+    integer extra;
+    integer settled;
+    begin
+      start_test("tail_append");
+      for (extra = 1; extra <= 8; extra = extra + 1) begin
+        restart;
+        settled = extra <= 4;
+        context_id = engine_context(16'hA5B0 + extra * 16);
+        plain_list(60, 32'h0014_0000 + extra * 32'h100);
+        post_list(context_id, 0, 32 + (extra - 1) % 4 + 1);
+        if (settled)
+          settle;
+        post_list(context_id, 32 + (extra - 1) % 4 + 1, 10);
+        wait_idle;
+        drain_list(context_id, 60);
+        check_state;
+      end
+      finish_test;
+    end
+  endtask
+
+  // an entry lost to a double error and not yet read while the list is full
+
+  task test_lost_full;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] lost;
+    begin
+      start_test("lost_full");
+      context_id = engine_context(16'hE7A0);
+      plain_list(2048, 32'h0015_0000);
+      post_list(context_id, 0, 100);
+      inject_and_post(1, context_id, 32'h0015_FFFF, lost);
+      lost_expected = 1;
+      post_list(context_id, 100, 1947);
+      wait_posted;
+      send_post(context_id, 24'h000001, 32'h0015_FFFE, 1'b0, 1'b0, handle);
+      wait_idle;
+      drain_list(context_id, 2047);
+      send_header(context_id, 24'h000001, 32'h0015_FFFE, handle);
+      finish_test;
+    end
+  endtask
+
   // test selection
 
   function integer known(input string name);
@@ -1650,7 +2488,11 @@ module tb_engine;
             || name == "conflicts" || name == "batch_posts" || name == "posted_full" || name == "unexpected_full"
             || name == "deep_search" || name == "r8_latency" || name == "cancel_during_search"
             || name == "same_key" || name == "ecc" || name == "replay" || name == "rate_alternating"
-            || name == "rate_same_key" || name == "rate_stale";
+            || name == "rate_same_key" || name == "rate_stale" || name == "waiting_latency"
+            || name == "slow_path_full" || name == "age_slots" || name == "overflow_resume"
+            || name == "miss_post_batch" || name == "refill_during_search" || name == "full_spacing"
+            || name == "rate_standing" || name == "store_race" || name == "reset_store"
+            || name == "tail_append" || name == "lost_full";
   endfunction
 
   function integer selected(input string name);
@@ -1727,10 +2569,22 @@ module tb_engine;
     if (selected("cancel_during_search")) test_cancel_during_search;
     if (selected("same_key")) test_same_key;
     if (selected("ecc")) test_ecc;
+    if (selected("waiting_latency")) test_waiting_latency;
+    if (selected("slow_path_full")) test_slow_path_full;
+    if (selected("age_slots")) test_age_slots;
+    if (selected("overflow_resume")) test_overflow_resume;
+    if (selected("miss_post_batch")) test_miss_post_batch;
+    if (selected("refill_during_search")) test_refill_during_search;
+    if (selected("full_spacing")) test_full_spacing;
+    if (selected("store_race")) test_store_race;
+    if (selected("reset_store")) test_reset_store;
+    if (selected("tail_append")) test_tail_append;
+    if (selected("lost_full")) test_lost_full;
     if (selected("replay")) test_replay;
     if (selected("rate_alternating")) test_rate_alternating("rate_alternating", 0);
     if (selected("rate_same_key")) test_rate_same_key;
     if (selected("rate_stale")) test_rate_alternating("rate_stale", 8);
+    if (selected("rate_standing")) test_rate_standing;
 
     $display("%0d passed, %0d failed", total_passed, total_failed);
     $finish;

@@ -17,7 +17,7 @@ total_failed=0
 for bench in "$@"; do
     source_file=tb/engine_unit/tb_$bench.v
     log=$work/tb_$bench.log
-    if ! iverilog -g2012 -o "$work/tb_$bench.vvp" -s "tb_$bench" "$source_file" $rtl > "$log" 2>&1; then
+    if ! iverilog -g2012 -o "$work/tb_$bench.vvp" -s "tb_$bench" "$source_file" tb/engine_unit/tb_spill_sram.v $rtl > "$log" 2>&1; then
         echo "FAIL tb_$bench: does not compile, see $log" | tee -a "$result"
         total_failed=$((total_failed + 1))
         continue

@@ -1,4 +1,4 @@
-// Queue manager: filters against exact counts, scans oldest first, capacity, ECC
+// Queue manager on chip: filters against exact counts, scans oldest first, chip capacity, ECC
 `timescale 1ns/1ps
 
 module tb_queue_manager;
@@ -255,13 +255,14 @@ module tb_queue_manager;
         // capacity
         for (i = 0; i < 1024; i = i + 1)
             insert(header(16'h0200, i, i, 24'h100000 + i));
-        repeat (4) tick;
-        check(full && count == 1024, "full at 1,024 headers");
+        while (dut.insert_count != 0) tick;
+        check(!full && count == 1022 && dut.list_count == 1024, "1,024 headers on chip, count saturated");
+        check(!spill_request_valid, "nothing spilled with the chip just full");
         scan(16'h0200, 24'd500, 32'd500, 1'b0, 1'b0);
-        check(!full, "room after a hit");
+        check(dut.list_count == 1023, "room on chip after a hit");
         insert(header(16'h0200, 24'd5000, 32'd5000, 24'h200000));
-        repeat (4) tick;
-        check(full, "full again after reuse");
+        while (dut.insert_count != 0) tick;
+        check(dut.list_count == 1024 && !spill_request_valid, "freed slot reused on chip");
         while (model_count != 0)
             scan(16'h0200, 0, 0, 1'b1, 1'b1);
         check(count == 0, "empty after capacity drain");

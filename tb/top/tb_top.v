@@ -1,5 +1,6 @@
 // Top-level testbench at the pins of tm_top
 `timescale 1ns / 1ps
+`include "tb/top/toptb_sram_pins.v"
 
 module tb_top;
 
@@ -83,7 +84,7 @@ module tb_top;
         .irq_n         (irq_n)
     );
 
-    toptb_sram sram (
+    toptb_sram_pins sram (
         .clk             (sram_clk),
         .address         (sram_address),
         .data            (sram_data),
@@ -102,8 +103,11 @@ module tb_top;
         .miso (spi_miso)
     );
 
-    tm_reference reference ();
-    toptb_matcher shadow ();
+    // 1,024 unexpected headers on chip and 32,768 in each engine's ring
+    localparam UNEXPECTED_CAPACITY = 33792;
+
+    tm_reference #(.UNEXPECTED_CAPACITY(UNEXPECTED_CAPACITY)) reference ();
+    toptb_matcher #(.UNEXPECTED_CAPACITY(UNEXPECTED_CAPACITY)) shadow ();
 
     // Results
 
@@ -293,7 +297,7 @@ module tb_top;
                     send_cancel(shadow.posted_context[slot], shadow.posted_handle[slot]);
                 end
                 while (shadow.stored_count[engine] > 0) begin
-                    stored = shadow.stored_header[engine * 1024];
+                    stored = shadow.stored_header[engine * UNEXPECTED_CAPACITY];
                     send_post(stored[127:112], stored[111:88], stored[87:56], 1'b0, 1'b0, 2'b00);
                 end
             end
@@ -532,16 +536,16 @@ module tb_top;
         end
 `endif
 
-    // SRAM pins stay idle while the controller is not built
-    integer sram_busy_cycles = 0;
+    // SRAM controls known, ADV/LD_N and ZZ low
+    integer sram_unknown_cycles = 0;
     integer sram_cycles = 0;
     reg     sram_watch = 1'b0;
 
     always @(posedge sram_clk) if (sram_watch) begin
         sram_cycles = sram_cycles + 1;
-        if (sram_ce_n !== 1'b1 || sram_we_n !== 1'b1 || sram_oe_n !== 1'b1 || sram_data !== {36{1'bz}}
-            || sram_zz === 1'bx || sram_adv_ld_n === 1'bx || ^sram_bw_n === 1'bx)
-            sram_busy_cycles = sram_busy_cycles + 1;
+        if (sram_ce_n === 1'bx || sram_we_n === 1'bx || sram_oe_n === 1'bx || ^sram_bw_n === 1'bx
+            || sram_zz !== 1'b0 || sram_adv_ld_n !== 1'b0)
+            sram_unknown_cycles = sram_unknown_cycles + 1;
     end
 
     // Reports
@@ -599,7 +603,7 @@ module tb_top;
             check(asic.outbound_protocol_errors == 0, "outbound frames of defined types only");
             check(tx_starved_beats == 0, "no frame on the outbound link ran out of slots");
             check(asic.acknowledge_backward == 0, "inbound acknowledge never moved backwards");
-            check(sram_cycles > 100 && sram_busy_cycles == 0, "SRAM clock running and every SRAM control idle");
+            check(sram_cycles > 100 && sram_unknown_cycles == 0, "SRAM clock running and every SRAM control known");
             check(sram.unknown_controls == 0 && sram.contention == 0, "SRAM model saw no unknown chip enable and no bus contention");
             check(spi.x_on_miso == 0, "SPI MISO known during every data bit");
             if (latency_checked) begin

@@ -35,7 +35,7 @@ module toptb_unit_model #(
     localparam ENGINE_FIFO_DEPTH = 64;
     localparam BUFFER_DEPTH = 512;
 
-    toptb_matcher matcher ();
+    toptb_matcher #(.UNEXPECTED_CAPACITY(33792)) matcher ();
 
     // SRAM path idle
     reg sram_clock = 1'b0;

@@ -151,3 +151,27 @@ The 120 MHz target is still missed on every seed, and hold was not examined.
 ## Run 7, match rows
 
 The engine of 8f7cdc9 keeps a match row per event queue entry and compares slot 31 live, so it has 43 key compares instead of 128 (Compare array in the engine section of the specification). `make ooc-engine` packs it into 14,808 logic cells and 7,503 flip-flops, against 17,536 and 6,368 for run 6, and router1 finished in 234 to 355 s per seed, against 4.5 to 6.5 minutes. The frequencies are those of run 6 within the seed spread, 72.6 to 79.7 MHz, so the 120 MHz target is still missed. The critical paths start at a window valid bit (seeds 2 and 4, where the flip-flop is named after the arrival compare that also reads it), the posted list's count (seed 1) or the store flag `insert_pending` (seed 3), and end in the posted list's pointer RAM or the posted count. None of the four passes through the rows, the arrival registers or the queue key copies.
+
+## Run 8, fixed window slots, first attempt
+
+The engine was rebuilt with fixed window slots and an age matrix, an iteration of four or five cycles and a 16-event slow-path queue that window hits may pass, in seven modules behind the same ports (window, first match, event queue, loop, slow-path queue, list stream, completion path). It passes every engine case of the time (12,855 checks in Icarus, 40,582 in Verilator) and the rate tests (41.2 M/s alternating, 35.9 M/s same key, 36.8 M/s stale), but it misses timing by far and does not fit four times. It was not merged, and its RTL and specification are kept on the branch `engine-fixed-slots`.
+
+One seed, `--placer static`, 120 MHz asked, on the final RTL of the attempt:
+
+| | Shifting window (8f7cdc9, run 7) | Fixed slots, first attempt |
+|---|---|---|
+| logic cells | 14,808 | 34,314 |
+| flip-flops | 7,503 | 10,968 |
+| EBR | 36 | 36 |
+| routed frequency | 72.6 to 79.7 MHz | 46.26 MHz |
+
+```
+ERROR: Max frequency for clock 'clk': 46.26 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source loop.pick_TRELLIS_FF_Q_20.Q
+Info:    routing  1.64  2.04 Net loop.pick[122] (78,12) -> (69,23)
+Info: 4.11 ns logic, 17.50 ns routing
+```
+
+The worst path runs from the registered picks through the resolve stage, which ripples position by position over the eight positions of a batch, into the multiplexers that then pick each position's data for the append and the completion records. The area went the same way. A standalone synthesis with parts removed put the loop at about 19,000 LUT4, of which the batch-load multiplexers and the pairwise compares of picks are about 6,000, the five first-match selects about 3,500 and the completion records about 1,500, and the slow-path queue at about 7,800 LUT4. A batch of eight positions with per-position data selects is what costs both, not the age matrix, whose first-match logic is about 700 LUT4 per select as the plan estimated. The next attempt must keep the batch's data where it is (per lane registers loaded once, no select by position after the resolve), resolve the prefix with a fixed-depth tree, and keep the slow-path queue's compares to the waiting misses only.
+
+The placement is `run8-fixed-slots-seed1.png`. The design review of the changed section found four wrong results, a collapse to 9 M/s once the slow-path queue is used under backlog, and four latency and rate limits. On a copy of this RTL taken before its last loop edit, the testbench cases written for the wrong results (batch_post_columns, store_race, reset_store) passed and the stale-header rate held, while the latency cases behind a resume, behind posts waiting behind a scan and behind five misses, the refill during a deep search (E2) and the rate with 32 standing receives (7.5 M/s) failed. The review is therefore not closed either.
