@@ -44,7 +44,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
 | Every clock met in the full device, hold too, on four seeds | six seeds routed (7dd25c9 seeds 2 and 4, 134ea21 seeds 2 to 4, 34ebde2 seed 1): core 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 of 150, tx 139.51 to 181.26 of 150 (met on four seeds), ctrl and sram pass; nextpnr gives no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
-| Design fits the device | with the spill path 80,358 logic cells (96.1%) and 160 of 208 EBR after packing, not placed (COMMIT_SPILL); before it 67,642 (80.9%), routed on seed 1 (34ebde2) | `test-pack`, runs/pnr-sixth | packs; routing not tried (known issue 6) |
+| Design fits the device | with the spill path 80,358 logic cells (96.1%) and 160 of 208 EBR after packing, not placed (58d0370); before it 67,642 (80.9%), routed on seed 1 (34ebde2) | `test-pack`, runs/pnr-sixth | packs; routing not tried (known issue 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; all 16 clock pairs within their bounds on five of six routed seeds since the receiver's copy of the gearing reset (ctrl to rx 3.48 ns against 6.67 ns on seed 2 of 7dd25c9), ctrl to rx 7.01 ns on seed 1 of 34ebde2 (known issue 8) | `flow/check_crossings.py`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
@@ -63,7 +63,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. The fixed-slot engine that lets window hits pass every waiting event is not built (item 2), and the interface document states the limit on the envelope.
-6. **The spill path is built but fills the device, and its runs at the pins are not done.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (COMMIT_SPILL), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. The top-level scenarios spill only one header. The Verilator runs at the pins that fill one engine with 33,792 headers and that measure the spill rate in all four engines (about 10 M headers/s required), and make ooc-sram with the spill logic inside make ooc-engine, are not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
+6. **The spill path is built but fills the device, and its runs at the pins are not done.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (58d0370), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. The top-level scenarios spill only one header. The Verilator runs at the pins that fill one engine with 33,792 headers and that measure the spill rate in all four engines (about 10 M headers/s required), and make ooc-sram with the spill logic inside make ooc-engine, are not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), and the figure has not been measured again since the SRAM controller and the spill path went into the top level. The error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together (at 8f7cdc9, before the spill path).
 8. **Release runs not met**: no seed meets every clock (item 1). The routed crossing check passes all 16 clock pairs on five of the six routed seeds of runs/pnr-sixth. On seed 1 of 34ebde2 the placer put the receiver's copy of the gearing reset (7dd25c9) at the right edge again, and its path to an input gearing cell takes 7.01 ns against the rx period of 6.67 ns. Nothing but the seed holds that flop beside the inbound bank, and it has not yet been locked there. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model describes the fixed-slot loop, which is not built.** The engine Murphi model was changed to fixed slots, the slow-path queue and the shared stream (c364097). The present engine was checked by the earlier model of the shifting window (39.8 M states, runs/model), whose counterexamples still run as test cases, and headers 2 and 3 of a batch are in neither model (the batch of the new model holds three events with one post). An entry lost to an unread double-bit error still counts toward the full check, so with 2,047 good entries and one lost one the engine rejects a post that the reference accepts (test lost_full, a listed miss, review row E11). The link model holds one link-control frame in flight.
