@@ -62,7 +62,7 @@ The CLKDIVF dividers and the gearing cells of both links take the gearing reset 
 
 The loss of the forwarded clock is detected in the core domain by ``rx_clock_monitor``. It asserts the rx reset after 90 core cycles (1 us) without an edge of a divided copy of ``clk_rx``, and releases it at the second edge after the clock returns. The divider of the monitor is never reset, because it has to keep running through the rx reset that it causes.
 
-Soft resets come from the register block as 16-cycle pulses of ctrl-domain flops, asserted into the synchronizer of their domain without a clock. The ctrl soft reset resets the register block itself and ends as soon as ``rst_ctrl`` arrives.
+Soft resets come from the register block as 16-cycle pulses of ctrl-domain flops, asserted into the synchronizer of their domain without a clock. The rx soft reset passes one more ctrl flop (``soft_reset_rx_local``) that is locked beside bank 6 with the rx reset synchronizer, because the register block sits at the far edge of the die and the pulse otherwise crossed it within one rx period. The ctrl soft reset resets the register block itself and ends as soon as ``rst_ctrl`` arrives.
 
 A core reset clears both crossing FIFOs toward the core. They do that themselves. The FIFO flushes its pointers when either side is reset and holds both sides busy until a four-phase flush handshake has finished, so a core reset also empties the inbound FIFO on the rx side and the outbound FIFO on the tx side, and an rx or tx reset does the same from the other end.
 

@@ -24,6 +24,7 @@ Fixed sites
    Flip-flop                         Site                 Clock
    ================================  ===================  ===========================================
    ``rst_gearing_rx``                X3/Y60, slice A      ctrl (asserted with the gearing reset)
+   ``soft_reset_rx_local``           X3/Y58, slice A      ctrl (the rx soft reset, one cycle later)
    ``rx_reset`` first stage          X3/Y62, slice A      rx
    ``rst_rx`` (second stage)         X3/Y62, slice A      rx
    ``rst_rx_local``                  X3/Y64, slice A      rx

@@ -4,14 +4,16 @@
 # pins and the receiver, because the placer otherwise puts them wherever
 # their other loads pull them, and on some seeds that was the far edge of
 # the die. The crossing from ctrl into rx then exceeded one rx period, and
-# every rx reset path started there. The two synchronizer stages share a
-# slice, because they share their clock and set. The other two flops get a
-# tile each: with all three groups in one tile, the placer added cells that
-# broke the tile's clock and set/reset sharing, and nextpnr stopped at its
-# check after placement.
+# every rx reset path started there. The ctrl-domain copy of the rx soft
+# reset is locked there as well, because the register block drives it from
+# the far edge. The two synchronizer stages share a slice, because they
+# share their clock and set. The other flops get a tile each: with three
+# groups in one tile, the placer added cells that broke the tile's clock
+# and set/reset sharing, and nextpnr stopped at its check after placement.
 
 SITES = {
     "rst_gearing_rx_TRELLIS_FF_Q": "X3/Y60/SLICEA.FF0",
+    "soft_reset_rx_local_TRELLIS_FF_Q": "X3/Y58/SLICEA.FF0",
     "rx_reset.stages_TRELLIS_FF_Q": "X3/Y62/SLICEA.FF0",
     "rst_rx_TRELLIS_FF_Q": "X3/Y62/SLICEA.FF1",
     "rst_rx_local_TRELLIS_FF_Q": "X3/Y64/SLICEA.FF0",

@@ -102,9 +102,20 @@ module tm_top (
         .rst_out (rst_tx)
     );
 
+    // The rx soft reset also gets a ctrl-domain copy beside bank 6. The
+    // register block sits at the other edge of the die, and its pulse took
+    // 6.85 ns to reach the rx synchronizer once that was locked at the bank.
+    // The pulse lasts 16 ctrl cycles, so one more cycle costs nothing.
+    reg soft_reset_rx_local;
+
+    initial soft_reset_rx_local = 1'b0;
+
+    always @(posedge clk_ctrl)
+        soft_reset_rx_local <= soft_reset_rx;
+
     reset_sync rx_reset (
         .clk     (clk_rx),
-        .rst_in  (rst_gearing_rx | rx_clock_lost | soft_reset_rx),
+        .rst_in  (rst_gearing_rx | rx_clock_lost | soft_reset_rx_local),
         .rst_out (rst_rx)
     );
 

@@ -42,7 +42,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Link receiver and transmitter at 200 MHz alone | 213.7 and 211.5 MHz, seed 1, with the crossing word written a cycle after beat 1 and the streaming transmitter | `make ooc-link`, 67d36e3 | met |
 | Dispatcher and arbiter at 120 MHz alone | 148.5 and 127.6 MHz, seed 1, the arbiter with the first slot in its start word and the merge bypass (1,948 LUT4 against 1,316 before) | `make ooc-core`, 67d36e3 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
-| SRAM controller at 167 MHz alone | 193.5 MHz, I/O registers in the I/O cells | `make ooc-sram pins-sram`, runs/sram-ooc, 02c65c1 | met |
+| SRAM controller at 167 MHz alone | 179.7 MHz sram, 138.5 MHz core side (target 120), capture 417.7 MHz, I/O registers in the I/O cells, as wired in the top level | `make ooc-sram pins-sram`, 58d0370 | met |
 | Every clock met in the full device, hold too, on four seeds | six seeds routed (7dd25c9 seeds 2 and 4, 134ea21 seeds 2 to 4, 34ebde2 seed 1): core 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 of 150, tx 139.51 to 181.26 of 150 (met on four seeds), ctrl and sram pass; nextpnr gives no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
 | Design fits the device | with the spill path 80,358 logic cells (96.1%) and 160 of 208 EBR after packing, not placed (58d0370); before it 67,642 (80.9%), routed on seed 1 (34ebde2) | `test-pack`, runs/pnr-sixth | packs; routing not tried (known issue 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
