@@ -43,10 +43,10 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Dispatcher and arbiter at 120 MHz alone | 148.5 and 127.6 MHz, seed 1, the arbiter with the first slot in its start word and the merge bypass (1,948 LUT4 against 1,316 before) | `make ooc-core`, 67d36e3 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 179.7 MHz sram, 138.5 MHz core side (target 120), capture 417.7 MHz, I/O registers in the I/O cells, as wired in the top level | `make ooc-sram pins-sram`, 58d0370 | met |
-| Every clock met in the full device, hold too, on four seeds | six seeds routed (7dd25c9 seeds 2 and 4, 134ea21 seeds 2 to 4, 34ebde2 seed 1): core 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 of 150, tx 139.51 to 181.26 of 150 (met on four seeds), ctrl and sram pass; nextpnr gives no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
+| Every clock met in the full device, hold too, on four seeds | seven seeds routed; the last, seed 2 of cf2e497 with the rx reset locked: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh | open |
 | Design fits the device | with the spill path 80,358 logic cells (96.1%) and 160 of 208 EBR after packing, not placed (58d0370); before it 67,642 (80.9%), routed on seed 1 (34ebde2) | `test-pack`, runs/pnr-sixth | packs; routing not tried (known issue 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
-| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst; all 16 clock pairs within their bounds on five of six routed seeds since the receiver's copy of the gearing reset (ctrl to rx 3.48 ns against 6.67 ns on seed 2 of 7dd25c9), ctrl to rx 7.01 ns on seed 1 of 34ebde2 (known issue 8) | `flow/check_crossings.py`, runs/pnr-sixth, 7dd25c9, 134ea21 and 34ebde2 | open |
+| Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
@@ -58,14 +58,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device misses its clocks.** Six runs routed in 7,376 to 14,733 s of router1 (runs/pnr-sixth): seeds 2 and 4 of 7dd25c9, seeds 2 to 4 of 134ea21 and seed 1 of 34ebde2, and the other six were stopped unrouted when this work was landed. The core clock reaches 65.07 to 71.56 MHz of 90, rx 91.50 to 142.57 MHz of 150 and tx 139.51 to 181.26 MHz of 150 (met on four seeds), and ctrl and sram pass on all. The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic. Behind them lie the engine's own loop paths (item 2). The completion handshake between the engines and the arbiter, the worst core path of two seeds of 8f7cdc9 (12 to 14 ns of routing), no longer forms a loop since 34ebde2 gives each engine a completion queue in the arbiter with a registered ready. rx is held by the rx reset synchronizer, which the placer left beside its inputs at the far side of the die from the receiver (91.50 to 137.38 MHz on 134ea21); cf2e497 drives the receiver from a local copy of that reset, and no run of it has been routed. tx depends on the seed (139.51 to 181.26 MHz), through the outbound FIFO's read reset and valid into the transmitter's load. nextpnr-ecp5 reports no hold analysis, so no hold figure exists. The design routes at all only since each engine keeps a match row per queued event (design review row T2), which took the device from 93.7% to 80.4% of its logic cells.
+1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). rx is now held by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crosses the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); that side must be kept beside the receiver next. None of these runs had the spill path, with which the design packs at 96.1% (item 6). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 (overuse falling to about 27,000 wires and then rising to over 51,000) and gave no routed figure, so router1 is kept.
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 65.07 to 71.56 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first. A first engine with fixed window slots and an age matrix, the plan's answer to this, passed every engine case and the rate tests but reached only 46.26 MHz alone with 34,314 logic cells, because its resolve stage ripples over the eight positions of a batch into per-position data selects (runs/engine-ooc, run 8). It was not merged, and the next attempt must keep the batch data in per-lane registers and resolve the prefix with a fixed-depth tree.
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. The fixed-slot engine that lets window hits pass every waiting event is not built (item 2), and the interface document states the limit on the envelope.
 6. **The spill path is built but fills the device, and its runs at the pins are not done.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (58d0370), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. The top-level scenarios spill only one header. The Verilator runs at the pins that fill one engine with 33,792 headers and that measure the spill rate in all four engines (about 10 M headers/s required), and make ooc-sram with the spill logic inside make ooc-engine, are not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), and the figure has not been measured again since the SRAM controller and the spill path went into the top level. The error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together (at 8f7cdc9, before the spill path).
-8. **Release runs not met**: no seed meets every clock (item 1). The routed crossing check passes all 16 clock pairs on five of the six routed seeds of runs/pnr-sixth. On seed 1 of 34ebde2 the placer put the receiver's copy of the gearing reset (7dd25c9) at the right edge again, and its path to an input gearing cell takes 7.01 ns against the rx period of 6.67 ns. Nothing but the seed holds that flop beside the inbound bank, and it has not yet been locked there. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
+8. **Release runs not met**: no seed meets every clock (item 1), and seeds 3 and 4 of the latest design were not run. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; 6ab9c95 adds a locked local copy of it, not yet placed and routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model describes the fixed-slot loop, which is not built.** The engine Murphi model was changed to fixed slots, the slow-path queue and the shared stream (c364097). The present engine was checked by the earlier model of the shifting window (39.8 M states, runs/model), whose counterexamples still run as test cases, and headers 2 and 3 of a batch are in neither model (the batch of the new model holds three events with one post). An entry lost to an unread double-bit error still counts toward the full check, so with 2,047 good entries and one lost one the engine rejects a post that the reference accepts (test lost_full, a listed miss, review row E11). The link model holds one link-control frame in flight.
 10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.9% of the logic cells. As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
