@@ -33,7 +33,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 14,047 checks on all four engines; top-level testbench, all 57 scenario and case runs | `test-engine`, `test-top`, `make ci` at 67d36e3 | met |
+| Assignments equal a sequential matcher | engine testbench, 19,457 checks on all four engines in Icarus and 45,979 in Verilator, with the spill ring at 33,792 headers; top-level testbench, all 60 scenario and case runs | `test-engine`, `test-engine-verilator`, `test-top`, `.ci/run` at 0d5bf7a | met; latency and full-check cases of the engine testbench are listed misses (known issues 5 and 9) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with fixed window slots in two runs, 10.0 M states in 146 s and 4.4 M states in 124 s, 23 planted faults (18 in the engine) each give a counterexample; the fixed-slot engine is not built, and the present engine was checked by the earlier model (39.8 M states) | `make model`, runs/model, c364097 | met for the link, open for the engine (known issue 9) |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at cf2e497 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 340.1 and 340.8 ns) | `make run-top-long`, runs/top-rate, 7dd25c9 | met |
@@ -51,7 +51,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 202,641 checks passed, 0 failed, no known miss, 14 min 48 s wall with two place-and-route runs and other simulations on the machine (`make -j8 ci` in a fresh build folder, not a clean clone) | `make ci` at 67d36e3 | met |
+| CI on a clean clone within 20 minutes | 226,884 checks passed, 0 failed, and 54 failing checks in the eight listed misses (four engine tests in Icarus and in Verilator, known issues 5 and 9), 13 min 53 s wall with one place-and-route run and other simulations on the machine | `.ci/run` at 0d5bf7a | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
