@@ -95,7 +95,11 @@ test-top-self:
 	  'missing-case=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=case +case=$(TOPTB)/self/absent.evt' \
 	  'unknown-scenario=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=nonesuch'
 
-# Rated load in Verilator, one context and spread over the four engines
+# Rated load in Verilator, one context and spread over the four engines, then
+# the spill path: one engine filled to capacity and emptied, and the spill rate
+# of all four. The plant runs must fail: a reference one place short, and a
+# spill rate target of 1,000 M headers/s.
+TOPTB_LONG_JOBS ?= 3
 TOPTB_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -Itb/top $(addprefix -I,$(RTL_DIRS))
 
@@ -105,6 +109,11 @@ run-top-long:
 	$(TOPTB_VERILATOR) $(TOPTB_PROBES) --top-module tb_top -Mdir $(TOPTB)/long/obj tb/top/tb_top.v $(TOPTB_MODELS) \
 	  $(TOPTB_REFERENCE) $(TOPTB_DUT) > $(TOPTB)/long/build.log 2>&1 \
 	  || reason="Verilator build failed, see $(TOPTB)/long/build.log"; \
-	$(TOPTB_RUN) --timeout 3600 --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/long --build-failed "$$reason" \
+	$(TOPTB_RUN) --timeout 3600 --jobs $(TOPTB_LONG_JOBS) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/long \
+	  --build-failed "$$reason" \
 	  'rated=pass=$(TOPTB)/long/obj/Vtb_top +scenario=rated +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
-	  'spread=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spread +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000'
+	  'spread=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spread +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
+	  'capacity=pass=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +timeout_us=60000' \
+	  'spillrate=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +timeout_us=60000' \
+	  'plant-capacity:capacity=fail=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +plant=capacity +timeout_us=60000' \
+	  'plant-rate:spillrate=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +plant=rate +timeout_us=60000'

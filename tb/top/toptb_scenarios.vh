@@ -367,6 +367,244 @@
         end
     endtask
 
+    // Spill path at the pins
+
+    reg [8*16-1:0] plant = "";
+    integer completion_tally [0:15];
+
+    // Completion types as decoded at the ASIC, taken or not
+    task tally_completions;
+        integer n;
+        begin
+            for (n = 0; n < 16; n = n + 1)
+                completion_tally[n] = 0;
+            for (n = 0; n < asic.completion_write && n < 65536; n = n + 1)
+                completion_tally[asic.completion_data[n][63:60]] = completion_tally[asic.completion_data[n][63:60]] + 1;
+            check(asic.completion_write <= 65536, "every completion of the run still held for the tally");
+        end
+    endtask
+
+    // Keep the ASIC queue short, so that no expected completion list of the
+    // reference fills. A unit that takes nothing for 1 ms ends the run at once
+    // rather than at the watchdog.
+    task wait_queue_below;
+        input integer left;
+        integer last_read;
+        real    last_move;
+        begin
+            last_read = asic.queue_read;
+            last_move = $realtime;
+            while (asic.queue_write - asic.queue_read > left) begin
+                #100;
+                if (asic.queue_read != last_read) begin
+                    last_read = asic.queue_read;
+                    last_move = $realtime;
+                end else if ($realtime - last_move > 1000000.0) begin
+                    check(1'b0, "unit took an event within 1 ms");
+                    $display("     stalled at %0.1f us: %0d of %0d events sent, %0d unacknowledged, %0d completions, SRAM %0d writes and %0d reads",
+                             $realtime / 1000.0, asic.queue_read, asic.queue_write, asic.unacknowledged(0),
+                             asic.completion_write, sram.part.writes, sram.part.reads);
+                    finish_run(1000.0);
+                end
+            end
+        end
+    endtask
+
+    // Headers carry no completion, so the unit may still be storing them after
+    // the last is sent; wait for OCCUPANCY to reach the reference's count.
+    task wait_stored;
+        input integer engine;
+        input real    within_ns;
+        real start;
+        begin
+            start = $realtime;
+            read_register(REG_OCCUPANCY_0 + engine, register_value);
+            while (register_value[31:16] != shadow.stored_count[engine] && $realtime - start < within_ns) begin
+                #2000;
+                read_register(REG_OCCUPANCY_0 + engine, register_value);
+            end
+        end
+    endtask
+
+    function [127:0] header_record;
+        input [15:0] context_id;
+        input [23:0] source;
+        input [31:0] tag;
+        input [23:0] sequence_number;
+        begin
+            header_record = {context_id, source, tag, sequence_number, 32'hD0000000 | sequence_number};
+        end
+    endfunction
+
+    // One engine filled to every place at the pins, then two headers beyond
+    // it, the resume and the resend, then a post for every stored header
+    task scenario_capacity;
+        integer n, k, engine, block, size;
+        integer records_written, records_read;
+        real start, filled, resumed;
+        reg [15:0] context_id;
+        reg [127:0] first_overflow, second_overflow;
+        reg [127:0] oldest [0:7];
+        begin
+            context_id = 16'h0042;
+            engine = engine_of_context(context_id);
+            start = $realtime;
+
+            // Planted fault: the reference and the position tracker hold one
+            // header that never went to the unit, so they run out of places one early
+            if (plant == "capacity") begin
+                reference.append_stored(engine, {context_id, 24'h11, 32'h7000}, 24'hFFFFF0);
+                shadow.stored_header[engine * UNEXPECTED_CAPACITY] = header_record(context_id, 24'h11, 32'h7000, 24'hFFFFF0);
+                shadow.stored_count[engine] = 1;
+            end
+
+            // Fill
+            for (n = 0; n < UNEXPECTED_CAPACITY; n = n + 1) begin
+                wait_queue_below(1024);
+                send_header(context_id, 24'h11, 32'h7000 + n % 8, 2'b00);
+            end
+            wait_outstanding_zero(4000000.0);
+            wait_stored(engine, 2000000.0);
+            filled = $realtime;
+            check_occupancy;
+            records_written = sram.part.writes / 4;
+            $display("capacity: %0d headers stored by %0.1f us, %0d records written to the ring",
+                     UNEXPECTED_CAPACITY, (filled - start) / 1000.0, records_written);
+            check(records_written >= UNEXPECTED_CAPACITY - 1024, "the ring holds every header beyond the chip's 1,024");
+
+            // Overflow, and overflow that stays after a post frees a place
+            first_overflow = header_record(context_id, 24'h11, 32'h7000 + UNEXPECTED_CAPACITY % 8, header_sequence[23:0]);
+            send_header(context_id, 24'h11, 32'h7000 + UNEXPECTED_CAPACITY % 8, 2'b00);
+            send_post(context_id, 24'h11, 32'h7000, 1'b0, 1'b0, 2'b00);
+            second_overflow = header_record(context_id, 24'h11, 32'h7001, header_sequence[23:0]);
+            send_header(context_id, 24'h11, 32'h7001, 2'b00);
+            send_post(context_id, 24'h11, 32'h7001, 1'b0, 1'b0, 2'b00);
+            wait_outstanding_zero(200000.0);
+            tally_completions;
+            check(completion_tally[6] == 2, "both headers beyond capacity returned with overflow");
+            check(completion_tally[2] == 2, "both posts took a stored header during overflow");
+
+            // Resume, then the overflowed headers again in their order
+            send_event(IN_RESUME, {126'd0, engine[1:0]}, 2'b00);
+            send_event(IN_HEADER, first_overflow, 2'b00);
+            send_event(IN_HEADER, second_overflow, 2'b00);
+            wait_outstanding_zero(200000.0);
+            wait_stored(engine, 200000.0);
+            resumed = $realtime;
+            tally_completions;
+            check(completion_tally[8] == 1 && completion_tally[6] == 2, "resume done, and the resent headers stored");
+            check_occupancy;
+
+            // Posts in blocks of eight, newest header of the block first, so that
+            // each post passes over older headers with other tags. Every sixteenth
+            // block starts with a post of two wildcards, which takes the oldest.
+            block = 0;
+            while (shadow.stored_count[engine] > 0 && $realtime < timeout_us * 1000.0 - 300000.0) begin
+                size = shadow.stored_count[engine] < 8 ? shadow.stored_count[engine] : 8;
+                for (k = 0; k < size; k = k + 1)
+                    oldest[k] = shadow.stored_header[engine * UNEXPECTED_CAPACITY + k];
+                wait_queue_below(1024);
+                if (block % 16 == 0 && size > 1)
+                    send_post(context_id, 24'h0, 32'h0, 1'b1, 1'b1, 2'b00);
+                for (k = size - 1; k >= ((block % 16 == 0 && size > 1) ? 1 : 0); k = k - 1)
+                    send_post(oldest[k][127:112], oldest[k][111:88], oldest[k][87:56], 1'b0, 1'b0, 2'b00);
+                block = block + 1;
+            end
+            wait_outstanding_zero(4000000.0);
+            #5000;
+            tally_completions;
+            records_read = sram.part.reads / 4;
+            $display("capacity: %0d posts took stored headers, %0d overflow, %0d resume; emptied %0.1f us after the resume",
+                     completion_tally[2], completion_tally[6], completion_tally[8], ($realtime - resumed) / 1000.0);
+            $display("capacity: %0d records written to the ring and %0d read, simulated %0.1f us in all",
+                     sram.part.writes / 4, records_read, $realtime / 1000.0);
+            check(completion_tally[2] == UNEXPECTED_CAPACITY + 2, "every stored header taken by a post");
+            check(records_read >= sram.part.writes / 4, "every record written to the ring read back");
+            check_occupancy;
+        end
+    endtask
+
+    // Spill SRAM bus at the pins: the first write to the last read
+    reg     spill_watching = 1'b0;
+    real    spill_first_write = -1.0;
+    real    spill_last_read = -1.0;
+    integer spill_writes_before = 0;
+    integer spill_reads_before = 0;
+    integer spill_edges_first = 0;
+    integer spill_edges_last = 0;
+    integer spill_reads_seen = 0;
+
+    task watch_spill;
+        begin
+            spill_writes_before = sram.part.writes;
+            spill_reads_before = sram.part.reads;
+            spill_reads_seen = sram.part.reads;
+            while (spill_watching) begin
+                @(posedge sram_clk);
+                if (spill_first_write < 0.0 && sram.part.writes != spill_writes_before) begin
+                    spill_first_write = $realtime;
+                    spill_edges_first = sram.part.edges;
+                    spill_reads_before = sram.part.reads;
+                end
+                if (sram.part.reads != spill_reads_seen) begin
+                    spill_reads_seen = sram.part.reads;
+                    spill_last_read = $realtime;
+                    spill_edges_last = sram.part.edges;
+                end
+            end
+        end
+    endtask
+
+    // All four engines spill and read back at once: 8,192 headers each, of
+    // which 7,168 go to the ring, then a post for each in arrival order
+    localparam SPILL_PER_ENGINE = 8192;
+    localparam real SPILL_RATE_TARGET = 10.0;
+
+    task scenario_spillrate;
+        integer n, engine, writes, reads, cycles;
+        real interval, rate, read_rate, efficiency, target;
+        begin
+            target = (plant == "rate") ? 1000.0 : SPILL_RATE_TARGET;
+            spill_watching = 1'b1;
+            fork
+                watch_spill;
+            join_none
+
+            for (n = 0; n < SPILL_PER_ENGINE; n = n + 1)
+                for (engine = 0; engine < 4; engine = engine + 1) begin
+                    wait_queue_below(1024);
+                    send_header(contexts[engine], 24'h22, 32'h6000 + n % 8, 2'b00);
+                end
+            for (n = 0; n < SPILL_PER_ENGINE; n = n + 1)
+                for (engine = 0; engine < 4; engine = engine + 1) begin
+                    wait_queue_below(1024);
+                    send_post(contexts[engine], 24'h22, 32'h6000 + n % 8, 1'b0, 1'b0, 2'b00);
+                end
+            wait_outstanding_zero(4000000.0);
+            #5000;
+            spill_watching = 1'b0;
+            @(posedge sram_clk);
+
+            writes = sram.part.writes - spill_writes_before;
+            reads = sram.part.reads - spill_reads_before;
+            cycles = spill_edges_last - spill_edges_first + 1;
+            interval = spill_last_read - spill_first_write + 8.0;
+            rate = writes / 4.0 * 1000.0 / interval;
+            read_rate = reads / 4.0 * 1000.0 / interval;
+            efficiency = (writes + reads) * 1.0 / cycles;
+            $display("spillrate: %0d records written and %0d read over %0.1f us (%0d SRAM cycles) from the first write to the last read",
+                     writes / 4, reads / 4, interval / 1000.0, cycles);
+            $display("spillrate: %0.2f M spilled headers/s, %0.2f M records read/s, SRAM bus busy %0.1f%% of cycles",
+                     rate, read_rate, efficiency * 100.0);
+            check(spill_first_write >= 0.0 && spill_last_read > spill_first_write, "ring written and then read at the pins");
+            check(writes == 4 * 4 * (SPILL_PER_ENGINE - 1024), "each header beyond the chip written to the ring once");
+            check(reads >= writes, "every record written to the ring read back");
+            check(rate >= target, "spilled headers per second at the pins reach the requirement");
+            if (rate < target)
+                $display("     %0.2f M/s measured, %0.2f M/s required", rate, target);
+        end
+    endtask
+
     // $sscanf in Verilator returns -1 rather than the number of fields read when
     // the line ends before the format does, so the fields are counted instead.
     function integer count_words;
@@ -545,6 +783,7 @@
         if ($value$plusargs("case=%s", case_path)) ;
         if ($value$plusargs("rate=%d", offered_rate)) ;
         if ($value$plusargs("offset_ps=%d", burst_offset_ps)) ;
+        if ($value$plusargs("plant=%s", plant)) ;
         latency_trace = $test$plusargs("latency_trace");
         if ($test$plusargs("no_envelope"))
             asic.envelope_on = 1'b0;
@@ -586,6 +825,8 @@
         "edgespread": scenario_edge(1);
         "rated":      scenario_rated(0);
         "spread":     scenario_rated(1);
+        "capacity":   scenario_capacity;
+        "spillrate":  scenario_spillrate;
         "case":       run_case(case_path);
         default: begin
             check(1'b0, "scenario name is known");

@@ -37,6 +37,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with fixed window slots in two runs, 10.0 M states in 146 s and 4.4 M states in 124 s, 23 planted faults (18 in the engine) each give a counterexample; the fixed-slot engine is not built, and the present engine was checked by the earlier model (39.8 M states) | `make model`, runs/model, c364097 | met for the link, open for the engine (known issue 9) |
 | 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at cf2e497 | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 340.1 and 340.8 ns) | `make run-top-long`, runs/top-rate, 7dd25c9 | met |
+| 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | unit cases and the engine testbench at 33,792 headers pass; at the pins the capacity run fills one engine and then stalls after 1,018 matches, and no spill rate is measured | `test-spill`, `run-spill`, `make run-top-long` capacity and spillrate, runs/spill-pins, 58d0370 | open (known issue 6) |
 | 400 ns pin to pin for a first-window header | 205.7 to 220.0 ns idle; 16 back-to-back headers into one engine 387.5 ns at worst over 15 phases (240 headers), 16 over four engines 360.6 ns; the envelope edge, 13 back to back then one per 25 ns, 386.7 ns in one engine and 366.6 ns over four; rated-load runs not repeated since 7dd25c9 (worst 340.8 ns) | `test-top` scenarios burst16, mixed, edge, edgespread, doc/spec/latency.rst, 67d36e3 | met |
 | Engine with queue manager at 120 MHz alone | shifting window 72.6 to 79.7 MHz on four seeds (8f7cdc9); first fixed-slot engine 46.26 MHz with 34,314 logic cells, seed 1, not merged | `make ooc-engine`, runs/engine-ooc, runs 7 and 8 | open |
 | Link receiver and transmitter at 200 MHz alone | 213.7 and 211.5 MHz, seed 1, with the crossing word written a cycle after beat 1 and the streaming transmitter | `make ooc-link`, 67d36e3 | met |
@@ -63,7 +64,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. The fixed-slot engine that lets window hits pass every waiting event is not built (item 2), and the interface document states the limit on the envelope.
-6. **The spill path is built but fills the device, and its runs at the pins are not done.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (58d0370), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. The top-level scenarios spill only one header. The Verilator runs at the pins that fill one engine with 33,792 headers and that measure the spill rate in all four engines (about 10 M headers/s required), and make ooc-sram with the spill logic inside make ooc-engine, are not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
+6. **The spill path stalls the unit at the pins once headers come back from the ring, and it fills the device.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (58d0370), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. At the pins the unit stalls once posts must take headers back from the ring: in the capacity run of make run-top-long (runs/spill-pins) one engine takes its 33,792 headers (about 18.5 M headers/s), overflows, resumes and resends in order, and then stops after 1,018 matches while the SRAM keeps being read (34,793 record reads against 32,770 writes), and the spill rate run and a small Icarus copy with 16 records per ring stop the same way after 10 completions. The cause has not been traced, so the spill rate at the pins (about 10 M headers/s required) is not measured, both runs fail, and the CI scenarios, which spill only one header, do not show it. make ooc-engine with the spill logic inside is not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), and the figure has not been measured again since the SRAM controller and the spill path went into the top level. The error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together (at 8f7cdc9, before the spill path).
 8. **Release runs not met**: no seed meets every clock (item 1), and seeds 3 and 4 of the latest design were not run. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; 6ab9c95 adds a locked local copy of it, not yet placed and routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model describes the fixed-slot loop, which is not built.** The engine Murphi model was changed to fixed slots, the slow-path queue and the shared stream (c364097). The present engine was checked by the earlier model of the shifting window (39.8 M states, runs/model), whose counterexamples still run as test cases, and headers 2 and 3 of a batch are in neither model (the batch of the new model holds three events with one post). An entry lost to an unread double-bit error still counts toward the full check, so with 2,047 good entries and one lost one the engine rejects a post that the reference accepts (test lost_full, a listed miss, review row E11). The link model holds one link-control frame in flight.
