@@ -68,7 +68,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), and the figure has not been measured again since the SRAM controller and the spill path went into the top level. The error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together (at 8f7cdc9, before the spill path).
 8. **Release runs not met**: no seed meets every clock (item 1), and seeds 3 and 4 of the latest design were not run. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; 6ab9c95 adds a locked local copy of it, not yet placed and routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model describes the fixed-slot loop, which is not built.** The engine Murphi model was changed to fixed slots, the slow-path queue and the shared stream (c364097). The present engine was checked by the earlier model of the shifting window (39.8 M states, runs/model), whose counterexamples still run as test cases, and headers 2 and 3 of a batch are in neither model (the batch of the new model holds three events with one post). An entry lost to an unread double-bit error still counts toward the full check, so with 2,047 good entries and one lost one the engine rejects a post that the reference accepts (test lost_full, a listed miss, review row E11). The link model holds one link-control frame in flight.
-10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried at 80.9% of the logic cells. As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so regions would need the slower default placer.
+10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least two tx cycles (13.3 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
 
