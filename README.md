@@ -52,7 +52,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
 | Line coverage of 90% | 95.73% (1,837 of 1,919 lines) over the top-level and unit testbenches, every run passing its own checks but the listed latency miss; the top-level testbench alone 86.8% at f5e18d6 | `make coverage`, runs/coverage, 8f7cdc9 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 226,884 checks passed, 0 failed, and 54 failing checks in the eight listed misses (four engine tests in Icarus and in Verilator, known issues 5 and 9), 13 min 53 s wall with one place-and-route run and other simulations on the machine | `.ci/run` at 0d5bf7a | met, with listed misses |
+| CI on a clean clone within 20 minutes | 226,884 checks passed, 0 failed, and 54 failing checks in the eight listed misses (four engine tests in Icarus and in Verilator, known issues 5 and 9), 12 min 44 s wall | `.ci/run` at ce4fbb8 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
