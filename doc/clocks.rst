@@ -56,7 +56,7 @@ Each domain has its own ``reset_sync``, which asserts its reset at once and rele
    rst_sram        clk_sram        RESET_N, PLL C not locked, soft reset of sram
    ==============  ==============  ==================================================================
 
-The receiver, the write side of the inbound FIFO and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, all in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver.
+The receiver and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver. The write side of the inbound FIFO takes a further copy (``rst_inbound_write``), one rx cycle later again, because the FIFO's memory and write pointer are placed beside the dispatcher in the middle of the die. A frame that the receiver offers in its first reset cycle is therefore still written, and it is flushed with the FIFO a cycle later. The receiver cannot offer a frame in the cycle after its own reset ends, because it must train first, so nothing is offered while the FIFO's write side is in reset.
 
 The CLKDIVF dividers and the gearing cells of both links take the gearing reset (``rst_gearing`` for the transmitter, its copy ``rst_gearing_rx`` for the receiver) and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because the gearing reset is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
 

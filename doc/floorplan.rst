@@ -24,13 +24,13 @@ Fixed sites
    Flip-flop                         Site                 Clock
    ================================  ===================  ===========================================
    ``rst_gearing_rx``                X3/Y60, slice A      ctrl (asserted with the gearing reset)
-   ``soft_reset_rx_local``           X3/Y58, slice A      ctrl (the rx soft reset, one cycle later)
+   ``soft_reset_rx_local``           X3/Y59, slice A      ctrl (the rx soft reset, one cycle later)
    ``rx_reset`` first stage          X3/Y62, slice A      rx
    ``rst_rx`` (second stage)         X3/Y62, slice A      rx
    ``rst_rx_local``                  X3/Y64, slice A      rx
    ================================  ===================  ===========================================
 
-The receiver's reset flops are locked beside bank 6 by ``flow/place_resets.py``, which nextpnr runs before placement. The placer otherwise puts them where their other loads pull them, and on some seeds that was the far edge of the die (the gearing-reset copy at X111/Y33 on one seed, the rx synchronizer at X109/Y33 on another). The ctrl to rx crossing of the reset then took 7.01 ns against one rx period of 6.67 ns, and every rx path that starts at the reset crossed the die. Row 62 is the middle of the inbound pins (rows 47 to 77). The three groups sit in tiles of their own, because with all of them in one tile the placer added cells whose clocks and set/reset signals the tile could not share, and nextpnr stopped at its check after placement (run record Seventh full-device place and route). The script stops the run when one of the cells is missing from the netlist, so a renamed flop cannot leave the lock silently unused.
+The receiver's reset flops are locked beside bank 6 by ``flow/place_resets.py``, which nextpnr runs before placement. The placer otherwise puts them where their other loads pull them, and on some seeds that was the far edge of the die (the gearing-reset copy at X111/Y33 on one seed, the rx synchronizer at X109/Y33 on another). The ctrl to rx crossing of the reset then took 7.01 ns against one rx period of 6.67 ns, and every rx path that starts at the reset crossed the die. Row 62 is the middle of the inbound pins (rows 47 to 77). The three groups sit in tiles of their own, because with all of them in one tile the placer added cells whose clocks and set/reset signals the tile could not share, and nextpnr stopped at its check after placement (run record Seventh full-device place and route). The script stops the run when one of the cells is missing from the netlist, so a renamed flop cannot leave the lock silently unused, and when a site has no slice. Row 58 beside the bank is such a row, and a lock there aborted the static placer on all four seeds before it had placed anything (run record Eighth full-device place and route), so ``soft_reset_rx_local`` sits in row 59.
 
 nextpnr places the PLLs itself during packing. The sites above are the ones it chose on every run so far, and the run records show them in the "placed PLL" lines of the log. The IDDRX2F and ODDRX2F cells sit in the I/O logic of their pins. The link receiver and transmitter logic therefore wants to stay near the left and the upper right edge, the dispatcher near the receiver, and the completion arbiter near the transmitter.
 

@@ -13,11 +13,25 @@
 
 SITES = {
     "rst_gearing_rx_TRELLIS_FF_Q": "X3/Y60/SLICEA.FF0",
-    "soft_reset_rx_local_TRELLIS_FF_Q": "X3/Y58/SLICEA.FF0",
+    "soft_reset_rx_local_TRELLIS_FF_Q": "X3/Y59/SLICEA.FF0",
     "rx_reset.stages_TRELLIS_FF_Q": "X3/Y62/SLICEA.FF0",
     "rst_rx_TRELLIS_FF_Q": "X3/Y62/SLICEA.FF1",
     "rst_rx_local_TRELLIS_FF_Q": "X3/Y64/SLICEA.FF0",
 }
+
+# Some rows hold block RAM or clock taps and have no slices (Y58 beside the
+# bank is one), and a lock to a missing site aborts the placer without a
+# message, so every site is checked first.
+slice_tiles = set()
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        slice_tiles.add((location.x, location.y))
+
+for name, site in SITES.items():
+    x, y = (int(part[1:]) for part in site.split("/")[:2])
+    if (x, y) not in slice_tiles:
+        raise RuntimeError("place_resets: no slice at %s for %s" % (site, name))
 
 found = set()
 for name, cell in ctx.cells:

@@ -107,8 +107,13 @@ module async_fifo #(
     // full is registered from the next write pointer and the synchronized
     // read pointer, so it lags that pointer by one cycle. The FIFO may look
     // full for a cycle after a read has freed a word, never the reverse.
+    // The three possible next pointers are compared with the full mark from
+    // registers, and write only selects among the results. That keeps the
+    // write decision one LUT from full, because the placer may put this side
+    // far from the writer, beside the memory and its reader.
     reg  [DEPTH_LOG2:0] wr_binary;
     reg  [DEPTH_LOG2:0] wr_gray;
+    reg  [DEPTH_LOG2:0] wr_gray_step;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync1;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync2;
     reg  [DEPTH_LOG2:0] rd_gray;
@@ -117,8 +122,13 @@ module async_fifo #(
     wire                write;
     wire                wr_clear = wr_rst || rd_request_seen;
     wire [DEPTH_LOG2:0] wr_binary_step = wr_binary + 1'b1;
+    wire [DEPTH_LOG2:0] wr_binary_skip = wr_binary + {{(DEPTH_LOG2 - 1){1'b0}}, 2'd2};
     wire [DEPTH_LOG2:0] wr_binary_next = wr_clear ? {(DEPTH_LOG2 + 1){1'b0}} : write ? wr_binary_step : wr_binary;
-    wire [DEPTH_LOG2:0] wr_gray_next = wr_binary_next ^ (wr_binary_next >> 1);
+    wire [DEPTH_LOG2:0] wr_gray_skip = wr_binary_skip ^ (wr_binary_skip >> 1);
+    wire [DEPTH_LOG2:0] full_mark = {~rd_gray_sync2[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_sync2[DEPTH_LOG2-2:0]};
+    wire                full_if_clear = full_mark == {(DEPTH_LOG2 + 1){1'b0}};
+    wire                full_if_write = wr_gray_step == full_mark;
+    wire                full_if_hold = wr_gray == full_mark;
 
     assign wr_ready = !full && !wr_busy;
     assign write = wr_valid && wr_ready;
@@ -127,9 +137,16 @@ module async_fifo #(
         rd_gray_sync1 <= rd_gray;
         rd_gray_sync2 <= rd_gray_sync1;
         wr_binary     <= wr_binary_next;
-        wr_gray       <= wr_gray_next;
-        full          <= wr_gray_next == {~rd_gray_sync2[DEPTH_LOG2:DEPTH_LOG2-1],
-                                          rd_gray_sync2[DEPTH_LOG2-2:0]};
+        if (wr_clear) begin
+            wr_gray      <= {(DEPTH_LOG2 + 1){1'b0}};
+            wr_gray_step <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            full         <= full_if_clear;
+        end else if (write) begin
+            wr_gray      <= wr_gray_step;
+            wr_gray_step <= wr_gray_skip;
+            full         <= full_if_write;
+        end else
+            full         <= full_if_hold;
     end
 
     always @(posedge wr_clk) begin

@@ -208,13 +208,24 @@ module tm_top (
     wire         inbound_ready;
     wire [159:0] inbound_word;
 
+    // The FIFO's write side sits beside its memory and the dispatcher, far
+    // from the receiver, so it takes the rx reset through a flop of its own.
+    // The receiver enters reset a cycle earlier and cannot offer a frame
+    // until it has trained again, so nothing is written across the offset.
+    reg rst_inbound_write;
+
+    initial rst_inbound_write = 1'b1;
+
+    always @(posedge clk_rx)
+        rst_inbound_write <= rst_rx_local;
+
     async_fifo #(
         .WIDTH         (160),
         .DEPTH_LOG2    (4),
         .READ_REGISTER (0)
     ) inbound_fifo (
         .wr_clk   (clk_rx),
-        .wr_rst   (rst_rx_local),
+        .wr_rst   (rst_inbound_write),
         .wr_valid (rx_frame_valid),
         .wr_ready (rx_frame_ready),
         .wr_data  (rx_frame_word),
