@@ -150,14 +150,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Fixed slots, refill held during a deep search of 2,000 entries: header H1 takes entry 1, entry 33 cannot land, and header H2 whose receive it is waits about 22 us
      - high
      - Refill and deep search share one stream from the RAM list head; every streamed entry is offered to the waiting misses and cancels first and lands only if none takes it
-     - ``test-engine`` refill_during_search
-     - open: about 1,950 cycles on the present engine, which holds refill during a search (README known issue 5)
+     - ``test-engine`` refill_during_search; ``test-top`` scenario refillsearch
+     - open: about 1,950 cycles in the engine testbench and 22.3 us at the pins on the present engine, which holds refill during a search (README known issue 5)
    * - E3
      - Fixed slots, a 22 us search under the rated load in its context: every post waits, the 16-entry queue fills in about 0.25 us, and the dispatcher stops all four engines
      - high
      - A post that matches no waiting header is appended at once behind the recorded tail; searches never stop the engine from taking events
-     - planned ``make run-top-long`` scenario; not built
-     - open
+     - ``run-top-long`` scenario longsearch
+     - open: on the present engine the searching engine takes no event for 22.2 us and its headers reach 22.3 us, and the other engines keep 8.00 M matches/s but reach 539.1 ns while its backlog leaves
    * - E4
      - Fixed slots, 32 receives for a tag that is never sent fill the window, and every later header of that context deep-searches alone: about 9 M matches/s
      - medium
@@ -198,7 +198,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Same review: first-window headers behind five misses, behind a resume or near a full list wait for the whole slow-path queue (up to 46 us), and offers held to the queue head serve one miss per pass
      - medium
      - Several joins per commit, a resume that passes when it cannot change order, exact near-full and could-overflow conditions
-     - ``test-engine`` waiting_latency and r8_latency
+     - ``test-engine`` waiting_latency and r8_latency; ``test-top`` scenario searchwait
      - open (README known issue 5)
    * - E11
      - Same review: an entry lost to an unread double-bit error still counts toward the full check, so 2,047 good entries and one lost one reject a post that the reference accepts

@@ -36,3 +36,71 @@ The queue manager's testbench (``tb/engine_unit/tb_queue_spill.v``) puts a model
    ===========================================================================  =========  ======
 
 Each test is run against planted faults in the log, the map, the ring scan, returns, compaction and the count, and every planted fault must fail its own check (``tb/engine_unit/run_spill.sh``).
+
+Tests of headers behind searches
+--------------------------------
+
+The latency rule of the top-level testbench leaves out every header that a search of its engine may still hold back. The engine with fixed window slots must do better. A header whose receive is among the first 32 live entries of its engine's list when the header arrives, and that needs no replay, completes within 400 ns at the pins even behind a miss, a scanning post, a cancel that misses the window or a resume, outside overflow. Three scenarios mark such headers so that they are measured whatever runs ahead of them. The arrival envelope still holds in all of them. Each scenario reads the latency of every marked header back from the completions at the ASIC, fails if a marked header was not a first-window header or was not measured, and prints the worst figure of each case.
+
+.. table:: Scenarios for headers behind searches
+
+   ======================  ===========================================================================  ==========
+   Test                    Checks                                                                       Review
+   ======================  ===========================================================================  ==========
+   searchwait              engine 3 with 96 stored headers and then 300 posted receives; nine cases,    R8, E1,
+                           each on an idle engine, send three first-window headers (the oldest          E10
+                           receive, the 30th and the second) right behind a header that searches to
+                           the last receive (miss), two such headers (two-misses), a post that scans
+                           all stored headers (scan), another post behind it (post-behind-scan), a
+                           post behind a miss (post-behind-miss), a cancel of the receive in the
+                           middle of the list (cancel), the same behind a miss (cancel-behind-miss),
+                           a resume (resume) and a resume behind a miss (resume-behind-miss)
+   refillsearch            2,000 receives in engine 3, a header that matches none of them and           E2
+                           searches the whole list, then a header for receive 1 (window-hit) and one
+                           for receive 33, which is then the 32nd live entry (new-32nd-entry)
+   longsearch (long)       Verilator; 2,000 standing receives in engine 3, then 2,048 post and header   E3
+                           pairs at 32 M matches/s over the four engines, where engine 3's headers
+                           take its oldest receive and its posts go to the tail; 8 us into the load
+                           a header that matches nothing searches the whole list. Every header is
+                           checked, every engine must take its 512 matches at 8 M/s within 1%,
+                           engine 3 may not pause more than 1 us between match completions, and the
+                           ASIC queue stays under 64 events
+   ======================  ===========================================================================  ==========
+
+``+only=NAME`` runs one case of searchwait after the same set-up. ``+plant=limit`` lowers the limit of the marked headers to 150 ns, below the idle latency. ``test-top`` runs the miss case of searchwait with it and ``run-top-long`` runs longsearch with it, and both runs must fail. ``run-top-long`` also runs longsearch with ``+plant=rate``, a target of 80 M matches/s per engine, which must fail. The unit model serves one event of an engine at a time and holds the engine for a whole search, so ``test-top-self`` requires searchwait and refillsearch to fail on it.
+
+On the present engine a window hit commits while one search is pending, but the loop stops at the first event that must wait for that search, and refill is held while a deep search runs. The scenarios give the following results on it, searchwait and refillsearch in Icarus and longsearch in Verilator.
+
+.. table:: Worst marked header on the present engine
+
+   ======================  ==================  =================  ==========
+   Scenario                Case                Worst              Result
+   ======================  ==================  =================  ==========
+   searchwait              miss                279.4 ns           pass
+                           two-misses          3,380.5 ns         fail
+                           scan                294.3 ns           pass
+                           post-behind-scan    1,480.5 ns         fail
+                           post-behind-miss    3,206.4 ns         fail
+                           cancel              285.7 ns           pass
+                           cancel-behind-miss  3,199.1 ns         fail
+                           resume              286.6 ns           pass
+                           resume-behind-miss  3,107.2 ns         fail
+   refillsearch            window-hit          245.9 ns           pass
+                           new-32nd-entry      22,319.3 ns        fail
+   longsearch              rated-load          22,319.1 ns        fail
+   ======================  ==================  =================  ==========
+
+In longsearch every engine takes its 512 matches at 8.00 M matches/s over the run, but engine 3 sends no match completion for 22.2 us while its search runs, because the first post behind the search stops its loop. The other engines then miss the limit as well, with worst headers of 512.4 to 539.1 ns, although none of them pauses for more than 213.3 ns. Their late headers all arrive in the 12 us after the search ends, while engine 3 sends the completions that it held back and crowds the outbound link.
+
+.. table:: longsearch per engine on the present engine
+
+   ======  ==========  ====================  ==============  ============
+   Engine  Matches     Rate                  Longest pause   Worst header
+   ======  ==========  ====================  ==============  ============
+   0       512         8.00 M matches/s      213.3 ns        512.4 ns
+   1       512         8.00 M matches/s      193.3 ns        532.4 ns
+   2       512         8.00 M matches/s      193.3 ns        539.1 ns
+   3       512         8.00 M matches/s      22,206.7 ns     22,319.1 ns
+   ======  ==========  ====================  ==============  ============
+
+searchwait and refillsearch are listed misses of ``test-top``, and longsearch fails in ``run-top-long``.

@@ -21,6 +21,11 @@ TOPTB_RUN := $(PYTHON) tb/top/run_top.py --timeout $(TOPTB_TIMEOUT)
 
 TOPTB_SCENARIOS := mixed single stall burst16 edge edgespread crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset
 
+# First-window headers behind searches, against the RTL only. The unit model
+# holds its engine for the whole of each search, so it must fail both.
+TOPTB_SEARCH_SCENARIOS := searchwait refillsearch
+TOPTB_SCENARIOS += $(TOPTB_SEARCH_SCENARIOS)
+
 # Every event list in tests/cases and every scripted link case of our own
 TOPTB_CASES := $(sort $(shell find tests/cases -name '*.evt' 2>/dev/null)) \
                $(sort $(wildcard tests/cases/toptb/*.scn))
@@ -30,18 +35,21 @@ TOPTB_COUNTEREXAMPLES := $(sort $(wildcard tests/cases/models/link-*.txt))
 TOPTB_UNSCRIPTED := $(filter-out $(patsubst tests/cases/toptb/%.scn,%,$(wildcard tests/cases/toptb/link-*.scn)), \
                       $(patsubst tests/cases/models/%.txt,%,$(TOPTB_COUNTEREXAMPLES)))
 
-toptb_scenario_runs = $(foreach s,$(TOPTB_SCENARIOS),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)')
+toptb_scenario_runs = $(foreach s,$(2),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)')
 # The wrap-around link cases need more than the default 400 us of simulated time
 toptb_case_runs = $(foreach c,$(TOPTB_CASES),'$(c)=pass=vvp -n $(1) +scenario=case +case=$(c) +timeout_us=800') \
                   $(foreach u,$(TOPTB_UNSCRIPTED),'$(u)=pass=MISSING:no scripted case tests/cases/toptb/$(u).scn')
 
+# The plant run keeps only the miss case of searchwait, which the present
+# engine meets, and lowers its limit to 150 ns, so it must fail.
 test-top:
 	@mkdir -p $(TOPTB) $(RESULTS)
 	@reason=""; \
 	$(TOPTB_IVERILOG) $(TOPTB_PROBES) -s tb_top -o $(TOPTB)/tb_top.vvp tb/top/tb_top.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) \
 	  $(TOPTB_DUT) > $(TOPTB)/tb_top.build.log 2>&1 || reason="testbench build failed, see $(TOPTB)/tb_top.build.log"; \
 	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/top --build-failed "$$reason" \
-	  $(call toptb_scenario_runs,$(TOPTB)/tb_top.vvp) $(call toptb_case_runs,$(TOPTB)/tb_top.vvp)
+	  $(call toptb_scenario_runs,$(TOPTB)/tb_top.vvp,$(TOPTB_SCENARIOS)) $(call toptb_case_runs,$(TOPTB)/tb_top.vvp) \
+	  'plant-limit:searchwait=fail=vvp -n $(TOPTB)/tb_top.vvp +scenario=searchwait +only=miss +plant=limit'
 
 test-top-x:
 	@mkdir -p $(TOPTB) $(RESULTS)
@@ -78,7 +86,9 @@ test-top-self:
 	printf 'P 1 2 3 4 0 0\n! full\n' > $(TOPTB)/self/window-not-full.scn; \
 	printf '! repeat 2\nC 1 4\n' > $(TOPTB)/self/repeated-cancel.scn; \
 	$(TOPTB_RUN) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/self/runs --build-failed "$$reason" \
-	  $(call toptb_scenario_runs,$(TOPTB)/self/model0.vvp) $(call toptb_case_runs,$(TOPTB)/self/model0.vvp) \
+	  $(call toptb_scenario_runs,$(TOPTB)/self/model0.vvp,$(filter-out $(TOPTB_SEARCH_SCENARIOS),$(TOPTB_SCENARIOS))) \
+	  $(call toptb_case_runs,$(TOPTB)/self/model0.vvp) \
+	  $(foreach s,$(TOPTB_SEARCH_SCENARIOS),'blocking-model:$(s)=fail=vvp -n $(TOPTB)/self/model0.vvp +scenario=$(s)') \
 	  $(foreach r,$(TOPTB_FAULT_RUNS),'fault-$(r)=fail=vvp -n $(TOPTB)/self/model$(word 1,$(subst :, ,$(r))).vvp +scenario=$(word 2,$(subst :, ,$(r))) +events=$(TOPTB_EVENTS)') \
 	  'four-state=pass=vvp -n $(TOPTB)/self/x0.vvp' 'fault-7:four-state=fail=vvp -n $(TOPTB)/self/x7.vvp' \
 	  'fault-8:four-state=fail=vvp -n $(TOPTB)/self/x8.vvp' \
@@ -97,8 +107,10 @@ test-top-self:
 
 # Rated load in Verilator, one context and spread over the four engines, then
 # the spill path: one engine filled to capacity and emptied, and the spill rate
-# of all four. The plant runs must fail: a reference one place short, and a
-# spill rate target of 1,000 M headers/s.
+# of all four, and a 22 us search in one engine under the rated load over all
+# four. The plant runs must fail: a reference one place short, a spill rate
+# target of 1,000 M headers/s, a latency limit of 150 ns and a target of
+# 80 M matches/s per engine.
 TOPTB_LONG_JOBS ?= 3
 TOPTB_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -Itb/top $(addprefix -I,$(RTL_DIRS))
@@ -116,4 +128,7 @@ run-top-long:
 	  'capacity=pass=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +timeout_us=60000' \
 	  'spillrate=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +timeout_us=60000' \
 	  'plant-capacity:capacity=fail=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +plant=capacity +timeout_us=60000' \
-	  'plant-rate:spillrate=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +plant=rate +timeout_us=60000'
+	  'plant-rate:spillrate=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +plant=rate +timeout_us=60000' \
+	  'longsearch=pass=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +timeout_us=2000' \
+	  'plant-limit:longsearch=fail=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +plant=limit +timeout_us=2000' \
+	  'plant-rate:longsearch=fail=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +plant=rate +timeout_us=2000'

@@ -399,7 +399,10 @@ module tb_top;
     // search of its engine can still be running as its first bit arrives. We take a
     // search of n entries to hold its engine for n + SEARCH_MARGIN core cycles from
     // its own first bit, and searches of one engine to run one after another.
+    // A scenario sets latency_required for a header that must be measured
+    // even while a search of its engine may still run.
     reg     latency_covered [0:65535];
+    reg     latency_required [0:65535];
     real    search_end [0:3];
     integer classified = 0;
     integer latency_behind_search = 0;
@@ -425,8 +428,10 @@ module tb_top;
     integer envelope_breaches = 0;
 
     initial begin
-        for (index = 0; index < 65536; index = index + 1)
+        for (index = 0; index < 65536; index = index + 1) begin
             latency_covered[index] = 1'b0;
+            latency_required[index] = 1'b0;
+        end
         for (index = 0; index < 4; index = index + 1)
             search_end[index] = 0.0;
     end
@@ -438,8 +443,10 @@ module tb_top;
             bit_now = asic.event_bit_time[slot_now];
             if (event_header[slot_now] >= 0) begin
                 latency_covered[event_header[slot_now]] = latency_class[event_header[slot_now]]
-                                                        && bit_now >= search_end[event_engine[slot_now]];
-                if (latency_class[event_header[slot_now]] && bit_now < search_end[event_engine[slot_now]])
+                                                        && (bit_now >= search_end[event_engine[slot_now]]
+                                                            || latency_required[event_header[slot_now]]);
+                if (latency_class[event_header[slot_now]] && bit_now < search_end[event_engine[slot_now]]
+                    && !latency_required[event_header[slot_now]])
                     latency_behind_search = latency_behind_search + 1;
             end
             if (event_search[slot_now] > 0) begin
@@ -686,5 +693,6 @@ module tb_top;
     // Scenarios
 
     `include "toptb_scenarios.vh"
+    `include "toptb_search_scenarios.vh"
 
 endmodule

@@ -827,6 +827,9 @@
         "spread":     scenario_rated(1);
         "capacity":   scenario_capacity;
         "spillrate":  scenario_spillrate;
+        "searchwait":   scenario_searchwait;
+        "refillsearch": scenario_refillsearch;
+        "longsearch":   scenario_longsearch;
         "case":       run_case(case_path);
         default: begin
             check(1'b0, "scenario name is known");

@@ -63,7 +63,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 2. **The engine misses its 120 MHz out-of-context target**, and even the 90 MHz core clock: 72.6 to 79.7 MHz on four seeds with the match rows (runs/engine-ooc, run 7, 8f7cdc9). Every loop stage still holds ten to fourteen levels of logic over nets that span the window, and about three quarters of each path is routing. The routed device gives the core clock 65.07 to 71.56 MHz (item 1). Closing it needs either a fifth cycle in each iteration (by construction 36 M matches/s, above the 32 M/s target) or a deeper restructuring of the commit stage; both change the loop that the engine model checked and need the design review first. A first engine with fixed window slots and an age matrix, the plan's answer to this, passed every engine case and the rate tests but reached only 46.26 MHz alone with 34,314 logic cells, because its resolve stage ripples over the eight positions of a batch into per-position data selects (runs/engine-ooc, run 8). It was not merged, and the next attempt must keep the batch data in per-lane registers and resolve the prefix with a fixed-depth tree.
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. At 80.9% of the logic cells (34ebde2) the field upgrade (a tenth more engine and queue-manager logic, about 6,000 cells) would fit by count, but the device already routes only slowly.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
-5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. The fixed-slot engine that lets window hits pass every waiting event is not built (item 2), and the interface document states the limit on the envelope.
+5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. At the pins the same holds: in scenario searchwait first-window headers behind a second miss, a post behind a scan or a miss, a cancel behind a miss or a resume behind a miss take 1.5 to 3.4 us (worst 3,380.5 ns), and in scenario refillsearch the header whose receive becomes entry 33 during a 2,000-entry search takes 22.3 us (review row E2); both are listed misses of test-top. Scenario longsearch of make run-top-long (review row E3) shows a 22 us search stopping its engine for 22.2 us, and the completions it then releases push headers of the other three engines to 512 to 539 ns. The fixed-slot engine that lets window hits pass every waiting event is not built (item 2), and the interface document states the limit on the envelope.
 6. **The spill path stalls the unit at the pins once headers come back from the ring, and it fills the device.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log and scans that go on into the ring (58d0370), and the SRAM controller is wired into the top level with its pins in the I/O cells. The unit cases (test-spill, and run-spill outside CI) and the engine testbench at 33,792 headers pass against the reference. But a queue manager grew from 1,478 to 3,873 LUT4, against 2,500 planned, and the whole design now packs into 80,358 of 83,640 logic cells (96.1%), so it cannot be expected to route and leaves no room for the field upgrade; no full-device place and route was tried with it. At the pins the unit stalls once posts must take headers back from the ring: in the capacity run of make run-top-long (runs/spill-pins) one engine takes its 33,792 headers (about 18.5 M headers/s), overflows, resumes and resends in order, and then stops after 1,018 matches while the SRAM keeps being read (34,793 record reads against 32,770 writes), and the spill rate run and a small Icarus copy with 16 records per ring stop the same way after 10 completions. The cause has not been traced, so the spill rate at the pins (about 10 M headers/s required) is not measured, both runs fail, and the CI scenarios, which spill only one header, do not show it. make ooc-engine with the spill logic inside is not done. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **The top-level testbench alone covers 86.8% of the RTL's lines** (at f5e18d6), and the figure has not been measured again since the SRAM controller and the spill path went into the top level. The error log's ECC and overflow entries are reached only by the register testbench. The 90% figure is met by the top-level and unit testbenches together (at 8f7cdc9, before the spill path).
 8. **Release runs not met**: no seed meets every clock (item 1), and seeds 3 and 4 of the latest design were not run. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; 6ab9c95 adds a locked local copy of it, not yet placed and routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
