@@ -88,9 +88,11 @@ The bounds leave 1 ns of the 6 ns for clock skew, phase error and setup. Hold is
 Top-level model
 ---------------
 
-The top-level testbench uses the SRAM model of the controller's testbench with the figures above, behind a board delay of 0.45 ns (A) on every trace, the middle of the assumed range. The FPGA side of that simulation is RTL, so its outputs leave with no I/O register delay and the setup and hold margins seen at the part are those of the clock phases alone. The model checks them all the same, so a change of the launch edges or of the forwarded clock shows up there.
+The top-level testbench uses the SRAM model of the controller's testbench with the figures above. The FPGA side of that simulation is RTL, whose I/O registers switch with no delay, so the pin model adds the FPGA pad delays as well as the board traces. By default it uses the middle of each assumed range: 2.25 ns from I/O register to pad on the forwarded clock and every output, 0.45 ns of trace each way and 1.15 ns from pad to input register. ``+sram_corner=slow`` and ``+sram_corner=fast`` select the two corners of the controller's testbench instead.
+
+The pad delays cannot be left out. With the traces alone, read data of an address that left at 0 is valid at the input registers from 1.5T + 0.45 + 2.6 + 0.45 = 15.5 until 2.5T + 0.45 + 1.0 + 0.45 = 21.9, which ends 0.1 ns before the capture edge at 22.0. The window above assumes at least 2.9 ns of pad and trace delay around the loop, and the model without pad delays had 0.9 ns, so every read was captured as unknown bits. With the nominal delays the window is 18.9 to 25.3, which leaves 3.1 ns of setup and 3.3 ns of hold at the capture edge.
 
 What was not checked
 --------------------
 
-No figure of this budget comes from a data sheet or a board. The top-level scenarios never spill, so the SRAM traffic of real queue managers has only run against the controller's own testbench and the spill port model of the queue manager's testbench, not through the pins. IBIS simulation, signal integrity and the PLL phase error were not examined. nextpnr does not time the pins, so the I/O register clock to pad and the pad to register delays are assumptions, not tool figures.
+No figure of this budget comes from a data sheet or a board. The spill traffic of real queue managers runs through the pins in the top-level testbench, in CI only at the nominal delays. No make target runs the top level in the slow or fast corner. IBIS simulation, signal integrity and the PLL phase error were not examined. nextpnr does not time the pins, so the I/O register clock to pad and the pad to register delays are assumptions, not tool figures.

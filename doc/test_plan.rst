@@ -24,10 +24,14 @@ The queue manager's testbench (``tb/engine_unit/tb_queue_spill.v``) puts a model
    A header spills and is read back before its write group has been flushed,    r6         R6
    and a lone write leaves after 64 cycles
    One and two flipped bits in spilled records                                  r6
+   Two flipped bits in the third record of a return group: two records join     r6
+   the list, the third is lost with its sequence, the rest return later
    An SRAM reset alone while a scan read and spilled writes are in flight,      r3         R3
    with a request in the first ready cycle after the restart
    1,024 headers on chip and 32,768 live in the ring is full, one taken from    capacity   S5
    the middle and one more stored: the full ring compacts and is full again
+   Then the oldest header taken on chip and one more stored: the store gets a   capacity
+   return of one record at once, and the next post finds the header
    1,024 stale headers on chip, then 32,768 header-post pairs that spill and    r7         R7
    are taken at once, then one more header: no overflow, no compaction
    One live record at the ring head and deleted records behind it: compaction   s5         S5

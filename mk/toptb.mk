@@ -19,7 +19,9 @@ TOPTB_IVERILOG := iverilog -g2012 -I tb/top $(addprefix -I,$(RTL_DIRS))
 TOPTB_PROBES := $(if $(shell grep -l 'inbound_fifo' rtl/top/tm_top.v 2>/dev/null | xargs -r grep -l 'outbound_fifo'),-DTOPTB_PROBES)
 TOPTB_RUN := $(PYTHON) tb/top/run_top.py --timeout $(TOPTB_TIMEOUT)
 
-TOPTB_SCENARIOS := mixed single stall burst16 edge edgespread crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset
+# spillsmall is the longest, about 150 s in Icarus
+TOPTB_SCENARIOS := mixed single stall burst16 edge edgespread crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset \
+                   spillsmall
 
 # First-window headers behind searches, against the RTL only. The unit model
 # holds its engine for the whole of each search, so it must fail both.

@@ -1,7 +1,7 @@
 Unexpected-queue manager
 ------------------------
 
-Each engine has a queue manager that stores the engine's unexpected headers in arrival order, up to 33,792 of them. The oldest 1,024 are held on chip in block RAM with 9 SEC-DED check bits each, as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. Newer headers spill to the engine's ring of 32,768 records in the SRAM, and come back to the chip from the ring head in order as chip slots free, so the chip always holds the oldest headers. A header that arrives when all 33,792 places hold live headers is returned by the engine with type 6 and sets overflow, which only the in-band resume record ends.
+Each engine has a queue manager that stores the engine's unexpected headers in arrival order, up to 33,792 of them. The oldest 1,024 are held on chip in block RAM with 9 SEC-DED check bits each, as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. Newer headers spill to the engine's ring of 32,768 records in the SRAM, and come back to the chip from the ring head in order, in groups of up to eight, as chip slots free. So the chip always holds the oldest headers, though up to seven of its places can stay free while the ring waits for room for a whole group. A header that arrives when all 33,792 places hold live headers is returned by the engine with type 6 and sets overflow, which only the in-band resume record ends.
 
 Counting filters
 ~~~~~~~~~~~~~~~~
@@ -38,7 +38,7 @@ One sequencer in ``tm_queue_manager`` does every job that touches the list or th
 #. Store the header at the head of the two-entry insert queue. It goes to the list tail when the ring is empty and the list has room, and to the ring tail otherwise.
 #. Scan for the waiting post, once the insert queue is empty.
 #. Pass over deleted records at the ring head.
-#. Return the ring head record to the list tail, when the list has room.
+#. Return a group of records from the ring head to the list tail (see Returns).
 #. Start compaction, or do one step of it.
 
 After every scan the last three jobs get one turn before the next scan may start, if any of them has work. A head walk does not use up that turn. Without it, back-to-back posts would keep returns and compaction waiting for as long as posts arrive.
@@ -52,7 +52,7 @@ Spill ring
 
 The ring of an engine is the quarter of the SRAM at ``{engine, index, word}``, 32,768 records of four 36-bit words. A record holds the 128-bit header in bits 127:0 and two SEC-DED codes in bits 143:128, one (72,64) code per half of the header: bits 135:128 cover header bits 63:0 and bits 143:136 cover bits 127:64. A record with two flipped bits in one half is reported and dropped as described for the list.
 
-The ring is kept as a head and a tail, each a 15-bit index with a wrap bit, and a count of live records. Records from the head up to the tail are in the ring, in arrival order. A new header is written at the tail. The head record is read back and joins the list tail when the list has room, and the head then moves on by one. The deleted map holds one bit per ring position. A post that takes a spilled header sets the header's bit and nothing is written to the SRAM. The bit is cleared when a header is stored at that position.
+The ring is kept as a head and a tail, each a 15-bit index with a wrap bit, and a count of live records. Records from the head up to the tail are in the ring, in arrival order. A new header is written at the tail. Records at the head are read back in groups and join the list tail, and the head moves past each one as it joins. The deleted map holds one bit per ring position. A post that takes a spilled header sets the header's bit and nothing is written to the SRAM. The bit is cleared when a header is stored at that position.
 
 The head moves past deleted records as soon as they reach it, whether or not the list has room. So 32,768 header and post pairs behind 1,024 stale headers on chip leave the ring empty after each pair, and the ring never fills with dead records in that case.
 
@@ -81,6 +81,15 @@ A scan must find one live record every three cycles while the SRAM keeps up. At 
 
 Note that the scan holds the engine for that long. Filter 0 has 1,024 counters, so with the ring full of headers with different keys nearly every counter is above zero, and a post without wildcards that matches nothing then scans the whole list and ring.
 
+Returns
+~~~~~~~
+
+A return reads up to eight live records from the ring head and appends them to the list tail in arrival order. It finds them with the cursor of the ring scan, one live record every three cycles, and keeps up to eight reads ahead of the answers, so a group costs one SRAM round trip plus about three cycles a record. Each answer is appended the cycle after it arrives, and the head moves past that record at once. A return starts only when the list has room for eight records, or for every live record of the ring, so that each round trip brings back a whole group. The exception is a store that waits because the ring is full. It gets a return at once, however little room the list has, because the posts that would free chip places are queued in the engine behind the header being stored. Without that exception a full ring with fewer than eight free chip places stops the engine.
+
+For example, the four queue managers emptying their rings behind posts in arrival order (``spillrate`` of the top-level testbench with 2,048 headers per engine) spent about 39 cycles on each group of eight, where one record at a time had cost about 20 cycles each (15 of them waiting for the answer). Posts that empty the list faster than groups return find their headers in the ring scan instead, which gives the same results.
+
+A record with an uncorrectable error ends the group. Every read behind it is drained and dropped, and those records stay in the ring for the next group. The lost header is then reported and the head moves past it. A list that cannot take an answer ends the group the same way, without a report.
+
 Compaction
 ~~~~~~~~~~
 
@@ -95,7 +104,7 @@ Capacity and count
 
 ``full`` is high when the list, the insert queue and the live ring records hold 33,792 headers together. The engine compares ``count`` plus one header on its way with 1,024, so ``count`` keeps the engine's check exact without widening the port. With the default width of 11 bits, ``count`` shows the number of stored headers up to 1,022, then 1,022 until one place is left, 1,023 with one place left and 1,024 when full. A ``COUNT_WIDTH`` of 16 gives the exact number, and the engine will need it (with ``unexpected_count`` in the occupancy register) once it reads ``full`` instead.
 
-A store to the ring waits, and the insert queue fills, while the ring is physically full. This can only happen when the ring holds a deleted record, so compaction frees space.
+A store to the ring waits, and the insert queue fills, while the ring is physically full. Either the ring holds a deleted record, and compaction frees space, or a post has freed a place on chip, and a return frees one at once (see Returns).
 
 Ports and parameters
 ~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +193,7 @@ The spill ports are those of the spill interface in Internal interfaces (``spill
 Timing of the jobs
 ~~~~~~~~~~~~~~~~~~
 
-Every ring job but the store waits for the SRAM. A store costs the sequencer three cycles and its write leaves with a group. A return and a compaction step each wait for one read, so they run at one per response latency of the controller. That latency follows from the word timing in SRAM controller (eight sram cycles from the address to the response FIFO) plus the two crossings, roughly 15 to 25 core cycles, and was not measured. One return per latency refills the list more slowly than posts can empty it, so after a burst of posts a scan may find the oldest headers in the ring rather than on chip. The order of results is not affected.
+Every ring job but the store waits for the SRAM. A store costs the sequencer three cycles and its write leaves with a group. A compaction step waits for one read, so steps run at one per response latency of the controller. That latency follows from the word timing in SRAM controller (eight sram cycles from the address to the response FIFO) plus the two crossings. At the top level it averaged 15 core cycles for a lone return while the other queue managers were emptying their rings too. A return group waits for one latency and then takes about three cycles a record (see Returns).
 
 Verification
 ~~~~~~~~~~~~

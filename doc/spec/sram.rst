@@ -120,6 +120,6 @@ The testbench (``tb/sram/tb_sram.v``) drives the controller from four queue mana
                              two phase crossings within their bounds
    ========================  ====================================================================  ==========
 
-The top-level testbench puts ``tb_sram_model`` behind traces of 0.45 ns at the pins of ``tm_top`` (``tb/top/toptb_sram_pins.v``), with the part's setup, hold, unknown-control and contention checks. Its scenarios store fewer than 1,024 unexpected headers in each engine, so they see the bus idle and through SRAM resets but never spill. The spill traffic of a queue manager is checked by its own testbench (see Unexpected-queue manager).
+The top-level testbench puts ``tb_sram_model`` at the pins of ``tm_top`` (``tb/top/toptb_sram_pins.v``) behind the FPGA pad delays and board traces of the SRAM interface timing budget. The RTL's I/O registers switch with no delay, so the model adds the pad delays itself, at the middle of each assumed range, or at the corners of the controller's testbench with ``+sram_corner=slow`` or ``fast``. Without them read data misses the capture edge (see Top-level model in the budget). The model checks the part's setup, hold and unknown controls and contention at both ends of the traces, and the testbench checks that every read record leaves the controller with known bits. The spillsmall scenario spills 24 headers in each engine and takes them back through the pins in ``test-top``, and the capacity and spillrate runs of ``run-top-long`` use the whole ring. The spill traffic of one queue manager is also checked by its own testbench (see Unexpected-queue manager).
 
 A queue manager model keeps a ring of its requests and a shadow copy of its 64 records. Reads are made only of records already written. A full ring, or the end of a phase, with writes outstanding gets a read, because only a read completes writes.

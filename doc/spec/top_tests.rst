@@ -126,6 +126,11 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
                            after the reset; SCRATCH and IRQ_MASK back to their reset values
    corereset               core soft reset after the lists are emptied; STATE_LOST, restart at
                            sequence zero, and matching from empty lists afterwards
+   spillsmall              1,048 headers into each engine, the last 24 to its ring with a source and    R6, R7
+                           tags of their own; posts take ring records out of order and with each
+                           wildcard, then the 40 oldest on chip, so the ring returns past its deleted
+                           records, then a returned header; OCCUPANCY, each spilled header written
+                           once and every read record known at the controller
    cases                   every ``.evt`` under ``tests/cases`` and every ``.scn`` of our own           R2, R3
    four-state              Icarus, no control output of tm_top X or Z from 5 us after reset for
                            20 us, an SPI read included; MISO may be Z only while CS_N is high and

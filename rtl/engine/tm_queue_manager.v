@@ -58,6 +58,7 @@ module tm_queue_manager #(
     localparam [RING_BITS:0] HALF = 1 << (RING_BITS - 1);
     localparam [RING_BITS:0] CATCH_UP = 16;
     localparam [15:0] CAPACITY = 16'd1024 + {{(15 - RING_BITS){1'b0}}, RING};
+    localparam [10:0] RETURN_GROUP = 11'd8;
 
     localparam [1:0] READ_RETURN = 2'd1;
     localparam [1:0] READ_SCAN = 2'd2;
@@ -73,8 +74,7 @@ module tm_queue_manager #(
     localparam [4:0] RING_LOST = 5'd8;
     localparam [4:0] RING_DELETE = 5'd9;
     localparam [4:0] HEAD_FIND = 5'd10;
-    localparam [4:0] RETURN_WAIT = 5'd11;
-    localparam [4:0] RETURN_JUDGE = 5'd12;
+    localparam [4:0] RETURN_READ = 5'd11;
     localparam [4:0] RETURN_LOST = 5'd13;
     localparam [4:0] MOVE_FIND = 5'd14;
     localparam [4:0] MOVE_READ = 5'd15;
@@ -275,6 +275,17 @@ module tm_queue_manager #(
     reg               found_hit;
     reg [127:32]      found_header;
 
+    // Return group
+    // Up to eight live records from the ring head are read ahead with the
+    // scan's cursor and appended to the list tail in order. The head moves
+    // past each record as it is appended, so a group cut short by a lost
+    // record, or by a list that cannot take one, leaves the rest in the ring.
+    reg [3:0] return_quota;
+    reg [3:0] return_found;
+    reg       return_valid;
+    reg       return_stop;
+    reg       return_lost;
+
     wire [9:0] found_full, found_source, found_tag, found_context;
     tm_filter_hash found_hash (
         .context_id(found_header[127:112]),
@@ -349,15 +360,22 @@ module tm_queue_manager #(
     wire ring_lost_taken = ring_lost && lost_ready;
 
     assign lost_valid = judged_lost || ring_lost;
-    assign lost_sequence = judged_lost ? judged_data[55:32] : job == RETURN_LOST ? ring_header[55:32]
-                         : found_header[55:32];
+    assign lost_sequence = judged_lost ? judged_data[55:32] : found_header[55:32];
 
     // Job choice
 
     // After each scan the ring jobs get one turn before the next scan, so
     // that back-to-back posts cannot hold off returns or compaction.
     wire idle = job == IDLE && !walk_start;
-    wire return_possible = head_checked && head != head_limit && list_append_ready && !log_valid;
+    // Each return group waits for one SRAM round trip, so returns start only
+    // once a whole group fits on chip, or every live record of the ring does.
+    // A store that waits for a full ring needs one at once, because the
+    // posts that free chip places are queued behind its header.
+    wire [10:0] list_room = 11'd1024 - list_count;
+    wire store_blocked = insert_count != 2'd0 && !ring_room;
+    wire return_possible = head_checked && head != head_limit && list_append_ready && !log_valid
+                           && (list_room >= RETURN_GROUP || store_blocked
+                               || {{(15 - RING_BITS){1'b0}}, live} <= {5'd0, list_room});
     wire background = (!head_checked && head != head_limit) || return_possible || compact_needed
                       || (compacting && !log_valid);
     wire start_scan = idle && scan_pending && insert_count == 2'd0 && !(turn_owed && background);
@@ -376,8 +394,7 @@ module tm_queue_manager #(
                         && !log_valid;
 
     // A returned header joins the list tail, a lost one is passed over.
-    wire return_append = job == RETURN_JUDGE && !ring_double && list_append_ready;
-    wire ring_advance = return_append || (job == RETURN_LOST && lost_ready);
+    wire return_append = job == RETURN_READ && return_valid && !return_stop && !ring_double && list_append_ready;
 
     wire ring_match = ring_header[127:112] == key[71:56]
                       && (any_source || ring_header[111:88] == key[55:32])
@@ -395,6 +412,18 @@ module tm_queue_manager #(
     wire scan_walk_start = job == RING_SCAN && !scan_stop && !scan_exhausted && !map_valid && map_ready
                            && (scan_capture || (!scan_walking && (!read_pending || scan_read_add)));
     wire scan_answer = answer_valid && answer_kind == READ_SCAN;
+
+    wire return_read_add = job == RETURN_READ && read_pending && !return_stop && !log_valid && scan_outstanding != 4'd8;
+    wire return_capture = job == RETURN_READ && scan_walking && map_done && map_found && !return_stop
+                          && (!read_pending || return_read_add);
+    wire [3:0] return_found_next = return_found + {3'd0, return_capture};
+    wire return_walk_start = job == RETURN_READ && !return_stop && !scan_exhausted && !map_valid && map_ready
+                             && return_found_next != return_quota
+                             && (return_capture || (!scan_walking && (!read_pending || return_read_add)));
+    wire return_answer = answer_valid && answer_kind == READ_RETURN;
+    wire return_done = job == RETURN_READ && !scan_walking && !map_valid && scan_outstanding == 4'd0
+                       && !return_valid && !log_valid
+                       && (return_stop || ((scan_exhausted || return_found == return_quota) && !read_pending));
 
     // Filter update queue: increments from stores, decrements from hits
 
@@ -491,8 +520,8 @@ module tm_queue_manager #(
     assign scan_ready = !rst && !scan_busy;
 
     // Moved records are copied as read, so their errors are counted where they are used.
-    wire ring_single_seen = answer_valid && answer_kind != READ_MOVE && (answer_single_low || answer_single_high)
-                            && !answer_double_low && !answer_double_high;
+    wire ring_single_seen = answer_valid && answer_kind != READ_MOVE && !(answer_kind == READ_RETURN && return_stop)
+                            && (answer_single_low || answer_single_high) && !answer_double_low && !answer_double_high;
     assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen;
     assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double || ring_lost_taken;
 
@@ -527,6 +556,8 @@ module tm_queue_manager #(
             log_valid <= 1'b0;
             ring_valid <= 1'b0;
             scan_outstanding <= 4'd0;
+            return_valid <= 1'b0;
+            return_lost <= 1'b0;
         end else begin
             if (push_insert)
                 insert_write <= !insert_write;
@@ -582,12 +613,18 @@ module tm_queue_manager #(
                 job <= HEAD_FIND;
             end
 
+            // the head is known to be live, so it is the first of the group
             if (start_return) begin
-                log_valid <= 1'b1;
-                log_write <= 1'b0;
-                log_kind <= READ_RETURN;
-                log_index <= ring_index(head[RING_BITS-1:0]);
-                job <= RETURN_WAIT;
+                read_pending <= 1'b1;
+                read_position <= head[RING_BITS-1:0];
+                scan_cursor <= head + 1'b1;
+                scan_walking <= 1'b0;
+                scan_exhausted <= 1'b0;
+                return_quota <= list_room >= RETURN_GROUP ? RETURN_GROUP[3:0] : list_room[3:0];
+                return_found <= 4'd1;
+                return_stop <= 1'b0;
+                return_lost <= 1'b0;
+                job <= RETURN_READ;
             end
 
             if (start_compact) begin
@@ -734,18 +771,60 @@ module tm_queue_manager #(
                         job <= IDLE;
                     end
 
-                // head record back to the list tail
-                RETURN_WAIT:
-                    if (answer_valid)
-                        job <= RETURN_JUDGE;
-                RETURN_JUDGE:
-                    if (ring_double)
-                        job <= RETURN_LOST;
-                    else if (return_append)
-                        job <= IDLE;
+                // group of head records back to the list tail
+                RETURN_READ: begin
+                    if (return_read_add) begin
+                        log_valid <= 1'b1;
+                        log_write <= 1'b0;
+                        log_kind <= READ_RETURN;
+                        log_index <= ring_index(read_position);
+                        read_pending <= 1'b0;
+                    end
+                    if (scan_walking && map_done) begin
+                        scan_walking <= 1'b0;
+                        if (!map_found) begin
+                            scan_exhausted <= 1'b1;
+                        end else if (return_capture) begin
+                            read_pending <= 1'b1;
+                            read_position <= map_result[RING_BITS-1:0];
+                            scan_cursor <= map_result + 1'b1;
+                            return_found <= return_found_next;
+                        end else begin
+                            scan_cursor <= map_result;
+                        end
+                    end
+                    if (return_walk_start) begin
+                        map_valid <= 1'b1;
+                        map_walk <= 1'b1;
+                        map_position <= return_capture ? map_result + 1'b1 : scan_cursor;
+                        map_limit <= head_limit;
+                        scan_walking <= 1'b1;
+                    end
+                    if (return_append) begin
+                        head <= ring_position + 1'b1;
+                        live <= live - 1'b1;
+                        head_checked <= 1'b0;
+                    end
+                    if (return_valid && !return_stop && (ring_double || !list_append_ready)) begin
+                        return_stop <= 1'b1;
+                        read_pending <= 1'b0;
+                        if (ring_double) begin
+                            return_lost <= 1'b1;
+                            found_header <= ring_header[127:32];
+                            found_position <= ring_position;
+                        end
+                    end
+                    if (return_done)
+                        job <= return_lost ? RETURN_LOST : IDLE;
+                end
                 RETURN_LOST:
-                    if (lost_ready)
+                    if (lost_ready) begin
+                        head <= found_position + 1'b1;
+                        live <= live - 1'b1;
+                        head_checked <= 1'b0;
+                        return_lost <= 1'b0;
                         job <= IDLE;
+                    end
 
                 // compaction step: next live record, copied down if it is not in place
                 MOVE_FIND:
@@ -805,13 +884,9 @@ module tm_queue_manager #(
             endcase
 
             ring_valid <= scan_answer;
-            scan_outstanding <= scan_outstanding + {3'd0, scan_read_add} - {3'd0, scan_answer};
-
-            if (ring_advance) begin
-                head <= head + 1'b1;
-                live <= live - 1'b1;
-                head_checked <= 1'b0;
-            end
+            return_valid <= return_answer;
+            scan_outstanding <= scan_outstanding + {3'd0, scan_read_add || return_read_add}
+                                - {3'd0, scan_answer || return_answer};
 
             if (walk_start || job != CHIP_WALK || (judged_hit && !stall)) begin
                 taken_valid <= 1'b0;

@@ -232,10 +232,27 @@ case basic
 expect scan takes the oldest matching header
 file tm_queue_manager.v
 old
-                head <= head + 1'b1;
-                live <= live - 1'b1;
+                        head <= ring_position + 1'b1;
 new
-                live <= live - 1'b1;
+                        head <= head;
+----
+name return_lost
+case r6
+expect return group drops a lost record
+file tm_queue_manager.v
+old
+if (return_valid && !return_stop && (ring_double || !list_append_ready)) begin
+new
+if (return_valid && !return_stop && !list_append_ready) begin
+----
+name full_return
+case capacity stop
+expect scan ends
+file tm_queue_manager.v
+old
+(list_room >= RETURN_GROUP || store_blocked
+new
+(list_room >= RETURN_GROUP
 LIST
 
 rm -rf "$work"/fault_*

@@ -441,6 +441,27 @@ module tb_queue_spill;
             drain(16'h0201);
             drain(16'h0202);
             drain(16'h0203);
+
+            // two flipped bits in the third record of a return group: the two
+            // before it join the list, it is lost, and the rest return later
+            for (i = 0; i < 1024 + 12; i = i + 1)
+                insert(header(16'h0205, i, i));
+            wait_quiet;
+            settle(200);
+            record = sram.memory[(dut.head + 2) % 32768];
+            sram.memory[(dut.head + 2) % 32768] = record ^ (144'd3 << 20);
+            k = model_find({16'h0205, 24'd1026, 32'd1026}, 1'b0, 1'b0);
+            value = stored[k];
+            model_remove(k);
+            doubles = 0;
+            lost_count = 0;
+            for (i = 0; i < 12; i = i + 1)
+                post(16'h0205, i, i, 1'b0, 1'b0);
+            wait_quiet;
+            check(lost_count == 1 && lost_last == value[55:32] && doubles == 1,
+                  "return group drops a lost record and reports its sequence");
+            check_count("stored count after the lost return");
+            drain(16'h0205);
             check(stored_total == 0, "empty after the R6 cases");
         end
 
@@ -534,6 +555,15 @@ module tb_queue_spill;
             check(compactions == 1 && moves > 12000, "full ring with one deleted record compacts");
             check(full && dut.live == 32768 && dut.tail - dut.head == 32768, "full again after the compaction");
             check_ring("live count agrees with the deleted map");
+
+            // the oldest header taken on chip, then one more stored: the ring
+            // is full of live records and the list has one place, so the
+            // store needs a return of one record before the next post can scan
+            post(16'h0600, 24'd0, 32'd0, 1'b0, 1'b0);
+            check(hit_seen && !full, "room after the oldest header is taken on chip");
+            insert(header(16'h0611, 24'd1, 32'd1));
+            post(16'h0611, 24'd1, 32'd1, 1'b0, 1'b0);
+            check(hit_seen, "header stored into a full ring found by the next post");
             drain(16'h0600);
             drain(16'h0601);
             drain(16'h0602);

@@ -543,6 +543,23 @@ module tb_top;
         end
 `endif
 
+    // Read data that misses the capture window reaches the queue managers as
+    // unknown bits, so every read record is checked where it leaves the controller.
+    integer sram_records_read = 0;
+    integer sram_records_unknown = 0;
+`ifndef TOPTB_MODEL
+    always @(posedge dut.clk_core)
+        if (dut.sram_controller.response_valid === 1'b1) begin
+            sram_records_read = sram_records_read + 1;
+            if ((^dut.sram_controller.response) === 1'bx) begin
+                sram_records_unknown = sram_records_unknown + 1;
+                if (sram_records_unknown == 1)
+                    $display("     first SRAM read record with unknown bits at %0.1f ns: %h", $realtime,
+                             dut.sram_controller.response);
+            end
+        end
+`endif
+
     // SRAM controls known, ADV/LD_N and ZZ low
     integer sram_unknown_cycles = 0;
     integer sram_cycles = 0;
@@ -612,6 +629,9 @@ module tb_top;
             check(asic.acknowledge_backward == 0, "inbound acknowledge never moved backwards");
             check(sram_cycles > 100 && sram_unknown_cycles == 0, "SRAM clock running and every SRAM control known");
             check(sram.unknown_controls == 0 && sram.contention == 0, "SRAM model saw no unknown chip enable and no bus contention");
+            check(sram_records_unknown == 0, "every SRAM read record captured with known data");
+            if (sram_records_unknown != 0)
+                $display("     %0d of %0d read records with unknown bits", sram_records_unknown, sram_records_read);
             check(spi.x_on_miso == 0, "SPI MISO known during every data bit");
             if (latency_checked) begin
                 if (envelope_checked)

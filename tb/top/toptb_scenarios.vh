@@ -556,8 +556,9 @@
     endtask
 
     // All four engines spill and read back at once: 8,192 headers each, of
-    // which 7,168 go to the ring, then a post for each in arrival order
-    localparam SPILL_PER_ENGINE = 8192;
+    // which 7,168 go to the ring, then a post for each in arrival order.
+    // +spill_headers=N sets another count per engine for tracing.
+    integer spill_per_engine = 8192;
     localparam real SPILL_RATE_TARGET = 10.0;
 
     task scenario_spillrate;
@@ -570,12 +571,12 @@
                 watch_spill;
             join_none
 
-            for (n = 0; n < SPILL_PER_ENGINE; n = n + 1)
+            for (n = 0; n < spill_per_engine; n = n + 1)
                 for (engine = 0; engine < 4; engine = engine + 1) begin
                     wait_queue_below(1024);
                     send_header(contexts[engine], 24'h22, 32'h6000 + n % 8, 2'b00);
                 end
-            for (n = 0; n < SPILL_PER_ENGINE; n = n + 1)
+            for (n = 0; n < spill_per_engine; n = n + 1)
                 for (engine = 0; engine < 4; engine = engine + 1) begin
                     wait_queue_below(1024);
                     send_post(contexts[engine], 24'h22, 32'h6000 + n % 8, 1'b0, 1'b0, 2'b00);
@@ -597,11 +598,66 @@
             $display("spillrate: %0.2f M spilled headers/s, %0.2f M records read/s, SRAM bus busy %0.1f%% of cycles",
                      rate, read_rate, efficiency * 100.0);
             check(spill_first_write >= 0.0 && spill_last_read > spill_first_write, "ring written and then read at the pins");
-            check(writes == 4 * 4 * (SPILL_PER_ENGINE - 1024), "each header beyond the chip written to the ring once");
+            check(writes == 4 * 4 * (spill_per_engine - 1024), "each header beyond the chip written to the ring once");
             check(reads >= writes, "every record written to the ring read back");
             check(rate >= target, "spilled headers per second at the pins reach the requirement");
             if (rate < target)
                 $display("     %0.2f M/s measured, %0.2f M/s required", rate, target);
+        end
+    endtask
+
+    // A few records in each ring, taken by posts at the pins. The first 1,024
+    // headers of each engine stay on chip, and the 24 behind them go to the
+    // ring with a source and tags of their own. Posts then take ring records
+    // out of order (exact keys, newest first, and one of each wildcard),
+    // then the oldest 40 headers on chip, which returns the ring to the
+    // chip and passes over its deleted records, and finally one returned
+    // header and the oldest left.
+    localparam SPILL_SMALL_RING = 24;
+
+    task scenario_spillsmall;
+        integer n, engine, writes_before;
+        begin
+            writes_before = sram.part.writes;
+            for (n = 0; n < 1024 + SPILL_SMALL_RING; n = n + 1)
+                for (engine = 0; engine < 4; engine = engine + 1) begin
+                    wait_queue_below(1024);
+                    if (n < 1024)
+                        send_header(contexts[engine], 24'h22, 32'h6000 + n % 8, 2'b00);
+                    else
+                        send_header(contexts[engine], 24'h33, 32'h6100 + n - 1024, 2'b00);
+                end
+            for (engine = 0; engine < 4; engine = engine + 1)
+                wait_stored(engine, 200000.0);
+
+            // ring records out of order
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                send_post(contexts[engine], 24'h33, 32'h6100 + SPILL_SMALL_RING - 1, 1'b0, 1'b0, 2'b00);
+                send_post(contexts[engine], 24'h33, 32'h610b, 1'b0, 1'b0, 2'b00);
+                send_post(contexts[engine], 24'h33, 32'h0, 1'b0, 1'b1, 2'b00);
+                send_post(contexts[engine], 24'h0, 32'h6105, 1'b1, 1'b0, 2'b00);
+            end
+
+            // oldest on chip, so the ring comes back
+            for (n = 0; n < 40; n = n + 1)
+                for (engine = 0; engine < 4; engine = engine + 1) begin
+                    wait_queue_below(1024);
+                    send_post(contexts[engine], 24'h22, 32'h6000 + n % 8, 1'b0, 1'b0, 2'b00);
+                end
+
+            // a returned header, then the oldest of all
+            for (engine = 0; engine < 4; engine = engine + 1) begin
+                send_post(contexts[engine], 24'h33, 32'h6114, 1'b0, 1'b0, 2'b00);
+                send_post(contexts[engine], 24'h0, 32'h0, 1'b1, 1'b1, 2'b00);
+            end
+            check_occupancy;
+
+            $display("spillsmall: SRAM %0d words written and %0d read, %0d read records at the controller",
+                     sram.part.writes - writes_before, sram.part.reads, sram_records_read);
+`ifndef TOPTB_MODEL
+            check(sram.part.writes - writes_before == 4 * 4 * SPILL_SMALL_RING, "each header beyond the chip written to the ring once");
+            check(sram_records_read >= 4 * SPILL_SMALL_RING - 4 * 4, "every live ring record read back");
+`endif
         end
     endtask
 
@@ -784,6 +840,7 @@
         if ($value$plusargs("rate=%d", offered_rate)) ;
         if ($value$plusargs("offset_ps=%d", burst_offset_ps)) ;
         if ($value$plusargs("plant=%s", plant)) ;
+        if ($value$plusargs("spill_headers=%d", spill_per_engine)) ;
         latency_trace = $test$plusargs("latency_trace");
         if ($test$plusargs("no_envelope"))
             asic.envelope_on = 1'b0;
@@ -830,6 +887,7 @@
         "searchwait":   scenario_searchwait;
         "refillsearch": scenario_refillsearch;
         "longsearch":   scenario_longsearch;
+        "spillsmall":   scenario_spillsmall;
         "case":       run_case(case_path);
         default: begin
             check(1'b0, "scenario name is known");

@@ -1,4 +1,4 @@
-// Pipelined NoBL SRAM at the pins, behind the board traces of the SRAM interface timing budget
+// Pipelined NoBL SRAM at the pins, behind the FPGA I/O and board delays of the SRAM interface timing budget
 `include "tb/sram/tb_sram_model.v"
 
 module toptb_sram_pins (
@@ -13,8 +13,32 @@ module toptb_sram_pins (
     input  wire        sleep
 );
 
-    // Nominal board: trace delay each way, the same for every signal
-    localparam real T_BOARD = 0.45;
+    // The ports are the I/O registers of the RTL, which switch with no delay,
+    // so the pad delays of the FPGA are added here. Nominal is the middle of
+    // each assumed range, slow and fast are the corners of the controller's
+    // own testbench (+sram_corner=slow or fast).
+    reg [8*8-1:0] corner = "nominal";
+    realtime t_clock_out = 2.25;
+    realtime t_out = 2.25;
+    realtime t_board = 0.45;
+    realtime t_in = 1.15;
+
+    initial begin
+        if ($value$plusargs("sram_corner=%s", corner)) ;
+        if (corner == "slow") begin
+            t_clock_out = 3.0;
+            t_out = 2.5;
+            t_board = 0.6;
+            t_in = 1.5;
+        end else if (corner == "fast") begin
+            t_clock_out = 1.5;
+            t_out = 2.0;
+            t_board = 0.3;
+            t_in = 0.8;
+        end else if (corner != "nominal") begin
+            $display("FAIL sram pins: no corner %0s", corner);
+        end
+    end
 
     integer unknown_controls = 0;
     integer contention = 0;
@@ -31,26 +55,51 @@ module toptb_sram_pins (
     reg [3:0]  bw_n_at_sram = 4'hf;
     reg        adv_ld_n_at_sram = 1'b0;
     reg        zz_at_sram = 1'b0;
-    reg [35:0] data_at_sram;
-    reg        drive_at_fpga = 1'b0;
-    reg [35:0] q_at_fpga;
 
     wire        sram_drive;
     wire [35:0] sram_q;
 
-    always @(clk) clock_at_sram <= #(T_BOARD) clk;
-    always @(address) address_at_sram <= #(T_BOARD) address;
-    always @(chip_enable_n) ce_n_at_sram <= #(T_BOARD) chip_enable_n;
-    always @(write_enable_n) we_n_at_sram <= #(T_BOARD) write_enable_n;
-    always @(output_enable_n) oe_n_at_sram <= #(T_BOARD) output_enable_n;
-    always @(byte_write_n) bw_n_at_sram <= #(T_BOARD) byte_write_n;
-    always @(advance_load_n) adv_ld_n_at_sram <= #(T_BOARD) advance_load_n;
-    always @(sleep) zz_at_sram <= #(T_BOARD) sleep;
-    always @(data) data_at_sram <= #(T_BOARD) data;
-    always @(sram_drive) drive_at_fpga <= #(T_BOARD) sram_drive;
-    always @(sram_q) q_at_fpga <= #(T_BOARD) sram_q;
+    always @(clk) clock_at_sram <= #(t_clock_out + t_board) clk;
+    always @(address) address_at_sram <= #(t_out + t_board) address;
+    always @(chip_enable_n) ce_n_at_sram <= #(t_out + t_board) chip_enable_n;
+    always @(write_enable_n) we_n_at_sram <= #(t_out + t_board) write_enable_n;
+    always @(output_enable_n) oe_n_at_sram <= #(t_out + t_board) output_enable_n;
+    always @(byte_write_n) bw_n_at_sram <= #(t_out + t_board) byte_write_n;
+    always @(advance_load_n) adv_ld_n_at_sram <= #(t_out + t_board) advance_load_n;
+    always @(sleep) zz_at_sram <= #(t_out + t_board) sleep;
 
-    assign data = drive_at_fpga ? q_at_fpga : 36'bz;
+    // Data bus
+    // Read data reaches the input registers through the trace and the pad.
+    // The FPGA's own drive is seen on the net whenever read data is not on
+    // it, and reaches its balls a pad delay later.
+    reg        read_on_net = 1'b0;
+    reg [35:0] read_data_on_net;
+    reg        fpga_driving = 1'b0;
+    reg [35:0] fpga_data;
+    reg        fpga_at_balls = 1'b0;
+    reg [35:0] fpga_data_at_balls;
+    reg        fpga_at_sram = 1'b0;
+    reg [35:0] fpga_data_at_sram;
+    reg        sram_at_balls = 1'b0;
+
+    always @(sram_drive) read_on_net <= #(t_board + t_in) sram_drive;
+    always @(sram_q) read_data_on_net <= #(t_board + t_in) sram_q;
+
+    assign data = read_on_net ? read_data_on_net : 36'bz;
+
+    always @(data)
+        if (!read_on_net) begin
+            fpga_driving = data !== 36'bz;
+            fpga_data = data;
+        end
+
+    always @(fpga_driving) fpga_at_balls <= #(t_out) fpga_driving;
+    always @(fpga_data) fpga_data_at_balls <= #(t_out) fpga_data;
+    always @(fpga_at_balls) fpga_at_sram <= #(t_board) fpga_at_balls;
+    always @(fpga_data_at_balls) fpga_data_at_sram <= #(t_board) fpga_data_at_balls;
+    always @(sram_drive) sram_at_balls <= #(t_board) sram_drive;
+
+    wire [35:0] data_at_sram = fpga_at_sram ? fpga_data_at_sram : 36'bz;
 
     tb_sram_model part (
         .clk          (clock_at_sram),
@@ -68,29 +117,30 @@ module toptb_sram_pins (
     );
 
     always @(posedge clock_at_sram)
-        if (check_enable && chip_enable_n !== 1'b0 && chip_enable_n !== 1'b1)
+        if (check_enable && ce_n_at_sram !== 1'b0 && ce_n_at_sram !== 1'b1)
             unknown_controls = unknown_controls + 1;
 
-    // Contention at the pins: the FPGA still drives when the part starts,
-    // or the bus differs from known data of the part. The second is judged
-    // 10 ps after a change, once the bus has resolved.
-    reg fpga_driving = 1'b0;
-
-    always @(data)
-        if (!drive_at_fpga)
-            fpga_driving = data !== 36'bz;
-
-    always @(posedge drive_at_fpga)
-        if (check_enable && fpga_driving) begin
+    // Contention
+    // Both drivers on at once at either end of the traces, or the FPGA
+    // driving while read data is on the net. The last is judged 10 ps after
+    // a change, once the net has resolved.
+    always @(fpga_at_balls or sram_at_balls)
+        if (check_enable && fpga_at_balls && sram_at_balls) begin
             contention = contention + 1;
-            $display("FAIL sram pins: bus contention, FPGA driving when the SRAM starts at %0t", $time);
+            $display("FAIL sram pins: bus contention at the FPGA balls at %0t", $time);
         end
 
-    always @(data or q_at_fpga or drive_at_fpga) begin
-        #0.01;
-        if (check_enable && drive_at_fpga && (^q_at_fpga) !== 1'bx && data !== q_at_fpga) begin
+    always @(fpga_at_sram or sram_drive)
+        if (check_enable && fpga_at_sram && sram_drive) begin
             contention = contention + 1;
-            $display("FAIL sram pins: bus contention at %0t", $time);
+            $display("FAIL sram pins: bus contention at the SRAM balls at %0t", $time);
+        end
+
+    always @(data or read_data_on_net or read_on_net) begin
+        #0.01;
+        if (check_enable && read_on_net && (^read_data_on_net) !== 1'bx && data !== read_data_on_net) begin
+            contention = contention + 1;
+            $display("FAIL sram pins: FPGA drives the bus while read data arrives at %0t", $time);
         end
     end
 

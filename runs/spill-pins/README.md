@@ -77,3 +77,84 @@ No spill rate was measured, so the requirement of about 10 M spilled headers/s s
 ## Not checked
 
 The capacity run uses one context and eight tags, so the counting filters see only eight keys and the ring scans are short. A post that scans a long stretch of the ring is not covered here. No SRAM reset, link disturbance or ECC error is injected during either run.
+
+## Cause of the stall: read data outside the capture window of the pin model
+
+To trace the stall we added `+spill_headers=N` to the spill rate scenario and ran it in Icarus with 1,040 headers per engine, with probes on the queue managers, the request log and the controller. It stopped as before (10 completions, 256 words written, 48 read). Every queue manager sat in the return job (`RETURN_JUDGE`) with the ring record's double-error flag unknown, and every read record left the controller with all 144 data bits unknown. The controller, the request logs and the epochs were all consistent, with 19 requests taken and 3 answered per port.
+
+The unknown bits came from the pin model. Its ports are the I/O registers of the RTL, which switch with no delay, and it added only the 0.45 ns board trace each way. For a read whose address leaves at 0, the SRAM clock reaches the part at T/2 + 0.45, data leaves on the next edge, and the data is valid at the input registers from 1.5T + 0.45 + 2.6 + 0.45 = 15.5 ns until 2.5T + 0.45 + 1.0 + 0.45 = 21.9 ns. The capture clock samples at 2T + 6 = 22.0 ns, 0.1 ns after the model's data had gone unknown. The SRAM interface timing budget places the window at 20.3 to 23.9 ns because it counts the FPGA pad delays (1.5 to 3.0 ns out, 0.8 to 1.5 ns in), which the model left out. A probe at the pins showed exactly this:
+
+```
+READ ADDR issue at 84928.000 addr 00000
+  pins data xxxxxxxxx at 84941.900
+  capture edge 84942.000
+  pins data 1d0001001 at 84943.500
+  pins data xxxxxxxxx at 84949.900
+  capture edge 84950.000
+```
+
+So the RTL was not at fault. The queue manager waits for a known double-error flag, and in Icarus it never gets one. We did not trace the Verilator runs above separately, since Verilator has no unknown state and the captured bits are then wrong instead of unknown, but both of their stalls went away with the corrected model.
+
+The pin model now adds the FPGA pad delays as well: 2.25 ns from I/O register to pad on the forwarded clock and every output, 1.15 ns from pad to input register, the middle of each assumed range. `+sram_corner=slow` and `+sram_corner=fast` select the two corners of the controller's own testbench. Contention is now judged at both ends of the traces, and the testbench checks that every read record leaves the controller with known bits, which would have named this fault at once. Both checks were seen to fail on planted faults. With the old pin model the short spill scenario reported `400 of 400 read records with unknown bits`, and with the controller's turnaround cycle removed the contention checks failed 17 times in one run.
+
+## Second cause: one return per SRAM round trip
+
+With the model fixed, `make run-top-long` gave `run-top-long: 5 passed, 1 failed`. Capacity passed all 43 checks, and spill rate matched all 32,768 posts but measured 8.15 M spilled headers/s with the SRAM bus busy 55.4% of cycles.
+
+The same scenario with 2,048 headers per engine in Icarus gave the same 8.15 M/s, so we traced it there. The fill was limited by the SRAM itself. It wrote 4,096 records and 512 fence reads in 151.5 us, 97% of the SRAM cycles. The drain was limited by the queue managers. Each return held the sequencer for about 20 cycles, 15 of them waiting for the answer, and because a return got one turn after every scan, each post cost its queue manager about 31 cycles (350.9 us for 1,024 posts per engine at 90 MHz). The four rings emptied at about 11.7 M records/s, and the bus was idle most of that time.
+
+The queue manager now returns records in groups of up to eight (see Returns in the queue manager specification). A group reads ahead with the cursor of the ring scan, appends each answer in order and moves the head past it, so eight records cost one round trip and about three cycles each, about 39 cycles in all. A group starts when the list has room for eight, or for every live record of the ring, or when a store waits for a full ring. The last rule was added after the first full run with groups, where capacity stopped right after the resume. Its ring was full with only two free places on chip, so no group was due, the resent header waited for ring space, and the posts that would have freed places were queued behind it. The capacity case of the queue manager's own testbench now takes one header on chip from a full ring and stores one more, to cover that, and its r6 case loses the third record of a group to two flipped bits. `make test-spill` plants a fault for each (`full_return` and `return_lost`), and both fail as they should.
+
+At 2,048 headers per engine the groups raised the rate to 10.66 M/s (SRAM busy 72.5%). At full size, before the full-ring rule, spill rate measured 10.34 M/s with the bus busy 70.3%.
+
+## Results after the fixes
+
+`make run-top-long` on the worktree with both fixes gave `run-top-long: 6 passed, 0 failed`, with one simulation at a time (`TOPTB_LONG_JOBS=1`):
+
+```
+ok   rated (expect pass): 27 checks passed, 0 failed
+ok   spread (expect pass): 27 checks passed, 0 failed
+ok   capacity (expect pass): 43 checks passed, 0 failed
+ok   spillrate (expect pass): 26 checks passed, 0 failed
+ok   plant-capacity:capacity (expect fail): 39 checks passed, 4 failed; first: FAIL completion 6c00000000840100 (type 6 engine 3 status 0 handle 000000 sequence 008401) not expected now
+ok   plant-rate:spillrate (expect fail): 25 checks passed, 1 failed; first: FAIL spilled headers per second at the pins reach the requirement (at 3043952.0 ns)
+run-top-long: 6 passed, 0 failed
+```
+
+```
+capacity: 33792 headers stored by 1884.2 us, 32768 records written to the ring
+capacity: 33794 posts took stored headers, 2 overflow, 1 resume; emptied 8977.1 us after the resume
+capacity: 32770 records written to the ring and 36866 read, simulated 10911.8 us in all
+spillrate: 28672 records written and 32256 read over 2772.5 us (346558 SRAM cycles) from the first write to the last read
+spillrate: 10.34 M spilled headers/s, 11.63 M records read/s, SRAM bus busy 70.3% of cycles
+```
+
+The Verilator build took about 19 minutes of wall time on the shared machine. The runs took 69 s (rated), 81 s (spread), 254 s (capacity, 10.9 ms simulated), 65 s (spillrate), 314 s (plant-capacity) and 46 s (plant-rate).
+
+| Run | Before (this record, first section) | Pin model fixed | Pin model fixed, return groups |
+|---|---|---|---|
+| capacity | stalled after 1,021 completions | pass, 43 checks, emptied 12,401.9 us after the resume | pass, 43 checks, emptied 8,977.1 us after the resume |
+| spillrate | stalled | 8.15 M/s, bus busy 55.4%, fail | 10.34 M/s, bus busy 70.3%, pass |
+| spillrate interval | none | 3,518.2 us | 2,772.5 us |
+| run-top-long | 4 passed, 2 failed | 5 passed, 1 failed | 6 passed, 0 failed |
+
+The plant-rate run now fails on its own target, and no longer only because the real run failed too. The 3,584 reads beyond the 28,672 records written are the fence reads of the request logs, one per eight writes. The bus figure counts them, since they occupy the bus like any read.
+
+The spill rate clears 10.0 M/s by 3.4%. The requirement's own figure is 10.9 M/s at 70% bus efficiency, and the bus was busy 70.3% of the interval, fences included. In the Icarus run with 2,048 headers per engine the fill already kept the bus busy about 97% of its cycles, so any further gain has to come from the drain. There each post still cost its queue manager about 18 cycles, about 7 of them with the sequencer idle until the engine presented the next scan. Groups of sixteen would save about one cycle a record, and fewer fences would shorten the fill, but neither was tried.
+
+## Short spill scenario in CI
+
+`spillsmall` in `TOPTB_SCENARIOS` reproduces the stall in Icarus. It sends 1,048 headers to each engine, the last 24 of them to its ring with a source and tags of their own, then takes ring records by post out of order and with each wildcard, then the 40 oldest headers on chip, which brings the rest of the ring back in groups past its deleted records, then one returned header and the oldest left. Every completion is checked against the reference, OCCUPANCY against its lists, and the SRAM counts as the records leave. It simulates about 199 us and took about 150 s of Icarus wall time on its own (the longest scenario of `test-top`). `test-top-self` runs it against the unit model as well, in 38 s.
+
+| Pin model | RTL | spillsmall |
+|---|---|---|
+| before the fix | before the fix | fail, 9 passed and 5 failed at the 400 us watchdog; with `+timeout_us=1500`, 18 passed and 10 failed, `400 of 400 read records with unknown bits` |
+| fixed, nominal | before the fix | pass, 28 checks |
+| fixed, slow and fast corners | before the fix | pass, 28 checks each (by hand, not in CI) |
+| fixed, nominal | return groups | pass, 28 checks (`test-top`) |
+
+## Not checked
+
+The slow and fast corners of the pin model were run only on `spillsmall` with the RTL before return groups, and no make target runs them. The capacity and spillrate runs use the nominal corner. No SRAM reset, core reset or ECC error was injected while records were spilled at the top level. The lost record in a return group is covered only by the r6 case of the queue manager's own testbench, which was added with the groups.
+
+The groups cost logic. Yosys `synth_ecp5` of `tm_queue_manager` alone gives 3,994 LUT4, 1,754 flip-flops and 347 carry cells, against 3,801, 1,744 and 321 before, so about 770 LUT4 more for the four queue managers. The whole design was not synthesized or packed again, and no place and route or timing was run with the change.
