@@ -28,11 +28,14 @@ module tm_spill_map #(
     localparam WALK = 2'd1;
     localparam MODIFY = 2'd2;
 
-    reg [1:0]         state;
-    reg [RING_BITS:0] start;
-    reg [RING_BITS:0] span;
-    reg [RING_BITS:0] position;
-    reg               deleted;
+    reg [1:0]           state;
+    reg [RING_BITS:0]   position;
+    reg [RING_BITS:0]   limit;
+    reg [WORD_BITS:0]   last_word;
+    reg [4:0]           last_offset;
+    reg                 last;
+    reg [31:0]          mask;
+    reg                 deleted;
 
     wire [31:0] word;
     wire        read_enable;
@@ -51,10 +54,12 @@ module tm_spill_map #(
     );
 
     // Walk step
-    // Live records of the current word at or above the position, the first
-    // of them, and the start of the next word.
+    // The block RAM output feeds only a masked OR and the first-live encoder.
+    // Which word is the last one and which of its bits lie below the limit is
+    // known from registers, and the next word is read whether the walk ends
+    // or not, so no compare or read enable waits for the RAM.
 
-    wire [31:0] live = ~word & (32'hffff_ffff << position[4:0]);
+    wire [31:0] live = ~word & mask;
 
     reg [4:0] first;
     integer k;
@@ -65,17 +70,18 @@ module tm_spill_map #(
                 first = k[4:0];
     end
 
-    wire [RING_BITS:0] candidate = {position[RING_BITS:5], first};
-    wire [RING_BITS:0] next_word = {position[RING_BITS:5] + {{(WORD_BITS){1'b0}}, 1'b1}, 5'd0};
-    wire               live_found = live != 32'd0 && candidate - start < span;
-    wire               walk_end = live_found || next_word - start >= span;
+    wire               live_found = live != 32'd0;
+    wire               walk_end = live_found || last;
+    wire [WORD_BITS:0] next_word = position[RING_BITS:5] + {{WORD_BITS{1'b0}}, 1'b1};
+    wire [RING_BITS:0] op_last = op_limit - {{RING_BITS{1'b0}}, 1'b1};
+    wire               op_single = op_position[RING_BITS:5] == op_last[RING_BITS:5];
 
     assign op_ready = !rst && state == IDLE;
     wire start_op = op_valid && op_ready;
     wire empty_walk = op_walk && op_position == op_limit;
 
-    assign read_enable = (start_op && !empty_walk) || (state == WALK && !walk_end);
-    assign read_address = state == WALK ? next_word[RING_BITS-1:5] : op_position[RING_BITS-1:5];
+    assign read_enable = start_op || state == WALK;
+    assign read_address = state == WALK ? next_word[WORD_BITS-1:0] : op_position[RING_BITS-1:5];
 
     always @(posedge clk) begin
         done_valid <= 1'b0;
@@ -85,9 +91,13 @@ module tm_spill_map #(
             case (state)
                 IDLE:
                     if (start_op) begin
-                        start <= op_position;
-                        span <= op_limit - op_position;
                         position <= op_position;
+                        limit <= op_limit;
+                        last_word <= op_last[RING_BITS:5];
+                        last_offset <= op_last[4:0];
+                        last <= op_single;
+                        mask <= (32'hffff_ffff << op_position[4:0])
+                              & (op_single ? 32'hffff_ffff >> (5'd31 - op_last[4:0]) : 32'hffff_ffff);
                         deleted <= op_deleted;
                         if (empty_walk) begin
                             done_valid <= 1'b1;
@@ -97,15 +107,17 @@ module tm_spill_map #(
                             state <= op_walk ? WALK : MODIFY;
                         end
                     end
-                WALK:
+                WALK: begin
                     if (walk_end) begin
                         done_valid <= 1'b1;
                         done_found <= live_found;
-                        done_position <= live_found ? candidate : start + span;
+                        done_position <= live_found ? {position[RING_BITS:5], first} : limit;
                         state <= IDLE;
-                    end else begin
-                        position <= next_word;
                     end
+                    position <= {next_word, 5'd0};
+                    last <= next_word == last_word;
+                    mask <= next_word == last_word ? 32'hffff_ffff >> (5'd31 - last_offset) : 32'hffff_ffff;
+                end
                 default: begin
                     done_valid <= 1'b1;
                     done_found <= 1'b0;
