@@ -97,6 +97,6 @@ ooc-engine:
 	    failed=$$((failed + 1)); echo "FAIL seed $$seed: $${fmax:-no figure} MHz, exit status $$status" >> $(RESULTS)/ooc-engine.txt; \
 	  fi; \
 	done; \
-	grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(ENGINE_BUILD)/ooc/pnr_1.log >> $(RESULTS)/ooc-engine.txt || true; \
+	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(ENGINE_BUILD)/ooc/pnr_1.log >> $(RESULTS)/ooc-engine.txt || true; \
 	echo "ooc-engine: $$passed passed, $$failed failed" | tee -a $(RESULTS)/ooc-engine.txt; \
 	[ $$failed -eq 0 ]

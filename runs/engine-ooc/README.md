@@ -1,6 +1,6 @@
 # Engine out-of-context place and route
 
-One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top tm_engine` (with `-nowidelut` up to run 5) and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static --seed N`, seeds 1 to 4 side by side. The target is 120 MHz, a third above the 90 MHz core clock. `make ooc-engine` runs it and fails while any seed misses. No run has met the target. Run 6, on the RTL of 841588c, reaches 77.6 to 79.7 MHz, below even the 90 MHz core clock, and the engine stays a known miss.
+One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top tm_engine` (with `-nowidelut` up to run 5) and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static --seed N`, seeds 1 to 4 side by side. The target is 120 MHz, a third above the 90 MHz core clock. `make ooc-engine` runs it and fails while any seed misses. No run has met the target. Run 6, on the RTL of 841588c, reaches 77.6 to 79.7 MHz, below even the 90 MHz core clock, and the engine stays a known miss. Run 9, the second engine with fixed window slots, with the spill queue manager, reaches 60.0 to 61.1 MHz, and every seed ends in the queue manager's spill map. It is kept on the branch `engine-fixed-slots-2` and not merged, and main keeps the shifting window, which with the spill queue manager reaches 56.5 MHz (last section).
 
 ## Figures
 
@@ -13,6 +13,8 @@ One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top 
 | 5, final RTL (full count of the unexpected list includes the header in flight) | 22,713 | 6,647 | 36 | 260 | 72.1 | 67.5 | 73.3 | 71.2 |
 | 6, compares on LUT4 trees after the area and latency work (841588c), synthesized without `-nowidelut` and tied as in the device flow | 17,536 | 6,368 | 36 | 239 | 78.6 | 79.7 | 79.1 | 77.6 |
 | 7, a match row per queued event instead of the batch compare in C0 (8f7cdc9) | 14,808 | 7,503 | 36 | 239 | 79.0 | 76.1 | 72.6 | 79.7 |
+| 7 with the spill queue manager (99d1308), seeds 1 and 2 only | 17,818 | 8,383 | 38 | 287 | 56.5 | 56.6 | not run | not run |
+| 9b, fixed window slots, second attempt, with the spill queue manager | 21,814 | 10,363 | 38 | 323 | 60.0 | 60.8 | 60.7 | 61.1 |
 
 Frequencies are nextpnr's final figures in MHz after routing. Run 5 differs from run 4 only by a fix for a deadlock that the event-list replay found, and its spread shows the seed noise. Synthesis of run 5 gives 20,201 LUT4, 379 CCU2C and 260 DPR16X4. Block RAMs are 4 for the input FIFO, 2 for the output FIFO, 16 for the posted list (12 entry, 2 pointer, 2 free list) and 14 for the queue manager (8 header, 1 pointer, 1 free list, 4 filters). The logic is about twice the 9,000 to 11,000 LUTs of the plan. Of run 2, synthesis puts 9,500 LUTs in the window and its compare array, 9,800 in the loop and searches, and about 2,000 in the queue manager.
 
@@ -175,3 +177,73 @@ Info: 4.11 ns logic, 17.50 ns routing
 The worst path runs from the registered picks through the resolve stage, which ripples position by position over the eight positions of a batch, into the multiplexers that then pick each position's data for the append and the completion records. The area went the same way. A standalone synthesis with parts removed put the loop at about 19,000 LUT4, of which the batch-load multiplexers and the pairwise compares of picks are about 6,000, the five first-match selects about 3,500 and the completion records about 1,500, and the slow-path queue at about 7,800 LUT4. A batch of eight positions with per-position data selects is what costs both, not the age matrix, whose first-match logic is about 700 LUT4 per select as the plan estimated. The next attempt must keep the batch's data where it is (per lane registers loaded once, no select by position after the resolve), resolve the prefix with a fixed-depth tree, and keep the slow-path queue's compares to the waiting misses only.
 
 The placement is `run8-fixed-slots-seed1.png`. The design review of the changed section found four wrong results, a collapse to 9 M/s once the slow-path queue is used under backlog, and four latency and rate limits. On a copy of this RTL taken before its last loop edit, the testbench cases written for the wrong results (batch_post_columns, store_race, reset_store) passed and the stale-header rate held, while the latency cases behind a resume, behind posts waiting behind a scan and behind five misses, the refill during a deep search (E2) and the rate with 32 standing receives (7.5 M/s) failed. The review is therefore not closed either.
+
+## Run 9, fixed window slots, second attempt
+
+The fixed-slot engine was written again by the rules that run 8 left, in place of the shifting window in `rtl/engine`. It was not merged: at 21,244 logic cells it is about 3,400 above the shifting window with the same queue manager, and the design with four of the shifting window already packs at 98.4% of the logic cells (9c4fa7f), so four of it do not fit. Its RTL, specification and test changes are on the branch `engine-fixed-slots-2` (9b115c8). Events stay in lanes by kind (four header lanes, four post lanes and one for a cancel or resume), each with its own registers, so a batch is a set of lane bits and nothing is multiplexed at the load. The cut is a nine-way AND-OR per lane over a lane age matrix instead of a ripple over eight positions. Records are formed per lane in resolve and leave through one exit multiplexer, oldest lane first. The window's handle reads come from a copy in distributed RAM instead of two select-chain ports. In the slow-path queue only keys and cancel handles stay in registers, everything read by index comes from distributed RAM, and the candidate post shares the offer compares. The stages and rules are in the Match engine section of the specification.
+
+`make ooc-engine`, 120 MHz asked, static placer, seeds side by side. Run 9a is the RTL before the last two loop changes, run 9b holds a post at the young end of a batch whenever a header is next in the input FIFO, and run 9c, the final RTL, holds it only when that header's key matches (four compares of 72 bits).
+
+| | Run 8, first attempt | Run 9a | Run 9b | Run 9c, final |
+|---|---|---|---|---|
+| LUT4 (synthesis) | 31,564 | 18,559 | 18,654 | 18,914 |
+| CCU2C | 794 | 519 | 519 | 519 |
+| DPR16X4 | 165 | 323 | 323 | 323 |
+| logic cells (LUT4 + 2 per CCU2C + 4 per DPR16X4) | 34,314 | 20,889 | 20,984 | 21,244 |
+| TRELLIS_COMB (nextpnr) | not recorded | 21,719 | 21,814 | 22,074 |
+| flip-flops | 10,968 | 10,363 | 10,363 | 10,363 |
+| DP16KD | 36 | 38 | 38 | 38 |
+| seeds 1 to 4, routed, MHz | 46.26 (seed 1 only) | 62.01, 58.18, 65.97, 57.97 | 60.00, 60.84, 60.73, 61.14 | 60.09, 61.11, 60.70, 59.89 |
+
+The two block RAMs more than run 8 are the spill path's deleted map in the queue manager, which run 8 did not have.
+
+```
+ERROR: Max frequency for clock 'clk': 60.00 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source queue_manager.map.words.slice[1].memory.0.0.DOB12
+Info:      setup  0.29  16.67 Source queue_manager.map.position_TRELLIS_FF_Q_11.LSR
+Info: 8.30 ns logic, 8.37 ns routing
+```
+
+This is seed 1 of run 9b. Every seed of the three runs ends in this path of the queue manager's spill map. The deleted map's block RAM is read without its output register (4.26 ns clock to output), and its word goes through the write-data merge and the search for a live record on carry chains into the reset of `position`. That module was not changed in this work, and the path caps the engine with its queue manager near 60 MHz whatever the engine does.
+
+To see the engine's own paths, seed 1 was also run by hand, on the RTL of shortly before run 9a, with the queue manager replaced by a stub that takes every input into a register and drives every output from one. This is a diagnostic and no make target. It gave 71.15 MHz routed (59.47 MHz after placement) at 16,798 TRELLIS_COMB, and its worst path runs inside the slow-path queue from the head pointer through the head decision and the retire into the head mask, 4.05 ns logic and 10.01 ns routing. Two earlier hand runs with the real queue manager found paths that crossed modules, from the slow-path masks through the list stream's landing decision into the offer registers, and from the slow-path state through the loop's post columns into the picks. Both were cut by registering the slow-path status and the landing window, and by taking the loop's view of the list and the queue from registers one cycle old, to which the loop adds what it sent itself in that cycle.
+
+Area went from 34,314 to 21,244 logic cells. A synthesis with `-noflatten` puts the loop's own logic at 3,612 LUT4 beside its five first-match selects of 707 LUT4 each, the slow-path queue at 1,978 LUT4 (about 7,800 in run 8) beside its 17 key compares, the lanes at 1,730, the window at 800 beside its 32 compares, and the queue manager at about 3,900 with its lists and filters. The engine with its queue manager is still about 6,000 logic cells above the 15,000 that four engines and a tenth of room need.
+
+The spill map on main was changed meanwhile (4fe6d80) so that its walk no longer ends behind the block RAM output. A hand run of run 9b's engine with the queue manager and spill files of that commit, seeds 1 and 2 only, gave 66.78 and 64.13 MHz at 22,074 TRELLIS_COMB. Seed 1 then ends in the queue manager's sequencer (`move_read` to `job`), and seed 2 in the engine, from the slow-path head through the counter-read arbitration and the input FIFO's take into the lane age matrix (2.93 ns logic, 12.67 ns routing).
+
+What is next, in this order: the slow-path head decision split over two cycles (decide, then retire), the counter-read port given to the lanes or the slow-path queue from a register so that no fill waits for the head decision, and then the area of the loop's own logic and the compares, where the first-match selects and the 49 compares with cancel are the largest blocks.
+
+The placement is `run9-seed1.png` (seed 1 of run 9c): the queue manager red, the window green, the loop blue, the slow-path queue orange, the lanes purple, the list stream cyan, the completion path magenta and the input FIFO lime.
+
+The engine's tests gave the results below on the final RTL. The unit, chain and reference targets were run earlier in this work and do not include the changed modules. `make test-engine` ran while the place and route of run 9c and the Verilator build used other cores. The engine before this work took 8 min 36 s on the same machine, also under load from other jobs, so the two wall times compare only roughly.
+
+| Target | Passed | Failed | Note |
+|---|---|---|---|
+| `make lint-engine` | 4 | 0 | |
+| `make test-engine-unit` | 16,575 | 0 | |
+| `make test-engine-chains` | 3 | 0 | `tm_select_chain` is no longer used by the engine |
+| `make test-reference` | 65 | 0 | |
+| `make test-engine` | 19,817 | 6 | all failures in waiting_latency, 16 min 1 s wall time |
+| `make test-engine-verilator` | 46,238 | 6 | all failures in waiting_latency |
+| `make rate-engine` | 4,001,510 | 0 | 37.5, 35.9, 33.9 and 37.5 M matches/s (alternating, same key, stale, 32 standing receives) |
+
+The cases r8_latency, refill_during_search and lost_full pass, and waiting_latency keeps six failures: a hit behind a post behind a waiting cancel (12 cycles against 11), behind five misses (13), and four cases in which 300 or 960 stored headers are still being stored when the hit arrives, because each needs a deep search and a pass serves at most the 16 entries of the slow-path queue. The row check of the testbench caught a planted fault that drops the landing compare of header lane 3 (same_key, 121 of 513 rows wrong), and the fault was removed.
+
+Not run with this engine: the top-level testbench, the pin-to-pin latency, coverage and the full-device place and route.
+
+## Present engine with the spill queue manager
+
+Once the spill path had landed, `make ooc-engine` was run on the present engine of main (99d1308, the shifting window with the queue manager of 58d0370) on seeds 1 and 2, `--placer static`, 120 MHz asked. The queue manager with its spill ring, request log and deleted map brought the engine from 14,808 to 17,818 logic cells and from 36 to 38 EBRs, and the frequency fell from 72.6 to 79.7 MHz (run 7) to 56.48 and 56.55 MHz. Router1 took 219 s on seed 1.
+
+```
+ERROR: Max frequency for clock 'clk': 56.48 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.list.count_TRELLIS_FF_Q.Q
+Info:      logic  0.33  3.65 Source unexpected_count_CCU2C_S1_6$CCU2_COMB0.F
+Info:    routing  0.87  4.52 Net qm_count[10] (64,85) -> (64,84)
+Info:    routing  3.85  10.66 Net qm_full (66,83) -> (94,37)
+Info:    routing  0.26  17.70 Net posted_next[9] (101,38) -> (101,38)
+Info: 5.79 ns logic, 11.89 ns routing
+```
+
+Both seeds end on the same path. The queue manager's occupancy is now the sum of the on-chip count, the insert buffer and the ring's live count (16 bits), and the engine adds its own pending header and compares the sum with 33,792 in the same cycle, so an adder chain, a compare chain and a net across the engine (3.85 ns) sit in front of the search result and the posted count. The flag must come from a register, with the sum kept exact, which is how the fixed-slot engine takes every queue manager decision. It was not changed in the present engine.
