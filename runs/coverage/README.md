@@ -106,3 +106,7 @@ With those fixes (testbench files only) all four runs pass in Verilator (13,876,
 `make coverage` on the RTL of commit 89bfe44 with these testbenches gives 1,780 of 1,862 lines (95.6%), `coverage: 63 passed, 0 failed`, and every run passes its own checks except top-single, whose only failure is the 400 ns check of its burst (a listed known miss, run to its end). link_tx is now at 94.1% after its rewrite for the one-beat idle frame, and the remaining misses are still the malformed-word flags.
 
 Still open: the resets of the SRAM testbench are driven just after a clock edge, so in Verilator they land one cycle earlier than in Icarus (no check fails). Verilator is two-state, so the unknown-value checks of the SRAM testbench run only in Icarus. Icarus and Verilator draw different random stimulus from the same seed.
+
+## With the spill path in the top level
+
+The engine run of `make coverage` had not been built since the engine testbench was rewritten, because the coverage build lacked the define that selects the engine's probes; the check failed on its missing data (99d1308 fixes it). On 4fe6d80, with scenario spillsmall returning headers from the SRAM ring at the pins, `make coverage` gives 2,204 of 2,381 lines (92.57%), `coverage: 90 passed, 0 failed`. The top-level testbench alone, merged from its 63 runs with the same report script, covers 2,145 of 2,377 lines (90.24%), against 2,069 of 2,326 (88.95%) on 5729ac1 before spillsmall. The queue manager is the least covered file (75.1% from the top level alone), and its missed lines are the compaction, the handling of ring records lost to double-bit errors and a few branches of the return, which only the unit bench of the spill path reaches. The engine testbench's own verdict in this run still carries its listed latency misses.

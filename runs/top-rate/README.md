@@ -82,3 +82,7 @@ latency: worst stages: pins to inbound FIFO 64.2 ns, crossing 31.1 ns, core 155.
 The testbench now keeps the stages of the worst header when it is found, so the split printed for the spread run is correct as well (crossing 33.3 ns, core 155.6 ns, outbound crossing 20.6 ns, transmitter 66.7 ns).
 
 Both runs were repeated on commit 7dd25c9, whose engines keep a match row per queued event: 32.00 M matches/s in each, first-window latency mean 281.6 ns and max 340.1 ns (rated), mean 285.3 ns and max 340.8 ns (spread), none over 400 ns (`run-top-long: 2 passed, 0 failed`, 10 minutes).
+
+## Repeated with the spill path and the streaming transmitter
+
+`make run-top-long` on 4fe6d80 repeated both runs, with the burst-latency changes of 67d36e3 and the spill path in the design: 32.00 M matches/s in each, first-window latency mean 257.2 ns and max 307.7 ns (rated), mean 261.0 ns and max 307.7 ns (spread), none over 400 ns. The worst rated header splits as 50.8 ns from the pins to the inbound FIFO, 29.6 ns crossing, 122.2 ns through the dispatcher and engine, 22.2 ns in the arbiter, 16.1 ns outbound crossing and 66.7 ns in the transmitter. The same make run gave capacity and spill rate passing (runs/spill-pins) and scenario longsearch failing on the present engine (`run-top-long: 8 passed, 1 failed`).
