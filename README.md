@@ -33,9 +33,9 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 19,457 checks on all four engines in Icarus and 45,979 in Verilator, with the spill ring at 33,792 headers; top-level testbench, all 60 scenario and case runs | `test-engine`, `test-engine-verilator`, `test-top`, `.ci/run` at 0d5bf7a | met; latency and full-check cases of the engine testbench are listed misses (known issues 5 and 9) |
+| Assignments equal a sequential matcher | engine testbench, 19,457 checks on all four engines in Icarus and 45,979 in Verilator, with the spill ring at 33,792 headers; top-level testbench, 62 scenario and case runs passing and the two search-latency scenarios listed; capacity at the pins with 33,792 headers per engine | `test-engine`, `test-engine-verilator`, `test-top`, `.ci/run` at fe4fd4c, `make run-top-long` at 4fe6d80 | met; latency and full-check cases of the engine testbench are listed misses (known issues 5 and 9) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with fixed window slots in two runs, 10.0 M states in 146 s and 4.4 M states in 124 s, 23 planted faults (18 in the engine) each give a counterexample; the fixed-slot engine is not built, and the present engine was checked by the earlier model (39.8 M states) | `make model`, runs/model, c364097 | met for the link, open for the engine (known issue 9) |
-| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at cf2e497 | met for one engine |
+| 32 M matches/s, one context on one engine | 41.2 M/s alternating, 44.8 M/s same key, 38.3 M/s with stale headers (R10) | `test-engine-verilator`, `.ci/run` at fe4fd4c | met for one engine |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 307.7 ns in both); a 22 us search in one engine under that load (scenario longsearch, review row E3) stops its engine and fails | `make run-top-long`, runs/top-rate, 4fe6d80 | met for the rated load, open for row E3 (known issue 5) |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3%; scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate, `test-top` spillsmall, `test-spill`, runs/spill-pins, 4fe6d80 | met, with a margin of 3.4% on the rate (known issue 6) |
 | 400 ns pin to pin for a first-window header | 205.7 to 220.0 ns idle; 16 back-to-back headers into one engine 387.5 ns at worst over 15 phases (240 headers), 16 over four engines 360.6 ns; the envelope edge, 13 back to back then one per 25 ns, 386.7 ns in one engine and 366.6 ns over four; rated load 307.7 ns at worst (4fe6d80); headers behind waiting searches miss it (scenarios searchwait and refillsearch, up to 22.3 us) | `test-top` scenarios burst16, mixed, edge, edgespread, searchwait, refillsearch, doc/spec/latency.rst, 67d36e3, 71df424 | met in idle, burst and rated traffic, open behind searches (known issue 5) |
@@ -45,14 +45,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 179.7 MHz sram, 138.5 MHz core side (target 120), capture 417.7 MHz, I/O registers in the I/O cells, as wired in the top level | `make ooc-sram pins-sram`, 58d0370 | met |
 | Every clock met in the full device, hold too, on four seeds | seven seeds routed; the last, seed 2 of cf2e497 with the rx reset locked: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh | open |
-| Design fits the device | with the spill path and its return groups 82,269 of 83,640 logic cells (98.4%) and 160 of 208 EBR after packing (9c4fa7f); 81,193 (97%) on 54b5c92, which placed on four seeds and did not finish routing in about 4 h (runs/pnr-eighth) | `test-pack`, runs/pnr-eighth | packs, no room for the field upgrade (known issue 6) |
+| Design fits the device | with the spill path 81,829 of 83,640 logic cells (97.8%) and 160 of 208 EBR after packing (fe4fd4c; 82,269 at 9c4fa7f before the change to the deleted map's walk); 81,193 (97%) on 54b5c92, which placed on four seeds and did not finish routing in about 4 h (runs/pnr-eighth) | `test-pack`, runs/pnr-eighth | packs, no room for the field upgrade (known issue 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at cf2e497 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at fe4fd4c | met |
 | Line coverage of 90% | 92.57% (2,204 of 2,381 lines) over the top-level and unit testbenches; the top-level testbench alone 90.24% (2,145 of 2,377) | `make coverage`, runs/coverage, 4fe6d80 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 226,884 checks passed, 0 failed, and 54 failing checks in the eight listed misses (four engine tests in Icarus and in Verilator, known issues 5 and 9), 12 min 44 s wall | `.ci/run` at ce4fbb8 | met, with listed misses |
+| CI on a clean clone within 20 minutes | 231,040 checks passed, 0 failed, and 56 failing checks in the ten listed misses (four engine tests in Icarus and in Verilator, two top-level scenarios, known issues 5 and 9), 12 min 49 s wall | `.ci/run` at fe4fd4c | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
