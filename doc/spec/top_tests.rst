@@ -154,7 +154,7 @@ The core reset is tested only between bursts, with every list emptied first, bec
 
 The four-state test samples every nanosecond. The register block enables MISO from CS_N without a clock, so in the time step where CS_N falls the sample can see CS_N low before the enable has settled. MISO is therefore allowed to be Z while CS_N is high and in that one time step, and X is never allowed.
 
-The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, and the spill rate run with a target of 1,000 M headers/s.
+The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, the spill rate run with a target of 1,000 M headers/s, and the long-search run with a latency limit of 150 ns and with a rate target of 80 M matches/s per engine.
 
 .. table:: Make targets
 
@@ -164,7 +164,7 @@ The testbench is proved against a behavioural model of the unit (``tb/top/toptb_
    ``test-top``        every scenario and case against the RTL in Icarus (CI)
    ``test-top-x``      the four-state test against the RTL in Icarus (CI)
    ``test-top-self``   every scenario against the unit model, and each planted fault (CI)
-   ``run-top-long``    the rated and spill runs against the RTL in Verilator (full runs)
+   ``run-top-long``    the rated, spill and long-search runs against the RTL in Verilator (full runs)
    ``coverage``        line coverage of the RTL over the top-level and unit testbenches
    ``gate-smoke``      a scripted case on the synthesized netlist and on the RTL, compared
    ==================  =====================================================================
