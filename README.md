@@ -64,11 +64,11 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 3. **The engine is larger than the plan** (R13): 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. With the spill path the engine and its queue manager are 17,818 logic cells alone (99d1308), the whole design packs at 98.4% of the logic cells (9c4fa7f), and the field upgrade (a tenth more engine and queue-manager logic, about 7,000 cells) no longer fits. The second fixed-slot engine is 21,244 cells with the same queue manager, so it cannot replace the present one until both shrink.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine now meets 400 ns (387.5 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. Its margin is 13.3 ns in one engine, so an engine iteration one core cycle longer would leave about 2 ns, and the envelope must be measured again after any change on the path (doc/spec/latency.rst).
 5. **Headers queued behind a search are outside the 400 ns limit.** A window hit commits while a search is pending, but a header queued behind a window miss, a scanning post, a cancel that misses the window or a resume waits for the search, which takes one cycle per entry, and refill is held while a deep search runs. The engine testbench checks the plan's rule that such headers commit within six idle cycles and one iteration (11 cycles): test r8_latency gives 14 cycles behind a scan, test waiting_latency up to about 590 cycles behind a second miss, a waiting post, a resume or several misses, and test refill_during_search about 1,950 cycles for a header whose receive becomes the 32nd live entry during a 2,000-entry search (review row E2). All three are listed misses of test-engine and test-engine-verilator. At the pins the same holds: in scenario searchwait first-window headers behind a second miss, a post behind a scan or a miss, a cancel behind a miss or a resume behind a miss take 1.5 to 3.4 us (worst 3,380.5 ns), and in scenario refillsearch the header whose receive becomes entry 33 during a 2,000-entry search takes 22.3 us (review row E2); both are listed misses of test-top. Scenario longsearch of make run-top-long (review row E3) shows a 22 us search stopping its engine for 22.2 us, and the completions it then releases push headers of the other three engines to 512 to 539 ns. The fixed-slot engine that lets window hits pass waiting events is not on main (item 2), and the interface document states the limit on the envelope. The second one passes r8_latency and refill_during_search but keeps six failures of waiting_latency (12 and 13 cycles behind a post behind a waiting cancel and behind five misses, and four cases in which 300 or 960 headers that each need a deep search are still being stored), and the top-level scenarios were not run on it.
-6. **The spill path fills the device and clears its rate by 3.4% only.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins (make run-top-long at 4fe6d80, runs/spill-pins) one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3%. The stall recorded earlier came from the testbench's SRAM pin model, which left out the FPGA pad delays that the SRAM interface budget counts. The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. With the return groups a queue manager is 3,994 LUT4 alone (1,478 before the spill path, 2,500 planned), and the design packs into 82,269 of 83,640 logic cells (98.4%, 9c4fa7f), which leaves no room for the field upgrade and did not route in about 4 h on any of four seeds (item 1). The queue manager alone reaches 80.91 MHz out of context after the deleted map's walk was taken off its block RAM output (4fe6d80), and the present engine with it 56.5 MHz (item 2). The SRAM pin model's slow and fast corners were run by hand only, and no SRAM or core reset, link disturbance or ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
+6. **The spill path fills the device and clears its rate by 3.4% only.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins (make run-top-long at 4fe6d80, runs/spill-pins) one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3%. The stall recorded earlier came from the testbench's SRAM pin model, which left out the FPGA pad delays that the SRAM interface budget counts. The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. With the return groups a queue manager is 3,994 LUT4 alone (1,478 before the spill path, 2,500 planned), and the design packs into 82,269 of 83,640 logic cells (98.4%, 9c4fa7f), which leaves no room for the field upgrade and did not route in about 4 h on any of four seeds (item 1). The queue manager alone reaches 80.91 MHz out of context after the deleted map's walk was taken off its block RAM output (4fe6d80), and the present engine with it 56.5 MHz (item 2). The SRAM pin model's slow and fast corners were run by hand only, and no reset of any domain, link loss with replay or ECC error is injected at the pins while headers are spilled or read back, nor are the request-order (R6) and stale-chip (R7, S5) cases of the test plan run as such at the pins; they run in the spill unit bench. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,145 of 2,377 lines (90.24%, 4fe6d80), and with the unit testbenches 92.57%. The queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed, so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model describes the fixed-slot loop, which is not on main.** The engine Murphi model was changed to fixed slots, the slow-path queue and the shared stream (c364097). The present engine was checked by the earlier model of the shifting window (39.8 M states, runs/model), whose counterexamples still run as test cases, and headers 2 and 3 of a batch are in neither model (the batch of the new model holds three events with one post). An entry lost to an unread double-bit error still counts toward the full check of the present engine, so with 2,047 good entries and one lost one it rejects a post that the reference accepts (test lost_full, a listed miss, review row E11); the second fixed-slot engine passes this test. The link model holds one link-control frame in flight.
-10. **Floorplan regions are not used.** The static placer already gives each engine about a quarter of the die (runs/pnr-fifth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
+10. **Floorplan regions are not used.** The static placer gave each engine about a quarter of the die at 81% of the logic cells (runs/pnr-fifth), but at 97% it split engines 0 and 1 into two parts each (runs/pnr-eighth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least two tx cycles (13.3 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
 
