@@ -52,7 +52,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at fe4fd4c | met |
 | Line coverage of 90% | 92.57% (2,204 of 2,381 lines) over the top-level and unit testbenches; the top-level testbench alone 90.24% (2,145 of 2,377) | `make coverage`, runs/coverage, 4fe6d80 | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 231,040 checks passed, 0 failed, and 56 failing checks in the ten listed misses (four engine tests in Icarus and in Verilator, two top-level scenarios, known issues 5 and 9), 12 min 49 s wall | `.ci/run` at fe4fd4c | met, with listed misses |
+| CI on a clean clone within 20 minutes | 231,040 checks passed, 0 failed, and 56 failing checks in the ten listed misses (four engine tests in Icarus and in Verilator, two top-level scenarios, known issues 5 and 9), 12 min 49 s wall; the same counts at 7ee7131 in 16 min 1 s | `.ci/run` at fe4fd4c and 7ee7131 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
