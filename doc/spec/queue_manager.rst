@@ -1,7 +1,7 @@
 Unexpected-queue manager
 ------------------------
 
-Each engine has a queue manager that stores the engine's unexpected headers in arrival order, up to 33,792 of them. The oldest 1,024 are held on chip in block RAM with 9 SEC-DED check bits each, as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. Newer headers spill to the engine's ring of 32,768 records in the SRAM, and come back to the chip from the ring head in order, in groups of up to eight, as chip slots free. So the chip always holds the oldest headers, though up to seven of its places can stay free while the ring waits for room for a whole group. A header that arrives when all 33,792 places hold live headers is returned by the engine with type 6 and sets overflow, which only the in-band resume record ends.
+Each engine has a queue manager that stores the engine's unexpected headers in arrival order, up to 33,792 of them. The oldest 1,024 are held on chip in block RAM as a singly linked list with a free list, so that a header taken from the middle frees its slot at once. The list keeps each header in the record format of the spill ring, with 16 SEC-DED check bits (see Record code). Newer headers spill to the engine's ring of 32,768 records in the SRAM, and come back to the chip from the ring head in order, in groups of up to eight, as chip slots free. So the chip always holds the oldest headers, though up to seven of its places can stay free while the ring waits for room for a whole group. A header that arrives when all 33,792 places hold live headers is returned by the engine with type 6 and sets overflow, which only the in-band resume record ends.
 
 Counting filters
 ~~~~~~~~~~~~~~~~
@@ -19,14 +19,14 @@ Four counting filters cover every stored header of the engine, on chip and spill
    3         context                      any-source and any-tag
    ========  ===========================  ===================================
 
-A header increments one counter in every filter when it is stored and decrements the same counters when a post takes it. Returning a header from the ring to the chip does not touch the filters. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
+A header increments one counter in every filter when it is stored and decrements the same counters when a post takes it. The key of each update waits in a four-entry queue, and one hash at the head of that queue serves stores and removals alike. Returning a header from the ring to the chip does not touch the filters. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
 
 Filter hash and updates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each filter index is 10 bits. We fold the filter's key, padded with a per-filter constant byte to 80 bits, into eight 10-bit chunks, rotate chunk ``n`` left by ``n`` bits and XOR the chunks. The key of filter 0 is ``{8'h00, context, source, tag}``, of filter 1 ``{8'h5a, 32'h0, context, source}``, of filter 2 ``{8'ha5, 24'h0, context, tag}`` and of filter 3 ``{8'h3c, 56'h0, context}``. The hash only has to spread keys, because a collision costs a scan and never a wrong result.
 
-A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
+A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. The block RAMs read in every cycle, the update's address in that one cycle and the lookup address in all others, so the engine's late ``lookup_valid`` reaches no enable. A result is used only in the cycle after a lookup. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
 
 The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while a header is on its way or any update is queued or in progress is marked unsafe. When a header is sent for storing, every post already in the event queue is marked the same way. An unsafe count is read again as soon as no header is on its way and no update is queued or in progress, and a post never acts on an unsafe count (see Match engine). So a post never acts on a count that misses a header stored before it.
 
@@ -43,9 +43,11 @@ One sequencer in ``tm_queue_manager`` does every job that touches the list or th
 
 After every scan the last three jobs get one turn before the next scan may start, if any of them has work. A head walk does not use up that turn. Without it, back-to-back posts would keep returns and compaction waiting for as long as posts arrive.
 
-A scan walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. If the list holds no match, the scan goes on into the ring (see Ring scan) and ends with a hit or a miss there. With the ring empty it ends at the end of the list, so a miss costs no more than the list walk. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted, and are not written back. Spilled records are handled the same way.
+A scan walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. If the list holds no match, the scan goes on into the ring (see Ring scan) and ends with a hit or a miss there. With the ring empty it ends at the end of the list, so a miss costs no more than the list walk. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted each time a scan reads the header, and are not written back. Spilled records are handled the same way.
 
 A next pointer with an uncorrectable error ends the list at that header, so the headers behind it are lost. The engine reports this on event pulse 7 and the lost slots stay out of use until the next core reset.
+
+The choice of the next job reads registered status flags, so that it does not wait for the ring's adders and compares. The head, tail, live count and compaction positions change in two ways: a step of a running job (the head walk ends, a header is returned, taken or lost, compaction moves a record or ends), or a job that starts from idle (a store to the ring, the start of compaction). Every job that starts from idle leaves idle for one cycle at least, and compaction starts with its first map walk to keep to that rule. So four flags are registered from the state after the job steps alone and are exact in every idle cycle: head equals tail, the ring is full (same index, other wrap bit), the head is below its limit, and compaction is within 16 records of the tail. The first three need equality compares only. The other flags are taken from the present state and are one cycle old: whether compaction is due, whether the list has room for a return group, and whether every live ring record fits on chip. A return and the scan's turn use them as they are, because a late answer there only moves the job by one cycle, and the return's group size is computed from the exact room. Compaction starts only in the second idle cycle in a row, when nothing has changed since the flags were taken.
 
 Spill ring
 ~~~~~~~~~~
@@ -58,10 +60,19 @@ The head moves past deleted records as soon as they reach it, whether or not the
 
 Deleted records behind a live head cannot be passed over. For example, with 1,024 stale headers on chip and one live header at the ring head, every later header that a post takes leaves a deleted record between the head and the tail. When deleted records take more than half the ring (16,385 or more), or the ring is full and holds any deleted record, the queue manager compacts the ring.
 
+Record code
+~~~~~~~~~~~
+
+The list on chip stores the same 144-bit record as the ring, so a header is encoded once, when it leaves the insert queue, by one encoder pair whose record goes to the list tail or to the ring tail. The record fits the eight block RAMs of the list at 1,024 entries, in eight slices of 18 bits. ``tm_linked_list`` is instantiated with ``CODED`` at 0, so it stores and hands out the record as given, and the queue manager checks it.
+
+One decoder pair serves both reads of the sequencer. It takes the list walk's item while the sequencer walks the list, and the SRAM answer otherwise. A ring answer comes only for a read issued by a ring job (scan, return or compaction), and the walk runs only in its own job, so the two never need the decoder in the same cycle. The decoded header goes into the walk's taken registers, and the one key compare behind them judges both list items and ring records. The engine and unit testbenches check in every cycle that no answer arrives during a list walk or while the walk is stalled.
+
+A record that returns from the ring is appended to the list as it was read, without decoding and encoding it again. A single flipped bit in it therefore stays in the record, and it is corrected and counted by every scan that reads the header on chip, like an error that arose on chip. A returned record with two flipped bits in one half is still found by the decoder at the return, and ends the group as described under Returns. A compaction move copies its record as read in the same way. Only the ring scan counts the single errors that it corrects in the ring.
+
 Deleted map
 ~~~~~~~~~~~
 
-The map (``tm_spill_map``) is 1,024 words of 32 bits in two block RAMs. A set reads the word, changes one bit and writes it back, and takes two cycles. A walk looks for the first live record from a start position up to a limit, one word per cycle, so it passes over 32 deleted records a cycle. The head walk, the ring scan and compaction all find live records this way.
+The map (``tm_spill_map``) is 1,024 words of 32 bits in two block RAMs. A set reads the word, changes one bit and writes it back, and takes two cycles. A walk looks for the first live record from a start position up to a limit, one word per cycle, so it passes over 32 deleted records a cycle. The word comes from the block RAM without its output register, which is slow, so the first live bit is found by a tree of 4-bit groups and the result is loaded in every walk cycle, with no enable that waits for the word. The head walk, the ring scan and compaction all find live records this way.
 
 Request log
 ~~~~~~~~~~~
@@ -102,7 +113,17 @@ Stores go on at the tail while compaction runs, and compaction copies every live
 Capacity and count
 ~~~~~~~~~~~~~~~~~~
 
-``full`` is high when the list, the insert queue and the live ring records hold 33,792 headers together. The engine compares ``count`` plus one header on its way with 1,024, so ``count`` keeps the engine's check exact without widening the port. With the default width of 11 bits, ``count`` shows the number of stored headers up to 1,022, then 1,022 until one place is left, 1,023 with one place left and 1,024 when full. A ``COUNT_WIDTH`` of 16 gives the exact number, and the engine will need it (with ``unexpected_count`` in the occupancy register) once it reads ``full`` instead.
+The queue manager keeps the number of stored headers in a register of its own (``stored``), equal in every cycle to the list count plus the insert queue plus the live ring records. It adds one for each header taken into the insert queue and subtracts one for each header that leaves, taken by a post or dropped for an uncorrectable error, on chip or in the ring. A list cut at a bad next pointer subtracts the headers behind the cut. A header that goes from the insert queue to the list or the ring, or from the ring back to the list, changes two of the counters on one edge and leaves the total as it is. ``full`` is registered from the next total as 33,792 or more, and ``nearly_full`` as 33,791 or more. ``count`` shows the total itself.
+
+The engine decides between storing a header and returning it with type 6 at C0 of a batch (the flag that C3 uses) and when a deep search ends without a match. A header on its way to the queue manager (``insert_pending``) already takes a place, so the engine reads ``nearly_full`` while one is pending and ``full`` otherwise. That is a two-input select between flip-flops, and it equals the occupancy sum ``count + insert_pending >= 33,792`` in every cycle. The sum counts every header that the engine holds exactly once, whatever happens in the same or the preceding cycles:
+
+* A post takes a stored header. The list or ring removal and the scan result happen on the same edge (list) or the removal comes first (ring), so when the next event is decided the total no longer holds that header.
+* A header is on its way. It is counted by ``insert_pending`` up to the edge where the queue manager takes it, and by the total from that edge on, never by both and never by neither.
+* Records move between the insert queue, the list and the ring. Both counters change on one edge and the total does not change.
+
+So a header is stored exactly when the engine holds fewer than 33,792 headers, as in a sequential matcher. For example, with 33,791 stored and header H0 on its way, a header H1 decided in that cycle sees ``nearly_full`` and is returned with type 6. If a post took a header in the cycle before, the total is 33,790, ``nearly_full`` is low and H1 is stored. The engine testbench compares the engine's decision with the sum at every C0 and every deep-search result, and ``stored`` with the three counters in every cycle (see Verification).
+
+With the default width of 11 bits, ``count`` shows the number of stored headers up to 1,022, then 1,022 until one place is left, 1,023 with one place left and 1,024 when full. A ``COUNT_WIDTH`` of 16 gives the exact number, which the engine uses for ``unexpected_count`` in the occupancy register and for its test of an empty unexpected list.
 
 A store to the ring waits, and the insert queue fills, while the ring is physically full. Either the ring holds a deleted record, and compaction frees space, or a post has freed a place on chip, and a return frees one at once (see Returns).
 
@@ -144,8 +165,9 @@ Ports and parameters
    ``lost_valid``            1            out  header dropped for an uncorrectable error
    ``lost_ready``            1            in
    ``lost_sequence``         24           out  its sequence as read
-   ``count``                 COUNT_WIDTH  out  stored headers, see Capacity and count
-   ``full``                  1            out  33,792 headers stored
+   ``count``                 COUNT_WIDTH  out  stored headers from a register, see Capacity and count
+   ``full``                  1            out  33,792 headers stored, registered
+   ``nearly_full``           1            out  33,791 headers or more stored, registered
    ``ecc_single``            1            out  one pulse per corrected error, list or ring
    ``ecc_double``            1            out  one pulse per uncorrectable error
    ``spill_request_*``       see below    out  spill interface, requests
@@ -199,3 +221,5 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/engine_unit/tb_queue_manager.v`` covers the list, the filters and ECC on chip. ``tb/engine_unit/tb_queue_spill.v`` puts a model of the spill port behind the queue manager and checks every scan against a reference list in arrival order. The model serves requests in order after 14 cycles, stalls ``spill_request_ready`` at random, and on an SRAM reset drops everything it holds, leaves the record of a write in progress undefined and sends the restart six cycles after the reset ends. Its cases are listed in Tests of the spill path of the test plan. Icarus runs the short cases in ``test-engine-unit``. ``make test-spill`` runs the short cases and the full capacity in Verilator with planted faults, and ``make run-spill`` adds the two cases of 32,768 pairs.
+
+``tb_queue_spill`` also checks in every cycle that ``stored``, ``full`` and ``nearly_full`` agree with the list count, the insert queue and the live count, and that no ring answer arrives during a list walk or a stall of it. The engine testbench (``tb/engine/tb_engine.v``) compares the engine's store or overflow decision with the occupancy sum at every C0 and every deep-search result, ``count`` with the sum in every cycle, and makes the same decoder check, in every case of ``test-engine`` and ``test-engine-verilator``, and fails a case on any difference. ``tb_linked_list`` checks the list's registered full and fresh-slot flags in every cycle.

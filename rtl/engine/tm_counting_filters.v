@@ -40,7 +40,11 @@ module tm_counting_filters (
     wire start_update = update_valid && update_ready;
     assign lookup_ready = !rst && state != READ;
 
-    wire reading_lookup = lookup_valid && lookup_ready;
+    // The RAMs read in every cycle, the lookup index whenever no update reads,
+    // and the selected filter is taken in every cycle too. A result is used
+    // only in the cycle after a lookup, so no enable waits for lookup_valid,
+    // which comes late from the engine.
+    wire lookup_valid_unused = lookup_valid;
 
     // A lookup made while a count is about to change may read an old or
     // colliding value, so the caller treats it as not zero. The counters are
@@ -56,7 +60,7 @@ module tm_counting_filters (
                 .write_enable(state == WRITE || clearing),
                 .write_address(clearing ? clear_index : index[f * 10 +: 10]),
                 .write_data(clearing ? 16'h0000 : updated[f * 16 +: 16]),
-                .read_enable(state == READ || reading_lookup),
+                .read_enable(1'b1),
                 .read_address(state == READ ? index[f * 10 +: 10] : lookup_index),
                 .read_data(counters[f * 16 +: 16])
             );
@@ -99,8 +103,7 @@ module tm_counting_filters (
             increment <= update_increment;
             index <= update_index;
         end
-        if (reading_lookup)
-            lookup_selected <= lookup_filter;
+        lookup_selected <= lookup_filter;
     end
 
 endmodule

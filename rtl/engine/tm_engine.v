@@ -206,9 +206,11 @@ module tm_engine #(
     wire        near_full = posted > 12'd2040;
 
     wire [15:0] qm_count;
-    wire        qm_full_unused;
-    // A header on its way to the queue manager takes a place already.
-    wire        qm_full = qm_count + {15'd0, insert_pending} >= 16'd33792;
+    wire        qm_at_capacity;
+    wire        qm_one_short;
+    // A header on its way to the queue manager takes a place already. Both
+    // flags are registers, so the check does not wait for the occupancy sum.
+    wire        qm_full = insert_pending ? qm_one_short : qm_at_capacity;
 
     // Batch load
 
@@ -739,7 +741,8 @@ module tm_engine #(
         .lost_ready(lost_ready),
         .lost_sequence(lost_sequence),
         .count(qm_count),
-        .full(qm_full_unused),
+        .full(qm_at_capacity),
+        .nearly_full(qm_one_short),
         .ecc_single(qm_single),
         .ecc_double(qm_double),
         .spill_request_valid(spill_request_valid),

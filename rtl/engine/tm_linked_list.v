@@ -3,11 +3,14 @@
 // predecessor, and freed slots go to a free FIFO. A walker reads the list from
 // the head at one entry per cycle, chasing the raw next pointer straight from
 // the RAM output and checking it a cycle later, and hands out corrected items.
+// With CODED at 0 the entries are stored and handed out as given, for a
+// caller that keeps its own code in the data.
 
 module tm_linked_list #(
     parameter DATA_WIDTH = 98,
     parameter CHECK_WIDTH = 8,
-    parameter ADDR_WIDTH = 11
+    parameter ADDR_WIDTH = 11,
+    parameter CODED = 1
 ) (
     input                       clk,
     input                       rst,
@@ -50,13 +53,18 @@ module tm_linked_list #(
     localparam DEPTH = 1 << ADDR_WIDTH;
     localparam POINTER_CHECK = 5;
     localparam POINTER_WIDTH = ADDR_WIDTH + POINTER_CHECK;
-    localparam ENTRY_WIDTH = DATA_WIDTH + CHECK_WIDTH;
+    localparam ENTRY_WIDTH = CODED ? DATA_WIDTH + CHECK_WIDTH : DATA_WIDTH;
     localparam ITEM_WIDTH = 2 * ADDR_WIDTH + DATA_WIDTH + 5;
     localparam BUFFER = 4;
 
     reg [ADDR_WIDTH-1:0] head;
     reg [ADDR_WIDTH-1:0] tail;
     reg [ADDR_WIDTH:0]   fresh;
+
+    // Registered compares of the count and the fresh-slot counter, so that
+    // append_ready starts at flip-flops
+    reg                  not_full;
+    reg                  use_fresh;
 
     // Free slots
 
@@ -75,7 +83,6 @@ module tm_linked_list #(
         .double_error(free_double_raw)
     );
 
-    wire use_fresh = fresh != DEPTH;
     wire discard_free = !use_fresh && free_out_valid && free_double_raw;
     wire alloc_ready = use_fresh || (free_out_valid && !free_double_raw);
     wire [ADDR_WIDTH-1:0] alloc_index = use_fresh ? fresh[ADDR_WIDTH-1:0] : free_index;
@@ -84,7 +91,7 @@ module tm_linked_list #(
 
     // The caller never relinks, removes the last entry or truncates in a cycle
     // that may append, so appends do not wait on removals.
-    assign append_ready = !rst && count != DEPTH && alloc_ready && !tail_outstanding && !walk_start;
+    assign append_ready = !rst && not_full && alloc_ready && !tail_outstanding && !walk_start;
     wire append_fire = append_valid && append_ready;
     wire pop_free = append_fire && !use_fresh;
 
@@ -115,15 +122,22 @@ module tm_linked_list #(
 
     // Entry and pointer RAMs
 
-    wire [CHECK_WIDTH-1:0] append_check;
-    secded_encode #(.DATA_WIDTH(DATA_WIDTH), .CHECK_WIDTH(CHECK_WIDTH)) entry_encode (
-        .data(append_data),
-        .check(append_check)
-    );
-
     // Injection flips the top data bits after the check bits are computed.
     wire [DATA_WIDTH-1:0] flip_mask = {append_flip[1] & append_flip[0], append_flip[0], {(DATA_WIDTH - 2){1'b0}}};
-    wire [ENTRY_WIDTH-1:0] entry_write = {append_check, append_data ^ flip_mask};
+    wire [ENTRY_WIDTH-1:0] entry_write;
+
+    generate
+        if (CODED) begin : entry_code
+            wire [CHECK_WIDTH-1:0] append_check;
+            secded_encode #(.DATA_WIDTH(DATA_WIDTH), .CHECK_WIDTH(CHECK_WIDTH)) entry_encode (
+                .data(append_data),
+                .check(append_check)
+            );
+            assign entry_write = {append_check, append_data ^ flip_mask};
+        end else begin : entry_plain
+            assign entry_write = append_data ^ flip_mask;
+        end
+    endgenerate
 
     wire                     link_write = append_fire && count != 0;
     wire                     relink_write = remove_valid && count != 1 && remove_index != tail && remove_has_previous;
@@ -189,13 +203,21 @@ module tm_linked_list #(
     wire                  pointer_single_raw;
     wire                  pointer_double_raw;
 
-    secded_decode #(.DATA_WIDTH(DATA_WIDTH), .CHECK_WIDTH(CHECK_WIDTH)) entry_decode (
-        .data(raw_entry[DATA_WIDTH-1:0]),
-        .check(raw_entry[ENTRY_WIDTH-1:DATA_WIDTH]),
-        .corrected(corrected_data),
-        .single_error(data_single),
-        .double_error(data_double)
-    );
+    generate
+        if (CODED) begin : entry_check
+            secded_decode #(.DATA_WIDTH(DATA_WIDTH), .CHECK_WIDTH(CHECK_WIDTH)) entry_decode (
+                .data(raw_entry[DATA_WIDTH-1:0]),
+                .check(raw_entry[ENTRY_WIDTH-1:DATA_WIDTH]),
+                .corrected(corrected_data),
+                .single_error(data_single),
+                .double_error(data_double)
+            );
+        end else begin : entry_pass
+            assign corrected_data = raw_entry;
+            assign data_single = 1'b0;
+            assign data_double = 1'b0;
+        end
+    endgenerate
 
     secded_decode #(.DATA_WIDTH(ADDR_WIDTH), .CHECK_WIDTH(POINTER_CHECK)) pointer_decode (
         .data(raw_pointer[ADDR_WIDTH-1:0]),
@@ -239,6 +261,8 @@ module tm_linked_list #(
             tail <= 0;
             count <= 0;
             fresh <= 0;
+            not_full <= 1'b1;
+            use_fresh <= 1'b1;
             cursor <= 0;
             cursor_valid <= 1'b0;
             remaining <= 0;
@@ -255,8 +279,10 @@ module tm_linked_list #(
                 if (count == 0)
                     head <= alloc_index;
                 tail <= alloc_index;
-                if (use_fresh)
+                if (use_fresh) begin
                     fresh <= fresh + 1'b1;
+                    use_fresh <= fresh != DEPTH - 1;
+                end
             end
             if (remove_valid && count != 1) begin
                 if (remove_index == tail)
@@ -267,6 +293,12 @@ module tm_linked_list #(
             if (truncate_valid)
                 tail <= truncate_index;
             count <= count_next;
+            if (truncate_valid)
+                not_full <= truncate_count != DEPTH;
+            else if (append_fire && !remove_valid)
+                not_full <= count != DEPTH - 1;
+            else if (remove_valid && !append_fire)
+                not_full <= 1'b1;
 
             // walker
             if (walk_start) begin

@@ -39,6 +39,7 @@ module tm_queue_manager #(
 
     output [COUNT_WIDTH-1:0] count,
     output             full,
+    output             nearly_full,
     output             ecc_single,
     output             ecc_double,
 
@@ -102,23 +103,12 @@ module tm_queue_manager #(
 
     // Filter updates
 
-    reg [40:0] update_queue [0:3];
+    reg [72:0] update_queue [0:3];
     reg [1:0]  update_read;
     reg [1:0]  update_write;
     reg [2:0]  update_count;
     wire       update_ready;
     wire       update_room = update_count != 3'd4;
-
-    wire [9:0] insert_full, insert_source, insert_tag, insert_context;
-    tm_filter_hash insert_hash (
-        .context_id(insert_head[127:112]),
-        .source(insert_head[111:88]),
-        .tag(insert_head[87:56]),
-        .index_full(insert_full),
-        .index_source(insert_source),
-        .index_tag(insert_tag),
-        .index_context(insert_context)
-    );
 
     // Ring state
     // Positions carry a wrap bit. The ring holds head to tail. While it is
@@ -135,12 +125,20 @@ module tm_queue_manager #(
     reg [RING_BITS:0] move_read;
     reg [RING_BITS:0] found_position;
 
-    wire [RING_BITS:0] occupied = tail - head;
-    wire [RING_BITS:0] dead = occupied - live;
     wire [RING_BITS:0] head_limit = compacting ? move_write : tail;
-    wire ring_empty = head == tail && !compacting;
-    wire ring_room = occupied != RING;
-    wire compact_needed = !compacting && (dead > HALF || (occupied == RING && dead != 0));
+
+    // Ring status, registered (see Next ring state)
+    reg head_at_tail;
+    reg ring_full;
+    reg head_open;
+    reg was_idle;
+    reg compact_due;
+    reg chasing_tail;
+    reg group_room;
+    reg ring_fits;
+
+    wire ring_empty = head_at_tail && !compacting;
+    wire ring_room = !ring_full;
 
     // Deleted map
 
@@ -219,41 +217,55 @@ module tm_queue_manager #(
         end
     endfunction
 
-    // Record check bits, one code per half of the header
+    // Record code
+    // The list and the ring keep the same record, the header with one code
+    // per half, so a header is encoded once and a returned record is copied
+    // as read. Only the sequencer reads either, and never both in one cycle:
+    // ring answers come only for reads of a ring job, and the list is read
+    // only by the walk. So one decoder pair serves both.
 
-    wire [7:0] spill_check_low, spill_check_high;
-    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_encode_low (
+    wire [7:0] check_low, check_high;
+    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) encode_low (
         .data(insert_head[63:0]),
-        .check(spill_check_low)
+        .check(check_low)
     );
-    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_encode_high (
+    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) encode_high (
         .data(insert_head[127:64]),
-        .check(spill_check_high)
+        .check(check_high)
     );
+    wire [143:0] insert_record = {check_high, check_low, insert_head};
 
-    wire [127:0] answer_header;
-    wire         answer_single_low, answer_double_low, answer_single_high, answer_double_high;
-    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_decode_low (
-        .data(answer_data[63:0]),
-        .check(answer_data[135:128]),
-        .corrected(answer_header[63:0]),
-        .single_error(answer_single_low),
-        .double_error(answer_double_low)
+    wire [143:0] item_data;
+    wire [143:0] record_read = job == CHIP_WALK ? item_data : answer_data;
+    wire [127:0] record_header;
+    wire         single_low, double_low, single_high, double_high;
+    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) decode_low (
+        .data(record_read[63:0]),
+        .check(record_read[135:128]),
+        .corrected(record_header[63:0]),
+        .single_error(single_low),
+        .double_error(double_low)
     );
-    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) spill_decode_high (
-        .data(answer_data[127:64]),
-        .check(answer_data[143:136]),
-        .corrected(answer_header[127:64]),
-        .single_error(answer_single_high),
-        .double_error(answer_double_high)
+    secded_decode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) decode_high (
+        .data(record_read[127:64]),
+        .check(record_read[143:136]),
+        .corrected(record_header[127:64]),
+        .single_error(single_high),
+        .double_error(double_high)
     );
+    wire record_double = double_low || double_high;
+    wire record_single = (single_low || single_high) && !record_double;
 
-    // Ring record as answered, judged a cycle later
+    // Ring record as answered, judged a cycle later. Its decoded header is
+    // held in the walk's taken registers, which take the decoder's output in
+    // every cycle outside a list walk.
 
     reg               ring_valid;
-    reg [127:0]       ring_header;
     reg [143:0]       ring_raw;
-    reg               ring_double;
+
+    // Records written go to the list or the ring: a new header while the
+    // sequencer is idle, a ring record as read in a return or a compaction move.
+    wire [143:0] record_out = job == IDLE ? insert_record : ring_raw;
     reg [RING_BITS:0] ring_position;
 
     // The answer carries the ring index, and the wrap bit follows from the head.
@@ -286,17 +298,6 @@ module tm_queue_manager #(
     reg       return_stop;
     reg       return_lost;
 
-    wire [9:0] found_full, found_source, found_tag, found_context;
-    tm_filter_hash found_hash (
-        .context_id(found_header[127:112]),
-        .source(found_header[111:88]),
-        .tag(found_header[87:56]),
-        .index_full(found_full),
-        .index_source(found_source),
-        .index_tag(found_tag),
-        .index_context(found_context)
-    );
-
     // Scan of the on-chip list: taken item, then item with its match result
 
     reg        scan_busy;
@@ -307,7 +308,6 @@ module tm_queue_manager #(
 
     wire        item_valid;
     wire [9:0]  item_index;
-    wire [127:0] item_data;
     wire        item_single, item_double, item_last;
     wire [9:0]  item_next;
     wire        item_pointer_single, item_pointer_double;
@@ -334,17 +334,6 @@ module tm_queue_manager #(
     wire judged_hit = judged_valid && !judged_double && judged_match;
     wire judged_pass = judged_valid && !judged_double && !judged_match;
 
-    wire [9:0] judged_full, judged_source, judged_tag, judged_context;
-    tm_filter_hash judged_hash (
-        .context_id(judged_data[127:112]),
-        .source(judged_data[111:88]),
-        .tag(judged_data[87:56]),
-        .index_full(judged_full),
-        .index_source(judged_source),
-        .index_tag(judged_tag),
-        .index_context(judged_context)
-    );
-
     wire filter_unsafe_raw;
 
     wire stall = (judged_lost && !lost_ready) || (judged_hit && !update_room);
@@ -367,38 +356,33 @@ module tm_queue_manager #(
     // After each scan the ring jobs get one turn before the next scan, so
     // that back-to-back posts cannot hold off returns or compaction.
     wire idle = job == IDLE && !walk_start;
-    // Each return group waits for one SRAM round trip, so returns start only
-    // once a whole group fits on chip, or every live record of the ring does.
-    // A store that waits for a full ring needs one at once, because the
+    // A store that waits for a full ring needs a return at once, because the
     // posts that free chip places are queued behind its header.
     wire [10:0] list_room = 11'd1024 - list_count;
     wire store_blocked = insert_count != 2'd0 && !ring_room;
-    wire return_possible = head_checked && head != head_limit && list_append_ready && !log_valid
-                           && (list_room >= RETURN_GROUP || store_blocked
-                               || {{(15 - RING_BITS){1'b0}}, live} <= {5'd0, list_room});
-    wire background = (!head_checked && head != head_limit) || return_possible || compact_needed
+    wire return_possible = head_checked && head_open && list_append_ready && !log_valid
+                           && (group_room || store_blocked || ring_fits);
+    wire background = (!head_checked && head_open) || return_possible || (!compacting && compact_due)
                       || (compacting && !log_valid);
     wire start_scan = idle && scan_pending && insert_count == 2'd0 && !(turn_owed && background);
     wire store_chip = idle && insert_count != 2'd0 && update_room && ring_empty && list_append_ready;
     // Compaction copies new records as fast as they are stored, so it could
     // chase the tail for ever. Stores wait while it is within 16 records of
     // the tail, which bounds that wait to 16 copies.
-    wire catching_up = compacting && tail - move_read <= CATCH_UP;
+    wire catching_up = compacting && chasing_tail;
     wire store_ring = idle && insert_count != 2'd0 && update_room && !log_valid && ring_room && !catching_up
                       && !(ring_empty && list_append_ready);
     wire store_insert = store_chip || store_ring;
-    wire start_head = idle && !store_insert && !start_scan && !head_checked && head != head_limit;
+    wire start_head = idle && !store_insert && !start_scan && !head_checked && head_open;
     wire start_return = idle && !store_insert && !start_scan && !start_head && return_possible;
-    wire start_compact = idle && !store_insert && !start_scan && !start_head && !start_return && compact_needed;
+    wire start_compact = idle && !store_insert && !start_scan && !start_head && !start_return && !compacting
+                         && was_idle && compact_due && !log_valid;
     wire step_compact = idle && !store_insert && !start_scan && !start_head && !start_return && compacting
                         && !log_valid;
 
     // A returned header joins the list tail, a lost one is passed over.
-    wire return_append = job == RETURN_READ && return_valid && !return_stop && !ring_double && list_append_ready;
+    wire return_append = job == RETURN_READ && return_valid && !return_stop && !taken_double && list_append_ready;
 
-    wire ring_match = ring_header[127:112] == key[71:56]
-                      && (any_source || ring_header[111:88] == key[55:32])
-                      && (any_tag || ring_header[87:56] == key[31:0]);
     wire ring_judged = job == RING_SCAN && ring_valid && !scan_stop;
     wire ring_take = job == RING_TAKE && update_room;
 
@@ -428,10 +412,22 @@ module tm_queue_manager #(
     // Filter update queue: increments from stores, decrements from hits
 
     wire        push_update = store_insert || (judged_hit && !stall) || ring_take;
-    wire [40:0] update_entry = store_insert ? {1'b1, insert_context, insert_tag, insert_source, insert_full}
-                             : ring_take ? {1'b0, found_context, found_tag, found_source, found_full}
-                             : {1'b0, judged_context, judged_tag, judged_source, judged_full};
-    wire [40:0] update_head = update_queue[update_read];
+    wire [72:0] update_entry = store_insert ? {1'b1, insert_head[127:56]}
+                             : ring_take ? {1'b0, found_header[127:56]}
+                             : {1'b0, judged_data[127:56]};
+    wire [72:0] update_head = update_queue[update_read];
+
+    // One hash serves stores and removals, at the head of the queue.
+    wire [9:0] update_full, update_source, update_tag, update_context;
+    tm_filter_hash update_hash (
+        .context_id(update_head[71:56]),
+        .source(update_head[55:32]),
+        .tag(update_head[31:0]),
+        .index_full(update_full),
+        .index_source(update_source),
+        .index_tag(update_tag),
+        .index_context(update_context)
+    );
     wire        pop_update = update_count != 3'd0 && update_ready;
 
     tm_counting_filters filters (
@@ -444,8 +440,8 @@ module tm_queue_manager #(
         .lookup_zero(lookup_zero),
         .update_valid(update_count != 3'd0),
         .update_ready(update_ready),
-        .update_increment(update_head[40]),
-        .update_index(update_head[39:0]),
+        .update_increment(update_head[72]),
+        .update_index({update_context, update_tag, update_source, update_full}),
         .unsafe(filter_unsafe_raw)
     );
 
@@ -458,12 +454,12 @@ module tm_queue_manager #(
     wire tail_held_unused;
     wire free_double;
 
-    tm_linked_list #(.DATA_WIDTH(128), .CHECK_WIDTH(9), .ADDR_WIDTH(10)) list (
+    tm_linked_list #(.DATA_WIDTH(144), .CHECK_WIDTH(8), .ADDR_WIDTH(10), .CODED(0)) list (
         .clk(clk),
         .rst(rst),
         .append_valid(store_chip || return_append),
         .append_ready(list_append_ready),
-        .append_data(store_chip ? insert_head : ring_header),
+        .append_data(record_out),
         .append_flip(2'b00),
         .walk_start(walk_start),
         .walk_enable(walking),
@@ -493,25 +489,37 @@ module tm_queue_manager #(
     );
 
     wire item_last_unused = item_last;
-    wire [31:0] descriptor_unused = item_data[31:0];
+    wire item_check_unused = item_single || item_double;
+    wire [31:0] descriptor_unused = record_header[31:0];
 
     // Occupancy
-    // A count narrower than the capacity saturates two below its top value,
-    // so that an engine which adds one header on its way and compares with
-    // the top value still sees full exactly when the capacity is reached.
+    // The engine takes its store or overflow decision from registers only, so
+    // the total is kept in a register of its own, next to two flags compared
+    // on its next value: at capacity, and one place short of it. Moves between
+    // the insert queue, the list and the ring leave the total as it is.
 
-    wire [15:0] stored_total = {5'd0, list_count} + {14'd0, insert_count} + {{(15 - RING_BITS){1'b0}}, live};
-    assign full = stored_total >= CAPACITY;
+    reg  [15:0] stored;
+    reg         at_capacity;
+    reg         one_short;
+
+    wire        arrive = push_insert;
+    wire        leave = remove_now || ring_take || ring_lost_taken;
+    wire [10:0] beyond_kept = list_count - kept - 11'd1;
+    wire [15:0] stored_drop = truncate_now ? {5'd0, beyond_kept} : {15'd0, leave};
+    wire [15:0] stored_next = stored + {15'd0, arrive} - stored_drop;
+
+    assign full = at_capacity;
+    assign nearly_full = one_short;
 
     generate
         if (COUNT_WIDTH == 16) begin : exact_count
-            assign count = stored_total;
+            assign count = stored;
         end else begin : saturated_count
             localparam [15:0] TOP = 16'd1 << (COUNT_WIDTH - 1);
-            wire [15:0] shown = stored_total >= CAPACITY ? TOP
-                              : stored_total == CAPACITY - 16'd1 ? TOP - 16'd1
-                              : stored_total >= TOP - 16'd2 ? TOP - 16'd2
-                              : stored_total;
+            wire [15:0] shown = at_capacity ? TOP
+                              : one_short ? TOP - 16'd1
+                              : stored >= TOP - 16'd2 ? TOP - 16'd2
+                              : stored;
             assign count = shown[COUNT_WIDTH-1:0];
             wire shown_unused = |shown[15:COUNT_WIDTH];
         end
@@ -519,9 +527,9 @@ module tm_queue_manager #(
 
     assign scan_ready = !rst && !scan_busy;
 
-    // Moved records are copied as read, so their errors are counted where they are used.
-    wire ring_single_seen = answer_valid && answer_kind != READ_MOVE && !(answer_kind == READ_RETURN && return_stop)
-                            && (answer_single_low || answer_single_high) && !answer_double_low && !answer_double_high;
+    // Returned and moved records are copied as read, so their errors are
+    // counted where they are used.
+    wire ring_single_seen = answer_valid && answer_kind == READ_SCAN && record_single;
     assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen;
     assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double || ring_lost_taken;
 
@@ -529,6 +537,114 @@ module tm_queue_manager #(
     wire taken_match = taken_data[127:112] == key[71:56]
                        && (any_source || taken_data[111:88] == key[55:32])
                        && (any_tag || taken_data[87:56] == key[31:0]);
+
+    // Next ring state
+    // Head, tail, live count and the compaction positions are written as next
+    // values, in two parts: the steps of a running job, and the jobs that
+    // start from idle. Every job that starts from idle leaves idle for a cycle
+    // at least, so the status flags that choose the next job are registered
+    // from the job steps alone and are exact in every idle cycle. That keeps
+    // the choice of a job off the ring's adders and compares.
+
+    reg [RING_BITS:0] head_step;
+    reg [RING_BITS:0] tail_step;
+    reg [RING_BITS:0] live_step;
+    reg               compacting_step;
+    reg [RING_BITS:0] move_write_step;
+    reg [RING_BITS:0] move_read_step;
+
+    always @(*) begin
+        head_step = head;
+        tail_step = tail;
+        live_step = live;
+        compacting_step = compacting;
+        move_write_step = move_write;
+        move_read_step = move_read;
+
+        case (job)
+            RING_TAKE:
+                if (ring_take)
+                    live_step = live - 1'b1;
+            RING_LOST:
+                if (lost_ready)
+                    live_step = live - 1'b1;
+            HEAD_FIND:
+                if (map_done)
+                    head_step = map_result;
+            RETURN_READ:
+                if (return_append) begin
+                    head_step = ring_position + 1'b1;
+                    live_step = live - 1'b1;
+                end
+            RETURN_LOST:
+                if (lost_ready) begin
+                    head_step = found_position + 1'b1;
+                    live_step = live - 1'b1;
+                end
+            MOVE_FIND:
+                if (map_done) begin
+                    if (!map_found) begin
+                        tail_step = move_write;
+                        compacting_step = 1'b0;
+                    end else if (map_result == move_write) begin
+                        move_write_step = move_write + 1'b1;
+                        move_read_step = map_result + 1'b1;
+                    end else begin
+                        move_read_step = map_result;
+                    end
+                end
+            MOVE_DEAD:
+                if (map_done) begin
+                    move_write_step = move_write + 1'b1;
+                    move_read_step = move_read + 1'b1;
+                end
+            default: ;
+        endcase
+    end
+
+    wire [RING_BITS:0] head_next = head_step;
+    wire [RING_BITS:0] tail_next = store_ring ? tail + 1'b1 : tail_step;
+    wire [RING_BITS:0] live_next = store_ring ? live + 1'b1 : live_step;
+    wire               compacting_next = start_compact || compacting_step;
+    wire [RING_BITS:0] move_write_next = start_compact ? head : move_write_step;
+    wire [RING_BITS:0] move_read_next = start_compact ? head : move_read_step;
+
+    // Flags from the job steps
+    wire [RING_BITS:0] limit_step = compacting_step ? move_write_step : tail_step;
+    wire               same_index = head_step[RING_BITS-1:0] == tail_step[RING_BITS-1:0];
+    wire [RING_BITS:0] unread_step = tail_step - move_read_step;
+
+    // Flags from the present state, one cycle old. They are used as they are
+    // only where a late answer costs a cycle and nothing else (returns and the
+    // scan's turn), and the start of compaction waits for the second idle
+    // cycle in a row, when nothing has changed since they were taken.
+    wire [RING_BITS:0] occupied = tail - head;
+    wire [RING_BITS:0] dead = occupied - live;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head_at_tail <= 1'b1;
+            ring_full <= 1'b0;
+            head_open <= 1'b0;
+            was_idle <= 1'b0;
+            compact_due <= 1'b0;
+            chasing_tail <= 1'b1;
+            group_room <= 1'b1;
+            ring_fits <= 1'b1;
+        end else begin
+            head_at_tail <= same_index && head_step[RING_BITS] == tail_step[RING_BITS];
+            ring_full <= same_index && head_step[RING_BITS] != tail_step[RING_BITS];
+            head_open <= head_step != limit_step;
+            chasing_tail <= unread_step <= CATCH_UP;
+
+            was_idle <= job == IDLE;
+            compact_due <= dead > HALF || (occupied == RING && dead != 0);
+            // Each return group waits for one SRAM round trip, so returns start
+            // only once a whole group fits on chip, or every live record does.
+            group_room <= list_count <= 11'd1024 - RETURN_GROUP;
+            ring_fits <= {5'd0, list_count} + {{(15 - RING_BITS){1'b0}}, live} <= 16'd1024;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -551,6 +667,8 @@ module tm_queue_manager #(
             live <= 0;
             head_checked <= 1'b1;
             compacting <= 1'b0;
+            move_write <= 0;
+            move_read <= 0;
             turn_owed <= 1'b0;
             map_valid <= 1'b0;
             log_valid <= 1'b0;
@@ -558,7 +676,14 @@ module tm_queue_manager #(
             scan_outstanding <= 4'd0;
             return_valid <= 1'b0;
             return_lost <= 1'b0;
+            stored <= 16'd0;
+            at_capacity <= 1'b0;
+            one_short <= 1'b0;
         end else begin
+            stored <= stored_next;
+            at_capacity <= stored_next >= CAPACITY;
+            one_short <= stored_next >= CAPACITY - 16'd1;
+
             if (push_insert)
                 insert_write <= !insert_write;
             if (store_insert)
@@ -579,6 +704,13 @@ module tm_queue_manager #(
             walk_start <= 1'b0;
             scan_done <= 1'b0;
 
+            head <= head_next;
+            tail <= tail_next;
+            live <= live_next;
+            compacting <= compacting_next;
+            move_write <= move_write_next;
+            move_read <= move_read_next;
+
             if (scan_valid && scan_ready) begin
                 scan_busy <= 1'b1;
                 scan_pending <= 1'b1;
@@ -593,9 +725,7 @@ module tm_queue_manager #(
                 log_valid <= 1'b1;
                 log_write <= 1'b1;
                 log_index <= ring_index(tail[RING_BITS-1:0]);
-                log_data <= {spill_check_high, spill_check_low, insert_head};
-                tail <= tail + 1'b1;
-                live <= live + 1'b1;
+                log_data <= record_out;
                 job <= INTAKE_MARK;
             end
 
@@ -627,19 +757,15 @@ module tm_queue_manager #(
                 job <= RETURN_READ;
             end
 
-            if (start_compact) begin
-                compacting <= 1'b1;
-                move_write <= head;
-                move_read <= head;
-            end
-
             if (start_return || start_compact || step_compact)
                 turn_owed <= 1'b0;
 
-            if (step_compact) begin
+            // compaction starts with its first step, so it never leaves the
+            // sequencer idle with the ring changed under its status flags
+            if (start_compact || step_compact) begin
                 map_valid <= 1'b1;
                 map_walk <= 1'b1;
-                map_position <= move_read;
+                map_position <= start_compact ? head : move_read;
                 map_limit <= tail;
                 job <= MOVE_FIND;
             end
@@ -704,11 +830,11 @@ module tm_queue_manager #(
                         map_limit <= tail;
                         scan_walking <= 1'b1;
                     end
-                    if (ring_judged && (ring_double || ring_match)) begin
+                    if (ring_judged && (taken_double || taken_match)) begin
                         scan_stop <= 1'b1;
                         read_pending <= 1'b0;
-                        found_hit <= !ring_double;
-                        found_header <= ring_header[127:32];
+                        found_hit <= !taken_double;
+                        found_header <= taken_data;
                         found_position <= ring_position;
                         job <= RING_DRAIN;
                     end else if (scan_exhausted && !read_pending && !scan_walking && scan_outstanding == 4'd0
@@ -732,7 +858,6 @@ module tm_queue_manager #(
                         map_walk <= 1'b0;
                         map_deleted <= 1'b1;
                         map_position <= found_position;
-                        live <= live - 1'b1;
                         head_checked <= 1'b0;
                         job <= RING_DELETE;
                     end
@@ -742,7 +867,6 @@ module tm_queue_manager #(
                         map_walk <= 1'b0;
                         map_deleted <= 1'b1;
                         map_position <= found_position;
-                        live <= live - 1'b1;
                         head_checked <= 1'b0;
                         job <= RING_DELETE;
                     end
@@ -766,7 +890,6 @@ module tm_queue_manager #(
                 // deleted records at the head are passed over at once
                 HEAD_FIND:
                     if (map_done) begin
-                        head <= map_result;
                         head_checked <= 1'b1;
                         job <= IDLE;
                     end
@@ -800,17 +923,14 @@ module tm_queue_manager #(
                         map_limit <= head_limit;
                         scan_walking <= 1'b1;
                     end
-                    if (return_append) begin
-                        head <= ring_position + 1'b1;
-                        live <= live - 1'b1;
+                    if (return_append)
                         head_checked <= 1'b0;
-                    end
-                    if (return_valid && !return_stop && (ring_double || !list_append_ready)) begin
+                    if (return_valid && !return_stop && (taken_double || !list_append_ready)) begin
                         return_stop <= 1'b1;
                         read_pending <= 1'b0;
-                        if (ring_double) begin
+                        if (taken_double) begin
                             return_lost <= 1'b1;
-                            found_header <= ring_header[127:32];
+                            found_header <= taken_data;
                             found_position <= ring_position;
                         end
                     end
@@ -819,8 +939,6 @@ module tm_queue_manager #(
                 end
                 RETURN_LOST:
                     if (lost_ready) begin
-                        head <= found_position + 1'b1;
-                        live <= live - 1'b1;
                         head_checked <= 1'b0;
                         return_lost <= 1'b0;
                         job <= IDLE;
@@ -830,16 +948,11 @@ module tm_queue_manager #(
                 MOVE_FIND:
                     if (map_done) begin
                         if (!map_found) begin
-                            tail <= move_write;
-                            compacting <= 1'b0;
                             head_checked <= 1'b0;
                             job <= IDLE;
                         end else if (map_result == move_write) begin
-                            move_write <= move_write + 1'b1;
-                            move_read <= map_result + 1'b1;
                             job <= IDLE;
                         end else begin
-                            move_read <= map_result;
                             job <= MOVE_READ;
                         end
                     end
@@ -859,7 +972,7 @@ module tm_queue_manager #(
                         log_valid <= 1'b1;
                         log_write <= 1'b1;
                         log_index <= ring_index(move_write[RING_BITS-1:0]);
-                        log_data <= ring_raw;
+                        log_data <= record_out;
                         map_valid <= 1'b1;
                         map_walk <= 1'b0;
                         map_deleted <= 1'b0;
@@ -875,11 +988,8 @@ module tm_queue_manager #(
                         job <= MOVE_DEAD;
                     end
                 MOVE_DEAD:
-                    if (map_done) begin
-                        move_write <= move_write + 1'b1;
-                        move_read <= move_read + 1'b1;
+                    if (map_done)
                         job <= IDLE;
-                    end
                 default: ;
             endcase
 
@@ -918,17 +1028,15 @@ module tm_queue_manager #(
         end
 
         if (answer_valid) begin
-            ring_header <= answer_header;
             ring_raw <= answer_data;
-            ring_double <= answer_double_low || answer_double_high;
             ring_position <= answer_position;
         end
 
         if (!stall) begin
             taken_index <= item_index;
-            taken_data <= item_data[127:32];
-            taken_single <= item_single;
-            taken_double <= item_double;
+            taken_data <= record_header[127:32];
+            taken_single <= record_single;
+            taken_double <= record_double;
             taken_pointer_single <= item_pointer_single;
             taken_pointer_double <= item_pointer_double;
             taken_next <= item_next;

@@ -61,16 +61,31 @@ module tm_spill_map #(
 
     wire [31:0] live = ~word & mask;
 
-    reg [4:0] first;
-    integer k;
-    always @(*) begin
-        first = 5'd0;
-        for (k = 31; k >= 0; k = k - 1)
-            if (live[k])
-                first = k[4:0];
-    end
+    // First live bit as a tree of 4-bit groups, a few levels deep, because
+    // it follows the block RAM's slow output in the same cycle. The top bit
+    // of a group is taken when none of the three below is set.
+    function [1:0] lowest(input [2:0] bits);
+        lowest = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+    endfunction
 
-    wire               live_found = live != 32'd0;
+    wire [7:0]  group_live;
+    wire [15:0] group_first;
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : group
+            assign group_live[g] = |live[g * 4 +: 4];
+            assign group_first[g * 2 +: 2] = lowest(live[g * 4 +: 3]);
+        end
+    endgenerate
+
+    wire [1:0] low_group = lowest(group_live[2:0]);
+    wire [1:0] high_group = lowest(group_live[6:4]);
+    wire [1:0] low_bit = group_first[{1'b0, low_group, 1'b0} +: 2];
+    wire [1:0] high_bit = group_first[{1'b1, high_group, 1'b0} +: 2];
+    wire       low_live = |group_live[3:0];
+    wire [4:0] first = low_live ? {1'b0, low_group, low_bit} : {1'b1, high_group, high_bit};
+    wire       live_found = |group_live;
+
     wire               walk_end = live_found || last;
     wire [WORD_BITS:0] next_word = position[RING_BITS:5] + {{WORD_BITS{1'b0}}, 1'b1};
     wire [RING_BITS:0] op_last = op_limit - {{RING_BITS{1'b0}}, 1'b1};
@@ -107,11 +122,13 @@ module tm_spill_map #(
                             state <= op_walk ? WALK : MODIFY;
                         end
                     end
+                // The result is taken in every walk cycle and is read only with
+                // done_valid, so the RAM's late word drives no enable.
                 WALK: begin
+                    done_found <= live_found;
+                    done_position <= live_found ? {position[RING_BITS:5], first} : limit;
                     if (walk_end) begin
                         done_valid <= 1'b1;
-                        done_found <= live_found;
-                        done_position <= live_found ? {position[RING_BITS:5], first} : limit;
                         state <= IDLE;
                     end
                     position <= {next_word, 5'd0};

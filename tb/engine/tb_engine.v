@@ -386,6 +386,67 @@ module tb_engine;
     end
   end
 
+  // Full check. The engine takes its store or overflow decision from the
+  // queue manager's registered flags. In every cycle that reads it (C0, and
+  // the result of a deep search) it must equal the sum of the list, the
+  // insert queue, the live ring records and a header on its way, compared
+  // with 33,792. The registered count must equal that sum in every cycle.
+
+  integer full_checks = 0;
+  integer full_errors = 0;
+  integer full_seen = 0;
+  integer count_errors = 0;
+  integer decoder_errors = 0;
+  integer ring_flag_errors = 0;
+
+  wire [16:0] occupancy_sum = engine.queue_manager.list.count + engine.queue_manager.insert_count
+                              + engine.queue_manager.live;
+  wire        occupancy_full = occupancy_sum + engine.insert_pending >= 17'd33792;
+
+  always @(posedge clk) begin : full_monitor
+    if (!rst) begin
+      if (engine.phase == 3'd1 || (engine.search_state == 3'd6 && engine.search_kind == 2'd0)) begin
+        full_checks = full_checks + 1;
+        if (occupancy_full)
+          full_seen = full_seen + 1;
+        if (engine.qm_full !== occupancy_full) begin
+          full_errors = full_errors + 1;
+          if (full_errors <= 5)
+            $display("  full check at cycle %0d is %b, the occupancy sum %0d with %0d on its way gives %b",
+                     cycle, engine.qm_full, occupancy_sum, engine.insert_pending, occupancy_full);
+        end
+      end
+      if (engine.qm_count !== occupancy_sum[15:0]) begin
+        count_errors = count_errors + 1;
+        if (count_errors <= 5)
+          $display("  queue manager count at cycle %0d is %0d, the sum is %0d", cycle, engine.qm_count, occupancy_sum);
+      end
+      // The list walk and the ring answers share one decoder pair.
+      if (engine.queue_manager.answer_valid && (engine.queue_manager.job == 5'd2 || engine.queue_manager.stall))
+        decoder_errors = decoder_errors + 1;
+      // Ring flags of the sequencer against the ring state, whenever it is idle
+      if (engine.queue_manager.job == 5'd0
+          && (engine.queue_manager.head_at_tail !== (engine.queue_manager.head == engine.queue_manager.tail)
+              || engine.queue_manager.ring_full
+                 !== (engine.queue_manager.tail - engine.queue_manager.head == 16'd32768)
+              || engine.queue_manager.head_open
+                 !== (engine.queue_manager.head != engine.queue_manager.head_limit)))
+        ring_flag_errors = ring_flag_errors + 1;
+    end
+  end
+
+  task check_full;
+    begin
+      check(full_errors == 0, "registered full check equals the occupancy sum at every decision");
+      if (full_errors != 0)
+        $display("  %0d of %0d decisions differ", full_errors, full_checks);
+      check(count_errors == 0, "queue manager count equals the occupancy sum");
+      check(decoder_errors == 0, "no ring answer during a list walk or a stall");
+      check(ring_flag_errors == 0, "queue manager's ring flags equal the ring state when idle");
+      $display("  full check: %0d decisions, %0d of them full", full_checks, full_seen);
+    end
+  endtask
+
   task check_window;
   endtask
 `else
@@ -765,7 +826,14 @@ module tb_engine;
       restart;
       row_checks = 0;
       row_errors = 0;
-`ifndef ENGINETB_SHIFTING_WINDOW
+`ifdef ENGINETB_SHIFTING_WINDOW
+      full_checks = 0;
+      full_errors = 0;
+      full_seen = 0;
+      count_errors = 0;
+      decoder_errors = 0;
+      ring_flag_errors = 0;
+`else
       window_checks = 0;
       window_errors = 0;
 `endif
@@ -778,7 +846,9 @@ module tb_engine;
       check(row_errors == 0, "match rows equal the window compare at every C0");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
-`ifndef ENGINETB_SHIFTING_WINDOW
+`ifdef ENGINETB_SHIFTING_WINDOW
+      check_full;
+`else
       check(window_errors == 0, "landings, age matrix and first match by age in the window");
       if (window_errors != 0)
         $display("  %0d window errors in %0d checks", window_errors, window_checks);

@@ -150,9 +150,9 @@ case basic
 expect scan hits exactly when a stored header matches
 file tm_queue_manager.v
 old
-if (ring_judged && (ring_double || ring_match))
+if (ring_judged && (taken_double || taken_match))
 new
-if (ring_judged && ring_double)
+if (ring_judged && taken_double)
 ----
 name delete
 case r6
@@ -176,9 +176,9 @@ case basic
 expect deleted records at the ring head passed over
 file tm_queue_manager.v
 old
-                        head <= map_result;
+                    head_step = map_result;
 new
-                        head <= head;
+                    head_step = head;
 ----
 name move_source
 case capacity
@@ -205,18 +205,18 @@ case s5
 expect ring dense after compaction
 file tm_queue_manager.v
 old
-wire catching_up = compacting && tail - move_read <= CATCH_UP;
+chasing_tail <= unread_step <= CATCH_UP;
 new
-wire catching_up = 1'b0;
+chasing_tail <= 1'b0;
 ----
 name count
 case basic
 expect count port saturates as specified
 file tm_queue_manager.v
 old
-stored_total >= TOP - 16'd2 ? TOP - 16'd2
+stored >= TOP - 16'd2 ? TOP - 16'd2
 new
-stored_total >= TOP - 16'd1 ? TOP - 16'd1
+stored >= TOP - 16'd1 ? TOP - 16'd1
 ----
 name single
 case r6
@@ -232,16 +232,16 @@ case basic
 expect scan takes the oldest matching header
 file tm_queue_manager.v
 old
-                        head <= ring_position + 1'b1;
+                    head_step = ring_position + 1'b1;
 new
-                        head <= head;
+                    head_step = head;
 ----
 name return_lost
 case r6
 expect return group drops a lost record
 file tm_queue_manager.v
 old
-if (return_valid && !return_stop && (ring_double || !list_append_ready)) begin
+if (return_valid && !return_stop && (taken_double || !list_append_ready)) begin
 new
 if (return_valid && !return_stop && !list_append_ready) begin
 ----
@@ -250,9 +250,9 @@ case capacity stop
 expect scan ends
 file tm_queue_manager.v
 old
-(list_room >= RETURN_GROUP || store_blocked
+(group_room || store_blocked
 new
-(list_room >= RETURN_GROUP
+(group_room
 LIST
 
 rm -rf "$work"/fault_*

@@ -64,6 +64,12 @@ module tb_linked_list;
     integer passed = 0;
     integer failed = 0;
 
+    // The list keeps two compares registered, checked in every cycle.
+    integer flag_errors = 0;
+    always @(posedge clk)
+        if (!rst && (dut.not_full !== (dut.count != DEPTH) || dut.use_fresh !== (dut.fresh != DEPTH)))
+            flag_errors = flag_errors + 1;
+
     task check(input condition, input [8*48-1:0] name);
         begin
             if (condition)
@@ -334,6 +340,7 @@ module tb_linked_list;
         check(!item_valid && walk_done, "walk stops at a lost pointer");
         walk_enable <= 1'b0;
 
+        check(flag_errors == 0, "full and fresh flags follow their counters");
         $display("tb_linked_list: %0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -249,12 +249,42 @@ module tb_queue_spill;
         end
     endtask
 
-    // Stored headers as the queue manager counts them
-    wire [15:0] stored_total = dut.stored_total;
+    // Stored headers in the list, the insert queue and the ring. The queue
+    // manager keeps its own running total and two flags on it, which must
+    // agree with these counters in every cycle.
+    wire [15:0] stored_total = {5'd0, dut.list_count} + {14'd0, dut.insert_count} + {1'b0, dut.live};
+    integer total_errors = 0;
+    // The list walk and the ring answers share one decoder pair.
+    integer decoder_errors = 0;
+    // The sequencer chooses its jobs from registered ring flags. In an idle
+    // cycle those from the job steps must equal the present state, and the
+    // one-cycle-old ones must do so in the second idle cycle in a row.
+    integer flag_errors = 0;
+    wire [15:0] ring_used = dut.tail - dut.head;
+    wire [15:0] ring_dead = ring_used - dut.live;
+    wire [15:0] ring_limit = dut.compacting ? dut.move_write : dut.tail;
+
+    always @(posedge clk) begin
+        if (!rst && (dut.stored !== stored_total || dut.at_capacity !== (stored_total >= 16'd33792)
+                     || dut.one_short !== (stored_total >= 16'd33791)))
+            total_errors = total_errors + 1;
+        if (!rst && dut.answer_valid && (dut.job == 5'd2 || dut.stall))
+            decoder_errors = decoder_errors + 1;
+        if (!rst && dut.job == 5'd0
+            && (dut.head_at_tail !== (dut.head == dut.tail) || dut.ring_full !== (ring_used == 16'd32768)
+                || dut.head_open !== (dut.head != ring_limit) || dut.chasing_tail !== (dut.tail - dut.move_read <= 16'd16)))
+            flag_errors = flag_errors + 1;
+        if (!rst && dut.job == 5'd0 && dut.was_idle
+            && dut.compact_due !== (ring_dead > 16'd16384 || (ring_used == 16'd32768 && ring_dead != 16'd0)))
+            flag_errors = flag_errors + 1;
+    end
 
     task check_count(input [8*64-1:0] name);
         begin
             check(stored_total == model_count, name);
+            check(total_errors == 0, "running total and full flags equal the counters");
+            check(decoder_errors == 0, "no ring answer during a list walk or a stall");
+            check(flag_errors == 0, "ring flags equal the ring state when idle");
             check(full == (model_count >= 33792), "full exactly at 33,792 headers");
             check(count == (model_count >= 33792 ? 1024 : model_count == 33791 ? 1023
                             : model_count >= 1022 ? 1022 : model_count), "count port saturates as specified");

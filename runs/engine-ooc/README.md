@@ -247,3 +247,91 @@ Info: 5.79 ns logic, 11.89 ns routing
 ```
 
 Both seeds end on the same path. The queue manager's occupancy is now the sum of the on-chip count, the insert buffer and the ring's live count (16 bits), and the engine adds its own pending header and compares the sum with 33,792 in the same cycle, so an adder chain, a compare chain and a net across the engine (3.85 ns) sit in front of the search result and the posted count. The flag must come from a register, with the sum kept exact, which is how the fixed-slot engine takes every queue manager decision. It was not changed in the present engine.
+
+## Run 10, present engine with the registered full check
+
+The present engine of main (shifting window, spill queue manager) reached 57.8 to 62.4 MHz on four seeds, and seed 1 ended on the path that the last section describes: the queue manager's list count through the occupancy adders into the engine's compare with 33,792 and on into the posted count.
+
+```
+ERROR: Max frequency for clock 'clk': 57.83 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.list.count_TRELLIS_FF_Q_1.Q
+Info:    routing  0.81  6.44 Net qm_count[8] (64,67) -> (64,68)
+Info:    routing  1.21  10.00 Net qm_full (65,69) -> (73,61)
+Info:      setup  0.00  17.29 Source posted_TRELLIS_FF_Q_11.DI
+Info: 4.85 ns logic, 12.45 ns routing
+```
+
+We changed four things, all in the queue manager and its list, and the engine's `qm_full` line.
+
+- The queue manager keeps its occupancy in a register (`stored`) and registers two flags from its next value, 33,792 or more (`full`) and 33,791 or more (`nearly_full`). The engine selects between them with its own `insert_pending`, which equals the sum `count + insert_pending >= 33,792` in every cycle. The argument is in Capacity and count of the queue manager section of the specification. The engine testbench compares the two at every decision (C0, and the result of a deep search), and a copy with flags registered from the present total instead of the next one gave one difference in 69,924 decisions of `unexpected_full`, while every completion still matched the reference. The new check was then seen to pass on the real RTL in every case.
+- The list on chip stores the ring's record (header and two (72,64) codes, 144 bits in the same eight block RAMs), so one encoder pair serves chip and ring, a returned record is appended as read, and one decoder pair serves the list walk and the ring answers. The walk's taken registers and one key compare now judge both, the two 144-bit multiplexers in front of the list and the request log became one, and the three filter hashes became one at the head of the update queue.
+- The sequencer's status flags (head at tail, ring full, head below its limit, compaction within 16 records of the tail) are registered from the state after the job steps, and the others (compaction due, room for a return group, every ring record fits on chip) are taken one cycle old and used only where that is safe (Sequencer in the specification). The deleted map's first-live encoder is a tree of 4-bit groups. The list registers its full and fresh-slot compares, and the filter RAMs read in every cycle, so `lookup_valid` no longer reaches their enables.
+- Compaction starts with its first map walk instead of one idle cycle earlier, so no job leaves the sequencer idle with the ring changed under its flags.
+
+A first version took the near-tail flag one cycle old as well, and let stores go on during compaction only in the second idle cycle in a row. Case s5 of `make run-spill` failed on it (`a scan ran while records moved`): every idle cycle after a compaction step was a first one, so the next step always went before a waiting store, and stores waited until compaction had ended. The flag is now registered from the job steps, and stores go on during compaction as before. The tests table says which targets ran on the RTL before this fix.
+
+`make ooc-engine` on the final RTL, 120 MHz asked, static placer, seeds side by side:
+
+```
+ERROR: Max frequency for clock 'clk': 81.16 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 77.80 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 82.22 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 80.42 MHz (FAIL at 120.00 MHz)
+```
+
+Seed 1 now ends inside the engine, from a window valid bit through the RAM-list test, the search result and the refill decision into the posted list's pointer RAM, the kind of path that run 7 ended on:
+
+```
+Info:   clk-to-q  0.40  0.40 Source window.arrival[11].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.30  4.23 Net ram_empty_LUT4_C_A[0] (52,41) -> (92,47)
+Info:      logic  0.19  5.10 Source scan_result_hit_LUT4_C_D_LUT4_D_1_Z_L6MUX21_Z_1_D1_L6MUX21_Z_D1_PFUMX_Z_ALUT_LUT4_Z.OFX
+Info:      setup  0.18  12.32 Source posted_list.pointers.slice[1].memory.0.0.DIA3
+Info: 2.77 ns logic, 9.55 ns routing
+```
+
+Seed 2 ends in the queue manager's job choice: the free list's pointer is decoded for its double-error flag, which decides whether the list can take an append, and that decides between a store to the chip and to the ring and so every later job start (12.85 ns, 10.45 ns of it routing). Seeds 3 and 4 end in the engine's event queue, from a filter block RAM's output (read without its output register) through `lookup_zero` into `queue_zero`, and from the filters' state through `lookup_ready` into `queue_maybe`. Two earlier runs of this work gave 78.70, 71.02, 74.04, 74.67 MHz (before the list's registered compares and the filter reads) and 83.03, 80.15, 79.25, 78.06 MHz (before the fix of the near-tail flag).
+
+| | main (dcecda2) | run 10 |
+|---|---|---|
+| LUT4 (flat synthesis) | 14,138 | 13,631 |
+| CCU2C | 1,016 | 1,019 |
+| TRELLIS_DPR16X4 | 287 | 306 |
+| logic cells (LUT4 + 2 per CCU2C + 4 per DPR16X4) | 17,318 | 16,893 |
+| TRELLIS_COMB (nextpnr) | 18,064 | 17,681 |
+| TRELLIS_FF | 8,426 | 8,336 |
+| DP16KD | 38 | 38 |
+| seeds 1 to 4, routed, MHz | 57.83, 59.95, 62.42, 59.98 | 81.16, 77.80, 82.22, 80.42 |
+
+The flat synthesis of the engine saves 425 logic cells (2.5%), and nextpnr packs 383 fewer TRELLIS_COMB. With `-noflatten` the queue manager goes from 6,885 to 5,875 logic cells and the engine from 20,154 to 19,030, but that view counts every SEC-DED decoder whole, because unused outputs are not pruned across module boundaries, so it overstates what the shared decoder saves. The queue manager synthesized alone and flat goes from 5,479 logic cells (4,373 LUT4, 307 CCU2C, 123 DPR16X4) to 4,871 (3,647 LUT4, 328 CCU2C, 142 DPR16X4), 11% less. The DPR16X4 added are the wider item buffer of the list walk (the raw record) and the keys in the filter update queue.
+
+The queue manager alone was placed and routed by hand (`synth_ecp5 -top tm_queue_manager`, `flow/tie_constants.py`, `nextpnr-ecp5 --out-of-context --placer static --freq 120`):
+
+| | Seed 1 | Seed 2 |
+|---|---|---|
+| main | 90.55 | 86.95 |
+| run 10, before the fix of the near-tail flag | 93.78 | 93.01 |
+| run 10, final | 88.93 | 88.40 |
+
+On main, seed 1 ended in the sequencer, from the ring tail through the occupancy and compaction arithmetic into `scan_pending`, `start_scan` and `job` (11.04 ns, 7.69 ns of it routing), and seed 2 in the deleted map. Every seed of run 10 ends in the deleted map, whose block RAM is read without its output register (4.26 ns clock to output), through the first-live tree into `done_position`: 10.66 and 10.75 ns before the fix and 11.24 and 11.31 ns on the final netlist, with 5.7 to 6.1 ns of logic. The fix does not touch that path, so the spread comes from the mapping of the tree, which the flat synthesis sees behind a RAM output that it takes as early. So the queue manager alone is no faster than on main, but its limit is now the map and no longer the sequencer. Mapping the tree as a module of its own with `keep_hierarchy` gave 91.75 MHz on seed 1 of an earlier netlist against 86.63 without, but a kept hierarchy inside the engine would change the netlists that the full-device and gate-level flows read, so it was not kept.
+
+`run10-seed1.png` shows the placement of seed 1: the window red, the queue manager green, the posted list blue, and the event queue's keys orange.
+
+Tests on the final RTL, except where the note says that a target ran on the RTL before the fix of the near-tail flag:
+
+| Target | Passed | Failed | Note |
+|---|---|---|---|
+| `make lint-engine` | 4 | 0 | |
+| `make test-engine-unit` | 20,755 | 0 | |
+| `make test-engine-chains` | 3 | 0 | |
+| `make test-reference` | 65 | 0 | |
+| `make test-engine` | 19,557 | 27 | the listed misses r8_latency (1), waiting_latency (18), refill_during_search (6), lost_full (2), as on main |
+| `make test-engine-verilator` | 46,087 | 27 | the same failing tests and counts as main (45,979 and 27), four new checks per case |
+| `make rate-engine` | 4,001,517 | 1 | 41.2, 44.8, 38.4 and 19.3 M matches/s; rate_standing misses 32 M/s at 19.3 M/s, as on main |
+| `make test-spill` | 18 | 0 | four cases and 14 planted faults, before the fix |
+| `make run-spill` | 21 | 0 | six cases (r7 and s5 included) and 15 planted faults; s5 failed before the fix |
+| `make test-top` | 62 | 2 | the listed misses searchwait and refillsearch; spillsmall passes |
+| `make run-top-long` | 8 | 1 | before the fix; capacity passes; spillrate 10.34 M spilled headers/s with the SRAM bus busy 70.3% and rated 32.00 M matches/s (max 307.7 ns), the figures of main; longsearch fails as on main (known issue 5) |
+
+The full check saw 69,924 decisions in `unexpected_full` (12 of them full) and 1,184,598 in `overflow_resume` (792 full) without a difference. The new every-cycle checks were each seen to fail on a planted copy: the running total without the ring's lost records (`tb_queue_spill`, two failures), the count without list removals (`tb_engine`, batch_posts), a return group that ends with reads still outstanding (the shared decoder check in `tb_queue_spill`), the list's full flag updated from the present count (`tb_linked_list`), and the head's ring flag taken one cycle old (`tb_queue_spill`, together with wrong scan and return results).
+
+The engine with its queue manager still misses 120 MHz, and at 77.80 to 82.22 MHz also the 90 MHz core clock. In the queue manager the job choice still waits for the decode of the free list's pointer, and the deleted map's walk for its block RAM's output; a registered map output would cost a cycle on every map walk and slow the ring scan and the returns below the SRAM's rate. The spill rate margin (known issue 6) was not worked on. `make test-pack` ran once, before the fix of the near-tail flag, and packed the whole design into 81,581 of 83,640 TRELLIS_COMB (97.5%) and 160 EBRs; it was not run on main for a comparison at the same commit. The full-device place and route, coverage and hold were not run.
