@@ -41,6 +41,26 @@ The queue manager's testbench (``tb/engine_unit/tb_queue_spill.v``) puts a model
 
 Each test is run against planted faults in the log, the map, the ring scan, returns, compaction and the count, and every planted fault must fail its own check (``tb/engine_unit/run_spill.sh``).
 
+The top-level testbench repeats these cases through the pins, with the SRAM controller, the pin model of the SRAM and resets of every domain. Posts for headers behind 1,024 stale ones scan the chip for about 11.5 us each, so the pins run them smaller where a case needs many pairs (see Spill path under resets and link loss in the top-level tests).
+
+.. table:: Spill-path cases at the pins
+
+   ===========================================================================  ==============  ======
+   Case                                                                         Scenario        Review
+   ===========================================================================  ==============  ======
+   An sram reset while headers spill, and sram and rx resets and a frame-lane   spillreset      R3
+   loss with replay while the ring returns, with a lone header read back
+   inside its write hold first
+   rx, tx, sram and ctrl resets in both phases and a clock loss, then every     spillresetfull  R3
+   header taken back
+   Core resets while headers spill and while the ring returns, then the ring    spillcore       R3
+   filled and read back again
+   64 pairs behind stale headers, 64 deleted records behind a live ring head,   spillorder      R6, R7,
+   the lone header and two posts for one key                                                    S5
+   The full ring with a live head compacts after one record behind it is        spillcompact    S5
+   taken and one more header stored
+   ===========================================================================  ==============  ======
+
 Tests of headers behind searches
 --------------------------------
 

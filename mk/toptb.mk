@@ -19,9 +19,9 @@ TOPTB_IVERILOG := iverilog -g2012 -I tb/top $(addprefix -I,$(RTL_DIRS))
 TOPTB_PROBES := $(if $(shell grep -l 'inbound_fifo' rtl/top/tm_top.v 2>/dev/null | xargs -r grep -l 'outbound_fifo'),-DTOPTB_PROBES)
 TOPTB_RUN := $(PYTHON) tb/top/run_top.py --timeout $(TOPTB_TIMEOUT)
 
-# spillsmall is the longest, about 150 s in Icarus
+# spillsmall and spillreset are the longest, about 150 s each in Icarus
 TOPTB_SCENARIOS := mixed single stall burst16 edge edgespread crc window clockloss frameloss rxreset txreset sramreset ctrlreset corereset \
-                   spillsmall
+                   spillsmall spillreset
 
 # First-window headers behind searches, against the RTL only. The unit model
 # holds its engine for the whole of each search, so it must fail both.
@@ -37,7 +37,8 @@ TOPTB_COUNTEREXAMPLES := $(sort $(wildcard tests/cases/models/link-*.txt))
 TOPTB_UNSCRIPTED := $(filter-out $(patsubst tests/cases/toptb/%.scn,%,$(wildcard tests/cases/toptb/link-*.scn)), \
                       $(patsubst tests/cases/models/%.txt,%,$(TOPTB_COUNTEREXAMPLES)))
 
-toptb_scenario_runs = $(foreach s,$(2),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)')
+# spillreset needs more than the default 400 us of simulated time
+toptb_scenario_runs = $(foreach s,$(2),'$(s)=pass=vvp -n $(1) +scenario=$(s) +events=$(TOPTB_EVENTS)$(if $(filter spillreset,$(s)), +timeout_us=1000)')
 # The wrap-around link cases need more than the default 400 us of simulated time
 toptb_case_runs = $(foreach c,$(TOPTB_CASES),'$(c)=pass=vvp -n $(1) +scenario=case +case=$(c) +timeout_us=800') \
                   $(foreach u,$(TOPTB_UNSCRIPTED),'$(u)=pass=MISSING:no scripted case tests/cases/toptb/$(u).scn')
@@ -112,7 +113,11 @@ test-top-self:
 # of all four, and a 22 us search in one engine under the rated load over all
 # four. The plant runs must fail: a reference one place short, a spill rate
 # target of 1,000 M headers/s, a latency limit of 150 ns and a target of
-# 80 M matches/s per engine.
+# 80 M matches/s per engine. The spill runs under resets, link loss, request
+# order and stale chips follow, and their plants must fail: a reference
+# that holds one header the unit never saw, one that keeps its lists through
+# a core reset, transfers counted out of reset instead of in it, no time
+# allowed for the lone header's read and one deleted record expected to stay.
 TOPTB_LONG_JOBS ?= 3
 TOPTB_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -Itb/top $(addprefix -I,$(RTL_DIRS))
@@ -133,4 +138,14 @@ run-top-long:
 	  'plant-rate:spillrate=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +plant=rate +timeout_us=60000' \
 	  'longsearch=pass=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +timeout_us=2000' \
 	  'plant-limit:longsearch=fail=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +plant=limit +timeout_us=2000' \
-	  'plant-rate:longsearch=fail=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +plant=rate +timeout_us=2000'
+	  'plant-rate:longsearch=fail=$(TOPTB)/long/obj/Vtb_top +scenario=longsearch +plant=rate +timeout_us=2000' \
+	  'spillresetfull=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillresetfull +timeout_us=4000' \
+	  'spillcore=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillcore +timeout_us=4000' \
+	  'spillorder=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillorder +spill_pairs=64 +timeout_us=8000' \
+	  'spillcompact=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillcompact +timeout_us=30000' \
+	  'plant-reference:spillreset=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillreset +plant=reference +timeout_us=2000' \
+	  'plant-resetport:spillreset=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillreset +plant=resetport +timeout_us=2000' \
+	  'plant-hold:spillreset=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillreset +plant=hold +timeout_us=2000' \
+	  'plant-keepstate:spillcore=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillcore +plant=keepstate +timeout_us=4000' \
+	  'plant-ring:spillorder=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillorder +plant=ring +timeout_us=8000' \
+	  'plant-reference:spillcompact=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillcompact +plant=reference +timeout_us=30000'

@@ -131,6 +131,14 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
                            wildcard, then the 40 oldest on chip, so the ring returns past its deleted
                            records, then a returned header; OCCUPANCY, each spilled header written
                            once and every read record known at the controller
+   spillreset              one engine with 1,024 stale headers on chip and random traffic on the         R3, R6
+                           others; a lone header spills and the post behind it frees the chip place
+                           that returns it, read within 64 core cycles of its write; 104 more spill,
+                           then an sram reset among headers that spill, and sram and rx resets and a
+                           frame-lane loss while posts take stale headers and the ring returns;
+                           records in the ring at each, replay after the loss, OCCUPANCY of that
+                           engine, no port transfer in reset and a spill request taken in the first
+                           cycle after each restart
    cases                   every ``.evt`` under ``tests/cases`` and every ``.scn`` of our own           R2, R3
    four-state              Icarus, no control output of tm_top X or Z from 5 us after reset for
                            20 us, an SPI read included; MISO may be Z only while CS_N is high and
@@ -148,13 +156,64 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
                            post for each; each spilled header written to the SRAM exactly once,
                            every record read back, and at least 10 M records written per second
                            from the first write to the last read at the SRAM pins
+   spillresetfull (long)   Verilator, spillreset with 256 headers spilled, rx, tx and ctrl resets       R3, R6
+                           among headers that spill, tx and ctrl resets and a clock loss while the
+                           ring returns, LINK_LOST after the rx resets and link losses, OCCUPANCY
+                           of every engine, and then every header taken back in arrival order
+   spillcore (long)        Verilator, core resets while headers spill and while the ring returns;       R3
+                           state lost, the reference emptied, then the ring filled and read again
+   spillorder (long)       Verilator, 64 header and post pairs behind 1,024 stale headers leave the     R6, R7,
+                           ring empty; one live record at the ring head keeps the 64 deleted records    S5
+                           of the next pairs behind it until a post takes it; the lone header of R6;
+                           two posts for one key take two spilled headers in order and a third waits
+                           for the next header; then every header taken back
+   spillcompact (long)     Verilator, the ring full (33,792 headers), one record behind its live head   S5
+                           taken and one more header stored, so the full ring compacts while a post
+                           takes a record from its middle; OCCUPANCY and ring counts after the move
    ======================  ===========================================================================  ==========
 
-The core reset is tested only between bursts, with every list emptied first, because a core reset loses the lists by design and the reference model has no reset.
+Scenario corereset resets the core only between bursts, with every list emptied first. Scenario spillcore resets it in traffic, as described below.
+
+Spill path under resets and link loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spill scenarios use context 0x0042 of engine 3 and move the random traffic to the other three engines. Headers reach the ring only once the chip holds 1,024, so each scenario first fills the chip with stale headers, which cycle over eight tags so that a post for the oldest one finds it at the list head. A post that takes a header still costs its queue manager about 200 ns, and a post for a header behind the stale ones scans the chip for about 11.5 us. That sets the sizes. The CI run keeps the returned headers on chip and checks the lists through OCCUPANCY, while the full run takes every header back in arrival order, so that every record read from the ring after a reset is checked against the reference.
+
+A soft reset takes effect about 4.1 us after its SPI frame starts. Each disturbance therefore sends its traffic in steps of four events for engine 3 and four random events, 200 ns apart, starting 0.6 us before the reset lands, or 3.1 us before when posts must first free chip places for a return group. The testbench records the ring as the reset lands and checks that it held records, and while reading that the SRAM had read some of them. A link loss comes 1 us into its traffic, so that frames are on the wire, and while reading eight posts go 2 us ahead of it, so that a return group is under way. The ASIC sends nothing while its clock is stopped, so only the frame-lane loss is sure to lose frames, and the replay is checked there. A core reset must raise STATE_LOST, and in the full runs an rx reset and a link loss must raise LINK_LOST, each after IRQ_STATUS was cleared. The CI run leaves those interrupts to scenarios rxreset and frameloss, and reads OCCUPANCY of engine 3 only, to stay within its time.
+
+Every port must take nothing while the logic behind it is in reset: the inbound FIFO's write side (rx), its read side, the outbound FIFO's write side and the spill ports (core), the outbound FIFO's read side (tx), the spill ports from an sram reset to the restart, and the SRAM chip enable from the first sram clock edge in reset. After each reset the testbench counts the cycles to the first transfer at each port. The spill ports must find a request waiting in the first cycle after the restart and take it in that cycle, as the SRAM controller section requires. The receiver trains and both crossing FIFOs flush before their first transfer, so for those ports the cycle count is only reported, and the ctrl port is checked by an SPI frame that starts in the first ctrl cycle after the reset. An sram or core reset can cut a spill write between its address and its data. The SRAM pin model then sees a write of undriven data, which it accepts only within four sram cycles after the controller's sram side enters reset, and the record must be written again before any read of it, since every read record must be known.
+
+A core reset follows the interface document's Link bring-up section. The ASIC model idles its link once it sees state lost. The checker takes every completion that arrived before, against the lists as they were, and the reference then drops every expected completion that is still outstanding, empties its lists and applies again the events that the ASIC has not yet sent. The ASIC sends them from sequence zero, and every later completion is checked against lists that started empty.
+
+The scenarios gave the figures below. Each run checks every completion against the reference, so a record read back wrong from the ring would show as an unexpected completion. In every run with an sram reset among spilled headers, two spill writes were cut between address and data and issued again after the restart, and no read record was unknown.
+
+.. table:: Spill runs under resets (Icarus)
+
+   ==============  ======  =========  ============================================================
+   Run             Checks  Simulated  Notes
+   ==============  ======  =========  ============================================================
+   spillreset      43      143 us     about 95 s of Icarus CPU time on a loaded machine; the
+                                      spill port took its first request in the first cycle after
+                                      both restarts; rx took its first frame 127 to 129 rx cycles
+                                      after its reset, tx its first word 8 or 9 tx cycles after
+   spillresetfull  88      508 us     257 headers spilled, 263 records written (six issued again
+                                      after the sram resets) and all read back; 8 frames
+                                      replayed after the frame-lane loss, none after the clock loss
+   spillcore       49      506 us     4 and 18 expected completions lost with the two core
+                                      resets; the dispatcher took its first frame 5 core cycles
+                                      after each; the ring filled and read back again after them
+   spillorder      40      468 us     4 pairs (``+spill_pairs=4``); ring head and tail equal after
+                                      R7, five positions with one live after S5, the lone header
+                                      read 40 ns after its write at the SRAM balls
+   ==============  ======  =========  ============================================================
+
+These long scenarios were run in Icarus only. The Verilator build of ``run-top-long`` with them did not finish in about 130 minutes on a loaded machine, so spillcompact, spillorder with 64 pairs and the plant runs in ``run-top-long`` have not been run yet. The plants reference, resetport and hold of spillreset, ring of spillorder and keepstate of spillcore were each seen to fail in Icarus.
+
+The stale-chip cases of the review run at the pins only at the sizes that the run time allows. R7 needs the ring to wrap, 32,768 pairs of about 11.5 us each, and S5's first trigger needs more than half the ring deleted behind a live head, about 16,400 pairs. Both run at full size only in the spill unit bench. At the pins spillorder shows the behaviour with 64 pairs through the ring's head and tail positions, read inside the unit, and spillcompact reaches compaction through its second trigger, a full ring that holds a deleted record.
 
 The four-state test samples every nanosecond. The register block enables MISO from CS_N without a clock, so in the time step where CS_N falls the sample can see CS_N low before the enable has settled. MISO is therefore allowed to be Z while CS_N is high and in that one time step, and X is never allowed.
 
-The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, the spill rate run with a target of 1,000 M headers/s, and the long-search run with a latency limit of 150 ns and with a rate target of 80 M matches/s per engine.
+The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, the spill rate run with a target of 1,000 M headers/s, and the long-search run with a latency limit of 150 ns and with a rate target of 80 M matches/s per engine. The spill runs under resets have plants of their own in ``run-top-long``, each of which must fail: spillreset with a reference that holds one stale header the unit never saw (``+plant=reference``), with transfers counted out of reset instead of in it (``+plant=resetport``) and with no time allowed for the lone header's read (``+plant=hold``), spillcore with a reference that keeps its lists through the reset (``+plant=keepstate``), spillorder with one deleted record expected to stay at the ring head (``+plant=ring``), and spillcompact with the reference one header ahead (``+plant=reference``).
 
 .. table:: Make targets
 
@@ -164,7 +223,7 @@ The testbench is proved against a behavioural model of the unit (``tb/top/toptb_
    ``test-top``        every scenario and case against the RTL in Icarus (CI)
    ``test-top-x``      the four-state test against the RTL in Icarus (CI)
    ``test-top-self``   every scenario against the unit model, and each planted fault (CI)
-   ``run-top-long``    the rated, spill and long-search runs against the RTL in Verilator (full runs)
+   ``run-top-long``    the rated, spill, spill-under-reset and long-search runs against the RTL in Verilator (full runs)
    ``coverage``        line coverage of the RTL over the top-level and unit testbenches
    ``gate-smoke``      a scripted case on the synthesized netlist and on the RTL, compared
    ==================  =====================================================================

@@ -714,5 +714,6 @@ module tb_top;
 
     `include "toptb_scenarios.vh"
     `include "toptb_search_scenarios.vh"
+    `include "toptb_spill_scenarios.vh"
 
 endmodule

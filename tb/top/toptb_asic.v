@@ -29,6 +29,7 @@ module toptb_asic #(
     reg        outbound_retrain = 1'b0; // ask once for outbound training
     integer    control_interval = 16;   // outbound frames per acknowledge
     integer    ignore_requests = 0;     // replay requests to miss, so the timer acts
+    reg        hold_after_loss = 1'b0;  // send idle frames after state lost until released
 
     // Event queue from the testbench
     reg [3:0]   queue_kind   [0:QUEUE_DEPTH-1];
@@ -389,6 +390,8 @@ module toptb_asic #(
                 send_pointer = 12'd0;
                 acknowledge = 12'd0;
                 outbound_expected = 10'd0;
+                if (hold_after_loss)
+                    stall = 1'b1;
             end
             state_lost_seen = word[37];
 

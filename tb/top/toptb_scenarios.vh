@@ -559,6 +559,9 @@
     // which 7,168 go to the ring, then a post for each in arrival order.
     // +spill_headers=N sets another count per engine for tracing.
     integer spill_per_engine = 8192;
+
+    // Header and post pairs of the stale-chip cases
+    integer spill_pairs = 4;
     localparam real SPILL_RATE_TARGET = 10.0;
 
     task scenario_spillrate;
@@ -841,6 +844,7 @@
         if ($value$plusargs("offset_ps=%d", burst_offset_ps)) ;
         if ($value$plusargs("plant=%s", plant)) ;
         if ($value$plusargs("spill_headers=%d", spill_per_engine)) ;
+        if ($value$plusargs("spill_pairs=%d", spill_pairs)) ;
         latency_trace = $test$plusargs("latency_trace");
         if ($test$plusargs("no_envelope"))
             asic.envelope_on = 1'b0;
@@ -888,6 +892,11 @@
         "refillsearch": scenario_refillsearch;
         "longsearch":   scenario_longsearch;
         "spillsmall":   scenario_spillsmall;
+        "spillreset":   scenario_spillreset(0);
+        "spillresetfull": scenario_spillreset(1);
+        "spillcore":    scenario_spillcore;
+        "spillorder":   scenario_spillorder(spill_pairs);
+        "spillcompact": scenario_spillcompact;
         "case":       run_case(case_path);
         default: begin
             check(1'b0, "scenario name is known");

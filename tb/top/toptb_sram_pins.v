@@ -144,9 +144,21 @@ module toptb_sram_pins (
         end
     end
 
-    // A write with data that is not driven stores nothing known
+    // A write with data that is not driven stores nothing known. A reset of
+    // the controller's sram side may cut a write between its address and its
+    // data, which leaves that record undefined; the testbench marks those
+    // cycles, and the record must then be written again before it is read.
+    reg     controller_reset = 1'b0;
+    integer reset_undriven_writes = 0;
+
     always @(part.undriven_writes)
-        if (check_enable && part.undriven_writes != 0)
-            $display("FAIL sram pins: write of undriven data at %0t", $time);
+        if (check_enable && part.undriven_writes != 0) begin
+            if (controller_reset) begin
+                reset_undriven_writes = reset_undriven_writes + 1;
+                $display("sram pins: write of undriven data cut by a controller reset at %0t", $time);
+            end else begin
+                $display("FAIL sram pins: write of undriven data at %0t", $time);
+            end
+        end
 
 endmodule
