@@ -1,6 +1,6 @@
 # Engine out-of-context place and route
 
-One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top tm_engine` (with `-nowidelut` up to run 5) and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static --seed N`, seeds 1 to 4 side by side. The target is 120 MHz, a third above the 90 MHz core clock. `make ooc-engine` runs it and fails while any seed misses. No run has met the target. Run 6, on the RTL of 841588c, reaches 77.6 to 79.7 MHz, below even the 90 MHz core clock, and the engine stays a known miss. Run 9, the second engine with fixed window slots, with the spill queue manager, reaches 60.0 to 61.1 MHz, and every seed ends in the queue manager's spill map. It is kept on the branch `engine-fixed-slots-2` and not merged, and main keeps the shifting window, which with the spill queue manager reaches 56.5 MHz (last section).
+One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top tm_engine` (with `-nowidelut` up to run 5) and placed and routed with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --placer static --seed N`, seeds 1 to 4 side by side. The target is 120 MHz, a third above the 90 MHz core clock. `make ooc-engine` runs it and fails while any seed misses. No run has met the target, and after three attempts at the fixed-slot loop of the plan the target is listed as missed. The best figures are 84.93 MHz (run 11, seed 4, the third fixed-slot engine, kept on the branch `engine-fixed-slots-3` because four of it do not fit the device) and 82.22 MHz (run 10, seed 3, the shifting window that main keeps, with the queue manager's full check taken from registers).
 
 ## Figures
 
@@ -15,6 +15,8 @@ One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top 
 | 7, a match row per queued event instead of the batch compare in C0 (8f7cdc9) | 14,808 | 7,503 | 36 | 239 | 79.0 | 76.1 | 72.6 | 79.7 |
 | 7 with the spill queue manager (99d1308), seeds 1 and 2 only | 17,818 | 8,383 | 38 | 287 | 56.5 | 56.6 | not run | not run |
 | 9b, fixed window slots, second attempt, with the spill queue manager | 21,814 | 10,363 | 38 | 323 | 60.0 | 60.8 | 60.7 | 61.1 |
+| 10, shifting window, queue manager with the full check from registers (a72ea88) | 17,681 | 8,336 | 38 | 306 | 81.2 | 77.8 | 82.2 | 80.4 |
+| 11, fixed window slots, third attempt (67c3fbf on `engine-fixed-slots-3`) | 22,129 | 10,583 | 38 | 323 | 83.0 | 75.7 | 84.4 | 84.9 |
 
 Frequencies are nextpnr's final figures in MHz after routing. Run 5 differs from run 4 only by a fix for a deadlock that the event-list replay found, and its spread shows the seed noise. Synthesis of run 5 gives 20,201 LUT4, 379 CCU2C and 260 DPR16X4. Block RAMs are 4 for the input FIFO, 2 for the output FIFO, 16 for the posted list (12 entry, 2 pointer, 2 free list) and 14 for the queue manager (8 header, 1 pointer, 1 free list, 4 filters). The logic is about twice the 9,000 to 11,000 LUTs of the plan. Of run 2, synthesis puts 9,500 LUTs in the window and its compare array, 9,800 in the loop and searches, and about 2,000 in the queue manager.
 
@@ -335,3 +337,102 @@ Tests on the final RTL, except where the note says that a target ran on the RTL 
 The full check saw 69,924 decisions in `unexpected_full` (12 of them full) and 1,184,598 in `overflow_resume` (792 full) without a difference. The new every-cycle checks were each seen to fail on a planted copy: the running total without the ring's lost records (`tb_queue_spill`, two failures), the count without list removals (`tb_engine`, batch_posts), a return group that ends with reads still outstanding (the shared decoder check in `tb_queue_spill`), the list's full flag updated from the present count (`tb_linked_list`), and the head's ring flag taken one cycle old (`tb_queue_spill`, together with wrong scan and return results).
 
 The engine with its queue manager still misses 120 MHz, and at 77.80 to 82.22 MHz also the 90 MHz core clock. In the queue manager the job choice still waits for the decode of the free list's pointer, and the deleted map's walk for its block RAM's output; a registered map output would cost a cycle on every map walk and slow the ring scan and the returns below the SRAM's rate. The spill rate margin (known issue 6) was not worked on. `make test-pack` ran once, before the fix of the near-tail flag, and packed the whole design into 81,581 of 83,640 TRELLIS_COMB (97.5%) and 160 EBRs; it was not run on main for a comparison at the same commit. The full-device place and route, coverage and hold were not run.
+
+## Run 11, fixed window slots, third attempt
+
+We took the second fixed-slot engine (run 9, 9b115c8), merged main into it and worked down its recorded worst paths. The design is the same: lanes by kind, fixed window slots with the age matrix, the slow-path queue and the shared list stream. What changed is where each decision outside the loop starts and how far its result travels in the cycle.
+
+It is kept on the branch `engine-fixed-slots-3` (d611c88) and not merged. At 21,301 logic cells with its queue manager it is about 4,400 above the present engine of run 10, and the design with four of the present engine already packs at 97.5% of the logic cells, so four of it do not fit.
+
+The merged engine first ran as before: `make test-engine-unit` gave 20,724 passed, `make test-engine` 19,817 passed and the same six failures of waiting_latency. With main's queue manager it synthesized to 21,591 logic cells and routed at 67.55 and 66.53 MHz (seeds 1 and 2). Seed 1 ended in the engine, from the loop's commit through the window removal into the stream's refill restart and the slow path's member bits. Seed 2 ended in the queue manager's free FIFO.
+
+```
+ERROR: Max frequency for clock 'clk': 67.55 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source loop.commit_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  14.80 Source slow_path.member_TRELLIS_FF_Q_11.M
+Info: 2.76 ns logic, 12.04 ns routing
+```
+
+### Changes
+
+| Change | Path it cut |
+|---|---|
+| The slow-path head decision is registered, and its completion, store, append, flag changes and counter read reach the other units in the next cycle. The next decision counts what is on its way. | head through the counter-read arbitration and the input FIFO's take into the lane age matrix (run 9, seed 2), and the head's fan-out into the completion path, the append queue, the posted count and the flags |
+| The counter-read port goes to the slow-path head only when the head asked for it in the previous cycle, from a flip-flop. | the same |
+| The offers no longer mask the entry that retires in the cycle, which was already excluded by its own state. | head decision into the offer register |
+| Refill restarts of a deep pass wait for the window's room instead of the commit's removal mask. | seed 1 of the merged engine |
+| The order masks around the oldest waiting post are formed from its one-hot place and the head mask, without rotations, and the candidate is kept one-hot. | candidate pick through two barrel rotations into `ahead_of_candidate` (engine alone, 76.4 MHz) |
+| The window's room is registered from the slots, the landing and the removals of the cycle. | window valid bits through the 32-bit room chain into the stream's offer decision |
+| Rank 1's second select in S2 runs through lane 0's select, which S1 no longer needs. | area, about 700 LUT4 |
+
+Two faults came up on the way. With the slow-path append a cycle later, the posted list looked empty to the loop for one cycle while the post was between the queue and the append queue, so a header that needed that post missed the window and searched for it. No result was wrong, but the stale rate fell from 33.9 to 10.7 M matches/s (`rate_stale` in a short Verilator run of 100,000 matches, on the first commit of this work). The stream's empty flag and the near-full sum now count a post on its way, and the rate is back at 33.7 M/s. A registered room that ignored the removals of its cycle made refill one cycle late, and refill_during_search then failed its bound of 11 cycles. The removals are now in the register, which makes it exact. A registered copy of the next-header compare of the batch load was also tried. It read the post keys of the previous cycle and let the rates fall to 25.3 (alternating), 12.2 (stale) and 18.0 M/s (32 standing receives), so it was taken out.
+
+### Figures
+
+`make ooc-engine` on the final RTL, with the queue manager of dcecda2 (before run 10), 120 MHz asked, static placer.
+
+| | Run 9c (9b115c8, older queue manager) | Merged, before this work | Run 11, final |
+|---|---|---|---|
+| LUT4 (synthesis) | 18,914 | 19,287 | 18,965 |
+| CCU2C | 519 | 506 | 522 |
+| DPR16X4 | 323 | 323 | 323 |
+| logic cells (LUT4 + 2 per CCU2C + 4 per DPR16X4) | 21,244 | 21,591 | 21,301 |
+| TRELLIS_COMB (nextpnr) | 22,074 | 22,419 | 22,129 |
+| flip-flops | 10,363 | 10,406 | 10,583 |
+| DP16KD | 38 | 38 | 38 |
+| seed 1, MHz | 60.09 | 67.55 | 82.95 |
+| seed 2, MHz | 61.11 | 66.53 | 75.67 |
+| seed 3, MHz | 60.70 | not run | 84.36 |
+| seed 4, MHz | 59.89 | not run | 84.93 |
+
+```
+ERROR: Max frequency for clock 'clk': 82.95 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source stream.list.buffer_read_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  12.06 Source slow_path.offered_TRELLIS_FF_Q_12.M
+Info: 2.32 ns logic, 9.73 ns routing
+ERROR: Max frequency for clock 'clk': 75.67 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source stream.list.buffer_read_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.22 Source slow_path.offered_TRELLIS_FF_Q_4.M
+Info: 2.50 ns logic, 10.71 ns routing
+ERROR: Max frequency for clock 'clk': 84.36 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source slow_path.candidate_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  11.85 Source slow_path.offered_TRELLIS_FF_Q_8.M
+Info: 2.50 ns logic, 9.35 ns routing
+ERROR: Max frequency for clock 'clk': 84.93 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source engine_reset_TRELLIS_FF_Q.Q
+Info:      setup  0.29  11.77 Source queue_manager.return_quota_TRELLIS_FF_Q_3.LSR
+Info: 2.63 ns logic, 9.14 ns routing
+```
+
+Seeds 1 to 3 end in the same engine path. The list stream's entry, read from the list's distributed RAM buffer, goes through the multiplexer that shares the offer compares with the candidate post, one of the 16 compares with cancel and the eligibility into the offer register. Seeds 1 and 2 start at the buffer's read pointer, and seed 3 at the candidate's valid bit, which selects the operand of that multiplexer. About four fifths of each path is routing, because the entry fans out to the 16 compares of the slow-path queue and to the stream. Seed 4 ends in the queue manager, at the engine's reset register fanning out into `return_quota`. The queue manager's count and full check are no longer on any worst path. During the work, with the first set of changes, seeds 1 and 2 routed at 70.52 and 70.73 MHz and both ended inside the queue manager (its free FIFO into the list's write data, and the spill map into `job`), so the queue manager limits some placements near 70 MHz.
+
+To see the engine's own paths, the queue manager was replaced for hand runs by a stub that takes every input into a register and drives every output from one (no make target, not in the repository). Seeds 1 and 2 on the final RTL gave 84.55 and 81.49 MHz at 16,953 TRELLIS_COMB. On the way the engine alone went from 76.42 MHz (seed 1, after the first commit) to 83.28 and 84.30 MHz once the candidate masks lost their rotations. Seed 2 of the final stub run ends in the offer compare as above, and seed 1 in the take: from the offer register through the oldest-taker pick and its handle read into the stream's completion buffer (3.03 ns logic).
+
+Area went down by 290 logic cells only. The shared select saved about 700 LUT4, and the registers and one-hot masks of the changes above took back about half of that. The engine with its queue manager is still about 6,300 logic cells above the 15,000 that four engines with a tenth of room need, and the first-match selects (four now) and the 49 compares with cancel remain the largest blocks.
+
+The placement of seed 1 is `run11-seed1.png`: the queue manager red, the window green, the loop blue, the slow-path queue orange, the lanes purple, the list stream cyan, the completion path magenta and the input FIFO lime.
+
+### Tests
+
+The engine's tests on the final RTL (7a1ecae), with `BUILD` pointing at a build folder of this work. `make ooc-engine`, `make test-engine` and the hand run of the stub ran side by side, and the Verilator targets after them.
+
+| Target | Passed | Failed | Note |
+|---|---|---|---|
+| `make lint-engine` | 4 | 0 | |
+| `make test-engine-unit` | 20,724 | 0 | none of its benches holds a module changed here |
+| `make test-engine-chains` | 3 | 0 | |
+| `make test-reference` | 65 | 0 | |
+| `make test-engine` | 19,817 | 6 | all failures in waiting_latency, the same six as run 9 |
+| `make test-engine-verilator` | 46,237 | 7 | six in waiting_latency as above, and one in refill_during_search |
+| `make rate-engine` | 4,001,510 | 0 | 37.5, 35.9, 33.7 and 37.5 M matches/s (alternating, same key, stale, 32 standing receives) |
+| `make ooc-engine` | 0 | 4 | 82.95, 75.67, 84.36 and 84.93 MHz against 120 |
+
+In Icarus (seed 1) every latency that waiting_latency measures equals the figure that the specification gives for run 9, for example 6 cycles idle, 9 behind a deep search, 12 behind a post behind a waiting cancel and 13 behind five misses. In Verilator (seed 2) the header whose receive becomes the 32nd live entry right after entry 1 completes takes 14 cycles against the bound of 11, where run 9 passed. The cause was not found in the time of this work. One candidate is the deep pass's restart for refill, which now waits for the registered window room and so starts a cycle after the commit's removal rather than in it.
+
+A last change (d611c88) lets the loop tell the stream of a removal in its commit from a flip-flop, so that a deep pass restarts for refill in the commit cycle, as before the registered room. `make test-engine-verilator` on it gave 46,238 passed and 6 failed, all six in waiting_latency, so refill_during_search passes again, with 37.5, 35.9 and 33.6 M matches/s in the short rate tests of that target. `make test-engine` and `make ooc-engine` were not run on d611c88.
+
+### What remains
+
+The 120 MHz target is missed on every seed, by about 35 MHz on the best one. This is the third fixed-slot attempt, so the target is now listed as missed with this figure and cause. The best figure is 84.93 MHz (seed 4), and the engine alone reaches 84.55 MHz. The remaining engine path is the offer step: a streamed entry goes from the list buffer to the 16 slow-path compares and into the offer register in one cycle, over nets that span the slow-path queue. Cutting it needs an offer stage in the stream, so that the entry is registered beside the compares before it is compared, with the take one cycle later, and the stream's landing and pass decisions moved with it. The engine's reset register is the next path after it (seed 4) and wants a copy per unit. Area was barely touched, and the engine with its queue manager stays about 6,300 logic cells above what four engines and their room allow.
+
+Not run on this RTL: the top-level testbench, the pin-to-pin latency, coverage, hold, and the full-device place and route.
