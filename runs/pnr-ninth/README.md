@@ -29,4 +29,4 @@ Since the static placement itself had not routed in about 14,900 s, both runs we
 
 ## Outcome
 
-The placer is not what keeps the design from routing. The analytic placer gives a little more core and sram estimate, but half again as much wire and a router that got through 157,000 iterations where the static placement allowed 399,000 in the same time, so the static placer stays in the flow. The design has to shrink, or its engines have to become shorter in wire, before any placer can route it. The queue manager's full check taken from registers (runs/engine-ooc, run 10, a72ea88) came after these runs and saves about 380 TRELLIS_COMB per engine, which leaves the design near 96%, and it has not been placed in the device.
+The placer is not what keeps the design from routing. The analytic placer gives a little more core and sram estimate, but half again as much wire and a router that got through 157,000 iterations where the static placement allowed 399,000 in the same time, so the static placer stays in the flow. The design has to shrink, or its engines have to become shorter in wire, before any placer can route it. The queue manager's full check taken from registers (runs/engine-ooc, run 10, a72ea88) came after these runs and saves about 380 TRELLIS_COMB in one engine synthesized alone, but the whole design packs into 81,721 TRELLIS_COMB (97.7%, `test-pack` at 2d88757), only 108 fewer, and it has not been placed in the device.
