@@ -71,7 +71,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 10. **Floorplan regions are not used.** The static placer gave each engine about a quarter of the die at 81% of the logic cells (runs/pnr-fifth), but at 97% it split engines 0 and 1 into two parts each (runs/pnr-eighth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least two tx cycles (13.3 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
-13. **make run-top-long did not build on 2d88757.** With the spill scenarios under resets in the testbench, Verilator's C++ compile of the top-level testbench ran for more than 2 h 45 min on one file and had not finished when this was written, where it took about 35 min before. So the rated, spread, capacity, spill rate and long-search runs were not repeated on the present RTL (their last figures are from 4fe6d80), and the new long scenarios and their plants have not run as a make target. The cause was not looked into.
+13. **make run-top-long did not build on 2d88757.** With the spill scenarios under resets in the testbench, Verilator's C++ compile of the top-level testbench ran for more than 2 h 45 min on one file and was then stopped, where it took about 35 min before. That file holds the testbench's initial block as one coroutine of 1,077,085 lines with every scenario task inlined (102 MB of C++, against 70 MB before the spill scenarios). Built by hand with `OPT_FAST=-O0` instead of Verilator's `-Os`, the same testbench compiled in 9 min, but no scenario has run on that build yet and the make target still uses `-Os`. So the rated, spread, capacity, spill rate and long-search runs were not repeated on the present RTL (their last figures are from 4fe6d80), and the new long scenarios and their plants have not run as a make target. 
 
 ## Repository
 
