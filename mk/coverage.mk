@@ -8,6 +8,10 @@ COVERAGE := $(BUILD)/coverage
 COVERAGE_MINIMUM := 90
 COVERAGE_VERILATOR := verilator --binary --timing -j 4 --coverage-line -Wno-fatal -Wno-lint -Wno-style \
                       -Wno-MULTIDRIVEN
+# The top-level testbench is built in two steps, so that its largest files
+# are compiled at -O0 as in run-top-long
+COVERAGE_TOP_VERILATOR := verilator --cc --exe --main --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style \
+                          -Wno-MULTIDRIVEN
 
 # Unit runs as name:bench:group:parameters:plusargs, lists comma-separated.
 # These are the runs of each unit target that must pass, at their CI sizes.
@@ -54,9 +58,11 @@ coverage:
 	@rm -f $(RESULTS)/coverage.txt $(COVERAGE)/merged.dat $(COVERAGE)/merged.info
 	@start=$$(date +%s); \
 	top_reason=""; \
-	$(COVERAGE_VERILATOR) -Itb/top $(addprefix -I,$(RTL_DIRS)) $(TOPTB_PROBES) --top-module tb_top \
-	  -Mdir $(COVERAGE)/top tb/top/tb_top.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) $(TOPTB_DUT) \
-	  > $(COVERAGE)/top.build.log 2>&1 || top_reason="MISSING:build failed, see $(COVERAGE)/top.build.log"; \
+	{ $(COVERAGE_TOP_VERILATOR) -Itb/top $(addprefix -I,$(RTL_DIRS)) $(TOPTB_PROBES) --top-module tb_top \
+	    -Mdir $(COVERAGE)/top tb/top/tb_top.v $(TOPTB_MODELS) $(TOPTB_REFERENCE) $(TOPTB_DUT) > $(COVERAGE)/top.build.log 2>&1 \
+	  && $(call toptb_large_cpp_rules,$(COVERAGE)/top) \
+	  && $(MAKE) -C $(COVERAGE)/top -f Vtb_top.mk -f large_files.mk -j 8 Vtb_top >> $(COVERAGE)/top.build.log 2>&1; } \
+	  || top_reason="MISSING:build failed, see $(COVERAGE)/top.build.log"; \
 	runs=(); names=(); \
 	for run in $(coverage_top_runs); do \
 	  name=$${run%%=*}; names+=("$$name"); \

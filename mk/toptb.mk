@@ -119,15 +119,39 @@ test-top-self:
 # a core reset, transfers counted out of reset instead of in it, no time
 # allowed for the lone header's read and one deleted record expected to stay.
 TOPTB_LONG_JOBS ?= 3
-TOPTB_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+TOPTB_VERILATOR := verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                    -Itb/top $(addprefix -I,$(RTL_DIRS))
+
+# The testbench's initial block becomes one coroutine of about a million
+# lines, and gcc at Verilator's -Os did not finish that file in 2 h 45 min.
+# Files over 20 MB are compiled at -O0 and the rest at -Os, so the design
+# keeps its speed. They skip the precompiled header, which is built at -Os
+# and which gcc refuses at another level.
+TOPTB_LARGE_CPP := 20000000
+toptb_large_cpp_rules = find $(1) -name '*.cpp' -size +$(TOPTB_LARGE_CPP)c -printf '%f\n' | sed 's/\.cpp$$//' \
+                        | awk '{ print $$0 ".o: OPT_FAST := -O0"; print $$0 ".o: VK_PCH_I_FAST :=" }' > $(1)/large_files.mk
+
+# Build of the testbench in Verilator into folder $(1), kept while its
+# inputs are unchanged. Sets reason when it fails.
+TOPTB_LONG_INPUTS := $(sort $(wildcard tb/top/*.v tb/top/*.vh)) $(TOPTB_REFERENCE) $(TOPTB_DUT)
+toptb_long_build = hash=$$(flow/input_hash.sh "$$(verilator --version) $(TOPTB_VERILATOR) $(TOPTB_PROBES) $(TOPTB_LARGE_CPP)" \
+                     $(TOPTB_LONG_INPUTS)); \
+  if flow/stage_current.sh $(1)/obj/Vtb_top "$$hash"; then \
+    echo "$@: testbench unchanged, kept $(1)/obj/Vtb_top"; \
+  else \
+    rm -rf $(1)/obj; \
+    { $(TOPTB_VERILATOR) $(TOPTB_PROBES) --top-module tb_top -Mdir $(1)/obj tb/top/tb_top.v $(TOPTB_MODELS) \
+        $(TOPTB_REFERENCE) $(TOPTB_DUT) > $(1)/build.log 2>&1 \
+      && $(call toptb_large_cpp_rules,$(1)/obj) \
+      && $(MAKE) -C $(1)/obj -f Vtb_top.mk -f large_files.mk -j 8 Vtb_top >> $(1)/build.log 2>&1 \
+      && echo "$$hash" > $(1)/obj/Vtb_top.sha256; } \
+    || reason="Verilator build failed, see $(1)/build.log"; \
+  fi
 
 run-top-long:
 	@mkdir -p $(TOPTB)/long $(RESULTS)
 	@reason=""; \
-	$(TOPTB_VERILATOR) $(TOPTB_PROBES) --top-module tb_top -Mdir $(TOPTB)/long/obj tb/top/tb_top.v $(TOPTB_MODELS) \
-	  $(TOPTB_REFERENCE) $(TOPTB_DUT) > $(TOPTB)/long/build.log 2>&1 \
-	  || reason="Verilator build failed, see $(TOPTB)/long/build.log"; \
+	$(call toptb_long_build,$(TOPTB)/long); \
 	$(TOPTB_RUN) --timeout 3600 --jobs $(TOPTB_LONG_JOBS) --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/long \
 	  --build-failed "$$reason" \
 	  'rated=pass=$(TOPTB)/long/obj/Vtb_top +scenario=rated +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
@@ -148,4 +172,21 @@ run-top-long:
 	  'plant-hold:spillreset=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillreset +plant=hold +timeout_us=2000' \
 	  'plant-keepstate:spillcore=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillcore +plant=keepstate +timeout_us=4000' \
 	  'plant-ring:spillorder=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillorder +plant=ring +timeout_us=8000' \
+	  'plant-half:spillorder=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillorder +spill_part=s5 +spill_pairs=40 +plant=half +timeout_us=8000' \
 	  'plant-reference:spillcompact=fail=$(TOPTB)/long/obj/Vtb_top +scenario=spillcompact +plant=reference +timeout_us=30000'
+
+# The stale-chip cases of the review at full size, about 11.5 us of
+# simulated time a pair: R7 with 32,768 pairs, so the ring wraps, and S5
+# with a live ring head and 16,500 pairs, past the half-ring trigger of
+# compaction. They take about two hours and one hour side by side.
+FULL_RUNS += run-spill-full
+.PHONY: run-spill-full
+
+run-spill-full:
+	@mkdir -p $(TOPTB)/spill $(RESULTS)
+	@reason=""; \
+	$(call toptb_long_build,$(TOPTB)/spill); \
+	$(TOPTB_RUN) --timeout 14400 --jobs 2 --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/spill \
+	  --build-failed "$$reason" \
+	  'spillorder-r7=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=r7 +spill_pairs=32768 +timeout_us=450000' \
+	  'spillorder-s5=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=s5 +spill_pairs=16500 +timeout_us=250000'

@@ -560,8 +560,10 @@
     // +spill_headers=N sets another count per engine for tracing.
     integer spill_per_engine = 8192;
 
-    // Header and post pairs of the stale-chip cases
+    // Header and post pairs of the stale-chip cases, and which of the two
+    // cases runs (r7, s5 or both)
     integer spill_pairs = 4;
+    reg [8*8-1:0] spill_part = "both";
     localparam real SPILL_RATE_TARGET = 10.0;
 
     task scenario_spillrate;
@@ -845,6 +847,7 @@
         if ($value$plusargs("plant=%s", plant)) ;
         if ($value$plusargs("spill_headers=%d", spill_per_engine)) ;
         if ($value$plusargs("spill_pairs=%d", spill_pairs)) ;
+        if ($value$plusargs("spill_part=%s", spill_part)) ;
         latency_trace = $test$plusargs("latency_trace");
         if ($test$plusargs("no_envelope"))
             asic.envelope_on = 1'b0;

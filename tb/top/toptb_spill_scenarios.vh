@@ -746,60 +746,107 @@
         end
     endfunction
 
+    // Compactions started in each queue manager
+    integer compactions [0:3];
+    integer compaction_engine;
+    initial
+        for (compaction_engine = 0; compaction_engine < 4; compaction_engine = compaction_engine + 1)
+            compactions[compaction_engine] = 0;
+`ifndef TOPTB_MODEL
+    wire [3:0] compacting_now = {dut.engines[3].match_engine.queue_manager.compacting,
+                                 dut.engines[2].match_engine.queue_manager.compacting,
+                                 dut.engines[1].match_engine.queue_manager.compacting,
+                                 dut.engines[0].match_engine.queue_manager.compacting};
+    reg  [3:0] compacting_before = 4'b0000;
+    always @(posedge dut.clk_core) begin
+        compacting_before <= compacting_now;
+        for (compaction_engine = 0; compaction_engine < 4; compaction_engine = compaction_engine + 1)
+            if (compacting_now[compaction_engine] && !compacting_before[compaction_engine])
+                compactions[compaction_engine] = compactions[compaction_engine] + 1;
+    end
+`endif
+
+    // Deleted records behind a live head that start compaction, as the
+    // queue manager counts them (more than half the ring)
+    localparam integer RING_HALF_DELETED = 16385;
+
     // Stale chips (R7, S5) and request order (R6) at the pins. The chip of
     // one engine holds 1,024 stale headers throughout, so every header
-    // spills and every post for one of them scans the chip first.
+    // spills and every post for one of them scans the chip first. At full
+    // size R7 runs 32,768 pairs, so the ring wraps, and S5 runs past half
+    // the ring, so the live head's deleted records start compaction.
     task scenario_spillorder;
         input integer pairs;
-        integer n;
+        integer n, pairs_r7, pairs_s5, compactions_before, trigger;
         begin
+            pairs_r7 = (spill_part == "s5") ? 0 : pairs;
+            pairs_s5 = (spill_part == "r7") ? 0 : pairs;
             fill_spill_engine(0, 0);
 
             // R7: each pair leaves a deleted record at the ring head, which
             // the head passes at once
-            for (n = 0; n < pairs; n = n + 1) begin
-                wait_queue_below(256);
-                send_spilled;
-                take_spilled;
-            end
-            wait_outstanding_zero(4000000.0);
-            #2000;
-            tally_completions;
-            $display("%0s: r7 %0d pairs, ring %0s", scenario, pairs, spill_state(0));
-            check(completion_tally[6] == 0 && completion_tally[2] == pairs, "every pair matched, no header returned with overflow");
+            if (pairs_r7 > 0) begin
+                for (n = 0; n < pairs_r7; n = n + 1) begin
+                    wait_queue_below(256);
+                    send_spilled;
+                    take_spilled;
+                end
+                wait_outstanding_zero(4000000.0);
+                #2000;
+                tally_completions;
+                $display("%0s: r7 %0d pairs, ring %0s", scenario, pairs_r7, spill_state(0));
+                check(completion_tally[6] == 0 && completion_tally[2] == pairs_r7, "every pair matched, no header returned with overflow");
 `ifndef TOPTB_MODEL
-            // Planted fault: one deleted record expected to stay
-            check(ring_live(0) == 0 && ring_span(0) == ((plant == "ring") ? 1 : 0), "deleted records passed at the ring head at once");
+                // Planted fault: one deleted record expected to stay
+                check(ring_live(0) == 0 && ring_span(0) == ((plant == "ring") ? 1 : 0), "deleted records passed at the ring head at once");
 `endif
+            end
 
             // S5: pairs behind one live record at the ring head stay in the
-            // ring as deleted records until that record goes
-            send_header(SPILL_CONTEXT, 24'h77, 32'h6500, 2'b00);
-            for (n = 0; n < pairs; n = n + 1) begin
-                wait_queue_below(256);
-                send_spilled;
-                take_spilled;
+            // ring as deleted records until that record goes, or until more
+            // than half the ring is deleted and compaction closes them up
+            if (pairs_s5 > 0) begin
+                // Planted fault: compaction expected from 32 deleted records
+                trigger = (plant == "half") ? 32 : RING_HALF_DELETED;
+                compactions_before = compactions[spill_engine];
+                send_header(SPILL_CONTEXT, 24'h77, 32'h6500, 2'b00);
+                for (n = 0; n < pairs_s5; n = n + 1) begin
+                    wait_queue_below(256);
+                    send_spilled;
+                    take_spilled;
+                end
+                wait_outstanding_zero(4000000.0);
+                #2000;
+                $display("%0s: s5 live head and %0d pairs, %0d compactions, ring %0s", scenario, pairs_s5,
+                         compactions[spill_engine] - compactions_before, spill_state(0));
+`ifndef TOPTB_MODEL
+                if (pairs_s5 < trigger) begin
+                    check(compactions[spill_engine] == compactions_before, "no compaction below half the ring deleted");
+                    check(ring_live(0) == 1 && ring_span(0) == pairs_s5 + 1, "deleted records kept behind the live ring head");
+                end else begin
+                    // After the compaction the ring holds the live head and
+                    // the deleted records of the pairs stored since, with
+                    // 64 positions allowed for pairs in flight at its end
+                    check(compactions[spill_engine] > compactions_before, "compaction started past half the ring deleted");
+                    check(ring_live(0) == 1 && ring_span(0) >= 1 && ring_span(0) <= pairs_s5 - RING_HALF_DELETED + 1 + 64,
+                          "deleted records closed up behind the live ring head");
+                end
+`endif
+                send_post(SPILL_CONTEXT, 24'h77, 32'h6500, 1'b0, 1'b0, 2'b00);
+                wait_outstanding_zero(4000000.0);
+                #2000;
+                $display("%0s: s5 live head taken, ring %0s", scenario, spill_state(0));
+`ifndef TOPTB_MODEL
+                check(ring_live(0) == 0 && ring_span(0) == 0, "ring empty once its live head was taken");
+`endif
             end
-            wait_outstanding_zero(4000000.0);
-            #2000;
-            $display("%0s: s5 live head and %0d pairs, ring %0s", scenario, pairs, spill_state(0));
-`ifndef TOPTB_MODEL
-            check(ring_live(0) == 1 && ring_span(0) == pairs + 1, "deleted records kept behind the live ring head");
-`endif
-            send_post(SPILL_CONTEXT, 24'h77, 32'h6500, 1'b0, 1'b0, 2'b00);
-            wait_outstanding_zero(4000000.0);
-            #2000;
-            $display("%0s: s5 live head taken, ring %0s", scenario, spill_state(0));
-`ifndef TOPTB_MODEL
-            check(ring_live(0) == 0 && ring_span(0) == 0, "ring empty once its live head was taken");
-`endif
 
             r6_lone_header;
             r6_same_key;
             check_occupancy;
             drain_lists;
             check_occupancy;
-            check_spill_records(2 * pairs + 6, 2 * pairs + 6);
+            check_spill_records(pairs_r7 + pairs_s5 + (pairs_s5 > 0 ? 1 : 0) + 5, pairs_r7 + pairs_s5 + (pairs_s5 > 0 ? 1 : 0) + 5);
         end
     endtask
 
@@ -831,8 +878,11 @@
             check(ring_live(0) == 32767 && ring_span(0) <= 32768, "ring compacted, every live record kept once");
 `endif
             check_occupancy;
+            // The post for the newest header scans the whole ring, about
+            // 1.1 ms, while the second compaction runs
             send_post(SPILL_CONTEXT, SPILLED_SOURCE, 32'h6300 + 9, 1'b0, 1'b0, 2'b00);
             send_post(SPILL_CONTEXT, SPILLED_SOURCE, 32'h6300 + 32768, 1'b0, 1'b0, 2'b00);
+            wait_outstanding_zero(4000000.0);
             check_occupancy;
             check_spill_records(32769, 2);
         end
