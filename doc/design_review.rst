@@ -203,9 +203,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E11
      - Same review: an entry lost to an unread double-bit error still counts toward the full check, so 2,047 good entries and one lost one reject a post that the reference accepts
      - low
-     - None yet: the entry is found lost only when it is read
-     - ``test-engine`` lost_full
-     - open
+     - A post that finds the list full walks the whole RAM list first and removes every lost entry it meets; it is appended if any was lost
+     - ``test-engine`` lost_full, ``test-engine-verilator`` lost_full, and posted_full for the list that is full without a lost entry
+     - passed
    * - E12
      - Same review: with one to four entries in RAM behind a full window, a restart of the stream from the head can hold the tail entry against every append, and the loop stops once the append queue is full
      - low

@@ -150,7 +150,7 @@ Every position gets one of four outcomes: commit, launch, end (commit, and cut e
    empty, and no header behind it in the batch
    post, filter count not zero or unsafe, and the         launch scan
    unexpected list not empty
-   post, posted list full                                 end, type 5, post reject set
+   post, posted list full                                 launch purge walk
    post, no place left in this batch                      stop
    post, otherwise                                        commit, appended or taken by a later header
    cancel, hit in the window                              end, type 3
@@ -168,6 +168,8 @@ A batch has two places for posts that stay in the list: the window top, when the
 A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
 
 The outcomes follow the engine loop model (see Models), including its two rules for overflow: while a header's deep search is pending and the unexpected list is full, later headers wait even on a window hit, and while any search is pending, a header that arrives in overflow waits, so that types 5 and 6 leave in event order. A scan decides between type 5 and appending its post from the posted count at the time it was launched, because window hits during the scan can only free entries behind it.
+
+A post that finds the list full is not rejected at once. The list may hold entries with a double-bit error that no read has found yet, and the sequential rules treat such an entry as never posted. So the post launches a purge walk, a deep search that matches nothing and walks the whole RAM list, removing every lost entry it meets with its type 7 completion. A scan that finds no stored header while its post saw a full list goes on into the same walk. If the walk, or refill during the scan, removed at least one lost entry, the post is appended. Otherwise it returns type 5 and sets post reject. Window entries are never lost, because refill drops a lost entry instead of landing it. The walk costs about one cycle per RAM entry, 2,016 cycles at a full list, and it happens once per full list, since post reject then holds every later post until a resume. For example, take 2,047 good entries and one whose next read will find two flipped bits, then a post. The walk removes the lost entry and sends its type 7 completion, and the post is appended as the 2,048th entry.
 
 A post reads its filter counter when it enters the event queue (see Unexpected-queue manager). When no header is stored and none is on its way to the queue manager, the count is not used, because no header can match. This matters after a reset, while the counters are being cleared.
 
@@ -252,7 +254,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three events need more than the loop. A header that misses the window while the RAM list is not empty runs a deep search of the RAM list. A post whose filter is not zero runs a scan of the unexpected list. A cancel whose receive is not in the window runs a deep search by handle. One search runs at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends.
+Three events need more than the loop. A header that misses the window while the RAM list is not empty runs a deep search of the RAM list. A post whose filter is not zero runs a scan of the unexpected list. A cancel whose receive is not in the window runs a deep search by handle. A post at a full list also runs the purge walk described above. One search runs at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends.
 
 While a search is pending the loop goes on with the events behind it. A header that hits the window commits, because the pending event can only take an entry beyond the window, land behind every current entry, or take a stored header. A cancel is compared with the window in event order and removes its receive at once on a hit. The first event that can do neither (a window miss, a post, a cancel that misses the window, a resume) stops the loop until the search ends. The searching event returns its completion when the search ends. Its completion can therefore follow completions of later events.
 

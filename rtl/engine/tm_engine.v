@@ -69,6 +69,7 @@ module tm_engine #(
     localparam [1:0] DEEP = 2'd0;
     localparam [1:0] CANCEL_SEARCH = 2'd1;
     localparam [1:0] SCAN = 2'd2;
+    localparam [1:0] PURGE = 2'd3;
 
     localparam [2:0] SEARCH_IDLE = 3'd0;
     localparam [2:0] SEARCH_FLUSH = 3'd1;
@@ -443,12 +444,14 @@ module tm_engine #(
     reg [3:0]   next_go;
     reg [1:0]   places;
     reg [1:0]   placed;
+    reg [3:0]   purge;
 
     // Decisions registered at the end of C2
     reg         commit_ok;
     reg [3:0]   decided;
     reg [143:0] decided_pick;
     reg [7:0]   decided_outcome;
+    reg [3:0]   decided_purge;
     reg [3:0]   decided_found;
     reg         decided_room;
     wire        decided_launch;
@@ -499,6 +502,7 @@ module tm_engine #(
         // outcome of every position
         for (k = 0; k < 4; k = k + 1) begin
             outcome[k * 2 +: 2] = STOP;
+            purge[k] = 1'b0;
             if (batch_valid[k]) begin
                 case (batch_kind[k * 2 +: 2])
                     HEADER:
@@ -524,9 +528,13 @@ module tm_engine #(
                             outcome[k * 2 +: 2] = GO;
                         else if (!queue_zero_now[k] && !seen_qm_empty)
                             outcome[k * 2 +: 2] = queue_maybe_now[k] && !header_behind[k] ? STOP : LAUNCH;
-                        else if (posted >= 12'd2048)
-                            outcome[k * 2 +: 2] = LAST;
-                        else
+                        // A full list may hold entries lost to double-bit
+                        // errors that no read has found yet. The reference
+                        // never counts them, so the post walks the list first.
+                        else if (posted >= 12'd2048) begin
+                            outcome[k * 2 +: 2] = LAUNCH;
+                            purge[k] = 1'b1;
+                        end else
                             outcome[k * 2 +: 2] = GO;
                     CANCEL:
                         if (found[k])
@@ -781,7 +789,8 @@ module tm_engine #(
     reg         truncated;
 
     // A deep search matches with the entry's wildcards, a cancel search by context and handle.
-    wire taken_match = search_kind == CANCEL_SEARCH
+    wire taken_match = search_kind == PURGE ? 1'b0
+        : search_kind == CANCEL_SEARCH
         ? taken_data[97:82] == search_key[71:56] && taken_data[23:0] == search_id
         : taken_data[97:82] == search_key[71:56]
           && (taken_data[25] || taken_data[81:58] == search_key[55:32])
@@ -802,7 +811,9 @@ module tm_engine #(
     wire        in_result = search_state == SEARCH_RESULT;
 
     wire result_store = search_kind == DEEP && !qm_full;
-    wire result_append = search_kind == SCAN && !scan_result_hit && !search_full;
+    reg         purge_found;
+    wire result_append = (search_kind == SCAN && !scan_result_hit && !search_full)
+                         || (search_kind == PURGE && purge_found);
     wire result_side = !result_store && !result_append;
     wire append_room = append_count < 4'd8;
     wire result_to_window = ram_empty && room;
@@ -881,7 +892,7 @@ module tm_engine #(
         for (k = 0; k < 4; k = k + 1) begin
             launch_at[k] = decided[k] && decided_outcome[k * 2 +: 2] == LAUNCH;
             launch_comb = launch_comb | launch_at[k];
-            launch_kind_comb = launch_kind_comb | ({2{launch_at[k]}} & {batch_kind[k * 2], batch_kind[k * 2 + 1]});
+            launch_kind_comb = launch_kind_comb | ({2{launch_at[k]}} & {batch_kind[k * 2], batch_kind[k * 2 + 1] | decided_purge[k]});
             launch_position_comb = launch_position_comb | ({2{launch_at[k]}} & k[1:0]);
         end
 
@@ -1133,6 +1144,7 @@ module tm_engine #(
             search_state <= SEARCH_IDLE;
             search_kind <= DEEP;
             search_full <= 1'b0;
+            purge_found <= 1'b0;
             scan_request <= 1'b0;
             walk_start <= 1'b0;
             taken_valid <= 1'b0;
@@ -1207,6 +1219,7 @@ module tm_engine #(
                 decided <= can_commit ? done : 4'b0000;
                 decided_count <= can_commit ? count_comb : 3'd0;
                 decided_outcome <= outcome;
+                decided_purge <= purge;
                 decided_found <= found;
                 decided_room <= room;
                 added_count <= added_early;
@@ -1230,7 +1243,7 @@ module tm_engine #(
             end
             if (side_result && search_kind == DEEP)
                 overflow <= 1'b1;
-            if (side_result && search_kind == SCAN && !scan_result_hit)
+            if (side_result && ((search_kind == SCAN && !scan_result_hit) || search_kind == PURGE))
                 post_reject <= 1'b1;
 
             // An injection arms the next entry committed to the RAM list. The
@@ -1301,7 +1314,10 @@ module tm_engine #(
                 SEARCH_SCAN: begin
                     if (scan_request && !scan_ready)
                         scan_request <= 1'b1;
-                    if (scan_finished)
+                    if (scan_finished && !scan_hit && search_full) begin
+                        search_kind <= PURGE;
+                        search_state <= SEARCH_FLUSH;
+                    end else if (scan_finished)
                         search_state <= SEARCH_RESULT;
                 end
                 SEARCH_RESULT:
@@ -1314,6 +1330,14 @@ module tm_engine #(
             endcase
             if (scan_first)
                 search_full <= posted >= 12'd2048;
+
+            // An entry found lost while a post waits, by its purge walk or
+            // by refill during its scan, was never posted for the reference,
+            // so it leaves room for the post.
+            if (scan_first)
+                purge_found <= 1'b0;
+            else if ((side_walk && judged_lost) || refill_lost)
+                purge_found <= 1'b1;
 
             // search walk pipeline
             if (walk_start || !walking || (judged_hit && !walk_stall)) begin
@@ -1448,7 +1472,7 @@ module tm_engine #(
                     DEEP: side_word <= word(HEADER_OVERFLOW, 2'd0, 24'd0, search_id);
                     CANCEL_SEARCH: side_word <= word(CANCEL_MISS, 2'd0, search_id, 24'd0);
                     default:
-                        if (scan_result_hit)
+                        if (search_kind == SCAN && scan_result_hit)
                             side_word <= word(MATCH_ON_POST, 2'd0, search_id, scan_result_sequence);
                         else
                             side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
@@ -1460,7 +1484,7 @@ module tm_engine #(
         end
 
         // the launched event
-        scan_first <= committing && decided_launch && decided_launch_kind == SCAN;
+        scan_first <= committing && decided_launch && decided_launch_kind[1];
         if (committing && (decided_launch || decided_store)) begin
             search_key <= ending_key;
             search_wild <= ending_wild;
