@@ -115,7 +115,14 @@ coverage:
 	$(PYTHON) flow/coverage_report.py $(COVERAGE)/merged.info --runs $(COVERAGE)/runs.list \
 	  --built $(COVERAGE)/top/Vtb_top__verFiles.dat $(COVERAGE)/units/*/V*__verFiles.dat \
 	  --minimum $(COVERAGE_MINIMUM) --rtl $(RTL) > $(COVERAGE)/report.txt 2>&1 || status=1; \
+	grep '^top-' $(COVERAGE)/runs.list > $(COVERAGE)/top_runs.list; \
+	verilator_coverage --write $(COVERAGE)/top_merged.dat $(COVERAGE)/data/top-*.dat > $(COVERAGE)/top_merge.log 2>&1 || true; \
+	verilator_coverage --write-info $(COVERAGE)/top_merged.info $(COVERAGE)/top_merged.dat >> $(COVERAGE)/top_merge.log 2>&1 || true; \
+	$(PYTHON) flow/coverage_report.py $(COVERAGE)/top_merged.info --runs $(COVERAGE)/top_runs.list \
+	  --built $(COVERAGE)/top/Vtb_top__verFiles.dat --target coverage-top-alone \
+	  --minimum $(COVERAGE_MINIMUM) --rtl $(RTL) > $(COVERAGE)/top_report.txt 2>&1 || status=1; \
 	{ echo "Builds $$((built - start)) s, runs and report $$(( $$(date +%s) - built )) s"; \
-	  cat $(COVERAGE)/report.txt; } > $(RESULTS)/coverage.txt; \
+	  cat $(COVERAGE)/report.txt; echo; echo "Top-level testbench alone"; \
+	  grep -v '^  top-' $(COVERAGE)/top_report.txt; } > $(RESULTS)/coverage.txt; \
 	cat $(RESULTS)/coverage.txt; \
 	exit $$status

@@ -177,7 +177,7 @@ run-top-long:
 
 # The stale-chip cases of the review at full size, about 11.5 us of
 # simulated time a pair: R7 with 32,768 pairs, so the ring wraps, and S5
-# with a live ring head and 16,500 pairs, past the half-ring trigger of
+# with a live ring head and 16,800 pairs, past the half-ring trigger of
 # compaction. They take about two hours and one hour side by side.
 FULL_RUNS += run-spill-full
 .PHONY: run-spill-full
@@ -188,5 +188,5 @@ run-spill-full:
 	$(call toptb_long_build,$(TOPTB)/spill); \
 	$(TOPTB_RUN) --timeout 14400 --jobs 2 --target $@ --result $(RESULTS)/$@.txt --work $(TOPTB)/spill \
 	  --build-failed "$$reason" \
-	  'spillorder-r7=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=r7 +spill_pairs=32768 +timeout_us=450000' \
-	  'spillorder-s5=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=s5 +spill_pairs=16500 +timeout_us=250000'
+	  'spillorder-r7=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=r7 +spill_pairs=32768 +timeout_us=520000' \
+	  'spillorder-s5=pass=$(TOPTB)/spill/obj/Vtb_top +scenario=spillorder +spill_part=s5 +spill_pairs=16800 +timeout_us=300000'

@@ -170,6 +170,11 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
    spillcompact (long)     Verilator, the ring full (33,792 headers), one record behind its live head   S5
                            taken and one more header stored, so the full ring compacts while a post
                            takes a record from its middle; OCCUPANCY and ring counts after the move
+   spillorder r7 (full)    Verilator, ``run-spill-full``, 32,768 pairs behind 1,024 stale headers, so   R7
+                           the ring wraps; the ring is empty after them and no header overflowed
+   spillorder s5 (full)    Verilator, ``run-spill-full``, one live record at the ring head and 16,800   S5
+                           pairs behind it; compaction starts once more than half the ring is
+                           deleted and leaves the live record with at most 64 deleted positions
    ======================  ===========================================================================  ==========
 
 Scenario corereset resets the core only between bursts, with every list emptied first. Scenario spillcore resets it in traffic, as described below.
@@ -207,9 +212,11 @@ The scenarios gave the figures below. Each run checks every completion against t
                                       read 40 ns after its write at the SRAM balls
    ==============  ======  =========  ============================================================
 
-These long scenarios were run in Icarus only. The Verilator build of ``run-top-long`` with them did not finish in about 130 minutes on a loaded machine, so spillcompact, spillorder with 64 pairs and the plant runs in ``run-top-long`` have not been run yet. The plants reference, resetport and hold of spillreset, ring of spillorder and keepstate of spillcore were each seen to fail in Icarus.
+The table gives the first runs, in Icarus. ``make run-top-long`` runs the same scenarios in Verilator, and on b19d80b every one of them and every plant run behaved as expected (spillresetfull 88 checks in 508 us of simulated time and 9 s of wall time, spillcore 49, spillorder with 64 pairs 41, spillcompact 38). Only longsearch fails there, as listed in the README. The plants reference, resetport and hold of spillreset, ring and half of spillorder, keepstate of spillcore and reference of spillcompact each failed in that run as they must.
 
-The stale-chip cases of the review run at the pins only at the sizes that the run time allows. R7 needs the ring to wrap, 32,768 pairs of about 11.5 us each, and S5's first trigger needs more than half the ring deleted behind a live head, about 16,400 pairs. Both run at full size only in the spill unit bench. At the pins spillorder shows the behaviour with 64 pairs through the ring's head and tail positions, read inside the unit, and spillcompact reaches compaction through its second trigger, a full ring that holds a deleted record.
+Scenario spillcompact also shows what a full ring with one deleted record costs. The store of the next header waits until compaction has moved every record behind the deleted one, about 32,760 moves at one SRAM round trip each. In the run the header reached its engine at 1,942 us and was stored at 12,661 us, and because the engine takes no event while a header waits for the queue manager, its input FIFO filled and the link stopped for all four engines in that time. The scenario waits for that, and for the post that then scans the whole ring for the newest header (about 1.1 ms), before it reads OCCUPANCY.
+
+The stale-chip cases of the review also run at full size at the pins, in ``make run-spill-full``, because each pair behind 1,024 stale headers costs about 12 us of simulated time. Case r7 of spillorder (``+spill_part=r7``) sends 32,768 pairs, so the ring wraps, and must leave the ring empty with no overflow. Case s5 (``+spill_part=s5``) keeps one live record at the ring head and sends 16,800 pairs, so more than half the ring (16,385 records) is deleted behind it. It must see compaction start, which the testbench counts from the queue manager's compaction flag, and must then find the live record alone with at most 64 positions of deleted records behind it. Below that size the same case checks that no compaction started and that every deleted record stays behind the live head.
 
 The four-state test samples every nanosecond. The register block enables MISO from CS_N without a clock, so in the time step where CS_N falls the sample can see CS_N low before the enable has settled. MISO is therefore allowed to be Z while CS_N is high and in that one time step, and X is never allowed.
 

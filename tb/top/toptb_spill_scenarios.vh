@@ -766,6 +766,17 @@
     end
 `endif
 
+    // Pairs queue at the ASIC and in the unit's buffers while each post
+    // scans the stale chip, so the drain can take several milliseconds.
+    // The ring is read only once every pair has completed.
+    task drain_pairs;
+        begin
+            wait_outstanding_zero(40000000.0);
+            check(asic.queue_read == asic.queue_write && reference.outstanding(0) + reference.outstanding(1)
+                  + reference.outstanding(2) + reference.outstanding(3) == 0, "every pair completed before the ring is read");
+        end
+    endtask
+
     // Deleted records behind a live head that start compaction, as the
     // queue manager counts them (more than half the ring)
     localparam integer RING_HALF_DELETED = 16385;
@@ -791,7 +802,7 @@
                     send_spilled;
                     take_spilled;
                 end
-                wait_outstanding_zero(4000000.0);
+                drain_pairs;
                 #2000;
                 tally_completions;
                 $display("%0s: r7 %0d pairs, ring %0s", scenario, pairs_r7, spill_state(0));
@@ -815,7 +826,7 @@
                     send_spilled;
                     take_spilled;
                 end
-                wait_outstanding_zero(4000000.0);
+                drain_pairs;
                 #2000;
                 $display("%0s: s5 live head and %0d pairs, %0d compactions, ring %0s", scenario, pairs_s5,
                          compactions[spill_engine] - compactions_before, spill_state(0));
@@ -833,7 +844,7 @@
                 end
 `endif
                 send_post(SPILL_CONTEXT, 24'h77, 32'h6500, 1'b0, 1'b0, 2'b00);
-                wait_outstanding_zero(4000000.0);
+                drain_pairs;
                 #2000;
                 $display("%0s: s5 live head taken, ring %0s", scenario, spill_state(0));
 `ifndef TOPTB_MODEL

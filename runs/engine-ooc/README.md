@@ -16,7 +16,8 @@ One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top 
 | 7 with the spill queue manager (99d1308), seeds 1 and 2 only | 17,818 | 8,383 | 38 | 287 | 56.5 | 56.6 | not run | not run |
 | 9b, fixed window slots, second attempt, with the spill queue manager | 21,814 | 10,363 | 38 | 323 | 60.0 | 60.8 | 60.7 | 61.1 |
 | 10, shifting window, queue manager with the full check from registers (a72ea88) | 17,681 | 8,336 | 38 | 306 | 81.2 | 77.8 | 82.2 | 80.4 |
-| 11, fixed window slots, third attempt (67c3fbf on `engine-fixed-slots-3`) | 22,129 | 10,583 | 38 | 323 | 83.0 | 75.7 | 84.4 | 84.9 |
+| 11, fixed window slots, third attempt (67c3fbf, not in the repository) | 22,129 | 10,583 | 38 | 323 | 83.0 | 75.7 | 84.4 | 84.9 |
+| 12, shifting window with the purge walk at a full list (1f0087a) | 17,900 | 8,341 | 38 | 306 | 73.7 | 72.6 | 76.0 | 76.7 |
 
 Frequencies are nextpnr's final figures in MHz after routing. Run 5 differs from run 4 only by a fix for a deadlock that the event-list replay found, and its spread shows the seed noise. Synthesis of run 5 gives 20,201 LUT4, 379 CCU2C and 260 DPR16X4. Block RAMs are 4 for the input FIFO, 2 for the output FIFO, 16 for the posted list (12 entry, 2 pointer, 2 free list) and 14 for the queue manager (8 header, 1 pointer, 1 free list, 4 filters). The logic is about twice the 9,000 to 11,000 LUTs of the plan. Of run 2, synthesis puts 9,500 LUTs in the window and its compare array, 9,800 in the loop and searches, and about 2,000 in the queue manager.
 
@@ -182,7 +183,7 @@ The placement is `run8-fixed-slots-seed1.png`. The design review of the changed 
 
 ## Run 9, fixed window slots, second attempt
 
-The fixed-slot engine was written again by the rules that run 8 left, in place of the shifting window in `rtl/engine`. It was not merged: at 21,244 logic cells it is about 3,400 above the shifting window with the same queue manager, and the design with four of the shifting window already packs at 98.4% of the logic cells (9c4fa7f), so four of it do not fit. Its RTL, specification and test changes are on the branch `engine-fixed-slots-2` (9b115c8). Events stay in lanes by kind (four header lanes, four post lanes and one for a cancel or resume), each with its own registers, so a batch is a set of lane bits and nothing is multiplexed at the load. The cut is a nine-way AND-OR per lane over a lane age matrix instead of a ripple over eight positions. Records are formed per lane in resolve and leave through one exit multiplexer, oldest lane first. The window's handle reads come from a copy in distributed RAM instead of two select-chain ports. In the slow-path queue only keys and cancel handles stay in registers, everything read by index comes from distributed RAM, and the candidate post shares the offer compares. The stages and rules are in the Match engine section of the specification.
+The fixed-slot engine was written again by the rules that run 8 left, in place of the shifting window in `rtl/engine`. It was not merged: at 21,244 logic cells it is about 3,400 above the shifting window with the same queue manager, and the design with four of the shifting window already packs at 98.4% of the logic cells (9c4fa7f), so four of it do not fit. Its RTL, specification and test changes were kept on a branch outside main (9b115c8), which is not in the repository any more, so this record is all that remains of them. Events stay in lanes by kind (four header lanes, four post lanes and one for a cancel or resume), each with its own registers, so a batch is a set of lane bits and nothing is multiplexed at the load. The cut is a nine-way AND-OR per lane over a lane age matrix instead of a ripple over eight positions. Records are formed per lane in resolve and leave through one exit multiplexer, oldest lane first. The window's handle reads come from a copy in distributed RAM instead of two select-chain ports. In the slow-path queue only keys and cancel handles stay in registers, everything read by index comes from distributed RAM, and the candidate post shares the offer compares. The stages and rules are in the Match engine section of the specification.
 
 `make ooc-engine`, 120 MHz asked, static placer, seeds side by side. Run 9a is the RTL before the last two loop changes, run 9b holds a post at the young end of a batch whenever a header is next in the input FIFO, and run 9c, the final RTL, holds it only when that header's key matches (four compares of 72 bits).
 
@@ -342,7 +343,7 @@ The engine with its queue manager still misses 120 MHz, and at 77.80 to 82.22 MH
 
 We took the second fixed-slot engine (run 9, 9b115c8), merged main into it and worked down its recorded worst paths. The design is the same: lanes by kind, fixed window slots with the age matrix, the slow-path queue and the shared list stream. What changed is where each decision outside the loop starts and how far its result travels in the cycle.
 
-It is kept on the branch `engine-fixed-slots-3` (d611c88) and not merged. At 21,301 logic cells with its queue manager it is about 4,400 above the present engine of run 10, and the design with four of the present engine already packs at 97.5% of the logic cells, so four of it do not fit.
+It was kept on a branch outside main (d611c88) and not merged, and that branch is not in the repository any more, so only this record remains. At 21,301 logic cells with its queue manager it is about 4,400 above the present engine of run 10, and the design with four of the present engine already packs at 97.5% of the logic cells, so four of it do not fit.
 
 The merged engine first ran as before: `make test-engine-unit` gave 20,724 passed, `make test-engine` 19,817 passed and the same six failures of waiting_latency. With main's queue manager it synthesized to 21,591 logic cells and routed at 67.55 and 66.53 MHz (seeds 1 and 2). Seed 1 ended in the engine, from the loop's commit through the window removal into the stream's refill restart and the slow path's member bits. Seed 2 ended in the queue manager's free FIFO.
 
@@ -436,3 +437,23 @@ A last change (d611c88) lets the loop tell the stream of a removal in its commit
 The 120 MHz target is missed on every seed, by about 35 MHz on the best one. This is the third fixed-slot attempt, so the target is now listed as missed with this figure and cause. The best figure is 84.93 MHz (seed 4), and the engine alone reaches 84.55 MHz. The remaining engine path is the offer step: a streamed entry goes from the list buffer to the 16 slow-path compares and into the offer register in one cycle, over nets that span the slow-path queue. Cutting it needs an offer stage in the stream, so that the entry is registered beside the compares before it is compared, with the take one cycle later, and the stream's landing and pass decisions moved with it. The engine's reset register is the next path after it (seed 4) and wants a copy per unit. Area was barely touched, and the engine with its queue manager stays about 6,300 logic cells above what four engines and their room allow.
 
 Not run on this RTL: the top-level testbench, the pin-to-pin latency, coverage, hold, and the full-device place and route.
+
+## Run 12, the purge walk at a full list
+
+1f0087a lets a post that finds the list full walk the RAM list for entries lost to double-bit errors before it is rejected (review row E11). The walk reuses the deep search, so the change is a search kind, a flag and the result decode, 219 LUT4 more in synthesis (13,850 against 13,631 of the same engine without it) and 219 more TRELLIS_COMB after packing.
+
+| Seed | Run 10 (a72ea88) | Run 12 (1f0087a) |
+|---|---|---|
+| 1 | 81.2 | 73.7 |
+| 2 | 77.8 | 72.6 |
+| 3 | 82.2 | 76.0 |
+| 4 | 80.4 | 76.7 |
+
+```
+ERROR: Max frequency for clock 'clk': 76.73 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source decided_found_TRELLIS_FF_Q.Q
+Info:                          Sink append_queue.0.16$RAMW_SLICE.B1
+```
+
+Every seed is 4 to 8 MHz below run 10. Only seed 4 ends in the commit decode that the change touched, from a registered outcome through the side completion and the append decision into the append queue's write port. Seed 1 ends at a filter block RAM address, from the filter's state through the event queue's index and the input FIFO's take (the filter lookup that is still not registered), and seeds 2 and 3 end at the queue manager's ring position, from a ring record's any-source bit through the key compare into the position's enable. Those paths did not change, so most of the loss is placement moving with 219 more cells, within the seed spread of run 7 (72.6 to 79.7 MHz), but the change is not free. The placement of seed 4 is `run12-seed4.png`. Nothing was changed for timing after this run.
+

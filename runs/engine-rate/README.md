@@ -24,3 +24,21 @@ The same short tests in CI gave 41.2, 44.8 and 37.9 M/s with 4,000 matches, and 
 Not covered here: traffic spread over the four engines (the testbench holds one engine) and the rate at the pins, which belongs to the top-level testbench. The latency check of R8 is part of the functional suite, and there the window hit behind a deep search and behind an unexpected-list scan completed 11 and 12 core cycles after it was accepted, against a bound of 16.
 
 `make rate-engine` on commit 7dd25c9, whose engine keeps a match row per queued event, gave the same figures: 41.2, 44.8 and 38.4 M matches/s with one million matches each (`rate-engine: 3001482 passed, 0 failed`).
+
+## On the present engine
+
+`make rate-engine` on 1f0087a (the queue manager's full check from registers and the purge walk at a full list) runs the four patterns with one million matches each. The three rated patterns keep their figures, and rate_standing, with 32 receives for a tag that is never sent standing in the window (review row E4), stays far below the target, as the interface document states.
+
+| Test | Matches | Core cycles | M matches/s at 90 MHz | Target |
+|---|---|---|---|---|
+| rate_alternating | 1,000,000 | 2,181,829 | 41.2 | 32, met |
+| rate_same_key | 1,000,448 | 2,007,735 | 44.8 | 32, met |
+| rate_stale | 1,000,000 | 2,343,754 | 38.4 | 32, met |
+| rate_standing | 1,000,000 | 4,666,681 | 19.3 | 32, missed |
+
+```
+rate rate_standing: 1000000 matches in 4666681 core cycles, 0.214 matches per cycle, 19.3 M matches/s at 90 MHz (target 32)
+rate-engine: 4001517 passed, 1 failed
+```
+
+Each header of the standing pattern misses the window and deep-searches the list alone, because the present engine has no shared streaming pass for waiting misses.

@@ -86,3 +86,9 @@ Both runs were repeated on commit 7dd25c9, whose engines keep a match row per qu
 ## Repeated with the spill path and the streaming transmitter
 
 `make run-top-long` on 4fe6d80 repeated both runs, with the burst-latency changes of 67d36e3 and the spill path in the design: 32.00 M matches/s in each, first-window latency mean 257.2 ns and max 307.7 ns (rated), mean 261.0 ns and max 307.7 ns (spread), none over 400 ns. The worst rated header splits as 50.8 ns from the pins to the inbound FIFO, 29.6 ns crossing, 122.2 ns through the dispatcher and engine, 22.2 ns in the arbiter, 16.1 ns outbound crossing and 66.7 ns in the transmitter. The same make run gave capacity and spill rate passing (runs/spill-pins) and scenario longsearch failing on the present engine (`run-top-long: 8 passed, 1 failed`).
+
+## On the present RTL
+
+The Verilator build of `make run-top-long` had stalled on 2d88757, with gcc at `-Os` on the one 102 MB file that holds the testbench's initial block. b19d80b compiles that file at `-O0` and the rest at `-Os`, and the build takes about 3 minutes. The simulation speed was not affected (50 us of simulated time per second). The rated and spread runs on b19d80b give the figures of 4fe6d80 again: 32.00 M matches/s in each, first-window latency mean 257.2 ns and max 307.7 ns (rated), mean 261.0 ns and max 307.7 ns (spread), none over 400 ns, 63 s of wall time each.
+
+Scenario longsearch still fails (review row E3). The 2,000-entry search holds engine 3 for 22.2 us, its worst header takes 22,319.1 ns, and the completions that it then releases push the worst headers of the other three engines to 512.4, 532.4 and 539.1 ns, all three at 8.00 M matches/s each. The whole make target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch.
