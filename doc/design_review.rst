@@ -47,14 +47,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Grouped SRAM writes let a read overtake a pending delete or a write
      - high
      - Per-manager requests complete in order, deletes go to an on-chip map, scans cover headers in transit
-     - ``test-sram`` per-port order; ``test-spill`` cases r6 (a post takes a spilled header whose delete has not reached the SRAM, a header read back before its write group is flushed) and r3, with planted faults on the order and the epoch; at the pins ``test-top`` spillreset (the lone header) and ``run-top-long`` spillorder (both cases)
+     - ``test-sram`` per-port order; ``test-spill`` cases r6 (a post takes a spilled header whose delete has not reached the SRAM, a header read back before its write group is flushed) and r3, with planted faults on the order and the epoch; through the engine's event port ``test-engine`` spill_r6 (both cases, the second with the spill port stalled until the read is queued behind the write); at the pins ``test-top`` spillreset (the lone header) and ``run-top-long`` spillorder (both cases)
      - passed
    * - R7
      - Deleted spill records are reclaimed only when they return, so the ring fills with dead records
      - high
      - Deleted map of 32K bits, ring head skips deleted records, filters gate ring scans
-     - ``run-spill`` case r7 (1,024 stale headers on chip, then 32,768 header and post pairs that spill and are taken, no overflow); ``test-spill`` capacity; at the pins ``run-top-long`` spillorder with 64 pairs, which leave the ring empty (the 32,768 pairs that wrap the ring take about 0.38 s of simulated time and are not run at the pins)
-     - passed (``run-spill`` is a full run outside CI)
+     - ``run-spill`` case r7 (1,024 stale headers on chip, then 32,768 header and post pairs that spill and are taken, no overflow); ``run-engine-spill`` spill_r7 (the same through the engine's event port, ring empty after the pairs); ``test-spill`` capacity; at the pins ``run-top-long`` spillorder with 64 pairs, which leave the ring empty (the 32,768 pairs that wrap the ring take about 0.38 s of simulated time and are not run at the pins)
+     - passed (``run-spill`` and ``run-engine-spill`` are full runs outside CI)
    * - R8
      - A deep search blocks the engine, delaying a later first-window header to about 1 us
      - high
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Deleted records behind one live record fill the spill ring
      - medium
      - Compaction of the ring when deleted records pass half of it
-     - ``run-spill`` case s5 (one live record at the ring head and the ring full of deleted records, compaction while scans and returns run); ``test-spill`` planted compaction faults; at the pins ``run-top-long`` spillorder (64 deleted records held behind a live head and passed when it goes) and spillcompact (the full ring with a live head compacts while a post takes a record; the half-ring trigger is not reached at the pins)
-     - passed (``run-spill`` is a full run outside CI)
+     - ``run-spill`` case s5 (one live record at the ring head and the ring full of deleted records, compaction while scans and returns run); ``run-engine-spill`` spill_s5 (16,500 pairs behind a live ring head through the engine's event port, compaction from the half-ring trigger); ``test-spill`` planted compaction faults; at the pins ``run-top-long`` spillorder (64 deleted records held behind a live head and passed when it goes) and spillcompact (the full ring with a live head compacts while a post takes a record; the half-ring trigger is not reached at the pins)
+     - passed (``run-spill`` and ``run-engine-spill`` are full runs outside CI)
    * - T1
      - Proposed: batches end where the context changes, so each slot compares its context once for four rows (about 1,000 LUTs less per engine). Five contexts over four engines put two on one engine, whose alternating events form one-event batches, 11.25 M matches/s against 12.8 M needed, and the unit drops to about 28 M/s. Five headers of alternating contexts into an idle engine reach 418 ns.
      - high

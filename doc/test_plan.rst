@@ -41,6 +41,8 @@ The queue manager's testbench (``tb/engine_unit/tb_queue_spill.v``) puts a model
 
 Each test is run against planted faults in the log, the map, the ring scan, returns, compaction and the count, and every planted fault must fail its own check (``tb/engine_unit/run_spill.sh``).
 
+The engine testbench repeats the cases r6, r7 and s5 through one engine's event port, checked against the sequential reference (tests spill_r6, spill_r7 and spill_s5 in Engine verification). spill_r6 runs in ``test-engine`` and ``test-engine-verilator``, and the other two in ``run-engine-spill``.
+
 The top-level testbench repeats these cases through the pins, with the SRAM controller, the pin model of the SRAM and resets of every domain. Posts for headers behind 1,024 stale ones scan the chip for about 11.5 us each, so the pins run them smaller where a case needs many pairs (see Spill path under resets and link loss in the top-level tests).
 
 .. table:: Spill-path cases at the pins

@@ -1,9 +1,9 @@
 # Sequential reference and match engine testbenches
 
 CI_TESTS += test-reference test-engine test-engine-verilator
-FULL_RUNS += rate-engine
+FULL_RUNS += rate-engine run-engine-spill
 
-.PHONY: test-reference test-engine test-engine-verilator rate-engine enginetb-cases
+.PHONY: test-reference test-engine test-engine-verilator rate-engine run-engine-spill enginetb-cases
 
 ENGINETB := $(BUILD)/enginetb
 ENGINETB_RESULT := $(PYTHON) tb/engine/result.py
@@ -50,7 +50,7 @@ ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,replay
 # unexpected_full and overflow_resume fill the chip and the spill ring (33,792
 # headers), once and five times, and a post then scans the whole ring, which
 # takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.
-ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,replay
+ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6,replay
 ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,replay
 
 test-engine:
@@ -96,3 +96,28 @@ rate-engine:
 	  +tests=rate_alternating,rate_same_key,rate_stale,rate_standing +rate_matches=1000000 \
 	  > $(ENGINETB)/rate.log 2>&1 || true
 	$(ENGINETB_RESULT) rate-engine $(RESULTS)/rate-engine.txt $(ENGINETB)/rate.log
+
+# Spill-path cases at full size, outside CI. spill_r7 takes about 130 s and
+# spill_s5 about 80 s. The tests and their planted runs go side by side, and
+# every planted run must fail.
+
+ENGINETB_SPILL := $(ENGINETB)/spill
+ENGINETB_SPILL_TESTS := spill_r6 spill_r7 spill_s5
+ENGINETB_SPILL_PLANTS := spill_r6:inverted spill_r6:copied_record spill_r6:early_release \
+                         spill_r7:inverted spill_s5:inverted
+enginetb_plant_log = $(ENGINETB_SPILL)/$(subst :,-,$(1)).log
+
+run-engine-spill:
+	@mkdir -p $(ENGINETB_SPILL) $(RESULTS)
+	rm -f $(ENGINETB_SPILL)/*.log
+	$(MAKE) --no-print-directory $(ENGINETB_BINARY) || tail -20 $(ENGINETB)/verilator-build.log
+	[ ! -x $(ENGINETB_BINARY) ] || { \
+	  $(foreach test,$(ENGINETB_SPILL_TESTS),timeout 3000 $(ENGINETB_BINARY) +seed=4 +tests=$(test) \
+	    > $(ENGINETB_SPILL)/$(test).log 2>&1 &) \
+	  $(foreach plant,$(ENGINETB_SPILL_PLANTS),timeout 3000 $(ENGINETB_BINARY) +seed=4 \
+	    +tests=$(word 1,$(subst :, ,$(plant))) +plant=$(word 2,$(subst :, ,$(plant))) \
+	    > $(call enginetb_plant_log,$(plant)) 2>&1 &) \
+	  wait; }
+	$(ENGINETB_RESULT) run-engine-spill $(RESULTS)/run-engine-spill.txt \
+	  $(foreach test,$(ENGINETB_SPILL_TESTS),$(ENGINETB_SPILL)/$(test).log) \
+	  --killed $(foreach plant,$(ENGINETB_SPILL_PLANTS),$(call enginetb_plant_log,$(plant)))

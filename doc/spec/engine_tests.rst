@@ -54,7 +54,22 @@ Every test resets the engine first and presents its first event in the first cyc
 Tests
 ~~~~~
 
-``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs every test on engine 0 with longer random traffic and short rate runs. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+
+spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 stale headers, and every post walks the stale headers before it reaches the ring, so they take about 35 and 22 million cycles. They run only in ``make run-engine-spill``, a full run outside CI, and ``all`` leaves them out. The spill tests read the ring's head, tail, live count and compaction flag from the queue manager, and they follow one header at the spill port, from the write of its record to the next read of its ring slot. ``make run-engine-spill`` also makes five planted runs, which must fail:
+
+.. table:: Planted runs of the spill tests
+
+   ==========================  ===================================================================
+   Run                         Plant
+   ==========================  ===================================================================
+   spill_r6, r7 and s5,        every spill check of the test expects the opposite, so each of them
+   ``+plant=inverted``         must fail
+   spill_r6,                   the second spilled header's record in the SRAM model is overwritten
+   ``+plant=copied_record``    with the first one's, so the second post takes the first header again
+   spill_r6,                   the stalled port is released 50 cycles after the header, before the
+   ``+plant=early_release``    post's ring read has been queued
+   ==========================  ===================================================================
 
 .. table:: Engine tests
 
@@ -147,6 +162,21 @@ Tests
    lost_full               2,047 live entries and one lost to an injected double error that the         ECC
                            engine has not read yet, then a post. The reference treats the lost
                            entry as never posted, so the post must be accepted.
+   spill_r6                1,024 stale headers on chip, then three spilled headers of one key and four  R6
+                           posts for it back to back. The first three posts take the three headers in
+                           order, the fourth is posted, and no delete writes to the SRAM. A header and
+                           its post at once, and the same with the spill port stalled until the post's
+                           ring read has been queued behind the header's unissued write, which must
+                           then leave at most four cycles ahead of the read. A lone spilled write
+                           leaves 64 to 96 cycles after its header is accepted.
+   spill_r7                1,024 stale headers, then 32,768 pairs of a header and a post that takes     R7
+                           it. One ring write per pair, the tail once round the ring, a ring span of
+                           at most 8 and no compaction, and the ring empty after the pairs. One more
+                           header then spills without overflow.
+   spill_s5                1,024 stale headers, one live header at the ring head, then 16,500 pairs.    S5
+                           The span must pass 16,385 and compaction must start and end while posts
+                           still take headers. After the pairs one live record is left in a span
+                           below 1,024, and the post that takes it leaves the ring empty.
    replay                  every ``.evt`` file under ``tests/cases``, once for each engine              models
    rate_alternating        post then header in one context at full input rate                           R11
    rate_same_key           same-key headers against receives posted first                               R11

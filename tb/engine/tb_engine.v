@@ -74,11 +74,13 @@ module tb_engine;
   );
 
   // SRAM ring behind the spill port
+  reg [6:0] spill_stall = 7'd0;
+
   tb_spill_sram spill_memory (
     .clk(clk),
     .rst(rst),
     .sram_reset(1'b0),
-    .stall_percent(7'd0),
+    .stall_percent(spill_stall),
     .request_valid(spill_request_valid),
     .request_ready(spill_request_ready),
     .request_write(spill_request_write),
@@ -144,6 +146,10 @@ module tb_engine;
   integer watch_take_order = -1;
   reg [63:0] search_word = 64'd0;
   integer search_take_order = -1;
+  reg [127:0] follow_record = 128'd0;
+  reg [127:0] follow_post = 128'd0;
+  integer follow_accept = -1;
+  integer follow_post_accept = -1;
 
   integer traffic_state = 1;
   integer timing_state = 7;
@@ -274,6 +280,10 @@ module tb_engine;
         last_progress = cycle;
         if (event_type == 3'd1 && event_record[55:32] == watch_sequence)
           watch_accept_cycle = cycle;
+        if (event_type == 3'd1 && event_record == follow_record)
+          follow_accept = cycle;
+        if (event_type == 3'd2 && event_record == follow_post)
+          follow_post_accept = cycle;
       end
 
       // A scan through the spill ring is progress too: it reads the SRAM for
@@ -652,6 +662,91 @@ module tb_engine;
     end
   endtask
 `endif
+
+  // Spill ring probes
+
+`ifdef ENGINETB_SHIFTING_WINDOW
+`define ENGINETB_QUEUE engine.queue_manager
+`else
+`define ENGINETB_QUEUE `ENGINETB_CORE.queue_manager
+`endif
+
+  wire [15:0] ring_span = `ENGINETB_QUEUE.tail - `ENGINETB_QUEUE.head;
+  wire [15:0] ring_live = `ENGINETB_QUEUE.live;
+
+  integer ring_span_most = 0;
+  integer compaction_starts = 0;
+  integer compaction_ends = 0;
+  integer dead_at_compaction_end = -1;
+  integer taken_at_compaction_end = -1;
+  reg     compacting_before = 1'b0;
+
+  always @(posedge clk) begin : ring_monitor
+    if (rst) begin
+      compacting_before = 1'b0;
+    end else begin
+      if (ring_span > ring_span_most)
+        ring_span_most = ring_span;
+      if (`ENGINETB_QUEUE.compacting === 1'b1 && !compacting_before)
+        compaction_starts = compaction_starts + 1;
+      if (`ENGINETB_QUEUE.compacting !== 1'b1 && compacting_before) begin
+        compaction_ends = compaction_ends + 1;
+        dead_at_compaction_end = ring_span - ring_live;
+        taken_at_compaction_end = taken;
+      end
+      compacting_before = `ENGINETB_QUEUE.compacting === 1'b1;
+    end
+  end
+
+  task clear_ring_watch;
+    begin
+      ring_span_most = ring_span;
+      compaction_starts = 0;
+      compaction_ends = 0;
+      dead_at_compaction_end = -1;
+      taken_at_compaction_end = -1;
+    end
+  endtask
+
+  // Spill requests of one followed header: the write of its record and the
+  // next read of the ring slot it was written to
+  integer spill_writes_seen = 0;
+  integer follow_write = -1;
+  integer follow_read = -1;
+  reg [14:0] follow_index = 15'd0;
+
+  always @(posedge clk) begin : spill_watch
+    if (!rst && spill_request_valid === 1'b1 && spill_request_ready === 1'b1) begin
+      if (spill_request_write) begin
+        spill_writes_seen = spill_writes_seen + 1;
+        if (spill_request_data[127:0] == follow_record && follow_write < 0) begin
+          follow_write = cycle;
+          follow_index = spill_request_index;
+        end
+      end else if (follow_write >= 0 && follow_read < 0 && spill_request_index == follow_index) begin
+        follow_read = cycle;
+      end
+    end
+  end
+
+  task follow(input [127:0] header, input [127:0] post);
+    begin
+      follow_record = header;
+      follow_post = post;
+      follow_accept = -1;
+      follow_post_accept = -1;
+      follow_write = -1;
+      follow_read = -1;
+    end
+  endtask
+
+  // +plant=inverted makes every spill check of the selected test expect the
+  // opposite, so each one must fail in that run.
+  string plant = "";
+
+  task spill_check(input condition, input string label);
+    check(plant == "inverted" ? !condition : condition, label);
+  endtask
 
   // queue and waits
 
@@ -2550,6 +2645,197 @@ module tb_engine;
     end
   endtask
 
+  // spill path at full size
+
+  localparam R7_PAIRS = 32768;
+  localparam S5_PAIRS = 16500;
+  localparam HALF_RING = 16385;
+
+  // 1,024 headers that no later post matches fill the chip, so every later
+  // header spills and every post walks them before it reaches the ring
+  task stale_headers(input [15:0] context_id, input [31:0] tag_base);
+    integer index;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < 1024; index = index + 1)
+        send_header(context_id, 24'h0D0000 + index, tag_base + index, sequence_number);
+      settle;
+      spill_check(ring_live == 0 && unexpected_count == 1024, "1,024 stale headers on chip, ring empty");
+    end
+  endtask
+
+  task spill_pairs(input [15:0] context_id, input integer count);
+    integer index;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        send_header(context_id, index, index, sequence_number);
+        send_post(context_id, index, index, 1'b0, 1'b0, handle);
+      end
+    end
+  endtask
+
+  // R6: deletes never reach the SRAM, and a spilled header is found while its
+  // write may still be waiting in the request log
+
+  task test_spill_r6;
+    reg [15:0] context_stale;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer index;
+    integer writes_before;
+    integer release_cycle;
+    integer start;
+    begin
+      start_test("spill_r6");
+      start = cycle;
+      context_stale = engine_context(16'h7A40);
+      context_id = engine_context(16'h7B50);
+      stale_headers(context_stale, 32'h0016_0000);
+
+      // three spilled headers of one key, then two posts back to back
+      for (index = 0; index < 3; index = index + 1)
+        send_header(context_id, 24'h000005, 32'h0000_0009, sequence_number);
+      settle;
+      cycles(200);
+      spill_check(ring_live == 3 && ring_span == 3, "three headers of one key spilled");
+      // The planted record makes the second post read the first header again.
+      if (plant == "copied_record")
+        spill_memory.memory[(`ENGINETB_QUEUE.head + 1) % 32768] = spill_memory.memory[`ENGINETB_QUEUE.head % 32768];
+      writes_before = spill_writes_seen;
+      for (index = 0; index < 4; index = index + 1)
+        send_post(context_id, 24'h000005, 32'h0000_0009, 1'b0, 1'b0, handle);
+      settle;
+      cycles(200);
+      spill_check(spill_writes_seen == writes_before, "taking spilled headers writes nothing to the SRAM");
+      spill_check(ring_live == 0 && ring_span == 0, "head passed the three deleted records");
+      send_header(context_id, 24'h000005, 32'h0000_0009, sequence_number);
+      settle;
+
+      // a header and its post at once
+      follow(header_record(context_id, 24'h000006, 32'h0000_000A, next_sequence),
+             post_record(context_id, 24'h000006, 32'h0000_000A, next_handle, 1'b0, 1'b0));
+      send_header(context_id, 24'h000006, 32'h0000_000A, sequence_number);
+      send_post(context_id, 24'h000006, 32'h0000_000A, 1'b0, 1'b0, handle);
+      settle;
+      spill_check(follow_write >= 0 && follow_post_accept >= 0 && follow_post_accept < follow_write,
+                  "post accepted before the header's write left the log");
+      spill_check(follow_read > follow_write, "ring slot read after its write");
+      $display("  header and post at once: accepted at %0d and %0d, write at %0d, read at %0d",
+               follow_accept, follow_post_accept, follow_write, follow_read);
+
+      // The post's walk of 1,024 headers on chip outlasts the 64-cycle write
+      // hold, so the port is stalled until the ring read has been queued
+      // behind the write.
+      spill_stall = 7'd100;
+      follow(header_record(context_id, 24'h000007, 32'h0000_000B, next_sequence),
+             post_record(context_id, 24'h000007, 32'h0000_000B, next_handle, 1'b0, 1'b0));
+      send_header(context_id, 24'h000007, 32'h0000_000B, sequence_number);
+      send_post(context_id, 24'h000007, 32'h0000_000B, 1'b0, 1'b0, handle);
+      cycles(plant == "early_release" ? 50 : 3000);
+      spill_check(follow_accept >= 0 && follow_post_accept >= 0 && follow_write < 0,
+                  "header and post accepted while the port is stalled");
+      release_cycle = cycle;
+      spill_stall = 7'd0;
+      settle;
+      spill_check(follow_write >= release_cycle && follow_read > follow_write && follow_read - follow_write <= 4,
+                  "ring read queued behind the unissued write");
+      $display("  port released at %0d: write at %0d, read at %0d", release_cycle, follow_write, follow_read);
+
+      // a lone spilled write
+      follow(header_record(context_id, 24'h000008, 32'h0000_000C, next_sequence), 128'd0);
+      send_header(context_id, 24'h000008, 32'h0000_000C, sequence_number);
+      settle;
+      cycles(200);
+      spill_check(follow_accept >= 0 && follow_write - follow_accept >= 64 && follow_write - follow_accept <= 96,
+                  "lone write leaves once it has waited 64 cycles");
+      $display("  lone write: left %0d cycles after its header was accepted", follow_write - follow_accept);
+      $display("  spill_r6: %0d cycles", cycle - start);
+      finish_test;
+    end
+  endtask
+
+  // R7: pairs behind stale headers leave a deleted record at the ring head,
+  // which the head passes at once
+
+  task test_spill_r7;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    reg [15:0] tail_before;
+    integer writes_before;
+    integer start;
+    begin
+      start_test("spill_r7");
+      start = cycle;
+      context_id = engine_context(16'h7D60);
+      stale_headers(engine_context(16'h7C50), 32'h0017_0000);
+      clear_ring_watch;
+      writes_before = spill_writes_seen;
+      tail_before = `ENGINETB_QUEUE.tail;
+
+      spill_pairs(context_id, R7_PAIRS);
+      settle;
+      spill_check(spill_writes_seen - writes_before == R7_PAIRS, "one ring write for each pair");
+      spill_check(`ENGINETB_QUEUE.tail - tail_before == 16'd32768, "tail went once round the ring");
+      spill_check(ring_live == 0 && ring_span == 0, "ring empty after the pairs");
+      spill_check(ring_span_most <= 8, "ring span small through the pairs");
+      spill_check(compaction_starts == 0, "no compaction during the pairs");
+      $display("  %0d pairs: ring span at most %0d, %0d ring writes, %0d cycles", R7_PAIRS, ring_span_most,
+               spill_writes_seen - writes_before, cycle - start);
+
+      send_header(context_id, 24'hFFFFFF, 32'hFFFF_FFFF, sequence_number);
+      settle;
+      spill_check(overflow === 1'b0 && unexpected_count == 1025, "one more header stored without overflow");
+      spill_check(ring_live == 1 && ring_span == 1, "one more header spilled into the empty ring");
+      $display("  spill_r7: %0d cycles", cycle - start);
+      finish_test;
+    end
+  endtask
+
+  // S5: deleted records behind a live ring head pass half the ring and
+  // compaction must run while pairs keep arriving
+
+  task test_spill_s5;
+    reg [15:0] context_id;
+    reg [15:0] context_live;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer pairs_end;
+    integer start;
+    begin
+      start_test("spill_s5");
+      start = cycle;
+      context_id = engine_context(16'h7F80);
+      context_live = engine_context(16'h7E70);
+      stale_headers(engine_context(16'h7C50), 32'h0018_0000);
+      send_header(context_live, 24'h000009, 32'h0000_0099, sequence_number);
+      settle;
+      spill_check(ring_live == 1 && ring_span == 1, "live header at the ring head");
+      clear_ring_watch;
+
+      spill_pairs(context_id, S5_PAIRS);
+      settle;
+      pairs_end = taken;
+      spill_check(ring_span_most > HALF_RING, "deleted records behind the live head passed half the ring");
+      spill_check(compaction_starts > 0, "compaction started");
+      spill_check(compaction_ends > 0 && taken_at_compaction_end < pairs_end, "compaction ended while posts still took headers");
+      spill_check(ring_live == 1, "one live record after the pairs");
+      // The pairs after compaction add one deleted record each, about 120 here.
+      spill_check(ring_span < 1024, "ring span far below half the ring after compaction");
+      $display("  %0d pairs: ring span at most %0d, %0d after the pairs, %0d compactions, %0d dead records when the last ended, %0d completions later",
+               S5_PAIRS, ring_span_most, ring_span, compaction_starts, dead_at_compaction_end,
+               pairs_end - taken_at_compaction_end);
+
+      send_post(context_live, 24'h000009, 32'h0000_0099, 1'b0, 1'b0, handle);
+      settle;
+      spill_check(ring_live == 0 && ring_span == 0, "ring empty once the live head is taken");
+      $display("  spill_s5: %0d cycles", cycle - start);
+      finish_test;
+    end
+  endtask
+
   // test selection
 
   function integer known(input string name);
@@ -2562,7 +2848,13 @@ module tb_engine;
             || name == "slow_path_full" || name == "age_slots" || name == "overflow_resume"
             || name == "miss_post_batch" || name == "refill_during_search" || name == "full_spacing"
             || name == "rate_standing" || name == "store_race" || name == "reset_store"
-            || name == "tail_append" || name == "lost_full";
+            || name == "tail_append" || name == "lost_full" || name == "spill_r6" || name == "spill_r7"
+            || name == "spill_s5";
+  endfunction
+
+  // The two spill tests of 16,500 and 32,768 pairs run only when named.
+  function integer long_spill(input string name);
+    long_spill = name == "spill_r7" || name == "spill_s5";
   endfunction
 
   function integer selected(input string name);
@@ -2578,7 +2870,7 @@ module tb_engine;
             item = tests.substr(start, index - 1);
           else
             item = "";
-          if (item == name || (item == "all" && name.substr(0, 3) != "rate"))
+          if (item == name || (item == "all" && name.substr(0, 3) != "rate" && !long_spill(name)))
             selected = 1;
           start = index + 1;
         end
@@ -2624,7 +2916,17 @@ module tb_engine;
     if (!$value$plusargs("batch_rounds=%d", batch_rounds))
       batch_rounds = 60;
     check_names;
-    $display("engine %0d, seed %0d, tests %0s", ENGINE, traffic_state, tests);
+    // An unknown plant ends the run without a summary, so that it never
+    // counts as caught.
+    if ($value$plusargs("plant=%s", plant)
+        && plant != "inverted" && plant != "copied_record" && plant != "early_release") begin
+      $display("FAIL unknown plant '%0s'", plant);
+      $finish;
+    end
+    if (plant == "")
+      $display("engine %0d, seed %0d, tests %0s", ENGINE, traffic_state, tests);
+    else
+      $display("engine %0d, seed %0d, tests %0s, plant %0s", ENGINE, traffic_state, tests, plant);
 
     if (selected("random")) test_random("random", 5, random_events);
     if (selected("single_context")) test_random("single_context", 1, random_events);
@@ -2650,6 +2952,9 @@ module tb_engine;
     if (selected("reset_store")) test_reset_store;
     if (selected("tail_append")) test_tail_append;
     if (selected("lost_full")) test_lost_full;
+    if (selected("spill_r6")) test_spill_r6;
+    if (selected("spill_r7")) test_spill_r7;
+    if (selected("spill_s5")) test_spill_s5;
     if (selected("replay")) test_replay;
     if (selected("rate_alternating")) test_rate_alternating("rate_alternating", 0);
     if (selected("rate_same_key")) test_rate_same_key;
