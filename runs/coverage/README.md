@@ -110,3 +110,21 @@ Still open: the resets of the SRAM testbench are driven just after a clock edge,
 ## With the spill path in the top level
 
 The engine run of `make coverage` had not been built since the engine testbench was rewritten, because the coverage build lacked the define that selects the engine's probes; the check failed on its missing data (99d1308 fixes it). On 4fe6d80, with scenario spillsmall returning headers from the SRAM ring at the pins, `make coverage` gives 2,204 of 2,381 lines (92.57%), `coverage: 90 passed, 0 failed`. The top-level testbench alone, merged from its 63 runs with the same report script, covers 2,145 of 2,377 lines (90.24%), against 2,069 of 2,326 (88.95%) on 5729ac1 before spillsmall. The queue manager is the least covered file (75.1% from the top level alone), and its missed lines are the compaction, the handling of ring records lost to double-bit errors and a few branches of the return, which only the unit bench of the spill path reaches. The engine testbench's own verdict in this run still carries its listed latency misses.
+
+## Top-level figure in the target, on b19d80b
+
+The build of the top-level testbench with `--coverage-line` has the same very large file as `run-top-long`, so b19d80b compiles it at `-O0` in the same way, and the whole target took 8 minutes (409 s of builds). The target now also merges the top-level runs alone and checks them with the same report script and the same 90% minimum, which had been done by hand before.
+
+| Runs | Lines | Covered | Coverage |
+|---|---|---|---|
+| top-level and unit testbenches | 2,447 | 2,260 | 92.36% |
+| top-level testbench alone | 2,443 | 2,201 | 90.09% |
+
+```
+line coverage 2260 of 2447 lines, 92.36% (minimum 90%)
+coverage: 91 passed, 0 failed
+line coverage 2201 of 2443 lines, 90.09% (minimum 90%)
+coverage-top-alone: 65 passed, 0 failed
+```
+
+The top-level figure is 0.15% lower than on 4fe6d80, because the queue manager's registered full check (a72ea88) added lines that only the spill unit bench reaches. The least covered RTL file from the top level is again the queue manager (76.8%), whose compaction steps and ring records lost to double-bit errors it does not reach in the CI scenarios, and then the error log (65.1%). The long scenarios of `run-top-long` and `run-spill-full`, which do compact the ring at the pins, are not part of the coverage run, because together they take more than two hours.

@@ -18,6 +18,7 @@ One `tm_engine` with its queue manager, synthesized alone with `synth_ecp5 -top 
 | 10, shifting window, queue manager with the full check from registers (a72ea88) | 17,681 | 8,336 | 38 | 306 | 81.2 | 77.8 | 82.2 | 80.4 |
 | 11, fixed window slots, third attempt (67c3fbf, not in the repository) | 22,129 | 10,583 | 38 | 323 | 83.0 | 75.7 | 84.4 | 84.9 |
 | 12, shifting window with the purge walk at a full list (1f0087a) | 17,900 | 8,341 | 38 | 306 | 73.7 | 72.6 | 76.0 | 76.7 |
+| 13, run 12 synthesized with `-nowidelut` (1f0087a), not kept | 17,633 | 8,341 | 38 | 306 | 72.1 | 61.2 | 73.1 | 67.2 |
 
 Frequencies are nextpnr's final figures in MHz after routing. Run 5 differs from run 4 only by a fix for a deadlock that the event-list replay found, and its spread shows the seed noise. Synthesis of run 5 gives 20,201 LUT4, 379 CCU2C and 260 DPR16X4. Block RAMs are 4 for the input FIFO, 2 for the output FIFO, 16 for the posted list (12 entry, 2 pointer, 2 free list) and 14 for the queue manager (8 header, 1 pointer, 1 free list, 4 filters). The logic is about twice the 9,000 to 11,000 LUTs of the plan. Of run 2, synthesis puts 9,500 LUTs in the window and its compare array, 9,800 in the loop and searches, and about 2,000 in the queue manager.
 
@@ -456,4 +457,24 @@ Info:                          Sink append_queue.0.16$RAMW_SLICE.B1
 ```
 
 Every seed is 4 to 8 MHz below run 10. Only seed 4 ends in the commit decode that the change touched, from a registered outcome through the side completion and the append decision into the append queue's write port. Seed 1 ends at a filter block RAM address, from the filter's state through the event queue's index and the input FIFO's take (the filter lookup that is still not registered), and seeds 2 and 3 end at the queue manager's ring position, from a ring record's any-source bit through the key compare into the position's enable. Those paths did not change, so most of the loss is placement moving with 219 more cells, within the seed spread of run 7 (72.6 to 79.7 MHz), but the change is not free. The placement of seed 4 is `run12-seed4.png`. Nothing was changed for timing after this run.
+
+## Run 13, the same engine without wide LUTs
+
+The device packs at 97.3% of its logic cells with the purge walk (81,353 of 83,640 TRELLIS_COMB, `make pack` on 1f0087a's RTL), so we tried `synth_ecp5 -nowidelut`, which maps to LUT4 cells only, with no PFUMX or L6MUX21 pairs. The engine of run 12 drops from 17,900 to 17,633 TRELLIS_COMB (267 fewer), and the whole design packs into 80,658 of 83,640 (96.4%, `make pack` with `SYNTH_OPTIONS="synth_ecp5 -nowidelut"` on 1f0087a), 695 fewer than with wide LUTs.
+
+| Seed | Run 12, wide LUTs | Run 13, `-nowidelut` |
+|---|---|---|
+| 1 | 73.7 | 72.1 |
+| 2 | 72.6 | 61.2 |
+| 3 | 76.0 | 73.1 |
+| 4 | 76.7 | 67.2 |
+
+```
+ERROR: Max frequency for clock 'clk': 61.19 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.list.free_fifo.out_data_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  16.34 Source queue_manager.job_TRELLIS_FF_Q_5.DI
+Info: 2.91 ns logic, 13.43 ns routing
+```
+
+Every seed lost, and two of them lost 9 MHz. Seeds 2 and 4 end in the queue manager's choice of its next job, behind the free list's output, where a five-input function that was one PFUMX pair is now two levels of LUT4 with a route between them. The 0.8% of the device that it saves does not make room for the field upgrade, so the flow keeps wide LUTs. The placement of seed 2 is `run13-seed2.png`.
 
