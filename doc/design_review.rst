@@ -53,8 +53,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Deleted spill records are reclaimed only when they return, so the ring fills with dead records
      - high
      - Deleted map of 32K bits, ring head skips deleted records, filters gate ring scans
-     - ``run-spill`` case r7 (1,024 stale headers on chip, then 32,768 header and post pairs that spill and are taken, no overflow); ``run-engine-spill`` spill_r7 (the same through the engine's event port, ring empty after the pairs); ``test-spill`` capacity; at the pins ``run-top-long`` spillorder with 64 pairs, which leave the ring empty (the 32,768 pairs that wrap the ring take about 0.38 s of simulated time and are not run at the pins)
-     - passed (``run-spill`` and ``run-engine-spill`` are full runs outside CI)
+     - ``run-spill`` case r7 (1,024 stale headers on chip, then 32,768 header and post pairs that spill and are taken, no overflow); ``run-engine-spill`` spill_r7 (the same through the engine's event port, ring empty after the pairs); ``test-spill`` capacity; at the pins ``run-top-long`` spillorder with 64 pairs and ``run-spill-full`` spillorder r7 with 32,768 pairs, which wrap the ring and leave it empty
+     - passed (``run-spill``, ``run-engine-spill`` and ``run-spill-full`` are full runs outside CI)
    * - R8
      - A deep search blocks the engine, delaying a later first-window header to about 1 us
      - high
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Deleted records behind one live record fill the spill ring
      - medium
      - Compaction of the ring when deleted records pass half of it
-     - ``run-spill`` case s5 (one live record at the ring head and the ring full of deleted records, compaction while scans and returns run); ``run-engine-spill`` spill_s5 (16,500 pairs behind a live ring head through the engine's event port, compaction from the half-ring trigger); ``test-spill`` planted compaction faults; at the pins ``run-top-long`` spillorder (64 deleted records held behind a live head and passed when it goes) and spillcompact (the full ring with a live head compacts while a post takes a record; the half-ring trigger is not reached at the pins)
-     - passed (``run-spill`` and ``run-engine-spill`` are full runs outside CI)
+     - ``run-spill`` case s5 (one live record at the ring head and the ring full of deleted records, compaction while scans and returns run); ``run-engine-spill`` spill_s5 (16,500 pairs behind a live ring head through the engine's event port, compaction from the half-ring trigger); ``test-spill`` planted compaction faults; at the pins ``run-top-long`` spillorder (64 deleted records held behind a live head and passed when it goes) and spillcompact (the full ring with a live head compacts while a post takes a record), and ``run-spill-full`` spillorder s5 (16,800 pairs behind a live head, compaction from the half-ring trigger)
+     - passed (``run-spill``, ``run-engine-spill`` and ``run-spill-full`` are full runs outside CI)
    * - T1
      - Proposed: batches end where the context changes, so each slot compares its context once for four rows (about 1,000 LUTs less per engine). Five contexts over four engines put two on one engine, whose alternating events form one-event batches, 11.25 M matches/s against 12.8 M needed, and the unit drops to about 28 M/s. Five headers of alternating contexts into an idle engine reach 418 ns.
      - high

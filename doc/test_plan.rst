@@ -43,7 +43,7 @@ Each test is run against planted faults in the log, the map, the ring scan, retu
 
 The engine testbench repeats the cases r6, r7 and s5 through one engine's event port, checked against the sequential reference (tests spill_r6, spill_r7 and spill_s5 in Engine verification). spill_r6 runs in ``test-engine`` and ``test-engine-verilator``, and the other two in ``run-engine-spill``.
 
-The top-level testbench repeats these cases through the pins, with the SRAM controller, the pin model of the SRAM and resets of every domain. Posts for headers behind 1,024 stale ones scan the chip for about 11.5 us each, so the pins run them smaller where a case needs many pairs (see Spill path under resets and link loss in the top-level tests).
+The top-level testbench repeats these cases through the pins, with the SRAM controller, the pin model of the SRAM and resets of every domain. Posts for headers behind 1,024 stale ones scan the chip for about 12 us each, so ``run-top-long`` runs them with 64 pairs and ``run-spill-full`` runs R7 and S5 at full size, in about two hours (see Spill path under resets and link loss in the top-level tests).
 
 .. table:: Spill-path cases at the pins
 
@@ -61,6 +61,10 @@ The top-level testbench repeats these cases through the pins, with the SRAM cont
    the lone header and two posts for one key                                                    S5
    The full ring with a live head compacts after one record behind it is        spillcompact    S5
    taken and one more header stored
+   1,024 stale headers, then 32,768 pairs, so the ring wraps: the ring ends     spillorder r7   R7
+   empty and no header overflows
+   A live ring head and 16,800 pairs behind it: compaction starts past half     spillorder s5   S5
+   the ring deleted and leaves the live record with its later pairs
    ===========================================================================  ==============  ======
 
 Tests of headers behind searches

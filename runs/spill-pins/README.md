@@ -158,3 +158,41 @@ The spill rate clears 10.0 M/s by 3.4%. The requirement's own figure is 10.9 M/s
 The slow and fast corners of the pin model were run only on `spillsmall` with the RTL before return groups, and no make target runs them. The capacity and spillrate runs use the nominal corner. No SRAM reset, core reset or ECC error was injected while records were spilled at the top level. The lost record in a return group is covered only by the r6 case of the queue manager's own testbench, which was added with the groups.
 
 The groups cost logic. Yosys `synth_ecp5` of `tm_queue_manager` alone gives 3,994 LUT4, 1,754 flip-flops and 347 carry cells, against 3,801, 1,744 and 321 before, so about 770 LUT4 more for the four queue managers. The whole design was not synthesized or packed again, and no place and route or timing was run with the change.
+
+## Long scenarios and the stale-chip cases at full size
+
+The Verilator build of `make run-top-long` did not finish on 2d88757 (gcc at `-Os` on the 102 MB file that holds the testbench's initial block). From b19d80b that file is compiled at `-O0`, the build takes about 3 minutes, and the long spill scenarios ran in Verilator for the first time. On b19d80b capacity and spillrate repeated the figures above exactly, and spillresetfull (88 checks, 508 us), spillcore (49), spillorder with 64 pairs (41) and spillcompact (38) passed, with every plant run failing as it must.
+
+spillcompact failed in its first Verilator run, and the fault was in the testbench. Its last two posts take a record near the ring head and the newest record, at the ring tail, and the second one scans the chip and the whole ring, about 1.1 ms, while a second compaction runs. The scenario compared OCCUPANCY after waiting at most 200 us, so it saw one header more than the reference. It now waits for those completions first.
+
+The same run shows the cost of a full ring with one deleted record. The header stored after the record was taken waits until compaction has moved every record behind the hole, one SRAM round trip each:
+
+```
+DBG 1939938000 start_compact head=0 tail=32768 live=32767
+DBG 1942149000 event type=1 rec=00420000550000e300008401d0008401
+DBG 12661393000 end_compact tail_next=32767 mw=32767
+```
+
+(lines of a monitor of engine 3's queue manager added to a copy of the testbench for this run only). The header reached its engine at 1,942 us and was stored after compaction ended at 12,661 us. The engine takes no event while a header waits for its queue manager, so its input FIFO filled and the inbound link stopped for all four engines for 10.7 ms.
+
+`make run-spill-full` runs spillorder's two stale-chip cases at full size, each with 1,024 stale headers on the chip of engine 3 so that every header spills and every post scans the chip first (about 12 us of simulated time a pair). The first runs read the ring after a wait of at most 4 ms, while about 290 pairs were still queued at the ASIC and in the unit, and failed on the ring counts (in S5 with 16,500 pairs only 16,212 records had reached the ring, so compaction had not yet been due). The scenario now waits up to 40 ms and checks that every pair has completed before it reads the ring, and S5 sends 16,800 pairs. With the testbench and RTL of 2a36645 (the RTL has not changed since 1f0087a):
+
+| Case | Pairs | Result | Checks | Simulated | Wall |
+|---|---|---|---|---|---|
+| s5, a live record at the ring head | 16,800 | one compaction, then one live record and 414 deleted positions behind it; empty once the live record was taken | 40 passed | 247 ms | 73 min |
+| r7 | 32,768 | the ring wrapped (head and tail at 32,768, index 0 with the wrap bit set) and ended empty, no header overflowed, and the lone header of R6 then went to ring index 0 and was read 40 ns after its write | 39 passed | 390 ms | 117 min |
+
+```
+spillorder: s5 live head and 16800 pairs, 1 compactions, ring 1 live, head 0, tail 415
+spillorder: s5 live head taken, ring 0 live, head 415, tail 415
+spillorder: 16806 headers spilled, ring records 16806 written and 33613 read at the SRAM, 33613 read records at the controller
+link: 0 replays on request, 16537 on timer, 0 retrainings, 0 corrupted, 0 dropped, window full for 9622438 frames
+spillorder: 40 passed, 0 failed
+spillorder: r7 32768 pairs, ring 0 live, head 32768, tail 32768
+spillorder: 32773 headers spilled, ring records 32773 written and 32780 read at the SRAM, 32780 read records at the controller
+run-spill-full: 2 passed, 0 failed
+```
+
+The 414 deleted positions left after S5 are the 16,800 pairs less 16,386 deleted records that compaction closed up, one more than the trigger of 16,385, so compaction started about as soon as it was due and closed the ring up to the live head in one pass. A test with 2,000 pairs, below the trigger, saw no compaction and kept all 2,000 deleted records behind the live head.
+
+The pairs are sent faster than a post can scan, so the unit's input buffer holds its 512 frames for most of the run and the ASIC model replays on its timer (16,537 timer replays in S5 and 32,505 in R7). Every duplicate was dropped by sequence, so this loads the link and nothing else, but the runs check the protocol under a full window for far longer than any other scenario. The plant of S5 (`plant-half` in `run-top-long`, compaction expected after 32 deleted records) fails as it must. R7 has no plant of its own at full size, and its checks are those of spillorder with 64 pairs, whose `plant-ring` fails.
