@@ -50,8 +50,12 @@ ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,replay
 # unexpected_full and overflow_resume fill the chip and the spill ring (33,792
 # headers), once and five times, and a post then scans the whole ring, which
 # takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.
-ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6,replay
-ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,replay
+# pass_near_unexpected_full and resume_waits_in_overflow fill them once
+# without that scan, which still costs Icarus 90 and 60 s, so they are kept
+# out of these runs too.
+ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6
+ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,post_lands_behind_walker,replay
+ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,replay
 
 test-engine:
 	@mkdir -p $(ENGINETB) $(RESULTS)

@@ -54,7 +54,7 @@ Every test resets the engine first and presents its first event in the first cyc
 Tests
 ~~~~~
 
-``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
 
 spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 stale headers, and every post walks the stale headers before it reaches the ring, so they take about 35 and 22 million cycles. They run only in ``make run-engine-spill``, a full run outside CI, and ``all`` leaves them out. The spill tests read the ring's head, tail, live count and compaction flag from the queue manager, and they follow one header at the spill port, from the write of its record to the next read of its ring slot. ``make run-engine-spill`` also makes five planted runs, which must fail:
 
@@ -73,123 +73,172 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
 
 .. table:: Engine tests
 
-   ======================  ===========================================================================  ===========
-   Test                    What it checks                                                               Covers
-   ======================  ===========================================================================  ===========
-   reference self-test     hand-worked completions for matches, wildcards, order of stored headers,     none
-                           cancels, both full lists, both flags, ECC outcomes and the pairing rules.
-                           Five copies of the reference with a planted fault must each fail it.
-   random                  random posts, headers, cancels and resumes over five contexts of the         R5, R8, R11
-                           engine, 20% wildcard posts, small source and tag sets so that most events
-                           match, phases that grow and shrink both lists
-   single_context          the same in one context                                                      R11
-   reset_mid_traffic       reset with events in the input FIFO and completions waiting, four times.     none
-                           After it the lists, the flags and ``completion_valid`` must be clear, no
-                           completion from before the reset may appear, and new traffic must match.
-   cancels                 cancel hits in the window, at the first RAM entry, deep and at the tail;     R8
-                           misses for a handle never posted, one already cancelled and one of another
-                           context; one handle live in two contexts; cancels inside header batches
-   conflicts               two, three and four same-key headers at every set of batch positions,        none
-                           with the shared receive at slot 0, 13 or 31 and further receives for the
-                           losers, and a wildcard receive claimed by four different headers. Two deep
-                           searches ahead of each batch let it queue up whole.
-   batch_posts             random batches of four posts and headers in one context with an empty RAM    R11
-                           list, posts of every wildcard kind, headers ahead of and behind the posts
-                           they match. A post that scans the unexpected list holds the loop so that
-                           each batch queues up whole.
-   posted_full             2,048 live entries, rejection and ``post_reject``, the persistence case of   R4
-                           the sequential rules, cancels and deep matches while rejecting, resume,
-                           and capacity again after 60 removals at random positions
-   unexpected_full         33,792 stored headers (1,024 on chip, 32,768 in the ring), ``overflow``,     R4
-                           posts and cancels during overflow,
-                           alternating type 5 and type 6 with both lists full, resume and resend
-   deep_search             a window miss and a later hit on slot 31, 0 or 16 in one batch, with more    R5
-                           hits behind them, then a 1,500-entry list with deep hits, a full miss and
-                           window hits, each list drained in order afterwards
-   r8_latency              a lone window hit on an idle engine completes within 6 core cycles; a        R8
-                           window hit behind a deep search of 558 entries, and behind a scan of
-                           990 stored headers, completes within the latency bound and before the
-                           searching event
-   cancel_during_search    the cancel example of the match engine section, with and without a later     R8
-                           entry that the second header must take
-   same_key                512 headers of one key against 512 older receives, at least 32 M/s           R11
-   ecc                     three single and three double errors injected into RAM entries. A single     none
-                           error gives status 1 when the entry is consumed by a deep search, from the
-                           window after refill, or by a cancel. A double error gives one type 7,
-                           found by a deep search, by refill and by a cancel's search.
-   waiting_latency         a window hit behind each kind of waiting event: a miss under a deep search   R8, E3
-                           of 600 entries, a second miss during that search, a post that scans 960
-                           stored headers, a post that waits behind the miss it will take, a cancel
-                           that misses the window, a resume behind a deep search, a post that waits
-                           behind a post that scans 300 headers or behind a cancel that misses, and
-                           five headers that match nowhere. The hit is sent right behind the waiting
-                           events and 40 cycles later, and must complete within the latency bound
-                           and before the waiting event's own completion.
-   slow_path_full          24 window misses (deep hits and headers found nowhere) with posts that       E3
-                           take the stored ones, posts that match nothing and window hits between
-                           them, more than the slow-path queue holds, then drained. Once with
-                           ``completion_ready`` high and once with stalls.
-   age_slots               32 entries fill the slots and are freed by headers and cancels in reverse,   age matrix
-                           shuffled and randomly spaced order. The entries that land in the freed
-                           slots, new posts or RAM entries brought in by refill, share one key, some
-                           with wildcards, and 32 headers of that key must take them oldest first.
-                           Every slot is freed and filled once, and the age order differs from the
-                           slot order, so a first match by slot number fails.
-   overflow_resume         overflow set with the unexpected list full, then a post that scans or a      R4
-                           cancel that misses the window, a resume, and window hits, back to back and
-                           three cycles apart. A window hit before the resume returns type 6, and
-                           those behind it must match.
-   miss_post_batch         header H0 that matches nowhere, post P1 and header H2 with H0's key,         E1
-                           behind 0 to 7 window hits so that the three fall into batches in every
-                           alignment, back to back and one cycle apart. P1 must take H0 and H2 is
-                           stored.
-   refill_during_search    a header searching a list of 2,000 entries for its last entry, header H1     E2
-                           taking entry 1, then header H2 whose receive is entry 32 (33rd posted).
-                           Sent once H1 has completed, H2 must complete within the latency bound.
-                           Sent 0 and 4 cycles behind H1, it must complete before the search.
-   full_spacing            2,048 live entries, then 30 rounds of a header or cancel that frees an       E5
-                           entry (window entries, the last six deep ones) and a post 0 to 11 cycles
-                           later, with random gaps between rounds. Every post must be accepted. Then
-                           one freed entry and two posts, the second one rejected, and a resume.
-   store_race              a header that searches eight RAM entries and is stored, and a post with its  Event queue
-                           key 0 to 47 cycles behind it, so that the post's counter read falls on
-                           every cycle around the store. The post must take the header.
-   reset_store             64 headers stored from the first cycle after reset, while the counting       Reset
-                           filters clear, then the posts that take them, at once and 300 and 600
-                           cycles later
-   tail_append             a full window with 1 to 4 entries in RAM, then ten posts, with the engine    Posted list
-                           settled first and without
-   lost_full               2,047 live entries and one lost to an injected double error that the         ECC
-                           engine has not read yet, then a post. The reference treats the lost
-                           entry as never posted, so the post must be accepted.
-   spill_r6                1,024 stale headers on chip, then three spilled headers of one key and four  R6
-                           posts for it back to back. The first three posts take the three headers in
-                           order, the fourth is posted, and no delete writes to the SRAM. A header and
-                           its post at once, and the same with the spill port stalled until the post's
-                           ring read has been queued behind the header's unissued write, which must
-                           then leave at most four cycles ahead of the read. A lone spilled write
-                           leaves 64 to 96 cycles after its header is accepted.
-   spill_r7                1,024 stale headers, then 32,768 pairs of a header and a post that takes     R7
-                           it. One ring write per pair, the tail once round the ring, a ring span of
-                           at most 8 and no compaction, and the ring empty after the pairs. One more
-                           header then spills without overflow.
-   spill_s5                1,024 stale headers, one live header at the ring head, then 16,500 pairs.    S5
-                           The span must pass 16,385 and compaction must start and end while posts
-                           still take headers. After the pairs one live record is left in a span
-                           below 1,024, and the post that takes it leaves the ring empty.
-   replay                  every ``.evt`` file under ``tests/cases``, once for each engine              models
-   rate_alternating        post then header in one context at full input rate                           R11
-   rate_same_key           same-key headers against receives posted first                               R11
-   rate_stale              as rate_alternating with eight stale unexpected headers stored, four of      R10
-                           them in the traffic's context
-   rate_standing           as rate_alternating with 32 receives for a tag that is never sent standing   E4
-                           in the window
-   ======================  ===========================================================================  ===========
+   ==========================  ===========================================================================  ===========
+   Test                        What it checks                                                               Covers
+   ==========================  ===========================================================================  ===========
+   reference self-test         hand-worked completions for matches, wildcards, order of stored headers,     none
+                               cancels, both full lists, both flags, ECC outcomes and the pairing rules.
+                               Five copies of the reference with a planted fault must each fail it.
+   random                      random posts, headers, cancels and resumes over five contexts of the         R5, R8, R11
+                               engine, 20% wildcard posts, small source and tag sets so that most events
+                               match, phases that grow and shrink both lists
+   single_context              the same in one context                                                      R11
+   reset_mid_traffic           reset with events in the input FIFO and completions waiting, four times.     none
+                               After it the lists, the flags and ``completion_valid`` must be clear, no
+                               completion from before the reset may appear, and new traffic must match.
+   cancels                     cancel hits in the window, at the first RAM entry, deep and at the tail;     R8
+                               misses for a handle never posted, one already cancelled and one of another
+                               context; one handle live in two contexts; cancels inside header batches
+   conflicts                   two, three and four same-key headers at every set of batch positions,        none
+                               with the shared receive at slot 0, 13 or 31 and further receives for the
+                               losers, and a wildcard receive claimed by four different headers. Two deep
+                               searches ahead of each batch let it queue up whole.
+   batch_posts                 random batches of four posts and headers in one context with an empty RAM    R11
+                               list, posts of every wildcard kind, headers ahead of and behind the posts
+                               they match. A post that scans the unexpected list holds the loop so that
+                               each batch queues up whole.
+   posted_full                 2,048 live entries, rejection and ``post_reject``, the persistence case of   R4
+                               the sequential rules, cancels and deep matches while rejecting, resume,
+                               and capacity again after 60 removals at random positions
+   unexpected_full             33,792 stored headers (1,024 on chip, 32,768 in the ring), ``overflow``,     R4
+                               posts and cancels during overflow,
+                               alternating type 5 and type 6 with both lists full, resume and resend
+   deep_search                 a window miss and a later hit on slot 31, 0 or 16 in one batch, with more    R5
+                               hits behind them, then a 1,500-entry list with deep hits, a full miss and
+                               window hits, each list drained in order afterwards
+   r8_latency                  a lone window hit on an idle engine completes within 6 core cycles; a        R8
+                               window hit behind a deep search of 558 entries, and behind a scan of
+                               990 stored headers, completes within the latency bound and before the
+                               searching event
+   cancel_during_search        the cancel example of the match engine section, with and without a later     R8
+                               entry that the second header must take
+   same_key                    512 headers of one key against 512 older receives, at least 32 M/s           R11
+   ecc                         three single and three double errors injected into RAM entries. A single     none
+                               error gives status 1 when the entry is consumed by a deep search, from the
+                               window after refill, or by a cancel. A double error gives one type 7,
+                               found by a deep search, by refill and by a cancel's search.
+   waiting_latency             a window hit behind each kind of waiting event: a miss under a deep search   R8, E3
+                               of 600 entries, a second miss during that search, a post that scans 960
+                               stored headers, a post that waits behind the miss it will take, a cancel
+                               that misses the window, a resume behind a deep search, a post that waits
+                               behind a post that scans 300 headers or behind a cancel that misses, and
+                               five headers that match nowhere. The hit is sent right behind the waiting
+                               events and 40 cycles later, and must complete within the latency bound
+                               and before the waiting event's own completion.
+   slow_path_full              24 window misses (deep hits and headers found nowhere) with posts that       E3
+                               take the stored ones, posts that match nothing and window hits between
+                               them, more than the slow-path queue holds, then drained. Once with
+                               ``completion_ready`` high and once with stalls.
+   age_slots                   32 entries fill the slots and are freed by headers and cancels in reverse,   age matrix
+                               shuffled and randomly spaced order. The entries that land in the freed
+                               slots, new posts or RAM entries brought in by refill, share one key, some
+                               with wildcards, and 32 headers of that key must take them oldest first.
+                               Every slot is freed and filled once, and the age order differs from the
+                               slot order, so a first match by slot number fails.
+   overflow_resume             overflow set with the unexpected list full, then a post that scans or a      R4
+                               cancel that misses the window, a resume, and window hits, back to back and
+                               three cycles apart. A window hit before the resume returns type 6, and
+                               those behind it must match.
+   miss_post_batch             header H0 that matches nowhere, post P1 and header H2 with H0's key,         E1
+                               behind 0 to 7 window hits so that the three fall into batches in every
+                               alignment, back to back and one cycle apart. P1 must take H0 and H2 is
+                               stored.
+   refill_during_search        a header searching a list of 2,000 entries for its last entry, header H1     E2
+                               taking entry 1, then header H2 whose receive is entry 32 (33rd posted).
+                               Sent once H1 has completed, H2 must complete within the latency bound.
+                               Sent 0 and 4 cycles behind H1, it must complete before the search.
+   full_spacing                2,048 live entries, then 30 rounds of a header or cancel that frees an       E5
+                               entry (window entries, the last six deep ones) and a post 0 to 11 cycles
+                               later, with random gaps between rounds. Every post must be accepted. Then
+                               one freed entry and two posts, the second one rejected, and a resume.
+   store_race                  a header that searches eight RAM entries and is stored, and a post with its  Event queue
+                               key 0 to 47 cycles behind it, so that the post's counter read falls on
+                               every cycle around the store. The post must take the header.
+   reset_store                 64 headers stored from the first cycle after reset, while the counting       Reset
+                               filters clear, then the posts that take them, at once and 300 and 600
+                               cycles later
+   tail_append                 a full window with 1 to 4 entries in RAM, then ten posts, with the engine    Posted list
+                               settled first and without
+   lost_full                   2,047 live entries and one lost to an injected double error that the         ECC
+                               engine has not read yet, then a post. The reference treats the lost
+                               entry as never posted, so the post must be accepted.
+   slow_path_room              a list of 1,990 entries and four deep hits at its tail, about 8,000 cycles   E3, R8
+                               of search, then 610 events that must wait (headers and cancels of the
+                               oldest RAM entry, posts, resumes, two headers found nowhere and a cancel
+                               that misses) with window hits and cancels among them, more than the slow-
+                               path queue takes. Four window hits, each after a pause long enough for the
+                               loop to defer what came before, behind 44 to 284 waiting events, must
+                               complete within the latency bound and before the last deep hit. The list is
+                               drained afterwards.
+   pass_near_unexpected_full   a header that misses the window and walks 68 RAM entries, with window hits   R4, R8
+                               and a window cancel behind it, with 600, 300, 2 and 0 of the 33,792 places
+                               free. With 600 free the first hit is timed against the latency bound. With
+                               2 free the third of three such headers overflows, and with none free the
+                               only one does, so the hits behind them must return type 6.
+   pass_near_posted_full       window hits and cancels behind posts that are deferred with more than 2,040  R4
+                               entries posted: at 2,048 a post that walks the list for lost entries and
+                               one whose scan misses, both rejected, at 2,047 a post appended after its
+                               scan and a second one rejected, at 2,041 nine posts behind a deep hit, the
+                               ninth rejected. Also 24 posts behind a deep hit at 2,030, of which the last
+                               five are rejected, so the list fills from the slow-path queue. The list is
+                               drained afterwards.
+   deferred_post_in_batch      a post whose filter count is not zero because a header of its key is         Batch loop
+                               stored, and a header of its key right behind it, after 0 to 7 window hits
+                               so that both fall into one batch in every alignment, back to back and one
+                               cycle apart. The post takes the stored header and the header must not take
+                               the post. With a twin-tag header stored, the post is appended and the
+                               header takes it. An any-source post takes a header of another source, with
+                               and without an older receive in the window for the header behind it.
+   post_lands_behind_walker    10 entries in the window and none in RAM, a post that scans about 950        E3
+                               stored headers, then a post P and a header of its key that both wait. P
+                               must be placed where the header's deep search finds it. Eight arrangements:
+                               back to back, 20 cycles apart, a cancel of P instead of the header, P with
+                               a wildcard tag, two posts and their headers, a window hit between them, and
+                               a header found nowhere ahead of P or between. Once with
+                               ``completion_ready`` high and once with stalls.
+   resume_waits_in_overflow    the unexpected list full and overflow set, then a post that scans, a resume  R4
+                               and three window hits 0 to 150 cycles behind it, in ten rounds. Five posts
+                               find their header at the head of the list and five about 300 headers in. In
+                               odd rounds a window hit between the post and the resume must return type 6,
+                               and the hits behind the resume must match. One header then fills the list
+                               again and the next sets overflow.
+   spill_r6                    1,024 stale headers on chip, then three spilled headers of one key and four  R6
+                               posts for it back to back. The first three posts take the three headers in
+                               order, the fourth is posted, and no delete writes to the SRAM. A header and
+                               its post at once, and the same with the spill port stalled until the post's
+                               ring read has been queued behind the header's unissued write, which must
+                               then leave at most four cycles ahead of the read. A lone spilled write
+                               leaves 64 to 96 cycles after its header is accepted.
+   spill_r7                    1,024 stale headers, then 32,768 pairs of a header and a post that takes     R7
+                               it. One ring write per pair, the tail once round the ring, a ring span of
+                               at most 8 and no compaction, and the ring empty after the pairs. One more
+                               header then spills without overflow.
+   spill_s5                    1,024 stale headers, one live header at the ring head, then 16,500 pairs.    S5
+                               The span must pass 16,385 and compaction must start and end while posts
+                               still take headers. After the pairs one live record is left in a span
+                               below 1,024, and the post that takes it leaves the ring empty.
+   replay                      every ``.evt`` file under ``tests/cases``, once for each engine              models
+   rate_alternating            post then header in one context at full input rate                           R11
+   rate_same_key               same-key headers against receives posted first                               R11
+   rate_stale                  as rate_alternating with eight stale unexpected headers stored, four of      R10
+                               them in the traffic's context
+   rate_standing               as rate_alternating with 32 receives for a tag that is never sent standing   E4
+                               in the window
+   ==========================  ===========================================================================  ===========
 
 Latency bound
 ~~~~~~~~~~~~~
 
 A header whose receive is in the window must not wait for a search or scan ahead of it. The tests measure from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high. A lone window hit on an idle engine must take at most 6 cycles, and a window hit behind a waiting event at most 11, both from the match engine's Latency section (the six cycles of an idle engine plus the iteration that takes the waiting event into the slow-path queue). The same bound of 11 applies to a header whose receive became one of the first 32 live entries while a deep search runs, once the header that freed the place has completed. Every search and scan in these tests takes hundreds of cycles, so an engine that waits for one fails clearly.
+
+In slow_path_room the four timed hits sit in one stream, so the testbench records them together and applies the same checks at the end. Each follows a pause of 360 to 600 cycles, long enough for the loop to defer every event ahead of it, because a hit that arrives behind a backlog in the event queue waits for the backlog, whatever the slow path does.
+
+Twin tags
+~~~~~~~~~
+
+Several tests need a post whose filter counter is not zero although no stored header matches it, so that it scans and misses. The full-key index takes tag bits 9:0 as they are and tag bits 19:10 turned left by one, so flipping tag bit b together with bit 10 + (b + 9) mod 10 keeps the index. A header stored with such a twin tag makes a post of the original tag scan and miss. The testbench checks this with its own instance of ``tm_filter_hash`` before it relies on it.
+
+pass_near_unexpected_full and resume_waits_in_overflow fill the unexpected list with headers that all use one counter, twin tags included, and choose its tag so that no receive of the test shares it. A post that shares it would scan 33,792 headers, most of them in the ring.
 
 ECC injection
 ~~~~~~~~~~~~~
@@ -218,6 +267,9 @@ The reader accepts the four record lines and one directive, ``! wait N``, which 
                                       taken oldest first, on every engine
    ``batch_post_columns.evt``         headers that take posts of their own batch from an empty    Batch loop
                                       list, a post and its header back to back on an idle engine
+   ``deferred_post_batch.evt``        a post that scans and a header of its key behind 0 to 3     Batch loop
+                                      window hits, with the stored header of that key or of a
+                                      twin tag, on every engine
    =================================  ==========================================================  ==========
 
 Generated files say so in their second line and come from ``tb/engine/make_cases.py`` (``make enginetb-cases``). The model's counterexamples are in ``tests/cases/models`` and say which model wrote them.

@@ -18,6 +18,26 @@ def engine_context(seed, engine):
     return value | (engine_of(value) ^ engine)
 
 
+def fold(value):
+    index = 0
+    for chunk in range(8):
+        part = (value >> (10 * chunk)) & 0x3FF
+        index ^= ((part << chunk) | (part >> (10 - chunk))) & 0x3FF
+    return index
+
+
+def full_index(context, source, tag):
+    return fold((context << 56) | (source << 32) | tag)
+
+
+def twin_tag(tag, pick):
+    """A tag with the same full-key filter index as tag, for the same context and source."""
+    for bit in range(10):
+        if pick >> bit & 1:
+            tag ^= (1 << bit) | (1 << (10 + (bit + 9) % 10))
+    return tag
+
+
 class Case:
     def __init__(self, name, title):
         self.name = name
@@ -224,6 +244,48 @@ def batch_post_columns():
     case.write()
 
 
+def deferred_post_batch():
+    case = Case("deferred_post_batch", "A post deferred for its scan and a header of its key in one batch")
+    for engine in range(4):
+        context = engine_context(0x6C20 + engine * 0x0770, engine)
+        case.note(f"engine {engine}: 24 entries in the window")
+        for index in range(24):
+            case.post(context, 1, 0x1F0000 + index)
+        filler = 0
+        for lead in range(4):
+            tag = 0x1FA000 + lead * 0x10
+            twin = twin_tag(tag, 1)
+            assert full_index(context, 2, twin) == full_index(context, 2, tag)
+
+            case.note(f"{lead} window hits, then P and H of a stored header's key: P takes it and H is stored")
+            case.header(context, 2, tag)
+            case.lines.append("! wait 40")
+            for _ in range(lead):
+                case.header(context, 1, 0x1F0000 + filler)
+                filler += 1
+            case.post(context, 2, tag)
+            case.header(context, 2, tag)
+            case.lines.append("! wait 40")
+            case.post(context, 2, tag)
+            case.lines.append("! wait 40")
+
+            case.note(f"{lead} window hits, the stored header has a twin tag: P is appended and H takes it")
+            case.header(context, 2, twin)
+            case.lines.append("! wait 40")
+            for _ in range(lead):
+                case.header(context, 1, 0x1F0000 + filler)
+                filler += 1
+            case.post(context, 2, tag)
+            case.header(context, 2, tag)
+            case.lines.append("! wait 40")
+            case.post(context, 2, twin)
+            case.lines.append("! wait 40")
+        case.note("drain")
+        for index in range(filler, 24):
+            case.header(context, 1, 0x1F0000 + index)
+    case.write()
+
+
 if __name__ == "__main__":
     post_reject_persistence()
     cancel_during_search()
@@ -233,3 +295,4 @@ if __name__ == "__main__":
     miss_post_batch()
     age_order()
     batch_post_columns()
+    deferred_post_batch()

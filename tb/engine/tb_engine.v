@@ -150,6 +150,10 @@ module tb_engine;
   reg [127:0] follow_post = 128'd0;
   integer follow_accept = -1;
   integer follow_post_accept = -1;
+  reg [23:0] timed_sequence [0:3];
+  integer timed_accept [0:3];
+  integer timed_valid [0:3];
+  integer timed_order [0:3];
 
   integer traffic_state = 1;
   integer timing_state = 7;
@@ -284,6 +288,9 @@ module tb_engine;
           follow_accept = cycle;
         if (event_type == 3'd2 && event_record == follow_post)
           follow_post_accept = cycle;
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+          if (event_type == 3'd1 && event_record[55:32] == timed_sequence[bit_index])
+            timed_accept[bit_index] = cycle;
       end
 
       // A scan through the spill ring is progress too: it reads the SRAM for
@@ -300,6 +307,9 @@ module tb_engine;
           taken_matches = taken_matches + 1;
         if (completion[63:60] == 4'd1 && completion[31:8] == watch_sequence)
           watch_take_order = taken;
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+          if (completion[63:60] == 4'd1 && completion[31:8] == timed_sequence[bit_index])
+            timed_order[bit_index] = taken;
         if (completion == search_word)
           search_take_order = taken;
         if (take_ok) begin
@@ -325,6 +335,12 @@ module tb_engine;
       if (completion_valid === 1'b1 && completion[63:60] == 4'd1 && completion[31:8] == watch_sequence
           && watch_valid_cycle < 0)
         watch_valid_cycle = cycle;
+
+      // headers timed together in one stream
+      for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+        if (completion_valid === 1'b1 && completion[63:60] == 4'd1 && completion[31:8] == timed_sequence[bit_index]
+            && timed_valid[bit_index] < 0)
+          timed_valid[bit_index] = cycle;
 
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
         if (event_pulses[bit_index] === 1'b1)
@@ -2836,6 +2852,676 @@ module tb_engine;
     end
   endtask
 
+  // slow-path queue, and window hits that pass waiting events
+
+  // Tags that keep the full-key filter index of their base. The hash takes
+  // tag bits 9:0 as they are and bits 19:10 turned left by one, so flipping
+  // bit b together with bit 10 + (b + 9) % 10 leaves the index unchanged. A
+  // post with the twin tag of a stored header therefore scans and misses.
+  function [31:0] twin_tag(input [31:0] base, input [9:0] pick);
+    integer b;
+    begin
+      twin_tag = base;
+      for (b = 0; b < 10; b = b + 1)
+        if (pick[b])
+          twin_tag = twin_tag ^ (32'd1 << b) ^ (32'd1 << (10 + (b + 9) % 10));
+    end
+  endfunction
+
+  // full-key filter index from the engine's own hash
+  reg  [15:0] probe_context = 16'd0;
+  reg  [23:0] probe_source = 24'd0;
+  reg  [31:0] probe_tag = 32'd0;
+  wire [9:0]  probe_full;
+
+  tm_filter_hash filter_probe (
+    .context_id(probe_context),
+    .source(probe_source),
+    .tag(probe_tag),
+    .index_full(probe_full),
+    .index_source(),
+    .index_tag(),
+    .index_context()
+  );
+
+  task full_index(input [15:0] context_id, input [23:0] source, input [31:0] tag, output [9:0] index);
+    begin
+      probe_context = context_id;
+      probe_source = source;
+      probe_tag = tag;
+      #1;
+      index = probe_full;
+    end
+  endtask
+
+  // The headers that fill the unexpected list share one filter counter. The
+  // tag is chosen so that no entry of the posted list uses it, because every
+  // post that does scans 33,000 headers.
+  task clear_tag(input [15:0] context_id, input [23:0] source, input [31:0] first,
+                 input [15:0] list_context, input integer length, output [31:0] tag);
+    reg [1023:0] used;
+    reg [9:0] index;
+    integer position;
+    begin
+      used = 1024'd0;
+      for (position = 0; position < length; position = position + 1) begin
+        full_index(list_context, list_source[position], list_tag[position], index);
+        used[index] = 1'b1;
+      end
+      tag = first;
+      full_index(context_id, source, tag, index);
+      while (used[index]) begin
+        tag = tag + 32'd1;
+        full_index(context_id, source, tag, index);
+      end
+    end
+  endtask
+
+  integer ram_next;
+  integer window_next;
+  integer posted_next;
+  integer miss_next;
+
+  // more events that wait than the slow-path queue takes, behind four deep searches
+
+  localparam ROOM_LIST = 1990;
+
+  task room_window_event(input [15:0] context_id);
+    begin
+      if (draw(3) == 0)
+        send_cancel(context_id, list_handle[window_next]);
+      else
+        hit(context_id, window_next);
+      list_live[window_next] = 1'b0;
+      window_next = window_next + 1;
+    end
+  endtask
+
+  // a header or cancel of the oldest RAM entry, a post or a resume
+  task room_waiting_event(input [15:0] context_id);
+    integer roll;
+    begin
+      roll = draw(100);
+      if (roll < 75) begin
+        if (roll < 50)
+          hit(context_id, ram_next);
+        else
+          send_cancel(context_id, list_handle[ram_next]);
+        list_live[ram_next] = 1'b0;
+        ram_next = ram_next + 1;
+      end else if (roll < 95) begin
+        list_source[posted_next] = 24'h000001;
+        list_tag[posted_next] = 32'h001B_8000 + posted_next;
+        list_any_source[posted_next] = 1'b0;
+        list_any_tag[posted_next] = 1'b0;
+        post_list(context_id, posted_next, 1);
+        posted_next = posted_next + 1;
+      end else begin
+        send_resume;
+      end
+    end
+  endtask
+
+  task test_slow_path_room;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    integer behind [0:3];
+    integer segment;
+    integer size;
+    integer waiting;
+    integer index;
+    integer deep;
+    begin
+      start_test("slow_path_room");
+      context_id = engine_context(16'h2B40);
+      plain_list(ROOM_LIST, 32'h001B_0000);
+      post_list(context_id, 0, ROOM_LIST);
+      settle;
+      ram_next = 32;
+      window_next = 0;
+      posted_next = ROOM_LIST;
+      for (segment = 0; segment < 4; segment = segment + 1) begin
+        timed_sequence[segment] = 24'hFFFFFF;
+        timed_accept[segment] = -1;
+        timed_valid[segment] = -1;
+        timed_order[segment] = -1;
+      end
+
+      // four deep hits at the tail, each a walk of about 1,950 entries
+      search_take_order = -1;
+      for (deep = 1; deep <= 4; deep = deep + 1) begin
+        if (deep == 4)
+          search_word = {4'd1, ENGINE[1:0], 2'd0, list_handle[ROOM_LIST - deep], next_sequence, 8'h00};
+        hit(context_id, ROOM_LIST - deep);
+        list_live[ROOM_LIST - deep] = 1'b0;
+      end
+
+      // Segments of 40 to 100 waiting events, each with a pause that lets the
+      // loop defer them all before a timed window hit. The queue then holds
+      // at most 284 events, so the hit must pass them.
+      waiting = 4;
+      for (segment = 0; segment < 4; segment = segment + 1) begin
+        size = 40 + segment * 20;
+        for (index = 0; index < size; index = index + 1) begin
+          room_waiting_event(context_id);
+          if (index % 15 == 7)
+            room_window_event(context_id);
+        end
+        waiting = waiting + size;
+        behind[segment] = waiting;
+        push_wait(200 + 4 * size);
+        timed_sequence[segment] = next_sequence;
+        hit(context_id, window_next);
+        list_live[window_next] = 1'b0;
+        window_next = window_next + 1;
+      end
+
+      // 330 more, among them two headers found nowhere and a cancel that
+      // misses, which fill the queue while the deep hits still run
+      for (index = 0; index < 330; index = index + 1) begin
+        if (index == 60 || index == 200)
+          send_header(context_id, 24'h000001, 32'h001B_F000 + index, sequence_number);
+        else if (index == 130)
+          send_cancel(context_id, next_handle + 24'd500);
+        else
+          room_waiting_event(context_id);
+        if (index % 80 == 40)
+          room_window_event(context_id);
+      end
+      wait_idle;
+
+      for (segment = 0; segment < 4; segment = segment + 1) begin
+        watch_accept_cycle = timed_accept[segment];
+        watch_valid_cycle = timed_valid[segment];
+        watch_take_order = timed_order[segment];
+        latency_case($sformatf("behind %0d waiting events", behind[segment]));
+      end
+      drain_list(context_id, posted_next);
+      finish_test;
+    end
+  endtask
+
+  // window hits behind a waiting header with the unexpected list nearly full
+
+  task fill_unexpected(input [15:0] context_id, input [31:0] tag, input integer count);
+    integer index;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < count; index = index + 1)
+        send_header(context_id, 24'h000003, tag, sequence_number);
+    end
+  endtask
+
+  // Headers stored after a walk have no completion, and hundreds of them
+  // outlast the settle, so the wait follows the engine's count.
+  task wait_stored;
+    integer start;
+    integer seen;
+    begin
+      wait_idle;
+      start = cycle;
+      seen = unexpected_count;
+      while (aborted == 0 && unexpected_count !== reference.stored_headers(ENGINE)
+             && cycle - start < WATCHDOG_CYCLES) begin
+        @(negedge clk);
+        if (unexpected_count !== seen) begin
+          seen = unexpected_count;
+          start = cycle;
+        end
+      end
+      settle;
+    end
+  endtask
+
+  task waiting_misses(input [15:0] context_id, input integer count);
+    integer index;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        send_header(context_id, 24'h000001, 32'h001C_F000 + miss_next, sequence_number);
+        miss_next = miss_next + 1;
+      end
+    end
+  endtask
+
+  // Hits and a cancel of window entries. A hit that overflows leaves its
+  // entry posted, and the next hit takes a fresh one anyway.
+  task window_events(input [15:0] context_id, input integer count, input integer cancel);
+    integer index;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        if (cancel && index == 1)
+          send_cancel(context_id, list_handle[window_next]);
+        else
+          hit(context_id, window_next);
+        window_next = window_next + 1;
+      end
+    end
+  endtask
+
+  task test_pass_near_unexpected_full;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [31:0] fill_tag;
+    begin
+      start_test("pass_near_unexpected_full");
+      context_a = engine_context(16'h3D70);
+      context_b = engine_context(16'hA8E0);
+      plain_list(100, 32'h001C_0000);
+      clear_tag(context_b, 24'h000003, 32'h001C_8000, context_a, 100, fill_tag);
+      fill_unexpected(context_b, fill_tag, UNEXPECTED_CAPACITY - 600);
+      settle;
+      check_equal(unexpected_count, UNEXPECTED_CAPACITY - 600, "unexpected_count 600 short of capacity");
+
+      // 32 entries in the window and 68 for the waiting headers to walk
+      post_list(context_a, 0, 100);
+      settle;
+      window_next = 0;
+      miss_next = 0;
+
+      // 600 places free: the hit passes the waiting header
+      waiting_misses(context_a, 1);
+      watch_next_header;
+      window_events(context_a, 3, 0);
+      wait_idle;
+      latency_case("600 places free");
+
+      // 300 free: the hits wait for the header and match
+      fill_unexpected(context_b, fill_tag, 299);
+      wait_stored;
+      waiting_misses(context_a, 1);
+      window_events(context_a, 3, 1);
+      push_wait(30);
+      window_events(context_a, 2, 0);
+      wait_idle;
+
+      // two free: the third waiting header overflows, and the hits behind it too
+      fill_unexpected(context_b, fill_tag, 297);
+      wait_stored;
+      check_equal(unexpected_count, UNEXPECTED_CAPACITY - 2, "unexpected_count two short of capacity");
+      waiting_misses(context_a, 3);
+      window_events(context_a, 3, 1);
+      push_wait(30);
+      window_events(context_a, 2, 0);
+      wait_idle;
+      check(overflow === 1'b1, "overflow set by the third waiting header");
+      send_resume;
+      wait_idle;
+
+      // full: the waiting header overflows
+      waiting_misses(context_a, 1);
+      window_events(context_a, 3, 1);
+      push_wait(30);
+      window_events(context_a, 2, 0);
+      wait_idle;
+      check(overflow === 1'b1, "overflow set by the waiting header");
+      send_resume;
+      window_events(context_a, 3, 0);
+      finish_test;
+    end
+  endtask
+
+  // a deferred post at or near a full posted list, and hits and cancels behind it
+
+  task near_full_events(input [15:0] context_id, input integer count);
+    integer index;
+    integer position;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        position = live_position(0);
+        if (index % 2)
+          send_cancel(context_id, list_handle[position]);
+        else
+          hit(context_id, position);
+        list_live[position] = 1'b0;
+      end
+    end
+  endtask
+
+  task top_up(input [15:0] context_id, input integer target);
+    integer count;
+    begin
+      wait_idle;
+      count = target - reference.posted_entries(ENGINE);
+      if (count > 0) begin
+        post_list(context_id, posted_next, count);
+        posted_next = posted_next + count;
+      end
+      wait_idle;
+    end
+  endtask
+
+  task trim(input [15:0] context_id, input integer target);
+    integer count;
+    begin
+      wait_idle;
+      for (count = reference.posted_entries(ENGINE) - target; count > 0; count = count - 1)
+        near_full_events(context_id, 1);
+      wait_idle;
+    end
+  endtask
+
+  task test_pass_near_posted_full;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [31:0] stored_tag;
+    reg [31:0] free_tag;
+    reg [9:0] stored_index;
+    reg [9:0] post_index;
+    integer index;
+    integer deep;
+    begin
+      start_test("pass_near_posted_full");
+      context_id = engine_context(16'h5A90);
+      for (index = 0; index < 4096; index = index + 1)
+        list_live[index] = 1'b0;
+      plain_list(2048 + 120, 32'h001E_0000);
+      post_list(context_id, 0, 2048);
+      settle;
+      posted_next = 2048;
+
+      // one stored header, after a walk of the whole list
+      stored_tag = 32'h001E_F000;
+      send_header(context_id, 24'h000007, stored_tag, sequence_number);
+      full_index(context_id, 24'h000007, stored_tag, stored_index);
+      full_index(context_id, 24'h000007, twin_tag(stored_tag, 1), post_index);
+      check(post_index == stored_index, "twin tag shares the stored header's filter counter");
+      free_tag = 32'h001E_E000;
+      full_index(context_id, 24'h000009, free_tag, post_index);
+      while (post_index == stored_index) begin
+        free_tag = free_tag + 32'd1;
+        full_index(context_id, 24'h000009, free_tag, post_index);
+      end
+      settle;
+
+      // 2,048 posted: the post walks the list and is rejected
+      send_post(context_id, 24'h000009, free_tag, 1'b0, 1'b0, handle);
+      near_full_events(context_id, 5);
+      wait_idle;
+      check(post_reject === 1'b1, "post at 2,048 rejected after its purge walk");
+      send_resume;
+      top_up(context_id, 2048);
+
+      // 2,048 posted: the post scans, misses, walks and is rejected
+      send_post(context_id, 24'h000007, twin_tag(stored_tag, 1), 1'b0, 1'b0, handle);
+      near_full_events(context_id, 4);
+      wait_idle;
+      check(post_reject === 1'b1, "post at 2,048 rejected after its scan");
+      send_resume;
+      top_up(context_id, 2048);
+
+      // 2,047 posted: the first post is appended after its scan, the second rejected
+      trim(context_id, 2047);
+      list_source[posted_next] = 24'h000007;
+      list_tag[posted_next] = twin_tag(stored_tag, 2);
+      post_list(context_id, posted_next, 1);
+      posted_next = posted_next + 1;
+      send_post(context_id, 24'h000009, free_tag, 1'b0, 1'b0, handle);
+      near_full_events(context_id, 3);
+      wait_idle;
+      check(post_reject === 1'b1, "second post at 2,047 rejected");
+      send_resume;
+
+      // 2,041 posted: nine posts behind a deep hit, the ninth rejected
+      trim(context_id, 2041);
+      deep = live_position(1900);
+      hit(context_id, deep);
+      list_live[deep] = 1'b0;
+      post_list(context_id, posted_next, 9);
+      list_live[posted_next + 8] = 1'b0;
+      posted_next = posted_next + 9;
+      near_full_events(context_id, 4);
+      wait_idle;
+      check(post_reject === 1'b1, "ninth post behind the deep hit rejected");
+      send_resume;
+
+      // 2,030 posted: 24 posts behind a deep hit fill the list from the
+      // slow-path queue, and the last five are rejected
+      trim(context_id, 2030);
+      deep = live_position(1900);
+      hit(context_id, deep);
+      list_live[deep] = 1'b0;
+      post_list(context_id, posted_next, 24);
+      for (index = 19; index < 24; index = index + 1)
+        list_live[posted_next + index] = 1'b0;
+      posted_next = posted_next + 24;
+      near_full_events(context_id, 6);
+      wait_idle;
+      check(post_reject === 1'b1, "last five posts behind the deep hit rejected");
+      send_resume;
+
+      drain_list(context_id, posted_next);
+      send_post(context_id, 24'h000007, stored_tag, 1'b0, 1'b0, handle);
+      finish_test;
+    end
+  endtask
+
+  // a post deferred for its scan and a header of its key behind it in the batch
+
+  task test_deferred_post_in_batch;
+    reg [15:0] context_id;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [31:0] tag;
+    reg [9:0] stored_index;
+    reg [9:0] post_index;
+    integer variant;
+    integer kind;
+    integer lead;
+    integer spaced;
+    integer index;
+    integer position;
+    begin
+      start_test("deferred_post_in_batch");
+      context_id = engine_context(16'h6C20);
+      for (index = 0; index < 4096; index = index + 1)
+        list_live[index] = 1'b0;
+      plain_list(24 + 300, 32'h001F_0000);
+      post_list(context_id, 0, 24);
+      settle;
+      posted_next = 24;
+
+      // kind 0: the post takes the stored header of its key, so the header
+      //   behind it finds nothing and is stored
+      // kind 1: the stored header has a twin tag, so the post is appended
+      //   after its scan and the header behind it takes it
+      // kind 2: an any-source post takes a header of another source, and the
+      //   header behind it takes an older receive in the window
+      // kind 3: as kind 2 without the older receive
+      for (variant = 0; variant < 64 && aborted == 0; variant = variant + 1) begin
+        kind = variant % 4;
+        lead = (variant / 4) % 8;
+        spaced = variant / 32;
+        tag = 32'h001F_A000 + variant * 32'h10;
+        if (kind == 1) begin
+          full_index(context_id, 24'h000002, tag, post_index);
+          full_index(context_id, 24'h000002, twin_tag(tag, 1), stored_index);
+          check(post_index == stored_index, "twin tag shares the post's filter counter");
+        end
+        send_header(context_id, kind >= 2 ? 24'h000005 : 24'h000002, kind == 1 ? twin_tag(tag, 1) : tag,
+                    sequence_number);
+        wait_idle;
+        if (kind == 2)
+          send_post(context_id, 24'h000002, tag, 1'b0, 1'b0, handle);
+
+        for (index = 0; index < lead; index = index + 1) begin
+          position = live_position(0);
+          hit(context_id, position);
+          list_live[position] = 1'b0;
+        end
+        send_post(context_id, 24'h000002, tag, kind >= 2, 1'b0, handle);
+        push_wait(spaced);
+        send_header(context_id, 24'h000002, tag, sequence_number);
+        wait_idle;
+
+        if (kind == 0 || kind == 3)
+          send_post(context_id, 24'h000002, tag, 1'b0, 1'b0, handle);
+        if (kind == 1)
+          send_post(context_id, 24'h000002, twin_tag(tag, 1), 1'b0, 1'b0, handle);
+        post_list(context_id, posted_next, lead);
+        posted_next = posted_next + lead;
+        wait_idle;
+      end
+      drain_list(context_id, posted_next);
+      finish_test;
+    end
+  endtask
+
+  // a post waiting behind a scan, with walkers behind it, on an empty RAM list
+
+  task test_post_lands_behind_walker;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [31:0] stored_tag;
+    reg [31:0] tag;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer variant;
+    integer position;
+    begin
+      start_test("post_lands_behind_walker");
+      context_a = engine_context(16'h7C30);
+      context_b = engine_context(16'hE4A0);
+      plain_list(10, 32'h0020_0000);
+      post_list(context_a, 0, 10);
+      stored_tag = 32'h0020_8000;
+      for (variant = 1; variant <= 960; variant = variant + 1)
+        send_header(context_b, 24'h000003, twin_tag(stored_tag, variant), sequence_number);
+      settle;
+
+      for (variant = 0; variant < 16 && aborted == 0; variant = variant + 1) begin
+        if (variant == 8) begin
+          stall_percent = 30;
+          burst_per_mille = 5;
+        end
+        tag = 32'h0020_A000 + variant * 32'h10;
+
+        // the newest stored header, about 950 headers into the scan
+        send_post(context_b, 24'h000003, twin_tag(stored_tag, 960 - variant), 1'b0, 1'b0, handle);
+        case (variant % 8)
+          0: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+          1: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            push_wait(20);
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+          2: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            send_cancel(context_a, handle);
+          end
+          3: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b1, handle);
+            send_header(context_a, 24'h000004, tag + 32'd1, sequence_number);
+          end
+          4: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            send_post(context_a, 24'h000004, tag + 32'd1, 1'b0, 1'b0, handle);
+            send_header(context_a, 24'h000004, tag + 32'd1, sequence_number);
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+          5: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            position = live_position(0);
+            hit(context_a, position);
+            list_live[position] = 1'b0;
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+          6: begin
+            send_header(context_a, 24'h000004, tag + 32'd8, sequence_number);
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+          default: begin
+            send_post(context_a, 24'h000004, tag, 1'b0, 1'b0, handle);
+            send_header(context_a, 24'h000004, tag + 32'd8, sequence_number);
+            send_header(context_a, 24'h000004, tag, sequence_number);
+          end
+        endcase
+        wait_idle;
+
+        // the header stored in kinds 6 and 7
+        if (variant % 8 >= 6) begin
+          send_post(context_a, 24'h000004, tag + 32'd8, 1'b0, 1'b0, handle);
+          wait_idle;
+        end
+      end
+      drain_list(context_a, 10);
+      finish_test;
+    end
+  endtask
+
+  // a resume waiting behind a scan in overflow, hits ahead of it and behind it
+
+  task test_resume_waits_in_overflow;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [31:0] fill_tag;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    integer round;
+    integer spacing;
+    integer index;
+    begin
+      start_test("resume_waits_in_overflow");
+      context_a = engine_context(16'h4E80);
+      context_b = engine_context(16'hB9F0);
+      for (index = 0; index < 4096; index = index + 1)
+        list_live[index] = 1'b0;
+      plain_list(32 + 40, 32'h001D_0000);
+      clear_tag(context_b, 24'h000003, 32'h001D_8000, context_a, 72, fill_tag);
+      post_list(context_a, 0, 32);
+      settle;
+
+      // 300 twin tags first, so that a post scans as far as its own header
+      for (index = 1; index <= 300; index = index + 1)
+        send_header(context_b, 24'h000003, twin_tag(fill_tag, index), sequence_number);
+      fill_unexpected(context_b, fill_tag, UNEXPECTED_CAPACITY - 300 + 1);
+      settle;
+      check(overflow === 1'b1, "overflow set before the rounds");
+      window_next = 0;
+      posted_next = 32;
+
+      // Rounds 0 to 4 scan one header, rounds 5 to 9 about 300. In odd rounds
+      // a hit ahead of the resume returns type 6 and leaves its entry posted.
+      for (round = 0; round < 10 && aborted == 0; round = round + 1) begin
+        case (round % 5)
+          0: spacing = 0;
+          1: spacing = round < 5 ? 1 : 3;
+          2: spacing = round < 5 ? 2 : 10;
+          3: spacing = round < 5 ? 4 : 40;
+          default: spacing = round < 5 ? 7 : 150;
+        endcase
+        send_post(context_b, 24'h000003, twin_tag(fill_tag, round < 5 ? round + 1 : 305 - round),
+                  1'b0, 1'b0, handle);
+        if (round % 2)
+          hit(context_a, window_next);
+        send_resume;
+        push_wait(spacing);
+        for (index = 0; index < 3; index = index + 1) begin
+          hit(context_a, window_next);
+          list_live[window_next] = 1'b0;
+          window_next = window_next + 1;
+        end
+        post_list(context_a, posted_next, 3);
+        posted_next = posted_next + 3;
+        wait_idle;
+        check(overflow === 1'b0, "overflow cleared by the resume");
+
+        // one header fills the list again and the next overflows
+        fill_unexpected(context_b, fill_tag, 2);
+        settle;
+        check(overflow === 1'b1, "overflow set again");
+      end
+      send_resume;
+      drain_list(context_a, posted_next);
+      finish_test;
+    end
+  endtask
+
   // test selection
 
   function integer known(input string name);
@@ -2849,7 +3535,9 @@ module tb_engine;
             || name == "miss_post_batch" || name == "refill_during_search" || name == "full_spacing"
             || name == "rate_standing" || name == "store_race" || name == "reset_store"
             || name == "tail_append" || name == "lost_full" || name == "spill_r6" || name == "spill_r7"
-            || name == "spill_s5";
+            || name == "spill_s5" || name == "slow_path_room" || name == "pass_near_unexpected_full"
+            || name == "pass_near_posted_full" || name == "deferred_post_in_batch"
+            || name == "post_lands_behind_walker" || name == "resume_waits_in_overflow";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -2905,6 +3593,10 @@ module tb_engine;
   initial begin
     for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
       pulse_count[bit_index] = 0;
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+      timed_sequence[bit_index] = 24'hFFFFFF;
+      timed_valid[bit_index] = -1;
+    end
     if (!$value$plusargs("tests=%s", tests))
       tests = "all";
     if ($value$plusargs("seed=%d", seed)) begin
@@ -2952,6 +3644,12 @@ module tb_engine;
     if (selected("reset_store")) test_reset_store;
     if (selected("tail_append")) test_tail_append;
     if (selected("lost_full")) test_lost_full;
+    if (selected("slow_path_room")) test_slow_path_room;
+    if (selected("pass_near_unexpected_full")) test_pass_near_unexpected_full;
+    if (selected("pass_near_posted_full")) test_pass_near_posted_full;
+    if (selected("deferred_post_in_batch")) test_deferred_post_in_batch;
+    if (selected("post_lands_behind_walker")) test_post_lands_behind_walker;
+    if (selected("resume_waits_in_overflow")) test_resume_waits_in_overflow;
     if (selected("spill_r6")) test_spill_r6;
     if (selected("spill_r7")) test_spill_r7;
     if (selected("spill_s5")) test_spill_s5;
