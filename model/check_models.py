@@ -13,6 +13,15 @@ from pathlib import Path
 LONG_LIST = {"CAPACITY": 4, "HANDLES": 5, "FIFO_DEPTH": 2, "BATCH": 2, "BATCH_HEADERS": 2, "WAITING": 2,
              "IN_FLIGHT": 2}
 
+# The slow-path queue of the shifting-window engine in place of the stream pass.
+# Its design run adds a fourth event in flight and an entry in RAM behind a
+# full window, and its long-list run a list long enough for a header to be
+# deferred with nothing waiting and room left for a post behind it.
+SLOW = {"POLICY": 1}
+SLOW_DESIGN = {"POLICY": 1, "CAPACITY": 4, "HANDLES": 5, "IN_FLIGHT": 4}
+SLOW_LONG_LIST = {"POLICY": 1, "CAPACITY": 5, "HANDLES": 6, "FIFO_DEPTH": 2, "BATCH": 2, "BATCH_HEADERS": 2,
+                  "WAITING": 3, "IN_FLIGHT": 3}
+
 # name, model, constant overrides, expected outcome, marker file on a pass
 RUNS = [
     ("engine", "engine", {}, "pass", "engine.pass"),
@@ -35,6 +44,20 @@ RUNS = [
     ("engine-post-passes-post", "engine", {"VARIANT": 16}, "fail", None),
     ("engine-reject-while-waiting", "engine", {"VARIANT": 17}, "fail", None),
     ("engine-later-header-keeps-pick", "engine", {"VARIANT": 18}, "fail", None),
+    ("engine-slow", "engine", SLOW_DESIGN, "pass", "engine-slow.pass"),
+    ("engine-slow-long-list", "engine", SLOW_LONG_LIST, "pass", "engine-slow-long-list.pass"),
+    ("engine-slow-near-full-from-list", "engine", {**SLOW, "VARIANT": 22}, "fail", None),
+    ("engine-slow-overflow-passes-resume", "engine", {**SLOW, "VARIANT": 9}, "fail", None),
+    ("engine-slow-refill-past-walker", "engine", {**SLOW, "VARIANT": 19}, "fail", None),
+    ("engine-slow-post-lands-past-walker", "engine", {**SLOW, "VARIANT": 20}, "fail", None),
+    ("engine-slow-hits-while-short-of-room", "engine", {**SLOW, "VARIANT": 5}, "fail", None),
+    ("engine-slow-hits-while-near-full", "engine", {**SLOW, "VARIANT": 6}, "fail", None),
+    ("engine-slow-e1-post-behind-miss", "engine", {**SLOW_LONG_LIST, "VARIANT": 12}, "fail", None),
+    ("engine-slow-takes-deferred-post", "engine", {**SLOW, "VARIANT": 21}, "fail", None),
+    ("engine-slow-defers-after-landing", "engine", {**SLOW, "VARIANT": 1}, "fail", None),
+    ("engine-slow-cancel-waits", "engine", {**SLOW, "VARIANT": 4}, "fail", None),
+    ("engine-slow-overflow-passes-queue", "engine", {**SLOW, "VARIANT": 8}, "fail", None),
+    ("engine-slow-batch-post-past-ram", "engine", {**SLOW_LONG_LIST, "VARIANT": 23}, "fail", None),
     ("link", "link", {}, "pass", "link.pass"),
     ("link-takes-later-frame", "link", {"VARIANT": 1}, "fail", None),
     ("link-no-replay-timer", "link", {"VARIANT": 2}, "fail", None),

@@ -21,6 +21,16 @@ const
   POST_PASSES_POST: 16;
   REJECT_WHILE_WAITING: 17;
   LATER_HEADER_KEEPS_PICK: 18;
+  REFILL_PAST_WALKER: 19;
+  POST_LANDS_PAST_WALKER: 20;
+  TAKES_DEFERRED_POST: 21;
+  NEAR_FULL_FROM_LIST: 22;
+  BATCH_POSTS_PAST_RAM: 23;
+
+  -- Slow path. 0 is the plan's stream pass over the RAM list, 1 the
+  -- slow-path queue of the shifting-window engine, served one event at a
+  -- time by its search unit.
+  POLICY: 0;
 
   WINDOW: 3;
   CAPACITY: 3;
@@ -149,6 +159,8 @@ var
   sampled_stored: stored_count_t;
   sampled_posted: 0..CAPACITY;
   sampled_filter: array [fifo_index_t] of boolean;
+  sampled_near_full: boolean;
+  sampled_refill_room: boolean;
 
 
 -- Keys
@@ -715,6 +727,35 @@ begin
   return misses > 0 & misses + stored_headers > UNEXPECTED;
 end;
 
+-- Walkers are waiting headers and cancels, from queue place first on
+function walker_waiting(first: waiting_count_t): boolean;
+begin
+  return exists k: waiting_index_t do k >= first & k < waiting_count & taker_kind(k) end;
+end;
+
+function waiting_posts(): waiting_count_t;
+var count: waiting_count_t;
+begin
+  count := 0;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if waiting[k].event.kind = POST then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+-- Near full leaves room for the posts of one batch. The posts waiting in
+-- the queue count too, because each of them may still be appended ahead of
+-- a hit that passes it.
+function near_full(): boolean;
+begin
+  if VARIANT = NEAR_FULL_FROM_LIST then
+    return posted_count() > CAPACITY - BATCH_POSTS;
+  end;
+  return posted_count() + waiting_posts() > CAPACITY - BATCH_POSTS;
+end;
+
 
 -- A handle or a header number is free again only after every event that
 -- names it has completed in both matchers.
@@ -852,6 +893,8 @@ begin
   undefine sampled_stored;
   undefine sampled_posted;
   undefine sampled_filter;
+  undefine sampled_near_full;
+  undefine sampled_refill_room;
 end;
 
 
@@ -1009,6 +1052,49 @@ begin
   undefine sampled_stored;
   undefine sampled_posted;
   undefine sampled_filter;
+  undefine sampled_near_full;
+  undefine sampled_refill_room;
+end;
+
+-- Position 0 rules of commit_slow on the present state
+function head_moves_slow(collision: boolean): boolean;
+var
+  e: event_t;
+  waits: boolean;
+  room: boolean;
+  refill_room: boolean;
+  near: boolean;
+begin
+  e := fifo[0];
+  waits := waiting_count > 0;
+  room := waiting_count < WAITING;
+  refill_room := !window_full() & ram_count > 0 & !walker_waiting(0);
+  near := near_full() & VARIANT != FULL_CHECK_AT_SCAN_END;
+  if e.kind = RESUME then
+    return !waits | room;
+
+  elsif e.kind = CANCEL then
+    if waits & near then return false; end;
+    if !none(handle_mask(e.handle)) then
+      return !(VARIANT = CANCEL_WAITS & waits) | room;
+    end;
+    if !waits & ram_count = 0 then return true; end;
+    return !refill_room & room;
+
+  elsif e.kind = HEADER then
+    if waits & ((overflow & header_waits_in_overflow(true, waiting_holds(POST) | waiting_holds(HEADER)))
+                | (may_overflow(waiting_misses(), stored_count) & VARIANT != HITS_DURING_OVERFLOW_SEARCH)
+                | near) then
+      return false;
+    end;
+    if overflow | !none(any_key_mask(e.source, e.tag)) then return true; end;
+    if waits | ram_count > 0 then return !refill_room & room; end;
+    return true;
+
+  else
+    if waits | filter_reads(e, collision) | posted_count() = CAPACITY then return room; end;
+    return true;
+  end;
 end;
 
 -- Whether the head event commits or joins the queue. An iteration is
@@ -1020,6 +1106,7 @@ var
   room: boolean;
   misses: waiting_count_t;
 begin
+  if POLICY = 1 then return head_moves_slow(collision); end;
   e := fifo[0];
   room := waiting_count < WAITING;
   misses := waiting_misses();
@@ -1068,7 +1155,7 @@ function batch_find_ram(source: source_t; tag: tag_t; first: list_count_t;
 var index: list_count_t;
 begin
   index := CAPACITY;
-  if sampled_ram_empty then
+  if sampled_ram_empty | VARIANT = BATCH_POSTS_PAST_RAM then
     for i: list_index_t do
       if index = CAPACITY & i >= first & i < ram_count & i != exclude then
         if receive_matches(ram[i], source, tag) then index := i; end;
@@ -1332,11 +1419,237 @@ begin
   end_iteration();
 end;
 
+-- Commit with the slow-path queue. A deferred position goes to the queue
+-- and does not cut the batch. Waiting means that the queue held an event
+-- in C0 or that an earlier position was deferred.
+procedure commit_slow();
+var
+  e: event_t;
+  taken: fifo_count_t;
+  headers: 0..BATCH_HEADERS;
+  posts: 0..BATCH_POSTS;
+  misses: 0..WAITING + BATCH;
+  stop: boolean;
+  moved: boolean;
+  miss_stops: boolean;
+  waits: boolean;
+  deferred: boolean;
+  deferred_header: boolean;
+  deferred_post: fifo_count_t;
+  appended: boolean;
+  to_queue: boolean;
+  first_pick: slot_mask_t;
+  pick: slot_mask_t;
+  first_index: list_count_t;
+  taken_slots: slot_mask_t;
+  taken_ram: array [list_index_t] of boolean;
+  mask: slot_mask_t;
+  index: list_count_t;
+  r: receive_t;
+  ram_base: list_count_t;
+begin
+  ram_base := ram_count;
+  moved := exists i: slot_t do window[i].used & !window[i].seen end;
+  miss_stops := (moved & VARIANT != LATE_SEARCH_START) | sampled_refill_room;
+  taken := 0;
+  headers := 0;
+  posts := 0;
+  misses := sampled_misses;
+  stop := false;
+  deferred := false;
+  deferred_header := false;
+  deferred_post := FIFO_DEPTH;
+  appended := false;
+  first_index := CAPACITY;
+  for i: slot_t do
+    taken_slots[i] := false;
+    first_pick[i] := false;
+  end;
+  for i: list_index_t do taken_ram[i] := false; end;
+
+  -- cancel and resume
+  if fifo[0].kind = CANCEL then
+    e := fifo[0];
+    mask := handle_mask(e.handle);
+    for i: slot_t do
+      if mask[i] & !window[i].seen then mask[i] := false; end;
+    end;
+    if sampled_waiting > 0 & sampled_near_full & VARIANT != FULL_CHECK_AT_SCAN_END then
+      taken := 0;
+    elsif !none(mask) & !(VARIANT = CANCEL_WAITS & sampled_waiting > 0) then
+      taken_slots := mask;
+      finish(e, CANCEL_DONE);
+      taken := 1;
+    elsif sampled_waiting = 0 & sampled_ram_empty then
+      finish(e, CANCEL_MISS);
+      taken := 1;
+    elsif none(mask) & miss_stops then
+      taken := 0;
+    elsif sampled_waiting < WAITING then
+      waiting_push(e);
+      taken := 1;
+    end;
+
+  elsif fifo[0].kind = RESUME then
+    if sampled_waiting = 0 then
+      overflow := false;
+      reject := false;
+      finish(fifo[0], RESUME_DONE);
+      taken := 1;
+    elsif sampled_waiting < WAITING then
+      waiting_push(fifo[0]);
+      taken := 1;
+    end;
+
+  -- headers and posts
+  else
+    while !stop & taken < sampled_batch do
+      e := fifo[taken];
+      waits := sampled_waiting > 0 | deferred;
+      to_queue := false;
+
+      if e.kind = CANCEL | e.kind = RESUME then
+        stop := true;
+
+      elsif e.kind = HEADER then
+        mask := key_mask(e.source, e.tag, true);
+        if headers = 1 then
+          for i: slot_t do
+            if first_pick[i] then mask[i] := false; end;
+          end;
+        end;
+        pick := first_of(mask);
+        if headers = 1 then
+          index := batch_find_ram(e.source, e.tag, ram_base, first_index);
+        else
+          index := batch_find_ram(e.source, e.tag, ram_base, CAPACITY);
+        end;
+
+        if headers = BATCH_HEADERS then
+          stop := true;
+        elsif waits & ((sampled_overflow & header_waits_in_overflow(true, sampled_may_reject | deferred))
+                       | (may_overflow(misses, sampled_stored) & VARIANT != HITS_DURING_OVERFLOW_SEARCH)
+                       | (sampled_near_full & VARIANT != FULL_CHECK_AT_SCAN_END)) then
+          -- a waiting event may still end differently if this header passes it
+          stop := true;
+        elsif sampled_overflow then
+          finish_rejected(e, HEADER_OVERFLOW, waiting_count);
+          headers := headers + 1;
+          taken := taken + 1;
+        elsif !none(pick) then
+          if overlaps(pick, taken_slots) & VARIANT != LATER_HEADER_KEEPS_PICK then
+            stop := true;
+          else
+            finish_receive(e, MATCH_ON_ARRIVAL, handle_of(pick));
+            for i: slot_t do
+              if pick[i] then taken_slots[i] := true; end;
+            end;
+            if headers = 0 then first_pick := pick; end;
+            headers := headers + 1;
+            taken := taken + 1;
+          end;
+        elsif index < CAPACITY then
+          if taken_ram[index] & VARIANT != LATER_HEADER_KEEPS_PICK then
+            stop := true;
+          else
+            finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
+            taken_ram[index] := true;
+            if headers = 0 then first_index := index; end;
+            headers := headers + 1;
+            taken := taken + 1;
+          end;
+        elsif deferred_post < FIFO_DEPTH & post_matches(fifo[deferred_post], e.source, e.tag) then
+          if VARIANT = TAKES_DEFERRED_POST then
+            finish_receive(e, MATCH_ON_ARRIVAL, fifo[deferred_post].handle);
+            headers := headers + 1;
+            taken := taken + 1;
+          else
+            stop := true;
+          end;
+        elsif waits | !sampled_ram_empty then
+          if miss_stops | deferred | sampled_waiting = WAITING then
+            stop := true;
+          else
+            waiting_push(e);
+            deferred := true;
+            deferred_header := true;
+            misses := misses + 1;
+            headers := headers + 1;
+            taken := taken + 1;
+          end;
+        else
+          if stored_count < UNEXPECTED then
+            append_message(stored, stored_count, message_of(e));
+            finish(e, STORED);
+          else
+            finish_rejected(e, HEADER_OVERFLOW, waiting_count);
+            overflow := true;
+          end;
+          taken := taken + 1;
+          stop := true;
+        end;
+
+      else
+        if posts = BATCH_POSTS then
+          stop := true;
+        elsif sampled_waiting > 0 | (deferred & !(VARIANT = POST_BEHIND_MISS & deferred_header)) then
+          to_queue := true;
+        elsif sampled_reject then
+          finish_rejected(e, POST_REJECTED, waiting_count);
+          posts := posts + 1;
+          taken := taken + 1;
+        elsif sampled_filter[taken] | sampled_posted = CAPACITY then
+          to_queue := true;
+        else
+          finish(e, POSTED);
+          r := receive_of(e);
+          if sampled_ram_empty & ram_count = 0 & !appended & !window_full() then
+            mask := free_slot();
+            for i: slot_t do
+              if mask[i] then place(i, r, true); end;
+            end;
+          else
+            append_receive(ram, ram_count, r);
+          end;
+          appended := true;
+          posts := posts + 1;
+          taken := taken + 1;
+        end;
+
+        if to_queue then
+          if deferred | sampled_waiting = WAITING then
+            stop := true;
+          else
+            waiting_push(e);
+            deferred := true;
+            deferred_post := taken;
+            posts := posts + 1;
+            taken := taken + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  if taken = 0 & !moved then
+    error "an iteration that could move took nothing";
+  end;
+
+  for i: slot_t do
+    if taken_slots[i] then window_clear(i); end;
+  end;
+  for i := CAPACITY - 1 to 0 by -1 do
+    if taken_ram[i] then ram_remove(i); end;
+  end;
+  pop_events(taken);
+  end_iteration();
+end;
+
 -- Only an entry landing between C0 and the commit changes what the commit
--- does, so an iteration is one step while nothing can land. Passes, scans
--- and the queue head commute with it, because the commit reads the queue
--- room and the flags as registered in C0 and a waiting post counts later
--- removals either way. Arrivals wait for the commit.
+-- does, so an iteration is one step while nothing can land. Passes, scans,
+-- the queue head and the search unit commute with it, because the commit
+-- reads the queue room and the flags as registered in C0 and a waiting post
+-- counts later removals either way. Arrivals wait for the commit.
 ruleset collision: boolean do
   rule "compare"
     !iterating & fifo_count > 0 & head_moves(collision)
@@ -1345,8 +1658,13 @@ ruleset collision: boolean do
     iterating := true;
     sampled_waiting := waiting_count;
     sampled_misses := waiting_misses();
-    sampled_blocks_post := waiting_holds(POST) | waiting_holds(RESUME);
-    sampled_takers := waiting_holds(HEADER) | waiting_holds(CANCEL);
+    if POLICY = 1 then
+      sampled_near_full := near_full();
+      sampled_refill_room := !window_full() & ram_count > 0 & !walker_waiting(0);
+    else
+      sampled_blocks_post := waiting_holds(POST) | waiting_holds(RESUME);
+      sampled_takers := waiting_holds(HEADER) | waiting_holds(CANCEL);
+    end;
     sampled_may_reject := waiting_holds(POST) | waiting_holds(HEADER);
     sampled_overflow := overflow;
     sampled_reject := reject;
@@ -1364,8 +1682,9 @@ ruleset collision: boolean do
       sampled_batch := 1;
     end;
 
+    -- with the slow-path queue only a post that nothing waits for reads its filter
     for p: fifo_index_t do
-      if p < sampled_batch & fifo[p].kind = POST then
+      if p < sampled_batch & fifo[p].kind = POST & (POLICY = 0 | waiting_count = 0) then
         sampled_filter[p] := filter_reads(fifo[p], collision);
       end;
     end;
@@ -1374,7 +1693,7 @@ ruleset collision: boolean do
     end;
 
     if window_full() | (ram_count = 0 & !waiting_holds(POST)) then
-      commit_batch();
+      if POLICY = 1 then commit_slow(); else commit_batch(); end;
     end;
   end;
 end;
@@ -1383,21 +1702,23 @@ rule "commit"
   iterating
 ==>
 begin
-  commit_batch();
+  if POLICY = 1 then commit_slow(); else commit_batch(); end;
 end;
 
 
--- Refill. The RAM head is offered to every waiting miss and cancel, oldest
--- first, and lands only if none of them takes it.
+-- Refill. With the stream pass the RAM head is offered to every waiting
+-- miss and cancel, oldest first, and lands only if none of them takes it.
+-- With the slow-path queue refill is held while a walker waits.
 
 ruleset s: slot_t do
   rule "land"
     ram_count > 0 & !window[s].used
+    & (POLICY = 0 | !walker_waiting(0) | VARIANT = REFILL_PAST_WALKER)
   ==>
   var k: waiting_count_t;
   begin
     k := WAITING;
-    if VARIANT != LANDS_PAST_WAITING then k := taker(ram[0], false); end;
+    if VARIANT != LANDS_PAST_WAITING & POLICY = 0 then k := taker(ram[0], false); end;
     if k < WAITING then
       waiting_take(k, 0);
     else
@@ -1426,7 +1747,7 @@ begin
 end;
 
 rule "pass start"
-  !pass_running & exists k: waiting_index_t do startable(k) end
+  POLICY = 0 & !pass_running & exists k: waiting_index_t do startable(k) end
 ==>
 begin
   for k: waiting_index_t do
@@ -1498,7 +1819,7 @@ end;
 -- Queue head: resumes and posts leave only from there
 
 rule "resume leaves the queue"
-  waiting_count > 0 & waiting[0].event.kind = RESUME
+  POLICY = 0 & waiting_count > 0 & waiting[0].event.kind = RESUME
 ==>
 begin
   overflow := false;
@@ -1529,7 +1850,7 @@ end;
 
 ruleset collision: boolean do
   rule "post leaves the queue"
-    waiting_count > 0 & waiting[0].event.kind = POST & !scanning
+    POLICY = 0 & waiting_count > 0 & waiting[0].event.kind = POST & !scanning
   ==>
   begin
     if reject then
@@ -1564,6 +1885,117 @@ begin
     scanning := false;
     scan_position := 0;
     settle_post();
+  end;
+end;
+
+
+-- Search unit of the slow-path queue. It serves the queue head in one
+-- step, because nothing else changes the RAM list or the unexpected list
+-- while it works: the loop commits headers and posts only while nothing
+-- waits, and refill is held while a walker waits. A post that it appends
+-- may land in the window before C1 of a running iteration only, and late
+-- stands for the cycles from C1 to the commit.
+
+procedure serve(late: boolean);
+var
+  e: event_t;
+  found: boolean;
+  index: list_count_t;
+  message: stored_count_t;
+  r: receive_t;
+  mask: slot_mask_t;
+begin
+  e := waiting[0].event;
+  found := false;
+  index := 0;
+  message := 0;
+
+  if e.kind = HEADER then
+    if overflow then
+      finish_rejected(e, HEADER_OVERFLOW, 0);
+    else
+      for i: list_index_t do
+        if !found & i < ram_count then
+          if receive_matches(ram[i], e.source, e.tag) then
+            found := true;
+            index := i;
+          end;
+        end;
+      end;
+      if found then
+        finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
+        ram_remove(index);
+      elsif stored_count < UNEXPECTED then
+        append_message(stored, stored_count, message_of(e));
+        finish(e, STORED);
+      else
+        finish_rejected(e, HEADER_OVERFLOW, 0);
+        overflow := true;
+      end;
+    end;
+
+  elsif e.kind = CANCEL then
+    for i: list_index_t do
+      if !found & i < ram_count then
+        if ram[i].handle = e.handle then
+          found := true;
+          index := i;
+        end;
+      end;
+    end;
+    if found then
+      finish(e, CANCEL_DONE);
+      ram_remove(index);
+    else
+      finish(e, CANCEL_MISS);
+    end;
+
+  elsif e.kind = RESUME then
+    overflow := false;
+    reject := false;
+    finish(e, RESUME_DONE);
+
+  else
+    for i: stored_index_t do
+      if !found & i < stored_count then
+        if post_matches(e, stored[i].source, stored[i].tag) then
+          found := true;
+          message := i;
+        end;
+      end;
+    end;
+    if reject then
+      finish_rejected(e, POST_REJECTED, 0);
+    elsif found then
+      finish_message(e, stored[message].header);
+      remove_message(stored, stored_count, message);
+    elsif posted_count() >= CAPACITY then
+      -- the purge walk finds no lost entry, because the model has no ECC
+      finish_rejected(e, POST_REJECTED, 0);
+      reject := true;
+    else
+      finish(e, POSTED);
+      r := receive_of(e);
+      if ram_count = 0 & !window_full() & !late
+         & (!walker_waiting(1) | VARIANT = POST_LANDS_PAST_WALKER) then
+        mask := free_slot();
+        for i: slot_t do
+          if mask[i] then place(i, r, false); end;
+        end;
+      else
+        append_receive(ram, ram_count, r);
+      end;
+    end;
+  end;
+  waiting_remove(0);
+end;
+
+ruleset late: boolean do
+  rule "search unit"
+    POLICY = 1 & waiting_count > 0 & (!late | iterating)
+  ==>
+  begin
+    serve(late);
   end;
 end;
 

@@ -1,7 +1,7 @@
 Protocol models
 ---------------
 
-Two Murphi models were checked with rumur before the link and engine RTL was written. The first covers the inbound link protocol message by message, from the ASIC's replay buffer to the output of the dispatcher's input buffer. The second covers one engine's loop step by step, with its fixed window slots, RAM list, unexpected list, slow-path queue and the stream pass over the RAM list, against a plain sequential matcher that reads the same events. Both are run by ``make model``, together with planted faults that must each give a counterexample. The counterexamples are kept as test inputs in ``tests/cases/models``.
+Two Murphi models were checked with rumur before the link and engine RTL was written. The first covers the inbound link protocol message by message, from the ASIC's replay buffer to the output of the dispatcher's input buffer. The second covers one engine's loop step by step, with its fixed window slots, RAM list, unexpected list, slow-path queue and the stream pass over the RAM list, against a plain sequential matcher that reads the same events. The same model also covers the slow-path queue of the shifting-window engine, which has no stream pass. Both are run by ``make model``, together with planted faults that must each give a counterexample. The counterexamples are kept as test inputs in ``tests/cases/models``.
 
 Each run is small enough to finish in under five minutes. Whatever the model leaves out is listed below with the reason why that is safe, and the rules that the models added to the specification are collected at the end of this section for the RTL.
 
@@ -157,6 +157,84 @@ All eight faults of the loop before the fixed slots still apply, and none was dr
 
 For E1 the counterexample is shorter than the case in the design review. A header that misses joins the queue, and the post behind it in the batch reads a filter from before the miss and is appended, where the sequential matcher stores the header and gives it to the post with type 2. The third header of that case is not needed to show the fault. For E5, in a batch of a header that hits the window and a post, with the list full in C0, the post is rejected by the count from C0, exactly as in the design review. The age-matrix fault leaves both bits of a pair set after a slot is reused, so the idle check finds the window out of order.
 
+Slow-path queue of the shifting-window engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine that ships keeps its shifting window and gets a slow-path queue without the stream pass. A shifting window holds its entries in the same list order as slots with an age matrix, so the model keeps its window and models the new loop when the constant ``POLICY`` is 1. ``POLICY`` 0 is the stream pass described above, and every run before this section uses it.
+
+Each position of a batch now commits, ends the batch, stops or is deferred. A deferred event goes to the slow-path queue and does not cut the batch, but a second deferral in the same batch stops. A position waits while the queue held an event in C0 or an earlier position of its batch was deferred. A search unit serves the queue head one event at a time, in order. A header searches the RAM list from its head and is stored when it finds nothing, or gets type 6 when the unexpected list is full. A cancel searches the RAM list by handle. A post gets type 5 in post reject, and otherwise scans the unexpected list and is then appended or rejected. A resume clears both flags. Deferred headers and cancels are called walkers, because they walk the RAM list. Refill is held while a walker waits. A post that the search unit appends lands in the window only when the RAM list is empty, the window has room and no walker waits behind it, and otherwise it goes to the RAM tail, where the walker's search finds it.
+
+While events wait, a header or a cancel that hits the window commits at once and passes them. A walker missed every window entry and nothing has landed since, a waiting post lands behind every window entry, and a waiting resume matters only in overflow. The stop rows cover the cases where a passing hit would still change the outcome of a waiting event. A waiting header stops while overflow is set, while the unexpected list is short of room and while the posted list is near full, and a waiting cancel stops while the list is near full. A miss that would be deferred stops instead when an entry has landed since C0, or when the window had room in C0 while refill was free and the RAM list was not empty.
+
+The search unit serves an event in one step. Nothing else changes the RAM list or the unexpected list while it works, because the loop commits headers and posts only while nothing waits, and refill is held while a walker waits. The event stays at the queue head until it completes, so a busy search unit counts as a waiting event. A post that the search unit appends during an iteration may land in the window, which stands for C0 and C1 of the design, or go to the RAM tail, which stands for C1 to the commit, and the verifier tries both.
+
+.. table:: Limits of the slow-path queue
+
+   ==============================  ===========================================  ============================
+   Limit                           Model                                        Design
+   ==============================  ===========================================  ============================
+   room to defer                   one free place in C0                         12 free places of 512
+   unexpected list short of room   fewer free places than the headers waiting   fewer than 528 free places
+                                   in the queue and deferred in the batch
+   posted list near full           more than ``CAPACITY`` - 1 posted entries    more than 2,040 entries
+                                   and waiting posts together                   and waiting posts together
+   batch of one event              more than ``CAPACITY`` - 1 posted entries    more than 2,040 entries
+   ==============================  ===========================================  ============================
+
+The design's 528 is more than the headers that can ever wait (at most 501 in the queue, one in the search unit and one deferred in the batch), so the design stops in every state in which the model stops. The model uses the exact count, so its runs also cover window hits that pass waiting headers, which the design's constant may stop. A stop only moves a position to a later iteration, as a shorter batch would, so the extra stops of the design cost time and change no result. Near full keeps a margin for the posts of one batch, one post in the model and eight entries in the design. The slow-path rules count the posted entries alone, which is not enough (see below). The batch of one event near a full list is kept from the present loop, so the full check of a post that the loop commits stays exact.
+
+.. table:: Sizes of the slow-path runs
+
+   ================================  ============  =================
+   Item                              Design run    Long-list run
+   ================================  ============  =================
+   window slots                      3             3
+   posted list (window and RAM)      4             5
+   unexpected list                   2             2
+   batch                             3 events,     2 events,
+                                     1 post        1 post
+   input FIFO                        3 events      2 events
+   slow-path queue                   3 events      3 events
+   events in FIFO and queue          4             3
+   sources, tags                     2, 1          2, 1
+   receive handles, header numbers   5, 4          6, 4
+   ================================  ============  =================
+
+This loop has far fewer states than the stream pass, because a search is one step and no pass position is kept, so its runs are larger. At the sizes of the stream-pass design run it finishes at 956,464 states. The design run lets three events wait while a fourth hits the window, and it holds an entry in RAM behind a full window. A header is deferred with nothing waiting only in that case, and a list of four is then full, so its batch holds one event. The long-list run's list of five leaves room for a post behind such a header in the same batch, which fault E1 needs. With a list of four the E1 fault gives no counterexample, both at the stream-pass long-list sizes (349,958 states) and at the sizes of the design run above (13,051,614 states, exactly the count of the design run). The fault path is never reached there, so the fault runs at the long-list sizes.
+
+The model leaves out the hand-off of a stored header to the queue manager, the second filter read once no header is on its way to it, and unsafe filter counts, because they only delay the search unit or the loop. A filter count that is not zero and finds nothing is still covered by the collision. The purge walk finds no lost entry, because the model has no ECC, so a post that finds the list full is rejected. The places of the posts of a batch and the conditions under which the loop holds its commit are left out as above.
+
+We had to decide the following, because the slow-path rules did not settle it:
+
+#. Near full counts the posts waiting in the queue together with the posted entries. The rules count the posted entries alone, and the run on that reading fails. Take 2,040 posted entries with the window full, a header W that misses every entry and is deferred for a deep search, then nine posts P1 to P9 that match no stored header, then a header H that hits the window. Each post is deferred in its own iteration. H passes them all, because 2,040 entries are not near full, and frees a window entry. The search unit then stores W and appends P1 to P9, the last as the 2,048th entry. The sequential matcher appends P1 to P8, rejects P9 with type 5, sets post reject, and only then lets H take its receive. The model's counterexample has two posted entries and two posts that were deferred behind a waiting cancel and resume, and a header that hits the window then passes both posts.
+#. A header takes a post of its own batch only while the RAM list was empty in C0, as the present engine does. The rules name any earlier post of the batch that was not deferred. With the RAM list not empty, a post of the batch goes to the RAM tail behind older entries. Take a full window with no entry of key k, receive R of key k in RAM, then in one batch a post P and a header H, both of key k. H must take R, not P.
+#. Short of room is the exact count of waiting headers, as derived above.
+#. Any landing since C0 stops a miss, not only a landing that matches it, as the rules say.
+
+.. table:: Slow-path runs
+
+   ================================================  ========  ==============================================================
+   Run                                               Expected  Result
+   ================================================  ========  ==============================================================
+   design                                            pass      no error, 13,051,614 states
+   long list                                         pass      no error, 5,167,541 states
+   near full from the posted count alone             fail      a post is appended that the sequential matcher rejects
+   header in overflow passes a waiting resume        fail      type 6 although the resume clears overflow first
+   refill lands while a walker waits                 fail      the walker's search misses the entry that landed
+   queue post lands past a waiting walker            fail      the walker's search misses the post
+   hit passes a header while short of room           fail      a header takes a receive although an earlier header overflows
+   hit passes a post while near full                 fail      a post is appended that the sequential matcher rejects
+   post behind a deferred miss of its batch (E1)     fail      the post is appended instead of taking the stored header
+   header takes a deferred post of its batch         fail      a header takes a post that the sequential matcher gives a
+                                                               stored header
+   miss deferred after a landing (R5)                fail      the walker misses the entry that landed since C0
+   window cancel deferred                            fail      a later header takes the receive being cancelled
+   overflow headers pass waiting events              fail      the overflow flag differs once the engine is idle
+   header takes a batch post past the RAM list       fail      a header takes a post of its batch ahead of an older RAM entry
+   ================================================  ========  ==============================================================
+
+The design run explores 13,051,614 states in 49 s and the long-list run 5,167,541 states in 59 s, both on 15 threads while other jobs loaded the machine to a load average of up to about 50. In an earlier run under a lighter load the same sizes took 75 s and 30 s. Every planted fault gives its counterexample in about a second. Seven of the faults reuse the variant numbers of the stream pass, because they are the same idea. These are R5, E1, the window cancel, the two overflow faults, hits while a miss may overflow, and the full check of a waiting post, which becomes the near-full stop, so its variant removes that stop.
+
 Rules for the RTL
 ~~~~~~~~~~~~~~~~~
 
@@ -171,15 +249,17 @@ Rules for the RTL
 * While the waiting misses outnumber the free entries of the unexpected list, later headers wait, even on a window hit.
 * In overflow, a header waits while anything waits in the queue. In post reject, a post goes to the queue while anything waits there.
 * Cancels that hit the window commit at once, in order with window hits, even with events waiting.
+* With the slow-path queue, near full counts the posts waiting in the queue together with the posted entries, with a margin for the posts of one batch.
+* A header takes a post of its own batch only while the RAM list was empty in C0.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault. The cases of the loop with fixed slots are named ``engine-slots-*.evt`` (``engine-slots-e1-post-behind-miss.evt`` for example), and the cases of the earlier loop, whose model had two window slots, are kept beside them because they are still valid event lists. ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 29 filler posts that no later header matches, which leaves three window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the cases that need a filter collision reach only part of their path. The expected completions come from the sequential reference, as for every event list.
+Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault. The cases of the loop with fixed slots are named ``engine-slots-*.evt`` (``engine-slots-e1-post-behind-miss.evt`` for example), and the cases of the earlier loop, whose model had two window slots, are kept beside them because they are still valid event lists. The cases of the slow-path queue are named ``engine-slow-*.evt``. ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 29 filler posts that no later header matches, which leaves three window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the cases that need a filter collision reach only part of their path. The expected completions come from the sequential reference, as for every event list.
 
 The link counterexamples are written as step lists (``link-*.txt``) at the design's sizes, for the top-level testbench to script.
 
 Running the models
 ~~~~~~~~~~~~~~~~~~
 
-``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless the design runs pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``, adding ``--capacity 4 --window-fill 29`` for a trace of the long-list run.
+``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless the design runs pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``, adding ``--capacity 4 --window-fill 29`` for a trace of the long-list run and ``--capacity 5`` for a trace at the sizes of the slow-path long-list run.

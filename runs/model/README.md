@@ -1,42 +1,76 @@
 # Protocol model runs
 
-Figures of the last full `make model` run, on the engine model with fixed window slots, rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 15 threads while other jobs kept the machine at a load of about 20. Every run has a limit of 300 s.
+Figures of the last full `make model` run, on the engine model with fixed window slots and with the slow-path queue of the shifting-window engine (`POLICY` 1, the `engine-slow-*` runs), rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 15 threads while other jobs loaded the machine to a load average of up to about 50. Every run has a limit of 300 s. The stream-pass runs explore the same state counts as before the slow-path queue was added to the model.
 
 | Run | Expected | Got | States | Time (s) | Reported |
 |---|---|---|---|---|---|
-| engine | pass | pass | 10,012,847 | 146.0 |  |
-| engine-long-list | pass | pass | 4,372,754 | 124.3 |  |
-| engine-late-search-start | fail | fail | 43,954 | 0.8 | engine result differs from the sequential matcher |
-| engine-posts-during-search | fail | fail | 8,961 | 0.2 | engine result differs from the sequential matcher |
-| engine-later-posts-visible | fail | fail | 138 | 0.0 | engine result differs from the sequential matcher |
-| engine-cancel-waits | fail | fail | 8,793 | 0.1 | engine result differs from the sequential matcher |
-| engine-hits-during-overflow-search | fail | fail | 8,242 | 0.1 | engine result differs from the sequential matcher |
-| engine-full-check-at-scan-end | fail | fail | 149,012 | 2.8 | engine result differs from the sequential matcher |
-| engine-search-waits-for-loop | fail | fail | 39,312 | 0.6 | deadlock |
-| engine-overflow-during-search | fail | fail | 5,932 | 0.1 | engine result differs from the sequential matcher |
-| engine-header-passes-resume | fail | fail | 132,056 | 1.6 | engine result differs from the sequential matcher |
-| engine-lands-past-waiting | fail | fail | 54,933 | 0.8 | engine result differs from the sequential matcher |
-| engine-age-row-unwritten | fail | fail | 1,584 | 0.0 | invariant "idle engine holds the sequential matcher's lists" failed |
-| engine-e1-post-behind-miss | fail | fail | 8,453 | 0.1 | engine result differs from the sequential matcher |
-| engine-e5-full-check-from-previous | fail | fail | 4,374 | 0.0 | engine result differs from the sequential matcher |
-| engine-e4-join-during-pass | fail | fail | 45,222 | 0.4 | engine result differs from the sequential matcher |
-| engine-e4-youngest-takes | fail | fail | 15,905 | 0.1 | engine result differs from the sequential matcher |
-| engine-post-passes-post | fail | fail | 18,111 | 0.1 | header took another receive than the sequential matcher |
-| engine-reject-while-waiting | fail | fail | 60,062 | 0.5 | type 5 or 6 completion ahead of an earlier one |
-| engine-later-header-keeps-pick | fail | fail | 8,109 | 0.0 | engine result differs from the sequential matcher |
-| link | pass | pass | 6,398,960 | 39.2 |  |
-| link-takes-later-frame | fail | fail | 204 | 0.0 | a record was skipped: a frame after E was taken |
-| link-no-replay-timer | fail | fail | 5,248,864 | 27.9 | liveness property "records keep reaching the engines once faults stop (even)" violated |
-| link-one-sided-flush | fail | fail | 150,749 | 0.1 | frame sequence outside every window around E |
-| link-one-sided-flush-as-loss | fail | fail | 14,710,980 | 23.6 | a frame a whole sequence space old was taken as E |
-| link-window-whole-space | fail | fail | 178,341 | 0.2 | acknowledge outside the unacknowledged frames |
-| link-window-half-space | pass | pass | 6,398,960 | 38.2 |  |
+| engine | pass | pass | 10,012,847 | 57.3 |  |
+| engine-long-list | pass | pass | 4,372,754 | 24.5 |  |
+| engine-late-search-start | fail | fail | 69,876 | 0.3 | engine result differs from the sequential matcher |
+| engine-posts-during-search | fail | fail | 8,085 | 0.0 | engine result differs from the sequential matcher |
+| engine-later-posts-visible | fail | fail | 182 | 0.0 | engine result differs from the sequential matcher |
+| engine-cancel-waits | fail | fail | 29,881 | 0.1 | engine result differs from the sequential matcher |
+| engine-hits-during-overflow-search | fail | fail | 16,391 | 0.1 | engine result differs from the sequential matcher |
+| engine-full-check-at-scan-end | fail | fail | 90,315 | 0.5 | engine result differs from the sequential matcher |
+| engine-search-waits-for-loop | fail | fail | 4,914 | 0.0 | deadlock |
+| engine-overflow-during-search | fail | fail | 42,065 | 0.2 | invariant "idle engine holds the sequential matcher's lists" failed |
+| engine-header-passes-resume | fail | fail | 103,103 | 0.5 | engine result differs from the sequential matcher |
+| engine-lands-past-waiting | fail | fail | 36,066 | 0.2 | engine result differs from the sequential matcher |
+| engine-age-row-unwritten | fail | fail | 2,325 | 0.0 | invariant "idle engine holds the sequential matcher's lists" failed |
+| engine-e1-post-behind-miss | fail | fail | 3,053 | 0.0 | engine result differs from the sequential matcher |
+| engine-e5-full-check-from-previous | fail | fail | 15,527 | 0.1 | engine result differs from the sequential matcher |
+| engine-e4-join-during-pass | fail | fail | 7,982 | 0.0 | engine result differs from the sequential matcher |
+| engine-e4-youngest-takes | fail | fail | 6,655 | 0.0 | engine result differs from the sequential matcher |
+| engine-post-passes-post | fail | fail | 15,268 | 0.1 | header took another receive than the sequential matcher |
+| engine-reject-while-waiting | fail | fail | 114,056 | 0.4 | engine result differs from the sequential matcher |
+| engine-later-header-keeps-pick | fail | fail | 20,135 | 0.1 | engine result differs from the sequential matcher |
+| engine-slow | pass | pass | 13,051,614 | 49.0 |  |
+| engine-slow-long-list | pass | pass | 5,167,541 | 59.2 |  |
+| engine-slow-near-full-from-list | fail | fail | 84,287 | 1.0 | engine result differs from the sequential matcher |
+| engine-slow-overflow-passes-resume | fail | fail | 25,419 | 0.3 | engine result differs from the sequential matcher |
+| engine-slow-refill-past-walker | fail | fail | 20,278 | 0.2 | engine result differs from the sequential matcher |
+| engine-slow-post-lands-past-walker | fail | fail | 1,438 | 0.0 | engine result differs from the sequential matcher |
+| engine-slow-hits-while-short-of-room | fail | fail | 76,545 | 0.8 | engine result differs from the sequential matcher |
+| engine-slow-hits-while-near-full | fail | fail | 18,165 | 0.2 | engine result differs from the sequential matcher |
+| engine-slow-e1-post-behind-miss | fail | fail | 72,194 | 0.9 | engine result differs from the sequential matcher |
+| engine-slow-takes-deferred-post | fail | fail | 1,556 | 0.0 | engine result differs from the sequential matcher |
+| engine-slow-defers-after-landing | fail | fail | 6,641 | 0.1 | engine result differs from the sequential matcher |
+| engine-slow-cancel-waits | fail | fail | 18,135 | 0.1 | engine result differs from the sequential matcher |
+| engine-slow-overflow-passes-queue | fail | fail | 99,999 | 0.7 | invariant "idle engine holds the sequential matcher's lists" failed |
+| engine-slow-batch-post-past-ram | fail | fail | 8,000 | 0.1 | header took another receive than the sequential matcher |
+| link | pass | pass | 6,398,960 | 29.3 |  |
+| link-takes-later-frame | fail | fail | 211 | 0.0 | a record was skipped: a frame after E was taken |
+| link-no-replay-timer | fail | fail | 5,248,864 | 21.4 | liveness property "records keep reaching the engines once faults stop (even)" violated |
+| link-one-sided-flush | fail | fail | 48,985 | 0.0 | frame sequence outside every window around E |
+| link-one-sided-flush-as-loss | fail | fail | 14,401,021 | 11.3 | a frame a whole sequence space old was taken as E |
+| link-window-whole-space | fail | fail | 50,122 | 0.1 | acknowledge outside the unacknowledged frames |
+| link-window-half-space | pass | pass | 6,398,960 | 30.6 |  |
 
-Result line: `model: 27 passed, 0 failed`.
+Result line: `model: 41 passed, 0 failed`.
 
-The engine model is split into two runs, because the sizes multiply (the specification's section Protocol models gives both sets of sizes). The design run keeps a batch of three headers with a list no longer than the window, and the long-list run keeps an entry in RAM behind a full window. With a list of four, a batch of two and three events in flight, one run passed 16 million states in five minutes without finishing. The event lists of the new counterexamples (`tests/cases/models/engine-slots-*.evt`) were made by `model/trace_to_evt.py` from this run, and all 18 pass on the engine testbench (346 checks on engine 3 in its replay mode).
+The engine model is split into two runs, because the sizes multiply (the specification's section Protocol models gives both sets of sizes). The design run keeps a batch of three headers with a list no longer than the window, and the long-list run keeps an entry in RAM behind a full window. With a list of four, a batch of two and three events in flight, one run passed 16 million states in five minutes without finishing. The event lists of the slot counterexamples (`tests/cases/models/engine-slots-*.evt`) were made by `model/trace_to_evt.py` from an earlier run, and all 18 pass on the engine testbench (346 checks on engine 3 in its replay mode).
 
 A state count of a failing run depends on the order in which the threads meet the states and changes from run to run.
+
+## Slow-path queue
+
+The slow-path loop has far fewer states than the stream pass, because the search unit serves an event in one step and no pass position is kept. So its runs are larger than the stream-pass runs. We tried these sizes before choosing two of them, on the same machine under a lighter load.
+
+| Sizes (changes from the stream-pass design run) | States | Time (s) |
+|---|---|---|
+| none | 956,464 | 4 |
+| list 4, 5 handles | 3,733,708 | 16 |
+| 4 events in flight | 3,040,746 | 11 |
+| list 4, 5 handles, 4 events in flight (design run) | 13,051,614 | 75 |
+| list 5, 6 handles | 13,931,593 | 84 |
+| list 5, 6 handles, batch 2, FIFO 2, queue 2, 2 in flight | 1,158,205 | 7 |
+| list 5, 6 handles, batch 2, FIFO 2, queue 3, 3 in flight (long-list run) | 5,167,541 | 30 |
+
+The E1 fault first ran at the stream-pass long-list sizes and passed at 349,958 states, and at the design-run sizes it passed at 13,051,614 states, the design run's own count. With a list of four a header is deferred with nothing waiting only behind a full window with an entry in RAM, and the list is then full, so its batch holds that header alone. With a list of five the fault gives its counterexample.
+
+The run `engine-slow-near-full-from-list` reads near full as more than `CAPACITY` - 1 posted entries, as the slow-path rules say, and fails. Two receives are posted, and two posts that were deferred behind a cancel and a resume still wait in the slow-path queue. A header that hits the window passes them, so the second post is appended where the sequential matcher rejects it. The design run counts the waiting posts as well and passes. The specification's section Protocol models gives the same sequence at full size, which was not run. The run `engine-slow-batch-post-past-ram` lets a header take a post of its batch while the RAM list is not empty, which the slow-path rules allow as written and the present engine does not do, and it fails too.
+
+The 12 event lists of the slow-path counterexamples (`tests/cases/models/engine-slow-*.evt`) were made from this run. They pass on the present engine, which has no slow-path queue yet, in the engine testbench's replay mode under Icarus (`test replay: 249 passed, 0 failed` on engine 3). The cases that need a filter collision are marked in their title and reach only part of their path at full size.
 
 ## Model of the shifting window
 
@@ -52,8 +86,8 @@ The first link model used a 32-value space with 4 frames outstanding and two lin
 
 ## Findings
 
-The engine model found three cases where the specification, read as written, lets a later event overtake a pending search: a window hit behind a deep search that ends in overflow, a post whose scan outlives the window hit that frees the list, and a type 6 returned ahead of a scanning post's type 5. Each now has its rule in the specification's section Protocol models, the third also in Loop stages, and a planted fault that brings it back. The link model found that half the sequence space is already a safe window, so the design's eighth has a margin of four.
+The engine model found three cases where the specification, read as written, lets a later event overtake a pending search: a window hit behind a deep search that ends in overflow, a post whose scan outlives the window hit that frees the list, and a type 6 returned ahead of a scanning post's type 5. Each now has its rule in the specification's section Protocol models, the third also in Loop stages, and a planted fault that brings it back. The link model found that half the sequence space is already a safe window, so the design's eighth has a margin of four. With the slow-path queue the engine model found that near full must count the posts waiting in the queue, and that a header may take a post of its batch only while the RAM list was empty in C0. Both are rules in the specification's section Protocol models.
 
 ## Not checked
 
-Headers 2 and 3 of a batch, and with them the path where a header loses to an earlier pick and is taken again, are not in the engine model. Nor are C1 and C2 as separate steps, or the conditions under which the loop holds its commit. The outbound link and the core reset are not in the link model. The engine cases in the test inputs are written for the full-size engine with filler entries, and the cases that fill the model's posted list of 3 do not fill the full-size list.
+Headers 2 and 3 of a batch, and with them the path where a header loses to an earlier pick and is taken again, are not in the engine model. Nor are C1 and C2 as separate steps, or the conditions under which the loop holds its commit. The slow-path runs leave out the hand-off of stored headers to the queue manager, unsafe filter counts and the purge walk finding a lost entry, and the new event lists ran only on the present engine, without the slow-path queue. The outbound link and the core reset are not in the link model. The engine cases in the test inputs are written for the full-size engine with filler entries, and the cases that fill the model's posted list of 3 do not fill the full-size list.
