@@ -66,19 +66,29 @@ module tm_engine #(
     localparam [1:0] LAST = 2'd2;
     localparam [1:0] LAUNCH = 2'd3;
 
-    localparam [1:0] DEEP = 2'd0;
-    localparam [1:0] CANCEL_SEARCH = 2'd1;
-    localparam [1:0] SCAN = 2'd2;
-    localparam [1:0] PURGE = 2'd3;
+    localparam [2:0] DEEP = 3'd0;
+    localparam [2:0] CANCEL_SEARCH = 3'd1;
+    localparam [2:0] SCAN = 3'd2;
+    localparam [2:0] PURGE = 3'd3;
+    localparam [2:0] APPEND = 3'd4;
+    localparam [2:0] RESUME_JOB = 3'd5;
+    localparam [2:0] OVERFLOW_JOB = 3'd6;
+    localparam [2:0] REJECT_JOB = 3'd7;
 
-    localparam [2:0] SEARCH_IDLE = 3'd0;
-    localparam [2:0] SEARCH_FLUSH = 3'd1;
-    localparam [2:0] SEARCH_DRAIN = 3'd2;
-    localparam [2:0] SEARCH_START = 3'd3;
-    localparam [2:0] SEARCH_WALK = 3'd4;
-    localparam [2:0] SEARCH_SCAN = 3'd5;
-    localparam [2:0] SEARCH_RESULT = 3'd6;
-    localparam [2:0] SEARCH_RESTART = 3'd7;
+    localparam [3:0] SEARCH_IDLE = 4'd0;
+    localparam [3:0] SEARCH_FLUSH = 4'd1;
+    localparam [3:0] SEARCH_DRAIN = 4'd2;
+    localparam [3:0] SEARCH_START = 4'd3;
+    localparam [3:0] SEARCH_WALK = 4'd4;
+    localparam [3:0] SEARCH_SCAN = 4'd5;
+    localparam [3:0] SEARCH_RESULT = 4'd6;
+    localparam [3:0] SEARCH_RESTART = 4'd7;
+    localparam [3:0] SEARCH_LOOKUP = 4'd8;
+    localparam [3:0] SEARCH_DECIDE = 4'd9;
+
+    // Waiting headers may all need a place in the unexpected list, so window
+    // hits pass them only while this many places are free.
+    localparam [15:0] PASS_LIMIT = 16'd33792 - 16'd528;
 
     // Input FIFO
 
@@ -133,6 +143,22 @@ module tm_engine #(
     reg [2:0]  queue_head;
     reg [3:0]  queue_count;
 
+    // Search state seen by the loop
+    reg [3:0]   search_state;
+    reg [2:0]   search_kind;
+    wire        search_busy = search_state != SEARCH_IDLE;
+
+    // Slow-path queue
+    wire         slow_valid;
+    wire [141:0] slow_word;
+    wire         slow_pop;
+    wire [9:0]   slow_stored;
+    wire         slow_empty;
+    reg  [9:0]   slow_walkers;
+    reg  [9:0]   slow_posts;
+    reg          posts_near_full;
+    reg          slow_room;
+
     reg        lookup_pending;
     reg [2:0]  lookup_slot;
 
@@ -174,7 +200,10 @@ module tm_engine #(
     reg  [2:0] recheck_slot;
     wire [2:0] recheck_offset = recheck_pointer - queue_head;
     wire [2:0] recheck_slot_offset = recheck_slot - queue_head;
-    wire       recheck_issue = !fill_lookup && lookup_ready && !unsafe_now
+    // A post from the slow-path queue reads its count again before it is
+    // appended, and it takes the port ahead of the recheck.
+    wire       search_lookup = search_state == SEARCH_LOOKUP && !fill_lookup && lookup_ready && !unsafe_now;
+    wire       recheck_issue = !fill_lookup && lookup_ready && !unsafe_now && search_state != SEARCH_LOOKUP
                                && {1'b0, recheck_offset} < queue_count
                                && queue_maybe[recheck_pointer] && queue_kind[recheck_pointer] == POST;
     wire       recheck_live = {1'b0, recheck_slot_offset} < queue_count;
@@ -190,10 +219,6 @@ module tm_engine #(
 
     reg [2:0]   decided_count;
 
-    // Search state seen by the loop
-    reg [2:0]   search_state;
-    reg [1:0]   search_kind;
-    wire        search_busy = search_state != SEARCH_IDLE;
 
     // Posted list bookkeeping
     reg  [11:0] posted;
@@ -234,13 +259,15 @@ module tm_engine #(
             load_slot[j * 3 +: 3] = load_base + j[2:0];
             head_slot[j * 3 +: 3] = queue_head + j[2:0];
         end
+        // A cancel is compared by handle in position 0 only, so it is a batch
+        // of its own. A resume compares nothing and may sit anywhere.
         load_valid = 4'b0000;
         if (load_available != 4'd0) begin
             load_valid[0] = 1'b1;
-            if (queue_kind[load_slot[2:0]] == HEADER || queue_kind[load_slot[2:0]] == POST) begin
+            if (queue_kind[load_slot[2:0]] != CANCEL) begin
                 for (j = 1; j < 4; j = j + 1)
                     if (load_valid[j - 1] && j < load_available && !near_full
-                        && (queue_kind[load_slot[j * 3 +: 3]] == HEADER || queue_kind[load_slot[j * 3 +: 3]] == POST))
+                        && queue_kind[load_slot[j * 3 +: 3]] != CANCEL)
                         load_valid[j] = 1'b1;
             end
         end
@@ -362,6 +389,31 @@ module tm_engine #(
             batch_rows[j * 32 +: 32] = {top_match[j], queue_rows[batch_slot[j * 3 +: 3] * 31 +: 31]} & window_valid;
     end
 
+    // Window hits waiting in the event queue. A post or resume that waits
+    // behind the slow path is deferred only when a hit is queued behind it.
+    // Otherwise it stops, because posts that all go through the search unit
+    // one at a time keep their own headers missing, and the engine would
+    // never leave the slow path under load.
+    reg  [7:0] queued_hit;
+    reg  [3:0] hit_behind_comb;
+    reg  [3:0] hit_behind;
+
+    always @* begin : hits_behind
+        integer j, m;
+        reg [2:0] slot;
+        for (j = 0; j < 8; j = j + 1)
+            queued_hit[j] = queue_kind[j] == HEADER
+                            && ((queue_rows[j * 31 +: 31] & window_valid[30:0]) != 31'd0 || top_queue_match[j]);
+        for (j = 0; j < 4; j = j + 1) begin
+            hit_behind_comb[j] = 1'b0;
+            for (m = 1; m < 8; m = m + 1) begin
+                slot = queue_head + m[2:0];
+                if (m > j && m < queue_count && queued_hit[slot])
+                    hit_behind_comb[j] = 1'b1;
+            end
+        end
+    end
+
     // Slot-indexed registers move with the window so that they keep naming
     // the slot where their entry is now.
     function [31:0] follow(input [31:0] mask, input [31:0] moving);
@@ -371,8 +423,9 @@ module tm_engine #(
     // C0 compare
 
     reg [143:0] rows;
-    reg         seen_pending;
-    reg         seen_overflow_search;
+    reg         seen_wait;
+    reg         seen_held;
+    reg         seen_roomy;
     reg         seen_ram_empty;
     reg         seen_overflow;
     reg         seen_reject;
@@ -444,18 +497,21 @@ module tm_engine #(
     reg [3:0]   next_go;
     reg [1:0]   places;
     reg [1:0]   placed;
-    reg [3:0]   purge;
+    reg         deferred;
+    reg         waiting;
+    reg         hazard;
+    reg         late;
+    reg         pick_deferred;
 
     // Decisions registered at the end of C2
     reg         commit_ok;
     reg [3:0]   decided;
     reg [143:0] decided_pick;
     reg [7:0]   decided_outcome;
-    reg [3:0]   decided_purge;
     reg [3:0]   decided_found;
     reg         decided_room;
     wire        decided_launch;
-    wire [1:0]  decided_launch_kind;
+    wire        decided_launch_walker;
     wire [1:0]  decided_launch_position;
 
     always @* begin : resolve
@@ -500,56 +556,75 @@ module tm_engine #(
         placed = 2'd0;
 
         // outcome of every position
+        deferred = 1'b0;
         for (k = 0; k < 4; k = k + 1) begin
             outcome[k * 2 +: 2] = STOP;
-            purge[k] = 1'b0;
+            waiting = seen_wait || deferred;
+            // A hit may not pass a waiting event whose own outcome it could
+            // change, which is an overflow or a full posted list.
+            hazard = waiting && (seen_overflow || !seen_roomy || near_full || posts_near_full);
+            // A miss that defers must have seen the whole window. Refill is held
+            // from its deferral on, and a landing since C0 makes it compare again.
+            late = landed || (seen_room && !seen_held && !seen_ram_empty);
+            pick_deferred = 1'b0;
+            for (j = 0; j < 3; j = j + 1)
+                if (j < k && pick[k * 36 + 32 + j] && outcome[j * 2 +: 2] == LAUNCH)
+                    pick_deferred = 1'b1;
             if (batch_valid[k]) begin
                 case (batch_kind[k * 2 +: 2])
                     HEADER:
-                        if (seen_overflow_search)
+                        if (hazard || pick_deferred)
                             outcome[k * 2 +: 2] = STOP;
                         else if (seen_overflow)
-                            outcome[k * 2 +: 2] = seen_pending ? STOP : GO;
+                            outcome[k * 2 +: 2] = GO;
                         else if (found[k])
                             outcome[k * 2 +: 2] = lose[k] ? STOP : GO;
-                        else if (seen_pending)
-                            outcome[k * 2 +: 2] = STOP;
+                        else if (waiting)
+                            outcome[k * 2 +: 2] = late ? STOP : LAUNCH;
                         // A miss waits while the window has room for the RAM head.
                         // Each deep search restarts refill from the head, so a run of
                         // misses would otherwise cost a whole search per header.
                         else if (!seen_ram_empty)
                             outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
+                        // the search registers still hold the last stored header
                         else
-                            outcome[k * 2 +: 2] = LAST;
+                            outcome[k * 2 +: 2] = insert_pending ? STOP : LAST;
                     POST:
-                        if (seen_pending)
-                            outcome[k * 2 +: 2] = STOP;
+                        if (waiting)
+                            outcome[k * 2 +: 2] = LAUNCH;
                         else if (seen_reject)
                             outcome[k * 2 +: 2] = GO;
                         else if (!queue_zero_now[k] && !seen_qm_empty)
                             outcome[k * 2 +: 2] = queue_maybe_now[k] && !header_behind[k] ? STOP : LAUNCH;
                         // A full list may hold entries lost to double-bit
-                        // errors that no read has found yet. The reference
-                        // never counts them, so the post walks the list first.
-                        else if (posted >= 12'd2048) begin
+                        // errors that no read has found yet, so the post goes
+                        // to the search unit for the purge walk.
+                        else if (posted >= 12'd2048)
                             outcome[k * 2 +: 2] = LAUNCH;
-                            purge[k] = 1'b1;
-                        end else
+                        else
                             outcome[k * 2 +: 2] = GO;
                     CANCEL:
-                        if (found[k])
-                            outcome[k * 2 +: 2] = LAST;
-                        else if (seen_pending)
+                        if (waiting && (near_full || posts_near_full))
                             outcome[k * 2 +: 2] = STOP;
+                        else if (found[k])
+                            outcome[k * 2 +: 2] = LAST;
+                        else if (waiting)
+                            outcome[k * 2 +: 2] = late ? STOP : LAUNCH;
                         else if (!seen_ram_empty)
                             outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
                         else
                             outcome[k * 2 +: 2] = LAST;
                     RESUME:
-                        outcome[k * 2 +: 2] = seen_pending ? STOP : LAST;
+                        outcome[k * 2 +: 2] = waiting ? LAUNCH : LAST;
                     default:
                         outcome[k * 2 +: 2] = STOP;
                 endcase
+            end
+            // one deferral per batch, because the slow-path queue has one write port
+            if (outcome[k * 2 +: 2] == LAUNCH) begin
+                if (deferred || !slow_room || (seen_wait && !hit_behind[k] && batch_kind[k * 2]))
+                    outcome[k * 2 +: 2] = STOP;
+                deferred = 1'b1;
             end
         end
 
@@ -580,7 +655,7 @@ module tm_engine #(
                 done[k] = 1'b1;
                 count_comb = count_comb + 3'd1;
             end
-            if (outcome[k * 2 +: 2] != GO)
+            if (outcome[k * 2 +: 2] == STOP || outcome[k * 2 +: 2] == LAST)
                 cut = 1'b1;
         end
     end
@@ -716,6 +791,7 @@ module tm_engine #(
     reg  [1:0]  search_wild;
     reg  [23:0] search_id;
     reg  [31:0] search_descriptor;
+    reg  [9:0]  search_index;
     reg         search_full;
     wire        scan_done;
     wire        scan_hit;
@@ -731,10 +807,10 @@ module tm_engine #(
         .insert_valid(insert_pending),
         .insert_ready(insert_ready),
         .insert_header(insert_header),
-        .lookup_valid(fill_lookup || recheck_issue),
+        .lookup_valid(fill_lookup || recheck_issue || search_lookup),
         .lookup_ready(lookup_ready),
-        .lookup_filter(fill_lookup ? in_wild : queue_wild[recheck_pointer]),
-        .lookup_index(fill_lookup ? in_index : queue_index[recheck_pointer]),
+        .lookup_filter(fill_lookup ? in_wild : search_lookup ? search_wild : queue_wild[recheck_pointer]),
+        .lookup_index(fill_lookup ? in_index : search_lookup ? search_index : queue_index[recheck_pointer]),
         .lookup_zero(lookup_zero),
         .filter_unsafe(filter_unsafe),
         .scan_valid(scan_request),
@@ -813,10 +889,16 @@ module tm_engine #(
     wire result_store = search_kind == DEEP && !qm_full;
     reg         purge_found;
     wire result_append = (search_kind == SCAN && !scan_result_hit && !search_full)
-                         || (search_kind == PURGE && purge_found);
+                         || (search_kind == PURGE && purge_found) || search_kind == APPEND;
     wire result_side = !result_store && !result_append;
     wire append_room = append_count < 4'd8;
-    wire result_to_window = ram_empty && room;
+    wire search_walks = search_kind == DEEP || search_kind == CANCEL_SEARCH || search_kind == PURGE;
+    wire landing_phase;
+    wire window_insert_loop;
+    // A post from the search unit lands in the window only where refill could
+    // land, and never while a miss or cancel waits behind it, because their
+    // searches read the RAM list alone.
+    wire result_to_window = ram_empty && room && slow_walkers == 10'd0 && landing_phase && !window_insert_loop;
     wire result_go = in_result && (result_side ? !side_valid && !lost_valid
                                   : result_store ? !insert_pending
                                   : result_to_window || append_room);
@@ -826,14 +908,16 @@ module tm_engine #(
 
     // Refill
 
-    wire refill_owner = search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
-                        || (in_result && search_kind == SCAN);
-    wire launch_holds = decided_launch && decided_launch_kind != SCAN;
+    // Refill is held while a miss or cancel waits in the slow-path queue, so
+    // that the window it missed stays a prefix of the list until its search.
+    wire refill_owner = slow_walkers == 10'd0
+                        && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
+                            || search_state == SEARCH_LOOKUP || search_state == SEARCH_DECIDE
+                            || (in_result && !search_walks));
+    wire launch_holds = decided_launch && decided_launch_walker;
     // Landing waits on the edge that ends C2, because the resolve stage
     // has already judged the misses against the RAM head.
-    wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
-
-    wire window_insert_loop;
+    assign landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
 
     wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
     // The list takes an append and a head removal in one cycle only while it
@@ -850,7 +934,11 @@ module tm_engine #(
 
     // The window is full while a tail item waits to land, and appends wait on
     // that item, so the refill walk starts again to let the appends through.
-    wire refill_flush = search_state == SEARCH_IDLE && !room && tail_held && append_count != 4'd0;
+    // The same holds while refill is held for a waiting miss or cancel.
+    wire walker_busy = search_state == SEARCH_FLUSH || search_state == SEARCH_DRAIN
+                       || search_state == SEARCH_START || walking || search_state == SEARCH_RESTART
+                       || (in_result && search_walks);
+    wire refill_flush = !walker_busy && !walk_start && (!room || !refill_owner) && tail_held && append_count != 4'd0;
 
     // Commit
 
@@ -865,7 +953,7 @@ module tm_engine #(
     reg         set_reject_comb;
     reg         resume_comb;
     reg         launch_comb;
-    reg  [1:0]  launch_kind_comb;
+    reg         launch_walker_comb;
     reg  [1:0]  launch_position_comb;
     reg  [3:0]  launch_at;
 
@@ -884,15 +972,15 @@ module tm_engine #(
         set_reject_comb = 1'b0;
         resume_comb = 1'b0;
 
-        // A launch ends the prefix, so at most one decided position has it,
-        // and its search kind follows from the event kind alone.
+        // At most one decided position defers.
         launch_comb = 1'b0;
-        launch_kind_comb = DEEP;
+        launch_walker_comb = 1'b0;
         launch_position_comb = 2'd0;
         for (k = 0; k < 4; k = k + 1) begin
             launch_at[k] = decided[k] && decided_outcome[k * 2 +: 2] == LAUNCH;
             launch_comb = launch_comb | launch_at[k];
-            launch_kind_comb = launch_kind_comb | ({2{launch_at[k]}} & {batch_kind[k * 2], batch_kind[k * 2 + 1] | decided_purge[k]});
+            launch_walker_comb = launch_walker_comb
+                                 | (launch_at[k] && (batch_kind[k * 2 +: 2] == HEADER || batch_kind[k * 2 +: 2] == CANCEL));
             launch_position_comb = launch_position_comb | ({2{launch_at[k]}} & k[1:0]);
         end
 
@@ -900,15 +988,14 @@ module tm_engine #(
             appending[k] = 1'b0;
             to_window[k] = 1'b0;
             completion_type[k * 4 +: 4] = 4'd0;
-            if (decided[k]) begin
+            // a deferred event gets its completion from the search unit
+            if (decided[k] && decided_outcome[k * 2 +: 2] != LAUNCH) begin
                 case (batch_kind[k * 2 +: 2])
                     HEADER:
                         if (seen_overflow) begin
                             completion_type[k * 4 +: 4] = HEADER_OVERFLOW;
                         end else if (decided_found[k]) begin
                             completion_type[k * 4 +: 4] = MATCH_ON_ARRIVAL;
-                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            // the search returns the completion
                         end else if (seen_qm_full) begin
                             completion_type[k * 4 +: 4] = HEADER_OVERFLOW;
                             set_overflow_comb = 1'b1;
@@ -919,8 +1006,6 @@ module tm_engine #(
                     POST:
                         if (seen_reject) begin
                             completion_type[k * 4 +: 4] = POST_REJECTED;
-                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            // the search returns the completion
                         end else if (decided_outcome[k * 2 +: 2] == LAST) begin
                             completion_type[k * 4 +: 4] = POST_REJECTED;
                             set_reject_comb = 1'b1;
@@ -933,8 +1018,6 @@ module tm_engine #(
                     CANCEL:
                         if (decided_found[k]) begin
                             completion_type[k * 4 +: 4] = CANCEL_DONE;
-                        end else if (decided_outcome[k * 2 +: 2] == LAUNCH) begin
-                            // the search returns the completion
                         end else begin
                             completion_type[k * 4 +: 4] = CANCEL_MISS;
                         end
@@ -950,7 +1033,7 @@ module tm_engine #(
     // The completion buffer must be empty by the commit edge and the output
     // FIFO must take a whole batch, so the loop never drops a completion.
     wire can_commit = staged_count <= 3'd2 && !side_valid && output_stored < 10'd496
-                      && append_count <= 4'd6 && !insert_pending;
+                      && append_count <= 4'd6;
 
     // The commit is decoded in C3 from the registered resolve results.
     wire [3:0]  decided_append_window = appending & to_window;
@@ -963,7 +1046,7 @@ module tm_engine #(
     wire        decided_resume = resume_comb;
     wire [15:0] decided_type = completion_type;
     assign      decided_launch = phase == C3 && commit_ok && launch_comb;
-    assign      decided_launch_kind = launch_kind_comb;
+    assign      decided_launch_walker = launch_walker_comb;
     assign      decided_launch_position = launch_position_comb;
     wire        committing = phase == C3 && commit_ok;
 
@@ -1111,6 +1194,41 @@ module tm_engine #(
             posted_next = posted_next - (list_count - truncate_count);
     end
 
+    // A store ends the prefix and a second deferral stops, so one commit has
+    // at most one of them, and the two share the read of the ending event.
+    wire [1:0]  ending_position = decided_store_position | decided_launch_position;
+    wire [71:0] ending_key = batch_key[ending_position * 72 +: 72];
+    wire [1:0]  ending_wild = batch_wild[ending_position * 2 +: 2];
+    wire [23:0] ending_id = batch_id[ending_position * 24 +: 24];
+    // The descriptor is needed only here, so it is read from the event queue,
+    // where the batch stays until its commit.
+    wire [2:0]  ending_slot = queue_head + {1'b0, ending_position};
+    wire [31:0] ending_descriptor = queue_descriptor[ending_slot];
+    wire [9:0]  ending_index = queue_index[ending_slot];
+    wire [1:0]  ending_kind = batch_kind[ending_position * 2 +: 2];
+
+    // Slow-path queue
+
+    wire slow_push = committing && decided_launch;
+    wire slow_ready_unused;
+
+    tm_engine_fifo #(.WIDTH(142), .ADDR_WIDTH(9)) slow_queue (
+        .clk(clk),
+        .rst(rst),
+        .in_valid(slow_push),
+        .in_ready(slow_ready_unused),
+        .in_data({ending_kind, ending_wild, ending_index, ending_key, ending_id, ending_descriptor}),
+        .out_valid(slow_valid),
+        .out_ready(slow_pop),
+        .out_data(slow_word),
+        .stored(slow_stored),
+        .empty(slow_empty)
+    );
+
+    // The search registers hold a header for the queue manager until it is taken.
+    assign slow_pop = search_state == SEARCH_IDLE && slow_valid && !insert_pending;
+    wire [1:0] slow_kind = slow_word[141:140];
+
     // Registers
 
     always @(posedge clk) begin : control
@@ -1143,6 +1261,10 @@ module tm_engine #(
             insert_pending <= 1'b0;
             search_state <= SEARCH_IDLE;
             search_kind <= DEEP;
+            slow_walkers <= 10'd0;
+            slow_posts <= 10'd0;
+            posts_near_full <= 1'b0;
+            slow_room <= 1'b0;
             search_full <= 1'b0;
             purge_found <= 1'b0;
             scan_request <= 1'b0;
@@ -1198,8 +1320,10 @@ module tm_engine #(
             end
 
             if (phase == C0) begin
-                seen_pending <= search_busy;
-                seen_overflow_search <= search_busy && search_kind == DEEP && qm_full;
+                seen_wait <= search_busy || !slow_empty;
+                hit_behind <= hit_behind_comb;
+                seen_held <= !refill_owner;
+                seen_roomy <= !qm_full && qm_count < PASS_LIMIT;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;
                 seen_overflow <= overflow;
@@ -1211,7 +1335,7 @@ module tm_engine #(
 
             if (loading)
                 landed <= 1'b0;
-            else if (refill_land && (phase == C0 || phase == C1))
+            else if ((refill_land || search_append_window) && (phase == C0 || phase == C1))
                 landed <= 1'b1;
 
             if (phase == C2) begin
@@ -1219,7 +1343,6 @@ module tm_engine #(
                 decided <= can_commit ? done : 4'b0000;
                 decided_count <= can_commit ? count_comb : 3'd0;
                 decided_outcome <= outcome;
-                decided_purge <= purge;
                 decided_found <= found;
                 decided_room <= room;
                 added_count <= added_early;
@@ -1245,6 +1368,10 @@ module tm_engine #(
                 overflow <= 1'b1;
             if (side_result && ((search_kind == SCAN && !scan_result_hit) || search_kind == PURGE))
                 post_reject <= 1'b1;
+            if (side_result && search_kind == RESUME_JOB) begin
+                overflow <= 1'b0;
+                post_reject <= 1'b0;
+            end
 
             // An injection arms the next entry committed to the RAM list. The
             // pulse is tied to the commit rather than to the RAM write, so it
@@ -1283,17 +1410,54 @@ module tm_engine #(
 
             posted <= posted_next;
 
+            // slow-path queue
+            slow_walkers <= slow_walkers + {9'd0, slow_push && decided_launch_walker}
+                            - {9'd0, slow_pop && (slow_kind == HEADER || slow_kind == CANCEL)};
+            slow_posts <= slow_posts + {9'd0, slow_push && ending_kind == POST}
+                          - {9'd0, slow_pop && slow_kind == POST};
+            // Waiting posts count as posted, because a hit that passes them must
+            // not free a place that a sequential matcher would not have had.
+            posts_near_full <= {1'b0, posted} + {3'd0, slow_posts} > 13'd2040;
+            slow_room <= slow_stored < 10'd500;
+
             // search unit
             walk_start <= 1'b0;
             scan_request <= 1'b0;
             case (search_state)
                 SEARCH_IDLE:
-                    if (committing && decided_launch) begin
-                        search_kind <= decided_launch_kind;
-                        search_state <= decided_launch_kind == SCAN ? SEARCH_SCAN : SEARCH_FLUSH;
-                        scan_request <= decided_launch_kind == SCAN;
-                    end else if (refill_flush) begin
-                        walk_start <= 1'b1;
+                    if (slow_pop) begin
+                        case (slow_kind)
+                            HEADER: begin
+                                search_kind <= overflow ? OVERFLOW_JOB : DEEP;
+                                search_state <= overflow ? SEARCH_RESULT : SEARCH_FLUSH;
+                            end
+                            POST: begin
+                                search_kind <= REJECT_JOB;
+                                search_state <= post_reject ? SEARCH_RESULT : SEARCH_LOOKUP;
+                            end
+                            CANCEL: begin
+                                search_kind <= CANCEL_SEARCH;
+                                search_state <= SEARCH_FLUSH;
+                            end
+                            default: begin
+                                search_kind <= RESUME_JOB;
+                                search_state <= SEARCH_RESULT;
+                            end
+                        endcase
+                    end
+                SEARCH_LOOKUP:
+                    if (search_lookup)
+                        search_state <= SEARCH_DECIDE;
+                // With no header stored the count is not used, because the
+                // counters may still be clearing after a reset.
+                SEARCH_DECIDE:
+                    if (lookup_zero || qm_count == 16'd0) begin
+                        search_kind <= posted >= 12'd2048 ? PURGE : APPEND;
+                        search_state <= posted >= 12'd2048 ? SEARCH_FLUSH : SEARCH_RESULT;
+                    end else begin
+                        search_kind <= SCAN;
+                        search_state <= SEARCH_SCAN;
+                        scan_request <= 1'b1;
                     end
                 SEARCH_FLUSH: begin
                     walk_start <= 1'b1;
@@ -1322,12 +1486,15 @@ module tm_engine #(
                 end
                 SEARCH_RESULT:
                     if (result_go)
-                        search_state <= search_kind == SCAN ? SEARCH_IDLE : SEARCH_RESTART;
+                        search_state <= search_walks ? SEARCH_RESTART : SEARCH_IDLE;
+                // restart, and the unused codes
                 default: begin
                     walk_start <= 1'b1;
                     search_state <= SEARCH_IDLE;
                 end
             endcase
+            if (refill_flush)
+                walk_start <= 1'b1;
             if (scan_first)
                 search_full <= posted >= 12'd2048;
 
@@ -1373,17 +1540,6 @@ module tm_engine #(
             event_pulses[7] <= qm_double || free_double || truncate_valid;
         end
     end
-
-    // A store and a launch both end the prefix, so one commit has at most one
-    // of them, and the two share the read of the ending event.
-    wire [1:0]  ending_position = decided_store_position | decided_launch_position;
-    wire [71:0] ending_key = batch_key[ending_position * 72 +: 72];
-    wire [1:0]  ending_wild = batch_wild[ending_position * 2 +: 2];
-    wire [23:0] ending_id = batch_id[ending_position * 24 +: 24];
-    // The descriptor is needed only here, so it is read from the event queue,
-    // where the batch stays until its commit.
-    wire [2:0]  ending_slot = queue_head + {1'b0, ending_position};
-    wire [31:0] ending_descriptor = queue_descriptor[ending_slot];
 
     // Data registers without reset
 
@@ -1469,8 +1625,10 @@ module tm_engine #(
                     side_word <= word(MATCH_ON_ARRIVAL, {1'b0, judged_single}, judged_data[23:0], search_id);
             end else if (side_result) begin
                 case (search_kind)
-                    DEEP: side_word <= word(HEADER_OVERFLOW, 2'd0, 24'd0, search_id);
+                    DEEP, OVERFLOW_JOB: side_word <= word(HEADER_OVERFLOW, 2'd0, 24'd0, search_id);
                     CANCEL_SEARCH: side_word <= word(CANCEL_MISS, 2'd0, search_id, 24'd0);
+                    RESUME_JOB: side_word <= word(RESUME_DONE, 2'd0, 24'd0, 24'd0);
+                    REJECT_JOB: side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
                     default:
                         if (search_kind == SCAN && scan_result_hit)
                             side_word <= word(MATCH_ON_POST, 2'd0, search_id, scan_result_sequence);
@@ -1484,12 +1642,18 @@ module tm_engine #(
         end
 
         // the launched event
-        scan_first <= committing && decided_launch && decided_launch_kind[1];
-        if (committing && (decided_launch || decided_store)) begin
+        scan_first <= search_state == SEARCH_DECIDE;
+        if (committing && decided_store) begin
             search_key <= ending_key;
             search_wild <= ending_wild;
             search_id <= ending_id;
             search_descriptor <= ending_descriptor;
+        end else if (slow_pop) begin
+            search_wild <= slow_word[139:138];
+            search_index <= slow_word[137:128];
+            search_key <= slow_word[127:56];
+            search_id <= slow_word[55:32];
+            search_descriptor <= slow_word[31:0];
         end
         if (scan_finished) begin
             scan_result_hit <= scan_hit;
