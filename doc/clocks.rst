@@ -53,10 +53,20 @@ Each domain has its own ``reset_sync``, which asserts its reset at once and rele
    rst_tx          clk_tx          rst_gearing, soft reset of tx
    rst_rx          clk_rx          rst_gearing_rx, loss of the forwarded clock, soft reset of rx
    rst_core        clk_core        RESET_N, PLL B not locked, soft reset of core
+   engine_reset    clk_core        rst_core, one core cycle later, one flop per engine
    rst_sram        clk_sram        RESET_N, PLL C not locked, soft reset of sram
    ==============  ==============  ==================================================================
 
 The receiver and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver. The write side of the inbound FIFO takes a further copy (``rst_inbound_write``), one rx cycle later again, because the FIFO's memory and write pointer are placed beside the dispatcher in the middle of the die. A frame that the receiver offers in its first reset cycle is therefore still written, and it is flushed with the FIFO a cycle later. The receiver cannot offer a frame in the cycle after its own reset ends, because it must train first, so nothing is offered while the FIFO's write side is in reset.
+
+``rst_core`` is the only reset on a global network (DCCA ``core_reset_global``), because it reaches the dispatcher, the arbiter, the register block and the SRAM controller all over the die. Each match engine takes it through a flop of its own (``engines[n].engine_reset``), which the placer puts beside the engine, so the engine's reset loads (about 900 pins, mostly flop resets and clock enables, the rest LUT inputs of its ready and decision logic) are driven from close by and not from the global network. The engines therefore enter and leave reset one core cycle after the rest of the core, and nothing is lost or passed twice in that cycle:
+
+* Dispatcher to engine. The dispatcher's event valid is low while it is in reset, and an engine's event ready is low while the engine is in reset. The inbound FIFO is still flushing when the core reset ends, so no event waits then.
+* Engine to arbiter. The arbiter's completion ready is low in reset, and an engine's completion valid is low in its reset.
+* Spill requests and responses. The request FIFO's write side is not ready in the core reset, and the engine's request valid is low in its own. The response FIFO's read side is still flushing when the core reset ends. A spill restart from an sram reset that lands in the engine's extra reset cycle is not seen, which costs nothing, because an engine that leaves reset has no request to issue again.
+* Register block. An engine's event pulses (counter events and ECC errors) are zero in its reset. Pulses from its extra cycle at the start of a core reset reach the core side of the register block in reset, which ignores them like every event that arrives while its domain is in reset. The injection pulses pass one flop beside each engine, so a pulse in the first cycle after the core reset reaches the engine after its own reset ends.
+
+The engine resets stay on general routing. A DCCA would carry each flop's output to the centre of the die and back down the clock tree, which is the delay that the flop is there to remove, and every load of one engine's reset lies in that engine's part of the die. The design already uses seven of the 16 global networks of the device (``clk_core``, ``clk_rx``, ``clk_ctrl``, ``clk_sram``, ``clk_tx``, ``clk_sram_capture`` and ``rst_core``, as the pack log lists them), and the edge clocks of both links use ECLK resources instead. Four more would fit, but they would buy nothing.
 
 The CLKDIVF dividers and the gearing cells of both links take the gearing reset (``rst_gearing`` for the transmitter, its copy ``rst_gearing_rx`` for the receiver) and never their own domain's reset. A divider held in the reset of the domain that it clocks would stop the very clock that has to release that reset, and the domain would never leave it. Because the gearing reset is one of the inputs of ``rst_rx`` and ``rst_tx``, both link domains stay in reset for two cycles of their divided clock after the dividers start, so a short first cycle of the divider reaches no logic. A soft reset of rx or tx therefore resets the link logic and its crossing FIFO but leaves the divided clock running.
 

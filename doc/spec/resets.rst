@@ -22,4 +22,6 @@ Every domain has its own reset. The RESET_N pin and the lock of the domain's PLL
    ctrl    registers to their defaults, SPI slave, error log   Matching goes on. Counters in other domains are kept.
    ======  ==================================================  =====================================================================
 
+The four match engines take the core reset through a flop each, so they enter and leave it one core cycle after the rest of the core domain. In either of those cycles the side that is in reset holds its valid and ready low, so nothing passes between an engine and the rest of the core (Clock and reset plan, Resets).
+
 The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high, and the testbenches make an access in exactly that cycle for every domain.

@@ -127,9 +127,9 @@ module tm_top (
         .rst_out (rst_core_local)
     );
 
-    // The core reset reaches about 2,100 flip-flops, so it takes a global
-    // network rather than general routing, where it was among the most
-    // congested nets of the device.
+    // The core reset takes a global network, because on general routing it
+    // was among the most congested nets of the device. The engines take it
+    // through flops of their own (see the match engines).
     DCCA core_reset_global (
         .CLKI (rst_core_local),
         .CE   (1'b1),
@@ -429,14 +429,41 @@ module tm_top (
     wire [3:0]   engine_post_reject_flag;
     wire [31:0]  engine_event_pulses;
 
+    // Engine resets
+    // Each engine takes the core reset through its own flop, which the placer
+    // puts beside the engine, so no path into the engine's decision logic
+    // starts at the global reset network. The engines therefore enter and
+    // leave reset one core cycle after the rest of the core. The injection
+    // pulses are delayed by the same cycle, so that one arriving just after
+    // the core reset is not lost in an engine still in reset. keep stops
+    // Yosys from merging the four reset flops, which share their input.
     genvar engine;
     generate
         for (engine = 0; engine < 4; engine = engine + 1) begin : engines
+            reg engine_reset;
+            reg engine_inject_single;
+            reg engine_inject_double;
+
+            initial begin
+                engine_reset = 1'b1;
+                engine_inject_single = 1'b0;
+                engine_inject_double = 1'b0;
+            end
+
+            (* keep *)
+            always @(posedge clk_core)
+                engine_reset <= rst_core;
+
+            always @(posedge clk_core) begin
+                engine_inject_single <= inject_single[engine];
+                engine_inject_double <= inject_double[engine];
+            end
+
             tm_engine #(
                 .ENGINE (engine)
             ) match_engine (
                 .clk                  (clk_core),
-                .rst                  (rst_core),
+                .rst                  (engine_reset),
                 .event_valid          (event_valid[engine]),
                 .event_ready          (event_ready[engine]),
                 .event_type           (event_type),
@@ -454,8 +481,8 @@ module tm_top (
                 .spill_response_index (spill_response_index[15 * engine +: 15]),
                 .spill_response_epoch (engine_response_epoch[engine]),
                 .spill_response_data  (spill_response_data[144 * engine +: 144]),
-                .inject_single        (inject_single[engine]),
-                .inject_double        (inject_double[engine]),
+                .inject_single        (engine_inject_single),
+                .inject_double        (engine_inject_double),
                 .overflow             (engine_overflow[engine]),
                 .post_reject          (engine_post_reject_flag[engine]),
                 .posted_count         (posted_occupancy[12 * engine +: 12]),
