@@ -90,12 +90,13 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
                                                          two flops, flushed as one unit, read        (6.7 ns), RAM write to the
                                                          without an output register                  dispatcher within two core
                                                                                                      periods (22.2 ns), not timed
-   outbound frames (88 bits)             core, tx        ``async_fifo``, 16 words, as above          pointer below one tx period
-                                                                                                     (6.7 ns), RAM write to the
-                                                                                                     transmitter's image within
-                                                                                                     two tx periods (13.3 ns),
+   outbound frames (88 bits)             core, tx        ``async_fifo``, 16 words, as above but      pointer below one tx period
+                                                         with three flops on the tx side and the     (6.7 ns), RAM write to the
+                                                         valid in a flop (``REGISTERED_VALID``)      transmitter's image within
+                                                                                                     three tx periods (20.0 ns),
                                                                                                      not timed
-   FIFO flush request and acknowledge    both ways       four-phase handshake, two flops each way    below the faster period
+   FIFO flush request and acknowledge    both ways       four-phase handshake, two flops each way,   below the faster period
+                                                         three toward the outbound read side
    receiver trained                      rx, core        ``sync_bit``, two flops                     none, a level
    CRC burst (retrain not caused by      rx, core        ``pulse_sync``, toggle and two flops        none, pulses at least 48 rx
    the frame lane)                                                                                   cycles apart

@@ -54,7 +54,9 @@ Crossing FIFOs and their flush
 
 ``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side clears that side's pointer and starts a four-phase handshake with the other side, which clears its own pointer and acknowledges. A side keeps ready or valid low from its own reset until both phases of the handshake it is part of have completed, so neither side works against a stale copy of the other pointer. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases. The write side's full flag is a flop, computed from the next write pointer and the synchronized read pointer, so after a read has freed a word the FIFO can look full for one more write cycle, never the other way round. Each side's busy flag is the OR of its reset, one flop that stands for its local handshake flops and the two synchronized handshake bits, so that ready and valid are one LUT away from flops.
 
-The inbound FIFO is 16 words of 160 bits and the outbound FIFO 16 words of 88 bits, both in distributed RAM with ``READ_REGISTER`` clear. The dispatcher registers the inbound head word straight from that RAM, and the transmitter writes the outbound head word straight into its frame image. The outbound data path therefore runs from the RAM write in the core domain to the image in the tx domain and must settle within two tx periods (13.3 ns), like the inbound one within two core periods. The receiver writes at most one word every two rx cycles (75 M words/s), idle frames included, and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
+``REGISTERED_VALID``, which applies only with ``READ_REGISTER`` clear, makes the read valid a flop of its own (``head_valid``). The read side then takes the write pointer and both handshake bits through a third synchronizer flop, and ``head_valid`` is set one cycle ahead from the second stage, so it equals in every cycle the valid that the direct read would give from the third stage. A word therefore becomes valid one read cycle later than without the option. The read reset clears ``head_valid`` asynchronously, because a flop set at the clock cannot know that the reset will arrive, and no word may be offered in the first cycle of that reset. The FIFO testbench checks the equality in every read cycle and runs its other checks in all three read modes.
+
+The inbound FIFO is 16 words of 160 bits and the outbound FIFO 16 words of 88 bits, both in distributed RAM with ``READ_REGISTER`` clear. The dispatcher registers the inbound head word straight from that RAM, and the transmitter writes the outbound head word straight into its frame image. The outbound FIFO also has ``REGISTERED_VALID`` set, so the transmitter decides to take a word from flops only (``head_valid`` and the two collector flops behind ``word_ready``), and neither the tx reset nor the flush handshake lies on the path into the enables of the frame image. This costs one tx cycle on every outbound word. The outbound data path runs from the RAM write in the core domain to the image in the tx domain. A word is taken on the fourth tx edge after its write at the earliest, so that path must settle within three tx periods (20.0 ns), and the inbound one within two core periods. The receiver writes at most one word every two rx cycles (75 M words/s), idle frames included, and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
 
 Transmitter
 ~~~~~~~~~~~
@@ -67,7 +69,7 @@ At the end of every frame the sender starts, in this order of priority:
 #. the frame in the image, when it may start,
 #. an idle frame.
 
-A frame may start once its start word is in, with its other slots still on their way, or else once it is whole. The load decision is taken from flops of the transmitter only (the image state, the frame end and the training flags), never from the FIFO's valid or the tx reset. A frame may start early only when the arbiter is known to write the rest of it on consecutive core cycles, which it does unless the FIFO is full. The transmitter keeps a flag for this (``stream_ok``). It is cleared in every cycle in which a word is waiting and the collector cannot take it, and set again in a cycle in which the FIFO shows no word. Each frame keeps the value of the flag when its start word is taken, and a frame that started without it waits until it is whole. This is enough because the writer can stall only when it sees 16 words outstanding. Since the FIFO was last seen empty with no word refused, the collector has taken every word within a cycle of its pointer crossing, so at most about four words are in flight and the writer's stale copy of the read pointer adds at most about seven more. A frame that finds the FIFO full after training or a stop is therefore collected whole before it leaves.
+A frame may start once its start word is in, with its other slots still on their way, or else once it is whole. The load decision is taken from flops of the transmitter only (the image state, the frame end and the training flags), never from the FIFO's valid or the tx reset. A frame may start early only when the arbiter is known to write the rest of it on consecutive core cycles, which it does unless the FIFO is full. The transmitter keeps a flag for this (``stream_ok``). It is cleared in every cycle in which a word is waiting and the collector cannot take it, and set again in a cycle in which the FIFO shows no word. Each frame keeps the value of the flag when its start word is taken, and a frame that started without it waits until it is whole. This is enough because the writer can stall only when it sees 16 words outstanding. Since the FIFO was last seen empty with no word refused, the collector has taken every word within a cycle of its valid, so at most about five words are in flight and the writer's stale copy of the read pointer adds at most about seven more. A frame that finds the FIFO full after training or a stop is therefore collected whole before it leaves.
 
 Slot ``k`` (counted from 0) holds frame bits 16 + 64k to 79 + 64k, so slot 1 is first needed in beat 3, slot 2 in beat 6 and slot 3 in beat 8. Written on consecutive core cycles, slot ``k`` is taken by the transmitter 11.1k ns after the start word, give or take one tx cycle for each of the two pointer crossings. Slot 1 is then taken at most three tx cycles after the start word and is needed no earlier than four cycles after it, because the first beat is loaded a cycle after the start word is taken. Slots 2 and 3 have at least one cycle of margin. The sender still checks, for every beat it loads, that the slots which that beat needs have arrived, and for the last beat that the CRC is complete. A frame that misses one is finished with its CRC inverted, so that the ASIC drops it and asks for a replay, and the check pulses ``word_error`` and the internal flag ``starved``. The transmitter and top-level testbenches fail on any pulse of ``starved``. The one case in which this can happen in a working unit is a core reset while the arbiter writes a frame of two or more slots, because the arbiter stops in the middle of the frame. The frame then goes out with an inverted CRC, which costs nothing, because the outbound sequence restarts after a core reset anyway.
 
@@ -80,14 +82,14 @@ Training is 128 training frames (256 beats) and starts after a tx reset and afte
    ==============================================  ============================================
    Step                                            Time
    ==============================================  ============================================
-   start word written to start word taken          2 to 3 tx cycles (two synchronizer flops,
-                                                   the image write)
+   start word written to start word taken          3 to 4 tx cycles (two synchronizer flops,
+                                                   the valid flop, the image write)
    start word taken to first beat loaded           1 tx cycle
    first beat loaded to first bit at the pins      1 tx cycle (ODDRX2F)
-   start word written to first bit at the pins     at most 33.3 ns
+   start word written to first bit at the pins     at most 40.0 ns
    ==============================================  ============================================
 
-The transmitter testbench decodes every beat at the pins. Once the first frame marker has fixed the beat boundary, each beat must start a frame or belong to the frame in progress, an idle frame must be one zero beat, and every other frame must have the length of its count, a correct CRC and the words that were written for it, and must not start before its start word was written. The testbench measures the last figure above for every frame that finds the link free and fails any that starts more than 35 ns after its start word was written. Its source writes the words of a frame on consecutive core cycles and pauses only between frames or when the FIFO is full. The FIFO is the 16-word FIFO of the top level, so it fills during training. The run fails when a started frame ran out of slots, when fewer than 100 frames started before their last slot was in, or when no frame waited until whole after a refused word. A run whose source also pauses inside 30% of its frames must fail on the first of these.
+The transmitter testbench decodes every beat at the pins. Once the first frame marker has fixed the beat boundary, each beat must start a frame or belong to the frame in progress, an idle frame must be one zero beat, and every other frame must have the length of its count, a correct CRC and the words that were written for it, and must not start before its start word was written. The testbench measures the last figure above for every frame that finds the link free and fails any that starts more than 41.7 ns after its start word was written. Its source writes the words of a frame on consecutive core cycles and pauses only between frames or when the FIFO is full. The FIFO is the 16-word FIFO of the top level, so it fills during training. The run fails when a started frame ran out of slots, when fewer than 100 frames started before their last slot was in, or when no frame waited until whole after a refused word. A run whose source also pauses inside 30% of its frames must fail on the first of these.
 
 A word that breaks the framing (a slot word outside a frame, a start word inside one, or ``last`` on the wrong word) pulses ``word_error``. A partial frame still in the image is dropped, and one already on the wire is finished with an inverted CRC. The arbiter's replay buffer recovers either. A word whose bits 85:80 are not zero also pulses ``word_error``, but its frame is still sent.
 

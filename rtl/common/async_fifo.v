@@ -7,11 +7,14 @@
 // pointer. With READ_REGISTER set the read side has one output register and
 // the FIFO holds 2**DEPTH_LOG2 + 1 words. Without it the head word is read
 // from the memory without a register, one read-clock cycle earlier, and the
-// FIFO holds 2**DEPTH_LOG2 words.
+// FIFO holds 2**DEPTH_LOG2 words. REGISTERED_VALID, used only without the
+// read register, makes rd_valid a flop, at the cost of one more read-clock
+// cycle in the crossing.
 module async_fifo #(
-    parameter WIDTH         = 8,
-    parameter DEPTH_LOG2    = 4,
-    parameter READ_REGISTER = 1
+    parameter WIDTH            = 8,
+    parameter DEPTH_LOG2       = 4,
+    parameter READ_REGISTER    = 1,
+    parameter REGISTERED_VALID = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -28,6 +31,10 @@ module async_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
+    // The read side takes a third synchronizer stage when its valid is a
+    // flop, which is then set from the second stage one cycle ahead.
+    localparam READ_STAGES = (REGISTERED_VALID && !READ_REGISTER) ? 3 : 2;
+
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     // Flush handshake flops start at zero from configuration and are never
@@ -41,8 +48,8 @@ module async_fifo #(
 
     (* ASYNC_REG = "TRUE" *) reg [1:0] rd_request_sync;
     (* ASYNC_REG = "TRUE" *) reg [1:0] rd_acknowledge_sync;
-    (* ASYNC_REG = "TRUE" *) reg [1:0] wr_request_sync;
-    (* ASYNC_REG = "TRUE" *) reg [1:0] wr_acknowledge_sync;
+    (* ASYNC_REG = "TRUE" *) reg [READ_STAGES-1:0] wr_request_sync;
+    (* ASYNC_REG = "TRUE" *) reg [READ_STAGES-1:0] wr_acknowledge_sync;
 
     initial begin
         wr_request          = 1'b0;
@@ -53,14 +60,14 @@ module async_fifo #(
         rd_acknowledge      = 1'b0;
         rd_request_sync     = 2'b00;
         rd_acknowledge_sync = 2'b00;
-        wr_request_sync     = 2'b00;
-        wr_acknowledge_sync = 2'b00;
+        wr_request_sync     = {READ_STAGES{1'b0}};
+        wr_acknowledge_sync = {READ_STAGES{1'b0}};
     end
 
     wire rd_request_seen     = rd_request_sync[1];
     wire rd_acknowledge_seen = rd_acknowledge_sync[1];
-    wire wr_request_seen     = wr_request_sync[1];
-    wire wr_acknowledge_seen = wr_acknowledge_sync[1];
+    wire wr_request_seen     = wr_request_sync[READ_STAGES-1];
+    wire wr_acknowledge_seen = wr_acknowledge_sync[READ_STAGES-1];
 
     // Write side handshake
     // The local handshake flops are ORed into one flop from their next
@@ -88,17 +95,18 @@ module async_fifo #(
     wire rd_pending_next = rd_rst ? 1'b1 : (rd_request && wr_acknowledge_seen) ? 1'b0 : rd_pending;
     wire rd_request_next = (rd_request && wr_acknowledge_seen && !rd_rst) ? 1'b0 :
                            ((rd_pending || rd_rst) && !wr_acknowledge_seen) ? 1'b1 : rd_request;
+    wire rd_busy_flops_next = rd_pending_next || rd_request_next || wr_request_seen;
     reg  rd_busy_flops;
 
     initial rd_busy_flops = 1'b0;
 
     always @(posedge rd_clk) begin
-        wr_request_sync     <= {wr_request_sync[0], wr_request};
-        wr_acknowledge_sync <= {wr_acknowledge_sync[0], wr_acknowledge};
+        wr_request_sync     <= {wr_request_sync[READ_STAGES-2:0], wr_request};
+        wr_acknowledge_sync <= {wr_acknowledge_sync[READ_STAGES-2:0], wr_acknowledge};
         rd_pending          <= rd_pending_next;
         rd_request          <= rd_request_next;
         rd_acknowledge      <= wr_request_seen;
-        rd_busy_flops       <= rd_pending_next || rd_request_next || wr_request_seen;
+        rd_busy_flops       <= rd_busy_flops_next;
     end
 
     wire rd_busy = rd_rst || rd_busy_flops || wr_acknowledge_seen || wr_request_seen;
@@ -158,9 +166,12 @@ module async_fifo #(
     reg  [DEPTH_LOG2:0] rd_binary;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync1;
     (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync2;
+    wire [DEPTH_LOG2:0] wr_gray_seen;
 
+    wire                rd_clear = rd_rst || wr_request_seen;
     wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + 1'b1;
-    wire not_empty = rd_gray != wr_gray_sync2;
+    wire [DEPTH_LOG2:0] rd_gray_step = rd_binary_next ^ (rd_binary_next >> 1);
+    wire not_empty = rd_gray != wr_gray_seen;
     wire fetch;
 
     generate
@@ -168,12 +179,13 @@ module async_fifo #(
             reg             output_valid;
             reg [WIDTH-1:0] read_data;
 
+            assign wr_gray_seen = wr_gray_sync2;
             assign fetch = not_empty && !rd_busy && (!output_valid || rd_ready);
             assign rd_valid = output_valid && !rd_busy;
             assign rd_data = read_data;
 
             always @(posedge rd_clk)
-                if (rd_rst || wr_request_seen)
+                if (rd_clear)
                     output_valid <= 1'b0;
                 else if (fetch)
                     output_valid <= 1'b1;
@@ -183,9 +195,41 @@ module async_fifo #(
             always @(posedge rd_clk)
                 if (fetch)
                     read_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+        end else if (REGISTERED_VALID) begin : direct_read_valid_flop
+            // head_valid is set from the second synchronizer stage to what the
+            // direct read's valid is on the third. The read reset clears it
+            // without a clock, because no word may be offered in the first
+            // cycle of that reset and a clocked flop would see it a cycle late.
+            (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync3;
+            reg head_valid;
+
+            wire [DEPTH_LOG2:0] rd_gray_next = rd_clear ? {(DEPTH_LOG2 + 1){1'b0}} : fetch ? rd_gray_step : rd_gray;
+            wire                rd_busy_next = rd_busy_flops_next || wr_acknowledge_sync[1] || wr_request_sync[1];
+
+            initial head_valid = 1'b0;
+
+            always @(posedge rd_clk)
+                wr_gray_sync3 <= wr_gray_sync2;
+
+            always @(posedge rd_clk or posedge rd_rst)
+                if (rd_rst)
+                    head_valid <= 1'b0;
+                else
+                    head_valid <= !rd_busy_next && rd_gray_next != wr_gray_sync2;
+
+            // The third pointer stage, rd_busy and not_empty are only the
+            // reference that the FIFO testbench compares head_valid with.
+            // Synthesis removes them.
+            wire reference_unused = rd_busy || not_empty;
+
+            assign wr_gray_seen = wr_gray_sync3;
+            assign fetch = head_valid && rd_ready;
+            assign rd_valid = head_valid;
+            assign rd_data = memory[rd_binary[DEPTH_LOG2-1:0]];
         end else begin : direct_read
             // The memory must map to distributed RAM, whose read is
             // asynchronous, so keep DEPTH_LOG2 small here.
+            assign wr_gray_seen = wr_gray_sync2;
             assign fetch = not_empty && !rd_busy && rd_ready;
             assign rd_valid = not_empty && !rd_busy;
             assign rd_data = memory[rd_binary[DEPTH_LOG2-1:0]];
@@ -196,12 +240,12 @@ module async_fifo #(
         wr_gray_sync1 <= wr_gray;
         wr_gray_sync2 <= wr_gray_sync1;
 
-        if (rd_rst || wr_request_seen) begin
+        if (rd_clear) begin
             rd_binary <= {(DEPTH_LOG2 + 1){1'b0}};
             rd_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
         end else if (fetch) begin
             rd_binary <= rd_binary_next;
-            rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+            rd_gray   <= rd_gray_step;
         end
     end
 

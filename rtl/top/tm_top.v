@@ -265,6 +265,8 @@ module tm_top (
     // Outbound crossing
     // The transmitter writes the head word straight from the distributed RAM
     // into its frame image, so the FIFO needs no read register of its own.
+    // Its valid is a flop, so the transmitter's take starts at flops and not
+    // at the tx reset and the flush handshake.
     wire        outbound_valid;
     wire        outbound_ready;
     wire [87:0] outbound_word;
@@ -273,9 +275,10 @@ module tm_top (
     wire [87:0] tx_word;
 
     async_fifo #(
-        .WIDTH         (88),
-        .DEPTH_LOG2    (4),
-        .READ_REGISTER (0)
+        .WIDTH            (88),
+        .DEPTH_LOG2       (4),
+        .READ_REGISTER    (0),
+        .REGISTERED_VALID (1)
     ) outbound_fifo (
         .wr_clk   (clk_core),
         .wr_rst   (rst_core),

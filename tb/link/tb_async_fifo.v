@@ -1,4 +1,4 @@
-// Async FIFO testbench: both read modes, random rates, resets of each side alone
+// Async FIFO testbench: the three read modes, random rates, resets of each side alone
 `timescale 1ns/1ps
 module tb_async_fifo;
 
@@ -28,28 +28,44 @@ module tb_async_fifo;
     always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
     always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
 
-    // The FIFO with its read register serves the first half of the rounds,
-    // the one that reads the memory directly the second half.
-    reg direct = 1'b0;
-    wire wr_ready_registered, wr_ready_direct;
-    wire rd_valid_registered, rd_valid_direct;
-    wire [WIDTH-1:0] rd_data_registered, rd_data_direct;
+    // The FIFO with its read register serves the first third of the rounds,
+    // the one that reads the memory directly the second third, and the one
+    // that reads it directly with its valid in a flop the last third.
+    localparam REGISTERED = 0;
+    localparam DIRECT = 1;
+    localparam VALID_FLOP = 2;
+
+    integer mode = REGISTERED;
+    wire direct = mode != REGISTERED;
+    wire wr_ready_registered, wr_ready_direct, wr_ready_flop;
+    wire rd_valid_registered, rd_valid_direct, rd_valid_flop;
+    wire [WIDTH-1:0] rd_data_registered, rd_data_direct, rd_data_flop;
 
     async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && !direct), .wr_ready(wr_ready_registered),
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && mode == REGISTERED), .wr_ready(wr_ready_registered),
         .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_registered),
-        .rd_ready(rd_ready && !direct), .rd_data(rd_data_registered)
+        .rd_ready(rd_ready && mode == REGISTERED), .rd_data(rd_data_registered)
     );
 
     async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .READ_REGISTER(0)) dut_direct (
-        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && direct), .wr_ready(wr_ready_direct),
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && mode == DIRECT), .wr_ready(wr_ready_direct),
         .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_direct),
-        .rd_ready(rd_ready && direct), .rd_data(rd_data_direct)
+        .rd_ready(rd_ready && mode == DIRECT), .rd_data(rd_data_direct)
     );
 
-    assign wr_ready = direct ? wr_ready_direct : wr_ready_registered;
-    assign rd_valid = direct ? rd_valid_direct : rd_valid_registered;
-    assign rd_data = direct ? rd_data_direct : rd_data_registered;
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .READ_REGISTER(0), .REGISTERED_VALID(1)) dut_flop (
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && mode == VALID_FLOP), .wr_ready(wr_ready_flop),
+        .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_flop),
+        .rd_ready(rd_ready && mode == VALID_FLOP), .rd_data(rd_data_flop)
+    );
+
+    assign wr_ready = mode == VALID_FLOP ? wr_ready_flop : direct ? wr_ready_direct : wr_ready_registered;
+    assign rd_valid = mode == VALID_FLOP ? rd_valid_flop : direct ? rd_valid_direct : rd_valid_registered;
+    assign rd_data = mode == VALID_FLOP ? rd_data_flop : direct ? rd_data_direct : rd_data_registered;
+
+    function [8*10-1:0] mode_name(input integer value);
+        mode_name = value == VALID_FLOP ? "valid flop" : value == DIRECT ? "direct" : "registered";
+    endfunction
 
     integer passed = 0;
     integer failed = 0;
@@ -105,11 +121,14 @@ module tb_async_fifo;
     end
 
     // Reader
+    // The valid flop must equal the valid that the plain direct read would
+    // give from the third synchronizer stage, in every cycle of every mode.
     integer got;
     integer skipped;
     always @(posedge rd_clk) begin
         if (rd_rst)
             check(!rd_valid, "rd_valid high during rd_rst");
+        check(rd_valid_flop == (!dut_flop.rd_busy && dut_flop.not_empty), "valid flop differs from its third stage");
         if (rd_valid && rd_ready) begin
             got = rd_data[31:16];
             reads = reads + 1;
@@ -155,7 +174,7 @@ module tb_async_fifo;
 
     // A lone word written into the empty FIFO passes two synchronizer flops
     // and is taken on the next read edge, or one edge later with the read
-    // register, with the reader always ready.
+    // register or the valid flop, with the reader always ready.
     realtime lone_delay;
     integer lone_serial;
 
@@ -169,15 +188,14 @@ module tb_async_fifo;
             lone_serial = serial;
             wait (last_read == lone_serial);
             lone_delay = $realtime - write_time[lone_serial];
-            $display("lone word read %0.2f ns after its write, %0s read", lone_delay,
-                     direct ? "direct" : "registered");
-            check(lone_delay > (direct ? 2 : 3) * RD_PERIOD && lone_delay <= (direct ? 3 : 4) * RD_PERIOD + 0.01,
+            $display("lone word read %0.2f ns after its write, %0s read", lone_delay, mode_name(mode));
+            check(lone_delay > (mode == DIRECT ? 2 : 3) * RD_PERIOD && lone_delay <= (mode == DIRECT ? 3 : 4) * RD_PERIOD + 0.01,
                   "lone word read in the wrong read cycle");
         end
     endtask
 
     integer round;
-    integer half;
+    integer third;
     initial begin
         repeat (5) @(negedge wr_clk);
         fork
@@ -185,7 +203,7 @@ module tb_async_fifo;
             begin @(negedge rd_clk); rd_rst = 1'b0; end
         join
 
-        for (half = 0; half < 2; half = half + 1) begin
+        for (third = 0; third < 3; third = third + 1) begin
             full_cycles = 0;
             flushed_words = 0;
             for (round = 0; round < 80; round = round + 1) begin
@@ -206,13 +224,13 @@ module tb_async_fifo;
             check(last_read == serial - 1, "last word written was not delivered");
             check(full_cycles > 100, "FIFO never filled");
             check(flushed_words > 0, "no reset found words to flush");
-            $display("%0s read: writes %0d reads %0d flushed %0d full cycles %0d", direct ? "direct" : "registered",
+            $display("%0s read: writes %0d reads %0d flushed %0d full cycles %0d", mode_name(mode),
                      writes, reads, flushed_words, full_cycles);
             lone_word;
 
-            // Both FIFOs are empty here, so the other one takes over cleanly.
+            // Every FIFO is empty here, so the next one takes over cleanly.
             @(negedge wr_clk);
-            direct = 1'b1;
+            mode = mode + 1;
         end
 
         $display("%0d passed, %0d failed", passed, failed);

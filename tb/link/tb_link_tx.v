@@ -3,7 +3,7 @@
 module tb_link_tx;
 
     parameter integer SEED = 1;
-    parameter real LONE_WAIT_LIMIT = 35.0;
+    parameter real LONE_WAIT_LIMIT = 41.7;
     // Percent of slot words after which the source pauses inside a frame,
     // which breaks the arbiter's rule and must starve a streamed frame
     parameter integer SPLIT_PERCENT = 0;
@@ -77,8 +77,9 @@ module tb_link_tx;
     wire        frame_pin;
     wire        clock_pin;
 
-    // The outbound FIFO as at the top level: 16 words, read without a register
-    async_fifo #(.WIDTH(88), .DEPTH_LOG2(4), .READ_REGISTER(0)) outbound (
+    // The outbound FIFO as at the top level: 16 words, read without a
+    // register, valid from a flop
+    async_fifo #(.WIDTH(88), .DEPTH_LOG2(4), .READ_REGISTER(0), .REGISTERED_VALID(1)) outbound (
         .wr_clk(clk_core), .wr_rst(rst_core), .wr_valid(source_valid), .wr_ready(source_ready),
         .wr_data(source_word),
         .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_valid(word_valid), .rd_ready(word_ready),
