@@ -893,12 +893,12 @@ module tm_engine #(
     wire result_side = !result_store && !result_append;
     wire append_room = append_count < 4'd8;
     wire search_walks = search_kind == DEEP || search_kind == CANCEL_SEARCH || search_kind == PURGE;
-    wire landing_phase;
-    wire window_insert_loop;
-    // A post from the search unit lands in the window only where refill could
-    // land, and never while a miss or cancel waits behind it, because their
-    // searches read the RAM list alone.
-    wire result_to_window = ram_empty && room && slow_walkers == 10'd0 && landing_phase && !window_insert_loop;
+    // A post from the search unit lands in the window only before C2, so that
+    // a miss of the batch sees it or stops, and never while a miss or cancel
+    // waits behind it, because their searches read the RAM list alone. The
+    // test uses registers only and keeps the commit decode out of it.
+    wire result_to_window = ram_empty && room && slow_walkers == 10'd0
+                            && (phase == IDLE || phase == C0 || phase == C1);
     wire result_go = in_result && (result_side ? !side_valid && !lost_valid
                                   : result_store ? !insert_pending
                                   : result_to_window || append_room);
@@ -917,7 +917,8 @@ module tm_engine #(
     wire launch_holds = decided_launch && decided_launch_walker;
     // Landing waits on the edge that ends C2, because the resolve stage
     // has already judged the misses against the RAM head.
-    assign landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
+    wire window_insert_loop;
+    wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
 
     wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
     // The list takes an append and a head removal in one cycle only while it
