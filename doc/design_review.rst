@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. The present engine then got the plan's slow-path queue without its shared stream: window hits commit while misses, posts, cancels and resumes wait for the search unit. Its model, its tests and a review of its specification gave the rows E13 onwards. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
 
 .. list-table:: Review results
    :header-rows: 1
@@ -144,14 +144,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Fixed slots, batch of header H0 that misses, post P1 and header H2 with H0's key: P1 reads its filter and the search flag from before H0, is appended, and H2 takes it, where a sequential matcher gives P1 to H0
      - high
      - A header that misses or a post that scans sends every later post of its batch to the slow-path queue, and a post is appended only once every earlier missed header is counted in the filters
-     - ``make model`` (engine-e1-post-behind-miss fails); ``test-engine`` miss_post_batch and ``miss_post_batch.evt``
-     - passed on the present engine, whose batch ends at a missed header; the fixed-slot engine is not built
+     - ``make model`` (engine-e1-post-behind-miss and engine-slow-e1-post-behind-miss fail); ``test-engine`` miss_post_batch, deferred_post_in_batch and ``miss_post_batch.evt``
+     - passed on the present engine, where a post behind a deferred position of its batch stops and is deferred later in order
    * - E2
      - Fixed slots, refill held during a deep search of 2,000 entries: header H1 takes entry 1, entry 33 cannot land, and header H2 whose receive it is waits about 22 us
      - high
      - Refill and deep search share one stream from the RAM list head; every streamed entry is offered to the waiting misses and cancels first and lands only if none takes it
      - ``test-engine`` refill_during_search; ``test-top`` scenario refillsearch
-     - open: about 1,950 cycles in the engine testbench and 22.3 us at the pins on the present engine, which holds refill during a search (README known issue 5)
+     - open: about 1,950 cycles in the engine testbench and 22.3 us at the pins on the present engine, which holds refill while a miss or cancel waits or searches (README known issue 5)
    * - E3
      - Fixed slots, a 22 us search under the rated load in its context: every post waits, the 16-entry queue fills in about 0.25 us, and the dispatcher stops all four engines
      - high
@@ -163,7 +163,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Waiting misses share one streaming pass, each entry going to the oldest waiting miss that matches it; the rate is stated in the interface document
      - ``make model`` (engine-e4-join-during-pass, engine-e4-youngest-takes fail); ``make rate-engine`` rate_standing
-     - open: 19.3 M/s on the present engine against 32
+     - open: 19.3 M/s on the present engine against 32, where every waiting miss searches alone
    * - E5
      - Fixed slots, a list of 2,048 entries, header H0 takes a window entry and post P1 follows: a full check from the previous iteration's count rejects P1, which a sequential matcher accepts
      - medium
@@ -198,8 +198,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Same review: first-window headers behind five misses, behind a resume or near a full list wait for the whole slow-path queue (up to 46 us), and offers held to the queue head serve one miss per pass
      - medium
      - Several joins per commit, a resume that passes when it cannot change order, exact near-full and could-overflow conditions
-     - ``test-engine`` waiting_latency and r8_latency; ``test-top`` scenario searchwait
-     - open (README known issue 5)
+     - ``test-engine`` waiting_latency, r8_latency, resume_waits_in_overflow, pass_near_unexpected_full and pass_near_posted_full; ``test-top`` scenario searchwait
+     - open for five misses (22 cycles, one deferral per iteration); behind one waiting event, a resume, overflow and near-full lists the present engine meets the bound or stops as the sequential rules need, and searchwait passes at the pins (README known issue 5)
    * - E11
      - Same review: an entry lost to an unread double-bit error still counts toward the full check, so 2,047 good entries and one lost one reject a post that the reference accepts
      - low
@@ -212,5 +212,29 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An append waits only while the stream's decide step holds the tail entry
      - ``test-engine`` tail_append
      - passed on the present engine
+   * - E13
+     - Slow-path queue on the present engine, stale-header pattern at the rated load: one post scans, every post behind it is deferred, their headers then miss the window and are deferred for deep searches, and the engine stays in the slow path at about 15 cycles per match (5.6 M matches/s, found by ``test-engine-verilator`` rate_stale)
+     - high
+     - A waiting post or resume is deferred only while a window hit is queued behind it in the event queue, and stops otherwise; a hit more than seven events behind is not seen and waits for the slow path
+     - ``make rate-engine`` rate_stale; ``test-engine`` slow_path_room
+     - passed for the rate (36.5 M/s); open for hits far behind waiting posts (README known issue 5)
+   * - E14
+     - Slow-path queue, 2,040 entries posted, a miss deferred, posts P1 to P9 each deferred, then a header that hits the window: with only the posted entries counted as near full, the hit passes and frees an entry, and all nine posts are appended where a sequential matcher rejects P9 (found by the engine model)
+     - high
+     - Posts waiting in the slow-path queue count toward near full, and hits and window cancels stop behind waiting events near full
+     - ``make model`` (engine-slow-near-full-from-list fails, the design passes); ``test-engine`` pass_near_posted_full
+     - passed
+   * - E15
+     - Slow-path queue, a post that the search unit appends while the refill walker holds the tail entry and a waiting miss holds refill: the append waits for the tail, the append queue fills, the search unit waits for room, and the miss behind it is never served (found by ``test-engine-verilator`` random)
+     - high
+     - The refill read-ahead is flushed whenever refill is held with appends waiting, as it already was with a full window
+     - ``test-engine`` and ``test-engine-verilator`` random; ``test-engine`` tail_append
+     - passed
+   * - E16
+     - Slow-path queue, reading "a pick in an earlier post of the batch" without the empty-RAM condition: full window, receive R of key k in RAM, then a post P and a header of key k in one batch, and the header takes P instead of R (found by the engine model)
+     - medium
+     - A batch post column is usable only while the RAM list was empty at C0, as before the change, and a header whose pick is a deferred post of its batch stops
+     - ``make model`` (engine-slow-batch-post-past-ram and engine-slow-takes-deferred-post fail); ``test-engine`` deferred_post_in_batch
+     - passed
 
 The link model also showed that a window of half the sequence space is already safe, so the eighth chosen for R1 has a margin of four. The engine model found three rules that the plan left open, and each is now in the specification: a window hit waits during a deep search while the unexpected list is full, a header in overflow waits while any search is pending, and a scan decides whether the posted list is full from the count at its launch.

@@ -33,14 +33,14 @@ Window and batch loop
 
 The posted list is split in two parts. The window holds the oldest entries, up to 32, in registers. The rest of the list is a singly linked list in block RAM, in post order, with a free list for its unused slots. Every window entry is older than every RAM entry. Window slots can hold holes after removals, and the window keeps its entries in slot order, so the lowest matching slot is the oldest match. Holes are closed by shifting entries down by one slot per cycle. Refill moves the head of the RAM list into the window's top.
 
-The loop runs iterations of at most four core cycles. An iteration takes a batch of up to four events from the head of the input FIFO, in link order, and every event in it is a header or a post. A cancel or a resume is a batch of its own. The loop then does the following:
+The loop runs iterations of at most four core cycles. An iteration takes a batch of up to four events from the head of the input FIFO, in link order. A cancel is a batch of its own, and every other position holds a header, a post or a resume. The loop then does the following:
 
 #. Compare each header of the batch with the 32 window slots and with each post earlier in the same batch. That is a 4 x 36 match matrix. A batch post column is usable only while the RAM list is empty, because otherwise RAM entries lie between the window and the batch posts.
 #. Select the match of each header. Header 0 takes its first match. Header 1 takes its first match other than the pick of header 0. Headers 2 and 3 take their first match and lose if it equals an earlier pick.
 #. Commit the longest prefix of the batch whose events keep their results. Winning headers remove their entries and return type 1. Posts are appended to the window top when the RAM list is empty and the window has room, otherwise to the RAM list tail.
 #. The first event that did not commit, and every event after it, is taken again in the next batch against the entries that remain.
 
-An event that ends the prefix without being a loser is one of the following. A header with no match while the RAM list is not empty needs a deep search. A post whose counting filter is not zero, or whose key matches a header earlier in the batch, needs a scan of the unexpected list. A header with no match and an empty RAM list is appended to the unexpected list, and a post later in the same batch is cut off so that it sees the new header. In each of these cases the prefix before the event commits.
+An event that needs more than the loop is deferred to the slow-path queue (see Slow-path queue). A header with no match while the RAM list is not empty needs a deep search, a post whose counting filter is not zero needs a scan of the unexpected list, and a cancel that misses the window needs a search by handle. A deferred event leaves the batch like a committed one and does not cut it, so a window hit behind it commits in the same iteration. A header with no match and an empty RAM list is appended to the unexpected list, and a post later in the same batch is cut off so that it sees the new header.
 
 With a batch of two headers and two posts in four cycles, one engine takes 45 M matches/s. The requirement is 32 M/s for a single context with each receive posted before its header. Headers with the same key and an older posted receive each commit at least two per iteration, because header 1 excludes header 0's pick, which is also 45 M/s.
 
@@ -118,58 +118,89 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
    C3     commit    The commit is decoded from the registered outcomes. The handles of the picks of
                     positions 2 and 3 are read. Picked slots are cleared, the first appended post goes
                     into the window, another goes to the RAM append queue, completions go to the
-                    completion buffer (see Latency), a search is launched, a header is sent to the queue manager,
-                    the flags are updated and the next batch is loaded.
+                    completion buffer (see Latency), an event is deferred, a header is sent to the
+                    queue manager, the flags are updated and the next batch is loaded.
    =====  ========  ==================================================================================
 
-The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill may land on the edges that end C0 and C1, and on the edge that ends C3 unless a deep search or cancel search is launched there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of starting a search, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch. A miss also waits while the window had room at C0, so that refill can bring the RAM head in first. Without that wait a run of misses behind a few posts in RAM starts one deep search per header, each of which restarts refill from the head, and an engine at the top level stored its unexpected headers one every 20 cycles. The wait always ends, because with no search pending and room in the window refill lands entries until the window is full or the RAM list is empty.
+The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill, or a post that the search unit appends into the window, may land on the edges that end C0 and C1, and on the edge that ends C3 unless a header or cancel is deferred there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of being deferred, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch. A miss also waits while the window had room at C0, so that refill can bring the RAM head in first. Without that wait a run of misses behind a few posts in RAM starts one deep search per header, each of which restarts refill from the head, and an engine at the top level stored its unexpected headers one every 20 cycles. The wait always ends, because with no header or cancel waiting or searching and room in the window, refill lands entries until the window is full or the RAM list is empty. While one does wait, refill is held, and a later miss is deferred at once, because its search covers the RAM list from the head.
 
-A batch holds up to four events from the head of the event queue, which is an 8-entry buffer behind the input FIFO. A cancel or a resume is always a batch of its own, and it is taken only in position 0.
+A batch holds up to four events from the head of the event queue, which is an 8-entry buffer behind the input FIFO. A cancel is always a batch of its own, because the window compares by handle in position 0 only. A resume compares nothing and may take any position.
 
-Every position gets one of four outcomes: commit, launch, end (commit, and cut everything after it) or stop (cut it and everything after it).
+Every position gets one of four outcomes: commit, defer, end (commit, and cut everything after it) or stop (cut it and everything after it). In the table, waiting means that the slow-path queue holds an event or the search unit is busy, both sampled in C0, or that an earlier position of the batch was deferred. Near full means more than 2,040 entries posted, or posted entries and posts waiting in the slow-path queue together more than 2,040. Short of room means fewer than 528 free places in the unexpected list, on chip and in the ring.
 
 .. table:: Outcome of one position
 
    =====================================================  ==========================================
    Event and condition                                    Outcome
    =====================================================  ==========================================
-   header, a deep search by a header is pending and the   stop, even on a window hit
-   unexpected list is full
-   header, overflow set, no search pending                commit, type 6 (stop if a search is pending)
+   header, waiting, and overflow set, short of room or    stop, even on a window hit
+   near full
+   header, overflow set, not waiting                      commit, type 6
    header, pick in the window or in an earlier post,      commit, type 1
    no conflict
-   header, pick lost to an earlier header                 stop
-   header, no match, search pending                       stop
-   header, no match, RAM list not empty                   launch deep search (stop if the window had
-                                                          room at C0 or an entry landed since C0)
-   header, no match, RAM list empty, room for it          end, stored in the unexpected list
+   header, pick lost to an earlier header, or its pick    stop
+   is a post of the batch that was deferred
+   header, no match, waiting                              defer (stop if an entry landed since C0, or
+                                                          if the window had room at C0 while refill
+                                                          was free and the RAM list not empty)
+   header, no match, RAM list not empty                   defer (stop if the window had room at C0 or
+                                                          an entry landed since C0)
+   header, no match, RAM list empty, room for it          end, stored in the unexpected list (stop
+                                                          while the last stored header waits)
    header, no match, RAM list empty, no room              end, type 6, overflow set
-   post, search pending                                   stop
+   post, waiting                                          defer (stop unless a window hit waits
+                                                          behind it in the event queue)
    post, post reject set                                  commit, type 5
    post, filter count unsafe, the unexpected list not     stop, until the count is read again
    empty, and no header behind it in the batch
-   post, filter count not zero or unsafe, and the         launch scan
+   post, filter count not zero or unsafe, and the         defer, for a scan
    unexpected list not empty
-   post, posted list full                                 launch purge walk
+   post, posted list full                                 defer, for the purge walk
    post, no place left in this batch                      stop
    post, otherwise                                        commit, appended or taken by a later header
+   cancel, waiting and near full                          stop
    cancel, hit in the window                              end, type 3
-   cancel, miss, search pending                           stop
-   cancel, miss, RAM list not empty                       launch cancel search (stop if the window had
-                                                          room at C0 or an entry landed since C0)
+   cancel, miss, waiting or RAM list not empty            defer, with the stops of a header miss
    cancel, miss, RAM list empty                           end, type 4
-   resume, no search pending                              end, type 8, both flags cleared
+   resume, waiting                                        defer (stop unless a window hit waits
+                                                          behind it in the event queue)
+   resume, not waiting                                    end, type 8, both flags cleared
    =====================================================  ==========================================
 
-A launch commits the prefix before it and hands the event to the search unit, and nothing after it commits in that iteration. The RAM list counts as not empty while the append queue holds entries.
+One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
 
-A batch has two places for posts that stay in the list: the window top, when the RAM list is empty and the window has room, and the RAM append queue. The first such post takes the window top if it can, the next one goes to the append queue, and a post that would need a third place ends the batch and is taken again in the next iteration. A post that the header right behind it takes needs no place. So alternating posts and headers still commit two pairs per iteration, and the append queue has one write port, which keeps it in distributed RAM. The queue writes one entry per cycle to the RAM list.
+Slow-path queue
+~~~~~~~~~~~~~~~
 
-A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
+The slow-path queue holds deferred events in event order. It is a block-RAM FIFO of 512 entries of 142 bits (kind, wildcards, filter index, key, handle and descriptor) that passes a word straight through when it is empty. The search unit takes its head whenever it is idle and no stored header waits for the queue manager, and returns the completion of every deferred event itself. Completions of deferred events can therefore follow completions of later window hits.
 
-The outcomes follow the engine loop model (see Models), including its two rules for overflow: while a header's deep search is pending and the unexpected list is full, later headers wait even on a window hit, and while any search is pending, a header that arrives in overflow waits, so that types 5 and 6 leave in event order. A scan decides between type 5 and appending its post from the posted count at the time it was launched, because window hits during the scan can only free entries behind it.
+.. table:: Search unit, per deferred event
 
-A post that finds the list full is not rejected at once. The list may hold entries with a double-bit error that no read has found yet, and the sequential rules treat such an entry as never posted. So the post launches a purge walk, a deep search that matches nothing and walks the whole RAM list, removing every lost entry it meets with its type 7 completion. A scan that finds no stored header while its post saw a full list goes on into the same walk. If the walk, or refill during the scan, removed at least one lost entry, the post is appended. Otherwise it returns type 5 and sets post reject. Window entries are never lost, because refill drops a lost entry instead of landing it. The walk costs about one cycle per RAM entry, 2,016 cycles at a full list, and it happens once per full list, since post reject then holds every later post until a resume. For example, take 2,047 good entries and one whose next read will find two flipped bits, then a post. The walk removes the lost entry and sends its type 7 completion, and the post is appended as the 2,048th entry.
+   ========  ==============================================================================================
+   Event     Work
+   ========  ==============================================================================================
+   header    type 6 at once while overflow is set. Otherwise a deep search of the RAM list from its head.
+             A match returns type 1 and removes the entry, and no match stores the header, or returns
+             type 6 and sets overflow when the unexpected list is full.
+   post      type 5 at once while post reject is set. Otherwise the filter count is read again through the
+             lookup port once no header is on its way to the queue manager. A zero count appends the post,
+             or starts the purge walk at a full list. Any other count starts a scan of the unexpected list,
+             which returns type 2 on a hit and otherwise appends the post (the purge walk at a full list).
+   cancel    a search of the RAM list by context and handle, type 3 or type 4.
+   resume    type 8, both flags cleared.
+   ========  ==============================================================================================
+
+A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2 and the commit edge. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
+
+A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
+
+Take receive R5 (tag 5) in the window, header H1 that misses the window and is deferred for a deep search, then a cancel of R5, then header H2 with tag 5. The cancel removes R5 from the window while H1 searches, and H2 then misses R5, exactly as in the sequential order.
+
+Take 2,040 posted entries with the window full, header W that misses everywhere, then posts P1 to P9 and header H that hits the window. W is deferred, and each post is deferred in an iteration of its own. Counting only the posted entries, H would pass them and free an entry, and all nine posts would be appended, where a sequential matcher rejects P9. With the waiting posts counted, H stops until the slow path is empty.
+
+The outcomes follow the engine loop model (see Models). A scan decides between type 5 and appending its post from the posted count at the time it started, because no window hit passes a waiting post while the list is near full.
+
+A post that finds the list full is not rejected at once. The list may hold entries with a double-bit error that no read has found yet, and the sequential rules treat such an entry as never posted. So the post is deferred for a purge walk, a deep search that matches nothing and walks the whole RAM list, removing every lost entry it meets with its type 7 completion. A scan that finds no stored header while its post saw a full list goes on into the same walk. If the walk, or refill during the scan, removed at least one lost entry, the post is appended. Otherwise it returns type 5 and sets post reject. Window entries are never lost, because refill drops a lost entry instead of landing it. The walk costs about one cycle per RAM entry, 2,016 cycles at a full list, and it happens once per full list, since post reject then holds every later post until a resume. For example, take 2,047 good entries and one whose next read will find two flipped bits, then a post. The walk removes the lost entry and sends its type 7 completion, and the post is appended as the 2,048th entry.
 
 A post reads its filter counter when it enters the event queue (see Unexpected-queue manager). When no header is stored and none is on its way to the queue manager, the count is not used, because no header can match. This matters after a reset, while the counters are being cleared.
 
@@ -232,12 +263,14 @@ Two bypasses outside the loop give these figures, and each starts and ends at re
 * A header that finds the input FIFO empty, with room in the event queue, is written into the queue from the event port. The path runs from the dispatcher's output register to the queue entries, with a two-way select in front of them, and the same test keeps the header out of the input FIFO. The queue is filled outside the loop, so no loop path changes.
 * At the commit, the completion of position 0 goes straight into the output FIFO when the completion buffer and the side entry are empty. Its record comes from registers (the C2 read of its pick, the decided outcome and the batch registers) through the same logic that fills the completion buffer, and it ends at the output FIFO's RAM or output register. The other positions go to the completion buffer as before and follow it in position order.
 
-The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit that arrives behind a search waits for the iteration in which the searching event leaves the batch. The engine testbench measures 9 cycles behind a deep search and 14 behind an unexpected-list scan, where the header follows a post through the input FIFO register.
+The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit behind waiting events commits in the iteration that defers the event in front of it. The bound for such a hit is 11 cycles from acceptance, six idle cycles and one iteration plus one cycle when it follows an event through the input FIFO register. The engine testbench measures 9 cycles behind a deep search, 10 behind a second miss or a cancel that misses the window, 9 behind a waiting post or a resume, and 12 in one arrival phase behind an unexpected-list scan.
+
+The bound is not met in four cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 22 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. And refill is held during a deep search, so a header whose receive becomes one of the first 32 live entries during a 2,000-entry search waits about 1,950 cycles (review row E2).
 
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
 
-An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no search is pending, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, one when the RAM list is not empty, which is 22.5 M posts/s into RAM.
+An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, one when the RAM list is not empty, which is 22.5 M posts/s into RAM.
 
 The engine testbench measured these figures in Icarus with the engine at full input rate:
 
@@ -254,11 +287,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three events need more than the loop. A header that misses the window while the RAM list is not empty runs a deep search of the RAM list. A post whose filter is not zero runs a scan of the unexpected list. A cancel whose receive is not in the window runs a deep search by handle. A post at a full list also runs the purge walk described above. One search runs at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends.
-
-While a search is pending the loop goes on with the events behind it. A header that hits the window commits, because the pending event can only take an entry beyond the window, land behind every current entry, or take a stored header. A cancel is compared with the window in event order and removes its receive at once on a hit. The first event that can do neither (a window miss, a post, a cancel that misses the window, a resume) stops the loop until the search ends. The searching event returns its completion when the search ends. Its completion can therefore follow completions of later events.
-
-Take receive R5 (tag 5) in the window, header H1 that misses the window and starts a deep search, then a cancel of R5, then header H2 with tag 5. The cancel removes R5 from the window while H1 searches, and H2 then misses R5, exactly as in the sequential order.
+The search unit runs one search at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while refill is held with appends waiting, because an append waits while the walker holds the tail entry. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
