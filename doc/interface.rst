@@ -96,12 +96,12 @@ The rated load also assumes that no receive stands in the window for a tag that 
 
 A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst finds the outbound link about 6.7 ns later than the header before it.
 
-The idle latency ``L`` is 205.7 to 220.0 ns (the specification's Latency section). If every completion frame were full, a burst of ``N`` back-to-back headers would meet the limit while ``L + 6.7 (N - 1) <= 400``, which allows 28 headers. Two effects that this arithmetic leaves out take most of that room.
+The idle latency ``L`` is 212.4 to 226.7 ns (the specification's Latency section). If every completion frame were full, a burst of ``N`` back-to-back headers would meet the limit while ``L + 6.7 (N - 1) <= 400``, which allows 28 headers. Two effects that this arithmetic leaves out take most of that room.
 
 * A burst does not start with full frames. The engine commits its first batches a few cycles apart while the link is idle, so the first frames carry one or two completions, and the link loses about 27 ns against frames of four (a burst of 16 goes out as 1, 1, 2, 2, 4, 4 and 2).
 * The first completion of a frame of four waits for the whole 80 ns of its frame, 60 ns more than its share.
 
-The measured burst therefore sets the envelope. On an idle unit, 13 back-to-back first-window headers into one engine, followed by one header every 25 ns, complete within 387.7 ns at every phase that was run, a burst of 14 reaches 401.0 ns at some phases, and headers every 20 ns after a burst let the backlog grow because not every frame is full.
+The measured burst therefore sets the envelope. On an idle unit, 13 back-to-back first-window headers into one engine, followed by one header every 25 ns, complete within 393.4 ns at every phase that was run, a burst of 14 reached 401.0 ns at some phases even before the registered outbound valid added 6.7 ns, and headers every 20 ns after a burst let the backlog grow because not every frame is full.
 
 Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The envelope that the ASIC must respect (assumed) is a token bucket over these events: the ASIC holds at most ``B`` tokens, earns one every 25 ns and spends one on every such event, and sends the event only while it holds a whole token. In any interval of length ``T`` there are then no more than ``B + T / 25 ns`` such events. A burst of ``N`` at one frame per 13.3 ns is allowed while ``B - N + (N - 1) x 13.3 / 25 >= 0``, that is ``B >= 1 + (N - 1) x 0.467``. For ``N = 13`` this gives ``B = 6.6``.
 
@@ -113,13 +113,13 @@ Every event that completes at once takes an outbound slot, not only a header. Ca
    Tokens held at most (``B``)                     6.6
    One token earned every                          25 ns (40 M events/s)
    Longest back-to-back burst                      13 events (173 ns)
-   Worst header at the edge, one engine            386.7 ns (five phases, 160 headers)
-   Worst header at the edge, four engines          366.6 ns (five phases, 640 headers)
+   Worst header at the edge, one engine            393.4 ns (five phases, 160 headers)
+   Worst header at the edge, four engines          373.3 ns (five phases, 640 headers)
    ==============================================  ==================================
 
-The rated traffic, with an appended post before every header, sends headers no closer than 26.7 ns apart, which is slower than one per 25 ns and so inside the envelope for any length of time. The envelope is narrower than the burst of 16 at one per 20 ns that the plan derived from its idle latency of 294 ns, because the plan assumed full frames from the first completion. The margin at its edge is 13.3 ns into one engine, so an engine that grows by one core cycle per iteration (about 11 ns) still meets it.
+The rated traffic, with an appended post before every header, sends headers no closer than 26.7 ns apart, which is slower than one per 25 ns and so inside the envelope for any length of time. The envelope is narrower than the burst of 16 at one per 20 ns that the plan derived from its idle latency of 294 ns, because the plan assumed full frames from the first completion. The margin at its edge is 6.6 ns into one engine, so an engine that grows by one core cycle per iteration (about 11 ns) would no longer meet it.
 
-The limit also assumes that no search of the same engine holds the header back. A header that hits the window commits while a search is pending, but if a window miss, a post that needs a scan, a cancel that misses the window or a resume lies between the search and the header, the header waits until the search ends. Deep searches take one cycle per entry searched, so the ASIC keeps the limit only for headers that are not queued behind such an event in their engine. This is listed as an open point in the README.
+A header that hits the window commits while misses, posts that scan, cancels that miss the window and resumes wait for the engine's search unit, and it keeps the limit behind them (scenario searchwait, 312.4 ns at worst). The limit still assumes three things of the traffic of the same engine, each listed as an open point in the README. No more than four events that need a search lie between a search and the header, because the engine defers one of them per iteration. No more than seven events lie between the header and a waiting post or resume, because only then does the engine see the hit and defer the post. And the header's receive was among the first 32 live entries before the search began, because refill is held while a miss or cancel waits or searches, so an entry that moves up into the window during a deep search lands only when the search ends. The engine also holds every window hit back while a waiting header could overflow the unexpected list (fewer than 528 free places) or while the posted list, with the posts that wait, is within eight entries of full.
 
 Assumed figures
 ---------------

@@ -25,6 +25,8 @@ The same header took 239.0 ns before this change (64.2, 32.1, 77.8, 11.1, 20.6 a
 
 The engine and the inbound crossing are unchanged. The engine section gives its six cycles, and the link section the receiver and transmitter timing.
 
+A later change made the outbound FIFO's read valid a flop of its own, so that the transmitter's load starts at registers. The valid now comes one tx cycle later, which adds 6.7 ns to every header. The idle figure above was not measured again, and by construction it is now 212.4 to 226.7 ns. The burst figures below were measured with it.
+
 Bursts
 ~~~~~~
 
@@ -38,11 +40,13 @@ The testbench ends the scenarios mixed, single and stall with 16 first-window he
    Scenario                                                 Before this change   This change          Headers over 400
    =======================================================  ===================  ===================  =================
    single, 16 headers into one engine                       419.0 ns             379.0 ns             0 of 16
-   mixed and stall, 16 headers over four engines            393.9 ns             360.6 ns             0 of 17
-   burst16, 16 back to back into one engine, 15 phases      419.0 ns (single)    387.5 ns             0 of 240
-   edge, 13 back to back then one per 25 ns, one engine     not run              386.7 ns             0 of 160
-   edgespread, the same over four engines                   not run              366.6 ns             0 of 640
+   mixed and stall, 16 headers over four engines            393.9 ns             367.2 ns             0 of 17
+   burst16, 16 back to back into one engine, 15 phases      419.0 ns (single)    394.2 ns             0 of 240
+   edge, 13 back to back then one per 25 ns, one engine     not run              393.4 ns             0 of 160
+   edgespread, the same over four engines                   not run              373.3 ns             0 of 640
    =======================================================  ===================  ===================  =================
+
+The column of this change gives the figures with the registered outbound valid and the engine's slow-path queue, from ``test-top`` on the commit that lands them. Before the registered valid they were 387.5 ns for burst16, 386.7 ns for edge, 366.6 ns for edgespread and 360.6 ns for mixed and stall.
 
 Into one engine the 16 headers of single go out in frames of 1, 1, 2, 2, 4, 4 and 2 completions. The first frames are small because the engine commits its first batches four cycles apart, and the worst header is the first of a frame of four, which waits for the whole 80 ns of that frame.
 
@@ -50,7 +54,7 @@ Into one engine the 16 headers of single go out in frames of 1, 1, 2, 2, 4, 4 an
 
 The envelope was found by running the edge scenario with other bursts and rates. A burst of 14 into one engine followed by the sustained rate gave 387.7 to 401.0 ns over 15 phases, and bursts of 15 and 16 followed by it gave 407.7 ns at the first phase tried, while 13 stayed at 387.7 ns or below in all 15 phases. A burst of 16 alone, with nothing behind it, stays within the limit (burst16, 387.5 ns), so the bound comes from the headers that follow a burst and not from the burst itself. After a burst, one header every 20 ns is what the link carries in frames of four, and because not every frame is full the backlog then grows. A burst of 12 followed by one header per 20 ns over four engines reached 440.9 ns after 128 headers. One every 25 ns (40 M/s) keeps every header within the limit. The interface document states the envelope that follows, 13 back to back and then one per 25 ns, with its arithmetic.
 
-The margin at the edge is 13.3 ns into one engine and 33.4 ns over four engines. An engine iteration that grows by one core cycle adds about 11 ns to every header, which the edge in one engine would still meet with about 2 ns to spare, and the envelope should then be measured again.
+The margin at the edge is 6.6 ns into one engine and 26.7 ns over four engines. An engine iteration that grows by one core cycle adds about 11 ns to every header, which the edge in one engine would no longer meet, so the envelope would then have to be narrowed and measured again.
 
 At the rated load of 32 M matches/s (`make run-top-long`) a header arrives every 31.25 ns, inside the envelope, and the link keeps up. The last full-length runs, before this change, gave a worst of 346.9 ns over 100,000 headers, and they have not been repeated on this change.
 
