@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. The present engine then got the plan's slow-path queue without its shared stream: window hits commit while misses, posts, cancels and resumes wait for the search unit. Its model, its tests and a review of its specification gave the rows E13 onwards. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. The present engine then got the plan's slow-path queue without its shared stream: window hits commit while misses, posts, cancels and resumes wait for the search unit. Its model and its tests gave the rows E13 to E16, and a review of its specification by a reviewer who had only the requirements and that section gave E17 to E22. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
 
 .. list-table:: Review results
    :header-rows: 1
@@ -236,5 +236,41 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A batch post column is usable only while the RAM list was empty at C0, as before the change, and a header whose pick is a deferred post of its batch stops
      - ``make model`` (engine-slow-batch-post-past-ram and engine-slow-takes-deferred-post fail); ``test-engine`` deferred_post_in_batch
      - passed
+   * - E17
+     - Review of the slow-path specification: header H_a deferred for a deep search and post P_b with its key stopped behind it; P_b read a zero count on entering the event queue, keeps it while H_a is stored, is appended once the slow path is empty and never meets H_a
+     - high
+     - No change needed: a header sent to the queue manager marks every queued post's count unsafe, so P_b reads its counter again after H_a is counted and scans; the specification now says so next to the stop
+     - ``test-engine`` miss_post_batch and store_race; ``make model`` (engine-slow-e1-post-behind-miss fails, the design passes)
+     - passed
+   * - E18
+     - Same review: a full window with the refill walker holding the RAM tail, then 40 posts and a window hit; if the read-ahead were flushed only while refill is held, the appends would wait for a slot that only the stopped hit could free
+     - high
+     - No change needed: the read-ahead is flushed whenever appends wait behind the held tail, with a full window as well as with refill held; the specification says both
+     - ``test-engine`` tail_append and slow_path_room; ``test-engine-verilator`` random
+     - passed
+   * - E19
+     - Same review, reading "RAM list empty" without the entries that refill has read ahead: a post and a header of one key in one batch while an older entry of that key is read ahead, and the header takes the post
+     - high
+     - No change needed: entries read ahead stay in the RAM list, and its count, until they land; the specification says so
+     - ``test-engine`` batch_posts and ``batch_post_columns.evt``
+     - passed
+   * - E20
+     - Same review: one context with each receive posted two or more events ahead of its header sends posts to the RAM list at one per iteration, so headers miss their posts in flight and the rate could fall to about 22.5 M matches/s
+     - medium
+     - Measured with the rated patterns of several leads; the figures decide
+     - ``make rate-engine`` rate_lead
+     - open until measured (README known issue 13)
+   * - E21
+     - Same review: a first-window header behind a burst of N posts into a non-empty RAM list waits about 3N + 3 cycles, and behind a miss that waits for refill to fill a window with room about 38 cycles; the arrival envelope counts appended posts as free
+     - medium
+     - Measured; the envelope in the interface document must then count posts into RAM, or the loop must take more than one such post per iteration
+     - ``test-engine`` post_burst_latency
+     - open until measured (README known issue 5)
+   * - E22
+     - Same review: a pointer error that loses more than 32 entries leaves their RAM slots out of use until a core reset, so the list can run out of slots below 2,048 posted entries, where no outcome is specified
+     - low
+     - None yet; such a loss is reported on the error output and in the error log, and the ASIC is expected to reset the core
+     - none
+     - open
 
 The link model also showed that a window of half the sequence space is already safe, so the eighth chosen for R1 has a margin of four. The engine model found three rules that the plan left open, and each is now in the specification: a window hit waits during a deep search while the unexpected list is full, a header in overflow waits while any search is pending, and a scan decides whether the posted list is full from the count at its launch.

@@ -133,8 +133,8 @@ Every position gets one of four outcomes: commit, defer, end (commit, and cut ev
    =====================================================  ==========================================
    Event and condition                                    Outcome
    =====================================================  ==========================================
-   header, waiting, and overflow set, short of room or    stop, even on a window hit
-   near full
+   header, waiting, and one of: overflow set, short of    stop, even on a window hit
+   room, near full
    header, overflow set, not waiting                      commit, type 6
    header, pick in the window or in an earlier post,      commit, type 1
    no conflict
@@ -167,7 +167,7 @@ Every position gets one of four outcomes: commit, defer, end (commit, and cut ev
    resume, not waiting                                    end, type 8, both flags cleared
    =====================================================  ==========================================
 
-One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
+One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. A post that stops behind a deferred header keeps no stale count, because a header sent to the queue manager marks the count of every queued post unsafe, and the post reads it again (review row E17). The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
 
 Slow-path queue
 ~~~~~~~~~~~~~~~
@@ -196,7 +196,7 @@ A post or resume that waits is deferred only while a window hit waits behind it 
 
 Take receive R5 (tag 5) in the window, header H1 that misses the window and is deferred for a deep search, then a cancel of R5, then header H2 with tag 5. The cancel removes R5 from the window while H1 searches, and H2 then misses R5, exactly as in the sequential order.
 
-Take 2,040 posted entries with the window full, header W that misses everywhere, then posts P1 to P9 and header H that hits the window. W is deferred, and each post is deferred in an iteration of its own. Counting only the posted entries, H would pass them and free an entry, and all nine posts would be appended, where a sequential matcher rejects P9. With the waiting posts counted, H stops until the slow path is empty.
+Take 2,040 posted entries with the window full, header W that misses everywhere, then posts P1 to P9 and header H that hits the window, each post arriving while H is within seven events of it. W is deferred, and each post is deferred in an iteration of its own. Counting only the posted entries, H would pass them and free an entry, and all nine posts would be appended, where a sequential matcher rejects P9. With the waiting posts counted, H stops until the slow path is empty.
 
 The outcomes follow the engine loop model (see Models). A scan decides between type 5 and appending its post from the posted count at the time it started, because no window hit passes a waiting post while the list is near full.
 
@@ -287,7 +287,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while refill is held with appends waiting, because an append waits while the walker holds the tail entry. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
