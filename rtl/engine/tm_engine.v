@@ -425,7 +425,6 @@ module tm_engine #(
     reg [143:0] rows;
     reg         seen_wait;
     reg         seen_held;
-    reg         seen_roomy;
     reg         seen_ram_empty;
     reg         seen_overflow;
     reg         seen_reject;
@@ -498,10 +497,14 @@ module tm_engine #(
     reg [1:0]   places;
     reg [1:0]   placed;
     reg         deferred;
+    reg  [2:0]  deferred_column;
     reg         waiting;
-    reg         hazard;
     reg         late;
-    reg         pick_deferred;
+    reg  [1:0]  choice;
+    reg  [7:0]  outcome_alone;
+    reg  [7:0]  outcome_behind;
+    reg         seen_hazard;
+    reg         seen_full_hazard;
 
     // Decisions registered at the end of C2
     reg         commit_ok;
@@ -515,7 +518,7 @@ module tm_engine #(
     wire [1:0]  decided_launch_position;
 
     always @* begin : resolve
-        integer j, k;
+        integer j, k, w;
         // the second header skips the first header's pick
         for (k = 0; k < 4; k = k + 1) begin
             pick[k * 36 +: 36] = collide[k] ? second[k * 36 +: 36] : first[k * 36 +: 36];
@@ -555,76 +558,95 @@ module tm_engine #(
         places = (seen_ram_empty && room) ? 2'd2 : 2'd1;
         placed = 2'd0;
 
-        // outcome of every position
-        deferred = 1'b0;
-        for (k = 0; k < 4; k = k + 1) begin
-            outcome[k * 2 +: 2] = STOP;
-            waiting = seen_wait || deferred;
-            // A hit may not pass a waiting event whose own outcome it could
-            // change, which is an overflow or a full posted list.
-            hazard = waiting && (seen_overflow || !seen_roomy || near_full || posts_near_full);
-            // A miss that defers must have seen the whole window. Refill is held
-            // from its deferral on, and a landing since C0 makes it compare again.
-            late = landed || (seen_room && !seen_held && !seen_ram_empty);
-            pick_deferred = 1'b0;
-            for (j = 0; j < 3; j = j + 1)
-                if (j < k && pick[k * 36 + 32 + j] && outcome[j * 2 +: 2] == LAUNCH)
-                    pick_deferred = 1'b1;
-            if (batch_valid[k]) begin
-                case (batch_kind[k * 2 +: 2])
-                    HEADER:
-                        if (hazard || pick_deferred)
-                            outcome[k * 2 +: 2] = STOP;
-                        else if (seen_overflow)
-                            outcome[k * 2 +: 2] = GO;
-                        else if (found[k])
-                            outcome[k * 2 +: 2] = lose[k] ? STOP : GO;
-                        else if (waiting)
-                            outcome[k * 2 +: 2] = late ? STOP : LAUNCH;
-                        // A miss waits while the window has room for the RAM head.
-                        // Each deep search restarts refill from the head, so a run of
-                        // misses would otherwise cost a whole search per header.
-                        else if (!seen_ram_empty)
-                            outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
-                        // the search registers still hold the last stored header
-                        else
-                            outcome[k * 2 +: 2] = insert_pending ? STOP : LAST;
-                    POST:
-                        if (waiting)
-                            outcome[k * 2 +: 2] = LAUNCH;
-                        else if (seen_reject)
-                            outcome[k * 2 +: 2] = GO;
-                        else if (!queue_zero_now[k] && !seen_qm_empty)
-                            outcome[k * 2 +: 2] = queue_maybe_now[k] && !header_behind[k] ? STOP : LAUNCH;
-                        // A full list may hold entries lost to double-bit
-                        // errors that no read has found yet, so the post goes
-                        // to the search unit for the purge walk.
-                        else if (posted >= 12'd2048)
-                            outcome[k * 2 +: 2] = LAUNCH;
-                        else
-                            outcome[k * 2 +: 2] = GO;
-                    CANCEL:
-                        if (waiting && (near_full || posts_near_full))
-                            outcome[k * 2 +: 2] = STOP;
-                        else if (found[k])
-                            outcome[k * 2 +: 2] = LAST;
-                        else if (waiting)
-                            outcome[k * 2 +: 2] = late ? STOP : LAUNCH;
-                        else if (!seen_ram_empty)
-                            outcome[k * 2 +: 2] = landed || seen_room ? STOP : LAUNCH;
-                        else
-                            outcome[k * 2 +: 2] = LAST;
-                    RESUME:
-                        outcome[k * 2 +: 2] = waiting ? LAUNCH : LAST;
-                    default:
-                        outcome[k * 2 +: 2] = STOP;
-                endcase
+        // Outcome of every position, found twice in parallel: alone, and
+        // behind a deferral earlier in the batch. The first position that
+        // defers alone picks which of the two every position takes, which
+        // keeps the batch's one-deferral rule off a chain through all four.
+        late = landed || (seen_room && !seen_held && !seen_ram_empty);
+        for (w = 0; w < 2; w = w + 1)
+            for (k = 0; k < 4; k = k + 1) begin
+                choice = STOP;
+                waiting = seen_wait || w == 1;
+                if (batch_valid[k]) begin
+                    case (batch_kind[k * 2 +: 2])
+                        HEADER:
+                            // A hit may not pass a waiting event whose own outcome
+                            // it could change, which is an overflow or a full list.
+                            if (waiting && seen_hazard)
+                                choice = STOP;
+                            else if (seen_overflow)
+                                choice = GO;
+                            else if (found[k])
+                                choice = lose[k] ? STOP : GO;
+                            // A miss that defers must have seen the whole window.
+                            // Refill is held from its deferral on, and a landing
+                            // since C0 makes it compare again.
+                            else if (waiting)
+                                choice = late ? STOP : LAUNCH;
+                            // A miss waits while the window has room for the RAM head.
+                            // Each deep search restarts refill from the head, so a run of
+                            // misses would otherwise cost a whole search per header.
+                            else if (!seen_ram_empty)
+                                choice = landed || seen_room ? STOP : LAUNCH;
+                            // the search registers still hold the last stored header
+                            else
+                                choice = insert_pending ? STOP : LAST;
+                        POST:
+                            if (waiting)
+                                choice = LAUNCH;
+                            else if (seen_reject)
+                                choice = GO;
+                            else if (!queue_zero_now[k] && !seen_qm_empty)
+                                choice = queue_maybe_now[k] && !header_behind[k] ? STOP : LAUNCH;
+                            // A full list may hold entries lost to double-bit
+                            // errors that no read has found yet, so the post goes
+                            // to the search unit for the purge walk.
+                            else if (posted >= 12'd2048)
+                                choice = LAUNCH;
+                            else
+                                choice = GO;
+                        CANCEL:
+                            if (waiting && seen_full_hazard)
+                                choice = STOP;
+                            else if (found[k])
+                                choice = LAST;
+                            else if (waiting)
+                                choice = late ? STOP : LAUNCH;
+                            else if (!seen_ram_empty)
+                                choice = landed || seen_room ? STOP : LAUNCH;
+                            else
+                                choice = LAST;
+                        RESUME:
+                            choice = waiting ? LAUNCH : LAST;
+                        default:
+                            choice = STOP;
+                    endcase
+                end
+                if (w == 0)
+                    outcome_alone[k * 2 +: 2] = choice;
+                else
+                    outcome_behind[k * 2 +: 2] = choice;
             end
-            // one deferral per batch, because the slow-path queue has one write port
-            if (outcome[k * 2 +: 2] == LAUNCH) begin
-                if (deferred || !slow_room || (seen_wait && !hit_behind[k] && batch_kind[k * 2]))
+
+        // One deferral per batch, because the slow-path queue has one write
+        // port. A header behind it must not take the deferred post.
+        deferred = 1'b0;
+        deferred_column = 3'b000;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (!deferred) begin
+                outcome[k * 2 +: 2] = outcome_alone[k * 2 +: 2];
+                if (outcome_alone[k * 2 +: 2] == LAUNCH) begin
+                    if (!slow_room || (seen_wait && !hit_behind[k] && batch_kind[k * 2]))
+                        outcome[k * 2 +: 2] = STOP;
+                    deferred = 1'b1;
+                    if (k < 3)
+                        deferred_column[k] = 1'b1;
+                end
+            end else begin
+                outcome[k * 2 +: 2] = outcome_behind[k * 2 +: 2];
+                if (outcome_behind[k * 2 +: 2] == LAUNCH
+                    || (batch_kind[k * 2 +: 2] == HEADER && (pick[k * 36 + 32 +: 3] & deferred_column) != 3'b000))
                     outcome[k * 2 +: 2] = STOP;
-                deferred = 1'b1;
             end
         end
 
@@ -1322,9 +1344,10 @@ module tm_engine #(
 
             if (phase == C0) begin
                 seen_wait <= search_busy || !slow_empty;
+                seen_hazard <= overflow || !(!qm_full && qm_count < PASS_LIMIT) || near_full || posts_near_full;
+                seen_full_hazard <= near_full || posts_near_full;
                 hit_behind <= hit_behind_comb;
                 seen_held <= !refill_owner;
-                seen_roomy <= !qm_full && qm_count < PASS_LIMIT;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;
                 seen_overflow <= overflow;
