@@ -182,10 +182,12 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
    header    type 6 at once while overflow is set. Otherwise a deep search of the RAM list from its head.
              A match returns type 1 and removes the entry, and no match stores the header, or returns
              type 6 and sets overflow when the unexpected list is full.
-   post      type 5 at once while post reject is set. Otherwise the filter count is read again through the
-             lookup port once no header is on its way to the queue manager. A zero count appends the post,
-             or starts the purge walk at a full list. Any other count starts a scan of the unexpected list,
-             which returns type 2 on a hit and otherwise appends the post (the purge walk at a full list).
+   post      type 5 at once while post reject is set. A post whose count was not zero when it entered the
+             event queue starts a scan of the unexpected list at once, which returns type 2 on a hit and
+             otherwise appends the post (the purge walk at a full list). A post whose count was zero may
+             have been overtaken by a header stored from the slow path, so its count is read again through
+             the lookup port once no header is on its way to the queue manager. A zero count then appends
+             the post, or starts the purge walk at a full list, and any other count starts the scan.
    cancel    a search of the RAM list by context and handle, type 3 or type 4.
    resume    type 8, both flags cleared.
    ========  ==============================================================================================

@@ -150,7 +150,7 @@ module tm_engine #(
 
     // Slow-path queue
     wire         slow_valid;
-    wire [141:0] slow_word;
+    wire [142:0] slow_word;
     wire         slow_pop;
     wire [9:0]   slow_stored;
     wire         slow_empty;
@@ -512,6 +512,9 @@ module tm_engine #(
     reg [143:0] decided_pick;
     reg [7:0]   decided_outcome;
     reg [3:0]   decided_found;
+    // A post whose count was not zero scans at once from the slow path, and
+    // only a post with a zero count reads it again first.
+    reg [3:0]   decided_scan;
     reg         decided_room;
     wire        decided_launch;
     wire        decided_launch_walker;
@@ -1229,18 +1232,19 @@ module tm_engine #(
     wire [31:0] ending_descriptor = queue_descriptor[ending_slot];
     wire [9:0]  ending_index = queue_index[ending_slot];
     wire [1:0]  ending_kind = batch_kind[ending_position * 2 +: 2];
+    wire        ending_scan = decided_scan[ending_position];
 
     // Slow-path queue
 
     wire slow_push = committing && decided_launch;
     wire slow_ready_unused;
 
-    tm_engine_fifo #(.WIDTH(142), .ADDR_WIDTH(9)) slow_queue (
+    tm_engine_fifo #(.WIDTH(143), .ADDR_WIDTH(9)) slow_queue (
         .clk(clk),
         .rst(rst),
         .in_valid(slow_push),
         .in_ready(slow_ready_unused),
-        .in_data({ending_kind, ending_wild, ending_index, ending_key, ending_id, ending_descriptor}),
+        .in_data({ending_scan, ending_kind, ending_wild, ending_index, ending_key, ending_id, ending_descriptor}),
         .out_valid(slow_valid),
         .out_ready(slow_pop),
         .out_data(slow_word),
@@ -1368,6 +1372,7 @@ module tm_engine #(
                 decided_count <= can_commit ? count_comb : 3'd0;
                 decided_outcome <= outcome;
                 decided_found <= found;
+                decided_scan <= ~queue_zero_now & {4{!seen_qm_empty}};
                 decided_room <= room;
                 added_count <= added_early;
                 removed_count <= removed_early;
@@ -1456,8 +1461,9 @@ module tm_engine #(
                                 search_state <= overflow ? SEARCH_RESULT : SEARCH_FLUSH;
                             end
                             POST: begin
-                                search_kind <= REJECT_JOB;
-                                search_state <= post_reject ? SEARCH_RESULT : SEARCH_LOOKUP;
+                                search_kind <= post_reject ? REJECT_JOB : slow_word[142] ? SCAN : REJECT_JOB;
+                                search_state <= post_reject ? SEARCH_RESULT : slow_word[142] ? SEARCH_SCAN : SEARCH_LOOKUP;
+                                scan_request <= !post_reject && slow_word[142];
                             end
                             CANCEL: begin
                                 search_kind <= CANCEL_SEARCH;
@@ -1666,7 +1672,7 @@ module tm_engine #(
         end
 
         // the launched event
-        scan_first <= search_state == SEARCH_DECIDE;
+        scan_first <= search_state == SEARCH_DECIDE || (slow_pop && slow_kind == POST);
         if (committing && decided_store) begin
             search_key <= ending_key;
             search_wild <= ending_wild;
