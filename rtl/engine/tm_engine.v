@@ -389,7 +389,8 @@ module tm_engine #(
             batch_rows[j * 32 +: 32] = {top_match[j], queue_rows[batch_slot[j * 3 +: 3] * 31 +: 31]} & window_valid;
     end
 
-    // Window hits waiting in the event queue. A post or resume that waits
+    // Window hits waiting in the event queue, from the registered rows only,
+    // so a hit on slot 31 alone is not seen. A post or resume that waits
     // behind the slow path is deferred only when a hit is queued behind it.
     // Otherwise it stops, because posts that all go through the search unit
     // one at a time keep their own headers missing, and the engine would
@@ -402,8 +403,7 @@ module tm_engine #(
         integer j, m;
         reg [2:0] slot;
         for (j = 0; j < 8; j = j + 1)
-            queued_hit[j] = queue_kind[j] == HEADER
-                            && ((queue_rows[j * 31 +: 31] & window_valid[30:0]) != 31'd0 || top_queue_match[j]);
+            queued_hit[j] = queue_kind[j] == HEADER && (queue_rows[j * 31 +: 31] & window_valid[30:0]) != 31'd0;
         for (j = 0; j < 4; j = j + 1) begin
             hit_behind_comb[j] = 1'b0;
             for (m = 1; m < 8; m = m + 1) begin
