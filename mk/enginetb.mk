@@ -46,7 +46,7 @@ enginetb-cases:
 ENGINETB_TESTS_0 := random,single_context,reset_mid_traffic,cancels,conflicts,batch_posts,posted_full
 ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),deep_search,r8_latency,cancel_during_search
 ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),same_key,ecc,replay
-ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,replay
+ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,post_burst_latency,replay
 # unexpected_full and overflow_resume fill the chip and the spill ring (33,792
 # headers), once and five times, and a post then scans the whole ring, which
 # takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.
@@ -72,6 +72,10 @@ test-engine:
 	$(ENGINETB_RESULT) test-engine $(RESULTS)/test-engine.txt $(ENGINETB)/icarus0.log \
 	  $(ENGINETB)/icarus1.log $(ENGINETB)/icarus2.log $(ENGINETB)/icarus3.log
 
+# Rates with each receive posted 2 to 64 events ahead of its header
+
+ENGINETB_RATE_LEADS := rate_lead_2,rate_lead_4,rate_lead_8,rate_lead_32,rate_lead_64
+
 # Engine testbench in Verilator, with short rate runs
 
 $(ENGINETB_BINARY): $(ENGINETB_BENCH) $(ENGINETB_RTL)
@@ -86,7 +90,7 @@ test-engine-verilator:
 	rm -f $(ENGINETB)/verilator.log
 	$(MAKE) --no-print-directory $(ENGINETB_BINARY) || tail -20 $(ENGINETB)/verilator-build.log
 	[ ! -x $(ENGINETB_BINARY) ] || timeout 1200 $(ENGINETB_BINARY) +seed=2 +random_events=20000 +batch_rounds=95 \
-	  +tests=all,rate_alternating,rate_same_key,rate_stale +rate_matches=4000 \
+	  +tests=all,rate_alternating,rate_same_key,rate_stale,$(ENGINETB_RATE_LEADS) +rate_matches=4000 \
 	  +evt_list=$(ENGINETB)/evt_verilator.txt > $(ENGINETB)/verilator.log 2>&1 || true
 	$(ENGINETB_RESULT) test-engine-verilator $(RESULTS)/test-engine-verilator.txt $(ENGINETB)/verilator.log
 
@@ -97,7 +101,8 @@ rate-engine:
 	rm -f $(ENGINETB)/rate.log
 	$(MAKE) --no-print-directory $(ENGINETB_BINARY) || tail -20 $(ENGINETB)/verilator-build.log
 	[ ! -x $(ENGINETB_BINARY) ] || timeout 1500 $(ENGINETB_BINARY) +seed=3 \
-	  +tests=rate_alternating,rate_same_key,rate_stale,rate_standing +rate_matches=1000000 \
+	  +tests=rate_alternating,rate_same_key,rate_stale,rate_standing,$(ENGINETB_RATE_LEADS) \
+	  +rate_matches=1000000 \
 	  > $(ENGINETB)/rate.log 2>&1 || true
 	$(ENGINETB_RESULT) rate-engine $(RESULTS)/rate-engine.txt $(ENGINETB)/rate.log
 

@@ -217,6 +217,11 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                The span must pass 16,385 and compaction must start and end while posts
                                still take headers. After the pairs one live record is left in a span
                                below 1,024, and the post that takes it leaves the ring empty.
+   post_burst_latency          a full window with 8 entries in RAM, then 1, 2, 4, 8 or 16 posts back to     R8
+                               back and a window hit right behind them. Also a window of 8 entries with
+                               500 in RAM, which refill is filling again after a deep search, then a
+                               header that matches nothing and a window hit right behind it. Every hit
+                               must complete within the latency bound.
    replay                      every ``.evt`` file under ``tests/cases``, once for each engine              models
    rate_alternating            post then header in one context at full input rate                           R11
    rate_same_key               same-key headers against receives posted first                               R11
@@ -224,12 +229,16 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                them in the traffic's context
    rate_standing               as rate_alternating with 32 receives for a tag that is never sent standing   E4
                                in the window
+   rate_lead_N                 as rate_alternating with each receive posted N events ahead of its header,   R11
+                               for N of 2, 4, 8, 32 and 64
    ==========================  ===========================================================================  ===========
 
 Latency bound
 ~~~~~~~~~~~~~
 
 A header whose receive is in the window must not wait for a search or scan ahead of it. The tests measure from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high. A lone window hit on an idle engine must take at most 6 cycles, and a window hit behind a waiting event at most 11, both from the match engine's Latency section (the six cycles of an idle engine plus the iteration that takes the waiting event into the slow-path queue). The same bound of 11 applies to a header whose receive became one of the first 32 live entries while a deep search runs, once the header that freed the place has completed. Every search and scan in these tests takes hundreds of cycles, so an engine that waits for one fails clearly.
+
+A burst of posts can hold up a first-window header too. While the RAM list is not empty, the loop appends one post per iteration and a post with no place left in its batch stops, together with the hit behind it. A header that misses also stops while the window has room and refill is bringing the RAM head in, so a hit right behind it waits until the window is full again. post_burst_latency holds both cases to the bound of 11 cycles. It checks that the window is full with 8 entries in RAM before each burst, and that refill is still filling the window when the miss is accepted, because otherwise the case would not time what it claims. The present engine misses the bound behind four or more posts and behind the miss.
 
 In slow_path_room the four timed hits sit in one stream, so the testbench records them together and applies the same checks at the end. Each follows a pause of 360 to 600 cycles, long enough for the loop to defer every event ahead of it, because a hit that arrives behind a backlog in the event queue waits for the backlog, whatever the slow path does.
 
@@ -278,3 +287,5 @@ Rates
 ~~~~~
 
 The rate tests run in Verilator with ``completion_ready`` held high and the event port driven at full rate, so that only ``event_ready`` limits the input. The rate is the number of matches divided by the cycles from the first accepted event of the measured traffic to the last completion taken, and it must be at least 32 M matches/s at 90 MHz (0.356 matches per cycle). The same-key rate counts only the header phases of its rounds of 1,024 posts followed by 1,024 headers. The figures are recorded in the engine rate run record. ``rate_standing`` is held to the same target. The match engine section derives about 11 M matches/s for that traffic, so it is expected to fail until the engine changes.
+
+In the lead tests each receive is posted N events ahead of its header in one context. The traffic starts with N posts, then sends a header for the oldest outstanding receive and a new post in turn, and ends with the last N headers, so a lead of one is rate_alternating. A lead of 32 is the common MPI case in which the host keeps a window of receives posted ahead of the traffic. Every lead counts its matches and cycles like rate_alternating and is held to the same target. With a lead above one most posts go to the RAM list, which the loop takes at one post per iteration (22.5 M/s), so these tests are expected to fail until the engine changes. ``make rate-engine`` runs every rate test with one million matches, and ``make test-engine-verilator`` with 4,000.

@@ -2562,6 +2562,132 @@ module tb_engine;
     end
   endtask
 
+  // receives posted a fixed number of events ahead of their headers
+
+  task leading(input [15:0] context_id, input integer lead, input integer total);
+    integer index;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    begin
+      for (index = 0; index < total + lead; index = index + 1) begin
+        if (index >= lead)
+          send_header(context_id, 24'h000005, 32'h0001_0000 + (index - lead) % 4096, sequence_number);
+        if (index < total)
+          send_post(context_id, 24'h000005, 32'h0001_0000 + index % 4096, 1'b0, 1'b0, handle);
+      end
+    end
+  endtask
+
+  task test_rate_lead(input integer lead);
+    reg [15:0] context_id;
+    integer total;
+    string name;
+    begin
+      name = $sformatf("rate_lead_%0d", lead);
+      start_test(name);
+      if (!$value$plusargs("rate_matches=%d", total))
+        total = 2000;
+      context_id = engine_context(16'h1E50);
+      settle;
+      accepted = 0;
+      taken_matches = 0;
+      leading(context_id, lead, total);
+      wait_idle;
+      check_equal(taken_matches, total, "matches taken");
+      if (aborted == 0)
+        measure_rate(name, total, first_accept_cycle, last_take_cycle);
+      finish_test;
+    end
+  endtask
+
+  // first-window hits behind a burst of posts, or behind a miss during refill
+
+`ifdef ENGINETB_SHIFTING_WINDOW
+  wire [31:0] window_valid = engine.window.valid;
+`else
+  wire [31:0] window_valid = `ENGINETB_CORE.window.valid;
+`endif
+
+  task post_burst_case(input integer burst);
+    reg [15:0] context_id;
+    begin
+      restart;
+      context_id = engine_context(16'h5D70);
+      plain_list(40 + burst, 32'h0019_0000);
+      post_list(context_id, 0, 40);
+      settle;
+      check($countones(window_valid) == 32 && posted_count == 40,
+            $sformatf("window full and 8 entries in RAM before a burst of %0d", burst));
+      search_word = 64'd0;
+      post_list(context_id, 40, burst);
+      watch_next_header;
+      hit(context_id, 7);
+      list_live[7] = 1'b0;
+      wait_idle;
+      if (burst == 1)
+        latency_case("behind 1 post with the window full");
+      else
+        latency_case($sformatf("behind %0d posts with the window full", burst));
+      check_state;
+    end
+  endtask
+
+  // A deep search for the last entry holds refill while 24 window hits pass
+  // it. Once it completes, refill starts filling the window again from 8
+  // entries, with 500 in RAM, and the miss and the hit arrive at once.
+  task refill_miss_case;
+    reg [15:0] context_id;
+    reg [23:0] sequence_number;
+    integer index;
+    integer accepted_before;
+    integer start;
+    integer window_live;
+    integer ram_live;
+    begin
+      restart;
+      context_id = engine_context(16'h5E80);
+      plain_list(533, 32'h001A_0000);
+      post_list(context_id, 0, 533);
+      settle;
+      hit(context_id, 532);
+      list_live[532] = 1'b0;
+      for (index = 0; index < 24; index = index + 1) begin
+        hit(context_id, index);
+        list_live[index] = 1'b0;
+      end
+      wait_idle;
+
+      search_word = 64'd0;
+      accepted_before = accepted;
+      send_header(context_id, 24'h000001, 32'h001A_FFFF, sequence_number);
+      watch_next_header;
+      hit(context_id, 24);
+      list_live[24] = 1'b0;
+      start = cycle;
+      while (accepted == accepted_before && cycle - start < WATCHDOG_CYCLES)
+        @(negedge clk);
+      window_live = $countones(window_valid);
+      ram_live = posted_count - window_live;
+      $display("  refill: window holds %0d entries and RAM %0d when the miss is accepted", window_live, ram_live);
+      check(accepted > accepted_before && window_live < 32 && ram_live >= 400,
+            "refill: window still filling from RAM when the miss is accepted");
+      wait_idle;
+      latency_case("behind a miss while refill fills the window");
+      check_state;
+    end
+  endtask
+
+  task test_post_burst_latency;
+    integer burst;
+    begin
+      start_test("post_burst_latency");
+      for (burst = 1; burst <= 16; burst = burst * 2)
+        post_burst_case(burst);
+      refill_miss_case;
+      finish_test;
+    end
+  endtask
+
   // a header stored after a short search, and a post with its key at every spacing
 
   task test_store_race;
@@ -3537,7 +3663,9 @@ module tb_engine;
             || name == "tail_append" || name == "lost_full" || name == "spill_r6" || name == "spill_r7"
             || name == "spill_s5" || name == "slow_path_room" || name == "pass_near_unexpected_full"
             || name == "pass_near_posted_full" || name == "deferred_post_in_batch"
-            || name == "post_lands_behind_walker" || name == "resume_waits_in_overflow";
+            || name == "post_lands_behind_walker" || name == "resume_waits_in_overflow"
+            || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_4"
+            || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -3650,6 +3778,7 @@ module tb_engine;
     if (selected("deferred_post_in_batch")) test_deferred_post_in_batch;
     if (selected("post_lands_behind_walker")) test_post_lands_behind_walker;
     if (selected("resume_waits_in_overflow")) test_resume_waits_in_overflow;
+    if (selected("post_burst_latency")) test_post_burst_latency;
     if (selected("spill_r6")) test_spill_r6;
     if (selected("spill_r7")) test_spill_r7;
     if (selected("spill_s5")) test_spill_s5;
@@ -3658,6 +3787,11 @@ module tb_engine;
     if (selected("rate_same_key")) test_rate_same_key;
     if (selected("rate_stale")) test_rate_alternating("rate_stale", 8);
     if (selected("rate_standing")) test_rate_standing;
+    if (selected("rate_lead_2")) test_rate_lead(2);
+    if (selected("rate_lead_4")) test_rate_lead(4);
+    if (selected("rate_lead_8")) test_rate_lead(8);
+    if (selected("rate_lead_32")) test_rate_lead(32);
+    if (selected("rate_lead_64")) test_rate_lead(64);
 
     $display("%0d passed, %0d failed", total_passed, total_failed);
     $finish;
