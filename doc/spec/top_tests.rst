@@ -134,11 +134,11 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
    spillreset              one engine with 1,024 stale headers on chip and random traffic on the         R3, R6
                            others; a lone header spills and the post behind it frees the chip place
                            that returns it, read within 64 core cycles of its write; 104 more spill,
-                           then an sram reset among headers that spill, and sram and rx resets and a
-                           frame-lane loss while posts take stale headers and the ring returns;
-                           records in the ring at each, replay after the loss, OCCUPANCY of that
-                           engine, no port transfer in reset and a spill request taken in the first
-                           cycle after each restart
+                           then an sram reset among headers that spill, an sram reset as a return
+                           group starts, and an rx reset and a frame-lane loss while posts take
+                           stale headers and the ring returns; records in the ring at each, replay
+                           after the loss, OCCUPANCY of that engine, no port transfer in reset and a
+                           spill request taken in the first cycle after each restart
    cases                   every ``.evt`` under ``tests/cases`` and every ``.scn`` of our own           R2, R3
    four-state              Icarus, no control output of tm_top X or Z from 5 us after reset for
                            20 us, an SPI read included; MISO may be Z only while CS_N is high and
@@ -186,6 +186,8 @@ The spill scenarios use context 0x0042 of engine 3 and move the random traffic t
 
 A soft reset takes effect about 4.1 us after its SPI frame starts. Each disturbance therefore sends its traffic in steps of four events for engine 3 and four random events, 200 ns apart, starting 0.6 us before the reset lands, or 3.1 us before when posts must first free chip places for a return group. The testbench records the ring as the reset lands and checks that it held records, and while reading that the SRAM had read some of them. A link loss comes 1 us into its traffic, so that frames are on the wire, and while reading eight posts go 2 us ahead of it, so that a return group is under way. The ASIC sends nothing while its clock is stopped, so only the frame-lane loss is sure to lose frames, and the replay is checked there. A core reset must raise STATE_LOST, and in the full runs an rx reset and a link loss must raise LINK_LOST, each after IRQ_STATUS was cleared. The CI run leaves those interrupts to scenarios rxreset and frameloss, and reads OCCUPANCY of engine 3 only, to stay within its time.
 
+The sram reset while reading must find the reads of a return group in the spill log at the restart. The engine serves these posts one at a time, about 220 ns each, and a group of eight reads starts only once eight chip places are free, so with a fixed lead the reset can fall in the 1.8 us between two groups. The testbench therefore takes stale headers one at a time until a group reads the ring, which leaves the chip full, and then takes seven more. The post that completes the next group is sent 0.3 us before the end of the reset's SPI frame, so the group starts as the reset lands and its reads wait in the log until the restart. Leads of 0 to 0.6 us passed, and the other posts of the block follow it.
+
 Every port must take nothing while the logic behind it is in reset: the inbound FIFO's write side (rx), its read side, the outbound FIFO's write side and the spill ports (core), the outbound FIFO's read side (tx), the spill ports from an sram reset to the restart, and the SRAM chip enable from the first sram clock edge in reset. After each reset the testbench counts the cycles to the first transfer at each port. The spill ports must find a request waiting in the first cycle after the restart and take it in that cycle, as the SRAM controller section requires. The receiver trains and both crossing FIFOs flush before their first transfer, so for those ports the cycle count is only reported, and the ctrl port is checked by an SPI frame that starts in the first ctrl cycle after the reset. An sram or core reset can cut a spill write between its address and its data. The SRAM pin model then sees a write of undriven data, which it accepts only within four sram cycles after the controller's sram side enters reset, and the record must be written again before any read of it, since every read record must be known.
 
 A core reset follows the interface document's Link bring-up section. The ASIC model idles its link once it sees state lost. The checker takes every completion that arrived before, against the lists as they were, and the reference then drops every expected completion that is still outstanding, empties its lists and applies again the events that the ASIC has not yet sent. The ASIC sends them from sequence zero, and every later completion is checked against lists that started empty.
@@ -197,11 +199,11 @@ The scenarios gave the figures below. Each run checks every completion against t
    ==============  ======  =========  ============================================================
    Run             Checks  Simulated  Notes
    ==============  ======  =========  ============================================================
-   spillreset      43      143 us     about 95 s of Icarus CPU time on a loaded machine; the
-                                      spill port took its first request in the first cycle after
-                                      both restarts; rx took its first frame 127 to 129 rx cycles
-                                      after its reset, tx its first word 8 or 9 tx cycles after
-   spillresetfull  88      508 us     257 headers spilled, 263 records written (six issued again
+   spillreset      43      161 us     about 34 s of Icarus CPU time; the spill port took its
+                                      first request in the first cycle after both restarts; rx
+                                      took its first frame 127 to 129 rx cycles after its reset,
+                                      tx its first word 8 or 9 tx cycles after
+   spillresetfull  88      571 us     257 headers spilled, 262 records written (five issued again
                                       after the sram resets) and all read back; 8 frames
                                       replayed after the frame-lane loss, none after the clock loss
    spillcore       49      506 us     4 and 18 expected completions lost with the two core

@@ -458,18 +458,26 @@
     // A soft reset takes effect about 4.1 us after its SPI frame starts, so
     // the traffic starts 0.6 us before that and the reset lands among it,
     // or 3.1 us before when posts must first free places for return groups.
+    // An sram reset while reading is aimed at one return group instead.
     // The ring must hold records then, and while reading the SRAM must have
     // read some of them.
     localparam real SPI_FRAME_NS = 40 * 100.0;
+    localparam RETURN_GROUP = 8;
+
+    // The post that completes a group starts it about 0.4 us after it is
+    // sent. Leads from 0 to 0.6 us before the end of the SPI frame leave the
+    // group's reads in the log at the restart, so we aim at the middle.
+    localparam real GROUP_POST_LEAD = 300.0;
 
     task disturb_in_block;
         input [8*12-1:0] what;
         input integer    count;
         input            reading;
-        integer reads_before;
-        reg     link;
+        integer reads_before, reads_seen, taken;
+        reg     link, group_at_restart;
         begin
             link = what == "clockloss" || what == "frameloss";
+            group_at_restart = what == "sram" && reading;
             if (link_interrupts_checked && (what == "rx" || link) || what == "core")
                 write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
             reads_before = sram.part.reads;
@@ -481,6 +489,29 @@
                     take_stale;
                 #2000;
             end
+
+            // The engine serves posts one at a time, so where the groups of
+            // a plain block fall against the reset depends on its speed. We
+            // take stale headers one by one until a group reads the ring,
+            // which leaves the chip full, and then seven more.
+            taken = 0;
+            if (group_at_restart) begin
+                reads_seen = sram.part.reads;
+                while (sram.part.reads == reads_seen && taken < RETURN_GROUP) begin
+                    take_stale;
+                    taken = taken + 1;
+                    wait_outstanding_zero(200000.0);
+                    #1000;
+                end
+                repeat (RETURN_GROUP - 1)
+                    take_stale;
+                taken = taken + RETURN_GROUP - 1;
+                wait_outstanding_zero(200000.0);
+                #1000;
+                $display("%0s: a return group after %0d posts one at a time, the chip one post short of the next at %0.1f us",
+                         scenario, taken - RETURN_GROUP + 1, $realtime / 1000.0);
+            end
+
             landed_live = -1;
             landing = 1'b1;
             fork
@@ -490,9 +521,14 @@
                     disturb(what);
                 end
                 begin
-                    if (!link)
+                    if (group_at_restart) begin
+                        #(SPI_FRAME_NS - GROUP_POST_LEAD);
+                        take_stale;
+                        taken = taken + 1;
+                    end else if (!link) begin
                         #(SPI_FRAME_NS - (reading ? 3000.0 : 500.0));
-                    spill_block(count, reading);
+                    end
+                    spill_block(count - taken, reading);
                 end
             join
             wait_outstanding_zero(200000.0);
