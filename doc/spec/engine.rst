@@ -169,6 +169,10 @@ Every position gets one of four outcomes: commit, defer, end (commit, and cut ev
 
 One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. A post that stops behind a deferred header keeps no stale count, because a header sent to the queue manager marks the count of every queued post unsafe, and the post reads it again (review row E17). The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
 
+A batch has two places for posts that stay in the list. The first such post takes the window top when the RAM list is empty and the window has room, and otherwise the RAM append queue. The second goes to the append queue, and a post that would need a third place ends the batch and is taken again in the next iteration. A post that a header of the batch takes needs no place. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list. Before the second place in the queue, a receive posted two or more events before its header went to RAM at one post per iteration, and such traffic ran at 22.5 M matches/s.
+
+A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
+
 Slow-path queue
 ~~~~~~~~~~~~~~~
 
@@ -272,7 +276,7 @@ The bound is not met in four cases, which stay listed as known issues. Each iter
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
 
-An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, one when the RAM list is not empty, which is 22.5 M posts/s into RAM.
+An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, 45 M posts/s into RAM. A receive posted two to four events before its header still misses the window, because it is in flight from the append queue through the RAM list to the window top when its header is compared, and the header waits an iteration for it (see Rates).
 
 The engine testbench measured these figures in Icarus with the engine at full input rate:
 

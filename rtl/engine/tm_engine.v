@@ -558,7 +558,7 @@ module tm_engine #(
         for (k = 0; k < 3; k = k + 1)
             taken_by_next[k] = is_header[k + 1] && pick[(k + 1) * 36 + 32 + k];
         taken_by_next[3] = 1'b0;
-        places = (seen_ram_empty && room) ? 2'd2 : 2'd1;
+        places = 2'd2;
         placed = 2'd0;
 
         // Outcome of every position, found twice in parallel: alone, and
@@ -905,6 +905,9 @@ module tm_engine #(
 
     // Search results
 
+    reg         second_pending;
+    reg  [97:0] second_entry;
+
     reg         scan_result_hit;
     reg  [23:0] scan_result_sequence;
     reg         scan_first;
@@ -922,11 +925,11 @@ module tm_engine #(
     // a miss of the batch sees it or stops, and never while a miss or cancel
     // waits behind it, because their searches read the RAM list alone. The
     // test uses registers only and keeps the commit decode out of it.
-    wire result_to_window = ram_empty && room && slow_walkers == 10'd0
+    wire result_to_window = ram_empty && room && slow_walkers == 10'd0 && !second_pending
                             && (phase == IDLE || phase == C0 || phase == C1);
     wire result_go = in_result && (result_side ? !side_valid && !lost_valid
                                   : result_store ? !insert_pending
-                                  : result_to_window || append_room);
+                                  : (result_to_window || append_room) && !second_pending);
     wire search_store = result_go && result_store;
     wire search_append_window = result_go && result_append && result_to_window;
     wire search_append_queue = result_go && result_append && !result_to_window;
@@ -1196,18 +1199,28 @@ module tm_engine #(
 
     // Next values of the counters
 
-    // The loop pushes at most one post per commit and the search one per
-    // result, never in the same cycle, so the queue has one write port.
+    // The loop pushes up to two posts per commit, the second one a cycle
+    // later from a register, and the search one per result, never in the
+    // same cycle as the loop, so the queue has one write port.
     wire        loop_push = committing && decided_append_queue != 4'b0000;
-    wire        push = loop_push || search_append_queue;
+    wire [3:0]  queue_rest = decided_append_queue & (decided_append_queue - 4'd1);
+    wire        second_push = loop_push && queue_rest != 4'b0000;
+    wire        push = loop_push || search_append_queue || second_pending;
     reg  [99:0] push_entry;
+    reg  [97:0] second_place;
 
     always @* begin : counters
         integer k;
         push_entry = {armed_double, armed_single, search_key, search_wild, search_id};
+        if (second_pending)
+            push_entry = {armed_double, armed_single, second_entry};
         for (k = 3; k >= 0; k = k - 1)
             if (loop_push && decided_append_queue[k])
                 push_entry = {armed_double, armed_single, batch_key[k * 72 +: 72], batch_wild[k * 2 +: 2], batch_id[k * 24 +: 24]};
+        second_place = {batch_key[71:0], batch_wild[1:0], batch_id[23:0]};
+        for (k = 3; k >= 0; k = k - 1)
+            if (queue_rest[k])
+                second_place = {batch_key[k * 72 +: 72], batch_wild[k * 2 +: 2], batch_id[k * 24 +: 24]};
 
         posted_next = posted;
         if (committing)
@@ -1281,6 +1294,7 @@ module tm_engine #(
             append_read <= 3'd0;
             append_write <= 3'd0;
             append_count <= 4'd0;
+            second_pending <= 1'b0;
             armed_single <= 1'b0;
             armed_double <= 1'b0;
             staged <= 4'b0000;
@@ -1419,6 +1433,7 @@ module tm_engine #(
             if (list_append)
                 append_read <= append_read + 3'd1;
             append_count <= append_count + {3'd0, push} - {3'd0, list_append};
+            second_pending <= second_push;
 
             // completion buffer
             if (drain && drain_staged)
@@ -1693,6 +1708,8 @@ module tm_engine #(
         // append queue entries
         if (push)
             append_queue[append_write] <= push_entry;
+        if (second_push)
+            second_entry <= second_place;
 
         // search walk items
         if (!walk_stall) begin
