@@ -1249,13 +1249,17 @@ module tm_engine #(
 
     // Slow-path queue
 
+    // A deferral that finds the search unit idle and the queue empty goes
+    // straight into the search registers, a cycle earlier than through the
+    // queue, which every lone scan of the spill rate pays.
     wire slow_push = committing && decided_launch;
+    wire slow_direct = slow_push && search_state == SEARCH_IDLE && slow_empty && !insert_pending;
     wire slow_ready_unused;
 
     tm_engine_fifo #(.WIDTH(143), .ADDR_WIDTH(9)) slow_queue (
         .clk(clk),
         .rst(rst),
-        .in_valid(slow_push),
+        .in_valid(slow_push && !slow_direct),
         .in_ready(slow_ready_unused),
         .in_data({ending_scan, ending_kind, ending_wild, ending_index, ending_key, ending_id, ending_descriptor}),
         .out_valid(slow_valid),
@@ -1268,6 +1272,13 @@ module tm_engine #(
     // The search registers hold a header for the queue manager until it is taken.
     assign slow_pop = search_state == SEARCH_IDLE && slow_valid && !insert_pending;
     wire [1:0] slow_kind = slow_word[141:140];
+
+    // event taken by the search unit
+    wire         take = slow_pop || slow_direct;
+    wire [142:0] take_word = slow_direct ? {ending_scan, ending_kind, ending_wild, ending_index, ending_key, ending_id,
+                                           ending_descriptor} : slow_word;
+    wire [1:0]   take_kind = take_word[141:140];
+    wire         take_scan = take_word[142];
 
     // Registers
 
@@ -1455,9 +1466,9 @@ module tm_engine #(
             posted <= posted_next;
 
             // slow-path queue
-            slow_walkers <= slow_walkers + {9'd0, slow_push && decided_launch_walker}
+            slow_walkers <= slow_walkers + {9'd0, slow_push && !slow_direct && decided_launch_walker}
                             - {9'd0, slow_pop && (slow_kind == HEADER || slow_kind == CANCEL)};
-            slow_posts <= slow_posts + {9'd0, slow_push && ending_kind == POST}
+            slow_posts <= slow_posts + {9'd0, slow_push && !slow_direct && ending_kind == POST}
                           - {9'd0, slow_pop && slow_kind == POST};
             // Waiting posts count as posted, because a hit that passes them must
             // not free a place that a sequential matcher would not have had.
@@ -1469,16 +1480,16 @@ module tm_engine #(
             scan_request <= 1'b0;
             case (search_state)
                 SEARCH_IDLE:
-                    if (slow_pop) begin
-                        case (slow_kind)
+                    if (take) begin
+                        case (take_kind)
                             HEADER: begin
                                 search_kind <= overflow ? OVERFLOW_JOB : DEEP;
                                 search_state <= overflow ? SEARCH_RESULT : SEARCH_FLUSH;
                             end
                             POST: begin
-                                search_kind <= post_reject ? REJECT_JOB : slow_word[142] ? SCAN : REJECT_JOB;
-                                search_state <= post_reject ? SEARCH_RESULT : slow_word[142] ? SEARCH_SCAN : SEARCH_LOOKUP;
-                                scan_request <= !post_reject && slow_word[142];
+                                search_kind <= post_reject ? REJECT_JOB : take_scan ? SCAN : REJECT_JOB;
+                                search_state <= post_reject ? SEARCH_RESULT : take_scan ? SEARCH_SCAN : SEARCH_LOOKUP;
+                                scan_request <= !post_reject && take_scan;
                             end
                             CANCEL: begin
                                 search_kind <= CANCEL_SEARCH;
@@ -1687,18 +1698,18 @@ module tm_engine #(
         end
 
         // the launched event
-        scan_first <= search_state == SEARCH_DECIDE || (slow_pop && slow_kind == POST);
+        scan_first <= search_state == SEARCH_DECIDE || (take && take_kind == POST);
         if (committing && decided_store) begin
             search_key <= ending_key;
             search_wild <= ending_wild;
             search_id <= ending_id;
             search_descriptor <= ending_descriptor;
-        end else if (slow_pop) begin
-            search_wild <= slow_word[139:138];
-            search_index <= slow_word[137:128];
-            search_key <= slow_word[127:56];
-            search_id <= slow_word[55:32];
-            search_descriptor <= slow_word[31:0];
+        end else if (take) begin
+            search_wild <= take_word[139:138];
+            search_index <= take_word[137:128];
+            search_key <= take_word[127:56];
+            search_id <= take_word[55:32];
+            search_descriptor <= take_word[31:0];
         end
         if (scan_finished) begin
             scan_result_hit <= scan_hit;
