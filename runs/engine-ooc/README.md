@@ -478,3 +478,33 @@ Info: 2.91 ns logic, 13.43 ns routing
 
 Every seed lost, and two of them lost 9 MHz. Seeds 2 and 4 end in the queue manager's choice of its next job, behind the free list's output, where a five-input function that was one PFUMX pair is now two levels of LUT4 with a route between them. The 0.8% of the device that it saves does not make room for the field upgrade, so the flow keeps wide LUTs. The placement of seed 2 is `run13-seed2.png`.
 
+## Runs 14 to 18, the slow-path queue
+
+bd62b25 gives the shifting-window engine the slow-path queue: events that wait behind a search go to a block-RAM queue that the search unit serves, and window hits commit past them. The first attempt lost a fifth of the clock, and four fixes followed, each from the critical path of the run before.
+
+| Run | Commit | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|---|
+| 12 | 1f0087a | 17,900 | 73.7 | 72.6 | 76.0 | 76.7 | before the change |
+| 14 | bd62b25 | 18,593 | stopped | stopped | 55.1 | stopped | commit decode into the search unit's window append, into the posted count |
+| 15 | 0e8eb79 | 18,471 | 61.5 | 58.9 | 60.3 | 59.7 | the one-deferral rule chained through the four positions |
+| 16 | 01d07e4 | 18,774 | 65.6 | 69.4 | 67.5 | 65.4 | slot 31's live compare into the queued-hit register |
+| 17 | 9e14a8e | 18,616 | 63.3 | 68.8 | 65.0 | 66.7 | queue manager job choice, window room into the RAM pointer write |
+| 18 | 672edd2 | 19,115 | 71.4 | 69.7 | 76.7 | 80.7 | filter RAM read into the search unit's decide, append queue write |
+
+```
+run 14, seed 3: ERROR: Max frequency for clock 'clk': 55.11 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source seen_overflow_TRELLIS_FF_Q.Q
+Info:      setup  0.00 18.15 Source posted_TRELLIS_FF_Q_8.M
+run 16, seed 4: ERROR: Max frequency for clock 'clk': 65.35 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source window.slots_TRELLIS_FF_Q_64.Q
+Info:      setup  0.29 15.30 Source hit_behind_TRELLIS_FF_Q_2.LSR
+run 18, seed 4: ERROR: Max frequency for clock 'clk': 80.68 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source decided_found_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00 12.39 Source append_queue.0.11$DPRAM_COMB1.WD
+Info: 2.21 ns logic, 10.19 ns routing
+```
+
+Run 14 was stopped after its first seed, because that seed showed the cause. The search unit let a post land in the window only where refill could land, so the choice between window and append queue waited for the loop's commit decode, and the push then fed the posted count and the list's pointers (18.2 ns). 0e8eb79 takes that choice from the phase and registered counts only. Run 15 then ended at the C2 outcomes, where the rule of one deferral per batch ran as a chain through the four positions and every header also read the overflow and near-full tests. 01d07e4 finds each position's outcome twice in parallel, alone and behind a deferral, lets the first deferral choose, and samples the hazards into registers in C0. Run 16 ended on every seed at the register that tells whether a window hit is queued behind a waiting post, because it took the live compare of slot 31. That register only chooses between deferring and stopping a post, so 9e14a8e reads the registered rows and misses a hit on slot 31 alone, which can cost latency and never a result. Run 17 ended on paths that were there before the change. Runs 17 and 18 add the second RAM place of a batch (e53ebe5) and the direct hand-over of a lone deferral to the search unit (672edd2).
+
+Run 18 is within the spread of run 12, with 1,215 more logic cells (6.8%), 4 more block RAMs for the queue (42) and 309 TRELLIS_RAMW as before. Its seed 1 ends in a path that the change added: the counting-filter block RAM read without its output register into the search unit's decision for a post whose count was zero. The other seeds end in the queue manager's log, in the commit decode into the append queue, and in the append queue's write data. The 120 MHz target stays missed. The placement pictures of runs 16 and 18 are `run16-seed2.png` and `run18-seed4.png`. The routed netlists of runs 14, 15 and 17 were overwritten by the next run before a picture was taken, so those runs have none.
+

@@ -42,3 +42,24 @@ rate-engine: 4001517 passed, 1 failed
 ```
 
 Each header of the standing pattern misses the window and deep-searches the list alone, because the present engine has no shared streaming pass for waiting misses.
+
+## With the slow-path queue and receives posted further ahead
+
+`make rate-engine` on 672edd2, with the slow-path queue, the second RAM place of a batch and five new patterns in which each receive is posted L events before its header (rate_lead_L, review row E20). Before the second RAM place (3eee794 on 9e14a8e), leads of 4 to 64 all ran at 22.5 M matches/s, the rate of one post into RAM per iteration.
+
+| Test | Matches | Core cycles | M matches/s at 90 MHz | Target |
+|---|---|---|---|---|
+| rate_alternating | 1,000,000 | 2,181,829 | 41.2 | 32, met |
+| rate_same_key | 1,000,448 | 2,007,735 | 44.8 | 32, met |
+| rate_stale | 1,000,000 | 2,433,589 | 37.0 | 32, met |
+| rate_standing | 1,000,000 | 4,666,681 | 19.3 | 32, missed |
+| rate_lead_2 | 1,000,000 | 5,999,972 | 15.0 | 32, missed |
+| rate_lead_4 | 1,000,000 | 4,000,008 | 22.5 | 32, missed |
+| rate_lead_8 | 1,000,000 | 2,181,840 | 41.2 | 32, met |
+| rate_lead_32 | 1,000,000 | 2,181,855 | 41.2 | 32, met |
+| rate_lead_64 | 1,000,000 | 2,181,884 | 41.2 | 32, met |
+
+The first slow-path engine (bd62b25, deferring every waiting post) took the stale pattern down to 5.6 M matches/s over 4,000 matches in `test-engine-verilator`, because one scanning post sent every post behind it through the search unit and their headers then missed the window (review row E13). With a waiting post deferred only when a window hit is queued behind it, the pattern is back at 37.0 M/s, against 38.4 before the change.
+
+With a lead of 2 or 4, a header is compared while its receive is still on its way from the append queue through the RAM list to the window top. It misses, stops, and takes its receive an iteration later, and a landing in C0 or C1 replays the whole batch. A trace of lead 2 shows batches of header, post, header, post committing the first header and post, then the same again, then nothing. Taking the second post of a batch into the window as well was tried and measured the same, so it was not kept. Closing this needs either a second window insert on the commit edge or a receive that lands in time to be compared, and it stays open.
+
