@@ -26,7 +26,7 @@ Filter hash and updates
 
 Each filter index is 10 bits. We fold the filter's key, padded with a per-filter constant byte to 80 bits, into eight 10-bit chunks, rotate chunk ``n`` left by ``n`` bits and XOR the chunks. The key of filter 0 is ``{8'h00, context, source, tag}``, of filter 1 ``{8'h5a, 32'h0, context, source}``, of filter 2 ``{8'ha5, 24'h0, context, tag}`` and of filter 3 ``{8'h3c, 56'h0, context}``. The hash only has to spread keys, because a collision costs a scan and never a wrong result.
 
-A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. The block RAMs read in every cycle, the update's address in that one cycle and the lookup address in all others, so the engine's late ``lookup_valid`` reaches no enable. A result is used only in the cycle after a lookup. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
+A header increments its four counters on one read-modify-write of the four block RAMs, which takes three cycles and holds post lookups for one of them. The block RAMs read in every cycle, the update's address in that one cycle and the lookup address in all others, so the engine's late ``lookup_valid`` reaches no enable. The zero test of the selected counter is registered, so a result comes two cycles after the lookup and the block RAM's clock-to-output reaches no decision. Decrements work the same way. Counters saturate at both ends. After a reset the counters are cleared one address per cycle, which takes 1,024 cycles.
 
 The engine reads a post's counter when the post enters its event queue, up to a few iterations before the post is in a batch. A read made while a header is on its way or any update is queued or in progress is marked unsafe. When a header is sent for storing, every post already in the event queue is marked the same way. An unsafe count is read again as soon as no header is on its way and no update is queued or in progress, and a post never acts on an unsafe count (see Match engine). So a post never acts on a count that misses a header stored before it.
 
@@ -152,7 +152,7 @@ Ports and parameters
    ``lookup_ready``          1            out
    ``lookup_filter``         2            in   filter number
    ``lookup_index``          10           in   counter index
-   ``lookup_zero``           1            out  counter was zero, one cycle after the transfer
+   ``lookup_zero``           1            out  counter was zero, two cycles after the transfer
    ``filter_unsafe``         1            out  a count read now may miss a stored header
    ``scan_valid``            1            in   scan for a post
    ``scan_ready``            1            out  low from a transfer until its ``scan_done``

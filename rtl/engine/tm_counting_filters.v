@@ -42,8 +42,9 @@ module tm_counting_filters (
 
     // The RAMs read in every cycle, the lookup index whenever no update reads,
     // and the selected filter is taken in every cycle too. A result is used
-    // only in the cycle after a lookup, so no enable waits for lookup_valid,
-    // which comes late from the engine.
+    // only two cycles after a lookup, so no enable waits for lookup_valid,
+    // which comes late from the engine. The zero test is registered, so the
+    // RAM's clock-to-output never reaches a decision.
     wire lookup_valid_unused = lookup_valid;
 
     // A lookup made while a count is about to change may read an old or
@@ -79,7 +80,11 @@ module tm_counting_filters (
         end
     endgenerate
 
-    assign lookup_zero = counters[lookup_selected * 16 +: 16] == 16'h0000;
+    reg lookup_zero_held;
+    assign lookup_zero = lookup_zero_held;
+
+    always @(posedge clk)
+        lookup_zero_held <= counters[lookup_selected * 16 +: 16] == 16'h0000;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -85,6 +85,7 @@ module tm_engine #(
     localparam [3:0] SEARCH_RESTART = 4'd7;
     localparam [3:0] SEARCH_LOOKUP = 4'd8;
     localparam [3:0] SEARCH_DECIDE = 4'd9;
+    localparam [3:0] SEARCH_READ = 4'd10;
 
     // Waiting headers may all need a place in the unexpected list, so window
     // hits pass them only while this many places are free.
@@ -161,6 +162,8 @@ module tm_engine #(
 
     reg        lookup_pending;
     reg [2:0]  lookup_slot;
+    reg        lookup_held;
+    reg [2:0]  lookup_held_slot;
 
     wire       lookup_ready;
     wire       lookup_zero;
@@ -198,15 +201,18 @@ module tm_engine #(
     reg  [2:0] recheck_pointer;
     reg        recheck_pending;
     reg  [2:0] recheck_slot;
+    reg        recheck_held;
+    reg  [2:0] recheck_held_slot;
     wire [2:0] recheck_offset = recheck_pointer - queue_head;
-    wire [2:0] recheck_slot_offset = recheck_slot - queue_head;
     // A post from the slow-path queue reads its count again before it is
     // appended, and it takes the port ahead of the recheck.
     wire       search_lookup = search_state == SEARCH_LOOKUP && !fill_lookup && lookup_ready && !unsafe_now;
     wire       recheck_issue = !fill_lookup && lookup_ready && !unsafe_now && search_state != SEARCH_LOOKUP
                                && {1'b0, recheck_offset} < queue_count
                                && queue_maybe[recheck_pointer] && queue_kind[recheck_pointer] == POST;
-    wire       recheck_live = {1'b0, recheck_slot_offset} < queue_count;
+    wire [2:0] recheck_held_offset = recheck_held_slot - queue_head;
+    wire       recheck_live = {1'b0, recheck_held_offset} < queue_count
+                              && !(queue_fill && queue_tail == recheck_held_slot);
 
     // Loop state
 
@@ -940,7 +946,8 @@ module tm_engine #(
     // that the window it missed stays a prefix of the list until its search.
     wire refill_owner = slow_walkers == 10'd0
                         && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
-                            || search_state == SEARCH_LOOKUP || search_state == SEARCH_DECIDE
+                            || search_state == SEARCH_LOOKUP || search_state == SEARCH_READ
+                            || search_state == SEARCH_DECIDE
                             || (in_result && !search_walks));
     wire launch_holds = decided_launch && decided_launch_walker;
     // Landing waits on the edge that ends C2, because the resolve stage
@@ -1291,8 +1298,10 @@ module tm_engine #(
             queue_zero <= 8'd0;
             queue_maybe <= 8'd0;
             lookup_pending <= 1'b0;
+            lookup_held <= 1'b0;
             recheck_pointer <= 3'd0;
             recheck_pending <= 1'b0;
+            recheck_held <= 1'b0;
             phase <= IDLE;
             batch_valid <= 4'b0000;
             decided_count <= 3'd0;
@@ -1334,14 +1343,19 @@ module tm_engine #(
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;
             end
+            // The filter result comes two cycles after its lookup.
             lookup_pending <= fill_lookup;
-            if (lookup_pending)
-                queue_zero[lookup_slot] <= lookup_zero;
+            lookup_held <= lookup_pending;
+            if (lookup_held)
+                queue_zero[lookup_held_slot] <= lookup_zero;
             recheck_pointer <= recheck_pointer + 3'd1;
+            // A second read is dropped when a header is taken by the queue
+            // manager or its slot is filled again before the result is back.
             recheck_pending <= recheck_issue;
-            if (recheck_pending && recheck_live) begin
-                queue_zero[recheck_slot] <= lookup_zero;
-                queue_maybe[recheck_slot] <= 1'b0;
+            recheck_held <= recheck_pending && !insert_push && !(queue_fill && queue_tail == recheck_slot);
+            if (recheck_held && recheck_live) begin
+                queue_zero[recheck_held_slot] <= lookup_zero;
+                queue_maybe[recheck_held_slot] <= 1'b0;
             end
             // A store marks every queued count unsafe, and wins over a
             // recheck that read the count before it.
@@ -1503,7 +1517,9 @@ module tm_engine #(
                     end
                 SEARCH_LOOKUP:
                     if (search_lookup)
-                        search_state <= SEARCH_DECIDE;
+                        search_state <= SEARCH_READ;
+                SEARCH_READ:
+                    search_state <= SEARCH_DECIDE;
                 // With no header stored the count is not used, because the
                 // counters may still be clearing after a reset.
                 SEARCH_DECIDE:
@@ -1616,6 +1632,8 @@ module tm_engine #(
             queue_index[queue_tail] <= in_index;
             lookup_slot <= queue_tail;
         end
+        lookup_held_slot <= lookup_slot;
+        recheck_held_slot <= recheck_slot;
 
         // arrival and key copies for the match rows
         if (queue_fill) begin

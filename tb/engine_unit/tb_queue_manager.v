@@ -154,6 +154,7 @@ module tb_queue_manager;
             while (!lookup_ready) tick;
             tick;
             lookup_valid <= 1'b0;
+            tick;
             #0.5;
             zero_seen = lookup_zero;
         end
