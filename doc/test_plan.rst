@@ -99,38 +99,38 @@ The latency rule of the top-level testbench leaves out every header that a searc
 
 ``+only=NAME`` runs one case of searchwait after the same set-up. ``+plant=limit`` lowers the limit of the marked headers to 150 ns, below the idle latency. ``test-top`` runs the miss case of searchwait with it and ``run-top-long`` runs longsearch with it, and both runs must fail. ``run-top-long`` also runs longsearch with ``+plant=rate``, a target of 80 M matches/s per engine, which must fail. The unit model serves one event of an engine at a time and holds the engine for a whole search, so ``test-top-self`` requires searchwait and refillsearch to fail on it.
 
-On the present engine a window hit commits while one search is pending, but the loop stops at the first event that must wait for that search, and refill is held while a deep search runs. The scenarios give the following results on it, searchwait and refillsearch in Icarus and longsearch in Verilator.
+The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, window hits commit past them, and refill is held while a miss or cancel waits or searches. The scenarios give the following results on it (7dfcc2c), searchwait and refillsearch in Icarus and longsearch in Verilator.
 
 .. table:: Worst marked header on the present engine
 
    ======================  ==================  =================  ==========
    Scenario                Case                Worst              Result
    ======================  ==================  =================  ==========
-   searchwait              miss                279.4 ns           pass
-                           two-misses          3,380.5 ns         fail
-                           scan                294.3 ns           pass
-                           post-behind-scan    1,480.5 ns         fail
-                           post-behind-miss    3,206.4 ns         fail
-                           cancel              285.7 ns           pass
-                           cancel-behind-miss  3,199.1 ns         fail
-                           resume              286.6 ns           pass
-                           resume-behind-miss  3,107.2 ns         fail
-   refillsearch            window-hit          245.9 ns           pass
-                           new-32nd-entry      22,319.3 ns        fail
-   longsearch              rated-load          22,319.1 ns        fail
+   searchwait              miss                285.7 ns           pass
+                           two-misses          279.5 ns           pass
+                           scan                300.9 ns           pass
+                           post-behind-scan    281.0 ns           pass
+                           post-behind-miss    274.1 ns           pass
+                           cancel              293.1 ns           pass
+                           cancel-behind-miss  319.1 ns           pass
+                           resume              292.5 ns           pass
+                           resume-behind-miss  279.5 ns           pass
+   refillsearch            window-hit          253.7 ns           pass
+                           new-32nd-entry      22,327.0 ns        fail
+   longsearch              rated-load          18,399.0 ns        fail
    ======================  ==================  =================  ==========
 
-In longsearch every engine takes its 512 matches at 8.00 M matches/s over the run, but engine 3 sends no match completion for 22.2 us while its search runs, because the first post behind the search stops its loop. The other engines then miss the limit as well, with worst headers of 512.4 to 539.1 ns, although none of them pauses for more than 213.3 ns. Their late headers all arrive in the 12 us after the search ends, while engine 3 sends the completions that it held back and crowds the outbound link.
+Before the slow-path queue, five of the searchwait cases failed, with 1,480.5 to 3,380.5 ns. In longsearch every engine takes its 512 matches at 8.00 M matches/s over the run, but engine 3 sends no match completion for 18.3 us while its search runs. The posts behind the search have no window hit queued behind them, so they stop instead of being deferred, and the headers behind them wait with them. The other engines reach 493.8 to 513.7 ns while engine 3 releases the completions it held back.
 
 .. table:: longsearch per engine on the present engine
 
    ======  ==========  ====================  ==============  ============
    Engine  Matches     Rate                  Longest pause   Worst header
    ======  ==========  ====================  ==============  ============
-   0       512         8.00 M matches/s      213.3 ns        512.4 ns
-   1       512         8.00 M matches/s      193.3 ns        532.4 ns
-   2       512         8.00 M matches/s      193.3 ns        539.1 ns
-   3       512         8.00 M matches/s      22,206.7 ns     22,319.1 ns
+   0       512         8.00 M matches/s      200.0 ns        500.4 ns
+   1       512         8.00 M matches/s      193.3 ns        513.7 ns
+   2       512         8.00 M matches/s      200.0 ns        493.8 ns
+   3       512         8.00 M matches/s      18,253.3 ns     18,399.0 ns
    ======  ==========  ====================  ==============  ============
 
-searchwait and refillsearch are listed misses of ``test-top``, and longsearch fails in ``run-top-long``.
+refillsearch is a listed miss of ``test-top``, and longsearch fails in ``run-top-long``.

@@ -128,3 +128,18 @@ coverage-top-alone: 65 passed, 0 failed
 ```
 
 The top-level figure is 0.15% lower than on 4fe6d80, because the queue manager's registered full check (a72ea88) added lines that only the spill unit bench reaches. The least covered RTL file from the top level is again the queue manager (76.8%), whose compaction steps and ring records lost to double-bit errors it does not reach in the CI scenarios, and then the error log (65.1%). The long scenarios of `run-top-long` and `run-spill-full`, which do compact the ring at the pins, are not part of the coverage run, because together they take more than two hours.
+
+## With the slow-path queue, on 7dfcc2c
+
+| Runs | Lines | Covered | Coverage |
+|---|---|---|---|
+| top-level and unit testbenches | 2,575 | 2,388 | 92.74% |
+| top-level testbench alone | 2,571 | 2,328 | 90.55% |
+
+```
+line coverage 2388 of 2575 lines, 92.74% (minimum 90%)
+line coverage 2328 of 2571 lines, 90.55% (minimum 90%)
+coverage-top-alone: 78 passed, 0 failed
+```
+
+The engine's slow-path queue and search unit added 128 lines. With the unit testbenches the engine is covered at 98.5% and from the top level alone at 95.1%, so the new lines are reached from the pins too, by searchwait and the event lists of the model's counterexamples. The queue manager is again the least covered file from the top level (76.8%), for the reasons given above. The same target on 672edd2, before the filter's registered zero test, gave 92.71% and 90.51%.

@@ -490,6 +490,7 @@ bd62b25 gives the shifting-window engine the slow-path queue: events that wait b
 | 16 | 01d07e4 | 18,774 | 65.6 | 69.4 | 67.5 | 65.4 | slot 31's live compare into the queued-hit register |
 | 17 | 9e14a8e | 18,616 | 63.3 | 68.8 | 65.0 | 66.7 | queue manager job choice, window room into the RAM pointer write |
 | 18 | 672edd2 | 19,115 | 71.4 | 69.7 | 76.7 | 80.7 | filter RAM read into the search unit's decide, append queue write |
+| 19 | 7dfcc2c | 18,999 | 75.4 | 73.2 | 74.0 | 75.6 | queue manager's full flag into the posted count, commit decode into the append queue |
 
 ```
 run 14, seed 3: ERROR: Max frequency for clock 'clk': 55.11 MHz (FAIL at 120.00 MHz)
@@ -507,4 +508,13 @@ Info: 2.21 ns logic, 10.19 ns routing
 Run 14 was stopped after its first seed, because that seed showed the cause. The search unit let a post land in the window only where refill could land, so the choice between window and append queue waited for the loop's commit decode, and the push then fed the posted count and the list's pointers (18.2 ns). 0e8eb79 takes that choice from the phase and registered counts only. Run 15 then ended at the C2 outcomes, where the rule of one deferral per batch ran as a chain through the four positions and every header also read the overflow and near-full tests. 01d07e4 finds each position's outcome twice in parallel, alone and behind a deferral, lets the first deferral choose, and samples the hazards into registers in C0. Run 16 ended on every seed at the register that tells whether a window hit is queued behind a waiting post, because it took the live compare of slot 31. That register only chooses between deferring and stopping a post, so 9e14a8e reads the registered rows and misses a hit on slot 31 alone, which can cost latency and never a result. Run 17 ended on paths that were there before the change. Runs 17 and 18 add the second RAM place of a batch (e53ebe5) and the direct hand-over of a lone deferral to the search unit (672edd2).
 
 Run 18 is within the spread of run 12, with 1,215 more logic cells (6.8%), 4 more block RAMs for the queue (42) and 309 TRELLIS_RAMW as before. Its seed 1 ends in a path that the change added: the counting-filter block RAM read without its output register into the search unit's decision for a post whose count was zero. The other seeds end in the queue manager's log, in the commit decode into the append queue, and in the append queue's write data. The 120 MHz target stays missed. The placement pictures of runs 16 and 18 are `run16-seed2.png` and `run18-seed4.png`. The routed netlists of runs 14, 15 and 17 were overwritten by the next run before a picture was taken, so those runs have none.
+
+7dfcc2c registers the counting filters' zero test, so that no filter block RAM read reaches a decision directly, and run 19 gives 73.2 to 75.6 MHz, the narrowest spread so far, with 18,999 logic cells. Two seeds end in the commit decode into the append queue and its second entry, one at the queue manager's near-full flag through the purge decision into the posted count, and one at the queue manager's job choice behind the free list, all with 10 to 12 ns of routing. Its placement is `run19-seed4.png`.
+
+```
+run 19, seed 3: ERROR: Max frequency for clock 'clk': 73.98 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source seen_overflow_TRELLIS_FF_Q.Q
+Info:      setup  0.00 13.52 Source append_queue.0.15$DPRAM_COMB1.WD
+Info: 2.39 ns logic, 11.13 ns routing
+```
 

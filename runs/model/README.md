@@ -70,7 +70,7 @@ The E1 fault first ran at the stream-pass long-list sizes and passed at 349,958 
 
 The run `engine-slow-near-full-from-list` reads near full as more than `CAPACITY` - 1 posted entries, as the slow-path rules say, and fails. Two receives are posted, and two posts that were deferred behind a cancel and a resume still wait in the slow-path queue. A header that hits the window passes them, so the second post is appended where the sequential matcher rejects it. The design run counts the waiting posts as well and passes. The specification's section Protocol models gives the same sequence at full size, which was not run. The run `engine-slow-batch-post-past-ram` lets a header take a post of its batch while the RAM list is not empty, which the slow-path rules allow as written and the present engine does not do, and it fails too.
 
-The 12 event lists of the slow-path counterexamples (`tests/cases/models/engine-slow-*.evt`) were made from this run. They pass on the present engine, which has no slow-path queue yet, in the engine testbench's replay mode under Icarus (`test replay: 249 passed, 0 failed` on engine 3). The cases that need a filter collision are marked in their title and reach only part of their path at full size.
+The 12 event lists of the slow-path counterexamples (`tests/cases/models/engine-slow-*.evt`) were made from this run. They passed on the engine before its slow-path queue, in the engine testbench's replay mode under Icarus (`test replay: 249 passed, 0 failed` on engine 3), and they pass on the engine with the queue (7dfcc2c) in every replay of `test-engine` and `test-engine-verilator`. The cases that need a filter collision are marked in their title and reach only part of their path at full size.
 
 ## Model of the shifting window
 
@@ -90,4 +90,4 @@ The engine model found three cases where the specification, read as written, let
 
 ## Not checked
 
-Headers 2 and 3 of a batch, and with them the path where a header loses to an earlier pick and is taken again, are not in the engine model. Nor are C1 and C2 as separate steps, or the conditions under which the loop holds its commit. The slow-path runs leave out the hand-off of stored headers to the queue manager, unsafe filter counts and the purge walk finding a lost entry, and the new event lists ran only on the present engine, without the slow-path queue. The outbound link and the core reset are not in the link model. The engine cases in the test inputs are written for the full-size engine with filler entries, and the cases that fill the model's posted list of 3 do not fill the full-size list.
+Headers 2 and 3 of a batch, and with them the path where a header loses to an earlier pick and is taken again, are not in the engine model. Nor are C1 and C2 as separate steps, or the conditions under which the loop holds its commit. The slow-path runs leave out the hand-off of stored headers to the queue manager, unsafe filter counts and the purge walk finding a lost entry, and the RTL's second RAM place of a batch, the direct hand-over of a lone deferral to the search unit and the rule that a waiting post is deferred only with a window hit queued behind it are not in the model. The outbound link and the core reset are not in the link model. The engine cases in the test inputs are written for the full-size engine with filler entries, and the cases that fill the model's posted list of 3 do not fill the full-size list.

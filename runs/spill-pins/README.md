@@ -196,3 +196,12 @@ run-spill-full: 2 passed, 0 failed
 The 414 deleted positions left after S5 are the 16,800 pairs less 16,386 deleted records that compaction closed up, one more than the trigger of 16,385, so compaction started about as soon as it was due and closed the ring up to the live head in one pass. A test with 2,000 pairs, below the trigger, saw no compaction and kept all 2,000 deleted records behind the live head.
 
 The pairs are sent faster than a post can scan, so the unit's input buffer holds its 512 frames for most of the run and the ASIC model replays on its timer (16,537 timer replays in S5 and 32,505 in R7). Every duplicate was dropped by sequence, so this loads the link and nothing else, but the runs check the protocol under a full window for far longer than any other scenario. The plant of S5 (`plant-half` in `run-top-long`, compaction expected after 32 deleted records) fails as it must. R7 has no plant of its own at full size, and its checks are those of spillorder with 64 pairs, whose `plant-ring` fails.
+
+## With the slow-path queue
+
+The first commits of the slow-path queue lost spill rate at the pins. On 152291c every scanning post read its filter count again before the scan, and four engines spilled 9.64 M headers/s with the bus busy 65.6%, against the 10 M required. 60d3033 lets a post whose count was not zero scan at once and gave 9.92 M/s, and 672edd2 hands a lone deferral straight to the search unit instead of through the queue's output register and gave 10.05 M/s. On 7dfcc2c the same scenario gives 10.34 M/s with the bus busy 70.3%, the figure of b19d80b. capacity, spillresetfull, spillcore, spillorder, spillcompact and their plants pass in the same make run.
+
+```
+spillrate: 10.34 M spilled headers/s, 11.63 M records read/s, SRAM bus busy 70.3% of cycles
+spillrate: 26 passed, 0 failed
+```

@@ -92,3 +92,9 @@ Both runs were repeated on commit 7dd25c9, whose engines keep a match row per qu
 The Verilator build of `make run-top-long` had stalled on 2d88757, with gcc at `-Os` on the one 102 MB file that holds the testbench's initial block. b19d80b compiles that file at `-O0` and the rest at `-Os`, and the build takes about 3 minutes. The simulation speed was not affected (50 us of simulated time per second). The rated and spread runs on b19d80b give the figures of 4fe6d80 again: 32.00 M matches/s in each, first-window latency mean 257.2 ns and max 307.7 ns (rated), mean 261.0 ns and max 307.7 ns (spread), none over 400 ns, 63 s of wall time each.
 
 Scenario longsearch still fails (review row E3). The 2,000-entry search holds engine 3 for 22.2 us, its worst header takes 22,319.1 ns, and the completions that it then releases push the worst headers of the other three engines to 512.4, 532.4 and 539.1 ns, all three at 8.00 M matches/s each. The whole make target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch.
+
+## With the slow-path queue, on 7dfcc2c
+
+`make run-top-long` on 7dfcc2c, whose engines defer events that wait behind a search to a slow-path queue and let window hits pass them: rated and spread give 32.00 M matches/s each, first-window latency mean 263.8 ns and max 314.3 ns (rated), mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. The worst header is 6.6 ns later than on b19d80b, the one tx cycle of the registered outbound valid.
+
+Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.3 us against 22.2 us before, because the posts of the rated load behind the search have no window hit queued behind them and so stop instead of being deferred, and its worst header takes 18,399.0 ns. The other engines reach 493.8 to 513.7 ns. The whole target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch.
