@@ -1263,7 +1263,7 @@ module tm_engine #(
     wire slow_direct = slow_push && search_state == SEARCH_IDLE && slow_empty && !insert_pending;
     wire slow_ready_unused;
 
-    tm_engine_fifo #(.WIDTH(143), .ADDR_WIDTH(9)) slow_queue (
+    tm_engine_fifo #(.WIDTH(143), .ADDR_WIDTH(9), .OUTPUT_REGISTER(0)) slow_queue (
         .clk(clk),
         .rst(rst),
         .in_valid(slow_push && !slow_direct),
@@ -1276,16 +1276,19 @@ module tm_engine #(
         .empty(slow_empty)
     );
 
-    // The search registers hold a header for the queue manager until it is taken.
-    assign slow_pop = search_state == SEARCH_IDLE && slow_valid && !insert_pending;
-    wire [1:0] slow_kind = slow_word[141:140];
+    // The queue's head is its block RAM's output, so the kind and scan bits
+    // are registered a cycle before the pop to keep the RAM's clock-to-output
+    // off the search unit's decisions. The search registers hold a header for
+    // the queue manager until it is taken.
+    reg        slow_head_seen;
+    reg  [2:0] slow_head;
+    assign slow_pop = search_state == SEARCH_IDLE && slow_valid && slow_head_seen && !insert_pending;
+    wire [1:0] slow_kind = slow_head[1:0];
 
     // event taken by the search unit
     wire         take = slow_pop || slow_direct;
-    wire [142:0] take_word = slow_direct ? {ending_scan, ending_kind, ending_wild, ending_index, ending_key, ending_id,
-                                           ending_descriptor} : slow_word;
-    wire [1:0]   take_kind = take_word[141:140];
-    wire         take_scan = take_word[142];
+    wire [1:0]   take_kind = slow_direct ? ending_kind : slow_kind;
+    wire         take_scan = slow_direct ? ending_scan : slow_head[2];
 
     // Registers
 
@@ -1323,6 +1326,7 @@ module tm_engine #(
             search_state <= SEARCH_IDLE;
             search_kind <= DEEP;
             slow_walkers <= 10'd0;
+            slow_head_seen <= 1'b0;
             slow_posts <= 10'd0;
             posts_near_full <= 1'b0;
             slow_room <= 1'b0;
@@ -1387,9 +1391,9 @@ module tm_engine #(
 
             if (phase == C0) begin
                 seen_wait <= search_busy || !slow_empty;
+                hit_behind <= hit_behind_comb;
                 seen_hazard <= overflow || !(!qm_full && qm_count < PASS_LIMIT) || near_full || posts_near_full;
                 seen_full_hazard <= near_full || posts_near_full;
-                hit_behind <= hit_behind_comb;
                 seen_held <= !refill_owner;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;
@@ -1488,6 +1492,7 @@ module tm_engine #(
             // not free a place that a sequential matcher would not have had.
             posts_near_full <= {1'b0, posted} + {3'd0, slow_posts} > 13'd2040;
             slow_room <= slow_stored < 10'd500;
+            slow_head_seen <= slow_valid && !slow_pop;
 
             // search unit
             walk_start <= 1'b0;
@@ -1717,17 +1722,19 @@ module tm_engine #(
 
         // the launched event
         scan_first <= search_state == SEARCH_DECIDE || (take && take_kind == POST);
-        if (committing && decided_store) begin
+        slow_head <= slow_word[142:140];
+        if ((committing && decided_store) || slow_direct) begin
             search_key <= ending_key;
             search_wild <= ending_wild;
             search_id <= ending_id;
             search_descriptor <= ending_descriptor;
-        end else if (take) begin
-            search_wild <= take_word[139:138];
-            search_index <= take_word[137:128];
-            search_key <= take_word[127:56];
-            search_id <= take_word[55:32];
-            search_descriptor <= take_word[31:0];
+            search_index <= ending_index;
+        end else if (slow_pop) begin
+            search_wild <= slow_word[139:138];
+            search_index <= slow_word[137:128];
+            search_key <= slow_word[127:56];
+            search_id <= slow_word[55:32];
+            search_descriptor <= slow_word[31:0];
         end
         if (scan_finished) begin
             scan_result_hit <= scan_hit;
