@@ -99,7 +99,7 @@ The latency rule of the top-level testbench leaves out every header that a searc
 
 ``+only=NAME`` runs one case of searchwait after the same set-up. ``+plant=limit`` lowers the limit of the marked headers to 150 ns, below the idle latency. ``test-top`` runs the miss case of searchwait with it and ``run-top-long`` runs longsearch with it, and both runs must fail. ``run-top-long`` also runs longsearch with ``+plant=rate``, a target of 80 M matches/s per engine, which must fail. The unit model serves one event of an engine at a time and holds the engine for a whole search, so ``test-top-self`` requires searchwait and refillsearch to fail on it.
 
-The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, window hits commit past them, and refill is held while a miss or cancel waits or searches. The scenarios give the following results on it (7dfcc2c), searchwait and refillsearch in Icarus and longsearch in Verilator.
+The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, window hits commit past them, and refill is held while a miss or cancel waits or searches. The scenarios give the following results on it (7dfcc2c, and the same on 7de085c), searchwait and refillsearch in Icarus and longsearch in Verilator.
 
 .. table:: Worst marked header on the present engine
 

@@ -143,3 +143,5 @@ coverage-top-alone: 78 passed, 0 failed
 ```
 
 The engine's slow-path queue and search unit added 128 lines. With the unit testbenches the engine is covered at 98.5% and from the top level alone at 95.1%, so the new lines are reached from the pins too, by searchwait and the event lists of the model's counterexamples. The queue manager is again the least covered file from the top level (76.8%), for the reasons given above. The same target on 672edd2, before the filter's registered zero test, gave 92.71% and 90.51%.
+
+The same target on 7de085c, which takes the slow-path queue's output register out, gives 2,395 of 2,582 lines (92.76%) and from the top-level testbench alone 2,335 of 2,578 (90.57%).

@@ -491,6 +491,7 @@ bd62b25 gives the shifting-window engine the slow-path queue: events that wait b
 | 17 | 9e14a8e | 18,616 | 63.3 | 68.8 | 65.0 | 66.7 | queue manager job choice, window room into the RAM pointer write |
 | 18 | 672edd2 | 19,115 | 71.4 | 69.7 | 76.7 | 80.7 | filter RAM read into the search unit's decide, append queue write |
 | 19 | 7dfcc2c | 18,999 | 75.4 | 73.2 | 74.0 | 75.6 | queue manager's full flag into the posted count, commit decode into the append queue |
+| 20 | 7de085c | 18,989 | 76.0 | 74.7 | 78.8 | 78.7 | search walk and slow-path counters into the posted count, queue manager's scan position |
 
 ```
 run 14, seed 3: ERROR: Max frequency for clock 'clk': 55.11 MHz (FAIL at 120.00 MHz)
@@ -516,5 +517,14 @@ run 19, seed 3: ERROR: Max frequency for clock 'clk': 73.98 MHz (FAIL at 120.00 
 Info:   clk-to-q  0.40  0.40 Source seen_overflow_TRELLIS_FF_Q.Q
 Info:      setup  0.00 13.52 Source append_queue.0.15$DPRAM_COMB1.WD
 Info: 2.39 ns logic, 11.13 ns routing
+```
+
+7de085c takes the slow-path queue's output register and bypass out, because the whole design no longer fitted the device (86,028 of 83,640 logic cells after packing), and reads the queue's kind and scan bits from a register of their own a cycle before the pop. Run 20 gives 74.7 to 78.8 MHz with 18,989 logic cells, the best spread of the shifting-window engine since the spill path. Three seeds end at the posted count, from the queue manager's walk flags or the slow-path walker count, and one at the queue manager's scan position, with 9 to 12 ns of routing. Its placement is `run20-seed3.png`.
+
+```
+run 20, seed 3: ERROR: Max frequency for clock 'clk': 78.80 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source slow_walkers_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00 12.69 Source posted_TRELLIS_FF_Q_10.M
+Info: 3.42 ns logic, 9.27 ns routing
 ```
 

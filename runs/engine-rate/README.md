@@ -61,5 +61,7 @@ Each header of the standing pattern misses the window and deep-searches the list
 
 The first slow-path engine (bd62b25, deferring every waiting post) took the stale pattern down to 5.6 M matches/s over 4,000 matches in `test-engine-verilator`, because one scanning post sent every post behind it through the search unit and their headers then missed the window (review row E13). With a waiting post deferred only when a window hit is queued behind it, the pattern is back at 37.0 M/s, against 38.4 before the change.
 
+The same target on 7dfcc2c and on 7de085c gave every figure of the table again.
+
 With a lead of 2 or 4, a header is compared while its receive is still on its way from the append queue through the RAM list to the window top. It misses, stops, and takes its receive an iteration later, and a landing in C0 or C1 replays the whole batch. A trace of lead 2 shows batches of header, post, header, post committing the first header and post, then the same again, then nothing. Taking the second post of a batch into the window as well was tried and measured the same, so it was not kept. Closing this needs either a second window insert on the commit edge or a receive that lands in time to be compared, and it stays open.
 

@@ -199,7 +199,7 @@ The pairs are sent faster than a post can scan, so the unit's input buffer holds
 
 ## With the slow-path queue
 
-The first commits of the slow-path queue lost spill rate at the pins. On 152291c every scanning post read its filter count again before the scan, and four engines spilled 9.64 M headers/s with the bus busy 65.6%, against the 10 M required. 60d3033 lets a post whose count was not zero scan at once and gave 9.92 M/s, and 672edd2 hands a lone deferral straight to the search unit instead of through the queue's output register and gave 10.05 M/s. On 7dfcc2c the same scenario gives 10.34 M/s with the bus busy 70.3%, the figure of b19d80b. capacity, spillresetfull, spillcore, spillorder, spillcompact and their plants pass in the same make run.
+The first commits of the slow-path queue lost spill rate at the pins. On 152291c every scanning post read its filter count again before the scan, and four engines spilled 9.64 M headers/s with the bus busy 65.6%, against the 10 M required. 60d3033 lets a post whose count was not zero scan at once and gave 9.92 M/s, and 672edd2 hands a lone deferral straight to the search unit instead of through the queue's output register and gave 10.05 M/s. On 7dfcc2c the same scenario gives 10.34 M/s with the bus busy 70.3%, the figure of b19d80b. capacity, spillresetfull, spillcore, spillorder, spillcompact and their plants pass in the same make run, and 7de085c gives 10.34 M/s again.
 
 ```
 spillrate: 10.34 M spilled headers/s, 11.63 M records read/s, SRAM bus busy 70.3% of cycles

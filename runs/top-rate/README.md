@@ -97,4 +97,4 @@ Scenario longsearch still fails (review row E3). The 2,000-entry search holds en
 
 `make run-top-long` on 7dfcc2c, whose engines defer events that wait behind a search to a slow-path queue and let window hits pass them: rated and spread give 32.00 M matches/s each, first-window latency mean 263.8 ns and max 314.3 ns (rated), mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. The worst header is 6.6 ns later than on b19d80b, the one tx cycle of the registered outbound valid.
 
-Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.3 us against 22.2 us before, because the posts of the rated load behind the search have no window hit queued behind them and so stop instead of being deferred, and its worst header takes 18,399.0 ns. The other engines reach 493.8 to 513.7 ns. The whole target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch.
+Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.3 us against 22.2 us before, because the posts of the rated load behind the search have no window hit queued behind them and so stop instead of being deferred, and its worst header takes 18,399.0 ns. The other engines reach 493.8 to 513.7 ns. The whole target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch. 7de085c, which takes the slow-path queue's output register out, gave every figure of this section again.
