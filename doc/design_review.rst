@@ -217,7 +217,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A waiting post or resume is deferred only while a window hit is queued behind it in the event queue, and stops otherwise; a hit more than seven events behind is not seen and waits for the slow path
      - ``make rate-engine`` rate_stale; ``test-engine`` slow_path_room
-     - passed for the rate (36.5 M/s); open for hits far behind waiting posts (README known issue 5)
+     - passed for the rate (37.0 M/s at 7de085c); open for hits far behind waiting posts (README known issue 5)
    * - E14
      - Slow-path queue, 2,040 entries posted, a miss deferred, posts P1 to P9 each deferred, then a header that hits the window: with only the posted entries counted as near full, the hit passes and frees an entry, and all nine posts are appended where a sequential matcher rejects P9 (found by the engine model)
      - high
@@ -257,15 +257,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E20
      - Same review: one context with each receive posted two or more events ahead of its header sends posts to the RAM list at one per iteration, so headers miss their posts in flight and the rate could fall to about 22.5 M matches/s
      - medium
-     - Measured with the rated patterns of several leads; the figures decide
-     - ``make rate-engine`` rate_lead
-     - open until measured (README known issue 13)
+     - Two posts of a batch go to the RAM append queue, the second one a cycle after the commit
+     - ``make rate-engine`` rate_lead_2 to rate_lead_64
+     - passed for leads of 8, 32 and 64 (41.2 M matches/s, 22.5 before the fix); open for leads of 2 and 4 (15.0 and 22.5 M/s), whose receives are still on their way into the window (README known issue 13)
    * - E21
      - Same review: a first-window header behind a burst of N posts into a non-empty RAM list waits about 3N + 3 cycles, and behind a miss that waits for refill to fill a window with room about 38 cycles; the arrival envelope counts appended posts as free
      - medium
-     - Measured; the envelope in the interface document must then count posts into RAM, or the loop must take more than one such post per iteration
+     - Two posts per batch into RAM (row E20) shortened it; the envelope in the interface document does not yet count posts into RAM
      - ``test-engine`` post_burst_latency
-     - open until measured (README known issue 5)
+     - open: 12, 16 and 24 cycles behind 4, 8 and 16 posts (16, 28 and 52 before), 38 to 42 cycles behind a miss that waits for refill (README known issue 5)
    * - E22
      - Same review: a pointer error that loses more than 32 entries leaves their RAM slots out of use until a core reset, so the list can run out of slots below 2,048 posted entries, where no outcome is specified
      - low

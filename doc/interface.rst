@@ -103,7 +103,7 @@ The idle latency ``L`` is 212.4 to 226.7 ns (the specification's Latency section
 
 The measured burst therefore sets the envelope. On an idle unit, 13 back-to-back first-window headers into one engine, followed by one header every 25 ns, complete within 393.4 ns at every phase that was run, a burst of 14 reached 401.0 ns at some phases even before the registered outbound valid added 6.7 ns, and headers every 20 ns after a burst let the backlog grow because not every frame is full.
 
-Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. The envelope that the ASIC must respect (assumed) is a token bucket over these events: the ASIC holds at most ``B`` tokens, earns one every 25 ns and spends one on every such event, and sends the event only while it holds a whole token. In any interval of length ``T`` there are then no more than ``B + T / 25 ns`` such events. A burst of ``N`` at one frame per 13.3 ns is allowed while ``B - N + (N - 1) x 13.3 / 25 >= 0``, that is ``B >= 1 + (N - 1) x 0.467``. For ``N = 13`` this gives ``B = 6.6``.
+Every event that completes at once takes an outbound slot, not only a header. Cancels, resumes, rejected posts and posts that take a stored header count as well. Posts that are appended to the posted list produce no completion and only lengthen the spacing. That holds for a few posts only. An engine takes two posts per iteration into a posted list that already reaches into block RAM, so a first-window header behind 4, 8 or 16 posts sent back to back leaves the engine 12, 16 and 24 core cycles after it arrived, against 11 for a header behind none, and the envelope below does not count such bursts of posts (review row E21). The envelope that the ASIC must respect (assumed) is a token bucket over these events: the ASIC holds at most ``B`` tokens, earns one every 25 ns and spends one on every such event, and sends the event only while it holds a whole token. In any interval of length ``T`` there are then no more than ``B + T / 25 ns`` such events. A burst of ``N`` at one frame per 13.3 ns is allowed while ``B - N + (N - 1) x 13.3 / 25 >= 0``, that is ``B >= 1 + (N - 1) x 0.467``. For ``N = 13`` this gives ``B = 6.6``.
 
 .. table:: Arrival envelope (assumed)
 
