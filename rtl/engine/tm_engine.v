@@ -2,8 +2,8 @@
 // and the loop takes batches of up to four of them in a fixed four-cycle
 // iteration: compare against the window, select first matches, resolve
 // conflicts and the committing prefix, commit. Deep searches, cancel searches
-// and unexpected-list scans run beside the loop one at a time, and refill
-// moves the head of the RAM list into the window whenever no search holds it.
+// and unexpected-list scans run beside the loop one at a time in the search
+// unit (tm_engine_search), which also runs refill of the window.
 
 module tm_engine #(
     parameter ENGINE = 0
@@ -67,25 +67,12 @@ module tm_engine #(
     localparam [1:0] LAUNCH = 2'd3;
 
     localparam [2:0] DEEP = 3'd0;
-    localparam [2:0] CANCEL_SEARCH = 3'd1;
     localparam [2:0] SCAN = 3'd2;
     localparam [2:0] PURGE = 3'd3;
-    localparam [2:0] APPEND = 3'd4;
     localparam [2:0] RESUME_JOB = 3'd5;
-    localparam [2:0] OVERFLOW_JOB = 3'd6;
-    localparam [2:0] REJECT_JOB = 3'd7;
 
     localparam [3:0] SEARCH_IDLE = 4'd0;
-    localparam [3:0] SEARCH_FLUSH = 4'd1;
-    localparam [3:0] SEARCH_DRAIN = 4'd2;
-    localparam [3:0] SEARCH_START = 4'd3;
-    localparam [3:0] SEARCH_WALK = 4'd4;
-    localparam [3:0] SEARCH_SCAN = 4'd5;
-    localparam [3:0] SEARCH_RESULT = 4'd6;
-    localparam [3:0] SEARCH_RESTART = 4'd7;
     localparam [3:0] SEARCH_LOOKUP = 4'd8;
-    localparam [3:0] SEARCH_DECIDE = 4'd9;
-    localparam [3:0] SEARCH_READ = 4'd10;
 
     // Waiting headers may all need a place in the unexpected list, so window
     // hits pass them only while this many places are free.
@@ -145,20 +132,14 @@ module tm_engine #(
     reg [3:0]  queue_count;
 
     // Search state seen by the loop
-    reg [3:0]   search_state;
-    reg [2:0]   search_kind;
+    wire [3:0]  search_state;
+    wire [2:0]  search_kind;
     wire        search_busy = search_state != SEARCH_IDLE;
 
     // Slow-path queue
-    wire         slow_valid;
-    wire [142:0] slow_word;
-    wire         slow_pop;
-    wire [9:0]   slow_stored;
     wire         slow_empty;
-    reg  [9:0]   slow_walkers;
-    reg  [9:0]   slow_posts;
-    reg          posts_near_full;
-    reg          slow_room;
+    wire         posts_near_full;
+    wire         slow_room;
 
     reg        lookup_pending;
     reg [2:0]  lookup_slot;
@@ -723,9 +704,9 @@ module tm_engine #(
 
     reg [3:0]  staged;
     reg  [255:0] staged_word;
-    reg        side_valid;
-    reg [63:0] side_word;
-    reg        side_entry_lost;
+    wire       side_valid;
+    wire [63:0] side_word;
+    wire       side_entry_lost;
     wire       output_ready;
     wire [9:0] output_stored;
     wire       output_empty_unused;
@@ -755,9 +736,12 @@ module tm_engine #(
     reg         armed_single;
     reg         armed_double;
 
+    reg         second_pending;
+    reg  [97:0] second_entry;
+
     // Posted list
 
-    reg         walk_start;
+    wire        walk_start;
     wire        walk_enable;
     wire        item_valid;
     wire        item_ready;
@@ -767,14 +751,14 @@ module tm_engine #(
     wire [10:0] item_next;
     wire        item_pointer_single, item_pointer_double;
     wire        walk_done;
-    reg         remove_valid;
-    reg  [10:0] remove_index;
-    reg         remove_has_previous;
-    reg  [10:0] remove_previous;
-    reg  [10:0] remove_next;
-    reg         truncate_valid;
-    reg  [10:0] truncate_index;
-    reg  [11:0] truncate_count;
+    wire        remove_valid;
+    wire [10:0] remove_index;
+    wire        remove_has_previous;
+    wire [10:0] remove_previous;
+    wire [10:0] remove_next;
+    wire        truncate_valid;
+    wire [10:0] truncate_index;
+    wire [11:0] truncate_count;
     wire        free_single, free_double;
     wire        tail_held;
 
@@ -816,14 +800,13 @@ module tm_engine #(
 
     // Queue manager
 
-    reg         scan_request;
+    wire        scan_request;
     wire        scan_ready;
-    reg  [71:0] search_key;
-    reg  [1:0]  search_wild;
-    reg  [23:0] search_id;
-    reg  [31:0] search_descriptor;
-    reg  [9:0]  search_index;
-    reg         search_full;
+    wire [71:0] search_key;
+    wire [1:0]  search_wild;
+    wire [23:0] search_id;
+    wire [31:0] search_descriptor;
+    wire [9:0]  search_index;
     wire        scan_done;
     wire        scan_hit;
     wire [23:0] scan_sequence;
@@ -876,105 +859,17 @@ module tm_engine #(
     assign posted_count = posted;
     assign unexpected_count = qm_count;
 
-    // Search walk: a taken item, then the item with its compare result
+    // Search unit outputs
 
-    wire        walking = search_state == SEARCH_WALK;
-    reg         taken_valid;
-    reg  [10:0] taken_index;
-    reg  [97:0] taken_data;
-    reg         taken_single, taken_double, taken_pointer_single, taken_pointer_double;
-    reg  [10:0] taken_next;
-    reg         judged_valid;
-    reg         judged_match;
-    reg  [10:0] judged_index;
-    reg  [23:0] judged_data;
-    reg         judged_single, judged_double, judged_pointer_single, judged_pointer_double;
-    reg  [10:0] judged_next;
-    reg         previous_valid;
-    reg  [10:0] previous_index;
-    reg  [11:0] kept;
-    reg         truncated;
-
-    // A deep search matches with the entry's wildcards, a cancel search by context and handle.
-    wire taken_match = search_kind == PURGE ? 1'b0
-        : search_kind == CANCEL_SEARCH
-        ? taken_data[97:82] == search_key[71:56] && taken_data[23:0] == search_id
-        : taken_data[97:82] == search_key[71:56]
-          && (taken_data[25] || taken_data[81:58] == search_key[55:32])
-          && (taken_data[24] || taken_data[57:26] == search_key[31:0]);
-
-    wire judged_lost = walking && judged_valid && judged_double;
-    wire judged_hit = walking && judged_valid && !judged_double && judged_match;
-    wire judged_pass = walking && judged_valid && !judged_double && !judged_match;
-    wire walk_stall = (judged_lost || judged_hit) && (side_valid || lost_valid);
-    wire walk_over = walking && !walk_start && walk_done && !item_valid && !taken_valid && !judged_valid;
-
-    // Search results
-
-    reg         second_pending;
-    reg  [97:0] second_entry;
-
-    reg         scan_result_hit;
-    reg  [23:0] scan_result_sequence;
-    reg         scan_first;
-    wire        scan_finished = search_state == SEARCH_SCAN && scan_done;
-    wire        in_result = search_state == SEARCH_RESULT;
-
-    wire result_store = search_kind == DEEP && !qm_full;
-    reg         purge_found;
-    wire result_append = (search_kind == SCAN && !scan_result_hit && !search_full)
-                         || (search_kind == PURGE && purge_found) || search_kind == APPEND;
-    wire result_side = !result_store && !result_append;
-    wire append_room = append_count < 4'd8;
-    wire search_walks = search_kind == DEEP || search_kind == CANCEL_SEARCH || search_kind == PURGE;
-    // A post from the search unit lands in the window only before C2, so that
-    // a miss of the batch sees it or stops, and never while a miss or cancel
-    // waits behind it, because their searches read the RAM list alone. The
-    // test uses registers only and keeps the commit decode out of it.
-    wire result_to_window = ram_empty && room && slow_walkers == 10'd0 && !second_pending
-                            && (phase == IDLE || phase == C0 || phase == C1);
-    wire result_go = in_result && (result_side ? !side_valid && !lost_valid
-                                  : result_store ? !insert_pending
-                                  : (result_to_window || append_room) && !second_pending);
-    wire search_store = result_go && result_store;
-    wire search_append_window = result_go && result_append && result_to_window;
-    wire search_append_queue = result_go && result_append && !result_to_window;
-
-    // Refill
-
-    // Refill is held while a miss or cancel waits in the slow-path queue, so
-    // that the window it missed stays a prefix of the list until its search.
-    wire refill_owner = slow_walkers == 10'd0
-                        && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
-                            || search_state == SEARCH_LOOKUP || search_state == SEARCH_READ
-                            || search_state == SEARCH_DECIDE
-                            || (in_result && !search_walks));
-    wire launch_holds = decided_launch && decided_launch_walker;
-    // Landing waits on the edge that ends C2, because the resolve stage
-    // has already judged the misses against the RAM head.
-    wire window_insert_loop;
-    wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
-
-    wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
-    // The list takes an append and a head removal in one cycle only while it
-    // holds two entries or more.
-    wire refill_item = refill_owner && item_valid && !(list_append && list_count <= 12'd1);
-    wire refill_truncate = refill_item && item_pointer_double && !truncated && !list_append;
-    wire refill_lost = refill_item && !refill_truncate && item_double && side_free;
-    wire refill_land = refill_item && !refill_truncate && !item_double && room && landing_phase
-                       && !window_insert_loop && !search_append_window;
-
-    wire taken_ready = !walk_stall && !judged_hit;
-    assign walk_enable = walking || (refill_owner && room);
-    assign item_ready = walking ? taken_ready : (refill_land || refill_lost);
-
-    // The window is full while a tail item waits to land, and appends wait on
-    // that item, so the refill walk starts again to let the appends through.
-    // The same holds while refill is held for a waiting miss or cancel.
-    wire walker_busy = search_state == SEARCH_FLUSH || search_state == SEARCH_DRAIN
-                       || search_state == SEARCH_START || walking || search_state == SEARCH_RESTART
-                       || (in_result && search_walks);
-    wire refill_flush = !walker_busy && !walk_start && (!room || !refill_owner) && tail_held && append_count != 4'd0;
+    wire        scan_result_hit;
+    wire        search_store;
+    wire        search_append_window;
+    wire        search_append_queue;
+    wire        refill_owner;
+    wire        refill_land;
+    wire        walk_corrected;
+    wire        side_result;
+    wire        window_insert_loop;
 
     // Commit
 
@@ -1145,10 +1040,6 @@ module tm_engine #(
         .empty(output_empty_unused)
     );
 
-    wire side_walk = walking && !walk_stall && (judged_hit || judged_lost);
-    wire side_result = result_go && result_side;
-    wire side_load = lost_valid || side_walk || side_result || refill_lost;
-
     // Window and list commands
 
     reg [31:0] decided_remove_mask;
@@ -1182,26 +1073,6 @@ module tm_engine #(
             window_entry = {1'b0, search_wild, search_key, search_id};
         else
             window_entry = {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
-
-        if (walking) begin
-            remove_valid = !walk_stall && (judged_lost || judged_hit);
-            remove_index = judged_index;
-            remove_has_previous = previous_valid;
-            remove_previous = previous_index;
-            remove_next = judged_next;
-            truncate_valid = judged_pass && judged_pointer_double;
-            truncate_index = judged_index;
-            truncate_count = kept + 12'd1;
-        end else begin
-            remove_valid = refill_land || refill_lost;
-            remove_index = item_index;
-            remove_has_previous = 1'b0;
-            remove_previous = previous_index;
-            remove_next = item_next;
-            truncate_valid = refill_truncate;
-            truncate_index = item_index;
-            truncate_count = 12'd1;
-        end
     end
 
     // Next values of the counters
@@ -1254,41 +1125,91 @@ module tm_engine #(
     wire [1:0]  ending_kind = batch_kind[ending_position * 2 +: 2];
     wire        ending_scan = decided_scan[ending_position];
 
-    // Slow-path queue
+    // Search unit and refill
 
-    // A deferral that finds the search unit idle and the queue empty goes
-    // straight into the search registers, a cycle earlier than through the
-    // queue, which every lone scan of the spill rate pays.
-    wire slow_push = committing && decided_launch;
-    wire slow_direct = slow_push && search_state == SEARCH_IDLE && slow_empty && !insert_pending;
-    wire slow_ready_unused;
-
-    tm_engine_fifo #(.WIDTH(143), .ADDR_WIDTH(9), .OUTPUT_REGISTER(0)) slow_queue (
+    tm_engine_search #(.ENGINE(ENGINE)) search (
         .clk(clk),
         .rst(rst),
-        .in_valid(slow_push && !slow_direct),
-        .in_ready(slow_ready_unused),
-        .in_data({ending_scan, ending_kind, ending_wild, ending_index, ending_key, ending_id, ending_descriptor}),
-        .out_valid(slow_valid),
-        .out_ready(slow_pop),
-        .out_data(slow_word),
-        .stored(slow_stored),
-        .empty(slow_empty)
+        .phase(phase),
+        .committing(committing),
+        .decided_store(decided_store),
+        .decided_launch(decided_launch),
+        .decided_launch_walker(decided_launch_walker),
+        .ending_scan(ending_scan),
+        .ending_kind(ending_kind),
+        .ending_wild(ending_wild),
+        .ending_index(ending_index),
+        .ending_key(ending_key),
+        .ending_id(ending_id),
+        .ending_descriptor(ending_descriptor),
+        .overflow(overflow),
+        .post_reject(post_reject),
+        .posted(posted),
+        .second_pending(second_pending),
+        .append_count(append_count),
+        .ram_empty(ram_empty),
+        .room(room),
+        .window_insert_loop(window_insert_loop),
+        .drain(drain),
+        .drain_commit(drain_commit),
+        .drain_staged(drain_staged),
+        .insert_pending(insert_pending),
+        .qm_full(qm_full),
+        .qm_count(qm_count),
+        .search_lookup(search_lookup),
+        .lookup_zero(lookup_zero),
+        .scan_request(scan_request),
+        .scan_ready(scan_ready),
+        .scan_done(scan_done),
+        .scan_hit(scan_hit),
+        .scan_sequence(scan_sequence),
+        .lost_valid(lost_valid),
+        .lost_sequence(lost_sequence),
+        .list_append(list_append),
+        .list_count(list_count),
+        .walk_start(walk_start),
+        .walk_enable(walk_enable),
+        .item_valid(item_valid),
+        .item_ready(item_ready),
+        .item_index(item_index),
+        .item_data(item_data),
+        .item_single(item_single),
+        .item_double(item_double),
+        .item_next(item_next),
+        .item_pointer_single(item_pointer_single),
+        .item_pointer_double(item_pointer_double),
+        .walk_done(walk_done),
+        .tail_held(tail_held),
+        .remove_valid(remove_valid),
+        .remove_index(remove_index),
+        .remove_has_previous(remove_has_previous),
+        .remove_previous(remove_previous),
+        .remove_next(remove_next),
+        .truncate_valid(truncate_valid),
+        .truncate_index(truncate_index),
+        .truncate_count(truncate_count),
+        .search_state(search_state),
+        .search_kind(search_kind),
+        .search_key(search_key),
+        .search_wild(search_wild),
+        .search_id(search_id),
+        .search_descriptor(search_descriptor),
+        .search_index(search_index),
+        .scan_result_hit(scan_result_hit),
+        .search_store(search_store),
+        .search_append_window(search_append_window),
+        .search_append_queue(search_append_queue),
+        .refill_owner(refill_owner),
+        .refill_land(refill_land),
+        .walk_corrected(walk_corrected),
+        .slow_empty(slow_empty),
+        .slow_room(slow_room),
+        .posts_near_full(posts_near_full),
+        .side_valid(side_valid),
+        .side_word(side_word),
+        .side_entry_lost(side_entry_lost),
+        .side_result(side_result)
     );
-
-    // The queue's head is its block RAM's output, so the kind and scan bits
-    // are registered a cycle before the pop to keep the RAM's clock-to-output
-    // off the search unit's decisions. The search registers hold a header for
-    // the queue manager until it is taken.
-    reg        slow_head_seen;
-    reg  [2:0] slow_head;
-    assign slow_pop = search_state == SEARCH_IDLE && slow_valid && slow_head_seen && !insert_pending;
-    wire [1:0] slow_kind = slow_head[1:0];
-
-    // event taken by the search unit
-    wire         take = slow_pop || slow_direct;
-    wire [1:0]   take_kind = slow_direct ? ending_kind : slow_kind;
-    wire         take_scan = slow_direct ? ending_scan : slow_head[2];
 
     // Registers
 
@@ -1321,24 +1242,7 @@ module tm_engine #(
             armed_single <= 1'b0;
             armed_double <= 1'b0;
             staged <= 4'b0000;
-            side_valid <= 1'b0;
             insert_pending <= 1'b0;
-            search_state <= SEARCH_IDLE;
-            search_kind <= DEEP;
-            slow_walkers <= 10'd0;
-            slow_head_seen <= 1'b0;
-            slow_posts <= 10'd0;
-            posts_near_full <= 1'b0;
-            slow_room <= 1'b0;
-            search_full <= 1'b0;
-            purge_found <= 1'b0;
-            scan_request <= 1'b0;
-            walk_start <= 1'b0;
-            taken_valid <= 1'b0;
-            judged_valid <= 1'b0;
-            truncated <= 1'b0;
-            previous_valid <= 1'b0;
-            kept <= 12'd0;
             event_pulses <= 8'd0;
         end else begin
             // event queue
@@ -1391,9 +1295,9 @@ module tm_engine #(
 
             if (phase == C0) begin
                 seen_wait <= search_busy || !slow_empty;
-                hit_behind <= hit_behind_comb;
                 seen_hazard <= overflow || !(!qm_full && qm_count < PASS_LIMIT) || near_full || posts_near_full;
                 seen_full_hazard <= near_full || posts_near_full;
+                hit_behind <= hit_behind_comb;
                 seen_held <= !refill_owner;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;
@@ -1470,10 +1374,6 @@ module tm_engine #(
             if (committing)
                 for (k = 0; k < 4; k = k + 1)
                     staged[k] <= decided[k] && decided_type[k * 4 +: 4] != 4'd0 && !(k == 0 && drain_commit);
-            if (drain && !drain_commit && !drain_staged)
-                side_valid <= 1'b0;
-            if (side_load)
-                side_valid <= 1'b1;
 
             // header to the queue manager
             if (insert_push)
@@ -1483,127 +1383,6 @@ module tm_engine #(
 
             posted <= posted_next;
 
-            // slow-path queue
-            slow_walkers <= slow_walkers + {9'd0, slow_push && !slow_direct && decided_launch_walker}
-                            - {9'd0, slow_pop && (slow_kind == HEADER || slow_kind == CANCEL)};
-            slow_posts <= slow_posts + {9'd0, slow_push && !slow_direct && ending_kind == POST}
-                          - {9'd0, slow_pop && slow_kind == POST};
-            // Waiting posts count as posted, because a hit that passes them must
-            // not free a place that a sequential matcher would not have had.
-            posts_near_full <= {1'b0, posted} + {3'd0, slow_posts} > 13'd2040;
-            slow_room <= slow_stored < 10'd500;
-            slow_head_seen <= slow_valid && !slow_pop;
-
-            // search unit
-            walk_start <= 1'b0;
-            scan_request <= 1'b0;
-            case (search_state)
-                SEARCH_IDLE:
-                    if (take) begin
-                        case (take_kind)
-                            HEADER: begin
-                                search_kind <= overflow ? OVERFLOW_JOB : DEEP;
-                                search_state <= overflow ? SEARCH_RESULT : SEARCH_FLUSH;
-                            end
-                            POST: begin
-                                search_kind <= post_reject ? REJECT_JOB : take_scan ? SCAN : REJECT_JOB;
-                                search_state <= post_reject ? SEARCH_RESULT : take_scan ? SEARCH_SCAN : SEARCH_LOOKUP;
-                                scan_request <= !post_reject && take_scan;
-                            end
-                            CANCEL: begin
-                                search_kind <= CANCEL_SEARCH;
-                                search_state <= SEARCH_FLUSH;
-                            end
-                            default: begin
-                                search_kind <= RESUME_JOB;
-                                search_state <= SEARCH_RESULT;
-                            end
-                        endcase
-                    end
-                SEARCH_LOOKUP:
-                    if (search_lookup)
-                        search_state <= SEARCH_READ;
-                SEARCH_READ:
-                    search_state <= SEARCH_DECIDE;
-                // With no header stored the count is not used, because the
-                // counters may still be clearing after a reset.
-                SEARCH_DECIDE:
-                    if (lookup_zero || qm_count == 16'd0) begin
-                        search_kind <= posted >= 12'd2048 ? PURGE : APPEND;
-                        search_state <= posted >= 12'd2048 ? SEARCH_FLUSH : SEARCH_RESULT;
-                    end else begin
-                        search_kind <= SCAN;
-                        search_state <= SEARCH_SCAN;
-                        scan_request <= 1'b1;
-                    end
-                SEARCH_FLUSH: begin
-                    walk_start <= 1'b1;
-                    search_state <= SEARCH_DRAIN;
-                end
-                SEARCH_DRAIN:
-                    if (append_count == 4'd0 && !walk_start) begin
-                        walk_start <= 1'b1;
-                        search_state <= SEARCH_START;
-                    end
-                SEARCH_START:
-                    search_state <= SEARCH_WALK;
-                SEARCH_WALK:
-                    if (judged_hit && !walk_stall)
-                        search_state <= SEARCH_RESTART;
-                    else if (walk_over)
-                        search_state <= SEARCH_RESULT;
-                SEARCH_SCAN: begin
-                    if (scan_request && !scan_ready)
-                        scan_request <= 1'b1;
-                    if (scan_finished && !scan_hit && search_full) begin
-                        search_kind <= PURGE;
-                        search_state <= SEARCH_FLUSH;
-                    end else if (scan_finished)
-                        search_state <= SEARCH_RESULT;
-                end
-                SEARCH_RESULT:
-                    if (result_go)
-                        search_state <= search_walks ? SEARCH_RESTART : SEARCH_IDLE;
-                // restart, and the unused codes
-                default: begin
-                    walk_start <= 1'b1;
-                    search_state <= SEARCH_IDLE;
-                end
-            endcase
-            if (refill_flush)
-                walk_start <= 1'b1;
-            if (scan_first)
-                search_full <= posted >= 12'd2048;
-
-            // An entry found lost while a post waits, by its purge walk or
-            // by refill during its scan, was never posted for the reference,
-            // so it leaves room for the post.
-            if (scan_first)
-                purge_found <= 1'b0;
-            else if ((side_walk && judged_lost) || refill_lost)
-                purge_found <= 1'b1;
-
-            // search walk pipeline
-            if (walk_start || !walking || (judged_hit && !walk_stall)) begin
-                taken_valid <= 1'b0;
-                judged_valid <= 1'b0;
-            end else if (!walk_stall) begin
-                taken_valid <= item_valid && taken_ready;
-                judged_valid <= taken_valid;
-            end
-            if (walk_start) begin
-                previous_valid <= 1'b0;
-                kept <= 12'd0;
-            end else if (judged_pass && !walk_stall) begin
-                previous_valid <= 1'b1;
-                previous_index <= judged_index;
-                kept <= kept + 12'd1;
-            end
-            if (walk_start || (item_valid && item_ready))
-                truncated <= 1'b0;
-            else if (truncate_valid)
-                truncated <= 1'b1;
-
             // pulses
             event_pulses[0] <= drain && drain_word[63:60] == MATCH_ON_ARRIVAL;
             event_pulses[1] <= drain && drain_word[63:60] == MATCH_ON_POST;
@@ -1611,7 +1390,7 @@ module tm_engine #(
             event_pulses[3] <= drain && drain_word[63:60] == HEADER_OVERFLOW;
             event_pulses[4] <= drain && drain_word[63:60] == POST_REJECTED;
             event_pulses[5] <= (refill_land && (item_single || item_pointer_single))
-                               || (walking && judged_valid && !walk_stall && (judged_single || judged_pointer_single))
+                               || walk_corrected
                                || free_single || qm_single;
             event_pulses[6] <= drain && drain_word[63:60] == ENTRY_LOST && drain_entry_lost;
             event_pulses[7] <= qm_double || free_double || truncate_valid;
@@ -1689,82 +1468,11 @@ module tm_engine #(
         if (committing)
             staged_word <= commit_word;
 
-        // completions of searches and refill, one at a time
-        if (side_load) begin
-            side_entry_lost <= 1'b0;
-            if (lost_valid) begin
-                side_word <= word(ENTRY_LOST, 2'd2, 24'd0, lost_sequence);
-            end else if (side_walk && judged_lost) begin
-                side_word <= word(ENTRY_LOST, 2'd2, judged_data[23:0], 24'd0);
-                side_entry_lost <= 1'b1;
-            end else if (side_walk) begin
-                if (search_kind == CANCEL_SEARCH)
-                    side_word <= word(CANCEL_DONE, {1'b0, judged_single}, judged_data[23:0], 24'd0);
-                else
-                    side_word <= word(MATCH_ON_ARRIVAL, {1'b0, judged_single}, judged_data[23:0], search_id);
-            end else if (side_result) begin
-                case (search_kind)
-                    DEEP, OVERFLOW_JOB: side_word <= word(HEADER_OVERFLOW, 2'd0, 24'd0, search_id);
-                    CANCEL_SEARCH: side_word <= word(CANCEL_MISS, 2'd0, search_id, 24'd0);
-                    RESUME_JOB: side_word <= word(RESUME_DONE, 2'd0, 24'd0, 24'd0);
-                    REJECT_JOB: side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
-                    default:
-                        if (search_kind == SCAN && scan_result_hit)
-                            side_word <= word(MATCH_ON_POST, 2'd0, search_id, scan_result_sequence);
-                        else
-                            side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
-                endcase
-            end else begin
-                side_word <= word(ENTRY_LOST, 2'd2, item_data[23:0], 24'd0);
-                side_entry_lost <= 1'b1;
-            end
-        end
-
-        // the launched event
-        scan_first <= search_state == SEARCH_DECIDE || (take && take_kind == POST);
-        slow_head <= slow_word[142:140];
-        if ((committing && decided_store) || slow_direct) begin
-            search_key <= ending_key;
-            search_wild <= ending_wild;
-            search_id <= ending_id;
-            search_descriptor <= ending_descriptor;
-            search_index <= ending_index;
-        end else if (slow_pop) begin
-            search_wild <= slow_word[139:138];
-            search_index <= slow_word[137:128];
-            search_key <= slow_word[127:56];
-            search_id <= slow_word[55:32];
-            search_descriptor <= slow_word[31:0];
-        end
-        if (scan_finished) begin
-            scan_result_hit <= scan_hit;
-            scan_result_sequence <= scan_sequence;
-        end
-
         // append queue entries
         if (push)
             append_queue[append_write] <= push_entry;
         if (second_push)
             second_entry <= second_place;
-
-        // search walk items
-        if (!walk_stall) begin
-            taken_index <= item_index;
-            taken_data <= item_data;
-            taken_single <= item_single;
-            taken_double <= item_double;
-            taken_pointer_single <= item_pointer_single;
-            taken_pointer_double <= item_pointer_double;
-            taken_next <= item_next;
-            judged_match <= taken_match;
-            judged_index <= taken_index;
-            judged_data <= taken_data[23:0];
-            judged_single <= taken_single;
-            judged_double <= taken_double;
-            judged_pointer_single <= taken_pointer_single;
-            judged_pointer_double <= taken_pointer_double;
-            judged_next <= taken_next;
-        end
     end
 
 endmodule
