@@ -47,14 +47,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 with the new status registers (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, ee80f19 | met |
 | SRAM controller at 167 MHz alone | 179.7 MHz sram, 138.5 MHz core side (target 120), capture 417.7 MHz, I/O registers in the I/O cells, as wired in the top level | `make ooc-sram pins-sram`, 58d0370 | met |
 | Every clock met in the full device, hold too, on four seeds | seven seeds routed; the last, seed 2 of cf2e497 with the rx reset locked: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; with the spill path (54b5c92, 97% of the logic cells) four seeds placed and none finished routing in about 4 h; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh, runs/pnr-eighth | open |
-| Design fits the device | does not fit: 85,424 of 83,640 logic cells (102.1%) and 176 of 208 EBR after packing with the slow-path queue (7de085c), against 81,353 (97.3%) and 160 EBR before it (628cf04); 81,193 (97%) on 54b5c92, which placed on four seeds and did not finish routing in about 4 h (runs/pnr-eighth) | `test-pack` at 7de085c, runs/pnr-eighth | missed, a listed miss of CI (known issue 6) |
+| Design fits the device | does not fit: 86,136 of 83,640 logic cells (103.0%) and 176 of 208 EBR after packing at 832c074, and 85,424 (102.1%) at 7de085c, the same logic before the search unit became a module of its own and mapped differently by the synthesis, against 81,353 (97.3%) and 160 EBR before it (628cf04); 81,193 (97%) on 54b5c92, which placed on four seeds and did not finish routing in about 4 h (runs/pnr-eighth) | `test-pack` at 832c074 and 7de085c, runs/pnr-eighth | missed, a listed miss of CI (known issue 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
-| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 628cf04 | met |
+| No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 92.76% (2,395 of 2,582 lines) over the top-level and unit testbenches; the top-level testbench alone 90.57% (2,335 of 2,578), checked by the same target | `make coverage`, runs/coverage, 7de085c | met |
 | Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
-| CI on a clean clone within 20 minutes | 231,379 checks passed, 0 failed, and 52 failing checks in the eight listed misses (three engine tests in Icarus and in Verilator, two top-level scenarios, known issue 5), 6 min 42 s wall | `.ci/run` at 628cf04 | met, with listed misses |
+| CI on a clean clone within 20 minutes | 521,144 checks passed, 0 failed, and 51 failing checks in the 15 listed misses (latency and rate tests of the engine in Icarus and Verilator, scenario refillsearch, and the fit check of the pack, known issues 5, 6 and 13), 5 min 35 s wall | `.ci/run` at 832c074 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
@@ -66,7 +66,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 3. **The engine is larger than the plan** (R13). With the full check from registers the present engine and its queue manager are 16,893 logic cells in a flat synthesis (run 10, a72ea88), and the third fixed-slot engine 21,301 (run 11). The purge walk at a full list (review row E11) adds 219 LUT4 per engine (1f0087a). Before that: 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. With the spill path the engine and its queue manager are 17,818 logic cells alone (99d1308), the whole design packs at 98.4% of the logic cells (9c4fa7f), and the field upgrade (a tenth more engine and queue-manager logic, about 7,000 cells) no longer fits. The second fixed-slot engine is 21,244 cells with the same queue manager, so it cannot replace the present one until both shrink. The slow-path queue, with its second RAM place and the hand-over to the search unit, adds about 800 LUT4 and 4 EBR per engine (14,656 LUT4 and 42 EBR in synthesis at 7de085c, against 13,830 and 38 at 628cf04).
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst).
 5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. What remains, each a listed miss: a hit behind five misses takes 22 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,600 to 7,800 cycles behind an 8,000-cycle search); in one arrival phase a hit that follows a scanning post through the input FIFO register takes 12 cycles (r8_latency in Verilator); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window 38 to 42 cycles (post_burst_latency, review row E21); and refill is held while a miss or cancel waits or searches, so a header whose receive becomes the 32nd live entry during a 2,000-entry search waits about 1,950 cycles, and 22.3 us at the pins (refill_during_search and scenario refillsearch, review row E2). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Scenario longsearch of make run-top-long (review row E3) still fails: the posts behind a 22 us search have no window hit behind them, so they wait, the engine takes no event for 18.3 us, and its completions then push headers of the other engines to 494 to 514 ns. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which removes the refill hold and the lone searches, is not built.
-6. **The design no longer fits the device, the spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** With the engines' slow-path queue the whole design packs into 85,424 of 83,640 logic cells (102.1%, 7de085c), so `test-pack` fails its fit check, which is a listed miss of CI, and no place and route can run. Removing the queue's output register and reusing the store path's registers for the hand-over took back about 200 LUT4 per engine (86,028 before, a484638). Before the queue the design packed at 97.3% and still did not route. Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins (make run-top-long at b19d80b, runs/spill-pins) one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (again at 7de085c, with the slow-path queue, after 9.64 and 9.92 M/s on two earlier commits of it). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. With the return groups a queue manager is 3,994 LUT4 alone (1,478 before the spill path, 2,500 planned), and before the slow-path queue the design packed into 81,353 of 83,640 logic cells (97.3%, 628cf04), which left no room for the field upgrade and did not route in about 4 h on any of four seeds (item 1). The design must shrink by several thousand cells, mainly in the engines, before it fits with the field upgrade and routes. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator (make run-top-long at b19d80b), and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
+6. **The design no longer fits the device, the spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** With the engines' slow-path queue the whole design packs into 86,136 of 83,640 logic cells (103.0%, 832c074, and 85,424 at 7de085c before the search unit became a module of its own, which moves no logic but changes the mapping), so `test-pack` fails its fit check, which is a listed miss of CI, and no place and route can run. Removing the queue's output register and reusing the store path's registers for the hand-over took back about 200 LUT4 per engine (86,028 before, a484638). Before the queue the design packed at 97.3% and still did not route. Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins (make run-top-long at b19d80b, runs/spill-pins) one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (again at 7de085c, with the slow-path queue, after 9.64 and 9.92 M/s on two earlier commits of it). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. With the return groups a queue manager is 3,994 LUT4 alone (1,478 before the spill path, 2,500 planned), and before the slow-path queue the design packed into 81,353 of 83,640 logic cells (97.3%, 628cf04), which left no room for the field upgrade and did not route in about 4 h on any of four seeds (item 1). The design must shrink by several thousand cells, mainly in the engines, before it fits with the field upgrade and routes. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator (make run-top-long at b19d80b), and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,201 of 2,443 lines (90.09%, b19d80b), and with the unit testbenches 92.36%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed, so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight.
