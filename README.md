@@ -36,7 +36,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Target | Figure | Source | State |
 |---|---|---|---|
 | Assignments equal a sequential matcher | engine testbench, 25,611 checks on all four engines in Icarus and 71,650 in Verilator, every completion equal to the reference, with the slow-path queue's cases (slow_path_room, pass_near_unexpected_full, pass_near_posted_full, deferred_post_in_batch, post_lands_behind_walker, resume_waits_in_overflow), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 77 scenario and case runs passing, refillsearch listed; at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 7de085c, `make run-engine-spill` at 1f0087a, `make run-top-long` at 7de085c | met; latency and rate cases of the engine testbench are listed misses (known issues 5 and 13) |
-| Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290 | met, with the order noted |
+| Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290, and again on 1ee962a (`model: 41 passed, 0 failed`) | met, with the order noted |
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 8, 32 or 64 events ahead 41.2 M/s; posted 2 or 4 ahead 15.0 and 22.5 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine`, runs/engine-rate, 7de085c | met for alternating, same key, stale and leads of 8 or more; open for leads of 2 and 4 and for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); a 22 us search in one engine under that load (scenario longsearch, review row E3) stops its engine for 18.3 us and fails | `make run-top-long`, runs/top-rate, 7de085c | met for the rated load, open for row E3 (known issue 5) |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 7de085c, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
