@@ -61,13 +61,13 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). rx was held on that run by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crossed the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); 54b5c92 gives that side a reset flop of its own and selects full among compares made from registers, which no routed run has shown yet. None of the seven had the spill path. The eighth runs (runs/pnr-eighth, netlist of 54b5c92, 97% of the logic cells) placed on four seeds with estimates of 42.7 to 47.5 MHz for core, 100.7 to 140.2 for rx, 85.3 to 122.2 for tx and 83.5 to 107.9 MHz for sram, and router1 had 14,472 to 29,648 arcs left on every seed after about 14,900 s of routing, with the count nearly still, so they were stopped without a routed figure. The design must shrink before it can route (item 6). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 in the seventh and the eighth runs (overuse falling to about 27,000 and 54,854 wires and then rising to over 51,000 and 87,800) and gave no routed figure, so router1 is kept.
+1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). The filter's zero test is now registered (7dfcc2c) and each engine takes the core reset through a flop of its own (2101c9c), which no routed run has shown yet. rx was held on that run by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crossed the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); 54b5c92 gives that side a reset flop of its own and selects full among compares made from registers, which no routed run has shown yet. None of the seven had the spill path. The eighth runs (runs/pnr-eighth, netlist of 54b5c92, 97% of the logic cells) placed on four seeds with estimates of 42.7 to 47.5 MHz for core, 100.7 to 140.2 for rx, 85.3 to 122.2 for tx and 83.5 to 107.9 MHz for sram, and router1 had 14,472 to 29,648 arcs left on every seed after about 14,900 s of routing, with the count nearly still, so they were stopped without a routed figure. The design must shrink before it can route (item 6). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 in the seventh and the eighth runs (overuse falling to about 27,000 and 54,854 wires and then rising to over 51,000 and 87,800) and gave no routed figure, so router1 is kept.
 2. **The engine misses its 120 MHz out-of-context target after three attempts**, and even the 90 MHz core clock. The best figure is 84.93 MHz (runs/engine-ooc, run 11, seed 4), from the third engine with fixed window slots and an age matrix, the plan's loop, which reaches 75.7 to 84.9 MHz on four seeds with 21,301 logic cells. Its worst path, on three seeds, takes an entry of the list stream from the list buffer through the 16 offer compares of the slow-path queue into the offer register, with about four fifths of the delay in routing. That engine was not merged, because four of it do not fit the device (item 3), and the branch that held it is not in this repository any more, so only its run record remains. The first and second fixed-slot engines reached 46.26 MHz (run 8) and 60.0 to 61.1 MHz (run 9). Main keeps the shifting window and now gives it the plan's slow-path queue without the shared stream, so that window hits pass waiting events (item 5). That engine reaches 74.7 to 78.8 MHz on four seeds with 18,989 logic cells (run 20, 7de085c), against 72.6 to 76.7 MHz with 17,900 before the queue (run 12). The first version of it reached 55.1 MHz, and runs 14 to 18 record the four paths that the queue had put into the clock and their fixes. Its worst paths now run from the search walk and the slow-path counters into the posted count and through the queue manager's scan position, each with 9 to 12 ns of routing. The routed device gave the core clock 65.07 to 71.56 MHz before the spill path (item 1).
 3. **The engine is larger than the plan** (R13). With the full check from registers the present engine and its queue manager are 16,893 logic cells in a flat synthesis (run 10, a72ea88), and the third fixed-slot engine 21,301 (run 11). The purge walk at a full list (review row E11) adds 219 LUT4 per engine (1f0087a). Before that: 14,808 logic cells with its queue manager against 11,500 to 13,500 planned (8f7cdc9), and 36 EBRs against 33 (the free lists have block RAMs of their own). The match rows brought it down from 17,536 (design review row T2), and its compares on LUT4 trees still cost more than carry chains would, which do not route. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was reviewed and rejected (design review row T1), because it costs rate and latency when contexts interleave. With the spill path the engine and its queue manager are 17,818 logic cells alone (99d1308), the whole design packs at 98.4% of the logic cells (9c4fa7f), and the field upgrade (a tenth more engine and queue-manager logic, about 7,000 cells) no longer fits. The second fixed-slot engine is 21,244 cells with the same queue manager, so it cannot replace the present one until both shrink. The slow-path queue, with its second RAM place and the hand-over to the search unit, adds about 800 LUT4 and 4 EBR per engine (14,656 LUT4 and 42 EBR in synthesis at 7de085c, against 13,830 and 38 at 628cf04).
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst).
 5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. What remains, each a listed miss: a hit behind five misses takes 22 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,600 to 7,800 cycles behind an 8,000-cycle search); in one arrival phase a hit that follows a scanning post through the input FIFO register takes 12 cycles (r8_latency in Verilator); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window 38 to 42 cycles (post_burst_latency, review row E21); and refill is held while a miss or cancel waits or searches, so a header whose receive becomes the 32nd live entry during a 2,000-entry search waits about 1,950 cycles, and 22.3 us at the pins (refill_during_search and scenario refillsearch, review row E2). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Scenario longsearch of make run-top-long (review row E3) still fails: the posts behind a 22 us search have no window hit behind them, so they wait, the engine takes no event for 18.3 us, and its completions then push headers of the other engines to 494 to 514 ns. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which removes the refill hold and the lone searches, is not built.
 6. **The design no longer fits the device, the spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** With the engines' slow-path queue the whole design packs into 86,136 of 83,640 logic cells (103.0%, 832c074, and 85,424 at 7de085c before the search unit became a module of its own, which moves no logic but changes the mapping), so `test-pack` fails its fit check, which is a listed miss of CI, and no place and route can run. Removing the queue's output register and reusing the store path's registers for the hand-over took back about 200 LUT4 per engine (86,028 before, a484638). Before the queue the design packed at 97.3% and still did not route. Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins (make run-top-long at b19d80b, runs/spill-pins) one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (again at 7de085c, with the slow-path queue, after 9.64 and 9.92 M/s on two earlier commits of it). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. With the return groups a queue manager is 3,994 LUT4 alone (1,478 before the spill path, 2,500 planned), and before the slow-path queue the design packed into 81,353 of 83,640 logic cells (97.3%, 628cf04), which left no room for the field upgrade and did not route in about 4 h on any of four seeds (item 1). The design must shrink by several thousand cells, mainly in the engines, before it fits with the field upgrade and routes. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator (make run-top-long at b19d80b), and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
-7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,201 of 2,443 lines (90.09%, b19d80b), and with the unit testbenches 92.36%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
+7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,335 of 2,578 lines (90.57%, 7de085c), and with the unit testbenches 92.76%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed, so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it.
 9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight.
 10. **Floorplan regions are not used.** The static placer gave each engine about a quarter of the die at 81% of the logic cells (runs/pnr-fifth), but at 97% it split engines 0 and 1 into two parts each (runs/pnr-eighth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
