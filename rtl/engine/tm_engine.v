@@ -1045,16 +1045,19 @@ module tm_engine #(
     reg [31:0] decided_remove_mask;
     reg [98:0] loop_window_entry;
 
+    // Appended posts are selected by position number rather than by a
+    // priority chain over the four positions.
+    wire [1:0] window_position = decided_append_window[1] ? 2'd1 : decided_append_window[2] ? 2'd2
+                               : decided_append_window[3] ? 2'd3 : 2'd0;
+
     always @* begin : commands
         integer k;
         decided_remove_mask = 32'd0;
         for (k = 0; k < 4; k = k + 1)
             if (decided[k] && (decided_type[k * 4 +: 4] == MATCH_ON_ARRIVAL || decided_type[k * 4 +: 4] == CANCEL_DONE))
                 decided_remove_mask = decided_remove_mask | decided_pick[k * 36 +: 32];
-        loop_window_entry = {1'b0, batch_wild[1:0], batch_key[71:0], batch_id[23:0]};
-        for (k = 3; k >= 0; k = k - 1)
-            if (decided_append_window[k])
-                loop_window_entry = {1'b0, batch_wild[k * 2 +: 2], batch_key[k * 72 +: 72], batch_id[k * 24 +: 24]};
+        loop_window_entry = {1'b0, batch_wild[window_position * 2 +: 2], batch_key[window_position * 72 +: 72],
+                             batch_id[window_position * 24 +: 24]};
 
         window_remove = committing ? decided_remove_mask : 32'd0;
         // Two read ports serve the four positions. Positions 0 and 1 are
@@ -1084,21 +1087,22 @@ module tm_engine #(
     wire [3:0]  queue_rest = decided_append_queue & (decided_append_queue - 4'd1);
     wire        second_push = loop_push && queue_rest != 4'b0000;
     wire        push = loop_push || search_append_queue || second_pending;
+    wire [1:0]  push_position = decided_append_queue[0] ? 2'd0 : decided_append_queue[1] ? 2'd1
+                              : decided_append_queue[2] ? 2'd2 : 2'd3;
+    wire [1:0]  second_position = queue_rest[1] ? 2'd1 : queue_rest[2] ? 2'd2 : queue_rest[3] ? 2'd3 : 2'd0;
     reg  [99:0] push_entry;
     reg  [97:0] second_place;
 
     always @* begin : counters
-        integer k;
-        push_entry = {armed_double, armed_single, search_key, search_wild, search_id};
-        if (second_pending)
+        if (loop_push)
+            push_entry = {armed_double, armed_single, batch_key[push_position * 72 +: 72],
+                          batch_wild[push_position * 2 +: 2], batch_id[push_position * 24 +: 24]};
+        else if (second_pending)
             push_entry = {armed_double, armed_single, second_entry};
-        for (k = 3; k >= 0; k = k - 1)
-            if (loop_push && decided_append_queue[k])
-                push_entry = {armed_double, armed_single, batch_key[k * 72 +: 72], batch_wild[k * 2 +: 2], batch_id[k * 24 +: 24]};
-        second_place = {batch_key[71:0], batch_wild[1:0], batch_id[23:0]};
-        for (k = 3; k >= 0; k = k - 1)
-            if (queue_rest[k])
-                second_place = {batch_key[k * 72 +: 72], batch_wild[k * 2 +: 2], batch_id[k * 24 +: 24]};
+        else
+            push_entry = {armed_double, armed_single, search_key, search_wild, search_id};
+        second_place = {batch_key[second_position * 72 +: 72], batch_wild[second_position * 2 +: 2],
+                        batch_id[second_position * 24 +: 24]};
 
         posted_next = posted;
         if (committing)
