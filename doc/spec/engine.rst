@@ -224,7 +224,7 @@ The result of the compare in C0 depends only on the batch keys and the window, a
 The rows are kept in three parts:
 
 #. Arrival compare. The key, handle and cancel flag of an event written into the queue are also registered, and in the next cycle they are compared with slots 0 to 30 (31 compares). The result, moved by that cycle's compaction, becomes the row of the new entry.
-#. Slot 31 is compared live in every cycle, with flip-flop copies of the eight queue keys (8 compares) and with the four batch positions (4 compares, as the old array did). A row's bit 30 takes the live queue compare when slot 31 shifts down, so an entry landing at the top is in every row from the cycle after it lands and is seen by a C0 in the same cycle through the batch compare.
+#. Slot 31 is compared live in every cycle with flip-flop copies of the eight queue keys (8 compares). A row's bit 30 takes the live queue compare when slot 31 shifts down, so an entry landing at the top is in every row from the cycle after it lands. C0 takes bit 31 of each batch row from the live compare of the position's queue slot, so a C0 sees an entry in the same cycle that it lands at the top. The window's four compares of slot 31 with the batch keys are no longer read, and synthesis removes them.
 #. Every cycle, bit i of every row takes bit i + 1 where slot i shifts, like the slots do. A removal clears only the valid bit, so the rows are masked with the valid bits when C0 reads them.
 
 An event written at one edge is loaded into a batch at the next edge at the earliest, so its C0 comes one cycle after its arrival compare, and its row is ready. C0 reads each row by the queue slot that its batch position was loaded from. Every compare can take a cancel (context and handle), because any queue entry can be a cancel. The engine testbench checks at every C0 that the rows of the valid batch positions equal a direct compare of the batch keys with the window.
@@ -242,7 +242,7 @@ Each compare is built from LUT4 cells placed by hand in ``tm_key_compare``. A LU
    total                49              67
    ===================  ==============  ===================
 
-A compare with cancel adds 12 equalities of the handle, and a cancel forces the source and tag fields to match and requires the handle. The engine has 40 compares with cancel and 3 without (2,827 LUT4 cells), against 128 compares (6,848 LUT4 cells) when the batch was compared with the window in C0. Each row costs about two LUT4 cells per bit to move, and the C0 read of four rows from eight about four and a half per bit. In synthesis the engine went from 14,498 to 11,706 LUT4 cells and from 6,368 to 7,503 flip-flops (commit 8f7cdc9). The 288 batch key bits, each fanned out to 32 slots, were the densest wiring of the device, and they are now 72 arrival bits fanned out to 31 slots.
+A compare with cancel adds 12 equalities of the handle, and a cancel forces the source and tag fields to match and requires the handle. The engine has 39 compares, all with cancel (2,613 LUT4 cells), against 128 compares (6,848 LUT4 cells) when the batch was compared with the window in C0. Each row costs about two LUT4 cells per bit to move, and the C0 read of four rows from eight about four and a half per bit. In synthesis the engine went from 14,498 to 11,706 LUT4 cells and from 6,368 to 7,503 flip-flops (commit 8f7cdc9). The 288 batch key bits, each fanned out to 32 slots, were the densest wiring of the device, and they are now 72 arrival bits fanned out to 31 slots.
 
 The compares were carry chains before, 22 carry cells per compare. That saved 704 logic cells per engine, but an engine on carry chains needed an hour of routing alone and four of them did not route in the device (run record Fourth full-device place and route). In a carry cell every input of both LUT4s is a distinct signal from outside the tile, and the router may not swap them, so the tiles of the array run out of input wires. The LUT4 cells of the trees take their inputs from the cells next to them, and the router may permute the inputs of every LUT4.
 

@@ -294,7 +294,7 @@ module tm_engine #(
     reg  [23:0]  arrival_handle;
     reg          arrival_cancel;
     wire [30:0]  arrival_match;
-    wire [3:0]   top_match;
+    wire [3:0]   top_match_unused;
     wire [15:0]  post_match;
     wire [98:0]  top_entry;
     wire         top_corrected_unused = top_entry[98];
@@ -317,7 +317,7 @@ module tm_engine #(
         .arrival_handle(arrival_handle),
         .arrival_cancel(arrival_cancel),
         .arrival_match(arrival_match),
-        .top_match(top_match),
+        .top_match(top_match_unused),
         .post_match(post_match),
         .top_entry(top_entry),
         .remove(window_remove),
@@ -333,8 +333,10 @@ module tm_engine #(
     // Queue match rows
     // Every event queue entry keeps its match against window slots 0 to 30,
     // and the row moves with compaction like the slots do. Slot 31 is
-    // compared live, with the queue keys here and with the batch in the
-    // window, so an entry that lands at the top is seen in the same cycle.
+    // compared live with the queue keys here, and C0 takes that compare for
+    // each batch position by its queue slot, so an entry that lands at the
+    // top is seen in the same cycle. The window's own slot 31 compares with
+    // the batch are left open and removed by synthesis.
     // The row of an entry written at one edge is made from the arrival
     // compare in the next cycle, and a batch reads it in C0 at the earliest
     // one cycle later.
@@ -373,7 +375,8 @@ module tm_engine #(
                                           | ({top_queue_match[j], base[30:1]} & shift[30:0]);
         end
         for (j = 0; j < 4; j = j + 1)
-            batch_rows[j * 32 +: 32] = {top_match[j], queue_rows[batch_slot[j * 3 +: 3] * 31 +: 31]} & window_valid;
+            batch_rows[j * 32 +: 32] = {top_queue_match[batch_slot[j * 3 +: 3]], queue_rows[batch_slot[j * 3 +: 3] * 31 +: 31]}
+                                       & window_valid;
     end
 
     // Window hits waiting in the event queue, from the registered rows only,
