@@ -1132,6 +1132,12 @@ module tm_engine #(
     wire [1:0]  ending_kind = batch_kind[ending_position * 2 +: 2];
     wire        ending_scan = decided_scan[ending_position];
 
+    // The ids of positions 1 to 3 are first used at the commit, so they are
+    // read one per stage through a single port of the event queue. Position
+    // 0 is loaded with the batch, because a cancel compares its handle in C0.
+    wire [2:0]  late_slot = phase == C0 ? batch_slot[5:3] : phase == C1 ? batch_slot[8:6] : batch_slot[11:9];
+    wire [23:0] late_id = queue_id[late_slot];
+
     // Search unit and refill
 
     tm_engine_search #(.ENGINE(ENGINE)) search (
@@ -1452,8 +1458,15 @@ module tm_engine #(
                 batch_kind[j * 2 +: 2] <= queue_kind[load_slot[j * 3 +: 3]];
                 batch_key[j * 72 +: 72] <= queue_key[load_slot[j * 3 +: 3]];
                 batch_wild[j * 2 +: 2] <= queue_wild[load_slot[j * 3 +: 3]];
-                batch_id[j * 24 +: 24] <= queue_id[load_slot[j * 3 +: 3]];
             end
+        if (loading)
+            batch_id[23:0] <= queue_id[load_slot[2:0]];
+        if (phase == C0)
+            batch_id[47:24] <= late_id;
+        if (phase == C1)
+            batch_id[71:48] <= late_id;
+        if (phase == C2)
+            batch_id[95:72] <= late_id;
 
         // Slot-indexed registers are read only in the stage after the one that
         // loads them, so they take the shift once, on the loading edge, and hold.
