@@ -212,7 +212,7 @@ A post reads its filter counter when it enters the event queue (see Unexpected-q
 
 A count that was unsafe when it was read is read again. The engine visits the event queue entries in turn, one per cycle, and when it finds a post with an unsafe count while no header is on its way and no counter update is queued or in progress, it reads that post's counter through the lookup port in a cycle when no new post needs it. The result comes two cycles after the read, and it is dropped when a header is taken by the queue manager or the post's queue slot is filled again in between. A post in a batch with an unsafe count stops instead of scanning and is taken again once the second read is in. It scans at once when a header follows it in the batch, because that header may hit the window, and a window hit must not wait behind the post (fault R8 of the design review). Without this, every post that arrives while a burst of headers is being stored would scan the whole unexpected list. Take 1,000 stored headers and two posts in another context that arrived during the burst. Each scan takes about 1,000 cycles, and the second read saves the scan of every post whose count is in fact zero.
 
-A header that is stored waits in the search registers until the queue manager takes it. A store and a search launch both end the prefix, and no search can be pending or start while a header waits, so the two never need the registers at once. The descriptor of a header or a launched event is read from the event queue at the commit, because the batch stays in the queue until its commit advances the head. For the same reason the ids of positions 1 to 3, which are first needed at the commit, are read through one port in C0, C1 and C2, one position per stage. The other batch fields are registered at the batch load.
+A header that is stored waits in the search registers until the queue manager takes it. A store and a search launch both end the prefix, and no search can be pending or start while a header waits, so the two never need the registers at once. The descriptor and id of a header or a launched event are read from the event queue at the commit, because the batch stays in the queue until its commit advances the head. For the same reason the ids of positions 1 to 3, which are first needed at the commit, are read through one port in C0, C1 and C2, one position per stage, and that port reads the ending event's id in C3. The other batch fields are registered at the batch load.
 
 The window has two read ports for the handle and corrected flag of a pick. Positions 0 and 1 use them in C2, where their picks are already known from the matches registered in C1, and positions 2 and 3 use them in C3. No entry leaves the window before the commit edge, so the reads of C2 still hold there. Removed slots keep their entries until the slot above moves in, so the slots are dropped on the commit edge itself.
 

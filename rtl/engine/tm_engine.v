@@ -1123,7 +1123,6 @@ module tm_engine #(
     wire [1:0]  ending_position = decided_store_position | decided_launch_position;
     wire [71:0] ending_key = batch_key[ending_position * 72 +: 72];
     wire [1:0]  ending_wild = batch_wild[ending_position * 2 +: 2];
-    wire [23:0] ending_id = batch_id[ending_position * 24 +: 24];
     // The descriptor is needed only here, so it is read from the event queue,
     // where the batch stays until its commit.
     wire [2:0]  ending_slot = queue_head + {1'b0, ending_position};
@@ -1135,8 +1134,11 @@ module tm_engine #(
     // The ids of positions 1 to 3 are first used at the commit, so they are
     // read one per stage through a single port of the event queue. Position
     // 0 is loaded with the batch, because a cancel compares its handle in C0.
-    wire [2:0]  late_slot = phase == C0 ? batch_slot[5:3] : phase == C1 ? batch_slot[8:6] : batch_slot[11:9];
+    // In C3 the same port reads the id of the ending event.
+    wire [2:0]  stage_slot = phase == C0 ? batch_slot[5:3] : phase == C1 ? batch_slot[8:6] : batch_slot[11:9];
+    wire [2:0]  late_slot = phase == C3 ? ending_slot : stage_slot;
     wire [23:0] late_id = queue_id[late_slot];
+    wire [23:0] ending_id = late_id;
 
     // Search unit and refill
 
