@@ -683,6 +683,9 @@ module tm_engine #(
     reg [2:0]  removed_count;
     reg [3:0]  taken_later;
 
+    // A found pick is one-hot, so it lies in the window exactly when none of
+    // its four batch post bits is set, which spares an OR over 32 slots here
+    // and in the completion records.
     always @* begin : counts
         integer j, k;
         taken_later = 4'b0000;
@@ -696,7 +699,7 @@ module tm_engine #(
             if (done[k]) begin
                 if (batch_kind[k * 2 +: 2] == POST && outcome[k * 2 +: 2] == GO && !seen_reject && !taken_later[k])
                     added_early = added_early + 3'd1;
-                if ((batch_kind[k * 2 +: 2] == HEADER && !seen_overflow && found[k] && pick[k * 36 +: 32] != 32'd0)
+                if ((batch_kind[k * 2 +: 2] == HEADER && !seen_overflow && found[k] && pick[k * 36 + 32 +: 4] == 4'd0)
                     || (batch_kind[k * 2 +: 2] == CANCEL && found[k]))
                     removed_early = removed_early + 3'd1;
             end
@@ -1000,7 +1003,7 @@ module tm_engine #(
         for (k = 0; k < 4; k = k + 1)
             case (decided_type[k * 4 +: 4])
                 MATCH_ON_ARRIVAL:
-                    if (decided_pick[k * 36 +: 32] != 32'd0)
+                    if (decided_pick[k * 36 + 32 +: 4] == 4'd0)
                         commit_word[k * 64 +: 64] = word(MATCH_ON_ARRIVAL, {1'b0, pick_value[k * 25 + 24]},
                                                          pick_value[k * 25 +: 24], batch_id[k * 24 +: 24]);
                     else
