@@ -1415,22 +1415,24 @@ module tm_engine #(
         end
     end
 
+    // Key and id of a queue fill, shared by the queue, the arrival compare
+    // and the key copies
+    wire [71:0] fill_key = direct_fill ? event_record[127:56]
+                         : in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
+    wire [23:0] fill_id = direct_fill ? event_record[55:32] : fifo_word[55:32];
+
     // Data registers without reset
 
     always @(posedge clk) begin : data
         integer j, k;
-        if (direct_fill) begin
-            queue_kind[queue_tail] <= HEADER;
-            queue_key[queue_tail] <= event_record[127:56];
-            queue_wild[queue_tail] <= 2'b00;
-            queue_id[queue_tail] <= event_record[55:32];
-            queue_descriptor[queue_tail] <= event_record[31:0];
-        end else if (queue_fill) begin
-            queue_kind[queue_tail] <= in_kind;
-            queue_key[queue_tail] <= in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
-            queue_wild[queue_tail] <= in_wild;
-            queue_id[queue_tail] <= fifo_word[55:32];
-            queue_descriptor[queue_tail] <= fifo_word[31:0];
+        if (queue_fill) begin
+            queue_kind[queue_tail] <= direct_fill ? HEADER : in_kind;
+            queue_key[queue_tail] <= fill_key;
+            queue_wild[queue_tail] <= direct_fill ? 2'b00 : in_wild;
+            queue_id[queue_tail] <= fill_id;
+            queue_descriptor[queue_tail] <= direct_fill ? event_record[31:0] : fifo_word[31:0];
+        end
+        if (queue_fill && !direct_fill) begin
             queue_index[queue_tail] <= in_index;
             lookup_slot <= queue_tail;
         end
@@ -1440,16 +1442,14 @@ module tm_engine #(
         // arrival and key copies for the match rows
         if (queue_fill) begin
             arrival_slot <= queue_tail;
-            arrival_key <= direct_fill ? event_record[127:56]
-                         : in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
-            arrival_handle <= direct_fill ? event_record[55:32] : fifo_word[55:32];
+            arrival_key <= fill_key;
+            arrival_handle <= fill_id;
             arrival_cancel <= !direct_fill && in_kind == CANCEL;
         end
         for (j = 0; j < 8; j = j + 1)
             if (queue_fill && queue_tail == j[2:0]) begin
-                copy_key[j * 72 +: 72] <= direct_fill ? event_record[127:56]
-                                        : in_kind == CANCEL ? {fifo_word[127:112], 56'd0} : fifo_word[127:56];
-                copy_handle[j * 24 +: 24] <= direct_fill ? event_record[55:32] : fifo_word[55:32];
+                copy_key[j * 72 +: 72] <= fill_key;
+                copy_handle[j * 24 +: 24] <= fill_id;
                 copy_cancel[j] <= !direct_fill && in_kind == CANCEL;
             end
         queue_rows <= queue_rows_next;
