@@ -210,6 +210,7 @@ module tm_engine #(
     // Posted list bookkeeping
     reg  [11:0] posted;
     reg  [11:0] posted_next;
+    reg  [3:0]  posted_delta;
     wire [11:0] list_count;
     reg  [3:0]  append_count;
     wire        ram_empty = list_count == 12'd0 && append_count == 4'd0;
@@ -1110,15 +1111,18 @@ module tm_engine #(
         second_place = {batch_key[second_position * 72 +: 72], batch_wild[second_position * 2 +: 2],
                         batch_id[second_position * 24 +: 24]};
 
-        posted_next = posted;
+        // The changes of one cycle, from -5 to +5, are summed in four bits
+        // first, so the count itself takes one adder and the truncation a
+        // second.
+        posted_delta = 4'd0;
         if (committing)
-            posted_next = posted_next + {9'd0, added_count} - {9'd0, removed_count};
+            posted_delta = {1'b0, added_count} - {1'b0, removed_count};
         if (remove_valid && !refill_land)
-            posted_next = posted_next - 12'd1;
+            posted_delta = posted_delta - 4'd1;
         if (search_append_window || search_append_queue)
-            posted_next = posted_next + 12'd1;
-        if (truncate_valid)
-            posted_next = posted_next - (list_count - truncate_count);
+            posted_delta = posted_delta + 4'd1;
+        posted_next = posted + {{8{posted_delta[3]}}, posted_delta}
+                      - (truncate_valid ? list_count - truncate_count : 12'd0);
     end
 
     // A store ends the prefix and a second deferral stops, so one commit has
