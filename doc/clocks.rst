@@ -104,8 +104,9 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
                                                          running divider, two flops, timeout
    outbound retrain request              core, tx        ``pulse_sync``                              none, one pulse per request
    spill requests (163 bits)             core, sram      ``async_fifo``, 16 words and its output     pointer below one sram period
-                                                         register, Gray pointers, two flops,         (8 ns)
-                                                         flushed as one unit
+                                                         register, Gray pointers, two flops,         (8 ns), block RAM write to its
+                                                         flushed as one unit, the 144 data bits      read at least one read period
+                                                         in block RAM read a cycle ahead             later, not timed
    spill responses (162 bits)            sram, core      ``async_fifo``, as above                    pointer below one sram period
                                                                                                      (8 ns)
    spill restart                         sram, core      pulse after the sram reset, behind the      none, one pulse per reset

@@ -6,9 +6,9 @@ The controller (``tm_sram_controller``) carries the spill traffic of the four qu
 Operation
 ~~~~~~~~~
 
-Requests of the four spill ports are arbitrated in the core domain and written into one request FIFO (``async_fifo``, 16 words plus its output register, 163 bits: port, write, index, epoch and data). The arbiter keeps one direction, reads or writes, as long as a request of that direction waits at any port, and takes the ports round-robin within it. Its grant is registered one cycle ahead of use, so ``spill_request_ready`` is high only for the granted port and only while that port is valid. It turns to the other direction when nothing of the current one waits, or after 16 records in a row while the other direction waits. Bursts are therefore as long as the traffic allows, and at least four records long whenever four records of one direction are waiting, which is the case at full load.
+Requests of the four spill ports are arbitrated in the core domain and written into one request FIFO (``async_fifo``, 16 words plus its output register, 163 bits: port, write, index, epoch and data). The arbiter keeps one direction, reads or writes, as long as a request of that direction waits at any port, and takes the ports round-robin within it. Its grant is registered one cycle ahead of use, so ``spill_request_ready`` is high only for the granted port and only while that port is valid. It turns to the other direction when nothing of the current one waits, or after 16 records in a row while the other direction waits. Bursts are therefore as long as the traffic allows, and at least four records long whenever four records of one direction are waiting, which is the case at full load. The 144 data bits of each word are kept in block RAM (four EBRs in 512 x 36 mode) and the rest in distributed RAM. The block RAM is read one sram cycle ahead, at the address that the read pointer takes on that edge, so the output register loads on the same cycle as from distributed RAM and the crossing is no longer.
 
-The sram side takes the FIFO in order and sends every record as four back-to-back words, word 0 first. Records of the same direction follow each other without a gap. When the direction changes between two records that would otherwise be back to back, one idle cycle is left on the bus. The timing budget shows that the bus needs exactly that cycle in both directions. A read record comes back as four words, is assembled and goes to the core domain through one response FIFO (162 bits: port, index, epoch and data), which delivers it on ``spill_response_valid`` of its port.
+The sram side takes the FIFO in order and sends every record as four back-to-back words, word 0 first. Records of the same direction follow each other without a gap. When the direction changes between two records that would otherwise be back to back, one idle cycle is left on the bus. The timing budget shows that the bus needs exactly that cycle in both directions. A read record comes back as four words, is assembled and goes to the core domain through one response FIFO (162 bits: port, index, epoch and data, its data in block RAM like the request FIFO), which delivers it on ``spill_response_valid`` of its port.
 
 Every SRAM output is registered in its pin's I/O cell. The address and controls run on ``clk_sram``. The SRAM clock is ``clk_sram`` inverted and forwarded by ODDRX1F, so the SRAM samples each address in the middle of its cycle. The data pins keep their output, output enable and input registers in the I/O cell as well, and because an ECP5 I/O cell has one clock, all three run on ``clk_sram_capture``, the copy of ``clk_sram`` that lags it by 270 degrees (6 ns). Write data is launched one ``clk_sram`` cycle after its address and taken by the capture clock 6 ns later, so it reaches the pins two cycles after the address, as the late write needs. Read data is captured on the capture clock, passes a register on its falling edge and is taken into ``clk_sram`` half a capture period later.
 

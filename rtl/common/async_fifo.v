@@ -9,12 +9,15 @@
 // from the memory without a register, one read-clock cycle earlier, and the
 // FIFO holds 2**DEPTH_LOG2 words. REGISTERED_VALID, used only without the
 // read register, makes rd_valid a flop, at the cost of one more read-clock
-// cycle in the crossing.
+// cycle in the crossing. BLOCK_WIDTH, used only with the read register,
+// puts the low BLOCK_WIDTH bits of each word in block RAM, which is read a
+// cycle ahead so that the output register still loads on the same cycle.
 module async_fifo #(
     parameter WIDTH            = 8,
     parameter DEPTH_LOG2       = 4,
     parameter READ_REGISTER    = 1,
-    parameter REGISTERED_VALID = 0
+    parameter REGISTERED_VALID = 0,
+    parameter BLOCK_WIDTH      = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -35,7 +38,9 @@ module async_fifo #(
     // flop, which is then set from the second stage one cycle ahead.
     localparam READ_STAGES = (REGISTERED_VALID && !READ_REGISTER) ? 3 : 2;
 
-    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    localparam LUT_LOW = (READ_REGISTER && BLOCK_WIDTH > 0) ? BLOCK_WIDTH : 0;
+
+    reg [WIDTH-1:LUT_LOW] memory [0:DEPTH-1];
 
     // Flush handshake flops start at zero from configuration and are never
     // reset, because a reset in mid-handshake would break the four phases.
@@ -159,7 +164,7 @@ module async_fifo #(
 
     always @(posedge wr_clk) begin
         if (write)
-            memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+            memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data[WIDTH-1:LUT_LOW];
     end
 
     // Read pointer and output register
@@ -175,7 +180,47 @@ module async_fifo #(
     wire fetch;
 
     generate
-        if (READ_REGISTER) begin : registered_read
+        if (READ_REGISTER && LUT_LOW > 0) begin : registered_read_block
+            // The block RAM is read every cycle at the address that the read
+            // pointer takes at that edge, so block_ahead always holds the
+            // head word. A word is visible to the reader two read edges after
+            // its write at the earliest, so that read is at least one read
+            // period behind the write.
+            (* ram_style = "block" *) reg [LUT_LOW-1:0] block_memory [0:DEPTH-1];
+            reg [LUT_LOW-1:0]     block_ahead;
+            reg                   output_valid;
+            reg [WIDTH-1:LUT_LOW] read_data;
+            reg [LUT_LOW-1:0]     read_block;
+
+            wire [DEPTH_LOG2-1:0] rd_address = rd_clear ? {DEPTH_LOG2{1'b0}} :
+                                               fetch ? rd_binary_next[DEPTH_LOG2-1:0] : rd_binary[DEPTH_LOG2-1:0];
+
+            assign wr_gray_seen = wr_gray_sync2;
+            assign fetch = not_empty && !rd_busy && (!output_valid || rd_ready);
+            assign rd_valid = output_valid && !rd_busy;
+            assign rd_data = {read_data, read_block};
+
+            always @(posedge wr_clk)
+                if (write)
+                    block_memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data[LUT_LOW-1:0];
+
+            always @(posedge rd_clk)
+                block_ahead <= block_memory[rd_address];
+
+            always @(posedge rd_clk)
+                if (rd_clear)
+                    output_valid <= 1'b0;
+                else if (fetch)
+                    output_valid <= 1'b1;
+                else if (rd_ready)
+                    output_valid <= 1'b0;
+
+            always @(posedge rd_clk)
+                if (fetch) begin
+                    read_data  <= memory[rd_binary[DEPTH_LOG2-1:0]];
+                    read_block <= block_ahead;
+                end
+        end else if (READ_REGISTER) begin : registered_read
             reg             output_valid;
             reg [WIDTH-1:0] read_data;
 

@@ -146,8 +146,9 @@ module tm_sram_controller (
     wire [RESPONSE_WIDTH-1:0] response;
 
     async_fifo #(
-        .WIDTH      (REQUEST_WIDTH),
-        .DEPTH_LOG2 (4)
+        .WIDTH       (REQUEST_WIDTH),
+        .DEPTH_LOG2  (4),
+        .BLOCK_WIDTH (144)
     ) request_fifo (
         .wr_clk   (clk_core),
         .wr_rst   (rst_core),
@@ -164,8 +165,9 @@ module tm_sram_controller (
     // The queue managers take every response, so the core side empties this
     // FIFO much faster than the SRAM can fill it.
     async_fifo #(
-        .WIDTH      (RESPONSE_WIDTH),
-        .DEPTH_LOG2 (4)
+        .WIDTH       (RESPONSE_WIDTH),
+        .DEPTH_LOG2  (4),
+        .BLOCK_WIDTH (144)
     ) response_fifo (
         .wr_clk   (clk_sram),
         .wr_rst   (rst_sram),

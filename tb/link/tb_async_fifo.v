@@ -1,4 +1,4 @@
-// Async FIFO testbench: the three read modes, random rates, resets of each side alone
+// Async FIFO testbench: the three read modes and the block RAM copy, random rates, resets of each side alone
 `timescale 1ns/1ps
 module tb_async_fifo;
 
@@ -57,6 +57,18 @@ module tb_async_fifo;
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && mode == VALID_FLOP), .wr_ready(wr_ready_flop),
         .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_flop),
         .rd_ready(rd_ready && mode == VALID_FLOP), .rd_data(rd_data_flop)
+    );
+
+    // A copy of the registered FIFO with its low half in block RAM takes the
+    // same inputs and must give the same outputs in every cycle.
+    wire wr_ready_block;
+    wire rd_valid_block;
+    wire [WIDTH-1:0] rd_data_block;
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .BLOCK_WIDTH(WIDTH / 2)) dut_block (
+        .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid && mode == REGISTERED), .wr_ready(wr_ready_block),
+        .wr_data(wr_data), .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid_block),
+        .rd_ready(rd_ready && mode == REGISTERED), .rd_data(rd_data_block)
     );
 
     assign wr_ready = mode == VALID_FLOP ? wr_ready_flop : direct ? wr_ready_direct : wr_ready_registered;
@@ -118,6 +130,7 @@ module tb_async_fifo;
         end
         if (!wr_ready && wr_valid && !wr_rst)
             full_cycles = full_cycles + 1;
+        check(wr_ready_block == wr_ready_registered, "block RAM copy differs in wr_ready");
     end
 
     // Reader
@@ -129,6 +142,8 @@ module tb_async_fifo;
         if (rd_rst)
             check(!rd_valid, "rd_valid high during rd_rst");
         check(rd_valid_flop == (!dut_flop.rd_busy && dut_flop.not_empty), "valid flop differs from its third stage");
+        check(rd_valid_block == rd_valid_registered && (!rd_valid_block || rd_data_block === rd_data_registered),
+              "block RAM copy differs in its read");
         if (rd_valid && rd_ready) begin
             got = rd_data[31:16];
             reads = reads + 1;
