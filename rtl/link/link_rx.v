@@ -116,11 +116,28 @@ module link_rx #(
     reg         beat_check;
     wire [79:0] beat_next;
 
+    // A window that starts 4q + r bits back is the window r bits back as it
+    // was q cycles ago, because every lane shifts by four bits a cycle. So
+    // each lane turns its newest bits by r and delays them by q cycles,
+    // which costs far less than a choice among all 13 bits. The delayed
+    // windows were turned with the select of their own cycle, so the select
+    // is loaded two cycles before the first beat that it gathers is used.
     generate
         for (data_lane = 0; data_lane < 20; data_lane = data_lane + 1) begin : gather
-            wire [12:0] lane_history = history[17 * data_lane +: 13];
-            wire [3:0]  select = lane_select[4 * data_lane +: 4];
-            assign beat_next[79 - 4 * data_lane -: 4] = lane_history[select + 4'd3 -: 4];
+            wire [6:0] newest = history[17 * data_lane +: 7];
+            wire [1:0] turn   = lane_select[4 * data_lane +: 2];
+            wire [1:0] delay  = lane_select[4 * data_lane + 2 +: 2];
+            wire [3:0] turned = newest[turn + 3'd3 -: 4];
+            reg  [3:0] turned_1;
+            reg  [3:0] turned_2;
+
+            always @(posedge clk) begin
+                turned_1 <= turned;
+                turned_2 <= turned_1;
+            end
+
+            assign beat_next[79 - 4 * data_lane -: 4] = delay == 2'd0 ? turned :
+                                                        delay == 2'd1 ? turned_1 : turned_2;
         end
     endgenerate
 
@@ -288,9 +305,10 @@ module link_rx #(
                 align_start <= align_count == 6'd63;
                 align_end <= align_count == ALIGN_CYCLES - 1;
                 decide_end <= align_count == ALIGN_CYCLES + 3;
+                if (align_count == ALIGN_CYCLES + 2)
+                    lane_select <= lane_index;
                 if (decide_end) begin
                     lane_aligned <= {1'b1, lane_single};
-                    lane_select <= lane_index;
                     if (all_single) begin
                         state <= RUN;
                         trained <= 1'b1;
