@@ -26,7 +26,7 @@ The training pattern repeats every eight bits and the search covers seven positi
 Framing and CRC
 ~~~~~~~~~~~~~~~
 
-Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we split the 144 covered bits into nine 16-bit parts and register each part's contribution in the cycle its beat is in the beat register. The five parts of beat 0 are summed in the next cycle together with the received CRC, which is in the beat register in that cycle whenever the beat is beat 1. One cycle after beat 1, the four parts of beat 1 are added to that sum without a register, which gives the CRC syndrome, zero for a good frame. No XOR tree has more than 16 inputs, because one 80-bit tree per beat missed the 200 MHz target.
+Once trained, the frame lane window marks beat 0 (1111) and beat 1 (0000). The CRC is linear in the frame bits, so we register two 16-bit terms of every beat in the cycle it is in the beat register: the term of its 64 data bits taken as beat 1, and the term of its last 16 bits taken as beat 0. The first 64 bits of beat 0 stand 80 bits ahead of the place of beat 1's data bits, so their term is the first of the two carried over 80 zero bits, a fixed XOR of its 16 bits. In the next cycle that carried term, beat 0's other term and the received CRC, which is in the beat register in that cycle whenever the beat is beat 1, are summed into a register. One cycle after beat 1, the data term of beat 1 is added to that sum without a register, which gives the CRC syndrome, zero for a good frame. Neither register takes a tree over all 80 bits of a beat, because such a tree missed the 200 MHz target. The receiver reaches 218.9 MHz alone on seed 1 with this split, against 212.8 MHz with the former nine 16-bit parts.
 
 Every frame except a training frame (beat 0 all ones, beat 1 all zeros) is written into the inbound crossing FIFO in the cycle after beat 1, as a crossing word of 160 bits: the syndrome in bits 159:144 and the frame's type, sequence and record in bits 143:0. The write decision is registered with beat 1 and does not wait for the CRC, so idle frames are written too, and the dispatcher judges the syndrome. A word with a syndrome other than zero is a lost frame for the dispatcher, whatever its type, and a good idle frame is dropped there without a count. We chose this over the former receiver, which compared the syndrome, replaced the type of a failed frame with 14 and dropped good idle frames itself, because that needed two more rx cycles before the write. The receiver still registers the syndrome and its compare in the two cycles after the write for its own error window.
 

@@ -148,20 +148,22 @@ module link_rx #(
 
     // CRC in parts
     // The CRC is linear in the frame bits, so the frame CRC is the XOR of the
-    // initial value's term and the terms of nine 16-bit parts. Each part's
-    // term is taken from the beat register and registered, and the terms are
-    // summed over the next two cycles, because one 80-bit tree per beat
-    // missed 200 MHz. Parts 0 to 4 treat the beat as beat 0 and parts 5 to 8
-    // as beat 1, and both are registered on every beat.
-    localparam PARTS = 9;
-
+    // initial value's term and the terms of 16-bit parts. Parts 5 to 8 are
+    // the beat taken as beat 1 and are summed at once, and part 4 is its last
+    // 16 bits taken as beat 0. The first 64 bits of beat 0 stand 80 bits
+    // ahead of where beat 1's data stands, so their term is that sum carried
+    // over 80 zero bits, and it needs no parts of its own. Both are
+    // registered, because one 80-bit tree per beat missed 200 MHz.
     integer chunk;
 
-    wire [15:0]         crc_initial;
-    wire [16*PARTS-1:0] part_term;
-    reg  [16*PARTS-1:0] part_term_late;
-    reg  [15:0]         crc_first;
-    reg  [4:0]          part_ones;
+    wire [15:0] crc_initial;
+    wire [79:0] part_term;
+    wire [15:0] data_sum = part_term[16 +: 16] ^ part_term[32 +: 16] ^ part_term[48 +: 16] ^ part_term[64 +: 16];
+    reg  [15:0] data_sum_late;
+    reg  [15:0] last_part_late;
+    wire [15:0] data_sum_carried;
+    reg  [15:0] crc_first;
+    reg  [4:0]  part_ones;
 
     crc16_ccitt #(.WIDTH(144)) crc_start (
         .crc_in(16'hffff),
@@ -171,29 +173,33 @@ module link_rx #(
 
     genvar part;
     generate
-        for (part = 0; part < PARTS; part = part + 1) begin : crc_part
+        for (part = 4; part < 9; part = part + 1) begin : crc_part
             localparam integer OFFSET = part < 5 ? 16 * part : 16 * (part - 5);
             crc16_ccitt #(.WIDTH(144)) term (
                 .crc_in(16'h0000),
                 .data({beat[79 - OFFSET -: 16], 128'd0} >> (16 * part)),
-                .crc_out(part_term[16 * part +: 16])
+                .crc_out(part_term[16 * (part - 4) +: 16])
             );
         end
     endgenerate
 
+    crc16_ccitt #(.WIDTH(80)) crc_carry (
+        .crc_in(data_sum_late),
+        .data(80'd0),
+        .crc_out(data_sum_carried)
+    );
+
     // The received CRC is folded into the beat-0 sum. It sits in the beat
     // register in the cycle that sum is taken whenever that beat is beat 1.
     always @(posedge clk) begin
-        part_term_late <= part_term;
-        crc_first <= crc_initial ^ part_term_late[0 +: 16] ^ part_term_late[16 +: 16] ^
-                     part_term_late[32 +: 16] ^ part_term_late[48 +: 16] ^ part_term_late[64 +: 16] ^
-                     beat[15:0];
+        data_sum_late <= data_sum;
+        last_part_late <= part_term[15:0];
+        crc_first <= crc_initial ^ data_sum_carried ^ last_part_late ^ beat[15:0];
         for (chunk = 0; chunk < 5; chunk = chunk + 1)
             part_ones[chunk] <= &beat[16 * chunk +: 16];
     end
 
-    wire [15:0] crc_syndrome = crc_first ^ part_term_late[80 +: 16] ^ part_term_late[96 +: 16] ^
-                               part_term_late[112 +: 16] ^ part_term_late[128 +: 16];
+    wire [15:0] crc_syndrome = crc_first ^ data_sum_late;
 
     // Frame assembly. The crossing word is written in the cycle after beat 1
     // has left the beat register, with the CRC syndrome in its top 16 bits,
