@@ -6,7 +6,7 @@ The controller (``tm_sram_controller``) carries the spill traffic of the four qu
 Operation
 ~~~~~~~~~
 
-Requests of the four spill ports are arbitrated in the core domain and written into one request FIFO (``async_fifo``, 16 words plus its output register, 163 bits: port, write, index, epoch and data). The arbiter keeps one direction, reads or writes, as long as a request of that direction waits at any port, and takes the ports round-robin within it. Its grant is registered one cycle ahead of use, so ``spill_request_ready`` is high only for the granted port and only while that port is valid. It turns to the other direction when nothing of the current one waits, or after 16 records in a row while the other direction waits. Bursts are therefore as long as the traffic allows, and at least four records long whenever four records of one direction are waiting, which is the case at full load. The 144 data bits of each word are kept in block RAM (four EBRs in 512 x 36 mode) and the rest in distributed RAM. The block RAM is read one sram cycle ahead, at the address that the read pointer takes on that edge, so the output register loads on the same cycle as from distributed RAM and the crossing is no longer.
+Requests of the four spill ports are arbitrated in the core domain and written into one request FIFO (``async_fifo``, 16 words plus its output register, 163 bits: port, write, index, epoch and data). The arbiter keeps one direction, reads or writes, as long as a request of that direction waits at any port, and takes the ports round-robin within it. Its grant is registered one cycle ahead of use, so ``spill_request_ready`` is high only for the granted port and only while that port is valid. It turns to the other direction when nothing of the current one waits, or after 16 records in a row while the other direction waits. Bursts are therefore as long as the traffic allows, and at least four records long whenever four records of one direction are waiting, which is the case at full load. The 144 data bits of each word are kept in block RAM (four EBRs in 512 x 36 mode) and the rest in distributed RAM. The block RAM is read one read-side cycle ahead, at the address that the read pointer takes on that edge, so the output register loads in the same cycle as from distributed RAM and the crossing takes no longer. A word is visible to the reader two read edges after its write at the earliest, so the block RAM is never read in the cycle of its write.
 
 The sram side takes the FIFO in order and sends every record as four back-to-back words, word 0 first. Records of the same direction follow each other without a gap. When the direction changes between two records that would otherwise be back to back, one idle cycle is left on the bus. The timing budget shows that the bus needs exactly that cycle in both directions. A read record comes back as four words, is assembled and goes to the core domain through one response FIFO (162 bits: port, index, epoch and data, its data in block RAM like the request FIFO), which delivers it on ``spill_response_valid`` of its port.
 
