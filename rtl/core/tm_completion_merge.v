@@ -27,7 +27,7 @@ module tm_completion_merge #(
     wire [3:0] take = completion_valid & completion_ready;
     wire [3:0] not_empty;
     wire [3:0] served;
-    wire [63:0] queue_head [0:3];
+    wire [63:0] offered_word [0:3];
 
     assign arriving = |take;
 
@@ -43,7 +43,10 @@ module tm_completion_merge #(
                              rotated[2] ? 2'd2 : 2'd3;
     wire [1:0] pick = last_served + 2'd1 + pick_offset;
 
-    assign head = not_empty[pick] ? queue_head[pick] : completion[64 * pick +: 64];
+    // Each engine offers its queue head, or the completion arriving now when
+    // its queue is empty, and the pick chooses among the four offers. This
+    // maps to far fewer cells than one choice among all eight words.
+    assign head = offered_word[pick];
     assign served = pop ? (4'd1 << pick) : 4'd0;
 
     // Engine queues
@@ -61,7 +64,8 @@ module tm_completion_merge #(
 
             assign completion_ready[engine] = room & ~rst;
             assign not_empty[engine] = level != 0;
-            assign queue_head[engine] = entries[read_address];
+            assign offered_word[engine] = not_empty[engine] ? entries[read_address]
+                                                            : completion[64 * engine +: 64];
 
             always @(posedge clk)
                 if (take[engine])
