@@ -52,9 +52,12 @@ ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,post_burst_l
 # takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.
 # pass_near_unexpected_full and resume_waits_in_overflow fill them once
 # without that scan, which still costs Icarus 90 and 60 s, so they are kept
-# out of these runs too.
+# out of these runs too. overflow_batch_posts fills them once as well (about
+# 80 s) and runs on engine 2, whose run is the shortest and stays shorter
+# than engine 0's with it.
 ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6
-ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,post_lands_behind_walker,replay
+ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,post_lands_behind_walker
+ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),overflow_batch_posts,replay
 ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,replay
 
 test-engine:

@@ -54,7 +54,7 @@ Every test resets the engine first and presents its first event in the first cyc
 Tests
 ~~~~~
 
-``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. overflow_batch_posts fills it once as well, in about 80 s, and runs in ``make test-engine`` on engine 2, whose run is the shortest. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
 
 spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 stale headers, and every post walks the stale headers before it reaches the ring, so they take about 35 and 22 million cycles. They run only in ``make run-engine-spill``, a full run outside CI, and ``all`` leaves them out. The spill tests read the ring's head, tail, live count and compaction flag from the queue manager, and they follow one header at the spill port, from the write of its record to the next read of its ring slot. ``make run-engine-spill`` also makes five planted runs, which must fail:
 
@@ -202,6 +202,15 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                odd rounds a window hit between the post and the resume must return type 6,
                                and the hits behind the resume must match. One header then fills the list
                                again and the next sets overflow.
+   overflow_batch_posts        the unexpected list full and overflow set, 32 receives in the window and     Batch loop
+                               none in RAM, then a header behind one, two or three posts with the key of
+                               one of them, and two or three posts behind it. The header returns type 6
+                               and takes nothing, so its batch may place only two of its posts. After a
+                               resume, headers must take every post in post order, and in half of the
+                               cases the posts behind the header share its key. Every case runs with the
+                               window full and with two slots free, behind six cancels so that its first
+                               four events form one batch with their filter counts read, which a probe of
+                               the loop checks.
    spill_r6                    1,024 stale headers on chip, then three spilled headers of one key and four  R6
                                posts for it back to back. The first three posts take the three headers in
                                order, the fourth is posted, and no delete writes to the SRAM. A header and
@@ -247,7 +256,7 @@ Twin tags
 
 Several tests need a post whose filter counter is not zero although no stored header matches it, so that it scans and misses. The full-key index takes tag bits 9:0 as they are and tag bits 19:10 turned left by one, so flipping tag bit b together with bit 10 + (b + 9) mod 10 keeps the index. A header stored with such a twin tag makes a post of the original tag scan and miss. The testbench checks this with its own instance of ``tm_filter_hash`` before it relies on it.
 
-pass_near_unexpected_full and resume_waits_in_overflow fill the unexpected list with headers that all use one counter, twin tags included, and choose its tag so that no receive of the test shares it. A post that shares it would scan 33,792 headers, most of them in the ring.
+pass_near_unexpected_full and resume_waits_in_overflow fill the unexpected list with headers that all use one counter, twin tags included, and choose its tag so that no receive of the test shares it. A post that shares it would scan 33,792 headers, most of them in the ring. overflow_batch_posts fills the list the same way, without twin tags.
 
 ECC injection
 ~~~~~~~~~~~~~

@@ -3648,6 +3648,173 @@ module tb_engine;
     end
   endtask
 
+  // posts in one batch while the engine is in overflow
+
+  // Batch watch, counting resolve stages that hold exactly the watched
+  // events with every post's filter count known to be zero, and commits of
+  // that batch that defer one of them. It reads the loop registers of the
+  // shifting-window engine, so with the fixed-slot engine the count stays 0
+  // and the check fails.
+  reg [1:0]  watched_kind [0:3];
+  reg [23:0] watched_id [0:3];
+  integer    watched_batches = 0;
+  integer    watched_deferrals = 0;
+
+`ifdef ENGINETB_SHIFTING_WINDOW
+  always @(posedge clk) begin : batch_watch
+    integer k;
+    reg same;
+    reg counted;
+    if (!rst) begin
+      same = engine.batch_valid === 4'b1111;
+      counted = 1'b1;
+      for (k = 0; k < 4; k = k + 1) begin
+        if (engine.batch_kind[k * 2 +: 2] !== watched_kind[k] || engine.batch_id[k * 24 +: 24] !== watched_id[k])
+          same = 1'b0;
+        if (watched_kind[k] == 2'd1 && engine.queue_zero_now[k] !== 1'b1)
+          counted = 1'b0;
+      end
+      if (same && counted && engine.phase == 3'd3)
+        watched_batches = watched_batches + 1;
+      if (same && engine.decided_launch === 1'b1)
+        watched_deferrals = watched_deferrals + 1;
+    end
+  end
+`endif
+
+  integer group_next;
+  integer cancel_next;
+
+  // Posts ahead of a header, the header with the key of one of them, and
+  // posts behind it. In overflow the header returns type 6 and takes nothing,
+  // so every post needs a place, and the batch must end at a third one. The
+  // shared variant gives the posts behind the header the key of the post it
+  // matches, so the headers after the resume also check their order.
+  task overflow_batch(input [15:0] context_a, input [15:0] context_b, input [31:0] fill_tag,
+                      input integer room, input integer ahead, input integer taken,
+                      input integer behind, input integer shared);
+    reg [31:0] tags [0:5];
+    reg [23:0] handles [0:5];
+    reg [23:0] header_sequence;
+    reg [23:0] sequence_number;
+    string label;
+    integer total;
+    integer index;
+    begin
+      total = ahead + behind;
+      if (room)
+        label = "window with room,";
+      else
+        label = "window full,";
+      for (index = 0; index <= total; index = index + 1)
+        if (index == ahead)
+          label = {label, $sformatf(" H%0d", index)};
+        else
+          label = {label, $sformatf(" P%0d", index)};
+      label = {label, $sformatf(", H%0d with the key of P%0d", ahead, taken)};
+      if (shared)
+        label = {label, " and of the posts behind it"};
+      for (index = 0; index < total; index = index + 1)
+        tags[index] = shared && index >= ahead ? list_tag[group_next + taken] : list_tag[group_next + index];
+      group_next = group_next + total;
+      check(posted_count == 32 - 2 * room && $countones(window_valid) == 32 - 2 * room,
+            {label, ": window as stated and the RAM list empty before the batch"});
+
+      // Six cancels that miss take an iteration each, so the group is in the
+      // event queue, with the filter counts of its posts read, well before
+      // its first batch is loaded.
+      for (index = 0; index < 6; index = index + 1) begin
+        send_cancel(context_a, 24'hFFF000 + cancel_next[23:0]);
+        cancel_next = cancel_next + 1;
+      end
+
+      for (index = 0; index < ahead; index = index + 1)
+        send_post(context_a, 24'h000001, tags[index], 1'b0, 1'b0, handles[index]);
+      send_header(context_a, 24'h000001, tags[taken], header_sequence);
+      for (index = ahead; index < total; index = index + 1)
+        send_post(context_a, 24'h000001, tags[index], 1'b0, 1'b0, handles[index]);
+
+      // the first four events of the group, in the engine's kinds
+      for (index = 0; index < 4; index = index + 1) begin
+        watched_kind[index] = index == ahead ? 2'd0 : 2'd1;
+        watched_id[index] = index < ahead ? handles[index] : index == ahead ? header_sequence : handles[index - 1];
+      end
+      watched_batches = 0;
+      watched_deferrals = 0;
+      settle;
+      check(watched_batches > 0 && watched_deferrals == 0,
+            {label, ": the first four events form one batch with zero filter counts, and none is deferred"});
+      check_equal(posted_count, reference.posted_entries(ENGINE), {label, ": posted_count after the batch"});
+      check(overflow === 1'b1, {label, ": overflow still set"});
+
+      // Every post of the group is found in post order after the resume.
+      // This wait does not stop the test, so that a lost post shows in
+      // posted_count before the settle below stops it.
+      send_resume;
+      for (index = 0; index < total; index = index + 1)
+        send_header(context_a, 24'h000001, tags[index], sequence_number);
+      last_progress = cycle;
+      while ((busy() || posted_count !== reference.posted_entries(ENGINE))
+             && cycle - last_progress < WATCHDOG_CYCLES)
+        @(negedge clk);
+      check_equal(posted_count, reference.posted_entries(ENGINE), {label, ": posted_count after the headers"});
+      settle;
+      check(overflow === 1'b0, {label, ": overflow cleared by the resume"});
+
+      // the list is still full, so one header sets overflow again
+      send_header(context_b, 24'h000003, fill_tag, sequence_number);
+      settle;
+      check(overflow === 1'b1, {label, ": overflow set again"});
+    end
+  endtask
+
+  task test_overflow_batch_posts;
+    reg [15:0] context_a;
+    reg [15:0] context_b;
+    reg [31:0] fill_tag;
+    integer room;
+    integer ahead;
+    integer taken;
+    integer variant;
+    integer index;
+    begin
+      start_test("overflow_batch_posts");
+      context_a = engine_context(16'h5A90);
+      context_b = engine_context(16'hD3C0);
+      for (index = 0; index < 4096; index = index + 1)
+        list_live[index] = 1'b0;
+      plain_list(32 + 300, 32'h0021_0000);
+      clear_tag(context_b, 24'h000003, 32'h0021_8000, context_a, 32 + 300, fill_tag);
+      post_list(context_a, 0, 32);
+      fill_unexpected(context_b, fill_tag, UNEXPECTED_CAPACITY + 1);
+      settle;
+      check(overflow === 1'b1, "overflow set before the batches");
+      check(posted_count === 12'd32 && window_valid === 32'hFFFF_FFFF, "window full and the RAM list empty before the batches");
+      group_next = 32;
+      cancel_next = 0;
+
+      // The window is full first, so every post goes to the RAM append
+      // queue. Then two window entries are cancelled, and the first post of
+      // each batch goes to the window top.
+      for (room = 0; room < 2 && aborted == 0; room = room + 1) begin
+        if (room) begin
+          send_cancel(context_a, list_handle[30]);
+          send_cancel(context_a, list_handle[31]);
+          list_live[30] = 1'b0;
+          list_live[31] = 1'b0;
+          settle;
+        end
+        for (ahead = 1; ahead <= 3; ahead = ahead + 1)
+          for (taken = ahead - 1; taken >= 0; taken = taken - 1)
+            for (variant = 0; variant < 4 && aborted == 0; variant = variant + 1)
+              overflow_batch(context_a, context_b, fill_tag, room, ahead, taken, 2 + variant % 2, variant / 2);
+      end
+      send_resume;
+      drain_list(context_a, 32);
+      finish_test;
+    end
+  endtask
+
   // test selection
 
   function integer known(input string name);
@@ -3665,7 +3832,8 @@ module tb_engine;
             || name == "pass_near_posted_full" || name == "deferred_post_in_batch"
             || name == "post_lands_behind_walker" || name == "resume_waits_in_overflow"
             || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_4"
-            || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64";
+            || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
+            || name == "overflow_batch_posts";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -3778,6 +3946,7 @@ module tb_engine;
     if (selected("deferred_post_in_batch")) test_deferred_post_in_batch;
     if (selected("post_lands_behind_walker")) test_post_lands_behind_walker;
     if (selected("resume_waits_in_overflow")) test_resume_waits_in_overflow;
+    if (selected("overflow_batch_posts")) test_overflow_batch_posts;
     if (selected("post_burst_latency")) test_post_burst_latency;
     if (selected("spill_r6")) test_spill_r6;
     if (selected("spill_r7")) test_spill_r7;
