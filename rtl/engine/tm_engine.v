@@ -546,8 +546,9 @@ module tm_engine #(
         end
 
         // A post that the next position takes never needs a place in the list.
+        // In overflow that header takes nothing, so the post still needs one.
         for (k = 0; k < 3; k = k + 1)
-            taken_by_next[k] = is_header[k + 1] && pick[(k + 1) * 36 + 32 + k];
+            taken_by_next[k] = is_header[k + 1] && !seen_overflow && pick[(k + 1) * 36 + 32 + k];
         taken_by_next[3] = 1'b0;
         places = 2'd2;
         placed = 2'd0;

@@ -3650,9 +3650,10 @@ module tb_engine;
 
   // posts in one batch while the engine is in overflow
 
-  // Batch watch, counting resolve stages that hold exactly the watched
-  // events with every post's filter count known to be zero, and commits of
-  // that batch that defer one of them. It reads the loop registers of the
+  // Batch watch, counting commit stages (C3, when the ids of all four
+  // positions are loaded) that hold exactly the watched events with every
+  // post's filter count known to be zero, and commits of that batch that
+  // defer one of them. It reads the loop registers of the
   // shifting-window engine, so with the fixed-slot engine the count stays 0
   // and the check fails.
   reg [1:0]  watched_kind [0:3];
@@ -3674,7 +3675,7 @@ module tb_engine;
         if (watched_kind[k] == 2'd1 && engine.queue_zero_now[k] !== 1'b1)
           counted = 1'b0;
       end
-      if (same && counted && engine.phase == 3'd3)
+      if (same && counted && engine.phase == 3'd4)
         watched_batches = watched_batches + 1;
       if (same && engine.decided_launch === 1'b1)
         watched_deferrals = watched_deferrals + 1;
