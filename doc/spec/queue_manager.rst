@@ -77,7 +77,7 @@ The map (``tm_spill_map``) is 1,024 words of 32 bits in two block RAMs. A set re
 Request log
 ~~~~~~~~~~~
 
-Every SRAM request of a queue manager goes through its request log (``tm_spill_log``), which holds 16 requests in order. The data of the entries is kept in distributed RAM. The log issues its entries strictly in order and keeps every entry until it is known to be complete. A read is complete when its response arrives, and a write when the response to a later read arrives, because the controller completes one queue manager's requests in order. Every queued read therefore fences the writes before it.
+Every SRAM request of a queue manager goes through its request log (``tm_spill_log``), which holds 16 requests in order. The records of the entries are kept in four block RAMs and the rest of each entry in distributed RAM. The block RAMs are read at the next issue position in every cycle, because their read takes a cycle, so a write that would be issued in the cycle after it entered the log waits one cycle more. A read carries no record and is never held. The log issues its entries strictly in order and keeps every entry until it is known to be complete. A read is complete when its response arrives, and a write when the response to a later read arrives, because the controller completes one queue manager's requests in order. Every queued read therefore fences the writes before it.
 
 Writes are held back until a group of four has formed, a read is queued behind them, or the oldest has waited 64 cycles. A read that is queued behind unissued writes makes them all go first, so a header that is read back while its write group is still open gets the data of the write. After eight writes with no read behind them the log queues a read of the last one itself. Its answer is dropped, and it only frees the log of the writes before it.
 

@@ -50,7 +50,14 @@ module tm_spill_log (
     reg         entry_write [0:15];
     reg [1:0]   entry_kind  [0:15];
     reg [14:0]  entry_index [0:15];
-    reg [143:0] entry_data  [0:15];
+
+    // Records in block RAM, read at the next issue position in every cycle.
+    // The RAM returns an entry a cycle after it is written, so a write that
+    // would be issued from the cycle after its push waits that one cycle.
+    (* ram_style = "block", no_rw_check *)
+    reg [143:0] entry_data [0:15];
+    reg [143:0] issue_data;
+    reg         issue_fresh;
 
     reg [4:0]  read_position [0:15];
     reg [4:0]  read_head;
@@ -80,11 +87,11 @@ module tm_spill_log (
 
     wire group_ready = draining || unissued_reads != 5'd0 || unissued >= GROUP || age == FLUSH_AGE;
 
-    assign spill_request_valid = !rst && unissued != 5'd0 && group_ready;
+    assign spill_request_valid = !rst && unissued != 5'd0 && group_ready && !issue_fresh;
     assign spill_request_write = entry_write[issue[3:0]];
     assign spill_request_index = entry_index[issue[3:0]];
     assign spill_request_epoch = epoch;
-    assign spill_request_data = entry_data[issue[3:0]];
+    assign spill_request_data = issue_data;
 
     wire taken = spill_request_valid && spill_request_ready;
     wire taken_read = taken && !spill_request_write;
@@ -100,6 +107,8 @@ module tm_spill_log (
     assign answer_kind = entry_kind[answered_position[3:0]];
     assign answer_index = entry_index[answered_position[3:0]];
     assign answer_data = spill_response_data;
+
+    wire [4:0] issue_next = rst ? 5'd0 : restarted ? done : issue + {4'd0, taken};
 
     // The index comes from the log, so the echoed one is not needed.
     wire response_index_unused = &spill_response_index;
@@ -159,6 +168,9 @@ module tm_spill_log (
             else if (age != FLUSH_AGE)
                 age <= age + 6'd1;
         end
+
+        issue_fresh <= !rst && push && push_write && tail == issue_next;
+        issue_data <= entry_data[issue_next[3:0]];
 
         if (push) begin
             entry_write[tail[3:0]] <= push_write;
