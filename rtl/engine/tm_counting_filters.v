@@ -60,22 +60,25 @@ module tm_counting_filters (
                 .clk(clk),
                 .write_enable(state == WRITE || clearing),
                 .write_address(clearing ? clear_index : index[f * 10 +: 10]),
-                .write_data(clearing ? 16'h0000 : updated[f * 16 +: 16]),
+                .write_data(updated[f * 16 +: 16]),
                 .read_enable(1'b1),
                 .read_address(state == READ ? index[f * 10 +: 10] : lookup_index),
                 .read_data(counters[f * 16 +: 16])
             );
 
             // The RAM output is registered before the adder to keep it off the RAM's slow clock-to-output.
+            // One adder takes plus or minus one, or nothing at either end.
+            wire [15:0] count = latched[f * 16 +: 16];
+            wire        step = increment ? count != 16'hffff : count != 16'h0000;
+
+            // The new count is held at zero while the RAMs are cleared, so it is the clearing value too.
             always @(posedge clk) begin
                 if (state == LATCH)
                     latched[f * 16 +: 16] <= counters[f * 16 +: 16];
-                if (state == ADD) begin
-                    if (increment)
-                        updated[f * 16 +: 16] <= latched[f * 16 +: 16] + {15'd0, latched[f * 16 +: 16] != 16'hffff};
-                    else
-                        updated[f * 16 +: 16] <= latched[f * 16 +: 16] - {15'd0, latched[f * 16 +: 16] != 16'h0000};
-                end
+                if (rst || clearing)
+                    updated[f * 16 +: 16] <= 16'h0000;
+                else if (state == ADD)
+                    updated[f * 16 +: 16] <= count + {{15{step && !increment}}, step};
             end
         end
     endgenerate
