@@ -89,6 +89,8 @@ module tm_queue_manager #(
 
     // Insert queue
 
+    // Two entries are cheaper in flip-flops than in distributed RAM.
+    (* ram_style = "logic" *)
     reg [127:0] insert_queue [0:1];
     reg         insert_read;
     reg         insert_write;
