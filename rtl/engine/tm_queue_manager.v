@@ -287,7 +287,6 @@ module tm_queue_manager #(
     reg               read_pending;
     reg [RING_BITS-1:0] read_position;
     reg               found_hit;
-    reg [127:32]      found_header;
 
     // Return group
     // Up to eight live records from the ring head are read ahead with the
@@ -324,6 +323,9 @@ module tm_queue_manager #(
     reg         judged_valid;
     reg         judged_match;
     reg [9:0]   judged_index;
+    // The list walk loads the judged header in its own job only, so a ring
+    // record that stops a scan or a return group is held there too, for its
+    // sequence and for the decrement of its counters.
     reg [127:32] judged_data;
     reg         judged_single, judged_double, judged_pointer_single, judged_pointer_double;
     reg [9:0]   judged_next;
@@ -351,7 +353,7 @@ module tm_queue_manager #(
     wire ring_lost_taken = ring_lost && lost_ready;
 
     assign lost_valid = judged_lost || ring_lost;
-    assign lost_sequence = judged_lost ? judged_data[55:32] : found_header[55:32];
+    assign lost_sequence = judged_data[55:32];
 
     // Job choice
 
@@ -414,9 +416,7 @@ module tm_queue_manager #(
     // Filter update queue: increments from stores, decrements from hits
 
     wire        push_update = store_insert || (judged_hit && !stall) || ring_take;
-    wire [72:0] update_entry = store_insert ? {1'b1, insert_head[127:56]}
-                             : ring_take ? {1'b0, found_header[127:56]}
-                             : {1'b0, judged_data[127:56]};
+    wire [72:0] update_entry = store_insert ? {1'b1, insert_head[127:56]} : {1'b0, judged_data[127:56]};
     wire [72:0] update_head = update_queue[update_read];
 
     // One hash serves stores and removals, at the head of the queue.
@@ -539,6 +539,10 @@ module tm_queue_manager #(
     wire taken_match = taken_data[127:112] == key[71:56]
                        && (any_source || taken_data[111:88] == key[55:32])
                        && (any_tag || taken_data[87:56] == key[31:0]);
+
+    // Ring records that stop a scan or a return group
+    wire ring_found = ring_judged && (taken_double || taken_match);
+    wire group_lost = job == RETURN_READ && return_valid && !return_stop && taken_double;
 
     // Next ring state
     // Head, tail, live count and the compaction positions are written as next
@@ -836,7 +840,6 @@ module tm_queue_manager #(
                         scan_stop <= 1'b1;
                         read_pending <= 1'b0;
                         found_hit <= !taken_double;
-                        found_header <= taken_data;
                         found_position <= ring_position;
                         job <= RING_DRAIN;
                     end else if (scan_exhausted && !read_pending && !scan_walking && scan_outstanding == 4'd0
@@ -878,7 +881,7 @@ module tm_queue_manager #(
                             scan_done <= 1'b1;
                             scan_hit <= 1'b1;
                             scan_busy <= 1'b0;
-                            scan_sequence <= found_header[55:32];
+                            scan_sequence <= judged_data[55:32];
                             turn_owed <= 1'b1;
                             job <= IDLE;
                         end else begin
@@ -932,7 +935,6 @@ module tm_queue_manager #(
                         read_pending <= 1'b0;
                         if (taken_double) begin
                             return_lost <= 1'b1;
-                            found_header <= taken_data;
                             found_position <= ring_position;
                         end
                     end
@@ -1045,7 +1047,8 @@ module tm_queue_manager #(
 
             judged_match <= taken_match;
             judged_index <= taken_index;
-            judged_data <= taken_data;
+            if (job == CHIP_WALK || ring_found || group_lost)
+                judged_data <= taken_data;
             judged_single <= taken_single;
             judged_double <= taken_double;
             judged_pointer_single <= taken_pointer_single;
