@@ -91,6 +91,11 @@ module tm_spill_map #(
     wire [RING_BITS:0] op_last = op_limit - {{RING_BITS{1'b0}}, 1'b1};
     wire               op_single = op_position[RING_BITS:5] == op_last[RING_BITS:5];
 
+    // Bits up to the limit in the last word, from one decoder for the start
+    // of an operation and for the walk
+    wire [4:0]  last_bit = state == IDLE ? op_last[4:0] : last_offset;
+    wire [31:0] up_to_last = 32'hffff_ffff >> (5'd31 - last_bit);
+
     assign op_ready = !rst && state == IDLE;
     wire start_op = op_valid && op_ready;
     wire empty_walk = op_walk && op_position == op_limit;
@@ -111,8 +116,7 @@ module tm_spill_map #(
                         last_word <= op_last[RING_BITS:5];
                         last_offset <= op_last[4:0];
                         last <= op_single;
-                        mask <= (32'hffff_ffff << op_position[4:0])
-                              & (op_single ? 32'hffff_ffff >> (5'd31 - op_last[4:0]) : 32'hffff_ffff);
+                        mask <= (32'hffff_ffff << op_position[4:0]) & (up_to_last | {32{!op_single}});
                         deleted <= op_deleted;
                         if (empty_walk) begin
                             done_valid <= 1'b1;
@@ -133,7 +137,7 @@ module tm_spill_map #(
                     end
                     position <= {next_word, 5'd0};
                     last <= next_word == last_word;
-                    mask <= next_word == last_word ? 32'hffff_ffff >> (5'd31 - last_offset) : 32'hffff_ffff;
+                    mask <= up_to_last | {32{next_word != last_word}};
                 end
                 default: begin
                     done_valid <= 1'b1;
