@@ -105,13 +105,11 @@ module tm_spill_log (
 
     assign answer_valid = answered && entry_kind[answered_position[3:0]] != KIND_FENCE;
     assign answer_kind = entry_kind[answered_position[3:0]];
-    assign answer_index = entry_index[answered_position[3:0]];
+    // The controller echoes the index of every read it answers.
+    assign answer_index = spill_response_index;
     assign answer_data = spill_response_data;
 
     wire [4:0] issue_next = rst ? 5'd0 : restarted ? done : issue + {4'd0, taken};
-
-    // The index comes from the log, so the echoed one is not needed.
-    wire response_index_unused = &spill_response_index;
 
     always @(posedge clk) begin
         if (rst) begin
