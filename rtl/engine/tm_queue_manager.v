@@ -212,6 +212,22 @@ module tm_queue_manager #(
 
     wire log_unused = &{answer_index, restarted, log_stored};
 
+    // Compare with a constant, from bit logic. Synthesis puts a compare
+    // written with >= on a carry chain, which costs two cells per two bits.
+    function at_least(input [15:0] value, input [15:0] limit);
+        integer b;
+        reg greater, equal;
+        begin
+            greater = 1'b0;
+            equal = 1'b1;
+            for (b = 15; b >= 0; b = b - 1) begin
+                greater = greater | (equal & value[b] & !limit[b]);
+                equal = equal & (value[b] == limit[b]);
+            end
+            at_least = greater | equal;
+        end
+    endfunction
+
     function [14:0] ring_index(input [RING_BITS-1:0] position);
         begin
             ring_index = 15'd0;
@@ -647,8 +663,8 @@ module tm_queue_manager #(
             compact_due <= dead > HALF || (occupied == RING && dead != 0);
             // Each return group waits for one SRAM round trip, so returns start
             // only once a whole group fits on chip, or every live record does.
-            group_room <= list_count <= 11'd1024 - RETURN_GROUP;
-            ring_fits <= {5'd0, list_count} + {{(15 - RING_BITS){1'b0}}, live} <= 16'd1024;
+            group_room <= !at_least({5'd0, list_count}, 16'd1025 - {5'd0, RETURN_GROUP});
+            ring_fits <= !at_least({5'd0, list_count} + {{(15 - RING_BITS){1'b0}}, live}, 16'd1025);
         end
     end
 
@@ -687,8 +703,8 @@ module tm_queue_manager #(
             one_short <= 1'b0;
         end else begin
             stored <= stored_next;
-            at_capacity <= stored_next >= CAPACITY;
-            one_short <= stored_next >= CAPACITY - 16'd1;
+            at_capacity <= at_least(stored_next, CAPACITY);
+            one_short <= at_least(stored_next, CAPACITY - 16'd1);
 
             if (push_insert)
                 insert_write <= !insert_write;
@@ -756,7 +772,7 @@ module tm_queue_manager #(
                 scan_cursor <= head + 1'b1;
                 scan_walking <= 1'b0;
                 scan_exhausted <= 1'b0;
-                return_quota <= list_room >= RETURN_GROUP ? RETURN_GROUP[3:0] : list_room[3:0];
+                return_quota <= at_least({5'd0, list_room}, {5'd0, RETURN_GROUP}) ? RETURN_GROUP[3:0] : list_room[3:0];
                 return_found <= 4'd1;
                 return_stop <= 1'b0;
                 return_lost <= 1'b0;
