@@ -19,7 +19,7 @@ Four counting filters cover every stored header of the engine, on chip and spill
    3         context                      any-source and any-tag
    ========  ===========================  ===================================
 
-A header increments one counter in every filter when it is stored and decrements the same counters when a post takes it. The key of each update waits in a four-entry queue, and one hash at the head of that queue serves stores and removals alike. Returning a header from the ring to the chip does not touch the filters. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
+A header increments one counter in every filter when it is stored and decrements the same counters when a post takes it. One hash serves stores and removals alike, and the four counter indices of each update then wait in a four-entry queue. Returning a header from the ring to the chip does not touch the filters. A post reads the counter of the filter that fits its wildcards. A zero count means that no stored header can match, so the post is appended to the posted list without a scan. A count that is not zero starts a scan of the on-chip list, oldest first, and then of the spilled ring. A scan that finds a match removes that header and returns type 2. A scan that finds none appends the post. Hash collisions only cause scans that find nothing, and a count is never read before every earlier store has been added to it.
 
 Filter hash and updates
 ~~~~~~~~~~~~~~~~~~~~~~~

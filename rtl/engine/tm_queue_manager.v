@@ -105,7 +105,7 @@ module tm_queue_manager #(
 
     // Filter updates
 
-    reg [72:0] update_queue [0:3];
+    reg [40:0] update_queue [0:3];
     reg [1:0]  update_read;
     reg [1:0]  update_write;
     reg [2:0]  update_count;
@@ -433,19 +433,20 @@ module tm_queue_manager #(
 
     wire        push_update = store_insert || (judged_hit && !stall) || ring_take;
     wire [72:0] update_entry = store_insert ? {1'b1, insert_head[127:56]} : {1'b0, judged_data[127:56]};
-    wire [72:0] update_head = update_queue[update_read];
 
-    // One hash serves stores and removals, at the head of the queue.
+    // One hash serves stores and removals, as they join the queue.
     wire [9:0] update_full, update_source, update_tag, update_context;
     tm_filter_hash update_hash (
-        .context_id(update_head[71:56]),
-        .source(update_head[55:32]),
-        .tag(update_head[31:0]),
+        .context_id(update_entry[71:56]),
+        .source(update_entry[55:32]),
+        .tag(update_entry[31:0]),
         .index_full(update_full),
         .index_source(update_source),
         .index_tag(update_tag),
         .index_context(update_context)
     );
+    wire [40:0] update_hashed = {update_entry[72], update_context, update_tag, update_source, update_full};
+    wire [40:0] update_head = update_queue[update_read];
     wire        pop_update = update_count != 3'd0 && update_ready;
 
     tm_counting_filters filters (
@@ -458,8 +459,8 @@ module tm_queue_manager #(
         .lookup_zero(lookup_zero),
         .update_valid(update_count != 3'd0),
         .update_ready(update_ready),
-        .update_increment(update_head[72]),
-        .update_index({update_context, update_tag, update_source, update_full}),
+        .update_increment(update_head[40]),
+        .update_index(update_head[39:0]),
         .unsafe(filter_unsafe_raw)
     );
 
@@ -1039,7 +1040,7 @@ module tm_queue_manager #(
         if (push_insert)
             insert_queue[insert_write] <= insert_header;
         if (push_update)
-            update_queue[update_write] <= update_entry;
+            update_queue[update_write] <= update_hashed;
 
         if (scan_valid && scan_ready) begin
             key <= scan_key;
