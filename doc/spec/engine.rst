@@ -103,9 +103,9 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
    =====  ========  ==================================================================================
    Cycle  Stage     Work
    =====  ========  ==================================================================================
-   C0     compare   The match rows of the four batch positions are read from the event queue (see
-                    Compare array), slot 31 and the posts earlier in the batch are compared with them
-                    (a cancel in position 0 by context and handle), and the rows are registered. The
+   C0     compare   The match rows of the four batch positions are read from the event queue, with
+                    slot 31 from its live compare with the queue keys (see Compare array), the posts
+                    earlier in the batch are compared with them, and the rows are registered. The
                     search state, the RAM list state and both flags are sampled for the whole
                     iteration.
    C1     select    The first and second match of every row are found and registered, together with
@@ -224,7 +224,7 @@ The result of the compare in C0 depends only on the batch keys and the window, a
 The rows are kept in three parts:
 
 #. Arrival compare. The key, handle and cancel flag of an event written into the queue are also registered, and in the next cycle they are compared with slots 0 to 30 (31 compares). The result, moved by that cycle's compaction, becomes the row of the new entry.
-#. Slot 31 is compared live in every cycle with flip-flop copies of the eight queue keys (8 compares). A row's bit 30 takes the live queue compare when slot 31 shifts down, so an entry landing at the top is in every row from the cycle after it lands. C0 takes bit 31 of each batch row from the live compare of the position's queue slot, so a C0 sees an entry in the same cycle that it lands at the top. The window's four compares of slot 31 with the batch keys are no longer read, and synthesis removes them.
+#. Slot 31 is compared live in every cycle with flip-flop copies of the eight queue keys (8 compares). A row's bit 30 takes the live queue compare when slot 31 shifts down, so an entry landing at the top is in every row from the cycle after it lands. C0 takes bit 31 of each batch row from the live compare of the position's queue slot, so a C0 sees an entry in the same cycle that it lands at the top.
 #. Every cycle, bit i of every row takes bit i + 1 where slot i shifts, like the slots do. A removal clears only the valid bit, so the rows are masked with the valid bits when C0 reads them.
 
 An event written at one edge is loaded into a batch at the next edge at the earliest, so its C0 comes one cycle after its arrival compare, and its row is ready. C0 reads each row by the queue slot that its batch position was loaded from. Every compare can take a cancel (context and handle), because any queue entry can be a cancel. The engine testbench checks at every C0 that the rows of the valid batch positions equal a direct compare of the batch keys with the window.

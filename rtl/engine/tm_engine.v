@@ -295,7 +295,6 @@ module tm_engine #(
     reg  [23:0]  arrival_handle;
     reg          arrival_cancel;
     wire [30:0]  arrival_match;
-    wire [3:0]   top_match_unused;
     wire [15:0]  post_match;
     wire [98:0]  top_entry;
     wire         top_corrected_unused = top_entry[98];
@@ -312,13 +311,10 @@ module tm_engine #(
         .rst(rst),
         .batch_key(window_key),
         .batch_wildcards(window_wild),
-        .cancel_handle(batch_id[23:0]),
-        .cancel_mode(batch_kind[1:0] == CANCEL),
         .arrival_key(arrival_key),
         .arrival_handle(arrival_handle),
         .arrival_cancel(arrival_cancel),
         .arrival_match(arrival_match),
-        .top_match(top_match_unused),
         .post_match(post_match),
         .top_entry(top_entry),
         .remove(window_remove),
@@ -336,8 +332,7 @@ module tm_engine #(
     // and the row moves with compaction like the slots do. Slot 31 is
     // compared live with the queue keys here, and C0 takes that compare for
     // each batch position by its queue slot, so an entry that lands at the
-    // top is seen in the same cycle. The window's own slot 31 compares with
-    // the batch are left open and removed by synthesis.
+    // top is seen in the same cycle.
     // The row of an entry written at one edge is made from the arrival
     // compare in the next cycle, and a batch reads it in C0 at the earliest
     // one cycle later.

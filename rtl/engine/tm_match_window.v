@@ -3,8 +3,7 @@
 // above it, so holes leave through the top, where new entries come in. An
 // event entering the engine's queue is compared here with slots 0 to 30 in
 // the cycle after it was written, and the engine keeps that row moving with
-// the window. Slot 31 is compared live with the four batch positions, and a
-// cancel in position 0 is compared by handle.
+// the window. The engine compares slot 31 live with its queued events.
 
 module tm_match_window #(
     parameter READ_PORTS = 4
@@ -15,8 +14,6 @@ module tm_match_window #(
     // batch, one record per position
     input  [287:0]     batch_key,
     input  [5:0]       batch_wildcards,
-    input  [23:0]      cancel_handle,
-    input              cancel_mode,
 
     // event written into the queue in the previous cycle
     input  [71:0]      arrival_key,
@@ -24,8 +21,7 @@ module tm_match_window #(
     input              arrival_cancel,
     output [30:0]      arrival_match,
 
-    // slot 31 against each batch position, and posts earlier in the batch
-    output [3:0]       top_match,
+    // posts earlier in the batch, and slot 31
     output [15:0]      post_match,
     output [98:0]      top_entry,
 
@@ -99,23 +95,10 @@ module tm_match_window #(
 
     assign top_entry = slots[31 * 99 +: 99];
 
-    // Slot 31 and earlier posts, per batch position
+    // Earlier posts, per batch position
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : row
-            // Position 0 also takes a cancel, by context and handle.
-            tm_key_compare #(.CANCEL(k == 0)) top (
-                .slot_key(slots[31 * 99 + 24 +: 72]),
-                .slot_any_source(slots[31 * 99 + 97]),
-                .slot_any_tag(slots[31 * 99 + 96]),
-                .slot_valid(valid[31]),
-                .batch_key(batch_key[k * 72 +: 72]),
-                .slot_handle(slots[31 * 99 +: 24]),
-                .cancel_handle(cancel_handle),
-                .cancel_mode(cancel_mode),
-                .match(top_match[k])
-            );
-
             for (i = 0; i < 4; i = i + 1) begin : post
                 if (i < k) begin : earlier
                     assign post_match[k * 4 + i] = batch_key[i * 72 + 56 +: 16] == batch_key[k * 72 + 56 +: 16]

@@ -15,7 +15,6 @@ module tb_match_window;
     reg  [23:0]  arrival_handle = 0;
     reg          arrival_cancel = 1'b0;
     wire [30:0]  arrival_match;
-    wire [3:0]   top_match;
     wire [15:0]  post_match;
     wire [98:0]  top_entry;
     reg  [31:0]  remove = 0;
@@ -30,10 +29,9 @@ module tb_match_window;
     tm_match_window #(.READ_PORTS(2)) dut (
         .clk(clk), .rst(rst),
         .batch_key(batch_key), .batch_wildcards(batch_wildcards),
-        .cancel_handle(cancel_handle), .cancel_mode(cancel_mode),
         .arrival_key(arrival_key), .arrival_handle(arrival_handle), .arrival_cancel(arrival_cancel),
         .arrival_match(arrival_match),
-        .top_match(top_match), .post_match(post_match), .top_entry(top_entry),
+        .post_match(post_match), .top_entry(top_entry),
         .remove(remove), .insert_valid(insert_valid), .insert_entry(insert_entry),
         .valid(valid), .shift(shift), .room(room), .pick(pick), .picked(picked)
     );
@@ -53,8 +51,8 @@ module tb_match_window;
     endtask
 
     // Mismatch counts by group
-    localparam VALID = 0, SHIFT = 1, PICK = 2, TOP_ENTRY = 3, ARRIVAL = 4, CANCEL = 5, TOP = 6, TOP_CANCEL = 7, POST = 8;
-    integer errors [0:8];
+    localparam VALID = 0, SHIFT = 1, PICK = 2, TOP_ENTRY = 3, ARRIVAL = 4, CANCEL = 5, POST = 6;
+    integer errors [0:6];
 
     function [8*10-1:0] group_name(input integer group);
         case (group)
@@ -64,8 +62,6 @@ module tb_match_window;
             TOP_ENTRY:  group_name = "top entry";
             ARRIVAL:    group_name = "arrival";
             CANCEL:     group_name = "cancel";
-            TOP:        group_name = "top";
-            TOP_CANCEL: group_name = "top cancel";
             default:    group_name = "post";
         endcase
     endfunction
@@ -161,8 +157,7 @@ module tb_match_window;
 
     // Coverage of the compares
     integer arrival_hits = 0, arrival_wildcard_hits = 0, cancel_hits = 0, cancel_near_misses = 0, cancel_context_misses = 0;
-    integer top_hits [0:3];
-    integer top_cancel_hits = 0, post_hits = 0, post_wildcard_hits = 0, full_cycles = 0, picks_checked = 0;
+    integer post_hits = 0, post_wildcard_hits = 0, full_cycles = 0, picks_checked = 0;
     integer removed = 0, inserted = 0, top_entries_checked = 0;
 
     integer cycle, phase, i, k, slot, count, insert_rate, remove_rate, list_index;
@@ -180,10 +175,8 @@ module tb_match_window;
     integer    lowest_hole;
 
     initial begin
-        for (i = 0; i < 9; i = i + 1)
+        for (i = 0; i < 7; i = i + 1)
             errors[i] = 0;
-        for (k = 0; k < 4; k = k + 1)
-            top_hits[k] = 0;
         for (i = 0; i < 2; i = i + 1)
             context_pool[i] = $random(seed);
         for (i = 0; i < 3; i = i + 1) begin
@@ -261,29 +254,12 @@ module tb_match_window;
                     mismatch(arrival_cancel ? CANCEL : ARRIVAL, slot, arrival_match[slot], expected);
             end
 
-            // Slot 31 against the batch positions
+            // Slot 31 entry
             if (occupied[31]) begin
                 entry = model[model_count - 1];
                 if (top_entry !== entry)
                     mismatch(TOP_ENTRY, 31, top_entry, entry);
                 top_entries_checked = top_entries_checked + 1;
-            end
-            for (k = 0; k < 4; k = k + 1) begin
-                key = batch_key[k * 72 +: 72];
-                if (k == 0 && cancel_mode) begin
-                    expected = occupied[31] && cancel_hit(model[model_count - 1], key, cancel_handle);
-                    if (expected)
-                        top_cancel_hits = top_cancel_hits + 1;
-                    if (top_match[0] !== expected)
-                        mismatch(TOP_CANCEL, 0, top_match[0], expected);
-                end else if (!cancel_mode) begin
-                    // with a cancel in position 0 the other positions are empty
-                    expected = occupied[31] && header_hit(model[model_count - 1], key);
-                    if (expected)
-                        top_hits[k] = top_hits[k] + 1;
-                    if (top_match[k] !== expected)
-                        mismatch(TOP, k, top_match[k], expected);
-                end
             end
 
             // Posts earlier in the batch
@@ -381,8 +357,6 @@ module tb_match_window;
         check(errors[TOP_ENTRY] == 0, "top entry is the newest entry");
         check(errors[ARRIVAL] == 0, "arrival header compares");
         check(errors[CANCEL] == 0, "arrival cancel compares");
-        check(errors[TOP] == 0, "slot 31 against positions 0 to 3");
-        check(errors[TOP_CANCEL] == 0, "slot 31 against a cancel in position 0");
         check(errors[POST] == 0, "posts earlier in the batch");
 
         // The run must have reached the cases above
@@ -391,17 +365,14 @@ module tb_match_window;
         check(arrival_hits > 500 && arrival_wildcard_hits > 100, "arrival hits, some by wildcard");
         check(cancel_hits > 50 && cancel_near_misses > 20 && cancel_context_misses > 50,
               "cancel hits on another key, near misses");
-        check(top_hits[0] > 100 && top_hits[1] > 100 && top_hits[2] > 100 && top_hits[3] > 100, "slot 31 hits in every position");
-        check(top_cancel_hits > 20, "slot 31 hits by a cancel");
         check(post_hits > 500 && post_wildcard_hits > 100, "post hits, some by wildcard");
         check(picks_checked > 10000 && top_entries_checked > 1000, "picks and top entries read");
 
         $display("coverage: %0d inserted, %0d removed, %0d full cycles, arrival hits %0d (%0d by wildcard), cancel hits on another key %0d, cancel one-bit handle misses %0d, cancel context misses %0d",
                  inserted, removed, full_cycles, arrival_hits, arrival_wildcard_hits, cancel_hits, cancel_near_misses,
                  cancel_context_misses);
-        $display("coverage: slot 31 hits %0d %0d %0d %0d, by cancel %0d, post hits %0d (%0d by wildcard), %0d picks, %0d top entries",
-                 top_hits[0], top_hits[1], top_hits[2], top_hits[3], top_cancel_hits, post_hits, post_wildcard_hits,
-                 picks_checked, top_entries_checked);
+        $display("coverage: post hits %0d (%0d by wildcard), %0d picks, %0d top entries",
+                 post_hits, post_wildcard_hits, picks_checked, top_entries_checked);
         $display("tb_match_window: %0d passed, %0d failed", passed, failed);
         $finish;
     end
