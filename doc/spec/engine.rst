@@ -238,11 +238,11 @@ Each compare is built from LUT4 cells placed by hand in ``tm_key_compare``. A LU
    ===================  ==============  ===================
    two-bit equalities   36              48
    four-input ANDs      10              13
-   field and result     3               5
-   total                49              66
+   field and result     3               6
+   total                49              67
    ===================  ==============  ===================
 
-A compare with cancel adds 12 equalities of the handle, and a cancel forces the source and tag fields to match and requires the handle. There one LUT4 takes the source result, the tag result, the any-tag bit and the cancel, and the handle result enters beside the context groups, so the cancel costs two LUT4 cells above the field level and the depth stays at five. The engine has 39 compares, all with cancel (2,574 LUT4 cells), against 128 compares (6,848 LUT4 cells) when the batch was compared with the window in C0. Each row costs about two LUT4 cells per bit to move, and the C0 read of four rows from eight about four and a half per bit. In synthesis the engine went from 14,498 to 11,706 LUT4 cells and from 6,368 to 7,503 flip-flops (commit 8f7cdc9). The 288 batch key bits, each fanned out to 32 slots, were the densest wiring of the device, and they are now 72 arrival bits fanned out to 31 slots.
+A compare with cancel adds 12 equalities of the handle, and a cancel forces the source and tag fields to match and requires the handle. The engine has 39 compares, all with cancel (2,613 LUT4 cells), against 128 compares (6,848 LUT4 cells) when the batch was compared with the window in C0. Each row costs about two LUT4 cells per bit to move, and the C0 read of four rows from eight about four and a half per bit. In synthesis the engine went from 14,498 to 11,706 LUT4 cells and from 6,368 to 7,503 flip-flops (commit 8f7cdc9). The 288 batch key bits, each fanned out to 32 slots, were the densest wiring of the device, and they are now 72 arrival bits fanned out to 31 slots.
 
 The compares were carry chains before, 22 carry cells per compare. That saved 704 logic cells per engine, but an engine on carry chains needed an hour of routing alone and four of them did not route in the device (run record Fourth full-device place and route). In a carry cell every input of both LUT4s is a distinct signal from outside the tile, and the router may not swap them, so the tiles of the array run out of input wires. The LUT4 cells of the trees take their inputs from the cells next to them, and the router may permute the inputs of every LUT4.
 

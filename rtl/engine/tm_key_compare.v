@@ -29,12 +29,12 @@ module tm_key_compare #(
     localparam [15:0] ALL3_OR_D = 16'hff80;
     // A & (B | C)
     localparam [15:0] A_AND_B_OR_C = 16'ha8a8;
-    // D | (A & (B | C))
-    localparam [15:0] FIELDS_OR_D = 16'hffa8;
+    // A | B | C
+    localparam [15:0] OR3 = 16'hfefe;
     // !D | (A & B & C)
     localparam [15:0] ALL3_OR_NOT_D = 16'h80ff;
-    // A & B
-    localparam [15:0] AND2 = 16'h8888;
+    // A & B & C
+    localparam [15:0] AND3 = 16'h8080;
 
     // Two-bit equalities: tag 31:0, source 55:32, context 71:56
     wire [35:0] equal;
@@ -62,8 +62,9 @@ module tm_key_compare #(
         if (CANCEL) begin : with_cancel
             wire [11:0] handle_equal;
             wire [2:0]  handle_group;
+            wire        source_or_cancel;
+            wire        tag_ok;
             wire        handle_ok;
-            wire        fields_ok;
             for (p = 0; p < 12; p = p + 1) begin : handle_pair
                 LUT4 #(.INIT(PAIR)) cell (.A(slot_handle[2 * p]), .B(slot_handle[2 * p + 1]),
                                           .C(cancel_handle[2 * p]), .D(cancel_handle[2 * p + 1]), .Z(handle_equal[p]));
@@ -72,12 +73,12 @@ module tm_key_compare #(
                 LUT4 #(.INIT(AND4)) cell (.A(handle_equal[4 * p]), .B(handle_equal[4 * p + 1]),
                                           .C(handle_equal[4 * p + 2]), .D(handle_equal[4 * p + 3]), .Z(handle_group[p]));
             end
+            LUT4 #(.INIT(OR3)) source_cancel (.A(source_ok), .B(cancel_mode), .C(1'b0), .D(1'b0), .Z(source_or_cancel));
+            LUT4 #(.INIT(OR3)) tag_cancel (.A(tag_all), .B(slot_any_tag), .C(cancel_mode), .D(1'b0), .Z(tag_ok));
             LUT4 #(.INIT(ALL3_OR_NOT_D)) handle_gate (.A(handle_group[0]), .B(handle_group[1]), .C(handle_group[2]),
                                                       .D(cancel_mode), .Z(handle_ok));
-            LUT4 #(.INIT(FIELDS_OR_D)) fields_gate (.A(source_ok), .B(tag_all), .C(slot_any_tag), .D(cancel_mode),
-                                                    .Z(fields_ok));
-            LUT4 #(.INIT(AND4)) head_and (.A(group[7]), .B(group[8]), .C(handle_ok), .D(slot_valid), .Z(head));
-            LUT4 #(.INIT(AND2)) result (.A(head), .B(fields_ok), .C(1'b0), .D(1'b0), .Z(match));
+            LUT4 #(.INIT(AND4)) head_and (.A(group[7]), .B(group[8]), .C(source_or_cancel), .D(slot_valid), .Z(head));
+            LUT4 #(.INIT(AND3)) result (.A(head), .B(tag_ok), .C(handle_ok), .D(1'b0), .Z(match));
         end else begin : header_only
             LUT4 #(.INIT(AND4)) head_and (.A(group[7]), .B(group[8]), .C(source_ok), .D(slot_valid), .Z(head));
             LUT4 #(.INIT(A_AND_B_OR_C)) result (.A(head), .B(tag_all), .C(slot_any_tag), .D(1'b0), .Z(match));
