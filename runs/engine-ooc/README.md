@@ -528,3 +528,32 @@ Info:      setup  0.00 12.69 Source posted_TRELLIS_FF_Q_10.M
 Info: 3.42 ns logic, 9.27 ns routing
 ```
 
+
+## Runs 21 to 24, after the area cuts
+
+The area work (runs/area) took the engine with its queue manager from 18,989 to about 17,500 logic cells and moved the spill log records into four block RAMs (46 DP16KD). These runs check that the clock did not pay for it.
+
+| Run | Commit | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|---|---|
+| 20 | 7de085c | 18,989 | 76.0 | 74.7 | 78.8 | 78.7 | before the cuts |
+| 21 | 47a06a7 | 17,460 | 78.7 | 77.1 | 77.1 | 75.9 | queue manager free list into its job register, window valid into the posted list's pointer RAM |
+| 22 | SEC-DED trees in hand-placed LUT4, not kept | 17,313 | 71.0 | 75.2 | 80.4 | 61.7 | queue manager free list through its pointer decode into the job register |
+| 23 | 83732ab | 17,442 | 69.1 | 70.8 | 66.5 | 71.7 | arrival compare valid into the posted count and the list cursor, insert flag into the pointer RAM |
+| 24 | 68b79ed | 17,506 | 77.6 | 79.5 | 74.2 | 77.2 | arrival compare valid into the list cursor and the pointer RAM, free list into the spill map limit |
+
+Run 21 is the best spread of the shifting-window engine so far. Run 22 tried the parity trees of the SEC-DED decoders as fixed LUT4 cells, which saved about 209 cells per engine but made each tree one or two levels deeper than synthesis would, and three seeds ended behind the queue manager's pointer decode. It was dropped.
+
+Run 23 lost 6 to 11 MHz on every seed against run 21. Between the two, aa80a20 removed four compares that synthesis had already dropped, and 9e55a16 mapped the 39 compares that carry a cancel in 66 LUT4 instead of 67. Its worst paths start at the valid flop of a slot's arrival compare and run through the compare and the pick into the list cursor, which is the logic that 9e55a16 touched, with 11 to 12 ns of routing. Run 24 is the same RTL with 9e55a16 reverted, and it is back within the spread of run 21, so 68b79ed reverts it on main. The 40 LUT4 that it saved per engine are within the mapping noise of the area record.
+
+```
+run 24, seed 3: ERROR: Max frequency for clock 'clk': 74.24 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source top_queue[0].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.47 Source posted_list.cursor_valid_TRELLIS_FF_Q.M
+Info: 3.26 ns logic, 10.21 ns routing
+run 24, seed 2: ERROR: Max frequency for clock 'clk': 79.50 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.list.free_fifo.head_data_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  12.58 Source queue_manager.map_limit_TRELLIS_FF_Q_15.M
+Info: 2.57 ns logic, 10.01 ns routing
+```
+
+Every worst path of run 24 has about 10 ns of routing and 2.6 to 3.3 ns of logic. The engine spreads over more than half of the die height (`run24-seed3.png`, the queue manager at the top, the window at the bottom, the list and search between them), so a path from a window compare to the posted list's pointer RAM crosses a third of the die. The figures of runs 21 and 23 come from their logs, which were lost with the machine before a placement picture was taken, so only run 24 has one. The 120 MHz target stays missed.
