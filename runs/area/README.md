@@ -35,7 +35,7 @@ A synthesis with `-noflatten` and a trace of every LUT forward to the registers 
 | 35c8d2b | queue manager | one last-word mask decoder in the spill map | 18,812 to 18,801, proved equal |
 | a0f3115 | queue manager | answer index taken from the SRAM response | 18,801 to 18,723 |
 | 4ed88f6, 47a06a7 | queue manager | constant compares in bit logic, filter hash in front of the update queue | 18,723 to 18,642 |
-| 9e55a16 | window | compares with cancel in 66 LUT4 instead of 67, depth still five | 40 LUT4 per engine |
+| 9e55a16 | window | compares with cancel in 66 LUT4 instead of 67, depth still five | 40 LUT4 per engine, reverted in 68b79ed |
 | aa80a20 | window | the four compares of slot 31 with the batch, unread since 6900544, removed from the RTL | none, synthesis had removed them |
 | 86a6864 | SRAM | data bits of the spill request and response FIFOs in block RAM, read a cycle ahead so the output register loads as before | design 86,136 to 85,684 |
 | efa4b05 | receiver | each lane's window as a turn of its newest bits delayed by whole cycles | 85,684 to 85,425 |
@@ -50,15 +50,17 @@ Proofs are Yosys equivalence checks on the changed module, with the engine's sub
 
 ## Result
 
-| Design | b5957cb | 9e55a16 |
-|---|---|---|
-| TRELLIS_COMB after packing | 86,136 (103.0%) | 78,324 (93.6%) |
-| TRELLIS_DPR16X4 | 1,452 | 1,012 |
-| DP16KD | 176 | 200 of 208 |
+| Design | b5957cb | 9e55a16 | 68b79ed |
+|---|---|---|---|
+| TRELLIS_COMB after packing | 86,136 (103.0%) | 78,324 (93.6%) | 79,252 (94.8%) |
+| TRELLIS_DPR16X4 | 1,452 | 1,012 | 1,012 |
+| DP16KD | 176 | 200 of 208 | 200 of 208 |
 
-One engine with its queue manager alone went from 18,989 logic cells (run 20 of the engine record, 7de085c) to 17,460 (run 21), with 46 block RAMs against 42. The rest of the unit is about 8,500 cells, the difference between the two figures.
+68b79ed reverts 9e55a16, because the engine alone lost 6 to 11 MHz with it (runs 23 and 24 of the engine record). In the synthesis of the whole design that change had saved 230 LUT4 per engine, not the 40 of a synthesis of the compare alone.
 
-The field upgrade adds up to a tenth of the engine and queue-manager logic, about 7,000 cells, which would give about 85,300 cells, so the device still has no room for it. Only 8 block RAMs are left.
+One engine with its queue manager alone went from 18,989 logic cells (run 20 of the engine record, 7de085c) to 17,460 (run 21) and 17,506 after the revert (run 24), with 46 block RAMs against 42. Four such engines leave about 9,200 cells of the 79,252 for the units outside them, with the same caveat on mapping.
+
+The field upgrade adds up to a tenth of the engine and queue-manager logic, about 7,000 cells, which would give about 86,200 cells at 68b79ed, so the device still has no room for it. Only 8 block RAMs are left.
 
 ## Tried and not kept
 

@@ -543,7 +543,7 @@ The area work (runs/area) took the engine with its queue manager from 18,989 to 
 
 Run 21 is the best spread of the shifting-window engine so far. Run 22 tried the parity trees of the SEC-DED decoders as fixed LUT4 cells, which saved about 209 cells per engine but made each tree one or two levels deeper than synthesis would, and three seeds ended behind the queue manager's pointer decode. It was dropped.
 
-Run 23 lost 6 to 11 MHz on every seed against run 21. Between the two, aa80a20 removed four compares that synthesis had already dropped, and 9e55a16 mapped the 39 compares that carry a cancel in 66 LUT4 instead of 67. Its worst paths start at the valid flop of a slot's arrival compare and run through the compare and the pick into the list cursor, which is the logic that 9e55a16 touched, with 11 to 12 ns of routing. Run 24 is the same RTL with 9e55a16 reverted, and it is back within the spread of run 21, so 68b79ed reverts it on main. The 40 LUT4 that it saved per engine are within the mapping noise of the area record.
+Run 23 lost 6 to 11 MHz on every seed against run 21. Between the two, aa80a20 removed four compares that synthesis had already dropped, and 9e55a16 mapped the 39 compares that carry a cancel in 66 LUT4 instead of 67. Its worst paths start at the valid flop of a slot's arrival compare and run through the compare and the pick into the list cursor, which is the logic that 9e55a16 touched, with 11 to 12 ns of routing. Run 24 is the same RTL with 9e55a16 reverted, and it is back within the spread of run 21, so 68b79ed reverts it on main. The revert costs 230 LUT4 per engine in the synthesis of the whole design and 928 logic cells after packing (79,252 against 78,324), which the device can spare and the clock cannot.
 
 ```
 run 24, seed 3: ERROR: Max frequency for clock 'clk': 74.24 MHz (FAIL at 120.00 MHz)
