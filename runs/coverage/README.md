@@ -145,3 +145,5 @@ coverage-top-alone: 78 passed, 0 failed
 The engine's slow-path queue and search unit added 128 lines. With the unit testbenches the engine is covered at 98.5% and from the top level alone at 95.1%, so the new lines are reached from the pins too, by searchwait and the event lists of the model's counterexamples. The queue manager is again the least covered file from the top level (76.8%), for the reasons given above. The same target on 672edd2, before the filter's registered zero test, gave 92.71% and 90.51%.
 
 The same target on 7de085c, which takes the slow-path queue's output register out, gives 2,395 of 2,582 lines (92.76%) and from the top-level testbench alone 2,335 of 2,578 (90.57%).
+
+After the area cuts (runs/area) the target on 68b79ed gives 2,445 of 2,630 lines (92.97%) and from the top-level testbench alone 2,375 of 2,616 (90.79%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are again the SEC-DED and CRC mask functions, which run only during elaboration (above), the error log (65.1%) and the queue manager (77.4%).

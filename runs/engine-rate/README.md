@@ -65,3 +65,7 @@ The same target on 7dfcc2c and on 7de085c gave every figure of the table again.
 
 With a lead of 2 or 4, a header is compared while its receive is still on its way from the append queue through the RAM list to the window top. It misses, stops, and takes its receive an iteration later, and a landing in C0 or C1 replays the whole batch. A trace of lead 2 shows batches of header, post, header, post committing the first header and post, then the same again, then nothing. Taking the second post of a batch into the window as well was tried and measured the same, so it was not kept. Closing this needs either a second window insert on the commit edge or a receive that lands in time to be compared, and it stays open.
 
+
+## After the area cuts
+
+`make rate-engine` on 68b79ed gives every figure of 7de085c again: 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 41.2 with leads of 8, 32 and 64, and below the target 19.3 with 32 standing receives, 15.0 with a lead of 2 and 22.5 with a lead of 4 (`rate-engine: 9001630 passed, 3 failed`, the three being those listed tests).

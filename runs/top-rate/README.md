@@ -98,3 +98,7 @@ Scenario longsearch still fails (review row E3). The 2,000-entry search holds en
 `make run-top-long` on 7dfcc2c, whose engines defer events that wait behind a search to a slow-path queue and let window hits pass them: rated and spread give 32.00 M matches/s each, first-window latency mean 263.8 ns and max 314.3 ns (rated), mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. The worst header is 6.6 ns later than on b19d80b, the one tx cycle of the registered outbound valid.
 
 Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.3 us against 22.2 us before, because the posts of the rated load behind the search have no window hit queued behind them and so stop instead of being deferred, and its worst header takes 18,399.0 ns. The other engines reach 493.8 to 513.7 ns. The whole target gave `run-top-long: 19 passed, 1 failed`, the failure being longsearch. 7de085c, which takes the slow-path queue's output register out, gave every figure of this section again.
+
+## After the area cuts, on 66d8d33
+
+`make run-top-long` on 66d8d33 (the RTL of 68b79ed) gives the figures of 7de085c again. Rated and spread run at 32.00 M matches/s, with first-window latency mean 263.8 ns and max 314.3 ns (rated) and mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. Spillrate gives 10.34 M spilled headers/s with the SRAM bus busy 70.3%, and longsearch still fails with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns (`run-top-long: 19 passed, 1 failed`).
