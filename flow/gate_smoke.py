@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the top-level smoke scenario on the RTL and on the netlist and compares them."""
+"""Runs scripted top-level cases on the RTL and on the netlist and compares them."""
 
 import argparse
 import re
@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--model-check", help="compiled DP16KD model check, run first")
     parser.add_argument("--build-failed", default="", help="reason the builds did not finish")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--case", action="append", required=True, help="scripted case, run on both")
     parser.add_argument("plusargs", nargs="*", help="scenario options passed to both runs")
     args = parser.parse_args()
 
@@ -78,11 +79,13 @@ def main():
             detail = f"{counted} checks passed, see {check['log']}"
             rows.append((not check["problems"], check["name"], "; ".join(check["problems"] + [detail])))
 
-        runs = [("rtl", args.rtl), ("netlist", args.netlist)]
-        with ThreadPoolExecutor(max_workers=2) as pool:
+        runs = [(case, kind, program) for case in args.case
+                for kind, program in (("rtl", args.rtl), ("netlist", args.netlist))]
+        with ThreadPoolExecutor(max_workers=len(runs)) as pool:
             results = list(pool.map(
-                lambda run: simulate(run[0], ["vvp", "-n", run[1]] + args.plusargs,
-                                     work / f"{run[0]}.log", args.timeout), runs))
+                lambda run: simulate(f"{Path(run[0]).stem} {run[1]}",
+                                     ["vvp", "-n", run[2]] + args.plusargs + [f"+case={run[0]}"],
+                                     work / f"{Path(run[0]).stem}-{run[1]}.log", args.timeout), runs))
         for result in results:
             counted = "no" if result["passed"] is None else result["passed"]
             detail = f"{counted} checks passed in {result['seconds']:.0f} s, see {result['log']}"
@@ -90,30 +93,34 @@ def main():
                 detail = "; ".join(result["problems"]) + f"; {detail}"
             rows.append((not result["problems"], result["name"], detail))
 
-        # Every check of the RTL run must also have run on the netlist
-        rtl, netlist = results
-        if rtl["passed"] is None or netlist["passed"] is None:
-            rows.append((False, "same checks", "a run has no summary to compare"))
-        elif rtl["passed"] != netlist["passed"]:
-            rows.append((False, "same checks", f"RTL passed {rtl['passed']} checks, netlist {netlist['passed']}"))
-        else:
-            rows.append((True, "same checks", f"{netlist['passed']} checks on both"))
+        for case, rtl, netlist in zip(args.case, results[0::2], results[1::2]):
+            name = Path(case).stem
 
-        # Under zero delay the netlist must give the RTL's pin-level report line for line
-        rtl_lines = Path(rtl["log"]).read_text(errors="replace").splitlines() if Path(rtl["log"]).exists() else []
-        netlist_lines = Path(netlist["log"]).read_text(errors="replace").splitlines() if Path(netlist["log"]).exists() else []
-        if rtl["traffic"] is None:
-            rows.append((False, "same report", "the RTL run has no traffic report to compare"))
-        elif rtl_lines != netlist_lines:
-            first = next((n for n, pair in enumerate(zip(rtl_lines, netlist_lines)) if pair[0] != pair[1]),
-                         min(len(rtl_lines), len(netlist_lines)))
-            theirs = rtl_lines[first] if first < len(rtl_lines) else "(end)"
-            ours = netlist_lines[first] if first < len(netlist_lines) else "(end)"
-            rows.append((False, "same report", f"logs differ from line {first + 1}: RTL {theirs[:80]!r}, "
-                                               f"netlist {ours[:80]!r}"))
-        else:
-            rows.append((True, "same report", "%d lines, %d events, %d completions, %d matches"
-                         % ((len(rtl_lines),) + rtl["traffic"])))
+            # Every check of the RTL run must also have run on the netlist
+            if rtl["passed"] is None or netlist["passed"] is None:
+                rows.append((False, f"{name} same checks", "a run has no summary to compare"))
+            elif rtl["passed"] != netlist["passed"]:
+                rows.append((False, f"{name} same checks",
+                             f"RTL passed {rtl['passed']} checks, netlist {netlist['passed']}"))
+            else:
+                rows.append((True, f"{name} same checks", f"{netlist['passed']} checks on both"))
+
+            # Under zero delay the netlist must give the RTL's pin-level report line for line
+            rtl_lines = Path(rtl["log"]).read_text(errors="replace").splitlines() if Path(rtl["log"]).exists() else []
+            netlist_lines = (Path(netlist["log"]).read_text(errors="replace").splitlines()
+                             if Path(netlist["log"]).exists() else [])
+            if rtl["traffic"] is None:
+                rows.append((False, f"{name} same report", "the RTL run has no traffic report to compare"))
+            elif rtl_lines != netlist_lines:
+                first = next((n for n, pair in enumerate(zip(rtl_lines, netlist_lines)) if pair[0] != pair[1]),
+                             min(len(rtl_lines), len(netlist_lines)))
+                theirs = rtl_lines[first] if first < len(rtl_lines) else "(end)"
+                ours = netlist_lines[first] if first < len(netlist_lines) else "(end)"
+                rows.append((False, f"{name} same report", f"logs differ from line {first + 1}: "
+                                                           f"RTL {theirs[:80]!r}, netlist {ours[:80]!r}"))
+            else:
+                rows.append((True, f"{name} same report", "%d lines, %d events, %d completions, %d matches"
+                             % ((len(rtl_lines),) + rtl["traffic"])))
 
     passed = sum(ok for ok, _, _ in rows)
     lines = [f"{'ok  ' if ok else 'FAIL'} {name}: {detail}" for ok, name, detail in rows]

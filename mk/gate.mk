@@ -6,16 +6,20 @@ FULL_RUNS += gate-smoke
 
 GATE ?= $(BUILD)/gate
 GATE_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
-GATE_CASE := tests/cases/gate/smoke.scn
+GATE_CASES := tests/cases/gate/smoke.scn tests/cases/gate/deep.scn
 GATE_TIMEOUT ?= 1800
 
-# The case needs 36 us of simulated time. The testbench watchdog is cut from
-# 400 to 100 us, so that a netlist run that hangs ends with its own FAIL line
-# (about 20 minutes) before the 30-minute time-out stops it.
+# The cases need 36 and 54 us of simulated time. The testbench watchdog is cut
+# from 400 to 100 us, so that a netlist run that hangs ends with its own FAIL
+# line (about 20 minutes) before the 30-minute time-out stops it. The deep
+# case fills every engine's window, so that the compares of every slot decide.
 GATE_SIMULATED_US ?= 100
 GATE_BUILD_TIMEOUT ?= 1200
 GATE_RESULT ?= $(RESULTS)/gate-smoke.txt
-GATE_IVERILOG := iverilog -g2012 -I tb/top -s tb_top
+
+# Both builds leave out the testbench's probes of tm_top internals, because
+# the flattened netlist has no such names, and the two logs must be equal.
+GATE_IVERILOG := iverilog -g2012 -DTOPTB_NETLIST -I tb/top -s tb_top
 
 # The netlist is flattened as nextpnr sees it and cleaned of internal names.
 # rst_ctrl is kept because the ctrl reset scenario of the testbench names it.
@@ -80,4 +84,4 @@ gate-smoke: synth
 	fi; \
 	$(PYTHON) flow/gate_smoke.py --target gate-smoke --result $(GATE_RESULT) --work $(GATE)/runs \
 	  --model-check $(GATE)/rams/check.vvp --rtl $(GATE)/tb_rtl.vvp --netlist $(GATE)/tb_netlist.vvp --timeout $(GATE_TIMEOUT) \
-	  --build-failed "$$reason" +scenario=case +case=$(GATE_CASE) +timeout_us=$(GATE_SIMULATED_US)
+	  --build-failed "$$reason" $(addprefix --case ,$(GATE_CASES)) +scenario=case +timeout_us=$(GATE_SIMULATED_US)

@@ -234,5 +234,5 @@ The testbench is proved against a behavioural model of the unit (``tb/top/toptb_
    ``test-top-self``   every scenario against the unit model, and each planted fault (CI)
    ``run-top-long``    the rated, spill, spill-under-reset and long-search runs against the RTL in Verilator (full runs)
    ``coverage``        line coverage of the RTL over the top-level and unit testbenches
-   ``gate-smoke``      a scripted case on the synthesized netlist and on the RTL, compared
+   ``gate-smoke``      two scripted cases on the synthesized netlist and on the RTL, compared
    ==================  =====================================================================

@@ -2,6 +2,14 @@
 `timescale 1ns / 1ps
 `include "tb/top/toptb_sram_pins.v"
 
+// Probes of tm_top internals, which neither the unit model nor the gate-level
+// netlist has
+`ifndef TOPTB_MODEL
+`ifndef TOPTB_NETLIST
+`define TOPTB_RTL
+`endif
+`endif
+
 module tb_top;
 
     // Arrival envelope: the longest burst of back-to-back completing events
@@ -534,7 +542,7 @@ module tb_top;
 
     // A frame that the transmitter has started must never lack a slot
     integer tx_starved_beats = 0;
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
     always @(posedge dut.tx_link.clk)
         if (dut.tx_link.starved) begin
             tx_starved_beats = tx_starved_beats + 1;
@@ -547,7 +555,7 @@ module tb_top;
     // unknown bits, so every read record is checked where it leaves the controller.
     integer sram_records_read = 0;
     integer sram_records_unknown = 0;
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
     always @(posedge dut.clk_core)
         if (dut.sram_controller.response_valid === 1'b1) begin
             sram_records_read = sram_records_read + 1;

@@ -659,7 +659,7 @@
 
             $display("spillsmall: SRAM %0d words written and %0d read, %0d read records at the controller",
                      sram.part.writes - writes_before, sram.part.reads, sram_records_read);
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(sram.part.writes - writes_before == 4 * 4 * SPILL_SMALL_RING, "each header beyond the chip written to the ring once");
             check(sram_records_read >= 4 * SPILL_SMALL_RING - 4 * 4, "every live ring record read back");
 `endif

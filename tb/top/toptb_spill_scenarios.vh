@@ -110,7 +110,7 @@
             reads = (sram.part.reads - spill_reads_start) / 4;
             $display("%0s: %0d headers spilled, ring records %0d written and %0d read at the SRAM, %0d read records at the controller",
                      scenario, written_at_least, writes, reads, sram_records_read - spill_records_start);
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(writes >= written_at_least, "each spilled header written to the ring");
             check(sram_records_read - spill_records_start >= read_at_least, "spilled headers read back from the ring");
 `endif
@@ -182,7 +182,7 @@
         end
     endtask
 
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
     reg rx_write_reset_last = 1'b1;
     reg tx_reset_last = 1'b1;
     reg core_reset_last = 1'b1;
@@ -347,7 +347,7 @@
             end
             if (what == "sram") begin
                 #2000;
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
                 check(reset_watch_count[WATCH_SRAM] == sram_before + 1, "spill restart after the sram reset");
 `endif
             end
@@ -382,7 +382,7 @@
         input dummy;
         reg [8*40-1:0] text;
         begin
-`ifdef TOPTB_MODEL
+`ifndef TOPTB_RTL
             spill_state = "not visible";
 `else
             case (spill_engine)
@@ -403,7 +403,7 @@
     function integer ring_live;
         input dummy;
         begin
-`ifdef TOPTB_MODEL
+`ifndef TOPTB_RTL
             ring_live = -1;
 `else
             case (spill_engine)
@@ -421,7 +421,7 @@
     integer landed_reads = 0;
     reg     landing = 1'b0;
 
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
     always @(posedge dut.rst_rx_local or posedge dut.rst_tx or posedge dut.rst_core or posedge dut.rst_sram
              or posedge dut.rst_ctrl or posedge asic.clock_stop or posedge asic.frame_lane_break)
         if (landing) begin
@@ -532,7 +532,7 @@
                 end
             join
             wait_outstanding_zero(200000.0);
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(landed_live > 0, "the ring held records when the disturbance landed");
             if (reading)
                 check(sram.part.reads > reads_before && landed_reads > reads_before,
@@ -604,7 +604,7 @@
             $display("%0s: %0d transfers in reset; resets seen rx %0d, tx %0d, core %0d, sram restarts %0d",
                      scenario, reset_transfers, reset_watch_count[WATCH_RX], reset_watch_count[WATCH_TX],
                      reset_watch_count[WATCH_CORE], reset_watch_count[WATCH_SRAM]);
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(reset_transfers == 0, "no port took a transfer while the logic behind it was in reset");
             for (port = 0; port < 4; port = port + 1)
                 if (reset_watch_count[port] > 0)
@@ -736,7 +736,7 @@
             gap = ring_read_time[index] - ring_write_time[index];
             $display("%0s: r6 lone header, ring record %0d written at %0.1f ns and read %0.1f ns later", scenario,
                      index, ring_write_time[index], gap);
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(index >= 0 && ring_read_time[index] > ring_write_time[index], "lone spilled header read back after its write");
             // Planted fault: no time at all is allowed
             check(gap < ((plant == "hold") ? 0.0 : 64 * CORE_NS), "lone spilled header read back within the write group's 64-cycle hold");
@@ -769,7 +769,7 @@
     function integer ring_span;
         input dummy;
         begin
-`ifdef TOPTB_MODEL
+`ifndef TOPTB_RTL
             ring_span = -1;
 `else
             case (spill_engine)
@@ -788,7 +788,7 @@
     initial
         for (compaction_engine = 0; compaction_engine < 4; compaction_engine = compaction_engine + 1)
             compactions[compaction_engine] = 0;
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
     wire [3:0] compacting_now = {dut.engines[3].match_engine.queue_manager.compacting,
                                  dut.engines[2].match_engine.queue_manager.compacting,
                                  dut.engines[1].match_engine.queue_manager.compacting,
@@ -843,7 +843,7 @@
                 tally_completions;
                 $display("%0s: r7 %0d pairs, ring %0s", scenario, pairs_r7, spill_state(0));
                 check(completion_tally[6] == 0 && completion_tally[2] == pairs_r7, "every pair matched, no header returned with overflow");
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
                 // Planted fault: one deleted record expected to stay
                 check(ring_live(0) == 0 && ring_span(0) == ((plant == "ring") ? 1 : 0), "deleted records passed at the ring head at once");
 `endif
@@ -866,7 +866,7 @@
                 #2000;
                 $display("%0s: s5 live head and %0d pairs, %0d compactions, ring %0s", scenario, pairs_s5,
                          compactions[spill_engine] - compactions_before, spill_state(0));
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
                 if (pairs_s5 < trigger) begin
                     check(compactions[spill_engine] == compactions_before, "no compaction below half the ring deleted");
                     check(ring_live(0) == 1 && ring_span(0) == pairs_s5 + 1, "deleted records kept behind the live ring head");
@@ -883,7 +883,7 @@
                 drain_pairs;
                 #2000;
                 $display("%0s: s5 live head taken, ring %0s", scenario, spill_state(0));
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
                 check(ring_live(0) == 0 && ring_span(0) == 0, "ring empty once its live head was taken");
 `endif
             end
@@ -910,7 +910,7 @@
             wait_outstanding_zero(4000000.0);
             #2000;
             $display("%0s: full ring with one record taken, %0s", scenario, spill_state(0));
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(ring_live(0) == 32767 && ring_span(0) == 32768, "ring full with one deleted record behind a live head");
 `endif
             send_spilled;
@@ -921,7 +921,7 @@
             wait_stored(spill_engine, 20000000.0);
             #5000;
             $display("%0s: compaction over at %0.1f us, %0s", scenario, $realtime / 1000.0, spill_state(0));
-`ifndef TOPTB_MODEL
+`ifdef TOPTB_RTL
             check(ring_live(0) == 32767 && ring_span(0) <= 32768, "ring compacted, every live record kept once");
 `endif
             check_occupancy;

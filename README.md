@@ -22,7 +22,7 @@ Full-size runs are make targets outside CI, and `make full` runs all of them:
 | `make run-top-long` | the top-level testbench in Verilator at the rated load, the spill capacity and rate, and the long spill scenarios |
 | `make run-spill-full` | the stale-chip cases R7 and S5 at full size at the pins, about two hours |
 | `make coverage` | line coverage of the RTL over the top-level and unit testbenches |
-| `make gate-smoke` | a scripted case on the synthesized netlist and on the RTL, compared |
+| `make gate-smoke` | two scripted cases on the synthesized netlist and on the RTL, compared |
 | `make ooc-engine`, `ooc-link`, `ooc-core`, `ooc-regs`, `ooc-sram` | each unit placed and routed alone, a third above its clock |
 | `make pnr SEED=n`, `make pnr-seeds` | the whole device, one seed or four side by side |
 | `make crossings-link` | routed delay of every clock crossing of a full-device run |
@@ -53,7 +53,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 92.97% (2,445 of 2,630 lines) over the top-level and unit testbenches; the top-level testbench alone 90.79% (2,375 of 2,616), checked by the same target | `make coverage`, runs/coverage, 68b79ed | met |
-| Smoke test on the synthesized netlist | 25 checks on netlist and RTL, logs equal | `make gate-smoke`, runs/gate-smoke, 8f7cdc9 | met |
+| Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair | met |
 | CI on a clean clone within 20 minutes | 521,144 checks passed, 0 failed, and 51 failing checks in the 15 listed misses (latency and rate tests of the engine in Icarus and Verilator, scenario refillsearch, and the fit check of the pack, known issues 5, 6 and 13), 5 min 35 s wall | `.ci/run` at 832c074 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
@@ -68,7 +68,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. What remains, each a listed miss: a hit behind five misses takes 22 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,600 to 7,800 cycles behind an 8,000-cycle search); in one arrival phase a hit that follows a scanning post through the input FIFO register takes 12 cycles (r8_latency in Verilator); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window 38 to 42 cycles (post_burst_latency, review row E21); and refill is held while a miss or cancel waits or searches, so a header whose receive becomes the 32nd live entry during a 2,000-entry search waits about 1,950 cycles, and 22.3 us at the pins (refill_during_search and scenario refillsearch, review row E2). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Scenario longsearch of make run-top-long (review row E3) still fails: the posts behind a 22 us search have no window hit behind them, so they wait, the engine takes no event for 18.3 us, and its completions then push headers of the other engines to 494 to 514 ns. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which removes the refill hold and the lone searches, is not built.
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 66d8d33, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,375 of 2,616 lines (90.79%, 68b79ed), and with the unit testbenches 92.97%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
-8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed, so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs one scripted case only, and an inverted gate in an engine's compare row was not caught by it. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
+8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed, so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs two scripted cases only. The second fills every window and caught one inverted compare gate, where the first had missed another, so it is no proof that every gate is seen. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
 9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight.
 10. **Floorplan regions are not used.** The static placer gave each engine about a quarter of the die at 81% of the logic cells (runs/pnr-fifth), but at 97% it split engines 0 and 1 into two parts each (runs/pnr-eighth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.

@@ -80,6 +80,37 @@ A second planted fault was not caught. Inverting `engines[1].match_engine.match_
 
 A build error was also seen to fail the target. In the first version of `mk/gate.mk` the testbench model list was expanded before `mk/toptb.mk` had set it, iverilog stopped on the unknown module `toptb_asic`, and the target wrote `gate-smoke: 0 passed, 1 failed` and exited non-zero.
 
+## Repaired, and a case with full windows
+
+The target had not built since the spill scenarios were added to the top-level testbench (9c4fa7f). Those scenarios and two watches in `tb_top.v` read internal signals of tm_top, such as the queue managers' ring pointers and the domain resets, which the flattened netlist does not have, and iverilog stopped on 88 unbound names. The run on 68b79ed failed that way (`FAIL build: netlist testbench build failed or timed out`, `gate-smoke: 0 passed, 1 failed`). The testbench now compiles those probes only when the DUT is the RTL of tm_top (`TOPTB_RTL`, which neither the unit model nor a build with `TOPTB_NETLIST` defines), and both builds of the target define `TOPTB_NETLIST`, so the RTL and the netlist runs still execute the same checks.
+
+Because the inverted compare gate above went unseen, the target now also runs `tests/cases/gate/deep.scn`. It posts 36 receives per engine, so that every window is full and four receives wait in the block RAM list, sends near misses that are stored as unexpected, and then sends the headers of three engines from the back of their lists, so that every header meets its receive deep in the window with the receives ahead of it still in place. The fourth engine takes its headers from the front. Wildcard receives then take the near misses, and 64 random events follow.
+
+On 21e8aef (the RTL of 68b79ed) with the two changes above:
+
+```
+ok   dp16kd model: 4 checks passed, see build/gate/runs/dp16kd.log
+ok   smoke rtl: 27 checks passed in 19 s, see build/gate/runs/smoke-rtl.log
+ok   smoke netlist: 27 checks passed in 355 s, see build/gate/runs/smoke-netlist.log
+ok   deep rtl: 27 checks passed in 18 s, see build/gate/runs/deep-rtl.log
+ok   deep netlist: 27 checks passed in 401 s, see build/gate/runs/deep-netlist.log
+ok   smoke same checks: 27 checks on both
+ok   smoke same report: 13 lines, 71 events, 19 completions, 11 matches
+ok   deep same checks: 27 checks on both
+ok   deep same report: 8 lines, 368 events, 165 completions, 159 matches
+gate-smoke: 9 passed, 0 failed
+```
+
+The compare of engine 1's arrival row for window slot 28 on key bits 10 and 11 (`engines[1].match_engine.window.arrival[28].compare.pair[5].cell`, INIT 8421 to 7bde) was inverted with `flow/gate_plant_fault.py`. With a first form of the deep case, which sent the headers in ascending groups starting from the back of each list, the netlist still passed. Most likely the removals of the earlier headers of a group had moved the later receives away from slot 28 before they were compared, which we did not trace. With the headers one at a time from the back, as committed, the netlist run stopped at the watchdog, and the target failed:
+
+```
+FAIL deep netlist: 1 checks failed; 1 FAIL lines, first: FAIL run did not finish within 100 us of simulated time; ended before the final traffic report; 8 checks passed in 691 s
+FAIL deep same checks: RTL passed 27 checks, netlist 8
+gate-smoke: 2 passed, 3 failed
+```
+
+The earlier planted gate (`match_LUT4_Z`) has another name in this netlist and was not tried again. One planted compare gate caught does not show that every compare gate would be, and the compares of the other engines' slots and of the batch against slot 31 were not planted.
+
 ## Not covered
 
-Only this one scenario runs on the netlist. The link loss, reset and CRC scenarios, the scripted link cases and the rated runs have not been run on it. No timing simulation was done, and the routed netlist from nextpnr was not simulated. The DP16KD model covers only the configurations listed above, and its collision behaviour between the two ports is left open, as the RTL leaves it.
+Only these two scripted cases run on the netlist. The link loss, reset and CRC scenarios, the scripted link cases and the rated runs have not been run on it. No timing simulation was done, and the routed netlist from nextpnr was not simulated. The DP16KD model covers only the configurations listed above, and its collision behaviour between the two ports is left open, as the RTL leaves it.
