@@ -77,7 +77,8 @@ test-engine:
 
 # Rates with each receive posted 2 to 64 events ahead of its header
 
-ENGINETB_RATE_LEADS := rate_lead_2,rate_lead_4,rate_lead_8,rate_lead_32,rate_lead_64
+ENGINETB_RATE_LEADS := rate_lead_2,rate_lead_3,rate_lead_4,rate_lead_5,rate_lead_6,rate_lead_8
+ENGINETB_RATE_LEADS := $(ENGINETB_RATE_LEADS),rate_lead_32,rate_lead_64
 
 # Engine testbench in Verilator, with short rate runs
 

@@ -33,7 +33,7 @@ Window and batch loop
 
 The posted list is split in two parts. The window holds the oldest entries, up to 32, in registers. The rest of the list is a singly linked list in block RAM, in post order, with a free list for its unused slots. Every window entry is older than every RAM entry. Window slots can hold holes after removals, and the window keeps its entries in slot order, so the lowest matching slot is the oldest match. Holes are closed by shifting entries down by one slot per cycle. Refill moves the head of the RAM list into the window's top.
 
-The loop runs iterations of at most four core cycles. An iteration takes a batch of up to four events from the head of the input FIFO, in link order. A cancel is a batch of its own, and every other position holds a header, a post or a resume. The loop then does the following:
+The loop runs iterations of four core cycles, or five when a commit puts two posts into the window. An iteration takes a batch of up to four events from the head of the input FIFO, in link order. A cancel is a batch of its own, and every other position holds a header, a post or a resume. The loop then does the following:
 
 #. Compare each header of the batch with the 32 window slots and with each post earlier in the same batch. That is a 4 x 36 match matrix. A batch post column is usable only while the RAM list is empty, because otherwise RAM entries lie between the window and the batch posts.
 #. Select the match of each header. Header 0 takes its first match. Header 1 takes its first match other than the pick of header 0. Headers 2 and 3 take their first match and lose if it equals an earlier pick.
@@ -96,7 +96,7 @@ A corrected error is counted each time the entry is used, which is when it lands
 Loop stages
 ~~~~~~~~~~~
 
-One iteration takes exactly four core cycles. The batch registers are loaded on the edge that ends the previous iteration, so the next batch always sees the committed window.
+An iteration takes four core cycles. The batch registers are loaded on the edge that ends the previous iteration, so the next batch always sees the committed window. A commit that puts two posts into the window lands the second one on the following edge, and the next batch is loaded on that edge instead, so that iteration takes five cycles and the next C0 sees both posts.
 
 .. table:: Loop stages
 
@@ -116,10 +116,10 @@ One iteration takes exactly four core cycles. The batch registers are loaded on 
                     gets its outcome, posts get their places, and the longest committing prefix is
                     found and registered. The handles of the picks of positions 0 and 1 are read.
    C3     commit    The commit is decoded from the registered outcomes. The handles of the picks of
-                    positions 2 and 3 are read. Picked slots are cleared, the first appended post goes
-                    into the window, another goes to the RAM append queue, completions go to the
-                    completion buffer (see Latency), an event is deferred, a header is sent to the
-                    queue manager, the flags are updated and the next batch is loaded.
+                    positions 2 and 3 are read. Picked slots are cleared, the appended posts go to
+                    the window or the RAM append queue, completions go to the completion buffer (see
+                    Latency), an event is deferred, a header is sent to the queue manager, the flags
+                    are updated and the next batch is loaded.
    =====  ========  ==================================================================================
 
 The window moves during an iteration, because compaction shifts it every cycle and refill lands entries at its top. Every register that holds one bit per slot (the match rows and the picks) shifts with it, so a pick always names the slot where its entry is now. A refill, or a post that the search unit appends into the window, may land on the edges that end C0 and C1, and on the edge that ends C3 unless a header or cancel is deferred there. A header or cancel that misses the window while an entry has landed since C0 is replayed instead of being deferred, because the entry it did not see was the head of the RAM list. This is how the engine meets fault R5 of the design review without holding refill for every batch. A miss also waits while the window had room at C0, so that refill can bring the RAM head in first. Without that wait a run of misses behind a few posts in RAM starts one deep search per header, each of which restarts refill from the head, and an engine at the top level stored its unexpected headers one every 20 cycles. The wait always ends, because with no header or cancel waiting or searching and room in the window, refill lands entries until the window is full or the RAM list is empty. While one does wait, refill is held, and a later miss is deferred at once, because its search covers the RAM list from the head.
@@ -169,7 +169,9 @@ Every position gets one of four outcomes: commit, defer, end (commit, and cut ev
 
 One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. A post that stops behind a deferred header keeps no stale count, because a header sent to the queue manager marks the count of every queued post unsafe, and the post reads it again (review row E17). The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
 
-A batch has two places for posts that stay in the list. The first such post takes the window top when the RAM list is empty and the window has room, and otherwise the RAM append queue. The second goes to the append queue, and a post that would need a third place ends the batch and is taken again in the next iteration. A post that a header of the batch takes needs no place. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list. Before the second place in the queue, a receive posted two or more events before its header went to RAM at one post per iteration, and such traffic ran at 22.5 M matches/s.
+A batch has two places for posts that stay in the list. A post that a header of the batch takes needs no place, and a post that would need a third place ends the batch and is taken again in the next iteration. C2 marks the posts that stay and registers the RAM list state and the posted count with them, so C3 places the posts from registers. While the RAM list is empty in C2, the first post goes to the window top if the window has room, and the second one goes there too if at most four entries are posted. A post that finds no window place goes to the RAM append queue, so both do while the RAM list is not empty. The window takes one entry per cycle at its top, so the second window post lands on the edge after the commit, and the next batch is loaded a cycle later. Refill and the search unit insert nothing on that edge, so the two posts stay in list order at the end of the window. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list.
+
+The window places matter for receives posted shortly before their headers. A post sent to the RAM list lands in the window on the fifth edge after its commit at the earliest (RAM write, walker read, check, read-ahead buffer, landing), which is the edge that ends the C0 of the batch after next, one edge too late for its compare. Take each receive posted two events before its header, in batches of header, post, header, post. Every header needs a post of the previous batch. With one window place, the second post of each batch went to RAM, every later post followed it there because the RAM list was no longer empty, and the second header of a batch missed its receive in flight and was taken again one or two iterations later, at 15.0 M matches/s. With each receive posted four events ahead, every batch was repeated once because a receive landed on the edge that ended its C0, at 22.5 M/s. With both posts in the window, both run at two matches per five-cycle iteration, 36 M/s. Once more than four entries are posted, the headers take receives that were posted well before, the RAM path lands them in time at four cycles per iteration, and the fifth cycle would only cost rate, which is why the second window place stops there. The RAM list state is taken in C2 rather than C0, so that a post goes to the window when the last RAM entry lands during its iteration, and traffic that fell into the RAM path finds its way back.
 
 A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
 
@@ -196,7 +198,7 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
    resume    type 8, both flags cleared.
    ========  ==============================================================================================
 
-A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2 and the commit edge. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
+A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
 
 A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
 
@@ -276,7 +278,7 @@ The bound is not met in four cases, which stay listed as known issues. Each iter
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
 
-An iteration takes four cycles whatever its size, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, 45 M posts/s into RAM. A receive posted two to four events before its header still misses the window, because it is in flight from the append queue through the RAM list to the window top when its header is compared, and the header waits an iteration for it (see Rates).
+An iteration takes four cycles whatever its size, or five with two posts into the window, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, 45 M posts/s into RAM and 36 M posts/s into the window. A receive posted two to five events before its header comes through the window, at two matches per five-cycle iteration, 36 M matches/s, and one posted further ahead comes through the RAM list in time (see Loop stages).
 
 The engine testbench measured these figures in Icarus with the engine at full input rate:
 
@@ -305,4 +307,4 @@ The RAM entry holds context in bits 97:82, source in 81:58, tag in 57:26, any-so
 Rates
 ~~~~~
 
-The rated load is 32 M matches/s at 90 MHz, with each receive posted before its header, both in a single context on one engine and spread evenly over the four engines. The figures measured on the RTL are in the README with the run that made them.
+The rated load is 32 M matches/s at 90 MHz, with each receive posted before its header, both in a single context on one engine and spread evenly over the four engines. The engine testbench checks the single context with each receive posted 1, 2, 3, 4, 5, 6, 8, 32 and 64 events before its header (rate_alternating and rate_lead_2 to rate_lead_64). The figures measured on the RTL are in the README with the run that made them.

@@ -228,7 +228,8 @@ module tm_engine #(
 
     // Batch load
 
-    wire        loading = (phase == IDLE && queue_count != 4'd0) || phase == C3;
+    wire        hold_load;
+    wire        loading = (phase == IDLE && queue_count != 4'd0) || (phase == C3 && !hold_load);
     wire [2:0]  load_advance = phase == C3 ? decided_count : 3'd0;
     wire [2:0]  load_base = queue_head + load_advance;
     wire [3:0]  load_available = queue_count - {1'b0, load_advance};
@@ -502,6 +503,9 @@ module tm_engine #(
     // only a post with a zero count reads it again first.
     reg [3:0]   decided_scan;
     reg         decided_room;
+    reg         decided_room_two;
+    reg         decided_ram_empty;
+    reg [3:0]   decided_added;
     wire        decided_launch;
     wire        decided_launch_walker;
     wire [1:0]  decided_launch_position;
@@ -675,6 +679,7 @@ module tm_engine #(
     // Entries added and removed by the commit, counted in C2 so that the
     // posted count does not wait on the commit decode
     reg [2:0]  added_early;
+    reg [3:0]  added_mask;
     reg [2:0]  removed_early;
     reg [2:0]  added_count;
     reg [2:0]  removed_count;
@@ -692,14 +697,15 @@ module tm_engine #(
                     taken_later[j] = 1'b1;
         added_early = 3'd0;
         removed_early = 3'd0;
-        for (k = 0; k < 4; k = k + 1)
-            if (done[k]) begin
-                if (batch_kind[k * 2 +: 2] == POST && outcome[k * 2 +: 2] == GO && !seen_reject && !taken_later[k])
-                    added_early = added_early + 3'd1;
-                if ((batch_kind[k * 2 +: 2] == HEADER && !seen_overflow && found[k] && pick[k * 36 + 32 +: 4] == 4'd0)
-                    || (batch_kind[k * 2 +: 2] == CANCEL && found[k]))
-                    removed_early = removed_early + 3'd1;
-            end
+        for (k = 0; k < 4; k = k + 1) begin
+            added_mask[k] = done[k] && batch_kind[k * 2 +: 2] == POST && outcome[k * 2 +: 2] == GO
+                            && !seen_reject && !taken_later[k];
+            if (added_mask[k])
+                added_early = added_early + 3'd1;
+            if (done[k] && ((batch_kind[k * 2 +: 2] == HEADER && !seen_overflow && found[k] && pick[k * 36 + 32 +: 4] == 4'd0)
+                            || (batch_kind[k * 2 +: 2] == CANCEL && found[k])))
+                removed_early = removed_early + 3'd1;
+        end
     end
 
     // Completion buffer, four entries written by one commit, and one entry
@@ -876,11 +882,7 @@ module tm_engine #(
 
     // Commit
 
-    reg  [3:0]  consumed;
-    reg  [3:0]  appending;
-    reg  [3:0]  to_window;
     reg  [15:0] completion_type;
-    reg         first_append_seen;
     reg         store_comb;
     reg  [1:0]  store_position_comb;
     reg         set_overflow_comb;
@@ -892,14 +894,7 @@ module tm_engine #(
     reg  [3:0]  launch_at;
 
     always @* begin : commit
-        integer j, k;
-        consumed = 4'b0000;
-        for (j = 0; j < 4; j = j + 1)
-            for (k = 0; k < 4; k = k + 1)
-                if (k > j && decided[k] && is_header[k] && decided_found[k] && !seen_overflow && decided_pick[k * 36 + 32 + j])
-                    consumed[j] = 1'b1;
-
-        first_append_seen = 1'b0;
+        integer k;
         store_comb = 1'b0;
         store_position_comb = 2'd0;
         set_overflow_comb = 1'b0;
@@ -919,8 +914,6 @@ module tm_engine #(
         end
 
         for (k = 0; k < 4; k = k + 1) begin
-            appending[k] = 1'b0;
-            to_window[k] = 1'b0;
             completion_type[k * 4 +: 4] = 4'd0;
             // a deferred event gets its completion from the search unit
             if (decided[k] && decided_outcome[k * 2 +: 2] != LAUNCH) begin
@@ -943,11 +936,6 @@ module tm_engine #(
                         end else if (decided_outcome[k * 2 +: 2] == LAST) begin
                             completion_type[k * 4 +: 4] = POST_REJECTED;
                             set_reject_comb = 1'b1;
-                        end else if (!consumed[k]) begin
-                            appending[k] = 1'b1;
-                            if (!first_append_seen && seen_ram_empty && decided_room)
-                                to_window[k] = 1'b1;
-                            first_append_seen = 1'b1;
                         end
                     CANCEL:
                         if (decided_found[k]) begin
@@ -970,9 +958,21 @@ module tm_engine #(
                       && append_count <= 4'd6;
 
     // The commit is decoded in C3 from the registered resolve results.
-    wire [3:0]  decided_append_window = appending & to_window;
-    wire [3:0]  decided_append_queue = appending & ~to_window;
-    assign      window_insert_loop = phase == C3 && commit_ok && decided_append_window != 4'b0000;
+    // The posts that stay in the list are marked in C2, at most two. The
+    // first goes to the window when the RAM list is empty and the window has
+    // room, and the second too while at most four entries are posted.
+    wire [3:0]  added_second = decided_added & (decided_added - 4'd1);
+    wire [3:0]  added_first = decided_added & ~added_second;
+    wire        window_first = decided_ram_empty && decided_room;
+    wire        window_both = decided_ram_empty && decided_room_two;
+    wire [3:0]  decided_append_window = window_both ? decided_added : window_first ? added_first : 4'b0000;
+    wire [3:0]  decided_append_queue = decided_added & ~decided_append_window;
+    reg         window_second;
+    reg  [1:0]  window_second_position;
+    assign      window_insert_loop = (phase == C3 && commit_ok && decided_append_window != 4'b0000) || window_second;
+    // Two posts for the window land on the commit edge and the edge after it,
+    // so the next batch is loaded a cycle later and its C0 sees both.
+    assign      hold_load = commit_ok && window_both && added_second != 4'b0000;
     wire        decided_store = store_comb;
     wire [1:0]  decided_store_position = store_position_comb;
     wire        decided_set_overflow = set_overflow_comb;
@@ -1050,8 +1050,9 @@ module tm_engine #(
 
     // Appended posts are selected by position number rather than by a
     // priority chain over the four positions.
-    wire [1:0] window_position = decided_append_window[1] ? 2'd1 : decided_append_window[2] ? 2'd2
-                               : decided_append_window[3] ? 2'd3 : 2'd0;
+    wire [1:0] window_position = window_second ? window_second_position
+                               : decided_append_window[0] ? 2'd0 : decided_append_window[1] ? 2'd1
+                               : decided_append_window[2] ? 2'd2 : 2'd3;
 
     always @* begin : commands
         integer k;
@@ -1087,12 +1088,11 @@ module tm_engine #(
     // later from a register, and the search one per result, never in the
     // same cycle as the loop, so the queue has one write port.
     wire        loop_push = committing && decided_append_queue != 4'b0000;
-    wire [3:0]  queue_rest = decided_append_queue & (decided_append_queue - 4'd1);
-    wire        second_push = loop_push && queue_rest != 4'b0000;
+    wire        second_push = committing && !window_first && added_second != 4'b0000;
     wire        push = loop_push || search_append_queue || second_pending;
     wire [1:0]  push_position = decided_append_queue[0] ? 2'd0 : decided_append_queue[1] ? 2'd1
                               : decided_append_queue[2] ? 2'd2 : 2'd3;
-    wire [1:0]  second_position = queue_rest[1] ? 2'd1 : queue_rest[2] ? 2'd2 : queue_rest[3] ? 2'd3 : 2'd0;
+    wire [1:0]  second_position = added_second[1] ? 2'd1 : added_second[2] ? 2'd2 : 2'd3;
     reg  [99:0] push_entry;
     reg  [97:0] second_place;
 
@@ -1163,7 +1163,7 @@ module tm_engine #(
         .overflow(overflow),
         .post_reject(post_reject),
         .posted(posted),
-        .second_pending(second_pending),
+        .second_pending(second_pending || window_second),
         .append_count(append_count),
         .ram_empty(ram_empty),
         .room(room),
@@ -1249,6 +1249,7 @@ module tm_engine #(
             decided_count <= 3'd0;
             commit_ok <= 1'b0;
             decided <= 4'b0000;
+            decided_added <= 4'b0000;
             landed <= 1'b0;
             overflow <= 1'b0;
             post_reject <= 1'b0;
@@ -1257,6 +1258,7 @@ module tm_engine #(
             append_write <= 3'd0;
             append_count <= 4'd0;
             second_pending <= 1'b0;
+            window_second <= 1'b0;
             armed_single <= 1'b0;
             armed_double <= 1'b0;
             staged <= 4'b0000;
@@ -1297,7 +1299,7 @@ module tm_engine #(
                 C0: phase <= C1;
                 C1: phase <= C2;
                 C2: phase <= C3;
-                default: phase <= load_available != 4'd0 ? C0 : IDLE;
+                default: phase <= load_available != 4'd0 && !hold_load ? C0 : IDLE;
             endcase
             if (loading) begin
                 batch_valid <= load_valid;
@@ -1339,11 +1341,19 @@ module tm_engine #(
                 decided_found <= found;
                 decided_scan <= ~queue_zero_now & {4{!seen_qm_empty}};
                 decided_room <= room;
+                // A receive posted a few events before its header is needed in
+                // the next C0 or the one after, before the RAM path could land
+                // it. With more entries posted the RAM path is in time and the
+                // loop keeps four-cycle iterations.
+                decided_room_two <= posted <= 12'd4;
+                decided_ram_empty <= ram_empty;
                 added_count <= added_early;
                 removed_count <= removed_early;
+                decided_added <= can_commit ? added_mask : 4'b0000;
             end else if (phase == C3) begin
                 commit_ok <= 1'b0;
                 decided <= 4'b0000;
+                decided_added <= 4'b0000;
                 decided_count <= 3'd0;
             end
 
@@ -1385,6 +1395,7 @@ module tm_engine #(
                 append_read <= append_read + 3'd1;
             append_count <= append_count + {3'd0, push} - {3'd0, list_append};
             second_pending <= second_push;
+            window_second <= committing && window_both && added_second != 4'b0000;
 
             // completion buffer
             if (drain && drain_staged)
@@ -1498,6 +1509,7 @@ module tm_engine #(
             append_queue[append_write] <= push_entry;
         if (second_push)
             second_entry <= second_place;
+        window_second_position <= second_position;
     end
 
 endmodule

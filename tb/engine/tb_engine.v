@@ -3832,7 +3832,8 @@ module tb_engine;
             || name == "spill_s5" || name == "slow_path_room" || name == "pass_near_unexpected_full"
             || name == "pass_near_posted_full" || name == "deferred_post_in_batch"
             || name == "post_lands_behind_walker" || name == "resume_waits_in_overflow"
-            || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_4"
+            || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_3"
+            || name == "rate_lead_4" || name == "rate_lead_5" || name == "rate_lead_6"
             || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
             || name == "overflow_batch_posts";
   endfunction
@@ -3958,7 +3959,10 @@ module tb_engine;
     if (selected("rate_stale")) test_rate_alternating("rate_stale", 8);
     if (selected("rate_standing")) test_rate_standing;
     if (selected("rate_lead_2")) test_rate_lead(2);
+    if (selected("rate_lead_3")) test_rate_lead(3);
     if (selected("rate_lead_4")) test_rate_lead(4);
+    if (selected("rate_lead_5")) test_rate_lead(5);
+    if (selected("rate_lead_6")) test_rate_lead(6);
     if (selected("rate_lead_8")) test_rate_lead(8);
     if (selected("rate_lead_32")) test_rate_lead(32);
     if (selected("rate_lead_64")) test_rate_lead(64);
