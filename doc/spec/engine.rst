@@ -171,7 +171,7 @@ One position per batch may be deferred, because the slow-path queue has one writ
 
 A batch has two places for posts that stay in the list. A post that a header of the batch takes needs no place, and a post that would need a third place ends the batch and is taken again in the next iteration. C2 marks the posts that stay and registers the RAM list state and the posted count with them, so C3 places the posts from registers. While the RAM list is empty in C2, the first post goes to the window top if the window has room, and the second one goes there too if at most four entries are posted. A post that finds no window place goes to the RAM append queue, so both do while the RAM list is not empty. The window takes one entry per cycle at its top, so the second window post lands on the edge after the commit, and the next batch is loaded a cycle later. Refill and the search unit insert nothing on that edge, so the two posts stay in list order at the end of the window. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list.
 
-The window places matter for receives posted shortly before their headers. A post sent to the RAM list lands in the window on the fifth edge after its commit at the earliest (RAM write, walker read, check, read-ahead buffer, landing), which is the edge that ends the C0 of the batch after next, one edge too late for its compare. Take each receive posted two events before its header, in batches of header, post, header, post. Every header needs a post of the previous batch. With one window place, the second post of each batch went to RAM, every later post followed it there because the RAM list was no longer empty, and the second header of a batch missed its receive in flight and was taken again one or two iterations later, at 15.0 M matches/s. With each receive posted four events ahead, every batch was repeated once because a receive landed on the edge that ended its C0, at 22.5 M/s. With both posts in the window, both run at two matches per five-cycle iteration, 36 M/s. Once more than four entries are posted, the headers take receives that were posted well before, the RAM path lands them in time at four cycles per iteration, and the fifth cycle would only cost rate, which is why the second window place stops there. The RAM list state is taken in C2 rather than C0, so that a post goes to the window when the last RAM entry lands during its iteration, and traffic that fell into the RAM path finds its way back.
+The window places matter for receives posted shortly before their headers. A post sent to the RAM list lands in the window on the fifth edge after its commit at the earliest (RAM write, walker read, check, read-ahead buffer, landing), which is the edge that ends the C0 of the batch after next, one edge too late for its compare. Take each receive posted two events before its header, in batches of header, post, header, post. Every header needs a post of the previous batch. With one window place, the second post of each batch went to RAM, every later post followed it there because the RAM list was no longer empty, and the second header of a batch missed its receive in flight and was taken again one or two iterations later, at 15.0 M matches/s. With each receive posted four events ahead, every batch was repeated once because its first receive landed just after its C0, at 22.5 M/s. With both posts in the window, both run at two matches per five-cycle iteration, 36 M/s. Once more than four entries are posted, the headers take receives that were posted well before, the RAM path lands them in time at four cycles per iteration, and the fifth cycle would only cost rate, which is why the second window place stops there. The RAM list state is taken in C2 rather than C0, so that a post goes to the window when the last RAM entry lands during its iteration, and traffic that fell into the RAM path finds its way back.
 
 A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
 

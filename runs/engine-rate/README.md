@@ -69,3 +69,78 @@ With a lead of 2 or 4, a header is compared while its receive is still on its wa
 ## After the area cuts
 
 `make rate-engine` on 68b79ed gives every figure of 7de085c again: 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 41.2 with leads of 8, 32 and 64, and below the target 19.3 with 32 standing receives, 15.0 with a lead of 2 and 22.5 with a lead of 4 (`rate-engine: 9001630 passed, 3 failed`, the three being those listed tests).
+
+## Receives posted two to five events ahead
+
+We traced rate_lead_2 cycle by cycle on 5c284d2, from a copy of the engine testbench that prints the loop state every cycle (not kept). The batch shows positions 0 to 3 by kind and tag, the result is the C2 outcome of each position (G commits, S stops) and the commit's posts to the window and to the RAM append queue by position, apq and ram are the entries in the append queue and the RAM list, and land marks a refill landing at the end of the cycle.
+
+```
+cyc stg batch               result                   apq  ram land  window
+ 47 C2  P00a H009 P00b ---- GGGS, 3 commit             0    0       009
+ 48 C3  P00a H009 P00b ---- window 1000, queue 0010    0    0       009
+ 49 C0  H00a P00c H00b P00d                            1    0       00a
+ 50 C1  H00a P00c H00b P00d                            0    1       00a
+ 51 C2  H00a P00c H00b P00d GGSG, 2 commit             0    1       00a
+ 52 C3  H00a P00c H00b P00d window 0000, queue 0100    0    1       00a
+ 53 C0  H00b P00d H00c P00e                            1    1  yes  -
+ 55 C2  H00b P00d H00c P00e SGSG, 0 commit             0    1       00b
+ 57 C0  H00b P00d H00c P00e                            0    1       00b
+ 58 C1  H00b P00d H00c P00e                            0    1  yes  00b
+ 59 C2  H00b P00d H00c P00e GGSG, 2 commit             0    0       00b 00c
+ 60 C3  H00b P00d H00c P00e window 0000, queue 0100    0    0       00b 00c
+ 61 C0  H00c P00e H00d P00f                            1    0       00c
+ 63 C2  H00c P00e H00d P00f GGSG, 2 commit             0    1       00c
+ 65 C0  H00d P00f H00e P010                            1    1  yes  -
+ 67 C2  H00d P00f H00e P010 SGSG, 0 commit             0    1       00d
+```
+
+A short batch at cycle 45 has two posts that stay, and the second one (P00b) takes the RAM place. From then on the batches are header, post, header, post, and each header needs a post of the previous batch. H00b misses at cycle 51 because P00b is in the RAM list. A post sent to RAM lands on the fifth edge after its commit, here the edge that ends cycle 53, which is the C0 of the next try, so H00b misses again and the whole batch is repeated. Every later post goes to the append queue, because the RAM list was not empty when its batch was compared in C0 (P00d at cycle 60, while P00c had landed at 58), so the loop never leaves the RAM path. That gives 2 matches in 12 cycles, 15.0 M matches/s. With each receive posted four events ahead, both posts of every batch go to RAM and are needed two iterations later. Behind the posts already in the list they land about ten edges after their commit (P013 committed at the end of cycle 88 and landed at the end of 98), one edge after the C0 of the batch that needs them, so every batch misses, is repeated once and commits in full, 2 matches in 8 cycles or 22.5 M/s. This also accounts for the earlier trial that put the second post into the window as well. That post lands on the edge after the commit, which is the end of the next C0, and with the RAM list sampled in C0 the loop stays on the RAM path once it is there. We did not rebuild that trial.
+
+The fix (bfa51c0) does three things. The RAM list state that places the posts is taken in C2 instead of C0, so the loop returns to the window once the last RAM entry has landed. The posts that stay are marked in C2 with that state and the posted count, so C3 places them from registers. And while the RAM list is empty and at most four entries are posted, both posts go to the window, the second on the edge after the commit, and the next batch is loaded on that edge, so that iteration takes five cycles and its C0 sees both posts. With more entries posted the RAM path lands posts in time at four cycles per iteration, so the RAM place stays. The same trace after the fix:
+
+```
+cyc stg  batch               result                   apq  ram land  window
+ 47 C2   P00a H009 P00b ---- GGGS, 3 commit             0    0       009
+ 48 C3   P00a H009 P00b ---- window 1010, queue 0000    0    0       009
+ 49 idle                                                0    0       00a
+ 50 C0   H00a P00c H00b P00d                            0    0       00a 00b
+ 52 C2   H00a P00c H00b P00d GGGG, 4 commit             0    0       00a 00b
+ 53 C3   H00a P00c H00b P00d window 0101, queue 0000    0    0       00a 00b
+ 54 idle                                                0    0       00c
+ 55 C0   H00c P00e H00d P00f                            0    0       00c 00d
+```
+
+`make rate-engine` with one million matches each (seed 3), before on 5c284d2 with the three new patterns (rate_lead_3, rate_lead_5 and rate_lead_6) added to its testbench, after on bfa51c0:
+
+| Test | Core cycles before | Core cycles after | M matches/s before | M matches/s after | Target 32 |
+|---|---|---|---|---|---|
+| rate_alternating | 2,181,829 | 2,181,829 | 41.2 | 41.2 | met |
+| rate_same_key | 2,007,735 | 2,007,735 | 44.8 | 44.8 | met |
+| rate_stale | 2,433,589 | 2,433,589 | 37.0 | 37.0 | met |
+| rate_standing | 4,666,681 | 4,666,681 | 19.3 | 19.3 | missed |
+| rate_lead_2 | 5,999,972 | 2,500,008 | 15.0 | 36.0 | met, missed before |
+| rate_lead_3 | 4,571,440 | 2,500,010 | 19.7 | 36.0 | met, missed before |
+| rate_lead_4 | 4,000,008 | 2,500,011 | 22.5 | 36.0 | met, missed before |
+| rate_lead_5 | 2,857,160 | 2,500,012 | 31.5 | 36.0 | met, missed before |
+| rate_lead_6 | 2,400,020 | 2,400,019 | 37.5 | 37.5 | met |
+| rate_lead_8 | 2,181,840 | 2,181,842 | 41.2 | 41.2 | met |
+| rate_lead_32 | 2,181,855 | 2,181,857 | 41.2 | 41.2 | met |
+| rate_lead_64 | 2,181,884 | 2,181,886 | 41.2 | 41.2 | met |
+
+```
+rate-engine: 12001697 passed, 5 failed     (before)
+rate-engine: 12001701 passed, 1 failed     (after, rate_standing)
+```
+
+Receives posted two to five events ahead now give 0.400 matches per cycle, two matches in every five-cycle iteration. Four posted entries is the limit for the second window place because with six events ahead the RAM path gives 37.5 M/s, more than the 36.0 of the window, and with five it gives only 31.5. `test-engine` (26,668 passed, 23 failed) and `test-engine-verilator` (84,778 passed, 24 failed, with the three new patterns) fail only in the tests that failed before, and every latency figure they print is the same as on 5c284d2. `test-engine-unit`, `lint-engine` and `test-reference` pass.
+
+`make ooc-engine` on bfa51c0, against run 24 of the engine out-of-context record:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | TRELLIS_COMB |
+|---|---|---|---|---|---|---|
+| run 24, 68b79ed | 77.60 | 79.50 | 74.24 | 77.21 | 77.14 | 17,506 |
+| bfa51c0 | 72.17 | 70.48 | 83.44 | 84.53 | 77.66 | 17,475 |
+
+The worst paths of seeds 1 and 2 run in the queue manager, from its free list into the spill job, which the change does not touch. A first version decoded the window and queue places in C3 from the commit decode, as before. It gave 72.23, 79.05, 72.67 and 81.87 MHz with 17,649 TRELLIS_COMB, and its seed 1 path ran from the batch kind through that decode into the enable of the second post's register, so the places now come from the C2 mask.
+
+Not covered: rate_standing still misses, as before, and these patterns over the four engines and at the pins are left to the top-level testbench, which was not run.
