@@ -37,7 +37,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 |---|---|---|---|
 | Assignments equal a sequential matcher | engine testbench, 26,668 checks on all four engines in Icarus and 72,707 in Verilator, every completion equal to the reference, with the slow-path queue's cases, posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 77 scenario and case runs passing, refillsearch listed; at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 83732ab, `make run-engine-spill` at 1f0087a, `make run-top-long` at 66d8d33 | met; latency and rate cases of the engine testbench are listed misses (known issues 5 and 13) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290, and again on 1ee962a (`model: 41 passed, 0 failed`) | met, with the order noted |
-| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 8, 32 or 64 events ahead 41.2 M/s; posted 2 or 4 ahead 15.0 and 22.5 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine`, runs/engine-rate, 68b79ed | met for alternating, same key, stale and leads of 8 or more; open for leads of 2 and 4 and for row E4 (known issue 13) |
+| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2, 3, 4 or 5 events ahead 36.0 M/s, 6 ahead 37.5 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20, 15.0 and 22.5 M/s at leads of 2 and 4 before ea5280b); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine`, runs/engine-rate, ea5280b | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); a 22 us search in one engine under that load (scenario longsearch, review row E3) stops its engine for 18.3 us and fails | `make run-top-long`, runs/top-rate, 66d8d33 | met for the rated load, open for row E3 (known issue 5) |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 66d8d33, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
 | 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 319.1 ns at worst (scenario searchwait); behind a 2,000-entry search in scenario refillsearch 22.3 us, and in the engine testbench behind five misses, far behind a waiting post and behind bursts of posts into RAM over the 11-cycle bound | `test-top` scenarios burst16, edge, edgespread, searchwait, refillsearch in `.ci/run` at 83732ab, `make run-top-long` at 66d8d33, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open behind long searches and in the cases of known issue 5 |
@@ -73,7 +73,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 10. **Floorplan regions are not used.** The static placer gave each engine about a quarter of the die at 81% of the logic cells (runs/pnr-fifth), but at 97% it split engines 0 and 1 into two parts each (runs/pnr-eighth), and no region constraint has been tried for the engines. A region for the four rx reset flops (X2 to X5, Y60 to Y64) was tried on one seed with the static placer and left one flop at X6/Y59, outside it, so those flops are locked to sites instead (runs/pnr-seventh). As far as we read nextpnr's source, the static placer's global placement does not take region constraints, so engine regions would need the slower default placer.
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least three tx cycles (20.0 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
-13. **Two traffic patterns of one context stay below 32 M matches/s.** With 32 receives standing in the window for a tag that is never sent, one engine takes 19.3 M matches/s in that context (test rate_standing, review row E4), because every header misses the window and deep-searches the list alone. With each receive posted two or four events before its header, one engine takes 15.0 and 22.5 M matches/s (tests rate_lead_2 and rate_lead_4, review row E20), because the receive is still on its way from the append queue through the RAM list to the window top when its header is compared, and the header waits an iteration for it. Leads of one and of 8 or more run at 41.2 M/s (make rate-engine at 68b79ed). The interface document states both limits on the rated load.
+13. **Standing receives hold one context below 32 M matches/s.** With 32 receives standing in the window for a tag that is never sent, one engine takes 19.3 M matches/s in that context (test rate_standing, review row E4), because every header misses the window and deep-searches the list alone (make rate-engine at ea5280b). The interface document states this limit on the rated load. Receives posted two to five events before their headers ran at 15.0 to 31.5 M/s until ea5280b, which lets both staying posts of a batch land in the window while at most four entries are posted, and now run at 36.0 M/s. That change was timed alone (runs/engine-ooc, run 25) but not yet in the full device, and the receive-ahead patterns were not run at the pins.
 14. **A pointer error can leave RAM slots out of use below a full list** (review row E22). An uncorrectable error in a next pointer loses the entries behind it, and their slots stay out of use until a core reset, so the list can run out of slots while fewer than 2,048 entries are posted, and no outcome is specified for a post then. The loss is reported on the engine's error output and in the error log.
 
 ## Repository
