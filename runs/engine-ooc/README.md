@@ -540,6 +540,7 @@ The area work (runs/area) took the engine with its queue manager from 18,989 to 
 | 22 | SEC-DED trees in hand-placed LUT4, not kept | 17,313 | 71.0 | 75.2 | 80.4 | 61.7 | queue manager free list through its pointer decode into the job register |
 | 23 | 83732ab | 17,442 | 69.1 | 70.8 | 66.5 | 71.7 | arrival compare valid into the posted count and the list cursor, insert flag into the pointer RAM |
 | 24 | 68b79ed | 17,506 | 77.6 | 79.5 | 74.2 | 77.2 | arrival compare valid into the list cursor and the pointer RAM, free list into the spill map limit |
+| 25 | ea5280b | 17,475 | 72.2 | 70.5 | 83.4 | 84.5 | queue manager free list into its job register on three seeds |
 
 Run 21 is the best spread of the shifting-window engine so far. Run 22 tried the parity trees of the SEC-DED decoders as fixed LUT4 cells, which saved about 209 cells per engine but made each tree one or two levels deeper than synthesis would, and three seeds ended behind the queue manager's pointer decode. It was dropped.
 
@@ -557,3 +558,13 @@ Info: 2.57 ns logic, 10.01 ns routing
 ```
 
 Every worst path of run 24 has about 10 ns of routing and 2.6 to 3.3 ns of logic. The engine spreads over more than half of the die height (`run24-seed3.png`, the queue manager at the top, the window at the bottom, the list and search between them), so a path from a window compare to the posted list's pointer RAM crosses a third of the die. The figures of runs 21 and 23 come from their logs, which were lost with the machine before a placement picture was taken, so only run 24 has one. The 120 MHz target stays missed.
+
+Run 25 is the engine with both staying posts of a batch placed from registers of C2 (ea5280b, runs/engine-rate). Its mean over the four seeds is 77.7 MHz against 77.1 in run 24, and seed 4 (84.53 MHz) is the best figure of the shifting-window engine, but seeds 1 and 2 lost 5 and 9 MHz. Three seeds end at the same path, from the head of the queue manager's free list through its SEC-DED decode and the list's append ready into the job register, which the change did not touch, with 8.8 to 11.6 ns of routing. The placement of seed 2 is `run25-seed2.png`. A first form of the change, which still decoded the places in C3, gave 72.23, 79.05, 72.67 and 81.87 MHz with 17,649 cells, and its seed 1 ended in that decode.
+
+```
+run 25, seed 2: ERROR: Max frequency for clock 'clk': 70.48 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.list.free_fifo.head_data_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  14.19 Source queue_manager.job_TRELLIS_FF_Q_7.M
+Info: 2.58 ns logic, 11.61 ns routing
+```
+
