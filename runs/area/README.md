@@ -56,6 +56,8 @@ Proofs are Yosys equivalence checks on the changed module, with the engine's sub
 | TRELLIS_DPR16X4 | 1,452 | 1,012 | 1,012 |
 | DP16KD | 176 | 200 of 208 | 200 of 208 |
 
+The CI pack of 28b83a5, whose engines place both staying posts of a batch from registers (ea5280b), gives 78,164 logic cells (93.5%) with the same block RAMs.
+
 68b79ed reverts 9e55a16, because the engine alone lost 6 to 11 MHz with it (runs 23 and 24 of the engine record). In the synthesis of the whole design that change had saved 230 LUT4 per engine, not the 40 of a synthesis of the compare alone.
 
 One engine with its queue manager alone went from 18,989 logic cells (run 20 of the engine record, 7de085c) to 17,460 (run 21) and 17,506 after the revert (run 24), with 46 block RAMs against 42. Four such engines leave about 9,200 cells of the 79,252 for the units outside them, with the same caveat on mapping.
