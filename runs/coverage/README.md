@@ -147,3 +147,5 @@ The engine's slow-path queue and search unit added 128 lines. With the unit test
 The same target on 7de085c, which takes the slow-path queue's output register out, gives 2,395 of 2,582 lines (92.76%) and from the top-level testbench alone 2,335 of 2,578 (90.57%).
 
 After the area cuts (runs/area) the target on 68b79ed gives 2,445 of 2,630 lines (92.97%) and from the top-level testbench alone 2,375 of 2,616 (90.79%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are again the SEC-DED and CRC mask functions, which run only during elaboration (above), the error log (65.1%) and the queue manager (77.4%).
+
+On 5d974f5, whose engines place both staying posts of a batch from registers (ea5280b), the target gives 2,444 of 2,628 lines (93.00%) and from the top-level testbench alone 2,369 of 2,614 (90.63%), both passing.

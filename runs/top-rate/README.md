@@ -102,3 +102,5 @@ Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.
 ## After the area cuts, on 66d8d33
 
 `make run-top-long` on 66d8d33 (the RTL of 68b79ed) gives the figures of 7de085c again. Rated and spread run at 32.00 M matches/s, with first-window latency mean 263.8 ns and max 314.3 ns (rated) and mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. Spillrate gives 10.34 M spilled headers/s with the SRAM bus busy 70.3%, and longsearch still fails with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns (`run-top-long: 19 passed, 1 failed`).
+
+`make run-top-long` on 5d974f5, with the engine change of ea5280b, gives every figure of 66d8d33 again (`run-top-long: 19 passed, 1 failed`, longsearch failing). The rated traffic at the pins posts each receive right before its header, so the change does not show there.
