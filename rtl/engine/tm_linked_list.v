@@ -1,8 +1,9 @@
 // Singly linked list in block RAM with SEC-DED on entries and next pointers.
 // Entries are appended at the tail and removed anywhere by their index and
-// predecessor, and freed slots go to a free FIFO. A walker reads the list from
-// the head at one entry per cycle, chasing the raw next pointer straight from
-// the RAM output and checking it a cycle later, and hands out corrected items.
+// predecessor, and freed slots go to a free FIFO with a decoded head register.
+// A walker reads the list from the head at one entry per cycle, chasing the
+// raw next pointer straight from the RAM output and checking it a cycle later,
+// and hands out corrected items.
 // With CODED at 0 the entries are stored and handed out as given, for a
 // caller that keeps its own code in the data.
 
@@ -74,6 +75,7 @@ module tm_linked_list #(
     wire                     free_single_raw;
     wire                     free_double_raw;
     wire [POINTER_CHECK-1:0] free_push_check;
+    wire                     free_empty;
 
     secded_decode #(.DATA_WIDTH(ADDR_WIDTH), .CHECK_WIDTH(POINTER_CHECK)) free_decode (
         .data(free_out[ADDR_WIDTH-1:0]),
@@ -83,9 +85,19 @@ module tm_linked_list #(
         .double_error(free_double_raw)
     );
 
-    wire discard_free = !use_fresh && free_out_valid && free_double_raw;
-    wire alloc_ready = use_fresh || (free_out_valid && !free_double_raw);
-    wire [ADDR_WIDTH-1:0] alloc_index = use_fresh ? fresh[ADDR_WIDTH-1:0] : free_index;
+    // The FIFO head is decoded into a spare register, so that the append
+    // ready, the discard and the slot number start at flip-flops. A slot
+    // freed while the FIFO is empty goes straight into the spare, because its
+    // code was made in this cycle and cannot hold an error. So a slot freed
+    // at full can still be taken in the next cycle.
+    reg                  spare_good;
+    reg                  spare_bad;
+    reg                  spare_single;
+    reg [ADDR_WIDTH-1:0] spare_index;
+
+    wire discard_free = !use_fresh && spare_bad;
+    wire alloc_ready = use_fresh || spare_good;
+    wire [ADDR_WIDTH-1:0] alloc_index = use_fresh ? fresh[ADDR_WIDTH-1:0] : spare_index;
 
     reg tail_outstanding;
 
@@ -95,8 +107,22 @@ module tm_linked_list #(
     wire append_fire = append_valid && append_ready;
     wire pop_free = append_fire && !use_fresh;
 
-    assign free_single = pop_free && free_single_raw;
+    assign free_single = pop_free && spare_single;
     assign free_double = discard_free;
+
+    wire spare_open = !(spare_good || spare_bad) || pop_free || discard_free;
+    wire spare_direct = remove_valid && free_empty;
+
+    always @(posedge clk)
+        if (rst) begin
+            spare_good <= 1'b0;
+            spare_bad <= 1'b0;
+        end else if (spare_open) begin
+            spare_good <= free_out_valid ? !free_double_raw : spare_direct;
+            spare_bad <= free_out_valid && free_double_raw;
+            spare_single <= free_out_valid && free_single_raw;
+            spare_index <= free_out_valid ? free_index : remove_index;
+        end
 
     secded_encode #(.DATA_WIDTH(ADDR_WIDTH), .CHECK_WIDTH(POINTER_CHECK)) free_encode (
         .data(remove_index),
@@ -105,19 +131,18 @@ module tm_linked_list #(
 
     wire free_in_ready_unused;
     wire [ADDR_WIDTH:0] free_stored_unused;
-    wire free_empty_unused;
 
     tm_engine_fifo #(.WIDTH(POINTER_WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) free_fifo (
         .clk(clk),
         .rst(rst),
-        .in_valid(remove_valid),
+        .in_valid(remove_valid && !(spare_direct && spare_open)),
         .in_ready(free_in_ready_unused),
         .in_data({free_push_check, remove_index}),
         .out_valid(free_out_valid),
-        .out_ready(pop_free || discard_free),
+        .out_ready(spare_open),
         .out_data(free_out),
         .stored(free_stored_unused),
-        .empty(free_empty_unused)
+        .empty(free_empty)
     );
 
     // Entry and pointer RAMs

@@ -239,6 +239,15 @@ module tb_linked_list;
     integer i, k, corrected_count, lost_count;
     reg [DATA_WIDTH-1:0] expected;
     reg [8:0] slice_word;
+    reg [ADDR_WIDTH-1:0] free_address;
+
+    // Free-list error pulses
+    integer free_single_count = 0;
+    integer free_double_count = 0;
+    always @(posedge clk) begin
+        if (free_single) free_single_count = free_single_count + 1;
+        if (free_double) free_double_count = free_double_count + 1;
+    end
 
     initial begin
         repeat (4) tick;
@@ -287,9 +296,49 @@ module tb_linked_list;
         check(!append_ready, "append refused when full");
         append_valid <= 1'b0;
         tick;
+
+        // a slot freed at full can be taken in the next cycle
+        start_walk;
+        while (!item_valid) tick;
+        item_ready <= 1'b1;
+        remove_valid <= 1'b1;
+        remove_index <= item_index;
+        remove_has_previous <= 1'b0;
+        remove_next <= item_next;
+        tick;
+        item_ready <= 1'b0;
+        remove_valid <= 1'b0;
+        model_remove(0);
+        check(count == DEPTH - 1 && append_ready, "room at once after a removal at full");
+
         refill_with_appends(300);
         check(!mismatch, "reuse of freed slots");
         check(count == 0, "empty after reuse");
+
+        // free-list errors, one corrected and one discarded with its slot
+        free_address = (dut.free_fifo.read_pointer + 1) & (DEPTH - 1);
+        slice_word = dut.free_fifo.ram.slice[0].memory[free_address];
+        dut.free_fifo.ram.slice[0].memory[free_address] = slice_word ^ 9'h001;
+        free_address = (dut.free_fifo.read_pointer + 3) & (DEPTH - 1);
+        slice_word = dut.free_fifo.ram.slice[0].memory[free_address];
+        dut.free_fifo.ram.slice[0].memory[free_address] = slice_word ^ 9'h003;
+        free_single_count = 0;
+        free_double_count = 0;
+        for (i = 0; i < 8; i = i + 1)
+            append_one(random_data(500 + i), 2'b00);
+        tick;
+        check(free_single_count == 1, "one corrected free slot");
+        check(free_double_count == 1, "one discarded free slot");
+        walk_all(1'b0, 0);
+        check(!mismatch && walked == 8, "order across free-list errors");
+        for (i = 8; i < DEPTH - 1; i = i + 1)
+            append_one(random_data(500 + i), 2'b00);
+        tick;
+        check(count == DEPTH - 1 && !append_ready, "discarded slot stays out of use");
+        walk_all(1'b0, 0);
+        check(!mismatch && walked == DEPTH - 1, "no slot handed out twice");
+        refill_with_appends(0);
+        check(count == 0 && free_single_count == 1 && free_double_count == 1, "free-list errors counted once");
 
         // injected entry errors
         append_one(random_data(1), 2'b00);
