@@ -541,6 +541,8 @@ The area work (runs/area) took the engine with its queue manager from 18,989 to 
 | 23 | 83732ab | 17,442 | 69.1 | 70.8 | 66.5 | 71.7 | arrival compare valid into the posted count and the list cursor, insert flag into the pointer RAM |
 | 24 | 68b79ed | 17,506 | 77.6 | 79.5 | 74.2 | 77.2 | arrival compare valid into the list cursor and the pointer RAM, free list into the spill map limit |
 | 25 | ea5280b | 17,475 | 72.2 | 70.5 | 83.4 | 84.5 | queue manager free list into its job register on three seeds |
+| 26 | fa8c21d | 17,391 | 80.5 | 73.9 | 77.2 | 82.5 | window slot valid into the posted list's pointer check bits on three seeds, queue manager walk start into its job register |
+| 27 | pointer check bits coded ahead of the relink select, not kept | 17,319 | 66.6 | 81.0 | 78.2 | 80.1 | queue manager walk start into its job register, and four different paths |
 
 Run 21 is the best spread of the shifting-window engine so far. Run 22 tried the parity trees of the SEC-DED decoders as fixed LUT4 cells, which saved about 209 cells per engine but made each tree one or two levels deeper than synthesis would, and three seeds ended behind the queue manager's pointer decode. It was dropped.
 
@@ -568,3 +570,21 @@ Info:      setup  0.00  14.19 Source queue_manager.job_TRELLIS_FF_Q_7.M
 Info: 2.58 ns logic, 11.61 ns routing
 ```
 
+Run 26 decodes the head of each list's free FIFO into a spare register (fa8c21d), which holds the corrected slot number and the single and double error flags and is refilled from the FIFO as it is used. The list's append ready, its slot number and the discard of a bad free entry now start at flip-flops, and the decoder only drives the spare. A slot freed while the FIFO is empty is written straight into the spare, so a slot freed at full is still taken in the next cycle. The Icarus and Verilator engine logs are the same as before the change, line for line. The change adds 26 flip-flops, 13 per list, and packing gives 84 fewer logic cells (17,391).
+
+The path from the free FIFO's head into the queue manager's job register is gone from every seed. The mean over the four seeds is 78.5 MHz against 77.7 in run 25, which is well inside the spread of the seeds. Seeds 1 and 2 gained 8.3 and 3.5 MHz, and seeds 3 and 4 lost 6.3 and 2.0. Three seeds now end at a window slot's valid flop, through the room and landing logic and the relink select into the check bits of the posted list's pointer RAM, the path of runs 17 and 21. Seed 3 ends in the queue manager's job choice, which still takes the list's append ready, now two LUTs from its flip-flops, and then runs through about 13 more levels before the job register.
+
+```
+run 26, seed 2: ERROR: Max frequency for clock 'clk': 73.93 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source top_queue[0].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.18  13.53 Source posted_list.pointers.slice[1].memory.0.0.DIA2
+Info: 2.58 ns logic, 10.95 ns routing
+run 26, seed 3: ERROR: Max frequency for clock 'clk': 77.17 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.walk_start_TRELLIS_FF_Q.Q
+Info:      setup  0.00  12.96 Source queue_manager.job_TRELLIS_FF_Q_4.DI
+Info: 3.13 ns logic, 9.82 ns routing
+```
+
+Run 27 then coded both candidate next pointers ahead of the relink select, so that the late removal from the search only reaches the pointer RAM through a two-way select. No seed ended at the pointer RAM any more, but the mean fell to 76.5 MHz, and seed 1 lost 14 MHz against run 26 on the queue manager's job choice with 12.6 ns of routing. It was not kept.
+
+We did not build a registered flag for "the list can take an append". Such a flag would have to be computed from the list's next count, spare and walker state. All of them depend on the append of the same cycle, so the job choice would have to feed the flag through two or three more levels. Leaving that append out does not work either, because a store to the list leaves the sequencer idle and the next idle cycle can store again, so the second store would read a flag that missed the first. A flag with a margin of one place avoids that, but then the lists would refuse their last place (2,048 and 1,024), which changes the capacity at the ports. What would help is a job choice that reads fewer live terms. The placement of run 26, seed 2, is `run26-seed2.png`, and the 120 MHz target stays missed. The whole design was not placed and routed again with this change, so its fit and clock were not checked.
