@@ -541,7 +541,7 @@ The area work (runs/area) took the engine with its queue manager from 18,989 to 
 | 23 | 83732ab | 17,442 | 69.1 | 70.8 | 66.5 | 71.7 | arrival compare valid into the posted count and the list cursor, insert flag into the pointer RAM |
 | 24 | 68b79ed | 17,506 | 77.6 | 79.5 | 74.2 | 77.2 | arrival compare valid into the list cursor and the pointer RAM, free list into the spill map limit |
 | 25 | ea5280b | 17,475 | 72.2 | 70.5 | 83.4 | 84.5 | queue manager free list into its job register on three seeds |
-| 26 | fa8c21d | 17,391 | 80.5 | 73.9 | 77.2 | 82.5 | window slot valid into the posted list's pointer check bits on three seeds, queue manager walk start into its job register |
+| 26 | 3f9b598 | 17,391 | 80.5 | 73.9 | 77.2 | 82.5 | window slot valid into the posted list's pointer check bits on three seeds, queue manager walk start into its job register |
 | 27 | pointer check bits coded ahead of the relink select, not kept | 17,319 | 66.6 | 81.0 | 78.2 | 80.1 | queue manager walk start into its job register, and four different paths |
 
 Run 21 is the best spread of the shifting-window engine so far. Run 22 tried the parity trees of the SEC-DED decoders as fixed LUT4 cells, which saved about 209 cells per engine but made each tree one or two levels deeper than synthesis would, and three seeds ended behind the queue manager's pointer decode. It was dropped.
@@ -570,7 +570,7 @@ Info:      setup  0.00  14.19 Source queue_manager.job_TRELLIS_FF_Q_7.M
 Info: 2.58 ns logic, 11.61 ns routing
 ```
 
-Run 26 decodes the head of each list's free FIFO into a spare register (fa8c21d), which holds the corrected slot number and the single and double error flags and is refilled from the FIFO as it is used. The list's append ready, its slot number and the discard of a bad free entry now start at flip-flops, and the decoder only drives the spare. A slot freed while the FIFO is empty is written straight into the spare, so a slot freed at full is still taken in the next cycle. The Icarus and Verilator engine logs are the same as before the change, line for line. The change adds 26 flip-flops, 13 per list, and packing gives 84 fewer logic cells (17,391).
+Run 26 decodes the head of each list's free FIFO into a spare register (3f9b598), which holds the corrected slot number and the single and double error flags and is refilled from the FIFO as it is used. The list's append ready, its slot number and the discard of a bad free entry now start at flip-flops, and the decoder only drives the spare. A slot freed while the FIFO is empty is written straight into the spare, so a slot freed at full is still taken in the next cycle. The Icarus and Verilator engine logs are the same as before the change, line for line. The change adds 26 flip-flops, 13 per list, and packing gives 84 fewer logic cells (17,391).
 
 The path from the free FIFO's head into the queue manager's job register is gone from every seed. The mean over the four seeds is 78.5 MHz against 77.7 in run 25, which is well inside the spread of the seeds. Seeds 1 and 2 gained 8.3 and 3.5 MHz, and seeds 3 and 4 lost 6.3 and 2.0. Three seeds now end at a window slot's valid flop, through the room and landing logic and the relink select into the check bits of the posted list's pointer RAM, the path of runs 17 and 21. Seed 3 ends in the queue manager's job choice, which still takes the list's append ready, now two LUTs from its flip-flops, and then runs through about 13 more levels before the job register.
 
