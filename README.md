@@ -37,7 +37,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 |---|---|---|---|
 | Assignments equal a sequential matcher | engine testbench, 26,668 checks on all four engines in Icarus and 84,778 in Verilator, every completion equal to the reference, with the slow-path queue's cases, posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 77 scenario and case runs passing, refillsearch listed; at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 28b83a5, `make run-engine-spill` at 1f0087a, `make run-top-long` at 5d974f5 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290, and again on 1ee962a (`model: 41 passed, 0 failed`) | met, with the order noted |
-| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2, 3, 4 or 5 events ahead 36.0 M/s, 6 ahead 37.5 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20, 15.0 and 22.5 M/s at leads of 2 and 4 before ea5280b); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine`, runs/engine-rate, ea5280b | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
+| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2, 3, 4 or 5 events ahead 36.0 M/s, 6 ahead 37.5 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20, 15.0 and 22.5 M/s at leads of 2 and 4 before ea5280b); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine`, runs/engine-rate, ea5280b, and again at f6d210a with the same figures | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); a 22 us search in one engine under that load (scenario longsearch, review row E3) stops its engine for 18.3 us and fails | `make run-top-long`, runs/top-rate, 5d974f5 | met for the rated load, open for row E3 (known issue 5) |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 5d974f5, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
 | 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 319.1 ns at worst (scenario searchwait); behind a 2,000-entry search in scenario refillsearch 22.3 us, and in the engine testbench behind five misses, far behind a waiting post and behind bursts of posts into RAM over the 11-cycle bound | `test-top` scenarios burst16, edge, edgespread, searchwait, refillsearch in `.ci/run` at 28b83a5, `make run-top-long` at 5d974f5, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open behind long searches and in the cases of known issue 5 |
@@ -47,14 +47,14 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, 66d8d33 | met |
 | SRAM controller at 167 MHz alone | 194.4 MHz sram, 167.1 MHz core side (target 120), capture 359.7 MHz, with the spill data FIFOs in block RAM and the I/O registers in the I/O cells, as wired in the top level | `make ooc-sram`, 66d8d33; `pins-sram` in `.ci/run` at 83732ab | met |
 | Every clock met in the full device, hold too, on four seeds | seven seeds routed; the last, seed 2 of cf2e497 with the rx reset locked: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; with the spill path (54b5c92, 97% of the logic cells) four seeds placed and none finished routing in about 4 h; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh, runs/pnr-eighth | open |
-| Design fits the device | 78,164 of 83,640 logic cells (93.5%) and 200 of 208 EBR after packing at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
+| Design fits the device | 78,220 of 83,640 logic cells (93.5%) and 200 of 208 EBR after packing at f6d210a, 78,164 at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at f6d210a and 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 93.00% (2,444 of 2,628 lines) over the top-level and unit testbenches; the top-level testbench alone 90.63% (2,369 of 2,614), checked by the same target | `make coverage`, runs/coverage, 5d974f5 | met |
 | Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair | met |
-| CI on a clean clone within 20 minutes | 905,336 checks passed, 0 failed, and 48 failing checks in the 10 listed misses (latency tests of the engine in Icarus and Verilator and scenario refillsearch, known issue 5), 11 min 22 s wall beside four place-and-route runs and a helper's test runs | `.ci/run` at 28b83a5 | met, with listed misses |
+| CI on a clean clone within 20 minutes | 905,343 checks passed, 0 failed, and 48 failing checks in the 10 listed misses (latency tests of the engine in Icarus and Verilator and scenario refillsearch, known issue 5), 11 min 10 s wall beside four place-and-route runs | `.ci/run` at f6d210a | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
