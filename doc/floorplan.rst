@@ -39,4 +39,4 @@ Engine regions
 
 No region constraint is used so far. The plan is to give each of the four engine and queue-manager pairs a band of the die, placed with the nextpnr pre-place hook (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` on the cells under ``engines[n]``). Bands that run across the whole width let every engine reach the dispatcher on the left and the arbiter on the right at the same cost, and keep each engine's window, compare array and block RAMs together.
 
-Regions only help once the design fits. The first full-device run did not fit, because the four engines need about 19,700 logic cells each against a plan of 9,000 to 11,000, and the whole design needs 88,624 of the 83,640 logic cells (see the run record First full-device place and route). Until the engines shrink there is no room to leave for the later probe and receive-credit features either, which the plan sets at a tenth of the engines and queue managers. The regions will be sized when a design that fits has been placed once without them. The design fits at 93.7% of the logic cells and has been placed without regions (run records Third and Fourth full-device place and route): the four engines fill the die and run into each other, with the receiver at the left edge next to its pins. One engine alone now routes in about five minutes, but at this density the router finds congestion in nearly every tile of the device, so a region would only move it. No region was tried, and the regions wait until the design is small enough to leave room between the engines. With the match rows the design takes 80.4% of the logic cells and routes on seed 1 without regions (run record Fifth full-device place and route). The static placer gave each engine about a quarter of the die, engines 0 and 3 at the bottom and 1 and 2 at the top, and the worst core path of that run is the completion handshake from engine 0 at the lower left to the arbiter at the upper right. That is the first case for a region: keep the arbiter between the engines, or register the handshake.
+Regions only help once the design fits. The first full-device run did not fit, because the four engines need about 19,700 logic cells each against a plan of 9,000 to 11,000, and the whole design needs 88,624 of the 83,640 logic cells (see the run record First full-device place and route). Until the engines shrink there is no room to leave for the later probe and receive-credit features either, which the plan sets at a tenth of the engines and queue managers. The regions will be sized when a design that fits has been placed once without them. The design fits at 93.7% of the logic cells and has been placed without regions (run records Third and Fourth full-device place and route): the four engines fill the die and run into each other, with the receiver at the left edge next to its pins. One engine alone now routes in about five minutes, but at this density the router finds congestion in nearly every tile of the device, so a region would only move it. No region was tried, and the regions wait until the design is small enough to leave room between the engines. With the match rows the design takes 80.4% of the logic cells and routes on seed 1 without regions (run record Fifth full-device place and route). The static placer gave each engine about a quarter of the die, engines 0 and 3 at the bottom and 1 and 2 at the top, and the worst core path of that run is the completion handshake from engine 0 at the lower left to the arbiter at the upper right. That is the first case for a region: keep the arbiter between the engines, or register the handshake. With the spill path and the slow-path queue the design grew past the device, and the area work brought it back to 94.8% of the logic cells and 200 of 208 block RAMs at 68b79ed (run record Area). Placed without regions, that netlist split engines 1 and 3 into two parts each, and it did not finish routing on any of four seeds (run record Tenth full-device place and route).
