@@ -63,7 +63,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 
 1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). The filter's zero test is now registered (7dfcc2c) and each engine takes the core reset through a flop of its own (2101c9c), which no routed run has shown yet. rx was held on that run by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crossed the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); 54b5c92 gives that side a reset flop of its own and selects full among compares made from registers, which no routed run has shown yet. None of the seven had the spill path. The eighth runs (runs/pnr-eighth, netlist of 54b5c92, 97% of the logic cells) placed on four seeds with estimates of 42.7 to 47.5 MHz for core, 100.7 to 140.2 for rx, 85.3 to 122.2 for tx and 83.5 to 107.9 MHz for sram, and router1 had 14,472 to 29,648 arcs left on every seed after about 14,900 s of routing, with the count nearly still, so they were stopped without a routed figure. The tenth runs (runs/pnr-tenth, netlist of 68b79ed, 94.8% of the logic cells after the area cuts) placed on four seeds with estimates of 44.0 to 50.3 MHz for core, 128.9 to 159.3 for rx, 137.8 to 156.5 for tx and 96.0 to 114.6 MHz for sram, and router1 had 20,800 to 55,176 arcs left after about 13,300 s, slowing to under 160 arcs a minute, so they too were stopped without a routed figure. Fitting was not enough: the engines' loop nets are too long for the router at this density, and two of the four engines were split by the placer (item 10). nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 in the seventh, eighth and tenth runs (overuse falling to about 27,000, 54,854 and 69,412 wires and then rising to over 51,000, 87,800 and 116,875) and gave no routed figure, so router1 is kept.
 2. **The engine misses its 120 MHz out-of-context target after three attempts**, and even the 90 MHz core clock. The best figure is 84.93 MHz (runs/engine-ooc, run 11, seed 4), from the third engine with fixed window slots and an age matrix, the plan's loop, which reaches 75.7 to 84.9 MHz on four seeds with 21,301 logic cells. Its worst path, on three seeds, takes an entry of the list stream from the list buffer through the 16 offer compares of the slow-path queue into the offer register, with about four fifths of the delay in routing. That engine was not merged, because four of it do not fit the device (item 3), and the branch that held it is not in this repository any more, so only its run record remains. The first and second fixed-slot engines reached 46.26 MHz (run 8) and 60.0 to 61.1 MHz (run 9). Main keeps the shifting window with the plan's slow-path queue but without the shared stream, so that window hits pass waiting events (item 5). After the area cuts that engine reaches 77.6, 79.5, 74.2 and 77.2 MHz on seeds 1 to 4 with 17,506 logic cells (run 24, 68b79ed), against 74.7 to 78.8 MHz with 18,989 before them (run 20). Every worst path of run 24 has about 10 ns of routing and 2.6 to 3.3 ns of logic, from a window compare's valid flop into the list cursor or the pointer RAM, or from the queue manager's free list into its spill map, because the engine spreads over more than half of the die height. A compare mapping that saved 230 LUT4 per engine cost 6 to 11 MHz on every seed (run 23) and was reverted. With both staying posts of a batch placed from registers (ea5280b) the seeds give 72.2, 70.5, 83.4 and 84.5 MHz (run 25), the same mean, and three of them end at the queue manager's free list through its SEC-DED decode into the job register. 3f9b598 decodes the free list's head into a register of its own, which takes that path off every seed (run 26, 80.5, 73.9, 77.2 and 82.5 MHz, 17,391 logic cells), again with the same mean. Three seeds then end at a window slot's valid flop through the landing and relink logic into the posted list's pointer RAM, and one at the queue manager's job choice, each with about 10 ns of routing. Local fixes now only move the worst path among paths of the same length, so 120 MHz would need an engine that spreads over less of the die or a loop with fewer live terms. The routed device gave the core clock 65.07 to 71.56 MHz before the spill path (item 1).
-3. **The engine is larger than the plan and the field upgrade does not fit** (R13). One engine with its queue manager is 17,391 logic cells and 46 EBR alone (run 26, 3f9b598) against 11,500 to 13,500 cells and 33 EBR planned. Of its 13,859 LUT4 in the synthesis of the whole design, the window with its compare rows on LUT4 trees, the slow-path queue (about 800 LUT4 and 4 EBR) and the spill queue manager with its return groups (3,994 LUT4 alone against 2,500 planned) are the largest parts. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was rejected (design review row T1), because it costs rate and latency when contexts interleave. The whole design packs into 78,220 of 83,640 logic cells (93.5%, f6d210a) and 200 of 208 EBR after the cuts of runs/area, so the field upgrade, a tenth more engine and queue-manager logic or about 7,000 cells, would need about 85,200 and does not fit, and only 8 EBR are left. The third fixed-slot engine was 21,301 cells with the same queue manager, so the plan's loop cannot replace the present one until both shrink.
+3. **The engine is larger than the plan and the field upgrade does not fit** (R13). One engine with its queue manager is 17,391 logic cells and 46 EBR alone (run 26, 3f9b598) against 11,500 to 13,500 cells and 33 EBR planned. Of its 13,873 LUT4 in the synthesis of the whole design (f6d210a), the window with its compare rows on LUT4 trees, the slow-path queue (about 800 LUT4 and 4 EBR) and the spill queue manager with its return groups (3,994 LUT4 alone against 2,500 planned) are the largest parts. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was rejected (design review row T1), because it costs rate and latency when contexts interleave. The whole design packs into 78,220 of 83,640 logic cells (93.5%, f6d210a) and 200 of 208 EBR after the cuts of runs/area, so the field upgrade, a tenth more engine and queue-manager logic or about 7,000 cells, would need about 85,200 and does not fit, and only 8 EBR are left. The third fixed-slot engine was 21,301 cells with the same queue manager, so the plan's loop cannot replace the present one until both shrink.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst). Since ea5280b an iteration takes five cycles when a batch puts two posts into the window while at most four entries are posted. The scenarios burst16, edge and edgespread still pass in CI (28b83a5), but the envelope has not been derived again for that case.
 5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. What remains, each a listed miss: a hit behind five misses takes 22 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,600 to 7,800 cycles behind an 8,000-cycle search); in one arrival phase a hit that follows a scanning post through the input FIFO register takes 12 cycles (r8_latency in Verilator); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window 38 to 42 cycles (post_burst_latency, review row E21); and refill is held while a miss or cancel waits or searches, so a header whose receive becomes the 32nd live entry during a 2,000-entry search waits about 1,950 cycles, and 22.3 us at the pins (refill_during_search and scenario refillsearch, review row E2). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Scenario longsearch of make run-top-long (review row E3) still fails: the posts behind a 22 us search have no window hit behind them, so they wait, the engine takes no event for 18.3 us, and its completions then push headers of the other engines to 494 to 514 ns. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which removes the refill hold and the lone searches, is not built.
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 5d974f5, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
