@@ -54,7 +54,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 93.00% (2,444 of 2,628 lines) over the top-level and unit testbenches; the top-level testbench alone 90.63% (2,369 of 2,614), checked by the same target | `make coverage`, runs/coverage, 5d974f5 | met |
 | Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair | met |
-| CI on a clean clone within 20 minutes | 905,343 checks passed, 0 failed, and 48 failing checks in the 10 listed misses (latency tests of the engine in Icarus and Verilator and scenario refillsearch, known issue 5), 11 min 10 s wall beside four place-and-route runs | `.ci/run` at f6d210a | met, with listed misses |
+| CI on a clean clone within 20 minutes | 905,343 checks passed, 0 failed, and 48 failing checks in the 10 listed misses (latency tests of the engine in Icarus and Verilator and scenario refillsearch, known issue 5), 11 min 10 s wall beside four place-and-route runs, and the same counts in 6 min 18 s on an otherwise idle machine at 1cd6737 | `.ci/run` at f6d210a and 1cd6737 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
