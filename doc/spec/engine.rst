@@ -91,7 +91,7 @@ The spill signals have the widths of the spill interface in Internal interfaces.
    7    a next pointer, a free-list entry or a stored header was lost to a double-bit error
    ===  ====================================================================================
 
-A corrected error is counted each time the entry is used, which is when it lands in the window, when a search compares it, or when a scan compares a stored header. An entry with a single error that a search passes twice is therefore counted twice. Errors are not written back.
+A corrected error is counted each time the entry is used, which is when it lands in the window, when a search compares it, when a scan compares a stored header, or when the slot of a free-list entry is taken. An entry with a single error that a search passes twice is therefore counted twice. Errors are not written back.
 
 Loop stages
 ~~~~~~~~~~~
@@ -257,7 +257,7 @@ Posted list in RAM
 
 The RAM list stores each entry in its RAM layout with 8 check bits (12 block RAMs of 2,048 x 9), its next pointer with 5 check bits (2 block RAMs) and a free list of slot numbers with 5 check bits each (2 block RAMs). Slots that were never used are handed out from a counter first, so the free list needs no setup after reset.
 
-The free list is a FIFO of coded slot numbers. Its head is decoded into a spare register that holds the corrected slot number and flags for a single and a double error, and the spare is refilled from the FIFO in the cycle it is used. So an append's ready, its slot number and the discard of a bad free entry all come from flip-flops, and the decoder only drives the spare. A slot freed while the FIFO is empty goes straight into the spare, because its code was made in that cycle and cannot hold an error. A slot freed at full can therefore be taken in the next cycle, when the count shows room. A free entry with a single error is corrected and counted (event pulse 5) when its slot is taken. One with a double error is dropped, its slot stays out of use until the next core reset and event pulse 7 is given. The queue manager's list on chip is the same module with 1,024 slots. There a dropped free entry is reported on the queue manager's ``ecc_double``, and a corrected one is not counted. The list's own testbench flips bits in the free FIFO's RAM to check both cases, and checks that a slot freed at full can be taken in the next cycle.
+The free list is a FIFO of coded slot numbers. Its head is decoded into a spare register that holds the corrected slot number and flags for a single and a double error, and the spare is refilled from the FIFO in the cycle it is used. So an append's ready, its slot number and the discard of a bad free entry all come from flip-flops, and the decoder only drives the spare. A slot freed while the FIFO is empty goes straight into the spare, because its code was made in that cycle and cannot hold an error. A slot freed at full can therefore be taken in the next cycle, when the count shows room. A free entry with a single error is corrected and counted (event pulse 5) when its slot is taken. One with a double error is dropped, its slot stays out of use until the next core reset and event pulse 7 is given. The queue manager's list on chip is the same module with 1,024 slots. There a dropped free entry is reported on the queue manager's ``ecc_double`` and a corrected one on its ``ecc_single``, so they reach event pulses 7 and 5 as the posted list's do. The list's own testbench flips bits in the free FIFO's RAM to check both cases, and checks that a slot freed at full can be taken in the next cycle. The queue manager's testbench flips one bit of a free entry and checks that the slot is taken with its corrected number and counted once.
 
 One walker reads the list from the head, one entry per cycle. It sends the raw next pointer straight from the RAM output back to the RAM address and checks the pointer a cycle later. When that check finds a single error, the read behind the faulty pointer is dropped and the walk goes on from the corrected pointer. Refill owns the walker while no deep search or cancel search runs, and then keeps up to four entries read ahead of the window. A deep search or a cancel search flushes those, waits until the append queue is empty and starts again at the head. The tail's own pointer is never read as a link, and an append waits while the walker holds the tail entry, because its pointer is about to change.
 

@@ -168,7 +168,7 @@ Ports and parameters
    ``count``                 COUNT_WIDTH  out  stored headers from a register, see Capacity and count
    ``full``                  1            out  33,792 headers stored, registered
    ``nearly_full``           1            out  33,791 headers or more stored, registered
-   ``ecc_single``            1            out  one pulse per corrected error, list or ring
+   ``ecc_single``            1            out  one pulse per corrected error, list, free list or ring
    ``ecc_double``            1            out  one pulse per uncorrectable error
    ``spill_request_*``       see below    out  spill interface, requests
    ``spill_response_*``      see below    in   spill interface, responses and the restart

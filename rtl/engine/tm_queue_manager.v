@@ -469,9 +469,8 @@ module tm_queue_manager #(
 
     // Header list
 
-    wire free_single_unused;
     wire tail_held_unused;
-    wire free_double;
+    wire free_single, free_double;
 
     tm_linked_list #(.DATA_WIDTH(144), .CHECK_WIDTH(8), .ADDR_WIDTH(10), .CODED(0)) list (
         .clk(clk),
@@ -502,7 +501,7 @@ module tm_queue_manager #(
         .truncate_index(judged_index),
         .truncate_count(kept + 11'd1),
         .count(list_count),
-        .free_single(free_single_unused),
+        .free_single(free_single),
         .free_double(free_double),
         .tail_held(tail_held_unused)
     );
@@ -549,7 +548,8 @@ module tm_queue_manager #(
     // Returned and moved records are copied as read, so their errors are
     // counted where they are used.
     wire ring_single_seen = answer_valid && answer_kind == READ_SCAN && record_single;
-    assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen;
+    assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen
+                        || free_single;
     assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double || ring_lost_taken;
 
     // The match rule, with the post's wildcards

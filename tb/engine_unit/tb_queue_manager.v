@@ -207,6 +207,9 @@ module tb_queue_manager;
     integer i, errors_single, errors_double, lost_count;
     reg [23:0] lost_last;
     reg [17:0] word;
+    reg [14:0] free_word;
+    reg [9:0]  free_address;
+    reg [9:0]  corrected_slot;
 
     always @(posedge clk) begin
         if (ecc_single) errors_single = errors_single + 1;
@@ -215,6 +218,8 @@ module tb_queue_manager;
             lost_count = lost_count + 1;
             lost_last = lost_sequence;
         end
+        if (dut.list.free_single)
+            corrected_slot = dut.list.alloc_index;
     end
 
     initial begin
@@ -287,6 +292,26 @@ module tb_queue_manager;
         check(lost_count == 1 && lost_last == 24'h000303, "lost header reported with its sequence");
         check(errors_double == 1, "one uncorrectable error counted");
         check(count == 1, "lost header removed");
+
+        // a flipped bit in the free list is corrected and counted when its slot is taken
+        check(!dut.list.use_fresh && dut.list.free_fifo.ram_count > 3, "slots come from the free list");
+        free_address = dut.list.free_fifo.read_pointer;
+        free_word = dut.list.free_fifo.ram.slice[0].memory[free_address];
+        dut.list.free_fifo.ram.slice[0].memory[free_address] = free_word ^ 15'h0004;
+        errors_single = 0;
+        errors_double = 0;
+        corrected_slot = ~free_word[9:0];
+        for (i = 0; i < 6; i = i + 1)
+            insert(header(16'h0400, i, i, 24'h000400 + i));
+        while (dut.insert_count != 0) tick;
+        repeat (4) tick;
+        check(dut.list_count == 7 && count == 7, "headers stored on chip past a free-list error");
+        check(corrected_slot == free_word[9:0], "free slot taken with its corrected number");
+        check(errors_single == 1, "corrected free-list error counted once");
+        check(errors_double == 0, "no uncorrectable error from the free list");
+        for (i = 5; i >= 0; i = i - 1)
+            scan(16'h0400, i, i, 1'b0, 1'b0);
+        check(count == 1 && errors_single == 1 && errors_double == 0, "free-list headers returned, no error counted");
 
         $display("tb_queue_manager: %0d passed, %0d failed", passed, failed);
         $finish;

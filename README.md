@@ -75,7 +75,6 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least three tx cycles (20.0 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
 13. **Standing receives hold one context below 32 M matches/s.** With 32 receives standing in the window for a tag that is never sent, one engine takes 19.3 M matches/s in that context (test rate_standing, review row E4), because every header misses the window and deep-searches the list alone (make rate-engine at ea5280b). The interface document states this limit on the rated load. Receives posted two to five events before their headers ran at 15.0 to 31.5 M/s until ea5280b, which lets both staying posts of a batch land in the window while at most four entries are posted, and now run at 36.0 M/s. That change was timed alone (runs/engine-ooc, run 25) but not yet in the full device, and the receive-ahead patterns were not run at the pins.
 14. **A pointer error can leave RAM slots out of use below a full list** (review row E22). An uncorrectable error in a next pointer loses the entries behind it, and their slots stay out of use until a core reset, so the list can run out of slots while fewer than 2,048 entries are posted, and no outcome is specified for a post then. The loss is reported on the engine's error output and in the error log.
-15. **Single-bit errors in the queue manager's free list are corrected but not counted.** The queue manager leaves its list's single-error output unconnected, so such an error never reaches the error counters or the error log, although the slot is used with the corrected number. The engine's posted list counts them. This was found while reading the free-list path and has not been changed.
 
 ## Repository
 
