@@ -548,8 +548,14 @@ module tm_queue_manager #(
     // Returned and moved records are copied as read, so their errors are
     // counted where they are used.
     wire ring_single_seen = answer_valid && answer_kind == READ_SCAN && record_single;
+    // The free-list count comes a cycle late, because free_single is decided
+    // with the next store and would otherwise lengthen that path.
+    reg free_single_seen;
+    always @(posedge clk)
+        free_single_seen <= !rst && free_single;
+
     assign ecc_single = (!stall && judged_valid && (judged_single || judged_pointer_single)) || ring_single_seen
-                        || free_single;
+                        || free_single_seen;
     assign ecc_double = (remove_now && judged_lost) || truncate_now || free_double || ring_lost_taken;
 
     // The match rule, with the post's wildcards
