@@ -114,17 +114,20 @@ pack: synth
 
 # Place and route
 # --placer static is used because it is quicker than the default on this
-# device and gives less wire. Place and route starts only after the pack
-# check has shown that the design fits, because the placer never converges
-# on an oversized design. A failed run still writes its time and summary so
-# that the run record can be made from it. The reset flops of the receiver
-# are locked beside bank 6 by a pre-place script (see the Floorplan
-# document). Seed 1 is also routed with router2, into a folder of its own,
-# so that the two routers can be compared on one placement.
+# device and gives less wire. Its global placement does not see regions, but
+# its legaliser and the annealing after it keep every engine in its region
+# of the pre-place script (see the Floorplan document), where the analytic
+# placer could not legalise the design with regions. Place and route starts
+# only after the pack check has shown that the design fits, because the
+# placer never converges on an oversized design. A failed run still writes
+# its time and summary so that the run record can be made from it. The reset
+# flops of the receiver are locked beside bank 6 by the same pre-place step.
+# Seed 1 is also routed with router2, into a folder of its own, so that the
+# two routers can be compared on one placement.
 
 ROUTER ?= router1
-PNR_OPTIONS = --placer static --router $(ROUTER) --pre-place flow/place_resets.py
-PNR_INPUTS := flow/place_resets.py
+PNR_OPTIONS = --placer static --router $(ROUTER) --pre-place flow/pre_place.py
+PNR_INPUTS := flow/pre_place.py flow/place_resets.py flow/place_regions.py flow/check_regions.py
 PNR_RUN = $(FLOW_DIR)/seed$*$(if $(filter router1,$(ROUTER)),,-$(ROUTER))
 
 pnr: pnr-seed-$(SEED)
@@ -152,6 +155,7 @@ pnr-seed-%: pack
 	  $(PYTHON) flow/report.py $(PNR_RUN)/nextpnr.log > $(PNR_RUN)/summary.txt || rc=1; \
 	  if [ -s $(PNR_RUN)/routed.json ]; then \
 	    $(PYTHON) flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png || rc=1; \
+	    $(PYTHON) flow/check_regions.py $(PNR_RUN)/routed.json >> $(PNR_RUN)/summary.txt || rc=1; \
 	  fi; \
 	  cat $(PNR_RUN)/time.txt $(PNR_RUN)/summary.txt; \
 	  [ $$rc -eq 0 ] || exit $$rc; \

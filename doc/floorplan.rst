@@ -37,6 +37,21 @@ nextpnr places the PLLs itself during packing. The sites above are the ones it c
 Engine regions
 --------------
 
-No region constraint is used so far. The plan is to give each of the four engine and queue-manager pairs a band of the die, placed with the nextpnr pre-place hook (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion`` on the cells under ``engines[n]``). Bands that run across the whole width let every engine reach the dispatcher on the left and the arbiter on the right at the same cost, and keep each engine's window, compare array and block RAMs together.
+Each engine with its queue manager is held to a region of the die by ``flow/place_regions.py``, which nextpnr runs before placement (through ``flow/pre_place.py``, together with the reset sites above, because nextpnr runs only the last ``--pre-place`` script it is given). The script creates one rectangle per engine and constrains every cell whose name begins with ``engines[n]`` to it. The units outside the engines are not constrained.
 
-Regions only help once the design fits. The first full-device run did not fit, because the four engines need about 19,700 logic cells each against a plan of 9,000 to 11,000, and the whole design needs 88,624 of the 83,640 logic cells (see the run record First full-device place and route). Until the engines shrink there is no room to leave for the later probe and receive-credit features either, which the plan sets at a tenth of the engines and queue managers. The regions will be sized when a design that fits has been placed once without them. The design fits at 93.7% of the logic cells and has been placed without regions (run records Third and Fourth full-device place and route): the four engines fill the die and run into each other, with the receiver at the left edge next to its pins. One engine alone now routes in about five minutes, but at this density the router finds congestion in nearly every tile of the device, so a region would only move it. No region was tried, and the regions wait until the design is small enough to leave room between the engines. With the match rows the design takes 80.4% of the logic cells and routes on seed 1 without regions (run record Fifth full-device place and route). The static placer gave each engine about a quarter of the die, engines 0 and 3 at the bottom and 1 and 2 at the top, and the worst core path of that run is the completion handshake from engine 0 at the lower left to the arbiter at the upper right. That is the first case for a region: keep the arbiter between the engines, or register the handshake. With the spill path and the slow-path queue the design grew past the device, and the area work brought it back to 94.8% of the logic cells and 200 of 208 block RAMs at 68b79ed (run record Area). Placed without regions, that netlist split engines 1 and 3 into two parts each, and it did not finish routing on any of four seeds (run record Tenth full-device place and route).
+.. table:: Engine regions
+
+   ======  =========  ========  ===========  ==========  ==================================
+   Engine  Columns    Rows      Logic cells  Block RAMs  Engine share of the region's cells
+   ======  =========  ========  ===========  ==========  ==================================
+   0       0 to 72    0 to 54   27,832       60          62%
+   1       54 to 126  0 to 54   27,832       58          62%
+   2       0 to 72    40 to 95  28,400       90          61%
+   3       54 to 126  40 to 95  28,400       87          61%
+   ======  =========  ========  ===========  ==========  ==================================
+
+The regions are the four quarters of the die, split at column 63 and between rows 46 and 47, each grown on its inner sides so that neighbours share columns 54 to 72 and rows 40 to 54. One engine with its queue manager packs into 17,391 logic cells and 46 block RAMs (run 26 of the engine record), which would fill a plain quarter (about 20,000 logic cells) to 87%. Quarters give each engine the shortest span, and every quarter holds two of the four block RAM rows (22, 46, 70 and 82). The engines lie over the dispatcher at the left and the arbiter at the right in the same way, so no engine is far from both. The overlap leaves the placer room to put the cells of the other units inside the regions, where they are pulled by their pins (the receiver and dispatcher at the left, the transmitter and arbiter at the upper right, the SRAM controller at the lower right).
+
+The static placer is used with the regions. Its global placement does not see them, but its legaliser only takes sites inside a cell's region and the annealing that follows keeps them there. The analytic placer (``--placer heap``) stopped in its first legalisation with "Unable to find legal placement for all cells" with plain quarters and with the overlapping regions, on the design at 93.5% of the logic cells (run record Eleventh full-device place and route), although it placed one engine alone in a quarter. After routing, ``flow/check_regions.py`` reads the routed netlist and fails the run if any engine cell lies outside its region.
+
+Without regions the static placer gave each engine about a quarter of the die while the design took 81% of the logic cells (run record Fifth full-device place and route), but at 97% it split engines 0 and 1 into two parts each, and at 94.8% engines 1 and 3 (run records Eighth and Tenth full-device place and route). The loop nets of a split engine then cross the other engines, and none of those runs finished routing. The later probe and receive-credit features add up to a tenth of the engine and queue-manager logic, about 1,700 logic cells per engine, which the regions can hold (an engine would fill about 68% of its region), but the device as a whole cannot (README, known issues).

@@ -337,6 +337,35 @@ def check_place_resets(netlist):
                "cells not in the netlist: rst_gearing_rx_TRELLIS_FF_Q" in text, text.strip()[-300:])
 
 
+# Engine regions: cells inside pass, one cell outside or an unplaced cell fails
+
+def check_regions():
+    base = WORK / "regions"
+    base.mkdir(parents=True, exist_ok=True)
+
+    def netlist(path, cells):
+        body = {name: {"type": "TRELLIS_COMB", "attributes": ({"NEXTPNR_BEL": bel} if bel else {})}
+                for name, bel in cells.items()}
+        path.write_text(json.dumps({"modules": {"tm_top": {"attributes": {"top": "1"}, "cells": body}}}))
+        return path
+
+    inside = {"engines[0].a": "X1/Y1/SLICEA", "engines[1].a": "X126/Y0/SLICEA",
+              "engines[2].a": "X72/Y95/SLICEB", "engines[3].a": "X54/Y40/SLICEC", "dispatcher.a": "X63/Y47/SLICEA"}
+    good = netlist(base / "inside.json", inside)
+    expect_exit("engine regions, every engine cell inside", [sys.executable, "flow/check_regions.py", str(good)], True)
+    outside = netlist(base / "outside.json", dict(inside, **{"engines[1].b": "X53/Y46/EBR"}))
+    proc = expect_exit("engine regions, a cell one column outside fails",
+                       [sys.executable, "flow/check_regions.py", str(outside)], False)
+    if proc is not None:
+        record("engine regions, the failure names the cell", "engines[1].b at X53/Y46" in proc.stdout, proc.stdout)
+    unplaced = netlist(base / "unplaced.json", dict(inside, **{"engines[2].b": None}))
+    expect_exit("engine regions, an unplaced engine cell fails",
+                [sys.executable, "flow/check_regions.py", str(unplaced)], False)
+    missing = netlist(base / "missing.json", {k: v for k, v in inside.items() if not k.startswith("engines[3]")})
+    expect_exit("engine regions, an engine without cells fails",
+                [sys.executable, "flow/check_regions.py", str(missing)], False)
+
+
 # Netlist merge of separately synthesized engines
 
 MERGE = Path("tests/cases/flow/merge")
@@ -490,7 +519,7 @@ def main():
     if len(sys.argv) == 3:
         WORK = Path(sys.argv[2])
     WORK.mkdir(parents=True, exist_ok=True)
-    for check in (check_summary, check_hash, check_pins, check_smoke, check_ties):
+    for check in (check_summary, check_hash, check_pins, check_regions, check_smoke, check_ties):
         try:
             check()
         except Exception as error:
