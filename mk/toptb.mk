@@ -148,6 +148,15 @@ toptb_long_build = hash=$$(flow/input_hash.sh "$$(verilator --version) $(TOPTB_V
     || reason="Verilator build failed, see $(1)/build.log"; \
   fi
 
+# Receives posted ahead of their headers in one context, the rated load with
+# the leads of the engine's rate_lead tests. Each lead must also fail on 20,000
+# events paced at 30 M pairs/s and with a latency limit of 150 ns.
+TOPTB_LEADS := 2 3 4 5 6 8 32 64
+toptb_lead_runs = $(foreach l,$(TOPTB_LEADS), \
+  'lead$(l)=pass=$(1) +scenario=lead +lead=$(l) +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
+  'slow:lead$(l)=fail=$(1) +scenario=lead +lead=$(l) +events=20000 +rate=30 +timeout_us=20000' \
+  'plant-limit:lead$(l)=fail=$(1) +scenario=lead +lead=$(l) +events=20000 +plant=limit +timeout_us=20000')
+
 run-top-long:
 	@mkdir -p $(TOPTB)/long $(RESULTS)
 	@reason=""; \
@@ -156,6 +165,7 @@ run-top-long:
 	  --build-failed "$$reason" \
 	  'rated=pass=$(TOPTB)/long/obj/Vtb_top +scenario=rated +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
 	  'spread=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spread +events=$(TOPTB_LONG_EVENTS) +timeout_us=20000' \
+	  $(call toptb_lead_runs,$(TOPTB)/long/obj/Vtb_top) \
 	  'capacity=pass=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +timeout_us=60000' \
 	  'spillrate=pass=$(TOPTB)/long/obj/Vtb_top +scenario=spillrate +timeout_us=60000' \
 	  'plant-capacity:capacity=fail=$(TOPTB)/long/obj/Vtb_top +scenario=capacity +plant=capacity +timeout_us=60000' \

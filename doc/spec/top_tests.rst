@@ -147,6 +147,10 @@ Each scenario runs on its own with 400 random events unless stated. Every run al
                            and spread over four engines; the ASIC queue stays under 64 events, the
                            match rate between the first and last completion is within 1% of the
                            offered rate and at least 99% of 32 M matches/s, and latency
+   lead2 to lead64 (long)  Verilator, the rated load in one context with each receive posted 2, 3, 4,   R11, E20
+                           5, 6, 8, 32 or 64 events ahead (``+scenario=lead +lead=N``), as in the
+                           engine's rate_lead_N tests; every header finds N receives posted with
+                           its own the oldest, and the checks of rated
    capacity (long)         Verilator, one context filled with 33,792 headers, then two more returned    R4, R7
                            with overflow, the second after a post freed a place; resume, resend in
                            order and 33,792 posts in blocks of eight, the newest of each block
@@ -222,7 +226,7 @@ The stale-chip cases of the review also run at full size at the pins, in ``make 
 
 The four-state test samples every nanosecond. The register block enables MISO from CS_N without a clock, so in the time step where CS_N falls the sample can see CS_N low before the enable has settled. MISO is therefore allowed to be Z while CS_N is high and in that one time step, and X is never allowed.
 
-The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, the spill rate run with a target of 1,000 M headers/s, and the long-search run with a latency limit of 150 ns and with a rate target of 80 M matches/s per engine. The spill runs under resets have plants of their own in ``run-top-long``, each of which must fail: spillreset with a reference that holds one stale header the unit never saw (``+plant=reference``), with transfers counted out of reset instead of in it (``+plant=resetport``) and with no time allowed for the lone header's read (``+plant=hold``), spillcore with a reference that keeps its lists through the reset (``+plant=keepstate``), spillorder with one deleted record expected to stay at the ring head (``+plant=ring``), and spillcompact with the reference one header ahead (``+plant=reference``).
+The testbench is proved against a behavioural model of the unit (``tb/top/toptb_unit_model.v``) with planted faults: a wrong handle, a lost completion, a completion 300 ns late, no link interrupt, no inbound CRC check, a completion sent twice, one acknowledge sent 40 frames back, and idle frames of four beats with a CRC. For the four-state test IRQ_N is made unknown, and in another run MISO is driven only 30 ns after CS_N falls. A posted occupancy one too high must fail ``link-r2-tail-loss``. The model releases MISO while CS_N is high, as the RTL does. Each fault must make its run fail, and so must bad case files (an unknown directive, a short line, a missing file, a repeated cancel, and ``request``, ``duplicates`` and ``full`` where nothing was replayed or sent), traffic sent without the arrival envelope, and an offered load of 40 M matches/s, which the inbound link cannot carry. In ``run-top-long`` the capacity run must fail with a reference that holds one header the unit never saw, the spill rate run with a target of 1,000 M headers/s, each lead run with 20,000 events paced at 30 M pairs/s and with a latency limit of 150 ns (``+plant=limit``), and the long-search run with a latency limit of 150 ns and with a rate target of 80 M matches/s per engine. The spill runs under resets have plants of their own in ``run-top-long``, each of which must fail: spillreset with a reference that holds one stale header the unit never saw (``+plant=reference``), with transfers counted out of reset instead of in it (``+plant=resetport``) and with no time allowed for the lone header's read (``+plant=hold``), spillcore with a reference that keeps its lists through the reset (``+plant=keepstate``), spillorder with one deleted record expected to stay at the ring head (``+plant=ring``), and spillcompact with the reference one header ahead (``+plant=reference``).
 
 .. table:: Make targets
 
@@ -232,7 +236,7 @@ The testbench is proved against a behavioural model of the unit (``tb/top/toptb_
    ``test-top``        every scenario and case against the RTL in Icarus (CI)
    ``test-top-x``      the four-state test against the RTL in Icarus (CI)
    ``test-top-self``   every scenario against the unit model, and each planted fault (CI)
-   ``run-top-long``    the rated, spill, spill-under-reset and long-search runs against the RTL in Verilator (full runs)
+   ``run-top-long``    the rated, receive-ahead, spill, spill-under-reset and long-search runs against the RTL in Verilator (full runs)
    ``coverage``        line coverage of the RTL over the top-level and unit testbenches
    ``gate-smoke``      two scripted cases on the synthesized netlist and on the RTL, compared
    ==================  =====================================================================

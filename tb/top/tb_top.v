@@ -26,6 +26,9 @@ module tb_top;
     localparam real LATENCY_LIMIT_NS = 400.0;
     localparam WINDOW = 32;
 
+    // Lowered only by a planted fault
+    real latency_limit_ns = LATENCY_LIMIT_NS;
+
     // Pins
     reg         clk_25m = 1'b0;
     reg         reset_n = 1'b0;
@@ -138,6 +141,7 @@ module tb_top;
     // Run options
     reg [8*32-1:0]  scenario = "mixed";
     reg [8*256-1:0] case_path = "";
+    reg [8*16-1:0]  plant = "";
     integer seed = 1;
     integer event_total = 400;
     integer timeout_us = 400;
@@ -523,7 +527,7 @@ module tb_top;
                 if (bin < 0)
                     bin = 0;
                 latency_bins[bin] = latency_bins[bin] + 1;
-                if (latency > LATENCY_LIMIT_NS)
+                if (latency > latency_limit_ns)
                     latency_over = latency_over + 1;
                 if (latency > latency_max) begin
                     latency_max = latency;
@@ -586,7 +590,7 @@ module tb_top;
         begin
             if (latency_count > 0) begin
                 $display("latency: %0d first-window headers, mean %0.1f ns, max %0.1f ns, %0d over %0.0f ns",
-                         latency_count, latency_sum / latency_count, latency_max, latency_over, LATENCY_LIMIT_NS);
+                         latency_count, latency_sum / latency_count, latency_max, latency_over, latency_limit_ns);
                 $display("latency: %0d first-window headers left out behind a search of their engine", latency_behind_search);
                 $display("latency: worst completion %h", worst_completion);
                 $display("latency: worst split: inbound first bit to completion frame start %0.1f ns, completion frame %0.1f ns",
@@ -645,7 +649,8 @@ module tb_top;
                 if (envelope_checked)
                     check(envelope_breaches == 0, "ASIC kept the arrival envelope at the pins");
                 check(latency_count > 0, "first-window headers were measured");
-                check(latency_over == 0, "first-window header latency within 400 ns");
+                $sformat(text, "first-window header latency within %0.0f ns", latency_limit_ns);
+                check(latency_over == 0, text);
             end
 
             $display("traffic: %0d events sent, %0d completions taken, %0d matches, %0d frames sent, %0d replayed",

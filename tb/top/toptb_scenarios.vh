@@ -304,34 +304,57 @@
         end
     endtask
 
-    // Rated load: each receive posted just before its header, one pair per period
+    // Rated load: one post and one header per period. With a lead of one each
+    // receive is posted right before its header. With a lead of L the posts run
+    // L - 1 periods ahead, so each header finds L receives posted in its
+    // engine with its own the oldest, as in the engine's rate_lead_L tests.
+    // Spread runs only with a lead of one.
     integer offered_rate = 32;
+    integer receive_lead = 1;
     localparam real RATED_MATCHES = 32.0;
 
     task scenario_rated;
         input integer spread;
-        integer pair;
+        input integer lead;
+        integer pairs, slot, pair, expected, engine, lead_misses;
         real start, pair_ns, rate;
         reg [15:0] context_id;
         begin
             latency_checked = 1'b1;
+            if (plant == "limit")
+                latency_limit_ns = 150.0;
+            pairs = event_total / 2;
             pair_ns = 1000.0 / offered_rate;
+            lead_misses = 0;
             start = $realtime;
-            for (pair = 0; pair < event_total / 2; pair = pair + 1) begin
-                if ($realtime < start + pair * pair_ns)
-                    #(start + pair * pair_ns - $realtime);
-                context_id = spread ? contexts[pair % 4] : 16'h0042;
-                send_post(context_id, 24'h9, pair, 1'b0, 1'b0, 2'b00);
-                send_header(context_id, 24'h9, pair, 2'b00);
+            for (slot = 0; slot < pairs + lead - 1; slot = slot + 1) begin
+                if ($realtime < start + slot * pair_ns)
+                    #(start + slot * pair_ns - $realtime);
+                if (slot < pairs) begin
+                    context_id = spread ? contexts[slot % 4] : 16'h0042;
+                    send_post(context_id, 24'h9, slot, 1'b0, 1'b0, 2'b00);
+                end
+                pair = slot - lead + 1;
+                if (pair >= 0) begin
+                    context_id = spread ? contexts[pair % 4] : 16'h0042;
+                    engine = engine_of_context(context_id);
+                    expected = (pairs - pair < lead) ? pairs - pair : lead;
+                    if (shadow.posted_count[engine] != expected)
+                        lead_misses = lead_misses + 1;
+                    send_header(context_id, 24'h9, pair, 2'b00);
+                end
                 if (asic.queue_write - asic.queue_read > 64) begin
                     check(1'b0, "ASIC kept up with the offered load (queue under 64 events)");
-                    pair = event_total;
+                    slot = pairs + lead;
                 end
             end
             wait_outstanding_zero(100000.0);
             rate = (matches_seen - 1) * 1000.0 / (last_completion_time - first_completion_time);
             $display("rated: %0d matches at the pins, %0.2f M matches/s between first and last completion", matches_seen, rate);
-            check(matches_seen == event_total / 2 && rate >= 0.99 * offered_rate, "offered match rate sustained at the pins");
+            $display("rated: lead %0d, %0d of %0d headers found the receives of their lead posted", lead,
+                     pairs - lead_misses, pairs);
+            check(lead_misses == 0, "every header found the receives of its lead posted in its engine");
+            check(matches_seen == pairs && rate >= 0.99 * offered_rate, "offered match rate sustained at the pins");
             check(rate >= 0.99 * RATED_MATCHES, "match rate at the pins reaches the rated 32 M/s");
         end
     endtask
@@ -369,7 +392,6 @@
 
     // Spill path at the pins
 
-    reg [8*16-1:0] plant = "";
     integer completion_tally [0:15];
 
     // Completion types as decoded at the ASIC, taken or not
@@ -843,6 +865,7 @@
         if ($value$plusargs("events=%d", event_total)) ;
         if ($value$plusargs("case=%s", case_path)) ;
         if ($value$plusargs("rate=%d", offered_rate)) ;
+        if ($value$plusargs("lead=%d", receive_lead)) ;
         if ($value$plusargs("offset_ps=%d", burst_offset_ps)) ;
         if ($value$plusargs("plant=%s", plant)) ;
         if ($value$plusargs("spill_headers=%d", spill_per_engine)) ;
@@ -887,8 +910,12 @@
         "burst16":    scenario_burst16;
         "edge":       scenario_edge(0);
         "edgespread": scenario_edge(1);
-        "rated":      scenario_rated(0);
-        "spread":     scenario_rated(1);
+        "rated":      scenario_rated(0, 1);
+        "spread":     scenario_rated(1, 1);
+        "lead": begin
+            check(receive_lead >= 2, "a lead of two or more given with +lead");
+            scenario_rated(0, receive_lead);
+        end
         "capacity":   scenario_capacity;
         "spillrate":  scenario_spillrate;
         "searchwait":   scenario_searchwait;
