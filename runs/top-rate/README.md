@@ -104,3 +104,58 @@ Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.
 `make run-top-long` on 66d8d33 (the RTL of 68b79ed) gives the figures of 7de085c again. Rated and spread run at 32.00 M matches/s, with first-window latency mean 263.8 ns and max 314.3 ns (rated) and mean 267.9 ns and max 314.3 ns (spread), none over 400 ns. Spillrate gives 10.34 M spilled headers/s with the SRAM bus busy 70.3%, and longsearch still fails with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns (`run-top-long: 19 passed, 1 failed`).
 
 `make run-top-long` on 5d974f5, with the engine change of ea5280b, gives every figure of 66d8d33 again (`run-top-long: 19 passed, 1 failed`, longsearch failing). The rated traffic at the pins posts each receive right before its header, so the change does not show there.
+
+## Receives posted ahead of their headers, on 174e6ff
+
+Scenario lead (`+lead=L`) runs the rated load in context 0x0042 with each receive posted L events before its header, as in the engine's rate_lead tests. Every header finds L receives posted with its own the oldest, which the scenario checks against the reference's list, and the run is judged as rated is. `make run-top-long` on 174e6ff (the RTL of ac55e27) runs leads 2, 3, 4, 5, 6, 8, 32 and 64 with 200,000 events each.
+
+| Lead | Matches | Rate (M matches/s) | Mean latency | Worst latency | Over 400 ns | Checks | Wall time |
+|---|---|---|---|---|---|---|---|
+| 1 (rated) | 100,000 | 32.00 | 263.8 ns | 314.3 ns | 0 | 28 passed | 50 s |
+| 2 | 100,000 | 32.00 | 268.5 ns | 319.6 ns | 0 | 29 passed | 50 s |
+| 3 | 100,000 | 32.00 | 270.3 ns | 326.6 ns | 0 | 29 passed | 50 s |
+| 4 | 100,000 | 32.00 | 270.3 ns | 321.0 ns | 0 | 29 passed | 52 s |
+| 5 | 33,430 | 31.50 | 8,563.2 ns | 15,987.3 ns | 33,230 | 26 passed, 4 failed | 19 s |
+| 6 | 100,000 | 32.00 | 267.2 ns | 321.0 ns | 0 | 29 passed | 50 s |
+| 8 | 100,000 | 32.00 | 264.3 ns | 314.3 ns | 0 | 29 passed | 49 s |
+| 32 | 100,000 | 32.00 | 264.3 ns | 314.3 ns | 0 | 29 passed | 50 s |
+| 64 | 100,000 | 32.00 | 264.3 ns | 314.2 ns | 0 | 29 passed | 49 s |
+
+Every completion was expected by the reference, the arrival envelope was kept, and no header was left out behind a search. Lead 5 fails. Its queue passed 64 events 1.07 ms into the load, which ends the traffic, and the rate is taken over the 33,430 matches before that.
+
+```
+FAIL ASIC kept up with the offered load (queue under 64 events) (at 1071981.2 ns)
+rated: 33430 matches at the pins, 31.50 M matches/s between first and last completion
+FAIL offered match rate sustained at the pins (at 1088931.2 ns)
+FAIL match rate at the pins reaches the rated 32 M/s (at 1088931.2 ns)
+FAIL first-window header latency within 400 ns (at 1089431.2 ns)
+latency: 33430 first-window headers, mean 8563.2 ns, max 15987.3 ns, 33230 over 400 ns
+lead: 26 passed, 4 failed
+```
+
+We counted engine 3's commits over 4,000 events in Icarus with a probe (not kept). At lead 4 all 1,146 commits found the RAM list empty and 3 or 4 entries posted, so both posts of each batch went to the window. At lead 5, 1,351 of 1,354 commits found 5 entries posted and the RAM list not empty, so the loop never left the RAM path, and the RAM path with five ahead gives 31.5 M matches/s (rate_lead_5 before ea5280b). At lead 6 the loop also stays on the RAM path, which is fast enough there. The engine testbench reaches 36.0 M/s at lead 5 with its input at full rate. We think its batches begin with a post and so see four entries posted, while the paced frames at the pins cut the batches elsewhere, but we have not traced that.
+
+With tm_engine.v of 5c284d2 (before ea5280b) and the rest of the RTL as above, built aside and not kept, the same scenarios give the engine's old figures. The three short leads fail within about 100 us.
+
+| Lead | Before ea5280b | 174e6ff |
+|---|---|---|
+| 2 | 15.01, fail | 32.00, pass |
+| 3 | 19.70, fail | 32.00, pass |
+| 4 | 22.52, fail | 32.00, pass |
+| 5 | 31.50, fail | 31.50, fail |
+| 6 | 32.00, pass | 32.00, pass |
+| 8 | 32.00, pass | 32.00, pass |
+
+Each lead must also fail with 20,000 events paced at 30 M pairs/s and with a latency limit of 150 ns (`+plant=limit`), and all 16 did, in about 6 s each. For lead 4:
+
+```
+slow:lead4         rated: 10000 matches at the pins, 30.00 M matches/s between first and last completion
+                   FAIL match rate at the pins reaches the rated 32 M/s (at 360950.0 ns)
+                   lead: 28 passed, 1 failed
+plant-limit:lead4  FAIL first-window header latency within 150 ns (at 340612.5 ns)
+                   lead: 28 passed, 1 failed
+```
+
+The check of the posted count failed as it should on a copy of the scenario whose headers ran one slot early, in Icarus with 400 events (`rated: lead 4, 3 of 200 headers found the receives of their lead posted`).
+
+The whole target gave `run-top-long: 42 passed, 2 failed`, longsearch and lead 5 failing, in 18 min 42 s with three jobs, of which the Verilator build took 3 min. Rated and spread gave the figures of 5d974f5 again. Not run: leads 7 and 9 to 31, the leads spread over four engines, and seeds other than 1, which this traffic does not use.
