@@ -169,9 +169,13 @@ Every position gets one of four outcomes: commit, defer, end (commit, and cut ev
 
 One position per batch may be deferred, because the slow-path queue has one write port, and a second one stops. A post behind a deferred position is therefore stopped and deferred in a later iteration, in order, which is the fix of review row E1. A post that stops behind a deferred header keeps no stale count, because a header sent to the queue manager marks the count of every queued post unsafe, and the post reads it again (review row E17). The loop defers only while at least 12 places of the queue are free. The RAM list counts as not empty while the append queue holds entries.
 
-A batch has two places for posts that stay in the list. A post that a header of the batch takes needs no place, and a post that would need a third place ends the batch and is taken again in the next iteration. C2 marks the posts that stay and registers the RAM list state and the posted count with them, so C3 places the posts from registers. While the RAM list is empty in C2, the first post goes to the window top if the window has room, and the second one goes there too if at most four entries are posted. A post that finds no window place goes to the RAM append queue, so both do while the RAM list is not empty. The window takes one entry per cycle at its top, so the second window post lands on the edge after the commit, and the next batch is loaded a cycle later. Refill and the search unit insert nothing on that edge, so the two posts stay in list order at the end of the window. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list.
+A batch has two places for posts that stay in the list. A post that a header of the batch takes needs no place, and a post that would need a third place ends the batch and is taken again in the next iteration. C2 marks the posts that stay and registers the RAM list state and the posted count with them, so C3 places the posts from registers. While the RAM list is empty in C2, the first post goes to the window top if the window has room, and the second one goes there too if at most five entries are posted. A post that finds no window place goes to the RAM append queue, so both do while the RAM list is not empty. The window takes one entry per cycle at its top, so the second window post lands on the edge after the commit, and the next batch is loaded a cycle later. Refill and the search unit insert nothing on that edge, so the two posts stay in list order at the end of the window. The append queue has one write port, which keeps it in distributed RAM, so when both places of a commit are in the queue the second post is written in the cycle after the commit from a register of its own, a cycle in which the search unit never appends. The queue writes one entry per cycle to the RAM list.
 
-The window places matter for receives posted shortly before their headers. A post sent to the RAM list lands in the window on the fifth edge after its commit at the earliest (RAM write, walker read, check, read-ahead buffer, landing), which is the edge that ends the C0 of the batch after next, one edge too late for its compare. Take each receive posted two events before its header, in batches of header, post, header, post. Every header needs a post of the previous batch. With one window place, the second post of each batch went to RAM, every later post followed it there because the RAM list was no longer empty, and the second header of a batch missed its receive in flight and was taken again one or two iterations later, at 15.0 M matches/s. With each receive posted four events ahead, every batch was repeated once because its first receive landed just after its C0, at 22.5 M/s. With both posts in the window, both run at two matches per five-cycle iteration, 36 M/s. Once more than four entries are posted, the headers take receives that were posted well before, the RAM path lands them in time at four cycles per iteration, and the fifth cycle would only cost rate, which is why the second window place stops there. The RAM list state is taken in C2 rather than C0, so that a post goes to the window when the last RAM entry lands during its iteration, and traffic that fell into the RAM path finds its way back.
+The window places matter for receives posted shortly before their headers. A post sent to the RAM list lands in the window on the fifth edge after its commit at the earliest (RAM write, walker read, check, read-ahead buffer, landing), which is the edge that ends the C0 of the batch after next, one edge too late for its compare. Take each receive posted two events before its header, in batches of header, post, header, post. Every header needs a post of the previous batch. With one window place, the second post of each batch went to RAM, every later post followed it there because the RAM list was no longer empty, and the second header of a batch missed its receive in flight and was taken again one or two iterations later, at 15.0 M matches/s. With each receive posted four events ahead, every batch was repeated once because its first receive landed just after its C0, at 22.5 M/s. With both posts in the window, both run at two matches per five-cycle iteration, 36 M/s.
+
+The limit of five for the second window place comes from counting entries. With two headers per batch, a batch and the two batches after it take the six oldest entries, and the first post of a batch that finds n entries posted is entry n + 1. So while at most five entries are posted, that post can be needed in the batch after next, before the RAM path lands it. With six or more the RAM path is in time at four cycles per iteration, and the fifth cycle would only cost rate. The count that a batch sees depends on where the batches are cut, not only on how far ahead the receives are posted. With each receive posted five events ahead, a batch that begins with a post finds four entries posted and one that begins with a header finds five. The engine testbench at full input rate cuts only batches of the first kind, but the paced events of the rated load at the pins give both kinds. With a limit of four, a batch of the second kind sent its second post to the RAM list and every later post followed it there. The header two batches on then missed its receive by one edge and was taken again, and the engine fell behind the load at 31.5 M matches/s. With each receive posted six events ahead, a batch that begins with a post finds five entries and takes the window at 36.0 M/s, where the RAM path gave 37.5 M/s in the engine testbench. A constant limit cannot tell these two cases apart, and both stay above the rated 32 M/s.
+
+The RAM list state is taken in C2 rather than C0, so that a post goes to the window when the last RAM entry lands during its iteration, and traffic that fell into the RAM path finds its way back.
 
 A batch holds one event while more than 2,040 entries are posted, so the check for a full list is exact. The loop commits only when the completion buffer will be empty by the commit edge, no search completion is waiting, the output FIFO has 16 free places and the append queue holds at most six entries. Otherwise the iteration is repeated.
 
@@ -280,7 +284,7 @@ The bound is not met in four cases, which stay listed as known issues. Each iter
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
 
-An iteration takes four cycles whatever its size, or five with two posts into the window, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, 45 M posts/s into RAM and 36 M posts/s into the window. A receive posted two to five events before its header comes through the window, at two matches per five-cycle iteration, 36 M matches/s, and one posted further ahead comes through the RAM list in time (see Loop stages).
+An iteration takes four cycles whatever its size, or five with two posts into the window, so one engine takes at most one event per cycle. Alternating posts and headers in one context, each receive posted before its header, give batches of two pairs in which every header takes the post before it through the batch post column. That is two matches per iteration, 45 M matches/s at 90 MHz, against the rated 32 M. A stream of headers with the same key commits exactly two headers per iteration, because header 1 excludes the pick of header 0 and headers 2 and 3 then lose to it. Refill lands up to three entries per iteration while no header or cancel waits or searches, so the window stays full in that stream. Posts that stay in the list are taken at two per iteration at most, 45 M posts/s into RAM and 36 M posts/s into the window. A receive posted two to five events before its header comes through the window, at two matches per five-cycle iteration, 36 M matches/s. One posted six events ahead does too when its batches begin with a post, and one posted further ahead comes through the RAM list in time (see Loop stages).
 
 The engine testbench measured these figures in Icarus with the engine at full input rate:
 

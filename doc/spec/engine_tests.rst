@@ -297,4 +297,4 @@ Rates
 
 The rate tests run in Verilator with ``completion_ready`` held high and the event port driven at full rate, so that only ``event_ready`` limits the input. The rate is the number of matches divided by the cycles from the first accepted event of the measured traffic to the last completion taken, and it must be at least 32 M matches/s at 90 MHz (0.356 matches per cycle). The same-key rate counts only the header phases of its rounds of 1,024 posts followed by 1,024 headers. The figures are recorded in the engine rate run record. ``rate_standing`` is held to the same target. The match engine section derives about 11 M matches/s for that traffic, so it is expected to fail until the engine changes.
 
-In the lead tests each receive is posted N events ahead of its header in one context. The traffic starts with N posts, then sends a header for the oldest outstanding receive and a new post in turn, and ends with the last N headers, so a lead of one is rate_alternating. A lead of 32 is the common MPI case in which the host keeps a window of receives posted ahead of the traffic. Every lead counts its matches and cycles like rate_alternating and is held to the same target. Both staying posts of a batch land in the window while at most four entries are posted, and further ahead the RAM list lands them in time, so every lead is expected to meet the target (figures in the README). ``make rate-engine`` runs every rate test with one million matches, and ``make test-engine-verilator`` with 4,000.
+In the lead tests each receive is posted N events ahead of its header in one context. The traffic starts with N posts, then sends a header for the oldest outstanding receive and a new post in turn, and ends with the last N headers, so a lead of one is rate_alternating. A lead of 32 is the common MPI case in which the host keeps a window of receives posted ahead of the traffic. Every lead counts its matches and cycles like rate_alternating and is held to the same target. Both staying posts of a batch land in the window while at most five entries are posted, and further ahead the RAM list lands them in time, so every lead is expected to meet the target (figures in the README). ``make rate-engine`` runs every rate test with one million matches, and ``make test-engine-verilator`` with 4,000.

@@ -960,7 +960,7 @@ module tm_engine #(
     // The commit is decoded in C3 from the registered resolve results.
     // The posts that stay in the list are marked in C2, at most two. The
     // first goes to the window when the RAM list is empty and the window has
-    // room, and the second too while at most four entries are posted.
+    // room, and the second too while at most five entries are posted.
     wire [3:0]  added_second = decided_added & (decided_added - 4'd1);
     wire [3:0]  added_first = decided_added & ~added_second;
     wire        window_first = decided_ram_empty && decided_room;
@@ -1343,9 +1343,11 @@ module tm_engine #(
                 decided_room <= room;
                 // A receive posted a few events before its header is needed in
                 // the next C0 or the one after, before the RAM path could land
-                // it. With more entries posted the RAM path is in time and the
-                // loop keeps four-cycle iterations.
-                decided_room_two <= posted <= 12'd4;
+                // it. With five entries posted, the first post of a batch is
+                // the sixth, which two headers a batch reach in the batch after
+                // next. With more entries posted the RAM path is in time and
+                // the loop keeps four-cycle iterations.
+                decided_room_two <= posted <= 12'd5;
                 decided_ram_empty <= ram_empty;
                 added_count <= added_early;
                 removed_count <= removed_early;
