@@ -257,9 +257,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E20
      - Same review: one context with each receive posted two or more events ahead of its header sends posts to the RAM list at one per iteration, so headers miss their posts in flight and the rate could fall to about 22.5 M matches/s
      - medium
-     - Two posts of a batch go to the RAM append queue, the second one a cycle after the commit. While the RAM list is empty and at most four entries are posted, both go to the window instead, the second one on the edge after the commit, and the next batch is loaded a cycle later
+     - Two posts of a batch go to the RAM append queue, the second one a cycle after the commit. While the RAM list is empty and at most five entries are posted, both go to the window instead, the second one on the edge after the commit, and the next batch is loaded a cycle later
      - ``make rate-engine`` rate_lead_2 to rate_lead_64
-     - passed: 36.0 M matches/s with receives posted 2 to 5 events ahead (15.0, 19.7, 22.5 and 31.5 before the window places), 37.5 with 6 and 41.2 with 8, 32 and 64
+     - passed: 36.0 M matches/s with receives posted 2 to 6 events ahead (15.0, 19.7, 22.5, 31.5 and 37.5 before the window places) and 41.2 with 8, 32 and 64. The limit was four at first, which held receives posted five ahead to 31.5 M matches/s at the pins (f19ca9d)
    * - E21
      - Same review: a first-window header behind a burst of N posts into a non-empty RAM list waits about 3N + 3 cycles, and behind a miss that waits for refill to fill a window with room about 38 cycles; the arrival envelope counts appended posts as free
      - medium

@@ -159,3 +159,64 @@ plant-limit:lead4  FAIL first-window header latency within 150 ns (at 340612.5 n
 The check of the posted count failed as it should on a copy of the scenario whose headers ran one slot early, in Icarus with 400 events (`rated: lead 4, 3 of 200 headers found the receives of their lead posted`).
 
 The whole target gave `run-top-long: 42 passed, 2 failed`, longsearch and lead 5 failing, in 18 min 42 s with three jobs, of which the Verilator build took 3 min. Rated and spread gave the figures of 5d974f5 again. Not run: leads 7 and 9 to 31, the leads spread over four engines, and seeds other than 1, which this traffic does not use.
+
+## Second window place up to five posted entries, on f19ca9d
+
+Lead 5 failed because of where the batches were cut. With two headers a batch, a batch and the two after it take the six oldest entries, so the first post of a batch that finds five entries posted is needed in the batch after next, and the RAM path lands it one edge too late for that C0. In the engine testbench the traffic starts with five posts, so its batches begin with a post and find four entries posted, which the old limit of four covered. At the pins the paced events cut batches that begin with a header and find five. Such a batch sent its second post to the RAM list, every later post followed it there, and the header that needed it missed it by one edge and was taken again. We counted the C2 decisions of engine 3 that could commit, in Icarus over 4,000 events of lead 5, with a probe (not kept):
+
+| First position, posted, RAM list | 174e6ff | f19ca9d |
+|---|---|---|
+| header, 5, not empty | 1,410 | 0 |
+| header, 5, empty | 4 | 529 |
+| post, 4, empty | 7 | 678 |
+| post, 4, not empty | 4 | 0 |
+| start of the load and others | 6 | 5 |
+
+The fix (f19ca9d) raises the limit of the second window place to five posted entries. It is the same compare of the registered count with another constant, so the loop is unchanged. With six or more entries posted the RAM path is in time, so five is the smallest limit that covers both batch kinds. The cost is at lead 6 in the engine testbench, whose batches begin with a post and find five entries, and which now run in the window at 36.0 M matches/s against 37.5 M/s on the RAM path. A constant limit cannot tell those batches from the lead-5 batches that begin with a header.
+
+`make run-top-long` on f19ca9d, 200,000 events each:
+
+| Lead | Rate (M matches/s) | Mean latency | Worst latency | Over 400 ns | Checks | Wall time |
+|---|---|---|---|---|---|---|
+| 1 (rated) | 32.00 | 263.8 ns | 314.3 ns | 0 | 28 passed | 48 s |
+| 1 (spread) | 32.00 | 267.9 ns | 314.3 ns | 0 | 28 passed | 49 s |
+| 2 | 32.00 | 268.5 ns | 319.6 ns | 0 | 29 passed | 49 s |
+| 3 | 32.00 | 270.3 ns | 326.6 ns | 0 | 29 passed | 48 s |
+| 4 | 32.00 | 270.3 ns | 321.0 ns | 0 | 29 passed | 49 s |
+| 5 | 32.00 | 270.3 ns | 321.0 ns | 0 | 29 passed | 49 s |
+| 6 | 32.00 | 267.2 ns | 327.0 ns | 0 | 29 passed | 48 s |
+| 8 | 32.00 | 263.8 ns | 314.3 ns | 0 | 29 passed | 49 s |
+| 32 | 32.00 | 263.8 ns | 314.3 ns | 0 | 29 passed | 48 s |
+| 64 | 32.00 | 263.8 ns | 314.3 ns | 0 | 29 passed | 49 s |
+
+```
+rated: 100000 matches at the pins, 32.00 M matches/s between first and last completion
+rated: lead 5, 100000 of 100000 headers found the receives of their lead posted
+latency: 100000 first-window headers, mean 270.3 ns, max 321.0 ns, 0 over 400 ns
+lead: 29 passed, 0 failed
+```
+
+Lead 6 now runs in the window as leads 2 to 5 do, and its worst header is 6.0 ns later than on 174e6ff (327.0 against 321.0 ns). The mean of leads 8, 32 and 64 went from 264.3 to 263.8 ns. Every slow and plant-limit run failed as it must. Rated, spread, capacity and spillrate give the figures of 174e6ff, and longsearch fails as before with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns. The whole target gave `run-top-long: 43 passed, 1 failed` in 21 min 55 s with three jobs, on a shared machine.
+
+The engine tests below were run before the change on 291a7a5, whose RTL and testbenches are those of 174e6ff, and are labelled 174e6ff. `make rate-engine`, one million matches each (seed 3):
+
+| Test | Cycles, 174e6ff | Cycles, f19ca9d | M matches/s, 174e6ff | M matches/s, f19ca9d |
+|---|---|---|---|---|
+| rate_alternating | 2,181,829 | 2,181,829 | 41.2 | 41.2 |
+| rate_same_key | 2,007,735 | 2,007,735 | 44.8 | 44.8 |
+| rate_stale | 2,433,589 | 2,433,589 | 37.0 | 37.0 |
+| rate_standing | 4,666,681 | 4,666,681 | 19.3, missed | 19.3, missed |
+| rate_lead_2 | 2,500,008 | 2,500,008 | 36.0 | 36.0 |
+| rate_lead_3 | 2,500,010 | 2,500,010 | 36.0 | 36.0 |
+| rate_lead_4 | 2,500,011 | 2,500,011 | 36.0 | 36.0 |
+| rate_lead_5 | 2,500,012 | 2,500,012 | 36.0 | 36.0 |
+| rate_lead_6 | 2,400,019 | 2,500,013 | 37.5 | 36.0 |
+| rate_lead_8 | 2,181,842 | 2,181,843 | 41.2 | 41.2 |
+| rate_lead_32 | 2,181,857 | 2,181,858 | 41.2 | 41.2 |
+| rate_lead_64 | 2,181,886 | 2,181,887 | 41.2 | 41.2 |
+
+Both gave `rate-engine: 12001701 passed, 1 failed`, the failure being rate_standing (review row E4).
+
+`make test-engine` gave `26668 passed, 23 failed` on both commits, with the same failures (post_burst_latency, refill_during_search, slow_path_room and waiting_latency) and the same latency figures. `make test-engine-verilator` gave 84,778 passed and 24 failed on 174e6ff and 84,779 passed and 23 failed on f19ca9d. The same tests fail, except that the hit behind an unexpected-list scan in r8_latency now completes in 11 cycles instead of 12, because the batches fall differently. `make test-top` gave `77 passed, 1 failed` on both, the failure being the listed refillsearch (22,327.0 ns). Three of its event-list cases whose latency is not judged moved by 7 to 60 ns (age_order's worst header from 1,554.3 to 1,614.3 ns).
+
+Not run: `make ooc-engine` and the full-device flow, which the change should not move, leads 7 and 9 to 31, and leads spread over four engines. The envelope note in the top-level README still names the old limit of four.
