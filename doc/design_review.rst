@@ -259,7 +259,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Two posts of a batch go to the RAM append queue, the second one a cycle after the commit. While the RAM list is empty and at most five entries are posted, both go to the window instead, the second one on the edge after the commit, and the next batch is loaded a cycle later
      - ``make rate-engine`` rate_lead_2 to rate_lead_64
-     - passed: 36.0 M matches/s with receives posted 2 to 6 events ahead (15.0, 19.7, 22.5, 31.5 and 37.5 before the window places) and 41.2 with 8, 32 and 64. The limit was four at first, which held receives posted five ahead to 31.5 M matches/s at the pins (f19ca9d)
+     - passed: 36.0 M matches/s with receives posted 2 to 6 events ahead (15.0, 19.7, 22.5, 31.5 and 37.5 before the window places) and 41.2 with 8, 32 and 64. The limit was four at first, which held receives posted five ahead to 31.5 M matches/s at the pins (3780330)
    * - E21
      - Same review: a first-window header behind a burst of N posts into a non-empty RAM list waits about 3N + 3 cycles, and behind a miss that waits for refill to fill a window with room about 38 cycles; the arrival envelope counts appended posts as free
      - medium

@@ -52,6 +52,6 @@ Each engine with its queue manager is held to a region of the die by ``flow/plac
 
 The regions are the four quarters of the die, split at column 63 and between rows 46 and 47, each grown on its inner sides so that neighbours share columns 54 to 72 and rows 40 to 54. One engine with its queue manager packs into 17,391 logic cells and 46 block RAMs (run 26 of the engine record), which would fill a plain quarter (about 20,000 logic cells) to 87%. Quarters give each engine the shortest span, and every quarter holds two of the four block RAM rows (22, 46, 70 and 82). The engines lie over the dispatcher at the left and the arbiter at the right in the same way, so no engine is far from both. The overlap leaves the placer room to put the cells of the other units inside the regions, where they are pulled by their pins (the receiver and dispatcher at the left, the transmitter and arbiter at the upper right, the SRAM controller at the lower right).
 
-The static placer is used with the regions. Its global placement does not see them, but its legaliser only takes sites inside a cell's region and the annealing that follows keeps them there. The analytic placer (``--placer heap``) stopped in its first legalisation with "Unable to find legal placement for all cells" with plain quarters and with the overlapping regions, on the design at 93.5% of the logic cells (run record Eleventh full-device place and route), although it placed one engine alone in a quarter. After routing, ``flow/check_regions.py`` reads the routed netlist and fails the run if any engine cell lies outside its region.
+The static placer is used with the regions. Its global placement does not see them, but its legaliser only takes sites inside a cell's region and the annealing that follows keeps them there. The analytic placer (``--placer heap``) stopped in its first legalisation with "Unable to find legal placement for all cells" with plain quarters and with the overlapping regions, on the design at 93.5% of the logic cells (run record Eleventh full-device place and route), although it placed one engine alone in a quarter. This is not exact: on one placement a block RAM of engine 1's input FIFO sat at X53/Y46, one column outside its region, and an earlier region for the rx reset flops also left one flop outside. After routing, ``flow/check_regions.py`` reads the routed netlist and fails the run if any engine cell lies outside its region.
 
 Without regions the static placer gave each engine about a quarter of the die while the design took 81% of the logic cells (run record Fifth full-device place and route), but at 97% it split engines 0 and 1 into two parts each, and at 94.8% engines 1 and 3 (run records Eighth and Tenth full-device place and route). The loop nets of a split engine then cross the other engines, and none of those runs finished routing. The later probe and receive-credit features add up to a tenth of the engine and queue-manager logic, about 1,700 logic cells per engine, which the regions can hold (an engine would fill about 68% of its region), but the device as a whole cannot (README, known issues).

@@ -92,7 +92,7 @@ Rated traffic and latency
 
 The rated load is 32 M matches/s with each receive posted before its header, both in a single context and spread evenly over the four engines. At that load the inbound link carries 32 M headers and 32 M posts per second, 85% of its 75 M frames/s.
 
-The rated load also assumes that no receive stands in the window for a tag that is never sent. With 32 such receives in one context, every later header of that context misses the window and searches the list, and one engine then sustains 19.3 M matches/s in that context (test rate_standing of the engine testbench at 58d0370 and again at 1f0087a, review row E4). A receive may be posted any number of events before its header. With a lead of two to six events one engine sustains 36.0 M matches/s in one context, and with leads of 8, 32 and 64 41.2 M matches/s (tests rate_lead_2 to rate_lead_64 at f19ca9d, review row E20). At the pins, with the rated load paced at 32 M matches/s in one context, leads of 2, 3, 4, 5, 6, 8, 32 and 64 meet the rate with every first-window header within 327.0 ns (scenario lead of ``make run-top-long`` at f19ca9d).
+The rated load also assumes that no receive stands in the window for a tag that is never sent. With 32 such receives in one context, every later header of that context misses the window and searches the list, and one engine then sustains 19.3 M matches/s in that context (test rate_standing of the engine testbench at 58d0370 and again at 1f0087a, review row E4). A receive may be posted any number of events before its header. With a lead of two to six events one engine sustains 36.0 M matches/s in one context, and with leads of 8, 32 and 64 41.2 M matches/s (tests rate_lead_2 to rate_lead_64 at 3780330, review row E20). At the pins, with the rated load paced at 32 M matches/s in one context, leads of 2, 3, 4, 5, 6, 8, 32 and 64 meet the rate with every first-window header within 327.0 ns (scenario lead of ``make run-top-long`` at 3780330).
 
 A header whose receive lies in the window when the header is compared, and that needs no replay, must complete within 400 ns from the first bit of its inbound frame to the last bit of its completion frame. The unit meets this limit only within an arrival envelope, because completions leave more slowly than headers can arrive. A header frame can arrive every 13.3 ns. A completion frame of four completions takes 12 beats (80 ns), so completions leave at best every 20 ns, and each header of a back-to-back burst finds the outbound link about 6.7 ns later than the header before it.
 

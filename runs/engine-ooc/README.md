@@ -588,3 +588,18 @@ Info: 3.13 ns logic, 9.82 ns routing
 Run 27 then coded both candidate next pointers ahead of the relink select, so that the late removal from the search only reaches the pointer RAM through a two-way select. No seed ended at the pointer RAM any more, but the mean fell to 76.5 MHz, and seed 1 lost 14 MHz against run 26 on the queue manager's job choice with 12.6 ns of routing. It was not kept.
 
 We did not build a registered flag for "the list can take an append". Such a flag would have to be computed from the list's next count, spare and walker state. All of them depend on the append of the same cycle, so the job choice would have to feed the flag through two or three more levels. Leaving that append out does not work either, because a store to the list leaves the sequencer idle and the next idle cycle can store again, so the second store would read a flag that missed the first. A flag with a margin of one place avoids that, but then the lists would refuse their last place (2,048 and 1,024), which changes the capacity at the ports. What would help is a job choice that reads fewer live terms. The placement of run 26, seed 2, is `run26-seed2.png`, and the 120 MHz target stays missed. The whole design was not placed and routed again with this change, so its fit and clock were not checked.
+
+Run 28 holds the engine of 3f9b598 (the netlist of run 26) to one quarter of the die, columns 0 to 62 and rows 0 to 46, with a pre-place region on every cell, and places it with the analytic placer, the one that the full-device regions were first planned for (runs/pnr-eleventh). The quarter has 20,008 logic cells and 54 block RAMs, so the engine fills 87% of it. Placement took about 86 s on each seed, but routing took 1,228 to 7,603 s against 106 to 165 s without the region (run 24). The engine routes at 75.16, 81.89, 82.18 and 71.41 MHz on seeds 1 to 4, a mean of 77.7 MHz against 78.5 in run 26 (73.9 to 82.5 MHz), so an engine confined to its quarter of the full device neither loses nor gains against one spread over half the die height. The worst paths are those of run 26, with as much routing as before, because at 87% of the quarter the router detours around congestion instead of crossing the die.
+
+```
+run 28, seed 4: ERROR: Max frequency for clock 'clk': 71.41 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source window.arrival[18].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.18  14.00 Source posted_list.pointers.slice[1].memory.0.0.DIA5
+Info: 2.83 ns logic, 11.17 ns routing
+run 28, seed 2: ERROR: Max frequency for clock 'clk': 81.89 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.log.tail_TRELLIS_FF_Q.Q
+Info:      setup  0.00  12.21 Source queue_manager.log.issue_fresh_TRELLIS_FF_Q.DI
+Info: 2.88 ns logic, 9.33 ns routing
+```
+
+The placement of seed 2 is `run28-seed2.png` (the whole die, with the engine in the upper-left quarter). These runs were made by hand with the command of `make ooc-engine` plus `--placer heap --pre-place` and the region script, which is not committed, because the full-device regions are larger than a quarter.

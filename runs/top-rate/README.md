@@ -105,9 +105,9 @@ Scenario longsearch still fails (review row E3). Engine 3 takes no event for 18.
 
 `make run-top-long` on 5d974f5, with the engine change of ea5280b, gives every figure of 66d8d33 again (`run-top-long: 19 passed, 1 failed`, longsearch failing). The rated traffic at the pins posts each receive right before its header, so the change does not show there.
 
-## Receives posted ahead of their headers, on 174e6ff
+## Receives posted ahead of their headers, on 9d6def2
 
-Scenario lead (`+lead=L`) runs the rated load in context 0x0042 with each receive posted L events before its header, as in the engine's rate_lead tests. Every header finds L receives posted with its own the oldest, which the scenario checks against the reference's list, and the run is judged as rated is. `make run-top-long` on 174e6ff (the RTL of ac55e27) runs leads 2, 3, 4, 5, 6, 8, 32 and 64 with 200,000 events each.
+Scenario lead (`+lead=L`) runs the rated load in context 0x0042 with each receive posted L events before its header, as in the engine's rate_lead tests. Every header finds L receives posted with its own the oldest, which the scenario checks against the reference's list, and the run is judged as rated is. `make run-top-long` on 9d6def2 (the RTL of ac55e27) runs leads 2, 3, 4, 5, 6, 8, 32 and 64 with 200,000 events each.
 
 | Lead | Matches | Rate (M matches/s) | Mean latency | Worst latency | Over 400 ns | Checks | Wall time |
 |---|---|---|---|---|---|---|---|
@@ -137,7 +137,7 @@ We counted engine 3's commits over 4,000 events in Icarus with a probe (not kept
 
 With tm_engine.v of 5c284d2 (before ea5280b) and the rest of the RTL as above, built aside and not kept, the same scenarios give the engine's old figures. The three short leads fail within about 100 us.
 
-| Lead | Before ea5280b | 174e6ff |
+| Lead | Before ea5280b | 9d6def2 |
 |---|---|---|
 | 2 | 15.01, fail | 32.00, pass |
 | 3 | 19.70, fail | 32.00, pass |
@@ -160,11 +160,11 @@ The check of the posted count failed as it should on a copy of the scenario whos
 
 The whole target gave `run-top-long: 42 passed, 2 failed`, longsearch and lead 5 failing, in 18 min 42 s with three jobs, of which the Verilator build took 3 min. Rated and spread gave the figures of 5d974f5 again. Not run: leads 7 and 9 to 31, the leads spread over four engines, and seeds other than 1, which this traffic does not use.
 
-## Second window place up to five posted entries, on f19ca9d
+## Second window place up to five posted entries, on 3780330
 
 Lead 5 failed because of where the batches were cut. With two headers a batch, a batch and the two after it take the six oldest entries, so the first post of a batch that finds five entries posted is needed in the batch after next, and the RAM path lands it one edge too late for that C0. In the engine testbench the traffic starts with five posts, so its batches begin with a post and find four entries posted, which the old limit of four covered. At the pins the paced events cut batches that begin with a header and find five. Such a batch sent its second post to the RAM list, every later post followed it there, and the header that needed it missed it by one edge and was taken again. We counted the C2 decisions of engine 3 that could commit, in Icarus over 4,000 events of lead 5, with a probe (not kept):
 
-| First position, posted, RAM list | 174e6ff | f19ca9d |
+| First position, posted, RAM list | 9d6def2 | 3780330 |
 |---|---|---|
 | header, 5, not empty | 1,410 | 0 |
 | header, 5, empty | 4 | 529 |
@@ -172,9 +172,9 @@ Lead 5 failed because of where the batches were cut. With two headers a batch, a
 | post, 4, not empty | 4 | 0 |
 | start of the load and others | 6 | 5 |
 
-The fix (f19ca9d) raises the limit of the second window place to five posted entries. It is the same compare of the registered count with another constant, so the loop is unchanged. With six or more entries posted the RAM path is in time, so five is the smallest limit that covers both batch kinds. The cost is at lead 6 in the engine testbench, whose batches begin with a post and find five entries, and which now run in the window at 36.0 M matches/s against 37.5 M/s on the RAM path. A constant limit cannot tell those batches from the lead-5 batches that begin with a header.
+The fix (3780330) raises the limit of the second window place to five posted entries. It is the same compare of the registered count with another constant, so the loop is unchanged. With six or more entries posted the RAM path is in time, so five is the smallest limit that covers both batch kinds. The cost is at lead 6 in the engine testbench, whose batches begin with a post and find five entries, and which now run in the window at 36.0 M matches/s against 37.5 M/s on the RAM path. A constant limit cannot tell those batches from the lead-5 batches that begin with a header.
 
-`make run-top-long` on f19ca9d, 200,000 events each:
+`make run-top-long` on 3780330, 200,000 events each:
 
 | Lead | Rate (M matches/s) | Mean latency | Worst latency | Over 400 ns | Checks | Wall time |
 |---|---|---|---|---|---|---|
@@ -196,11 +196,11 @@ latency: 100000 first-window headers, mean 270.3 ns, max 321.0 ns, 0 over 400 ns
 lead: 29 passed, 0 failed
 ```
 
-Lead 6 now runs in the window as leads 2 to 5 do, and its worst header is 6.0 ns later than on 174e6ff (327.0 against 321.0 ns). The mean of leads 8, 32 and 64 went from 264.3 to 263.8 ns. Every slow and plant-limit run failed as it must. Rated, spread, capacity and spillrate give the figures of 174e6ff, and longsearch fails as before with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns. The whole target gave `run-top-long: 43 passed, 1 failed` in 21 min 55 s with three jobs, on a shared machine.
+Lead 6 now runs in the window as leads 2 to 5 do, and its worst header is 6.0 ns later than on 9d6def2 (327.0 against 321.0 ns). The mean of leads 8, 32 and 64 went from 264.3 to 263.8 ns. Every slow and plant-limit run failed as it must. Rated, spread, capacity and spillrate give the figures of 9d6def2, and longsearch fails as before with engine 3 paused for 18,253.3 ns and the other engines' worst headers at 493.8 to 513.7 ns. The whole target gave `run-top-long: 43 passed, 1 failed` in 21 min 55 s with three jobs, on a shared machine.
 
-The engine tests below were run before the change on 291a7a5, whose RTL and testbenches are those of 174e6ff, and are labelled 174e6ff. `make rate-engine`, one million matches each (seed 3):
+The engine tests below were run before the change on 291a7a5, whose RTL and testbenches are those of 9d6def2, and are labelled 9d6def2. `make rate-engine`, one million matches each (seed 3):
 
-| Test | Cycles, 174e6ff | Cycles, f19ca9d | M matches/s, 174e6ff | M matches/s, f19ca9d |
+| Test | Cycles, 9d6def2 | Cycles, 3780330 | M matches/s, 9d6def2 | M matches/s, 3780330 |
 |---|---|---|---|---|
 | rate_alternating | 2,181,829 | 2,181,829 | 41.2 | 41.2 |
 | rate_same_key | 2,007,735 | 2,007,735 | 44.8 | 44.8 |
@@ -217,6 +217,6 @@ The engine tests below were run before the change on 291a7a5, whose RTL and test
 
 Both gave `rate-engine: 12001701 passed, 1 failed`, the failure being rate_standing (review row E4).
 
-`make test-engine` gave `26668 passed, 23 failed` on both commits, with the same failures (post_burst_latency, refill_during_search, slow_path_room and waiting_latency) and the same latency figures. `make test-engine-verilator` gave 84,778 passed and 24 failed on 174e6ff and 84,779 passed and 23 failed on f19ca9d. The same tests fail, except that the hit behind an unexpected-list scan in r8_latency now completes in 11 cycles instead of 12, because the batches fall differently. `make test-top` gave `77 passed, 1 failed` on both, the failure being the listed refillsearch (22,327.0 ns). Three of its event-list cases whose latency is not judged moved by 7 to 60 ns (age_order's worst header from 1,554.3 to 1,614.3 ns).
+`make test-engine` gave `26668 passed, 23 failed` on both commits, with the same failures (post_burst_latency, refill_during_search, slow_path_room and waiting_latency) and the same latency figures. `make test-engine-verilator` gave 84,778 passed and 24 failed on 9d6def2 and 84,779 passed and 23 failed on 3780330. The same tests fail, except that the hit behind an unexpected-list scan in r8_latency now completes in 11 cycles instead of 12, because the batches fall differently. `make test-top` gave `77 passed, 1 failed` on both, the failure being the listed refillsearch (22,327.0 ns). Three of its event-list cases whose latency is not judged moved by 7 to 60 ns (age_order's worst header from 1,554.3 to 1,614.3 ns).
 
 Not run: `make ooc-engine` and the full-device flow, which the change should not move, leads 7 and 9 to 31, and leads spread over four engines. The envelope note in the top-level README still names the old limit of four.
