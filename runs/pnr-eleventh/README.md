@@ -37,3 +37,23 @@ The core estimate gains about 10 MHz on every seed. The picture `placement-e7ecd
 ## Regions for the units at the pins, one placement only
 
 To bring the SRAM controller back to its pins, one more placement of seed 1 (`--no-route`, not committed) added regions for the SRAM controller (columns 96 to 126, rows 68 to 95), the link transmitter (100 to 126, rows 4 to 44) and the link receiver (0 to 30, rows 40 to 86) to the engine regions. Its estimates were sram 128.30, tx 156.45, rx 160.15 and ctrl 102.98 MHz, every one above its target, but core fell to 46.72 MHz from 60.05. The log of a run without routing has no path report, so the core path was not seen. The likely cause is that the SRAM controller also holds the core side of its request and response FIFOs, which the four queue managers drive, so the corner pulls those core paths across the die. The change was not kept. A region for the sram half of the controller alone would need the controller's core side to be a module of its own, which it is not.
+
+## Routing
+
+router1 started with about 368,000 arcs on each seed. Arcs left to route, from the router's progress lines, against the tenth runs at the same routing time:
+
+| Routing time | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Tenth runs |
+|---|---|---|---|---|---|
+| 3,600 s | 78,615 | 69,550 | 80,865 | 74,436 | 77,529 to 118,599 |
+| 7,200 s | 48,551 | 43,087 | 56,026 | 46,345 | 41,356 to 81,030 |
+| about 10,350 s, stopped | 32,128 | 28,318 | 43,419 | 33,382 | 27,153 to 62,465 at 10,800 s |
+
+```
+seed 2: Info:    2106000 |   896785    1200356 |  611   389 |     28304|      29.55   10293.38|
+```
+
+The regions leave fewer arcs at each time on three seeds of four, but the count falls by only about 5 arcs a second at the end, so no seed would have finished within the session, and all four were stopped without a routed figure. router2 on seed 1 brought its overuse down to 65,265 wires at its sixth iteration and then let it rise at every iteration, to 121,863 at the eighteenth (2,628 s), as in the seventh, eighth and tenth runs, and it was stopped there.
+
+## Outcome
+
+The regions keep every engine whole and raise the core estimate by about 10 MHz, but at 93.4% of the logic cells the design still does not route in a session, and the core estimate (about 60 MHz) is below both the 90 MHz clock and the engine alone (71 to 84 MHz). No routed figure, crossing check, hold figure, region check of a routed netlist or bitstream exists for this netlist. The SRAM controller needs a place near its pins that does not pull the queue managers' core paths, which means splitting its core side from its sram side, and the engines need fewer cells or fewer long loop nets before the device can route.
