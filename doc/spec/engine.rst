@@ -202,7 +202,9 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
    resume    type 8, both flags cleared.
    ========  ==============================================================================================
 
-A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
+A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. The one exception is the header or cancel that the search unit is walking for while nothing else of its kind waits. Entries that its walk has passed cannot be its own, so they land during the walk (see Landing during a lone search). A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
+
+A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
 
 A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
 
@@ -265,6 +267,8 @@ The free list is a FIFO of coded slot numbers. Its head is decoded into a spare 
 
 One walker reads the list from the head, one entry per cycle. It sends the raw next pointer straight from the RAM output back to the RAM address and checks the pointer a cycle later. When that check finds a single error, the read behind the faulty pointer is dropped and the walk goes on from the corrected pointer. Refill owns the walker while no deep search or cancel search runs, and then keeps up to four entries read ahead of the window. A deep search or a cancel search flushes those, waits until the append queue is empty and starts again at the head. The tail's own pointer is never read as a link, and an append waits while the walker holds the tail entry, because its pointer is about to change.
 
+A walk can also resume behind an entry instead of starting at the head. With ``walk_start`` the caller raises ``walk_resume`` and gives ``resume_skip``, the number of entries at the head that the walk leaves out, and ``resume_cursor``, the corrected next pointer of the last of them. The walk then reads from ``resume_cursor`` and stops after the list's count less ``resume_skip`` entries, so appends made during the walk are read as in a walk from the head. A ``resume_skip`` of zero starts at the head. Items read ahead before the new start are dropped, as at every start. The caller must not give as ``resume_cursor`` the pointer of an entry that was the tail when it was read.
+
 A next pointer with an uncorrectable error ends the list at that entry. The entries behind it are lost, ``posted_count`` drops by their number, their slots stay out of use until the next core reset, and event pulse 7 is given. Their receives never complete. The testbench cannot reach this case through the ports, and the list's own testbench covers it.
 
 Latency
@@ -279,7 +283,7 @@ Two bypasses outside the loop give these figures, and each starts and ends at re
 
 The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit behind waiting events commits in the iteration that defers the event in front of it. The bound for such a hit is 11 cycles from acceptance, six idle cycles and one iteration plus one cycle when it follows an event through the input FIFO register. The engine testbench measures 9 cycles behind a deep search, 10 behind a second miss or a cancel that misses the window, 9 behind a waiting post or a resume, and 12 in one arrival phase behind an unexpected-list scan.
 
-The bound is not met in four cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 22 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. And refill is held during a deep search, so a header whose receive becomes one of the first 32 live entries during a 2,000-entry search waits about 1,950 cycles (review row E2).
+The bound is not met in three cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 22 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. A header whose receive becomes one of the first 32 live entries during a long search waits for its entry to land (see Landing during a lone search), which the engine testbench measures at 14 to 17 cycles after acceptance in test refill_during_search. That test requires only that the header completes before the search. At the pins the same case is within 400 ns (scenario refillsearch).
 
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,6 +306,20 @@ Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+
+Landing during a lone search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the search unit walks the RAM list for a deep search or a cancel search and no other header or cancel waits in the slow-path queue, the walker is a lone walker. Every entry that its walk has passed was compared with its key or handle and did not match, and the passed entries are always the first entries of the RAM list, so they may land in the window as refill would land them. The search unit counts the passed entries that are still in the list and keeps the next pointer of the last one. A landing happens in one of two ways:
+
+* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if the window has room and the landing rules of refill allow it. The walk goes on without a pause.
+* Once passed entries are left in the list and the window has room, the walk stops between two judged entries. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
+
+A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
+
+During a lone walk the loop treats refill as free. A miss in an iteration whose C0 saw room in the window waits, as it does with the search unit idle, until the window is full again or its entry has landed. A miss behind a window hit of its own batch waits too, because the slot that the hit frees takes the RAM head next. Otherwise the second miss would be deferred, refill would stop for it, and it would wait for the whole search. Take 2,000 entries in RAM and the window full, header H0 that matches nothing, header H1 that takes window entry 1 and header H2 whose receive is the RAM head, arriving back to back. H0 is deferred and its walk starts. H2 misses in the batch of H1 and is replayed, the walk passes the RAM head and lands it from the judged stage, and H2 takes it in the next iteration, at 373.7 ns pin to pin against 22.3 us when refill was held.
+
+A second header or cancel that misses while a lone walk runs ends the landing when it joins the queue, because the entries that land after that have not been offered to it. Its own search covers the RAM list from the head.
 
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~

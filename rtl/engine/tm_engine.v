@@ -412,6 +412,8 @@ module tm_engine #(
     reg [143:0] rows;
     reg         seen_wait;
     reg         seen_held;
+    reg         seen_lone_deep;
+    reg  [3:0]  post_clear;
     reg         seen_ram_empty;
     reg         seen_overflow;
     reg         seen_reject;
@@ -477,6 +479,7 @@ module tm_engine #(
     reg [3:0]   queue_zero_now;
     reg [3:0]   queue_maybe_now;
     reg [3:0]   header_behind;
+    reg [3:0]   hit_ahead;
     reg         equal;
     reg [3:0]   taken_by_next;
     reg [3:0]   needs_place;
@@ -539,6 +542,15 @@ module tm_engine #(
                     header_behind[k] = 1'b1;
         end
 
+        // A miss behind a hit of its own batch waits while refill is free,
+        // because the slot that the hit frees takes the RAM head next.
+        for (k = 0; k < 4; k = k + 1) begin
+            hit_ahead[k] = 1'b0;
+            for (j = 0; j < k; j = j + 1)
+                if (is_header[j] && any_first[j])
+                    hit_ahead[k] = 1'b1;
+        end
+
         for (k = 0; k < 4; k = k + 1) begin
             queue_maybe_now[k] = queue_maybe[head_slot[k * 3 +: 3]];
             queue_zero_now[k] = queue_zero[head_slot[k * 3 +: 3]] && !queue_maybe_now[k];
@@ -576,7 +588,7 @@ module tm_engine #(
                             // Refill is held from its deferral on, and a landing
                             // since C0 makes it compare again.
                             else if (waiting)
-                                choice = late ? STOP : LAUNCH;
+                                choice = late || (hit_ahead[k] && !seen_held && !seen_ram_empty) ? STOP : LAUNCH;
                             // A miss waits while the window has room for the RAM head.
                             // Each deep search restarts refill from the head, so a run of
                             // misses would otherwise cost a whole search per header.
@@ -586,7 +598,10 @@ module tm_engine #(
                             else
                                 choice = insert_pending ? STOP : LAST;
                         POST:
-                            if (waiting)
+                            // A post that the only waiting header cannot take
+                            // is appended at once, since that header's search
+                            // passes it.
+                            if (waiting && !(w == 0 && seen_lone_deep && post_clear[k]))
                                 choice = LAUNCH;
                             else if (seen_reject)
                                 choice = GO;
@@ -751,6 +766,9 @@ module tm_engine #(
     // Posted list
 
     wire        walk_start;
+    wire        walk_resume;
+    wire [10:0] resume_cursor;
+    wire [11:0] resume_skip;
     wire        walk_enable;
     wire        item_valid;
     wire        item_ready;
@@ -779,6 +797,9 @@ module tm_engine #(
         .append_data(append_queue[append_read][97:0]),
         .append_flip(append_queue[append_read][99] ? 2'b11 : append_queue[append_read][98] ? 2'b01 : 2'b00),
         .walk_start(walk_start),
+        .walk_resume(walk_resume),
+        .resume_cursor(resume_cursor),
+        .resume_skip(resume_skip),
         .walk_enable(walk_enable),
         .item_valid(item_valid),
         .item_ready(item_ready),
@@ -805,7 +826,6 @@ module tm_engine #(
         .tail_held(tail_held)
     );
 
-    wire item_last_unused = item_last;
 
     // Queue manager
 
@@ -823,6 +843,27 @@ module tm_engine #(
     wire        lost_ready = !side_valid;
     wire [23:0] lost_sequence;
     wire        qm_single, qm_double;
+
+    // Batch posts against the searching header, for posts that pass it
+    wire [3:0]  post_takes_search;
+    wire [3:0]  post_clear_comb = ~post_takes_search;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : search_post
+            tm_key_compare compare (
+                .slot_key(batch_key[p * 72 +: 72]),
+                .slot_any_source(batch_wild[p * 2 + 1]),
+                .slot_any_tag(batch_wild[p * 2]),
+                .slot_valid(1'b1),
+                .batch_key(search_key),
+                .slot_handle(24'd0),
+                .cancel_handle(24'd0),
+                .cancel_mode(1'b0),
+                .match(post_takes_search[p])
+            );
+        end
+    endgenerate
 
     tm_queue_manager #(.COUNT_WIDTH(16)) queue_manager (
         .clk(clk),
@@ -876,6 +917,10 @@ module tm_engine #(
     wire        search_append_queue;
     wire        refill_owner;
     wire        refill_land;
+    wire [98:0] land_entry;
+    wire        lone_walk;
+    wire        lone_deep;
+    wire        landing_passed;
     wire        walk_corrected;
     wire        side_result;
     wire        window_insert_loop;
@@ -1079,7 +1124,7 @@ module tm_engine #(
         else if (search_append_window)
             window_entry = {1'b0, search_wild, search_key, search_id};
         else
-            window_entry = {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
+            window_entry = land_entry;
     end
 
     // Next values of the counters
@@ -1186,6 +1231,9 @@ module tm_engine #(
         .list_append(list_append),
         .list_count(list_count),
         .walk_start(walk_start),
+        .walk_resume(walk_resume),
+        .resume_cursor(resume_cursor),
+        .resume_skip(resume_skip),
         .walk_enable(walk_enable),
         .item_valid(item_valid),
         .item_ready(item_ready),
@@ -1194,6 +1242,7 @@ module tm_engine #(
         .item_single(item_single),
         .item_double(item_double),
         .item_next(item_next),
+        .item_last(item_last),
         .item_pointer_single(item_pointer_single),
         .item_pointer_double(item_pointer_double),
         .walk_done(walk_done),
@@ -1219,6 +1268,10 @@ module tm_engine #(
         .search_append_queue(search_append_queue),
         .refill_owner(refill_owner),
         .refill_land(refill_land),
+        .land_entry(land_entry),
+        .lone_walk(lone_walk),
+        .lone_deep(lone_deep),
+        .landing_passed(landing_passed),
         .walk_corrected(walk_corrected),
         .slow_empty(slow_empty),
         .slow_room(slow_room),
@@ -1318,7 +1371,9 @@ module tm_engine #(
                 seen_hazard <= overflow || !(!qm_full && qm_count < PASS_LIMIT) || near_full || posts_near_full;
                 seen_full_hazard <= near_full || posts_near_full;
                 hit_behind <= hit_behind_comb;
-                seen_held <= !refill_owner;
+                seen_held <= !refill_owner && !lone_walk;
+                seen_lone_deep <= lone_deep;
+                post_clear <= post_clear_comb;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;
                 seen_overflow <= overflow;
@@ -1420,7 +1475,8 @@ module tm_engine #(
             event_pulses[2] <= insert_push;
             event_pulses[3] <= drain && drain_word[63:60] == HEADER_OVERFLOW;
             event_pulses[4] <= drain && drain_word[63:60] == POST_REJECTED;
-            event_pulses[5] <= (refill_land && (item_single || item_pointer_single))
+            // A passed entry that lands was counted when the search read it.
+            event_pulses[5] <= (refill_land && !landing_passed && (item_single || item_pointer_single))
                                || walk_corrected
                                || free_single || qm_single;
             event_pulses[6] <= drain && drain_word[63:60] == ENTRY_LOST && drain_entry_lost;

@@ -3,7 +3,9 @@
 // unexpected-list scan or purge walk that each one needs, and it returns their
 // completions through the side entry. Refill shares the RAM-list walker with
 // the searches and moves the list head into the window whenever no search
-// holds it.
+// holds it. While a deep or cancel search is the only walker, the walk stops
+// when the window has room, lands entries that it has already passed and
+// resumes behind them.
 
 module tm_engine_search #(
     parameter ENGINE = 0
@@ -54,6 +56,9 @@ module tm_engine_search #(
     input              list_append,
     input  [11:0]      list_count,
     output reg         walk_start,
+    output reg         walk_resume,
+    output reg [10:0]  resume_cursor,
+    output [11:0]      resume_skip,
     output             walk_enable,
     input              item_valid,
     output             item_ready,
@@ -62,6 +67,7 @@ module tm_engine_search #(
     input              item_single,
     input              item_double,
     input  [10:0]      item_next,
+    input              item_last,
     input              item_pointer_single,
     input              item_pointer_double,
     input              walk_done,
@@ -89,6 +95,10 @@ module tm_engine_search #(
     output             search_append_queue,
     output             refill_owner,
     output             refill_land,
+    output [98:0]      land_entry,
+    output             lone_walk,
+    output             lone_deep,
+    output             landing_passed,
     output             walk_corrected,
     output             slow_empty,
     output reg         slow_room,
@@ -137,6 +147,8 @@ module tm_engine_search #(
     localparam [3:0] SEARCH_LOOKUP = 4'd8;
     localparam [3:0] SEARCH_DECIDE = 4'd9;
     localparam [3:0] SEARCH_READ = 4'd10;
+    localparam [3:0] SEARCH_LAND = 4'd11;
+    localparam [3:0] SEARCH_RESUME = 4'd12;
 
     function [63:0] word(input [3:0] kind, input [1:0] status, input [23:0] handle, input [23:0] sequence_number);
         word = {kind, ENGINE[1:0], status, handle, sequence_number, 8'h00};
@@ -158,16 +170,22 @@ module tm_engine_search #(
     reg  [97:0] taken_data;
     reg         taken_single, taken_double, taken_pointer_single, taken_pointer_double;
     reg  [10:0] taken_next;
+    reg         taken_last;
     reg         judged_valid;
     reg         judged_match;
     reg  [10:0] judged_index;
-    reg  [23:0] judged_data;
+    reg  [97:0] judged_data;
     reg         judged_single, judged_double, judged_pointer_single, judged_pointer_double;
     reg  [10:0] judged_next;
+    reg         judged_last;
     reg         previous_valid;
     reg  [10:0] previous_index;
     reg  [11:0] kept;
     reg         truncated;
+    assign resume_skip = kept;
+    // The tail's pointer is written by the next append, so a walk never
+    // resumes behind an entry that was the tail when it was read.
+    reg         previous_last;
 
     // A deep search matches with the entry's wildcards, a cancel search by context and handle.
     wire taken_match = search_kind == PURGE ? 1'b0
@@ -215,6 +233,15 @@ module tm_engine_search #(
 
     // Refill is held while a miss or cancel waits in the slow-path queue, so
     // that the window it missed stays a prefix of the list until its search.
+    // Entries that the search of the only walker has passed are not its own,
+    // so those may land while it walks.
+    wire in_land = search_state == SEARCH_LAND;
+    assign lone_walk = slow_walkers == 10'd0 && (search_kind == DEEP || search_kind == CANCEL_SEARCH)
+                       && (search_state == SEARCH_FLUSH || search_state == SEARCH_DRAIN
+                           || search_state == SEARCH_START || walking || in_land
+                           || search_state == SEARCH_RESUME);
+    assign lone_deep = lone_walk && search_kind == DEEP && slow_empty;
+
     assign refill_owner = slow_walkers == 10'd0
                           && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
                               || search_state == SEARCH_LOOKUP || search_state == SEARCH_READ
@@ -228,21 +255,43 @@ module tm_engine_search #(
     wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
     // The list takes an append and a head removal in one cycle only while it
     // holds two entries or more.
-    wire refill_item = refill_owner && item_valid && !(list_append && list_count <= 12'd1);
-    wire refill_truncate = refill_item && item_pointer_double && !truncated && !list_append;
-    wire refill_lost = refill_item && !refill_truncate && item_double && side_free;
-    assign refill_land = refill_item && !refill_truncate && !item_double && room && landing_phase
-                         && !window_insert_loop && !search_append_window;
+    wire refill_item = (refill_owner || in_land) && item_valid && !(list_append && list_count <= 12'd1);
+    wire refill_truncate = refill_owner && refill_item && item_pointer_double && !truncated && !list_append;
+    wire refill_lost = refill_owner && refill_item && !refill_truncate && item_double && side_free;
+    // A passed entry was read clean before, so one that is not now ends the landing.
+    wire land_bad = in_land && item_valid && (item_double || item_pointer_double);
+    wire item_land = refill_item && !refill_truncate && !item_double && room && landing_phase
+                     && !window_insert_loop && !search_append_window
+                     && !(in_land && (walk_start || land_bad || !lone_walk));
+
+    // The RAM head that the only walker passes lands straight from the
+    // judged stage while the window has room.
+    wire judged_land = judged_pass && !walk_stall && kept == 12'd0 && !previous_valid && lone_walk && room
+                       && landing_phase && !window_insert_loop && !search_append_window
+                       && !judged_pointer_double && !(list_append && list_count <= 12'd1);
+    assign refill_land = item_land || judged_land;
+    assign landing_passed = in_land || judged_land;
+    assign land_entry = judged_land ? {judged_single, judged_data[25:24], judged_data[97:26], judged_data[23:0]}
+                                    : {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
+
+    // The walk stops for a landing only between judged entries, and the
+    // landing ends when the passed entries are gone, the window is full or
+    // another walker waits.
+    wire land_request = walking && lone_walk && room && kept != 12'd0 && !previous_last && !walk_start
+                        && !judged_hit && !judged_lost && !truncate_valid;
+    wire land_stop = in_land && !walk_start
+                     && (!room || !lone_walk || land_bad || (item_land && kept == 12'd1));
 
     wire taken_ready = !walk_stall && !judged_hit;
-    assign walk_enable = walking || (refill_owner && room);
-    assign item_ready = walking ? taken_ready : (refill_land || refill_lost);
+    assign walk_enable = walking || (refill_owner && room) || in_land;
+    assign item_ready = walking ? taken_ready : (item_land || refill_lost);
 
     // The window is full while a tail item waits to land, and appends wait on
     // that item, so the refill walk starts again to let the appends through.
     // The same holds while refill is held for a waiting miss or cancel.
     wire walker_busy = search_state == SEARCH_FLUSH || search_state == SEARCH_DRAIN
                        || search_state == SEARCH_START || walking || search_state == SEARCH_RESTART
+                       || in_land || search_state == SEARCH_RESUME
                        || (in_result && search_walks);
     wire refill_flush = !walker_busy && !walk_start && (!room || !refill_owner) && tail_held && append_count != 4'd0;
 
@@ -250,7 +299,7 @@ module tm_engine_search #(
 
     always @* begin : walker_commands
         if (walking) begin
-            remove_valid = !walk_stall && (judged_lost || judged_hit);
+            remove_valid = !walk_stall && (judged_lost || judged_hit || judged_land);
             remove_index = judged_index;
             remove_has_previous = previous_valid;
             remove_previous = previous_index;
@@ -259,7 +308,7 @@ module tm_engine_search #(
             truncate_index = judged_index;
             truncate_count = kept + 12'd1;
         end else begin
-            remove_valid = refill_land || refill_lost;
+            remove_valid = item_land || refill_lost;
             remove_index = item_index;
             remove_has_previous = 1'b0;
             remove_previous = previous_index;
@@ -329,6 +378,7 @@ module tm_engine_search #(
             purge_found <= 1'b0;
             scan_request <= 1'b0;
             walk_start <= 1'b0;
+            walk_resume <= 1'b0;
             taken_valid <= 1'b0;
             judged_valid <= 1'b0;
             truncated <= 1'b0;
@@ -354,6 +404,7 @@ module tm_engine_search #(
 
             // search unit
             walk_start <= 1'b0;
+            walk_resume <= 1'b0;
             scan_request <= 1'b0;
             case (search_state)
                 SEARCH_IDLE:
@@ -410,6 +461,18 @@ module tm_engine_search #(
                         search_state <= SEARCH_RESTART;
                     else if (walk_over)
                         search_state <= SEARCH_RESULT;
+                    else if (land_request) begin
+                        walk_start <= 1'b1;
+                        search_state <= SEARCH_LAND;
+                    end
+                SEARCH_LAND:
+                    if (land_stop)
+                        search_state <= SEARCH_RESUME;
+                SEARCH_RESUME: begin
+                    walk_start <= 1'b1;
+                    walk_resume <= 1'b1;
+                    search_state <= SEARCH_START;
+                end
                 SEARCH_SCAN: begin
                     if (scan_request && !scan_ready)
                         scan_request <= 1'b1;
@@ -449,13 +512,23 @@ module tm_engine_search #(
                 taken_valid <= item_valid && taken_ready;
                 judged_valid <= taken_valid;
             end
-            if (walk_start) begin
+            // Landing and resuming keep the passed count.
+            if (walk_start && !walk_resume && !in_land) begin
                 previous_valid <= 1'b0;
                 kept <= 12'd0;
-            end else if (judged_pass && !walk_stall) begin
+            end else if (judged_pass && !walk_stall && !judged_land) begin
                 previous_valid <= 1'b1;
                 previous_index <= judged_index;
+                previous_last <= judged_last || judged_pointer_double;
+                resume_cursor <= judged_next;
                 kept <= kept + 12'd1;
+            end else if (judged_lost && !walk_stall) begin
+                // the lost entry is unlinked behind the previous one
+                previous_last <= judged_last;
+                resume_cursor <= judged_next;
+            end else if (in_land && item_land) begin
+                previous_valid <= kept != 12'd1;
+                kept <= kept - 12'd1;
             end
             if (walk_start || (item_valid && item_ready))
                 truncated <= 1'b0;
@@ -528,14 +601,16 @@ module tm_engine_search #(
             taken_pointer_single <= item_pointer_single;
             taken_pointer_double <= item_pointer_double;
             taken_next <= item_next;
+            taken_last <= item_last;
             judged_match <= taken_match;
             judged_index <= taken_index;
-            judged_data <= taken_data[23:0];
+            judged_data <= taken_data;
             judged_single <= taken_single;
             judged_double <= taken_double;
             judged_pointer_single <= taken_pointer_single;
             judged_pointer_double <= taken_pointer_double;
             judged_next <= taken_next;
+            judged_last <= taken_last;
         end
     end
 

@@ -3,7 +3,8 @@
 // predecessor, and freed slots go to a free FIFO with a decoded head register.
 // A walker reads the list from the head at one entry per cycle, chasing the
 // raw next pointer straight from the RAM output and checking it a cycle later,
-// and hands out corrected items.
+// and hands out corrected items. A walk can also resume behind a given
+// entry, skipping that many entries from the head.
 // With CODED at 0 the entries are stored and handed out as given, for a
 // caller that keeps its own code in the data.
 
@@ -22,6 +23,9 @@ module tm_linked_list #(
     input  [1:0]                append_flip,
 
     input                       walk_start,
+    input                       walk_resume,
+    input  [ADDR_WIDTH-1:0]     resume_cursor,
+    input  [ADDR_WIDTH:0]       resume_skip,
     input                       walk_enable,
     output                      item_valid,
     input                       item_ready,
@@ -266,6 +270,11 @@ module tm_linked_list #(
     wire [ADDR_WIDTH-1:0] head_next = (append_fire && count == 0) ? alloc_index
         : (remove_valid && count != 1 && remove_index != tail && !remove_has_previous) ? remove_next : head;
 
+    // A resumed walk starts behind the entries it skips, which are still
+    // at the head of the list.
+    wire resuming = walk_resume && resume_skip != 0;
+    wire [ADDR_WIDTH:0] walk_count = count_next - (walk_resume ? resume_skip : {(ADDR_WIDTH + 1){1'b0}});
+
     wire pop_item = item_valid && item_ready;
     wire [2:0] in_flight = {2'b00, read_valid} + {2'b00, raw_valid} + buffer_count;
     wire credit = in_flight < BUFFER;
@@ -327,9 +336,9 @@ module tm_linked_list #(
 
             // walker
             if (walk_start) begin
-                cursor <= head_next;
-                cursor_valid <= count_next != 0;
-                remaining <= count_next;
+                cursor <= resuming ? resume_cursor : head_next;
+                cursor_valid <= walk_count != 0;
+                remaining <= walk_count;
                 read_valid <= 1'b0;
                 raw_valid <= 1'b0;
                 buffer_read <= 0;

@@ -16,6 +16,9 @@ module tb_linked_list;
     reg [DATA_WIDTH-1:0]  append_data = 0;
     reg [1:0]             append_flip = 2'b00;
     reg                   walk_start = 1'b0;
+    reg                   walk_resume = 1'b0;
+    reg [ADDR_WIDTH-1:0]  resume_cursor = 0;
+    reg [ADDR_WIDTH:0]    resume_skip = 0;
     reg                   walk_enable = 1'b0;
     wire                  item_valid;
     reg                   item_ready = 1'b0;
@@ -40,7 +43,8 @@ module tb_linked_list;
         .clk(clk), .rst(rst),
         .append_valid(append_valid), .append_ready(append_ready), .append_data(append_data),
         .append_flip(append_flip),
-        .walk_start(walk_start), .walk_enable(walk_enable),
+        .walk_start(walk_start), .walk_resume(walk_resume), .resume_cursor(resume_cursor),
+        .resume_skip(resume_skip), .walk_enable(walk_enable),
         .item_valid(item_valid), .item_ready(item_ready), .item_index(item_index),
         .item_data(item_data), .item_single(item_single), .item_double(item_double),
         .item_next(item_next), .item_last(item_last),
