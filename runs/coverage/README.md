@@ -149,3 +149,5 @@ The same target on 7de085c, which takes the slow-path queue's output register ou
 After the area cuts (runs/area) the target on 68b79ed gives 2,445 of 2,630 lines (92.97%) and from the top-level testbench alone 2,375 of 2,616 (90.79%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are again the SEC-DED and CRC mask functions, which run only during elaboration (above), the error log (65.1%) and the queue manager (77.4%).
 
 On 5d974f5, whose engines place both staying posts of a batch from registers (ea5280b), the target gives 2,444 of 2,628 lines (93.00%) and from the top-level testbench alone 2,369 of 2,614 (90.63%), both passing.
+
+On 0ec0c34, with the second window place at up to five posted entries (3780330) and the counted free-list errors of the queue manager (98f003b), the target gives 2,455 of 2,639 lines (93.03%) and from the top-level testbench alone 2,385 of 2,625 (90.86%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are the same as on 68b79ed, with the queue manager at 77.5% from the top level.

@@ -111,6 +111,18 @@ gate-smoke: 2 passed, 3 failed
 
 The earlier planted gate (`match_LUT4_Z`) has another name in this netlist and was not tried again. One planted compare gate caught does not show that every compare gate would be, and the compares of the other engines' slots and of the batch against slot 31 were not planted.
 
+## Again on 0ec0c34
+
+The target was run again from a clean build on 0ec0c34, after the second window place (3780330) and the counted free-list errors (98f003b). Both cases passed on netlist and RTL with the same reports, in 300 s and 333 s on the netlist:
+
+```
+ok   smoke netlist: 27 checks passed in 300 s, see build/gate/runs/smoke-netlist.log
+ok   deep netlist: 27 checks passed in 333 s, see build/gate/runs/deep-netlist.log
+gate-smoke: 9 passed, 0 failed
+```
+
+The planted gate was not tried again on this netlist.
+
 ## Not covered
 
 Only these two scripted cases run on the netlist. The link loss, reset and CRC scenarios, the scripted link cases and the rated runs have not been run on it. No timing simulation was done, and the routed netlist from nextpnr was not simulated. The DP16KD model covers only the configurations listed above, and its collision behaviour between the two ports is left open, as the RTL leaves it.
