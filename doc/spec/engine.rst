@@ -202,9 +202,9 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
    resume    type 8, both flags cleared.
    ========  ==============================================================================================
 
-A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. The one exception is the header or cancel that the search unit is walking for while nothing else of its kind waits. Entries that its walk has passed cannot be its own, so they land during the walk (see Landing during a lone search). A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
+A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. The one exception is the header or cancel that the search unit is walking for while no other header or cancel waits. Entries that its walk has passed cannot be its own, so they land during the walk (see Landing during a lone search). A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
 
-A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
+A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it and no earlier position of its batch is deferred. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
 
 A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
 
@@ -267,7 +267,7 @@ The free list is a FIFO of coded slot numbers. Its head is decoded into a spare 
 
 One walker reads the list from the head, one entry per cycle. It sends the raw next pointer straight from the RAM output back to the RAM address and checks the pointer a cycle later. When that check finds a single error, the read behind the faulty pointer is dropped and the walk goes on from the corrected pointer. Refill owns the walker while no deep search or cancel search runs, and then keeps up to four entries read ahead of the window. A deep search or a cancel search flushes those, waits until the append queue is empty and starts again at the head. The tail's own pointer is never read as a link, and an append waits while the walker holds the tail entry, because its pointer is about to change.
 
-A walk can also resume behind an entry instead of starting at the head. With ``walk_start`` the caller raises ``walk_resume`` and gives ``resume_skip``, the number of entries at the head that the walk leaves out, and ``resume_cursor``, the corrected next pointer of the last of them. The walk then reads from ``resume_cursor`` and stops after the list's count less ``resume_skip`` entries, so appends made during the walk are read as in a walk from the head. A ``resume_skip`` of zero starts at the head. Items read ahead before the new start are dropped, as at every start. The caller must not give as ``resume_cursor`` the pointer of an entry that was the tail when it was read.
+A walk can also resume behind an entry instead of starting at the head. With ``walk_start`` the caller raises ``walk_resume`` and gives ``resume_skip``, the number of entries at the head that the walk leaves out, and ``resume_cursor``, the corrected next pointer of the last of them. The walk then reads from ``resume_cursor`` and stops after the list's count less ``resume_skip`` entries, so appends made during the walk are read as in a walk from the head. The count is that of the RAM list alone, without the append queue, so the walk never follows a tail pointer that is not yet written. A ``resume_skip`` of zero starts at the head. Items read ahead before the new start are dropped, as at every start. The caller must not give as ``resume_cursor`` the pointer of an entry that was the tail when it was read.
 
 A next pointer with an uncorrectable error ends the list at that entry. The entries behind it are lost, ``posted_count`` drops by their number, their slots stay out of use until the next core reset, and event pulse 7 is given. Their receives never complete. The testbench cannot reach this case through the ports, and the list's own testbench covers it.
 
@@ -313,11 +313,11 @@ Landing during a lone search
 While the search unit walks the RAM list for a deep search or a cancel search and no other header or cancel waits in the slow-path queue, the walker is a lone walker. Every entry that its walk has passed was compared with its key or handle and did not match, and the passed entries are always the first entries of the RAM list, so they may land in the window as refill would land them. The search unit counts the passed entries that are still in the list and keeps the next pointer of the last one. A landing happens in one of two ways:
 
 * While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if the window has room and the landing rules of refill allow it. The walk goes on without a pause.
-* Once passed entries are left in the list and the window has room, the walk stops between two judged entries. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
+* Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row or at least four slots are free (slot 28 is empty, since compaction moves holes to the top). A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
 
-A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
+When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
 
-During a lone walk the loop treats refill as free. A miss in an iteration whose C0 saw room in the window waits, as it does with the search unit idle, until the window is full again or its entry has landed. A miss behind a window hit of its own batch waits too, because the slot that the hit frees takes the RAM head next. Otherwise the second miss would be deferred, refill would stop for it, and it would wait for the whole search. Take 2,000 entries in RAM and the window full, header H0 that matches nothing, header H1 that takes window entry 1 and header H2 whose receive is the RAM head, arriving back to back. H0 is deferred and its walk starts. H2 misses in the batch of H1 and is replayed, the walk passes the RAM head and lands it from the judged stage, and H2 takes it in the next iteration, at 373.7 ns pin to pin against 22.3 us when refill was held.
+During a lone walk the loop treats refill as free, and so it does while exactly one header or cancel waits in the queue and the search unit is idle, because that walker is taken in the next cycles. A header or cancel that goes straight from a commit into the idle search unit is lone from that commit edge. A walker that waits behind a post's scan or another search is not lone, and a miss in that time is deferred behind it. A miss in an iteration whose C0 saw room in the window waits, as it does with the search unit idle, until the window is full again or its entry has landed. A miss behind a window hit of its own batch waits too, because the slot that the hit frees takes the RAM head next. Otherwise the second miss would be deferred, refill would stop for it, and it would wait for the whole search. Take 2,000 entries in RAM and the window full, header H0 that matches nothing, header H1 that takes window entry 1 and header H2 whose receive is the RAM head, arriving back to back. H0 is deferred and its walk starts. H2 misses in the batch of H1 and is replayed, the walk passes the RAM head and lands it from the judged stage, and H2 takes it in the next iteration, at 373.7 ns pin to pin against 22.3 us when refill was held.
 
 A second header or cancel that misses while a lone walk runs ends the landing when it joins the queue, because the entries that land after that have not been offered to it. Its own search covers the RAM list from the head.
 

@@ -383,6 +383,8 @@ module tm_engine #(
     // one at a time keep their own headers missing, and the engine would
     // never leave the slow path under load.
     reg  [7:0] queued_hit;
+    reg        queued_miss;
+    reg        land_wanted;
     reg  [3:0] hit_behind_comb;
     reg  [3:0] hit_behind;
 
@@ -391,6 +393,12 @@ module tm_engine #(
         reg [2:0] slot;
         for (j = 0; j < 8; j = j + 1)
             queued_hit[j] = queue_kind[j] == HEADER && (queue_rows[j * 31 +: 31] & window_valid[30:0]) != 31'd0;
+        queued_miss = 1'b0;
+        for (m = 0; m < 8; m = m + 1) begin
+            slot = queue_head + m[2:0];
+            if (m < queue_count && queue_kind[slot] == HEADER && !queued_hit[slot])
+                queued_miss = 1'b1;
+        end
         for (j = 0; j < 4; j = j + 1) begin
             hit_behind_comb[j] = 1'b0;
             for (m = 1; m < 8; m = m + 1) begin
@@ -920,6 +928,7 @@ module tm_engine #(
     wire [98:0] land_entry;
     wire        lone_walk;
     wire        lone_deep;
+    wire        lone_next;
     wire        landing_passed;
     wire        walk_corrected;
     wire        side_result;
@@ -1212,6 +1221,7 @@ module tm_engine #(
         .append_count(append_count),
         .ram_empty(ram_empty),
         .room(room),
+        .land_wanted(land_wanted),
         .window_insert_loop(window_insert_loop),
         .drain(drain),
         .drain_commit(drain_commit),
@@ -1271,6 +1281,7 @@ module tm_engine #(
         .land_entry(land_entry),
         .lone_walk(lone_walk),
         .lone_deep(lone_deep),
+        .lone_next(lone_next),
         .landing_passed(landing_passed),
         .walk_corrected(walk_corrected),
         .slow_empty(slow_empty),
@@ -1290,6 +1301,7 @@ module tm_engine #(
             queue_head <= 3'd0;
             queue_count <= 4'd0;
             arrival_valid <= 1'b0;
+            land_wanted <= 1'b0;
             queue_zero <= 8'd0;
             queue_maybe <= 8'd0;
             lookup_pending <= 1'b0;
@@ -1320,6 +1332,8 @@ module tm_engine #(
         end else begin
             // event queue
             arrival_valid <= queue_fill;
+            // compaction moves holes to the top, so slot 28 empty means four free
+            land_wanted <= queued_miss || !window_valid[28];
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;
@@ -1371,7 +1385,7 @@ module tm_engine #(
                 seen_hazard <= overflow || !(!qm_full && qm_count < PASS_LIMIT) || near_full || posts_near_full;
                 seen_full_hazard <= near_full || posts_near_full;
                 hit_behind <= hit_behind_comb;
-                seen_held <= !refill_owner && !lone_walk;
+                seen_held <= !refill_owner && !lone_walk && !lone_next;
                 seen_lone_deep <= lone_deep;
                 post_clear <= post_clear_comb;
                 seen_ram_empty <= ram_empty;

@@ -33,6 +33,7 @@ module tm_engine_search #(
     input  [3:0]       append_count,
     input              ram_empty,
     input              room,
+    input              land_wanted,
     input              window_insert_loop,
     input              drain,
     input              drain_commit,
@@ -98,6 +99,7 @@ module tm_engine_search #(
     output [98:0]      land_entry,
     output             lone_walk,
     output             lone_deep,
+    output             lone_next,
     output             landing_passed,
     output             walk_corrected,
     output             slow_empty,
@@ -241,6 +243,9 @@ module tm_engine_search #(
                            || search_state == SEARCH_START || walking || in_land
                            || search_state == SEARCH_RESUME);
     assign lone_deep = lone_walk && search_kind == DEEP && slow_empty;
+    // A walker about to be taken from the queue is lone too, for the loop's
+    // miss rule, although nothing lands before its walk starts.
+    assign lone_next = slow_walkers == 10'd1 && search_state == SEARCH_IDLE;
 
     assign refill_owner = slow_walkers == 10'd0
                           && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
@@ -274,10 +279,13 @@ module tm_engine_search #(
     assign land_entry = judged_land ? {judged_single, judged_data[25:24], judged_data[97:26], judged_data[23:0]}
                                     : {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
 
+    // Each stop costs the walk about eight cycles, so it stops only for a
+    // queued header that misses or for four free slots, or a steady stream
+    // of window hits would keep it from moving on.
     // The walk stops for a landing only between judged entries, and the
     // landing ends when the passed entries are gone, the window is full or
     // another walker waits.
-    wire land_request = walking && lone_walk && room && kept != 12'd0 && !previous_last && !walk_start
+    wire land_request = walking && lone_walk && room && land_wanted && kept != 12'd0 && !previous_last && !walk_start
                         && !judged_hit && !judged_lost && !truncate_valid;
     wire land_stop = in_land && !walk_start
                      && (!room || !lone_walk || land_bad || (item_land && kept == 12'd1));
