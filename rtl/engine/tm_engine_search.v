@@ -279,13 +279,15 @@ module tm_engine_search #(
     assign land_entry = judged_land ? {judged_single, judged_data[25:24], judged_data[97:26], judged_data[23:0]}
                                     : {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
 
-    // Each stop costs the walk about eight cycles, so it stops only for a
-    // queued header that misses or for four free slots, or a steady stream
-    // of window hits would keep it from moving on.
+    // Each stop costs the walk about eight cycles. After a stop the walk
+    // goes on for 32 cycles before it stops for a single free slot, unless
+    // a queued header misses or four slots are free, or a steady stream of
+    // window hits would keep it from moving on.
+    reg  [4:0]  land_rest;
     // The walk stops for a landing only between judged entries, and the
     // landing ends when the passed entries are gone, the window is full or
     // another walker waits.
-    wire land_request = walking && lone_walk && room && land_wanted && kept != 12'd0 && !previous_last && !walk_start
+    wire land_request = walking && lone_walk && room && (land_wanted || land_rest == 5'd0) && kept != 12'd0 && !previous_last && !walk_start
                         && !judged_hit && !judged_lost && !truncate_valid;
     wire land_stop = in_land && !walk_start
                      && (!room || !lone_walk || land_bad || (item_land && kept == 12'd1));
@@ -387,6 +389,7 @@ module tm_engine_search #(
             scan_request <= 1'b0;
             walk_start <= 1'b0;
             walk_resume <= 1'b0;
+            land_rest <= 5'd0;
             taken_valid <= 1'b0;
             judged_valid <= 1'b0;
             truncated <= 1'b0;
@@ -477,6 +480,7 @@ module tm_engine_search #(
                     if (land_stop)
                         search_state <= SEARCH_RESUME;
                 SEARCH_RESUME: begin
+                    land_rest <= 5'd31;
                     walk_start <= 1'b1;
                     walk_resume <= 1'b1;
                     search_state <= SEARCH_START;
@@ -511,6 +515,9 @@ module tm_engine_search #(
                 purge_found <= 1'b0;
             else if ((side_walk && judged_lost) || refill_lost)
                 purge_found <= 1'b1;
+
+            if (land_rest != 5'd0 && search_state != SEARCH_RESUME)
+                land_rest <= land_rest - 5'd1;
 
             // search walk pipeline
             if (walk_start || !walking || (judged_hit && !walk_stall)) begin

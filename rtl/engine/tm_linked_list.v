@@ -272,8 +272,11 @@ module tm_linked_list #(
 
     // A resumed walk starts behind the entries it skips, which are still
     // at the head of the list.
+    // The caller resumes only in a cycle without an append, a removal or a
+    // truncation, so the count register serves and the subtraction stays
+    // off the removal path.
     wire resuming = walk_resume && resume_skip != 0;
-    wire [ADDR_WIDTH:0] walk_count = count_next - (walk_resume ? resume_skip : {(ADDR_WIDTH + 1){1'b0}});
+    wire [ADDR_WIDTH:0] walk_count = walk_resume ? count - resume_skip : count_next;
 
     wire pop_item = item_valid && item_ready;
     wire [2:0] in_flight = {2'b00, read_valid} + {2'b00, raw_valid} + buffer_count;

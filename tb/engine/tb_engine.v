@@ -381,6 +381,17 @@ module tb_engine;
   integer row_checks = 0;
   integer row_errors = 0;
 
+  // A resumed walk takes the list count register, so no append, removal or
+  // truncation may fall in its start cycle.
+  integer resume_errors = 0;
+  integer resume_starts = 0;
+  always @(posedge clk)
+    if (!rst && engine.posted_list.walk_start && engine.posted_list.walk_resume) begin
+      resume_starts = resume_starts + 1;
+      if (engine.posted_list.append_fire || engine.posted_list.remove_valid || engine.posted_list.truncate_valid)
+        resume_errors = resume_errors + 1;
+    end
+
   function automatic direct_match(input [98:0] slot, input slot_valid, input [71:0] key,
                                   input cancel, input [23:0] handle);
     direct_match = slot_valid && slot[95:80] == key[71:56]
@@ -937,6 +948,7 @@ module tb_engine;
       restart;
       row_checks = 0;
       row_errors = 0;
+      resume_errors = 0;
 `ifdef ENGINETB_SHIFTING_WINDOW
       full_checks = 0;
       full_errors = 0;
@@ -955,6 +967,7 @@ module tb_engine;
     begin
       check_state;
       check(row_errors == 0, "match rows equal the window compare at every C0");
+      check(resume_errors == 0, "no list change in the start cycle of a resumed walk");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
 `ifdef ENGINETB_SHIFTING_WINDOW
