@@ -385,6 +385,7 @@ module tm_engine #(
     reg  [7:0] queued_hit;
     reg        queued_miss;
     reg        land_wanted;
+    reg        room_two;
     reg  [3:0] hit_behind_comb;
     reg  [3:0] hit_behind;
 
@@ -763,7 +764,10 @@ module tm_engine #(
     reg  [2:0]  append_read;
     reg  [2:0]  append_write;
     wire        list_append_ready;
-    wire        list_append = append_count != 4'd0 && list_append_ready;
+    // An append waits while the search still holds the tail item, because
+    // that item's next pointer was read before the append writes it.
+    wire        tail_in_walk;
+    wire        list_append = append_count != 4'd0 && !tail_in_walk && list_append_ready;
 
     reg         armed_single;
     reg         armed_double;
@@ -800,7 +804,7 @@ module tm_engine #(
     tm_linked_list #(.DATA_WIDTH(98), .CHECK_WIDTH(8), .ADDR_WIDTH(11)) posted_list (
         .clk(clk),
         .rst(rst),
-        .append_valid(append_count != 4'd0),
+        .append_valid(append_count != 4'd0 && !tail_in_walk),
         .append_ready(list_append_ready),
         .append_data(append_queue[append_read][97:0]),
         .append_flip(append_queue[append_read][99] ? 2'b11 : append_queue[append_read][98] ? 2'b01 : 2'b00),
@@ -1222,6 +1226,7 @@ module tm_engine #(
         .ram_empty(ram_empty),
         .room(room),
         .land_wanted(land_wanted),
+        .room_two(room_two),
         .window_insert_loop(window_insert_loop),
         .drain(drain),
         .drain_commit(drain_commit),
@@ -1282,6 +1287,7 @@ module tm_engine #(
         .lone_walk(lone_walk),
         .lone_deep(lone_deep),
         .lone_next(lone_next),
+        .tail_in_walk(tail_in_walk),
         .landing_passed(landing_passed),
         .walk_corrected(walk_corrected),
         .slow_empty(slow_empty),
@@ -1302,6 +1308,7 @@ module tm_engine #(
             queue_count <= 4'd0;
             arrival_valid <= 1'b0;
             land_wanted <= 1'b0;
+            room_two <= 1'b0;
             queue_zero <= 8'd0;
             queue_maybe <= 8'd0;
             lookup_pending <= 1'b0;
@@ -1334,6 +1341,7 @@ module tm_engine #(
             arrival_valid <= queue_fill;
             // compaction moves holes to the top, so slot 28 empty means four free
             land_wanted <= queued_miss || !window_valid[28];
+            room_two <= !window_valid[31] && !window_valid[30];
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;
@@ -1386,7 +1394,10 @@ module tm_engine #(
                 seen_full_hazard <= near_full || posts_near_full;
                 hit_behind <= hit_behind_comb;
                 seen_held <= !refill_owner && !lone_walk && !lone_next;
-                seen_lone_deep <= lone_deep;
+                // With a short RAM list the search ends within a few cycles,
+                // and a post put behind it would send its own header to a
+                // deep search, so posts pass only a long list.
+                seen_lone_deep <= lone_deep && list_count[11:4] != 8'd0;
                 post_clear <= post_clear_comb;
                 seen_ram_empty <= ram_empty;
                 seen_room <= room;

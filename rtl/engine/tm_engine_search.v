@@ -34,6 +34,7 @@ module tm_engine_search #(
     input              ram_empty,
     input              room,
     input              land_wanted,
+    input              room_two,
     input              window_insert_loop,
     input              drain,
     input              drain_commit,
@@ -100,6 +101,7 @@ module tm_engine_search #(
     output             lone_walk,
     output             lone_deep,
     output             lone_next,
+    output             tail_in_walk,
     output             landing_passed,
     output             walk_corrected,
     output             slow_empty,
@@ -246,6 +248,7 @@ module tm_engine_search #(
     // A walker about to be taken from the queue is lone too, for the loop's
     // miss rule, although nothing lands before its walk starts.
     assign lone_next = slow_walkers == 10'd1 && search_state == SEARCH_IDLE;
+    assign tail_in_walk = walking && ((taken_valid && taken_last) || (judged_valid && judged_last));
 
     assign refill_owner = slow_walkers == 10'd0
                           && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
@@ -270,8 +273,10 @@ module tm_engine_search #(
                      && !(in_land && (walk_start || land_bad || !lone_walk));
 
     // The RAM head that the only walker passes lands straight from the
-    // judged stage while the window has room.
-    wire judged_land = judged_pass && !walk_stall && kept == 12'd0 && !previous_valid && lone_walk && room
+    // judged stage while the window has room. Room here comes from a flag
+    // registered a cycle ago with two slots free, because the window takes
+    // one entry per cycle, and the 32-way AND stays off the list's removal.
+    wire judged_land = judged_pass && !walk_stall && kept == 12'd0 && !previous_valid && lone_walk && room_two
                        && landing_phase && !window_insert_loop && !search_append_window
                        && !judged_pointer_double && !(list_append && list_count <= 12'd1);
     assign refill_land = item_land || judged_land;
