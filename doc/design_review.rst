@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. The present engine then got the plan's slow-path queue without its shared stream: window hits commit while misses, posts, cancels and resumes wait for the search unit. Its model and its tests gave the rows E13 to E16, and a review of its specification by a reviewer who had only the requirements and that section gave E17 to E22. Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults R1 to R14, each with its failing case. A second review of the plan added the cases S1 to S5. Two later changes to the engine were reviewed the same way before their RTL was kept. The first failed (row T1) and was dropped. The second (row T2) keeps a match row per queued event instead of comparing the batch with the whole window in C0, and its review found no functional fault. The plan was then changed to fixed window slots with an age matrix, and its review gave the rows E1 to E5. A first RTL of that change was reviewed from its specification draft (rows E6 to E12) and was not kept, because it missed timing by far (run record Engine out of context, run 8), so these rows are covered on the present engine where the case applies to it. The present engine then got the plan's slow-path queue without its shared stream: window hits commit while misses, posts, cancels and resumes wait for the search unit. Its model and its tests gave the rows E13 to E16, and a review of its specification by a reviewer who had only the requirements and that section gave E17 to E22. Landing during a lone search and posts that pass a searching header were reviewed the same way from their specification (rows E23 to E26). Every fix is in the specification. Each row names the test or run that covers it, and a row marked open has no passing test or run yet and is also listed in the README's known issues.
 
 .. list-table:: Review results
    :header-rows: 1
@@ -151,13 +151,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Refill and deep search share one stream from the RAM list head; every streamed entry is offered to the waiting misses and cancels first and lands only if none takes it
      - ``test-engine`` refill_during_search; ``test-top`` scenario refillsearch
-     - open: about 1,950 cycles in the engine testbench and 22.3 us at the pins on the present engine, which holds refill while a miss or cancel waits or searches (README known issue 5)
+     - passed on the present engine for a lone search: entries that the only walker has passed land during its walk, and the header completes before the search (10 and 6 cycles after the hit on entry 1 has completed, 14 to 17 cycles right behind it) and at 373.7 ns at the pins (22.3 us before). Open while a second miss or cancel waits, where refill is held as before (row E23, README known issue 5)
    * - E3
      - Fixed slots, a 22 us search under the rated load in its context: every post waits, the 16-entry queue fills in about 0.25 us, and the dispatcher stops all four engines
      - high
      - A post that matches no waiting header is appended at once behind the recorded tail; searches never stop the engine from taking events
      - ``run-top-long`` scenario longsearch
-     - open: on the present engine the searching engine takes no event for 22.2 us and its headers reach 22.3 us, and the other engines keep 8.00 M matches/s but reach 539.1 ns while its backlog leaves
+     - passed on the present engine in Icarus: every engine keeps 8.00 M matches/s, the longest pause of the searching engine is 146.7 ns and the worst header 314.3 ns, because posts that the searching header cannot take pass it and entries land during its walk; the search itself takes about 65 us. Verilator figure in the README status
    * - E4
      - Fixed slots, 32 receives for a tag that is never sent fill the window, and every later header of that context deep-searches alone: about 9 M matches/s
      - medium
@@ -272,5 +272,30 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - None yet; such a loss is reported on the error output and in the error log, and the ASIC is expected to reset the core
      - none
      - open
+   * - E23
+     - Review of the lone-search landing: header H0 that matches nothing, H1 that takes window entry 1 and H2 whose receive is the RAM head in one batch; H2 is stopped, and in its next C0 the search unit has not yet started H0's walk, so refill reads as held and H2 is deferred behind the whole search; likewise when H0 waits behind a post's scan
+     - high
+     - A walker that goes from the commit straight into the idle search unit is lone from that edge, and one walker waiting with the search unit idle counts as lone for the miss rule, so H2 stops instead of being deferred. A walker behind another search is not lone, and that case stays open
+     - ``test-top`` scenario refillsearch (the three headers back to back); ``test-engine`` lone_search
+     - passed for the batch case; open behind a scan (README known issue 5)
+   * - E24
+     - Same review: the walk passes E1 and E2, finds E3 lost and unlinks it, a window hit then makes it stop and land E1, and it resumes from E2's pointer as read, which names E3: a second type 7, a slot freed twice and the real match E100 skipped
+     - high
+     - When the walk removes a lost entry right behind the last passed one, the kept pointer becomes the lost entry's next pointer, and a lost tail makes the passed entry the tail, behind which the walk never resumes
+     - ``test-engine`` lone_search
+     - passed
+   * - E25
+     - Same review: batch P1 (any source and tag, deferred because the searching header could take it), P2 that the header cannot take, then a window hit; P2 passes and is appended ahead of P1, and a later header takes P2 where a sequential matcher gives it P1
+     - high
+     - A post passes the searching header only when no earlier position of its batch is deferred
+     - ``test-engine`` lone_search
+     - passed
+   * - E26
+     - Same review: the exception for the walker was worded for "its kind", so a waiting cancel behind a walking header would not stop the landing, a hit would take the entry that the cancel names, and the cancel would miss
+     - low
+     - The exception is worded as no other header or cancel waiting, as the landing section states
+     - ``test-engine`` lone_search
+     - passed
+
 
 The link model also showed that a window of half the sequence space is already safe, so the eighth chosen for R1 has a margin of four. The engine model found three rules that the plan left open, and each is now in the specification: a window hit waits during a deep search while the unexpected list is full, a header in overflow waits while any search is pending, and a scan decides whether the posted list is full from the count at its launch.

@@ -204,7 +204,7 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
 
 A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. The one exception is the header or cancel that the search unit is walking for while no other header or cancel waits. Entries that its walk has passed cannot be its own, so they land during the walk (see Landing during a lone search). A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
 
-A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it and no earlier position of its batch is deferred. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
+A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it, no earlier position of its batch is deferred and the RAM list held at least 16 entries in C0. With a shorter list the search ends within a few cycles, and a post put into RAM behind it would send its own header to a deep search too. With 32 receives standing in the window and alternating posts and headers (review row E4), passing posts on a list of one or two entries took the rate from 19.3 to 7.5 M matches/s. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
 
 A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
 
@@ -312,10 +312,10 @@ Landing during a lone search
 
 While the search unit walks the RAM list for a deep search or a cancel search and no other header or cancel waits in the slow-path queue, the walker is a lone walker. Every entry that its walk has passed was compared with its key or handle and did not match, and the passed entries are always the first entries of the RAM list, so they may land in the window as refill would land them. The search unit counts the passed entries that are still in the list and keeps the next pointer of the last one. A landing happens in one of two ways:
 
-* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if the window has room and the landing rules of refill allow it. The walk goes on without a pause.
-* Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row or at least four slots are free (slot 28 is empty, since compaction moves holes to the top). A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
+* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if the window's top two slots were empty in the cycle before and the landing rules of refill allow it. The window takes one entry per cycle, so that registered flag still leaves a free slot, and the window's 32-input room test stays off the list's removal path. The walk goes on without a pause.
+* Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row, at least four slots are free (slot 28 is empty, since compaction moves holes to the top), or 32 cycles have passed since the last stop. A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. In scenario longsearch the 1,968-entry search took about 65 us under the rated load instead of 22 us. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
 
-When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
+An append waits while the walk holds the list's tail item in its taken or judged stage, because that item's next pointer was read before the append writes it, and a hit on it would unlink the list with the stale pointer. The list's own hold on the tail ends when the item leaves its buffer, which was enough while nothing was appended during a walk. When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
 
 During a lone walk the loop treats refill as free, and so it does while exactly one header or cancel waits in the queue and the search unit is idle, because that walker is taken in the next cycles. A header or cancel that goes straight from a commit into the idle search unit is lone from that commit edge. A walker that waits behind a post's scan or another search is not lone, and a miss in that time is deferred behind it. A miss in an iteration whose C0 saw room in the window waits, as it does with the search unit idle, until the window is full again or its entry has landed. A miss behind a window hit of its own batch waits too, because the slot that the hit frees takes the RAM head next. Otherwise the second miss would be deferred, refill would stop for it, and it would wait for the whole search. Take 2,000 entries in RAM and the window full, header H0 that matches nothing, header H1 that takes window entry 1 and header H2 whose receive is the RAM head, arriving back to back. H0 is deferred and its walk starts. H2 misses in the batch of H1 and is replayed, the walk passes the RAM head and lands it from the judged stage, and H2 takes it in the next iteration, at 373.7 ns pin to pin against 22.3 us when refill was held.
 

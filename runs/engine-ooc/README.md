@@ -603,3 +603,27 @@ Info: 2.88 ns logic, 9.33 ns routing
 ```
 
 The placement of seed 2 is `run28-seed2.png` (the whole die, with the engine in the upper-left quarter). These runs were made by hand with the command of `make ooc-engine` plus `--placer heap --pre-place` and the region script, which is not committed, because the full-device regions are larger than a quarter.
+
+Runs 29 to 31 time the lone-search landing and the posts that pass a searching header (doc/spec/engine.rst, Landing during a lone search), with the command of `make ooc-engine`. The first form (3db11e5) gave 73.91, 72.16, 71.65 and 72.73 MHz, about 5 MHz under run 26 on average, and seeds 1 and 3 ended at the walker's `cursor_valid`: a resumed walk subtracted the passed entries from the list's next count, which already carries the search's removal decode, so a 12-bit subtraction sat behind it. A resume never meets an append, a removal or a truncation, so it now takes the count register (cc2450a), and the engine testbench checks that rule in every test. The second form gave 66.53, 79.29, 70.59 and 71.28 MHz. Seed 3 then ran from a window slot's valid flop through the 32-input room test into the landing from the judged stage, the removal and again the list's count and `cursor_valid` (14.17 ns). The judged landing now takes a flag registered a cycle earlier with the window's top two slots empty, which still leaves a free slot because the window takes one entry per cycle (e62d082).
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Logic cells |
+|---|---|---|---|---|---|---|---|
+| 26 | 3f9b598 | 80.5 | 73.9 | 77.2 | 82.5 | 78.5 | 17,391 |
+| 29 | 3db11e5 | 73.91 | 72.16 | 71.65 | 72.73 | 72.6 | 17,852 |
+| 30 | cc2450a | 66.53 | 79.29 | 70.59 | 71.28 | 71.9 | 17,990 |
+| 31 | e62d082 | 78.66 | 68.53 | 83.36 | 77.97 | 77.1 | 17,973 |
+
+In run 31 no seed ends in the new logic. Seeds 1 and 3 end at a counting filter's RAM address from the event queue's count, and seeds 2 and 4 at the queue manager's job register, paths of earlier runs, with 9.8 to 12.2 ns of routing. The change costs 582 logic cells against run 26, most of them the four compares of the batch posts with the searching header and the judged stage's full entry, which a landing from that stage needs. The mean is within the spread of the seeds of run 26, and the 120 MHz target stays missed.
+
+```
+run 31, seed 2: ERROR: Max frequency for clock 'clk': 68.53 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.update_count_TRELLIS_FF_Q.Q
+Info:      setup  0.00  14.59 Source queue_manager.job_TRELLIS_FF_Q_10.DI
+Info: 2.40 ns logic, 12.19 ns routing
+run 31, seed 3: ERROR: Max frequency for clock 'clk': 83.36 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_count_TRELLIS_FF_Q.Q
+Info:      setup  0.17  12.00 Source queue_manager.filters.filter[2].counter_ram.slice[0].memory.0.0.ADB7
+Info: 2.19 ns logic, 9.81 ns routing
+```
+
+The placement of run 31, seed 2, is `run31-seed2.png`. The whole design was not placed and routed with this change.
