@@ -240,6 +240,124 @@ module tb_linked_list;
         end
     endtask
 
+    // Walk the first entries from the head and stop, keeping the corrected
+    // next pointer of the last entry taken.
+    reg [ADDR_WIDTH-1:0] stop_next;
+
+    task walk_part(input integer length, input integer stall_percent);
+        integer guard;
+        reg take;
+        begin
+            start_walk;
+            position = 0;
+            mismatch = 1'b0;
+            guard = 0;
+            while (position < length && guard < 20000) begin
+                take = item_valid && (($random(seed) & 127) >= stall_percent);
+                item_ready <= take;
+                if (take) begin
+                    if (position >= model_count || item_data !== model[position]
+                        || item_last !== (position == model_count - 1))
+                        mismatch = 1'b1;
+                    stop_next = item_next;
+                    position = position + 1;
+                end
+                tick;
+                item_ready <= 1'b0;
+                guard = guard + 1;
+            end
+            walk_enable <= 1'b0;
+            tick;
+        end
+    endtask
+
+    // Remove entries at the head, as refill does when they land
+    task remove_head(input integer number);
+        integer guard, removed;
+        reg take;
+        begin
+            start_walk;
+            removed = 0;
+            guard = 0;
+            while (removed < number && guard < 20000) begin
+                take = item_valid && ($random(seed) & 1);
+                item_ready <= take;
+                remove_valid <= take;
+                remove_index <= item_index;
+                remove_has_previous <= 1'b0;
+                remove_next <= item_next;
+                if (take && item_data !== model[0])
+                    mismatch = 1'b1;
+                tick;
+                if (take) begin
+                    model_remove(0);
+                    removed = removed + 1;
+                end
+                item_ready <= 1'b0;
+                remove_valid <= 1'b0;
+                guard = guard + 1;
+            end
+            walk_enable <= 1'b0;
+            tick;
+        end
+    endtask
+
+    // Resume behind the first skip entries and take the rest of the list,
+    // appending while the walk is still well short of the tail so that every
+    // append must be read.
+    task resume_walk(input integer skip, input [ADDR_WIDTH-1:0] cursor, input integer appends,
+                     input integer stall_percent);
+        integer guard, appended;
+        reg take, fire;
+        begin
+            walk_resume <= 1'b1;
+            resume_skip <= skip;
+            resume_cursor <= cursor;
+            walk_start <= 1'b1;
+            tick;
+            walk_start <= 1'b0;
+            walk_resume <= 1'b0;
+            resume_skip <= 0;
+            resume_cursor <= 0;
+            walk_enable <= 1'b1;
+            position = skip;
+            walked = 0;
+            appended = 0;
+            mismatch = 1'b0;
+            guard = 0;
+            while (!(walk_done && !item_valid && appended == appends) && guard < 20000) begin
+                take = item_valid && (($random(seed) & 127) >= stall_percent);
+                item_ready <= take;
+                if (take) begin
+                    if (position >= model_count || item_data !== model[position]
+                        || item_last !== (position == model_count - 1))
+                        mismatch = 1'b1;
+                    walked = walked + 1;
+                    position = position + 1;
+                end
+                if (appended < appends && model_count - position > 8 && ($random(seed) & 1)) begin
+                    append_valid <= 1'b1;
+                    append_data <= random_data(900 + appended);
+                end else
+                    append_valid <= 1'b0;
+                #1;
+                fire = append_valid && append_ready;
+                tick;
+                if (fire) begin
+                    model[model_count] = append_data;
+                    model_count = model_count + 1;
+                    appended = appended + 1;
+                end
+                item_ready <= 1'b0;
+                append_valid <= 1'b0;
+                guard = guard + 1;
+            end
+            tick;
+            walk_enable <= 1'b0;
+            tick;
+        end
+    endtask
+
     integer i, k, corrected_count, lost_count;
     reg [DATA_WIDTH-1:0] expected;
     reg [8:0] slice_word;
@@ -289,6 +407,50 @@ module tb_linked_list;
         check(!mismatch, "refill order with appends");
         check(count == 0, "empty after refill");
         check(model_count == 0, "model empty after refill");
+
+        // resume behind the k-th entry
+        for (i = 0; i < 40; i = i + 1)
+            append_one(random_data(200 + i), 2'b00);
+        tick;
+        walk_part(13, 30);
+        check(!mismatch, "walk up to a stop");
+        resume_walk(13, stop_next, 0, 30);
+        check(!mismatch && walked == 27, "resume behind entry 13 gives the rest");
+        walk_part(1, 0);
+        resume_walk(1, stop_next, 0, 0);
+        check(!mismatch && walked == 39, "resume behind entry 1 gives the rest");
+        walk_part(39, 0);
+        resume_walk(39, stop_next, 0, 0);
+        check(!mismatch && walked == 1, "resume behind entry 39 gives the tail");
+
+        // a skip of zero starts at the head whatever the cursor
+        walk_part(20, 0);
+        resume_walk(0, stop_next, 0, 30);
+        check(!mismatch && walked == 40, "resume with skip 0 walks from the head");
+
+        // head removals between the stop and the resume
+        walk_part(20, 20);
+        remove_head(7);
+        check(!mismatch && count == 33, "head removals after a stop");
+        resume_walk(13, stop_next, 0, 20);
+        check(!mismatch && walked == 20, "resume after head removals, skip reduced");
+        walk_part(5, 0);
+        remove_head(5);
+        resume_walk(0, stop_next, 0, 0);
+        check(!mismatch && walked == 28, "resume after every passed entry was removed");
+
+        // appends during the resumed walk
+        walk_part(10, 0);
+        resume_walk(10, stop_next, 12, 40);
+        check(!mismatch && walked == 30 && model_count == 40, "appends read by a resumed walk");
+        walk_part(12, 0);
+        remove_head(4);
+        resume_walk(8, stop_next, 16, 40);
+        check(!mismatch && walked == 44 && model_count == 52, "appends read after removals and a resume");
+        walk_all(1'b0, 0);
+        check(!mismatch && walked == 52 && count == 52, "list intact after resumed walks");
+        refill_with_appends(0);
+        check(!mismatch && count == 0, "emptied after resumed walks");
 
         // capacity and free-slot reuse
         for (i = 0; i < DEPTH; i = i + 1)
