@@ -2646,8 +2646,10 @@ module tb_engine;
   endtask
 
   // A deep search for the last entry holds refill while 24 window hits pass
-  // it. Once it completes, refill starts filling the window again from 8
-  // entries, with 500 in RAM, and the miss and the hit arrive at once.
+  // it. A second miss, for the RAM head, waits behind it, so the first walk is
+  // not alone and no entry lands during it. The second search ends at its
+  // first entry, refill then starts filling the window again from 8 entries,
+  // with 499 in RAM, and the miss and the hit arrive at once.
   task refill_miss_case;
     reg [15:0] context_id;
     reg [23:0] sequence_number;
@@ -2664,6 +2666,9 @@ module tb_engine;
       settle;
       hit(context_id, 532);
       list_live[532] = 1'b0;
+      hit(context_id, 32);
+      list_live[32] = 1'b0;
+      push_wait(40);
       for (index = 0; index < 24; index = index + 1) begin
         hit(context_id, index);
         list_live[index] = 1'b0;
