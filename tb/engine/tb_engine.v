@@ -155,6 +155,12 @@ module tb_engine;
   integer timed_valid [0:3];
   integer timed_order [0:3];
 
+  // completions of the present case in the order they were taken
+  localparam LOG_SIZE = 8192;
+  reg [63:0] log_word [0:LOG_SIZE-1];
+  integer log_cycle [0:LOG_SIZE-1];
+  integer log_count = 0;
+
   integer traffic_state = 1;
   integer timing_state = 7;
   reg [23:0] next_sequence = 24'd1;
@@ -312,6 +318,11 @@ module tb_engine;
             timed_order[bit_index] = taken;
         if (completion == search_word)
           search_take_order = taken;
+        if (log_count < LOG_SIZE) begin
+          log_word[log_count] = completion;
+          log_cycle[log_count] = cycle;
+        end
+        log_count = log_count + 1;
         if (take_ok) begin
           test_passed = test_passed + 1;
           if (completion[63:60] == 4'd7)
@@ -932,6 +943,7 @@ module tb_engine;
       taken_matches = 0;
       watch_sequence = 24'hFFFFFF;
       search_word = 64'd0;
+      log_count = 0;
       last_progress = cycle;
     end
   endtask
@@ -2706,6 +2718,481 @@ module tb_engine;
     end
   endtask
 
+  // Lone searches. Entries that the walk has passed land in the window, and
+  // posts that the searching header cannot take are appended at once.
+
+  localparam [31:0] LONE_TAG = 32'h0022_0000;
+
+  reg [15:0] lone_context;
+  integer expected_missing;
+
+  function [63:0] completion_of(input [3:0] kind, input [23:0] handle, input [23:0] sequence_number);
+    completion_of = {kind, ENGINE[1:0], 2'd0, handle, sequence_number, 8'h00};
+  endfunction
+
+  function integer taken_cycle(input [63:0] word);
+    integer index;
+    begin
+      taken_cycle = -1;
+      for (index = 0; index < log_count && index < LOG_SIZE; index = index + 1)
+        if (log_word[index] == word && taken_cycle < 0)
+          taken_cycle = log_cycle[index];
+    end
+  endfunction
+
+  task expect_taken(input [63:0] word);
+    begin
+      if (taken_cycle(word) < 0 && aborted == 0) begin
+        expected_missing = expected_missing + 1;
+        $display("  no completion %h (type %0d handle %h sequence %h)", word, word[63:60], word[55:32], word[31:8]);
+      end
+    end
+  endtask
+
+  task lone_setup(input integer length);
+    begin
+      restart;
+      lone_context = engine_context(16'h3A10);
+      post_list(lone_context, 0, length);
+      settle;
+      check($countones(window_valid) == 32 && posted_count == length,
+            $sformatf("window full and %0d entries in RAM before the search", length - 32));
+      search_take_order = -1;
+    end
+  endtask
+
+  task wait_sent;
+    begin
+      while ((queue_head != queue_tail || event_valid) && aborted == 0)
+        @(negedge clk);
+    end
+  endtask
+
+  // Waits for the watched header, then gives the loop time to place what
+  // arrived in front of it.
+  task wait_watched;
+    integer start;
+    begin
+      wait_sent;
+      start = cycle;
+      while (watch_take_order < 0 && cycle - start < WATCHDOG_CYCLES)
+        @(negedge clk);
+      cycles(16);
+    end
+  endtask
+
+  // The header searches 1,000 entries for the last one, or finds nothing.
+  // Posts that it cannot take, with and without wildcards and one in another
+  // context, are followed by two window hits.
+  task passing_posts_case(input integer found);
+    reg [15:0] context_b;
+    reg [31:0] searched_tag;
+    reg [23:0] searcher;
+    reg [23:0] other_handle;
+    reg [23:0] handle;
+    reg [23:0] sequence_number;
+    reg [23:0] drain_sequence [0:14];
+    integer index;
+    integer latency;
+    integer searching;
+    string label;
+    begin
+      label = found ? "passing posts, search finds the last entry" : "passing posts, search finds nothing";
+      plain_list(1045, LONE_TAG);
+      for (index = 1032; index < 1044; index = index + 1) begin
+        list_tag[index] = LONE_TAG + 32'h8000;
+        list_source[index] = index % 3 == 2 ? 24'h000003 : 24'h000001;
+        list_any_source[index] = index % 3 == 1;
+        list_any_tag[index] = index % 3 == 2;
+      end
+      list_tag[1044] = LONE_TAG + 1030;
+      list_any_source[1044] = 1'b1;
+      lone_setup(1032);
+      context_b = engine_context(16'hB3D0);
+      searched_tag = found ? LONE_TAG + 1031 : LONE_TAG + 32'h7FFF;
+
+      searcher = next_sequence;
+      search_word = found ? completion_of(4'd1, list_handle[1031], searcher) : 64'd0;
+      send_header(lone_context, 24'h000001, searched_tag, sequence_number);
+      list_live[1031] = !found;
+      push_wait(20);
+      post_list(lone_context, 1032, 13);
+      send_post(context_b, 24'h000001, searched_tag, 1'b0, 1'b0, other_handle);
+      watch_next_header;
+      hit(lone_context, 3);
+      list_live[3] = 1'b0;
+      hit(lone_context, 4);
+      list_live[4] = 1'b0;
+      wait_watched;
+
+      searching = found ? search_take_order < 0 : pulse_count[2] == 0;
+      latency = watch_valid_cycle - watch_accept_cycle;
+      $display("  %0s: window hit behind 14 posts completes %0d cycles after it was accepted, %0d entries posted",
+               label, latency, posted_count);
+      check(searching && watch_take_order >= 0 && latency <= 64,
+            {label, ": window hit behind the posts completes during the search"});
+      check(searching && posted_count == 1044, {label, ": posts appended during the search"});
+      settle;
+      if (found)
+        check(search_take_order > watch_take_order, {label, ": searching header takes the last entry"});
+      else
+        check(unexpected_count == 1, {label, ": searching header stored"});
+
+      // eight headers take the exact and any-source posts, four the any-tag ones
+      for (index = 0; index < 8; index = index + 1)
+        send_header(lone_context, 24'h000001, LONE_TAG + 32'h8000, drain_sequence[index]);
+      for (index = 8; index < 12; index = index + 1)
+        send_header(lone_context, 24'h000003, LONE_TAG + 32'h8000, drain_sequence[index]);
+      send_header(lone_context, 24'h000001, LONE_TAG + 1030, drain_sequence[12]);
+      send_header(lone_context, 24'h000001, LONE_TAG + 1030, drain_sequence[13]);
+      send_header(context_b, 24'h000001, searched_tag, drain_sequence[14]);
+      if (!found)
+        send_post(lone_context, 24'h000001, searched_tag, 1'b0, 1'b0, handle);
+      wait_idle;
+      expected_missing = 0;
+      expect_taken(completion_of(4'd1, list_handle[1032], drain_sequence[0]));
+      expect_taken(completion_of(4'd1, list_handle[1033], drain_sequence[1]));
+      expect_taken(completion_of(4'd1, list_handle[1035], drain_sequence[2]));
+      expect_taken(completion_of(4'd1, list_handle[1036], drain_sequence[3]));
+      expect_taken(completion_of(4'd1, list_handle[1038], drain_sequence[4]));
+      expect_taken(completion_of(4'd1, list_handle[1039], drain_sequence[5]));
+      expect_taken(completion_of(4'd1, list_handle[1041], drain_sequence[6]));
+      expect_taken(completion_of(4'd1, list_handle[1042], drain_sequence[7]));
+      for (index = 8; index < 12; index = index + 1)
+        expect_taken(completion_of(4'd1, list_handle[1034 + 3 * (index - 8)], drain_sequence[index]));
+      expect_taken(completion_of(4'd1, list_handle[1030], drain_sequence[12]));
+      expect_taken(completion_of(4'd1, list_handle[1044], drain_sequence[13]));
+      expect_taken(completion_of(4'd1, other_handle, drain_sequence[14]));
+      if (!found)
+        expect_taken(completion_of(4'd2, handle, searcher));
+      check(expected_missing == 0, {label, ": appended posts taken in post order"});
+      for (index = 1030; index < 1045; index = index + 1)
+        list_live[index] = 1'b0;
+      check_state;
+    end
+  endtask
+
+  // A post that the searching header can take waits. Kinds 0 to 3 cover the
+  // header with the key, any source, any tag or both, and the search finds
+  // nothing. In kind 4 the search finds the last entry, and a post that the
+  // header cannot take waits behind the covering one.
+  task covering_post_case(input integer kind);
+    reg [31:0] searched_tag;
+    reg [23:0] searcher;
+    reg [23:0] covering;
+    reg [23:0] behind;
+    reg [23:0] first_sequence;
+    reg [23:0] second_sequence;
+    string label;
+    integer searching;
+    begin
+      case (kind)
+        0: label = "post with the searching header's key";
+        1: label = "any-source post";
+        2: label = "any-tag post";
+        3: label = "post with both wildcards";
+        default: label = "covering post and a post behind it";
+      endcase
+      plain_list(1032, LONE_TAG);
+      lone_setup(1032);
+      searched_tag = kind == 4 ? LONE_TAG + 1031 : LONE_TAG + 32'h7FFF;
+
+      searcher = next_sequence;
+      search_word = kind == 4 ? completion_of(4'd1, list_handle[1031], searcher) : 64'd0;
+      send_header(lone_context, 24'h000001, searched_tag, first_sequence);
+      list_live[1031] = kind != 4;
+      push_wait(20);
+      case (kind)
+        0: send_post(lone_context, 24'h000001, searched_tag, 1'b0, 1'b0, covering);
+        1: send_post(lone_context, 24'h000007, searched_tag, 1'b1, 1'b0, covering);
+        2: send_post(lone_context, 24'h000001, LONE_TAG + 32'h6000, 1'b0, 1'b1, covering);
+        3: send_post(lone_context, 24'h000007, LONE_TAG + 32'h6000, 1'b1, 1'b1, covering);
+        default: begin
+          send_post(lone_context, 24'h000001, searched_tag, 1'b1, 1'b0, covering);
+          send_post(lone_context, 24'h000005, searched_tag, 1'b0, 1'b0, behind);
+        end
+      endcase
+      watch_next_header;
+      hit(lone_context, 5);
+      list_live[5] = 1'b0;
+      wait_watched;
+
+      searching = kind == 4 ? search_take_order < 0 : pulse_count[2] == 0;
+      $display("  %0s: %0d entries posted while the search runs", label, posted_count);
+      check(searching && watch_take_order >= 0 && posted_count == 1031,
+            {label, ": waits during the search"});
+      wait_idle;
+      expected_missing = 0;
+      if (kind == 4) begin
+        send_header(lone_context, 24'h000005, searched_tag, first_sequence);
+        send_header(lone_context, 24'h000005, searched_tag, second_sequence);
+        wait_idle;
+        expect_taken(search_word);
+        expect_taken(completion_of(4'd1, covering, first_sequence));
+        expect_taken(completion_of(4'd1, behind, second_sequence));
+        check(expected_missing == 0, {label, ": both appended after the search, in post order"});
+      end else begin
+        expect_taken(completion_of(4'd2, covering, searcher));
+        check(expected_missing == 0 && unexpected_count == 0, {label, ": takes the searching header"});
+      end
+      check_state;
+    end
+  endtask
+
+  // Posts during a cancel search wait. The first one reuses the cancelled
+  // handle, which was freed by a window hit or never posted.
+  task cancel_search_case(input integer reuse, input integer spacing);
+    reg [23:0] cancelled;
+    reg [23:0] fresh;
+    reg [23:0] first_sequence;
+    reg [23:0] second_sequence;
+    string label;
+    begin
+      label = $sformatf("cancel search, post %0d cycles behind it reusing %0s", spacing,
+                        reuse ? "a taken receive's handle" : "a handle never posted");
+      plain_list(1032, LONE_TAG);
+      lone_setup(1032);
+      if (reuse) begin
+        hit(lone_context, 2);
+        list_live[2] = 1'b0;
+        wait_idle;
+        cycles(32);
+        cancelled = list_handle[2];
+      end else begin
+        cancelled = next_handle + 24'd500;
+      end
+      search_word = completion_of(4'd4, cancelled, 24'd0);
+      search_take_order = -1;
+
+      send_cancel(lone_context, cancelled);
+      push_wait(spacing);
+      push(3'd2, post_record(lone_context, 24'h000001, LONE_TAG + 32'h6000, cancelled, 1'b0, 1'b0));
+      send_post(lone_context, 24'h000001, LONE_TAG + 32'h6001, 1'b0, 1'b0, fresh);
+      watch_next_header;
+      hit(lone_context, 6);
+      list_live[6] = 1'b0;
+      wait_watched;
+
+      $display("  %0s: %0d entries posted while the search runs", label, posted_count);
+      check(search_take_order < 0 && watch_take_order >= 0 && posted_count == (reuse ? 1030 : 1031),
+            {label, ": posts wait during the search"});
+      wait_idle;
+      send_header(lone_context, 24'h000001, LONE_TAG + 32'h6000, first_sequence);
+      send_header(lone_context, 24'h000001, LONE_TAG + 32'h6001, second_sequence);
+      wait_idle;
+      expected_missing = 0;
+      expect_taken(search_word);
+      expect_taken(completion_of(4'd1, cancelled, first_sequence));
+      expect_taken(completion_of(4'd1, fresh, second_sequence));
+      check(expected_missing == 0 && taken_cycle(completion_of(4'd3, cancelled, 24'd0)) < 0,
+            {label, ": the cancel misses and the post with its handle stays"});
+      check_state;
+    end
+  endtask
+
+  // Window hits free slots during a search of 1,000 entries. Variant 0 sends
+  // the header of entry 39 right behind eight hits, variant 1 once the window
+  // is full again, and variant 2 sends the header of entry 32 right behind a
+  // hit on entry 1.
+  task landing_case(input integer variant);
+    integer index;
+    integer start;
+    integer hits;
+    integer full_cycle;
+    integer searching;
+    integer target;
+    string label;
+    begin
+      label = variant == 0 ? "header of entry 39 behind eight hits"
+              : variant == 1 ? "header of entry 39 once the window is full" : "header of entry 32 behind one hit";
+      plain_list(1032, LONE_TAG);
+      lone_setup(1032);
+      search_word = completion_of(4'd1, list_handle[1031], next_sequence);
+      hit(lone_context, 1031);
+      list_live[1031] = 1'b0;
+      push_wait(20);
+      hits = variant == 2 ? 1 : 8;
+      for (index = 0; index < hits; index = index + 1) begin
+        hit(lone_context, variant == 2 ? 1 : index);
+        list_live[variant == 2 ? 1 : index] = 1'b0;
+      end
+      target = variant == 2 ? 32 : 39;
+      if (variant != 1) begin
+        watch_next_header;
+        hit(lone_context, target);
+        list_live[target] = 1'b0;
+        hits = hits + 1;
+      end
+      wait_sent;
+
+      start = cycle;
+      while (search_take_order < 0 && cycle - start < WATCHDOG_CYCLES
+             && !(taken >= hits && $countones(window_valid) == 32))
+        @(negedge clk);
+      searching = search_take_order < 0;
+      full_cycle = cycle;
+      $display("  %0s: window full again %0d cycles after the last event was accepted", label, cycle - start);
+      check(searching && $countones(window_valid) == 32, {label, ": window full again during the search"});
+
+      if (variant == 1) begin
+        watch_next_header;
+        hit(lone_context, target);
+        list_live[target] = 1'b0;
+      end
+      wait_idle;
+      $display("  %0s: completion valid %0d cycles after it was accepted", label,
+               watch_valid_cycle - watch_accept_cycle);
+      check(watch_take_order >= 0 && search_take_order > watch_take_order,
+            {label, ": completes before the search"});
+      if (variant == 1)
+        check(watch_valid_cycle - watch_accept_cycle <= LATENCY_BOUND, {label, ": within the latency bound"});
+      check_state;
+    end
+  endtask
+
+  // A second header misses the window while entries land: entry 36, which
+  // may be landing, the first of a run of one key from entry 40, entry 700,
+  // or nothing. Headers of that key then take the run in post order.
+  task joining_miss_case(input integer target, input integer spacing);
+    reg [23:0] joiner;
+    reg [23:0] handle;
+    reg [23:0] run_sequence [0:7];
+    integer index;
+    integer first;
+    string label;
+    begin
+      label = $sformatf("second miss %0d cycles behind the hits, %0s", spacing,
+                        target == 0 ? "entry 36" : target == 1 ? "first entry of a run" :
+                        target == 2 ? "entry 700" : "found nowhere");
+      plain_list(1100, LONE_TAG);
+      for (index = 40; index < 104; index = index + 1)
+        list_tag[index] = LONE_TAG + 32'h5000;
+      lone_setup(1100);
+      search_word = completion_of(4'd1, list_handle[1099], next_sequence);
+      hit(lone_context, 1099);
+      list_live[1099] = 1'b0;
+      push_wait(20);
+      for (index = 0; index < 8; index = index + 1) begin
+        hit(lone_context, index);
+        list_live[index] = 1'b0;
+      end
+      push_wait(spacing);
+      joiner = next_sequence;
+      case (target)
+        0: hit(lone_context, 36);
+        1: hit(lone_context, 40);
+        2: hit(lone_context, 700);
+        default: send_header(lone_context, 24'h000001, LONE_TAG + 32'h7FFE, handle);
+      endcase
+      wait_idle;
+
+      expected_missing = 0;
+      expect_taken(search_word);
+      case (target)
+        0: expect_taken(completion_of(4'd1, list_handle[36], joiner));
+        1: expect_taken(completion_of(4'd1, list_handle[40], joiner));
+        2: expect_taken(completion_of(4'd1, list_handle[700], joiner));
+        default: begin
+          settle;
+          check(unexpected_count == 1, {label, ": stored"});
+          send_post(lone_context, 24'h000001, LONE_TAG + 32'h7FFE, 1'b0, 1'b0, handle);
+          wait_idle;
+          expect_taken(completion_of(4'd2, handle, joiner));
+        end
+      endcase
+      if (target != 3)
+        list_live[target == 0 ? 36 : target == 1 ? 40 : 700] = 1'b0;
+      check(expected_missing == 0, {label, ": result of the second header"});
+
+      first = target == 1 ? 41 : 40;
+      for (index = 0; index < 8; index = index + 1)
+        send_header(lone_context, 24'h000001, LONE_TAG + 32'h5000, run_sequence[index]);
+      wait_idle;
+      expected_missing = 0;
+      for (index = 0; index < 8; index = index + 1) begin
+        expect_taken(completion_of(4'd1, list_handle[first + index], run_sequence[index]));
+        list_live[first + index] = 1'b0;
+      end
+      check(expected_missing == 0, {label, ": run of one key taken in post order"});
+      check_state;
+    end
+  endtask
+
+  // A search for nothing walks 24 RAM entries and passes the tail while
+  // posts of one key are appended and window hits free slots, one event
+  // every spacing + 1 cycles from lead cycles after the header. The leads
+  // bring the walker to the tail before, during and after the first posts.
+  task passing_tail_case(input integer lead, input integer spacing);
+    reg [23:0] searcher;
+    reg [23:0] handle;
+    reg [23:0] run_sequence [0:15];
+    integer index;
+    integer start;
+    string label;
+    begin
+      label = $sformatf("search passing the tail, %0d cycles behind it, events %0d cycles apart",
+                        lead, spacing + 1);
+      plain_list(72, LONE_TAG);
+      for (index = 56; index < 72; index = index + 1)
+        list_tag[index] = LONE_TAG + 32'h4000;
+      lone_setup(56);
+      searcher = next_sequence;
+      send_header(lone_context, 24'h000001, LONE_TAG + 32'h7FFD, handle);
+      push_wait(lead);
+      for (index = 0; index < 16; index = index + 1) begin
+        push_wait(spacing);
+        post_list(lone_context, 56 + index, 1);
+        if (index % 2 == 1) begin
+          push_wait(spacing);
+          hit(lone_context, index / 2);
+          list_live[index / 2] = 1'b0;
+        end
+      end
+      wait_idle;
+      settle;
+      check(unexpected_count == 1, {label, ": searching header stored"});
+      start = cycle;
+      while ($countones(window_valid) != 32 && cycle - start < 64)
+        @(negedge clk);
+      check($countones(window_valid) == 32, {label, ": window full after the search"});
+
+      send_post(lone_context, 24'h000001, LONE_TAG + 32'h7FFD, 1'b0, 1'b0, handle);
+      drain_list(lone_context, 56);
+      for (index = 0; index < 16; index = index + 1)
+        send_header(lone_context, 24'h000001, LONE_TAG + 32'h4000, run_sequence[index]);
+      wait_idle;
+      expected_missing = 0;
+      expect_taken(completion_of(4'd2, handle, searcher));
+      for (index = 0; index < 16; index = index + 1) begin
+        expect_taken(completion_of(4'd1, list_handle[56 + index], run_sequence[index]));
+        list_live[56 + index] = 1'b0;
+      end
+      check(expected_missing == 0, {label, ": posts taken in post order, the header by its post"});
+      check_state;
+    end
+  endtask
+
+  task test_lone_search;
+    integer index;
+    begin
+      start_test("lone_search");
+      passing_posts_case(1);
+      passing_posts_case(0);
+      for (index = 0; index < 5; index = index + 1)
+        covering_post_case(index);
+      cancel_search_case(1, 0);
+      cancel_search_case(1, 20);
+      cancel_search_case(0, 20);
+      for (index = 0; index < 3; index = index + 1)
+        landing_case(index);
+      for (index = 0; index < 8; index = index + 1)
+        joining_miss_case(index % 4, index < 4 ? 0 : 6);
+      for (index = 0; index < 24; index = index + 1)
+        passing_tail_case(index < 8 ? 0 : index < 16 ? 10 : 22, index % 8);
+      finish_test;
+    end
+  endtask
+
   // a header stored after a short search, and a post with its key at every spacing
 
   task test_store_race;
@@ -3853,7 +4340,7 @@ module tb_engine;
             || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_3"
             || name == "rate_lead_4" || name == "rate_lead_5" || name == "rate_lead_6"
             || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
-            || name == "overflow_batch_posts";
+            || name == "overflow_batch_posts" || name == "lone_search";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -3968,6 +4455,7 @@ module tb_engine;
     if (selected("resume_waits_in_overflow")) test_resume_waits_in_overflow;
     if (selected("overflow_batch_posts")) test_overflow_batch_posts;
     if (selected("post_burst_latency")) test_post_burst_latency;
+    if (selected("lone_search")) test_lone_search;
     if (selected("spill_r6")) test_spill_r6;
     if (selected("spill_r7")) test_spill_r7;
     if (selected("spill_s5")) test_spill_s5;
