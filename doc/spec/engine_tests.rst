@@ -228,9 +228,23 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                below 1,024, and the post that takes it leaves the ring empty.
    post_burst_latency          a full window with 8 entries in RAM, then 1, 2, 4, 8 or 16 posts back to     R8
                                back and a window hit right behind them. Also a window of 8 entries with
-                               500 in RAM, which refill is filling again after a deep search, then a
-                               header that matches nothing and a window hit right behind it. Every hit
-                               must complete within the latency bound.
+                               499 in RAM, which refill is filling again after two deep searches that
+                               held it while 24 window hits passed, then a header that matches nothing
+                               and a window hit right behind it. Every hit must complete within the
+                               latency bound.
+   lone_search                 deep and cancel searches of 1,000 RAM entries that walk alone. Posts that    E2, R8
+                               the searching header cannot take, with wildcards and in another context,
+                               must be counted in ``posted_count`` while the search runs, a window hit
+                               behind 14 of them must complete within 64 cycles, and headers then take
+                               the posts in post order. A post that the header can take (its key, either
+                               wildcard or both) must wait and take the stored header, and every post
+                               waits behind a cancel search, including one that reuses the cancelled
+                               handle. After eight window hits the window must be full again before the
+                               search ends, and the header of entry 39, or of entry 32 behind one hit,
+                               must complete before it. A second miss that joins while entries land, and
+                               a search for nothing that passes the tail of 24 RAM entries while 16
+                               posts of one key are appended and 8 hits free slots, must give the
+                               reference's results, and the posts must be taken in post order.
    replay                      every ``.evt`` file under ``tests/cases``, once for each engine              models
    rate_alternating            post then header in one context at full input rate                           R11
    rate_same_key               same-key headers against receives posted first                               R11
@@ -247,7 +261,9 @@ Latency bound
 
 A header whose receive is in the window must not wait for a search or scan ahead of it. The tests measure from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high. A lone window hit on an idle engine must take at most 6 cycles, and a window hit behind a waiting event at most 11, both from the match engine's Latency section (the six cycles of an idle engine plus the iteration that takes the waiting event into the slow-path queue). The same bound of 11 applies to a header whose receive became one of the first 32 live entries while a deep search runs, once the header that freed the place has completed. Every search and scan in these tests takes hundreds of cycles, so an engine that waits for one fails clearly.
 
-A burst of posts can hold up a first-window header too. While the RAM list is not empty, the loop appends one post per iteration and a post with no place left in its batch stops, together with the hit behind it. A header that misses also stops while the window has room and refill is bringing the RAM head in, so a hit right behind it waits until the window is full again. post_burst_latency holds both cases to the bound of 11 cycles. It checks that the window is full with 8 entries in RAM before each burst, and that refill is still filling the window when the miss is accepted, because otherwise the case would not time what it claims. The present engine misses the bound behind four or more posts and behind the miss.
+A burst of posts can hold up a first-window header too. While the RAM list is not empty, the loop appends one post per iteration and a post with no place left in its batch stops, together with the hit behind it. A header that misses also stops while the window has room and refill is bringing the RAM head in, so a hit right behind it waits until the window is full again. post_burst_latency holds both cases to the bound of 11 cycles. It checks that the window is full with 8 entries in RAM before each burst, and that refill is still filling the window when the miss is accepted, because otherwise the case would not time what it claims. A lone search lands the entries it passes, so the set-up sends a second miss, for the RAM head, right behind the search that takes the last entry. Refill is then held while the 24 hits pass, and the second search ends at its first entry with the window at 8 entries. The present engine misses the bound behind four or more posts and behind the miss (38 cycles).
+
+In lone_search a header whose receive lands during a lone search is held only to completing before the search, as in refill_during_search, and to the bound of 11 once the window is full again. The engine gives 17 and 18 cycles for the first and 6 for the second.
 
 In slow_path_room the four timed hits sit in one stream, so the testbench records them together and applies the same checks at the end. Each follows a pause of 360 to 600 cycles, long enough for the loop to defer every event ahead of it, because a hit that arrives behind a backlog in the event queue waits for the backlog, whatever the slow path does.
 
