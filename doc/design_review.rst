@@ -199,7 +199,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Several joins per commit, a resume that passes when it cannot change order, exact near-full and could-overflow conditions
      - ``test-engine`` waiting_latency, r8_latency, resume_waits_in_overflow, pass_near_unexpected_full and pass_near_posted_full; ``test-top`` scenario searchwait
-     - open for five misses (22 cycles, one deferral per iteration); behind one waiting event, a resume, overflow and near-full lists the present engine meets the bound or stops as the sequential rules need, and searchwait passes at the pins (README known issue 5)
+     - open for five misses (18 cycles, one deferral per iteration); behind one waiting event, a resume, overflow and near-full lists the present engine meets the bound or stops as the sequential rules need, and searchwait passes at the pins (README known issue 5)
    * - E11
      - Same review: an entry lost to an unread double-bit error still counts toward the full check, so 2,047 good entries and one lost one reject a post that the reference accepts
      - low

@@ -99,7 +99,7 @@ The latency rule of the top-level testbench leaves out every header that a searc
 
 ``+only=NAME`` runs one case of searchwait after the same set-up. ``+plant=limit`` lowers the limit of the marked headers to 150 ns, below the idle latency. ``test-top`` runs the miss case of searchwait with it and ``run-top-long`` runs longsearch with it, and both runs must fail. ``run-top-long`` also runs longsearch with ``+plant=rate``, a target of 80 M matches/s per engine, which must fail. The unit model serves one event of an engine at a time and holds the engine for a whole search, so ``test-top-self`` requires searchwait and refillsearch to fail on it.
 
-The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, window hits commit past them, and refill is held while a miss or cancel waits or searches. The scenarios give the following results on it (7dfcc2c, and the same on 7de085c), searchwait and refillsearch in Icarus and longsearch in Verilator.
+The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, and window hits commit past them. While a deep or cancel search is the only walker, entries that its walk has passed land in the window, and posts that a searching header cannot take are appended at once. The searchwait rows are from 7dfcc2c, refillsearch from e62d082 in Icarus and longsearch from e62d082 in Verilator.
 
 .. table:: Worst marked header on the present engine
 
@@ -116,21 +116,21 @@ The engine defers misses, scanning posts, cancels that miss the window and resum
                            resume              292.5 ns           pass
                            resume-behind-miss  279.5 ns           pass
    refillsearch            window-hit          253.7 ns           pass
-                           new-32nd-entry      22,327.0 ns        fail
-   longsearch              rated-load          18,399.0 ns        fail
+                           new-32nd-entry      373.7 ns           pass
+   longsearch              rated-load          314.3 ns           pass
    ======================  ==================  =================  ==========
 
-Before the slow-path queue, five of the searchwait cases failed, with 1,480.5 to 3,380.5 ns. In longsearch every engine takes its 512 matches at 8.00 M matches/s over the run, but engine 3 sends no match completion for 18.3 us while its search runs. The posts behind the search have no window hit queued behind them, so they stop instead of being deferred, and the headers behind them wait with them. The other engines reach 493.8 to 513.7 ns while engine 3 releases the completions it held back.
+While refill was held for every waiting miss (up to 0ec0c34), new-32nd-entry took 22,327.0 ns and longsearch failed with 18,399.0 ns, because engine 3 took no event for 18.3 us while its search ran and the other engines then reached 493.8 to 513.7 ns. Now every engine keeps its rate, and the search itself takes about 65 us under the load, because the walk stops to land entries.
 
-.. table:: longsearch per engine on the present engine
+.. table:: longsearch per engine on e62d082
 
    ======  ==========  ====================  ==============  ============
    Engine  Matches     Rate                  Longest pause   Worst header
    ======  ==========  ====================  ==============  ============
-   0       512         8.00 M matches/s      200.0 ns        500.4 ns
-   1       512         8.00 M matches/s      193.3 ns        513.7 ns
-   2       512         8.00 M matches/s      200.0 ns        493.8 ns
-   3       512         8.00 M matches/s      18,253.3 ns     18,399.0 ns
+   0       512         8.00 M matches/s      153.3 ns        293.6 ns
+   1       512         8.00 M matches/s      173.3 ns        313.4 ns
+   2       512         8.00 M matches/s      180.0 ns        314.3 ns
+   3       512         8.00 M matches/s      146.7 ns        287.7 ns
    ======  ==========  ====================  ==============  ============
 
-refillsearch is a listed miss of ``test-top``, and longsearch fails in ``run-top-long``.
+Both refillsearch and longsearch pass. A header whose receive becomes one of the first 32 live entries while a second miss or cancel waits still waits for the searches, and no scenario covers that at the pins.
