@@ -312,7 +312,7 @@ Landing during a lone search
 
 While the search unit walks the RAM list for a deep search or a cancel search and no other header or cancel waits in the slow-path queue, the walker is a lone walker. Every entry that its walk has passed was compared with its key or handle and did not match, and the passed entries are always the first entries of the RAM list, so they may land in the window as refill would land them. The search unit counts the passed entries that are still in the list and keeps the next pointer of the last one. A landing happens in one of two ways:
 
-* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if the window's top two slots were empty in the cycle before and the landing rules of refill allow it. The window takes one entry per cycle, so that registered flag still leaves a free slot, and the window's 32-input room test stays off the list's removal path. The walk goes on without a pause.
+* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if a flag registered in the cycle before shows room and the landing rules of refill allow it. The flag is set when the window had room and took no entry on that edge, or had its top two slots empty, because the window takes one entry per cycle at most. So the window's 32-input room test stays off the list's removal path. A first form set the flag from the top two slots alone, and a single slot freed by a hit then waited for a stop of the walk, which took scenario refillsearch from 373.7 to 420.4 ns. The walk goes on without a pause.
 * Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row, at least four slots are free (slot 28 is empty, since compaction moves holes to the top), or 32 cycles have passed since the last stop. A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. In scenario longsearch the 1,968-entry search took about 65 us under the rated load instead of 22 us. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
 
 An append waits while the walk holds the list's tail item in its taken or judged stage, because that item's next pointer was read before the append writes it, and a hit on it would unlink the list with the stale pointer. The list's own hold on the tail ends when the item leaves its buffer, which was enough while nothing was appended during a walk. When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.

@@ -1341,7 +1341,8 @@ module tm_engine #(
             arrival_valid <= queue_fill;
             // compaction moves holes to the top, so slot 28 empty means four free
             land_wanted <= queued_miss || !window_valid[28];
-            room_two <= !window_valid[31] && !window_valid[30];
+            // room in the next cycle, without its AND of 32 valid bits
+            room_two <= (room && !window_insert) || (!window_valid[31] && !window_valid[30]);
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;

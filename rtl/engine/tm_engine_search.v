@@ -274,8 +274,9 @@ module tm_engine_search #(
 
     // The RAM head that the only walker passes lands straight from the
     // judged stage while the window has room. Room here comes from a flag
-    // registered a cycle ago with two slots free, because the window takes
-    // one entry per cycle, and the 32-way AND stays off the list's removal.
+    // registered a cycle ago, set when the window had room and took no entry
+    // or had its top two slots empty, so the 32-way AND stays off the list's
+    // removal.
     wire judged_land = judged_pass && !walk_stall && kept == 12'd0 && !previous_valid && lone_walk && room_two
                        && landing_phase && !window_insert_loop && !search_append_window
                        && !judged_pointer_double && !(list_append && list_count <= 12'd1);

@@ -604,7 +604,7 @@ Info: 2.88 ns logic, 9.33 ns routing
 
 The placement of seed 2 is `run28-seed2.png` (the whole die, with the engine in the upper-left quarter). These runs were made by hand with the command of `make ooc-engine` plus `--placer heap --pre-place` and the region script, which is not committed, because the full-device regions are larger than a quarter.
 
-Runs 29 to 31 time the lone-search landing and the posts that pass a searching header (doc/spec/engine.rst, Landing during a lone search), with the command of `make ooc-engine`. The first form (3db11e5) gave 73.91, 72.16, 71.65 and 72.73 MHz, about 5 MHz under run 26 on average, and seeds 1 and 3 ended at the walker's `cursor_valid`: a resumed walk subtracted the passed entries from the list's next count, which already carries the search's removal decode, so a 12-bit subtraction sat behind it. A resume never meets an append, a removal or a truncation, so it now takes the count register (cc2450a), and the engine testbench checks that rule in every test. The second form gave 66.53, 79.29, 70.59 and 71.28 MHz. Seed 3 then ran from a window slot's valid flop through the 32-input room test into the landing from the judged stage, the removal and again the list's count and `cursor_valid` (14.17 ns). The judged landing now takes a flag registered a cycle earlier with the window's top two slots empty, which still leaves a free slot because the window takes one entry per cycle (e62d082).
+Runs 29 to 31 time the lone-search landing and the posts that pass a searching header (doc/spec/engine.rst, Landing during a lone search), with the command of `make ooc-engine`. The first form (3db11e5) gave 73.91, 72.16, 71.65 and 72.73 MHz, about 5 MHz under run 26 on average, and seeds 1 and 3 ended at the walker's `cursor_valid`: a resumed walk subtracted the passed entries from the list's next count, which already carries the search's removal decode, so a 12-bit subtraction sat behind it. A resume never meets an append, a removal or a truncation, so it now takes the count register (cc2450a), and the engine testbench checks that rule in every test. The second form gave 66.53, 79.29, 70.59 and 71.28 MHz. Seed 3 then ran from a window slot's valid flop through the 32-input room test into the landing from the judged stage, the removal and again the list's count and `cursor_valid` (14.17 ns). The judged landing now takes a flag registered a cycle earlier with the window's top two slots empty, which still leaves a free slot because the window takes one entry per cycle (e62d082). That flag missed a single freed slot and cost refillsearch at the pins 47 ns, so the final form also sets it when the window had room and took no entry on that edge (run 32).
 
 | Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Logic cells |
 |---|---|---|---|---|---|---|---|
