@@ -164,6 +164,8 @@ module tm_engine_search #(
     wire         slow_pop;
     wire [9:0]   slow_stored;
     reg  [9:0]   slow_walkers;
+    // slow_walkers == 0, kept as a flag of its own for the landing paths
+    reg          walkers_none;
     reg  [9:0]   slow_posts;
 
     // Search walk: a taken item, then the item with its compare result
@@ -224,7 +226,7 @@ module tm_engine_search #(
     // a miss of the batch sees it or stops, and never while a miss or cancel
     // waits behind it, because their searches read the RAM list alone. The
     // test uses registers only and keeps the commit decode out of it.
-    wire result_to_window = ram_empty && room && slow_walkers == 10'd0 && !second_pending
+    wire result_to_window = ram_empty && room && walkers_none && !second_pending
                             && (phase == IDLE || phase == C0 || phase == C1);
     wire result_go = in_result && (result_side ? !side_valid && !lost_valid
                                   : result_store ? !insert_pending
@@ -240,7 +242,7 @@ module tm_engine_search #(
     // Entries that the search of the only walker has passed are not its own,
     // so those may land while it walks.
     wire in_land = search_state == SEARCH_LAND;
-    assign lone_walk = slow_walkers == 10'd0 && (search_kind == DEEP || search_kind == CANCEL_SEARCH)
+    assign lone_walk = walkers_none && (search_kind == DEEP || search_kind == CANCEL_SEARCH)
                        && (search_state == SEARCH_FLUSH || search_state == SEARCH_DRAIN
                            || search_state == SEARCH_START || walking || in_land
                            || search_state == SEARCH_RESUME);
@@ -250,7 +252,7 @@ module tm_engine_search #(
     assign lone_next = slow_walkers == 10'd1 && search_state == SEARCH_IDLE;
     assign tail_in_walk = walking && ((taken_valid && taken_last) || (judged_valid && judged_last));
 
-    assign refill_owner = slow_walkers == 10'd0
+    assign refill_owner = walkers_none
                           && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN
                               || search_state == SEARCH_LOOKUP || search_state == SEARCH_READ
                               || search_state == SEARCH_DECIDE
@@ -373,6 +375,9 @@ module tm_engine_search #(
     assign slow_pop = search_state == SEARCH_IDLE && slow_valid && slow_head_seen && !insert_pending;
     wire [1:0] slow_kind = slow_head[1:0];
 
+    wire [9:0]   walkers_next = slow_walkers + {9'd0, slow_push && !slow_direct && decided_launch_walker}
+                                - {9'd0, slow_pop && (slow_kind == HEADER || slow_kind == CANCEL)};
+
     // event taken by the search unit
     wire         take = slow_pop || slow_direct;
     wire [1:0]   take_kind = slow_direct ? ending_kind : slow_kind;
@@ -386,6 +391,7 @@ module tm_engine_search #(
             search_state <= SEARCH_IDLE;
             search_kind <= DEEP;
             slow_walkers <= 10'd0;
+            walkers_none <= 1'b1;
             slow_head_seen <= 1'b0;
             slow_posts <= 10'd0;
             posts_near_full <= 1'b0;
@@ -409,8 +415,8 @@ module tm_engine_search #(
                 side_valid <= 1'b1;
 
             // slow-path queue
-            slow_walkers <= slow_walkers + {9'd0, slow_push && !slow_direct && decided_launch_walker}
-                            - {9'd0, slow_pop && (slow_kind == HEADER || slow_kind == CANCEL)};
+            slow_walkers <= walkers_next;
+            walkers_none <= walkers_next == 10'd0;
             slow_posts <= slow_posts + {9'd0, slow_push && !slow_direct && ending_kind == POST}
                           - {9'd0, slow_pop && slow_kind == POST};
             // Waiting posts count as posted, because a hit that passes them must

@@ -397,6 +397,10 @@ module tb_engine;
   integer resume_errors = 0;
   integer resume_starts = 0;
   always @(posedge clk)
+    if (!rst && engine.search.walkers_none !== (engine.search.slow_walkers == 10'd0))
+      resume_errors = resume_errors + 1;
+
+  always @(posedge clk)
     if (!rst && engine.posted_list.walk_start && engine.posted_list.walk_resume) begin
       resume_starts = resume_starts + 1;
       if (engine.posted_list.append_fire || engine.posted_list.remove_valid || engine.posted_list.truncate_valid)
@@ -979,7 +983,7 @@ module tb_engine;
     begin
       check_state;
       check(row_errors == 0, "match rows equal the window compare at every C0");
-      check(resume_errors == 0, "no list change in the start cycle of a resumed walk");
+      check(resume_errors == 0, "no list change in the start cycle of a resumed walk, and the walker flag equals its count");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
 `ifdef ENGINETB_SHIFTING_WINDOW
