@@ -37,39 +37,39 @@ Figures name the commit of the run record or the result that produced them. Ever
 |---|---|---|---|
 | Assignments equal a sequential matcher | engine testbench, 26,668 checks on all four engines in Icarus and 84,778 in Verilator, every completion equal to the reference, with the slow-path queue's cases, posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 77 scenario and case runs passing, refillsearch listed; at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 28b83a5, `make run-engine-spill` at 1f0087a, `make run-top-long` at 5d974f5 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290, and again on 1ee962a (`model: 41 passed, 0 failed`) | met, with the order noted |
-| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4), all the same on e62d082 as on 3780330 | `make rate-engine` at e62d082, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
-| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 327.0 ns; a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before e62d082) | `make run-top-long` at e62d082 (44 passed, 0 failed), runs/top-rate | met |
+| 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4), all the same on ed08d88 as on 3780330 | `make rate-engine` at ed08d88, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
+| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 327.0 ns; a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at RUNTOPLONG, runs/top-rate | met |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 5d974f5, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
-| 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 319.1 ns at worst (scenario searchwait); behind a 2,000-entry search, with its receive becoming the 32nd live entry, 373.7 ns in scenario refillsearch (22.3 us before e62d082); in the engine testbench behind five misses, far behind a waiting post, behind bursts of posts into RAM and right behind the hit that frees a slot during a lone search over the 11-cycle bound | `test-top` scenarios burst16, edge, edgespread, searchwait in `.ci/run` at 28b83a5, refillsearch at e62d082, `make run-top-long` at 5d974f5, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open in the cases of known issue 5 |
-| Engine with queue manager at 120 MHz alone | with the lone-search landing 78.66, 68.53, 83.36 and 77.97 MHz, 17,973 TRELLIS_COMB (run 31, e62d082); present engine with the slow-path queue 80.5, 73.9, 77.2 and 82.5 MHz on seeds 1 to 4, 17,391 TRELLIS_COMB and 46 DP16KD (run 26, 3f9b598); 72.2, 70.5, 83.4 and 84.5 MHz, 17,475 TRELLIS_COMB (run 25, ea5280b); 77.6, 79.5, 74.2 and 77.2 MHz, 17,506 TRELLIS_COMB (run 24, 68b79ed); 75.9 to 78.7 MHz at 47a06a7 (run 21); 74.7 to 78.8 MHz with 18,989 TRELLIS_COMB before the area cuts (run 20, 7de085c); third fixed-slot engine 75.7 to 84.9 MHz, 22,129 TRELLIS_COMB (run 11, 67c3fbf, not merged and no longer in the repository) | `make ooc-engine`, runs/engine-ooc, runs 7 to 31 | not met after three attempts, best 84.93 MHz (known issue 2) |
+| 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 319.1 ns at worst (scenario searchwait); behind a 2,000-entry search, with its receive becoming the 32nd live entry, 373.7 ns in scenario refillsearch (22.3 us before 3db11e5); in the engine testbench behind five misses, far behind a waiting post, behind bursts of posts into RAM and right behind the hit that frees a slot during a lone search over the 11-cycle bound | `test-top` scenarios burst16, edge, edgespread, searchwait in `.ci/run` at 28b83a5, refillsearch at ed08d88, `make run-top-long` at 5d974f5, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open in the cases of known issue 5 |
+| Engine with queue manager at 120 MHz alone | with the lone-search landing 79.27, 74.95, 76.18 and 73.87 MHz, 18,129 TRELLIS_COMB (run 33, ed08d88); present engine with the slow-path queue 80.5, 73.9, 77.2 and 82.5 MHz on seeds 1 to 4, 17,391 TRELLIS_COMB and 46 DP16KD (run 26, 3f9b598); 72.2, 70.5, 83.4 and 84.5 MHz, 17,475 TRELLIS_COMB (run 25, ea5280b); 77.6, 79.5, 74.2 and 77.2 MHz, 17,506 TRELLIS_COMB (run 24, 68b79ed); 75.9 to 78.7 MHz at 47a06a7 (run 21); 74.7 to 78.8 MHz with 18,989 TRELLIS_COMB before the area cuts (run 20, 7de085c); third fixed-slot engine 75.7 to 84.9 MHz, 22,129 TRELLIS_COMB (run 11, 67c3fbf, not merged and no longer in the repository) | `make ooc-engine`, runs/engine-ooc, runs 7 to 33 | not met after three attempts, best 84.93 MHz (known issue 2) |
 | Link receiver and transmitter at 200 MHz alone | 218.9 and 211.5 MHz, seed 1, with the lane windows as delayed turns and the carried CRC term in the receiver | `make ooc-link`, 66d8d33 | met |
 | Dispatcher and arbiter at 120 MHz alone | 148.5 and 133.7 MHz, seed 1, the arbiter with one word from each engine offered to the completion merge (1,774 logic cells) | `make ooc-core`, 66d8d33 | met |
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, 66d8d33 | met |
 | SRAM controller at 167 MHz alone | 194.4 MHz sram, 167.1 MHz core side (target 120), capture 359.7 MHz, with the spill data FIFOs in block RAM and the I/O registers in the I/O cells, as wired in the top level | `make ooc-sram`, 66d8d33; `pins-sram` in `.ci/run` at 83732ab | met |
 | Every clock met in the full device, hold too, on four seeds | seven seeds routed before the spill path; the last, seed 2 of cf2e497: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; with the spill path no seed has routed: without regions (68b79ed, 94.8%) router1 left 20,800 to 55,176 arcs after about 13,300 s, and with a region for each engine (ac55e27, 93.4%) core estimates after placement of 57.7 to 60.1 MHz and router1 left 28,318 to 43,419 arcs after about 10,350 s and was stopped; router2 diverged in both; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh, runs/pnr-tenth, runs/pnr-eleventh | open |
-| Design fits the device | 78,220 of 83,640 logic cells (93.5%) and 200 of 208 EBR after packing at f6d210a, 78,164 at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at f6d210a and 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
+| Design fits the device | 81,116 of 83,640 logic cells (97.0%) and 200 of 208 EBR after packing at ed08d88 (80,304 at 59a082b, the spread of mapping), with the lone-search landing; 78,084 (93.4%) at ac55e27, 78,220 (93.5%) at f6d210a, 78,164 at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at ed08d88, f6d210a and 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
-| Line coverage of 90% | 93.03% (2,455 of 2,639 lines) over the top-level and unit testbenches; the top-level testbench alone 90.86% (2,385 of 2,625), checked by the same target; not run on e62d082 | `make coverage`, runs/coverage, 0ec0c34 | met |
-| Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34; not run on e62d082 | met |
-| CI on a clean clone within 20 minutes | 905,367 checks passed, 0 failed, and 47 failing checks in the 9 listed misses (latency tests of the engine in Icarus and Verilator and scenario refillsearch, known issue 5), 7 min 19 s wall beside four place-and-route runs | `.ci/run` at 4da27db | met, with listed misses |
+| Line coverage of 90% | 93.03% (2,455 of 2,639 lines) over the top-level and unit testbenches; the top-level testbench alone 90.86% (2,385 of 2,625), checked by the same target; not run on ed08d88 | `make coverage`, runs/coverage, 0ec0c34 | met |
+| Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34; not run on ed08d88 | met |
+| CI on a clean clone within 20 minutes | 911,250 checks passed, 0 failed, and 34 failing checks in the 6 listed misses (latency tests of the engine in Icarus and Verilator, known issue 5), 13 min 16 s wall beside an out-of-context run on four seeds and the long Verilator runs | `.ci/run` at ed08d88 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
 
 Each item is a missed target, a failing test or a part not yet built, with its reason.
 
-1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). The filter's zero test is now registered (7dfcc2c) and each engine takes the core reset through a flop of its own (2101c9c), which no routed run has shown yet. rx was held on that run by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crossed the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); 54b5c92 gives that side a reset flop of its own and selects full among compares made from registers, which no routed run has shown yet. None of the seven had the spill path. The eighth runs (runs/pnr-eighth, netlist of 54b5c92, 97% of the logic cells) placed on four seeds with estimates of 42.7 to 47.5 MHz for core, 100.7 to 140.2 for rx, 85.3 to 122.2 for tx and 83.5 to 107.9 MHz for sram, and router1 had 14,472 to 29,648 arcs left on every seed after about 14,900 s of routing, with the count nearly still, so they were stopped without a routed figure. The tenth runs (runs/pnr-tenth, netlist of 68b79ed, 94.8% of the logic cells after the area cuts) placed on four seeds with estimates of 44.0 to 50.3 MHz for core, 128.9 to 159.3 for rx, 137.8 to 156.5 for tx and 96.0 to 114.6 MHz for sram, and router1 had 20,800 to 55,176 arcs left after about 13,300 s, slowing to under 160 arcs a minute, so they too were stopped without a routed figure. Fitting was not enough: the engines' loop nets are too long for the router at this density, and two of the four engines were split by the placer. The eleventh runs (runs/pnr-eleventh, RTL of ac55e27, 93.4%) held each engine to a region of its own (item 10). They placed with core estimates of 57.7 to 60.1 MHz, and router1 had fewer arcs left than the tenth runs on three seeds of four at the same times (43,087 to 56,026 against 41,356 to 81,030 after 7,200 s), but still left 28,318 to 43,419 arcs after about 10,350 s, falling by about 5 a second, and were stopped, so they too give no routed figure. nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 in the seventh, eighth, tenth and eleventh runs (overuse falling to about 27,000, 54,854, 69,412 and 65,265 wires and then rising to over 51,000, 87,800, 116,875 and 121,863) and gave no routed figure, so router1 is kept.
-2. **The engine misses its 120 MHz out-of-context target after three attempts**, and even the 90 MHz core clock. The best figure is 84.93 MHz (runs/engine-ooc, run 11, seed 4), from the third engine with fixed window slots and an age matrix, the plan's loop, which reaches 75.7 to 84.9 MHz on four seeds with 21,301 logic cells. Its worst path, on three seeds, takes an entry of the list stream from the list buffer through the 16 offer compares of the slow-path queue into the offer register, with about four fifths of the delay in routing. That engine was not merged, because four of it do not fit the device (item 3), and the branch that held it is not in this repository any more, so only its run record remains. The first and second fixed-slot engines reached 46.26 MHz (run 8) and 60.0 to 61.1 MHz (run 9). Main keeps the shifting window with the plan's slow-path queue but without the shared stream, so that window hits pass waiting events (item 5). After the area cuts that engine reaches 77.6, 79.5, 74.2 and 77.2 MHz on seeds 1 to 4 with 17,506 logic cells (run 24, 68b79ed), against 74.7 to 78.8 MHz with 18,989 before them (run 20). Every worst path of run 24 has about 10 ns of routing and 2.6 to 3.3 ns of logic, from a window compare's valid flop into the list cursor or the pointer RAM, or from the queue manager's free list into its spill map, because the engine spreads over more than half of the die height. A compare mapping that saved 230 LUT4 per engine cost 6 to 11 MHz on every seed (run 23) and was reverted. With both staying posts of a batch placed from registers (ea5280b) the seeds give 72.2, 70.5, 83.4 and 84.5 MHz (run 25), the same mean, and three of them end at the queue manager's free list through its SEC-DED decode into the job register. 3f9b598 decodes the free list's head into a register of its own, which takes that path off every seed (run 26, 80.5, 73.9, 77.2 and 82.5 MHz, 17,391 logic cells), again with the same mean. Three seeds then end at a window slot's valid flop through the landing and relink logic into the posted list's pointer RAM, and one at the queue manager's job choice, each with about 10 ns of routing. Local fixes now only move the worst path among paths of the same length, Held to one quarter of the die, the engine gives 75.2, 81.9, 82.2 and 71.4 MHz with the same paths and as much routing (run 28), so a smaller spread alone does not help, and 120 MHz would need a loop with fewer live terms. The lone-search landing (e62d082) adds 582 logic cells and gives 78.66, 68.53, 83.36 and 77.97 MHz (run 31), a mean of 77.1 MHz, with every worst path in the queue manager and none in the new logic; two earlier forms of it lost 5 to 6 MHz on the list's count and cursor paths and were changed (runs 29 and 30). The routed device gave the core clock 65.07 to 71.56 MHz before the spill path (item 1).
-3. **The engine is larger than the plan and the field upgrade does not fit** (R13). One engine with its queue manager is 17,391 logic cells and 46 EBR alone (run 26, 3f9b598) against 11,500 to 13,500 cells and 33 EBR planned. Of its 13,873 LUT4 in the synthesis of the whole design (f6d210a), the window with its compare rows on LUT4 trees, the slow-path queue (about 800 LUT4 and 4 EBR) and the spill queue manager with its return groups (3,994 LUT4 alone against 2,500 planned) are the largest parts. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was rejected (design review row T1), because it costs rate and latency when contexts interleave. The whole design packs into 78,220 of 83,640 logic cells (93.5%, f6d210a) and 200 of 208 EBR after the cuts of runs/area, so the field upgrade, a tenth more engine and queue-manager logic or about 7,000 cells, would need about 85,200 and does not fit, and only 8 EBR are left. The third fixed-slot engine was 21,301 cells with the same queue manager, so the plan's loop cannot replace the present one until both shrink.
+1. **The full device misses its clocks.** Seven runs have routed (router1, 7,376 to 14,733 s, runs/pnr-sixth and runs/pnr-seventh), the last on seed 2 of cf2e497 with the rx reset flops locked beside bank 6: core 65.38, rx 91.30 and tx 192.16 MHz against 90, 150 and 150, ctrl and sram passing. Over the seven, core reaches 65.07 to 71.56 MHz, rx 91.30 to 142.57 MHz and tx 139.51 to 192.16 MHz (met on five). The core clock is held by paths inside the engines, each with 2 to 6 ns of logic and 8 to 13 ns of routing across an engine's quarter of the die: a counting-filter block RAM read without its output register into the post decision, the queue manager's count into the posted list's pointer RAM, and the core reset into an engine's decision logic, with the engine's own loop behind them (item 2). The filter's zero test is now registered (7dfcc2c) and each engine takes the core reset through a flop of its own (2101c9c), which no routed run has shown yet. rx was held on that run by the inbound FIFO's write side, which the placer puts in the middle of the die beside the dispatcher that reads its RAM directly, so the path from the rx reset at the bank crossed the die into the FIFO's full and pointer logic (10.95 ns, 9.10 ns routing); 54b5c92 gives that side a reset flop of its own and selects full among compares made from registers, which no routed run has shown yet. None of the seven had the spill path. The eighth runs (runs/pnr-eighth, netlist of 54b5c92, 97% of the logic cells) placed on four seeds with estimates of 42.7 to 47.5 MHz for core, 100.7 to 140.2 for rx, 85.3 to 122.2 for tx and 83.5 to 107.9 MHz for sram, and router1 had 14,472 to 29,648 arcs left on every seed after about 14,900 s of routing, with the count nearly still, so they were stopped without a routed figure. The tenth runs (runs/pnr-tenth, netlist of 68b79ed, 94.8% of the logic cells after the area cuts) placed on four seeds with estimates of 44.0 to 50.3 MHz for core, 128.9 to 159.3 for rx, 137.8 to 156.5 for tx and 96.0 to 114.6 MHz for sram, and router1 had 20,800 to 55,176 arcs left after about 13,300 s, slowing to under 160 arcs a minute, so they too were stopped without a routed figure. Fitting was not enough: the engines' loop nets are too long for the router at this density, and two of the four engines were split by the placer. The eleventh runs (runs/pnr-eleventh, RTL of ac55e27, 93.4%) held each engine to a region of its own (item 10). They placed with core estimates of 57.7 to 60.1 MHz, and router1 had fewer arcs left than the tenth runs on three seeds of four at the same times (43,087 to 56,026 against 41,356 to 81,030 after 7,200 s), but still left 28,318 to 43,419 arcs after about 10,350 s, falling by about 5 a second, and were stopped, so they too give no routed figure. nextpnr-ecp5 reports no hold analysis, so no hold figure exists. router2 diverged on seed 1 in the seventh, eighth, tenth and eleventh runs (overuse falling to about 27,000, 54,854, 69,412 and 65,265 wires and then rising to over 51,000, 87,800, 116,875 and 121,863) and gave no routed figure, so router1 is kept. No full-device run was made with the lone-search landing (ed08d88), which packs into 97.0% of the logic cells, 3.6 points more than the netlist of the eleventh runs, so it is likely to route no better.
+2. **The engine misses its 120 MHz out-of-context target after three attempts**, and even the 90 MHz core clock. The best figure is 84.93 MHz (runs/engine-ooc, run 11, seed 4), from the third engine with fixed window slots and an age matrix, the plan's loop, which reaches 75.7 to 84.9 MHz on four seeds with 21,301 logic cells. Its worst path, on three seeds, takes an entry of the list stream from the list buffer through the 16 offer compares of the slow-path queue into the offer register, with about four fifths of the delay in routing. That engine was not merged, because four of it do not fit the device (item 3), and the branch that held it is not in this repository any more, so only its run record remains. The first and second fixed-slot engines reached 46.26 MHz (run 8) and 60.0 to 61.1 MHz (run 9). Main keeps the shifting window with the plan's slow-path queue but without the shared stream, so that window hits pass waiting events (item 5). After the area cuts that engine reaches 77.6, 79.5, 74.2 and 77.2 MHz on seeds 1 to 4 with 17,506 logic cells (run 24, 68b79ed), against 74.7 to 78.8 MHz with 18,989 before them (run 20). Every worst path of run 24 has about 10 ns of routing and 2.6 to 3.3 ns of logic, from a window compare's valid flop into the list cursor or the pointer RAM, or from the queue manager's free list into its spill map, because the engine spreads over more than half of the die height. A compare mapping that saved 230 LUT4 per engine cost 6 to 11 MHz on every seed (run 23) and was reverted. With both staying posts of a batch placed from registers (ea5280b) the seeds give 72.2, 70.5, 83.4 and 84.5 MHz (run 25), the same mean, and three of them end at the queue manager's free list through its SEC-DED decode into the job register. 3f9b598 decodes the free list's head into a register of its own, which takes that path off every seed (run 26, 80.5, 73.9, 77.2 and 82.5 MHz, 17,391 logic cells), again with the same mean. Three seeds then end at a window slot's valid flop through the landing and relink logic into the posted list's pointer RAM, and one at the queue manager's job choice, each with about 10 ns of routing. Local fixes now only move the worst path among paths of the same length, Held to one quarter of the die, the engine gives 75.2, 81.9, 82.2 and 71.4 MHz with the same paths and as much routing (run 28), so a smaller spread alone does not help, and 120 MHz would need a loop with fewer live terms. The lone-search landing (ed08d88) adds 738 logic cells and gives 79.27, 74.95, 76.18 and 73.87 MHz (run 33), a mean of 76.1 MHz against 78.5 in run 26, within the spread of the seeds. Three worst paths are those of earlier runs and one is the subtraction of a resumed walk's passed entries from the list count, between registers. Four earlier forms of it lost more on the list's count, cursor and pointer paths and were changed (runs 29 to 32). The routed device gave the core clock 65.07 to 71.56 MHz before the spill path (item 1).
+3. **The engine is larger than the plan and the field upgrade does not fit** (R13). One engine with its queue manager is 17,391 logic cells and 46 EBR alone (run 26, 3f9b598) against 11,500 to 13,500 cells and 33 EBR planned. Of its 13,873 LUT4 in the synthesis of the whole design (f6d210a), the window with its compare rows on LUT4 trees, the slow-path queue (about 800 LUT4 and 4 EBR) and the spill queue manager with its return groups (3,994 LUT4 alone against 2,500 planned) are the largest parts. The lone-search landing (ed08d88) adds 738 logic cells per engine alone (run 33), mostly the four compares of the batch posts with the searching header and the full entry in the walk's judged stage, and the whole design then packs into 81,116 logic cells (97.0%). One compare per post on its arrival into the event queue, kept as a flag until the next search starts, would save about three of the four compares, which was not tried. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was rejected (design review row T1), because it costs rate and latency when contexts interleave. The whole design packs into 78,220 of 83,640 logic cells (93.5%, f6d210a) and 200 of 208 EBR after the cuts of runs/area, so the field upgrade, a tenth more engine and queue-manager logic or about 7,000 cells, would need about 85,200 and does not fit, and only 8 EBR are left. With the lone-search landing (81,116 cells at ed08d88) it would need about 88,400. The third fixed-slot engine was 21,301 cells with the same queue manager, so the plan's loop cannot replace the present one until both shrink.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst). Since ea5280b an iteration takes five cycles when a batch puts two posts into the window while at most four entries are posted, and since 3780330 while at most five are. The scenarios burst16, edge and edgespread still pass in CI (28b83a5), but the envelope has not been derived again for that case.
-5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. Since e62d082 entries that the search of the only waiting header or cancel has passed land in the window during its walk, and posts that a searching header cannot take are appended at once while the RAM list holds 16 entries or more (doc/spec/engine.rst, Landing during a lone search), so scenario refillsearch passes at 373.7 ns (22.3 us before) and longsearch of make run-top-long passes with every engine at 8.00 M matches/s and 314.3 ns at worst (review rows E2 and E3). What remains, each a listed miss: a hit behind five misses takes 18 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,500 to 7,700 cycles behind an 8,000-cycle search); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window from 8 entries 38 cycles (post_burst_latency, review row E21). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Refill is still held while a second header or cancel waits, so a header whose receive becomes one of the first 32 live entries then waits for the searches, and so does one behind a walker that waits for a post's scan (review row E23); no scenario measures that at the pins. A header whose entry lands during a lone search takes 14 to 17 cycles right behind the hit that freed the slot, over the engine's bound of 11, although 373.7 ns at the pins. Under a steady stream of window hits the walk of a lone search stops to land entries, so the 1,968-entry search of longsearch took about 65 us instead of 22 us, and misses behind it wait that long. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which offers each streamed entry to every waiting miss, is not built.
+5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 319.1 ns at worst behind every kind of waiting event, and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. Since 3db11e5, in its present form since ed08d88, entries that the search of the only waiting header or cancel has passed land in the window during its walk, and posts that a searching header cannot take are appended at once while the RAM list holds 16 entries or more (doc/spec/engine.rst, Landing during a lone search), so scenario refillsearch passes at 373.7 ns (22.3 us before) and longsearch of make run-top-long passes with every engine at 8.00 M matches/s and 314.3 ns at worst (review rows E2 and E3). What remains, each a listed miss: a hit behind five misses takes 18 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,500 to 7,700 cycles behind an 8,000-cycle search); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window from 8 entries 38 cycles (post_burst_latency, review row E21). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Refill is still held while a second header or cancel waits, so a header whose receive becomes one of the first 32 live entries then waits for the searches, and so does one behind a walker that waits for a post's scan (review row E23); no scenario measures that at the pins. A header whose entry lands during a lone search takes 14 to 17 cycles right behind the hit that freed the slot, over the engine's bound of 11, although 373.7 ns at the pins. Under a steady stream of window hits the walk of a lone search stops to land entries, so the 1,968-entry search of longsearch took about 65 us instead of 22 us, and misses behind it wait that long. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which offers each streamed entry to every waiting miss, is not built.
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 5d974f5, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,369 of 2,614 lines (90.63%, 5d974f5), and with the unit testbenches 93.00%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed (runs/pnr-eighth, runs/pnr-tenth and runs/pnr-eleventh), so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs two scripted cases only. The second fills every window and caught one inverted compare gate, where the first had missed another, so it is no proof that every gate is seen. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
-9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight. The landing during a lone search and the posts that pass a searching header (e62d082) follow the rules of the model's stream pass with one walker, but the slow-path model serves each search in one step and does not contain them, so they rest on the engine testbench (test lone_search) and the review rows E23 to E26.
+9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight. The landing during a lone search and the posts that pass a searching header (ed08d88) follow the rules of the model's stream pass with one walker, but the slow-path model serves each search in one step and does not contain them, so they rest on the engine testbench (test lone_search) and the review rows E23 to E26.
 10. **Engine regions shorten the core paths but have not made the design route.** Since 90adb36 each engine with its queue manager is held to a quarter of the die, grown so that neighbours overlap (doc/floorplan.rst). The analytic placer, which the regions were planned for, stopped in its first legalisation with them, so the static placer is used, whose global placement ignores regions and whose legaliser and annealing keep them. On a placement of seed 1 one block RAM of engine 1 sat one column outside its region, which `flow/check_regions.py` reports, and we have not found why. With the regions every engine stays whole and the core estimate after placement rose from 44.0 to 50.3 MHz to 57.7 to 60.1 MHz, but the sram estimate fell from 96.0 to 114.6 MHz to 83.7 to 86.9 MHz, because the SRAM controller, free, gathers in the middle of the die with the other units (runs/pnr-eleventh). Regions for the SRAM controller and both links met every estimate but core, which fell to 46.7 MHz, and were not kept. One engine alone in a plain quarter routes at 71.4 to 82.2 MHz, the range of the unconstrained engine (runs/engine-ooc, run 28). The rx reset flops are locked to sites rather than held in a region, because a region for them left one flop outside it (runs/pnr-seventh).
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least three tx cycles (20.0 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).

@@ -626,4 +626,24 @@ Info:      setup  0.17  12.00 Source queue_manager.filters.filter[2].counter_ram
 Info: 2.19 ns logic, 9.81 ns routing
 ```
 
-The placement of run 31, seed 2, is `run31-seed2.png`. The whole design was not placed and routed with this change.
+Run 32 (59a082b) sets the judged landing's flag also when the window had room and took no entry, because the flag of run 31 missed a single freed slot, and a header at the pins then waited for a stop of the walk (refillsearch 420.4 ns). It gave 74.07, 72.69, 77.69 and 79.18 MHz with 18,032 logic cells. Seeds 2 and 3 ended at the slow-path walker count, through its 10-bit zero test, the lone walk and the judged landing, into the pointer RAM's write data (13.76 ns, 10.81 of it routing). The zero test is now a flag of its own, set from the count's next value (ed08d88), and the engine testbench checks in every test that it equals the count's zero test. Run 33 times that commit.
+
+Run 33 gives 79.27, 74.95, 76.18 and 73.87 MHz, a mean of 76.1 MHz, with 18,129 logic cells, 738 more than run 26. Seeds 1, 2 and 4 end at paths of earlier runs (the batch kind into the slow-path queue's RAM, the queue manager's spill map, and a window slot's valid flop into the pointer RAM). Seed 3 ends at the walker's `cursor_valid` from the list's count register, through the subtraction of the passed entries for a resumed walk, with 4.03 ns of logic and 9.10 ns of routing. That path starts and ends at registers. It could be cut by keeping the remaining count of a resumed walk in a register of the search unit, which was not tried.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Logic cells |
+|---|---|---|---|---|---|---|---|
+| 32 | 59a082b | 74.07 | 72.69 | 77.69 | 79.18 | 75.9 | 18,032 |
+| 33 | ed08d88 | 79.27 | 74.95 | 76.18 | 73.87 | 76.1 | 18,129 |
+
+```
+run 33, seed 3: ERROR: Max frequency for clock 'clk': 76.18 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source posted_list.count_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  13.13 Source posted_list.cursor_valid_TRELLIS_FF_Q.M
+Info: 4.03 ns logic, 9.10 ns routing
+run 33, seed 4: ERROR: Max frequency for clock 'clk': 73.87 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source window.arrival[19].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.18  13.54 Source posted_list.pointers.slice[1].memory.0.0.DIA5
+Info: 2.54 ns logic, 11.00 ns routing
+```
+
+The lone-search landing thus costs about 2.4 MHz of the mean against run 26, within the spread of its seeds, and 738 logic cells per engine. The placement of run 33, seed 2, is `run33-seed2.png`. The whole design was not placed and routed with these changes. It packs into 81,116 of 83,640 logic cells (97.0%, `test-pack` in CI at ed08d88), against 78,084 (93.4%) at ac55e27.
