@@ -157,7 +157,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A post that matches no waiting header is appended at once behind the recorded tail; searches never stop the engine from taking events
      - ``run-top-long`` scenario longsearch
-     - passed on the present engine in Icarus: every engine keeps 8.00 M matches/s, the longest pause of the searching engine is 146.7 ns and the worst header 314.3 ns, because posts that the searching header cannot take pass it and entries land during its walk; the search itself takes about 65 us. Verilator figure in the README status
+     - passed on the present engine (ed08d88, Icarus and Verilator): every engine keeps 8.00 M matches/s, the longest pause of the searching engine is 146.7 ns and the worst header 314.3 ns, because posts that the searching header cannot take pass it and entries land during its walk; the search itself takes about 65 us
    * - E4
      - Fixed slots, 32 receives for a tag that is never sent fill the window, and every later header of that context deep-searches alone: about 9 M matches/s
      - medium

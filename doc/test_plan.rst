@@ -99,7 +99,7 @@ The latency rule of the top-level testbench leaves out every header that a searc
 
 ``+only=NAME`` runs one case of searchwait after the same set-up. ``+plant=limit`` lowers the limit of the marked headers to 150 ns, below the idle latency. ``test-top`` runs the miss case of searchwait with it and ``run-top-long`` runs longsearch with it, and both runs must fail. ``run-top-long`` also runs longsearch with ``+plant=rate``, a target of 80 M matches/s per engine, which must fail. The unit model serves one event of an engine at a time and holds the engine for a whole search, so ``test-top-self`` requires searchwait and refillsearch to fail on it.
 
-The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, and window hits commit past them. While a deep or cancel search is the only walker, entries that its walk has passed land in the window, and posts that a searching header cannot take are appended at once. The searchwait rows are from 7dfcc2c, refillsearch from e62d082 in Icarus and longsearch from e62d082 in Verilator.
+The engine defers misses, scanning posts, cancels that miss the window and resumes to its slow-path queue, and window hits commit past them. While a deep or cancel search is the only walker, entries that its walk has passed land in the window, and posts that a searching header cannot take are appended at once. The rows are from ed08d88, searchwait and refillsearch in Icarus in CI and longsearch in Verilator.
 
 .. table:: Worst marked header on the present engine
 
@@ -107,14 +107,14 @@ The engine defers misses, scanning posts, cancels that miss the window and resum
    Scenario                Case                Worst              Result
    ======================  ==================  =================  ==========
    searchwait              miss                285.7 ns           pass
-                           two-misses          279.5 ns           pass
+                           two-misses          272.8 ns           pass
                            scan                300.9 ns           pass
                            post-behind-scan    281.0 ns           pass
-                           post-behind-miss    274.1 ns           pass
-                           cancel              293.1 ns           pass
-                           cancel-behind-miss  319.1 ns           pass
+                           post-behind-miss    274.0 ns           pass
+                           cancel              293.0 ns           pass
+                           cancel-behind-miss  312.4 ns           pass
                            resume              292.5 ns           pass
-                           resume-behind-miss  279.5 ns           pass
+                           resume-behind-miss  279.6 ns           pass
    refillsearch            window-hit          253.7 ns           pass
                            new-32nd-entry      373.7 ns           pass
    longsearch              rated-load          314.3 ns           pass
@@ -122,7 +122,7 @@ The engine defers misses, scanning posts, cancels that miss the window and resum
 
 While refill was held for every waiting miss (up to 0ec0c34), new-32nd-entry took 22,327.0 ns and longsearch failed with 18,399.0 ns, because engine 3 took no event for 18.3 us while its search ran and the other engines then reached 493.8 to 513.7 ns. Now every engine keeps its rate, and the search itself takes about 65 us under the load, because the walk stops to land entries.
 
-.. table:: longsearch per engine on e62d082
+.. table:: longsearch per engine on ed08d88
 
    ======  ==========  ====================  ==============  ============
    Engine  Matches     Rate                  Longest pause   Worst header

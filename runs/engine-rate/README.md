@@ -145,6 +145,6 @@ The worst paths of seeds 1 and 2 run in the queue manager, from its free list in
 
 Not covered: rate_standing still misses, as before, and these patterns over the four engines and at the pins are left to the top-level testbench, which was not run.
 
-## Lone-search landing, e62d082
+## Lone-search landing, ed08d88
 
-With entries landing during a lone search and posts passing a searching header, `make rate-engine` gives the same figures as on 3780330: 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 36.0 with receives posted 2 to 6 events ahead, 41.2 with 8, 32 and 64, and 19.3 for rate_standing, which still fails (`rate-engine: 12001713 passed, 1 failed`). A first form that let posts pass a search on a RAM list of any length took rate_standing to 7.5 M matches/s, because each post then went into RAM behind the receive that the search was about to take, so its own header could no longer take it in the batch and searched too. Posts now pass only while the RAM list holds 16 entries or more. That first form also let an append rewrite the next pointer of a tail item that the search still held, and rate_standing in Icarus stopped with an unknown list count. Appends now wait while the search holds the tail item.
+On e62d082 and again on ed08d88, with entries landing during a lone search and posts passing a searching header, `make rate-engine` gives the same figures as on 3780330: 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 36.0 with receives posted 2 to 6 events ahead, 41.2 with 8, 32 and 64, and 19.3 for rate_standing, which still fails (`rate-engine: 12001713 passed, 1 failed`). A first form that let posts pass a search on a RAM list of any length took rate_standing to 7.5 M matches/s, because each post then went into RAM behind the receive that the search was about to take, so its own header could no longer take it in the batch and searched too. Posts now pass only while the RAM list holds 16 entries or more. That first form also let an append rewrite the next pointer of a tail item that the search still held, and rate_standing in Icarus stopped with an unknown list count. Appends now wait while the search holds the tail item.

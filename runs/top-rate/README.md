@@ -221,6 +221,6 @@ Both gave `rate-engine: 12001701 passed, 1 failed`, the failure being rate_stand
 
 Not run: `make ooc-engine` and the full-device flow, which the change should not move, leads 7 and 9 to 31, and leads spread over four engines. The envelope note in the top-level README still names the old limit of four.
 
-## Lone-search landing, e62d082
+## Lone-search landing, ed08d88
 
-`make run-top-long` on e62d082 gives `run-top-long: 44 passed, 0 failed`. The rated load in one context and spread over four engines stays at 32.00 M matches/s with 314.3 ns at worst, and the leads 2 to 6, 8, 32 and 64 at 32.00 M matches/s with 327.0 ns at worst (lead 6). Scenario longsearch, which failed before, passes: every engine takes its 512 matches at 8.00 M matches/s, the longest pause of the searching engine 3 is 146.7 ns (18.3 us before) and the worst header 314.3 ns over all engines. Its search of 1,968 entries runs from about 86 us to 151 us of simulated time, because the walk stops to land entries under the load, and it ended 11 us before the scenario checks the lists. A form that stopped the walk for every freed slot was still walking at that check (about 163 us), and the occupancy check failed there.
+`make run-top-long` on e62d082, and again on ed08d88 with the same figures, gives `run-top-long: 44 passed, 0 failed`. The rated load in one context and spread over four engines stays at 32.00 M matches/s with 314.3 ns at worst, and the leads 2 to 6, 8, 32 and 64 at 32.00 M matches/s with 327.0 ns at worst (lead 6). Scenario longsearch, which failed before, passes: every engine takes its 512 matches at 8.00 M matches/s, the longest pause of the searching engine 3 is 146.7 ns (18.3 us before) and the worst header 314.3 ns over all engines. Its search of 1,968 entries runs from about 86 us to 151 us of simulated time, because the walk stops to land entries under the load, and it ended 11 us before the scenario checks the lists. A form that stopped the walk for every freed slot was still walking at that check (about 163 us), and the occupancy check failed there.
