@@ -35,7 +35,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 29,597 checks on all four engines in Icarus and 87,720 in Verilator (ed08d88), every completion equal to the reference, with the slow-path queue's cases, posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 78 scenario and case runs passing (ed08d88); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at ed08d88, `make run-engine-spill` at 1f0087a, `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
+| Assignments equal a sequential matcher | engine testbench, 29,597 checks on all four engines in Icarus and 87,720 in Verilator (ed08d88), every completion equal to the reference, with the slow-path queue's cases, posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 78 scenario and case runs passing (ed08d88); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at ed08d88, `make run-engine-spill` at 1f0087a and again at ed08d88 (49,371 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1) in two runs, 13.1 M states in 49 s and 5.2 M states in 59 s, with 12 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 41 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it | `make model`, runs/model, 4f9c290, and again on 1ee962a (`model: 41 passed, 0 failed`) | met, with the order noted |
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8, 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4), all the same on ed08d88 as on 3780330 | `make rate-engine` at ed08d88, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 327.0 ns; a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at ed08d88 (44 passed, 0 failed), runs/top-rate | met |
