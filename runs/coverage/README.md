@@ -151,3 +151,5 @@ After the area cuts (runs/area) the target on 68b79ed gives 2,445 of 2,630 lines
 On 5d974f5, whose engines place both staying posts of a batch from registers (ea5280b), the target gives 2,444 of 2,628 lines (93.00%) and from the top-level testbench alone 2,369 of 2,614 (90.63%), both passing.
 
 On 0ec0c34, with the second window place at up to five posted entries (3780330) and the counted free-list errors of the queue manager (98f003b), the target gives 2,455 of 2,639 lines (93.03%) and from the top-level testbench alone 2,385 of 2,625 (90.86%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are the same as on 68b79ed, with the queue manager at 77.5% from the top level.
+
+On 27f4a7c, whose RTL is that of ed08d88 with the lone-search landing, the target gives 2,501 of 2,685 lines (93.15%) and from the top-level testbench alone 2,423 of 2,671 (90.72%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The 46 new lines of the engine lowered the top-level figure by 0.14 points, so not every one of them is reached from the pins.
