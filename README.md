@@ -67,7 +67,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst). Since ea5280b an iteration takes five cycles when a batch puts two posts into the window while at most four entries are posted, and since 3780330 while at most five are. The scenarios burst16, edge and edgespread still pass in CI (28b83a5), but the envelope has not been derived again for that case.
 5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 312.4 ns at worst behind every kind of waiting event (ed08d88), and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. Since 3db11e5, in its present form since ed08d88, entries that the search of the only waiting header or cancel has passed land in the window during its walk, and posts that a searching header cannot take are appended at once while the RAM list holds 16 entries or more (doc/spec/engine.rst, Landing during a lone search), so scenario refillsearch passes at 373.7 ns (22.3 us before) and longsearch of make run-top-long passes with every engine at 8.00 M matches/s and 314.3 ns at worst (review rows E2 and E3). What remains, each a listed miss: a hit behind five misses takes 18 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,500 to 7,700 cycles behind an 8,000-cycle search); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window from 8 entries 38 cycles (post_burst_latency, review row E21). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Refill is still held while a second header or cancel waits, so a header whose receive becomes one of the first 32 live entries then waits for the searches, and so does one behind a walker that waits for a post's scan (review row E23); no scenario measures that at the pins. A header whose entry lands during a lone search takes 14 to 17 cycles right behind the hit that freed the slot, over the engine's bound of 11, although 373.7 ns at the pins. Under a steady stream of window hits the walk of a lone search stops to land entries, so the 1,968-entry search of longsearch took about 65 us instead of 22 us, and misses behind it wait that long. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which offers each streamed entry to every waiting miss, is not built.
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 5d974f5, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
-7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,369 of 2,614 lines (90.63%, 5d974f5), and with the unit testbenches 93.00%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
+7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,423 of 2,671 lines (90.72%, 27f4a7c), and with the unit testbenches 93.15%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed (runs/pnr-eighth, runs/pnr-tenth and runs/pnr-eleventh), so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs two scripted cases only. The second fills every window and caught one inverted compare gate, where the first had missed another, so it is no proof that every gate is seen. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
 9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight. The landing during a lone search and the posts that pass a searching header (ed08d88) follow the rules of the model's stream pass with one walker, but the slow-path model serves each search in one step and does not contain them, so they rest on the engine testbench (test lone_search) and the review rows E23 to E26.
 10. **Engine regions shorten the core paths but have not made the design route.** Since 90adb36 each engine with its queue manager is held to a quarter of the die, grown so that neighbours overlap (doc/floorplan.rst). The analytic placer, which the regions were planned for, stopped in its first legalisation with them, so the static placer is used, whose global placement ignores regions and whose legaliser and annealing keep them. On a placement of seed 1 one block RAM of engine 1 sat one column outside its region, which `flow/check_regions.py` reports, and we have not found why. With the regions every engine stays whole and the core estimate after placement rose from 44.0 to 50.3 MHz to 57.7 to 60.1 MHz, but the sram estimate fell from 96.0 to 114.6 MHz to 83.7 to 86.9 MHz, because the SRAM controller, free, gathers in the middle of the die with the other units (runs/pnr-eleventh). Regions for the SRAM controller and both links met every estimate but core, which fell to 46.7 MHz, and were not kept. One engine alone in a plain quarter routes at 71.4 to 82.2 MHz, the range of the unconstrained engine (runs/engine-ooc, run 28). The rx reset flops are locked to sites rather than held in a region, because a region for them left one flop outside it (runs/pnr-seventh).
