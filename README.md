@@ -53,7 +53,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 93.15% (2,501 of 2,685 lines) over the top-level and unit testbenches; the top-level testbench alone 90.72% (2,423 of 2,671), checked by the same target (93.03% and 90.86% at 0ec0c34) | `make coverage`, runs/coverage, 27f4a7c (RTL of ed08d88) | met |
-| Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34; not run on ed08d88 | met |
+| Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34 and on 27f4a7c (RTL of ed08d88) | met |
 | CI on a clean clone within 20 minutes | 911,250 checks passed, 0 failed, and 34 failing checks in the 6 listed misses (latency tests of the engine in Icarus and Verilator, known issue 5), 13 min 16 s wall beside an out-of-context run on four seeds and the long Verilator runs | `.ci/run` at ed08d88 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
