@@ -16,11 +16,12 @@ LONG_LIST = {"CAPACITY": 4, "HANDLES": 5, "FIFO_DEPTH": 2, "BATCH": 2, "BATCH_HE
 # The slow-path queue of the shifting-window engine in place of the stream pass.
 # Its design run adds a fourth event in flight and an entry in RAM behind a
 # full window, and its long-list run a list long enough for a header to be
-# deferred with nothing waiting and room left for a post behind it.
+# deferred with nothing waiting and room left for a post behind it. Both let
+# a post reuse the handle of a cancel that is still on its way.
 SLOW = {"POLICY": 1}
-SLOW_DESIGN = {"POLICY": 1, "CAPACITY": 4, "HANDLES": 5, "IN_FLIGHT": 4}
+SLOW_DESIGN = {"POLICY": 1, "CAPACITY": 4, "HANDLES": 5, "IN_FLIGHT": 4, "HANDLE_REUSE": 1}
 SLOW_LONG_LIST = {"POLICY": 1, "CAPACITY": 5, "HANDLES": 6, "FIFO_DEPTH": 2, "BATCH": 2, "BATCH_HEADERS": 2,
-                  "WAITING": 3, "IN_FLIGHT": 3}
+                  "WAITING": 3, "IN_FLIGHT": 3, "HANDLE_REUSE": 1}
 
 # name, model, constant overrides, expected outcome, marker file on a pass
 RUNS = [
@@ -58,6 +59,12 @@ RUNS = [
     ("engine-slow-cancel-waits", "engine", {**SLOW, "VARIANT": 4}, "fail", None),
     ("engine-slow-overflow-passes-queue", "engine", {**SLOW, "VARIANT": 8}, "fail", None),
     ("engine-slow-batch-post-past-ram", "engine", {**SLOW_LONG_LIST, "VARIANT": 23}, "fail", None),
+    ("engine-slow-lands-past-second-walker", "engine", {**SLOW, "VARIANT": 24}, "fail", None),
+    ("engine-slow-post-passes-taker", "engine", {**SLOW, "VARIANT": 25}, "fail", None),
+    ("engine-slow-post-passes-deferral", "engine", {**SLOW, "VARIANT": 26}, "fail", None),
+    ("engine-slow-lands-unpassed", "engine", {**SLOW, "VARIANT": 27}, "fail", None),
+    ("engine-slow-post-passes-cancel", "engine", {**SLOW, "HANDLE_REUSE": 1, "VARIANT": 28}, "fail", None),
+    ("engine-slow-post-passes-in-reject", "engine", {**SLOW_DESIGN, "VARIANT": 29}, "fail", None),
     ("link", "link", {}, "pass", "link.pass"),
     ("link-takes-later-frame", "link", {"VARIANT": 1}, "fail", None),
     ("link-no-replay-timer", "link", {"VARIANT": 2}, "fail", None),

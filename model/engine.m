@@ -26,11 +26,21 @@ const
   TAKES_DEFERRED_POST: 21;
   NEAR_FULL_FROM_LIST: 22;
   BATCH_POSTS_PAST_RAM: 23;
+  LANDS_PAST_SECOND_WALKER: 24;
+  PASSES_TAKER: 25;
+  PASSES_BEHIND_DEFERRAL: 26;
+  LANDS_UNPASSED: 27;
+  PASSES_CANCEL: 28;
+  PASSES_IN_REJECT: 29;
 
   -- Slow path. 0 is the plan's stream pass over the RAM list, 1 the
   -- slow-path queue of the shifting-window engine, served one event at a
   -- time by its search unit.
   POLICY: 0;
+
+  -- 1 lets a post take the handle of a cancel that is still on its way,
+  -- once no receive holds it
+  HANDLE_REUSE: 0;
 
   WINDOW: 3;
   CAPACITY: 3;
@@ -141,6 +151,11 @@ var
   pass_position: list_count_t;
   pass_end: list_count_t;
 
+  -- Walk of the search unit over the RAM list for the header or cancel at
+  -- the queue head. Entries ahead of walk_position were compared and passed.
+  -- It is 0 outside a walk.
+  walk_position: list_count_t;
+
   -- unexpected-list scan of the post at the queue head
   scanning: boolean;
   scan_position: stored_count_t;
@@ -161,6 +176,8 @@ var
   sampled_filter: array [fifo_index_t] of boolean;
   sampled_near_full: boolean;
   sampled_refill_room: boolean;
+  sampled_refill_free: boolean;
+  sampled_clear: array [fifo_index_t] of boolean;
 
 
 -- Keys
@@ -653,6 +670,7 @@ begin
     if index < pass_position then pass_position := pass_position - 1; end;
     if index < pass_end then pass_end := pass_end - 1; end;
   end;
+  if index < walk_position then walk_position := walk_position - 1; end;
   remove_receive(ram, ram_count, index);
 end;
 
@@ -693,14 +711,16 @@ begin
   return false;
 end;
 
--- Filters count every stored header and every waiting miss. A hash
--- collision can add to any count that is not zero.
+-- Filters count every stored header, and with the stream pass every
+-- waiting miss as well. The slow-path queue compares a post that passes the
+-- searching header with the search registers instead. A hash collision can
+-- add to any count that is not zero.
 function filter_reads(post: event_t; collision: boolean): boolean;
 var counted: boolean;
 begin
   if stored_match(post) then return true; end;
   counted := stored_count > 0;
-  if VARIANT != POSTS_DURING_SEARCH then
+  if POLICY = 0 & VARIANT != POSTS_DURING_SEARCH then
     for k: waiting_index_t do
       if k < waiting_count then
         if waiting[k].event.kind = HEADER then
@@ -733,6 +753,58 @@ begin
   return exists k: waiting_index_t do k >= first & k < waiting_count & taker_kind(k) end;
 end;
 
+-- The queue head is walked as soon as it gets there. A header in overflow
+-- takes type 6 without a walk.
+function walking(): boolean;
+begin
+  if POLICY = 0 | waiting_count = 0 then return false; end;
+  if waiting[0].event.kind = CANCEL then return true; end;
+  return waiting[0].event.kind = HEADER & !overflow;
+end;
+
+function lone_walk(): boolean;
+begin
+  return walking() & !walker_waiting(1);
+end;
+
+-- Refill lands while no walker waits, and entries that a lone walk has
+-- passed land as well.
+function refill_free(): boolean;
+begin
+  return !walker_waiting(0) | lone_walk();
+end;
+
+function passed_lands(): boolean;
+begin
+  if !walking() then return false; end;
+  if walker_waiting(1) & VARIANT != LANDS_PAST_SECOND_WALKER then return false; end;
+  return walk_position > 0 | VARIANT = LANDS_UNPASSED;
+end;
+
+-- Whether the searching header can take a post, compared with the post's
+-- wildcards. The faulty compare reads a wildcard field as a plain value that
+-- no header carries.
+function search_takes(post: event_t): boolean;
+var w: event_t;
+begin
+  w := waiting[0].event;
+  if w.kind = CANCEL then return false; end;
+  if VARIANT = PASSES_TAKER then
+    return !post.any_source & !post.any_tag & post.source = w.source & post.tag = w.tag;
+  end;
+  return post_matches(post, w.source, w.tag);
+end;
+
+-- The only event in the slow path is a header under deep search, so a post
+-- that it cannot take may pass it. Not in post reject, because the header
+-- can still end in type 6, which must leave ahead of the post's type 5.
+function passable(): boolean;
+begin
+  if POLICY = 0 | waiting_count != 1 | !walking() then return false; end;
+  if reject & VARIANT != PASSES_IN_REJECT then return false; end;
+  return waiting[0].event.kind = HEADER | VARIANT = PASSES_CANCEL;
+end;
+
 function waiting_posts(): waiting_count_t;
 var count: waiting_count_t;
 begin
@@ -760,36 +832,60 @@ end;
 -- A handle or a header number is free again only after every event that
 -- names it has completed in both matchers.
 
-function handle_free(h: handle_t): boolean;
+function handle_posted(h: handle_t): boolean;
 begin
   for i: list_index_t do
     if i < ref_posted_count then
-      if ref_posted[i].handle = h then return false; end;
+      if ref_posted[i].handle = h then return true; end;
     end;
     if i < ram_count then
-      if ram[i].handle = h then return false; end;
+      if ram[i].handle = h then return true; end;
     end;
   end;
   for i: slot_t do
     if window[i].used then
-      if window[i].handle = h then return false; end;
+      if window[i].handle = h then return true; end;
     end;
   end;
   for i: fifo_index_t do
     if i < fifo_count then
-      if fifo[i].kind = POST | fifo[i].kind = CANCEL then
-        if fifo[i].handle = h then return false; end;
+      if fifo[i].kind = POST then
+        if fifo[i].handle = h then return true; end;
       end;
     end;
   end;
   for k: waiting_index_t do
     if k < waiting_count then
-      if waiting[k].event.kind = POST | waiting[k].event.kind = CANCEL then
-        if waiting[k].event.handle = h then return false; end;
+      if waiting[k].event.kind = POST then
+        if waiting[k].event.handle = h then return true; end;
       end;
     end;
   end;
-  return true;
+  return false;
+end;
+
+function handle_cancelled(h: handle_t): boolean;
+begin
+  for i: fifo_index_t do
+    if i < fifo_count then
+      if fifo[i].kind = CANCEL then
+        if fifo[i].handle = h then return true; end;
+      end;
+    end;
+  end;
+  for k: waiting_index_t do
+    if k < waiting_count then
+      if waiting[k].event.kind = CANCEL then
+        if waiting[k].event.handle = h then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function handle_free(h: handle_t): boolean;
+begin
+  return !handle_posted(h) & !handle_cancelled(h);
 end;
 
 function header_free(m: header_t): boolean;
@@ -877,6 +973,7 @@ begin
   pass_running := false;
   pass_position := 0;
   pass_end := 0;
+  walk_position := 0;
   scanning := false;
   scan_position := 0;
 
@@ -895,6 +992,8 @@ begin
   undefine sampled_filter;
   undefine sampled_near_full;
   undefine sampled_refill_room;
+  undefine sampled_refill_free;
+  undefine sampled_clear;
 end;
 
 
@@ -937,7 +1036,7 @@ begin
   return exists m: header_t do header_free(m) end;
 end;
 
-procedure post_arrives(any_source: boolean; any_tag: boolean; source: source_t; tag: tag_t);
+procedure post_arrives(any_source: boolean; any_tag: boolean; source: source_t; tag: tag_t; handle: handle_t);
 var e: event_t;
 begin
   undefine e;
@@ -946,7 +1045,7 @@ begin
   e.any_tag := any_tag;
   if !any_source then e.source := source; end;
   if !any_tag then e.tag := tag; end;
-  e.handle := free_handle();
+  e.handle := handle;
   arrive(e);
 end;
 
@@ -968,7 +1067,7 @@ ruleset source: source_t; tag: tag_t do
     !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT & any_handle_free()
   ==>
   begin
-    post_arrives(false, false, source, tag);
+    post_arrives(false, false, source, tag, free_handle());
   end;
 end;
 
@@ -979,7 +1078,7 @@ ruleset source: source_t do
   var tag: tag_t;
   begin
     undefine tag;
-    post_arrives(false, true, source, tag);
+    post_arrives(false, true, source, tag, free_handle());
   end;
 end;
 
@@ -990,7 +1089,7 @@ ruleset tag: tag_t do
   var source: source_t;
   begin
     undefine source;
-    post_arrives(true, false, source, tag);
+    post_arrives(true, false, source, tag, free_handle());
   end;
 end;
 
@@ -1001,7 +1100,19 @@ var source: source_t; tag: tag_t;
 begin
   undefine source;
   undefine tag;
-  post_arrives(true, true, source, tag);
+  post_arrives(true, true, source, tag, free_handle());
+end;
+
+-- A handle named only by cancels on their way belongs to no receive, so a
+-- new post may take it.
+ruleset source: source_t; tag: tag_t; handle: handle_t do
+  rule "post reusing a handle"
+    HANDLE_REUSE = 1 & !iterating & fifo_count < FIFO_DEPTH & fifo_count + waiting_count < IN_FLIGHT
+    & !handle_posted(handle) & handle_cancelled(handle)
+  ==>
+  begin
+    post_arrives(false, false, source, tag, handle);
+  end;
 end;
 
 -- A cancel names a live handle or, through the first free one, none.
@@ -1054,6 +1165,8 @@ begin
   undefine sampled_filter;
   undefine sampled_near_full;
   undefine sampled_refill_room;
+  undefine sampled_refill_free;
+  undefine sampled_clear;
 end;
 
 -- Position 0 rules of commit_slow on the present state
@@ -1068,7 +1181,7 @@ begin
   e := fifo[0];
   waits := waiting_count > 0;
   room := waiting_count < WAITING;
-  refill_room := !window_full() & ram_count > 0 & !walker_waiting(0);
+  refill_room := !window_full() & ram_count > 0 & refill_free();
   near := near_full() & VARIANT != FULL_CHECK_AT_SCAN_END;
   if e.kind = RESUME then
     return !waits | room;
@@ -1436,6 +1549,8 @@ var
   deferred: boolean;
   deferred_header: boolean;
   deferred_post: fifo_count_t;
+  hit_ahead: boolean;
+  passes: boolean;
   appended: boolean;
   to_queue: boolean;
   first_pick: slot_mask_t;
@@ -1459,6 +1574,7 @@ begin
   deferred := false;
   deferred_header := false;
   deferred_post := FIFO_DEPTH;
+  hit_ahead := false;
   appended := false;
   first_index := CAPACITY;
   for i: slot_t do
@@ -1545,6 +1661,7 @@ begin
               if pick[i] then taken_slots[i] := true; end;
             end;
             if headers = 0 then first_pick := pick; end;
+            hit_ahead := true;
             headers := headers + 1;
             taken := taken + 1;
           end;
@@ -1555,6 +1672,7 @@ begin
             finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
             taken_ram[index] := true;
             if headers = 0 then first_index := index; end;
+            hit_ahead := true;
             headers := headers + 1;
             taken := taken + 1;
           end;
@@ -1567,7 +1685,10 @@ begin
             stop := true;
           end;
         elsif waits | !sampled_ram_empty then
-          if miss_stops | deferred | sampled_waiting = WAITING then
+          -- behind a hit of its batch a miss waits while refill is free,
+          -- because the freed slot takes the RAM head next
+          if miss_stops | deferred | sampled_waiting = WAITING
+             | (waits & hit_ahead & sampled_refill_free & !sampled_ram_empty) then
             stop := true;
           else
             waiting_push(e);
@@ -1590,9 +1711,10 @@ begin
         end;
 
       else
+        passes := sampled_clear[taken] & (!deferred | VARIANT = PASSES_BEHIND_DEFERRAL);
         if posts = BATCH_POSTS then
           stop := true;
-        elsif sampled_waiting > 0 | (deferred & !(VARIANT = POST_BEHIND_MISS & deferred_header)) then
+        elsif (sampled_waiting > 0 | (deferred & !(VARIANT = POST_BEHIND_MISS & deferred_header))) & !passes then
           to_queue := true;
         elsif sampled_reject then
           finish_rejected(e, POST_REJECTED, waiting_count);
@@ -1650,9 +1772,11 @@ end;
 -- the queue head and the search unit commute with it, because the commit
 -- reads the queue room and the flags as registered in C0 and a waiting post
 -- counts later removals either way. Arrivals wait for the commit.
-ruleset collision: boolean do
+-- The design lets posts pass a searching header only while the RAM list
+-- holds 16 entries or more, which the model leaves to the choice of long.
+ruleset collision: boolean; long: boolean do
   rule "compare"
-    !iterating & fifo_count > 0 & head_moves(collision)
+    !iterating & fifo_count > 0 & head_moves(collision) & (long | POLICY = 1)
   ==>
   begin
     iterating := true;
@@ -1660,7 +1784,8 @@ ruleset collision: boolean do
     sampled_misses := waiting_misses();
     if POLICY = 1 then
       sampled_near_full := near_full();
-      sampled_refill_room := !window_full() & ram_count > 0 & !walker_waiting(0);
+      sampled_refill_free := refill_free();
+      sampled_refill_room := !window_full() & ram_count > 0 & sampled_refill_free;
     else
       sampled_blocks_post := waiting_holds(POST) | waiting_holds(RESUME);
       sampled_takers := waiting_holds(HEADER) | waiting_holds(CANCEL);
@@ -1682,10 +1807,19 @@ ruleset collision: boolean do
       sampled_batch := 1;
     end;
 
-    -- with the slow-path queue only a post that nothing waits for reads its filter
+    -- with the slow-path queue only a post that nothing waits for, or one
+    -- that passes the searching header, reads its filter
     for p: fifo_index_t do
-      if p < sampled_batch & fifo[p].kind = POST & (POLICY = 0 | waiting_count = 0) then
-        sampled_filter[p] := filter_reads(fifo[p], collision);
+      if p < sampled_batch & fifo[p].kind = POST then
+        if POLICY = 1 then
+          sampled_clear[p] := long & passable();
+          if sampled_clear[p] then sampled_clear[p] := !search_takes(fifo[p]); end;
+          if waiting_count = 0 | sampled_clear[p] then
+            sampled_filter[p] := filter_reads(fifo[p], collision);
+          end;
+        else
+          sampled_filter[p] := filter_reads(fifo[p], collision);
+        end;
       end;
     end;
     for i: slot_t do
@@ -1708,12 +1842,13 @@ end;
 
 -- Refill. With the stream pass the RAM head is offered to every waiting
 -- miss and cancel, oldest first, and lands only if none of them takes it.
--- With the slow-path queue refill is held while a walker waits.
+-- With the slow-path queue refill is held while a walker waits, except for
+-- the entries that a lone walk has passed.
 
 ruleset s: slot_t do
   rule "land"
     ram_count > 0 & !window[s].used
-    & (POLICY = 0 | !walker_waiting(0) | VARIANT = REFILL_PAST_WALKER)
+    & (POLICY = 0 | !walker_waiting(0) | VARIANT = REFILL_PAST_WALKER | passed_lands())
   ==>
   var k: waiting_count_t;
   begin
@@ -1889,66 +2024,68 @@ begin
 end;
 
 
--- Search unit of the slow-path queue. It serves the queue head in one
--- step, because nothing else changes the RAM list or the unexpected list
--- while it works: the loop commits headers and posts only while nothing
--- waits, and refill is held while a walker waits. A post that it appends
--- may land in the window before C1 of a running iteration only, and late
--- stands for the cycles from C1 to the commit.
+-- Search unit of the slow-path queue. A header or cancel at the queue head
+-- walks the RAM list one entry per step. Between steps only three things
+-- change that list: passed entries land from its head during a lone walk,
+-- posts that pass a searching header go to its tail, and a header of a batch
+-- may take a post of the same batch while the list was empty in C0. The
+-- walk reads the list as it stands, so it compares every entry that was
+-- there at its start and not yet landed.
+
+rule "walk"
+  walking()
+==>
+var e: event_t;
+begin
+  e := waiting[0].event;
+  if walk_position < ram_count then
+    if wants(0, ram[walk_position]) then
+      if e.kind = HEADER then
+        finish_receive(e, MATCH_ON_ARRIVAL, ram[walk_position].handle);
+      else
+        finish(e, CANCEL_DONE);
+      end;
+      ram_remove(walk_position);
+      walk_position := 0;
+      waiting_remove(0);
+    else
+      walk_position := walk_position + 1;
+    end;
+  else
+    if e.kind = CANCEL then
+      finish(e, CANCEL_MISS);
+    elsif stored_count < UNEXPECTED then
+      append_message(stored, stored_count, message_of(e));
+      finish(e, STORED);
+    else
+      finish_rejected(e, HEADER_OVERFLOW, 0);
+      overflow := true;
+    end;
+    walk_position := 0;
+    waiting_remove(0);
+  end;
+end;
+
+-- Every other queue head takes one step. Nothing else changes the
+-- unexpected list meanwhile, because the loop stores headers only while
+-- nothing waits. A post that it appends may land in the window before C1
+-- of a running iteration only, and late stands for the cycles from C1 to
+-- the commit.
 
 procedure serve(late: boolean);
 var
   e: event_t;
   found: boolean;
-  index: list_count_t;
   message: stored_count_t;
   r: receive_t;
   mask: slot_mask_t;
 begin
   e := waiting[0].event;
   found := false;
-  index := 0;
   message := 0;
 
   if e.kind = HEADER then
-    if overflow then
-      finish_rejected(e, HEADER_OVERFLOW, 0);
-    else
-      for i: list_index_t do
-        if !found & i < ram_count then
-          if receive_matches(ram[i], e.source, e.tag) then
-            found := true;
-            index := i;
-          end;
-        end;
-      end;
-      if found then
-        finish_receive(e, MATCH_ON_ARRIVAL, ram[index].handle);
-        ram_remove(index);
-      elsif stored_count < UNEXPECTED then
-        append_message(stored, stored_count, message_of(e));
-        finish(e, STORED);
-      else
-        finish_rejected(e, HEADER_OVERFLOW, 0);
-        overflow := true;
-      end;
-    end;
-
-  elsif e.kind = CANCEL then
-    for i: list_index_t do
-      if !found & i < ram_count then
-        if ram[i].handle = e.handle then
-          found := true;
-          index := i;
-        end;
-      end;
-    end;
-    if found then
-      finish(e, CANCEL_DONE);
-      ram_remove(index);
-    else
-      finish(e, CANCEL_MISS);
-    end;
+    finish_rejected(e, HEADER_OVERFLOW, 0);
 
   elsif e.kind = RESUME then
     overflow := false;
@@ -1992,7 +2129,7 @@ end;
 
 ruleset late: boolean do
   rule "search unit"
-    POLICY = 1 & waiting_count > 0 & (!late | iterating)
+    POLICY = 1 & waiting_count > 0 & !walking() & (!late | iterating)
   ==>
   begin
     serve(late);

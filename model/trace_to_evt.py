@@ -84,7 +84,7 @@ def preamble(window_fill, stored_fill):
     return lines
 
 
-POST_RULES = ("post", "post any tag", "post any source", "post any source and tag")
+POST_RULES = ("post", "post any tag", "post any source", "post any source and tag", "post reusing a handle")
 IDLE = {"fifo_count": "0", "waiting_count": "0", "pass_running": "false", "scanning": "false"}
 
 
