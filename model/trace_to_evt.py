@@ -11,6 +11,10 @@ CONTEXT = 0x0042
 SOURCES = {"source_t_0": 0x000010, "source_t_1": 0x000011}
 TAGS = {"tag_t_0": 0x00000005, "tag_t_1": 0x00000006}
 FIRST_HANDLE = 0x000100
+# A model handle that a later post takes again gets a new handle from here
+# on, because the model frees handles that its short posted list rejected
+# and the full-size list keeps those receives posted.
+RENAMED_HANDLE = 0x000180
 FIRST_SEQUENCE = 0x000200
 IDLE_GAP = "200"
 
@@ -93,6 +97,9 @@ def convert(steps):
     sequence = FIRST_SEQUENCE
     state = dict(IDLE)
     worked = False
+    handles = {}
+    posted = set()
+    renamed = RENAMED_HANDLE
     for rule, parameters, diff in steps:
         idle = state == IDLE
         source = SOURCES.get(parameters.get("source"), 0)
@@ -104,10 +111,17 @@ def convert(steps):
         elif rule in POST_RULES:
             any_source = int("any source" in rule)
             any_tag = int(rule.endswith("any tag") or rule.endswith("and tag"))
+            model_handle = new_handle(diff)
+            if model_handle in posted and rule != "post reusing a handle":
+                handles[model_handle] = renamed
+                renamed += 1
+            posted.add(model_handle)
+            handle = handles.setdefault(model_handle, model_handle)
             line = (f"P {CONTEXT:x} {0 if any_source else source:x} {0 if any_tag else tag:x} "
-                    f"{new_handle(diff):x} {any_source} {any_tag}")
+                    f"{handle:x} {any_source} {any_tag}")
         elif rule == "cancel":
-            line = f"C {CONTEXT:x} {handle_value(parameters['handle']):x}"
+            model_handle = handle_value(parameters["handle"])
+            line = f"C {CONTEXT:x} {handles.setdefault(model_handle, model_handle):x}"
         elif rule == "resume":
             line = f"R {engine_of(CONTEXT):x}"
 
@@ -135,6 +149,7 @@ def main():
     parser.add_argument("--unexpected", type=int, default=2, help="the model's unexpected entries")
     parser.add_argument("--stored-fill", type=int, default=1024 - 2)
     parser.add_argument("--capacity", type=int, default=3, help="the model's posted entries")
+    parser.add_argument("--tail-wait", help="cycles in hex to wait after the last event")
     args = parser.parse_args()
 
     try:
@@ -159,6 +174,9 @@ def main():
     if stored_fill:
         header.append(f"# {stored_fill} filler headers leave the model's {args.unexpected} unexpected entries free,")
         header.append("# which holds while the unexpected list is on chip only.")
+    if args.tail_wait:
+        header.append("# The last wait leaves time for silent outcomes behind scans of the filler headers.")
+        events.append(f"! wait {args.tail_wait}")
     body = preamble(args.window_fill, stored_fill) + [f"! wait {IDLE_GAP}", "# scenario"] + events
     Path(args.output).write_text("\n".join(header + body) + "\n")
     return 0
