@@ -90,7 +90,7 @@ A batch holds up to three events from the head of the FIFO. Header 0 takes its f
 
 Two runs are needed because the sizes multiply. With a list of four, a batch of two and three events in flight, the model passed 16 million states in five minutes without finishing. With a batch of three as well, an earlier form of the model without slot symmetry passed 36 million states in four minutes without finishing. A second source multiplied the states by 3.8 in a small configuration, and a second tag would cost as much again. So the design run keeps the batch of three headers with a list no longer than the window, and the long-list run keeps an entry in RAM behind a full window, where a pass has to pass over an entry that cannot land. In the design run a miss, a post and a cancel can wait together while the FIFO is empty, or any two of them with one event in the FIFO. In the long-list run two events can wait only while the FIFO is empty. Four header numbers are the fewest that let a header wait behind a miss while the unexpected list is full.
 
-Posts can wildcard the source. Handles, header numbers, sources, tags and window slots are scalarsets, so the verifier treats their values as interchangeable. The model keeps both bits of every pair in the age matrix, because one bit per pair needs an order on the slots, which a scalarset does not have. The RTL keeps one bit per pair, which holds the same relation. A handle or a header number is reused only after every event that names it has completed. So the model does not cover a post that reuses the handle of a cancel still waiting in the queue. Such a post must not be appended ahead of that cancel, because the cancel's pass would then find it.
+Posts can wildcard the source. Handles, header numbers, sources, tags and window slots are scalarsets, so the verifier treats their values as interchangeable. The model keeps both bits of every pair in the age matrix, because one bit per pair needs an order on the slots, which a scalarset does not have. The RTL keeps one bit per pair, which holds the same relation. A handle or a header number is reused only after every event that names it has completed. So the stream-pass runs do not cover a post that reuses the handle of a cancel still waiting in the queue. Such a post must not be appended ahead of that cancel, because the cancel's pass would then find it. The slow-path runs cover it (see below).
 
 The counting filter is modelled as one exact count per key over the stored headers and the waiting misses, together with a hash collision that the verifier may add to any post while that count covers at least one header. A collision only starts a scan that finds nothing, so one such filter covers the four filters of the design. The linked lists in RAM are kept as ordered arrays, because their pointer handling does not change which entry a pass finds.
 
@@ -162,11 +162,15 @@ Slow-path queue of the shifting-window engine
 
 The engine that ships keeps its shifting window and gets a slow-path queue without the stream pass. A shifting window holds its entries in the same list order as slots with an age matrix, so the model keeps its window and models the new loop when the constant ``POLICY`` is 1. ``POLICY`` 0 is the stream pass described above, and every run before this section uses it.
 
-Each position of a batch now commits, ends the batch, stops or is deferred. A deferred event goes to the slow-path queue and does not cut the batch, but a second deferral in the same batch stops. A position waits while the queue held an event in C0 or an earlier position of its batch was deferred. A search unit serves the queue head one event at a time, in order. A header searches the RAM list from its head and is stored when it finds nothing, or gets type 6 when the unexpected list is full. A cancel searches the RAM list by handle. A post gets type 5 in post reject, and otherwise scans the unexpected list and is then appended or rejected. A resume clears both flags. Deferred headers and cancels are called walkers, because they walk the RAM list. Refill is held while a walker waits. A post that the search unit appends lands in the window only when the RAM list is empty, the window has room and no walker waits behind it, and otherwise it goes to the RAM tail, where the walker's search finds it.
+Each position of a batch now commits, ends the batch, stops or is deferred. A deferred event goes to the slow-path queue and does not cut the batch, but a second deferral in the same batch stops. A position waits while the queue held an event in C0 or an earlier position of its batch was deferred. A search unit serves the queue head one event at a time, in order. A header searches the RAM list from its head and is stored when it finds nothing, or gets type 6 when the unexpected list is full. A cancel searches the RAM list by handle. A post gets type 5 in post reject, and otherwise scans the unexpected list and is then appended or rejected. A resume clears both flags. Deferred headers and cancels are called walkers, because they walk the RAM list. Refill is held while a walker waits, except for the entries that a lone walk has passed (see below). A post that the search unit appends lands in the window only when the RAM list is empty, the window has room and no walker waits behind it, and otherwise it goes to the RAM tail, where the walker's search finds it.
 
 While events wait, a header or a cancel that hits the window commits at once and passes them. A walker missed every window entry and nothing has landed since, a waiting post lands behind every window entry, and a waiting resume matters only in overflow. The stop rows cover the cases where a passing hit would still change the outcome of a waiting event. A waiting header stops while overflow is set, while the unexpected list is short of room and while the posted list is near full, and a waiting cancel stops while the list is near full. A miss that would be deferred stops instead when an entry has landed since C0, or when the window had room in C0 while refill was free and the RAM list was not empty.
 
-The search unit serves an event in one step. Nothing else changes the RAM list or the unexpected list while it works, because the loop commits headers and posts only while nothing waits, and refill is held while a walker waits. The event stays at the queue head until it completes, so a busy search unit counts as a waiting event. A post that the search unit appends during an iteration may land in the window, which stands for C0 and C1 of the design, or go to the RAM tail, which stands for C1 to the commit, and the verifier tries both.
+The search unit walks the RAM list for a header or cancel at the queue head, one entry per step, so the loop, refill and arriving events interleave with the walk. A header in overflow takes type 6 without a walk, and a post or a resume is served in one step, because nothing else changes the unexpected list while it works (the loop stores headers only while nothing waits). The event stays at the queue head until it completes, so a busy search unit counts as a waiting event. A walker counts as walking from the moment it reaches the head, which covers the design's lone walker that the search unit has not yet taken. The walk keeps its position as the number of passed entries at the head of the list, and it reads the list as it stands, so an entry that lands moves the position back by one and a post appended at the tail is read when the walk gets there. A post that the search unit appends during an iteration may land in the window, which stands for C0 and C1 of the design, or go to the RAM tail, which stands for C1 to the commit, and the verifier tries both.
+
+A walk is lone while no other header or cancel waits in the queue. During a lone walk the RAM head lands in any free slot whenever the walk has passed it, and a second header or cancel that joins the queue ends the landing. The loop treats refill as free during a lone walk, so a miss whose C0 saw room in the window and a RAM list that was not empty stops, as it does with the search unit idle, and so does a miss behind a header of its own batch that took a match while refill was free. A post passes the searching header, and is treated as if nothing waited, when in C0 the only event in the slow path was that header under deep search, the header could not take the post (compared with the post's wildcards), no earlier position of its batch was deferred and post reject was clear. The design also asks for a RAM list of 16 entries or more, which is a rate rule, so the model leaves it to a free choice in C0 and covers both outcomes at every list length. A post that passes reads its filter, which in this loop counts the stored headers only, because the searching header is compared through the search registers.
+
+In the slow-path runs a post may also take the handle of a cancel that is still in the FIFO or the queue once no receive holds it (constant ``HANDLE_REUSE``), as the ASIC may reuse a receive handle after its completion. The cancel then misses in the sequential matcher, and it must miss in the engine too.
 
 .. table:: Limits of the slow-path queue
 
@@ -198,11 +202,12 @@ The design's 528 is more than the headers that can ever wait (at most 501 in the
    events in FIFO and queue          4             3
    sources, tags                     2, 1          2, 1
    receive handles, header numbers   5, 4          6, 4
+   handles reused from cancels       yes           yes
    ================================  ============  =================
 
-This loop has far fewer states than the stream pass, because a search is one step and no pass position is kept, so its runs are larger. At the sizes of the stream-pass design run it finishes at 956,464 states. The design run lets three events wait while a fourth hits the window, and it holds an entry in RAM behind a full window. A header is deferred with nothing waiting only in that case, and a list of four is then full, so its batch holds one event. The long-list run's list of five leaves room for a post behind such a header in the same batch, which fault E1 needs. With a list of four the E1 fault gives no counterexample, both at the stream-pass long-list sizes (349,958 states) and at the sizes of the design run above (13,051,614 states, exactly the count of the design run). The fault path is never reached there, so the fault runs at the long-list sizes.
+This loop has far fewer states than the stream pass, because only one walker moves at a time, so its runs are larger. At the sizes of the stream-pass design run it finishes at 989,758 states (956,464 when each search was one step), and 1,037,426 with handle reuse. Without handle reuse the design run came to 12,969,489 states against 13,051,614 with one-step searches, so the walk's states and the misses that the lone-walk rule now stops about cancel out. We did not measure the two apart. Handle reuse adds 12% to the design run (14,535,944 states) and little to the long-list run (5,178,714 against 4,813,554). The design run lets three events wait while a fourth hits the window, and it holds an entry in RAM behind a full window. A header is deferred with nothing waiting only in that case, and a list of four is then full, so its batch holds one event. The long-list run's list of five leaves room for a post behind such a header in the same batch, which fault E1 needs. With a list of four the E1 fault gives no counterexample, both at the stream-pass long-list sizes (349,958 states) and at the sizes of the design run above (13,051,614 states, exactly the count of the design run). The fault path is never reached there, so the fault runs at the long-list sizes.
 
-The model leaves out the hand-off of a stored header to the queue manager, the second filter read once no header is on its way to it, and unsafe filter counts, because they only delay the search unit or the loop. A filter count that is not zero and finds nothing is still covered by the collision. The purge walk finds no lost entry, because the model has no ECC, so a post that finds the list full is rejected. The places of the posts of a batch and the conditions under which the loop holds its commit are left out as above.
+The walk leaves out how the design lands passed entries: straight from the judged stage while the walk runs, or by stopping the walk between two judged entries and resuming it behind the last passed entry, with its read-ahead and its 32-cycle rest between stops. In the model a passed entry lands whenever a slot is free, which covers every timing of both. Lost entries and the kept pointer around them (review row E24) need ECC, which the model does not have. The batch holds one post, so the case of review row E25 with two posts cannot be built, and its fault shows with a deferred miss ahead of the post instead. The model leaves out the hand-off of a stored header to the queue manager, the second filter read once no header is on its way to it, and unsafe filter counts, because they only delay the search unit or the loop. A filter count that is not zero and finds nothing is still covered by the collision. The purge walk finds no lost entry, because the model has no ECC, so a post that finds the list full is rejected. The places of the posts of a batch and the conditions under which the loop holds its commit are left out as above.
 
 We had to decide the following, because the slow-path rules did not settle it:
 
@@ -210,14 +215,15 @@ We had to decide the following, because the slow-path rules did not settle it:
 #. A header takes a post of its own batch only while the RAM list was empty in C0, as the present engine does. The rules name any earlier post of the batch that was not deferred. With the RAM list not empty, a post of the batch goes to the RAM tail behind older entries. Take a full window with no entry of key k, receive R of key k in RAM, then in one batch a post P and a header H, both of key k. H must take R, not P.
 #. Short of room is the exact count of waiting headers, as derived above.
 #. Any landing since C0 stops a miss, not only a landing that matches it, as the rules say.
+#. A post passes a searching header only while post reject is clear. The rules let it pass as if nothing waited, and in post reject that means type 5 at once, but the searching header can still end in type 6 when the unexpected list is full, and type 5 and type 6 must leave in event order. Take post reject set, the unexpected list full without overflow, a header W that misses the window and is deferred for a deep search, then a post P that W cannot take. W finds nothing and returns type 6, so the sequential matcher returns type 6 for W before type 5 for P, and a P that passes returns its type 5 first. The present RTL passes such a post (``seen_reject`` is tested after the passing test in ``tm_engine``), so it has this fault at full size, with 2,048 posted entries and 33,792 stored headers.
 
 .. table:: Slow-path runs
 
    ================================================  ========  ==============================================================
    Run                                               Expected  Result
    ================================================  ========  ==============================================================
-   design                                            pass      no error, 13,051,614 states
-   long list                                         pass      no error, 5,167,541 states
+   design                                            pass      no error, 14,535,944 states
+   long list                                         pass      no error, 5,178,714 states
    near full from the posted count alone             fail      a post is appended that the sequential matcher rejects
    header in overflow passes a waiting resume        fail      type 6 although the resume clears overflow first
    refill lands while a walker waits                 fail      the walker's search misses the entry that landed
@@ -231,9 +237,17 @@ We had to decide the following, because the slow-path rules did not settle it:
    window cancel deferred                            fail      a later header takes the receive being cancelled
    overflow headers pass waiting events              fail      the overflow flag differs once the engine is idle
    header takes a batch post past the RAM list       fail      a header takes a post of its batch ahead of an older RAM entry
+   landing past a second walker (E23, E26)           fail      the second walker misses the entry that landed
+   post passes a header that can take it             fail      a post that the sequential matcher gives the searching header
+                                                               is appended, because the compare ignores its wildcards
+   post passes behind a deferral of its batch (E25)  fail      a post is appended that the sequential matcher gives the
+                                                               deferred header
+   entry lands before the walk has passed it         fail      the walker misses the entry that landed
+   post passes a cancel search                       fail      the cancel takes the post that reuses its handle
+   post passes in post reject                        fail      a type 5 leaves ahead of the searching header's type 6
    ================================================  ========  ==============================================================
 
-The design run explores 13,051,614 states in 49 s and the long-list run 5,167,541 states in 59 s, both on 15 threads while other jobs loaded the machine to a load average of up to about 50. In an earlier run under a lighter load the same sizes took 75 s and 30 s. Every planted fault gives its counterexample in about a second. Seven of the faults reuse the variant numbers of the stream pass, because they are the same idea. These are R5, E1, the window cancel, the two overflow faults, hits while a miss may overflow, and the full check of a waiting post, which becomes the near-full stop, so its variant removes that stop.
+The design run explores 14,535,944 states in 69 s and the long-list run 5,178,714 states in 32 s, both on 15 threads of an otherwise idle machine. Under a load average of about 70 the same runs took 147 s and 65 s. Every planted fault gives its counterexample in about a second, except the post that passes in post reject, which needs the design-run sizes and about 10 s (2.3 million states). At the small sizes of the other faults that run finds no error in 989,758 states, the count of the fault-free run, so its path is not reached there. The new faults of the lone walk run at those small sizes, the cancel search with handle reuse. Seven of the faults reuse the variant numbers of the stream pass, because they are the same idea. These are R5, E1, the window cancel, the two overflow faults, hits while a miss may overflow, and the full check of a waiting post, which becomes the near-full stop, so its variant removes that stop.
 
 Rules for the RTL
 ~~~~~~~~~~~~~~~~~
@@ -251,15 +265,17 @@ Rules for the RTL
 * Cancels that hit the window commit at once, in order with window hits, even with events waiting.
 * With the slow-path queue, near full counts the posts waiting in the queue together with the posted entries, with a margin for the posts of one batch.
 * A header takes a post of its own batch only while the RAM list was empty in C0.
+* During a lone walk only entries that the walk has passed land, and landing stops as soon as a second header or cancel waits.
+* A post passes a searching header only while that header cannot take it by the post's wildcards, no earlier position of its batch is deferred, no cancel search runs and post reject is clear. The RTL tests post reject too since the model found it.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault. The cases of the loop with fixed slots are named ``engine-slots-*.evt`` (``engine-slots-e1-post-behind-miss.evt`` for example), and the cases of the earlier loop, whose model had two window slots, are kept beside them because they are still valid event lists. The cases of the slow-path queue are named ``engine-slow-*.evt``. ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 29 filler posts that no later header matches, which leaves three window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the cases that need a filter collision reach only part of their path. The expected completions come from the sequential reference, as for every event list.
+Every engine counterexample is kept as an event list in ``tests/cases/models``, named after its fault. The cases of the loop with fixed slots are named ``engine-slots-*.evt`` (``engine-slots-e1-post-behind-miss.evt`` for example), and the cases of the earlier loop, whose model had two window slots, are kept beside them because they are still valid event lists. The cases of the slow-path queue are named ``engine-slow-*.evt``. The six cases of the lone walk were made from runs with one thread, which give a shortest trace, and with filter collisions turned off, so none of them needs one. ``model/trace_to_evt.py`` writes the events of the trace in link order, in context 42 (engine 3), with a wait wherever the model's engine had drained. The design's window holds 32 entries and its unexpected list 1,024, so every list starts with 29 filler posts that no later header matches, which leaves three window slots as in the model. A case that fills the model's unexpected list also starts with 1,022 filler headers that no later post matches. The posted list of 2,048 is not filled, so the cases marked as filling the model's posted list reach the same searches at full size but not the rejection, and the cases that need a filter collision reach only part of their path. The expected completions come from the sequential reference, as for every event list. A model handle that a later post takes again is given a new handle (from 180), because the model frees the handle of a post that its short list rejected, where the full-size list keeps that receive. A post made by the rule for handle reuse keeps the handle that its cancel named. The design passes a post beside a searching header only with 16 entries or more in RAM, and no case has that many, so the cases of the passing faults take the deferral path at full size and check its results only. The case of a post that passes in post reject does not reach post reject at full size either. Its last posts and headers, which complete silently, were appended and stored 5,275 cycles after its last completion, more than the testbench's settle time of 4,096 cycles, so the list ends with a wait of 8,192 cycles. We have not checked in which of the landing cases the design lands a passed entry at full size.
 
 The link counterexamples are written as step lists (``link-*.txt``) at the design's sizes, for the top-level testbench to script.
 
 Running the models
 ~~~~~~~~~~~~~~~~~~
 
-``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless the design runs pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``, adding ``--capacity 4 --window-fill 29`` for a trace of the long-list run and ``--capacity 5`` for a trace at the sizes of the slow-path long-list run.
+``make model`` runs both models and every planted fault, each under a limit of 300 s, and writes ``build/results/model.txt``. It fails unless the design runs pass and every planted fault gives a counterexample, and a time-out or a broken run counts as a failure. An event list is made from a run's log with ``python3 model/trace_to_evt.py build/model/<run>.log <case>.evt --title "<line>"``, adding ``--capacity 4 --window-fill 29`` for a trace of the long-list run and ``--capacity 5`` for a trace at the sizes of the slow-path long-list run (``--capacity 4`` at the sizes of its design run). ``--tail-wait`` adds a closing wait, in hex cycles like the other waits.
