@@ -204,7 +204,7 @@ The slow-path queue holds deferred events in event order. It is a block-RAM FIFO
 
 A window hit can pass a waiting event because it cannot change that event's outcome. A waiting header or cancel missed every window entry, and refill is held from the commit edge that deferred it until its own search ends, so it can only take an entry beyond the window. Refill is held for as long as any header or cancel is in the queue. The one exception is the header or cancel that the search unit is walking for while no other header or cancel waits. Entries that its walk has passed cannot be its own, so they land during the walk (see Landing during a lone search). A waiting post lands behind every window entry. A post that the search unit appends goes into the window only while the RAM list is empty, the window has room, no header or cancel waits in the queue and the loop is outside C2, the commit edge and the cycle in which a second window post of the loop lands. Otherwise it goes to the RAM list tail, where the deep search of a header behind it finds it. A waiting resume matters only in overflow, where every header stops. The stops in the table cover the two cases in which a passing hit would change a waiting event: a waiting header that overflows the unexpected list, after which the hit must return type 6, and a waiting post that a full list rejects, which a hit must not save by freeing an entry first.
 
-A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it, no earlier position of its batch is deferred and the RAM list held at least 16 entries in C0. With a shorter list the search ends within a few cycles, and a post put into RAM behind it would send its own header to a deep search too. With 32 receives standing in the window and alternating posts and headers (review row E4), passing posts on a list of one or two entries took the rate from 19.3 to 7.5 M matches/s. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
+A post that arrives while the only event in the slow path is a header under deep search is appended at once, as if nothing waited, when that header cannot take it, no earlier position of its batch is deferred, post reject is clear and the RAM list held at least 16 entries in C0. In post reject such a post would return type 5 at once, ahead of the type 6 that the searching header returns if the unexpected list is full, which the engine model found. With a shorter list the search ends within a few cycles, and a post put into RAM behind it would send its own header to a deep search too. With 32 receives standing in the window and alternating posts and headers (review row E4), passing posts on a list of one or two entries took the rate from 19.3 to 7.5 M matches/s. The loop compares each post of the batch in C0 with the search registers, using the post's wildcards, and registers the result with the search state. Such a post goes behind every entry that the header's walk has still to read, and the walk passes it. A sequential matcher gives the same result, because the header came first and does not match the post. A post that the header could take waits as before, and so does every post while a cancel search runs, because a later post may reuse the handle of a receive that the cancel missed.
 
 A post or resume that waits is deferred only while a window hit waits behind it in the event queue, and otherwise it stops until the slow path is empty. The event queue keeps a match row for every entry, so the engine knows which queued headers hit the window. Without this rule, a post that scans at the rated load sends every post behind it through the search unit, their headers then miss the window and need deep searches, and the engine stays in the slow path at about 15 cycles per match. The stale-header pattern fell to 5.6 M matches/s that way. Headers and cancels that miss are always deferred. A window hit more than seven events behind a waiting post or resume is therefore not seen, and it waits for the slow path (see Latency).
 

@@ -609,8 +609,9 @@ module tm_engine #(
                         POST:
                             // A post that the only waiting header cannot take
                             // is appended at once, since that header's search
-                            // passes it.
-                            if (waiting && !(w == 0 && seen_lone_deep && post_clear[k]))
+                            // passes it. In post reject it would return type 5
+                            // ahead of the header's possible type 6, so it waits.
+                            if (waiting && !(w == 0 && seen_lone_deep && post_clear[k] && !seen_reject))
                                 choice = LAUNCH;
                             else if (seen_reject)
                                 choice = GO;
