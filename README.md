@@ -69,7 +69,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 5d974f5, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,423 of 2,671 lines (90.72%, 27f4a7c), and with the unit testbenches 93.15%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed (runs/pnr-eighth, runs/pnr-tenth and runs/pnr-eleventh), so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs two scripted cases only. The second fills every window and caught one inverted compare gate, where the first had missed another, so it is no proof that every gate is seen. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
-9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight. The slow-path model walks the RAM list one entry per step and contains the landing during a lone search and the posts that pass a searching header (e62d082), with six planted faults of their rules. It leaves out the design's stops and resumes of the walk and the lost entries of review row E24, which rest on the engine testbench (test lone_search). It found one fault in the RTL (item 15). The model found that a post passing a searching header in post reject returns type 5 ahead of that header's type 6, and the RTL now holds such a post (4eb21f9). Its counterexample needs a full posted list and 33,792 stored headers, so its event list replays only the deferral path at full size, and no RTL test reaches the fixed case.
+9. **The engine model was written beside the slow-path RTL, not before it.** The engine Murphi model checks the present engine's slow-path queue (`POLICY` 1) and the plan's fixed-slot loop with the shared stream. The slow-path runs were made while the RTL was written, and they found the near-full rule (review row E14) before the RTL testbench did. The RTL's second RAM place, the direct hand-over of a lone deferral and the rule that a waiting post defers only with a hit behind it are not in the model, nor are headers 2 and 3 of a batch (the batch of the model holds three events with one post). The link model holds one link-control frame in flight. The slow-path model walks the RAM list one entry per step and contains the landing during a lone search and the posts that pass a searching header (ed08d88), with six planted faults of their rules. It leaves out the design's stops and resumes of the walk and the lost entries of review row E24, which rest on the engine testbench (test lone_search). It found one fault in the RTL: a post passing a searching header in post reject returned type 5 ahead of that header's type 6, and the RTL now holds such a post (4eb21f9). Its counterexample needs a full posted list and 33,792 stored headers, so its event list replays only the deferral path at full size, and no RTL test reaches the fixed case.
 10. **Engine regions shorten the core paths but have not made the design route.** Since 90adb36 each engine with its queue manager is held to a quarter of the die, grown so that neighbours overlap (doc/floorplan.rst). The analytic placer, which the regions were planned for, stopped in its first legalisation with them, so the static placer is used, whose global placement ignores regions and whose legaliser and annealing keep them. On a placement of seed 1 one block RAM of engine 1 sat one column outside its region, which `flow/check_regions.py` reports, and we have not found why. With the regions every engine stays whole and the core estimate after placement rose from 44.0 to 50.3 MHz to 57.7 to 60.1 MHz, but the sram estimate fell from 96.0 to 114.6 MHz to 83.7 to 86.9 MHz, because the SRAM controller, free, gathers in the middle of the die with the other units (runs/pnr-eleventh). Regions for the SRAM controller and both links met every estimate but core, which fell to 46.7 MHz, and were not kept. One engine alone in a plain quarter routes at 71.4 to 82.2 MHz, the range of the unconstrained engine (runs/engine-ooc, run 28). The rx reset flops are locked to sites rather than held in a region, because a region for them left one flop outside it (runs/pnr-seventh).
 11. **Assumed figures and the inbound sample point**: the link and SRAM budgets rely on ASIC, board and SRAM figures that are assumed and marked in `doc/link_timing.rst`, `doc/sram_timing.rst` and the interface document. None has been checked against a data sheet or a board. The inbound budget is open, because every lane's delay line sits at one fixed tap without calibration, and the edge clock's insertion delay that decides the sample point is not known.
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least three tx cycles (20.0 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
