@@ -263,6 +263,52 @@ def check_report(log):
                 [sys.executable, "flow/report.py", str(failing)], True)
 
 
+# Endpoint slack from the SDF of a one-clock block placed out of context:
+# the worst figure equals nextpnr's own, and a damaged file is refused
+
+SLACK_BLOCK = """module slack_block (input clk, input [15:0] a, input [15:0] b, output reg [15:0] q);
+    reg [15:0] left, right;
+    always @(posedge clk) begin
+        left <= a;
+        right <= b;
+        q <= (left + right) ^ (left - right);
+    end
+endmodule
+"""
+
+
+def check_slack():
+    base = WORK / "slack"
+    base.mkdir(parents=True, exist_ok=True)
+    source, netlist, sdf, log = base / "block.v", base / "block.json", base / "block.sdf", base / "nextpnr.log"
+    for stale in (netlist, sdf, log):
+        if stale.exists():
+            stale.unlink()
+    source.write_text(SLACK_BLOCK)
+    expect_exit("slack block, synthesis", ["yosys", "-q", "-p", f"synth_ecp5 -top slack_block -json {netlist}",
+                                           str(source)], True, timeout=300)
+    expect_exit("slack block, place and route",
+                ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
+                 "--freq", "100", "--json", str(netlist), "--sdf", str(sdf), "--log", str(log), "-q"],
+                True, timeout=600)
+    reported = re.findall(r"Max frequency for clock '[^']*': ([0-9.]+) MHz", log.read_text())
+    proc = expect_exit("slack from the SDF, routed block",
+                       [sys.executable, "flow/sdf_slack.py", str(sdf), "--period", "10"], True)
+    found = re.search(r"\(([0-9.]+) MHz\)", proc.stdout) if proc else None
+    want = float(reported[-1]) if reported else None
+    record("slack from the SDF equals the router's figure",
+           bool(found) and want is not None and abs(float(found.group(1)) - want) < 0.02,
+           f"nextpnr {want} MHz, script {found.group(1) if found else 'no figure'}")
+    text = sdf.read_text()
+    damaged = base / "damaged.sdf"
+    damaged.write_text(text.replace("(IOPATH", "(IOPAHT", 1))
+    expect_exit("slack from the SDF, unknown statement",
+                [sys.executable, "flow/sdf_slack.py", str(damaged), "--period", "10"], False)
+    damaged.write_text("\n".join(line for line in text.splitlines() if "(IOPATH CLK " not in line))
+    expect_exit("slack from the SDF, no register launch",
+                [sys.executable, "flow/sdf_slack.py", str(damaged), "--period", "10"], False)
+
+
 def read_png(path):
     data = path.read_bytes()
     if data[:8] != b"\x89PNG\r\n\x1a\n":
@@ -519,7 +565,7 @@ def main():
     if len(sys.argv) == 3:
         WORK = Path(sys.argv[2])
     WORK.mkdir(parents=True, exist_ok=True)
-    for check in (check_summary, check_hash, check_pins, check_regions, check_smoke, check_ties):
+    for check in (check_summary, check_hash, check_pins, check_regions, check_smoke, check_slack, check_ties):
         try:
             check()
         except Exception as error:

@@ -84,7 +84,8 @@ ooc-engine:
 	@for seed in $(ENGINE_SEEDS); do \
 	  ( rc=0; nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(ENGINE_FREQ) --placer static --seed $$seed \
 	      --json $(ENGINE_BUILD)/ooc/tm_engine.json --write $(ENGINE_BUILD)/ooc/routed_$$seed.json \
-	      --report $(ENGINE_BUILD)/ooc/report_$$seed.json --log $(ENGINE_BUILD)/ooc/pnr_$$seed.log -q || rc=$$?; \
+	      --report $(ENGINE_BUILD)/ooc/report_$$seed.json --sdf $(ENGINE_BUILD)/ooc/routed_$$seed.sdf \
+	      --log $(ENGINE_BUILD)/ooc/pnr_$$seed.log -q || rc=$$?; \
 	    echo $$rc > $(ENGINE_BUILD)/ooc/status_$$seed ) & \
 	done; wait
 	@passed=0; failed=0; \
@@ -98,5 +99,9 @@ ooc-engine:
 	  fi; \
 	done; \
 	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $(ENGINE_BUILD)/ooc/pnr_1.log >> $(RESULTS)/ooc-engine.txt || true; \
+	for seed in $(ENGINE_SEEDS); do \
+	  $(PYTHON) flow/sdf_slack.py $(ENGINE_BUILD)/ooc/routed_$$seed.sdf --period $$(awk 'BEGIN { print 1000 / $(ENGINE_FREQ) }') \
+	    --groups 20 > $(ENGINE_BUILD)/ooc/slack_$$seed.txt || { failed=$$((failed + 1)); echo "FAIL seed $$seed: no slack report" >> $(RESULTS)/ooc-engine.txt; }; \
+	done; \
 	echo "ooc-engine: $$passed passed, $$failed failed" | tee -a $(RESULTS)/ooc-engine.txt; \
 	[ $$failed -eq 0 ]
