@@ -278,6 +278,13 @@ module tm_linked_list #(
     wire resuming = walk_resume && resume_skip != 0;
     wire [ADDR_WIDTH:0] walk_count = walk_resume ? count - resume_skip : count_next;
 
+    // Whether the walk has anything to read, from equality tests on the
+    // count register rather than the zero test of walk_count, which would
+    // put its adder ahead of cursor_valid.
+    wire next_empty = truncate_valid ? truncate_count == 0
+        : (count == 0 && append_fire == remove_valid) || (count == 1 && remove_valid && !append_fire);
+    wire walk_some = walk_resume ? count != resume_skip : !next_empty;
+
     wire pop_item = item_valid && item_ready;
     wire [2:0] in_flight = {2'b00, read_valid} + {2'b00, raw_valid} + buffer_count;
     wire credit = in_flight < BUFFER;
@@ -340,7 +347,7 @@ module tm_linked_list #(
             // walker
             if (walk_start) begin
                 cursor <= resuming ? resume_cursor : head_next;
-                cursor_valid <= walk_count != 0;
+                cursor_valid <= walk_some;
                 remaining <= walk_count;
                 read_valid <= 1'b0;
                 raw_valid <= 1'b0;
