@@ -123,10 +123,12 @@ pack: synth
 # its time and summary so that the run record can be made from it. The reset
 # flops of the receiver are locked beside bank 6 by the same pre-place step.
 # Seed 1 is also routed with router2, into a folder of its own, so that the
-# two routers can be compared on one placement.
+# two routers can be compared on one placement. router2 also writes its
+# congestion map after every iteration, which shows where the wires run out.
 
 ROUTER ?= router1
-PNR_OPTIONS = --placer static --router $(ROUTER) --pre-place flow/pre_place.py
+PNR_OPTIONS = --placer static --router $(ROUTER) --pre-place flow/pre_place.py \
+  $(if $(filter router2,$(ROUTER)),--router2-heatmap $(PNR_RUN)/congestion)
 PNR_INPUTS := flow/pre_place.py flow/place_resets.py flow/place_regions.py flow/check_regions.py
 PNR_RUN = $(FLOW_DIR)/seed$*$(if $(filter router1,$(ROUTER)),,-$(ROUTER))
 
