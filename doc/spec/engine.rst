@@ -305,14 +305,14 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 Landing during a lone search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the search unit walks the RAM list for a deep search or a cancel search and no other header or cancel waits in the slow-path queue, the walker is a lone walker. Every entry that its walk has passed was compared with its key or handle and did not match, and the passed entries are always the first entries of the RAM list, so they may land in the window as refill would land them. The search unit counts the passed entries that are still in the list and keeps the next pointer of the last one. A landing happens in one of two ways:
 
-* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if a flag registered in the cycle before shows room and the landing rules of refill allow it. The flag is set when the window had room and took no entry on that edge, or had its top two slots empty, because the window takes one entry per cycle at most. So the window's 32-input room test stays off the list's removal path. A first form set the flag from the top two slots alone, and a single slot freed by a hit then waited for a stop of the walk, which took scenario refillsearch from 373.7 to 420.4 ns. The walk goes on without a pause.
+* While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if a flag registered in the cycle before shows room and the landing rules of refill allow it. The flag is set when the window had room and took no entry on that edge, or had its top two slots empty, because the window takes one entry per cycle at most, or when the commit on that edge removed a window entry and the window had room or took no entry. Refill from the RAM head, a search result into the window and the walk's stops for landing read the same flag, so the window's 32-input room test stays off every landing and list removal. Only two removals together with a landing into a full window are missed by the flag, and the next landing then waits a cycle. A first form set the flag from the top two slots alone, and a single slot freed by a hit then waited for a stop of the walk, which took scenario refillsearch from 373.7 to 420.4 ns. The walk goes on without a pause.
 * Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row, at least four slots are free (slot 28 is empty, since compaction moves holes to the top), or 32 cycles have passed since the last stop. A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. In scenario longsearch the 1,968-entry search took about 65 us under the rated load instead of 22 us. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
 
 An append waits while the walk holds the list's tail item in its taken or judged stage, because that item's next pointer was read before the append writes it, and a hit on it would unlink the list with the stale pointer. The list's own hold on the tail ends when the item leaves its buffer, which was enough while nothing was appended during a walk. When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.

@@ -853,7 +853,7 @@ module tm_engine #(
     wire        scan_hit;
     wire [23:0] scan_sequence;
     wire        lost_valid;
-    wire        lost_ready = !side_valid;
+    wire        lost_ready;
     wire [23:0] lost_sequence;
     wire        qm_single, qm_double;
 
@@ -1243,6 +1243,7 @@ module tm_engine #(
         .scan_hit(scan_hit),
         .scan_sequence(scan_sequence),
         .lost_valid(lost_valid),
+        .lost_ready(lost_ready),
         .lost_sequence(lost_sequence),
         .list_append(list_append),
         .list_count(list_count),
@@ -1342,8 +1343,13 @@ module tm_engine #(
             arrival_valid <= queue_fill;
             // compaction moves holes to the top, so slot 28 empty means four free
             land_wanted <= queued_miss || !window_valid[28];
-            // room in the next cycle, without its AND of 32 valid bits
-            room_two <= (room && !window_insert) || (!window_valid[31] && !window_valid[30]);
+            // Room in the next cycle, registered so that the landing and the
+            // list removal behind it never wait on the AND of 32 valid bits.
+            // A slot freed by the commit counts too. Only two removals
+            // together with a landing into a full window are missed, which
+            // costs a cycle.
+            room_two <= (room && !window_insert) || (!window_valid[31] && !window_valid[30])
+                        || (committing && removed_count != 3'd0 && (room || !window_insert));
             if (queue_fill) begin
                 queue_zero[queue_tail] <= 1'b0;
                 queue_maybe[queue_tail] <= unsafe_now || insert_push;

@@ -52,6 +52,7 @@ module tm_engine_search #(
     input              scan_hit,
     input  [23:0]      scan_sequence,
     input              lost_valid,
+    output             lost_ready,
     input  [23:0]      lost_sequence,
 
     // posted list in RAM
@@ -204,7 +205,14 @@ module tm_engine_search #(
     wire judged_lost = walking && judged_valid && judged_double;
     wire judged_hit = walking && judged_valid && !judged_double && judged_match;
     wire judged_pass = walking && judged_valid && !judged_double && !judged_match;
-    wire walk_stall = (judged_lost || judged_hit) && (side_valid || lost_valid);
+    // A header that the queue manager lost waits here for the side entry,
+    // so that its request reaches the walk's decisions from a register.
+    reg         lost_held;
+    reg  [23:0] lost_held_sequence;
+    assign lost_ready = !lost_held;
+    wire lost_load = lost_held && !side_valid;
+
+    wire walk_stall = (judged_lost || judged_hit) && (side_valid || lost_held);
     wire walk_over = walking && !walk_start && walk_done && !item_valid && !taken_valid && !judged_valid;
 
     // Search results
@@ -226,9 +234,9 @@ module tm_engine_search #(
     // a miss of the batch sees it or stops, and never while a miss or cancel
     // waits behind it, because their searches read the RAM list alone. The
     // test uses registers only and keeps the commit decode out of it.
-    wire result_to_window = ram_empty && room && walkers_none && !second_pending
+    wire result_to_window = ram_empty && room_two && walkers_none && !second_pending
                             && (phase == IDLE || phase == C0 || phase == C1);
-    wire result_go = in_result && (result_side ? !side_valid && !lost_valid
+    wire result_go = in_result && (result_side ? !side_valid && !lost_held
                                   : result_store ? !insert_pending
                                   : (result_to_window || append_room) && !second_pending);
     assign search_store = result_go && result_store;
@@ -262,7 +270,7 @@ module tm_engine_search #(
     // has already judged the misses against the RAM head.
     wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
 
-    wire side_free = !side_valid && !lost_valid && !(result_go && result_side);
+    wire side_free = !side_valid && !lost_held && !(result_go && result_side);
     // The list takes an append and a head removal in one cycle only while it
     // holds two entries or more.
     wire refill_item = (refill_owner || in_land) && item_valid && !(list_append && list_count <= 12'd1);
@@ -270,8 +278,10 @@ module tm_engine_search #(
     wire refill_lost = refill_owner && refill_item && !refill_truncate && item_double && side_free;
     // A passed entry was read clean before, so one that is not now ends the landing.
     wire land_bad = in_land && item_valid && (item_double || item_pointer_double);
-    wire item_land = refill_item && !refill_truncate && !item_double && room && landing_phase
-                     && !window_insert_loop && !search_append_window
+    // A search result goes to the window only while the RAM list is empty,
+    // and a walked entry only from the walk, so neither meets a landing here.
+    wire item_land = refill_item && !refill_truncate && !item_double && room_two && landing_phase
+                     && !window_insert_loop
                      && !(in_land && (walk_start || land_bad || !lone_walk));
 
     // The RAM head that the only walker passes lands straight from the
@@ -280,7 +290,7 @@ module tm_engine_search #(
     // or had its top two slots empty, so the 32-way AND stays off the list's
     // removal.
     wire judged_land = judged_pass && !walk_stall && kept == 12'd0 && !previous_valid && lone_walk && room_two
-                       && landing_phase && !window_insert_loop && !search_append_window
+                       && landing_phase && !window_insert_loop
                        && !judged_pointer_double && !(list_append && list_count <= 12'd1);
     assign refill_land = item_land || judged_land;
     assign landing_passed = in_land || judged_land;
@@ -295,13 +305,13 @@ module tm_engine_search #(
     // The walk stops for a landing only between judged entries, and the
     // landing ends when the passed entries are gone, the window is full or
     // another walker waits.
-    wire land_request = walking && lone_walk && room && (land_wanted || land_rest == 5'd0) && kept != 12'd0 && !previous_last && !walk_start
+    wire land_request = walking && lone_walk && room_two && (land_wanted || land_rest == 5'd0) && kept != 12'd0 && !previous_last && !walk_start
                         && !judged_hit && !judged_lost && !truncate_valid;
     wire land_stop = in_land && !walk_start
-                     && (!room || !lone_walk || land_bad || (item_land && kept == 12'd1));
+                     && (!room_two || !lone_walk || land_bad || (item_land && kept == 12'd1));
 
     wire taken_ready = !walk_stall && !judged_hit;
-    assign walk_enable = walking || (refill_owner && room) || in_land;
+    assign walk_enable = walking || (refill_owner && room_two) || in_land;
     assign item_ready = walking ? taken_ready : (item_land || refill_lost);
 
     // The window is full while a tail item waits to land, and appends wait on
@@ -339,7 +349,7 @@ module tm_engine_search #(
 
     wire side_walk = walking && !walk_stall && (judged_hit || judged_lost);
     assign side_result = result_go && result_side;
-    wire side_load = lost_valid || side_walk || side_result || refill_lost;
+    wire side_load = lost_load || side_walk || side_result || refill_lost;
 
     // Corrected errors in items that a search compares
     assign walk_corrected = walking && judged_valid && !walk_stall && (judged_single || judged_pointer_single);
@@ -388,6 +398,7 @@ module tm_engine_search #(
     always @(posedge clk) begin : control
         if (rst) begin
             side_valid <= 1'b0;
+            lost_held <= 1'b0;
             search_state <= SEARCH_IDLE;
             search_kind <= DEEP;
             slow_walkers <= 10'd0;
@@ -413,6 +424,10 @@ module tm_engine_search #(
                 side_valid <= 1'b0;
             if (side_load)
                 side_valid <= 1'b1;
+            if (lost_valid && !lost_held)
+                lost_held <= 1'b1;
+            else if (lost_load)
+                lost_held <= 1'b0;
 
             // slow-path queue
             slow_walkers <= walkers_next;
@@ -567,11 +582,13 @@ module tm_engine_search #(
     // Data registers without reset
 
     always @(posedge clk) begin : data
+        if (lost_valid && !lost_held)
+            lost_held_sequence <= lost_sequence;
         // completions of searches and refill, one at a time
         if (side_load) begin
             side_entry_lost <= 1'b0;
-            if (lost_valid) begin
-                side_word <= word(ENTRY_LOST, 2'd2, 24'd0, lost_sequence);
+            if (lost_load) begin
+                side_word <= word(ENTRY_LOST, 2'd2, 24'd0, lost_held_sequence);
             end else if (side_walk && judged_lost) begin
                 side_word <= word(ENTRY_LOST, 2'd2, judged_data[23:0], 24'd0);
                 side_entry_lost <= 1'b1;

@@ -407,6 +407,16 @@ module tb_engine;
         resume_errors = resume_errors + 1;
     end
 
+  // The search unit lands entries on the registered room flag, which must
+  // never promise a slot that the window does not have, and a search result
+  // into the window never meets a landing.
+  integer landing_errors = 0;
+  always @(posedge clk)
+    if (!rst && ((engine.room_two && !engine.room)
+                 || (engine.search.search_append_window
+                     && (engine.search.refill_item || engine.search.judged_pass))))
+      landing_errors = landing_errors + 1;
+
   function automatic direct_match(input [98:0] slot, input slot_valid, input [71:0] key,
                                   input cancel, input [23:0] handle);
     direct_match = slot_valid && slot[95:80] == key[71:56]
@@ -965,6 +975,7 @@ module tb_engine;
       row_checks = 0;
       row_errors = 0;
       resume_errors = 0;
+      landing_errors = 0;
 `ifdef ENGINETB_SHIFTING_WINDOW
       full_checks = 0;
       full_errors = 0;
@@ -984,6 +995,7 @@ module tb_engine;
       check_state;
       check(row_errors == 0, "match rows equal the window compare at every C0");
       check(resume_errors == 0, "no list change in the start cycle of a resumed walk, and the walker flag equals its count");
+      check(landing_errors == 0, "the registered room flag implies room, and no search result meets a landing");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
 `ifdef ENGINETB_SHIFTING_WINDOW
