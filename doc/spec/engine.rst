@@ -218,7 +218,7 @@ A post that finds the list full is not rejected at once. The list may hold entri
 
 A post reads its filter counter when it enters the event queue (see Unexpected-queue manager). When no header is stored and none is on its way to the queue manager, the count is not used, because no header can match. This matters after a reset, while the counters are being cleared.
 
-A count that was unsafe when it was read is read again. The engine visits the event queue entries in turn, one per cycle, and when it finds a post with an unsafe count while no header is on its way and no counter update is queued or in progress, it reads that post's counter through the lookup port in a cycle when no new post needs it. The result comes two cycles after the read, and it is dropped when a header is taken by the queue manager or the post's queue slot is filled again in between. A post in a batch with an unsafe count stops instead of scanning and is taken again once the second read is in. It scans at once when a header follows it in the batch, because that header may hit the window, and a window hit must not wait behind the post (fault R8 of the design review). Without this, every post that arrives while a burst of headers is being stored would scan the whole unexpected list. Take 1,000 stored headers and two posts in another context that arrived during the burst. Each scan takes about 1,000 cycles, and the second read saves the scan of every post whose count is in fact zero.
+A count that was unsafe when it was read is read again. The engine visits the event queue entries in turn, one per cycle, and when it finds a post with an unsafe count while no header is on its way and no counter update is queued or in progress, it reads that post's counter through the lookup port in a cycle when no new post needs it. The counters are read at the lookup index in every cycle, so the index is chosen without the ready and safety terms that every lookup shares. The result comes two cycles after the read, and it is dropped when a header is taken by the queue manager or the post's queue slot is filled again in between. A post in a batch with an unsafe count stops instead of scanning and is taken again once the second read is in. It scans at once when a header follows it in the batch, because that header may hit the window, and a window hit must not wait behind the post (fault R8 of the design review). Without this, every post that arrives while a burst of headers is being stored would scan the whole unexpected list. Take 1,000 stored headers and two posts in another context that arrived during the burst. Each scan takes about 1,000 cycles, and the second read saves the scan of every post whose count is in fact zero.
 
 A header that is stored waits in the search registers until the queue manager takes it. A store and a search launch both end the prefix, and no search can be pending or start while a header waits, so the two never need the registers at once. The descriptor and id of a header or a launched event are read from the event queue at the commit, because the batch stays in the queue until its commit advances the head. For the same reason the ids of positions 1 to 3, which are first needed at the commit, are read through one port in C0, C1 and C2, one position per stage, and that port reads the ending event's id in C3. The other batch fields are registered at the batch load.
 
@@ -305,7 +305,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 Landing during a lone search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

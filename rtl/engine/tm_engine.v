@@ -161,6 +161,10 @@ module tm_engine #(
     wire       queue_fill = (fifo_take && in_known) || direct_fill;
     wire [2:0] queue_tail = queue_head + queue_count[2:0];
     wire       fill_lookup = fifo_take && in_known && in_kind == POST;
+    // The filters read at the lookup index in every cycle and nothing issues
+    // while they are busy, so the index select leaves out the ready and
+    // safety terms that every lookup shares.
+    wire       lookup_from_fifo = fifo_valid && in_known && in_kind == POST && queue_count != 4'd8;
 
     // Header sent to the queue manager. A header is stored only while no
     // search is pending and none can start, so it waits in the search
@@ -188,6 +192,7 @@ module tm_engine #(
     // A post from the slow-path queue reads its count again before it is
     // appended, and it takes the port ahead of the recheck.
     wire       search_lookup = search_state == SEARCH_LOOKUP && !fill_lookup && lookup_ready && !unsafe_now;
+    wire       lookup_from_search = search_state == SEARCH_LOOKUP;
     wire       recheck_issue = !fill_lookup && lookup_ready && !unsafe_now && search_state != SEARCH_LOOKUP
                                && {1'b0, recheck_offset} < queue_count
                                && queue_maybe[recheck_pointer] && queue_kind[recheck_pointer] == POST;
@@ -886,8 +891,8 @@ module tm_engine #(
         .insert_header(insert_header),
         .lookup_valid(fill_lookup || recheck_issue || search_lookup),
         .lookup_ready(lookup_ready),
-        .lookup_filter(fill_lookup ? in_wild : search_lookup ? search_wild : queue_wild[recheck_pointer]),
-        .lookup_index(fill_lookup ? in_index : search_lookup ? search_index : queue_index[recheck_pointer]),
+        .lookup_filter(lookup_from_fifo ? in_wild : lookup_from_search ? search_wild : queue_wild[recheck_pointer]),
+        .lookup_index(lookup_from_fifo ? in_index : lookup_from_search ? search_index : queue_index[recheck_pointer]),
         .lookup_zero(lookup_zero),
         .filter_unsafe(filter_unsafe),
         .scan_valid(scan_request),
@@ -931,6 +936,7 @@ module tm_engine #(
     wire        refill_owner;
     wire        refill_land;
     wire [98:0] land_entry;
+    wire        result_window;
     wire        lone_walk;
     wire        lone_deep;
     wire        lone_next;
@@ -949,6 +955,10 @@ module tm_engine #(
     reg         resume_comb;
     reg         launch_comb;
     reg         launch_walker_comb;
+    // Whether the commit launches a header or cancel, registered in C2 so
+    // that the landing hold in C3 starts at a flip-flop
+    reg         launch_walker_early;
+    reg         launch_walker_decided;
     reg  [1:0]  launch_position_comb;
     reg  [3:0]  launch_at;
 
@@ -964,6 +974,11 @@ module tm_engine #(
         launch_comb = 1'b0;
         launch_walker_comb = 1'b0;
         launch_position_comb = 2'd0;
+        launch_walker_early = 1'b0;
+        for (k = 0; k < 4; k = k + 1)
+            launch_walker_early = launch_walker_early
+                                  | (done[k] && outcome[k * 2 +: 2] == LAUNCH
+                                     && (batch_kind[k * 2 +: 2] == HEADER || batch_kind[k * 2 +: 2] == CANCEL));
         for (k = 0; k < 4; k = k + 1) begin
             launch_at[k] = decided[k] && decided_outcome[k * 2 +: 2] == LAUNCH;
             launch_comb = launch_comb | launch_at[k];
@@ -1039,7 +1054,8 @@ module tm_engine #(
     wire        decided_resume = resume_comb;
     wire [15:0] decided_type = completion_type;
     assign      decided_launch = phase == C3 && commit_ok && launch_comb;
-    assign      decided_launch_walker = launch_walker_comb;
+    assign      decided_launch_walker = launch_walker_decided;
+    wire        launch_walker_unused = launch_walker_comb;
     assign      decided_launch_position = launch_position_comb;
     wire        committing = phase == C3 && commit_ok;
 
@@ -1135,7 +1151,7 @@ module tm_engine #(
         window_insert = window_insert_loop || search_append_window || refill_land;
         if (window_insert_loop)
             window_entry = loop_window_entry;
-        else if (search_append_window)
+        else if (result_window)
             window_entry = {1'b0, search_wild, search_key, search_id};
         else
             window_entry = land_entry;
@@ -1282,6 +1298,7 @@ module tm_engine #(
         .scan_result_hit(scan_result_hit),
         .search_store(search_store),
         .search_append_window(search_append_window),
+        .result_window(result_window),
         .search_append_queue(search_append_queue),
         .refill_owner(refill_owner),
         .refill_land(refill_land),
@@ -1322,6 +1339,7 @@ module tm_engine #(
             batch_valid <= 4'b0000;
             decided_count <= 3'd0;
             commit_ok <= 1'b0;
+            launch_walker_decided <= 1'b0;
             decided <= 4'b0000;
             decided_added <= 4'b0000;
             landed <= 1'b0;
@@ -1426,6 +1444,7 @@ module tm_engine #(
                 decided <= can_commit ? done : 4'b0000;
                 decided_count <= can_commit ? count_comb : 3'd0;
                 decided_outcome <= outcome;
+                launch_walker_decided <= can_commit && launch_walker_early;
                 decided_found <= found;
                 decided_scan <= ~queue_zero_now & {4{!seen_qm_empty}};
                 decided_room <= room;
@@ -1442,6 +1461,7 @@ module tm_engine #(
                 decided_added <= can_commit ? added_mask : 4'b0000;
             end else if (phase == C3) begin
                 commit_ok <= 1'b0;
+                launch_walker_decided <= 1'b0;
                 decided <= 4'b0000;
                 decided_added <= 4'b0000;
                 decided_count <= 3'd0;

@@ -95,6 +95,7 @@ module tm_engine_search #(
     output reg         scan_result_hit,
     output             search_store,
     output             search_append_window,
+    output             result_window,
     output             search_append_queue,
     output             refill_owner,
     output             refill_land,
@@ -241,6 +242,7 @@ module tm_engine_search #(
                                   : (result_to_window || append_room) && !second_pending);
     assign search_store = result_go && result_store;
     assign search_append_window = result_go && result_append && result_to_window;
+    assign result_window = in_result && result_to_window;
     assign search_append_queue = result_go && result_append && !result_to_window;
 
     // Refill
@@ -265,7 +267,9 @@ module tm_engine_search #(
                               || search_state == SEARCH_LOOKUP || search_state == SEARCH_READ
                               || search_state == SEARCH_DECIDE
                               || (in_result && !search_walks));
-    wire launch_holds = decided_launch && decided_launch_walker;
+    // decided_launch_walker is a register that is set only in C3 of a commit
+    // that launches a header or cancel.
+    wire launch_holds = phase == C3 && decided_launch_walker;
     // Landing waits on the edge that ends C2, because the resolve stage
     // has already judged the misses against the RAM head.
     wire landing_phase = phase == IDLE || phase == C0 || phase == C1 || (phase == C3 && !launch_holds);
@@ -294,7 +298,9 @@ module tm_engine_search #(
                        && !judged_pointer_double && !(list_append && list_count <= 12'd1);
     assign refill_land = item_land || judged_land;
     assign landing_passed = in_land || judged_land;
-    assign land_entry = judged_land ? {judged_single, judged_data[25:24], judged_data[97:26], judged_data[23:0]}
+    // Only the walk lands from the judged stage, so the state chooses the
+    // entry and the landing decision reaches the window's valid bit alone.
+    assign land_entry = walking ? {judged_single, judged_data[25:24], judged_data[97:26], judged_data[23:0]}
                                     : {item_single, item_data[25:24], item_data[97:26], item_data[23:0]};
 
     // Each stop costs the walk about eight cycles. After a stop the walk

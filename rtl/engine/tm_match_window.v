@@ -71,8 +71,10 @@ module tm_match_window #(
         end
     endgenerate
 
+    // Slot 31 takes the entry whenever it is open, and only its valid bit
+    // waits for insert_valid, which comes late from the landing decision.
     always @(posedge clk)
-        if (shift[31] && insert_valid)
+        if (shift[31])
             slots[31 * 99 +: 99] <= insert_entry;
 
     // Arrival compares, slots 0 to 30

@@ -408,14 +408,30 @@ module tb_engine;
     end
 
   // The search unit lands entries on the registered room flag, which must
-  // never promise a slot that the window does not have, and a search result
-  // into the window never meets a landing.
+  // never promise a slot that the window does not have, a search result
+  // into the window never meets a landing, and the window's entry select,
+  // taken from the search state, names the source that inserts. The
+  // registered launch of a walker equals the commit's decode in C3.
   integer landing_errors = 0;
   always @(posedge clk)
     if (!rst && ((engine.room_two && !engine.room)
                  || (engine.search.search_append_window
-                     && (engine.search.refill_item || engine.search.judged_pass))))
+                     && (engine.search.refill_item || engine.search.judged_pass))
+                 || (engine.search.search_append_window && !engine.result_window)
+                 || (engine.search.judged_land && !engine.search.walking)
+                 || (engine.search.item_land && (engine.search.walking || engine.result_window))
+                 || ((engine.decided_launch && engine.launch_walker_comb)
+                     !== (engine.phase == 3'd4 && engine.launch_walker_decided))))
       landing_errors = landing_errors + 1;
+
+  // The filter index is selected without the terms that every lookup
+  // shares, so each lookup that issues must find its own index selected.
+  integer lookup_errors = 0;
+  always @(posedge clk)
+    if (!rst && ((engine.fill_lookup && !engine.lookup_from_fifo)
+                 || (engine.search_lookup && (engine.lookup_from_fifo || !engine.lookup_from_search))
+                 || (engine.recheck_issue && (engine.lookup_from_fifo || engine.lookup_from_search))))
+      lookup_errors = lookup_errors + 1;
 
   function automatic direct_match(input [98:0] slot, input slot_valid, input [71:0] key,
                                   input cancel, input [23:0] handle);
@@ -976,6 +992,7 @@ module tb_engine;
       row_errors = 0;
       resume_errors = 0;
       landing_errors = 0;
+      lookup_errors = 0;
 `ifdef ENGINETB_SHIFTING_WINDOW
       full_checks = 0;
       full_errors = 0;
@@ -996,6 +1013,7 @@ module tb_engine;
       check(row_errors == 0, "match rows equal the window compare at every C0");
       check(resume_errors == 0, "no list change in the start cycle of a resumed walk, and the walker flag equals its count");
       check(landing_errors == 0, "the registered room flag implies room, and no search result meets a landing");
+      check(lookup_errors == 0, "every filter lookup that issues has its own index selected");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
 `ifdef ENGINETB_SHIFTING_WINDOW

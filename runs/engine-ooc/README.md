@@ -647,3 +647,69 @@ Info: 2.54 ns logic, 11.00 ns routing
 ```
 
 The lone-search landing thus costs about 2.4 MHz of the mean against run 26, within the spread of its seeds, and 738 logic cells per engine. The placement of run 33, seed 2, is `run33-seed2.png`. The whole design was not placed and routed with these changes. It packs into 81,116 of 83,640 logic cells (97.0%, `test-pack` in CI at ed08d88), against 78,084 (93.4%) at ac55e27.
+
+## Runs 34 to 37, every endpoint timed
+
+nextpnr prints only the worst path of each clock, so one path per seed was all that earlier runs could show, and every fix moved the worst path to another of about the same length. From run 35 on, `make ooc-engine` also writes the routed SDF of each seed, and `flow/sdf_slack.py` times every register path in it with the slow delays (it gives nextpnr's own figure for the worst one, which test-flow checks on a small block). `slack_N.txt` in the build folder lists how many endpoints lie over the period of 90, 100, 110 and 120 MHz and which registers they feed.
+
+Run 34 times the RTL of 4eb21f9 (post reject rule), never timed before, on a new machine with the same tools: 83.05, 86.54, 70.86 and 80.41 MHz, mean 80.2, with 17,939 logic cells. All four worst paths end in the queue manager, at a counting filter's address from the event queue's count (seeds 1 and 4), at the spill map position and at the job register, with 9.2 to 11.9 ns of routing. Run 35 adds only the walker change of d7c553d (`cursor_valid` from equality tests of the count register, 33 fewer cells) and gives 75.64, 68.83, 71.84 and 70.91 MHz, mean 71.8. A change that small moved the mean by 8 MHz, so single figures say little about a change, and the endpoint counts below are the measure we use from here.
+
+| Run 35, seed | Worst | Over 12.5 ns (80 MHz) | Over 11.1 ns (90 MHz) | Over 10.0 ns (100 MHz) | Over 8.33 ns (120 MHz) | Failing register groups at 120 MHz |
+|---|---|---|---|---|---|---|
+| 1 | 75.64 | 66 | 270 | 640 | 2,729 | 293 |
+| 2 | 68.83 | 81 | 324 | 769 | 2,611 | 271 |
+| 3 | 71.84 | 110 | 328 | 818 | 3,470 | 354 |
+| 4 | 70.91 | 37 | 286 | 482 | 2,328 | 231 |
+
+So the engine does not miss 120 MHz by a few paths. About 2,300 to 3,500 of its 23,879 timed endpoints, in 230 to 350 register groups, are over 8.33 ns, and even at 90 MHz about 300 are over. At 90 MHz most of them (126 to 141 on seeds 1 and 3) feed the posted list, its pointer RAM, free FIFO, walker and count, and 43 to 97 feed the window. Tracing them back gave one cause for nearly all: the removal of an entry from the RAM list, which a landing into the window or a search result decides, started at the window's 32-input room test (seed 3, 2.5 ns of logic and 11 ns in all from a slot's valid flop) and at the queue manager's request to report a lost header (seed 1, 2.75 ns of wire from the queue manager into the search unit). A Yosys cone of `search.remove_valid` in the flattened RTL shows 45 registers behind it, from the loop, the window, the search unit, the list and the queue manager.
+
+81e8f58 takes both off that path. Every landing reads the registered room flag of the lone-search landing (`room_two`), which now also counts a slot freed by the commit, and a lost header from the queue manager waits in a register of the search unit for the side entry. Two terms that a landing can never meet are dropped (a search result enters the window only while the RAM list is empty). The testbench checks these rules in every test. Reading the code for this showed a fault: a lost header that met a full side entry overwrote it and was loaded again after every drain, which the queue manager's own bench could not see and the engine testbench cannot reach, because its error injection writes posted entries only.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Over 11.1 ns, per seed | Over 10.0 ns, per seed | Logic cells |
+|---|---|---|---|---|---|---|---|---|---|
+| 34 | 4eb21f9 | 83.05 | 86.54 | 70.86 | 80.41 | 80.2 | not written | not written | 17,939 |
+| 35 | d7c553d | 75.64 | 68.83 | 71.84 | 70.91 | 71.8 | 270, 324, 328, 286 | 640, 769, 818, 482 | 17,906 |
+| 36 | 81e8f58 | 76.65 | 82.27 | 87.47 | 84.18 | 82.6 | 65, 162, 6, 52 | 578, 535, 379, 384 | 17,997 |
+
+Run 36 has the best seed and the best mean of any engine so far, and a quarter of the endpoints over 11.1 ns of run 35. The worst paths now lie in the queue manager's job choice (from its walk start through the list's append ready into `job`, 13.05 ns at worst), its spill map position, the counting filters' address from the event queue, the insert into window slot 31, whose load enable waited for the landing decision (589 slot flip-flops over 10 ns), and the pointer RAM behind the loop's launch decode.
+
+```
+run 36, seed 1: ERROR: Max frequency for clock 'clk': 76.65 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.update_count_TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.05 Source queue_manager.job_TRELLIS_FF_Q_3.M
+Info: 2.22 ns logic, 10.83 ns routing
+run 36, seed 3: ERROR: Max frequency for clock 'clk': 87.47 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source rows_TRELLIS_FF_Q_121.Q
+Info:      setup  0.29  11.43 Source collide_TRELLIS_FF_Q_2.LSR
+Info: 3.29 ns logic, 8.14 ns routing
+run 36, seed 1, slack_1.txt:
+endpoints timed: 23929, worst slack -4.71 ns at 8.33 ns (76.65 MHz)
+endpoints over 12.50 ns (80 MHz): 7
+endpoints over 11.11 ns (90 MHz): 65
+endpoints over 10.00 ns (100 MHz): 578
+```
+The placement of run 36, seed 3, is `run36-seed3.png` (the queue manager in green, the window in red).
+
+Run 37 takes three more groups off those paths. Window slot 31 now loads the inserted entry whenever it is open, and only its valid bit waits for the insert, whose late enable had reached all 99 flip-flops of the slot. The entry is chosen by the search state instead of the landing decision. The counting filters' index is chosen without the ready and safety terms that every lookup shares, since the filters read at that index in every cycle and nothing issues while they are busy. And whether a commit launches a header or cancel, which holds a landing in C3, is registered in C2 instead of decoded from the decided outcome in C3. The engine testbench checks in every test that the entry select names the source that inserts, that each lookup that issues finds its own index selected, and that the registered launch equals the decode. (The launch change was already in the files when run 37 was synthesized, so run 38, started for it, gave the same netlist and was stopped.)
+
+Run 39 also registered the queue manager's full flags for the store test of a deep search, with its result waiting one cycle. It had fewer endpoints over 10 ns (270 to 384) but a lower mean (82.2 MHz), and the engine testbench with seed 2 and 20,000 random events failed with it, in Icarus with the engine stopped at cycle 209,751 and in Verilator with completions that the reference did not expect. Without that change the same run passes, so it was dropped without finding the cause.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Over 11.1 ns, per seed | Over 10.0 ns, per seed | Logic cells |
+|---|---|---|---|---|---|---|---|---|---|
+| 37 | slot 31, lookup index, registered launch | 86.14 | 83.60 | 86.30 | 82.50 | 84.6 | 30, 3, 34, 126 | 402, 244, 666, 345 | 17,922 |
+| 39 | run 37 with the registered full flags, not kept | 84.21 | 84.39 | 79.38 | 80.67 | 82.2 | 15, 45, 53, 58 | 270, 384, 281, 321 | 17,819 |
+
+Run 37 is the best engine so far, every seed above 82.5 MHz, with a mean 8.5 MHz above run 33. Its worst paths run from the queue manager's full flags through the deep search's store decision into the posted count and the list's pointer RAM (seeds 1 and 4), and through the loop's own C1 select, from the batch rows through the first-match chains into `collide` (seed 2, 4.05 ns of logic, the recurrence of the loop itself):
+
+```
+run 37, seed 4: ERROR: Max frequency for clock 'clk': 82.50 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source queue_manager.one_short_TRELLIS_FF_Q.Q
+Info:      setup  0.00  12.12 Source posted_TRELLIS_FF_Q_10.DI
+Info: 2.96 ns logic, 9.16 ns routing
+run 37, seed 2: ERROR: Max frequency for clock 'clk': 83.60 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source rows_TRELLIS_FF_Q_103.Q
+Info:      setup  0.29  11.96 Source collide_TRELLIS_FF_Q_2.LSR
+Info: 4.05 ns logic, 7.91 ns routing
+```
+
+The 120 MHz target stays missed. Over the four runs the endpoints over 11.1 ns fell from about 300 per seed to about 50, but about 2,400 to 3,500 endpoints per seed remain over 8.33 ns, in more than 200 register groups across every unit of the engine, and paths of the loop's recurrence are among them. Closing 120 MHz would take registered interfaces between the window, the search unit, the list and the queue manager nearly everywhere, not a few more fixes of this kind.
