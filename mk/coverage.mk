@@ -93,7 +93,7 @@ coverage:
 	done; \
 	find tests/cases -name '*.evt' | sort > $(COVERAGE)/evt_list.txt; \
 	names+=(engine); \
-	if $(COVERAGE_VERILATOR) -Wno-WIDTH --top-module tb_engine -Mdir $(COVERAGE)/units/engine $(ENGINETB_DEFINES) \
+	if $(COVERAGE_VERILATOR) -Wno-WIDTH --top-module tb_engine -Mdir $(COVERAGE)/units/engine \
 	     $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(COVERAGE)/units/engine.build.log 2>&1; then \
 	  runs+=("engine=pass=$(COVERAGE)/units/engine/Vtb_engine $(COVERAGE_ENGINE_PLUSARGS) \
 	          +evt_list=$(COVERAGE)/evt_list.txt $(call coverage_data,engine)"); \

@@ -10,8 +10,6 @@ ENGINETB_RESULT := $(PYTHON) tb/engine/result.py
 ENGINETB_BENCH := tb/engine/tb_engine.v tb/ref/tm_reference.v tb/engine_unit/tb_spill_sram.v
 ENGINETB_RTL = $(sort $(wildcard rtl/engine/*.v))
 ENGINETB_LIBRARIES := -y rtl/engine -y rtl/common -y sim/ecp5 -Irtl/engine -Irtl/common
-# The shifting-window engine has other internal signals for the C0 row probe.
-ENGINETB_DEFINES = $(if $(filter %/tm_match_window.v,$(ENGINETB_RTL)),-DENGINETB_SHIFTING_WINDOW)
 ENGINETB_FAULTS := wildcard_ignored last_match_wins reject_not_persistent hash_drops_group status_dropped
 ENGINETB_BINARY := $(ENGINETB)/verilator/Vtb_engine
 
@@ -66,7 +64,7 @@ test-engine:
 	for engine in 0 1 2 3; do \
 	  rm -f $(ENGINETB)/engine$$engine.vvp; \
 	  iverilog -g2012 -P tb_engine.ENGINE=$$engine -o $(ENGINETB)/engine$$engine.vvp \
-	    $(ENGINETB_DEFINES) $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
+	    $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
 	done
 	$(foreach engine,0 1 2 3,timeout 1500 vvp -n $(ENGINETB)/engine$(engine).vvp +seed=1 \
 	  +tests=$(ENGINETB_TESTS_$(engine)) +evt_list=$(ENGINETB)/evt_icarus.txt \
@@ -85,7 +83,7 @@ ENGINETB_RATE_LEADS := $(ENGINETB_RATE_LEADS),rate_lead_32,rate_lead_64
 $(ENGINETB_BINARY): $(ENGINETB_BENCH) $(ENGINETB_RTL)
 	@mkdir -p $(ENGINETB)/verilator
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module tb_engine \
-	  -Mdir $(ENGINETB)/verilator $(ENGINETB_DEFINES) $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) \
+	  -Mdir $(ENGINETB)/verilator $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) \
 	  > $(ENGINETB)/verilator-build.log 2>&1
 
 test-engine-verilator:

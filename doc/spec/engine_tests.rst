@@ -25,26 +25,28 @@ At the end of every test, and after every sub-case that resets the engine, the t
    ``event_pulses`` 7              none
    spill port                      every request in order and in its epoch (the SRAM ring model)
    ``event_ready`` in reset        never high
-   valid window slots, by age      the first live entries of the reference's posted list, up to 32,
-                                   within 64 cycles
    ==============================  =================================================================
 
-The testbench also watches the window from the ports of ``tm_engine_window`` and the lane rows of the loop. It gives every landing a stamp in landing order, so it knows the age of every valid slot without reading the age matrix, and it checks the following in every test:
+The testbench also reads some of the engine's internal signals and checks the following in every test:
 
-.. table:: Window probes
+.. table:: Internal probes
 
    ===============================  ====================================================================
    When                             Check
    ===============================  ====================================================================
-   every landing                    ``land_slot`` is one-hot and is the lowest free slot
-   the cycle after a landing        row and column of the new slot in ``older`` make every other valid
-                                    slot older
-   every removal                    no free slot is removed
-   every C0                         each lane's row equals a direct compare of its key with the window
-                                    (a cancel by context and handle)
-   every C0                         each valid slot still holds the handle that landed there
-   every C0                         for each lane's row, the first match defined by ``older`` is the
-                                    slot with the oldest stamp
+   every C0                         each batch position's match row equals a direct compare of its key
+                                    with the window (a cancel by context and handle)
+   every C0 and deep search result  the queue manager's registered full flag equals its occupancy sum
+                                    with a header on its way, against 33,792
+   every cycle                      the queue manager's count equals its occupancy sum, and its ring
+                                    flags equal the ring state when it is idle
+   every cycle                      no ring answer arrives during a list walk or a stall
+   start of a resumed walk          no append, removal or truncation of the list in that cycle, and the
+                                    walker flag equals its count
+   every cycle                      the registered room flag implies room, a search result into the
+                                    window never meets a landing, the window's entry select names the
+                                    source that inserts, and the registered launch equals the decode
+   every filter lookup              the index selected is the one of the lookup that issues
    ===============================  ====================================================================
 
 A watchdog fails the test when events are queued or completions are outstanding and neither an event nor a completion has moved for 20,000 core cycles. The longest legal pause is a deep search of 2,048 entries, well inside that. The test then resets the engine and goes on with the next one.

@@ -441,8 +441,6 @@ module tb_engine;
                    && (!cancel || slot[23:0] == handle);
   endfunction
 
-`ifdef ENGINETB_SHIFTING_WINDOW
-  // Engine with the shifting window. This probe goes with that engine.
   always @(posedge clk) begin : row_monitor
     integer k, i;
     reg [31:0] expected;
@@ -525,219 +523,9 @@ module tb_engine;
     end
   endtask
 
-  task check_window;
-  endtask
-`else
-  // Probes of the engine with fixed slots. ENGINETB_CORE names the engine's
-  // own instance when a planted-fault run wraps it.
-`ifndef ENGINETB_CORE
-`define ENGINETB_CORE engine
-`endif
-
-  always @(posedge clk) begin : row_monitor
-    integer k, i;
-    reg [31:0] expected;
-    reg [2:0] position;
-    if (!rst && `ENGINETB_CORE.loop.phase == 3'd1) begin
-      for (k = 0; k < 4; k = k + 1)
-        if (`ENGINETB_CORE.loop.lane_valid[k]) begin
-          position = `ENGINETB_CORE.loop.lane_position[k * 3 +: 3];
-          for (i = 0; i < 32; i = i + 1)
-            expected[i] = direct_match(`ENGINETB_CORE.window.slots[i * 99 +: 99], `ENGINETB_CORE.window.valid[i],
-                                       `ENGINETB_CORE.loop.position_key[position * 72 +: 72],
-                                       k == 0 && `ENGINETB_CORE.loop.lane_cancel, `ENGINETB_CORE.loop.position_id[position * 24 +: 24]);
-          row_checks = row_checks + 1;
-          if (`ENGINETB_CORE.loop.lane_row[k * 32 +: 32] !== expected) begin
-            row_errors = row_errors + 1;
-            if (row_errors <= 5)
-              $display("  row of lane %0d at C0 is %h, the window gives %h", k,
-                       `ENGINETB_CORE.loop.lane_row[k * 32 +: 32], expected);
-          end
-        end
-    end
-  end
-
-  // Window shadow. Every landing gets a stamp in landing order, so the oldest
-  // valid slot is the one with the lowest stamp, whatever its number.
-
-  integer window_checks = 0;
-  integer window_errors = 0;
-  integer landings = 0;
-  integer landed_slot = -1;
-  integer slot_stamp [0:31];
-  reg [23:0] slot_handle [0:31];
-
-  task window_error(input string text);
-    begin
-      window_errors = window_errors + 1;
-      if (window_errors <= 5)
-        $display("  window at cycle %0d: %0s", cycle, text);
-    end
-  endtask
-
-  function integer oldest_slot(input [31:0] row);
-    integer i;
-    integer pick;
-    begin
-      pick = -1;
-      for (i = 0; i < 32; i = i + 1)
-        if (row[i] && (pick < 0 || slot_stamp[i] < slot_stamp[pick]))
-          pick = i;
-      oldest_slot = pick;
-    end
-  endfunction
-
-  // the first match as the specification defines it from the age matrix
-  function [31:0] first_by_matrix(input [31:0] row, input [1023:0] older);
-    integer i, j;
-    begin
-      first_by_matrix = row;
-      for (i = 0; i < 32; i = i + 1)
-        if (row[i])
-          for (j = 0; j < 32; j = j + 1)
-            if (j != i && row[j] && older[j * 32 + i])
-              first_by_matrix[i] = 1'b0;
-    end
-  endfunction
-
-  always @(posedge clk) begin : window_monitor
-    integer j, k, slot;
-    reg [31:0] row;
-    reg [31:0] first;
-    if (!rst) begin
-      // row and column of the entry that landed at the previous edge
-      if (landed_slot >= 0) begin
-        window_checks = window_checks + 1;
-        for (j = 0; j < 32; j = j + 1)
-          if (j != landed_slot && `ENGINETB_CORE.window.valid[j] === 1'b1
-              && (`ENGINETB_CORE.window.older[j * 32 + landed_slot] !== 1'b1
-                  || `ENGINETB_CORE.window.older[landed_slot * 32 + j] !== 1'b0))
-            window_error($sformatf("slot %0d landed but the age matrix does not make slot %0d older",
-                                   landed_slot, j));
-        landed_slot = -1;
-      end
-
-      if (`ENGINETB_CORE.window.land_valid === 1'b1) begin
-        slot = -1;
-        for (j = 0; j < 32; j = j + 1)
-          if (`ENGINETB_CORE.window.land_slot[j] === 1'b1)
-            slot = j;
-        if (slot < 0 || $countones(`ENGINETB_CORE.window.land_slot) != 1)
-          window_error($sformatf("landing slot %h is not one-hot", `ENGINETB_CORE.window.land_slot));
-        else if (`ENGINETB_CORE.window.valid[slot] !== 1'b0)
-          window_error($sformatf("entry landed in valid slot %0d", slot));
-        else if ((`ENGINETB_CORE.window.valid & ((32'd1 << slot) - 32'd1)) != ((32'd1 << slot) - 32'd1))
-          window_error($sformatf("entry landed in slot %0d above a free slot, valid %h", slot,
-                                 `ENGINETB_CORE.window.valid));
-        else begin
-          slot_stamp[slot] = landings;
-          slot_handle[slot] = `ENGINETB_CORE.window.land_entry[23:0];
-          landings = landings + 1;
-          landed_slot = slot;
-        end
-      end
-
-      if ((`ENGINETB_CORE.window.remove & ~`ENGINETB_CORE.window.valid) != 32'd0)
-        window_error($sformatf("free slots removed, remove %h valid %h", `ENGINETB_CORE.window.remove,
-                               `ENGINETB_CORE.window.valid));
-
-      // at C0: entries stay in their slots, and every lane's first match by
-      // the age matrix is its oldest matching slot
-      if (`ENGINETB_CORE.loop.phase == 3'd1) begin
-        for (j = 0; j < 32; j = j + 1)
-          if (`ENGINETB_CORE.window.valid[j] === 1'b1 && `ENGINETB_CORE.window.slots[j * 99 +: 24] !== slot_handle[j])
-            window_error($sformatf("slot %0d holds handle %h, %h landed there", j,
-                                   `ENGINETB_CORE.window.slots[j * 99 +: 24], slot_handle[j]));
-        for (k = 0; k < 4; k = k + 1)
-          if (`ENGINETB_CORE.loop.lane_valid[k]) begin
-            row = `ENGINETB_CORE.loop.lane_row[k * 32 +: 32] & `ENGINETB_CORE.window.valid;
-            first = first_by_matrix(row, `ENGINETB_CORE.window.older);
-            slot = oldest_slot(row);
-            window_checks = window_checks + 1;
-            if (first !== (slot < 0 ? 32'd0 : 32'd1 << slot))
-              window_error($sformatf("lane %0d row %h: first match by the age matrix %h, oldest slot %0d",
-                                     k, row, first, slot));
-          end
-      end
-    end
-  end
-
-  // With the engine idle, the valid slots in age order must hold the first
-  // live entries of the reference's posted list, as many as fit. Refill gets
-  // 64 cycles after the settle to land them.
-  reg [23:0] window_order [0:31];
-  reg [23:0] list_order [0:31];
-  integer window_count;
-  integer list_count;
-
-  task read_window(output same);
-    integer slot;
-    integer index;
-    integer pick;
-    integer base;
-    reg [31:0] seen;
-    begin
-      seen = 32'd0;
-      window_count = 0;
-      for (index = 0; index < 32; index = index + 1) begin
-        pick = -1;
-        for (slot = 0; slot < 32; slot = slot + 1)
-          if (`ENGINETB_CORE.window.valid[slot] === 1'b1 && !seen[slot]
-              && (pick < 0 || slot_stamp[slot] < slot_stamp[pick]))
-            pick = slot;
-        if (pick >= 0) begin
-          seen[pick] = 1'b1;
-          window_order[window_count] = slot_handle[pick];
-          window_count = window_count + 1;
-        end
-      end
-      base = ENGINE * 2 * 2048;
-      list_count = 0;
-      for (index = reference.posted_head[ENGINE]; index < reference.posted_tail[ENGINE] && list_count < 32;
-           index = index + 1)
-        if (reference.posted_live[base + index]) begin
-          list_order[list_count] = reference.posted_handle[base + index];
-          list_count = list_count + 1;
-        end
-      same = window_count == list_count;
-      for (index = 0; index < window_count && index < list_count; index = index + 1)
-        if (window_order[index] !== list_order[index])
-          same = 1'b0;
-    end
-  endtask
-
-  task check_window;
-    integer index;
-    integer waited;
-    reg same;
-    begin
-      read_window(same);
-      for (waited = 0; waited < 64 && !same; waited = waited + 1) begin
-        @(negedge clk);
-        read_window(same);
-      end
-      check(same, "window holds the first live entries in age order");
-      if (!same && aborted == 0) begin
-        $display("  window holds %0d entries, the list starts with %0d", window_count, list_count);
-        for (index = 0; index < 32; index = index + 1)
-          if (index >= window_count || index >= list_count || window_order[index] !== list_order[index]) begin
-            $display("  first difference at age %0d: window %h, list %h", index,
-                     index < window_count ? window_order[index] : 24'hxxxxxx,
-                     index < list_count ? list_order[index] : 24'hxxxxxx);
-            index = 32;
-          end
-      end
-    end
-  endtask
-`endif
-
   // Spill ring probes
 
-`ifdef ENGINETB_SHIFTING_WINDOW
 `define ENGINETB_QUEUE engine.queue_manager
-`else
-`define ENGINETB_QUEUE `ENGINETB_CORE.queue_manager
-`endif
 
   wire [15:0] ring_span = `ENGINETB_QUEUE.tail - `ENGINETB_QUEUE.head;
   wire [15:0] ring_live = `ENGINETB_QUEUE.live;
@@ -941,7 +729,6 @@ module tb_engine;
       check_equal(spill_memory.failures, spill_failures, "spill requests in order and in their epoch");
       check_equal(ready_in_reset, 0, "event_ready high during reset");
       check_equal(reference.errors, reference_errors, "reference errors");
-      check_window;
     end
   endtask
 
@@ -993,17 +780,12 @@ module tb_engine;
       resume_errors = 0;
       landing_errors = 0;
       lookup_errors = 0;
-`ifdef ENGINETB_SHIFTING_WINDOW
       full_checks = 0;
       full_errors = 0;
       full_seen = 0;
       count_errors = 0;
       decoder_errors = 0;
       ring_flag_errors = 0;
-`else
-      window_checks = 0;
-      window_errors = 0;
-`endif
     end
   endtask
 
@@ -1016,13 +798,7 @@ module tb_engine;
       check(lookup_errors == 0, "every filter lookup that issues has its own index selected");
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
-`ifdef ENGINETB_SHIFTING_WINDOW
       check_full;
-`else
-      check(window_errors == 0, "landings, age matrix and first match by age in the window");
-      if (window_errors != 0)
-        $display("  %0d window errors in %0d checks", window_errors, window_checks);
-`endif
       total_passed = total_passed + test_passed;
       total_failed = total_failed + test_failed;
       $display("test %0s: %0d passed, %0d failed", test_name, test_passed, test_failed);
@@ -2661,11 +2437,7 @@ module tb_engine;
 
   // first-window hits behind a burst of posts, or behind a miss during refill
 
-`ifdef ENGINETB_SHIFTING_WINDOW
   wire [31:0] window_valid = engine.window.valid;
-`else
-  wire [31:0] window_valid = `ENGINETB_CORE.window.valid;
-`endif
 
   task post_burst_case(input integer burst);
     reg [15:0] context_id;
@@ -4200,7 +3972,6 @@ module tb_engine;
   integer    watched_batches = 0;
   integer    watched_deferrals = 0;
 
-`ifdef ENGINETB_SHIFTING_WINDOW
   always @(posedge clk) begin : batch_watch
     integer k;
     reg same;
@@ -4220,7 +3991,6 @@ module tb_engine;
         watched_deferrals = watched_deferrals + 1;
     end
   end
-`endif
 
   integer group_next;
   integer cancel_next;
