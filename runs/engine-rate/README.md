@@ -148,3 +148,12 @@ Not covered: rate_standing still misses, as before, and these patterns over the 
 ## Lone-search landing, ed08d88
 
 On e62d082 and again on ed08d88, with entries landing during a lone search and posts passing a searching header, `make rate-engine` gives the same figures as on 3780330: 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 36.0 with receives posted 2 to 6 events ahead, 41.2 with 8, 32 and 64, and 19.3 for rate_standing, which still fails (`rate-engine: 12001713 passed, 1 failed`). A first form that let posts pass a search on a RAM list of any length took rate_standing to 7.5 M matches/s, because each post then went into RAM behind the receive that the search was about to take, so its own header could no longer take it in the batch and searched too. Posts now pass only while the RAM list holds 16 entries or more. That first form also let an append rewrite the next pointer of a tail item that the search still held, and rate_standing in Icarus stopped with an unknown list count. Appends now wait while the search holds the tail item.
+
+## Landings from the registered room flag, 4963a97
+
+With every landing reading the registered room flag (81e8f58) and window slot 31, the filter index and the landing hold taken from registers (5d021e3), `make rate-engine` on 4963a97 gives 41.2 M matches/s alternating, 44.8 same key, 37.0 stale, 36.0 with receives posted 2 to 6 events ahead, 39.4 with 8 (41.2 before) and 41.2 with 32 and 64, and rate_standing 19.3 M/s, which still fails (`rate-engine: 12001737 passed, 1 failed`). A lead of eight loses 1.8 M/s. The flag differs from the window's own room test only when two removals meet a landing into a full window, and we have not traced which change of the two commits costs those cycles. Every pattern but rate_standing stays above 32 M/s. The top-level rate runs (make run-top-long) were not repeated on these commits.
+
+```
+rate rate_lead_8: 1000000 matches in 2285736 core cycles, 0.437 matches per cycle, 39.4 M matches/s at 90 MHz (target 32)
+rate rate_standing: 1000000 matches in 4666681 core cycles, 0.214 matches per cycle, 19.3 M matches/s at 90 MHz (target 32)
+```
