@@ -497,10 +497,11 @@ def prove_tie(label, gold, gate, want_equal):
     if any(step.returncode != 0 for step in steps):
         record(f"constant ties, {label}", False, "could not flatten: " + " ".join(s.stderr[-200:] for s in steps))
         return
+    # The proof takes about 25 s alone and more than 120 s on a loaded machine.
     expect_exit(f"constant ties, {label}",
                 ["yosys", "-q", "-p", f"read_rtlil {base / 'gold.il'}; read_rtlil {base / (gate.stem + '.il')}; "
                  "miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; "
-                 "sat -verify -prove-asserts -set-init-zero -seq 12 miter"], want_equal)
+                 "sat -verify -prove-asserts -set-init-zero -seq 12 miter"], want_equal, timeout=900)
 
 
 def check_ties():
