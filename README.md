@@ -47,7 +47,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Register block at 67 MHz alone | 127.1 MHz on seed 1 (125.5 to 129.3 MHz on four seeds at 6022319) | `make ooc-regs`, runs/regs-ooc, 66d8d33 | met |
 | SRAM controller at 167 MHz alone | 194.4 MHz sram, 167.1 MHz core side (target 120), capture 359.7 MHz, with the spill data FIFOs in block RAM and the I/O registers in the I/O cells, as wired in the top level | `make ooc-sram`, 66d8d33; `pins-sram` in `.ci/run` at 83732ab | met |
 | Every clock met in the full device, hold too, on four seeds | seven seeds routed before the spill path; the last, seed 2 of cf2e497: core 65.38, rx 91.30, tx 192.16 MHz against 90, 150, 150, ctrl and sram pass; over all seven core 65.07 to 71.56, rx 91.30 to 142.57, tx 139.51 to 192.16 MHz; with the spill path no seed has routed: without regions (68b79ed, 94.8%) router1 left 20,800 to 55,176 arcs after about 13,300 s, and with a region for each engine (ac55e27, 93.4%) core estimates after placement of 57.7 to 60.1 MHz and router1 left 28,318 to 43,419 arcs after about 10,350 s and was stopped; router2 diverged in both; the netlist of 6821fda at 96.7% placed with core estimates of 50.2 to 55.9 MHz and router1 left 116,725 to 132,467 arcs after about 6,500 s, router2 diverged again, and all were stopped; no hold figure (known issue 1) | `make pnr-seeds`, runs/pnr-sixth, runs/pnr-seventh, runs/pnr-tenth, runs/pnr-eleventh, runs/pnr-twelfth | open |
-| Design fits the device | 80,840 of 83,640 logic cells (96.7%) and 200 of 208 EBR after packing at 4eb21f9, 81,116 (97.0%) at ed08d88 and 80,304 at 59a082b (the spread of mapping), with the lone-search landing; 78,084 (93.4%) at ac55e27, 78,220 (93.5%) at f6d210a, 78,164 at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at 4eb21f9, ed08d88, f6d210a and 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
+| Design fits the device | 80,576 of 83,640 logic cells (96.3%) and 200 of 208 EBR after packing at 4963a97, 80,840 (96.7%) at 4eb21f9, 81,116 (97.0%) at ed08d88 and 80,304 at 59a082b (the spread of mapping), with the lone-search landing; 78,084 (93.4%) at ac55e27, 78,220 (93.5%) at f6d210a, 78,164 at ea5280b, 79,252 (94.8%) at 68b79ed, against 86,136 (103.0%) and 176 EBR at b5957cb; the field upgrade (about 7,000 cells more) does not fit | `test-pack` in `.ci/run` at 4963a97, 4eb21f9, ed08d88, f6d210a and 28b83a5, `make pack` at 68b79ed, runs/area | met for the shipping image, open for the upgrade (known issues 3 and 6) |
 | Every port has its pin and I/O standard | 102 ports on 132 pins, checked against the device database | `test-constraints`, doc/pins.rst, d8f2216 | met |
 | Every clock crossing listed, synchronized and bounded in routed delays | listed in doc/clocks.rst, with the spill path's crossings; on seed 2 of cf2e497 15 of 20 pairs pass, ctrl to rx 6.85 ns against 6.67 ns (rx soft reset, copy added in 6ab9c95) and the four spill-path pairs absent from that netlist (known issue 8) | `flow/check_crossings.py`, runs/pnr-seventh | open |
 | External interfaces have timing budgets | SRAM and both links, with assumed figures marked; the inbound sample point is not shown, because the delay lines sit at a fixed tap | doc/sram_timing.rst, doc/link_timing.rst, b096ed8 | SRAM and outbound met, inbound open |
