@@ -224,3 +224,12 @@ Not run: `make ooc-engine` and the full-device flow, which the change should not
 ## Lone-search landing, ed08d88
 
 `make run-top-long` on e62d082, and again on ed08d88 with the same figures, gives `run-top-long: 44 passed, 0 failed`. The rated load in one context and spread over four engines stays at 32.00 M matches/s with 314.3 ns at worst, and the leads 2 to 6, 8, 32 and 64 at 32.00 M matches/s with 327.0 ns at worst (lead 6). Scenario longsearch, which failed before, passes: every engine takes its 512 matches at 8.00 M matches/s, the longest pause of the searching engine 3 is 146.7 ns (18.3 us before) and the worst header 314.3 ns over all engines. Its search of 1,968 entries runs from about 86 us to 151 us of simulated time, because the walk stops to land entries under the load, and it ended 11 us before the scenario checks the lists. A form that stopped the walk for every freed slot was still walking at that check (about 163 us), and the occupancy check failed there.
+
+## Landings from the registered room flag, 4963a97
+
+`make run-top-long` on 4963a97 (landings from the registered room flag, slot 31, the filter index and the landing hold from registers) gives `run-top-long: 44 passed, 0 failed`. The rated load in one context and spread over four engines stays at 32.00 M matches/s with 314.3 ns at worst. Receives posted 2 to 6 events ahead give 32.00 M matches/s with 319.6, 326.6, 321.0, 321.0 and 334.4 ns at worst (lead 6 gave 327.0 ns on ed08d88), and 8, 32 and 64 ahead 314.3 ns. In scenario longsearch every engine keeps 8.00 M matches/s, the longest pause is 180.0 ns and the worst header 314.3 ns, as on ed08d88. Spillrate gives 10.34 M spilled headers/s with the SRAM bus busy 70.3%, and the capacity and long spill scenarios pass with their plants failing as they must.
+
+```
+lead6: latency: 100000 first-window headers, mean 277.8 ns, max 334.4 ns, 0 over 400 ns
+longsearch: engine 2, 512 matches, 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns
+```
