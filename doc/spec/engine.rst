@@ -93,6 +93,28 @@ The spill signals have the widths of the spill interface in Internal interfaces.
 
 A corrected error is counted each time the entry is used, which is when it lands in the window, when a search compares it, when a scan compares a stored header, or when the slot of a free-list entry is taken. An entry with a single error that a search passes twice is therefore counted twice. Errors are not written back.
 
+Modules
+~~~~~~~
+
+``tm_engine`` wires the units of one engine together. Apart from the wiring it holds only the two flags, the event pulses, the header on its way to the queue manager and the registered window room that the search unit's landing reads. Each unit is a module of its own in ``rtl/engine``.
+
+.. table:: Modules of one engine
+
+   ======================  ==========================================================================
+   Module                  Contents
+   ======================  ==========================================================================
+   ``tm_event_queue``      input FIFO and filter hash, the 8-entry event queue with its match rows,
+                           filter lookups and rechecks, and the batch registers
+   ``tm_batch_loop``       the loop stages C0 to C3, from the match rows of a batch to the commit
+                           commands and the completion records
+   ``tm_completion_path``  completion buffer, drain and output FIFO
+   ``tm_post_path``        append queue in front of the posted list, and the posted count
+   ``tm_match_window``     the 32 window slots with compaction, the compare array and the read ports
+   ``tm_linked_list``      the posted list in RAM, with its free list and walker
+   ``tm_queue_manager``    the unexpected list on chip and in the spill ring, with the counting filters
+   ``tm_engine_search``    search unit, slow-path queue, side entry and refill
+   ======================  ==========================================================================
+
 Loop stages
 ~~~~~~~~~~~
 
@@ -305,7 +327,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_engine``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_batch_loop``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 Landing during a lone search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,7 +215,7 @@ We had to decide the following, because the slow-path rules did not settle it:
 #. A header takes a post of its own batch only while the RAM list was empty in C0, as the present engine does. The rules name any earlier post of the batch that was not deferred. With the RAM list not empty, a post of the batch goes to the RAM tail behind older entries. Take a full window with no entry of key k, receive R of key k in RAM, then in one batch a post P and a header H, both of key k. H must take R, not P.
 #. Short of room is the exact count of waiting headers, as derived above.
 #. Any landing since C0 stops a miss, not only a landing that matches it, as the rules say.
-#. A post passes a searching header only while post reject is clear. The rules let it pass as if nothing waited, and in post reject that means type 5 at once, but the searching header can still end in type 6 when the unexpected list is full, and type 5 and type 6 must leave in event order. Take post reject set, the unexpected list full without overflow, a header W that misses the window and is deferred for a deep search, then a post P that W cannot take. W finds nothing and returns type 6, so the sequential matcher returns type 6 for W before type 5 for P, and a P that passes returns its type 5 first. The present RTL passes such a post (``seen_reject`` is tested after the passing test in ``tm_engine``), so it has this fault at full size, with 2,048 posted entries and 33,792 stored headers.
+#. A post passes a searching header only while post reject is clear. The rules let it pass as if nothing waited, and in post reject that means type 5 at once, but the searching header can still end in type 6 when the unexpected list is full, and type 5 and type 6 must leave in event order. Take post reject set, the unexpected list full without overflow, a header W that misses the window and is deferred for a deep search, then a post P that W cannot take. W finds nothing and returns type 6, so the sequential matcher returns type 6 for W before type 5 for P, and a P that passes returns its type 5 first. Until 4eb21f9 the RTL passed such a post, because ``seen_reject`` was tested only after the passing test, so it had this fault at full size, with 2,048 posted entries and 33,792 stored headers. The passing test in ``tm_batch_loop`` now requires post reject to be clear.
 
 .. table:: Slow-path runs
 
