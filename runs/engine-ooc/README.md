@@ -713,3 +713,9 @@ Info: 4.05 ns logic, 7.91 ns routing
 ```
 
 The 120 MHz target stays missed. Over the four runs the endpoints over 11.1 ns fell from about 300 per seed to about 50, but about 2,400 to 3,500 endpoints per seed remain over 8.33 ns, in more than 200 register groups across every unit of the engine, and paths of the loop's recurrence are among them. Closing 120 MHz would take registered interfaces between the window, the search unit, the list and the queue manager nearly everywhere, not a few more fixes of this kind.
+
+Run 40 times the engine split into modules (3dd4b48), whose logic equals that of run 37 (byte-identical per-cycle port traces in the engine testbench) and whose synthesis differs by 76 cells. It gives 85.81, 72.62, 82.80 and 76.17 MHz, a mean of 79.4 MHz against 84.6 in run 37, with 15 to 218 endpoints per seed over 11.1 ns and 2,050 to 3,185 over 8.33 ns. Seed 2 ends in the queue manager's spill map position from its update count (2.43 ns of logic, 11.34 ns of routing), a path that neither change touched. So a mapping change of 76 cells moves the mean by 5 MHz, as runs 34 and 35 did, and the figures of runs 36 to 40 are best read as a range of about 72 to 87 MHz per seed.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Over 11.1 ns, per seed | Logic cells |
+|---|---|---|---|---|---|---|---|---|
+| 40 | 3dd4b48, the split engine | 85.81 | 72.62 | 82.80 | 76.17 | 79.4 | 20, 134, 15, 218 | 17,951 |
