@@ -103,6 +103,7 @@ Every signal that crosses between domains is listed below. "Bound" is the routed
    forwarded clock presence              rx, core        ``rx_clock_monitor``, toggle of a free      none, a level
                                                          running divider, two flops, timeout
    outbound retrain request              core, tx        ``pulse_sync``                              none, one pulse per request
+   transmitter restart                   tx, core        ``pulse_sync``, toggle and two flops        none, one pulse per tx reset
    spill requests (163 bits)             core, sram      ``async_fifo``, 16 words and its output     pointer below one sram period
                                                          register, Gray pointers, two flops,         (8 ns), block RAM write to its
                                                          flushed as one unit, the 144 data bits      read at least one read period

@@ -119,7 +119,7 @@ Every event that completes at once takes an outbound slot, not only a header. Ca
 
 The rated traffic, with an appended post before every header, sends headers no closer than 26.7 ns apart, which is slower than one per 25 ns and so inside the envelope for any length of time. The envelope is narrower than the burst of 16 at one per 20 ns that the plan derived from its idle latency of 294 ns, because the plan assumed full frames from the first completion. The margin at its edge is 6.6 ns into one engine, so an engine that grows by one core cycle per iteration (about 11 ns) would no longer meet it.
 
-A header that hits the window commits while misses, posts that scan, cancels that miss the window and resumes wait for the engine's search unit, and it keeps the limit behind them (scenario searchwait, 312.4 ns at worst). The limit still assumes three things of the traffic of the same engine, each listed as an open point in the README. No more than four events that need a search lie between a search and the header, because the engine defers one of them per iteration. No more than seven events lie between the header and a waiting post or resume, because only then does the engine see the hit and defer the post. And the header's receive was among the first 32 live entries before the search began, because refill is held while a miss or cancel waits or searches, so an entry that moves up into the window during a deep search lands only when the search ends. The engine also holds every window hit back while a waiting header could overflow the unexpected list (fewer than 528 free places) or while the posted list, with the posts that wait, is within eight entries of full.
+A header that hits the window commits while misses, posts that scan, cancels that miss the window and resumes wait for the engine's search unit, and it keeps the limit behind them (scenario searchwait, 312.4 ns at worst). The limit still assumes three things of the traffic of the same engine, each listed as an open point in the README. No more than four events that need a search lie between a search and the header, because the engine defers one of them per iteration. No more than seven events lie between the header and a waiting post or resume, because only then does the engine see the hit and defer the post. And a receive that moves up into the first 32 live entries during a search lands in the window at once only while that search is the only waiting header or cancel. While a second one waits, refill is held, and the receive lands only when the searches end. The engine also holds every window hit back while a waiting header could overflow the unexpected list (fewer than 528 free places) or while the posted list, with the posts that wait, is within eight entries of full.
 
 Assumed figures
 ---------------
@@ -147,4 +147,4 @@ The board controller reaches the registers over SPI. The SPI frame, the register
 SRAM
 ----
 
-The SRAM controller is built and tested on its own (its timing budget is in the SRAM interface timing document), but it is not wired to the pins until the queue managers' spill path is built. Until then the SRAM clock is driven, every control is held inactive (chip disabled, writes off, outputs off) and the data bus is not driven.
+The unit drives the SRAM as the spill ring of its four queue managers, each of which owns a quarter of the 512K x 36 array for headers that do not fit on chip. Between requests the chip is deselected and its outputs are off. The bus timing, with the figures assumed for the part and the board, is in the SRAM interface timing budget.

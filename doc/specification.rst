@@ -156,7 +156,7 @@ Four CRC errors within 1 us, or a frame-lane pattern other than 1111 followed by
 Outbound link
 -------------
 
-The outbound link has 6 data lanes, a frame lane and a forwarded clock. The transmitter uses ODDRX2F gearing, so a beat is 24 bits at 150 MHz. The forwarded clock is edge aligned with the data, and the ASIC receiver shifts it by a quarter bit time (an assumed figure, stated in the interface document).
+The outbound link has 6 data lanes, a frame lane and a forwarded clock. The transmitter uses ODDRX2F gearing, so a beat is 24 bits at 150 MHz. The forwarded clock is edge aligned with the data, and the ASIC receiver shifts it by the figure assumed in the interface document.
 
 .. table:: Outbound frame
 

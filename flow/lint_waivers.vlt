@@ -7,8 +7,3 @@ lint_off -file "*/ecp5/cells_bb.v"
 // Unused outputs of the PLL primitives (spare dividers, internal lock and
 // feedback taps) are left open rather than tied to dummy wires.
 lint_off -rule PINMISSING -file "*rtl/top/tm_clocks.v"
-
-// Outputs that nothing reads yet. The read capture clock and the spill
-// requests wait for the SRAM controller, which is not wired in.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/tm_top.v" -match "*'clk_sram_capture'"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/tm_top.v" -match "*'spill_request_*'"
