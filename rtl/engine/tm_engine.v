@@ -214,6 +214,7 @@ module tm_engine #(
     wire         scan_done;
     wire         scan_hit;
     wire [23:0]  scan_sequence;
+    wire         scan_corrected;
     wire         lost_valid;
     wire         lost_ready;
     wire [23:0]  lost_sequence;
@@ -554,6 +555,7 @@ module tm_engine #(
         .scan_done(scan_done),
         .scan_hit(scan_hit),
         .scan_sequence(scan_sequence),
+        .scan_corrected(scan_corrected),
         .lost_valid(lost_valid),
         .lost_ready(lost_ready),
         .lost_sequence(lost_sequence),
@@ -618,6 +620,7 @@ module tm_engine #(
         .scan_done(scan_done),
         .scan_hit(scan_hit),
         .scan_sequence(scan_sequence),
+        .scan_corrected(scan_corrected),
         .lost_valid(lost_valid),
         .lost_ready(lost_ready),
         .lost_sequence(lost_sequence),

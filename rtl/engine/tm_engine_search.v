@@ -51,6 +51,7 @@ module tm_engine_search #(
     input              scan_done,
     input              scan_hit,
     input  [23:0]      scan_sequence,
+    input              scan_corrected,
     input              lost_valid,
     output             lost_ready,
     input  [23:0]      lost_sequence,
@@ -219,6 +220,7 @@ module tm_engine_search #(
     // Search results
 
     reg  [23:0] scan_result_sequence;
+    reg         scan_result_corrected;
     reg         search_full;
     reg         scan_first;
     wire        scan_finished = search_state == SEARCH_SCAN && scan_done;
@@ -611,7 +613,8 @@ module tm_engine_search #(
                     REJECT_JOB: side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
                     default:
                         if (search_kind == SCAN && scan_result_hit)
-                            side_word <= word(MATCH_ON_POST, 2'd0, search_id, scan_result_sequence);
+                            side_word <= word(MATCH_ON_POST, {1'b0, scan_result_corrected}, search_id,
+                                              scan_result_sequence);
                         else
                             side_word <= word(POST_REJECTED, 2'd0, search_id, 24'd0);
                 endcase
@@ -640,6 +643,7 @@ module tm_engine_search #(
         if (scan_finished) begin
             scan_result_hit <= scan_hit;
             scan_result_sequence <= scan_sequence;
+            scan_result_corrected <= scan_corrected;
         end
 
         // search walk items

@@ -32,6 +32,7 @@ module tm_queue_manager #(
     output reg         scan_done,
     output reg         scan_hit,
     output reg [23:0]  scan_sequence,
+    output reg         scan_corrected,
 
     output             lost_valid,
     input              lost_ready,
@@ -341,7 +342,7 @@ module tm_queue_manager #(
     reg [9:0]   judged_index;
     // The list walk loads the judged header in its own job only, so a ring
     // record that stops a scan or a return group is held there too, for its
-    // sequence and for the decrement of its counters.
+    // sequence, its corrected flag and the decrement of its counters.
     reg [127:32] judged_data;
     reg         judged_single, judged_double, judged_pointer_single, judged_pointer_double;
     reg [9:0]   judged_next;
@@ -814,6 +815,7 @@ module tm_queue_manager #(
                         scan_hit <= 1'b1;
                         scan_busy <= 1'b0;
                         scan_sequence <= judged_data[55:32];
+                        scan_corrected <= judged_single;
                         turn_owed <= 1'b1;
                         job <= CHIP_FLUSH;
                     end else if (!walk_start && walk_done && !item_valid && !taken_valid && !judged_valid) begin
@@ -908,6 +910,7 @@ module tm_queue_manager #(
                             scan_hit <= 1'b1;
                             scan_busy <= 1'b0;
                             scan_sequence <= judged_data[55:32];
+                            scan_corrected <= judged_single;
                             turn_owed <= 1'b1;
                             job <= IDLE;
                         end else begin
@@ -1073,9 +1076,10 @@ module tm_queue_manager #(
 
             judged_match <= taken_match;
             judged_index <= taken_index;
-            if (job == CHIP_WALK || ring_found || group_lost)
+            if (job == CHIP_WALK || ring_found || group_lost) begin
                 judged_data <= taken_data;
-            judged_single <= taken_single;
+                judged_single <= taken_single;
+            end
             judged_double <= taken_double;
             judged_pointer_single <= taken_pointer_single;
             judged_pointer_double <= taken_pointer_double;

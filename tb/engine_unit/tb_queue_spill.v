@@ -15,7 +15,7 @@ module tb_queue_spill;
     reg  [71:0]  scan_key = 0;
     reg          scan_any_source = 1'b0;
     reg          scan_any_tag = 1'b0;
-    wire         scan_done, scan_hit;
+    wire         scan_done, scan_hit, scan_corrected;
     wire [23:0]  scan_sequence;
     wire         lost_valid;
     wire [23:0]  lost_sequence;
@@ -42,6 +42,7 @@ module tb_queue_spill;
         .scan_valid(scan_valid), .scan_ready(scan_ready), .scan_key(scan_key),
         .scan_any_source(scan_any_source), .scan_any_tag(scan_any_tag),
         .scan_done(scan_done), .scan_hit(scan_hit), .scan_sequence(scan_sequence),
+        .scan_corrected(scan_corrected),
         .lost_valid(lost_valid), .lost_ready(1'b1), .lost_sequence(lost_sequence),
         .count(count), .full(full), .ecc_single(ecc_single), .ecc_double(ecc_double),
         .spill_request_valid(spill_request_valid), .spill_request_ready(spill_request_ready),
