@@ -327,7 +327,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_batch_loop``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_batch_loop``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A scan's result comes from the queue manager's registers with ``scan_done`` (``scan_hit``, ``scan_sequence`` and ``scan_corrected``), and the search unit registers it again for its type 2 completion, whose status is 1 when ``scan_corrected`` is set (see Unexpected-queue manager, Sequencer). A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 Landing during a lone search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ One sequencer in ``tm_queue_manager`` does every job that touches the list or th
 
 After every scan the last three jobs get one turn before the next scan may start, if any of them has work. A head walk does not use up that turn. Without it, back-to-back posts would keep returns and compaction waiting for as long as posts arrive.
 
-A scan walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented and its sequence is returned for the type 2 completion. If the list holds no match, the scan goes on into the ring (see Ring scan) and ends with a hit or a miss there. With the ring empty it ends at the end of the list, so a miss costs no more than the list walk. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted each time a scan reads the header, and are not written back. Spilled records are handled the same way.
+A scan walks the list from the oldest header at one header per cycle and compares each with the post's key and wildcards one cycle later. The first header that matches is removed, its counters are decremented, and its sequence and corrected flag are returned for the type 2 completion. The flag is set when the read that matched the header corrected a single error in either half, on chip or in the ring, and the completion then has status 1. If the list holds no match, the scan goes on into the ring (see Ring scan) and ends with a hit or a miss there. With the ring empty it ends at the end of the list, so a miss costs no more than the list walk. A header with an uncorrectable error is removed as it is passed, without a decrement because its key cannot be trusted, and is reported with type 7 (its sequence as read, status 2). The scan goes on past it. Single errors are corrected and counted each time a scan reads the header, and are not written back. Spilled records are handled the same way.
 
 A next pointer with an uncorrectable error ends the list at that header, so the headers behind it are lost. The engine reports this on event pulse 7 and the lost slots stay out of use until the next core reset.
 
@@ -86,7 +86,7 @@ The log starts with epoch 0 and marks every request with its epoch. An SRAM rese
 Ring scan
 ~~~~~~~~~
 
-A scan that finds nothing on chip walks the ring from its head. Its cursor looks up the next live record in the map and queues a read of it, up to eight reads ahead of the answers. A map walk takes three cycles, and the next one starts in the cycle in which the last one finds its record, so the cursor finds one live record every three cycles. A record found while the read before it is still waiting to be queued is dropped and found again by the next walk. The answers come back in order and are judged one cycle after they arrive. The first record that matches stops the scan, and the reads behind it are drained and ignored. The matching record is marked deleted, its counters are decremented and its sequence is returned. A record with an uncorrectable error stops the scan the same way, is reported and marked deleted, and the scan then starts again behind it. A scan that reaches the tail with no match returns a miss.
+A scan that finds nothing on chip walks the ring from its head. Its cursor looks up the next live record in the map and queues a read of it, up to eight reads ahead of the answers. A map walk takes three cycles, and the next one starts in the cycle in which the last one finds its record, so the cursor finds one live record every three cycles. A record found while the read before it is still waiting to be queued is dropped and found again by the next walk. The answers come back in order and are judged one cycle after they arrive. The first record that matches stops the scan, and the reads behind it are drained and ignored. The matching record is marked deleted, its counters are decremented, and its sequence and corrected flag are returned. A record with an uncorrectable error stops the scan the same way, is reported and marked deleted, and the scan then starts again behind it. A scan that reaches the tail with no match returns a miss.
 
 A scan must find one live record every three cycles while the SRAM keeps up. At 90 MHz that is 30 M records/s, just below the 31.25 M records/s of the whole SRAM, so a scan of the list and a full ring of 32,768 live records takes about 99,300 cycles (1.10 ms) when no other queue manager uses the SRAM. The unit testbench measures 99,358 cycles with its spill model, whose latency is 14 cycles. With the controller and other queue managers sharing the SRAM the scan is slower, and this was not measured.
 
@@ -162,6 +162,7 @@ Ports and parameters
    ``scan_done``             1            out  one-cycle pulse
    ``scan_hit``              1            out  with ``scan_done``
    ``scan_sequence``         24           out  sequence of the header taken
+   ``scan_corrected``        1            out  with ``scan_hit``, a single error was corrected in the header taken
    ``lost_valid``            1            out  header dropped for an uncorrectable error
    ``lost_ready``            1            in
    ``lost_sequence``         24           out  its sequence as read
