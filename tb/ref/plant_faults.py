@@ -27,6 +27,10 @@ FAULTS = {
         "completion_word(4'd1, engine, posted_status[base + found]",
         "completion_word(4'd1, engine, 2'd0",
     ),
+    "header_status_dropped": (
+        "completion_word(4'd2, engine, stored_status[base + found]",
+        "completion_word(4'd2, engine, 2'd0",
+    ),
 }
 
 

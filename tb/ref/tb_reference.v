@@ -201,6 +201,18 @@ module tb_reference;
     take_main(word(3, 0, 0, 24'h000062, 24'h000000), 1, "clean entry cancelled");
     nothing_left("ECC case fully taken");
 
+    // a stored header with a corrected error, and a clean one behind it
+    reference.apply(1, header(16'h8421, 24'h000003, 32'h0000_0003, 24'h000610));
+    reference.apply(1, header(16'h8421, 24'h000003, 32'h0000_0003, 24'h000611));
+    reference.mark_header_corrected(0, 24'h000610);
+    reference.apply(2, post(16'h8421, 24'h000003, 32'h0000_0003, 24'h000063, 0, 0));
+    reference.apply(2, post(16'h8421, 24'h000003, 32'h0000_0003, 24'h000064, 0, 0));
+    take_main(word(2, 0, 0, 24'h000063, 24'h000610), 0, "corrected header needs status 1");
+    take_main(word(2, 0, 1, 24'h000063, 24'h000610), 1, "corrected header taken with status 1");
+    take_main(word(2, 0, 1, 24'h000064, 24'h000611), 0, "clean header behind it needs status 0");
+    take_main(word(2, 0, 0, 24'h000064, 24'h000611), 1, "clean header taken with status 0");
+    nothing_left("corrected header case fully taken");
+
     // out of order among ordinary completions, wrong engine refused
     reference.apply(2, post(16'hFFFF, 24'h000001, 32'h0000_0001, 24'h000070, 0, 0));
     reference.apply(2, post(16'hFFFF, 24'h000001, 32'h0000_0002, 24'h000071, 0, 0));

@@ -30,6 +30,7 @@ module tm_reference #(
   // unexpected lists, engine e at e * STORED_SLOTS
   reg [71:0] stored_key [0:4*STORED_SLOTS-1];
   reg [23:0] stored_sequence [0:4*STORED_SLOTS-1];
+  reg [1:0]  stored_status [0:4*STORED_SLOTS-1];
   reg        stored_live [0:4*STORED_SLOTS-1];
   integer    stored_head [0:3];
   integer    stored_tail [0:3];
@@ -204,6 +205,7 @@ module tm_reference #(
           if (stored_live[base + from]) begin
             stored_key[base + to] = stored_key[base + from];
             stored_sequence[base + to] = stored_sequence[base + from];
+            stored_status[base + to] = stored_status[base + from];
             stored_live[base + from] = 1'b0;
             stored_live[base + to] = 1'b1;
             to = to + 1;
@@ -213,6 +215,7 @@ module tm_reference #(
       end
       stored_key[base + stored_tail[engine]] = key;
       stored_sequence[base + stored_tail[engine]] = sequence_number;
+      stored_status[base + stored_tail[engine]] = 2'd0;
       stored_live[base + stored_tail[engine]] = 1'b1;
       if (stored_size[engine] == 0)
         stored_head[engine] = stored_tail[engine];
@@ -272,7 +275,7 @@ module tm_reference #(
               && key_matches(stored_key[base + slot], record[127:56], record[31], record[30]))
             found = slot;
         if (found >= 0) begin
-          expect_completion(completion_word(4'd2, engine, 2'd0, record[55:32],
+          expect_completion(completion_word(4'd2, engine, stored_status[base + found], record[55:32],
                                             stored_sequence[base + found]));
           remove_stored(engine, found);
         end else if (posted_size[engine] >= POSTED_CAPACITY) begin
@@ -405,6 +408,23 @@ module tm_reference #(
         $display("FAIL reference: no posted entry with handle %h to correct", handle);
       end else begin
         posted_status[engine * POSTED_SLOTS + slot] = 2'd1;
+      end
+    end
+  endtask
+
+  task mark_header_corrected(input integer engine, input [23:0] sequence_number);
+    integer slot;
+    integer found;
+    begin
+      found = -1;
+      for (slot = stored_head[engine]; slot < stored_tail[engine] && found < 0; slot = slot + 1)
+        if (stored_live[engine * STORED_SLOTS + slot] && stored_sequence[engine * STORED_SLOTS + slot] == sequence_number)
+          found = slot;
+      if (found < 0) begin
+        errors = errors + 1;
+        $display("FAIL reference: no stored header with sequence %h to correct", sequence_number);
+      end else begin
+        stored_status[engine * STORED_SLOTS + found] = 2'd1;
       end
     end
   endtask
