@@ -80,7 +80,7 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
    ==========================  ===========================================================================  ===========
    reference self-test         hand-worked completions for matches, wildcards, order of stored headers,     none
                                cancels, both full lists, both flags, ECC outcomes and the pairing rules.
-                               Five copies of the reference with a planted fault must each fail it.
+                               Six copies of the reference with a planted fault must each fail it.
    random                      random posts, headers, cancels and resumes over five contexts of the         R5, R8, R11
                                engine, 20% wildcard posts, small source and tag sets so that most events
                                match, phases that grow and shrink both lists
@@ -164,6 +164,17 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
    lost_full                   2,047 live entries and one lost to an injected double error that the         ECC
                                engine has not read yet, then a post. The reference treats the lost
                                entry as never posted, so the post must be accepted.
+   unexpected_corrected        single flipped bits in stored headers. 1,088 headers of 64 sources and one   ECC
+                               tag, the last 64 spilled, a tag bit flipped in one ring record, then the
+                               posts in arrival order. The record returns to the list with its flip and
+                               is read once, by the post that takes it. Then a sequence bit flipped in a
+                               spilled record that the ring scan takes behind 1,024 stale headers, a
+                               source bit flipped in a list entry, and a check bit flipped in the oldest
+                               list entry, which a post for the sixth header scans past before a later
+                               post takes it. The post that takes a flipped header must return status 1
+                               and every other type 2 status 0. The corrected-error pulses must equal
+                               the scans that read the flipped header (two for the entry passed, one
+                               otherwise), and the entry passed must keep its flip in the list.
    slow_path_room              a list of 1,990 entries and four deep hits at its tail, about 8,000 cycles   E3, R8
                                of search, then 610 events that must wait (headers and cancels of the
                                oldest RAM entry, posts, resumes, two headers found nowhere and a cancel
@@ -280,6 +291,8 @@ ECC injection
 ~~~~~~~~~~~~~
 
 The testbench pulses ``inject_single`` or ``inject_double`` only after every earlier post has been written, and then posts one receive while the window is full, so the injection lands in exactly that entry. It then tells the reference with ``expect_corrected`` or ``expect_lost``. A lost entry stays outstanding until the engine reads it, so the waits in that test do not count it as work in flight, but the end check does.
+
+The queue manager has no injection input. unexpected_corrected flips a bit of a stored header directly, in the SRAM ring model at the slot where the header's write was seen, or in the list's block RAM at the slot that holds the header's record (every sequence is sent once, so exactly one slot does). It then marks the header in the reference with ``mark_header_corrected``, which gives the expected type 2 completion status 1. A probe of the queue manager tells whether a flipped ring record came back to the list or was judged by the ring scan, so that each case checks the path it claims.
 
 Event-list files
 ~~~~~~~~~~~~~~~~

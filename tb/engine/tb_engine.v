@@ -3289,6 +3289,209 @@ module tb_engine;
     end
   endtask
 
+  // single errors in stored headers, and the status of the posts that take them
+
+  // The list keeps each record in eight block RAM slices of 18 bits.
+  function [143:0] list_record(input [9:0] slot);
+    list_record = {`ENGINETB_QUEUE.list.entries.slice[7].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[6].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[5].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[4].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[3].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[2].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[1].memory[slot],
+                   `ENGINETB_QUEUE.list.entries.slice[0].memory[slot]};
+  endfunction
+
+  // Freed slots keep their old records, but every sequence is sent once, so
+  // a live header is found in exactly one slot.
+  task find_list_slot(input [127:0] header, output integer slot, output integer copies);
+    integer index;
+    reg [143:0] record;
+    begin
+      slot = -1;
+      copies = 0;
+      for (index = 0; index < 1024; index = index + 1) begin
+        record = list_record(index);
+        if (record[127:0] === header) begin
+          slot = index;
+          copies = copies + 1;
+        end
+      end
+    end
+  endtask
+
+  reg [143:0] flipped_record = {144{1'b1}};
+  integer flipped_slot = -1;
+  integer flipped_returned = 0;
+  integer flipped_scanned = 0;
+
+  task flip_list_bit(input [127:0] header, input integer position);
+    integer copies;
+    reg [143:0] record;
+    begin
+      find_list_slot(header, flipped_slot, copies);
+      check_equal(copies, 1, "stored header found in one list slot");
+      if (copies == 1) begin
+        record = list_record(flipped_slot) ^ ({143'd0, 1'b1} << position);
+        `ENGINETB_QUEUE.list.entries.slice[0].memory[flipped_slot] = record[17:0];
+        `ENGINETB_QUEUE.list.entries.slice[1].memory[flipped_slot] = record[35:18];
+        `ENGINETB_QUEUE.list.entries.slice[2].memory[flipped_slot] = record[53:36];
+        `ENGINETB_QUEUE.list.entries.slice[3].memory[flipped_slot] = record[71:54];
+        `ENGINETB_QUEUE.list.entries.slice[4].memory[flipped_slot] = record[89:72];
+        `ENGINETB_QUEUE.list.entries.slice[5].memory[flipped_slot] = record[107:90];
+        `ENGINETB_QUEUE.list.entries.slice[6].memory[flipped_slot] = record[125:108];
+        `ENGINETB_QUEUE.list.entries.slice[7].memory[flipped_slot] = record[143:126];
+        flipped_record = record;
+      end
+    end
+  endtask
+
+  // the followed header's record in the SRAM model
+  task flip_ring_bit(input integer position);
+    begin
+      check(follow_write >= 0 && spill_memory.memory[follow_index][127:0] === follow_record,
+            "followed header's record written to the ring");
+      flipped_record = spill_memory.memory[follow_index] ^ ({143'd0, 1'b1} << position);
+      spill_memory.memory[follow_index] = flipped_record;
+    end
+  endtask
+
+  // how the flipped record left the ring: returned to the list or judged by a ring scan
+  always @(posedge clk)
+    if (!rst && `ENGINETB_QUEUE.ring_raw === flipped_record) begin
+      if (`ENGINETB_QUEUE.return_append)
+        flipped_returned = flipped_returned + 1;
+      if (`ENGINETB_QUEUE.ring_judged)
+        flipped_scanned = flipped_scanned + 1;
+    end
+
+  task clear_flip;
+    begin
+      flipped_record = {144{1'b1}};
+      flipped_slot = -1;
+      flipped_returned = 0;
+      flipped_scanned = 0;
+    end
+  endtask
+
+  // The post that takes the flipped header must be the only type 2 with a
+  // status other than 0, and every scan that read the header counts once.
+  task corrected_end(input [23:0] sequence_number, input integer reads);
+    integer index;
+    integer marked;
+    integer found;
+    reg [63:0] word;
+    begin
+      corrected_minimum = reads;
+      check_state;
+      marked = 0;
+      found = 0;
+      for (index = 0; index < log_count && index < LOG_SIZE; index = index + 1) begin
+        word = log_word[index];
+        if (word[63:60] == 4'd2 && word[57:56] != 2'd0)
+          marked = marked + 1;
+        if (word[63:60] == 4'd2 && word[57:56] == 2'd1 && word[31:8] == sequence_number)
+          found = found + 1;
+      end
+      check(log_count <= LOG_SIZE && marked == 1 && found == 1,
+            "type 2 of the flipped header has status 1, every other type 2 status 0");
+      if (marked != 1 || found != 1)
+        $display("  %0d type 2 with a status, %0d of them status 1 for sequence %h", marked, found, sequence_number);
+      check_equal(pulse_count[5], reads, "corrected-error pulses");
+    end
+  endtask
+
+  task test_unexpected_corrected;
+    reg [15:0] context_id;
+    reg [127:0] header;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer index;
+    integer start;
+    begin
+      start_test("unexpected_corrected");
+      start = cycle;
+
+      // 1,088 headers, the last 64 spilled, a tag bit flipped in one ring
+      // record, then the posts in arrival order. The record returns to the
+      // list with its flip and the post that takes it reads it once.
+      clear_flip;
+      context_id = engine_context(16'h5C10);
+      for (index = 0; index < 1088; index = index + 1) begin
+        if (index == 1064)
+          follow(header_record(context_id, index % 64, 32'd1, next_sequence), 128'd0);
+        send_header(context_id, index % 64, 32'd1, sequence_number);
+      end
+      settle;
+      cycles(200);
+      check(ring_live == 64 && unexpected_count == 1088, "64 of 1,088 headers spilled");
+      flip_ring_bit(60);
+      reference.mark_header_corrected(ENGINE, follow_record[55:32]);
+      for (index = 0; index < 1088; index = index + 1)
+        send_post(context_id, index % 64, 32'd1, 1'b0, 1'b0, handle);
+      corrected_end(follow_record[55:32], 1);
+      check(flipped_returned == 1 && flipped_scanned == 0, "flipped record returned to the list before its post");
+
+      // a spilled record with a sequence bit flipped, taken by the ring scan
+      // behind 1,024 stale headers
+      restart;
+      clear_flip;
+      stale_headers(engine_context(16'h5C30), 32'h001C_0000);
+      context_id = engine_context(16'h5C40);
+      follow(header_record(context_id, 24'h000007, 32'h0000_0007, next_sequence), 128'd0);
+      send_header(context_id, 24'h000007, 32'h0000_0007, sequence_number);
+      settle;
+      cycles(200);
+      check(ring_live == 1, "one header spilled behind the stale ones");
+      flip_ring_bit(40);
+      reference.mark_header_corrected(ENGINE, follow_record[55:32]);
+      send_post(context_id, 24'h000007, 32'h0000_0007, 1'b0, 1'b0, handle);
+      corrected_end(follow_record[55:32], 1);
+      check(flipped_returned == 0 && flipped_scanned == 1, "flipped record taken by the ring scan");
+
+      // a source bit flipped in the list entry of one of 64 headers on chip
+      restart;
+      clear_flip;
+      context_id = engine_context(16'h5C50);
+      for (index = 0; index < 64; index = index + 1) begin
+        if (index == 20)
+          header = header_record(context_id, index, 32'd2, next_sequence);
+        send_header(context_id, index, 32'd2, sequence_number);
+      end
+      settle;
+      flip_list_bit(header, 100);
+      reference.mark_header_corrected(ENGINE, header[55:32]);
+      for (index = 0; index < 64; index = index + 1)
+        send_post(context_id, index, 32'd2, 1'b0, 1'b0, handle);
+      corrected_end(header[55:32], 1);
+
+      // A check bit flipped in the oldest header. A post for the sixth header
+      // scans past it, which corrects and counts it and leaves the list entry
+      // as it was, and a later post takes it.
+      restart;
+      clear_flip;
+      context_id = engine_context(16'h5C60);
+      header = header_record(context_id, 24'd0, 32'd3, next_sequence);
+      for (index = 0; index < 64; index = index + 1)
+        send_header(context_id, index, 32'd3, sequence_number);
+      settle;
+      flip_list_bit(header, 140);
+      reference.mark_header_corrected(ENGINE, header[55:32]);
+      send_post(context_id, 24'd5, 32'd3, 1'b0, 1'b0, handle);
+      wait_idle;
+      cycles(16);
+      check_equal(pulse_count[5], 1, "corrected-error pulses after the scan that passed the header");
+      check(flipped_slot >= 0 && list_record(flipped_slot) === flipped_record, "corrected header not written back");
+      for (index = 0; index < 64; index = index + 1)
+        if (index != 5)
+          send_post(context_id, index, 32'd3, 1'b0, 1'b0, handle);
+      corrected_end(header[55:32], 2);
+      $display("  unexpected_corrected: %0d cycles", cycle - start);
+      finish_test;
+    end
+  endtask
+
   // slow-path queue, and window hits that pass waiting events
 
   // Tags that keep the full-key filter index of their base. The hash takes
@@ -4144,7 +4347,8 @@ module tb_engine;
             || name == "post_burst_latency" || name == "rate_lead_2" || name == "rate_lead_3"
             || name == "rate_lead_4" || name == "rate_lead_5" || name == "rate_lead_6"
             || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
-            || name == "overflow_batch_posts" || name == "lone_search";
+            || name == "overflow_batch_posts" || name == "lone_search"
+            || name == "unexpected_corrected";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -4251,6 +4455,7 @@ module tb_engine;
     if (selected("reset_store")) test_reset_store;
     if (selected("tail_append")) test_tail_append;
     if (selected("lost_full")) test_lost_full;
+    if (selected("unexpected_corrected")) test_unexpected_corrected;
     if (selected("slow_path_room")) test_slow_path_room;
     if (selected("pass_near_unexpected_full")) test_pass_near_unexpected_full;
     if (selected("pass_near_posted_full")) test_pass_near_posted_full;
