@@ -105,8 +105,8 @@ module tm_linked_list #(
 
     reg tail_outstanding;
 
-    // The caller never relinks, removes the last entry or truncates in a cycle
-    // that may append, so appends do not wait on removals.
+    // The caller never appends in a cycle in which it relinks, removes the
+    // tail or truncates, so appends do not wait on removals.
     assign append_ready = !rst && not_full && alloc_ready && !tail_outstanding && !walk_start;
     wire append_fire = append_valid && append_ready;
     wire pop_free = append_fire && !use_fresh;
@@ -421,5 +421,13 @@ module tm_linked_list #(
     assign tail_held = tail_outstanding;
 
     assign walk_done = remaining == 0 && !cursor_valid && !read_valid && !raw_valid && buffer_count == 0;
+
+`ifndef SYNTHESIS
+    // caller rule check
+    always @(posedge clk)
+        if (!rst && append_fire && (relink_write || truncate_valid
+                                    || (remove_valid && (remove_index == tail || count == 1))))
+            $display("FAIL tm_linked_list %m: append with a relink, tail removal or truncation at %0t", $time);
+`endif
 
 endmodule
