@@ -241,7 +241,7 @@ module tm_engine #(
     wire         lone_walk;
     wire         lone_deep;
     wire         lone_next;
-    wire         tail_in_walk;
+    wire         append_hold;
     wire         landing_passed;
     wire         walk_corrected;
     wire         slow_empty;
@@ -477,7 +477,7 @@ module tm_engine #(
         .search_append_window(search_append_window),
         .search_append_queue(search_append_queue),
         .refill_land(refill_land),
-        .tail_in_walk(tail_in_walk),
+        .append_hold(append_hold),
         .second_pending(second_pending),
         .append_valid(append_valid),
         .list_append_ready(list_append_ready),
@@ -669,7 +669,7 @@ module tm_engine #(
         .lone_walk(lone_walk),
         .lone_deep(lone_deep),
         .lone_next(lone_next),
-        .tail_in_walk(tail_in_walk),
+        .append_hold(append_hold),
         .landing_passed(landing_passed),
         .walk_corrected(walk_corrected),
         .slow_empty(slow_empty),

@@ -104,7 +104,7 @@ module tm_engine_search #(
     output             lone_walk,
     output             lone_deep,
     output             lone_next,
-    output             tail_in_walk,
+    output             append_hold,
     output             landing_passed,
     output             walk_corrected,
     output             slow_empty,
@@ -262,7 +262,15 @@ module tm_engine_search #(
     // A walker about to be taken from the queue is lone too, for the loop's
     // miss rule, although nothing lands before its walk starts.
     assign lone_next = slow_walkers == 10'd1 && search_state == SEARCH_IDLE;
-    assign tail_in_walk = walking && ((taken_valid && taken_last) || (judged_valid && judged_last));
+    // An append waits while the walk holds the tail item, whose next pointer
+    // was read before the append writes it. It also waits while the judged
+    // entry may be unlinked behind a passed entry or end the list at a bad
+    // pointer, because the list has one pointer write port and would drop
+    // the append. The test takes registers only, to stay off the judged
+    // stage's late paths, so it also holds in a few cycles without a conflict.
+    assign append_hold = walking && ((taken_valid && taken_last)
+                                     || (judged_valid && (judged_last || judged_pointer_double
+                                                          || (previous_valid && (judged_match || judged_double)))));
 
     assign refill_owner = walkers_none
                           && (search_state == SEARCH_IDLE || search_state == SEARCH_SCAN

@@ -29,7 +29,7 @@ module tm_post_path (
     input              search_append_window,
     input              search_append_queue,
     input              refill_land,
-    input              tail_in_walk,
+    input              append_hold,
     output reg         second_pending,
 
     // posted list in RAM
@@ -66,11 +66,10 @@ module tm_post_path (
     reg  [99:0] append_queue [0:7];
     reg  [2:0]  append_read;
     reg  [2:0]  append_write;
-    // An append waits while the search still holds the tail item, because
-    // that item's next pointer was read before the append writes it.
-    assign      list_append = append_count != 4'd0 && !tail_in_walk && list_append_ready;
+    // appends held off by the search walk
+    assign      list_append = append_count != 4'd0 && !append_hold && list_append_ready;
 
-    assign append_valid = append_count != 4'd0 && !tail_in_walk;
+    assign append_valid = append_count != 4'd0 && !append_hold;
     assign append_data = append_queue[append_read][97:0];
     assign append_flip = append_queue[append_read][99] ? 2'b11 : append_queue[append_read][98] ? 2'b01 : 2'b00;
 
