@@ -58,7 +58,7 @@ ENGINETB_TESTS_1 := $(ENGINETB_TESTS_1),unexpected_corrected,replay
 ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6
 ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,post_lands_behind_walker
 ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),overflow_batch_posts,replay
-ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,replay
+ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,append_during_removal,replay
 
 test-engine:
 	@mkdir -p $(ENGINETB) $(RESULTS)

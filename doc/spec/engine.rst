@@ -291,7 +291,7 @@ One walker reads the list from the head, one entry per cycle. It sends the raw n
 
 A walk can also resume behind an entry instead of starting at the head. With ``walk_start`` the caller raises ``walk_resume`` and gives ``resume_skip``, the number of entries at the head that the walk leaves out, and ``resume_cursor``, the corrected next pointer of the last of them. The walk then reads from ``resume_cursor`` and stops after the list's count less ``resume_skip`` entries, so appends made during the walk are read as in a walk from the head. The count is that of the RAM list alone, without the append queue, so the walk never follows a tail pointer that is not yet written. A ``resume_skip`` of zero starts at the head. Items read ahead before the new start are dropped, as at every start. The caller must not give as ``resume_cursor`` the pointer of an entry that was the tail when it was read.
 
-A next pointer with an uncorrectable error ends the list at that entry. The entries behind it are lost, ``posted_count`` drops by their number, their slots stay out of use until the next core reset, and event pulse 7 is given. Their receives never complete. The testbench cannot reach this case through the ports, and the list's own testbench covers it.
+A next pointer with an uncorrectable error ends the list at that entry. The entries behind it are lost, ``posted_count`` drops by their number, their slots stay out of use until the next core reset, and event pulse 7 is given. Their receives never complete. The engine testbench reaches this case only by flipping two bits of a pointer in the list's RAM (test append_during_removal), and the list's own testbench covers it as well.
 
 Latency
 ~~~~~~~

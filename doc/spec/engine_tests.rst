@@ -22,7 +22,7 @@ At the end of every test, and after every sub-case that resets the engine, the t
    ``event_pulses`` 0 to 4         one pulse per type 1, type 2, stored header, type 6 and type 5
    ``event_pulses`` 5              none without injection, at least one per injected single error
    ``event_pulses`` 6              one per injected double error
-   ``event_pulses`` 7              none
+   ``event_pulses`` 7              none, or one per next pointer given a double error
    spill port                      every request in order and in its epoch (the SRAM ring model)
    ``event_ready`` in reset        never high
    ==============================  =================================================================
@@ -258,6 +258,16 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                a search for nothing that passes the tail of 24 RAM entries while 16
                                posts of one key are appended and 8 hits free slots, must give the
                                reference's results, and the posts must be taken in post order.
+   append_during_removal       32 receives in the window and 40 in RAM, then a header whose receive is RAM  Posted list
+                               entry 1 to 24 and 24 posts of other keys right behind it, which are
+                               appended one a cycle while the header's walk removes its receive. Every
+                               receive is then cancelled, and each cancel must return type 3, with no
+                               type 4 or 7. Then the next pointer of RAM entry 6 to 21 gets a double
+                               error and a header that matches nothing walks the list while the 24
+                               posts are appended. The RAM entries behind the pointer are lost, the
+                               posts lost with them (counted from ``posted_count``) must be the first
+                               ones, every later post must be cancelled with type 3, and event pulse 7
+                               must come once. Each round starts from reset.
    replay                      every ``.evt`` file under ``tests/cases``, once for each engine              models
    rate_alternating            post then header in one context at full input rate                           R11
    rate_same_key               same-key headers against receives posted first                               R11
@@ -293,6 +303,8 @@ ECC injection
 The testbench pulses ``inject_single`` or ``inject_double`` only after every earlier post has been written, and then posts one receive while the window is full, so the injection lands in exactly that entry. It then tells the reference with ``expect_corrected`` or ``expect_lost``. A lost entry stays outstanding until the engine reads it, so the waits in that test do not count it as work in flight, but the end check does.
 
 The queue manager has no injection input. unexpected_corrected flips a bit of a stored header directly, in the SRAM ring model at the slot where the header's write was seen, or in the list's block RAM at the slot that holds the header's record (every sequence is sent once, so exactly one slot does). It then marks the header in the reference with ``mark_header_corrected``, which gives the expected type 2 completion status 1. A probe of the queue manager tells whether a flipped ring record came back to the list or was judged by the ring scan, so that each case checks the path it claims.
+
+Next pointers cannot be reached through the ports. append_during_removal flips two bits of one pointer in the list's RAM, walking the list there from its head to find the entry, and removes the receives behind it from the reference without a completion, because a truncated list loses them silently. A core reset leaves the pointer RAM as the round before wrote it, and the slots are handed out in the same order again, so a link write that goes missing would find the very link that it should have written. That test therefore sets every pointer to name its own slot after each reset, which a correct list never reads. It also lowers the watchdog to 1,000 cycles, far above its longest search of about 100 entries, so that a lost receive costs less time. The counting filters clear for 1,024 cycles after a reset, and posts that arrive behind a header stored in that time wait for them, so the truncation rounds send their header only after that.
 
 Event-list files
 ~~~~~~~~~~~~~~~~

@@ -109,6 +109,7 @@ module tb_engine;
   integer reference_errors = 0;
   integer corrected_minimum = 0;
   integer lost_expected = 0;
+  integer pointer_errors_expected = 0;
   integer lost_announced = 0;
   integer taken_lost = 0;
   integer reported = 0;
@@ -124,6 +125,7 @@ module tb_engine;
   integer queue_head = 0;
   integer queue_tail = 0;
   integer reset_cycles = 8;
+  integer watchdog = WATCHDOG_CYCLES;
   integer wait_cycles = 0;
   integer stall_remaining = 0;
   integer event_taken = 0;
@@ -672,7 +674,7 @@ module tb_engine;
     begin
       if (aborted == 0) begin
         last_progress = cycle;
-        while (busy() && cycle - last_progress < WATCHDOG_CYCLES)
+        while (busy() && cycle - last_progress < watchdog)
           @(negedge clk);
         if (busy())
           stopped("before the queue drained");
@@ -725,7 +727,7 @@ module tb_engine;
       else
         check(pulse_count[5] >= corrected_minimum, "ECC corrected pulses");
       check_equal(pulse_count[6], lost_expected, "ECC entry lost pulses");
-      check_equal(pulse_count[7], 0, "pointer error pulses");
+      check_equal(pulse_count[7], pointer_errors_expected, "pointer error pulses");
       check_equal(spill_memory.failures, spill_failures, "spill requests in order and in their epoch");
       check_equal(ready_in_reset, 0, "event_ready high during reset");
       check_equal(reference.errors, reference_errors, "reference errors");
@@ -753,6 +755,7 @@ module tb_engine;
       ready_in_reset = 0;
       corrected_minimum = 0;
       lost_expected = 0;
+      pointer_errors_expected = 0;
       lost_announced = 0;
       taken_lost = 0;
       accepted = 0;
@@ -774,6 +777,7 @@ module tb_engine;
       gap_percent = 0;
       stall_percent = 0;
       burst_per_mille = 0;
+      watchdog = WATCHDOG_CYCLES;
       restart;
       row_checks = 0;
       row_errors = 0;
@@ -3098,6 +3102,220 @@ module tb_engine;
     end
   endtask
 
+  // posts appended while a deep search removes its pick
+
+  reg [15:0] removal_context;
+  reg [23:0] appended [0:23];
+  integer reset_cycle;
+
+  // SEC-DED check bits of an 11-bit next pointer, as the list codes them
+  function [4:0] pointer_check(input [10:0] value);
+    integer index;
+    integer position;
+    integer ones;
+    integer bit_number;
+    begin
+      pointer_check = 5'd0;
+      position = 2;
+      for (index = 0; index < 11; index = index + 1) begin
+        position = position + 1;
+        while ((position & (position - 1)) == 0)
+          position = position + 1;
+        ones = 0;
+        for (bit_number = 0; bit_number < 4; bit_number = bit_number + 1)
+          if ((position >> bit_number) & 1) begin
+            pointer_check[bit_number] = pointer_check[bit_number] ^ value[index];
+            ones = ones + 1;
+          end
+        if (ones % 2 == 0)
+          pointer_check[4] = pointer_check[4] ^ value[index];
+      end
+    end
+  endfunction
+
+  // A restart leaves the next pointers of the round before, and the slots
+  // are handed out in the same order again, so a link write that goes
+  // missing would find the very link it should have made. Each pointer is
+  // set to name its own slot instead, which a correct list never reads.
+  task scrub_pointers;
+    integer slot;
+    reg [15:0] word;
+    begin
+      for (slot = 0; slot < 2048; slot = slot + 1) begin
+        word = {pointer_check(slot), slot[10:0]};
+        engine.posted_list.pointers.slice[0].memory[slot] = word[8:0];
+        engine.posted_list.pointers.slice[1].memory[slot] = word[15:9];
+      end
+    end
+  endtask
+
+  task removal_setup(input integer round);
+    begin
+      restart;
+      scrub_pointers;
+      watchdog = 1000;
+      reset_cycle = cycle;
+      removal_context = engine_context(16'hD3E0);
+      plain_list(72, 32'h0017_0000 + round * 32'h100);
+      post_list(removal_context, 0, 72);
+      settle;
+      check($countones(window_valid) == 32 && posted_count == 72,
+            $sformatf("round %0d: window full and 40 entries in RAM before the header", round));
+    end
+  endtask
+
+  // 24 posts of other keys right behind the header, about one a cycle
+  task removal_posts(input integer round);
+    integer index;
+    begin
+      for (index = 0; index < 24; index = index + 1)
+        send_post(removal_context, 24'h000002, 32'h0017_8000 + round * 32'h100 + index, 1'b0, 1'b0,
+                  appended[index]);
+    end
+  endtask
+
+  // Cancels of the receives of list positions 0 to 71 that are live and of
+  // the appended posts from the first given, then the completions of the
+  // round counted by type
+  task cancel_all(input integer first_appended, input string label);
+    integer index;
+    integer done;
+    integer missed;
+    integer lost;
+    integer live;
+    begin
+      live = 0;
+      for (index = 0; index < 72; index = index + 1)
+        if (list_live[index]) begin
+          send_cancel(removal_context, list_handle[index]);
+          list_live[index] = 1'b0;
+          live = live + 1;
+        end
+      for (index = first_appended; index < 24; index = index + 1) begin
+        send_cancel(removal_context, appended[index]);
+        live = live + 1;
+      end
+      wait_idle;
+
+      done = 0;
+      missed = 0;
+      lost = 0;
+      for (index = 0; index < log_count && index < LOG_SIZE; index = index + 1)
+        case (log_word[index][63:60])
+          4'd3: done = done + 1;
+          4'd4: missed = missed + 1;
+          4'd7: lost = lost + 1;
+          default: ;
+        endcase
+      check_equal(done, live, {label, ": every receive still posted is cancelled"});
+      check_equal(missed, 0, {label, ": no cancel misses"});
+      check_equal(lost, 0, {label, ": no entry reported lost"});
+    end
+  endtask
+
+  // With 40 entries in RAM a header that misses the window searches alone,
+  // so the posts behind it are appended at once while the walk goes on. Its
+  // receive is RAM entry 1 to 24, so the removal falls on one append after
+  // another.
+  task removal_case(input integer entry);
+    reg [23:0] searcher;
+    string label;
+    begin
+      label = $sformatf("header for RAM entry %0d", entry);
+      removal_setup(entry);
+      searcher = next_sequence;
+      hit(removal_context, 31 + entry);
+      list_live[31 + entry] = 1'b0;
+      removal_posts(entry);
+      wait_idle;
+      expected_missing = 0;
+      expect_taken(completion_of(4'd1, list_handle[31 + entry], searcher));
+      check(expected_missing == 0, {label, ": the header takes its receive"});
+      cancel_all(0, label);
+      check_state;
+    end
+  endtask
+
+  // The next pointer of RAM entry 6 to 21, behind the entries that refill
+  // reads ahead, gets a double error, and a header that matches nothing
+  // walks the list while the posts are appended. The walk ends the list at
+  // that entry, so the RAM entries behind it and the posts appended before
+  // then are lost, and every later post must stay. The number lost is taken
+  // from posted_count and must be a run of the first posts.
+  task truncation_case(input integer entry);
+    reg [10:0] slot;
+    reg [8:0] word;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer index;
+    reg [11:0] count;
+    integer start;
+    integer steady;
+    integer dropped;
+    string label;
+    begin
+      label = $sformatf("pointer lost at RAM entry %0d", entry);
+      removal_setup(24 + entry);
+      // The counting filters are cleared for 1,024 cycles after reset, and a
+      // post that waits for a second filter read behind the stored header
+      // would wait for that as well.
+      while (cycle - reset_cycle < 1100)
+        @(negedge clk);
+
+      slot = engine.posted_list.head;
+      for (index = 1; index < entry; index = index + 1)
+        slot = {engine.posted_list.pointers.slice[1].memory[slot][1:0],
+                engine.posted_list.pointers.slice[0].memory[slot]};
+      word = engine.posted_list.pointers.slice[0].memory[slot];
+      engine.posted_list.pointers.slice[0].memory[slot] = word ^ 9'h003;
+      pointer_errors_expected = 1;
+      for (index = 32 + entry; index < 72; index = index + 1) begin
+        reference.remove_posted(ENGINE, reference.newest_posted(ENGINE, list_handle[index]));
+        list_live[index] = 1'b0;
+      end
+
+      send_header(removal_context, 24'h000001, 32'h0017_7000 + entry, sequence_number);
+      removal_posts(24 + entry);
+      wait_idle;
+
+      // Posts still queued when the header is stored wait for a second
+      // filter read, so the count is read once it has held for 256 cycles.
+      start = cycle;
+      steady = cycle;
+      count = posted_count;
+      while ((unexpected_count !== 16'd1 || cycle - steady < 256) && cycle - start < watchdog) begin
+        @(negedge clk);
+        if (posted_count !== count) begin
+          count = posted_count;
+          steady = cycle;
+        end
+      end
+      check(unexpected_count === 16'd1, {label, ": the header is stored"});
+      check_equal(pulse_count[7], 1, {label, ": one pointer error"});
+      dropped = reference.posted_entries(ENGINE) - posted_count;
+      check(dropped >= 0 && dropped <= 24, {label, ": posts lost only from those appended"});
+      $display("  %0s: %0d of the posts lost", label, dropped);
+      for (index = 0; index < dropped && index < 24; index = index + 1)
+        reference.remove_posted(ENGINE, reference.newest_posted(ENGINE, appended[index]));
+
+      cancel_all(dropped < 0 ? 0 : dropped, label);
+      send_post(removal_context, 24'h000001, 32'h0017_7000 + entry, 1'b0, 1'b0, handle);
+      check_state;
+    end
+  endtask
+
+  task test_append_during_removal;
+    integer entry;
+    begin
+      start_test("append_during_removal");
+      for (entry = 1; entry <= 24; entry = entry + 1)
+        removal_case(entry);
+      for (entry = 6; entry <= 21; entry = entry + 1)
+        truncation_case(entry);
+      finish_test;
+    end
+  endtask
+
   // spill path at full size
 
   localparam R7_PAIRS = 32768;
@@ -4348,7 +4566,7 @@ module tb_engine;
             || name == "rate_lead_4" || name == "rate_lead_5" || name == "rate_lead_6"
             || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
             || name == "overflow_batch_posts" || name == "lone_search"
-            || name == "unexpected_corrected";
+            || name == "unexpected_corrected" || name == "append_during_removal";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -4465,6 +4683,7 @@ module tb_engine;
     if (selected("overflow_batch_posts")) test_overflow_batch_posts;
     if (selected("post_burst_latency")) test_post_burst_latency;
     if (selected("lone_search")) test_lone_search;
+    if (selected("append_during_removal")) test_append_during_removal;
     if (selected("spill_r6")) test_spill_r6;
     if (selected("spill_r7")) test_spill_r7;
     if (selected("spill_s5")) test_spill_s5;
