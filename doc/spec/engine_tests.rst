@@ -331,6 +331,9 @@ The reader accepts the four record lines and one directive, ``! wait N``, which 
    ``deferred_post_batch.evt``        a post that scans and a header of its key behind 0 to 3     Batch loop
                                       window hits, with the stored header of that key or of a
                                       twin tag, on every engine
+   ``append_during_removal.evt``      32 receives in the window and 40 in RAM, a header for RAM   Posted list
+                                      entry k with 24 posts behind it, then every receive
+                                      cancelled, for k of 1 to 24, six on each engine
    =================================  ==========================================================  ==========
 
 Generated files say so in their second line and come from ``tb/engine/make_cases.py`` (``make enginetb-cases``). The model's counterexamples are in ``tests/cases/models`` and say which model wrote them.

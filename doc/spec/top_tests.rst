@@ -66,6 +66,8 @@ Event lists (``.evt``) anywhere under ``tests/cases`` are replayed through the p
                        the reference's posted and stored counts
    ==================  ===========================================================================
 
+The event list ``tests/cases/enginetb/append_during_removal.evt`` comes from the engine testbench's generator and also runs here. On each engine in turn it posts 72 receives, 32 for the window and 40 for the RAM list, then sends a header whose receive is RAM entry k and 24 posts of other keys right behind it, and then cancels every receive, for k of 1 to 24, six on each engine. The header searches alone, so the posts are appended while its walk goes on, and the removal of its receive meets an append for some k. The posts arrive one frame (13.3 ns) apart, a little slower than one per core cycle, and at the pins the removal still falls in the cycle of an append of the fifth or a later post on every engine. Every cancel must return type 3, which the reference checks, and nothing may be outstanding at the end. The case takes about 340 us of simulated time.
+
 Every counterexample of the link model (``tests/cases/models/link-NAME.txt``) must have a scripted case ``tests/cases/toptb/link-NAME.scn``. A counterexample without one counts as a failed test. A record lost or taken twice shows as an unexpected completion, an outstanding one or an occupancy that differs from the reference, and each case ends with ``drain`` and ``occupancy``.
 
 .. table:: Scripted link counterexamples

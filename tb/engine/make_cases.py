@@ -286,6 +286,28 @@ def deferred_post_batch():
     case.write()
 
 
+def append_during_removal():
+    case = Case("append_during_removal", "Posts appended while a deep search removes its pick, then every receive cancelled")
+    for engine in range(4):
+        context = engine_context(0xD3E0 + engine * 0x0110, engine)
+        for entry in range(engine * 6 + 1, engine * 6 + 7):
+            base = 0x170000 + entry * 0x100
+            case.note(f"engine {engine}: 32 receives in the window and 40 in RAM, the header takes RAM entry {entry}")
+            receives = [case.post(context, 1, base + index) for index in range(72)]
+            case.lines.append("! wait 100")
+            case.header(context, 1, base + 31 + entry)
+            posts = [case.post(context, 2, base + 0x80 + index) for index in range(24)]
+            case.lines.append("! wait 40")
+            case.note("every receive still posted is cancelled")
+            for index, handle in enumerate(receives):
+                if index != 31 + entry:
+                    case.cancel(context, handle)
+            for handle in posts:
+                case.cancel(context, handle)
+            case.lines.append("! wait 200")
+    case.write()
+
+
 if __name__ == "__main__":
     post_reject_persistence()
     cancel_during_search()
@@ -296,3 +318,4 @@ if __name__ == "__main__":
     age_order()
     batch_post_columns()
     deferred_post_batch()
+    append_during_removal()
