@@ -1,17 +1,19 @@
 // Asynchronous FIFO with Gray pointers, flushed as one unit from either side.
 //
-// A reset of one side clears that side's pointer and sends a flush request
-// to the other side, which clears its own pointer and acknowledges. Both
-// sides stay busy (ready and valid low) until the four-phase handshake has
-// completed, so neither side works against a stale copy of the other
-// pointer. With READ_REGISTER set the read side has one output register and
-// the FIFO holds 2**DEPTH_LOG2 + 1 words. Without it the head word is read
-// from the memory without a register, one read-clock cycle earlier, and the
-// FIFO holds 2**DEPTH_LOG2 words. REGISTERED_VALID, used only without the
-// read register, makes rd_valid a flop, at the cost of one more read-clock
-// cycle in the crossing. BLOCK_WIDTH, used only with the read register,
-// puts the low BLOCK_WIDTH bits of each word in block RAM, which is read a
-// cycle ahead so that the output register still loads on the same cycle.
+// A reset of one side sends a flush request to the other side, which turns
+// busy (ready or valid low), clears its own pointer and acknowledges. The
+// reset side clears its pointer only when it sees that acknowledge, so no
+// side sees the far pointer jump while it is working. Each side stays busy
+// until the four-phase handshake has completed and its copy of the far
+// pointer reads zero, so both sides restart from empty. With READ_REGISTER
+// set the read side has one output register and the FIFO holds
+// 2**DEPTH_LOG2 + 1 words. Without it the head word is read from the memory
+// without a register, one read-clock cycle earlier, and the FIFO holds
+// 2**DEPTH_LOG2 words. REGISTERED_VALID, used only without the read
+// register, makes rd_valid a flop, at the cost of one more read-clock cycle
+// in the crossing. BLOCK_WIDTH, used only with the read register, puts the
+// low BLOCK_WIDTH bits of each word in block RAM, which is read a cycle
+// ahead so that the output register still loads on the same cycle.
 module async_fifo #(
     parameter WIDTH            = 8,
     parameter DEPTH_LOG2       = 4,
@@ -55,6 +57,10 @@ module async_fifo #(
     (* ASYNC_REG = "TRUE" *) reg [1:0] rd_acknowledge_sync;
     (* ASYNC_REG = "TRUE" *) reg [READ_STAGES-1:0] wr_request_sync;
     (* ASYNC_REG = "TRUE" *) reg [READ_STAGES-1:0] wr_acknowledge_sync;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync1;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync2;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync1;
+    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync2;
 
     initial begin
         wr_request          = 1'b0;
@@ -67,12 +73,28 @@ module async_fifo #(
         rd_acknowledge_sync = 2'b00;
         wr_request_sync     = {READ_STAGES{1'b0}};
         wr_acknowledge_sync = {READ_STAGES{1'b0}};
+        rd_gray_sync1       = {(DEPTH_LOG2 + 1){1'b0}};
+        rd_gray_sync2       = {(DEPTH_LOG2 + 1){1'b0}};
+        wr_gray_sync1       = {(DEPTH_LOG2 + 1){1'b0}};
+        wr_gray_sync2       = {(DEPTH_LOG2 + 1){1'b0}};
     end
 
     wire rd_request_seen     = rd_request_sync[1];
     wire rd_acknowledge_seen = rd_acknowledge_sync[1];
     wire wr_request_seen     = wr_request_sync[READ_STAGES-1];
     wire wr_acknowledge_seen = wr_acknowledge_sync[READ_STAGES-1];
+
+    // Flush
+    // A side clears its pointer only while the far side is busy, that is on
+    // the far request or on the acknowledge of its own. Pointer and request
+    // pass separate synchronizers that may be a cycle apart, so a busy flop
+    // that is set stays set until the copy of the far pointer reads zero. A
+    // clearing pointer only loses bits, so the copy reads zero only once every
+    // bit has arrived. The far pointer stays at zero meanwhile, because a
+    // reader moves it only after a write, and a writer only after the
+    // handshake has come back to it through two more synchronizers.
+    wire rd_gray_cleared = rd_gray_sync2 == {(DEPTH_LOG2 + 1){1'b0}};
+    wire wr_gray_cleared = wr_gray_sync2 == {(DEPTH_LOG2 + 1){1'b0}};
 
     // Write side handshake
     // The local handshake flops are ORed into one flop from their next
@@ -91,7 +113,8 @@ module async_fifo #(
         wr_pending          <= wr_pending_next;
         wr_request          <= wr_request_next;
         wr_acknowledge      <= rd_request_seen;
-        wr_busy_flops       <= wr_pending_next || wr_request_next || rd_request_seen;
+        wr_busy_flops       <= wr_pending_next || wr_request_next || rd_request_seen ||
+                               (wr_busy_flops && !rd_gray_cleared);
     end
 
     wire wr_busy = wr_rst || wr_busy_flops || rd_acknowledge_seen || rd_request_seen;
@@ -100,8 +123,9 @@ module async_fifo #(
     wire rd_pending_next = rd_rst ? 1'b1 : (rd_request && wr_acknowledge_seen) ? 1'b0 : rd_pending;
     wire rd_request_next = (rd_request && wr_acknowledge_seen && !rd_rst) ? 1'b0 :
                            ((rd_pending || rd_rst) && !wr_acknowledge_seen) ? 1'b1 : rd_request;
-    wire rd_busy_flops_next = rd_pending_next || rd_request_next || wr_request_seen;
     reg  rd_busy_flops;
+    wire rd_busy_flops_next = rd_pending_next || rd_request_next || wr_request_seen ||
+                              (rd_busy_flops && !wr_gray_cleared);
 
     initial rd_busy_flops = 1'b0;
 
@@ -127,13 +151,21 @@ module async_fifo #(
     reg  [DEPTH_LOG2:0] wr_binary;
     reg  [DEPTH_LOG2:0] wr_gray;
     reg  [DEPTH_LOG2:0] wr_gray_step;
-    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync1;
-    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] rd_gray_sync2;
     reg  [DEPTH_LOG2:0] rd_gray;
     reg                 full;
 
+    // A side's own reset does not clear its pointer, so the pointers take
+    // their start value from configuration, like the handshake flops.
+    initial begin
+        wr_binary    = {(DEPTH_LOG2 + 1){1'b0}};
+        wr_gray      = {(DEPTH_LOG2 + 1){1'b0}};
+        wr_gray_step = {{DEPTH_LOG2{1'b0}}, 1'b1};
+        rd_gray      = {(DEPTH_LOG2 + 1){1'b0}};
+        full         = 1'b0;
+    end
+
     wire                write;
-    wire                wr_clear = wr_rst || rd_request_seen;
+    wire                wr_clear = rd_request_seen || rd_acknowledge_seen;
     wire [DEPTH_LOG2:0] wr_binary_step = wr_binary + 1'b1;
     wire [DEPTH_LOG2:0] wr_binary_skip = wr_binary + {{(DEPTH_LOG2 - 1){1'b0}}, 2'd2};
     wire [DEPTH_LOG2:0] wr_binary_next = wr_clear ? {(DEPTH_LOG2 + 1){1'b0}} : write ? wr_binary_step : wr_binary;
@@ -169,11 +201,11 @@ module async_fifo #(
 
     // Read pointer and output register
     reg  [DEPTH_LOG2:0] rd_binary;
-    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync1;
-    (* ASYNC_REG = "TRUE" *) reg [DEPTH_LOG2:0] wr_gray_sync2;
     wire [DEPTH_LOG2:0] wr_gray_seen;
 
-    wire                rd_clear = rd_rst || wr_request_seen;
+    initial rd_binary = {(DEPTH_LOG2 + 1){1'b0}};
+
+    wire                rd_clear = wr_request_seen || wr_acknowledge_seen;
     wire [DEPTH_LOG2:0] rd_binary_next = rd_binary + 1'b1;
     wire [DEPTH_LOG2:0] rd_gray_step = rd_binary_next ^ (rd_binary_next >> 1);
     wire not_empty = rd_gray != wr_gray_seen;
@@ -208,7 +240,7 @@ module async_fifo #(
                 block_ahead <= block_memory[rd_address];
 
             always @(posedge rd_clk)
-                if (rd_clear)
+                if (rd_rst || rd_clear)
                     output_valid <= 1'b0;
                 else if (fetch)
                     output_valid <= 1'b1;
@@ -230,7 +262,7 @@ module async_fifo #(
             assign rd_data = read_data;
 
             always @(posedge rd_clk)
-                if (rd_clear)
+                if (rd_rst || rd_clear)
                     output_valid <= 1'b0;
                 else if (fetch)
                     output_valid <= 1'b1;
