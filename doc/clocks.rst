@@ -57,7 +57,7 @@ Each domain has its own ``reset_sync``, which asserts its reset at once and rele
    rst_sram        clk_sram        RESET_N, PLL C not locked, soft reset of sram
    ==============  ==============  ==================================================================
 
-The receiver and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver. The write side of the inbound FIFO takes a further copy (``rst_inbound_write``), one rx cycle later again, because the FIFO's memory and write pointer are placed beside the dispatcher in the middle of the die. A frame that the receiver offers in its first reset cycle is therefore still written, and it is flushed with the FIFO a cycle later. The receiver cannot offer a frame in the cycle after its own reset ends, because it must train first, so nothing is offered while the FIFO's write side is in reset.
+The receiver and the rx side of its event synchronizer take ``rst_rx`` through one more rx flop (``rst_rx_local``), so they enter and leave reset one rx cycle after ``rst_rx``, in the same cycle. The synchronizer itself draws its inputs from the register block and the core, and without that flop the placer left it at the far side of the die from the receiver. The write side of the inbound FIFO takes a further copy (``rst_inbound_write``), one rx cycle later again, because the FIFO's memory and write pointer are placed beside the dispatcher in the middle of the die. A frame that the receiver offers in its first reset cycle is therefore still written, and the dispatcher can still take it until the flush request reaches the core side. The dispatcher judges that frame like any other, and discards a replayed copy of it as a duplicate. The receiver cannot offer a frame in the cycle after its own reset ends, because it must train first, so nothing is offered while the FIFO's write side is in reset.
 
 ``rst_core`` is the only reset on a global network (DCCA ``core_reset_global``), because it reaches the dispatcher, the arbiter, the register block and the SRAM controller all over the die. Each match engine takes it through a flop of its own (``engines[n].engine_reset``), which the placer puts beside the engine, so the engine's reset loads (about 900 pins, mostly flop resets and clock enables, the rest LUT inputs of its ready and decision logic) are driven from close by and not from the global network. The engines therefore enter and leave reset one core cycle after the rest of the core, and nothing is lost or passed twice in that cycle:
 
@@ -74,7 +74,7 @@ The loss of the forwarded clock is detected in the core domain by ``rx_clock_mon
 
 Soft resets come from the register block as 16-cycle pulses of ctrl-domain flops, asserted into the synchronizer of their domain without a clock. The rx soft reset passes one more ctrl flop (``soft_reset_rx_local``) that is locked beside bank 6 with the rx reset synchronizer, because the register block sits at the far edge of the die and the pulse otherwise crossed it within one rx period. The ctrl soft reset resets the register block itself and ends as soon as ``rst_ctrl`` arrives.
 
-A core reset clears both crossing FIFOs toward the core. They do that themselves. The FIFO flushes its pointers when either side is reset and holds both sides busy until a four-phase flush handshake has finished, so a core reset also empties the inbound FIFO on the rx side and the outbound FIFO on the tx side, and an rx or tx reset does the same from the other end.
+A core reset clears both crossing FIFOs toward the core. They do that themselves. A reset of either side starts a four-phase flush handshake, and both sides stay busy until it has finished and both pointers are back at zero (Link receiver and transmitter, Crossing FIFOs and their flush). A core reset therefore also empties the inbound FIFO on the rx side and the outbound FIFO on the tx side, and an rx or tx reset does the same from the other end.
 
 Clock crossings
 ---------------

@@ -52,7 +52,7 @@ Note that while the rx clock is stopped the rx flops hold their last values, inc
 Crossing FIFOs and their flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side clears that side's pointer and starts a four-phase handshake with the other side, which clears its own pointer and acknowledges. A side keeps ready or valid low from its own reset until both phases of the handshake it is part of have completed, so neither side works against a stale copy of the other pointer. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases. The write side's full flag is a flop, computed from the next write pointer and the synchronized read pointer, so after a read has freed a word the FIFO can look full for one more write cycle, never the other way round. Each side's busy flag is the OR of its reset, one flop that stands for its local handshake flops and the two synchronized handshake bits, so that ready and valid are one LUT away from flops.
+``async_fifo`` is a Gray-pointer FIFO with valid and ready on both sides. With ``READ_REGISTER`` set, which is the default, the read side has one output register and the FIFO holds 2^DEPTH_LOG2 + 1 words. With ``READ_REGISTER`` clear the head word is read from the memory without a register. It is then valid at the read port in the cycle after the second synchronizer flop has taken the write pointer, one read cycle earlier, and the FIFO holds 2^DEPTH_LOG2 words. The memory must be distributed RAM for this, because its read is asynchronous, so the option suits shallow FIFOs only. The data path then runs from the memory write through the reading unit's logic to its registers. A word is taken on the third read-clock edge after its write at the earliest, which is more than two read periods later, so that path must settle within two read periods (22.2 ns for the core clock) rather than the one period of the faster clock that a Gray pointer gets. The FIFO is reset as one unit. A reset of either side starts a four-phase handshake with the other side, which turns busy when the request arrives, clears its own pointer and acknowledges. The side that was reset clears its pointer only when the acknowledge arrives, so a pointer never jumps while the far side can act on it. The request and the pointer pass separate synchronizers, which can take them a cycle apart, so a side leaves busy only when the handshake has completed and its synchronized copy of the far pointer reads zero. A cleared pointer only loses bits, so that copy cannot read zero before every bit has arrived. Busy means ready or valid low, and it lasts from a side's own reset or the far request until then. Words written before a reset of either side are either read before the read side takes the flush or never, and no word is read twice. The wait for the zero pointer adds nothing when the pointer arrives with the last edge of the handshake, and one cycle when it arrives a cycle later. The first transfer after a reset ends is accepted on the first cycle in which the port's ready is high. The handshake flops start at zero from configuration and are not reset, because a reset in mid-handshake would break its four phases. The write side's full flag is a flop, computed from the next write pointer and the synchronized read pointer, so after a read has freed a word the FIFO can look full for one more write cycle, never the other way round. Each side's busy flag is the OR of its reset, the two synchronized handshake bits and one flop that stands for its local handshake flops and the wait for the zero pointer, so that ready and valid are one LUT away from flops.
 
 ``REGISTERED_VALID``, which applies only with ``READ_REGISTER`` clear, makes the read valid a flop of its own (``head_valid``). The read side then takes the write pointer and both handshake bits through a third synchronizer flop, and ``head_valid`` is set one cycle ahead from the second stage, so it equals in every cycle the valid that the direct read would give from the third stage. A word therefore becomes valid one read cycle later than without the option. The read reset clears ``head_valid`` asynchronously, because a flop set at the clock cannot know that the reset will arrive, and no word may be offered in the first cycle of that reset. The FIFO testbench checks the equality in every read cycle and runs its other checks in all three read modes.
 
