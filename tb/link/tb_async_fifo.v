@@ -83,7 +83,7 @@ module tb_async_fifo;
     integer failed = 0;
     integer seed = SEED;
 
-    task check(input condition, input [8*64-1:0] what);
+    task automatic check(input condition, input [8*64-1:0] what);
         begin
             if (condition)
                 passed = passed + 1;
