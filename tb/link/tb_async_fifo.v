@@ -1,4 +1,4 @@
-// Async FIFO testbench: the three read modes and the block RAM copy, random rates, resets of each side alone
+// Async FIFO testbench: the three read modes and the block RAM copy, random rates, one-sided and skewed flushes
 `timescale 1ns/1ps
 module tb_async_fifo;
 
@@ -83,7 +83,7 @@ module tb_async_fifo;
     integer failed = 0;
     integer seed = SEED;
 
-    task automatic check(input condition, input [8*64-1:0] what);
+    task automatic check(input condition, input [8*128-1:0] what);
         begin
             if (condition)
                 passed = passed + 1;
@@ -187,6 +187,52 @@ module tb_async_fifo;
         end
     endtask
 
+    // Late capture
+    // A first synchronizer flop that took a change at an edge is set back to
+    // its old value 1 ps later, so it takes the change one edge late, as it can
+    // after metastability. No flop is held for two edges running. The flush
+    // request and acknowledge and the chosen pointer bits are delayed this way
+    // in both directions while a flush trial sets late_handshake or
+    // late_pointer.
+    reg                late_handshake = 0;
+    reg [DEPTH_LOG2:0] late_pointer = 0;
+
+`define LATE_CAPTURE(fifo, scope) \
+    if (1) begin : scope \
+        reg [DEPTH_LOG2:0] write_pointer_old, write_pointer_late = 0; \
+        reg [DEPTH_LOG2:0] read_pointer_old, read_pointer_late = 0; \
+        reg [1:0] write_flush_old, write_flush_late = 0; \
+        reg [1:0] read_flush_old, read_flush_late = 0; \
+        always @(posedge rd_clk) begin \
+            write_pointer_old = fifo.wr_gray_sync1; \
+            write_flush_old = {fifo.wr_acknowledge_sync[0], fifo.wr_request_sync[0]}; \
+            #0.001; \
+            write_pointer_late = (fifo.wr_gray_sync1 ^ write_pointer_old) & late_pointer & ~write_pointer_late; \
+            write_flush_late = ({fifo.wr_acknowledge_sync[0], fifo.wr_request_sync[0]} ^ write_flush_old) \
+                               & {2{late_handshake}} & ~write_flush_late; \
+            fifo.wr_gray_sync1 = fifo.wr_gray_sync1 ^ write_pointer_late; \
+            fifo.wr_request_sync[0] = fifo.wr_request_sync[0] ^ write_flush_late[0]; \
+            fifo.wr_acknowledge_sync[0] = fifo.wr_acknowledge_sync[0] ^ write_flush_late[1]; \
+        end \
+        always @(posedge wr_clk) begin \
+            read_pointer_old = fifo.rd_gray_sync1; \
+            read_flush_old = {fifo.rd_acknowledge_sync[0], fifo.rd_request_sync[0]}; \
+            #0.001; \
+            read_pointer_late = (fifo.rd_gray_sync1 ^ read_pointer_old) & late_pointer & ~read_pointer_late; \
+            read_flush_late = ({fifo.rd_acknowledge_sync[0], fifo.rd_request_sync[0]} ^ read_flush_old) \
+                              & {2{late_handshake}} & ~read_flush_late; \
+            fifo.rd_gray_sync1 = fifo.rd_gray_sync1 ^ read_pointer_late; \
+            fifo.rd_request_sync[0] = fifo.rd_request_sync[0] ^ read_flush_late[0]; \
+            fifo.rd_acknowledge_sync[0] = fifo.rd_acknowledge_sync[0] ^ read_flush_late[1]; \
+        end \
+    end
+
+    `LATE_CAPTURE(dut, late_registered)
+    `LATE_CAPTURE(dut_block, late_block)
+    `LATE_CAPTURE(dut_direct, late_direct)
+    `LATE_CAPTURE(dut_flop, late_flop)
+`undef LATE_CAPTURE
+
     // A lone word written into the empty FIFO passes two synchronizer flops
     // and is taken on the next read edge, or one edge later with the read
     // register or the valid flop, with the reader always ready.
@@ -206,6 +252,143 @@ module tb_async_fifo;
             $display("lone word read %0.2f ns after its write, %0s read", lone_delay, mode_name(mode));
             check(lone_delay > (mode == DIRECT ? 2 : 3) * RD_PERIOD && lone_delay <= (mode == DIRECT ? 3 : 4) * RD_PERIOD + 0.01,
                   "lone word read in the wrong read cycle");
+        end
+    endtask
+
+    // Flush trials
+    // Each trial brings both pointers to a chosen value with the FIFO empty and
+    // then resets one side alone with the late capture on. A write reset finds
+    // the FIFO caught up, so no word may be offered until the first write after
+    // it. A read reset finds it full, so the write side has no room until the
+    // flush has reached it, and every word it accepts after the reset must
+    // arrive once and in order.
+    reg            trial_active = 0;
+    reg            trial_early;
+    reg            trial_stale;
+    reg            trial_disorder;
+    integer        trial_first;
+    integer        trial_next;
+    reg [8*48-1:0] trial_name;
+
+    always @(posedge rd_clk)
+        if (trial_active && rd_valid) begin
+            if (serial == trial_first)
+                trial_early = 1'b1;
+            if (rd_data[31:16] < trial_first)
+                trial_stale = 1'b1;
+            else if (rd_ready) begin
+                if (rd_data[31:16] != trial_next)
+                    trial_disorder = 1'b1;
+                trial_next = rd_data[31:16] + 1;
+            end
+        end
+
+    task automatic trial_check(input condition, input [8*56-1:0] what);
+        reg [8*128-1:0] text;
+        begin
+            $sformat(text, "%0s read, %0s: %0s", mode_name(mode), trial_name, what);
+            check(condition, text);
+        end
+    endtask
+
+    task drain;
+        integer cycles;
+        begin
+            write_probability = 0;
+            read_probability = 128;
+            for (cycles = 0; cycles < 2000 && (wr_valid || last_read != serial - 1); cycles = cycles + 1)
+                @(posedge rd_clk);
+            repeat (8) @(posedge rd_clk);
+            repeat (8) @(posedge wr_clk);
+        end
+    endtask
+
+    task write_words(input integer count);
+        integer final_serial;
+        integer cycles;
+        begin
+            final_serial = serial + count - 1;
+            @(posedge wr_clk);
+            #0.1;
+            write_probability = 128;
+            for (cycles = 0; cycles < 4000 && !(wr_valid && serial == final_serial); cycles = cycles + 1) begin
+                @(posedge wr_clk);
+                #0.1;
+            end
+            write_probability = 0;
+        end
+    endtask
+
+    // ahead holds the pointer bits that may arrive ahead of the flush
+    // handshake, and zero makes the whole pointer arrive behind it.
+    task flush_trial(input write_side, input integer position, input [DEPTH_LOG2:0] ahead);
+        begin
+            if (ahead == 0)
+                $sformat(trial_name, "%0s reset at %0d, pointer behind", write_side ? "write" : "read", position);
+            else if (&ahead)
+                $sformat(trial_name, "%0s reset at %0d, pointer ahead", write_side ? "write" : "read", position);
+            else
+                $sformat(trial_name, "%0s reset at %0d, pointer bits %b ahead", write_side ? "write" : "read",
+                         position, ahead);
+
+            // Both pointers at position
+            drain;
+            fork
+                begin @(negedge wr_clk); wr_rst = 1'b1; repeat (3) @(negedge wr_clk); wr_rst = 1'b0; end
+                begin @(negedge rd_clk); rd_rst = 1'b1; repeat (3) @(negedge rd_clk); rd_rst = 1'b0; end
+            join
+            write_words(32 + position);
+            drain;
+
+            // Full FIFO for a read reset
+            if (!write_side) begin
+                read_probability = 0;
+                repeat (2) @(posedge rd_clk);
+                write_probability = 128;
+                repeat (64) @(posedge wr_clk);
+                #0.1;
+                trial_check(wr_valid && !wr_ready, "FIFO not full before the read reset");
+            end
+
+            // One side reset alone
+            trial_early = 1'b0;
+            trial_stale = 1'b0;
+            trial_disorder = 1'b0;
+            late_handshake = ahead != 0;
+            late_pointer = ahead != 0 ? ~ahead : {(DEPTH_LOG2 + 1){1'b1}};
+            fork
+                if (write_side) reset_write_side(3); else reset_read_side(3);
+                begin
+                    wait (wr_rst || rd_rst);
+                    trial_first = serial;
+                    trial_next = serial;
+                    trial_active = 1'b1;
+                end
+            join
+            write_probability = 128;
+            read_probability = 128;
+            repeat (300) @(posedge wr_clk);
+            late_handshake = 1'b0;
+            late_pointer = 0;
+            drain;
+            trial_active = 1'b0;
+
+            trial_check(!trial_early, "word offered before the first write after the reset");
+            trial_check(!trial_stale, "word written before the reset offered after it");
+            trial_check(!trial_disorder && trial_next == serial, "word accepted after the reset lost or repeated");
+            trial_check(trial_next - trial_first >= 32, "fewer than 32 words after the flush");
+        end
+    endtask
+
+    task flush_trials;
+        begin
+            flush_trial(1, 21, 5'b11111);
+            flush_trial(1, 21, 5'b01010);
+            flush_trial(1, 6, 5'b00001);
+            flush_trial(1, 21, 5'b00000);
+            flush_trial(0, 21, 5'b11111);
+            flush_trial(0, 21, 5'b01010);
+            flush_trial(0, 21, 5'b00000);
         end
     endtask
 
@@ -242,6 +425,7 @@ module tb_async_fifo;
             $display("%0s read: writes %0d reads %0d flushed %0d full cycles %0d", mode_name(mode),
                      writes, reads, flushed_words, full_cycles);
             lone_word;
+            flush_trials;
 
             // Every FIFO is empty here, so the next one takes over cleanly.
             @(negedge wr_clk);
