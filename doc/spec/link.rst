@@ -56,6 +56,8 @@ Crossing FIFOs and their flush
 
 ``REGISTERED_VALID``, which applies only with ``READ_REGISTER`` clear, makes the read valid a flop of its own (``head_valid``). The read side then takes the write pointer and both handshake bits through a third synchronizer flop, and ``head_valid`` is set one cycle ahead from the second stage, so it equals in every cycle the valid that the direct read would give from the third stage. A word therefore becomes valid one read cycle later than without the option. The read reset clears ``head_valid`` asynchronously, because a flop set at the clock cannot know that the reset will arrive, and no word may be offered in the first cycle of that reset. The FIFO testbench checks the equality in every read cycle and runs its other checks in all three read modes.
 
+The FIFO testbench also resets each side alone while the first synchronizer flop of the flush request and acknowledge, or of chosen pointer bits, takes each change one edge late, so that all or part of the pointer change arrives an edge ahead of the handshake, or the whole of it an edge behind. A write reset is made with the FIFO caught up at a pointer other than zero and a read reset with the FIFO full, and in every read mode the read side must offer no word before the first write after the reset and never a word written before it, while every word accepted after the reset must arrive once and in order.
+
 The inbound FIFO is 16 words of 160 bits and the outbound FIFO 16 words of 88 bits, both in distributed RAM with ``READ_REGISTER`` clear. The dispatcher registers the inbound head word straight from that RAM, and the transmitter writes the outbound head word straight into its frame image. The outbound FIFO also has ``REGISTERED_VALID`` set, so the transmitter decides to take a word from flops only (``head_valid`` and the two collector flops behind ``word_ready``), and neither the tx reset nor the flush handshake lies on the path into the enables of the frame image. This costs one tx cycle on every outbound word. The outbound data path runs from the RAM write in the core domain to the image in the tx domain. A word is taken on the fourth tx edge after its write at the earliest, so that path must settle within three tx periods (20.0 ns), and the inbound one within two core periods. The receiver writes at most one word every two rx cycles (75 M words/s), idle frames included, and the dispatcher takes a word on every core cycle outside reset (90 M words/s), so the inbound FIFO holds only the few words that arrive while the write pointer passes the synchronizers. Frames that arrive while the core domain is in reset or the FIFO is flushing find it not ready and pulse ``overrun``, and sequenced frames among them are replayed like any lost frame.
 
 Transmitter
