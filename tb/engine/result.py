@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
-KEPT = re.compile(r"^(FAIL|test |rate |engine \d|  \S.*: )")
+KEPT = re.compile(r"^(FAIL|test |latency |rate |engine \d|  \S.*: )")
 
 
 def read_log(path):

@@ -103,6 +103,8 @@ module tb_engine;
   integer total_failed = 0;
   integer test_passed = 0;
   integer test_failed = 0;
+  integer latency_passed = 0;
+  integer latency_failed = 0;
   integer aborted = 0;
   integer cycle = 0;
   integer last_progress = 0;
@@ -373,6 +375,22 @@ module tb_engine;
           test_passed = test_passed + 1;
         end else begin
           test_failed = test_failed + 1;
+          $display("FAIL %0s: %0s", test_name, label);
+        end
+      end
+    end
+  endtask
+
+  // Latency bounds and the order of a window hit against the search ahead
+  // of it are counted on a result line of their own, so that a listed
+  // latency miss cannot hide a wrong completion, end state or stop.
+  task latency_check(input condition, input string label);
+    begin
+      if (aborted == 0) begin
+        if (condition) begin
+          latency_passed = latency_passed + 1;
+        end else begin
+          latency_failed = latency_failed + 1;
           $display("FAIL %0s: %0s", test_name, label);
         end
       end
@@ -773,6 +791,8 @@ module tb_engine;
       test_name = name;
       test_passed = 0;
       test_failed = 0;
+      latency_passed = 0;
+      latency_failed = 0;
       reported = 0;
       gap_percent = 0;
       stall_percent = 0;
@@ -803,9 +823,11 @@ module tb_engine;
       if (row_errors != 0)
         $display("  %0d of %0d rows differ", row_errors, row_checks);
       check_full;
-      total_passed = total_passed + test_passed;
-      total_failed = total_failed + test_failed;
+      total_passed = total_passed + test_passed + latency_passed;
+      total_failed = total_failed + test_failed + latency_failed;
       $display("test %0s: %0d passed, %0d failed", test_name, test_passed, test_failed);
+      if (latency_passed + latency_failed > 0)
+        $display("latency %0s: %0d passed, %0d failed", test_name, latency_passed, latency_failed);
       // flushed so that a run stopped by its time-out still shows the tests it finished
       $fflush;
       aborted = 0;
@@ -1416,10 +1438,11 @@ module tb_engine;
         $display("  %0s: window hit accepted at cycle %0d, completion valid %0d cycles later",
                  label, watch_accept_cycle, latency);
         check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0, {label, ": window hit seen"});
-        check(latency <= LATENCY_BOUND, {label, ": window hit within the bound"});
+        latency_check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0 && latency <= LATENCY_BOUND,
+                      {label, ": window hit within the bound"});
         if (search_word != 64'd0)
-          check(watch_take_order >= 0 && search_take_order > watch_take_order,
-                {label, ": window hit completes before the search"});
+          latency_check(watch_take_order >= 0 && search_take_order > watch_take_order,
+                        {label, ": window hit completes before the search"});
       end
     end
   endtask
@@ -1445,7 +1468,9 @@ module tb_engine;
         $display("  idle engine: window hit accepted at cycle %0d, completion valid %0d cycles later",
                  watch_accept_cycle, watch_valid_cycle - watch_accept_cycle);
         check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0, "idle engine: window hit seen");
-        check(watch_valid_cycle - watch_accept_cycle <= IDLE_LATENCY, "idle engine: window hit within the idle latency");
+        latency_check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0
+                      && watch_valid_cycle - watch_accept_cycle <= IDLE_LATENCY,
+                      "idle engine: window hit within the idle latency");
       end
 
       restart;
@@ -2292,8 +2317,8 @@ module tb_engine;
       end else if (aborted == 0) begin
         $display("  entry 33 %0d cycles after entry 1: completion valid %0d cycles after it was accepted",
                  spacing, watch_valid_cycle - watch_accept_cycle);
-        check(watch_take_order >= 0 && search_take_order > watch_take_order,
-              $sformatf("entry 33 %0d cycles after entry 1: completes before the search", spacing));
+        latency_check(watch_take_order >= 0 && search_take_order > watch_take_order,
+                      $sformatf("entry 33 %0d cycles after entry 1: completes before the search", spacing));
       end
       check_state;
     end
@@ -2852,10 +2877,12 @@ module tb_engine;
       wait_idle;
       $display("  %0s: completion valid %0d cycles after it was accepted", label,
                watch_valid_cycle - watch_accept_cycle);
-      check(watch_take_order >= 0 && search_take_order > watch_take_order,
-            {label, ": completes before the search"});
+      latency_check(watch_take_order >= 0 && search_take_order > watch_take_order,
+                    {label, ": completes before the search"});
       if (variant == 1)
-        check(watch_valid_cycle - watch_accept_cycle <= LATENCY_BOUND, {label, ": within the latency bound"});
+        latency_check(watch_accept_cycle >= 0 && watch_valid_cycle >= 0
+                      && watch_valid_cycle - watch_accept_cycle <= LATENCY_BOUND,
+                      {label, ": within the latency bound"});
       check_state;
     end
   endtask
