@@ -764,6 +764,7 @@ module tb_engine;
       queue_head = queue_tail;
       wait_cycles = 0;
       aborted = 0;
+      watchdog = WATCHDOG_CYCLES;
       reference.clear(ENGINE);
       reference_errors = reference.errors;
       for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
@@ -797,7 +798,6 @@ module tb_engine;
       gap_percent = 0;
       stall_percent = 0;
       burst_per_mille = 0;
-      watchdog = WATCHDOG_CYCLES;
       restart;
       row_checks = 0;
       row_errors = 0;
@@ -1968,6 +1968,15 @@ module tb_engine;
       if (kind == 2 || kind == 6)
         for (index = 0; index < (kind == 2 ? 960 : 300); index = index + 1)
           send_header(context_b, 24'h000003, 32'h000B_8000 + index, sequence_number);
+
+      // Each of the 960 or 300 headers is stored only after its own walk of
+      // the RAM list, and nothing completes meanwhile (292,037 and 170,790
+      // cycles measured), so the watchdog is raised to about twice that here.
+      if (kind == 2)
+        watchdog = 600000;
+      else if (kind == 6)
+        watchdog = 350000;
+
       settle;
       search_take_order = -1;
       case (kind)
