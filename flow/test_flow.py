@@ -72,6 +72,31 @@ def check_summary():
         (folder / "test-a.txt").write_text(text)
         expect_exit(f"test summary, {label}",
                     [sys.executable, "flow/test_summary.py", str(folder), "test-a", "--known-misses", str(misses)], want_ok)
+
+    # A listed latency line lets through its own failures only, never those on its test's line
+    latency_misses = base / "latency_misses.txt"
+    latency_misses.write_text("test-a | latency one | planted for this test\n")
+    latency_cases = {
+        "listed latency failure": ("test one: 5 passed, 0 failed\nlatency one: 1 passed, 1 failed\n"
+                                   "test-a: 6 passed, 1 failed\n", True),
+        "test line failure beside a listed latency line": ("test one: 4 passed, 1 failed\nlatency one: 1 passed, 1 failed\n"
+                                                           "test-a: 5 passed, 2 failed\n", False),
+        "test line failure, latency line passes": ("test one: 4 passed, 1 failed\nlatency one: 2 passed, 0 failed\n"
+                                                   "test-a: 6 passed, 1 failed\n", False),
+    }
+    for label, (text, want_ok) in latency_cases.items():
+        folder = base / label.replace(" ", "_").replace(",", "")
+        folder.mkdir(exist_ok=True)
+        (folder / "test-a.txt").write_text(text)
+        expect_exit(f"test summary, {label}",
+                    [sys.executable, "flow/test_summary.py", str(folder), "test-a", "--known-misses",
+                     str(latency_misses)], want_ok)
+    whole_test = base / "whole_test_misses.txt"
+    whole_test.write_text("test-a | test one | a whole test listed\n")
+    expect_exit("test summary, known miss naming a whole test's line",
+                [sys.executable, "flow/test_summary.py", str(base / "test_line_failure_latency_line_passes"), "test-a",
+                 "--known-misses", str(whole_test)], False)
+
     bad_list = base / "bad_misses.txt"
     bad_list.write_text("test-a | sub one\n")
     expect_exit("test summary, malformed known-miss list",

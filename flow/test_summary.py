@@ -5,7 +5,8 @@ A failure is let through only when it is listed in the known-miss file, one
 line per check: "<target> | <check> | <reason>". The check is the name before
 the colon of one "<check>: N passed, M failed" line of the target's result
 file. A listed check that now passes fails the summary too, so that the list
-stays true.
+stays true. A whole test's line ("test <name>") cannot be listed, because it
+carries every check of that test, the reference compare and the watchdog too.
 """
 
 import argparse
@@ -27,6 +28,8 @@ def read_misses(path):
         parts = [part.strip() for part in line.split("|")]
         if len(parts) != 3 or not all(parts):
             raise ValueError(f"{path}:{number}: expected '<target> | <check> | <reason>'")
+        if parts[1].startswith("test "):
+            raise ValueError(f"{path}:{number}: '{parts[1]}' is a whole test's line, so list the failing check's own line")
         misses[(parts[0], parts[1])] = parts[2]
     return misses
 
