@@ -39,8 +39,7 @@ enginetb-cases:
 	$(PYTHON) tb/engine/make_cases.py
 
 # Engine testbench in Icarus. The tests are shared out over the four engine
-# numbers so that the four runs take about the same time, and every run
-# replays the event lists.
+# numbers, and every run replays the event lists.
 
 ENGINETB_TESTS_0 := random,single_context,reset_mid_traffic,cancels,conflicts,batch_posts,posted_full
 ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),deep_search,r8_latency,cancel_during_search
@@ -53,12 +52,16 @@ ENGINETB_TESTS_1 := $(ENGINETB_TESTS_1),unexpected_corrected,replay
 # pass_near_unexpected_full and resume_waits_in_overflow fill them once
 # without that scan, which still costs Icarus 90 and 60 s, so they are kept
 # out of these runs too. overflow_batch_posts fills them once as well (about
-# 80 s) and runs on engine 2, whose run is the shortest and stays shorter
-# than engine 0's with it.
+# 80 s) and runs on engine 2.
 ENGINETB_TESTS_2 := age_slots,miss_post_batch,reset_store,tail_append,spill_r6
 ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,post_lands_behind_walker
 ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),overflow_batch_posts,replay
 ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,append_during_removal,replay
+# Cases 2 and 6 of waiting_latency wait for 960 and 300 headers to be stored,
+# each after a walk of the RAM list, about 650,000 and 360,000 cycles, so
+# each runs alone beside the four engine runs.
+ENGINETB_WAITING_SHORT := 0134578
+ENGINETB_WAITING_LONG := 2 6
 
 test-engine:
 	@mkdir -p $(ENGINETB) $(RESULTS)
@@ -68,12 +71,17 @@ test-engine:
 	  iverilog -g2012 -P tb_engine.ENGINE=$$engine -o $(ENGINETB)/engine$$engine.vvp \
 	    $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
 	done
+	rm -f $(ENGINETB)/icarus1-kinds*.log
 	$(foreach engine,0 1 2 3,timeout 1500 vvp -n $(ENGINETB)/engine$(engine).vvp +seed=1 \
 	  +tests=$(ENGINETB_TESTS_$(engine)) +evt_list=$(ENGINETB)/evt_icarus.txt \
+	  $(if $(filter 1,$(engine)),+waiting_kinds=$(ENGINETB_WAITING_SHORT)) \
 	  >> $(ENGINETB)/icarus$(engine).log 2>&1 &) \
+	$(foreach kinds,$(ENGINETB_WAITING_LONG),timeout 1500 vvp -n $(ENGINETB)/engine1.vvp +seed=1 \
+	  +tests=waiting_latency +waiting_kinds=$(kinds) > $(ENGINETB)/icarus1-kinds$(kinds).log 2>&1 &) \
 	wait
 	$(ENGINETB_RESULT) test-engine $(RESULTS)/test-engine.txt $(ENGINETB)/icarus0.log \
-	  $(ENGINETB)/icarus1.log $(ENGINETB)/icarus2.log $(ENGINETB)/icarus3.log
+	  $(ENGINETB)/icarus1.log $(ENGINETB)/icarus2.log $(ENGINETB)/icarus3.log \
+	  $(foreach kinds,$(ENGINETB_WAITING_LONG),$(ENGINETB)/icarus1-kinds$(kinds).log)
 
 # Rates with each receive posted 2 to 64 events ahead of its header
 

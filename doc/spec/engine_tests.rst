@@ -49,14 +49,14 @@ The testbench also reads some of the engine's internal signals and checks the fo
    every filter lookup              the index selected is the one of the lookup that issues
    ===============================  ====================================================================
 
-A watchdog fails the test when events are queued or completions are outstanding and neither an event nor a completion has moved for 20,000 core cycles. The longest legal pause is a deep search of 2,048 entries, well inside that. The test then resets the engine and goes on with the next one.
+A watchdog fails the test when events are queued or completions are outstanding and neither an event nor a completion has moved for 20,000 core cycles. The longest legal pause is a deep search of 2,048 entries, well inside that. The test then resets the engine and goes on with the next one. Four cases of waiting_latency are the exception. There 960 or 300 headers of another context each miss the window and are stored only after their own walk of the 600-entry RAM list, and nothing completes meanwhile (292,037 and 170,790 cycles measured), so the watchdog is 600,000 and 350,000 cycles in those cases.
 
 Every test resets the engine first and presents its first event in the first cycle after the reset ends. Event gaps and ``completion_ready`` stalls are random in the traffic tests, including stalls of 50 to 600 cycles that fill the completion FIFO and push back on the input. Each seed gives the same events in Icarus and Verilator.
 
 Tests
 ~~~~~
 
-``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. overflow_batch_posts fills it once as well, in about 80 s, and runs in ``make test-engine`` on engine 2, whose run is the shortest. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. overflow_batch_posts fills it once as well, in about 80 s, and runs in ``make test-engine`` on engine 2. Cases 2 and 6 of waiting_latency, behind 960 and 300 headers that are being stored, take most of its 750 s in Icarus, so ``+waiting_kinds`` splits them off, and each runs as a run of its own for engine 1 beside the four. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
 
 spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 stale headers, and every post walks the stale headers before it reaches the ring, so they take about 35 and 22 million cycles. They run only in ``make run-engine-spill``, a full run outside CI, and ``all`` leaves them out. The spill tests read the ring's head, tail, live count and compaction flag from the queue manager, and they follow one header at the spill port, from the write of its record to the next read of its ring slot. ``make run-engine-spill`` also makes five planted runs, which must fail:
 
@@ -284,7 +284,9 @@ Latency bound
 
 A header whose receive is in the window must not wait for a search or scan ahead of it. The tests measure from the cycle the header is accepted on the event port to the first cycle its completion is valid, with ``completion_ready`` held high. A lone window hit on an idle engine must take at most 6 cycles, and a window hit behind a waiting event at most 11, both from the match engine's Latency section (the six cycles of an idle engine plus the iteration that takes the waiting event into the slow-path queue). The same bound of 11 applies to a header whose receive became one of the first 32 live entries while a deep search runs, once the header that freed the place has completed. Every search and scan in these tests takes hundreds of cycles, so an engine that waits for one fails clearly.
 
-A burst of posts can hold up a first-window header too. While the RAM list is not empty, the loop appends one post per iteration and a post with no place left in its batch stops, together with the hit behind it. A header that misses also stops while the window has room and refill is bringing the RAM head in, so a hit right behind it waits until the window is full again. post_burst_latency holds both cases to the bound of 11 cycles. It checks that the window is full with 8 entries in RAM before each burst, and that refill is still filling the window when the miss is accepted, because otherwise the case would not time what it claims. A lone search lands the entries it passes, so the set-up sends a second miss, for the RAM head, right behind the search that takes the last entry. Refill is then held while the 24 hits pass, and the second search ends at its first entry with the window at 8 entries. The present engine misses the bound behind four or more posts and behind the miss (38 cycles).
+These checks are counted apart from the others. A test prints its line ``test <name>: N passed, M failed`` with every other check, and a test that made latency checks prints a second line ``latency <name>: N passed, M failed``. The latency line holds the bounds of 6 and 11 cycles and the checks that a window hit completes before the search or scan ahead of it. That order is the same requirement stated against the search, because the checking rules let those completions leave in any order. A known miss of CI names the latency line alone, so a wrong completion, a wrong end state, a probe error or a watchdog stop in the same test still fails. The checks that a case is set up as it claims (a full window before a burst, for example) stay on the test line.
+
+A burst of posts can hold up a first-window header too. While the RAM list is not empty, the loop appends one post per iteration and a post with no place left in its batch stops, together with the hit behind it. A header that misses also stops while the window has room and refill is bringing the RAM head in, so a hit right behind it waits until the window is full again. post_burst_latency holds both cases to the bound of 11 cycles. It checks that the window is full with 8 entries in RAM before each burst, and that refill is still filling the window when the miss is accepted, because otherwise the case would not time what it claims. A lone search lands the entries it passes, so the set-up sends a second miss, for the RAM head, right behind the search that takes the last entry. Refill is then held while the 24 hits pass, and the second search ends at its first entry with the window at 8 entries. The present engine misses the bound behind four or more posts and behind the miss (54 cycles).
 
 In lone_search a header whose receive lands during a lone search is held only to completing before the search, as in refill_during_search, and to the bound of 11 once the window is full again. The engine gives 17 and 18 cycles for the first and 6 for the second.
 

@@ -2050,14 +2050,29 @@ module tb_engine;
     end
   endtask
 
+  // +waiting_kinds names the cases to run as digits, so that the long ones
+  // behind stored headers can go to runs of their own
   task test_waiting_latency;
     integer kind;
+    integer position;
+    string kinds;
+    reg [8:0] chosen;
     begin
       start_test("waiting_latency");
-      for (kind = 0; kind < 9; kind = kind + 1) begin
-        waiting_case(kind, 0);
-        waiting_case(kind, 40);
-      end
+      if (!$value$plusargs("waiting_kinds=%s", kinds))
+        kinds = "012345678";
+      chosen = 9'd0;
+      for (position = 0; position < kinds.len(); position = position + 1)
+        if (kinds[position] >= "0" && kinds[position] <= "8")
+          chosen[kinds[position] - "0"] = 1'b1;
+        else
+          check(0, {"waiting_kinds holds only the digits 0 to 8: ", kinds});
+      check(chosen != 9'd0, "waiting_kinds names a case");
+      for (kind = 0; kind < 9; kind = kind + 1)
+        if (chosen[kind]) begin
+          waiting_case(kind, 0);
+          waiting_case(kind, 40);
+        end
       finish_test;
     end
   endtask
