@@ -40,7 +40,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8 ahead 39.4 M/s (41.2 at ed08d88), 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine` at 4963a97, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 334.4 ns (lead 6, 327.0 ns at ed08d88); a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at 4963a97 (44 passed, 0 failed), runs/top-rate | met |
 | 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 5d974f5, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
-| 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 312.4 ns at worst (scenario searchwait, ed08d88); behind a 2,000-entry search, with its receive becoming the 32nd live entry, 373.7 ns in scenario refillsearch (22.3 us before 3db11e5); in the engine testbench behind five misses, far behind a waiting post, behind bursts of posts into RAM and right behind the hit that frees a slot during a lone search over the 11-cycle bound | `test-top` scenarios burst16, edge, edgespread, searchwait in `.ci/run` at 28b83a5, refillsearch at ed08d88, `make run-top-long` at 5d974f5, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open in the cases of known issue 5 |
+| 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 312.4 ns at worst (scenario searchwait, ed08d88); behind a 2,000-entry search, with its receive becoming the 32nd live entry, 373.7 ns in scenario refillsearch (22.3 us before 3db11e5); in the engine testbench over the 11-cycle bound, in core cycles at the 90 MHz clock it models: behind a post that must scan while 960 headers, each after its own deep search, are still being stored, 260,820 cycles in Icarus and 260,821 in Verilator (2.9 ms, about 7,000 times the 400 ns limit); 44 to 284 events behind a waiting post or resume, 6,432 to 7,727 cycles (71 to 86 us); behind a miss that waits for refill, 54 cycles (600 ns); behind 4, 8 and 16 posts into RAM, 12, 16 and 24 cycles (133 to 267 ns); behind five misses, 18 cycles (200 ns); behind a post that waits behind a post that scans, 14 cycles (156 ns); right behind the hit that frees a slot during a lone search, 14 to 17 cycles | `test-top` scenarios burst16, edge, edgespread, searchwait in `.ci/run` at 28b83a5, refillsearch at ed08d88, `make run-top-long` at 5d974f5, `make test-engine` and `make test-engine-verilator` at <commit>, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open in the cases of known issue 5 |
 | Engine with queue manager at 120 MHz alone | the engine split into modules, logic equal to 5d021e3: 85.81, 72.62, 82.80 and 76.17 MHz, 17,951 TRELLIS_COMB and 46 DP16KD (run 40, 3dd4b48); 86.14, 83.60, 86.30 and 82.50 MHz, 17,922 TRELLIS_COMB (run 37, 5d021e3), with 3 to 126 endpoints per seed over 11.1 ns and 2,400 to 3,500 over 8.33 ns; 76.65, 82.27, 87.47 and 84.18 MHz (run 36, 81e8f58); 75.64, 68.83, 71.84 and 70.91 MHz with about 300 endpoints per seed over 11.1 ns (run 35, d7c553d); 83.05, 86.54, 70.86 and 80.41 MHz (run 34, 4eb21f9); 79.27, 74.95, 76.18 and 73.87 MHz (run 33, ed08d88); third fixed-slot engine 75.7 to 84.9 MHz, 22,129 TRELLIS_COMB (run 11, not merged and no longer in the repository) | `make ooc-engine`, runs/engine-ooc, runs 7 to 40 | not met after three attempts, best 87.47 MHz on one seed and a mean of 84.6 MHz (known issue 2) |
 | Link receiver and transmitter at 200 MHz alone | 218.9 and 211.5 MHz, seed 1, with the lane windows as delayed turns and the carried CRC term in the receiver | `make ooc-link`, 66d8d33 | met |
 | Dispatcher and arbiter at 120 MHz alone | 148.5 and 133.7 MHz, seed 1, the arbiter with one word from each engine offered to the completion merge (1,774 logic cells) | `make ooc-core`, 66d8d33 | met |
@@ -65,7 +65,13 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 2. **The engine misses its 120 MHz out-of-context target after three attempts**, and the 90 MHz core clock is not shown either. The best figures are those of 5d021e3: 86.14, 83.60, 86.30 and 82.50 MHz on seeds 1 to 4 (runs/engine-ooc, run 37, mean 84.6 MHz, 17,922 logic cells), and the best single seed is 87.47 MHz (run 36, 81e8f58). The same logic split into modules (3dd4b48, 76 more cells after synthesis) gives 72.62 to 85.81 MHz, a mean of 79.4 MHz (run 40), so mapping alone moves the mean by about 5 MHz. The plan's loop with fixed window slots and an age matrix, built three times, reached at best 75.7 to 84.9 MHz with 21,301 logic cells (run 11) and was not merged, because four of it do not fit the device (item 3), so main keeps the shifting window with the plan's slow-path queue but without the shared stream (item 5). Until run 34 every run showed one worst path per seed, each with 2.5 to 4 ns of logic and 8 to 12 ns of routing, and each local fix moved it to another of the same length (runs 12 to 33, means of 71.9 to 78.5 MHz). Since run 35 `make ooc-engine` times every endpoint from the routed SDF (`flow/sdf_slack.py`). In run 35 about 300 endpoints per seed were over 11.1 ns and 2,300 to 3,500 over 8.33 ns, in 230 to 350 register groups. Most of those over 11.1 ns lay behind the removal of an entry from the RAM list, which read the window's 32-input room test and the queue manager's lost request in the same cycle. 81e8f58 and 5d021e3 take these and three more late decisions off those paths, and run 37 has 3 to 126 endpoints per seed over 11.1 ns. Still 2,400 to 3,500 endpoints per seed are over 8.33 ns, across every unit of the engine and in the loop's own C1 select, so 120 MHz would need registered interfaces between the window, the search unit, the list and the queue manager nearly everywhere. Registering the queue manager's full flags for a deep search's store test (run 39) failed the seed-2 random test and was dropped without its cause being found. The routed device gave the core clock 65.07 to 71.56 MHz before the spill path, and no netlist since has routed (item 1).
 3. **The engine is larger than the plan and the field upgrade does not fit** (R13). One engine with its queue manager is 17,391 logic cells and 46 EBR alone (run 26, 3f9b598) against 11,500 to 13,500 cells and 33 EBR planned. Of its 13,873 LUT4 in the synthesis of the whole design (f6d210a), the window with its compare rows on LUT4 trees, the slow-path queue (about 800 LUT4 and 4 EBR) and the spill queue manager with its return groups (3,994 LUT4 alone against 2,500 planned) are the largest parts. The lone-search landing (ed08d88) adds 738 logic cells per engine alone (run 33), mostly the four compares of the batch posts with the searching header and the full entry in the walk's judged stage, and the whole design then packs into 81,116 logic cells (97.0%). One compare per post on its arrival into the event queue, kept as a flag until the next search starts, would save about three of the four compares, which was not tried. Nothing was cut to meet the estimate. A change that would have shared one context compare per slot was rejected (design review row T1), because it costs rate and latency when contexts interleave. The whole design packs into 78,220 of 83,640 logic cells (93.5%, f6d210a) and 200 of 208 EBR after the cuts of runs/area, so the field upgrade, a tenth more engine and queue-manager logic or about 7,000 cells, would need about 85,200 and does not fit, and only 8 EBR are left. With the lone-search landing (81,116 cells at ed08d88) it would need about 88,400. The third fixed-slot engine was 21,301 cells with the same queue manager, so the plan's loop cannot replace the present one until both shrink.
 4. **The arrival envelope is narrower than the plan's.** A burst of 16 back-to-back first-window headers into one engine meets 400 ns (394.2 ns at worst over 15 phases, scenario burst16), but headers that follow a burst at one per 20 ns do not: a burst of 15 or 16 followed by that rate reached 407.7 ns before the registered outbound valid, and a burst of 12 over four engines followed by it 440.9 ns after 128 headers, because not every outbound frame is full. The interface document therefore states 13 back to back and then one per 25 ns (40 M headers/s) as the ASIC's envelope, against the plan's 16 and one per 20 ns. The transmitter's load now starts at registers, which costs one tx cycle, so the margin at the edge is 6.6 ns in one engine (393.4 ns), and an engine iteration one core cycle longer would break the envelope (doc/spec/latency.rst). Since ea5280b an iteration takes five cycles when a batch puts two posts into the window while at most four entries are posted, and since 3780330 while at most five are. The scenarios burst16, edge and edgespread still pass in CI (28b83a5), but the envelope has not been derived again for that case.
-5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 312.4 ns at worst behind every kind of waiting event (ed08d88), and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. Since 3db11e5, in its present form since ed08d88, entries that the search of the only waiting header or cancel has passed land in the window during its walk, and posts that a searching header cannot take are appended at once while the RAM list holds 16 entries or more (doc/spec/engine.rst, Landing during a lone search), so scenario refillsearch passes at 373.7 ns (22.3 us before) and longsearch of make run-top-long passes with every engine at 8.00 M matches/s and 314.3 ns at worst (review rows E2 and E3). What remains, each a listed miss: a hit behind five misses takes 18 cycles, because one event is deferred per iteration (waiting_latency); a hit more than seven events behind a waiting post or resume is not seen and waits for the search (slow_path_room, 6,500 to 7,700 cycles behind an 8,000-cycle search); a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and behind a miss that waits for refill to fill the window from 8 entries 38 cycles (post_burst_latency, review row E21). Four cases of waiting_latency in which 300 or 960 headers that each need a deep search are being stored stop the testbench's watchdog, because every waiting miss searches the RAM list alone. Refill is still held while a second header or cancel waits, so a header whose receive becomes one of the first 32 live entries then waits for the searches, and so does one behind a walker that waits for a post's scan (review row E23); no scenario measures that at the pins. A header whose entry lands during a lone search takes 14 to 17 cycles right behind the hit that freed the slot, over the engine's bound of 11, although 373.7 ns at the pins. Under a steady stream of window hits the walk of a lone search stops to land entries, so the 1,968-entry search of longsearch took about 65 us instead of 22 us, and misses behind it wait that long. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which offers each streamed entry to every waiting miss, is not built.
+5. **Some first-window headers behind waiting events still miss the 400 ns limit.** The engine defers misses, scanning posts, cancels that miss the window and resumes to a slow-path queue, and window hits commit past them: scenario searchwait passes at the pins with 312.4 ns at worst behind every kind of waiting event (ed08d88), and the engine testbench gives 9 to 10 cycles behind one of them against the bound of 11. Since 3db11e5, in its present form since ed08d88, entries that the search of the only waiting header or cancel has passed land in the window during its walk, and posts that a searching header cannot take are appended at once while the RAM list holds 16 entries or more (doc/spec/engine.rst, Landing during a lone search), so scenario refillsearch passes at 373.7 ns (22.3 us before) and longsearch of make run-top-long passes with every engine at 8.00 M matches/s and 314.3 ns at worst (review rows E2 and E3). What remains is listed as a known miss on the latency line of three engine tests, with these figures against the bound of 11 cycles (at <commit>, in Icarus and Verilator, core cycles at 90 MHz):
+
+   * waiting_latency: a hit right behind a post that must scan the unexpected list while 960 headers of another context are still being stored takes 260,820 cycles in Icarus and 260,821 in Verilator (2.9 ms, about 7,000 times the 400 ns limit), because each of those headers misses and is stored only after its own walk of the RAM list, every waiting miss searching alone (review row E4). A hit behind a post that waits behind such a scan, with 300 headers being stored, takes 14 cycles, and a hit behind five misses 18 cycles, because one event is deferred per iteration (review row E10).
+   * slow_path_room: a hit 44 to 284 events behind a waiting post or resume is not seen in the event queue and waits for the 8,000-cycle search, 6,432 to 7,727 cycles (review row E13).
+   * post_burst_latency: a hit behind 4, 8 or 16 posts into a non-empty RAM list takes 12, 16 and 24 cycles, and one behind a miss that waits for refill to fill the window from 8 entries 54 cycles (review row E21).
+
+   Refill is still held while a second header or cancel waits, so a header whose receive becomes one of the first 32 live entries then waits for the searches, and so does one behind a walker that waits for a post's scan (review row E23); no scenario measures that at the pins. A header whose entry lands during a lone search takes 14 to 17 cycles right behind the hit that freed the slot, over the engine's bound of 11, although 373.7 ns at the pins. Under a steady stream of window hits the walk of a lone search stops to land entries, so the 1,968-entry search of longsearch took about 65 us instead of 22 us, and misses behind it wait that long. Window hits also stop behind waiting events while a waiting header could overflow the unexpected list or the posted list with its waiting posts is within eight of full, as the sequential rules need. The plan's shared stream pass, which offers each streamed entry to every waiting miss, is not built.
 6. **The spill rate has a margin of 3.4% only and a full ring can stop the link for 10.7 ms.** Each queue manager keeps 1,024 headers on chip and 32,768 in its SRAM ring, with the deleted map, compaction, the request log, scans that go on into the ring and returns in groups of eight, and the SRAM controller is wired into the top level with its pins in the I/O cells. At the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order, and four engines spill at 10.34 M headers/s with the SRAM bus busy 70.3% (make run-top-long at 5d974f5, runs/spill-pins). The rate needed the return groups (8.15 M/s with one return per SRAM round trip), and its margin over 10 M/s is small: about 7 of the roughly 18 cycles that a post costs its queue manager are spent waiting for the engine's next scan. The spill scenarios under resets (spillresetfull, spillcore), spillorder with 64 pairs, spillcompact and their plants pass in Verilator, and the stale-chip cases run at full size in the spill unit bench, through one engine's event port (make run-engine-spill) and at the pins (make run-spill-full, both passing with the testbench of 2a36645). A ring that is full with one deleted record near its head is costly: the next header waits until compaction has moved every record behind the hole, one SRAM round trip each, and in scenario spillcompact that took 10.7 ms (the header arrived at 1,942 us and was stored at 12,661 us), during which its engine took no event, its input FIFO filled and the link stopped for all four engines. Even at the SRAM's bandwidth such a move would take about 2 ms, so only compaction started before the ring is full, or a ring that needs no compaction to take a header, would remove the stop. The SRAM pin model's slow and fast corners were run by hand only, and no ECC error is injected at the pins while headers are spilled. With the ring full of headers of different keys, nearly every counter of a filter is above zero, so a post without wildcards that matches nothing scans the whole list and ring, about 99,000 cycles (1.1 ms), while its engine waits.
 7. **Top-level coverage is only just above 90%.** The top-level testbench alone covers 2,423 of 2,671 lines (90.72%, 27f4a7c), and with the unit testbenches 93.15%. Among the coverage runs, the queue manager's compaction and its handling of ring records lost to double-bit errors are reached only by the spill unit bench, and the error log's ECC and overflow entries only by the register testbench. The long scenarios that compact the ring at the pins take more than two hours and are not part of the coverage run.
 8. **Release runs not met**: no seed meets every clock (item 1), and no seed of the design with the spill path has routed (runs/pnr-eighth, runs/pnr-tenth and runs/pnr-eleventh), so no crossing check, hold figure or bitstream exists for it. With the rx reset flops locked beside bank 6 (c578617), the ctrl to rx crossing moved to the rx soft reset from the register block at the far edge, 6.85 ns against 6.67 ns on seed 2 of cf2e497; a locked local copy of it (6ab9c95, moved to a row with slices in 54b5c92, where row 58 had aborted the placer) was placed in the eighth runs but not routed. The crossing table lists the core, sram and capture pairs of the spill path, which no routed run has yet. The gate-level smoke test runs two scripted cases only. The second fills every window and caught one inverted compare gate, where the first had missed another, so it is no proof that every gate is seen. The spill log's block RAM drives the spill request data and its FIFO without an output register (bfdb31d). It feeds no decision, but no routed run has shown its delay.
