@@ -97,6 +97,18 @@ def check_summary():
                 [sys.executable, "flow/test_summary.py", str(base / "test_line_failure_latency_line_passes"), "test-a",
                  "--known-misses", str(whole_test)], False)
 
+    # A check inside the RTL fails the engine result beside a listed latency miss
+    rtl_log = base / "rtl_check.log"
+    rtl_log.write_text("test one: 5 passed, 0 failed\nlatency one: 1 passed, 1 failed\n"
+                       "FAIL tm_linked_list tb.list: append with a relink at 100\n6 passed, 1 failed\n")
+    rtl_folder = base / "rtl_check"
+    rtl_folder.mkdir(exist_ok=True)
+    expect_exit("engine result, check inside the RTL",
+                [sys.executable, "tb/engine/result.py", "test-a", str(rtl_folder / "test-a.txt"), str(rtl_log)], False)
+    expect_exit("test summary, check inside the RTL beside a listed latency line",
+                [sys.executable, "flow/test_summary.py", str(rtl_folder), "test-a", "--known-misses",
+                 str(latency_misses)], False)
+
     bad_list = base / "bad_misses.txt"
     bad_list.write_text("test-a | sub one\n")
     expect_exit("test summary, malformed known-miss list",

@@ -8,6 +8,7 @@ from pathlib import Path
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 KEPT = re.compile(r"^(FAIL|test |latency |rate |engine \d|  \S.*: )")
+RTL_CHECK = re.compile(r"^FAIL tm_\w+ ")
 
 
 def read_log(path):
@@ -21,7 +22,14 @@ def read_log(path):
         tail = [f"  | {line}" for line in lines[-5:]]
         return None, kept + [f"FAIL {path}: {len(summaries)} summary lines, expected one"] + tail
     passed, failed = int(summaries[0].group(1)), int(summaries[0].group(2))
-    fail_lines = sum(1 for line in lines if line.startswith("FAIL"))
+    # Checks inside the RTL print "FAIL tm_<module> ..." and are not counted
+    # by the testbench, so they get a failing line of their own, which no
+    # known miss can name.
+    rtl_fails = sum(1 for line in lines if RTL_CHECK.match(line))
+    if rtl_fails:
+        kept.append(f"rtl checks {path.name}: 0 passed, {rtl_fails} failed")
+        failed += rtl_fails
+    fail_lines = sum(1 for line in lines if line.startswith("FAIL") and not RTL_CHECK.match(line))
     if fail_lines and not failed:
         kept.append(f"FAIL {path}: FAIL lines under a summary with no failure")
         failed = 1
