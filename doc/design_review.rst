@@ -265,7 +265,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Two posts per batch into RAM (row E20) shortened it; the envelope in the interface document does not yet count posts into RAM
      - ``test-engine`` post_burst_latency
-     - open: 12, 16 and 24 cycles behind 4, 8 and 16 posts (16, 28 and 52 before), 38 to 42 cycles behind a miss that waits for refill (README known issue 5)
+     - open: 12, 16 and 24 cycles behind 4, 8 and 16 posts (16, 28 and 52 before), 54 cycles behind a miss that waits for refill (README known issue 5)
    * - E22
      - Same review: a pointer error that loses more than 32 entries leaves their RAM slots out of use until a core reset, so the list can run out of slots below 2,048 posted entries, where no outcome is specified
      - low

@@ -305,7 +305,7 @@ Two bypasses outside the loop give these figures, and each starts and ends at re
 
 The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit behind waiting events commits in the iteration that defers the event in front of it. The bound for such a hit is 11 cycles from acceptance, six idle cycles and one iteration plus one cycle when it follows an event through the input FIFO register. The engine testbench measures 9 cycles behind a deep search, 10 behind a second miss or a cancel that misses the window, 9 behind a waiting post or a resume, and 12 in one arrival phase behind an unexpected-list scan.
 
-The bound is not met in these cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 18 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. A header whose receive becomes one of the first 32 live entries during a lone search waits for its entry to land (see Landing during a lone search). Test refill_during_search measures 14 and 17 cycles right behind the hit that freed the slot and 10 and 6 cycles once that hit has completed, and it requires only that the header completes before the search. At the pins the same case is within 400 ns (scenario refillsearch, 373.7 ns). While a second header or cancel waits, refill is held, so a header whose receive becomes one of the first 32 live entries then waits for the searches.
+The bound is not met in these cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 18 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A hit behind a post that must scan the unexpected list, while headers of another context that each need a deep search are still being stored, waits until every one of them is stored after its own walk of the RAM list (260,820 cycles behind 960 such headers in test waiting_latency). A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. A header whose receive becomes one of the first 32 live entries during a lone search waits for its entry to land (see Landing during a lone search). Test refill_during_search measures 14 and 17 cycles right behind the hit that freed the slot and 10 and 6 cycles once that hit has completed, and it requires only that the header completes before the search. At the pins the same case is within 400 ns (scenario refillsearch, 373.7 ns). While a second header or cancel waits, refill is held, so a header whose receive becomes one of the first 32 live entries then waits for the searches.
 
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +327,7 @@ The engine testbench measured these figures in Icarus with the engine at full in
 Searches beside the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_batch_loop``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A scan's result comes from the queue manager's registers with ``scan_done`` (``scan_hit``, ``scan_sequence`` and ``scan_corrected``), and the search unit registers it again for its type 2 completion, whose status is 1 when ``scan_corrected`` is set (see Unexpected-queue manager, Sequencer). A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Before, a drop that met a full side entry overwrote it and was loaded again after every drain. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
+The search unit runs one search at a time. It is the module ``tm_engine_search``, which holds the slow-path queue and the side entry for completions and drives the walker of the RAM list for both searches and refill. The batch loop is in ``tm_batch_loop``. A deep search starts at the head of the RAM list, which is the entry after the window's last entry, and window refill is held until it ends. A scan of the unexpected list and the filter read of a deferred post leave refill running, unless a header or cancel waits in the slow-path queue. A scan's result comes from the queue manager's registers with ``scan_done`` (``scan_hit``, ``scan_sequence`` and ``scan_corrected``), and the search unit registers it again for its type 2 completion, whose status is 1 when ``scan_corrected`` is set (see Unexpected-queue manager, Sequencer). A header that the queue manager drops for an uncorrectable error is held in a register of the search unit until the side entry is free, and it takes the side entry ahead of the walk, the search results and refill. The queue manager's request thus reaches the walk from a register. Slot 31 of the window takes the inserted entry whenever it is open, and only its valid bit waits for the insert, because the landing decision comes late in the cycle. The entry is chosen by the search state (a walk lands from the judged stage, the result state puts in a search result, any other state lands a refilled entry), which never disagrees with the source that inserts. Every search of the RAM list flushes the read-ahead of refill, waits until the append queue is empty and then walks the list. The read-ahead is also flushed while appends wait and either the window is full or refill is held, because an append waits while the walker holds the tail entry. Entries read ahead stay in the RAM list, and in its count, until they land. Without that flush, a post appended by the search unit behind a read-ahead tail waited for a refill that the waiting miss behind it held, and the engine stopped.
 
 Landing during a lone search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
