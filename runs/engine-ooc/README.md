@@ -719,3 +719,24 @@ Run 40 times the engine split into modules (3dd4b48), whose logic equals that of
 | Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Over 11.1 ns, per seed | Logic cells |
 |---|---|---|---|---|---|---|---|---|
 | 40 | 3dd4b48, the split engine | 85.81 | 72.62 | 82.80 | 76.17 | 79.4 | 20, 134, 15, 218 | 17,951 |
+
+Run 41 times the engine with two fixes of its function (20503ed). Appends to the posted list now wait while the walk's judged entry may be unlinked behind a passed entry, or may end the list at a bad pointer, because the list's single pointer write port dropped the append's link in that cycle. The hold is made from the judged stage's registers. A post that takes an unexpected header whose single-bit error was corrected now gets status 1, from a flag registered beside the scan's sequence. The engine grew by 75 logic cells to 18,026.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean | Over 11.1 ns, per seed | Over 8.33 ns, per seed | Logic cells |
+|---|---|---|---|---|---|---|---|---|---|
+| 41 | 20503ed, append hold and type 2 status | 82.91 | 84.02 | 84.98 | 83.92 | 84.0 | 49, 21, 43, 14 | 1,877, 3,221, 2,237, 2,086 | 18,026 |
+
+The hold costs nothing visible, since the mean lies inside the range of runs 36 to 40. Seeds 1, 3 and 4 end in the queue manager's spill map, where a block RAM read without an output register (4.26 ns from clock to output) runs through the live-word search into `done_position`. Seed 2 ends in the loop's `hit_behind` from the window's valid bits. Neither path was touched.
+
+```
+run 41, seed 1: ERROR: Max frequency for clock 'clk': 82.91 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source queue_manager.map.words.slice[0].memory.0.0.DOB11
+Info:      setup  0.00  12.06 Source queue_manager.map.done_position_TRELLIS_FF_Q_15.M
+Info: 6.09 ns logic, 5.97 ns routing
+run 41, seed 2: ERROR: Max frequency for clock 'clk': 84.02 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source window.arrival[13].compare.slot_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.29  11.90 Source loop.hit_behind_TRELLIS_FF_Q_1.LSR
+Info: 2.67 ns logic, 9.23 ns routing
+```
+
+The placement of seed 3 is `run41-seed3.png`.
