@@ -58,10 +58,12 @@ ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),slow_path_room,deferred_post_in_batch,po
 ENGINETB_TESTS_2 := $(ENGINETB_TESTS_2),overflow_batch_posts,replay
 ENGINETB_TESTS_3 := full_spacing,slow_path_full,lost_full,pass_near_posted_full,append_during_removal,replay
 # Cases 2 and 6 of waiting_latency wait for 960 and 300 headers to be stored,
-# each after a walk of the RAM list, about 650,000 and 360,000 cycles, so
-# each runs alone beside the four engine runs.
+# each after a walk of the RAM list, about 650,000 and 360,000 cycles over
+# both spacings, so they run beside the four engine runs, case 2 with each
+# spacing alone.
 ENGINETB_WAITING_SHORT := 0134578
-ENGINETB_WAITING_LONG := 2 6
+ENGINETB_WAITING_LONG := 2:0 2:40 6
+enginetb_waiting_log = $(ENGINETB)/icarus1-waiting$(subst :,-,$(1)).log
 
 test-engine:
 	@mkdir -p $(ENGINETB) $(RESULTS)
@@ -71,17 +73,19 @@ test-engine:
 	  iverilog -g2012 -P tb_engine.ENGINE=$$engine -o $(ENGINETB)/engine$$engine.vvp \
 	    $(ENGINETB_LIBRARIES) $(ENGINETB_BENCH) $(ENGINETB_RTL) > $(ENGINETB)/icarus$$engine.log 2>&1 || true; \
 	done
-	rm -f $(ENGINETB)/icarus1-kinds*.log
+	rm -f $(ENGINETB)/icarus1-waiting*.log
 	$(foreach engine,0 1 2 3,timeout 1500 vvp -n $(ENGINETB)/engine$(engine).vvp +seed=1 \
 	  +tests=$(ENGINETB_TESTS_$(engine)) +evt_list=$(ENGINETB)/evt_icarus.txt \
 	  $(if $(filter 1,$(engine)),+waiting_kinds=$(ENGINETB_WAITING_SHORT)) \
 	  >> $(ENGINETB)/icarus$(engine).log 2>&1 &) \
-	$(foreach kinds,$(ENGINETB_WAITING_LONG),timeout 1500 vvp -n $(ENGINETB)/engine1.vvp +seed=1 \
-	  +tests=waiting_latency +waiting_kinds=$(kinds) > $(ENGINETB)/icarus1-kinds$(kinds).log 2>&1 &) \
+	$(foreach long,$(ENGINETB_WAITING_LONG),timeout 1500 vvp -n $(ENGINETB)/engine1.vvp +seed=1 \
+	  +tests=waiting_latency +waiting_kinds=$(word 1,$(subst :, ,$(long))) \
+	  $(if $(word 2,$(subst :, ,$(long))),+waiting_spacing=$(word 2,$(subst :, ,$(long)))) \
+	  > $(call enginetb_waiting_log,$(long)) 2>&1 &) \
 	wait
 	$(ENGINETB_RESULT) test-engine $(RESULTS)/test-engine.txt $(ENGINETB)/icarus0.log \
 	  $(ENGINETB)/icarus1.log $(ENGINETB)/icarus2.log $(ENGINETB)/icarus3.log \
-	  $(foreach kinds,$(ENGINETB_WAITING_LONG),$(ENGINETB)/icarus1-kinds$(kinds).log)
+	  $(foreach long,$(ENGINETB_WAITING_LONG),$(call enginetb_waiting_log,$(long)))
 
 # Rates with each receive posted 2 to 64 events ahead of its header
 

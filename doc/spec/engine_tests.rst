@@ -56,7 +56,7 @@ Every test resets the engine first and presents its first event in the first cyc
 Tests
 ~~~~~
 
-``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. overflow_batch_posts fills it once as well, in about 80 s, and runs in ``make test-engine`` on engine 2. Cases 2 and 6 of waiting_latency, behind 960 and 300 headers that are being stored, take most of its 750 s in Icarus, so ``+waiting_kinds`` splits them off, and each runs as a run of its own for engine 1 beside the four. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
+``make test-engine`` shares the tests out over four Icarus runs, one for each engine number, and each run also replays the event lists. unexpected_full and overflow_resume fill the chip and the spill ring, and a post then scans the whole ring, which takes Icarus too long, so they run only in ``make test-engine-verilator``, which runs the other tests on engine 0 too, with longer random traffic and short rate runs. pass_near_unexpected_full and resume_waits_in_overflow fill the ring as well (90 and 60 s in Icarus) and run there too. overflow_batch_posts fills it once as well, in about 80 s, and runs in ``make test-engine`` on engine 2. Cases 2 and 6 of waiting_latency, behind 960 and 300 headers that are being stored, take most of its 750 s in Icarus, so ``+waiting_kinds`` and ``+waiting_spacing`` split them off into three Icarus runs of their own for engine 1 beside the four, case 2 with each spacing alone. The engine's spill port is served by the SRAM ring model of the queue manager's spill testbench, with a latency of 14 cycles, and the reference holds 33,792 unexpected headers per engine.
 
 spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 stale headers, and every post walks the stale headers before it reaches the ring, so they take about 35 and 22 million cycles. They run only in ``make run-engine-spill``, a full run outside CI, and ``all`` leaves them out. The spill tests read the ring's head, tail, live count and compaction flag from the queue manager, and they follow one header at the spill port, from the write of its record to the next read of its ring slot. ``make run-engine-spill`` also makes five planted runs, which must fail:
 

@@ -2050,11 +2050,13 @@ module tb_engine;
     end
   endtask
 
-  // +waiting_kinds names the cases to run as digits, so that the long ones
-  // behind stored headers can go to runs of their own
+  // +waiting_kinds names the cases to run as digits and +waiting_spacing
+  // one of the two spacings, so that the long cases behind stored headers
+  // can go to runs of their own
   task test_waiting_latency;
     integer kind;
     integer position;
+    integer spacing;
     string kinds;
     reg [8:0] chosen;
     begin
@@ -2068,10 +2070,15 @@ module tb_engine;
         else
           check(0, {"waiting_kinds holds only the digits 0 to 8: ", kinds});
       check(chosen != 9'd0, "waiting_kinds names a case");
+      if (!$value$plusargs("waiting_spacing=%d", spacing))
+        spacing = -1;
+      check(spacing == -1 || spacing == 0 || spacing == 40, "waiting_spacing is 0 or 40");
       for (kind = 0; kind < 9; kind = kind + 1)
         if (chosen[kind]) begin
-          waiting_case(kind, 0);
-          waiting_case(kind, 40);
+          if (spacing != 40)
+            waiting_case(kind, 0);
+          if (spacing != 0)
+            waiting_case(kind, 40);
         end
       finish_test;
     end
