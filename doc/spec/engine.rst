@@ -305,7 +305,7 @@ Two bypasses outside the loop give these figures, and each starts and ends at re
 
 The batch is still loaded from the event queue, because loading it from the event port as well would put a select on the load path that ends C3. A window hit behind waiting events commits in the iteration that defers the event in front of it. The bound for such a hit is 11 cycles from acceptance, six idle cycles and one iteration plus one cycle when it follows an event through the input FIFO register. The engine testbench measures 9 cycles behind a deep search, 10 behind a second miss or a cancel that misses the window, 9 behind a waiting post or a resume, and 12 in one arrival phase behind an unexpected-list scan.
 
-The bound is not met in these cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 18 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A hit behind a post that must scan the unexpected list, while headers of another context that each need a deep search are still being stored, waits until every one of them is stored after its own walk of the RAM list (260,820 cycles behind 960 such headers in test waiting_latency). A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. A header whose receive becomes one of the first 32 live entries during a lone search waits for its entry to land (see Landing during a lone search). Test refill_during_search measures 14 and 17 cycles right behind the hit that freed the slot and 10 and 6 cycles once that hit has completed, and it requires only that the header completes before the search. At the pins the same case is within 400 ns (scenario refillsearch, 373.7 ns). While a second header or cancel waits, refill is held, so a header whose receive becomes one of the first 32 live entries then waits for the searches.
+The bound is not met in these cases, which stay listed as known issues. Each iteration defers one event, so a hit behind five misses takes 18 cycles. A hit more than seven events behind a waiting post or resume is not seen in the event queue and waits for the slow path. A hit behind a post that must scan the unexpected list, while headers of another context that each need a deep search are still being stored, waits until every one of them is stored after its own walk of the RAM list (260,821 cycles behind 960 such headers in test waiting_latency). A header that follows a post through the input FIFO register can reach the event queue just after a batch load and take 12 cycles. A header whose receive becomes one of the first 32 live entries during a lone search waits for its entry to land (see Landing during a lone search). Test refill_during_search measures 14 and 17 cycles right behind the hit that freed the slot and 10 and 6 cycles once that hit has completed, and it requires only that the header completes before the search. At the pins the same case is within 400 ns (scenario refillsearch, 373.7 ns). While a second header or cancel waits, refill is held, so a header whose receive becomes one of the first 32 live entries then waits for the searches.
 
 Rates by construction
 ~~~~~~~~~~~~~~~~~~~~~
