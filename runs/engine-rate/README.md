@@ -157,3 +157,12 @@ With every landing reading the registered room flag (81e8f58) and window slot 31
 rate rate_lead_8: 1000000 matches in 2285736 core cycles, 0.437 matches per cycle, 39.4 M matches/s at 90 MHz (target 32)
 rate rate_standing: 1000000 matches in 4666681 core cycles, 0.214 matches per cycle, 19.3 M matches/s at 90 MHz (target 32)
 ```
+
+At 81cc079, with the append hold of the posted list and the type 2 status, `make rate-engine` gives the same figures in every pattern, 12,001,737 checks passed and the one failure of rate_standing (19.3 M/s):
+
+```
+rate rate_alternating: 1000000 matches in 2181829 core cycles, 0.458 matches per cycle, 41.2 M matches/s at 90 MHz (target 32)
+rate rate_stale: 1000000 matches in 2433589 core cycles, 0.411 matches per cycle, 37.0 M matches/s at 90 MHz (target 32)
+rate rate_lead_2: 1000000 matches in 2500008 core cycles, 0.400 matches per cycle, 36.0 M matches/s at 90 MHz (target 32)
+rate rate_standing: 1000000 matches in 4666681 core cycles, 0.214 matches per cycle, 19.3 M matches/s at 90 MHz (target 32)
+```
