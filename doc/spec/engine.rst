@@ -337,7 +337,7 @@ While the search unit walks the RAM list for a deep search or a cancel search an
 * While no passed entry is left in the list, a passed entry is the RAM head, and it lands from the walk's judged stage in the cycle it passes, if a flag registered in the cycle before shows room and the landing rules of refill allow it. The flag is set when the window had room and took no entry on that edge, or had its top two slots empty, because the window takes one entry per cycle at most, or when the commit on that edge removed a window entry and the window had room or took no entry. Refill from the RAM head, a search result into the window and the walk's stops for landing read the same flag, so the window's 32-input room test stays off every landing and list removal. Only two removals together with a landing into a full window are missed by the flag, and the next landing then waits a cycle. A first form set the flag from the top two slots alone, and a single slot freed by a hit then waited for a stop of the walk, which took scenario refillsearch from 373.7 to 420.4 ns. The walk goes on without a pause.
 * Once passed entries are left in the list and the window has room, the walk stops between two judged entries, if a queued header misses the window by its match row, at least four slots are free (slot 28 is empty, since compaction moves holes to the top), or 32 cycles have passed since the last stop. A stop costs the walk about eight cycles, so under a steady stream of window hits a stop for every freed slot would leave no cycle for the walk itself. At 8 M window hits/s in the engine, for example, that is one hit every 11 cycles. In scenario longsearch the 1,968-entry search took about 65 us under the rated load instead of 22 us. The walker starts again at the head, and refill lands passed entries one per cycle until none is left, the window is full or another header or cancel waits. The walk then resumes behind the last passed entry, with the list's count less the passed entries as its length, and the entries read ahead of the stop are read again.
 
-An append waits while the walk holds the list's tail item in its taken or judged stage, because that item's next pointer was read before the append writes it, and a hit on it would unlink the list with the stale pointer. The list's own hold on the tail ends when the item leaves its buffer, which was enough while nothing was appended during a walk. When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
+An append waits while the walk holds the list's tail item in its taken or judged stage, because that item's next pointer was read before the append writes it, and a hit on it would unlink the list with the stale pointer. The list's own hold on the tail ends when the item leaves its buffer. An append also waits while the judged entry matched or is lost and has a passed entry in front of it, or has a next pointer with an uncorrectable error, because the list has one pointer write port, and a relink or a truncation in the append's cycle would drop the append's link. The hold is made from the judged stage's registers, so it also holds in a few cycles in which the entry stays, and ``tm_linked_list`` checks in simulation that no append meets a relink, a removal of the tail or a truncation. When the walk removes a lost entry right behind the last passed entry, the kept pointer becomes the lost entry's corrected next pointer, because the removal relinks the passed entry to it. A walk never resumes behind an entry that was the tail when it was read, because that entry's next pointer is written by the next append, and the same holds when the lost entry was the tail. The walk then goes on to its end instead, and refill takes over after the search. A passed entry that lands was counted as a corrected error when the walk read it, so its landing counts nothing. A landing also sets the loop's landed flag, so a header or cancel that misses the window while entries land is replayed and never deferred behind a window it did not see.
 
 During a lone walk the loop treats refill as free, and so it does while exactly one header or cancel waits in the queue and the search unit is idle, because that walker is taken in the next cycles. A header or cancel that goes straight from a commit into the idle search unit is lone from that commit edge. A walker that waits behind a post's scan or another search is not lone, and a miss in that time is deferred behind it. A miss in an iteration whose C0 saw room in the window waits, as it does with the search unit idle, until the window is full again or its entry has landed. A miss behind a window hit of its own batch waits too, because the slot that the hit frees takes the RAM head next. Otherwise the second miss would be deferred, refill would stop for it, and it would wait for the whole search. Take 2,000 entries in RAM and the window full, header H0 that matches nothing, header H1 that takes window entry 1 and header H2 whose receive is the RAM head, arriving back to back. H0 is deferred and its walk starts. H2 misses in the batch of H1 and is replayed, the walk passes the RAM head and lands it from the judged stage, and H2 takes it in the next iteration, at 373.7 ns pin to pin against 22.3 us when refill was held.
 
