@@ -109,6 +109,11 @@ def check_summary():
                 [sys.executable, "flow/test_summary.py", str(rtl_folder), "test-a", "--known-misses",
                  str(latency_misses)], False)
 
+    rtl_listed = base / "rtl_listed_misses.txt"
+    rtl_listed.write_text("test-a | latency one | planted for this test\ntest-a | rtl checks rtl_check.log | planted\n")
+    expect_exit("test summary, known miss naming a line of checks inside the RTL",
+                [sys.executable, "flow/test_summary.py", str(rtl_folder), "test-a", "--known-misses", str(rtl_listed)], False)
+
     bad_list = base / "bad_misses.txt"
     bad_list.write_text("test-a | sub one\n")
     expect_exit("test summary, malformed known-miss list",

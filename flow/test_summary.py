@@ -6,7 +6,8 @@ line per check: "<target> | <check> | <reason>". The check is the name before
 the colon of one "<check>: N passed, M failed" line of the target's result
 file. A listed check that now passes fails the summary too, so that the list
 stays true. A whole test's line ("test <name>") cannot be listed, because it
-carries every check of that test, the reference compare and the watchdog too.
+carries every check of that test, the reference compare and the watchdog too,
+and neither can a line of checks inside the RTL ("rtl checks <log>").
 """
 
 import argparse
@@ -30,6 +31,8 @@ def read_misses(path):
             raise ValueError(f"{path}:{number}: expected '<target> | <check> | <reason>'")
         if parts[1].startswith("test "):
             raise ValueError(f"{path}:{number}: '{parts[1]}' is a whole test's line, so list the failing check's own line")
+        if parts[1].startswith("rtl checks"):
+            raise ValueError(f"{path}:{number}: '{parts[1]}' is a check inside the RTL, which cannot be listed")
         misses[(parts[0], parts[1])] = parts[2]
     return misses
 
