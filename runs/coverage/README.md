@@ -153,3 +153,5 @@ On 5d974f5, whose engines place both staying posts of a batch from registers (ea
 On 0ec0c34, with the second window place at up to five posted entries (3780330) and the counted free-list errors of the queue manager (98f003b), the target gives 2,455 of 2,639 lines (93.03%) and from the top-level testbench alone 2,385 of 2,625 (90.86%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The least covered files are the same as on 68b79ed, with the queue manager at 77.5% from the top level.
 
 On 27f4a7c, whose RTL is that of ed08d88 with the lone-search landing, the target gives 2,501 of 2,685 lines (93.15%) and from the top-level testbench alone 2,423 of 2,671 (90.72%), `coverage: 104 passed, 0 failed` and `coverage-top-alone: 78 passed, 0 failed`. The 46 new lines of the engine lowered the top-level figure by 0.14 points, so not every one of them is reached from the pins.
+
+On e2b9f1c, whose RTL is that of 81cc079 with the append hold of the posted list, the type 2 status and the crossing FIFO's flush order, the target gives 2,558 of 2,743 lines (93.26%) and from the top-level testbench alone 2,476 of 2,729 (90.73%), `coverage: 111 passed, 0 failed` and `coverage-top-alone: 85 passed, 0 failed`.

@@ -125,6 +125,8 @@ The planted gate was not tried again on this netlist.
 
 On 27f4a7c, whose RTL is that of ed08d88 with the lone-search landing, the target passed again from a clean build (`gate-smoke: 9 passed, 0 failed`), the two cases each giving 27 checks on netlist and RTL with the same reports. The planted gate was not tried on that netlist either.
 
+On e2b9f1c, whose RTL is that of 81cc079, the target passed from a clean build folder (`gate-smoke: 9 passed, 0 failed`), both cases with the same reports on netlist and RTL (the full-window case: 8 lines, 368 events, 165 completions, 159 matches). The planted gate was not tried on that netlist.
+
 ## Not covered
 
 Only these two scripted cases run on the netlist. The link loss, reset and CRC scenarios, the scripted link cases and the rated runs have not been run on it. No timing simulation was done, and the routed netlist from nextpnr was not simulated. The DP16KD model covers only the configurations listed above, and its collision behaviour between the two ports is left open, as the RTL leaves it.
