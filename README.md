@@ -38,8 +38,8 @@ Figures name the commit of the run record or the result that produced them. Ever
 | Assignments equal a sequential matcher | engine testbench, 38,060 checks on all four engines in Icarus and 94,083 in Verilator (81cc079), every completion equal to the reference, with the slow-path queue's cases, posts appended while a search removes an entry behind a passed one or truncates at a bad pointer (append_during_removal), the status of a type 2 whose header had a corrected error, in the ring or on chip (unexpected_corrected), posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 85 scenario and case runs passing, among them the event list of append_during_removal (81cc079); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 81cc079, `make run-engine-spill` at 1f0087a, at ed08d88 (49,371 passed, 0 failed) and at e2b9f1c (49,377 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1), its searches walking the RAM list with the lone-search landing and posts passing a searching header, in two runs, 14.5 M states in 69 s and 5.2 M states in 32 s, with 18 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 47 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it, and it found a fault of the RTL, a post that passed a searching header in post reject, which is fixed | `make model` at 6b7c3ad, runs/model (`model: 47 passed, 0 failed`) | met, with the order noted |
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8 ahead 39.4 M/s (41.2 at ed08d88), 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine` at 4963a97 and again at 81cc079 with the same figures, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
-| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 334.4 ns (lead 6, 327.0 ns at ed08d88); a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at 4963a97 (44 passed, 0 failed), runs/top-rate | met |
-| 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 5d974f5, `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
+| 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 334.4 ns (lead 6, 327.0 ns at ed08d88); a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at 4963a97 and at e2b9f1c with the same figures (44 passed, 0 failed), runs/top-rate | met |
+| 1K headers on chip and 32K spilled per engine, about 10 M spilled headers/s | at the pins one engine stores 33,792 headers, returns the next two with overflow, resumes and matches every stored header in order; 10.34 M spilled headers/s over four engines with the SRAM bus busy 70.3% (9.64 and 9.92 M/s on two commits of the slow-path queue before the lone scan went straight to the search unit); R7 and S5 at full size at the pins, 32,768 pairs that wrap the ring and leave it empty, and 16,800 pairs behind a live ring head that start compaction once more than half the ring is deleted, both passing (390 and 247 ms simulated); scenario spillsmall in CI returns headers from all four rings | `make run-top-long` capacity and spillrate at 5d974f5 and again at e2b9f1c (10.34 M/s, 70.3%), `make run-spill-full` with the testbench of 2a36645, `test-top` spillsmall, runs/spill-pins | met, with a margin of 3.4% on the rate (known issue 6) |
 | 400 ns pin to pin for a first-window header | 212.4 to 226.7 ns idle, by construction from the measured 205.7 to 220.0 ns and one more tx cycle; 16 back-to-back headers into one engine 394.2 ns at worst over 15 phases (240 headers); the envelope edge, 13 back to back then one per 25 ns, 393.4 ns in one engine and 373.3 ns over four; rated load 314.3 ns at worst; behind waiting misses, scans, cancels and resumes 312.4 ns at worst (scenario searchwait, ed08d88); behind a 2,000-entry search, with its receive becoming the 32nd live entry, 373.7 ns in scenario refillsearch (22.3 us before 3db11e5); in the engine testbench over the 11-cycle bound, in core cycles at the 90 MHz clock it models: behind a post that must scan while 960 headers, each after its own deep search, are still being stored, 260,821 cycles in Icarus and in Verilator (2.9 ms, about 7,000 times the 400 ns limit); 44 to 284 events behind a waiting post or resume, 6,432 to 7,727 cycles (71 to 86 us); behind a miss that waits for refill, 54 cycles (600 ns); behind 4, 8 and 16 posts into RAM, 12, 16 and 24 cycles (133 to 267 ns); behind five misses, 18 cycles (200 ns); behind a post that waits behind a post that scans, 14 cycles (156 ns); right behind the hit that frees a slot during a lone search, 14 to 17 cycles | `test-top` scenarios burst16, edge, edgespread, searchwait in `.ci/run` at 28b83a5, refillsearch at ed08d88, `make run-top-long` at 5d974f5, `make test-engine` and `make test-engine-verilator` at 81cc079, doc/spec/latency.rst | met in idle, burst, rated traffic and behind one waiting event; open in the cases of known issue 5 |
 | Engine with queue manager at 120 MHz alone | with the append hold and the type 2 status: 82.91, 84.02, 84.98 and 83.92 MHz, 18,026 TRELLIS_COMB (run 41, 20503ed); the engine split into modules, logic equal to 5d021e3: 85.81, 72.62, 82.80 and 76.17 MHz, 17,951 TRELLIS_COMB and 46 DP16KD (run 40, 3dd4b48); 86.14, 83.60, 86.30 and 82.50 MHz, 17,922 TRELLIS_COMB (run 37, 5d021e3), with 3 to 126 endpoints per seed over 11.1 ns and 2,400 to 3,500 over 8.33 ns; 76.65, 82.27, 87.47 and 84.18 MHz (run 36, 81e8f58); 75.64, 68.83, 71.84 and 70.91 MHz with about 300 endpoints per seed over 11.1 ns (run 35, d7c553d); 83.05, 86.54, 70.86 and 80.41 MHz (run 34, 4eb21f9); 79.27, 74.95, 76.18 and 73.87 MHz (run 33, ed08d88); third fixed-slot engine 75.7 to 84.9 MHz, 22,129 TRELLIS_COMB (run 11, not merged and no longer in the repository) | `make ooc-engine`, runs/engine-ooc, runs 7 to 41 | not met after three attempts, best 87.47 MHz on one seed and a mean of 84.6 MHz (known issue 2) |
 | Link receiver and transmitter at 200 MHz alone | 218.9 and 211.5 MHz, seed 1, with the lane windows as delayed turns and the carried CRC term in the receiver | `make ooc-link`, 66d8d33 | met |
@@ -54,7 +54,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 93.26% (2,558 of 2,743 lines) over the top-level and unit testbenches; the top-level testbench alone 90.73% (2,476 of 2,729), checked by the same target (93.15% and 90.72% at 27f4a7c) | `make coverage`, runs/coverage, e2b9f1c (RTL of 81cc079) | met |
 | Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34, on 27f4a7c and on e2b9f1c (RTL of 81cc079) | met |
-| CI on a clean clone within 20 minutes | 1,031,404 checks passed, 0 failed, and 34 failing checks on the 6 listed latency lines of the engine tests in Icarus and Verilator (known issue 5), 13 min 50 s wall beside a `make rate-engine` run; 18 min 58 s at 15f8e7f beside an engine place-and-route run on four cores, 8 min 25 s alone at 6821fda | `.ci/run` at 81cc079 | met, with listed misses |
+| CI on a clean clone within 20 minutes | 1,031,435 checks passed, 0 failed, and 34 failing checks on the 6 listed latency lines of the engine tests in Icarus and Verilator (known issue 5), 9 min 40 s wall beside a `make run-top-long` run on three cores; 13 min 50 s at 81cc079 beside `make rate-engine`, 18 min 58 s at 15f8e7f beside an engine place-and-route run on four cores | `.ci/run` at 6815d9f | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues

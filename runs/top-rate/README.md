@@ -230,6 +230,14 @@ Not run: `make ooc-engine` and the full-device flow, which the change should not
 `make run-top-long` on 4963a97 (landings from the registered room flag, slot 31, the filter index and the landing hold from registers) gives `run-top-long: 44 passed, 0 failed`. The rated load in one context and spread over four engines stays at 32.00 M matches/s with 314.3 ns at worst. Receives posted 2 to 6 events ahead give 32.00 M matches/s with 319.6, 326.6, 321.0, 321.0 and 334.4 ns at worst (lead 6 gave 327.0 ns on ed08d88), and 8, 32 and 64 ahead 314.3 ns. In scenario longsearch every engine keeps 8.00 M matches/s, the longest pause is 180.0 ns and the worst header 314.3 ns, as on ed08d88. Spillrate gives 10.34 M spilled headers/s with the SRAM bus busy 70.3%, and the capacity and long spill scenarios pass with their plants failing as they must.
 
 ```
-lead6: latency: 100000 first-window headers, mean 277.8 ns, max 334.4 ns, 0 over 400 ns
 longsearch: engine 2, 512 matches, 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns
+```
+
+At e2b9f1c, with the append hold of the posted list, the type 2 status and the crossing FIFO's flush order, `make run-top-long` gives `44 passed, 0 failed` and the figures of 4963a97 again, with lead 6 the worst of the leads at 334.4 ns (mean 277.8 ns):
+
+```
+rated: 100000 matches at the pins, 32.00 M matches/s between first and last completion
+latency: 100000 first-window headers, mean 263.8 ns, max 314.3 ns, 0 over 400 ns
+longsearch: engine 2, 512 matches, 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns
+spillrate: 10.34 M spilled headers/s, 11.63 M records read/s, SRAM bus busy 70.3% of cycles
 ```
