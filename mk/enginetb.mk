@@ -11,7 +11,7 @@ ENGINETB_BENCH := tb/engine/tb_engine.v tb/ref/tm_reference.v tb/engine_unit/tb_
 ENGINETB_RTL = $(sort $(wildcard rtl/engine/*.v))
 ENGINETB_LIBRARIES := -y rtl/engine -y rtl/common -y sim/ecp5 -Irtl/engine -Irtl/common
 ENGINETB_FAULTS := wildcard_ignored last_match_wins reject_not_persistent hash_drops_group status_dropped \
-  header_status_dropped
+  header_status_dropped lost_header_kept
 ENGINETB_BINARY := $(ENGINETB)/verilator/Vtb_engine
 
 # Reference self-test, then one copy of the reference per planted fault

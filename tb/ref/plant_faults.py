@@ -31,6 +31,10 @@ FAULTS = {
         "completion_word(4'd2, engine, stored_status[base + found]",
         "completion_word(4'd2, engine, 2'd0",
     ),
+    "lost_header_kept": (
+        "remove_stored(engine, found);\n        expect_completion(completion_word(4'd7",
+        "expect_completion(completion_word(4'd7",
+    ),
 }
 
 

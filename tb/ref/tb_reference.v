@@ -213,6 +213,19 @@ module tb_reference;
     take_main(word(2, 0, 0, 24'h000064, 24'h000611), 1, "clean header taken with status 0");
     nothing_left("corrected header case fully taken");
 
+    // a stored header lost, and a clean one of its key behind it
+    reference.apply(1, header(16'h8421, 24'h000004, 32'h0000_0004, 24'h000620));
+    reference.apply(1, header(16'h8421, 24'h000004, 32'h0000_0004, 24'h000621));
+    reference.expect_header_lost(0, 24'h000620);
+    check(reference.stored_headers(0) == 1, "lost header leaves the unexpected list");
+    reference.apply(2, post(16'h8421, 24'h000004, 32'h0000_0004, 24'h000065, 0, 0));
+    take_main(word(2, 0, 0, 24'h000065, 24'h000620), 0, "lost header cannot be taken");
+    take_main(word(7, 0, 2, 24'h000620, 24'h000000), 0, "lost header names its sequence, not a handle");
+    take_main(word(7, 0, 2, 24'h000000, 24'h000620), 1, "lost header reported once");
+    take_main(word(7, 0, 2, 24'h000000, 24'h000620), 0, "lost header not reported twice");
+    take_main(word(2, 0, 0, 24'h000065, 24'h000621), 1, "post takes the header behind it");
+    nothing_left("lost header case fully taken");
+
     // out of order among ordinary completions, wrong engine refused
     reference.apply(2, post(16'hFFFF, 24'h000001, 32'h0000_0001, 24'h000070, 0, 0));
     reference.apply(2, post(16'hFFFF, 24'h000001, 32'h0000_0002, 24'h000071, 0, 0));

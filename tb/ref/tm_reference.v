@@ -412,19 +412,41 @@ module tm_reference #(
     end
   endtask
 
-  task mark_header_corrected(input integer engine, input [23:0] sequence_number);
+  function integer stored_slot(input integer engine, input [23:0] sequence_number);
     integer slot;
+    begin
+      stored_slot = -1;
+      for (slot = stored_head[engine]; slot < stored_tail[engine] && stored_slot < 0; slot = slot + 1)
+        if (stored_live[engine * STORED_SLOTS + slot] && stored_sequence[engine * STORED_SLOTS + slot] == sequence_number)
+          stored_slot = slot;
+    end
+  endfunction
+
+  task mark_header_corrected(input integer engine, input [23:0] sequence_number);
     integer found;
     begin
-      found = -1;
-      for (slot = stored_head[engine]; slot < stored_tail[engine] && found < 0; slot = slot + 1)
-        if (stored_live[engine * STORED_SLOTS + slot] && stored_sequence[engine * STORED_SLOTS + slot] == sequence_number)
-          found = slot;
+      found = stored_slot(engine, sequence_number);
       if (found < 0) begin
         errors = errors + 1;
         $display("FAIL reference: no stored header with sequence %h to correct", sequence_number);
       end else begin
         stored_status[engine * STORED_SLOTS + found] = 2'd1;
+      end
+    end
+  endtask
+
+  // A lost header leaves the list now, and its type 7 is expected whenever
+  // the engine reads it.
+  task expect_header_lost(input integer engine, input [23:0] sequence_number);
+    integer found;
+    begin
+      found = stored_slot(engine, sequence_number);
+      if (found < 0) begin
+        errors = errors + 1;
+        $display("FAIL reference: no stored header with sequence %h to lose", sequence_number);
+      end else begin
+        remove_stored(engine, found);
+        expect_completion(completion_word(4'd7, engine, 2'd2, 24'd0, sequence_number));
       end
     end
   endtask
