@@ -45,7 +45,7 @@ ENGINETB_TESTS_0 := random,single_context,reset_mid_traffic,cancels,conflicts,ba
 ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),deep_search,r8_latency,cancel_during_search
 ENGINETB_TESTS_0 := $(ENGINETB_TESTS_0),same_key,ecc,replay
 ENGINETB_TESTS_1 := waiting_latency,refill_during_search,store_race,post_burst_latency,lone_search
-ENGINETB_TESTS_1 := $(ENGINETB_TESTS_1),unexpected_corrected,replay
+ENGINETB_TESTS_1 := $(ENGINETB_TESTS_1),unexpected_corrected,unexpected_lost,replay
 # unexpected_full and overflow_resume fill the chip and the spill ring (33,792
 # headers), once and five times, and a post then scans the whole ring, which
 # takes Icarus 7 to 40 minutes, so they run in test-engine-verilator only.

@@ -3602,14 +3602,14 @@ module tb_engine;
   integer flipped_returned = 0;
   integer flipped_scanned = 0;
 
-  task flip_list_bit(input [127:0] header, input integer position);
+  task flip_list_bits(input [127:0] header, input [143:0] flips);
     integer copies;
     reg [143:0] record;
     begin
       find_list_slot(header, flipped_slot, copies);
       check_equal(copies, 1, "stored header found in one list slot");
       if (copies == 1) begin
-        record = list_record(flipped_slot) ^ ({143'd0, 1'b1} << position);
+        record = list_record(flipped_slot) ^ flips;
         `ENGINETB_QUEUE.list.entries.slice[0].memory[flipped_slot] = record[17:0];
         `ENGINETB_QUEUE.list.entries.slice[1].memory[flipped_slot] = record[35:18];
         `ENGINETB_QUEUE.list.entries.slice[2].memory[flipped_slot] = record[53:36];
@@ -3623,14 +3623,22 @@ module tb_engine;
     end
   endtask
 
+  task flip_list_bit(input [127:0] header, input integer position);
+    flip_list_bits(header, {143'd0, 1'b1} << position);
+  endtask
+
   // the followed header's record in the SRAM model
-  task flip_ring_bit(input integer position);
+  task flip_ring_bits(input [143:0] flips);
     begin
       check(follow_write >= 0 && spill_memory.memory[follow_index][127:0] === follow_record,
             "followed header's record written to the ring");
-      flipped_record = spill_memory.memory[follow_index] ^ ({143'd0, 1'b1} << position);
+      flipped_record = spill_memory.memory[follow_index] ^ flips;
       spill_memory.memory[follow_index] = flipped_record;
     end
+  endtask
+
+  task flip_ring_bit(input integer position);
+    flip_ring_bits({143'd0, 1'b1} << position);
   endtask
 
   // how the flipped record left the ring: returned to the list or judged by a ring scan
@@ -3764,6 +3772,184 @@ module tb_engine;
           send_post(context_id, index, 32'd3, 1'b0, 1'b0, handle);
       corrected_end(header[55:32], 2);
       $display("  unexpected_corrected: %0d cycles", cycle - start);
+      finish_test;
+    end
+  endtask
+
+  // stored headers lost to a double error while the side entry is full
+
+  wire [10:0] output_words = engine.completion_path.output_fifo.ram_count
+                             + engine.completion_path.output_fifo.ram_out_valid
+                             + engine.completion_path.output_fifo.head_valid;
+
+  // The search unit must hold a lost header while its side entry is full,
+  // and load it only once that entry has drained.
+  integer lost_reports = 0;
+  integer lost_ring_reports = 0;
+  integer lost_side_cycles = 0;
+  reg [63:0] lost_side_word = 64'd0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (engine.search.lost_valid === 1'b1 && engine.search.lost_ready === 1'b1) begin
+        lost_reports = lost_reports + 1;
+        if (`ENGINETB_QUEUE.ring_lost === 1'b1)
+          lost_ring_reports = lost_ring_reports + 1;
+      end
+      if (engine.search.lost_held === 1'b1 && engine.search.side_valid === 1'b1) begin
+        if (lost_side_cycles == 0)
+          lost_side_word = engine.search.side_word;
+        lost_side_cycles = lost_side_cycles + 1;
+      end
+    end
+
+  // Waits with completion_ready held low, so the watchdog of wait_idle,
+  // which counts the held completions as work, cannot be used.
+  task held_wait(input integer ring_records);
+    integer seen;
+    begin
+      last_progress = cycle;
+      seen = unexpected_count;
+      while (aborted == 0 && cycle - last_progress < WATCHDOG_CYCLES
+             && (queue_head != queue_tail || event_valid || wait_cycles != 0
+                 || unexpected_count !== reference.stored_headers(ENGINE)
+                 || posted_count !== reference.posted_entries(ENGINE) || ring_live != ring_records)) begin
+        @(negedge clk);
+        if (unexpected_count !== seen) begin
+          seen = unexpected_count;
+          last_progress = cycle;
+        end
+      end
+      if (unexpected_count !== reference.stored_headers(ENGINE) || posted_count !== reference.posted_entries(ENGINE)
+          || ring_live != ring_records)
+        stopped("before the headers and posts were stored");
+      cycles(64);
+    end
+  endtask
+
+  // The output FIFO holds 514 words (its RAM, the RAM's output and the head
+  // register), and the loop commits only while its RAM holds fewer than 496,
+  // so the side entry fills only from searches that were deferred before.
+  // Headers can be deferred while the search unit is busy, and a post only
+  // with a window hit queued behind it.
+  task lost_case(input integer ring);
+    reg [15:0] context_id;
+    reg [15:0] fill_context;
+    reg [15:0] posted_context;
+    reg [127:0] header;
+    reg [23:0] sequence_number;
+    reg [23:0] handle;
+    integer index;
+    integer searches;
+    integer start;
+    integer found;
+    integer held_found;
+    reg [63:0] word;
+    begin
+      clear_flip;
+      lost_reports = 0;
+      lost_ring_reports = 0;
+      lost_side_cycles = 0;
+      lost_side_word = 64'd0;
+      fill_context = engine_context(16'h6D10);
+      context_id = engine_context(16'h6D20);
+      posted_context = engine_context(16'h6D40);
+
+      // 480 window hits held in the output FIFO, sent while both lists are
+      // empty so that none of them searches
+      stall_remaining = 32'h3FFF_FFFF;
+      for (index = 0; index < 480; index = index + 1) begin
+        send_post(fill_context, 24'h000001, 32'h001E_0000 + index, 1'b0, 1'b0, handle);
+        send_header(fill_context, 24'h000001, 32'h001E_0000 + index, sequence_number);
+      end
+
+      // Eight headers of one tag and eight sources, spilled in the ring case
+      // behind 1,024 stale headers of one key, and header 4 given a double
+      // error in one half. The flips miss the sequence, so the type 7 can
+      // name it.
+      if (ring)
+        fill_unexpected(engine_context(16'h6D30), 32'h001E_2000, 1024);
+      for (index = 0; index < 8; index = index + 1) begin
+        if (index == 4) begin
+          header = header_record(context_id, index, 32'h001E_1000, next_sequence);
+          follow(header, 128'd0);
+        end
+        send_header(context_id, index, 32'h001E_1000, sequence_number);
+      end
+
+      // a full window and one RAM entry for each deep search
+      searches = 512 + 2 - 480;
+      for (index = 0; index < 32 + searches; index = index + 1)
+        send_post(posted_context, 24'h000002, 32'h001E_3000 + index, 1'b0, 1'b0, handle);
+      held_wait(ring ? 8 : 0);
+      check_equal(unexpected_count, ring ? 1032 : 8, "headers stored");
+      check_equal(ring_live, ring ? 8 : 0, "headers spilled");
+      check_equal(posted_count, 32 + searches, "receives posted");
+      check_equal(output_words, 480, "window hits held in the output FIFO");
+      if (ring)
+        flip_ring_bits(({143'd0, 1'b1} << 24) | ({143'd0, 1'b1} << 25));
+      else
+        flip_list_bits(header, ({143'd0, 1'b1} << 100) | ({143'd0, 1'b1} << 101));
+      reference.expect_header_lost(ENGINE, header[55:32]);
+      lost_announced = lost_announced + 1;
+      pointer_errors_expected = 1;
+
+      // Deep searches that each take the RAM head, one word more than the
+      // output FIFO has room for with the window hit below, so the type 1 of
+      // the last one stays in the side entry. Then a post for header 7, which
+      // scans past header 4, with a window hit behind it so that it is
+      // deferred while the searches run.
+      for (index = 32; index < 32 + searches; index = index + 1)
+        send_header(posted_context, 24'h000002, 32'h001E_3000 + index, sequence_number);
+      send_post(context_id, 24'd7, 32'h001E_1000, 1'b0, 1'b0, handle);
+      send_header(posted_context, 24'h000002, 32'h001E_3000, sequence_number);
+      start = cycle;
+      while (lost_reports == 0 && cycle - start < 20000)
+        @(negedge clk);
+      cycles(200);
+      check_equal(lost_reports, 1, "one lost header reported by the queue manager");
+      check_equal(lost_ring_reports, ring ? 1 : 0, "lost header reported by the ring scan");
+      if (ring)
+        check(flipped_scanned == 1 && flipped_returned == 0, "flipped record judged by the ring scan");
+      check(lost_side_cycles > 0, "lost header held while the side entry was full");
+      check_equal(output_words, 514, "output FIFO full while the side entry holds a completion");
+      $display("  %0s: lost header held %0d cycles behind a full side entry holding %h",
+               ring ? "ring" : "list", lost_side_cycles, lost_side_word);
+
+      // The completion that was in the side entry and the type 7 must each
+      // come once. They are counted once the completions stop, ahead of the
+      // end checks, so that a stop there still shows which one went missing.
+      stall_remaining = 0;
+      start = cycle;
+      last_take_cycle = cycle;
+      while (cycle - last_take_cycle < 200 && cycle - start < WATCHDOG_CYCLES)
+        @(negedge clk);
+      found = 0;
+      held_found = 0;
+      for (index = 0; index < log_count && index < LOG_SIZE; index = index + 1) begin
+        word = log_word[index];
+        if (word[63:60] == 4'd7)
+          found = found + 1;
+        if (word == lost_side_word)
+          held_found = held_found + 1;
+      end
+      check(log_count <= LOG_SIZE && found == 1, "exactly one type 7");
+      check(lost_side_word[63:60] == 4'd1 && held_found == 1, "type 1 held in the side entry taken once");
+      if (held_found != 1 || found != 1)
+        $display("  %0d type 7, held completion %h taken %0d times", found, lost_side_word, held_found);
+      check_state;
+    end
+  endtask
+
+  task test_unexpected_lost;
+    integer start;
+    begin
+      start_test("unexpected_lost");
+      start = cycle;
+      lost_case(0);
+      restart;
+      lost_case(1);
+      $display("  unexpected_lost: %0d cycles", cycle - start);
       finish_test;
     end
   endtask
@@ -4624,7 +4810,8 @@ module tb_engine;
             || name == "rate_lead_4" || name == "rate_lead_5" || name == "rate_lead_6"
             || name == "rate_lead_8" || name == "rate_lead_32" || name == "rate_lead_64"
             || name == "overflow_batch_posts" || name == "lone_search"
-            || name == "unexpected_corrected" || name == "append_during_removal";
+            || name == "unexpected_corrected" || name == "unexpected_lost"
+            || name == "append_during_removal";
   endfunction
 
   // The two spill tests of 16,500 and 32,768 pairs run only when named.
@@ -4732,6 +4919,7 @@ module tb_engine;
     if (selected("tail_append")) test_tail_append;
     if (selected("lost_full")) test_lost_full;
     if (selected("unexpected_corrected")) test_unexpected_corrected;
+    if (selected("unexpected_lost")) test_unexpected_lost;
     if (selected("slow_path_room")) test_slow_path_room;
     if (selected("pass_near_unexpected_full")) test_pass_near_unexpected_full;
     if (selected("pass_near_posted_full")) test_pass_near_posted_full;
