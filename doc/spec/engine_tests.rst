@@ -21,8 +21,8 @@ At the end of every test, and after every sub-case that resets the engine, the t
    ``overflow``, ``post_reject``   the reference's flags
    ``event_pulses`` 0 to 4         one pulse per type 1, type 2, stored header, type 6 and type 5
    ``event_pulses`` 5              none without injection, at least one per injected single error
-   ``event_pulses`` 6              one per injected double error
-   ``event_pulses`` 7              none, or one per next pointer given a double error
+   ``event_pulses`` 6              one per double error injected into a posted entry
+   ``event_pulses`` 7              none, or one per pointer or stored header with a double error
    spill port                      every request in order and in its epoch (the SRAM ring model)
    ``event_ready`` in reset        never high
    ==============================  =================================================================
@@ -80,7 +80,7 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
    ==========================  ===========================================================================  ===========
    reference self-test         hand-worked completions for matches, wildcards, order of stored headers,     none
                                cancels, both full lists, both flags, ECC outcomes and the pairing rules.
-                               Six copies of the reference with a planted fault must each fail it.
+                               Seven copies of the reference with a planted fault must each fail it.
    random                      random posts, headers, cancels and resumes over five contexts of the         R5, R8, R11
                                engine, 20% wildcard posts, small source and tag sets so that most events
                                match, phases that grow and shrink both lists
@@ -175,6 +175,15 @@ spill_r7 and spill_s5 send 32,768 and 16,500 header and post pairs behind 1,024 
                                and every other type 2 status 0. The corrected-error pulses must equal
                                the scans that read the flipped header (two for the entry passed, one
                                otherwise), and the entry passed must keep its flip in the list.
+   unexpected_lost             a stored header with two bits flipped in one half of its record, on chip     ECC
+                               and in the ring behind 1,024 stale headers of one key, found by a post's
+                               scan while the search unit's side entry holds another completion. With
+                               ``completion_ready`` held low, 480 window hits and 34 deep searches fill
+                               the output FIFO, so the last search's type 1 stays in the side entry, and
+                               the post is deferred behind them with a window hit behind it. A probe must
+                               see the lost header held while the side entry is full. Once
+                               ``completion_ready`` is released the held type 1 must come once, and the
+                               lost header must give exactly one type 7 with status 2 and its sequence.
    slow_path_room              a list of 1,990 entries and four deep hits at its tail, about 8,000 cycles   E3, R8
                                of search, then 610 events that must wait (headers and cancels of the
                                oldest RAM entry, posts, resumes, two headers found nowhere and a cancel
@@ -305,6 +314,8 @@ ECC injection
 The testbench pulses ``inject_single`` or ``inject_double`` only after every earlier post has been written, and then posts one receive while the window is full, so the injection lands in exactly that entry. It then tells the reference with ``expect_corrected`` or ``expect_lost``. A lost entry stays outstanding until the engine reads it, so the waits in that test do not count it as work in flight, but the end check does.
 
 The queue manager has no injection input. unexpected_corrected flips a bit of a stored header directly, in the SRAM ring model at the slot where the header's write was seen, or in the list's block RAM at the slot that holds the header's record (every sequence is sent once, so exactly one slot does). It then marks the header in the reference with ``mark_header_corrected``, which gives the expected type 2 completion status 1. A probe of the queue manager tells whether a flipped ring record came back to the list or was judged by the ring scan, so that each case checks the path it claims.
+
+unexpected_lost flips two bits in one half of a stored header's record in the same places. The flips are placed outside the sequence, which the type 7 gives as read. ``expect_header_lost`` then removes the header from the reference and expects its type 7, which stays outstanding until a scan reaches the header, as a lost posted entry does. Event pulse 7 is expected once for it and pulse 6 not at all. The case needs the side entry full, which happens only while the output FIFO is full. The FIFO holds 514 words (its block RAM, the RAM's output register and the head register), and the loop commits only while fewer than 496 are in the RAM, so the last words must come from searches that were deferred earlier. Headers can be deferred while the search unit is busy, but a post only with a window hit queued behind it, so the scanning post is sent with one. While ``completion_ready`` is held low the waits of the test follow the stored and posted counts, because the watchdog of the other waits counts the held completions as work.
 
 Next pointers cannot be reached through the ports. append_during_removal flips two bits of one pointer in the list's RAM, walking the list there from its head to find the entry, and removes the receives behind it from the reference without a completion, because a truncated list loses them silently. A core reset leaves the pointer RAM as the round before wrote it, and the slots are handed out in the same order again, so a link write that goes missing would find the very link that it should have written. That test therefore sets every pointer to name its own slot after each reset, which a correct list never reads. It also lowers the watchdog to 1,000 cycles, far above its longest search of about 100 entries, so that a lost receive costs less time. The counting filters clear for 1,024 cycles after a reset, and posts that arrive behind a header stored in that time wait for them, so the truncation rounds send their header only after that.
 
