@@ -35,7 +35,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 38,060 checks on all four engines in Icarus and 94,083 in Verilator (81cc079), every completion equal to the reference, with the slow-path queue's cases, posts appended while a search removes an entry behind a passed one or truncates at a bad pointer (append_during_removal), the status of a type 2 whose header had a corrected error, in the ring or on chip (unexpected_corrected), posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 85 scenario and case runs passing, among them the event list of append_during_removal (81cc079); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 81cc079, `make run-engine-spill` at 1f0087a, at ed08d88 (49,371 passed, 0 failed) and at e2b9f1c (49,377 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
+| Assignments equal a sequential matcher | engine testbench, 38,060 checks on all four engines in Icarus and 94,083 in Verilator (81cc079), every completion equal to the reference, with the slow-path queue's cases, posts appended while a search removes an entry behind a passed one or truncates at a bad pointer (append_during_removal), the status of a type 2 whose header had a corrected error, in the ring or on chip (unexpected_corrected), a stored header lost to a double-bit error while the side entry is full (unexpected_lost), posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 85 scenario and case runs passing, among them the event list of append_during_removal (81cc079); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 81cc079, `make run-engine-spill` at 1f0087a, at ed08d88 (49,371 passed, 0 failed) and at e2b9f1c (49,377 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1), its searches walking the RAM list with the lone-search landing and posts passing a searching header, in two runs, 14.5 M states in 69 s and 5.2 M states in 32 s, with 18 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 47 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it, and it found a fault of the RTL, a post that passed a searching header in post reject, which is fixed | `make model` at 6b7c3ad, runs/model (`model: 47 passed, 0 failed`) | met, with the order noted |
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8 ahead 39.4 M/s (41.2 at ed08d88), 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine` at 4963a97 and again at 81cc079 with the same figures, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 334.4 ns (lead 6, 327.0 ns at ed08d88); a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at 4963a97 and at e2b9f1c with the same figures (44 passed, 0 failed), runs/top-rate | met |
@@ -81,7 +81,7 @@ Each item is a missed target, a failing test or a part not yet built, with its r
 12. **The inbound and outbound crossing FIFOs are read straight from their distributed RAM.** Inbound data is written in the rx domain at least two core cycles before the synchronized pointer lets the dispatcher read it, and outbound data in the core domain at least three tx cycles (20.0 ns) before the transmitter takes it into its frame image. nextpnr does not time the path from a distributed RAM's write to its read, so both margins are argued in the link section and not checked by the tools. The outbound read went this way with the streaming transmitter (67d36e3).
 13. **Standing receives hold one context below 32 M matches/s.** With 32 receives standing in the window for a tag that is never sent, one engine takes 19.3 M matches/s in that context (test rate_standing, review row E4), because every header misses the window and deep-searches the list alone (make rate-engine at ea5280b and 3780330). The interface document states this limit on the rated load. Receives posted ahead of their headers meet the rate in the engine testbench and at the pins for leads of 2 to 6, 8, 32 and 64 (runs/engine-rate, runs/top-rate at 3780330). At the pins a lead of five failed at 31.50 M/s, with headers reaching 16.0 us, until 3780330 let both staying posts of a batch land in the window while at most five entries are posted, because paced batches that begin with a header see five posted there. That change costs a lead of six its 37.5 M/s in the engine testbench (now 36.0). It was not placed and routed, alone or in the device.
 14. **A pointer error can leave RAM slots out of use below a full list** (review row E22). An uncorrectable error in a next pointer loses the entries behind it, and their slots stay out of use until a core reset, so the list can run out of slots while fewer than 2,048 entries are posted, and no outcome is specified for a post then. The loss is reported on the engine's error output and in the error log. Posts appended after a walk has read such a pointer, and before it truncates the list there a few cycles later, are lost with those entries and get no completion (test append_during_removal checks that only those are lost).
-15. **A header lost in the queue manager is not reached by any engine test.** Reading the search unit for the timing work showed that a header dropped by the queue manager for an uncorrectable error, while the side entry held another completion, overwrote that completion and was loaded again after every drain. 81e8f58 holds such a header in a register until the side entry is free. The engine testbench injects errors only into posted entries, and the queue manager's own bench has no side entry, so neither the fault nor the fix is exercised by a test.
+15. **A stored header lost in a ring return group is not reached by any engine test.** Test unexpected_lost flips two bits of a stored header, on chip or in the ring, and a post's scan then reports it lost while the search unit's side entry holds another completion, so the header waits in the search unit's register until the entry is free and each completion arrives once. A header that the queue manager finds lost while it returns a group from the ring to the chip is reached only by the queue manager's spill testbench, which has no search unit behind it.
 
 ## Repository
 
