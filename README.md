@@ -35,7 +35,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 
 | Target | Figure | Source | State |
 |---|---|---|---|
-| Assignments equal a sequential matcher | engine testbench, 38,060 checks on all four engines in Icarus and 94,083 in Verilator (81cc079), every completion equal to the reference, with the slow-path queue's cases, posts appended while a search removes an entry behind a passed one or truncates at a bad pointer (append_during_removal), the status of a type 2 whose header had a corrected error, in the ring or on chip (unexpected_corrected), a stored header lost to a double-bit error while the side entry is full (unexpected_lost), posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 85 scenario and case runs passing, among them the event list of append_during_removal (81cc079); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at 81cc079, `make run-engine-spill` at 1f0087a, at ed08d88 (49,371 passed, 0 failed) and at e2b9f1c (49,377 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
+| Assignments equal a sequential matcher | engine testbench, 39,202 checks on all four engines in Icarus and 95,197 in Verilator (be41be5), every completion equal to the reference, with the slow-path queue's cases, posts appended while a search removes an entry behind a passed one or truncates at a bad pointer (append_during_removal), the status of a type 2 whose header had a corrected error, in the ring or on chip (unexpected_corrected), a stored header lost to a double-bit error while the side entry is full (unexpected_lost), posts around a header in overflow (overflow_batch_posts), the spill ring at 33,792 headers and a post at a full list with one lost entry; R6, R7 and S5 at full size through one engine's event port, 49,368 checks (1f0087a); top-level testbench, 85 scenario and case runs passing, among them the event list of append_during_removal (be41be5); at the pins capacity with 33,792 headers per engine and the long spill scenarios under resets, link loss, request order and compaction in Verilator | `test-engine`, `test-engine-verilator` and `test-top` in `.ci/run` at be41be5, `make run-engine-spill` at 1f0087a, at ed08d88 (49,371 passed, 0 failed) and at e2b9f1c (49,377 passed, 0 failed), `make run-top-long` at ed08d88 | met; latency cases of the engine testbench are listed misses (known issue 5) |
 | Protocols model-checked before their RTL | link 6.4 M states in 39 s; engine with the slow-path queue of the present engine (`POLICY` 1), its searches walking the RAM list with the lone-search landing and posts passing a searching header, in two runs, 14.5 M states in 69 s and 5.2 M states in 32 s, with 18 planted faults of its rules each giving a counterexample; the plan's fixed-slot loop in two runs, 10.0 M and 4.4 M states, with its 18 planted faults; 47 runs in all, every one as expected. The slow-path model was written alongside its RTL, not before it, and it found a fault of the RTL, a post that passed a searching header in post reject, which is fixed | `make model` at 6b7c3ad, runs/model (`model: 47 passed, 0 failed`) | met, with the order noted |
 | 32 M matches/s, one context on one engine | one million matches each: 41.2 M/s alternating, 44.8 M/s same key, 37.0 M/s with stale headers (R10); each receive posted 2 to 6 events ahead 36.0 M/s, 8 ahead 39.4 M/s (41.2 at ed08d88), 32 or 64 ahead 41.2 M/s (review row E20); 19.3 M/s with 32 receives for a tag that is never sent standing in the window (review row E4) | `make rate-engine` at 4963a97 and again at 81cc079 with the same figures, runs/engine-rate | met for alternating, same key, stale and every lead; open for row E4 (known issue 13) |
 | 32 M matches/s at the pins, one context and spread over four engines | 32.00 M/s in both, 100,000 matches each, every header within 400 ns (max 314.3 ns in both); with each receive posted 2 to 6, 8, 32 or 64 events ahead 32.00 M/s, max 334.4 ns (lead 6, 327.0 ns at ed08d88); a 22 us search in one engine under that load (scenario longsearch, review row E3): every engine keeps 8.00 M matches/s, longest pause 180.0 ns, worst header 314.3 ns (the searching engine took no event for 18.3 us before 3db11e5) | `make run-top-long` at 4963a97 and at e2b9f1c with the same figures (44 passed, 0 failed), runs/top-rate | met |
@@ -54,7 +54,7 @@ Figures name the commit of the run record or the result that produced them. Ever
 | No unknown control output after reset | four-state run passes | `test-top-x`, `.ci/run` at 832c074 | met |
 | Line coverage of 90% | 93.26% (2,558 of 2,743 lines) over the top-level and unit testbenches; the top-level testbench alone 90.73% (2,476 of 2,729), checked by the same target (93.15% and 90.72% at 27f4a7c) | `make coverage`, runs/coverage, e2b9f1c (RTL of 81cc079) | met |
 | Smoke test on the synthesized netlist | two scripted cases, one of them with every window full, 27 checks each on netlist and RTL, logs equal; an inverted compare gate in engine 1's window caught | `make gate-smoke`, runs/gate-smoke, 21e8aef with the testbench repair, again 9 passed on 0ec0c34, on 27f4a7c and on e2b9f1c (RTL of 81cc079) | met |
-| CI on a clean clone within 20 minutes | 1,031,435 checks passed, 0 failed, and 34 failing checks on the 6 listed latency lines of the engine tests in Icarus and Verilator (known issue 5), 9 min 40 s wall beside a `make run-top-long` run on three cores; 13 min 50 s at 81cc079 beside `make rate-engine`, 18 min 58 s at 15f8e7f beside an engine place-and-route run on four cores | `.ci/run` at 6815d9f | met, with listed misses |
+| CI on a clean clone within 20 minutes | 1,033,669 checks passed, 0 failed, and 34 failing checks on the 6 listed latency lines of the engine tests in Icarus and Verilator (known issue 5), 8 min 57 s wall alone; 13 min 50 s at 81cc079 beside `make rate-engine`, 18 min 58 s at 15f8e7f beside an engine place-and-route run on four cores | `.ci/run` at be41be5 | met, with listed misses |
 | Planted faults caught by CI | 4 of 4 active rows (one in the constraints); rows 2 and 3 left with their lines, row 5 does not build, rows 6 and 7 are equivalent | `test-mutation`, mutation/table.csv, 0f7ebdc | met |
 
 ## Known issues
